@@ -1,0 +1,663 @@
+Feed handler interface
+======================
+
+This document gives what is seen at the card's pins and registers: the ports, the SPI protocol, the register map, and the feed, request and publish frames byte by byte.
+
+Ports
+-----
+
+All three PHYs run 2.5 V I/O (``LVCMOS25``). The microcontroller, oscillator and status lines run 3.3 V (``LVCMOS33``). The PHYs are assumed to add the 2 ns RGMII clock delays on receive and transmit, so RXD and RX_CTL are captured on both edges of RXC directly, and TXC leaves edge-aligned with TXD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_25m``
+     - in
+     - own
+     - board oscillator, PLL input and the ``ctrl`` clock
+   * - ``board_rst_n``
+     - in
+     - async
+     - board reset, resets everything
+   * - ``rgmii_a_rxc``, ``rgmii_a_rx_ctl``, ``rgmii_a_rxd[3:0]``
+     - in
+     - ``rgmii_a_rxc``
+     - feed port A receive
+   * - ``rgmii_a_txc``, ``rgmii_a_tx_ctl``, ``rgmii_a_txd[3:0]``
+     - out
+     - ``tx``
+     - feed port A transmit (snapshot requests)
+   * - ``phy_a_rst_n``
+     - out
+     - ``ctrl``
+     - PHY A reset
+   * - ``mdc``, ``mdio``
+     - out, inout
+     - ``ctrl``
+     - management bus of feed PHYs A and B
+   * - ``rgmii_b_*``, ``phy_b_rst_n``
+     - as A
+     - ``rgmii_b_rxc``, ``tx``
+     - feed port B
+   * - ``rgmii_p_txc``, ``rgmii_p_tx_ctl``, ``rgmii_p_txd[3:0]``
+     - out
+     - ``tx``
+     - publish port transmit
+   * - ``rgmii_p_rxc``, ``rgmii_p_rx_ctl``, ``rgmii_p_rxd[3:0]``
+     - in
+     - ``rgmii_p_rxc``
+     - publish port receive, used only for its in-band link status
+   * - ``phy_p_rst_n``, ``mdc_p``, ``mdio_p``
+     - out, out, inout
+     - ``ctrl``
+     - PHY P reset and management bus
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - sampled in ``ctrl``
+     - SPI from the microcontroller
+   * - ``spi_miso``
+     - out
+     - ``ctrl``
+     - SPI to the microcontroller, high impedance while ``spi_cs_n`` is high
+   * - ``irq_n``
+     - out
+     - ``ctrl``
+     - interrupt, active low
+   * - ``led[3:0]``
+     - out
+     - ``ctrl``
+     - status LEDs
+   * - ``pps_in``
+     - in
+     - none
+     - reserved for the receive timestamp
+
+RGMII receive
+-------------
+
+On the rising edge of RXC, RXD carries bits 3:0 of a byte and RX_CTL carries RX_DV. On the falling edge RXD carries bits 7:4 and RX_CTL carries RX_DV xor RX_ER. Between frames, with RX_DV and RX_ER low, RXD carries the PHY's in-band status: bit 0 link up, bits 2:1 speed (2 is 1000 Mb/s) and bit 3 full duplex.
+
+SPI protocol
+------------
+
+SPI mode 0, most significant bit first, SCK up to 5 MHz. SCK is sampled in the ``ctrl`` domain. Every transaction is 14 bytes with ``spi_cs_n`` held low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Host to card (MOSI)
+     - Card to host (MISO)
+   * - 0
+     - command: 0x01 read, 0x02 write
+     - 0x00
+   * - 1, 2
+     - word address, high byte first
+     - 0x00
+   * - 3 to 6
+     - write data, high byte first (ignored on a read)
+     - 0x00
+   * - 7, 8
+     - 0x00, time for the access
+     - 0x00
+   * - 9
+     - 0x00
+     - status: 0x00 done, 0x01 time-out, 0x02 no such address, 0x03 bad command
+   * - 10 to 13
+     - 0x00
+     - read data, high byte first (zero on a write)
+
+A read is issued after byte 2 and a write after byte 6. An access that gets no answer within 48 ``ctrl`` cycles ends with the time-out status. This is what happens when the owning domain is in reset or its clock has stopped. A transaction cut short by ``spi_cs_n`` rising before byte 7 issues no write.
+
+Register map
+------------
+
+Addresses are 16-bit word addresses and every register is 32 bits. Counters are 32 bits, wrap, are read only, and are cleared by a reset of their domain.
+
+Control (``ctrl``)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x46480001
+     - identification
+   * - 0x0001
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for the host
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - 0x700
+     - bits 0 to 3 hold ``rx_a``, ``rx_b``, ``core``, ``tx`` in reset; bits 8 to 10 drive the resets of PHYs A, B and P (set is reset)
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 PLL lock; bits 1 to 4 clock good for ``rx_a``, ``rx_b``, ``tx``, ``core``; bits 5 to 7 link up for A, B and P; bits 8 to 11 ``rx_a``, ``rx_b``, ``core``, ``tx`` in reset
+   * - 0x0004 to 0x0007
+     - ``CLOCK_COUNT``
+     - RO
+     - 
+     - edges of ``rx_a``, ``rx_b``, ``tx`` and ``core`` in the last 64 ``ctrl`` cycles
+   * - 0x0008
+     - ``MDIO_CMD``
+     - RW
+     - 0
+     - bit 31 bus P, bit 26 write, bits 25:21 PHY, bits 20:16 register, bits 15:0 write data; a write starts the transfer
+   * - 0x0009
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - bit 31 busy, bits 15:0 read data
+   * - 0x000A
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 gap, bit 1 double-bit error, bit 2 clock lost, bit 3 link change
+   * - 0x000B
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - as ``IRQ_STATUS``
+
+Feed ports (``rx_a`` at 0x0100, ``rx_b`` at 0x0200)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Offsets from the port's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``MAC_HI``
+     - RW
+     - 0
+     - destination MAC bits 47:32
+   * - 0x01
+     - ``MAC_LO``
+     - RW
+     - 0
+     - destination MAC bits 31:0
+   * - 0x02
+     - ``IP``
+     - RW
+     - 0
+     - destination IPv4 address
+   * - 0x03
+     - ``UDP_PORT``
+     - RW
+     - 0
+     - destination UDP port
+   * - 0x04
+     - ``FILTER``
+     - RW
+     - 0
+     - bit 0 match the destination MAC
+   * - 0x08
+     - ``INBAND``
+     - RO
+     - 
+     - last in-band status nibble
+   * - 0x10
+     - ``FRAMES``
+     - RO
+     - 
+     - frames with an SFD
+   * - 0x11
+     - ``FCS_ERRORS``
+     - RO
+     - 
+     - frames with a bad FCS
+   * - 0x12
+     - ``FILTERED``
+     - RO
+     - 
+     - frames that failed the filter
+   * - 0x13
+     - ``OVERFLOWS``
+     - RO
+     - 
+     - frames dropped for want of buffer room
+   * - 0x14
+     - ``WRITTEN``
+     - RO
+     - 
+     - frames written to the port buffer
+   * - 0x15
+     - ``ABORTED``
+     - RO
+     - 
+     - frames closed early by a reset or lost clock
+
+Transmit (``tx`` at 0x0300)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Meaning
+   * - 0x10
+     - ``SENT_P``
+     - publish frames sent
+   * - 0x11, 0x12
+     - ``SENT_A``, ``SENT_B``
+     - request frames sent on A and B
+   * - 0x13
+     - ``CUT``
+     - frames cut short by a ``tx`` reset
+
+Arbiter (``core`` at 0x0400)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``GAP_TIMEOUT``
+     - RW
+     - 1500
+     - gap time-out in core cycles (20 us)
+   * - 0x01
+     - ``REQUEST_INTERVAL``
+     - RW
+     - 75000
+     - snapshot request interval in core cycles (1 ms)
+   * - 0x02
+     - ``STALL_TIMEOUT``
+     - RW
+     - 150
+     - mid-frame stall time-out in core cycles (2 us)
+   * - 0x04, 0x05
+     - ``EXPECTED_HI``, ``EXPECTED_LO``
+     - RO
+     - 
+     - E; bit 31 of ``EXPECTED_HI`` clear while E is unknown is not used, see ``STATE``
+   * - 0x06
+     - ``STATE``
+     - RO
+     - 
+     - bit 0 E known
+   * - 0x08, 0x09
+     - ``REQ_DST_MAC_HI``, ``REQ_DST_MAC_LO``
+     - RW
+     - 0
+     - request destination MAC
+   * - 0x0A, 0x0B
+     - ``REQ_SRC_MAC_HI``, ``REQ_SRC_MAC_LO``
+     - RW
+     - 0
+     - request source MAC
+   * - 0x0C, 0x0D
+     - ``REQ_SRC_IP``, ``REQ_DST_IP``
+     - RW
+     - 0
+     - request IPv4 addresses
+   * - 0x0E
+     - ``REQ_PORTS``
+     - RW
+     - 0
+     - bits 31:16 source UDP port, bits 15:0 destination UDP port
+   * - 0x10
+     - ``ACCEPTED``
+     - RO
+     - 
+     - frames accepted in sequence
+   * - 0x11
+     - ``DUPLICATES``
+     - RO
+     - 
+     - duplicate frames dropped
+   * - 0x12
+     - ``GAPS``
+     - RO
+     - 
+     - gaps declared
+   * - 0x13
+     - ``CONTROL_FRAMES``
+     - RO
+     - 
+     - control frames consumed
+   * - 0x14
+     - ``RSV_ERRORS``
+     - RO
+     - 
+     - frames with RSV bits
+   * - 0x15
+     - ``LENGTH_ERRORS``
+     - RO
+     - 
+     - frames whose length disagrees with the datagram
+   * - 0x16
+     - ``OPCODE_ERRORS``
+     - RO
+     - 
+     - reserved opcodes and bad control frames
+   * - 0x17
+     - ``ORPHANS``
+     - RO
+     - 
+     - continuation frames with no open message
+   * - 0x18
+     - ``BAD_HEADS``
+     - RO
+     - 
+     - head frames dropped for a bad status before transfer
+   * - 0x19
+     - ``RETRIES``
+     - RO
+     - 
+     - transfers dropped mid-frame (FCS, port down, stall)
+   * - 0x1A
+     - ``ABANDONED``
+     - RO
+     - 
+     - messages abandoned
+   * - 0x1B
+     - ``REQUESTS``
+     - RO
+     - 
+     - snapshot requests sent
+   * - 0x20 to 0x23
+     - ``GAP_FIRST_HI``, ``GAP_FIRST_LO``, ``GAP_END_HI``, ``GAP_END_LO``
+     - RO
+     - 
+     - last gap: first missing sequence and first sequence after it
+
+Lanes (``core`` at 0x0500)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``LEVEL_POSITIONS``
+     - RW
+     - 0x10
+     - bits 1:0 price position, bits 5:4 quantity position in positional levels
+   * - 0x10 + 4 x lane
+     - ``MESSAGES``
+     - RO
+     - 
+     - units handled by the lane
+   * - 0x11 + 4 x lane
+     - ``ROLLBACKS``
+     - RO
+     - 
+     - frames rolled back
+
+Merge (``core`` at 0x0600)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All are read-only counters of messages by outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+   * - 0x10
+     - ``APPLIED_UPDATES``
+   * - 0x11
+     - ``APPLIED_SNAPSHOTS``
+   * - 0x12
+     - ``NO_SYMBOL``
+   * - 0x13
+     - ``UNKNOWN_SYMBOL``
+   * - 0x14
+     - ``DISABLED_SYMBOL``
+   * - 0x15
+     - ``OTHER_TYPE``
+   * - 0x16
+     - ``REJECT_FINER``
+   * - 0x17
+     - ``REJECT_RANGE``
+   * - 0x18
+     - ``REJECT_EXPONENT``
+   * - 0x19
+     - ``REJECT_SIGN``
+   * - 0x1A
+     - ``REJECT_EMPTY``
+   * - 0x1B
+     - ``REJECT_MALFORMED``
+   * - 0x1C
+     - ``REJECT_JSON``
+   * - 0x1D
+     - ``REJECT_BAD_LEVEL``
+   * - 0x1E
+     - ``REJECT_SYMBOL_TWICE``
+   * - 0x1F
+     - ``REJECT_LONG_SYMBOL``
+   * - 0x20
+     - ``ABANDONED``
+   * - 0x21
+     - ``BUFFER_FULL``
+   * - 0x22
+     - ``GAP_MARKERS``
+   * - 0x23
+     - ``SCRUB_CLEARS``
+   * - 0x24
+     - ``LEVELS_APPLIED``
+
+A message with no known symbol is counted under its end status (JSON, bad level and so on) when that status is a reject, and under ``NO_SYMBOL`` when it ended well.
+
+Publisher (``core`` at 0x0700)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00, 0x01
+     - ``DST_MAC_HI``, ``DST_MAC_LO``
+     - RW
+     - 0
+     - publish destination MAC
+   * - 0x02, 0x03
+     - ``SRC_MAC_HI``, ``SRC_MAC_LO``
+     - RW
+     - 0
+     - publish source MAC
+   * - 0x04, 0x05
+     - ``SRC_IP``, ``DST_IP``
+     - RW
+     - 0
+     - publish IPv4 addresses
+   * - 0x06
+     - ``PORTS``
+     - RW
+     - 0
+     - bits 31:16 source UDP port, bits 15:0 destination UDP port
+   * - 0x07
+     - ``TTL``
+     - RW
+     - 64
+     - IPv4 time to live
+   * - 0x10
+     - ``PUBLISHED``
+     - RO
+     - 
+     - publish frames built
+   * - 0x11
+     - ``MERGED``
+     - RO
+     - 
+     - record changes merged into a queued publication
+   * - 0x12
+     - ``REQUEUED``
+     - RO
+     - 
+     - publications queued again after a ``tx`` reset
+
+Book sides (``core``, bid at 0x0800, ask at 0x0900)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Meaning
+   * - 0x10
+     - ``SETS``
+     - set operations
+   * - 0x11
+     - ``DELETES``
+     - delete operations
+   * - 0x12
+     - ``DELETE_ABSENT``
+     - deletes of an absent price
+   * - 0x13
+     - ``DROPPED``
+     - levels dropped from a full side or worse than it
+   * - 0x14
+     - ``REFUSED``
+     - sets refused at or beyond the floor
+   * - 0x15
+     - ``CORRECTED``
+     - single-bit errors corrected
+   * - 0x16
+     - ``DOUBLE_ERRORS``
+     - double-bit errors
+   * - 0x17
+     - ``SCRUBS``
+     - scrubs done
+   * - 0x20
+     - ``INJECT_WORD``
+     - RW: bit 31 armed, bits 4:0 word (0 to 23 levels, 24 floor); the next commit or scrub write of this side XORs the mask into that word as written, then bit 31 clears
+   * - 0x21 to 0x23
+     - ``INJECT_MASK_HI``, ``INJECT_MASK_MID``, ``INJECT_MASK_LO``
+     - RW: mask bits 71:64, 63:32 and 31:0 (bits 71:64 are the check bits)
+
+Key table (``core`` at 0x1000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry e (0 to 31) is at 0x1000 + 8e. Words 0 to 3 hold the key bytes, byte 0 in bits 31:24 of word 0, unused bytes zero. Word 4 holds the length (bits 4:0, 1 to 16, zero for an unused entry) and the role (bits 11:8). Words 0 to 3 are staged, and writing word 4 writes the whole entry to all four lanes in one core cycle, so a lookup sees either the old entry or the new one. A lookup in the same cycle as the write sees the old entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Meaning
+   * - 0
+     - unused
+   * - 1
+     - symbol key
+   * - 2
+     - type key
+   * - 3, 4
+     - bids key, asks key
+   * - 5, 6
+     - price key, quantity key
+   * - 7
+     - container key, whose object value is a message object
+   * - 8, 9
+     - snapshot and update type values
+   * - 10
+     - ignored key
+
+Symbol table (``core`` at 0x2000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot s (0 to 1,023) is at 0x2000 + 8s. Words 0 to 3 hold the name as in the key table, and word 4 holds the valid bit (bit 31), the length (bits 20:16) and the symbol index (bits 8:0). Writing word 4 writes the whole slot in one cycle, with the same outcome for a concurrent lookup as the key table.
+
+A name is looked up at slot h = CRC-16 of the name bytes (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR), bits 9:0, and then at h+1, h+2 and h+3 modulo 1,024. The first valid slot with the same length and name gives the index. The host writes each name into the first free slot of its four.
+
+Symbol configuration (``core`` at 0x4000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One word per symbol index: bit 0 enable, bits 7:4 price scale, bits 11:8 quantity scale (0 to 9). A write takes effect between two messages. A write that enables a symbol clears both its sides and marks it stale, in message order.
+
+Stale map (``core`` at 0x5000)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen read-only words. Bit b of word w is symbol 32w + b.
+
+Publish frame
+-------------
+
+An Ethernet II frame with an IPv4 header (version 4, IHL 5, DF set, identification counting up per frame, header checksum filled in) and a UDP header with a zero checksum, to the configured addresses and ports. The UDP payload is 100 bytes, big-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0-1
+     - magic 0x4642
+   * - 2-3
+     - symbol index
+   * - 4-5
+     - flags: bit 0 stale, 1 crossed, 2 snapshot, 3 bid truncated, 4 ask truncated, 5 corrected error, 6 rejected
+   * - 6-7
+     - merged count, saturating at 65,535
+   * - 8-15
+     - sequence number of the message that last changed the record
+   * - 16, 17
+     - bid level count, ask level count (0 to 24)
+   * - 18-19
+     - publish frame counter
+   * - 20-59
+     - bids 0 to 4, each a 32-bit price and a 32-bit quantity; empty levels zero
+   * - 60-99
+     - asks 0 to 4, likewise
+
+The frame is 142 bytes before the FCS and occupies 166 byte times on the wire with preamble and inter-frame gap, 1.328 us at 1 Gb/s.
+
+Snapshot request frame
+----------------------
+
+Sent on feed port A or B with the request addresses and ports. The UDP payload is 88 bytes, big-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0-1
+     - magic 0x4652
+   * - 2-3
+     - number of stale symbols
+   * - 4-7
+     - request counter
+   * - 8-15
+     - first missing sequence number of the last gap (zero before any gap)
+   * - 16-23
+     - first sequence number after the last gap (zero before any gap)
+   * - 24-87
+     - stale map, bit j of byte k is symbol 8k + j

@@ -1,0 +1,283 @@
+Microarchitecture and internal interfaces
+=========================================
+
+This note fixes the streams between the units and the conventions that every RTL file follows. The names of codes and sizes are those of ``rtl/fh_pkg.sv``. The external formats (datagrams, JSON rules, register map, publish frame) are given in the specification and the interface document, and where this note restates one of them it is only to show how a unit carries it.
+
+Data path
+---------
+
+The core domain holds a single chain. Each feed port writes the UDP payload of every frame that passes its filter into its own port buffer. The arbiter reads both buffers in sequence order and writes each message's payload into the input FIFO of one parse lane. The lanes tokenize JSON and write level items into their output buffers. The merge takes lanes round-robin, in message order, looks up the symbol, scales the numbers and drives the bid and ask book sides. Each book side applies one message to a working row and writes book RAM only when the message commits. The publisher joins the merge's per-message tokens with the book sides' results, keeps the record store and the stale map, and builds publish frames.
+
+We keep four decisions here that differ from the first plan, each because of a failing case found in review:
+
+- A book side holds the open message's row in its working row and writes book RAM only at COMMIT. A rejected or abandoned message is discarded with ABORT and never reaches RAM.
+- The merge applies the oldest message's levels as soon as their frame has a good FCS and the message's symbol and type are known, so a long snapshot is mostly applied before it ends.
+- Stale marks, crossed flags and the merged counts live in the publisher, which handles message tokens strictly in message order and takes each side's result in that order.
+- A domain reset alone is asserted and released synchronously in its own clock. Only the power-on reset is asynchronous.
+
+Clocks and resets
+-----------------
+
+Every module has one clock per domain it touches, named ``clk_<domain>`` (``clk_core``, ``clk_tx``, ``clk_rx``, ``clk_ctrl``). Each domain has two active-high resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Assertion
+     - Clears
+   * - ``por_<domain>``
+     - asynchronous at power-on, released synchronously
+     - everything, including configuration, host-loaded RAM and dual-clock FIFO pointers
+   * - ``rst_<domain>``
+     - synchronous, also asserted while ``por_<domain>`` is
+     - all state except configuration, host-loaded tables, counters marked as kept and FIFO pointers
+
+Logic uses ``rst_`` in ``always_ff @(posedge clk)`` with a synchronous reset. Only reset synchronizers and the configuration and pointer flops use ``por_``. A domain whose clock has stopped therefore holds its state until the clock returns and the synchronous reset is taken.
+
+Dual-clock FIFO pointers are Gray-coded, step by one and are cleared only by ``por_``. A reset of one side alone never moves a pointer.
+
+Port buffer (feed port to arbiter)
+----------------------------------
+
+The receive side strips the Ethernet, IPv4 and UDP headers and the FCS, and writes 36-bit words ``{kind[1:0], nbytes_m1[1:0], data[31:0]}``. The first byte of a word is in ``data[31:24]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Name
+     - Meaning
+   * - ``PB_START``
+     - start
+     - ``data[15:0]`` is the payload length n in bytes (UDP length minus 8), which includes the 8-byte sequence number
+   * - ``PB_DATA``
+     - data
+     - ``nbytes_m1 + 1`` payload bytes; only the last data word of a frame can hold fewer than four
+   * - ``PB_END``
+     - end
+     - ``data[0]`` is set when the frame is good; ``data[1]`` FCS error, ``data[2]`` length error, ``data[3]`` aborted
+
+A frame is written only when its headers pass the filter and the buffer has room for ``ceil(n/4) + 2`` words, so a frame that has a start always has an end. A frame aborted by a receive reset or a lost clock ends early with ``data[3]`` set and fewer data words.
+
+Beside the word stream, a small status FIFO holds one entry per end word, the good bit, written no later than the end word becomes readable. The arbiter pops it when it consumes the end word. Its head tells the arbiter whether the head frame has arrived whole and good before the frame is read.
+
+Core-side signals per port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``pb_data[35:0]``, ``pb_valid``, ``pb_ready``
+     - out, out, in
+     - show-ahead word stream
+   * - ``pb_status_valid``, ``pb_status_good``, ``pb_status_pop``
+     - out, out, in
+     - frame status FIFO, in frame order
+   * - ``port_up``
+     - out
+     - receive clock right, PHY in-band status 1000 Mb/s full duplex with link, receive domain out of reset
+
+Lane input (arbiter to lane)
+----------------------------
+
+Each lane has a stream ``li_data[35:0] = {ctl[3:0], data[31:0]}`` with ``li_valid`` and ``li_ready``. Payload bytes are already unmasked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ctl
+     - Meaning
+   * - ``0..3``
+     - ``ctl + 1`` payload bytes, first in ``data[31:24]``
+   * - ``LI_MSG_START``
+     - first frame of a new message begins; the lane takes a checkpoint
+   * - ``LI_FRAME_START``
+     - continuation frame begins; the lane takes a checkpoint
+   * - ``LI_SEQ_HI``, ``LI_SEQ_LO``
+     - the frame's sequence number, high and low words, sent just before ``LI_FRAME_END``, ``LI_ABANDON`` or ``LI_GAP``
+   * - ``LI_FRAME_END``
+     - the frame ended with a good FCS; everything since the checkpoint is committed; ``data[0]`` is FIN
+   * - ``LI_FRAME_DROP``
+     - the frame failed; roll back to the checkpoint; the same frame may follow again from the other port
+   * - ``LI_ABANDON``
+     - the open message ends abandoned; ``data[3:0]`` is the cause (``AB_*``)
+   * - ``LI_GAP``
+     - a gap marker unit; its sequence words give the first sequence number after the gap
+
+Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``) or a gap marker. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. Control frames are consumed by the arbiter and take no unit.
+
+Lane output (lane to merge)
+---------------------------
+
+Items are 76 bits, ``{kind[3:0], a[35:0], b[35:0]}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - a
+     - b
+   * - ``IT_BID``, ``IT_ASK``
+     - ``{price_f[3:0], price_m[31:0]}``
+     - ``{qty_f[3:0], qty_m[31:0]}``
+   * - ``IT_END``
+     - ``{status[3:0], seq[63:32]}``
+     - ``{detail[3:0], seq[31:0]}``
+
+A number is ``m`` with ``f`` fraction digits after trailing fraction zeros are dropped. An ``f`` code of 10 or more is a rejected number (``NF_*``). The END status is an ``MS_*`` code, and for ``MS_ABANDONED`` the detail is the ``AB_*`` cause. The merge sees only items of committed frames, oldest message first.
+
+The lane also presents its head message, the oldest one whose END item has not been popped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``hd_valid``
+     - a head message exists (its start or gap marker has arrived)
+   * - ``hd_sym_valid``, ``hd_sym_name[127:0]``, ``hd_sym_len[4:0]``, ``hd_sym_hash[9:0]``
+     - the symbol value is known from a committed frame; name byte 0 in ``[127:120]``, unused bytes zero; hash as in the symbol table
+   * - ``hd_type_valid``, ``hd_snapshot``
+     - the type is settled: a type key was seen, or a level or the message end came first (then the type is update)
+
+The head fields change on the clock edge that pops the head's END item. The merge starts a message once ``hd_sym_valid`` and ``hd_type_valid`` are both set, or retires it when its END item comes first.
+
+Book side operations (merge to each side)
+-----------------------------------------
+
+``op_valid``, ``op_ready``, ``op_code[2:0]``, ``op_sym[8:0]``, ``op_price[31:0]``, ``op_qty[31:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Action
+   * - ``OP_OPEN``
+     - load the symbol's row (24 levels and the floor word) into the working row, correcting single-bit errors
+   * - ``OP_SET``
+     - set a level: replace the quantity of an equal price, or insert in order (quantity is never zero)
+   * - ``OP_DELETE``
+     - remove the level with this price, or count a delete of an absent price
+   * - ``OP_CLEAR``
+     - empty the working row and its floor
+   * - ``OP_COMMIT``
+     - write the working row to book RAM and send the side's result to the publisher
+   * - ``OP_ABORT``
+     - drop the working row; book RAM keeps the row it had
+
+SET, DELETE, CLEAR, COMMIT and ABORT come only between an OPEN and its COMMIT or ABORT, and carry the OPEN's symbol. The side accepts a SET or DELETE every two cycles within a row. OPEN of a symbol other than the one last committed must not stall the stream by more than two cycles, so that single-level messages on different symbols run at one level every four cycles. Scrubs run only while no row is open.
+
+Side result (each side to publisher), valid and ready, one per COMMIT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``res_sym[8:0]``
+     - symbol
+   * - ``res_levels[319:0]``
+     - levels 0 to 4, level i at ``[64*i +: 64]`` as ``{price, qty}``, empty levels zero
+   * - ``res_count[4:0]``
+     - valid levels in the row, 0 to 24
+   * - ``res_truncated``
+     - the side's floor is set (levels were dropped since the last CLEAR)
+   * - ``res_short``
+     - the floor is set and fewer than five levels remain
+   * - ``res_corrected``
+     - a single-bit error was corrected at this row's OPEN
+   * - ``res_dbe``
+     - a double-bit error was found at this row's OPEN, and the row was cleared
+
+A scrub that finds a double-bit error clears the row in RAM and reports ``scrub_dbe_sym`` on a valid and ready port to the merge. The merge then runs a scrub-clear unit for that symbol in message order (OPEN, COMMIT and a ``TK_SCRUB_CLEAR`` token).
+
+Every side also has monitor outputs for the testbench, left unconnected in the top level: ``mon_wr_en``, ``mon_wr_sym[8:0]`` and ``mon_wr_words[25*72-1:0]``, the words written to book RAM in one commit, level 0 in the low bits and the floor word last.
+
+Book row and ECC
+----------------
+
+Level i of a side is one 72-bit word ``{check[7:0], price[31:0], qty[31:0]}`` stored in EBR pair 2i and 2i+1 (512 x 36 each), addressed by symbol. Word 24 is the floor word: ``qty`` is 1 when the floor is set and ``price`` is the best price dropped since the last CLEAR. A quantity of zero marks an empty level, and an all-zero word is a valid code word, so a cleared row needs no encoding. Each side therefore uses 50 EBRs.
+
+Publisher tokens (merge to publisher)
+-------------------------------------
+
+``tk_valid``, ``tk_ready``, ``tk_kind[3:0]``, ``tk_sym[8:0]``, ``tk_seq[63:0]``, ``tk_bid``, ``tk_ask``. ``tk_bid`` and ``tk_ask`` say which sides committed for this token, so the publisher takes exactly that many results. Tokens come in message order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Effect on the record
+   * - ``TK_UPDATE``
+     - touched sides replaced, sequence set, stale set if a result is short or has a double-bit error
+   * - ``TK_SNAPSHOT``
+     - both sides replaced, sequence set, stale cleared unless a result is short or has a double-bit error
+   * - ``TK_REJECTED``
+     - books unchanged, sequence set, stale set
+   * - ``TK_SCRUB_CLEAR``
+     - the touched side replaced by the cleared row, stale set
+   * - ``TK_ENABLE``
+     - both sides cleared, stale set
+   * - ``TK_GAP``
+     - every enabled symbol stale; ``tk_sym`` is unused
+
+Every token except ``TK_GAP`` changes the symbol's record and so queues a publication or adds one to its merged count. A gap changes the records of enabled symbols that were not stale. The publisher exports ``stale_map[511:0]`` to the snapshot requester.
+
+Frame FIFO (core to tx)
+-----------------------
+
+The publisher and the snapshot requester write whole frames, from the destination address to the last payload byte, as 36-bit words ``{sof, eof, nbytes_m1[1:0], data[31:0]}``. The transmit MAC adds the preamble, SFD, padding to 60 bytes, FCS and the 12-byte gap. The FIFO exports, in the core domain, the number of complete frames written and not yet fully read.
+
+Register bus
+------------
+
+The SPI target in ``ctrl`` turns each host access into a request to the domain that owns the address, through a four-phase handshake with a transaction tag. In the owning domain a request appears as one cycle of ``rg_valid`` with ``rg_write``, ``rg_addr[15:0]`` (word address) and ``rg_wdata[31:0]``, broadcast to all units of that domain. The unit whose window holds the address answers with one cycle of ``rg_ack`` and ``rg_rdata[31:0]`` within 64 cycles. Units drive ``rg_ack`` and ``rg_rdata`` low otherwise, so the domain ORs them. An address no unit answers completes with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Domain
+     - Owner
+   * - ``0x0000-0x00FF``
+     - ``ctrl``
+     - identification, control, resets, status, clock monitors, MDIO
+   * - ``0x0100-0x01FF``
+     - ``rx_a``
+     - feed port A filter and counters
+   * - ``0x0200-0x02FF``
+     - ``rx_b``
+     - feed port B filter and counters
+   * - ``0x0300-0x03FF``
+     - ``tx``
+     - transmit counters
+   * - ``0x0400-0x04FF``
+     - ``core``
+     - arbiter and snapshot requester
+   * - ``0x0500-0x05FF``
+     - ``core``
+     - lanes (shared configuration, per-lane counters)
+   * - ``0x0600-0x06FF``
+     - ``core``
+     - merge counters
+   * - ``0x0700-0x07FF``
+     - ``core``
+     - publisher configuration and counters
+   * - ``0x0800-0x08FF``, ``0x0900-0x09FF``
+     - ``core``
+     - bid and ask book side counters
+   * - ``0x1000-0x10FF``
+     - ``core``
+     - key table, 32 entries of 8 words, written to all four lanes
+   * - ``0x2000-0x3FFF``
+     - ``core``
+     - symbol table, 1,024 slots of 8 words
+   * - ``0x4000-0x41FF``
+     - ``core``
+     - symbol configuration, one word per symbol index
+   * - ``0x5000-0x500F``
+     - ``core``
+     - stale map, read only

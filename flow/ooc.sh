@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# usage: flow/ooc.sh TOP MHZ OUTDIR FILE...
+set -euo pipefail
+top=$1; mhz=$2; out=$3; shift 3
+mkdir -p "$out"
+export TMPDIR=/tmp
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+yosys -q -l "$out/synth.log" -p "read_slang -I $root/rtl $root/rtl/fh_pkg.sv $*; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "${PLACER:-heap}" \
+  --json "$out/$top.json" --freq "$mhz" --seed 1 \
+  --report "$out/report.json" -l "$out/pnr.log" --timing-allow-fail >/dev/null 2>&1 || true
+
+grep -E "Max frequency for clock|Info: Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/pnr.log" | tail -n 12
+if ! grep -q "Max frequency for clock" "$out/pnr.log"; then
+  echo "ooc: no timing result in $out/pnr.log" >&2
+  exit 1
+fi
