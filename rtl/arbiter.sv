@@ -1,0 +1,713 @@
+// Sequence arbiter: takes frames from both port buffers in sequence order and hands messages to the lanes.
+module arbiter
+  import fh_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        por_core,
+
+  input  logic [35:0] pb_a_data,
+  input  logic        pb_a_valid,
+  output logic        pb_a_ready,
+  input  logic        pb_a_status_valid,
+  input  logic        pb_a_status_good,
+  output logic        pb_a_status_pop,
+  input  logic        port_a_up,
+
+  input  logic [35:0] pb_b_data,
+  input  logic        pb_b_valid,
+  output logic        pb_b_ready,
+  input  logic        pb_b_status_valid,
+  input  logic        pb_b_status_good,
+  output logic        pb_b_status_pop,
+  input  logic        port_b_up,
+
+  output logic [NUM_LANES-1:0][35:0] li_data,
+  output logic [NUM_LANES-1:0]       li_valid,
+  input  logic [NUM_LANES-1:0]       li_ready,
+
+  output logic [35:0] rq_a_data,
+  output logic        rq_a_valid,
+  input  logic        rq_a_ready,
+  output logic [35:0] rq_b_data,
+  output logic        rq_b_valid,
+  input  logic        rq_b_ready,
+
+  input  logic [NUM_SYMBOLS-1:0] stale_map,
+
+  input  logic        rg_valid,
+  input  logic        rg_write,
+  input  logic [15:0] rg_addr,
+  input  logic [31:0] rg_wdata,
+  output logic        rg_ack,
+  output logic [31:0] rg_rdata,
+
+  output logic        gap_toggle             // toggles once per gap, for the interrupt logic
+);
+
+  localparam logic [1:0] ITEM_HEADER = 2'd0;
+  localparam logic [1:0] ITEM_END    = 2'd2;
+
+  localparam int LANE_W = $clog2(NUM_LANES);
+
+  // CONFIGURATION
+  logic [31:0] gap_timeout, request_interval, stall_timeout;
+  logic [47:0] req_dst_mac, req_src_mac;
+  logic [31:0] req_src_ip, req_dst_ip, req_ports;
+
+  // PORT READERS
+  logic [1:0]        pb_valid, pb_ready, status_valid, status_good, status_pop, port_up;
+  logic [1:0][35:0]  pb_data;
+
+  assign pb_data      = {pb_b_data, pb_a_data};
+  assign pb_valid     = {pb_b_valid, pb_a_valid};
+  assign status_valid = {pb_b_status_valid, pb_a_status_valid};
+  assign status_good  = {pb_b_status_good, pb_a_status_good};
+  assign port_up      = {port_b_up, port_a_up};
+  assign {pb_b_ready, pb_a_ready}           = pb_ready;
+  assign {pb_b_status_pop, pb_a_status_pop} = status_pop;
+
+  logic [1:0]        head_valid, head_status_valid, head_status_good, port_empty;
+  logic [1:0][63:0]  head_seq;
+  logic [1:0][15:0]  head_length;
+  logic [1:0]        drop, take, abort, in_transfer, xfer_valid, xfer_ready, short_drop;
+  logic [1:0][35:0]  xfer_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    arbiter_port reader (
+      .clk_core,
+      .rst_core,
+      .pb_data           (pb_data[p]),
+      .pb_valid          (pb_valid[p]),
+      .pb_ready          (pb_ready[p]),
+      .pb_status_valid   (status_valid[p]),
+      .pb_status_good    (status_good[p]),
+      .pb_status_pop     (status_pop[p]),
+      .head_valid        (head_valid[p]),
+      .head_seq          (head_seq[p]),
+      .head_length       (head_length[p]),
+      .head_status_valid (head_status_valid[p]),
+      .head_status_good  (head_status_good[p]),
+      .empty             (port_empty[p]),
+      .drop              (drop[p]),
+      .take              (take[p]),
+      .abort             (abort[p]),
+      .in_transfer       (in_transfer[p]),
+      .xfer_data         (xfer_data[p]),
+      .xfer_valid        (xfer_valid[p]),
+      .xfer_ready        (xfer_ready[p]),
+      .short_drop        (short_drop[p])
+    );
+  end
+
+  // SEQUENCE STATE
+  logic              expected_known;
+  logic [63:0]       expected;
+  logic              message_open;
+  logic [LANE_W-1:0] message_lane;
+  logic [LANE_W-1:0] next_lane;
+  logic              start_dropped;        // next lane holds a started message whose first frame failed
+  logic [63:0]       gap_first, gap_end;   // last gap, first missing and first after
+
+  // HEAD COMPARES
+  // The 64-bit compares are registered. A head is used only once it has been held for a cycle, and
+  // no decision is taken in the cycle after E moves, so the registered results are never stale.
+  logic [1:0] seq_below, seq_equal, head_settled;
+  logic       b_lower, expected_moved;
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 2; p++) begin
+      seq_below[p] <= head_seq[p] < expected;
+      seq_equal[p] <= head_seq[p] == expected;
+    end
+    b_lower      <= head_seq[1] < head_seq[0];
+    head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
+  end
+
+  // HEAD CLASSIFICATION
+  logic [1:0] usable, below, equal, above, bad_status, good_status;
+  logic [1:0] drop_duplicate, drop_bad, candidate, good_above;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      usable[p]      = port_up[p] && head_valid[p] && head_settled[p] && !expected_moved;
+      below[p]       = expected_known && seq_below[p];
+      equal[p]       = expected_known && seq_equal[p];
+      above[p]       = expected_known && !seq_below[p] && !seq_equal[p];
+      bad_status[p]  = head_status_valid[p] && !head_status_good[p];
+      good_status[p] = head_status_valid[p] && head_status_good[p];
+
+      drop_duplicate[p] = usable[p] && below[p];
+      drop_bad[p]       = usable[p] && !below[p] && bad_status[p];
+      drop[p]           = drop_duplicate[p] || drop_bad[p];
+
+      candidate[p]  = usable[p] && !bad_status[p] && (equal[p] || (!expected_known && good_status[p]));
+      good_above[p] = usable[p] && above[p] && good_status[p];
+    end
+  end
+
+  // Both copies present: take the one already known good, since it cannot fail mid-frame.
+  logic choose_b;
+  always_comb begin
+    if (candidate == 2'b10)      choose_b = 1'b1;
+    else if (candidate != 2'b11) choose_b = 1'b0;
+    else if (!expected_known)    choose_b = b_lower;
+    else                         choose_b = good_status[1] && !good_status[0];
+  end
+
+  // GAP DETECTION
+  logic        gap_both, gap_down, gap_waiting, gap_expired;
+  logic [63:0] gap_target;
+  logic [31:0] gap_timer;
+  logic        gap_timer_done;
+
+  assign gap_both    = good_above == 2'b11;
+  assign gap_down    = (good_above[0] && !port_up[1]) || (good_above[1] && !port_up[0]);
+  assign gap_waiting = (good_above[0] && port_up[1] && port_empty[1])
+                    || (good_above[1] && port_up[0] && port_empty[0]);
+  assign gap_expired = gap_waiting && gap_timer_done;
+
+  always_comb begin
+    if (gap_both)           gap_target = b_lower ? head_seq[1] : head_seq[0];
+    else if (good_above[0]) gap_target = head_seq[0];
+    else                    gap_target = head_seq[1];
+  end
+
+  // TRANSFER STATE
+  typedef enum logic [2:0] {
+    IDLE, HEADER, START, DATA, SKIP, EMIT, DROP
+  } state_t;
+
+  typedef enum logic [2:0] {
+    CLASS_NEW, CLASS_CONTINUE, CLASS_CONTROL, CLASS_ORPHAN,
+    CLASS_RSV, CLASS_LENGTH, CLASS_OPCODE
+  } frame_class_t;
+
+  state_t            state;
+  frame_class_t      frame_class;
+  logic              xfer_port;
+  logic              sent_start;
+  logic [LANE_W-1:0] frame_lane;
+  logic [31:0]       stall_count;
+
+  // Pending lane records: each is a sequence pair followed by one control word.
+  logic              emit_return_start;     // after the records, go on with the frame start
+  logic [1:0]        emit_phase;
+  logic [63:0]       emit_seq;
+  logic [LANE_W-1:0] emit_lane, second_lane;
+  logic [31:0]       emit_word, second_word;
+  logic [3:0]        emit_ctl, second_ctl;
+  logic              second_valid;
+
+  // DEFRAMER
+  logic        deframer_clear;
+  logic        item_valid, item_pop, item_good;
+  logic [1:0]  item_kind;
+  logic [2:0]  item_bytes;
+  logic [31:0] item_data;
+  logic        header_done, header_checked, header_fin, rsv_error, length_error, extended_length;
+  logic [15:0] frame_length;
+  logic [3:0]  opcode;
+  logic        deframer_ready;
+
+  deframer deframer (
+    .clk_core,
+    .rst_core,
+    .clear           (deframer_clear),
+    .frame_length,
+    .in_data         (xfer_data[xfer_port]),
+    .in_valid        (xfer_valid[xfer_port]),
+    .in_ready        (deframer_ready),
+    .item_valid,
+    .item_pop,
+    .item_kind,
+    .item_bytes,
+    .item_data,
+    .item_good,
+    .header_done,
+    .header_checked,
+    .fin             (header_fin),
+    .opcode,
+    .rsv_error,
+    .length_error,
+    .extended_length
+  );
+
+  assign xfer_ready = xfer_port ? {deframer_ready, 1'b0} : {1'b0, deframer_ready};
+
+  frame_class_t header_class;
+  always_comb begin
+    if (!header_done || length_error)               header_class = CLASS_LENGTH;
+    else if (rsv_error)                             header_class = CLASS_RSV;
+    else if (opcode == 4'd1 || opcode == 4'd2)      header_class = CLASS_NEW;
+    else if (opcode == 4'd0)                        header_class = message_open ? CLASS_CONTINUE : CLASS_ORPHAN;
+    else if (opcode >= 4'd8 && opcode <= 4'd10 && header_fin && !extended_length)
+                                                    header_class = CLASS_CONTROL;
+    else                                            header_class = CLASS_OPCODE;
+  end
+
+  // OUTPUT QUEUE
+  // Two entries with a registered count, so lane ready never reaches the port buffer reads.
+  logic [1:0]              out_count;
+  logic [LANE_W+35:0]      out_slot [2];
+  logic                    out_room, out_pop, push;
+  logic [LANE_W-1:0]       push_lane;
+  logic [35:0]             push_word;
+
+  assign out_room = out_count != 2'd2;
+  assign out_pop  = !rst_core && out_count != 2'd0 && li_ready[out_slot[0][LANE_W+35:36]];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      out_count <= '0;
+    end else begin
+      out_count <= out_count + 2'(push) - 2'(out_pop);
+      if (out_pop) out_slot[0] <= out_slot[1];
+      if (push) begin
+        if (out_count == 2'd0 || (out_count == 2'd1 && out_pop)) out_slot[0] <= {push_lane, push_word};
+        else                                                     out_slot[1] <= {push_lane, push_word};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      li_data[k]  = out_slot[0][35:0];
+      li_valid[k] = !rst_core && out_count != 2'd0 && out_slot[0][LANE_W+35:36] == LANE_W'(k);
+    end
+  end
+
+  // ABORT
+  logic stalled, aborting;
+  assign aborting = (state == HEADER || state == START || state == DATA || state == SKIP)
+                    && in_transfer[xfer_port] && (!port_up[xfer_port] || stalled);
+
+  // LANE WORDS AND ITEM POPS
+  always_comb begin
+    push      = 1'b0;
+    push_lane = frame_lane;
+    push_word = '0;
+    item_pop  = 1'b0;
+
+    unique case (state)
+      HEADER:
+        if (!aborting && item_valid && item_kind == ITEM_HEADER && header_checked
+            && !(header_class == CLASS_NEW || header_class == CLASS_CONTINUE))
+          item_pop = 1'b1;
+
+      START:
+        if (!aborting && out_room) begin
+          push      = 1'b1;
+          push_word = {frame_class == CLASS_NEW ? LI_MSG_START : LI_FRAME_START, 32'd0};
+        end
+
+      DATA:
+        if (!aborting && item_valid) begin
+          if (item_kind == ITEM_END || item_bytes == 3'd0) begin
+            item_pop = 1'b1;
+          end else if (out_room) begin
+            push      = 1'b1;
+            push_word = {4'(item_bytes - 3'd1), item_data};
+            item_pop  = 1'b1;
+          end
+        end
+
+      SKIP:
+        if (!aborting && item_valid) item_pop = 1'b1;
+
+      EMIT:
+        if (out_room) begin
+          push      = 1'b1;
+          push_lane = emit_lane;
+          unique case (emit_phase)
+            2'd0:    push_word = {LI_SEQ_HI, emit_seq[63:32]};
+            2'd1:    push_word = {LI_SEQ_LO, emit_seq[31:0]};
+            default: push_word = {emit_ctl, emit_word};
+          endcase
+        end
+
+      DROP:
+        if (out_room) begin
+          push      = 1'b1;
+          push_word = {LI_FRAME_DROP, 32'd0};
+        end
+
+      default: ;
+    endcase
+  end
+
+  assign take = state == IDLE && |candidate ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
+  assign deframer_clear = |take || aborting;
+  assign abort = aborting ? (xfer_port ? 2'b10 : 2'b01) : 2'b00;
+
+  // COUNTER EVENTS
+  logic [1:0] count_duplicates, count_bad_heads;
+  logic       count_accepted, count_gap, count_control, count_rsv, count_length;
+  logic       count_opcode, count_orphan, count_retry, count_abandon, count_request;
+
+  assign count_duplicates = 2'(drop_duplicate[0]) + 2'(drop_duplicate[1]);
+  assign count_bad_heads  = 2'(drop_bad[0] || short_drop[0]) + 2'(drop_bad[1] || short_drop[1]);
+
+  logic end_item;
+  assign end_item = item_pop && item_kind == ITEM_END;
+
+  // SEQUENCE CONTROL
+  always_ff @(posedge clk_core) begin
+    count_accepted <= 1'b0;
+    count_gap      <= 1'b0;
+    count_control  <= 1'b0;
+    count_rsv      <= 1'b0;
+    count_length   <= 1'b0;
+    count_opcode   <= 1'b0;
+    count_orphan   <= 1'b0;
+    count_retry    <= 1'b0;
+    count_abandon  <= 1'b0;
+    expected_moved <= 1'b0;
+
+    if (rst_core) begin
+      state             <= IDLE;
+      expected_known    <= 1'b0;
+      expected          <= '0;
+      message_open      <= 1'b0;
+      message_lane      <= '0;
+      next_lane         <= '0;
+      start_dropped     <= 1'b0;
+      frame_class       <= CLASS_NEW;
+      frame_length      <= '0;
+      xfer_port         <= 1'b0;
+      sent_start        <= 1'b0;
+      frame_lane        <= '0;
+      stall_count       <= '0;
+      stalled           <= 1'b0;
+      gap_timer         <= '0;
+      gap_timer_done    <= 1'b0;
+      emit_return_start <= 1'b0;
+      emit_phase        <= '0;
+      emit_seq          <= '0;
+      emit_lane         <= '0;
+      emit_ctl          <= '0;
+      emit_word         <= '0;
+      second_valid      <= 1'b0;
+      second_lane       <= '0;
+      second_ctl        <= '0;
+      second_word       <= '0;
+      gap_first         <= '0;
+      gap_end           <= '0;
+      gap_toggle        <= 1'b0;
+    end else begin
+      // Both time-outs are compared a cycle late to keep the 32-bit compares off the decision path.
+      if (in_transfer[xfer_port] && !pb_valid[xfer_port] && state != IDLE) stall_count <= stall_count + 32'd1;
+      else                                                                  stall_count <= '0;
+      stalled        <= stall_count >= stall_timeout;
+      gap_timer_done <= gap_timer >= gap_timeout;
+
+      if (state == IDLE && gap_waiting && !gap_expired) gap_timer <= gap_timer + 32'd1;
+      else                                              gap_timer <= '0;
+
+      unique case (state)
+        IDLE:
+          if (|candidate) begin
+            xfer_port    <= choose_b;
+            frame_length <= head_length[choose_b];
+            sent_start   <= 1'b0;
+            state        <= HEADER;
+            if (!expected_known) begin
+              expected_known <= 1'b1;
+              expected       <= head_seq[choose_b];
+              expected_moved <= 1'b1;
+            end
+          end else if (gap_both || gap_down || gap_expired) begin
+            count_gap         <= 1'b1;
+            count_abandon     <= message_open || start_dropped;
+            gap_toggle        <= !gap_toggle;
+            gap_first         <= expected;
+            gap_end           <= gap_target;
+            expected          <= gap_target;
+            expected_moved    <= 1'b1;
+            emit_seq          <= gap_target;
+            emit_phase        <= '0;
+            emit_return_start <= 1'b0;
+            // A lane keeps a message open after its first frame is dropped, so that message is
+            // abandoned here like any open one and the marker takes the lane after it.
+            if (message_open || start_dropped) begin
+              emit_lane    <= message_open ? message_lane : next_lane;
+              emit_ctl     <= LI_ABANDON;
+              emit_word    <= {28'd0, AB_GAP};
+              second_valid <= 1'b1;
+            end else begin
+              emit_lane    <= next_lane;
+              emit_ctl     <= LI_GAP;
+              emit_word    <= '0;
+              second_valid <= 1'b0;
+            end
+            second_lane   <= next_lane + LANE_W'(start_dropped);
+            second_ctl    <= LI_GAP;
+            second_word   <= '0;
+            message_open  <= 1'b0;
+            start_dropped <= 1'b0;
+            next_lane     <= next_lane + LANE_W'(start_dropped) + 1'b1;
+            state         <= EMIT;
+          end
+
+        HEADER:
+          if (aborting) begin
+            count_retry <= 1'b1;
+            state       <= IDLE;
+          end else if (item_valid && (item_kind == ITEM_END || header_checked)) begin
+            frame_class <= header_class;
+            if (item_kind == ITEM_END) begin
+              state <= SKIP;
+            end else if (header_class == CLASS_NEW) begin
+              frame_lane <= next_lane;
+              // A new message closes the open one before it starts, so no lane waits behind the new frame.
+              if (message_open) begin
+                count_abandon     <= 1'b1;
+                message_open      <= 1'b0;
+                emit_seq          <= expected;
+                emit_lane         <= message_lane;
+                emit_ctl          <= LI_ABANDON;
+                emit_word         <= {28'd0, AB_NEW_MSG};
+                emit_phase        <= '0;
+                emit_return_start <= 1'b1;
+                second_valid      <= 1'b0;
+                state             <= EMIT;
+              end else begin
+                state <= START;
+              end
+            end else if (header_class == CLASS_CONTINUE) begin
+              frame_lane <= message_lane;
+              state      <= START;
+            end else begin
+              state <= SKIP;
+            end
+          end
+
+        START:
+          if (aborting) begin
+            count_retry <= 1'b1;
+            state       <= IDLE;
+          end else if (out_room) begin
+            sent_start <= 1'b1;
+            state      <= DATA;
+          end
+
+        EMIT:
+          if (out_room) begin
+            emit_phase <= emit_phase + 2'd1;
+            if (emit_phase == 2'd2) begin
+              emit_phase <= '0;
+              if (second_valid) begin
+                second_valid <= 1'b0;
+                emit_lane    <= second_lane;
+                emit_ctl     <= second_ctl;
+                emit_word    <= second_word;
+              end else if (emit_return_start) begin
+                emit_return_start <= 1'b0;
+                state             <= START;
+              end else begin
+                state <= IDLE;
+              end
+            end
+          end
+
+        DROP:
+          if (out_room) state <= IDLE;
+
+        default: ;
+      endcase
+
+      // FRAME END
+      if (state == DATA || state == SKIP) begin
+        if (aborting || (end_item && !item_good)) begin
+          count_retry <= 1'b1;
+          state       <= sent_start ? DROP : IDLE;
+          if (sent_start && frame_class == CLASS_NEW) start_dropped <= 1'b1;
+        end else if (end_item) begin
+          count_accepted    <= 1'b1;
+          expected          <= expected + 64'd1;
+          expected_moved    <= 1'b1;
+          emit_seq          <= expected;
+          emit_phase        <= '0;
+          emit_return_start <= 1'b0;
+          second_valid      <= 1'b0;
+          state             <= IDLE;
+
+          unique case (frame_class)
+            CLASS_NEW, CLASS_CONTINUE: begin
+              emit_lane    <= frame_lane;
+              emit_ctl     <= LI_FRAME_END;
+              emit_word    <= {31'd0, header_fin};
+              message_open <= !header_fin;
+              message_lane <= frame_lane;
+              if (frame_class == CLASS_NEW) begin
+                next_lane     <= frame_lane + 1'b1;
+                start_dropped <= 1'b0;
+              end
+              state        <= EMIT;
+            end
+            CLASS_CONTROL: count_control <= 1'b1;
+            CLASS_ORPHAN:  count_orphan  <= 1'b1;
+            default: begin
+              count_rsv     <= frame_class == CLASS_RSV;
+              count_length  <= frame_class == CLASS_LENGTH;
+              count_opcode  <= frame_class == CLASS_OPCODE;
+              count_abandon <= message_open;
+              message_open  <= 1'b0;
+              emit_lane     <= message_lane;
+              emit_ctl      <= LI_ABANDON;
+              unique case (frame_class)
+                CLASS_RSV:    emit_word <= {28'd0, AB_RSV};
+                CLASS_LENGTH: emit_word <= {28'd0, AB_LENGTH};
+                default:      emit_word <= {28'd0, AB_OPCODE};
+              endcase
+              if (message_open) state <= EMIT;
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // SNAPSHOT REQUESTS
+
+  snapshot_requester requester (
+    .clk_core,
+    .rst_core,
+    .stale_map,
+    .port_a_up,
+    .port_b_up,
+    .request_interval,
+    .dst_mac     (req_dst_mac),
+    .src_mac     (req_src_mac),
+    .src_ip      (req_src_ip),
+    .dst_ip      (req_dst_ip),
+    .ports       (req_ports),
+    .gap_first,
+    .gap_end,
+    .rq_a_data,
+    .rq_a_valid,
+    .rq_a_ready,
+    .rq_b_data,
+    .rq_b_valid,
+    .rq_b_ready,
+    .request_sent (count_request)
+  );
+
+  // COUNTERS
+  logic [31:0] accepted, duplicates, gaps, control_frames, rsv_errors, length_errors;
+  logic [31:0] opcode_errors, orphans, bad_heads, retries, abandoned, requests;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      accepted       <= '0;
+      duplicates     <= '0;
+      gaps           <= '0;
+      control_frames <= '0;
+      rsv_errors     <= '0;
+      length_errors  <= '0;
+      opcode_errors  <= '0;
+      orphans        <= '0;
+      bad_heads      <= '0;
+      retries        <= '0;
+      abandoned      <= '0;
+      requests       <= '0;
+    end else begin
+      accepted       <= accepted + 32'(count_accepted);
+      duplicates     <= duplicates + 32'(count_duplicates);
+      gaps           <= gaps + 32'(count_gap);
+      control_frames <= control_frames + 32'(count_control);
+      rsv_errors     <= rsv_errors + 32'(count_rsv);
+      length_errors  <= length_errors + 32'(count_length);
+      opcode_errors  <= opcode_errors + 32'(count_opcode);
+      orphans        <= orphans + 32'(count_orphan);
+      bad_heads      <= bad_heads + 32'(count_bad_heads);
+      retries        <= retries + 32'(count_retry);
+      abandoned      <= abandoned + 32'(count_abandon);
+      requests       <= requests + 32'(count_request);
+    end
+  end
+
+  // REGISTER WINDOW
+  logic       window;
+  logic [7:0] offset;
+  assign window = rg_valid && rg_addr[15:8] == 8'h04;
+  assign offset = rg_addr[7:0];
+
+  always_ff @(posedge clk_core) begin
+    if (por_core) begin
+      gap_timeout      <= 32'd1500;
+      request_interval <= 32'd75000;
+      stall_timeout    <= 32'd150;
+      req_dst_mac      <= '0;
+      req_src_mac      <= '0;
+      req_src_ip       <= '0;
+      req_dst_ip       <= '0;
+      req_ports        <= '0;
+    end else if (window && rg_write) begin
+      unique case (offset)
+        8'h00: gap_timeout         <= rg_wdata;
+        8'h01: request_interval    <= rg_wdata;
+        8'h02: stall_timeout       <= rg_wdata;
+        8'h08: req_dst_mac[47:32]  <= rg_wdata[15:0];
+        8'h09: req_dst_mac[31:0]   <= rg_wdata;
+        8'h0A: req_src_mac[47:32]  <= rg_wdata[15:0];
+        8'h0B: req_src_mac[31:0]   <= rg_wdata;
+        8'h0C: req_src_ip          <= rg_wdata;
+        8'h0D: req_dst_ip          <= rg_wdata;
+        8'h0E: req_ports           <= rg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  logic        read_hit;
+  logic [31:0] read_data;
+  always_comb begin
+    read_hit  = 1'b1;
+    read_data = '0;
+    unique case (offset)
+      8'h00: read_data = gap_timeout;
+      8'h01: read_data = request_interval;
+      8'h02: read_data = stall_timeout;
+      8'h04: read_data = expected[63:32];
+      8'h05: read_data = expected[31:0];
+      8'h06: read_data = {31'd0, expected_known};
+      8'h08: read_data = {16'd0, req_dst_mac[47:32]};
+      8'h09: read_data = req_dst_mac[31:0];
+      8'h0A: read_data = {16'd0, req_src_mac[47:32]};
+      8'h0B: read_data = req_src_mac[31:0];
+      8'h0C: read_data = req_src_ip;
+      8'h0D: read_data = req_dst_ip;
+      8'h0E: read_data = req_ports;
+      8'h10: read_data = accepted;
+      8'h11: read_data = duplicates;
+      8'h12: read_data = gaps;
+      8'h13: read_data = control_frames;
+      8'h14: read_data = rsv_errors;
+      8'h15: read_data = length_errors;
+      8'h16: read_data = opcode_errors;
+      8'h17: read_data = orphans;
+      8'h18: read_data = bad_heads;
+      8'h19: read_data = retries;
+      8'h1A: read_data = abandoned;
+      8'h1B: read_data = requests;
+      8'h20: read_data = gap_first[63:32];
+      8'h21: read_data = gap_first[31:0];
+      8'h22: read_data = gap_end[63:32];
+      8'h23: read_data = gap_end[31:0];
+      default: read_hit = 1'b0;
+    endcase
+  end
+
+  // Undefined offsets are left unanswered so the bus reports no such address.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      rg_ack   <= 1'b0;
+      rg_rdata <= '0;
+    end else begin
+      rg_ack   <= window && read_hit;
+      rg_rdata <= window && read_hit && !rg_write ? read_data : '0;
+    end
+  end
+
+endmodule

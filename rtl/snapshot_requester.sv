@@ -1,0 +1,182 @@
+// Snapshot request frames, sent on the feed ports while any symbol is stale.
+module snapshot_requester
+  import fh_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  input  logic [NUM_SYMBOLS-1:0] stale_map,
+  input  logic        port_a_up,
+  input  logic        port_b_up,
+
+  input  logic [31:0] request_interval,
+  input  logic [47:0] dst_mac,
+  input  logic [47:0] src_mac,
+  input  logic [31:0] src_ip,
+  input  logic [31:0] dst_ip,
+  input  logic [31:0] ports,                 // source port in 31:16, destination in 15:0
+  input  logic [63:0] gap_first,
+  input  logic [63:0] gap_end,
+
+  output logic [35:0] rq_a_data,
+  output logic        rq_a_valid,
+  input  logic        rq_a_ready,
+  output logic [35:0] rq_b_data,
+  output logic        rq_b_valid,
+  input  logic        rq_b_ready,
+
+  output logic        request_sent
+);
+
+  localparam logic [15:0] IP_TOTAL_LENGTH = 16'd116;   // 20 + 8 + 88
+  localparam logic [15:0] UDP_LENGTH      = 16'd96;
+  localparam logic [15:0] MAGIC           = 16'h4652;
+  localparam int          LAST_WORD       = 32;        // 130 bytes, two in the last word
+
+  typedef enum logic [1:0] {IDLE, COUNT, SEND} state_t;
+
+  state_t                  state;
+  logic [31:0]             timer;
+  logic                    port;                       // 1 for B
+  logic [NUM_SYMBOLS-1:0]  map;
+  logic [3:0]              count_step;
+  logic [9:0]              stale_count;
+  logic [31:0]             number;
+  logic [63:0]             first, after;
+  logic [15:0]             checksum;
+  logic [5:0]              word_index;
+
+  // START CONDITION
+  logic any_up, due, start;
+  assign any_up = port_a_up || port_b_up;
+  assign start  = state == IDLE && due && any_up && |stale_map;
+
+  // HEADER CHECKSUM
+  // The sum starts from the constant header words (0x4500, 116, 0x4000, 0x4011) and takes one
+  // variable word per count step.
+  localparam logic [19:0] CONSTANT_SUM = 20'h0C585;
+
+  logic [19:0] header_sum;
+  logic [15:0] sum_operand;
+  always_comb begin
+    unique case (count_step)
+      4'd0:    sum_operand = number[15:0];
+      4'd1:    sum_operand = src_ip[31:16];
+      4'd2:    sum_operand = src_ip[15:0];
+      4'd3:    sum_operand = dst_ip[31:16];
+      4'd4:    sum_operand = dst_ip[15:0];
+      default: sum_operand = '0;
+    endcase
+  end
+
+  // STALE COUNT
+  logic [5:0] word_ones;
+  always_comb begin
+    word_ones = '0;
+    for (int i = 0; i < 32; i++) word_ones = word_ones + 6'(map[i]);
+  end
+
+  // FRAME WORDS
+  logic [31:0] word;
+  always_comb begin
+    unique case (word_index)
+      6'd0:    word = dst_mac[47:16];
+      6'd1:    word = {dst_mac[15:0], src_mac[47:32]};
+      6'd2:    word = src_mac[31:0];
+      6'd3:    word = 32'h0800_4500;
+      6'd4:    word = {IP_TOTAL_LENGTH, number[15:0]};
+      6'd5:    word = 32'h4000_4011;
+      6'd6:    word = {checksum, src_ip[31:16]};
+      6'd7:    word = {src_ip[15:0], dst_ip[31:16]};
+      6'd8:    word = {dst_ip[15:0], ports[31:16]};
+      6'd9:    word = {ports[15:0], UDP_LENGTH};
+      6'd10:   word = {16'd0, MAGIC};
+      6'd11:   word = {6'd0, stale_count, number[31:16]};
+      6'd12:   word = {number[15:0], first[63:48]};
+      6'd13:   word = first[47:16];
+      6'd14:   word = {first[15:0], after[63:48]};
+      6'd15:   word = after[47:16];
+      6'd16:   word = {after[15:0], map[7:0], map[15:8]};
+      6'd32:   word = {map[23:16], map[31:24], 16'd0};
+      default: word = {map[23:16], map[31:24], map[39:32], map[47:40]};
+    endcase
+  end
+
+  logic last, ready, advance;
+  assign last    = word_index == 6'(LAST_WORD);
+  assign ready   = port ? rq_b_ready : rq_a_ready;
+  assign advance = !rst_core && state == SEND && ready;
+
+  logic [35:0] frame_word;
+  assign frame_word = {word_index == 6'd0, last, last ? 2'd1 : 2'd3, word};
+
+  assign rq_a_data  = frame_word;
+  assign rq_b_data  = frame_word;
+  assign rq_a_valid = !rst_core && state == SEND && !port;
+  assign rq_b_valid = !rst_core && state == SEND && port;
+
+  // SEQUENCING
+  always_ff @(posedge clk_core) begin
+    request_sent <= 1'b0;
+    if (rst_core) begin
+      state       <= IDLE;
+      timer       <= '1;
+      due         <= 1'b1;
+      port        <= 1'b1;
+      count_step  <= '0;
+      stale_count <= '0;
+      number      <= '0;
+      first       <= '0;
+      after       <= '0;
+      checksum    <= '0;
+      header_sum  <= '0;
+      word_index  <= '0;
+    end else begin
+      if (timer != '1) timer <= timer + 32'd1;
+      due <= timer >= request_interval;
+
+      unique case (state)
+        IDLE:
+          if (start) begin
+            timer       <= '0;
+            map         <= stale_map;
+            number      <= number + 32'd1;
+            first       <= gap_first;
+            after       <= gap_end;
+            stale_count <= '0;
+            count_step  <= '0;
+            header_sum  <= CONSTANT_SUM;
+            port        <= port_a_up && port_b_up ? !port : port_b_up;
+            state       <= COUNT;
+          end
+
+        // The map only ever rotates by one word, so a full count leaves it where it started.
+        COUNT: begin
+          map         <= {map[31:0], map[NUM_SYMBOLS-1:32]};
+          stale_count <= stale_count + 10'(word_ones);
+          count_step  <= count_step + 4'd1;
+          if (count_step <= 4'd4)      header_sum <= header_sum + 20'(sum_operand);
+          else if (count_step == 4'd5) header_sum <= 20'(header_sum[15:0]) + 20'(header_sum[19:16]);
+          else if (count_step == 4'd6) checksum   <= ~(header_sum[15:0] + 16'(header_sum[16]));
+          if (count_step == 4'd15) begin
+            word_index <= '0;
+            state      <= SEND;
+          end
+        end
+
+        SEND:
+          if (advance) begin
+            word_index <= word_index + 6'd1;
+            if (word_index > 6'd16 && !last) map <= {map[31:0], map[NUM_SYMBOLS-1:32]};
+            if (last) begin
+              request_sent <= 1'b1;
+              state        <= IDLE;
+            end
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

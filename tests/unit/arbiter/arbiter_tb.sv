@@ -1,0 +1,921 @@
+// Unit testbench for the sequence arbiter, deframer and snapshot requester.
+`timescale 1ns / 1ps
+
+module arbiter_tb;
+  import fh_pkg::*;
+
+  typedef logic [7:0] bytes_t[$];
+
+  localparam int STATUS_GOOD    = 0;
+  localparam int STATUS_FCS     = 1;
+  localparam int STATUS_ABORTED = 2;
+
+  // REGISTER OFFSETS
+  localparam logic [7:0] R_GAP_TIMEOUT      = 8'h00;
+  localparam logic [7:0] R_REQUEST_INTERVAL = 8'h01;
+  localparam logic [7:0] R_STALL_TIMEOUT    = 8'h02;
+  localparam logic [7:0] R_EXPECTED_HI      = 8'h04;
+  localparam logic [7:0] R_EXPECTED_LO      = 8'h05;
+  localparam logic [7:0] R_STATE            = 8'h06;
+  localparam logic [7:0] R_REQ_DST_MAC_HI   = 8'h08;
+  localparam logic [7:0] R_REQ_DST_MAC_LO   = 8'h09;
+  localparam logic [7:0] R_REQ_SRC_MAC_HI   = 8'h0A;
+  localparam logic [7:0] R_REQ_SRC_MAC_LO   = 8'h0B;
+  localparam logic [7:0] R_REQ_SRC_IP       = 8'h0C;
+  localparam logic [7:0] R_REQ_DST_IP       = 8'h0D;
+  localparam logic [7:0] R_REQ_PORTS        = 8'h0E;
+  localparam logic [7:0] R_ACCEPTED         = 8'h10;
+  localparam logic [7:0] R_DUPLICATES       = 8'h11;
+  localparam logic [7:0] R_GAPS             = 8'h12;
+  localparam logic [7:0] R_CONTROL_FRAMES   = 8'h13;
+  localparam logic [7:0] R_RSV_ERRORS       = 8'h14;
+  localparam logic [7:0] R_LENGTH_ERRORS    = 8'h15;
+  localparam logic [7:0] R_OPCODE_ERRORS    = 8'h16;
+  localparam logic [7:0] R_ORPHANS          = 8'h17;
+  localparam logic [7:0] R_BAD_HEADS        = 8'h18;
+  localparam logic [7:0] R_RETRIES          = 8'h19;
+  localparam logic [7:0] R_ABANDONED        = 8'h1A;
+  localparam logic [7:0] R_REQUESTS         = 8'h1B;
+  localparam logic [7:0] R_GAP_FIRST_LO     = 8'h21;
+  localparam logic [7:0] R_GAP_END_LO       = 8'h23;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  always #5 clk = !clk;
+
+  logic rst_core = 1'b1;
+  logic por_core = 1'b1;
+
+  logic [1:0][35:0] pb_data = '0;
+  logic [1:0]       pb_valid = '0, pb_ready, status_valid = '0, status_good = '0, status_pop;
+  logic [1:0]       port_up = 2'b11;
+
+  logic [NUM_LANES-1:0][35:0] li_data;
+  logic [NUM_LANES-1:0]       li_valid;
+  logic [NUM_LANES-1:0]       li_ready = '0;
+
+  logic [1:0][35:0] rq_data;
+  logic [1:0]       rq_valid;
+  logic [1:0]       rq_ready = '0;
+
+  logic [NUM_SYMBOLS-1:0] stale_map = '0;
+
+  logic        rg_valid = 1'b0, rg_write = 1'b0, rg_ack;
+  logic [15:0] rg_addr = '0;
+  logic [31:0] rg_wdata = '0, rg_rdata;
+  logic        gap_toggle;
+
+  arbiter dut (
+    .clk_core          (clk),
+    .rst_core,
+    .por_core,
+    .pb_a_data         (pb_data[0]),
+    .pb_a_valid        (pb_valid[0]),
+    .pb_a_ready        (pb_ready[0]),
+    .pb_a_status_valid (status_valid[0]),
+    .pb_a_status_good  (status_good[0]),
+    .pb_a_status_pop   (status_pop[0]),
+    .port_a_up         (port_up[0]),
+    .pb_b_data         (pb_data[1]),
+    .pb_b_valid        (pb_valid[1]),
+    .pb_b_ready        (pb_ready[1]),
+    .pb_b_status_valid (status_valid[1]),
+    .pb_b_status_good  (status_good[1]),
+    .pb_b_status_pop   (status_pop[1]),
+    .port_b_up         (port_up[1]),
+    .li_data,
+    .li_valid,
+    .li_ready,
+    .rq_a_data         (rq_data[0]),
+    .rq_a_valid        (rq_valid[0]),
+    .rq_a_ready        (rq_ready[0]),
+    .rq_b_data         (rq_data[1]),
+    .rq_b_valid        (rq_valid[1]),
+    .rq_b_ready        (rq_ready[1]),
+    .stale_map,
+    .rg_valid,
+    .rg_write,
+    .rg_addr,
+    .rg_wdata,
+    .rg_ack,
+    .rg_rdata,
+    .gap_toggle
+  );
+
+  // BOOKKEEPING
+  int cycle = 0;
+  int passes = 0;
+  int failures = 0;
+  int ready_percent = 70;
+  int request_ready_percent = 60;
+  string case_name = "";
+
+  logic [35:0] port_words  [2][$];
+  int          port_times  [2][$];
+  bit          status_bits [2][$];
+  int          status_times[2][$];
+  int          port_free   [2];
+
+  logic [36:0] lane_got    [NUM_LANES][$];
+  logic [36:0] lane_expect [NUM_LANES][$];
+  int          lane_start  [NUM_LANES];
+  int          gap_cycle;
+  int          last_lane_cycle;
+  int          protocol_errors;
+
+  bytes_t      request_frames [2][$];
+  bytes_t      request_partial[2];
+  int          request_order[$];
+
+  task automatic pass_fail(bit ok, string what);
+    if (ok) passes++;
+    else begin
+      failures++;
+      $display("FAIL %s: %s", case_name, what);
+    end
+  endtask
+
+  // LANE RECORDING
+  // A drop removes the rolled-back frame, start word included, and leaves a drop token.
+  function automatic void record_lane(int k, logic [35:0] w);
+    logic [3:0] ctl;
+    ctl = w[35:32];
+    last_lane_cycle = cycle;
+    if (ctl <= 4'd3) begin
+      for (int i = 0; i <= int'(ctl); i++) lane_got[k].push_back({1'b1, 28'd0, w[31-8*i -: 8]});
+    end else if (ctl == LI_MSG_START || ctl == LI_FRAME_START) begin
+      if (lane_start[k] >= 0) protocol_errors++;
+      lane_start[k] = lane_got[k].size();
+      lane_got[k].push_back({1'b0, w});
+    end else if (ctl == LI_FRAME_DROP) begin
+      if (lane_start[k] < 0) protocol_errors++;
+      while (lane_got[k].size() > lane_start[k]) void'(lane_got[k].pop_back());
+      lane_start[k] = -1;
+      lane_got[k].push_back({1'b0, w});
+    end else begin
+      if (ctl == LI_FRAME_END || ctl == LI_ABANDON || ctl == LI_GAP) lane_start[k] = -1;
+      if (ctl == LI_GAP) gap_cycle = cycle;
+      lane_got[k].push_back({1'b0, w});
+    end
+  endfunction
+
+  // PORT BUFFER AND LANE MODELS
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (status_pop[p] && !(pb_valid[p] && pb_ready[p] && pb_data[p][35:34] == PB_END)) protocol_errors++;
+      if (pb_valid[p] && pb_ready[p]) begin
+        if ((pb_data[p][35:34] == PB_END) != status_pop[p]) protocol_errors++;
+        void'(port_words[p].pop_front());
+        void'(port_times[p].pop_front());
+      end
+      if (status_pop[p]) begin
+        if (!status_valid[p]) protocol_errors++;
+        else begin
+          void'(status_bits[p].pop_front());
+          void'(status_times[p].pop_front());
+        end
+      end
+    end
+
+    for (int k = 0; k < NUM_LANES; k++)
+      if (li_valid[k] && li_ready[k]) record_lane(k, li_data[k]);
+
+    for (int p = 0; p < 2; p++) begin
+      if (rq_valid[p] && rq_ready[p]) begin
+        int count;
+        count = int'(rq_data[p][33:32]) + 1;
+        if (rq_data[p][35]) request_partial[p] = {};
+        for (int i = 0; i < count; i++) request_partial[p].push_back(rq_data[p][31-8*i -: 8]);
+        if (rq_data[p][34]) begin
+          request_frames[p].push_back(request_partial[p]);
+          request_order.push_back(p);
+        end
+      end
+    end
+
+    cycle++;
+
+    for (int k = 0; k < NUM_LANES; k++) li_ready[k] <= $urandom_range(99) < ready_percent;
+    for (int p = 0; p < 2; p++) begin
+      rq_ready[p]     <= $urandom_range(99) < request_ready_percent;
+      pb_valid[p]     <= port_words[p].size() != 0 && port_times[p][0] <= cycle;
+      pb_data[p]      <= port_words[p].size() != 0 ? port_words[p][0] : '0;
+      status_valid[p] <= status_times[p].size() != 0 && status_times[p][0] <= cycle;
+      status_good[p]  <= status_bits[p].size() != 0 ? status_bits[p][0] : 1'b0;
+    end
+  end
+
+  // FRAME BUILDING
+  function automatic bytes_t text(string s);
+    bytes_t b;
+    for (int i = 0; i < s.len(); i++) b.push_back(s[i]);
+    return b;
+  endfunction
+
+  function automatic bytes_t filler(int n, int seed);
+    bytes_t b;
+    for (int i = 0; i < n; i++) b.push_back(8'(8'h20 + (i * 7 + seed) % 90));
+    return b;
+  endfunction
+
+  // form: 0 shortest length field, 1 16-bit, 2 64-bit
+  function automatic bytes_t datagram(logic [63:0] seq, int opcode, bit fin, bytes_t payload,
+                                      bit masked = 0, logic [31:0] key = 32'h0,
+                                      int rsv = 0, int form = 0, int length_delta = 0);
+    bytes_t b;
+    logic [63:0] declared;
+    declared = 64'(payload.size() + length_delta);
+    for (int i = 7; i >= 0; i--) b.push_back(seq[8*i +: 8]);
+    b.push_back({fin, 3'(rsv), 4'(opcode)});
+    if (form == 0 && declared < 126) begin
+      b.push_back({masked, declared[6:0]});
+    end else if (form == 2) begin
+      b.push_back({masked, 7'd127});
+      for (int i = 7; i >= 0; i--) b.push_back(declared[8*i +: 8]);
+    end else begin
+      b.push_back({masked, 7'd126});
+      b.push_back(declared[15:8]);
+      b.push_back(declared[7:0]);
+    end
+    if (masked) for (int i = 0; i < 4; i++) b.push_back(key[31-8*i -: 8]);
+    for (int j = 0; j < payload.size(); j++)
+      b.push_back(payload[j] ^ (masked ? key[31-8*(j%4) -: 8] : 8'h00));
+    return b;
+  endfunction
+
+  // Words are released from cycle `at` on, one every `pace` cycles, with an optional pause.
+  function automatic int put(int p, bytes_t d, int at = 0, int pace = 1, int status = STATUS_GOOD,
+                             int pause_word = -1, int pause = 0, int keep_words = -1);
+    int t, n, words;
+    t = at > port_free[p] ? at : port_free[p];
+    n = d.size();
+    words = (n + 3) / 4;
+    if (keep_words >= 0 && keep_words < words) words = keep_words;
+    port_words[p].push_back({PB_START, 2'd0, 16'd0, 16'(n)});
+    port_times[p].push_back(t);
+    for (int w = 0; w < words; w++) begin
+      logic [31:0] data;
+      int count;
+      t += pace;
+      if (w == pause_word) t += pause;
+      count = n - 4 * w > 4 ? 4 : n - 4 * w;
+      data = '0;
+      for (int i = 0; i < count; i++) data[31-8*i -: 8] = d[4*w+i];
+      port_words[p].push_back({PB_DATA, 2'(count - 1), data});
+      port_times[p].push_back(t);
+    end
+    t += pace;
+    port_words[p].push_back({PB_END, 2'd0, status == STATUS_GOOD ? 32'h1 :
+                                          status == STATUS_FCS  ? 32'h2 : 32'h8});
+    port_times[p].push_back(t);
+    status_bits[p].push_back(status == STATUS_GOOD);
+    status_times[p].push_back(t);
+    port_free[p] = t + 1;
+    return t;
+  endfunction
+
+  // EXPECTED LANE STREAMS
+  function automatic void expect_word(int k, logic [3:0] ctl, logic [31:0] data);
+    lane_expect[k].push_back({1'b0, ctl, data});
+  endfunction
+
+  function automatic void expect_seq(int k, logic [63:0] seq);
+    expect_word(k, LI_SEQ_HI, seq[63:32]);
+    expect_word(k, LI_SEQ_LO, seq[31:0]);
+  endfunction
+
+  function automatic void expect_frame(int k, bit first, bytes_t payload, logic [63:0] seq, bit fin);
+    expect_word(k, first ? LI_MSG_START : LI_FRAME_START, 32'd0);
+    foreach (payload[i]) lane_expect[k].push_back({1'b1, 28'd0, payload[i]});
+    expect_seq(k, seq);
+    expect_word(k, LI_FRAME_END, {31'd0, fin});
+  endfunction
+
+  function automatic void expect_drop(int k);
+    expect_word(k, LI_FRAME_DROP, 32'd0);
+  endfunction
+
+  function automatic void expect_abandon(int k, logic [63:0] seq, logic [3:0] cause);
+    expect_seq(k, seq);
+    expect_word(k, LI_ABANDON, {28'd0, cause});
+  endfunction
+
+  function automatic void expect_gap(int k, logic [63:0] seq);
+    expect_seq(k, seq);
+    expect_word(k, LI_GAP, 32'd0);
+  endfunction
+
+  function automatic string token_text(logic [36:0] t);
+    if (t[36]) return $sformatf("byte %02h", t[7:0]);
+    return $sformatf("ctl %h data %08h", t[35:32], t[31:0]);
+  endfunction
+
+  task automatic check_lanes();
+    for (int k = 0; k < NUM_LANES; k++) begin
+      bit ok;
+      string why;
+      ok = lane_got[k].size() == lane_expect[k].size();
+      why = $sformatf("lane %0d has %0d tokens, expected %0d", k, lane_got[k].size(), lane_expect[k].size());
+      for (int i = 0; i < lane_got[k].size() && i < lane_expect[k].size(); i++)
+        if (lane_got[k][i] !== lane_expect[k][i]) begin
+          why = $sformatf("lane %0d token %0d is %s, expected %s", k, i,
+                          token_text(lane_got[k][i]), token_text(lane_expect[k][i]));
+          ok = 1'b0;
+          break;
+        end
+      pass_fail(ok, why);
+    end
+    pass_fail(protocol_errors == 0, $sformatf("%0d handshake or lane protocol errors", protocol_errors));
+  endtask
+
+  // REGISTER ACCESS
+  task automatic register_access(bit write, logic [7:0] offset, logic [31:0] wdata, output logic [31:0] rdata,
+                                 output bit acked);
+    @(negedge clk);
+    rg_valid = 1'b1;
+    rg_write = write;
+    rg_addr  = {8'h04, offset};
+    rg_wdata = wdata;
+    @(negedge clk);
+    rg_valid = 1'b0;
+    acked = 1'b0;
+    rdata = '0;
+    for (int i = 0; i < 64 && !acked; i++) begin
+      if (rg_ack) begin
+        acked = 1'b1;
+        rdata = rg_rdata;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] offset, logic [31:0] value);
+    logic [31:0] unused;
+    bit acked;
+    register_access(1'b1, offset, value, unused, acked);
+    pass_fail(acked, $sformatf("write to offset %02h not acknowledged", offset));
+  endtask
+
+  task automatic check_register(logic [7:0] offset, logic [31:0] expected, string name);
+    logic [31:0] value;
+    bit acked;
+    register_access(1'b0, offset, 32'd0, value, acked);
+    pass_fail(acked && value == expected,
+              $sformatf("%s reads %0d (ack %0d), expected %0d", name, value, acked, expected));
+  endtask
+
+  // CASE CONTROL
+  task automatic clear_lanes();
+    for (int k = 0; k < NUM_LANES; k++) begin
+      lane_got[k]    = {};
+      lane_expect[k] = {};
+      lane_start[k]  = -1;
+    end
+    protocol_errors = 0;
+    gap_cycle = -1;
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst_core = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_core = 1'b0;
+    clear_lanes();
+  endtask
+
+  task automatic begin_case(string name);
+    case_name = name;
+    port_up = 2'b11;
+    core_reset();
+    write_register(R_GAP_TIMEOUT, 32'd1500);
+    write_register(R_STALL_TIMEOUT, 32'd150);
+  endtask
+
+  task automatic wait_quiet();
+    int start;
+    start = cycle;
+    while (port_words[0].size() != 0 || port_words[1].size() != 0 || cycle - last_lane_cycle < 200) begin
+      @(negedge clk);
+      if (cycle - start > 50000) begin
+        pass_fail(1'b0, "traffic never drained");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int now();
+    return cycle + 4;
+  endfunction
+
+  // SCENARIOS
+  task automatic case_duplicates(bit b_first);
+    int t;
+    bytes_t m[4];
+    begin_case(b_first ? "duplicates, B first" : "duplicates, A first");
+    t = now();
+    for (int i = 0; i < 4; i++) begin
+      m[i] = text($sformatf("{\"s\":\"BTC%0d\",\"b\":[[\"1.5\",\"2\"]]}", i));
+      void'(put(b_first ? 1 : 0, datagram(64'd100 + 64'(i), 1, 1'b1, m[i]), t + 20 * i));
+      void'(put(b_first ? 0 : 1, datagram(64'd100 + 64'(i), 1, 1'b1, m[i]), t + 45 + 20 * i, 2));
+      expect_frame(i, 1'b1, m[i], 64'd100 + 64'(i), 1'b1);
+    end
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 4, "ACCEPTED");
+    check_register(R_DUPLICATES, 4, "DUPLICATES");
+    check_register(R_EXPECTED_LO, 104, "EXPECTED_LO");
+    check_register(R_STATE, 1, "STATE");
+  endtask
+
+  task automatic case_bad_copy();
+    int t;
+    bytes_t m0, m1;
+    begin_case("bad FCS copy in transfer, good copy waiting");
+    m0 = text("{\"s\":\"ETH\",\"a\":[[\"2000\",\"1\"]]}");
+    m1 = filler(60, 3);
+    t = now();
+    void'(put(0, datagram(64'd200, 1, 1'b1, m0), t));
+    void'(put(0, datagram(64'd201, 1, 1'b1, m1), t + 40, 3, STATUS_FCS));
+    void'(put(1, datagram(64'd201, 1, 1'b1, m1), t + 50));
+    expect_frame(0, 1'b1, m0, 64'd200, 1'b1);
+    expect_drop(1);
+    expect_frame(1, 1'b1, m1, 64'd201, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+  endtask
+
+  task automatic case_corrupted_sequence();
+    int t;
+    bytes_t m[3];
+    begin_case("corrupted sequence number with bad status");
+    write_register(R_GAP_TIMEOUT, 32'd100);
+    for (int i = 0; i < 3; i++) m[i] = filler(20 + i, i);
+    t = now();
+    void'(put(0, datagram(64'd5000, 1, 1'b1, m[0]), t, 1, STATUS_FCS));
+    void'(put(1, datagram(64'd299, 1, 1'b1, m[0]), t + 30));
+    void'(put(0, datagram((64'd1 << 40) + 64'd300, 1, 1'b1, m[1]), t + 80, 1, STATUS_FCS));
+    void'(put(1, datagram(64'd300, 1, 1'b1, m[1]), t + 400));
+    void'(put(0, datagram(64'd301, 1, 1'b1, m[2]), t + 600));
+    void'(put(1, datagram(64'd301, 1, 1'b1, m[2]), t + 620));
+    expect_frame(0, 1'b1, m[0], 64'd299, 1'b1);
+    expect_frame(1, 1'b1, m[1], 64'd300, 1'b1);
+    expect_frame(2, 1'b1, m[2], 64'd301, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_BAD_HEADS, 2, "BAD_HEADS");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_EXPECTED_HI, 0, "EXPECTED_HI");
+    check_register(R_EXPECTED_LO, 302, "EXPECTED_LO");
+  endtask
+
+  task automatic case_port_lost();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("port lost mid-frame");
+    m0 = filler(12, 1);
+    m1 = filler(100, 2);
+    m2 = filler(30, 3);
+    t = now();
+    void'(put(0, datagram(64'd400, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd400, 1, 1'b1, m0), t + 5));
+    void'(put(0, datagram(64'd401, 1, 1'b1, m1), t + 60, 2, STATUS_ABORTED, -1, 0, 20));
+    void'(put(1, datagram(64'd401, 1, 1'b1, m1), t + 160));
+    void'(put(0, datagram(64'd402, 1, 1'b1, m2), t + 400));
+    void'(put(1, datagram(64'd402, 1, 1'b1, m2), t + 410));
+    expect_frame(0, 1'b1, m0, 64'd400, 1'b1);
+    expect_drop(1);
+    expect_frame(1, 1'b1, m1, 64'd401, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd402, 1'b1);
+    while (cycle < t + 90) @(negedge clk);
+    port_up[0] = 1'b0;
+    while (cycle < t + 300) @(negedge clk);
+    port_up[0] = 1'b1;
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 2, "DUPLICATES");
+    check_register(R_GAPS, 0, "GAPS");
+  endtask
+
+  task automatic case_stall();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("stall mid-frame");
+    write_register(R_STALL_TIMEOUT, 32'd40);
+    m0 = filler(8, 4);
+    m1 = filler(64, 5);
+    m2 = filler(16, 6);
+    t = now();
+    void'(put(0, datagram(64'd450, 1, 1'b1, m0), t));
+    void'(put(0, datagram(64'd451, 1, 1'b1, m1), t + 30, 1, STATUS_GOOD, 6, 120));
+    void'(put(1, datagram(64'd451, 1, 1'b1, m1), t + 50));
+    void'(put(0, datagram(64'd452, 1, 1'b1, m2), t + 300));
+    void'(put(1, datagram(64'd452, 1, 1'b1, m2), t + 300));
+    expect_frame(0, 1'b1, m0, 64'd450, 1'b1);
+    expect_drop(1);
+    expect_frame(1, 1'b1, m1, 64'd451, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd452, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+  endtask
+
+  task automatic case_gap_both();
+    int t;
+    bytes_t m[5];
+    begin_case("gap on both feeds");
+    for (int i = 0; i < 5; i++) m[i] = filler(10 + 3 * i, 10 + i);
+    t = now();
+    void'(put(0, datagram(64'd499, 1, 1'b1, m[0]), t));
+    void'(put(1, datagram(64'd499, 1, 1'b1, m[0]), t + 3));
+    void'(put(0, datagram(64'd502, 1, 1'b1, m[2]), t + 60));
+    void'(put(0, datagram(64'd503, 1, 1'b1, m[3]), t + 90));
+    void'(put(1, datagram(64'd501, 1, 1'b1, m[1]), t + 80));
+    void'(put(1, datagram(64'd502, 1, 1'b1, m[2]), t + 100));
+    void'(put(1, datagram(64'd503, 1, 1'b1, m[3]), t + 120));
+    expect_frame(0, 1'b1, m[0], 64'd499, 1'b1);
+    expect_gap(1, 64'd501);
+    expect_frame(2, 1'b1, m[1], 64'd501, 1'b1);
+    expect_frame(3, 1'b1, m[2], 64'd502, 1'b1);
+    expect_frame(0, 1'b1, m[3], 64'd503, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 500, "GAP_FIRST_LO");
+    check_register(R_GAP_END_LO, 501, "GAP_END_LO");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+    check_register(R_ACCEPTED, 4, "ACCEPTED");
+  endtask
+
+  task automatic case_dropped_start_gap();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("first frame of a message dropped, then a gap");
+    m0 = filler(10, 70);
+    m1 = filler(40, 71);
+    m2 = filler(12, 72);
+    port_up[1] = 1'b0;
+    t = now();
+    void'(put(0, datagram(64'd650, 1, 1'b1, m0), t));
+    void'(put(0, datagram(64'd651, 1, 1'b0, m1), t + 30, 2, STATUS_FCS));
+    void'(put(0, datagram(64'd652, 1, 1'b1, m2), t + 150));
+    expect_frame(0, 1'b1, m0, 64'd650, 1'b1);
+    expect_drop(1);
+    expect_abandon(1, 64'd652, AB_GAP);
+    expect_gap(2, 64'd652);
+    expect_frame(3, 1'b1, m2, 64'd652, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 651, "GAP_FIRST_LO");
+  endtask
+
+  task automatic case_gap_timeout();
+    int t, ready_at;
+    bytes_t m0, m2;
+    begin_case("gap by time-out, port B silent");
+    write_register(R_GAP_TIMEOUT, 32'd200);
+    m0 = filler(10, 20);
+    m2 = filler(14, 22);
+    t = now();
+    void'(put(0, datagram(64'd600, 1, 1'b1, m0), t));
+    ready_at = put(0, datagram(64'd602, 1, 1'b1, m2), t + 40);
+    expect_frame(0, 1'b1, m0, 64'd600, 1'b1);
+    expect_gap(1, 64'd602);
+    expect_frame(2, 1'b1, m2, 64'd602, 1'b1);
+    wait_quiet();
+    check_lanes();
+    pass_fail(gap_cycle - ready_at >= 200 && gap_cycle - ready_at < 240,
+              $sformatf("gap marker %0d cycles after the later head was complete", gap_cycle - ready_at));
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 601, "GAP_FIRST_LO");
+    check_register(R_GAP_END_LO, 602, "GAP_END_LO");
+  endtask
+
+  task automatic case_fragment_gap();
+    int t;
+    bytes_t m0, m1, m3;
+    begin_case("fragmented message with a gap inside");
+    m0 = text("{\"s\":\"SOL\",\"b\":[[\"21.5\",");
+    m1 = text("\"3\"],[\"21.4\",");
+    m3 = text("{\"s\":\"XRP\"}");
+    t = now();
+    for (int p = 0; p < 2; p++) begin
+      void'(put(p, datagram(64'd700, 1, 1'b0, m0), t + 5 * p));
+      void'(put(p, datagram(64'd701, 0, 1'b0, m1), t + 30 + 5 * p));
+      void'(put(p, datagram(64'd703, 1, 1'b1, m3), t + 60 + 5 * p));
+    end
+    expect_frame(0, 1'b1, m0, 64'd700, 1'b0);
+    expect_frame(0, 1'b0, m1, 64'd701, 1'b0);
+    expect_abandon(0, 64'd703, AB_GAP);
+    expect_gap(1, 64'd703);
+    expect_frame(2, 1'b1, m3, 64'd703, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+  endtask
+
+  task automatic case_control_frames();
+    int t;
+    bytes_t m800, m802, m804, m806, m807, m808;
+    begin_case("control frames between fragments, orphan, new message while open");
+    m800 = text("{\"s\":\"ADA\",");
+    m802 = text("\"b\":[[\"0.45\",\"100\"]]");
+    m804 = text("}");
+    m806 = text("\"x\":1}");
+    m807 = text("{\"s\":\"DOT\",\"a\":[");
+    m808 = text("{\"s\":\"DOT\"}");
+    t = now();
+    void'(put(0, datagram(64'd800, 1, 1'b0, m800), t));
+    void'(put(0, datagram(64'd801, 9, 1'b1, text("hb")), t));
+    void'(put(0, datagram(64'd802, 0, 1'b0, m802), t));
+    void'(put(0, datagram(64'd803, 10, 1'b1, text("hb"), 1'b1, 32'hA1B2C3D4), t));
+    void'(put(0, datagram(64'd804, 0, 1'b1, m804), t));
+    void'(put(0, datagram(64'd805, 8, 1'b1, filler(2, 0)), t));
+    void'(put(0, datagram(64'd806, 0, 1'b1, m806), t));
+    void'(put(0, datagram(64'd807, 1, 1'b0, m807), t));
+    void'(put(0, datagram(64'd808, 2, 1'b1, m808), t));
+    expect_frame(0, 1'b1, m800, 64'd800, 1'b0);
+    expect_frame(0, 1'b0, m802, 64'd802, 1'b0);
+    expect_frame(0, 1'b0, m804, 64'd804, 1'b1);
+    expect_frame(1, 1'b1, m807, 64'd807, 1'b0);
+    expect_abandon(1, 64'd808, AB_NEW_MSG);
+    expect_frame(2, 1'b1, m808, 64'd808, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_CONTROL_FRAMES, 3, "CONTROL_FRAMES");
+    check_register(R_ORPHANS, 1, "ORPHANS");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_ACCEPTED, 9, "ACCEPTED");
+  endtask
+
+  task automatic case_masked();
+    int t;
+    bytes_t m[8];
+    int sizes[8] = '{13, 130, 200, 50, 77, 0, 1, 126};
+    bit masks[8] = '{1, 0, 1, 0, 1, 0, 1, 1};
+    int forms[8] = '{0, 0, 0, 2, 2, 0, 0, 0};
+    begin_case("masked and unmasked frames, every length form");
+    t = now();
+    for (int i = 0; i < 8; i++) begin
+      m[i] = filler(sizes[i], 30 + i);
+      void'(put(i % 2, datagram(64'd900 + 64'(i), 1, 1'b1, m[i], masks[i], 32'h3C5A_96F1 + 32'(i), 0, forms[i]),
+                t + 60 * i));
+      expect_frame(i % 4, 1'b1, m[i], 64'd900 + 64'(i), 1'b1);
+    end
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 8, "ACCEPTED");
+    check_register(R_LENGTH_ERRORS, 0, "LENGTH_ERRORS");
+  endtask
+
+  task automatic case_errors();
+    int t;
+    bytes_t m950, m952, m955, m959, short_frame;
+    begin_case("RSV, length and opcode errors");
+    m950 = text("{\"s\":\"LTC\",");
+    m952 = text("{\"s\":\"BCH\",");
+    m955 = text("{\"s\":\"XLM\",");
+    m959 = text("{\"s\":\"TRX\"}");
+    for (int i = 7; i >= 0; i--) short_frame.push_back(8'(64'd958 >> (8 * i)));
+    short_frame.push_back(8'h81);
+    short_frame.push_back(8'h7F);
+    short_frame.push_back(8'h00);
+    short_frame.push_back(8'h00);
+    t = now();
+    void'(put(0, datagram(64'd950, 1, 1'b0, m950), t));
+    void'(put(0, datagram(64'd951, 1, 1'b1, filler(9, 1), 1'b0, 0, 4), t));
+    void'(put(0, datagram(64'd952, 1, 1'b0, m952), t));
+    void'(put(0, datagram(64'd953, 1, 1'b1, filler(9, 2), 1'b0, 0, 0, 0, 2), t));
+    void'(put(0, datagram(64'd954, 3, 1'b1, filler(5, 3)), t));
+    void'(put(0, datagram(64'd955, 1, 1'b0, m955), t));
+    void'(put(0, datagram(64'd956, 9, 1'b0, filler(4, 4)), t));
+    void'(put(0, datagram(64'd957, 9, 1'b1, filler(10, 5), 1'b0, 0, 0, 1), t));
+    void'(put(0, short_frame, t));
+    void'(put(0, datagram(64'd959, 1, 1'b1, m959), t));
+    expect_word(0, LI_MSG_START, 0);
+    foreach (m950[i]) lane_expect[0].push_back({1'b1, 28'd0, m950[i]});
+    expect_seq(0, 64'd950);
+    expect_word(0, LI_FRAME_END, 0);
+    expect_abandon(0, 64'd951, AB_RSV);
+    expect_frame(1, 1'b1, m952, 64'd952, 1'b0);
+    expect_abandon(1, 64'd953, AB_LENGTH);
+    expect_frame(2, 1'b1, m955, 64'd955, 1'b0);
+    expect_abandon(2, 64'd956, AB_OPCODE);
+    expect_frame(3, 1'b1, m959, 64'd959, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_RSV_ERRORS, 1, "RSV_ERRORS");
+    check_register(R_LENGTH_ERRORS, 2, "LENGTH_ERRORS");
+    check_register(R_OPCODE_ERRORS, 3, "OPCODE_ERRORS");
+    check_register(R_ABANDONED, 3, "ABANDONED");
+    check_register(R_ACCEPTED, 10, "ACCEPTED");
+    check_register(R_EXPECTED_LO, 960, "EXPECTED_LO");
+  endtask
+
+  task automatic case_core_reset();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("core reset mid-frame");
+    m0 = filler(10, 40);
+    m1 = filler(160, 41);
+    m2 = filler(24, 42);
+    t = now();
+    void'(put(0, datagram(64'd1000, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd1000, 1, 1'b1, m0), t + 2));
+    void'(put(0, datagram(64'd1001, 1, 1'b1, m1), t + 40, 3));
+    void'(put(1, datagram(64'd1001, 1, 1'b1, m1), t + 45, 3));
+    void'(put(0, datagram(64'd1002, 1, 1'b1, m2), t + 300));
+    void'(put(1, datagram(64'd1002, 1, 1'b1, m2), t + 310));
+    while (cycle < t + 80) @(negedge clk);
+    core_reset();
+    check_register(R_STATE, 0, "STATE right after reset");
+    expect_frame(0, 1'b1, m2, 64'd1002, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 1, "ACCEPTED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 1003, "EXPECTED_LO");
+  endtask
+
+  // Back-to-back 256-byte frames with every lane ready must move at least three bytes a cycle.
+  task automatic case_rate();
+    int t, first_cycle, total;
+    bytes_t m;
+    begin_case("transfer rate");
+    ready_percent = 100;
+    m = filler(256, 60);
+    t = now();
+    for (int i = 0; i < 16; i++) begin
+      void'(put(0, datagram(64'd1200 + 64'(i), 2, 1'b1, m), t));
+      expect_frame(i % 4, 1'b1, m, 64'd1200 + 64'(i), 1'b1);
+    end
+    while (lane_got[0].size() == 0) @(negedge clk);
+    first_cycle = cycle;
+    wait_quiet();
+    total = last_lane_cycle - first_cycle;
+    check_lanes();
+    $display("rate: %0d bytes in %0d cycles", 16 * 256, total);
+    pass_fail(16 * 256 >= 3 * total, $sformatf("%0d bytes took %0d cycles", 16 * 256, total));
+    ready_percent = 70;
+  endtask
+
+  // SNAPSHOT REQUESTS
+  function automatic bytes_t request_frame(int number, logic [NUM_SYMBOLS-1:0] map,
+                                           logic [63:0] first, logic [63:0] after);
+    bytes_t b;
+    logic [47:0] dst, src;
+    logic [31:0] sum;
+    logic [15:0] header[10];
+    int stale;
+    dst = 48'h02_00_5E_10_20_30;
+    src = 48'h02_AB_CD_EF_01_02;
+    stale = 0;
+    for (int i = 0; i < NUM_SYMBOLS; i++) stale += int'(map[i]);
+    header = '{16'h4500, 16'd116, 16'(number), 16'h4000, 16'h4011, 16'h0000,
+               16'hC0A8, 16'h0A02, 16'hC0A8, 16'h0A01};
+    sum = 0;
+    foreach (header[i]) sum += 32'(header[i]);
+    while (sum[31:16] != 0) sum = 32'(sum[15:0]) + 32'(sum[31:16]);
+    header[5] = ~sum[15:0];
+    for (int i = 5; i >= 0; i--) b.push_back(dst[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) b.push_back(src[8*i +: 8]);
+    b.push_back(8'h08);
+    b.push_back(8'h00);
+    foreach (header[i]) begin
+      b.push_back(header[i][15:8]);
+      b.push_back(header[i][7:0]);
+    end
+    b.push_back(8'h9C); b.push_back(8'h41);
+    b.push_back(8'h9C); b.push_back(8'h40);
+    b.push_back(8'h00); b.push_back(8'd96);
+    b.push_back(8'h00); b.push_back(8'h00);
+    b.push_back(8'h46); b.push_back(8'h52);
+    b.push_back(8'(stale >> 8)); b.push_back(8'(stale));
+    for (int i = 3; i >= 0; i--) b.push_back(8'(number >> (8 * i)));
+    for (int i = 7; i >= 0; i--) b.push_back(first[8*i +: 8]);
+    for (int i = 7; i >= 0; i--) b.push_back(after[8*i +: 8]);
+    for (int k = 0; k < 64; k++) b.push_back(map[8*k +: 8]);
+    return b;
+  endfunction
+
+  task automatic check_request(int index, int port, int number, logic [NUM_SYMBOLS-1:0] map,
+                               logic [63:0] first, logic [63:0] after);
+    bytes_t want, seen;
+    bit ok;
+    string why;
+    if (index >= request_order.size()) begin
+      pass_fail(1'b0, $sformatf("request %0d never sent", index));
+      return;
+    end
+    ok = request_order[index] == port;
+    why = $sformatf("request %0d went out on port %0d", index, request_order[index]);
+    if (ok) begin
+      seen = request_frames[port].pop_front();
+      want = request_frame(number, map, first, after);
+      ok = seen.size() == want.size();
+      why = $sformatf("request %0d is %0d bytes, expected %0d", index, seen.size(), want.size());
+      for (int i = 0; ok && i < want.size(); i++)
+        if (seen[i] !== want[i]) begin
+          ok = 1'b0;
+          why = $sformatf("request %0d byte %0d is %02h, expected %02h", index, i, seen[i], want[i]);
+        end
+    end
+    pass_fail(ok, why);
+  endtask
+
+  task automatic case_requests();
+    int t, sent;
+    logic [NUM_SYMBOLS-1:0] map;
+    bytes_t m;
+    begin_case("snapshot requests");
+    write_register(R_REQ_DST_MAC_HI, 32'h0200);
+    write_register(R_REQ_DST_MAC_LO, 32'h5E10_2030);
+    write_register(R_REQ_SRC_MAC_HI, 32'h02AB);
+    write_register(R_REQ_SRC_MAC_LO, 32'hCDEF_0102);
+    write_register(R_REQ_SRC_IP, 32'hC0A8_0A02);
+    write_register(R_REQ_DST_IP, 32'hC0A8_0A01);
+    write_register(R_REQ_PORTS, 32'h9C41_9C40);
+    write_register(R_REQUEST_INTERVAL, 32'd300);
+    request_order = {};
+    request_frames[0] = {};
+    request_frames[1] = {};
+
+    port_up[1] = 1'b0;
+    m = filler(10, 50);
+    t = now();
+    void'(put(0, datagram(64'd1100, 1, 1'b1, m), t));
+    void'(put(0, datagram(64'd1105, 1, 1'b1, m), t + 30));
+    expect_frame(0, 1'b1, m, 64'd1100, 1'b1);
+    expect_gap(1, 64'd1105);
+    expect_frame(2, 1'b1, m, 64'd1105, 1'b1);
+    wait_quiet();
+    check_lanes();
+    port_up[1] = 1'b1;
+
+    map = '0;
+    map[0] = 1'b1;
+    map[9] = 1'b1;
+    map[37] = 1'b1;
+    map[256] = 1'b1;
+    map[511] = 1'b1;
+    t = cycle;
+    stale_map = map;
+    while (cycle < t + 1000) @(negedge clk);
+    port_up[1] = 1'b0;
+    while (cycle < t + 1650) @(negedge clk);
+    stale_map = '0;
+    while (cycle < t + 2500) @(negedge clk);
+
+    sent = request_order.size();
+    pass_fail(sent == 6, $sformatf("%0d requests sent, expected 6", sent));
+    for (int i = 0; i < 6; i++)
+      check_request(i, i < 4 ? i % 2 : 0, i + 1, map, 64'd1101, 64'd1105);
+    check_register(R_REQUESTS, 6, "REQUESTS");
+  endtask
+
+  // MAIN
+  initial begin
+    for (int p = 0; p < 2; p++) port_free[p] = 0;
+    clear_lanes();
+    repeat (3) @(negedge clk);
+    por_core = 1'b0;
+
+    case_duplicates(1'b0);
+    case_duplicates(1'b1);
+    case_bad_copy();
+    case_corrupted_sequence();
+    case_port_lost();
+    case_stall();
+    case_gap_both();
+    case_gap_timeout();
+    case_dropped_start_gap();
+    case_fragment_gap();
+    case_control_frames();
+    case_masked();
+    case_errors();
+    case_core_reset();
+    case_rate();
+    case_requests();
+
+    $display("%0d passed, %0d failed", passes, failures);
+    if (failures != 0) $fatal(1, "arbiter unit test failed");
+    $finish;
+  end
+
+endmodule
