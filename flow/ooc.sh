@@ -6,7 +6,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 root=$(cd "$(dirname "$0")/.." && pwd)
 
-yosys -q -l "$out/synth.log" -p "read_slang -I $root/rtl $root/rtl/fh_pkg.sv $*; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+yosys -q -l "$out/synth.log" -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -I $root/rtl $root/rtl/fh_pkg.sv $*; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "${PLACER:-heap}" \
   --json "$out/$top.json" --freq "$mhz" --seed 1 \

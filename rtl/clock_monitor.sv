@@ -1,0 +1,100 @@
+// Counts one clock against the control clock and flags it lost or off frequency.
+module clock_monitor #(
+  parameter int EXPECTED = 320               // edges per 64 ctrl cycles
+) (
+  input  logic       clk_ctrl,
+  input  logic       rst_ctrl,
+  input  logic       clk_mon,
+
+  output logic [9:0] count,                  // edges in the last window
+  output logic       lost,
+  output logic       good
+);
+
+  localparam int TOLERANCE = EXPECTED / 100 + 1;   // 1 % and one count of synchronizer skew
+
+  // MONITORED DOMAIN
+  // This side has no reset, because it must work while its own domain is held in
+  // reset; power-up values come from the flop initializers.
+  logic [3:0] divider;
+  logic [1:0] gate_sync;
+  logic       gate_seen;
+  logic [9:0] window_count;
+  logic [9:0] window_hold;
+  logic       gate;
+
+  initial begin
+    divider      = '0;
+    gate_sync    = '0;
+    gate_seen    = 1'b0;
+    window_count = '0;
+    window_hold  = '0;
+  end
+
+  always_ff @(posedge clk_mon) begin
+    divider   <= divider + 4'd1;
+    gate_sync <= {gate_sync[0], gate};
+    gate_seen <= gate_sync[1];
+    if (gate_sync[1] != gate_seen) begin
+      window_hold  <= window_count;
+      window_count <= 10'd1;
+    end else if (window_count != 10'h3FF) begin
+      window_count <= window_count + 10'd1;
+    end
+  end
+
+  // CONTROL DOMAIN
+  logic [5:0] phase;
+  logic [2:0] toggle_sync;
+  logic [4:0] quiet;
+  logic [1:0] good_windows;
+  logic [9:0] sampled;
+
+  always_ff @(posedge clk_ctrl) begin
+    if (rst_ctrl) begin
+      phase        <= '0;
+      gate         <= 1'b0;
+      toggle_sync  <= '0;
+      quiet        <= '0;
+      lost         <= 1'b1;
+      good         <= 1'b0;
+      good_windows <= '0;
+      count        <= '0;
+      sampled      <= '0;
+    end else begin
+      phase       <= phase + 6'd1;
+      toggle_sync <= {toggle_sync[1:0], divider[3]};
+
+      if (phase == 6'd63)
+        gate <= !gate;
+
+      // edge watch
+      if (toggle_sync[2] != toggle_sync[1]) begin
+        quiet <= '0;
+        lost  <= 1'b0;
+      end else if (quiet != 5'd16) begin
+        quiet <= quiet + 5'd1;
+      end else begin
+        lost <= 1'b1;
+      end
+
+      // window_hold changes a few monitored cycles after each gate toggle and then
+      // stays put for 64 ctrl cycles, so it is sampled half a window later.
+      if (phase == 6'd31)
+        sampled <= window_hold;
+
+      if (phase == 6'd32) begin
+        count <= lost ? 10'd0 : sampled;
+        if (!lost && sampled >= 10'(EXPECTED - TOLERANCE) && sampled <= 10'(EXPECTED + TOLERANCE)) begin
+          if (good_windows != 2'd2)
+            good_windows <= good_windows + 2'd1;
+        end else begin
+          good_windows <= '0;
+        end
+      end
+
+      good <= !lost && good_windows == 2'd2;
+    end
+  end
+
+endmodule
