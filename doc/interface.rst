@@ -76,6 +76,47 @@ All three PHYs run 2.5 V I/O (``LVCMOS25``). The microcontroller, oscillator and
      - none
      - reserved for the receive timestamp
 
+Pins and banks
+--------------
+
+The design uses 55 user I/O. The feed jacks and the publish jack sit on opposite board edges, so the feed PHYs take the left banks and the publish PHY a right bank, all at 2.5 V. Everything at 3.3 V goes to the top banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Ports
+     - Pins
+   * - 7
+     - left
+     - 2.5 V
+     - ``rgmii_a_*``, ``phy_a_rst_n``, ``mdc``, ``mdio``
+     - 15
+   * - 6
+     - left
+     - 2.5 V
+     - ``rgmii_b_*``, ``phy_b_rst_n``
+     - 13
+   * - 3
+     - right
+     - 2.5 V
+     - ``rgmii_p_*``, ``phy_p_rst_n``, ``mdc_p``, ``mdio_p``
+     - 15
+   * - 0, 1
+     - top
+     - 3.3 V
+     - ``clk_25m``, ``board_rst_n``, ``spi_*``, ``irq_n``, ``led[3:0]``, ``pps_in``
+     - 12
+   * - 8
+     - bottom
+     - 3.3 V
+     - configuration flash on its dedicated pins
+     - 
+
+Each RXC enters on a primary clock pin (PCLK) of the bank that holds its data, and ``clk_25m`` on a pin that reaches the PLL input.
+
 RGMII receive
 -------------
 
@@ -642,7 +683,7 @@ The frame is 142 bytes before the FCS and occupies 166 byte times on the wire wi
 Snapshot request frame
 ----------------------
 
-Sent on feed port A or B with the request addresses and ports. The UDP payload is 88 bytes, big-endian:
+Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP headers formed as for the publish frame. The UDP payload is 88 bytes, big-endian, so the frame is 130 bytes before the FCS:
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +702,75 @@ Sent on feed port A or B with the request addresses and ports. The UDP payload i
      - first sequence number after the last gap (zero before any gap)
    * - 24-87
      - stale map, bit j of byte k is symbol 8k + j
+
+Requests that meet
+------------------
+
+Where two requests can reach one address or resource at once, the outcome below holds. Where the order between them is free, the table says so and gives both outcomes that a testbench must accept.
+
+Register access
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - counter read in the cycle the counter steps
+     - The read takes all 32 bits in the cycle the request reaches the owning domain. A step in that cycle is not included and shows in the next read. A read is never torn.
+   * - 64-bit value read as two words (``EXPECTED_HI``, ``EXPECTED_LO`` and the gap range)
+     - The words are read in separate accesses and can belong to different values. The host reads the high word, the low word and the high word again, and repeats if the high word changed.
+   * - access to a domain in reset
+     - No unit sees the request while the domain's reset is asserted. If the reset ends within the 48 ``ctrl`` cycles of the time-out, the access is carried out after it and completes normally. Otherwise it ends with the time-out status, and a write that timed out as the reset ended can still take effect, so the host reads it back.
+   * - access in the first cycle after a domain's reset ends
+     - Carried out normally. Counters read zero, configuration reads as it was before the reset, and a write takes effect.
+   * - write of one to an ``IRQ_STATUS`` bit in the cycle its event recurs
+     - The bit stays set.
+   * - write to ``MDIO_CMD`` while ``MDIO_STATUS`` shows busy
+     - Ignored. The transfer in progress goes on.
+   * - ``INJECT_WORD`` armed in the cycle of a commit or scrub write of that side
+     - That write is not affected, and the next one is.
+
+Host tables and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - key-table write (word 4) while a lane matches that key
+     - A match in the cycle of the write uses the old entry and later matches use the new one. Keys of one message can be matched on either side of the write, so a host that changes the role of a key in use does so while the feed is quiet.
+   * - symbol-table write (word 4) while the merge looks up that name
+     - Each probe reads a whole slot, old or new, and a probe in the cycle of the write reads the old slot. The four probes of one lookup can straddle the write. To move a name, the host writes the new slot before it clears the valid bit of the old one, so every lookup finds the name in one of them. A name removed during its lookup gives either its index or an unknown symbol.
+   * - symbol-configuration write while a message for that symbol is applied
+     - The message uses the scales and enable bit read at its start, and the write takes effect before the next message starts. An enable clears and marks the symbol stale in that gap between messages.
+
+Feed and books
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both port heads hold frame E in the same cycle
+     - Port A's copy is transferred and port B's waits. It is dropped as a duplicate once E advances, or sent if A's copy fails. The books and publications are the same whichever copy is used.
+   * - a head holds frame E while the other port's copy of E is in transfer
+     - It waits at its head, as above.
+   * - snapshot and update for one symbol close together
+     - They are applied in sequence order, whatever lanes they ran in. An update below the snapshot's sequence is applied first and overwritten by it. An update above is applied to the snapshot's book. The snapshot clears a stale mark set by any unit before it in message order and never one set after it. If both change the record before it is built, one publication carries the later state with merged count 1 and the snapshot flag.
+   * - message end and frame build for one symbol
+     - The order is free, and they pass through one pipeline. If the build reads the record first, its frame carries the old state and the message end queues the symbol again with merged count 0. If the record write comes first, the frame carries the new state and counts the change in its merged count. No record change is lost.
+   * - scrub and OPEN of one symbol
+     - A scrub runs only while the side has no open row and no commit of its symbol is being written, and an OPEN of the symbol being scrubbed waits for the scrub's write. A single-bit error is therefore corrected and counted once.
+   * - OPEN of a symbol whose scrub found a double-bit error before the scrub-clear unit has run
+     - The OPEN reports a double-bit error (``res_dbe``) and loads the row as it stands, cleared by the scrub or rebuilt since by a message, so the message marks the symbol stale. The error is counted once, by the scrub, and the scrub-clear unit follows in message order.
+   * - COMMIT of a symbol followed at once by an OPEN of the same symbol
+     - The OPEN takes the committed row by forwarding, never the older row still in book RAM.
+   * - OPEN of a symbol whose commit is still being written after a commit of another symbol
+     - Only the last committed row is forwarded, so the OPEN waits for the older write to reach book RAM, at most two cycles.
+   * - frame build while ``tx`` is in reset
+     - The publisher writes nothing to the frame FIFO until the reset ends, and the symbol stays queued.
+   * - snapshot request due when the last stale symbol has just been cleared
+     - The map is taken when the frame is built. An empty map sends no request.

@@ -44,16 +44,24 @@ The arbiter keeps E, the next sequence number it needs, and looks at the frame a
 - A head frame equal to E is transferred cut-through as soon as its header is read. The other port's copy waits at its head.
 - A head frame above E is used by the gap rules only once its status shows a good FCS. A head frame whose status shows an error is dropped whatever its sequence number, so a corrupted sequence number never moves E.
 - E advances when the transferred frame ends with a good status. If the frame fails, or its port goes down, or it stalls for the stall time-out (2 us by default) mid-frame, the lane rolls back the frame and the other copy is sent instead when it arrives.
+- A text or binary frame equal to E that arrives while a message is open is transferred only once its status shows a good FCS, because it abandons the open message.
+- The arbiter reads a port's buffer whatever the port's link state.
 
 A gap is declared when frame E cannot come:
 
 - both heads hold good frames above E;
-- one head holds a good frame above E and the other port is down;
+- one head holds a good frame above E and the other port is down with an empty buffer;
 - one head has held a good frame above E for the gap time-out (20 us by default) while the other port's buffer stayed empty.
 
 On a gap, the open message is abandoned, E jumps to the lower good head, and a gap marker takes the next unit in message order. The missing range is recorded for the snapshot request.
 
-The port buffers hold 8 KB each, 65 us of line-rate traffic. The card rides through a path skew of up to the gap time-out with no loss, since the late copy arrives while the early one waits in its buffer, and 20 us of line-rate traffic (2.5 KB) fits in a buffer with room to spare.
+The gap timer of a port runs while that port's head holds a good frame above E and the other port's buffer is empty, and restarts whenever the other port presents a frame.
+
+Each port buffer holds 8 KB, which is 65 us of traffic at line rate. While the arbiter waits for frame E, the early port's frames queue in its buffer until the late copy arrives or a gap is declared.
+
+- A path skew up to the gap time-out (20 us by default, 2.5 KB at line rate) is ridden through with no loss whatever the traffic, because the late copy of frame E arrives before the timer can expire.
+- A larger skew is ridden through as long as the late port keeps presenting frames, which restart the timer.
+- The gap time-out must stay below the 65 us of the buffer (4,875 core cycles). With the other port silent, the early buffer fills at up to line rate while the timer runs, and if it overflowed first it would drop frames that no other buffer holds.
 
 A port is up when its receive clock has the right frequency, the PHY's in-band status between frames reports link up at 1000 Mb/s full duplex, and its receive domain is out of reset.
 
@@ -138,17 +146,32 @@ Stale marks
 
 Stale marks are set and cleared in message order. These set the mark: a gap marker (every enabled symbol), a double-bit error, a rejected or abandoned message, a short truncated side, a core reset (every symbol), and enabling a symbol. Only an applied snapshot clears it, and only when it leaves no side short and had no double-bit error.
 
-While any symbol is stale and a port is up, the card sends a snapshot request every request interval (1 ms by default), alternating between the ports that are up.
+Snapshot requests
+~~~~~~~~~~~~~~~~~
+
+A snapshot request asks the venue for the books of the stale symbols. It goes out on the transmit side of a feed port, in the format of the interface document (Snapshot request frame).
+
+- The first request is sent as soon as an enabled symbol becomes stale while none was. Further requests follow every request interval (1 ms by default) for as long as any enabled symbol stays stale.
+- Requests alternate between the ports that are up, starting with A after a core reset. With one port up, every request uses it. A request that falls due while no port is up waits until one is.
+- The stale map and the count of stale symbols are taken when the frame is built, and name only enabled symbols. A disabled symbol can be stale, but a snapshot for it would have no effect, so it is never requested.
+- The gap range is that of the last gap declared since the core reset, and zero before the first.
+- The request counter is zero in the first request after a core reset and counts up by one per request sent.
 
 Book RAM errors
 ---------------
 
-A single-bit error in a level word is corrected when the row is read, and the corrected row is written back at the next commit or scrub. A double-bit error in any word of a row clears that side of the symbol and marks the symbol stale. A background scrub reads and rewrites one symbol every 64 cycles while a side has no open row, and a double-bit error found by a scrub publishes the cleared side.
+A single-bit error in a level word is corrected when the row is read, and the corrected row is written back at the next commit or scrub. A double-bit error in any word of a row clears that side of the symbol and marks the symbol stale. A background scrub reads and rewrites one symbol every 64 cycles while a side has no open row, and a double-bit error found by a scrub publishes the cleared side. A scrub waits while a write of its symbol is in flight, and an OPEN waits for a scrub of its symbol to write back, so neither can write an old row over the other's.
 
 Publication
 -----------
 
 Every change to a symbol's record queues one publication of that symbol. If the symbol is already queued, the queued publication is replaced by the new state and its merged count grows by one. A publication carries the top five levels per side, the level counts, the sequence number of the message that last changed the record and the flags. The builder takes the next symbol only when less than one whole frame waits for the transmit MAC, so that newer states merge in the record store rather than queue behind older frames.
+
+The stale, crossed and truncated flags give the record's state when the frame is built, and a side is truncated while its floor is set. The other three flags cover every change merged into the publication since the symbol's previous publication:
+
+- snapshot is set when a snapshot was applied to the symbol;
+- corrected error is set when a single-bit error was corrected at an OPEN of the symbol;
+- rejected is set when a message for the symbol was rejected or abandoned.
 
 A publication for symbol X with sequence S equals the reference model's record of X after message S, and its merged count equals the number of record changes since X's previous publication, less one.
 
@@ -169,7 +192,33 @@ Resets
    * - ``ctrl``
      - the SPI transaction is aborted, the clock monitors restart, and a late answer to an older transaction is ignored
 
-A domain reset alone is asserted and released synchronously in its own clock, so a domain whose clock has stopped keeps its state until the clock returns. Configuration, host tables and the pointers of dual-clock FIFOs are cleared only at power-on. No port accepts a transfer while the logic behind it is in reset, and a register access to a domain in reset ends with a time-out status.
+A domain reset alone is asserted and released synchronously in its own clock, so a domain whose clock has stopped keeps its state until the clock returns. Configuration, host tables and the pointers of dual-clock FIFOs are cleared only at power-on. No port accepts a transfer while the logic behind it is in reset, and a register access to a domain held in reset ends with a time-out status.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Source
+     - Frequency
+   * - ``rx_a``, ``rx_b``
+     - RXC of feed PHY A or B
+     - 125 MHz, within 100 ppm
+   * - ``tx``
+     - PLL output CLKOP
+     - 125 MHz
+   * - ``core``
+     - PLL output CLKOS
+     - 75 MHz
+   * - ``ctrl``
+     - board oscillator
+     - 25 MHz
+
+The PLL takes the 25 MHz oscillator undivided (CLKI_DIV 1) and locks a 750 MHz VCO with CLKFB_DIV 5 on CLKOP feedback. CLKOP divides the VCO by 6 for 125 MHz and CLKOS by 10 for 75 MHz. The two outputs share a 40 ns period in which their nearest distinct edges are 2.67 ns apart, so we treat ``tx`` and ``core`` as unrelated and cross between them only through FIFOs. The receive clocks come from the PHYs and drift by up to 200 ppm against ``tx``. No logic runs on a shifted transmit clock, because the PHYs add the RGMII delay.
+
+Each clock is watched from ``ctrl``. A clock is lost after 16 ``ctrl`` cycles with no edge. It is good when its edge count over 64 ``ctrl`` cycles (320 at 125 MHz, 192 at 75 MHz) is within 1% plus one count of the nominal value in two windows in a row.
 
 Targets
 -------
@@ -193,3 +242,267 @@ Targets
      - 125 MHz
    * - control clock
      - 25 MHz
+
+Latency
+-------
+
+We measure latency from the last byte of the WebSocket frame at the feed pins to the first destination-address byte of the publish frame at the publish pins. The last WebSocket byte comes 32 ns before the last FCS byte, and the destination address 64 ns after the first preamble byte, so this is the longest reading of the target.
+
+The worst message of 256 bytes is a dense update with about 40 levels of six bytes (``[1,1],``) on one side and its symbol key last. A level can be applied only once its frame has a good FCS and the message's symbol and type are known, so none of the 40 levels moves before the frame ends. The merge then opens the working row, issues the 40 sets at the same-symbol rate and commits. The side hands its top five to the publisher at COMMIT from the working row. Book RAM is written only at COMMIT, and that write runs beside the publisher, off this path.
+
+Each step is an allocation for its unit. Core cycles are 13.33 ns at 75 MHz, receive and transmit cycles 8 ns at 125 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - 125 MHz cycles
+     - ns
+   * - four FCS bytes on the wire after the last WebSocket byte
+     - 
+     - 4
+     - 32.0
+   * - RGMII capture, FCS compare, end word and frame status written to the port buffer
+     - 
+     - 4
+     - 32.0
+   * - status pointer into ``core`` (source register, two-flop synchronizer, phase)
+     - 3
+     - 1
+     - 48.0
+   * - arbiter reads the status and writes ``LI_FRAME_END`` (the sequence words have gone ahead)
+     - 3
+     - 
+     - 40.0
+   * - lane takes ``LI_FRAME_END``, commits the frame, head symbol and type valid
+     - 3
+     - 
+     - 40.0
+   * - merge probes the symbol table and compares names
+     - 7
+     - 
+     - 93.3
+   * - symbol configuration read, OPEN issued
+     - 2
+     - 
+     - 26.7
+   * - a scrub of the same symbol taken just before, OPEN waits for its write
+     - 4
+     - 
+     - 53.3
+   * - OPEN to the first scaled SET (item read and scaler)
+     - 4
+     - 
+     - 53.3
+   * - 39 further SETs, two cycles apart
+     - 78
+     - 
+     - 1,040.0
+   * - COMMIT one cycle after the last SET, reads the working row, top five and flags to the publisher
+     - 3
+     - 
+     - 40.0
+   * - publisher reads and updates the record, crossed flag, queue
+     - 5
+     - 
+     - 66.7
+   * - builder pops the symbol, reads the record, writes the first frame word
+     - 4
+     - 
+     - 53.3
+   * - frame FIFO pointer into ``tx`` (source register, synchronizer, phase, read)
+     - 1
+     - 5
+     - 53.3
+   * - transmit MAC start and RGMII output register
+     - 
+     - 2
+     - 16.0
+   * - preamble and SFD
+     - 
+     - 8
+     - 64.0
+   * - total
+     - 117
+     - 24
+     - 1,752.0
+
+The worst message therefore takes 1,752 ns, which leaves 248 ns (about 18 core cycles) against the 2 us target. Most of it is the 82 cycles from OPEN to the last SET, and a unit that overruns its allocation must take the cycles from that margin. A scrub of another symbol does not delay the OPEN. The book-side timing used here is the one that the book-side model checks (Model checking).
+
+Idle publish port
+~~~~~~~~~~~~~~~~~
+
+The target applies while the publish port is idle. The port is idle for a message when every publication of an earlier message has left the publish pins, inter-frame gap included, before that message's last byte reaches the feed pins. A publish frame occupies 166 byte times, 1.328 us (Feed handler interface, Publish frame), and its destination address comes 64 ns after its first preamble byte. A message M is thus held to the target when t_DA(p) + 1,264 ns <= t_last(M) for every publication p of an earlier message. Other messages are published and checked for content, but not held to the target.
+
+A message that follows another within one publish frame time waits for the wire. Take the worst 256-byte message followed at once on the same port by the 21-byte update ``{"s":"X","b":[[1,1]]}``. The second last byte comes 97 byte times (776 ns) after the first, made up of 4 FCS bytes, a 12-byte gap, 8 bytes of preamble and SFD, 42 bytes of Ethernet, IPv4 and UDP headers, the 8-byte sequence number, a 2-byte WebSocket header and the 21 bytes of text. The first publication's destination address leaves 1,752 ns after the first message and the second one at least 1,328 ns later, so the second message sees 1,752 + 1,328 - 776 = 2,304 ns, although its own path is much shorter.
+
+Rates
+-----
+
+Both ports carry the same feed, so first copies arrive at 125 MB/s sustained. They can come at up to 250 MB/s together for a while, when the arbiter drains the backlog of one port after a wait while the other keeps delivering. At about 22 bytes per level, the densest realistic feed carries 125 MB/s / 22 = 5.7 million level updates a second, and the burst 11.4 million.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Capacity
+     - Load
+   * - arbiter, 4 bytes per core cycle
+     - 300 MB/s
+     - 250 MB/s burst
+   * - lanes, 4 lanes of 2 bytes per core cycle
+     - 600 MB/s, 150 MB/s per lane
+     - 250 MB/s burst, 125 MB/s for one long message
+   * - book side, any symbol, one level per 4 core cycles
+     - 18.75 million levels a second
+     - 11.4 million in the burst, 5.7 million sustained
+   * - book side, same symbol, one level per 2 core cycles
+     - 37.5 million levels a second
+     - 20.8 million for six-byte levels at 125 MB/s
+   * - publish port, one frame per 1.328 us
+     - 753,000 publications a second
+     - every record change, with the excess merged
+
+One lane alone outruns the wire, so a long message never holds back the messages behind it in release order. The same-symbol rate covers the densest message, whose levels all hit one symbol. Levels of six bytes would exceed 37.5 million a second only during a 250 MB/s burst, which only lengthens the drain of a backlog that is already in the buffers.
+
+The publish rate follows from the 166 byte times of the frame format. An earlier estimate of about 170 bytes and 1.36 us per frame gave 730,000 a second, and the frame format's figure replaces it.
+
+Resources and pins
+------------------
+
+The LFE5U-85F has 83,640 LUTs and 208 EBRs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each
+     - EBRs each
+   * - feed port: RGMII receive, MAC, IPv4/UDP filter, 8 KB port buffer, request transmit
+     - 2
+     - 2,400
+     - 4
+   * - sequence arbiter, gap detector, WebSocket deframer, snapshot requester
+     - 1
+     - 2,800
+     - 6
+   * - parse lane, two bytes per cycle, input FIFO and 1,024-level output buffer
+     - 4
+     - 4,500
+     - 5
+   * - decimal converter
+     - 8
+     - 1,000
+     - 0
+   * - symbol table and in-order merge, with the scalers
+     - 1
+     - 3,000
+     - 12
+   * - book side, 512 symbols by 24 levels and the floor word, SECDED
+     - 2
+     - 12,400
+     - 50
+   * - publisher, record store, transmit FIFO, transmit MAC P
+     - 1
+     - 3,500
+     - 23
+   * - registers, counters, clock monitors, MDIO
+     - 1
+     - 1,500
+     - 0
+   * - total
+     - 
+     - 66,400 (79%)
+     - 169 (81%)
+
+A book side stores its 24 level words in 48 EBRs and the floor word in two more, 50 in all. Its LUTs are mostly the inline SECDED decode, correction and encode of 25 words, about 12,000 for the 24 levels and 400 for the floor word with its compare.
+
+The requirement sizes the whole image at about 49,400 LUTs. That figure stands as the customer's estimate, and our count is 17,000 higher. The book sides account for 2 x (12,400 - 6,500) = 11,800 of it, because they correct every word inline, and the lanes for 4 x (4,500 - 3,200) = 5,200, because they take two bytes a cycle. If the first full place and route is congested, correction moves to a stall-and-retry path first, which saves about 2,400 LUTs per side.
+
+The design uses 55 of the 259 user I/O. The interface document places them by bank (Feed handler interface, Pins and banks).
+
+Model checking
+--------------
+
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs both with rumur on two threads and fails on any error, deadlock or a run past five minutes. ``make -C model faults`` plants ten faults in copies of the models and fails unless each one is caught.
+
+Both models pass, and every planted fault is caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Result
+   * - ``model/arbiter.m``
+     - 1,909,962
+     - no error, 88 s
+   * - ``model/book_side.m``
+     - 1,498,653
+     - no error, 109 s
+   * - ``make -C model faults``
+     - 
+     - 10 of 10 faults caught
+
+Arbitration model
+~~~~~~~~~~~~~~~~~
+
+``model/arbiter.m`` follows four frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame, with up to three faults in a run. Port buffers hold two frames, and there are two lanes. The model has the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark.
+
+It checks the following:
+
+- A lane or the merge that meets an item its state does not expect raises an error.
+- Units reach the merge in message order, and no message is applied twice.
+- When one path has no fault, every message is applied, no gap is declared and the symbol is not stale at the end.
+- A gap never skips a frame of which a path can still deliver a good copy (R2-1).
+- A snapshot clears only a stale mark that was set before it in message order.
+- Every state can reach the end of the run, and no state is stuck.
+
+It leaves out sequence wrap, the core reset and the learning of E, control frames, RSV, length and opcode errors, the stall time-out (a port that goes down stands in for it), a port that comes back, and the snapshot request. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for.
+
+We had to decide these points, and the specification now states them:
+
+- A port's buffer is read whatever its link state, and a down port counts for the gap rule only once its buffer is empty.
+- A text or binary frame that arrives while a message is open abandons that message only when the frame is whole with a good FCS. When the abandon was taken on the header, a corrupted copy ended a good message.
+- The lane pointer moves on when a unit ends (FIN, abandon or gap marker) and never when a first frame is dropped, so a retried first frame goes to the same lane.
+- When both heads hold frame E, either port may go first.
+
+Book-side model
+~~~~~~~~~~~~~~~
+
+``model/book_side.m`` is one bid side, cycle by cycle, with every register of the pipeline and the book RAM of two symbols with three levels. The merge sends messages of up to two row operations, with prices 1 and 2 and quantities 1 and 2, that end in COMMIT or ABORT. The side may scrub either symbol in any idle cycle, one single-bit or double-bit error can strike a row at any time, and the merge runs the scrub-clear unit after a scrub's double-bit report.
+
+The model assumes this timing, counted in edges from the one that takes an operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Timing
+   * - OPEN
+     - reads the row as it stood before its own edge and loads the working row two edges later
+   * - SET, DELETE, CLEAR
+     - compare one edge later and write the working row two edges later, so the next one may follow two cycles after
+   * - COMMIT, ABORT
+     - may follow the OPEN or the last row operation by one cycle, read the working row at their second stage, and COMMIT writes RAM four edges after it was taken
+   * - scrub
+     - reads like an OPEN and writes back through the same row register, encoder and write port as COMMIT
+
+It checks the following:
+
+- The working row equals the reference after OPEN and after every operation.
+- Every RAM write, and every row with no write in flight, equals the reference book.
+- COMMIT carries its own message's row, top levels and double-bit report (DR-1).
+- An aborted message never reaches RAM (R2-4).
+- Every side stays sorted above its floor, the side is never stuck, and it can always drain to a closed row.
+
+At start-up the model also compares the slice logic with the reference for every sorted row of up to three levels over five prices, every floor below it and every operation. Drops and the floor are covered there, because with two prices a row never fills in the pipeline run. The model leaves out the ask side, which mirrors the bid side, the ECC code itself (an error is a flag on the row), the counters, the publisher, and more than two levels of the result.
+
+We had to decide these points:
+
+- Only the last committed row is forwarded. An OPEN of a symbol whose older commit is still being written waits for that write, at most two cycles. A single forward register was overwritten when messages for X, Y and X followed one another within the write latency.
+- A scrub issues only with no row open, no OPEN in its read stage and no write of its symbol in flight, and an OPEN waits for a scrub of its symbol to write back. A scrub taken right after a COMMIT of its symbol wrote the old row back over the commit.
+- A scrub's double-bit report stays pending until the merge opens the scrub-clear unit. Every OPEN of that symbol before then reports the error but loads the row as it stands, cleared by the scrub or rebuilt since by a message.
+- A read on the edge of a write to the same row sees the old row.
