@@ -1,0 +1,909 @@
+import math
+
+from . import book, config, message, numbers, wire
+from .message import Lane
+
+NS = 1000
+US = 1000 * NS
+
+NUM_SYMBOLS = 512
+NUM_LANES = 4
+CORE_PS = 13333
+
+# SPI timing of the testbench: SCK at 5 MHz, 100 ns from chip select to the first bit and
+# from the last bit to its release, and 400 ns between transactions.
+SCK_PS = 200_000
+SPI_BYTES = 14
+SPI_LEAD = 100 * NS
+SPI_GAP = 500 * NS
+REGISTER_LATENCY = 500 * NS
+
+# Feed port timing: the arbiter sees a frame's header and sequence number this long after
+# byte 50 of the frame, and its status this long after the last FCS byte.
+HEADER_BYTES = 50
+PORT_LATENCY = 200 * NS
+
+ID_VALUE = 0x46480001
+ENTRY_WORDS = 8
+
+MERGE_COUNTERS = ['APPLIED_UPDATES', 'APPLIED_SNAPSHOTS', 'NO_SYMBOL', 'UNKNOWN_SYMBOL',
+                  'DISABLED_SYMBOL', 'OTHER_TYPE', 'REJECT_FINER', 'REJECT_RANGE',
+                  'REJECT_EXPONENT', 'REJECT_SIGN', 'REJECT_EMPTY', 'REJECT_MALFORMED',
+                  'REJECT_JSON', 'REJECT_BAD_LEVEL', 'REJECT_SYMBOL_TWICE', 'REJECT_LONG_SYMBOL',
+                  'ABANDONED', 'BUFFER_FULL', 'GAP_MARKERS', 'SCRUB_CLEARS', 'LEVELS_APPLIED']
+ARBITER_COUNTERS = ['ACCEPTED', 'DUPLICATES', 'GAPS', 'CONTROL_FRAMES', 'RSV_ERRORS',
+                    'LENGTH_ERRORS', 'OPCODE_ERRORS', 'ORPHANS', 'BAD_HEADS', 'RETRIES',
+                    'ABANDONED']
+SIDE_COUNTERS = ['SETS', 'DELETES', 'DELETE_ABSENT', 'DROPPED', 'REFUSED', 'CORRECTED',
+                 'DOUBLE_ERRORS', 'SCRUBS']
+FEED_COUNTERS = ['FRAMES', 'FCS_ERRORS', 'FILTERED', 'OVERFLOWS', 'WRITTEN', 'ABORTED']
+
+STATUS_COUNTER = {message.JSON: 'REJECT_JSON', message.BAD_LEVEL: 'REJECT_BAD_LEVEL',
+                  message.SYMBOL_TWICE: 'REJECT_SYMBOL_TWICE',
+                  message.LONG_SYMBOL: 'REJECT_LONG_SYMBOL', message.ABANDONED: 'ABANDONED',
+                  message.BUFFER_FULL: 'BUFFER_FULL', message.OTHER_TYPE: 'OTHER_TYPE',
+                  message.OK: 'NO_SYMBOL'}
+NUMBER_COUNTER = {numbers.FINER: 'REJECT_FINER', numbers.RANGE: 'REJECT_RANGE',
+                  numbers.EXPONENT: 'REJECT_EXPONENT', numbers.SIGN: 'REJECT_SIGN',
+                  numbers.EMPTY: 'REJECT_EMPTY', numbers.MALFORMED: 'REJECT_MALFORMED'}
+
+AB_GAP, AB_RSV, AB_LENGTH, AB_OPCODE, AB_NEW_MSG = 1, 2, 3, 4, 5
+
+
+# RECORDS
+
+class Record:
+    """A symbol's record as the publisher holds it, without the per-change flags."""
+
+    FIELDS = ('stale', 'crossed', 'bid_truncated', 'ask_truncated', 'seq', 'bid_count',
+              'ask_count', 'bids', 'asks')
+
+    def __init__(self, **values):
+        for name in self.FIELDS:
+            setattr(self, name, values[name])
+
+    def key(self):
+        return tuple(getattr(self, name) for name in self.FIELDS)
+
+    def __eq__(self, other):
+        return self.key() == other.key()
+
+    def __repr__(self):
+        return 'Record(%s)' % ', '.join('%s=%r' % (n, getattr(self, n)) for n in self.FIELDS)
+
+
+class Version:
+    """One record change: the record after it and what the change itself did."""
+
+    def __init__(self, unit, epoch, record, time, snapshot=False, corrected=False, rejected=False,
+                 corrected_optional=False, kind=''):
+        self.unit = unit
+        self.time = time
+        self.epoch = epoch
+        self.record = record
+        self.snapshot = snapshot
+        self.corrected = corrected
+        self.corrected_optional = corrected_optional
+        self.rejected = rejected
+        self.kind = kind
+
+
+class Commit:
+    def __init__(self, unit, epoch, sym, words, time, injection=None):
+        self.unit = unit
+        self.time = time
+        self.epoch = epoch
+        self.sym = sym
+        self.words = words        # 25 (price, quantity)
+        self.injection = injection    # (word, mask) XORed into this write, if any
+
+
+class FeedFrame:
+    def __init__(self, index, port, data, t_first, period):
+        self.index = index
+        self.port = port
+        self.data = data
+        self.t_first = t_first
+        self.period = period
+        self.t_last = t_first + (len(data) - 1) * period
+        self.t_header = t_first + HEADER_BYTES * period + PORT_LATENCY
+        self.t_status = self.t_last + period + PORT_LATENCY
+        self.datagram = wire.Datagram(data)
+        self.aborted = False
+        self.stall_at = None
+        self.received = True
+        self.seq = None
+        self.payload = b''
+        if self.datagram.error is None and len(self.datagram.payload) >= 8:
+            self.payload = self.datagram.payload
+            self.seq = int.from_bytes(self.payload[:8], 'big')
+
+    @property
+    def good(self):
+        return self.datagram.fcs_ok and not self.aborted
+
+    def last_websocket_byte(self):
+        return self.t_first + (42 + len(self.payload) - 1) * self.period
+
+
+class Unit:
+    """A message or gap marker in message order."""
+
+    def __init__(self, number, kind, seq, frames=(), result=None, outcome=''):
+        self.number = number
+        self.kind = kind
+        self.seq = seq
+        self.frames = list(frames)
+        self.result = result
+        self.outcome = outcome
+        self.time = None
+        self.symbol = None
+        self.size = 0
+
+
+# SPI SCHEDULE
+
+def spi_schedule(stim):
+    """Start and effect time of every SPI transaction, in file order."""
+    out = []
+    free = 0
+    transaction = SPI_LEAD + SPI_BYTES * 8 * SCK_PS + SPI_GAP
+    for t, kind, addr, data in stim.spi:
+        start = max(t, free)
+        issue = start + SPI_LEAD + (7 if kind == 'w' else 3) * 8 * SCK_PS
+        out.append((start, issue + REGISTER_LATENCY, kind, addr, data))
+        free = start + transaction
+    return out
+
+
+# THE CARD
+
+class Card:
+    def __init__(self, stim, sent=None, variant=None):
+        self.stim = stim
+        self.sent = sent or {}
+        self.variant = variant or {}
+        self.regs = {}
+        self.key_staging = {}
+        self.symbol_staging = {}
+        self.keys = [(b'', 0)] * 32
+        self.slots = {}
+        self.symbol_config = [0] * NUM_SYMBOLS
+        self.control = config.CONTROL_RESET
+        self.feed_counters = {p: dict.fromkeys(FEED_COUNTERS, 0) for p in 'ab'}
+        self.epoch = 0
+        self.units = []
+        self.commits = {'bid': [], 'ask': []}
+        self.versions = {s: [] for s in range(NUM_SYMBOLS)}
+        self.reads = []           # (start, addr, expected set or None, status)
+        self.write_status = []    # (start, addr, status)
+        self.resets = []          # (domain, assert time, release time)
+        self.injections = []
+        self.gap_history = []
+        self.stale_history = []   # (time, unit number, enabled stale set)
+        self.ram_errors = {}      # (sym, side) -> list of injection records
+        self.scrub_found = set()
+        self.variant_done = set()
+        self.inject_armed = {'bid': None, 'ask': None}
+        self.inject_mask = {'bid': [0, 0, 0], 'ask': [0, 0, 0]}
+        self.reset_core_state(power_on=True)
+
+    # CORE DOMAIN STATE
+
+    def reset_core_state(self, power_on=False):
+        self.sides = {s: {'bid': book.Side(True), 'ask': book.Side(False)} for s in range(NUM_SYMBOLS)}
+        self.seqs = [0] * NUM_SYMBOLS
+        self.stale = set(range(NUM_SYMBOLS))
+        self.merge_counters = dict.fromkeys(MERGE_COUNTERS, 0)
+        self.arbiter_counters = dict.fromkeys(ARBITER_COUNTERS, 0)
+        self.side_counters = {side: dict.fromkeys(SIDE_COUNTERS, 0) for side in ('bid', 'ask')}
+        self.lane_messages = [0] * NUM_LANES
+        self.expected = None
+        self.open_message = None
+        self.loose = set()
+        self.unit_lane = 0
+        self.last_gap = (0, 0)
+        if not power_on:
+            self.epoch += 1
+            self.ram_errors = {}
+
+    def enabled(self, sym):
+        return bool(self.symbol_config[sym] & 1)
+
+    def enabled_stale(self):
+        return frozenset(s for s in self.stale if self.enabled(s))
+
+    def record(self, sym):
+        bids, asks = self.sides[sym]['bid'], self.sides[sym]['ask']
+        crossed = bids.best() is not None and asks.best() is not None and bids.best() >= asks.best()
+        return Record(stale=sym in self.stale, crossed=crossed, bid_truncated=bids.truncated,
+                      ask_truncated=asks.truncated, seq=self.seqs[sym],
+                      bid_count=len(bids.levels), ask_count=len(asks.levels),
+                      bids=tuple(bids.top()), asks=tuple(asks.top()))
+
+    def change(self, sym, unit, kind, **flags):
+        self.versions[sym].append(Version(unit, self.epoch, self.record(sym), self.now, kind=kind,
+                                         **flags))
+
+    def note_stale(self, unit):
+        current = self.enabled_stale()
+        if not self.stale_history or self.stale_history[-1][2] != current:
+            self.stale_history.append((self.now, unit, current))
+
+    # REGISTER WRITES
+
+    def write(self, addr, data, t):
+        self.regs[addr] = data
+        if addr == config.CONTROL:
+            self.control_write(data, t)
+        elif config.KEY_TABLE <= addr < config.KEY_TABLE + 0x100:
+            entry, word = divmod(addr - config.KEY_TABLE, ENTRY_WORDS)
+            if word < 4:
+                self.key_staging[word] = data
+            elif word == 4:
+                name = b''.join(self.key_staging.get(i, 0).to_bytes(4, 'big') for i in range(4))
+                length = data & 0x1F
+                self.keys[entry] = (name[:length], (data >> 8) & 0xF if 1 <= length <= 16 else 0)
+        elif config.SYMBOL_TABLE <= addr < config.SYMBOL_TABLE + 0x2000:
+            slot, word = divmod(addr - config.SYMBOL_TABLE, ENTRY_WORDS)
+            if word < 4:
+                self.symbol_staging[word] = data
+            elif word == 4:
+                name = b''.join(self.symbol_staging.get(i, 0).to_bytes(4, 'big') for i in range(4))
+                length = (data >> 16) & 0x1F
+                if data >> 31:
+                    self.slots[slot] = (name[:length], data & 0x1FF)
+                else:
+                    self.slots.pop(slot, None)
+        elif config.SYMBOL_CONFIG <= addr < config.SYMBOL_CONFIG + NUM_SYMBOLS:
+            sym = addr - config.SYMBOL_CONFIG
+            was = self.enabled(sym)
+            self.symbol_config[sym] = data & 0xFFF
+            if data & 1 and not was and not self.in_reset('core', t):
+                self.enable_token(sym)
+        elif addr in (config.SIDE_BASE['bid'] + 0x20, config.SIDE_BASE['ask'] + 0x20):
+            side = 'bid' if addr < config.SIDE_BASE['ask'] else 'ask'
+            if data >> 31:
+                self.inject_armed[side] = (data & 0x1F, t)
+        elif addr & 0xFF00 in (0x0800, 0x0900) and 0x21 <= addr & 0xFF <= 0x23:
+            side = 'bid' if addr < config.SIDE_BASE['ask'] else 'ask'
+            self.inject_mask[side][(addr & 0xFF) - 0x21] = data
+
+    def control_write(self, data, t):
+        for domain, bit in config.RESET_BIT.items():
+            held = bool(data >> bit & 1)
+            active = [r for r in self.resets if r[0] == domain and r[2] is None]
+            if held and not active:
+                self.resets.append([domain, t, None])
+                self.reset_asserted(domain, t)
+            elif not held and active:
+                active[0][2] = t
+        self.control = data
+
+    def in_reset(self, domain, t):
+        for name, start, stop in self.resets:
+            if name == domain and start <= t and (stop is None or t < stop):
+                return True
+        return False
+
+    # REGISTER READS
+
+    def read(self, addr, t):
+        domain = register_domain(addr)
+        if domain is None:
+            return 2, None
+        if domain != 'ctrl' and self.in_reset(domain, t):
+            return 1, None
+        return 0, self.register_value(addr)
+
+    def register_value(self, addr):
+        if addr == config.ID:
+            return {ID_VALUE}
+        if addr == config.SCRATCH:
+            return {self.regs.get(addr, 0)}
+        if addr == config.CONTROL:
+            return {self.control}
+        base = addr & 0xFF00
+        offset = addr & 0xFF
+        for port, port_base in config.FEED_BASE.items():
+            if base == port_base:
+                if offset <= 4:
+                    return {self.regs.get(addr, 0)}
+                if 0x10 <= offset <= 0x15:
+                    return {self.feed_counters[port][FEED_COUNTERS[offset - 0x10]] & 0xFFFFFFFF}
+                return None
+        if base == config.ARBITER:
+            defaults = {0: 1500, 1: 75000, 2: 150}
+            if offset in defaults:
+                return {self.regs.get(addr, defaults[offset])}
+            if 8 <= offset <= 0x0E:
+                return {self.regs.get(addr, 0)}
+            if offset in (4, 5):
+                value = self.expected or 0
+                return {value >> 32} if offset == 4 else {value & 0xFFFFFFFF}
+            if offset == 6:
+                return {1 if self.expected is not None else 0}
+            if 0x10 <= offset <= 0x1A:
+                name = ARBITER_COUNTERS[offset - 0x10]
+                value = self.arbiter_counters[name] & 0xFFFFFFFF
+                return {value, value + 1} if name in self.loose else {value}
+            if 0x20 <= offset <= 0x23:
+                first, end = self.last_gap
+                value = first if offset < 0x22 else end
+                return {value >> 32} if offset % 2 == 0 else {value & 0xFFFFFFFF}
+            return None
+        if base == config.LANES:
+            if offset == 0:
+                return {self.regs.get(addr, 0x10)}
+            if offset >= 0x10 and (offset - 0x10) % 4 == 0 and (offset - 0x10) // 4 < NUM_LANES:
+                return {self.lane_messages[(offset - 0x10) // 4]}
+            return None
+        if base == config.MERGE:
+            if 0x10 <= offset < 0x10 + len(MERGE_COUNTERS):
+                return {self.merge_counters[MERGE_COUNTERS[offset - 0x10]] & 0xFFFFFFFF}
+            return None
+        if base == config.PUBLISHER:
+            if offset <= 6:
+                return {self.regs.get(addr, 0)}
+            if offset == 7:
+                return {self.regs.get(addr, 64)}
+            return None
+        for side, side_base in config.SIDE_BASE.items():
+            if base == side_base:
+                if 0x10 <= offset <= 0x16:
+                    name = SIDE_COUNTERS[offset - 0x10]
+                    value = self.side_counters[side][name]
+                    if name == 'CORRECTED':
+                        optional = sum(1 for i in self.injections
+                                       if i['side'] == side and i['weight'] == 1 and i['epoch'] == self.epoch)
+                        return set(range(value, value + optional + 1))
+                    if name == 'DOUBLE_ERRORS' and any(i['side'] == side and i['weight'] == 2
+                                                       for i in self.injections):
+                        return None
+                    return {value}
+                if 0x21 <= offset <= 0x23:
+                    return {self.regs.get(addr, 0)}
+                return None
+        if config.SYMBOL_CONFIG <= addr < config.SYMBOL_CONFIG + NUM_SYMBOLS:
+            return {self.symbol_config[addr - config.SYMBOL_CONFIG]}
+        if config.STALE_MAP <= addr < config.STALE_MAP + 16:
+            word = addr - config.STALE_MAP
+            return {sum(1 << b for b in range(32) if 32 * word + b in self.stale)}
+        return None
+
+    # RESETS
+
+    def reset_asserted(self, domain, t):
+        if domain == 'core':
+            self.reset_core_state()
+            self.flush_transfer = True
+            self.note_stale(None)
+        elif domain in ('rx_a', 'rx_b'):
+            self.feed_counters[domain[-1]] = dict.fromkeys(FEED_COUNTERS, 0)
+
+    # MERGE
+
+    def new_unit(self, kind, seq, frames=(), result=None):
+        unit = Unit(len(self.units), kind, seq, frames, result)
+        unit.time = self.now
+        unit.epoch = self.epoch
+        self.lane_messages[self.unit_lane] += 1
+        self.unit_lane = (self.unit_lane + 1) % NUM_LANES
+        self.units.append(unit)
+        self.scrub_clears_before(unit.number)
+        return unit
+
+    def scrub_clears_before(self, number):
+        for entry in self.variant.get('scrub_clears', ()):
+            detect, sym, side, position = entry
+            if detect == number and (entry, 'detect') not in self.variant_done:
+                self.variant_done.add((entry, 'detect'))
+                self.scrub_detect(sym, side)
+            if position == number and (entry, 'clear') not in self.variant_done:
+                self.variant_done.add((entry, 'clear'))
+                self.scrub_clear(sym, side, number)
+
+    def scrub_detect(self, sym, side):
+        # The scrub clears the row in RAM at once, and an OPEN before the scrub-clear unit
+        # still reports the double-bit error, without counting it again.
+        self.ram_errors.pop((sym, side), None)
+        self.side_counters[side]['SCRUBS'] += 1
+        self.side_counters[side]['DOUBLE_ERRORS'] += 1
+        self.sides[sym][side].clear()
+        self.scrub_found.add((sym, side))
+
+    def scrub_clear(self, sym, side, number):
+        self.scrub_found.discard((sym, side))
+        self.merge_counters['SCRUB_CLEARS'] += 1
+        self.commit(sym, side, number)
+        self.stale.add(sym)
+        self.change(sym, number, 'scrub clear')
+        self.note_stale(number)
+
+    def lookup(self, name):
+        home = wire.symbol_slot(name)
+        for probe in range(config.PROBES):
+            entry = self.slots.get((home + probe) % config.SLOTS)
+            if entry and entry[0] == name:
+                return entry[1]
+        return None
+
+    def commit(self, sym, side, unit):
+        injection = None
+        armed = self.inject_armed[side]
+        forced = self.variant.get('landings', {})
+        if armed is not None:
+            record = {'side': side, 'word': armed[0], 'mask': self.mask(side), 'epoch': self.epoch,
+                      'time': armed[1], 'unit': unit, 'sym': sym}
+            record['weight'] = bin(record['mask']).count('1')
+            number = len(self.injections)
+            self.injections.append(record)
+            self.inject_armed[side] = None
+            target = forced.get(number, sym)
+            record['sym'] = target
+            if target == sym:
+                injection = (armed[0], record['mask'])
+            self.ram_errors.setdefault((target, side), []).append(record)
+        self.commits[side].append(Commit(unit, self.epoch, sym, self.sides[sym][side].words(), self.now,
+                                         injection))
+
+    def mask(self, side):
+        high, middle, low = self.inject_mask[side]
+        return ((high & 0xFF) << 64) | ((middle & 0xFFFFFFFF) << 32) | (low & 0xFFFFFFFF)
+
+    def open_row(self, sym, side):
+        """OPEN: read the row, with any error the injections left in it."""
+        errors = self.ram_errors.get((sym, side), [])
+        corrected = dbe = False
+        if (sym, side) in self.scrub_found:
+            dbe = True
+        elif any(e['weight'] >= 2 for e in errors):
+            self.side_counters[side]['DOUBLE_ERRORS'] += 1
+            dbe = True
+        elif errors:
+            self.side_counters[side]['CORRECTED'] += 1
+            corrected = True
+        work = self.sides[sym][side].copy()
+        if dbe:
+            work.clear()
+        return work, corrected, dbe
+
+    def enable_token(self, sym):
+        number = len(self.units)
+        self.scrub_clears_before(number)
+        for side in ('bid', 'ask'):
+            self.ram_errors.pop((sym, side), None)
+            self.sides[sym][side].clear()
+            self.commit(sym, side, number)
+        self.stale.add(sym)
+        self.change(sym, number, 'enable')
+        self.note_stale(number)
+
+    def gap_unit(self, first, end):
+        unit = self.new_unit('gap', end)
+        unit.outcome = 'gap'
+        self.merge_counters['GAP_MARKERS'] += 1
+        for sym in range(NUM_SYMBOLS):
+            if self.enabled(sym) and sym not in self.stale:
+                self.stale.add(sym)
+                self.change(sym, unit.number, 'gap')
+        self.note_stale(unit.number)
+
+    def merge(self, payload, seq, frames, abandon=None):
+        lane = Lane(self.keys, self.regs.get(config.LANES, 0x10) & 3,
+                    (self.regs.get(config.LANES, 0x10) >> 4) & 3)
+        result = lane.parse(payload, complete=abandon is None)
+        if abandon is not None:
+            result.status = message.ABANDONED
+            result.cause = abandon
+        unit = self.new_unit('message', seq, frames, result)
+        unit.size = len(payload)
+        unit.outcome = self.apply(unit, result, seq)
+        self.note_stale(unit.number)
+        return unit
+
+    def apply(self, unit, result, seq):
+        count = self.merge_counters
+        if result.symbol is None:
+            count[STATUS_COUNTER[result.status]] += 1
+            return 'no symbol' if result.status == message.OK else result.status
+        sym = self.lookup(result.symbol)
+        unit.symbol = sym
+        if sym is None:
+            count['UNKNOWN_SYMBOL'] += 1
+            return 'unknown'
+        if not self.enabled(sym):
+            count['DISABLED_SYMBOL'] += 1
+            return 'disabled'
+        if result.status == message.OTHER_TYPE:
+            count['OTHER_TYPE'] += 1
+            return 'other type'
+
+        word = self.symbol_config[sym]
+        scales = {'price': (word >> 4) & 0xF, 'quantity': (word >> 8) & 0xF}
+        work, corrected, dbe = {}, set(), set()
+
+        def open_side(side):
+            if side not in work:
+                work[side], fixed, double = self.open_row(sym, side)
+                if fixed:
+                    corrected.add(side)
+                if double:
+                    dbe.add(side)
+
+        if result.snapshot:
+            for side in ('bid', 'ask'):
+                open_side(side)
+                work[side].clear()
+        reject = None
+        for side, price, quantity in result.levels:
+            open_side(side)
+            price = numbers.scale(price, scales['price'])
+            if isinstance(price, str):
+                reject = NUMBER_COUNTER[price]
+                break
+            quantity = numbers.scale(quantity, scales['quantity'])
+            if isinstance(quantity, str):
+                reject = NUMBER_COUNTER[quantity]
+                break
+            moved = work[side].delete(price) if quantity == 0 else work[side].set(price, quantity)
+            for name in moved:
+                self.side_counters[side][name] += 1
+            count['LEVELS_APPLIED'] += 1
+        if reject is None and result.status != message.OK:
+            reject = STATUS_COUNTER[result.status]
+
+        if reject is not None:
+            count[reject] += 1
+            self.seqs[sym] = seq
+            self.stale.add(sym)
+            self.change(sym, unit.number, 'rejected', rejected=True)
+            return reject
+
+        for side, row in work.items():
+            self.sides[sym][side] = row
+            self.ram_errors.pop((sym, side), None)
+            self.commit(sym, side, unit.number)
+        self.seqs[sym] = seq
+        short = any(self.sides[sym][side].short for side in work)
+        if result.snapshot:
+            count['APPLIED_SNAPSHOTS'] += 1
+            if short or dbe:
+                self.stale.add(sym)
+            else:
+                self.stale.discard(sym)
+        else:
+            count['APPLIED_UPDATES'] += 1
+            if short or dbe:
+                self.stale.add(sym)
+        self.change(sym, unit.number, 'snapshot' if result.snapshot else 'update',
+                    snapshot=result.snapshot, corrected=bool(corrected),
+                    corrected_optional=bool(corrected))
+        return 'snapshot' if result.snapshot else 'update'
+
+    # DEFRAMER
+
+    def accept(self, frame):
+        counters = self.arbiter_counters
+        counters['ACCEPTED'] += 1
+        seq = frame.seq
+        ws = wire.WebSocketFrame(frame.payload[8:])
+        if not ws.length_ok:
+            counters['LENGTH_ERRORS'] += 1
+            self.abandon(AB_LENGTH, seq)
+        elif ws.rsv:
+            counters['RSV_ERRORS'] += 1
+            self.abandon(AB_RSV, seq)
+        elif ws.opcode in (8, 9, 10):
+            if ws.fin and len(ws.payload) <= 125:
+                counters['CONTROL_FRAMES'] += 1
+            else:
+                counters['OPCODE_ERRORS'] += 1
+                self.abandon(AB_OPCODE, seq)
+        elif ws.opcode in (1, 2):
+            self.abandon(AB_NEW_MSG, seq)
+            self.open_message = (bytearray(ws.payload), [frame])
+            if ws.fin:
+                self.finish_message(seq)
+        elif ws.opcode == 0:
+            if self.open_message is None:
+                counters['ORPHANS'] += 1
+            else:
+                self.open_message[0].extend(ws.payload)
+                self.open_message[1].append(frame)
+                if ws.fin:
+                    self.finish_message(seq)
+        else:
+            counters['OPCODE_ERRORS'] += 1
+            self.abandon(AB_OPCODE, seq)
+
+    def finish_message(self, seq):
+        payload, frames = self.open_message
+        self.open_message = None
+        self.merge(bytes(payload), seq, frames)
+
+    def abandon(self, cause, seq):
+        if self.open_message is None:
+            return
+        payload, frames = self.open_message
+        self.open_message = None
+        self.arbiter_counters['ABANDONED'] += 1
+        self.merge(bytes(payload), seq, frames, abandon=cause)
+
+    # FEED PORTS
+
+    def build_frames(self):
+        self.frames = []
+        free = {'a': 0, 'b': 0}
+        for index, (port, t, data) in enumerate(self.stim.frames):
+            period = self.stim.periods[port]
+            if index in self.sent:
+                _, t_first, period = self.sent[index]
+            else:
+                start = max(t, free[port])
+                t_first = start + wire.PREAMBLE_BYTES * period
+            frame = FeedFrame(index, port, data, t_first, period)
+            free[port] = frame.t_last + (1 + wire.IDLE_BYTES) * period
+            self.frames.append(frame)
+        for frame in self.frames:
+            self.cut_frame(frame)
+
+    def cut_frame(self, frame):
+        domain = 'rx_' + frame.port
+        for name, start, stop in self.resets:
+            if name != domain:
+                continue
+            stop = math.inf if stop is None else stop
+            if start <= frame.t_first < stop:
+                frame.received = False
+            elif frame.t_first < start <= frame.t_last:
+                frame.aborted = True
+                frame.t_status = start + PORT_LATENCY
+        for port, start, stop in self.clock_stops():
+            if port != frame.port:
+                continue
+            if start <= frame.t_first < stop:
+                frame.received = False
+            elif frame.t_first < start <= frame.t_last:
+                frame.aborted = True
+                frame.stall_at = start
+                frame.t_status = stop + 2 * US
+
+    def clock_stops(self):
+        out = []
+        for port in 'ab':
+            events = sorted((t, running) for p, t, running in self.stim.clocks if p == port)
+            stopped = None
+            for t, running in events:
+                if not running and stopped is None:
+                    stopped = t
+                elif running and stopped is not None:
+                    out.append((port, stopped, t))
+                    stopped = None
+            if stopped is not None:
+                out.append((port, stopped, math.inf))
+        return out
+
+    def port_up(self, port, t):
+        up = True
+        for p, when, state in sorted(self.stim.links, key=lambda x: x[1]):
+            if p == port and when <= t:
+                up = state
+        if not up or self.in_reset('rx_' + port, t):
+            return False
+        for p, start, stop in self.clock_stops():
+            if p == port and start <= t < stop:
+                return False
+        return abs(self.stim.periods[port] - 8000) <= 80
+
+    def filter(self, frame):
+        counters = self.feed_counters[frame.port]
+        counters['FRAMES'] += 1
+        if not frame.datagram.fcs_ok:
+            counters['FCS_ERRORS'] += 1
+        base = config.FEED_BASE[frame.port]
+        gram = frame.datagram
+        problem = gram.header_problem()
+        mac = (self.regs.get(base, 0) << 32) | self.regs.get(base + 1, 0)
+        if problem is None and self.regs.get(base + 4, 0) & 1 and gram.dst_mac != mac:
+            problem = 'mac'
+        if problem is None and gram.dst_ip != self.regs.get(base + 2, 0):
+            problem = 'ip'
+        if problem is None and gram.dst_port != self.regs.get(base + 3, 0) & 0xFFFF:
+            problem = 'port'
+        if problem is None and len(gram.payload) < 10:
+            problem = 'short payload'
+        if problem:
+            counters['FILTERED'] += 1
+            return False
+        counters['WRITTEN'] += 1
+        if frame.aborted:
+            counters['ABORTED'] += 1
+        return True
+
+    # ARBITER
+
+    def run(self):
+        self.build_frames()
+        schedule = spi_schedule(self.stim)
+        events = []
+        for order, (start, effect, kind, addr, data) in enumerate(schedule):
+            events.append((effect, 0, order, kind, addr, data, start))
+        for frame in self.frames:
+            if frame.received:
+                events.append((frame.t_header, 1, frame.index, 'frame', frame, None, None))
+        for port, t, up in self.stim.links:
+            events.append((t, 2, 0, 'link', port, up, None))
+        for port, start, stop in self.clock_stops():
+            events.append((start, 2, 0, 'clock', port, None, None))
+            if stop != math.inf:
+                events.append((stop, 2, 0, 'clock', port, None, None))
+        events.sort(key=lambda e: (e[0], e[1], e[2]))
+
+        self.queues = {'a': [], 'b': []}
+        self.busy = None
+        self.flush_transfer = False
+        self.emptied = {'a': 0, 'b': 0}
+        self.now = 0
+        self.note_stale(None)
+        for event in events:
+            self.advance(event[0])
+            self.now = event[0]
+            kind = event[3]
+            if kind == 'w':
+                status, _ = self.read(event[4], event[0])
+                self.write_status.append((event[6], event[4], status))
+                self.write(event[4], event[5], event[0])
+                if self.flush_transfer:
+                    self.flush()
+            elif kind == 'r':
+                status, expect = self.read(event[4], event[0])
+                self.reads.append((event[6], event[4], expect, status))
+            elif kind == 'frame':
+                frame = event[4]
+                if self.filter(frame):
+                    self.queues[frame.port].append(frame)
+        self.advance(self.stim.end if self.stim.end is not None else math.inf)
+        self.scrub_clears_before(len(self.units))
+        return self
+
+    def flush(self):
+        # A frame in transfer at a core reset is lost here, but the design may not have taken
+        # its start word yet and then accepts it whole after the reset. Its counters may be one up.
+        self.flush_transfer = False
+        if self.busy is not None:
+            frame, _ = self.busy
+            self.busy = None
+            self.emptied[frame.port] = self.now
+            self.loose.update(['ACCEPTED', 'CONTROL_FRAMES', 'DUPLICATES'])
+
+    def advance(self, limit):
+        while True:
+            action = self.next_action()
+            if action is None or action[0] > limit:
+                return
+            self.now = max(self.now, action[0])
+            self.do(action)
+
+    def head(self, port):
+        queue = self.queues[port]
+        return queue[0] if queue else None
+
+    def next_action(self):
+        if self.in_reset('core', self.now):
+            release = [r[2] for r in self.resets if r[0] == 'core' and r[2] is not None and r[2] > self.now]
+            return None if not release else (min(release), 'wake', None)
+        if self.busy is not None:
+            frame, done = self.busy
+            actions = [(done, 'finish', frame)]
+            other = self.head('b' if frame.port == 'a' else 'a')
+            if other is not None and self.expected is not None and other.seq < self.expected:
+                actions.append((max(self.now, other.t_header), 'duplicate', other))
+            return min(actions, key=lambda a: a[0])
+        actions = []
+        heads = {p: self.head(p) for p in 'ab'}
+        for port, frame in heads.items():
+            if frame is None:
+                continue
+            t = max(self.now, frame.t_header)
+            if self.expected is None:
+                actions.append((max(t, frame.t_status), 'learn' if frame.good else 'bad head', frame))
+            elif frame.seq < self.expected:
+                actions.append((t, 'duplicate', frame))
+            elif frame.seq == self.expected:
+                if frame.t_status <= t and not frame.good:
+                    actions.append((t, 'bad head', frame))
+                else:
+                    actions.append((t, 'start', frame))
+            elif not frame.good:
+                actions.append((max(t, frame.t_status), 'bad head', frame))
+            else:
+                gap = self.gap_time(port, frame, heads)
+                if gap is not None:
+                    actions.append((gap, 'gap', frame))
+        if not actions:
+            return None
+        return min(actions, key=lambda a: (a[0], a[2].port if a[2] else ''))
+
+    def gap_time(self, port, frame, heads):
+        other_port = 'b' if port == 'a' else 'a'
+        other = heads[other_port]
+        ready = max(self.now, frame.t_status)
+        if other is not None:
+            if other.seq > self.expected and other.good:
+                return max(ready, other.t_status, other.t_header)
+            return None
+        if not self.port_up(other_port, ready):
+            return ready
+        start = max(ready, self.emptied[other_port])
+        timeout = self.regs.get(config.ARBITER, 1500) * CORE_PS
+        deadline = start + timeout
+        down = self.next_down(other_port, ready, deadline)
+        return min(deadline, down) if down is not None else deadline
+
+    def next_down(self, port, start, stop):
+        for p, t, up in self.stim.links:
+            if p == port and not up and start <= t <= stop:
+                return t
+        return None
+
+    def do(self, action):
+        t, kind, frame = action
+        counters = self.arbiter_counters
+        if kind == 'wake':
+            return
+        if kind in ('duplicate', 'bad head'):
+            self.pop(frame)
+            counters['DUPLICATES' if kind == 'duplicate' else 'BAD_HEADS'] += 1
+        elif kind == 'learn':
+            self.expected = frame.seq
+            self.pop(frame)
+            self.busy = (frame, max(t, frame.t_status))
+        elif kind == 'start':
+            self.pop(frame)
+            done = frame.t_status
+            if frame.stall_at is not None:
+                stall = self.regs.get(config.ARBITER + 2, 150) * CORE_PS
+                done = min(done, max(t, frame.stall_at) + stall)
+            self.busy = (frame, max(t, done))
+        elif kind == 'finish':
+            self.busy = None
+            if frame.good and frame.t_status <= t:
+                self.expected = frame.seq + 1
+                self.accept(frame)
+            else:
+                counters['RETRIES'] += 1
+        elif kind == 'gap':
+            heads = [h for h in (self.head('a'), self.head('b'))
+                     if h is not None and h.good and h.seq > self.expected]
+            end = min(h.seq for h in heads)
+            first = self.expected
+            counters['GAPS'] += 1
+            self.last_gap = (first, end)
+            self.gap_history.append((t, first, end, self.epoch))
+            self.abandon(AB_GAP, end)
+            self.gap_unit(first, end)
+            self.expected = end
+
+    def pop(self, frame):
+        self.queues[frame.port].pop(0)
+        if not self.queues[frame.port]:
+            self.emptied[frame.port] = self.now
+
+
+def register_domain(addr):
+    if addr < 0x0100:
+        return 'ctrl'
+    if addr < 0x0200:
+        return 'rx_a'
+    if addr < 0x0300:
+        return 'rx_b'
+    if addr < 0x0400:
+        return 'tx'
+    if addr < 0x0A00 or 0x1000 <= addr < 0x1100 or 0x2000 <= addr < 0x4200 or 0x5000 <= addr < 0x5010:
+        return 'core'
+    return None
+
+
+def simulate(stim, sent=None, variant=None):
+    return Card(stim, sent, variant).run()

@@ -1,0 +1,410 @@
+import argparse
+import os
+import sys
+
+from . import card, config, publish, wire
+from .stim import FormatError, load_observation, load_stimulus
+
+US = card.US
+NS = card.NS
+LATENCY_LIMIT = 2 * US
+LATENCY_BYTES = 256
+IDLE_AFTER_DA = 1264 * NS
+RESET_WINDOW = 150 * US
+RESET_LEAD = 5 * US
+REQUEST_SLACK = 50 * US
+LOW64 = (1 << 64) - 1
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failures = []
+        self.notes = []
+
+    def check(self, ok, text):
+        if ok:
+            self.passed += 1
+        else:
+            self.failures.append(text)
+        return ok
+
+
+# FEED FRAMES
+
+def check_sent(stim, obs, report):
+    problems = []
+    free = {'a': 0, 'b': 0}
+    for index, (port, t, data) in enumerate(stim.frames):
+        if index not in obs.sent:
+            continue
+        seen_port, t_first, period = obs.sent[index]
+        earliest = max(t, free[port]) + wire.PREAMBLE_BYTES * period
+        if seen_port != port or t_first < earliest - period:
+            problems.append('frame %d on %s at %d ps, no earlier than %d ps on %s'
+                            % (index, seen_port, t_first, earliest, port))
+        free[port] = t_first + (len(data) + wire.IDLE_BYTES) * period
+    report.check(not problems, 'sent lines disagree with the stimulus: %s' % '; '.join(problems[:3]))
+
+
+# COMMITS
+
+def check_commits(model, obs, report):
+    for side in ('bid', 'ask'):
+        expected = model.commits[side]
+        seen = obs.commits[side]
+        report.check(len(seen) == len(expected),
+                     '%s: %d commits seen, model has %d' % (side, len(seen), len(expected)))
+        for i, (commit, (t, sym, words)) in enumerate(zip(expected, seen)):
+            want = [(p << 32) | q for p, q in commit.words]
+            got = [w & LOW64 for w in words]
+            if commit.injection is not None and got != want:
+                word, mask = commit.injection
+                want[word] ^= mask & LOW64
+            same = sym == commit.sym and got == want
+            report.check(same, '%s commit %d at %d ps: symbol %d, model symbol %d%s'
+                         % (side, i, t, sym, commit.sym, first_difference(got, want)))
+            if not same:
+                break
+
+
+def first_difference(got, want):
+    for k, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return ', word %d is %016x, model %016x' % (k, a, b)
+    return ''
+
+
+# PUBLICATIONS
+
+def reset_windows(model, domain):
+    # A frame that is cut started on the wire before the reset reached its domain.
+    return [(start - RESET_LEAD, (stop or start) + RESET_WINDOW) for name, start, stop in model.resets
+            if name == domain]
+
+
+def epochs_at(model, t):
+    """Epochs a frame seen at t may belong to, given the core resets."""
+    epoch = 0
+    possible = set()
+    for start, stop in reset_windows(model, 'core'):
+        if t >= stop:
+            epoch += 1
+        elif t >= start:
+            possible.add(epoch)
+            possible.add(epoch + 1)
+    return possible or {epoch}
+
+
+def in_window(windows, t):
+    return any(start <= t <= stop for start, stop in windows)
+
+
+def check_publications(model, obs, report, stats):
+    ends = publish.endpoint(model.regs, config.PUBLISHER)
+    ttl = model.regs.get(config.PUBLISHER + 7, 64)
+    tx_windows = reset_windows(model, 'tx')
+    core_windows = reset_windows(model, 'core')
+    last = {}
+    previous = None
+    unsure = set()
+    stats['matches'] = []
+    for number, (t, data) in enumerate(obs.pubs):
+        where = 'pub %d at %d ps' % (number, t)
+        excused = in_window(tx_windows, t)
+        if not wire.fcs_good(data) and excused:
+            report.notes.append('%s: cut by the tx reset' % where)
+            continue
+        pub = publish.Publication(data)
+        gram = pub.gram
+        fields = [
+            (wire.fcs_good(data), 'bad FCS'),
+            (gram.header_problem() is None, 'header: %s' % gram.header_problem()),
+            (pub.size_ok, 'frame of %d bytes' % len(data)),
+            (gram.dont_fragment, 'DF clear'),
+            (gram.udp_checksum == 0, 'UDP checksum not zero'),
+            (gram.ttl == ttl, 'TTL %d' % gram.ttl),
+            ((gram.dst_mac, gram.src_mac, gram.src_ip, gram.dst_ip, gram.src_port, gram.dst_port)
+             == (ends.dst_mac, ends.src_mac, ends.src_ip, ends.dst_ip, ends.src_port, ends.dst_port),
+             'addresses or ports differ from the configuration'),
+            (pub.magic == publish.PUBLISH_MAGIC, 'magic %04x' % pub.magic),
+            (pub.sym < card.NUM_SYMBOLS, 'symbol %d' % pub.sym),
+        ]
+        bad = [text for ok, text in fields if not ok]
+        if not report.check(not bad, '%s: %s' % (where, ', '.join(bad))):
+            # The next publication of that symbol may merge what this one carried.
+            previous = None
+            unsure.update([pub.sym] if pub.magic == publish.PUBLISH_MAGIC and pub.sym < card.NUM_SYMBOLS
+                          else range(card.NUM_SYMBOLS))
+            continue
+        if excused or in_window(core_windows, t):
+            previous = None
+        elif previous is not None:
+            follows = ((pub.counter - previous[0]) & 0xFFFF == 1
+                       and (gram.ident - previous[1]) & 0xFFFF == 1)
+            report.check(follows, '%s: frame counter %d and identification %d do not follow %d and %d'
+                         % ((where, pub.counter, gram.ident) + previous))
+        if not (excused or in_window(core_windows, t)):
+            previous = (pub.counter, gram.ident)
+        match_publication(model, pub, t, where, last, report, stats, excused, pub.sym in unsure)
+        unsure.discard(pub.sym)
+
+    for sym, versions in model.versions.items():
+        final = [i for i, v in enumerate(versions) if v.epoch == model.epoch]
+        if final:
+            seen = last.get((sym, model.epoch))
+            report.check(seen == final[-1], 'symbol %d: last record change (%s at unit %s) never '
+                         'published' % (sym, versions[final[-1]].kind, versions[final[-1]].unit))
+
+
+def match_publication(model, pub, t, where, last, report, stats, excused, unsure=False):
+    versions = model.versions[pub.sym]
+    state = pub.state()
+    best = None
+    for epoch in sorted(epochs_at(model, t)):
+        indices = [i for i, v in enumerate(versions) if v.epoch == epoch]
+        if not indices:
+            continue
+        before = last.get((pub.sym, epoch), indices[0] - 1)
+        first = before if excused else before + 1
+        for i in range(max(first, indices[0]), indices[-1] + 1):
+            if versions[i].record.key() != state:
+                continue
+            window = versions[before + 1:i + 1] or versions[i:i + 1]
+            flags_ok = (pub.flag('snapshot') == any(v.snapshot for v in window)
+                        and pub.flag('rejected') == any(v.rejected for v in window)
+                        and (pub.flag('corrected') == any(v.corrected for v in window)
+                             or any(v.corrected_optional for v in window)))
+            merged_ok = pub.merged == min(i - before - 1, 0xFFFF) or excused or unsure
+            if flags_ok and merged_ok:
+                best = (epoch, i, True, '')
+                break
+            if best is None:
+                best = (epoch, i, False, 'flags %02x or merged count %d (model %d)'
+                        % (pub.flags, pub.merged, i - before - 1))
+        if best and best[2]:
+            break
+    if best is None:
+        report.check(False, '%s: symbol %d seq %d matches no record of the model%s'
+                     % (where, pub.sym, pub.seq, nearest(versions, pub)))
+        return
+    epoch, index, ok, text = best
+    report.check(ok, '%s: symbol %d seq %d: %s' % (where, pub.sym, pub.seq, text))
+    last[(pub.sym, epoch)] = index
+    stats['matches'].append((t, pub.sym, index))
+
+
+def nearest(versions, pub):
+    same = [v for v in versions if v.record.seq == pub.seq]
+    if not same:
+        return ' (no record with that sequence)'
+    return '; model record after it: %r' % same[-1].record
+
+
+# SNAPSHOT REQUESTS
+
+def check_requests(model, obs, report, end):
+    ends = publish.endpoint(model.regs, config.ARBITER + 8)
+    history = model.stale_history
+    counter = 0
+    turn = 'a'
+    interval = model.regs.get(config.ARBITER + 1, 75000) * card.CORE_PS
+    previous_t = None
+    core_windows = reset_windows(model, 'core')
+    for number, (port, t, data) in enumerate(obs.reqs):
+        where = 'req %d on %s at %d ps' % (number, port, t)
+        if not wire.fcs_good(data) and in_window(reset_windows(model, 'tx'), t):
+            report.notes.append('%s: cut by the tx reset' % where)
+            continue
+        request = publish.Request(data)
+        gram = request.gram
+        problems = []
+        if not wire.fcs_good(data) or gram.header_problem() or not request.size_ok:
+            problems.append('bad frame')
+        if (gram.dst_mac, gram.src_mac, gram.src_ip, gram.dst_ip, gram.src_port, gram.dst_port) != \
+                (ends.dst_mac, ends.src_mac, ends.src_ip, ends.dst_ip, ends.src_port, ends.dst_port):
+            problems.append('addresses or ports')
+        if request.magic != publish.REQUEST_MAGIC:
+            problems.append('magic')
+        if request.count != len(request.stale) or not request.stale:
+            problems.append('stale count %d for %d symbols' % (request.count, len(request.stale)))
+        maps = [s for i, (h, _, s) in enumerate(history)
+                if h <= t and (i + 1 == len(history) or history[i + 1][0] >= t - REQUEST_SLACK)]
+        if request.stale not in maps:
+            problems.append('stale map %s not the model\'s' % sorted(request.stale)[:8])
+        allowed = set()
+        for epoch in epochs_at(model, t):
+            declared = [g[1:3] for g in model.gap_history if g[0] <= t and g[3] == epoch]
+            allowed.update(([(0, 0)] + declared)[-2:])
+        if request.gap not in allowed:
+            problems.append('gap range %r, model %s' % (request.gap, sorted(allowed)))
+        if in_window(core_windows, t):
+            counter = request.counter
+            turn = port
+        if request.counter != counter:
+            problems.append('counter %d, model %d' % (request.counter, counter))
+        if not model.port_up(port, t):
+            problems.append('port %s is down' % port)
+        both = model.port_up('a', t) and model.port_up('b', t)
+        if both and port != turn:
+            problems.append('ports do not alternate')
+        if previous_t is not None and t - previous_t < interval - REQUEST_SLACK:
+            fresh = [h for i, (h, _, s) in enumerate(history)
+                     if i and s and not history[i - 1][2] and previous_t < h <= t]
+            if not fresh:
+                problems.append('only %.1f us after the one before' % ((t - previous_t) / US))
+        report.check(not problems, '%s: %s' % (where, ', '.join(problems)))
+        counter = request.counter + 1
+        turn = 'b' if port == 'a' else 'a'
+        previous_t = t
+
+    for i, (t, _, stale) in enumerate(history):
+        if not stale or (i and history[i - 1][2]) or t + REQUEST_SLACK > end:
+            continue
+        if not (model.port_up('a', t) or model.port_up('b', t)):
+            continue
+        sent = [r for r in obs.reqs if t <= r[1] <= t + REQUEST_SLACK]
+        report.check(bool(sent), 'no snapshot request within %d us of %d ps, when symbols %s became '
+                     'stale' % (REQUEST_SLACK // US, t, sorted(stale)[:8]))
+
+
+# REGISTERS
+
+def check_registers(model, obs, report):
+    report.check(len(obs.regs) == len(model.reads),
+                 '%d register answers seen, the case reads %d' % (len(obs.regs), len(model.reads)))
+    for t, addr, status in obs.write_errors:
+        expected = {s for _, a, s in model.write_status if a == addr}
+        report.check(status in expected, 'write to %04x at %d ps ended with status %d, model %s'
+                     % (addr, t, status, sorted(expected) or 'no such write'))
+    for (t, addr, status, data), (_, want_addr, expect, want_status) in zip(obs.regs, model.reads):
+        where = 'reg %04x at %d ps' % (addr, t)
+        if not report.check(addr == want_addr, '%s: the case reads %04x here' % (where, want_addr)):
+            continue
+        ok = status == want_status and (want_status != 0 or expect is None or data in expect)
+        shown = 'any' if expect is None else ' or '.join('%08x' % v for v in sorted(expect)[:4])
+        report.check(ok, '%s: status %d data %08x, model status %d data %s'
+                     % (where, status, data, want_status, shown))
+
+
+# LATENCY
+
+def check_latency(model, obs, report, stats):
+    by_version = {(sym, index): t for t, sym, index in stats.get('matches', [])}
+    pub_times = sorted(t for t, _ in obs.pubs)
+    worst = None
+    for unit in model.units:
+        if unit.kind != 'message' or unit.symbol is None or len(unit.frames) != 1:
+            continue
+        if unit.size > LATENCY_BYTES:
+            continue
+        versions = model.versions[unit.symbol]
+        index = next((i for i, v in enumerate(versions) if v.unit == unit.number
+                      and v.kind in ('update', 'snapshot')), None)
+        if index is None or (unit.symbol, index) not in by_version:
+            continue
+        t_pub = by_version[(unit.symbol, index)]
+        frame = unit.frames[0]
+        copies = [f for f in model.frames if f.seq == frame.seq and f.good and f.received
+                  and f.payload == frame.payload]
+        t_last = min(f.last_websocket_byte() for f in copies)
+        if any(t < t_pub and t + IDLE_AFTER_DA > t_last for t in pub_times):
+            continue
+        latency = t_pub - t_last
+        worst = latency if worst is None else max(worst, latency)
+        report.check(latency <= LATENCY_LIMIT, 'latency of seq %d: %.0f ns from its last WebSocket '
+                     'byte' % (unit.seq, latency / NS))
+    if worst is not None:
+        report.notes.append('worst latency %.0f ns' % (worst / NS))
+
+
+# VARIANTS
+
+def variants(model, obs):
+    """Model runs in which a scrub found a double-bit error before the next OPEN did."""
+    out = []
+    for number, injection in enumerate(model.injections):
+        if injection['weight'] < 2:
+            continue
+        side = injection['side']
+        targets = {injection['sym']}
+        for _, sym, words in obs.commits[side]:
+            if not any(w & LOW64 for w in words):
+                targets.add(sym)
+        out.append(({'landings': {number: -1}}, 'double-bit error of injection %d written by a scrub '
+                    'to a row that was not read again' % number))
+        start = next((u.number for u in model.units if u.time >= injection['time']), len(model.units))
+        for target in sorted(targets):
+            for detect in range(start, len(model.units) + 1):
+                for position in (detect, detect + 1):
+                    if position > len(model.units):
+                        continue
+                    variant = {'scrub_clears': [(detect, target, side, position)]}
+                    if target != injection['sym']:
+                        variant['landings'] = {number: target}
+                    out.append((variant, 'double-bit error of injection %d found by a scrub of '
+                                'symbol %d before unit %d' % (number, target, detect)))
+    return out
+
+
+def run_checks(stim, obs, variant=None):
+    model = card.simulate(stim, obs.sent, variant)
+    report = Report()
+    stats = {}
+    report.check(len(obs.sent) == len(stim.frames),
+                 '%d frames sent, the case has %d' % (len(obs.sent), len(stim.frames)))
+    check_sent(stim, obs, report)
+    check_commits(model, obs, report)
+    check_publications(model, obs, report, stats)
+    check_requests(model, obs, report, stim.end or 0)
+    check_registers(model, obs, report)
+    check_latency(model, obs, report, stats)
+    return model, report
+
+
+def check(case_dir, obs_path):
+    stim = load_stimulus(os.path.join(case_dir, 'stim.txt'))
+    obs = load_observation(obs_path)
+    model, report = run_checks(stim, obs)
+    doubles = any(i['weight'] >= 2 for i in model.injections)
+    if report.failures and doubles:
+        best, text = report, None
+        for variant, label in variants(model, obs):
+            _, other = run_checks(stim, obs, variant)
+            if len(other.failures) < len(best.failures):
+                best, text = other, label
+            if not other.failures:
+                break
+        if text:
+            best.notes.append('outcome taken: ' + text)
+        return best
+    if doubles:
+        report.notes.append('outcome taken: every double-bit error found at an OPEN')
+    return report
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog='python3 -m fhmodel.check')
+    parser.add_argument('case')
+    parser.add_argument('obs')
+    parser.add_argument('--quiet', action='store_true')
+    args = parser.parse_args(argv)
+    try:
+        report = check(args.case, args.obs)
+    except (OSError, FormatError) as error:
+        print('error: %s' % error)
+        print('0 passed, 1 failed')
+        return 1
+    for text in report.failures[:50]:
+        print('FAIL ' + text)
+    if len(report.failures) > 50:
+        print('... %d more failures' % (len(report.failures) - 50))
+    if not args.quiet:
+        for text in report.notes:
+            print('note: ' + text)
+    print('%d passed, %d failed' % (report.passed, len(report.failures)))
+    return 1 if report.failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,108 @@
+import argparse
+import os
+import sys
+
+from . import card, publish
+from .stim import load_stimulus
+
+US = card.US
+NS = card.NS
+BYTE_PS = 8000
+BUILD_DELAY = 900 * NS
+REQUEST_DELAY = 5 * US
+
+
+def publications(model):
+    """Publish port timing: one frame per 166 byte times, changes merged while queued."""
+    changes = sorted(((v.time, sym, i) for sym, vs in model.versions.items()
+                      for i, v in enumerate(vs)), key=lambda c: (c[0], c[2]))
+    queue, pending, last = [], {}, {}
+    out = []
+    free = 0
+    position = 0
+    counter = 0
+    while position < len(changes) or queue:
+        next_change = changes[position][0] if position < len(changes) else None
+        start = max(free, queue[0][0] + BUILD_DELAY) if queue else None
+        if start is None or (next_change is not None and next_change <= start):
+            t, sym, index = changes[position]
+            position += 1
+            if sym not in pending:
+                queue.append((t, sym))
+            pending[sym] = index
+            continue
+        _, sym = queue.pop(0)
+        index = pending.pop(sym)
+        versions = model.versions[sym]
+        previous = last.get(sym, -1)
+        if previous >= 0 and versions[previous].epoch != versions[index].epoch:
+            previous = min(i for i, v in enumerate(versions) if v.epoch == versions[index].epoch) - 1
+        merged = versions[previous + 1:index + 1]
+        flags = publish.flag_word(versions[index].record, any(v.snapshot for v in merged),
+                                  any(v.corrected for v in merged), any(v.rejected for v in merged))
+        payload = publish.publish_payload(sym, flags, index - previous - 1, versions[index].record,
+                                          counter)
+        out.append((start, publish.publish_frame(model.regs, payload, counter)))
+        counter += 1
+        last[sym] = index
+        free = start + publish.FRAME_BYTE_TIMES * BYTE_PS
+    return out
+
+
+def requests(model, end):
+    out = []
+    history = model.stale_history
+    interval = model.regs.get(card.config.ARBITER + 1, 75000) * card.CORE_PS
+    counter = 0
+    turn = 'a'
+    due = None
+    for i, (t, _, stale) in enumerate(history):
+        following = history[i + 1][0] if i + 1 < len(history) else end
+        if not stale:
+            due = None
+            continue
+        if due is None:
+            due = t + REQUEST_DELAY
+        while due < min(following, end):
+            ports = [p for p in 'ab' if model.port_up(p, due)]
+            if ports:
+                port = turn if turn in ports else ports[0]
+                turn = 'b' if port == 'a' else 'a'
+                gap = [g for g in model.gap_history if g[0] <= due and g[3] == model.epoch]
+                payload = publish.request_payload(stale, counter, gap[-1][1:3] if gap else (0, 0))
+                out.append((port, due, publish.request_frame(model.regs, payload)))
+                counter += 1
+            due += interval
+    return out
+
+
+def lines(case_dir):
+    stim = load_stimulus(os.path.join(case_dir, 'stim.txt'))
+    model = card.simulate(stim)
+    out = []
+    for frame in model.frames:
+        out.append('sent %s %d %d %d' % (frame.port, frame.index, frame.t_first, frame.period))
+    for side in ('bid', 'ask'):
+        for commit in model.commits[side]:
+            words = ['%018x' % ((p << 32) | q) for p, q in commit.words]
+            out.append('commit %s %d %d %s' % (side, commit.time, commit.sym, ' '.join(words)))
+    for t, data in publications(model):
+        out.append('pub %d %s' % (t, data.hex()))
+    for port, t, data in requests(model, stim.end or 0):
+        out.append('req %s %d %s' % (port, t, data.hex()))
+    for start, addr, expect, status in model.reads:
+        value = min(expect) if expect else 0
+        out.append('reg %d %04x %02x %08x' % (start + 25 * US, addr, status, value))
+    return out
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog='python3 -m fhmodel.observe')
+    parser.add_argument('case')
+    args = parser.parse_args(argv)
+    sys.stdout.write('\n'.join(lines(args.case)) + '\n')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,151 @@
+class FormatError(Exception):
+    pass
+
+
+class Stimulus:
+    def __init__(self):
+        self.periods = {'a': 8000, 'b': 8000, 'p': 8000, 'osc': 40000}
+        self.spi = []             # (t, 'w'|'r', addr, data)
+        self.frames = []          # (port, t, bytes)
+        self.links = []           # (port, t, up)
+        self.clocks = []          # (port, t, running)
+        self.end = None
+        self.comments = []
+
+    # BUILDING
+
+    def period(self, port, ps):
+        self.periods[port] = ps
+
+    def write(self, t, addr, data):
+        self.spi.append((t, 'w', addr, data & 0xFFFFFFFF))
+
+    def read(self, t, addr):
+        self.spi.append((t, 'r', addr, None))
+
+    def frame(self, port, t, data):
+        self.frames.append((port, int(t), bytes(data)))
+        return len(self.frames) - 1
+
+    def link(self, port, t, up):
+        self.links.append((port, int(t), up))
+
+    def clock(self, port, t, running):
+        self.clocks.append((port, int(t), running))
+
+    # TEXT
+
+    def lines(self):
+        out = ['# ' + c for c in self.comments]
+        for port in ('a', 'b', 'p', 'osc'):
+            out.append('period %s %d' % (port, self.periods[port]))
+        events = []
+        for order, (t, kind, addr, data) in enumerate(self.spi):
+            text = 'spi %d w %04x %08x' % (t, addr, data) if kind == 'w' else 'spi %d r %04x' % (t, addr)
+            events.append((t, 0, order, text))
+        for order, (port, t, up) in enumerate(self.links):
+            events.append((t, 1, order, 'link %s %d %s' % (port, t, 'up' if up else 'down')))
+        for order, (port, t, running) in enumerate(self.clocks):
+            events.append((t, 2, order, 'clock %s %d %s' % (port, t, 'run' if running else 'stop')))
+        for order, (port, t, data) in enumerate(self.frames):
+            events.append((t, 3, order, 'frame %s %d %s' % (port, t, data.hex())))
+        # SPI lines keep their own order, since a queued transaction follows the one before it.
+        spi = [e for e in events if e[1] == 0]
+        rest = sorted((e for e in events if e[1] != 0), key=lambda e: (e[0], e[1], e[2]))
+        merged = []
+        while spi or rest:
+            if rest and (not spi or rest[0][0] < spi[0][0]):
+                merged.append(rest.pop(0))
+            else:
+                merged.append(spi.pop(0))
+        out += [e[3] for e in merged]
+        if self.end is not None:
+            out.append('end %d' % self.end)
+        return out
+
+    def save(self, path):
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(self.lines()) + '\n')
+
+
+def words(line):
+    return line.split('#', 1)[0].split()
+
+
+def load_stimulus(path):
+    stim = Stimulus()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            part = words(line)
+            if not part:
+                continue
+            try:
+                parse_stim_line(stim, part)
+            except (ValueError, IndexError, KeyError) as error:
+                raise FormatError('%s:%d: %s' % (path, number, error))
+    return stim
+
+
+def parse_stim_line(stim, part):
+    kind = part[0]
+    if kind == 'period' and len(part) == 3 and part[1] in stim.periods:
+        stim.period(part[1], int(part[2]))
+    elif kind == 'spi' and len(part) == 5 and part[2] == 'w':
+        stim.write(int(part[1]), int(part[3], 16), int(part[4], 16))
+    elif kind == 'spi' and len(part) == 4 and part[2] == 'r':
+        stim.read(int(part[1]), int(part[3], 16))
+    elif kind == 'frame' and len(part) == 4 and part[1] in 'ab':
+        stim.frame(part[1], int(part[2]), bytes.fromhex(part[3]))
+    elif kind == 'link' and len(part) == 4 and part[1] in ('a', 'b', 'p') and part[3] in ('up', 'down'):
+        stim.link(part[1], int(part[2]), part[3] == 'up')
+    elif kind == 'clock' and len(part) == 4 and part[1] in 'ab' and part[3] in ('run', 'stop'):
+        stim.clock(part[1], int(part[2]), part[3] == 'run')
+    elif kind == 'end' and len(part) == 2:
+        stim.end = int(part[1])
+    else:
+        raise ValueError('unknown command %r' % ' '.join(part))
+
+
+# OBSERVATION FILE
+
+class Observation:
+    def __init__(self):
+        self.sent = {}            # frame index -> (port, t, period)
+        self.pubs = []            # (t, bytes)
+        self.reqs = []            # (port, t, bytes)
+        self.commits = {'bid': [], 'ask': []}     # (t, sym, [25 words])
+        self.regs = []            # (t, addr, status, data)
+        self.write_errors = []    # (t, addr, status)
+
+
+def number(text):
+    return int(text, 0) if text.lower().startswith('0x') else int(text)
+
+
+def load_observation(path):
+    obs = Observation()
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            part = words(line)
+            if not part:
+                continue
+            try:
+                kind = part[0]
+                if kind == 'sent' and len(part) == 5 and part[1] in ('a', 'b'):
+                    obs.sent[int(part[2])] = (part[1], int(part[3]), int(part[4]))
+                elif kind == 'pub' and len(part) == 3:
+                    obs.pubs.append((int(part[1]), bytes.fromhex(part[2])))
+                elif kind == 'req' and len(part) == 4 and part[1] in ('a', 'b'):
+                    obs.reqs.append((part[1], int(part[2]), bytes.fromhex(part[3])))
+                elif kind == 'commit' and len(part) == 29 and part[1] in ('bid', 'ask'):
+                    obs.commits[part[1]].append((int(part[2]), number(part[3]),
+                                                 [int(w, 16) for w in part[4:]]))
+                elif kind == 'reg' and len(part) == 5 and part[4] == 'write':
+                    obs.write_errors.append((int(part[1]), int(part[2], 16), int(part[3], 16)))
+                elif kind == 'reg' and len(part) == 5:
+                    obs.regs.append((int(part[1]), int(part[2], 16), int(part[3], 16), int(part[4], 16)))
+                else:
+                    raise ValueError('unknown line')
+            except ValueError as error:
+                raise FormatError('%s:%d: %s: %s' % (path, line_number, error, line.strip()[:80]))
+    return obs

@@ -1,0 +1,192 @@
+import os
+
+import pytest
+
+from fhmodel import card, cases, check, observe, publish, wire
+from fhmodel.stim import load_stimulus
+
+
+@pytest.fixture(scope='module')
+def case_dir(tmp_path_factory):
+    root = tmp_path_factory.mktemp('cases')
+    return cases.btc_scales().save(str(root), 'test')
+
+
+def write_obs(path, lines):
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    return str(path)
+
+
+def run(case_dir, obs_path, capsys):
+    code = check.main([case_dir, obs_path])
+    out = capsys.readouterr().out
+    return code, out
+
+
+def test_golden_observation_passes(case_dir, tmp_path, capsys):
+    obs = write_obs(tmp_path / 'obs.txt', observe.lines(case_dir))
+    code, out = run(case_dir, obs, capsys)
+    assert code == 0, out
+    assert out.strip().splitlines()[-1].endswith(' 0 failed')
+
+
+def test_corrupted_publication_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = next(i for i, line in enumerate(lines) if line.startswith('pub '))
+    tag, t, data = lines[index].split()
+    frame = bytearray(bytes.fromhex(data))
+    frame[42 + 21] ^= 0x01
+    lines[index] = ' '.join([tag, t, bytes(frame).hex()])
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1
+    assert 'bad FCS' in out and not out.strip().splitlines()[-1].endswith(' 0 failed')
+
+
+def test_wrong_book_in_a_publication_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('pub ')][-1]
+    tag, t, data = lines[index].split()
+    frame = bytearray(bytes.fromhex(data)[:-4])
+    frame[42 + 23] ^= 0x01
+    frame = bytes(frame) + wire.crc32_fcs(frame)
+    lines[index] = ' '.join([tag, t, frame.hex()])
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'matches no record' in out
+
+
+def test_wrong_merged_count_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('pub ')][-1]
+    tag, t, data = lines[index].split()
+    frame = bytearray(bytes.fromhex(data)[:-4])
+    frame[42 + 7] += 1
+    frame = bytes(frame) + wire.crc32_fcs(frame)
+    lines[index] = ' '.join([tag, t, frame.hex()])
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'merged count' in out
+
+
+def test_lost_publication_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('pub ')][-1]
+    del lines[index]
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'never published' in out
+
+
+def test_wrong_commit_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('commit bid')][-1]
+    part = lines[index].split()
+    part[4] = '%018x' % (int(part[4], 16) ^ 1)
+    lines[index] = ' '.join(part)
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'bid commit' in out
+
+
+def test_check_bits_are_ignored(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    lines = [' '.join(p[:4] + ['ff' + w[2:] for w in p[4:]]) if p[0] == 'commit' else line
+             for line, p in ((line, line.split()) for line in lines)]
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 0, out
+
+
+def test_late_publication_fails_latency(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    shifted = []
+    for line in lines:
+        if line.startswith('pub '):
+            tag, t, data = line.split()
+            line = ' '.join([tag, str(int(t) + 1500 * card.NS), data])
+        shifted.append(line)
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', shifted), capsys)
+    assert code == 1 and 'latency of seq' in out
+
+
+def test_wrong_register_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('reg ')][0]
+    part = lines[index].split()
+    part[4] = '%08x' % (int(part[4], 16) + 1)
+    lines[index] = ' '.join(part)
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'reg ' in out
+
+
+def test_missing_request_fails(case_dir, tmp_path, capsys):
+    lines = [line for line in observe.lines(case_dir) if not line.startswith('req ')]
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'no snapshot request' in out
+
+
+def test_unparsable_line_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir) + ['pub 12 zz']
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and out.strip().endswith('0 passed, 1 failed')
+
+
+def test_missing_file_fails(case_dir, tmp_path, capsys):
+    code, out = run(case_dir, str(tmp_path / 'absent.txt'), capsys)
+    assert code == 1 and out.strip().endswith('0 passed, 1 failed')
+
+
+def test_double_bit_error_found_by_scrub_is_accepted(tmp_path, capsys):
+    folder = cases.ecc_errors().save(str(tmp_path), 'test')
+    stim = load_stimulus(os.path.join(folder, 'stim.txt'))
+    base = card.simulate(stim)
+    double = next(i for i in base.injections if i['weight'] == 2)
+    variant = {'scrub_clears': [(double['unit'] + 1, 0, 'ask', double['unit'] + 1)]}
+    scrubbed = card.simulate(stim, variant=variant)
+    assert scrubbed.merge_counters['SCRUB_CLEARS'] == 1
+    lines = observe_model(scrubbed, stim)
+    code, out = run(folder, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 0, out
+    assert 'found by a scrub' in out
+    lines = observe_model(base, stim)
+    code, out = run(folder, write_obs(tmp_path / 'obs2.txt', lines), capsys)
+    assert code == 0 and 'found at an OPEN' in out
+
+
+def observe_model(model, stim):
+    out = ['sent %s %d %d %d' % (f.port, f.index, f.t_first, f.period) for f in model.frames]
+    for side in ('bid', 'ask'):
+        for commit in model.commits[side]:
+            words = ['%018x' % ((p << 32) | q) for p, q in commit.words]
+            out.append('commit %s %d %d %s' % (side, commit.time, commit.sym, ' '.join(words)))
+    out += ['pub %d %s' % (t, d.hex()) for t, d in observe.publications(model)]
+    out += ['req %s %d %s' % (p, t, d.hex()) for p, t, d in observe.requests(model, stim.end)]
+    for start, addr, expect, status in model.reads:
+        out.append('reg %d %04x %02x %08x' % (start, addr, status, min(expect) if expect else 0))
+    return out
+
+
+def test_request_frame_round_trip():
+    payload = publish.request_payload({1, 9, 511}, 3, (10, 12))
+    request = publish.Request(publish.request_frame({}, payload))
+    assert request.stale == {1, 9, 511} and request.count == 3 and request.gap == (10, 12)
+
+
+def test_double_bit_error_on_a_scrubbed_row_is_accepted(tmp_path, capsys):
+    folder = cases.ecc_errors().save(str(tmp_path), 'test')
+    stim = load_stimulus(os.path.join(folder, 'stim.txt'))
+    base = card.simulate(stim)
+    number = next(n for n, i in enumerate(base.injections) if i['weight'] == 2)
+    last = len(base.units)
+    variant = {'landings': {number: 300}, 'scrub_clears': [(last - 1, 300, 'ask', last)]}
+    scrubbed = card.simulate(stim, variant=variant)
+    assert [v.kind for v in scrubbed.versions[300]] == ['scrub clear']
+    code, out = run(folder, write_obs(tmp_path / 'obs.txt', observe_model(scrubbed, stim)), capsys)
+    assert code == 0, out
+    assert 'scrub of symbol 300' in out
+
+
+def test_frame_sent_before_its_time_fails(case_dir, tmp_path, capsys):
+    lines = observe.lines(case_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('sent ')][-1]
+    part = lines[index].split()
+    part[3] = str(int(part[3]) - 2 * card.US)
+    lines[index] = ' '.join(part)
+    code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'sent lines disagree' in out
