@@ -41,10 +41,9 @@ module spi_target (
     end
   end
 
-  logic selected, sck_rise, sck_fall;
+  logic selected, sck_rise;
   assign selected = !cs_sync[1];
   assign sck_rise = sck_sync[1] && !sck_sync[2];
-  assign sck_fall = !sck_sync[1] && sck_sync[2];
 
   // TRANSACTION STATE
   logic [3:0]  byte_count;
@@ -91,15 +90,15 @@ module spi_target (
         acc_wdata <= '0;
       end
     end else begin
+      // MISO moves on right after the sampling edge is seen rather than on the falling
+      // edge, because the falling edge is seen two or three ctrl cycles late and at
+      // 5 MHz that would miss the host's next rising edge.
       if (sck_rise) begin
         rx_shift  <= rx_byte[6:0];
         bit_count <= bit_count + 3'd1;
-      end
-
-      if (sck_fall) begin
-        tx_shift <= {tx_shift[6:0], 1'b0};
-        if (bit_count == 3'd0)
-          tx_shift <= reply_byte(byte_count, status, rdata);
+        tx_shift  <= {tx_shift[6:0], 1'b0};
+        if (bit_count == 3'd7)
+          tx_shift <= reply_byte(byte_count + 4'd1, status, rdata);
       end
 
       // BYTE DECODE
@@ -149,8 +148,7 @@ module spi_target (
     end
   end
 
-  // The first bit of a byte is presented right after the falling edge that ends the
-  // previous byte, and bit 7 of byte 0 is always zero.
+  // Bit 7 of byte 0 is always zero.
   assign spi_miso    = tx_shift[7];
   assign spi_miso_oe = selected;
 

@@ -1,0 +1,73 @@
+SHELL  := bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD  ?= build
+SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+PYTHON ?= python3
+export TMPDIR := /tmp
+
+PACKAGES := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SIM      := $(sort $(wildcard sim/*.sv))
+CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+DEVICE   := --85k --package CABGA554 --speed 7
+CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/stim.txt)))
+
+.PHONY: test lint model-tests unit top synth pack pins pnr seeds release model ooc clean
+
+# CI
+test: lint model-tests unit top synth pack pins
+	@echo "make test: all stages passed"
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module fh_top $(RTL) $(SIM)
+
+model-tests:
+	cd tests/model && $(PYTHON) -m pytest -q
+
+unit:
+	tests/unit/run_all.sh $(BUILD)/unit
+
+top: $(BUILD)/top/Vtb_top
+	tests/top/run_cases.sh $(BUILD)/top $(CASES)
+
+$(BUILD)/top/Vtb_top: $(RTL) $(SIM) tests/top/tb_top.sv
+	mkdir -p $(BUILD)/top
+	verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+	  -Mdir $(BUILD)/top/obj -o ../Vtb_top $(RTL) $(SIM) tests/top/tb_top.sv > $(BUILD)/top/verilate.log
+
+# SYNTHESIS AND PACKING
+synth: $(BUILD)/synth/fh_top.json
+
+$(BUILD)/synth/fh_top.json: $(RTL)
+	mkdir -p $(BUILD)/synth
+	flow/stage.sh $(BUILD)/synth/synth.stamp "$(RTL) Makefile" \
+	  yosys -q -l $(BUILD)/synth/synth.log -p "read_slang -v $(CELLS) $(RTL); hierarchy -top fh_top; \
+	  synth_ecp5 -nowidelut -top fh_top -json $@; tee -o $(BUILD)/synth/utilization.txt stat"
+	flow/check_synth.py $(BUILD)/synth/utilization.txt
+
+pack: $(BUILD)/synth/fh_top.json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/fh_top.lpf --pack-only -l $(BUILD)/synth/pack.log > /dev/null
+	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL" $(BUILD)/synth/pack.log | head -n 12
+
+pins: $(BUILD)/synth/fh_top.json
+	$(PYTHON) flow/check_pins.py constraints/fh_top.lpf $< fh_top
+
+# FULL SIZE, OUTSIDE CI
+pnr: $(BUILD)/synth/fh_top.json
+	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+seeds: $(BUILD)/synth/fh_top.json
+	for seed in $(SEEDS); do flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed & done; wait
+	$(PYTHON) flow/timing_report.py $(addprefix $(BUILD)/pnr/seed,$(addsuffix /report.json,$(SEEDS)))
+
+ooc:
+	flow/ooc_all.sh $(BUILD)/ooc
+
+model:
+	$(MAKE) -C model
+
+release: test seeds ooc model
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,206 @@
+// Core domain: arbiter, parse lanes, merge, book sides and publisher.
+module fh_core
+  import fh_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic         por_core,
+
+  // port buffers
+  input  logic [35:0]  pb_a_data,
+  input  logic         pb_a_valid,
+  output logic         pb_a_ready,
+  input  logic         pb_a_status_valid,
+  input  logic         pb_a_status_good,
+  output logic         pb_a_status_pop,
+  input  logic         port_a_up,
+  input  logic [35:0]  pb_b_data,
+  input  logic         pb_b_valid,
+  output logic         pb_b_ready,
+  input  logic         pb_b_status_valid,
+  input  logic         pb_b_status_good,
+  output logic         pb_b_status_pop,
+  input  logic         port_b_up,
+
+  // frame FIFOs to tx
+  output logic [35:0]  rq_a_data,
+  output logic         rq_a_valid,
+  input  logic         rq_a_ready,
+  output logic [35:0]  rq_b_data,
+  output logic         rq_b_valid,
+  input  logic         rq_b_ready,
+  output logic [35:0]  pf_data,
+  output logic         pf_valid,
+  input  logic         pf_ready,
+  input  logic [9:0]   pf_frames_waiting,
+  input  logic [9:0]   pf_frames_unsent,
+  input  logic         tx_in_reset,
+
+  // register channel from ctrl
+  input  logic         reg_req,
+  input  logic [3:0]   reg_tag,
+  input  logic         reg_write,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [3:0]   reg_ack_tag,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_err,
+
+  output logic         gap_toggle,
+  output logic         dbe_toggle
+);
+
+  // REGISTER BUS
+  logic        rg_valid, rg_write;
+  logic [15:0] rg_addr;
+  logic [31:0] rg_wdata;
+  logic        ack_arbiter, ack_lanes, ack_merge, ack_publisher, ack_bid, ack_ask;
+  logic [31:0] rdata_arbiter, rdata_lanes, rdata_merge, rdata_publisher, rdata_bid, rdata_ask;
+
+  reg_bridge bridge (
+    .clk(clk_core), .rst(rst_core),
+    .req(reg_req), .req_tag(reg_tag), .req_write(reg_write), .req_addr(reg_addr), .req_wdata(reg_wdata),
+    .ack(reg_ack), .ack_tag(reg_ack_tag), .ack_rdata(reg_rdata), .ack_err(reg_err),
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata,
+    .rg_ack(ack_arbiter | ack_lanes | ack_merge | ack_publisher | ack_bid | ack_ask),
+    .rg_rdata(rdata_arbiter | rdata_lanes | rdata_merge | rdata_publisher | rdata_bid | rdata_ask)
+  );
+
+  // ARBITER
+  logic [NUM_LANES*36-1:0] li_data;
+  logic [NUM_LANES-1:0]    li_valid, li_ready;
+  logic [511:0]            stale_map;
+
+  arbiter arbiter (
+    .clk_core, .rst_core, .por_core,
+    .pb_a_data, .pb_a_valid, .pb_a_ready, .pb_a_status_valid, .pb_a_status_good, .pb_a_status_pop, .port_a_up,
+    .pb_b_data, .pb_b_valid, .pb_b_ready, .pb_b_status_valid, .pb_b_status_good, .pb_b_status_pop, .port_b_up,
+    .li_data, .li_valid, .li_ready,
+    .rq_a_data, .rq_a_valid, .rq_a_ready,
+    .rq_b_data, .rq_b_valid, .rq_b_ready,
+    .stale_map,
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_arbiter), .rg_rdata(rdata_arbiter),
+    .gap_toggle
+  );
+
+  // LANES
+  logic         kt_we;
+  logic [4:0]   kt_index;
+  logic [127:0] kt_name;
+  logic [4:0]   kt_len;
+  logic [3:0]   kt_role;
+  logic [1:0]   price_pos, qty_pos;
+  logic [NUM_LANES-1:0] cnt_units, cnt_rollbacks;
+
+  lane_regs lane_registers (
+    .clk_core, .rst_core, .por_core,
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_lanes), .rg_rdata(rdata_lanes),
+    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .price_pos, .qty_pos,
+    .cnt_units, .cnt_rollbacks
+  );
+
+  logic [NUM_LANES*ITEM_W-1:0] it_data;
+  logic [NUM_LANES-1:0]        it_valid, it_ready;
+  logic [NUM_LANES-1:0]        hd_valid, hd_sym_valid, hd_type_valid, hd_snapshot;
+  logic [NUM_LANES*128-1:0]    hd_sym_name;
+  logic [NUM_LANES*5-1:0]      hd_sym_len;
+  logic [NUM_LANES*10-1:0]     hd_sym_hash;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
+    parse_lane parser (
+      .clk_core, .rst_core, .por_core,
+      .li_data(li_data[lane*36 +: 36]), .li_valid(li_valid[lane]), .li_ready(li_ready[lane]),
+      .it_data(it_data[lane*ITEM_W +: ITEM_W]), .it_valid(it_valid[lane]), .it_ready(it_ready[lane]),
+      .hd_valid(hd_valid[lane]), .hd_sym_valid(hd_sym_valid[lane]),
+      .hd_sym_name(hd_sym_name[lane*128 +: 128]), .hd_sym_len(hd_sym_len[lane*5 +: 5]),
+      .hd_sym_hash(hd_sym_hash[lane*10 +: 10]),
+      .hd_type_valid(hd_type_valid[lane]), .hd_snapshot(hd_snapshot[lane]),
+      .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .price_pos, .qty_pos,
+      .cnt_units(cnt_units[lane]), .cnt_rollbacks(cnt_rollbacks[lane])
+    );
+  end
+
+  // MERGE
+  logic        bid_op_valid, bid_op_ready, ask_op_valid, ask_op_ready;
+  logic [2:0]  bid_op_code, ask_op_code;
+  logic [8:0]  bid_op_sym, ask_op_sym;
+  logic [31:0] bid_op_price, bid_op_qty, ask_op_price, ask_op_qty;
+  logic        bid_scrub_valid, bid_scrub_ready, ask_scrub_valid, ask_scrub_ready;
+  logic [8:0]  bid_scrub_sym, ask_scrub_sym;
+  logic        tk_valid, tk_ready, tk_bid, tk_ask;
+  logic [3:0]  tk_kind;
+  logic [8:0]  tk_sym;
+  logic [63:0] tk_seq;
+  logic [511:0] sym_enable;
+
+  merge merge (
+    .clk_core, .rst_core, .por_core,
+    .it_data, .it_valid, .it_ready,
+    .hd_valid, .hd_sym_valid, .hd_sym_name, .hd_sym_len, .hd_sym_hash, .hd_type_valid, .hd_snapshot,
+    .bid_op_valid, .bid_op_ready, .bid_op_code, .bid_op_sym, .bid_op_price, .bid_op_qty,
+    .ask_op_valid, .ask_op_ready, .ask_op_code, .ask_op_sym, .ask_op_price, .ask_op_qty,
+    .bid_scrub_dbe_valid(bid_scrub_valid), .bid_scrub_dbe_ready(bid_scrub_ready), .bid_scrub_dbe_sym(bid_scrub_sym),
+    .ask_scrub_dbe_valid(ask_scrub_valid), .ask_scrub_dbe_ready(ask_scrub_ready), .ask_scrub_dbe_sym(ask_scrub_sym),
+    .tk_valid, .tk_ready, .tk_kind, .tk_sym, .tk_seq, .tk_bid, .tk_ask,
+    .sym_enable,
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_merge), .rg_rdata(rdata_merge)
+  );
+
+  // BOOK SIDES
+  logic         bid_res_valid, bid_res_ready, ask_res_valid, ask_res_ready;
+  logic [8:0]   bid_res_sym, ask_res_sym;
+  logic [319:0] bid_res_levels, ask_res_levels;
+  logic [4:0]   bid_res_count, ask_res_count;
+  logic         bid_res_truncated, bid_res_short, bid_res_corrected, bid_res_dbe;
+  logic         ask_res_truncated, ask_res_short, ask_res_corrected, ask_res_dbe;
+
+  book_side #(.SIDE(0), .REG_BASE(16'h0800)) bid_side (
+    .clk_core, .rst_core, .por_core,
+    .op_valid(bid_op_valid), .op_ready(bid_op_ready), .op_code(bid_op_code), .op_sym(bid_op_sym),
+    .op_price(bid_op_price), .op_qty(bid_op_qty),
+    .res_valid(bid_res_valid), .res_ready(bid_res_ready), .res_sym(bid_res_sym), .res_levels(bid_res_levels),
+    .res_count(bid_res_count), .res_truncated(bid_res_truncated), .res_short(bid_res_short),
+    .res_corrected(bid_res_corrected), .res_dbe(bid_res_dbe),
+    .scrub_dbe_valid(bid_scrub_valid), .scrub_dbe_ready(bid_scrub_ready), .scrub_dbe_sym(bid_scrub_sym),
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_bid), .rg_rdata(rdata_bid),
+    .mon_wr_en(), .mon_wr_sym(), .mon_wr_words()
+  );
+
+  book_side #(.SIDE(1), .REG_BASE(16'h0900)) ask_side (
+    .clk_core, .rst_core, .por_core,
+    .op_valid(ask_op_valid), .op_ready(ask_op_ready), .op_code(ask_op_code), .op_sym(ask_op_sym),
+    .op_price(ask_op_price), .op_qty(ask_op_qty),
+    .res_valid(ask_res_valid), .res_ready(ask_res_ready), .res_sym(ask_res_sym), .res_levels(ask_res_levels),
+    .res_count(ask_res_count), .res_truncated(ask_res_truncated), .res_short(ask_res_short),
+    .res_corrected(ask_res_corrected), .res_dbe(ask_res_dbe),
+    .scrub_dbe_valid(ask_scrub_valid), .scrub_dbe_ready(ask_scrub_ready), .scrub_dbe_sym(ask_scrub_sym),
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_ask), .rg_rdata(rdata_ask),
+    .mon_wr_en(), .mon_wr_sym(), .mon_wr_words()
+  );
+
+  // PUBLISHER
+  publisher publisher (
+    .clk_core, .rst_core, .por_core,
+    .tk_valid, .tk_ready, .tk_kind, .tk_sym, .tk_seq, .tk_bid, .tk_ask,
+    .bid_res_valid, .bid_res_ready, .bid_res_sym, .bid_res_levels, .bid_res_count,
+    .bid_res_truncated, .bid_res_short, .bid_res_corrected, .bid_res_dbe,
+    .ask_res_valid, .ask_res_ready, .ask_res_sym, .ask_res_levels, .ask_res_count,
+    .ask_res_truncated, .ask_res_short, .ask_res_corrected, .ask_res_dbe,
+    .sym_enable, .stale_map,
+    .pf_data, .pf_valid, .pf_ready, .frames_waiting(pf_frames_waiting), .frames_unsent(pf_frames_unsent),
+    .tx_in_reset,
+    .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack(ack_publisher), .rg_rdata(rdata_publisher)
+  );
+
+  // INTERRUPT EVENTS
+  // The toggle survives a core reset so that the reset itself is not seen as an event.
+  always_ff @(posedge clk_core) begin
+    if (por_core)
+      dbe_toggle <= 1'b0;
+    else if ((bid_res_valid && bid_res_ready && bid_res_dbe) || (ask_res_valid && ask_res_ready && ask_res_dbe) ||
+             (bid_scrub_valid && bid_scrub_ready) || (ask_scrub_valid && ask_scrub_ready))
+      dbe_toggle <= !dbe_toggle;
+  end
+
+endmodule
