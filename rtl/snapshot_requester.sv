@@ -132,7 +132,10 @@ module snapshot_requester
       header_sum  <= '0;
       word_index  <= '0;
     end else begin
-      if (timer != '1) timer <= timer + 32'd1;
+      // An empty map leaves the interval elapsed, so the first request after the
+      // map turns non-empty goes out at once.
+      if (!(|stale_map))     timer <= '1;
+      else if (timer != '1)  timer <= timer + 32'd1;
       due <= timer >= request_interval;
 
       unique case (state)
