@@ -1,4 +1,7 @@
 // Shared sizes, codes and stream formats of the feed handler.
+// Every unit imports the whole package but uses only its own codes, so unused
+// parameters are expected here.
+// verilator lint_off UNUSEDPARAM
 package fh_pkg;
 
   // SIZES
@@ -112,3 +115,4 @@ package fh_pkg;
   localparam int FF_W = 36;
 
 endpackage
+// verilator lint_on UNUSEDPARAM
