@@ -197,39 +197,39 @@ module fh_top
     .rd_data(tx_b_word), .rd_valid(tx_b_valid), .rd_ready(tx_b_ready)
   );
 
-  logic       p_tx_en, a_tx_en, b_tx_en;
+  logic       p_tx_en, a_tx_en, b_tx_en, p_tx_er, a_tx_er, b_tx_er;
   logic [7:0] p_tx_data, a_tx_data, b_tx_data;
 
   eth_tx_mac mac_p (
     .clk_tx, .rst_tx,
     .rd_data(tx_p_word), .rd_valid(tx_p_valid), .rd_ready(tx_p_ready),
-    .tx_en(p_tx_en), .tx_er(), .tx_data(p_tx_data), .sent(sent_p), .cut(cut_p)
+    .tx_en(p_tx_en), .tx_er(p_tx_er), .tx_data(p_tx_data), .sent(sent_p), .cut(cut_p)
   );
 
   eth_tx_mac mac_a (
     .clk_tx, .rst_tx,
     .rd_data(tx_a_word), .rd_valid(tx_a_valid), .rd_ready(tx_a_ready),
-    .tx_en(a_tx_en), .tx_er(), .tx_data(a_tx_data), .sent(sent_a), .cut(cut_a)
+    .tx_en(a_tx_en), .tx_er(a_tx_er), .tx_data(a_tx_data), .sent(sent_a), .cut(cut_a)
   );
 
   eth_tx_mac mac_b (
     .clk_tx, .rst_tx,
     .rd_data(tx_b_word), .rd_valid(tx_b_valid), .rd_ready(tx_b_ready),
-    .tx_en(b_tx_en), .tx_er(), .tx_data(b_tx_data), .sent(sent_b), .cut(cut_b)
+    .tx_en(b_tx_en), .tx_er(b_tx_er), .tx_data(b_tx_data), .sent(sent_b), .cut(cut_b)
   );
 
   rgmii_tx publish_transmit (
-    .clk_tx, .tx_en(p_tx_en), .tx_er(1'b0), .tx_data(p_tx_data),
+    .clk_tx, .tx_en(p_tx_en), .tx_er(p_tx_er), .tx_data(p_tx_data),
     .rgmii_txc(rgmii_p_txc), .rgmii_tx_ctl(rgmii_p_tx_ctl), .rgmii_txd(rgmii_p_txd)
   );
 
   rgmii_tx feed_a_transmit (
-    .clk_tx, .tx_en(a_tx_en), .tx_er(1'b0), .tx_data(a_tx_data),
+    .clk_tx, .tx_en(a_tx_en), .tx_er(a_tx_er), .tx_data(a_tx_data),
     .rgmii_txc(rgmii_a_txc), .rgmii_tx_ctl(rgmii_a_tx_ctl), .rgmii_txd(rgmii_a_txd)
   );
 
   rgmii_tx feed_b_transmit (
-    .clk_tx, .tx_en(b_tx_en), .tx_er(1'b0), .tx_data(b_tx_data),
+    .clk_tx, .tx_en(b_tx_en), .tx_er(b_tx_er), .tx_data(b_tx_data),
     .rgmii_txc(rgmii_b_txc), .rgmii_tx_ctl(rgmii_b_tx_ctl), .rgmii_txd(rgmii_b_txd)
   );
 

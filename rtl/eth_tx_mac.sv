@@ -1,0 +1,173 @@
+// Transmit MAC: preamble, SFD, padding, FCS and gap around frames from a frame FIFO.
+module eth_tx_mac
+  import fh_pkg::*;
+(
+  input  logic            clk_tx,
+  input  logic            rst_tx,
+
+  input  logic [FF_W-1:0] rd_data,      // {sof, eof, nbytes_m1, data}
+  input  logic            rd_valid,
+  output logic            rd_ready,
+
+  output logic            tx_en,
+  output logic            tx_er,
+  output logic [7:0]      tx_data,
+
+  output logic            sent,
+  output logic            cut
+);
+
+  localparam int MIN_BYTES = 60;
+  localparam int MAX_BYTES = 1514;
+  localparam int GAP_BYTES = 12;
+
+  function automatic logic [31:0] crc32_next(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] value = crc;
+    for (int i = 0; i < 8; i++)
+      value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+    return value;
+  endfunction
+
+  typedef enum logic [2:0] {GAP, IDLE, PREAMBLE, DATA, PAD, FCS} state_t;
+
+  state_t      state;
+  logic [3:0]  count;           // gap, preamble and FCS byte counter
+  logic [10:0] length;          // frame bytes sent so far
+  logic [31:0] crc;
+  logic [31:0] word;
+  logic [1:0]  word_left;       // bytes left in word after the current one
+  logic        word_last;       // word carries eof
+  logic        have_word;
+  logic        underflow;
+  logic        in_frame;
+  logic [7:0]  frame_byte;
+  logic        next_word;
+  logic        next_is_start;
+  logic        give_up;
+
+  assign in_frame = state == PREAMBLE || state == DATA || state == PAD || state == FCS;
+
+  // READ CONTROL
+  // The next word is taken on the cycle its predecessor's last byte leaves.
+  assign next_word = state == DATA && (!have_word || (word_left == 2'd0 && !word_last));
+
+  // A frame left unfinished by a core reset is closed with TX_ER when the next frame's first
+  // word shows up or the length limit is reached, so the port never jabbers.
+  assign next_is_start = rd_valid && rd_data[35];
+  assign give_up       = next_word && (next_is_start || length == 11'(MAX_BYTES - 1));
+
+  always_comb begin
+    rd_ready = 1'b0;
+    if (!rst_tx) begin
+      case (state)
+        IDLE:     rd_ready = rd_valid && !rd_data[35];
+        PREAMBLE: rd_ready = count == 4'd7;
+        DATA:     rd_ready = next_word && !next_is_start;
+        default:  ;
+      endcase
+    end
+  end
+
+  assign frame_byte = have_word ? word[31:24] : 8'h00;
+
+  // SEQUENCE
+  always_ff @(posedge clk_tx) begin
+    sent <= 1'b0;
+    cut  <= rst_tx && in_frame;
+
+    if (rst_tx) begin
+      state   <= GAP;
+      count   <= '0;
+      tx_en   <= 1'b0;
+      tx_er   <= 1'b0;
+      tx_data <= '0;
+    end else begin
+      tx_en <= 1'b0;
+      tx_er <= 1'b0;
+
+      case (state)
+        // The cycle spent in IDLE is the last gap byte.
+        GAP: begin
+          count <= count + 4'd1;
+          if (count == 4'(GAP_BYTES - 2)) state <= IDLE;
+        end
+
+        IDLE:
+          if (rd_valid && rd_data[35]) begin
+            state <= PREAMBLE;
+            count <= '0;
+          end
+
+        PREAMBLE: begin
+          tx_en   <= 1'b1;
+          tx_data <= count == 4'd7 ? 8'hD5 : 8'h55;
+          count   <= count + 4'd1;
+          if (count == 4'd7) begin
+            state     <= DATA;
+            length    <= '0;
+            crc       <= '1;
+            underflow <= 1'b0;
+            have_word <= rd_valid;
+            word      <= rd_data[31:0];
+            word_left <= rd_data[33:32];
+            word_last <= rd_data[34];
+          end
+        end
+
+        DATA: begin
+          tx_en     <= 1'b1;
+          tx_er     <= underflow || !have_word;
+          tx_data   <= frame_byte;
+          crc       <= crc32_next(crc, frame_byte);
+          length    <= length + 11'd1;
+          underflow <= underflow || !have_word;
+          if (give_up) begin
+            underflow <= 1'b1;
+            state     <= FCS;
+            count     <= '0;
+          end else if (next_word) begin
+            have_word <= rd_valid;
+            word      <= rd_data[31:0];
+            word_left <= rd_data[33:32];
+            word_last <= rd_data[34];
+          end else begin
+            word      <= {word[23:0], 8'h00};
+            word_left <= word_left - 2'd1;
+          end
+          if (have_word && word_left == 2'd0 && word_last) begin
+            if (length + 11'd1 < 11'(MIN_BYTES)) state <= PAD;
+            else                                 state <= FCS;
+            count <= '0;
+          end
+        end
+
+        PAD: begin
+          tx_en   <= 1'b1;
+          tx_er   <= underflow;
+          tx_data <= 8'h00;
+          crc     <= crc32_next(crc, 8'h00);
+          length  <= length + 11'd1;
+          if (length + 11'd1 == 11'(MIN_BYTES)) begin
+            state <= FCS;
+            count <= '0;
+          end
+        end
+
+        FCS: begin
+          tx_en   <= 1'b1;
+          tx_er   <= underflow;
+          tx_data <= ~crc[8 * count[1:0] +: 8];
+          count   <= count + 4'd1;
+          if (count == 4'd3) begin
+            state <= GAP;
+            count <= '0;
+            sent  <= 1'b1;
+          end
+        end
+
+        default: state <= GAP;
+      endcase
+    end
+  end
+
+endmodule

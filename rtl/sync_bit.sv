@@ -1,0 +1,25 @@
+// Two-flop synchronizer for level signals and Gray-coded buses.
+module sync_bit
+  import fh_pkg::*;
+#(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             por,          // asynchronous clear, tie low when unused
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+
+endmodule
