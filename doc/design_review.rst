@@ -3,6 +3,8 @@ Design review
 
 Each row is a fault that a concrete case showed in the plan, with its fix and the test or run that covers it. Rows DR-1 to DR-18 come from the first review of the plan, and L-1 to L-3 are changes taken from it without a worked case. Rows R2-1 to R2-6 come from the second review. No requirement was eased.
 
+A case under ``tests/cases`` runs in the top-level testbench against the reference model, a unit test under ``tests/unit`` checks one unit through its internal streams, and the Murphi models under ``model`` run with ``make model``, outside CI.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 8 30 14
@@ -16,72 +18,72 @@ Each row is a fault that a concrete case showed in the plan, with its fix and th
      - A message for X with one bid and ten asks lets a scrub of Y run on the idle bid side, and the bid forward register then gives X's record Y's bids.
      - serious
      - Each side builds the message's levels in a working row that scrubs never touch, and COMMIT sends that row.
-     - tests/cases/dr01_end_after_scrub, model/book_side.m
+     - tests/cases/end_after_scrub, tests/unit/book_side, model/book_side.m
    * - DR-2. A short update waited behind a long message
      - A 100-byte update for BTC right after a 1,100-byte snapshot for ETH left 4.9 to 6.3 us after its last byte, because a one-byte lane finished ETH 6 us late.
      - serious
      - Lanes take two bytes per core cycle (150 MB/s), faster than the wire.
-     - tests/cases/dr02_short_after_long
+     - tests/cases/short_behind_long
    * - DR-3. One scale per symbol could not hold common books
      - BTC at "43000.12" with quantity "0.00012" needs scale 5, which puts the price at 4,300,012,000, above 2^32-1, so every BTC message was rejected.
      - serious
      - Each symbol has its own price scale and quantity scale.
-     - tests/cases/dr03_separate_scales, tests/unit/merge
+     - tests/cases/btc_scales, tests/unit/merge
    * - DR-4. The transmit FIFO defeated merging
      - With port P saturated and five symbols changing every microsecond, about 13 finished frames queued, some of them older states of one symbol, all about 17 us late.
      - serious
      - The builder starts a frame only while no complete frame waits in the frame FIFO.
-     - tests/cases/dr04_saturated_publish
+     - tests/cases/saturated_publish, tests/unit/publisher
    * - DR-5. A message with no known symbol stopped the merge
      - A heartbeat such as {"event":"heartbeat"} never became releasable, and every later message waited behind it until the port buffers overflowed.
      - serious
      - Such a message is counted by its end status and retired in order.
-     - tests/cases/dr05_heartbeat_retired
+     - tests/cases/heartbeat_unknown, tests/cases/message_rejects, tests/unit/merge
    * - DR-6. A one-sided reset broke the dual-clock FIFOs
      - Port A's clock stopped mid-frame and the rx_a reset rewound the write pointer, so the core read old bytes as a header and port A stayed dead.
      - serious
      - FIFO pointers clear only at power-on and step by one, an interrupted frame is closed with an aborted status, E is relearned only from a good frame, and cut publish frames are queued again.
-     - tests/cases/dr06_rx_clock_flap, tests/cases/dr06_core_reset_mid_frame, tests/cases/dr06_tx_reset_mid_frame
+     - tests/cases/clock_stop, tests/cases/reset_rx_a, tests/cases/reset_rx_b, tests/cases/reset_core, tests/cases/reset_tx, tests/unit/feed, tests/unit/arbiter
    * - DR-7. A rejected number left its message partly applied
      - The eighth of ten bid prices had more fraction digits than the scale, after the first seven had already reached the book.
      - serious
      - The open message is built in a working row and reaches book RAM only at the COMMIT of a good message, as R2-4 states.
-     - tests/cases/dr07_reject_eighth_level
+     - tests/cases/reject_mid_message, tests/cases/number_rejects
    * - DR-8. The snapshot request went out on a dead link
      - With A's cable pulled the PHY kept RXC at 25 MHz, A never went down, and every request after a gap on B went through A.
      - serious
      - A port is up only when its clock has the right frequency and the PHY's in-band status reports a 1000 Mb/s full-duplex link. Requests alternate between the ports that are up.
-     - tests/cases/dr08_cable_pulled
+     - tests/cases/pulled_cable
    * - DR-9. Gaps acted ahead of the messages still in the lanes
      - A snapshot for X taken before gap G2 was still in a lane when G2 was declared, and on being applied it cleared the mark that G2 should have left.
      - serious
      - The open message is abandoned at a gap, a gap marker enters message order, stale marks are set and cleared in message order, and orphan continuation frames are dropped and counted.
-     - tests/cases/dr09_lost_continuation, tests/cases/dr09_snapshot_before_gap, model/arbiter.m
+     - tests/cases/fragment_gap, tests/unit/arbiter, model/arbiter.m
    * - DR-10. A dense update overran the book side
      - A 256-byte update with 35 bid levels took about 2,150 ns at one level every four cycles.
      - serious
      - Operations within one open row issue two cycles apart.
-     - tests/cases/dr10_dense_35_levels, tests/unit/book_side
+     - tests/cases/dense_update, tests/unit/book_side
    * - DR-11. A symbol key after the levels broke 2 us
      - With the symbol last and one-byte lanes, ten levels waited for the message end and took 2,299 ns.
      - serious
      - With DR-2 and DR-10 the worst 256-byte message, 40 levels with the symbol last, meets the 2 us target (Feed handler specification, Latency).
-     - tests/cases/lat_worst_256
+     - tests/cases/symbol_last_worst
    * - DR-12. A pop and a message end raced
      - The builder cleared X's pending state while a message end for X was being written, and X was not queued again.
      - minor
      - Message ends and builds share one pipeline, and a record write after a build queues the symbol again.
-     - tests/cases/dr12_build_during_end, tests/unit/publisher
+     - tests/unit/publisher, tests/cases/saturated_publish
    * - DR-13. Idle was not defined
      - A 256-byte message followed at once by a 60-byte message gave the second more than 2 us, because the first publication held the port.
      - minor
      - Idle is defined and the arithmetic recorded (Feed handler specification, Idle publish port).
-     - tests/cases/dr13_follow_within_frame
+     - tests/cases/consecutive_sides, tests/cases/saturated_publish
    * - DR-14. A double-bit error found by a scrub was never published
      - Y was cleared and marked stale, but its record kept the old bids and nothing was published.
      - minor
      - A scrub that finds a double-bit error reports the symbol, and the merge runs a scrub-clear unit that publishes the cleared side.
-     - tests/cases/dr14_scrub_double_error
+     - tests/cases/ecc_errors, tests/unit/book_side, tests/unit/merge, model/book_side.m
    * - DR-15. The book side's LUTs were underestimated
      - The Hsiao matrix has 216 ones per word, and decode, correction, encode, compares and muxes come to about 11,800 LUTs per side.
      - minor
@@ -96,54 +98,54 @@ Each row is a fault that a concrete case showed in the plan, with its fix and th
      - A long snapshot arriving with traffic behind it could overflow the port buffers while a slow lane parsed it.
      - minor
      - With lanes faster than the wire the port buffers no longer fill. Levels stream into the working row once the symbol and type are known, and only a message that fills the 1,024-level output buffer before then is abandoned.
-     - tests/cases/dr17_long_snapshot
+     - tests/cases/long_messages, tests/cases/short_behind_long
    * - DR-18. The first latency step was mis-added and the measured byte undefined
      - The budget's first step did not match its parts, and the end point could be read as the preamble or the address.
      - minor
      - The budget is recomputed and measured to the first destination-address byte.
-     - tests/cases/lat_worst_256
+     - tests/cases/symbol_last_worst
    * - L-1. A late register acknowledge could answer the wrong access
      - No worked case.
      - minor
      - Every register handshake carries a transaction tag, and an acknowledge with an older tag is ignored.
-     - tests/cases/reg_late_ack, tests/unit/reg_bridge
+     - tests/cases/reset_rx_a, tests/cases/reset_rx_b, tests/cases/reset_core, tests/cases/reset_tx
    * - L-2. A symbol enabled during traffic had no defined book
      - No worked case.
      - minor
      - Enabling a symbol clears both sides and marks it stale in message order.
-     - tests/cases/enable_during_traffic
+     - tests/cases/heartbeat_unknown, tests/unit/merge
    * - L-3. A message could fill the output buffer before its symbol was known
      - No worked case.
      - minor
      - Such a message is abandoned rather than held.
-     - tests/cases/buffer_full_before_symbol
+     - tests/cases/long_messages
    * - R2-1. One corrupted sequence number discarded the feed
      - A frame whose sequence number was corrupted upward and whose FCS failed sat at a head above E, and the arbiter jumped E to it and dropped every frame below.
      - serious
      - A head counts toward a gap only after its status shows a good FCS, and a head with a bad status is dropped whatever its sequence.
-     - tests/cases/r2_1_corrupt_sequence, model/arbiter.m
+     - tests/cases/corrupted_sequence, tests/cases/arb_corrupt_new_message, tests/unit/arbiter, model/arbiter.m
    * - R2-2. An update behind a large snapshot missed 2 us
      - An update arriving just behind a large snapshot, with the publish port idle, waited for all the snapshot's levels to be applied after the snapshot ended.
      - serious
      - Levels are applied to the working row as their frames pass the FCS, and book RAM is written at COMMIT.
-     - tests/cases/r2_2_update_behind_snapshot
+     - tests/cases/short_behind_long
    * - R2-3. Deletes after dropped levels gave a wrong top five
      - After levels were dropped from a full side, later deletes moved levels up into the top five that were no longer the true ones, and the symbol was not stale.
      - serious
      - Each side keeps a floor word, sets at or beyond the floor are refused, a side with a floor and fewer than five levels marks the symbol stale, and a snapshot resets the floor.
-     - tests/cases/r2_3_floor_after_drop, tests/unit/book_side
+     - tests/cases/truncation_deletes, tests/unit/book_side
    * - R2-4. A rejected number left earlier levels in book RAM
      - The scaler rejected a number after earlier levels of the message had already changed book RAM.
      - serious
      - The message is applied to a working row, RAM is written only at COMMIT, and a reject aborts the row.
-     - tests/cases/r2_4_reject_after_levels, model/book_side.m
+     - tests/cases/reject_mid_message, tests/unit/book_side, model/book_side.m
    * - R2-5. Side results reached the publisher out of message order
      - A bid result of one message and an ask result of the next arrived in the wrong order, and one record got the wrong pair of sides.
      - serious
      - The merge sends one token per message in order, and the publisher takes each side's results in commit order.
-     - tests/cases/r2_5_side_order, tests/unit/publisher
+     - tests/cases/consecutive_sides, tests/unit/publisher
    * - R2-6. Asynchronous domain resets could corrupt FIFO pointers
      - A domain reset asserted asynchronously could catch a Gray pointer or a synchronizer mid-change and leave the two sides of a FIFO disagreeing.
      - serious
      - Domain resets are asserted and released synchronously, and only the power-on reset is asynchronous.
-     - tests/cases/r2_6_reset_mid_traffic, tests/unit/dc_fifo
+     - tests/cases/reset_rx_a, tests/cases/reset_rx_b, tests/cases/reset_core, tests/cases/reset_tx, tests/cases/clock_stop, tests/unit/feed

@@ -68,7 +68,7 @@ A port is up when its receive clock has the right frequency, the PHY's in-band s
 JSON messages
 -------------
 
-A message is one JSON object. Whitespace (space, tab, CR, LF) may appear between any tokens. Strings may hold any byte of 0x20 and above; a backslash escapes the next byte, and ``\u`` is followed by four bytes that belong to the string. Strings are compared byte for byte as they appear, without decoding escapes. Nesting deeper than 32 is a JSON error, as is any syntax error or a top level that is not an object.
+A message is one JSON object. Whitespace (space, tab, CR, LF) may appear between any tokens. Strings may hold any byte of 0x20 and above; a backslash escapes the next byte, and ``\u`` is followed by four bytes that belong to the string. Strings are compared byte for byte as they appear, without decoding escapes. A bare value is a run of digits, ``.``, ``+``, ``-``, ``e`` and ``E``, or one of ``true``, ``false`` and ``null``. Nesting deeper than 32 is a JSON error, as is any other bare value, any syntax error or a top level that is not an object.
 
 Keys are matched exactly against the host's key table (32 entries, up to 16 bytes each). A key's role applies only in the context where it makes sense:
 
@@ -84,32 +84,37 @@ Keys are matched exactly against the host's key table (32 entries, up to 16 byte
 
 Any other key, unknown or inactive, has its value skipped whole, at any depth.
 
-- The symbol value must be a string of 1 to 16 bytes. A longer one makes the message a long-symbol reject. A second symbol key in one message is a symbol-twice reject.
-- The type value is matched against the table entries with the snapshot and update roles. A type key that comes after the first level is ignored. A message with no type key before its first level is an update. Any other type value makes the message an other-type message, which is counted and has no effect.
-- A bids or asks value is an array of levels. A level is either an array, whose price and quantity are at positions set by the host (0 to 3), or an object with price and quantity keys. A level that lacks a price or quantity, repeats one, or is not an array or object is a bad-level reject.
+- The symbol value must be a string of 1 to 16 bytes. A longer or empty string, or a value that is not a string, makes the message a long-symbol reject. A second symbol key in one message is a symbol-twice reject.
+- The type value is matched against the table entries with the snapshot and update roles. The first type key settles the type, and later ones are skipped, as is a type key that comes after the first level. A message with no type key before its first level is an update. Any other type value, including one that is not a string, makes the message an other-type message.
+- A bids or asks value is an array of levels. A level is either an array, whose price and quantity are at positions set by the host (0 to 3), or an object with price and quantity keys. A bids or asks value that is not an array is a bad-level reject, and so is a level that lacks a price or quantity, repeats one, or is not an array or object.
+- A container key whose value is not an object has its value skipped.
+
+The first error in byte order sets the message's end status, and the lane passes no level that comes after it.
 
 Numbers
 -------
 
 A price or quantity is a quoted string or a bare JSON number. Its text is digits with at most one decimal point that has at least one digit on each side. Trailing fraction zeros are dropped, giving a mantissa M and a count f of fraction digits, so "0.00240000" gives M = 24 and f = 4. Leading zeros are allowed.
 
+A rejected number takes its code from the first byte that cannot continue it, and only a well-formed number can be finer or out of range. So ``-1e5`` is a sign reject and ``1.2.3e`` is malformed.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Code
+   * - the first byte that cannot continue the number is ``e`` or ``E``
+     - exponent
+   * - that byte is ``-``
+     - sign
+   * - empty string
+     - empty
+   * - any other such byte, a second point, a point without a digit on each side, ``true``, ``false``, ``null``, an array or an object
+     - malformed
    * - more than 9 fraction digits after dropping trailing zeros
      - finer
    * - M above 2^32-1
      - range
-   * - an ``e`` or ``E``
-     - exponent
-   * - a ``-`` sign
-     - sign
-   * - empty string
-     - empty
-   * - anything else, including ``+``, a lone point, ``true``, ``false`` and ``null``
-     - malformed
 
 Each symbol has a price scale and a quantity scale from 0 to 9. The scaled value is M x 10^(s-f). It is a finer reject when f > s and a range reject when the result is above 2^32-1. Numbers are never rounded.
 
@@ -119,13 +124,20 @@ Message application
 A message is applied whole. The merge takes messages in sequence order, and for the oldest one:
 
 1. If its end comes with no known symbol, it is retired and counted by its end status (no symbol, JSON, abandoned, other type and so on), with no effect.
-2. A symbol that is not in the table is counted as unknown and one that is disabled as disabled. Neither has any effect.
-3. Otherwise each level is scaled in order. A quantity of zero deletes the price. For a snapshot both sides are cleared first.
-4. The first rejected number ends the work on the message. The reject is counted by its cause, the message is not applied and the symbol is marked stale.
-5. A message that ends with a reject status (JSON, bad level, symbol twice, long symbol, abandoned, buffer full) is not applied, is counted by that status, and its symbol is marked stale.
-6. A good message is applied to the book in one step at its end.
+2. A symbol that is not in the table is counted as unknown and one that is disabled as disabled, before the type is looked at. Neither has any effect.
+3. An other-type message is counted and issues no operation.
+4. Otherwise each level is scaled in order. A quantity of zero deletes the price. For a snapshot both sides are cleared first.
+5. The first rejected number ends the work on the message. The reject is counted by its cause, the message is not applied and the symbol is marked stale. When the message also ends with a reject status, a rejected number is counted instead only if its level comes before the error that set the status.
+6. A message that ends with a reject status (JSON, bad level, symbol twice, long symbol, abandoned, buffer full) is not applied, is counted by that status, and its symbol is marked stale.
+7. A good message is applied to the book in one step at its end. An update with no level is counted as applied, but it opens no side and changes nothing, so it is not published.
 
 Levels are applied to a working copy of the symbol's row as soon as their frame has a good FCS and the message's symbol and type are known. Book RAM changes only at the end of a good message. Therefore a long snapshot is applied almost in full by the time it ends, and no message is ever partly applied.
+
+Until the symbol is known, the levels wait in the lane's output buffer of 1,024 levels. A message that fills it ends with the buffer-full status and passes no level, but the lane goes on scanning it, so a symbol key later in the message is still found and that symbol is marked stale.
+
+The side counters (``SETS``, ``DELETES``, ``DROPPED``, ``REFUSED``) and ``LEVELS_APPLIED`` count the operations issued to the working row, including those of a message that is rejected later.
+
+A symbol is enabled only by a configuration write that changes its enable bit from 0 to 1. Between two messages, the enable commits an empty row to each side and marks the symbol stale.
 
 Book rules
 ----------
@@ -146,26 +158,39 @@ Stale marks
 
 Stale marks are set and cleared in message order. These set the mark: a gap marker (every enabled symbol), a double-bit error, a rejected or abandoned message, a short truncated side, a core reset (every symbol), and enabling a symbol. Only an applied snapshot clears it, and only when it leaves no side short and had no double-bit error.
 
+The stale map names a symbol while it is both stale and enabled. The stale map registers show this map, and so do the snapshot requests. No symbol is enabled at power-on, so the map reads zero until the host enables symbols, and each enable then marks its symbol stale.
+
 Snapshot requests
 ~~~~~~~~~~~~~~~~~
 
 A snapshot request asks the venue for the books of the stale symbols. It goes out on the transmit side of a feed port, in the format of the interface document (Snapshot request frame).
 
-- The first request is sent as soon as an enabled symbol becomes stale while none was. Further requests follow every request interval (1 ms by default) for as long as any enabled symbol stays stale.
+- The first request goes out as soon as the stale map turns non-empty. Further requests follow every request interval (1 ms by default) while the map stays non-empty.
 - Requests alternate between the ports that are up, starting with A after a core reset. With one port up, every request uses it. A request that falls due while no port is up waits until one is.
-- The stale map and the count of stale symbols are taken when the frame is built, and name only enabled symbols. A disabled symbol can be stale, but a snapshot for it would have no effect, so it is never requested.
+- The stale map and the count of stale symbols are taken when the frame is built.
 - The gap range is that of the last gap declared since the core reset, and zero before the first.
-- The request counter is zero in the first request after a core reset and counts up by one per request sent.
+- The request counter counts the requests sent since the core reset, this one included, so the first request carries 1.
 
 Book RAM errors
 ---------------
 
 A single-bit error in a level word is corrected when the row is read, and the corrected row is written back at the next commit or scrub. A double-bit error in any word of a row clears that side of the symbol and marks the symbol stale. A background scrub reads and rewrites one symbol every 64 cycles while a side has no open row, and a double-bit error found by a scrub publishes the cleared side. A scrub waits while a write of its symbol is in flight, and an OPEN waits for a scrub of its symbol to write back, so neither can write an old row over the other's.
 
+The error injection registers (``INJECT_WORD`` and ``INJECT_MASK_*``) act on the next COMMIT write of their side, never on a scrub write. The injected error then stays in the row until an OPEN or a scrub of that symbol reads it, whichever comes first.
+
 Publication
 -----------
 
 Every change to a symbol's record queues one publication of that symbol. If the symbol is already queued, the queued publication is replaced by the new state and its merged count grows by one. A publication carries the top five levels per side, the level counts, the sequence number of the message that last changed the record and the flags. The builder takes the next symbol only when less than one whole frame waits for the transmit MAC, so that newer states merge in the record store rather than queue behind older frames.
+
+These change a record:
+
+- an applied snapshot, or an applied update with at least one level;
+- a rejected or abandoned message for a known, enabled symbol;
+- an enable and a scrub-clear;
+- a gap, for each enabled symbol that was not stale already.
+
+A message sets the record's sequence number to that of its last frame, whether it is applied or rejected. For an abandoned message this is the frame that caused the abandon, or the first sequence number after the gap when a gap caused it. An enable, a scrub-clear and a gap keep the sequence the record had.
 
 The stale, crossed and truncated flags give the record's state when the frame is built, and a side is truncated while its floor is set. The other three flags cover every change merged into the publication since the symbol's previous publication:
 
@@ -193,6 +218,8 @@ Resets
      - the SPI transaction is aborted, the clock monitors restart, and a late answer to an older transaction is ignored
 
 A domain reset alone is asserted and released synchronously in its own clock, so a domain whose clock has stopped keeps its state until the clock returns. Configuration, host tables and the pointers of dual-clock FIFOs are cleared only at power-on. No port accepts a transfer while the logic behind it is in reset, and a register access to a domain held in reset ends with a time-out status.
+
+Power-on acts as a core reset for the books and records, so all 512 stale marks are set until snapshots clear them. After a core reset every record is empty and stale with sequence zero, and merged counts start again.
 
 Clocks
 ------
@@ -468,6 +495,8 @@ We had to decide these points, and the specification now states them:
 - A text or binary frame that arrives while a message is open abandons that message only when the frame is whole with a good FCS. When the abandon was taken on the header, a corrupted copy ended a good message.
 - The lane pointer moves on when a unit ends (FIN, abandon or gap marker) and never when a first frame is dropped, so a retried first frame goes to the same lane.
 - When both heads hold frame E, either port may go first.
+
+The top-level case ``arb_corrupt_new_message`` repeats the counterexample of the second point.
 
 Book-side model
 ~~~~~~~~~~~~~~~

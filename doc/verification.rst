@@ -47,7 +47,9 @@ Observation file
    * - ``commit <bid|ask> <t> <sym> <w0> ... <w24>``
      - one book commit seen on the monitor outputs, 25 words of 72 bits in hex, level 0 first and the floor word last
    * - ``reg <t> <addr> <status> <data>``
-     - answer to an SPI read
+     - answer to an SPI read, t the time at which ``spi_cs_n`` rises
+   * - ``reg <t> <addr> <status> write``
+     - an SPI write that ended with a status other than done
 
 Book monitor writes are reported only for commits, never for scrubs or the reset sweep. A double-bit error found by a scrub is followed by a scrub-clear unit, whose commit is reported like any other.
 
@@ -56,7 +58,20 @@ Checks
 
 - Every commit equals the model's row for that side and symbol after the message that caused it, in the same order on each side.
 - Every publish frame has a good FCS and IPv4 checksum, and its record equals the model's record of that symbol after the message whose sequence number it carries, merged count included.
-- Every ``reg`` answer that the case names is compared with the model's counter.
-- The latency of each single message is measured from the last WebSocket byte at the feed pins to the first destination-address byte of its publish frame.
+- Every ``reg`` answer that the case names is compared with the model's register, status included. A failed write must end with a status that the model expects for it.
+- Every snapshot request carries the stale map, the last gap range and the next counter value, and goes out on a port that is up, alternating when both are. One must follow within 50 us of the map turning non-empty, and another within the request interval plus 50 us while the map stays non-empty.
+- The latency target is checked for every single-frame message of up to 256 bytes that finds the publish port idle and whose publication merges no earlier change. It runs from the last WebSocket byte of the first good copy at the feed pins to the first destination-address byte of its publish frame.
 
 The checker prints ``N passed, M failed`` and exits non-zero on any failure, on a missing file, and on a line it cannot parse.
+
+Tolerances
+----------
+
+Where the specification leaves the card a choice, the checker accepts each outcome and notes the one it took.
+
+- A double-bit error that an injection wrote at a COMMIT is found by the next OPEN of that row or by a scrub before it. The checker tries the OPEN and a scrub ahead of every later unit, and keeps the run with the fewest failures. An error that nothing reads before the case ends leaves no trace, and ``DOUBLE_ERRORS`` of that side is not compared.
+- A single-bit error can be corrected by a scrub instead of the OPEN. The corrected flag may then be clear, and ``CORRECTED`` may read one higher per injection when no OPEN of the row follows.
+- A commit that takes an injection may show the word with or without the mask.
+- From 5 us before a ``tx`` reset to 150 us after it, a publication or request may be cut (bad FCS), a publication may repeat its record, merged counts and the publish frame counter are not compared, and the request counter may skip by up to two.
+- In the same window around a core reset, a publication or request may belong to either side of the reset. A feed frame in transfer when the reset comes may be lost or taken whole after it, so ``ACCEPTED``, ``CONTROL_FRAMES`` and ``DUPLICATES`` may read one higher.
+- A request may carry any stale map that the model had within the 50 us before it.

@@ -457,9 +457,14 @@ module arbiter
             frame_class <= header_class;
             if (item_kind == ITEM_END) begin
               state <= SKIP;
+            end else if (header_class == CLASS_NEW && message_open && bad_status[xfer_port]) begin
+              state <= SKIP;
+            end else if (header_class == CLASS_NEW && message_open && !good_status[xfer_port]) begin
+              // A new message closes the open one only once its own FCS is known good, so that
+              // a corrupted copy whose header reads as a new message cannot abandon it.
+              state <= HEADER;
             end else if (header_class == CLASS_NEW) begin
               frame_lane <= next_lane;
-              // A new message closes the open one before it starts, so no lane waits behind the new frame.
               if (message_open) begin
                 count_abandon     <= 1'b1;
                 message_open      <= 1'b0;

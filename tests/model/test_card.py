@@ -230,3 +230,45 @@ def test_merged_counts_add_up_to_record_changes():
         totals[pub.sym] = totals.get(pub.sym, 0) + pub.merged + 1
     assert totals == {s: len(model.versions[s]) for s in range(5)}
     assert any(publish.Publication(d).merged for _, d in frames)
+
+
+# DECIDED RULES
+
+def test_update_with_no_level_changes_nothing():
+    case = setup()
+    case.message(snapshot())
+    case.message(b'{"s":"BTCUSD","b":[]}')
+    case.message(b'{"s":"BTCUSD"}')
+    model = run(case)
+    assert model.merge_counters['APPLIED_UPDATES'] == 2
+    assert [v.kind for v in model.versions[0]] == ['enable', 'snapshot']
+    assert model.seqs[0] == model.units[0].seq
+    assert len(model.commits['bid']) == 3
+
+
+def test_stale_map_reads_enabled_symbols_only():
+    case = Case('unit', symbols=SYMBOLS + [('ADAUSD', 4, 4, 0, False)])
+    case.read(config.STALE_MAP)
+    case.wait(40)
+    case.configure()
+    case.read(config.STALE_MAP)
+    case.wait(40)
+    case.message(snapshot())
+    case.wait(10)
+    case.read(config.STALE_MAP)
+    model = run(case)
+    assert 4 in model.stale
+    assert [expect for _, _, expect, _ in model.reads] == [{0}, {0b11}, {0b10}]
+
+
+def test_corrupted_copy_that_looks_like_a_new_message_is_dropped():
+    case = setup(skew_b=3)
+    text = update(120)
+    case.send(wire.websocket_frame(text[:10], fin=False))
+    case.send(wire.websocket_frame(text[10:], opcode=0), header_corrupt='a')
+    case.message(update(121))
+    model = run(case)
+    assert model.arbiter_counters['BAD_HEADS'] == 1
+    assert model.arbiter_counters['RETRIES'] == 0
+    assert model.merge_counters['ABANDONED'] == 0
+    assert bid_prices(model) == [121, 120]

@@ -2,7 +2,8 @@ import os
 
 import pytest
 
-from fhmodel import card, cases, check, observe, publish, wire
+from fhmodel import card, cases, check, config, observe, publish, wire
+from fhmodel.venue import Case, Style, render
 from fhmodel.stim import load_stimulus
 
 
@@ -168,18 +169,58 @@ def test_request_frame_round_trip():
     assert request.stale == {1, 9, 511} and request.count == 3 and request.gap == (10, 12)
 
 
-def test_double_bit_error_on_a_scrubbed_row_is_accepted(tmp_path, capsys):
+def test_double_bit_error_on_another_row_fails(tmp_path, capsys):
+    # An injection acts on the next COMMIT of its side, so a scrub-clear of a row that no
+    # commit wrote the error into is a fault.
     folder = cases.ecc_errors().save(str(tmp_path), 'test')
     stim = load_stimulus(os.path.join(folder, 'stim.txt'))
     base = card.simulate(stim)
-    number = next(n for n, i in enumerate(base.injections) if i['weight'] == 2)
     last = len(base.units)
-    variant = {'landings': {number: 300}, 'scrub_clears': [(last - 1, 300, 'ask', last)]}
-    scrubbed = card.simulate(stim, variant=variant)
+    scrubbed = card.simulate(stim, variant={'scrub_clears': [(last - 1, 300, 'ask', last)]})
     assert [v.kind for v in scrubbed.versions[300]] == ['scrub clear']
     code, out = run(folder, write_obs(tmp_path / 'obs.txt', observe_model(scrubbed, stim)), capsys)
+    assert code == 1 and 'ask: ' in out
+
+
+def request_case(tmp_path):
+    case = Case('requests', symbols=[('BTCUSD', 0, 2, 4), ('ETHUSD', 1, 2, 4)])
+    case.configure()
+    case.write(config.ARBITER + 1, 7500)
+    case.wait(30)
+    case.message(render('BTCUSD', 'snapshot', [(100, 1)], [(200, 1)], Style(), 2, 4))
+    case.wait(400)
+    case.finish()
+    return case.save(str(tmp_path), 'test')
+
+
+def rewrite_request(line, counter):
+    tag, port, t, data = line.split()
+    frame = bytearray(bytes.fromhex(data)[:-4])
+    frame[42 + 4:42 + 8] = counter.to_bytes(4, 'big')
+    return ' '.join([tag, port, t, (bytes(frame) + wire.crc32_fcs(frame)).hex()])
+
+
+def test_requests_follow_every_interval(tmp_path, capsys):
+    folder = request_case(tmp_path)
+    lines = observe.lines(folder)
+    requests = [i for i, line in enumerate(lines) if line.startswith('req ')]
+    assert len(requests) >= 4
+    assert [line.split()[1] for line in (lines[i] for i in requests[:4])] == ['a', 'b', 'a', 'b']
+    assert [publish.Request(bytes.fromhex(lines[i].split()[3])).counter for i in requests[:3]] == [1, 2, 3]
+    code, out = run(folder, write_obs(tmp_path / 'obs.txt', lines), capsys)
     assert code == 0, out
-    assert 'scrub of symbol 300' in out
+    del lines[requests[2]]
+    code, out = run(folder, write_obs(tmp_path / 'obs2.txt', lines), capsys)
+    assert code == 1 and 'while symbols stayed stale' in out
+
+
+def test_request_counter_from_zero_fails(tmp_path, capsys):
+    folder = request_case(tmp_path)
+    lines = observe.lines(folder)
+    for number, index in enumerate(i for i, line in enumerate(lines) if line.startswith('req ')):
+        lines[index] = rewrite_request(lines[index], number)
+    code, out = run(folder, write_obs(tmp_path / 'obs.txt', lines), capsys)
+    assert code == 1 and 'counter 0 on port a, model 1 on a' in out
 
 
 def test_frame_sent_before_its_time_fails(case_dir, tmp_path, capsys):

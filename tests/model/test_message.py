@@ -123,7 +123,9 @@ def test_partial_message_keeps_what_was_seen():
 
 def test_level_buffer_fills_before_the_symbol():
     levels = b','.join([b'[1,1]'] * 1025)
-    assert parse(b'{"b":[' + levels + b'],"s":"X"}').status == message.BUFFER_FULL
+    result = parse(b'{"b":[' + levels + b'],"s":"X"}')
+    assert result.status == message.BUFFER_FULL and result.symbol == b'X' and not result.levels
+    assert parse(b'{"b":[' + levels + b'],"s":"X",}').status == message.BUFFER_FULL
     assert parse(b'{"s":"X","b":[' + levels + b']}').status == message.OK
 
 

@@ -96,7 +96,7 @@ module tb_top;
         end
         "spi": begin
           access_t access;
-          // Verilator's $sscanf stops short on a read line with a four-field format
+          // $sscanf under Verilator stops short on a read line with a four-field format
           count = $sscanf(line, "spi %d %s %h", t, kind, access.addr);
           if (count != 3) $fatal(1, "stimulus: bad line %s", line);
           if (kind == "w") count = $sscanf(line, "spi %d %s %h %h", t, kind, access.addr, access.data);

@@ -368,7 +368,8 @@ class Card:
             return {self.symbol_config[addr - config.SYMBOL_CONFIG]}
         if config.STALE_MAP <= addr < config.STALE_MAP + 16:
             word = addr - config.STALE_MAP
-            return {sum(1 << b for b in range(32) if 32 * word + b in self.stale)}
+            stale = self.enabled_stale()
+            return {sum(1 << b for b in range(32) if 32 * word + b in stale)}
         return None
 
     # RESETS
@@ -431,19 +432,14 @@ class Card:
     def commit(self, sym, side, unit):
         injection = None
         armed = self.inject_armed[side]
-        forced = self.variant.get('landings', {})
         if armed is not None:
             record = {'side': side, 'word': armed[0], 'mask': self.mask(side), 'epoch': self.epoch,
                       'time': armed[1], 'unit': unit, 'sym': sym}
             record['weight'] = bin(record['mask']).count('1')
-            number = len(self.injections)
             self.injections.append(record)
             self.inject_armed[side] = None
-            target = forced.get(number, sym)
-            record['sym'] = target
-            if target == sym:
-                injection = (armed[0], record['mask'])
-            self.ram_errors.setdefault((target, side), []).append(record)
+            injection = (armed[0], record['mask'])
+            self.ram_errors.setdefault((sym, side), []).append(record)
         self.commits[side].append(Commit(unit, self.epoch, sym, self.sides[sym][side].words(), self.now,
                                          injection))
 
@@ -493,7 +489,7 @@ class Card:
         lane = Lane(self.keys, self.regs.get(config.LANES, 0x10) & 3,
                     (self.regs.get(config.LANES, 0x10) >> 4) & 3)
         result = lane.parse(payload, complete=abandon is None)
-        if abandon is not None:
+        if abandon is not None and not result.full:
             result.status = message.ABANDONED
             result.cause = abandon
         unit = self.new_unit('message', seq, frames, result)
@@ -559,6 +555,12 @@ class Card:
             self.stale.add(sym)
             self.change(sym, unit.number, 'rejected', rejected=True)
             return reject
+
+        if not work:
+            # An update with no level opens no side and sends no token, so the record keeps
+            # its sequence and nothing is published.
+            count['APPLIED_UPDATES'] += 1
+            return 'empty update'
 
         for side, row in work.items():
             self.sides[sym][side] = row
@@ -811,7 +813,11 @@ class Card:
             elif frame.seq < self.expected:
                 actions.append((t, 'duplicate', frame))
             elif frame.seq == self.expected:
-                if frame.t_status <= t and not frame.good:
+                if self.starts_over_open(frame):
+                    # It would abandon the open message, so it waits for its status.
+                    ready = max(t, frame.t_status)
+                    actions.append((ready, 'start' if frame.good else 'bad head', frame))
+                elif frame.t_status <= t and not frame.good:
                     actions.append((t, 'bad head', frame))
                 else:
                     actions.append((t, 'start', frame))
@@ -824,6 +830,12 @@ class Card:
         if not actions:
             return None
         return min(actions, key=lambda a: (a[0], a[2].port if a[2] else ''))
+
+    def starts_over_open(self, frame):
+        if self.open_message is None:
+            return False
+        ws = wire.WebSocketFrame(frame.payload[8:])
+        return ws.length_ok and not ws.rsv and ws.opcode in (1, 2)
 
     def gap_time(self, port, frame, heads):
         other_port = 'b' if port == 'a' else 'a'

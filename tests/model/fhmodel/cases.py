@@ -221,6 +221,14 @@ def short_behind_long():
     text = text[:text.rindex(b']') + 1] + b']}'
     case.message(text, spacing=0)
     case.message(case.update_text('BTCUSD', 4), spacing=20)
+
+    # A snapshot in five frames is applied as its frames pass the FCS, so an update a few
+    # microseconds behind it finds the publish port idle.
+    bids = [(300000 - 10 * k, 1 + k) for k in range(120)]
+    asks = [(300010 + 10 * k, 1 + k) for k in range(120)]
+    text = render('ETHUSD', 'snapshot', bids, asks, Style(), 2, 4)
+    case.message(text, fragments=5, spacing=4)
+    case.message(case.update_text('BTCUSD', 4), spacing=20)
     case.finish(COMMON_READS)
     return case
 
@@ -270,8 +278,26 @@ def heartbeat_unknown():
     case.message('{"s":"ADAUSD","b":[["0.31","100"]]}', spacing=0.5)
     case.message(case.update_text('BTCUSD'), spacing=0.5)
     case.traffic(8)
+
+    # The stale map leaves out the disabled symbol until it is enabled, in a quiet window.
+    case.wait(10)
+    case.read(config.STALE_MAP)
+    case.write(config.SYMBOL_CONFIG + 4, config.symbol_config_word(True, 4, 0))
+    case.read(config.STALE_MAP)
+    case.wait(80)
+    case.message('{"s":"ADAUSD","b":[["0.31","100"]]}')
+    case.message(case.snapshot_text('ADAUSD'))
+    case.traffic(4)
     case.finish(COMMON_READS + [MERGE + 0x12, MERGE + 0x13, MERGE + 0x14])
     return case
+
+
+RESET_READS = {
+    'rx_a': (config.FEED_BASE['a'] + 0x01, config.FEED_BASE['a'] + 0x02),
+    'rx_b': (config.FEED_BASE['b'] + 0x01, config.FEED_BASE['b'] + 0x02),
+    'core': (ARBITER + 0x00, ARBITER + 0x10),
+    'tx': (config.TRANSMIT + 0x11, config.TRANSMIT + 0x10),
+}
 
 
 def reset_case(domain):
@@ -281,9 +307,12 @@ def reset_case(domain):
     case.traffic(6)
     case.wait(30)
     start = case.now
-    case.reset_pulse(domain)
-    case.read(config.ARBITER + 0x10 if domain == 'core' else config.SCRATCH)
-    assert_time = case.spi_effect(len(case.stim.spi) - 3)
+    # One read of the domain times out while it is held in reset, and the next transaction
+    # after the release reads another of its registers.
+    during, after = RESET_READS[domain]
+    case.reset_pulse(domain, during=during)
+    case.read(after)
+    assert_time = case.spi_effect(len(case.stim.spi) - 4)
     release = case.spi_effect(len(case.stim.spi) - 2)
     if domain in ('rx_a', 'rx_b'):
         # Long frames on both ports span the reset, with the reset port's copy leading.
@@ -452,7 +481,7 @@ def ecc_errors():
     opening(case)
     case.wait(20)
     # The double-bit error comes first and is followed by a quiet time longer than one scrub
-    # walk of 512 rows (437 us), so that a scrub can find it wherever it was written.
+    # walk of 512 rows (437 us), so that a scrub finds it if no OPEN has.
     for side, mask, quiet in (('ask', 0x30000, 460), ('bid', 0x4, 40)):
         base = config.SIDE_BASE[side]
         case.write(base + 0x23, mask)
@@ -463,6 +492,51 @@ def ecc_errors():
         case.message(case.update_text('BTCUSD', 3))
         case.wait(quiet)
     case.finish(COMMON_READS[:4])
+    return case
+
+
+def long_messages():
+    case = Case('long_messages', seed=41, symbols=[('BTCUSD', 0, 0, 0), ('ETHUSD', 1, 0, 0)])
+    case.configure()
+    opening(case)
+
+    # 1,100 bid levels in eight frames stream into the working row, and 24 of them stay.
+    levels = ','.join('[%d,%d]' % (5000 - k, 1 + k % 7) for k in range(1100))
+    case.message('{"s":"BTCUSD","type":"snapshot","b":[%s],"a":[[5001,1]]}' % levels,
+                 fragments=8, spacing=0)
+    case.message('{"s":"BTCUSD","b":[[4999,3]]}', spacing=10)
+
+    # The symbol key comes after 1,030 levels, so the output buffer fills first.
+    levels = ','.join('[%d,1]' % (1 + k % 9) for k in range(1030))
+    case.message('{"b":[%s],"s":"ETHUSD"}' % levels, fragments=5, spacing=10)
+    case.message('{"s":"ETHUSD","type":"snapshot","b":[[90,1]],"a":[[110,1]]}')
+    case.traffic(3)
+    case.finish(COMMON_READS + [MERGE + 0x21, BID + 0x13, BID + 0x14])
+    return case
+
+
+def arb_corrupt_new_message():
+    case = Case('arb_corrupt_new_message', seed=42, symbols=FOUR_SYMBOLS[:2])
+    case.configure()
+    opening(case)
+
+    # A copy of frame E with a bad FCS whose header reads as a new text message, on the
+    # leading port, while a fragmented message is open.
+    for leading, skew in (('a', (0, 3)), ('b', (3, 0))):
+        case.set_skew(*skew)
+        text = case.update_text('BTCUSD', 4)
+        case.send(wire.websocket_frame(text[:15], fin=False))
+        case.send(wire.websocket_frame(text[15:30], opcode=0, fin=False), header_corrupt=leading)
+        case.send(wire.websocket_frame(text[30:], opcode=0))
+        case.wait(10)
+
+    # On the lagging port the same copy is only a duplicate.
+    case.set_skew(0, 3)
+    text = case.update_text('ETHUSD', 3)
+    case.send(wire.websocket_frame(text[:15], fin=False))
+    case.send(wire.websocket_frame(text[15:], opcode=0), header_corrupt='b')
+    case.traffic(4)
+    case.finish(COMMON_READS + [ARBITER + 0x18, ARBITER + 0x19, ARBITER + 0x1A, MERGE + 0x20])
     return case
 
 
@@ -502,6 +576,8 @@ CASES = {
     'truncation_deletes': truncation_deletes,
     'consecutive_sides': consecutive_sides,
     'ecc_errors': ecc_errors,
+    'long_messages': long_messages,
+    'arb_corrupt_new_message': arb_corrupt_new_message,
     'long_rate': long_rate,
 }
 LONG = {'long_rate'}

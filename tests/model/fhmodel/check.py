@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 
@@ -191,7 +192,7 @@ def match_publication(model, pub, t, where, last, report, stats, excused, unsure
     epoch, index, ok, text = best
     report.check(ok, '%s: symbol %d seq %d: %s' % (where, pub.sym, pub.seq, text))
     last[(pub.sym, epoch)] = index
-    stats['matches'].append((t, pub.sym, index))
+    stats['matches'].append((t, pub.sym, index, pub.merged))
 
 
 def nearest(versions, pub):
@@ -203,18 +204,45 @@ def nearest(versions, pub):
 
 # SNAPSHOT REQUESTS
 
+def other_port(port):
+    return 'b' if port == 'a' else 'a'
+
+
+def core_release(model, t):
+    """The time from which the core can act on an event at t."""
+    for name, start, stop in model.resets:
+        if name == 'core' and start <= t and (stop is None or t < stop):
+            return math.inf if stop is None else stop
+    return t
+
+
+def stale_throughout(history, start, stop):
+    current = [s for h, _, s in history if h <= start]
+    if not current or not current[-1]:
+        return False
+    return all(s for h, _, s in history if start < h <= stop)
+
+
 def check_requests(model, obs, report, end):
     ends = publish.endpoint(model.regs, config.ARBITER + 8)
     history = model.stale_history
-    counter = 0
-    turn = 'a'
     interval = model.regs.get(config.ARBITER + 1, 75000) * card.CORE_PS
-    previous_t = None
     core_windows = reset_windows(model, 'core')
+    tx_windows = reset_windows(model, 'tx')
+    core_starts = [start for name, start, _ in model.resets if name == 'core']
+
+    # Each state is (epoch, counter, port whose turn it is). The counter restarts at one and
+    # the turn at A after every core reset.
+    states = {(0, 1, 'a')}
+    previous_t = None
+    seen = []
     for number, (port, t, data) in enumerate(obs.reqs):
         where = 'req %d on %s at %d ps' % (number, port, t)
-        if not wire.fcs_good(data) and in_window(reset_windows(model, 'tx'), t):
+        lenient = previous_t is not None and any(previous_t <= stop and start <= t
+                                                 for start, stop in tx_windows)
+        if not wire.fcs_good(data) and in_window(tx_windows, t):
             report.notes.append('%s: cut by the tx reset' % where)
+            previous_t = t
             continue
         request = publish.Request(data)
         gram = request.gram
@@ -232,40 +260,71 @@ def check_requests(model, obs, report, end):
                 if h <= t and (i + 1 == len(history) or history[i + 1][0] >= t - REQUEST_SLACK)]
         if request.stale not in maps:
             problems.append('stale map %s not the model\'s' % sorted(request.stale)[:8])
+        possible = epochs_at(model, t)
         allowed = set()
-        for epoch in epochs_at(model, t):
+        for epoch in possible:
             declared = [g[1:3] for g in model.gap_history if g[0] <= t and g[3] == epoch]
             allowed.update(([(0, 0)] + declared)[-2:])
         if request.gap not in allowed:
             problems.append('gap range %r, model %s' % (request.gap, sorted(allowed)))
-        if in_window(core_windows, t):
-            counter = request.counter
-            turn = port
-        if request.counter != counter:
-            problems.append('counter %d, model %d' % (request.counter, counter))
         if not model.port_up(port, t):
             problems.append('port %s is down' % port)
+
+        # Counter and alternation
         both = model.port_up('a', t) and model.port_up('b', t)
-        if both and port != turn:
-            problems.append('ports do not alternate')
+        expected = set()
+        for epoch, counter, turn in states:
+            for now in possible:
+                if now < epoch:
+                    continue
+                after = (counter, turn) if now == epoch else (1, 'a')
+                # A tx reset can cut or lose a request, so the counter may skip.
+                for step in range(3) if lenient else range(1):
+                    expected.add((now, after[0] + step, after[1] if step == 0 else None))
+        matched = {now for now, counter, turn in expected
+                   if counter == request.counter and (not both or turn in (None, port))}
+        if not matched:
+            shown = sorted({(c, tr or 'either') for _, c, tr in expected})
+            problems.append('counter %d on port %s, model %s'
+                            % (request.counter, port, ', '.join('%d on %s' % e for e in shown)))
+            matched = {max(possible)}
+        states = {(now, request.counter + 1, other_port(port)) for now in matched}
+
         if previous_t is not None and t - previous_t < interval - REQUEST_SLACK:
             fresh = [h for i, (h, _, s) in enumerate(history)
                      if i and s and not history[i - 1][2] and previous_t < h <= t]
-            if not fresh:
+            restarted = any(previous_t - RESET_LEAD <= start <= t for start in core_starts)
+            if not fresh and not restarted:
                 problems.append('only %.1f us after the one before' % ((t - previous_t) / US))
         report.check(not problems, '%s: %s' % (where, ', '.join(problems)))
-        counter = request.counter + 1
-        turn = 'b' if port == 'a' else 'a'
         previous_t = t
+        seen.append(t)
 
+    # A request goes out at once when the map turns non-empty.
     for i, (t, _, stale) in enumerate(history):
-        if not stale or (i and history[i - 1][2]) or t + REQUEST_SLACK > end:
+        if not stale or (i and history[i - 1][2]):
             continue
-        if not (model.port_up('a', t) or model.port_up('b', t)):
+        start = core_release(model, t)
+        if start + REQUEST_SLACK > end:
             continue
-        sent = [r for r in obs.reqs if t <= r[1] <= t + REQUEST_SLACK]
+        if not (model.port_up('a', start) or model.port_up('b', start)):
+            continue
+        sent = [r for r in obs.reqs if t <= r[1] <= start + REQUEST_SLACK]
         report.check(bool(sent), 'no snapshot request within %d us of %d ps, when symbols %s became '
-                     'stale' % (REQUEST_SLACK // US, t, sorted(stale)[:8]))
+                     'stale' % (REQUEST_SLACK // US, start, sorted(stale)[:8]))
+
+    # Another follows every interval while the map stays non-empty.
+    for t in seen:
+        stop = t + interval + REQUEST_SLACK
+        if stop > end or not stale_throughout(history, t, stop):
+            continue
+        if any(t - RESET_LEAD <= start <= stop for start, _ in core_windows + tx_windows):
+            continue
+        if not (model.port_up('a', t + interval) or model.port_up('b', t + interval)):
+            continue
+        report.check(any(t < r <= stop for r in seen),
+                     'no snapshot request within %.0f us after the one at %d ps, while symbols '
+                     'stayed stale' % ((interval + REQUEST_SLACK) / US, t))
 
 
 # REGISTERS
@@ -290,7 +349,8 @@ def check_registers(model, obs, report):
 # LATENCY
 
 def check_latency(model, obs, report, stats):
-    by_version = {(sym, index): t for t, sym, index in stats.get('matches', [])}
+    # A publication that merges an earlier change found that change still in the card.
+    by_version = {(sym, index): t for t, sym, index, merged in stats.get('matches', []) if not merged}
     pub_times = sorted(t for t, _ in obs.pubs)
     worst = None
     for unit in model.units:
@@ -320,30 +380,20 @@ def check_latency(model, obs, report, stats):
 
 # VARIANTS
 
-def variants(model, obs):
+def variants(model):
     """Model runs in which a scrub found a double-bit error before the next OPEN did."""
     out = []
     for number, injection in enumerate(model.injections):
         if injection['weight'] < 2:
             continue
-        side = injection['side']
-        targets = {injection['sym']}
-        for _, sym, words in obs.commits[side]:
-            if not any(w & LOW64 for w in words):
-                targets.add(sym)
-        out.append(({'landings': {number: -1}}, 'double-bit error of injection %d written by a scrub '
-                    'to a row that was not read again' % number))
         start = next((u.number for u in model.units if u.time >= injection['time']), len(model.units))
-        for target in sorted(targets):
-            for detect in range(start, len(model.units) + 1):
-                for position in (detect, detect + 1):
-                    if position > len(model.units):
-                        continue
-                    variant = {'scrub_clears': [(detect, target, side, position)]}
-                    if target != injection['sym']:
-                        variant['landings'] = {number: target}
-                    out.append((variant, 'double-bit error of injection %d found by a scrub of '
-                                'symbol %d before unit %d' % (number, target, detect)))
+        for detect in range(start, len(model.units) + 1):
+            for position in (detect, detect + 1):
+                if position > len(model.units):
+                    continue
+                variant = {'scrub_clears': [(detect, injection['sym'], injection['side'], position)]}
+                out.append((variant, 'double-bit error of injection %d found by a scrub before unit %d'
+                            % (number, detect)))
     return out
 
 
@@ -369,7 +419,7 @@ def check(case_dir, obs_path):
     doubles = any(i['weight'] >= 2 for i in model.injections)
     if report.failures and doubles:
         best, text = report, None
-        for variant, label in variants(model, obs):
+        for variant, label in variants(model):
             _, other = run_checks(stim, obs, variant)
             if len(other.failures) < len(best.failures):
                 best, text = other, label

@@ -49,6 +49,7 @@ class Message:
         self.symbol_seen = False
         self.snapshot = False
         self.type_settled = False
+        self.full = False
         self.levels = []          # (side, price, quantity), each a numbers.convert result
 
     def __repr__(self):
@@ -89,6 +90,8 @@ class Lane:
         except OutOfBytes:
             if complete:
                 self.message.status = JSON
+        if self.message.full:
+            self.message.status = BUFFER_FULL
         return self.message
 
     # BYTES
@@ -268,9 +271,14 @@ class Lane:
             raise Stop(BAD_LEVEL)
         message = self.message
         message.type_settled = True
+        if message.full:
+            return
         message.levels.append((side, found[0], found[1]))
         if message.symbol is None and len(message.levels) > LEVEL_BUFFER:
-            raise Stop(BUFFER_FULL)
+            # The lane drops the levels and goes on scanning, so a symbol key later in the
+            # message is still found and its symbol is marked stale.
+            message.full = True
+            message.levels = []
 
     def number(self, depth):
         self.blank()

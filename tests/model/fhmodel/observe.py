@@ -9,7 +9,7 @@ US = card.US
 NS = card.NS
 BYTE_PS = 8000
 BUILD_DELAY = 900 * NS
-REQUEST_DELAY = 5 * US
+REQUEST_DELAY = 2 * US
 
 
 def publications(model):
@@ -50,28 +50,36 @@ def publications(model):
 
 
 def requests(model, end):
-    out = []
+    """Snapshot requests: one as soon as the map turns non-empty, then one per interval."""
     history = model.stale_history
     interval = model.regs.get(card.config.ARBITER + 1, 75000) * card.CORE_PS
-    counter = 0
-    turn = 'a'
+    core = [(start, stop) for name, start, stop in model.resets if name == 'core']
+    moments = sorted({h for h, _, _ in history} | {t for r in core for t in r if t is not None})
+    out = []
+    counter, turn, epoch = 1, 'a', 0
     due = None
-    for i, (t, _, stale) in enumerate(history):
-        following = history[i + 1][0] if i + 1 < len(history) else end
-        if not stale:
+    for k, moment in enumerate(moments):
+        following = moments[k + 1] if k + 1 < len(moments) else end
+        stale = [s for h, _, s in history if h <= moment][-1]
+        if not stale or model.in_reset('core', moment):
             due = None
             continue
+        resets = sum(1 for start, _ in core if start <= moment)
+        if resets != epoch:
+            counter, turn, epoch = 1, 'a', resets
         if due is None:
-            due = t + REQUEST_DELAY
+            due = moment + REQUEST_DELAY
         while due < min(following, end):
             ports = [p for p in 'ab' if model.port_up(p, due)]
-            if ports:
-                port = turn if turn in ports else ports[0]
-                turn = 'b' if port == 'a' else 'a'
-                gap = [g for g in model.gap_history if g[0] <= due and g[3] == model.epoch]
-                payload = publish.request_payload(stale, counter, gap[-1][1:3] if gap else (0, 0))
-                out.append((port, due, publish.request_frame(model.regs, payload)))
-                counter += 1
+            if not ports:
+                due += US
+                continue
+            port = turn if turn in ports else ports[0]
+            turn = 'b' if port == 'a' else 'a'
+            gap = [g for g in model.gap_history if g[0] <= due and g[3] == model.epoch]
+            payload = publish.request_payload(stale, counter, gap[-1][1:3] if gap else (0, 0))
+            out.append((port, due, publish.request_frame(model.regs, payload, counter & 0xFFFF)))
+            counter += 1
             due += interval
     return out
 

@@ -189,9 +189,11 @@ class Case:
     def read(self, addr, t=None):
         self.stim.read(self.now if t is None else t, addr)
 
-    def reset_pulse(self, domain, t=None):
+    def reset_pulse(self, domain, t=None, during=None):
         t = self.now if t is None else t
         self.stim.write(t, config.CONTROL, 1 << config.RESET_BIT[domain])
+        if during is not None:
+            self.stim.read(t, during)
         self.stim.write(t, config.CONTROL, 0)
 
     def spi_effect(self, index):
@@ -216,8 +218,8 @@ class Case:
         return wire.udp_frame(feed.dst_mac, feed.src_mac, feed.src_ip, feed.dst_ip, feed.src_port,
                               feed.dst_port, payload, ident=self.ident)
 
-    def send(self, websocket, seq=None, ports='ab', fcs=(), seq_corrupt=(), spacing=1.0,
-             frame_builder=None):
+    def send(self, websocket, seq=None, ports='ab', fcs=(), seq_corrupt=(), header_corrupt=(),
+             spacing=1.0, frame_builder=None):
         """One datagram with the next sequence number on the listed ports."""
         if seq is None:
             seq = self.seq
@@ -232,7 +234,10 @@ class Case:
             if port in seq_corrupt:
                 copy[HEADERS + 3] ^= 0x01
                 copy[HEADERS + 7] ^= 0x40
-            if port in fcs or port in seq_corrupt:
+            if port in header_corrupt:
+                # A continuation header turned into a text header
+                copy[HEADERS + 8] ^= 0x01
+            if port in fcs or port in seq_corrupt or port in header_corrupt:
                 copy[-6] ^= 0x20
             indices[port] = self.stim.frame(port, self.port_time(port), bytes(copy))
         wire_time = (len(data) + wire.PREAMBLE_BYTES + wire.IDLE_BYTES) * 8 * NS
