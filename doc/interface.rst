@@ -157,7 +157,7 @@ A read is issued after byte 2 and a write after byte 6. An access that gets no a
 Register map
 ------------
 
-Addresses are 16-bit word addresses and every register is 32 bits. Counters are 32 bits, wrap, are read only, and are cleared by a reset of their domain.
+Addresses are 16-bit word addresses and every register is 32 bits. Counters are 32 bits, wrap, are read only, and are cleared by a reset of their domain. ``ABORTED`` and ``CUT`` are the exceptions and are cleared only at power-on, because the events they count happen while their domain is held in reset.
 
 Control (``ctrl``)
 ~~~~~~~~~~~~~~~~~~
@@ -339,7 +339,7 @@ Arbiter (``core`` at 0x0400)
      - ``EXPECTED_HI``, ``EXPECTED_LO``
      - RO
      - 
-     - E; bit 31 of ``EXPECTED_HI`` clear while E is unknown is not used, see ``STATE``
+     - E, valid while ``STATE`` bit 0 is set
    * - 0x06
      - ``STATE``
      - RO
@@ -600,7 +600,7 @@ Book sides (``core``, bid at 0x0800, ask at 0x0900)
      - scrubs done
    * - 0x20
      - ``INJECT_WORD``
-     - RW: bit 31 armed, bits 4:0 word (0 to 23 levels, 24 floor); the next commit or scrub write of this side XORs the mask into that word as written, then bit 31 clears
+     - RW: bit 31 armed, bits 4:0 word (0 to 23 levels, 24 floor); the next commit write of this side XORs the mask into that word as written, then bit 31 clears; scrub writes are never affected
    * - 0x21 to 0x23
      - ``INJECT_MASK_HI``, ``INJECT_MASK_MID``, ``INJECT_MASK_LO``
      - RW: mask bits 71:64, 63:32 and 31:0 (bits 71:64 are the check bits)
@@ -647,7 +647,7 @@ One word per symbol index: bit 0 enable, bits 7:4 price scale, bits 11:8 quantit
 Stale map (``core`` at 0x5000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen read-only words. Bit b of word w is symbol 32w + b.
+Sixteen read-only words. Bit b of word w is set when symbol 32w + b is stale and enabled, which is the map the snapshot requests carry.
 
 Publish frame
 -------------
@@ -695,7 +695,7 @@ Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP
    * - 2-3
      - number of stale symbols
    * - 4-7
-     - request counter
+     - request counter, counting this request, so the first after a core reset carries 1
    * - 8-15
      - first missing sequence number of the last gap (zero before any gap)
    * - 16-23
@@ -728,8 +728,8 @@ Register access
      - The bit stays set.
    * - write to ``MDIO_CMD`` while ``MDIO_STATUS`` shows busy
      - Ignored. The transfer in progress goes on.
-   * - ``INJECT_WORD`` armed in the cycle of a commit or scrub write of that side
-     - That write is not affected, and the next one is.
+   * - ``INJECT_WORD`` armed in the cycle of a commit write of that side
+     - That write is not affected, and the next commit is.
 
 Host tables and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

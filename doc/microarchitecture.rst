@@ -229,7 +229,7 @@ Every token except ``TK_GAP`` changes the symbol's record and so queues a public
 Frame FIFO (core to tx)
 -----------------------
 
-The publisher and the snapshot requester write whole frames, from the destination address to the last payload byte, as 36-bit words ``{sof, eof, nbytes_m1[1:0], data[31:0]}``. The transmit MAC adds the preamble, SFD, padding to 60 bytes, FCS and the 12-byte gap. The FIFO exports, in the core domain, the number of complete frames written and not yet fully read.
+The publisher and the snapshot requester write whole frames, from the destination address to the last payload byte, as 36-bit words ``{sof, eof, nbytes_m1[1:0], data[31:0]}``. The transmit MAC adds the preamble, SFD, padding to 60 bytes, FCS and the 12-byte gap. The FIFO exports two counts in the core domain: ``frames_waiting``, the complete frames written whose first word the reader has not yet taken, and ``frames_unsent``, the frames written and not yet read to the end. The publisher builds a frame only while ``frames_waiting`` is zero, and after a ``tx`` reset it queues again the symbols of the last ``frames_unsent`` frames it built.
 
 Register bus
 ------------
