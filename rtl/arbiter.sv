@@ -344,6 +344,8 @@ module arbiter
   logic [1:0] count_duplicates, count_bad_heads;
   logic       count_accepted, count_gap, count_control, count_rsv, count_length;
   logic       count_opcode, count_orphan, count_retry, count_abandon, count_request;
+  logic       count_waited_bad;             // a new message that waited for its status and failed
+  logic       waited_bad;
 
   assign count_duplicates = 2'(drop_duplicate[0]) + 2'(drop_duplicate[1]);
   assign count_bad_heads  = 2'(drop_bad[0] || short_drop[0]) + 2'(drop_bad[1] || short_drop[1]);
@@ -361,11 +363,13 @@ module arbiter
     count_opcode   <= 1'b0;
     count_orphan   <= 1'b0;
     count_retry    <= 1'b0;
+    count_waited_bad <= 1'b0;
     count_abandon  <= 1'b0;
     expected_moved <= 1'b0;
 
     if (rst_core) begin
       state             <= IDLE;
+      waited_bad        <= 1'b0;
       expected_known    <= 1'b0;
       expected          <= '0;
       message_open      <= 1'b0;
@@ -458,7 +462,8 @@ module arbiter
             if (item_kind == ITEM_END) begin
               state <= SKIP;
             end else if (header_class == CLASS_NEW && message_open && bad_status[xfer_port]) begin
-              state <= SKIP;
+              waited_bad <= 1'b1;
+              state      <= SKIP;
             end else if (header_class == CLASS_NEW && message_open && !good_status[xfer_port]) begin
               // A new message closes the open one only once its own FCS is known good, so that
               // a corrupted copy whose header reads as a new message cannot abandon it.
@@ -524,7 +529,9 @@ module arbiter
       // FRAME END
       if (state == DATA || state == SKIP) begin
         if (aborting || (end_item && !item_good)) begin
-          count_retry <= 1'b1;
+          count_retry      <= !waited_bad;
+          count_waited_bad <= waited_bad;
+          waited_bad       <= 1'b0;
           state       <= sent_start ? DROP : IDLE;
           if (sent_start && frame_class == CLASS_NEW) start_dropped <= 1'b1;
         end else if (end_item) begin
@@ -625,7 +632,7 @@ module arbiter
       length_errors  <= length_errors + 32'(count_length);
       opcode_errors  <= opcode_errors + 32'(count_opcode);
       orphans        <= orphans + 32'(count_orphan);
-      bad_heads      <= bad_heads + 32'(count_bad_heads);
+      bad_heads      <= bad_heads + 32'(count_bad_heads) + 32'(count_waited_bad);
       retries        <= retries + 32'(count_retry);
       abandoned      <= abandoned + 32'(count_abandon);
       requests       <= requests + 32'(count_request);
