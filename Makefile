@@ -19,8 +19,10 @@ CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/
 test: lint model-tests unit top synth pack pins
 	@echo "make test: all stages passed"
 
+# Waived: PINCONNECTEMPTY, because outputs left open on purpose (monitor ports, unused
+# PLL outputs, counts of the request FIFOs) are written as empty connections.
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module fh_top $(RTL) $(SIM)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module fh_top $(RTL) $(SIM)
 
 model-tests:
 	cd tests/model && $(PYTHON) -m pytest -q

@@ -52,13 +52,13 @@ module fh_top
 
   // RESETS
   logic por_request;
-  logic por_ctrl, rst_ctrl, por_core, rst_core, por_tx, rst_tx;
+  logic rst_ctrl, por_core, rst_core, por_tx, rst_tx;
   logic por_rx_a, rst_rx_a, por_rx_b, rst_rx_b;
   logic [3:0] reset_request;                 // rx_a, rx_b, core, tx
 
   assign por_request = !board_rst_n;
 
-  reset_sync reset_ctrl (.clk(clk_ctrl), .por_request, .reset_request(1'b0), .por(por_ctrl), .rst(rst_ctrl));
+  reset_sync reset_ctrl (.clk(clk_ctrl), .por_request, .reset_request(1'b0), .por(), .rst(rst_ctrl));
   reset_sync reset_core (.clk(clk_core), .por_request, .reset_request(reset_request[2]), .por(por_core), .rst(rst_core));
   reset_sync reset_tx   (.clk(clk_tx), .por_request, .reset_request(reset_request[3]), .por(por_tx), .rst(rst_tx));
   reset_sync reset_rx_a (.clk(clk_rx_a), .por_request, .reset_request(reset_request[0]), .por(por_rx_a), .rst(rst_rx_a));
@@ -140,7 +140,9 @@ module fh_top
   // PUBLISH PORT LINK
   // Only the in-band status of PHY P is used, taken between frames.
   logic       p_dv, p_er;
-  logic [7:0] p_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] p_data;                        // only the in-band status nibble is used
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rgmii_rx publish_receive (
     .rgmii_rxc(rgmii_p_rxc), .rgmii_rx_ctl(rgmii_p_rx_ctl), .rgmii_rxd(rgmii_p_rxd),

@@ -1,5 +1,8 @@
 // Behavioural IDDRX1F and ODDRX1F for simulation only, never synthesized.
 
+// The vendor's parameter lists are kept although the models ignore them.
+// verilator lint_off UNUSEDPARAM
+
 // BOTH EDGES IN, PAIR OUT ON THE NEXT RISING EDGE
 module IDDRX1F #(
   parameter GSR = "ENABLED"

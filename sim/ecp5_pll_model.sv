@@ -5,6 +5,8 @@
 // verilator lint_off DECLFILENAME
 // verilator lint_off BLKSEQ
 // verilator lint_off UNUSEDSIGNAL
+// verilator lint_off ZERODLY
+// verilator lint_off UNUSEDPARAM
 module EHXPLLL #(
   parameter string PLLRST_ENA      = "DISABLED",
   parameter string INTFB_WAKE      = "DISABLED",
