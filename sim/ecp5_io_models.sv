@@ -2,6 +2,7 @@
 
 // The vendor's parameter lists are kept although the models ignore them.
 // verilator lint_off UNUSEDPARAM
+// verilator lint_off DECLFILENAME
 
 // BOTH EDGES IN, PAIR OUT ON THE NEXT RISING EDGE
 module IDDRX1F #(
