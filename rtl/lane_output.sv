@@ -1,0 +1,333 @@
+// Lane output buffer, message end items and head message signals.
+module lane_output
+  import fh_pkg::*;
+  import lane_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic         enable,
+  input  route_t       next_in,      // registered here, a step behind the converters' inputs
+  input  logic [3:0]   price_code,
+  input  logic [31:0]  price_mantissa,
+  input  logic [3:0]   qty_code,
+  input  logic [31:0]  qty_mantissa,
+  input  logic [127:0] symbol_name,
+  input  logic [4:0]   symbol_length,
+  input  logic [9:0]   symbol_hash,
+  output logic         stall,
+
+  output logic [75:0]  it_data,
+  output logic         it_valid,
+  input  logic         it_ready,
+
+  output logic         hd_valid,
+  output logic         hd_sym_valid,
+  output logic [127:0] hd_sym_name,
+  output logic [4:0]   hd_sym_len,
+  output logic [9:0]   hd_sym_hash,
+  output logic         hd_type_valid,
+  output logic         hd_snapshot,
+
+  output logic         cnt_units,
+  output logic         cnt_rollbacks
+);
+
+  localparam int DEPTH       = 1024;
+  localparam int HEAD_DEPTH  = 16;
+
+  typedef struct packed {
+    logic         symbol_ok;
+    logic [127:0] name;
+    logic [4:0]   length;
+    logic [9:0]   hash;
+    logic         type_settled;
+    logic         snapshot;
+  } header_t;
+
+  // STEP REGISTER
+  // The step is decoded as it is registered, so the stall that holds the whole
+  // lane starts from flops.
+  typedef struct packed {
+    logic message_start;
+    logic frame_end;
+    logic last_frame;
+    logic frame_drop;
+    logic abandon;
+    logic gap;
+    logic level;
+  } kind_t;
+
+  // Only the header fields, the word and the level side of the step are used here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  route_t in;
+  /* verilator lint_on UNUSEDSIGNAL */
+  kind_t  kind;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      in   <= '0;
+      kind <= '0;
+    end else if (enable) begin
+      in   <= next_in;
+      kind <= '{message_start: next_in.valid && next_in.control && next_in.ctl == LI_MSG_START,
+                frame_end:     next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END,
+                last_frame:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END && next_in.word[0],
+                frame_drop:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_DROP,
+                abandon:       next_in.valid && next_in.control && next_in.ctl == LI_ABANDON,
+                gap:           next_in.valid && next_in.control && next_in.ctl == LI_GAP,
+                level:         next_in.valid && !next_in.control && next_in.level_end};
+    end
+  end
+
+  // POINTERS
+  logic [10:0] write_ptr, commit_ptr, visible_ptr, start_ptr, fetch_ptr;
+  logic [10:0] used;
+  logic [4:0]  head_write, head_read, head_count;
+  logic        open, committed_any, committed_symbol, discard;
+  logic [31:0] seq_hi, seq_lo;
+  header_t     current;
+
+  assign used       = write_ptr - fetch_ptr;
+  assign head_count = head_write - head_read;
+
+  assign current = '{symbol_ok: in.symbol_ok, name: symbol_name, length: symbol_length,
+                     hash: symbol_hash, type_settled: in.type_settled,
+                     snapshot: in.snapshot};
+
+  // STEP DECODE
+  logic is_control, message_start, frame_end, last_frame, frame_drop, abandon, gap, replaced;
+  logic level, overflow, give_up, need_end, end_room, level_room;
+
+  assign is_control    = in.valid && in.control;
+  assign message_start = kind.message_start;
+  assign frame_end     = kind.frame_end && open;
+  assign last_frame    = kind.last_frame && open;
+  assign frame_drop    = kind.frame_drop && open;
+  assign abandon       = kind.abandon && open;
+  assign gap           = kind.gap && !open;
+  assign replaced      = message_start && open && committed_any;
+
+  // The room flags are registered to keep the stall short, so they look one
+  // cycle back and keep one more entry of margin than the write needs.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      level_room <= 1'b0;
+      end_room   <= 1'b0;
+    end else begin
+      level_room <= used < 11'(DEPTH - 2);
+      end_room   <= used < 11'(DEPTH - 1) && head_count < 5'(HEAD_DEPTH - 2);
+    end
+  end
+
+  assign level      = kind.level && open && !discard;
+  assign overflow   = level && !level_room;
+  // The merge cannot drain a head message with no known symbol, so a full buffer
+  // then gives up that message instead of waiting for ever.
+  assign give_up    = overflow && head_write == head_read && !committed_symbol;
+  assign need_end   = last_frame || abandon || gap || replaced;
+  assign stall      = (need_end && !end_room) || (overflow && !give_up);
+
+  // END ITEM
+  // A message that ends with no known symbol drops its levels, so the merge
+  // sees its end item first and retires it.
+  logic [10:0] end_ptr;
+  logic [3:0]  end_status, end_detail;
+
+  always_comb begin
+    end_ptr    = committed_symbol ? commit_ptr : start_ptr;
+    end_status = MS_ABANDONED;
+    end_detail = replaced ? AB_NEW_MSG : in.word[3:0];
+    if (last_frame) begin
+      end_ptr    = in.symbol_ok ? write_ptr : start_ptr;
+      end_status = in.status;
+      end_detail = 4'd0;
+    end else if (gap) begin
+      end_ptr    = write_ptr;
+      end_status = MS_GAP;
+      end_detail = 4'd0;
+    end
+    if (discard) begin
+      end_ptr    = start_ptr;
+      end_status = MS_BUFFER_FULL;
+      end_detail = 4'd0;
+    end
+  end
+
+  // BUFFERS
+  function automatic logic [3:0] item_kind(input logic ask);
+    return ask ? IT_ASK : IT_BID;
+  endfunction
+
+  logic [75:0] items [DEPTH];
+  header_t     heads [HEAD_DEPTH];
+  logic        write_item;
+  logic [9:0]  write_at;
+  logic [75:0] write_data;
+
+  always_comb begin
+    write_item = 1'b0;
+    write_at   = write_ptr[9:0];
+    write_data = {item_kind(in.level_ask), price_code, price_mantissa, qty_code, qty_mantissa};
+    if (enable && need_end) begin
+      write_item = 1'b1;
+      write_at   = end_ptr[9:0];
+      write_data = {IT_END, end_status, seq_hi, end_detail, seq_lo};
+    end else if (enable && level && !overflow) begin
+      write_item = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (write_item)
+      items[write_at] <= write_data;
+  end
+
+  // HEADER SLOTS
+  // The open message owns the slot at head_write, which holds its header as of
+  // the last committed frame. An end item moves head_write on, and a slot is
+  // cleared when its message starts.
+  logic       header_write;
+  logic [3:0] header_at;
+  header_t    header_data;
+
+  always_comb begin
+    header_write = 1'b0;
+    header_at    = head_write[3:0];
+    header_data  = '0;
+    if (enable) begin
+      if (message_start) begin
+        header_write = 1'b1;
+        header_at    = replaced ? head_write[3:0] + 4'd1 : head_write[3:0];
+      end else if (frame_end) begin
+        header_write = 1'b1;
+        header_data  = current;
+      end else if (gap) begin
+        header_write = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (header_write)
+      heads[header_at] <= header_data;
+  end
+  // MESSAGE STATE
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      write_ptr     <= '0;
+      commit_ptr    <= '0;
+      visible_ptr   <= '0;
+      start_ptr     <= '0;
+      head_write    <= '0;
+      open          <= 1'b0;
+      committed_any <= 1'b0;
+      committed_symbol <= 1'b0;
+      discard       <= 1'b0;
+      seq_hi        <= '0;
+      seq_lo        <= '0;
+      cnt_units     <= 1'b0;
+      cnt_rollbacks <= 1'b0;
+    end else begin
+      cnt_units     <= enable && need_end;
+      cnt_rollbacks <= enable && frame_drop;
+
+      if (enable) begin
+        if (is_control && in.ctl == LI_SEQ_HI)
+          seq_hi <= in.word;
+        if (is_control && in.ctl == LI_SEQ_LO)
+          seq_lo <= in.word;
+
+        if (need_end) begin
+          write_ptr   <= end_ptr + 11'd1;
+          commit_ptr  <= end_ptr + 11'd1;
+          visible_ptr <= end_ptr + 11'd1;
+          start_ptr   <= end_ptr + 11'd1;
+          head_write  <= head_write + 5'd1;
+          open        <= 1'b0;
+          discard     <= 1'b0;
+        end
+
+        if (message_start) begin
+          if (!replaced) begin
+            write_ptr <= commit_ptr;
+            start_ptr <= commit_ptr;
+          end
+          open          <= 1'b1;
+          committed_any <= 1'b0;
+          committed_symbol <= 1'b0;
+          discard       <= 1'b0;
+        end else if (frame_end && !last_frame) begin
+          commit_ptr    <= write_ptr;
+          committed_any <= 1'b1;
+          committed_symbol <= in.symbol_ok;
+          if (in.symbol_ok)
+            visible_ptr <= write_ptr;
+        end else if (frame_drop) begin
+          write_ptr <= commit_ptr;
+        end else if (give_up) begin
+          discard   <= 1'b1;
+          write_ptr <= commit_ptr;
+        end else if (level && !overflow) begin
+          write_ptr <= write_ptr + 11'd1;
+        end
+      end
+    end
+  end
+
+  // READ SIDE
+  // The block RAM output is copied into a plain register before it leaves,
+  // because the RAM clock-to-output time leaves the merge too little of the cycle.
+  logic        fetch, load, pop, staged;
+  logic [75:0] item, held;
+
+  assign load  = staged && (!it_valid || it_ready);
+  assign fetch = fetch_ptr != visible_ptr && (!staged || load);
+  assign pop   = it_valid && it_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (fetch)
+      item <= items[fetch_ptr[9:0]];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load)
+      held <= item;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fetch_ptr <= '0;
+      staged    <= 1'b0;
+      it_valid  <= 1'b0;
+      head_read <= '0;
+    end else begin
+      if (fetch) begin
+        fetch_ptr <= fetch_ptr + 11'd1;
+        staged    <= 1'b1;
+      end else if (load)
+        staged <= 1'b0;
+      if (load)
+        it_valid <= 1'b1;
+      else if (pop)
+        it_valid <= 1'b0;
+      if (pop && held[75:72] == IT_END)
+        head_read <= head_read + 5'd1;
+    end
+  end
+
+  assign it_data = held;
+
+  // HEAD MESSAGE
+  header_t head;
+
+  assign head = heads[head_read[3:0]];
+
+  assign hd_valid      = head_write != head_read || open;
+  assign hd_sym_valid  = hd_valid && head.symbol_ok;
+  assign hd_sym_name   = head.name;
+  assign hd_sym_len    = head.length;
+  assign hd_sym_hash   = head.hash;
+  assign hd_type_valid = hd_valid && (head_write != head_read || head.type_settled);
+  assign hd_snapshot   = head.snapshot;
+
+endmodule

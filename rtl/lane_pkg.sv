@@ -1,0 +1,156 @@
+// Event codes and stage words passed between the parse lane stages.
+package lane_pkg;
+
+  // SLOT EVENTS
+  localparam logic [3:0] EV_NONE      = 4'd0;
+  localparam logic [3:0] EV_OBJ_OPEN  = 4'd1;
+  localparam logic [3:0] EV_ARR_OPEN  = 4'd2;
+  localparam logic [3:0] EV_OBJ_CLOSE = 4'd3;
+  localparam logic [3:0] EV_ARR_CLOSE = 4'd4;
+  localparam logic [3:0] EV_KEY_OPEN  = 4'd5;
+  localparam logic [3:0] EV_KEY_BYTE  = 4'd6;
+  localparam logic [3:0] EV_KEY_CLOSE = 4'd7;
+  localparam logic [3:0] EV_STR_OPEN  = 4'd8;
+  localparam logic [3:0] EV_STR_BYTE  = 4'd9;
+  localparam logic [3:0] EV_STR_CLOSE = 4'd10;
+  localparam logic [3:0] EV_BARE_OPEN = 4'd11;
+  localparam logic [3:0] EV_BARE_BYTE = 4'd12;
+  localparam logic [3:0] EV_COMMA     = 4'd13;
+  localparam logic [3:0] EV_ERROR     = 4'd14;
+
+  // LEXICAL TOKENS
+  localparam logic [3:0] LX_NONE         = 4'd0;
+  localparam logic [3:0] LX_OPEN_OBJECT  = 4'd1;
+  localparam logic [3:0] LX_OPEN_ARRAY   = 4'd2;
+  localparam logic [3:0] LX_CLOSE_OBJECT = 4'd3;
+  localparam logic [3:0] LX_CLOSE_ARRAY  = 4'd4;
+  localparam logic [3:0] LX_QUOTE_OPEN   = 4'd5;
+  localparam logic [3:0] LX_STRING_BYTE  = 4'd6;
+  localparam logic [3:0] LX_QUOTE_CLOSE  = 4'd7;
+  localparam logic [3:0] LX_BARE_OPEN    = 4'd8;
+  localparam logic [3:0] LX_BARE_BYTE    = 4'd9;
+  localparam logic [3:0] LX_COLON        = 4'd10;
+  localparam logic [3:0] LX_COMMA        = 4'd11;
+  localparam logic [3:0] LX_ERROR        = 4'd12;
+
+  // BYTE CLASS FLAGS
+  typedef struct packed {
+    logic       space;      // space, tab, CR, LF
+    logic       quote;
+    logic       backslash;
+    logic       open_object;
+    logic       close_object;
+    logic       open_array;
+    logic       close_array;
+    logic       colon;
+    logic       comma;
+    logic       number_part;     // digit, point, e, E, plus or minus
+    logic       letter;
+    logic       control;    // below 0x20
+    logic       letter_u;
+    logic [3:0] literal;    // first letter of true, false or null
+  } byte_class_t;
+
+  localparam logic [3:0] LT_T = 4'd1;
+  localparam logic [3:0] LT_F = 4'd2;
+  localparam logic [3:0] LT_N = 4'd3;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic       bare_end;   // a bare token ended just before this byte
+    logic [5:0] depth;      // container depth after this event
+    logic [4:0] index;      // byte position in its string, or string length at a close
+    logic [7:0] data;
+  } slot_t;
+
+  // Control words carry no slots, data words carry up to two bytes.
+  typedef struct packed {
+    logic        valid;
+    logic        control;
+    logic [3:0]  ctl;
+    logic [31:0] word;
+    logic        complete;  // JSON top object closed, set on LI_FRAME_END
+    logic [3:0]  role;      // key table role of the string closed in this step
+    slot_t [1:0] slot;      // slot 0 is the earlier byte
+  } step_t;
+
+  // STRUCTURE NOTES
+  localparam logic [3:0] NT_NONE        = 4'd0;
+  localparam logic [3:0] NT_VALUE       = 4'd1;   // a value starts for a key
+  localparam logic [3:0] NT_POSITION    = 4'd2;   // a price or quantity starts in a positional level
+  localparam logic [3:0] NT_LEVEL_OPEN  = 4'd3;
+  localparam logic [3:0] NT_LEVEL_CLOSE = 4'd4;   // value[0] set for an ask
+  localparam logic [3:0] NT_BAD_ELEMENT = 4'd5;   // scalar inside a bids or asks array
+  localparam logic [3:0] NT_SYMBOL_KEY  = 4'd6;
+  localparam logic [3:0] NT_TYPE_KEY    = 4'd7;
+  localparam logic [3:0] NT_PRICE_KEY   = 4'd8;
+  localparam logic [3:0] NT_QTY_KEY     = 4'd9;
+  localparam logic [3:0] NT_ERROR       = 4'd10;
+
+  // VALUE ROLES
+  localparam logic [2:0] VL_SKIP      = 3'd0;
+  localparam logic [2:0] VL_SYMBOL    = 3'd1;
+  localparam logic [2:0] VL_TYPE      = 3'd2;
+  localparam logic [2:0] VL_BIDS      = 3'd3;
+  localparam logic [2:0] VL_ASKS      = 3'd4;
+  localparam logic [2:0] VL_CONTAINER = 3'd5;
+  localparam logic [2:0] VL_PRICE     = 3'd6;
+  localparam logic [2:0] VL_QTY       = 3'd7;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic       bare_end;
+    logic [3:0] note;
+    logic [2:0] value;
+    logic [4:0] index;
+    logic [7:0] data;
+  } marked_slot_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic         control;
+    logic [3:0]   ctl;
+    logic [31:0]  word;
+    logic         complete;
+    logic [3:0]   role;
+    marked_slot_t [1:0] slot;
+  } marked_t;
+
+  // ROUTES OF SCALAR BYTES
+  localparam logic [1:0] RT_NONE   = 2'd0;
+  localparam logic [1:0] RT_PRICE  = 2'd1;
+  localparam logic [1:0] RT_QTY    = 2'd2;
+  localparam logic [1:0] RT_SYMBOL = 2'd3;
+
+  // Field stage output, one bundle per step.
+  typedef struct packed {
+    logic        valid;
+    logic        control;
+    logic [3:0]  ctl;
+    logic [31:0] word;
+    logic [1:0]  price_byte;
+    logic        price_start;
+    logic        price_bad;
+    logic [1:0]  qty_byte;
+    logic        qty_start;
+    logic        qty_bad;
+    logic [1:0]  symbol_byte;
+    logic        symbol_start;
+    logic [7:0]  data0;
+    logic [7:0]  data1;
+    logic [1:0]  digit;     // the slot byte is a decimal digit
+    logic [1:0]  point;
+    logic [1:0]  minus;
+    logic [1:0]  exponent;  // e or E
+    logic [6:0]  pair;      // ten times the first digit plus the second
+    logic [3:0]  index0;    // symbol byte positions
+    logic [3:0]  index1;
+    logic        level_end;
+    logic        level_ask;
+    logic [3:0]  status;    // MS_* of the message so far
+    logic        symbol_ok;
+    logic        type_settled;
+    logic        snapshot;
+  } route_t;
+
+endpackage

@@ -1,0 +1,82 @@
+// Symbol value capture with its CRC-16 lookup hash.
+module lane_symbol
+  import fh_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic         enable,
+  input  logic         clear,
+  input  logic         save,
+  input  logic         restore,
+  input  logic         start,
+  input  logic [1:0]   byte_valid,
+  input  logic [7:0]   data0,
+  input  logic [7:0]   data1,
+  input  logic [3:0]   index0,
+  input  logic [3:0]   index1,
+  output logic [127:0] name,
+  output logic [4:0]   length,
+  output logic [9:0]   hash
+);
+
+  typedef struct packed {
+    logic [127:0] name;
+    logic [4:0]   length;
+    logic [15:0]  crc;
+  } symbol_t;
+
+  localparam symbol_t EMPTY = '{name: '0, length: '0, crc: 16'hFFFF};
+
+  // CRC-16, polynomial 0x1021, no reflection
+  function automatic logic [15:0] crc_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] c;
+    c = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      c = c[15] ? ((c << 1) ^ 16'h1021) : (c << 1);
+    return c;
+  endfunction
+
+  // Only the CRC is kept at the checkpoint. A dropped frame is either sent again
+  // whole, rewriting the same name bytes from the restored position, or the
+  // message is abandoned and the head keeps the copy made at the last frame end.
+  symbol_t     state, base, next;
+  logic [15:0] checkpoint;
+
+  always_comb begin
+    base = start ? EMPTY : state;
+    next = base;
+    if (byte_valid[0]) begin
+      next.name[127 - 8*index0 -: 8] = data0;
+      next.length = {1'b0, index0} + 5'd1;
+      next.crc = crc_byte(next.crc, data0);
+    end
+    if (byte_valid[1]) begin
+      next.name[127 - 8*index1 -: 8] = data1;
+      next.length = {1'b0, index1} + 5'd1;
+      next.crc = crc_byte(next.crc, data1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      state      <= EMPTY;
+      checkpoint <= EMPTY.crc;
+    end else if (enable) begin
+      if (clear) begin
+        state      <= EMPTY;
+        checkpoint <= EMPTY.crc;
+      end else if (restore) begin
+        state.crc <= checkpoint;
+      end else begin
+        if (save)
+          checkpoint <= state.crc;
+        state <= next;
+      end
+    end
+  end
+
+  assign name   = state.name;
+  assign length = state.length;
+  assign hash   = state.crc[9:0];
+
+endmodule
