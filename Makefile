@@ -52,7 +52,7 @@ $(BUILD)/synth/fh_top.json: $(RTL)
 
 pack: $(BUILD)/synth/fh_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/fh_top.lpf --pack-only -l $(BUILD)/synth/pack.log > /dev/null
-	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL" $(BUILD)/synth/pack.log | head -n 12
+	$(PYTHON) flow/check_synth.py $(BUILD)/synth/utilization.txt $(BUILD)/synth/pack.log
 
 pins: $(BUILD)/synth/fh_top.json
 	$(PYTHON) flow/check_pins.py constraints/fh_top.lpf $< fh_top

@@ -31,5 +31,22 @@ print(f"{'DPR16X4':12s} {counts['TRELLIS_DPR16X4']:7d}")
 if counts["LUT4"] == 0:
     print("check_synth: no LUT4 cells found, the report was not understood")
     failures += 1
-print(f"{len(DEVICE) + 1 - failures} passed, {failures} failed")
+checks = len(DEVICE) + 1
+
+# packed cells, when the packing log is given
+if len(sys.argv) > 2:
+    log = Path(sys.argv[2]).read_text()
+    packed = dict((m[0], (int(m[1]), int(m[2]))) for m in
+                  re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log, re.M))
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO"):
+        checks += 1
+        if cell not in packed:
+            print(f"check_synth: no {cell} line in the packing log")
+            failures += 1
+            continue
+        used, available = packed[cell]
+        print(f"packed {cell:12s} {used:7d} of {available:6d} ({100.0 * used / available:5.1f} %)")
+        if used > available:
+            failures += 1
+print(f"{checks - failures} passed, {failures} failed")
 sys.exit(1 if failures else 0)
