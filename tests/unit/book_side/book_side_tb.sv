@@ -1,0 +1,1574 @@
+module book_side_tb
+  import fh_pkg::*;
+#(
+  parameter int SIDE = 0
+);
+
+  localparam logic [15:0] REG_BASE   = (SIDE == 0) ? 16'h0800 : 16'h0900;
+  localparam logic [15:0] OTHER_BASE = (SIDE == 0) ? 16'h0900 : 16'h0800;
+
+  // REGISTER OFFSETS
+  localparam logic [7:0] REG_SETS          = 8'h10;
+  localparam logic [7:0] REG_DELETES       = 8'h11;
+  localparam logic [7:0] REG_DELETE_ABSENT = 8'h12;
+  localparam logic [7:0] REG_DROPPED       = 8'h13;
+  localparam logic [7:0] REG_REFUSED       = 8'h14;
+  localparam logic [7:0] REG_CORRECTED     = 8'h15;
+  localparam logic [7:0] REG_DOUBLE_ERRORS = 8'h16;
+  localparam logic [7:0] REG_SCRUBS        = 8'h17;
+  localparam logic [7:0] REG_INJECT_WORD   = 8'h20;
+  localparam logic [7:0] REG_INJECT_HI     = 8'h21;
+  localparam logic [7:0] REG_INJECT_MID    = 8'h22;
+  localparam logic [7:0] REG_INJECT_LO     = 8'h23;
+
+  localparam int NUM_COUNTERS = 7;       // SETS to DOUBLE_ERRORS
+  localparam int SCRUB_PERIOD = 64;
+  localparam int SETTLE_CYCLES = 128;     // ops still in the side queue after the last handshake
+
+  // RESULT CATEGORIES
+  localparam int CAT_TRAFFIC = 0;
+  localparam int CAT_FORWARD = 1;
+  localparam int CAT_ABORT   = 2;
+  localparam int CAT_ECC     = 3;
+  localparam int CAT_DR1     = 4;
+  localparam int CAT_RESET   = 5;
+  localparam int CAT_RATE    = 6;
+
+  // DUT
+  logic                         clk_core = 1'b0;
+  logic                         rst_core = 1'b1;
+  logic                         por_core = 1'b1;
+  logic                         op_valid = 1'b0;
+  logic                         op_ready;
+  logic [2:0]                   op_code = '0;
+  logic [SYM_W-1:0]             op_sym = '0;
+  logic [PRICE_W-1:0]           op_price = '0;
+  logic [QTY_W-1:0]             op_qty = '0;
+  logic                         res_valid;
+  logic                         res_ready = 1'b0;
+  logic [SYM_W-1:0]             res_sym;
+  logic [PUB_LEVELS*64-1:0]     res_levels;
+  logic [4:0]                   res_count;
+  logic                         res_truncated;
+  logic                         res_short;
+  logic                         res_corrected;
+  logic                         res_dbe;
+  logic                         scrub_dbe_valid;
+  logic                         scrub_dbe_ready = 1'b1;
+  logic [SYM_W-1:0]             scrub_dbe_sym;
+  logic                         rg_valid = 1'b0;
+  logic                         rg_write = 1'b0;
+  logic [15:0]                  rg_addr = '0;
+  logic [31:0]                  rg_wdata = '0;
+  logic                         rg_ack;
+  logic [31:0]                  rg_rdata;
+  logic                         mon_wr_en;
+  logic [SYM_W-1:0]             mon_wr_sym;
+  logic [ROW_WORDS*72-1:0]      mon_wr_words;
+
+  book_side #(.SIDE(SIDE), .REG_BASE(REG_BASE)) dut (.*);
+
+  always #5 clk_core = ~clk_core;
+
+  // TYPES
+  typedef struct {
+    int unsigned             count;
+    bit                      floor_set;
+    bit [31:0]               floor_price;
+    bit [31:0]               price [LEVELS];
+    bit [31:0]               qty [LEVELS];
+  } row_t;
+
+  typedef struct {
+    bit [2:0]    code;
+    bit [8:0]    sym;
+    bit [31:0]   price;
+    bit [31:0]   qty;
+    int unsigned gap;
+    int          category;
+    bit          scrub_clear;
+  } op_t;
+
+  typedef struct {
+    bit [8:0]                 sym;
+    bit [63:0]                level [PUB_LEVELS];
+    bit [4:0]                 count;
+    bit                       truncated;
+    bit                       short_side;
+    bit                       corrected;
+    bit                       dbe;
+    bit                       dbe_either;
+    int                       ecc_cause;
+    int                       category;
+    bit [31:0]                message;
+  } result_t;
+
+  typedef struct {
+    bit [8:0]   sym;
+    row_t       row;
+    bit         injected;
+    bit [4:0]   inject_word;
+    bit [71:0]  inject_mask;
+    int         category;
+    bit [31:0]  message;
+  } commit_t;
+
+  typedef struct packed {
+    bit [31:0] cycle;
+    bit [2:0]  code;
+    bit [8:0]  sym;
+  } accept_t;
+
+  typedef struct {
+    int unsigned price_low;
+    int unsigned price_span;             // 0 for full 32-bit prices
+    int unsigned max_ops;
+    int unsigned percent_set;
+    int unsigned percent_delete;         // the rest are CLEAR
+    int unsigned percent_abort;
+    int unsigned percent_gap;
+    int unsigned percent_idle;           // idle stretch before the OPEN
+  } mix_t;
+
+  // RUN CONTROL
+  longint unsigned rng_state;
+  int unsigned     seed = 1;
+  string           perturb = "";
+  int unsigned     cycle_count = 0;
+  int unsigned     pass_count [string];
+  int unsigned     fail_count [string];
+  bit              silent_used [string];
+  op_t             history [$];
+  int unsigned     history_cycle [$];
+
+  // MODEL STATE
+  row_t        book [NUM_SYMBOLS];
+  row_t        book_before [NUM_SYMBOLS];
+  int          ram_error [NUM_SYMBOLS];   // 0 none, 1 single-bit, 2 double-bit waiting in RAM
+  bit          scrub_clear_due [NUM_SYMBOLS];
+  int unsigned open_dbe_cycle [NUM_SYMBOLS];
+  row_t        work;
+  bit [8:0]    work_sym;
+  bit          row_open;
+  bit          work_corrected;
+  bit          work_dbe;
+  bit          work_dbe_either;
+  int          work_ecc_cause;
+  int          last_commit_sym = -1;
+  bit          inject_armed;
+  bit [4:0]    inject_word;
+  bit [71:0]   inject_mask;
+  int unsigned expected_counter [NUM_COUNTERS];
+  int unsigned message_count = 0;
+  int unsigned result_count = 0;
+  int unsigned commit_seen = 0;
+  int unsigned nonzero_words = 0;
+  int unsigned floor_results = 0;
+  int unsigned short_results = 0;
+  int unsigned full_results = 0;
+
+  result_t     result_queue [$];
+  commit_t     commit_queue [$];
+  int unsigned scrub_reports [$];
+
+  // DRIVER STATE
+  op_t         op_queue [$];
+  bit          op_presented;
+  int unsigned res_percent = 100;
+  bit          res_hold;
+  int unsigned res_stall_left;
+  bit          rg_pending;
+  bit          rg_outstanding;
+  bit          rg_done;
+  bit          rg_timed_out;
+  bit          rg_req_write;
+  bit [15:0]   rg_req_addr;
+  bit [31:0]   rg_req_wdata;
+  bit [31:0]   rg_result;
+  int unsigned rg_wait;
+  int unsigned reset_cycles;
+  bit          logging;
+  accept_t     accept_log [$];
+
+  // CODE LEARNED FROM THE WRITES
+  bit [71:0]   basis [64];
+  bit          basis_valid [64];
+  int unsigned basis_rank = 0;
+
+  // ---------------------------------------------------------------------------
+  // CHECK BOOKKEEPING
+  // ---------------------------------------------------------------------------
+
+  function automatic void count_pass(string kind);
+    pass_count[kind] = pass_count.exists(kind) ? pass_count[kind] + 1 : 1;
+  endfunction
+
+  function automatic void print_history();
+    $display("  last accepted operations (cycle code sym price qty):");
+    foreach (history[i])
+      $display("    %0d %s %0d 0x%08h 0x%08h", history_cycle[i], op_name(history[i].code),
+               history[i].sym, history[i].price, history[i].qty);
+  endfunction
+
+  function automatic void check(string kind, bit ok, string detail);
+    if (ok) begin
+      count_pass(kind);
+      return;
+    end
+    fail_count[kind] = fail_count.exists(kind) ? fail_count[kind] + 1 : 1;
+    if (fail_count[kind] <= 5) begin
+      $display("FAIL %s: cycle %0d seed %0d side %0d: %s", kind, cycle_count, seed, SIDE, detail);
+      if (fail_count[kind] == 1) print_history();
+    end
+  endfunction
+
+  // Per-cycle checks count only their failures and one pass per kind at the end.
+  function automatic void check_every_cycle(string kind, bit ok, string detail);
+    silent_used[kind] = 1'b1;
+    if (!ok) check(kind, 1'b0, detail);
+  endfunction
+
+  function automatic string op_name(bit [2:0] code);
+    case (code)
+      OP_OPEN:   return "OPEN";
+      OP_SET:    return "SET";
+      OP_DELETE: return "DELETE";
+      OP_CLEAR:  return "CLEAR";
+      OP_COMMIT: return "COMMIT";
+      OP_ABORT:  return "ABORT";
+      default:   return "BAD";
+    endcase
+  endfunction
+
+  function automatic string ecc_cause_text(int cause);
+    case (cause)
+      1:       return "of a row with a single-bit error in RAM";
+      2:       return "of a row with a double-bit error in RAM";
+      3:       return "after a scrub double-bit report and before the scrub-clear unit";
+      4:       return "of the scrub-clear unit (either dbe accepted)";
+      default: return "of a clean row";
+    endcase
+  endfunction
+
+  function automatic string category_kind(int category);
+    case (category)
+      CAT_FORWARD: return "forward";
+      CAT_ABORT:   return "abort";
+      CAT_ECC:     return "ecc";
+      CAT_DR1:     return "dr1";
+      CAT_RESET:   return "reset";
+      default:     return "result";
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // RANDOM NUMBERS
+  // ---------------------------------------------------------------------------
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int unsigned rand_below(int unsigned limit);
+    return (limit == 0) ? 0 : rand32() % limit;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // ROW MODEL
+  // ---------------------------------------------------------------------------
+
+  function automatic bit better(bit [31:0] a, bit [31:0] b);
+    return (SIDE == 0) ? (a > b) : (a < b);
+  endfunction
+
+  function automatic row_t drop_price(row_t r, bit [31:0] price);
+    if (!r.floor_set || better(price, r.floor_price)) begin
+      r.floor_set   = 1'b1;
+      r.floor_price = price;
+    end
+    expected_counter[REG_DROPPED - REG_SETS]++;
+    return r;
+  endfunction
+
+  function automatic row_t row_set(row_t r, bit [31:0] price, bit [31:0] qty);
+    int position;
+    expected_counter[REG_SETS - REG_SETS]++;
+
+    // refuse at or beyond the floor
+    if (r.floor_set && !better(price, r.floor_price) && perturb != "floor") begin
+      expected_counter[REG_REFUSED - REG_SETS]++;
+      return r;
+    end
+
+    // replace
+    for (int i = 0; i < int'(r.count); i++)
+      if (r.price[i] == price) begin
+        r.qty[i] = qty;
+        return r;
+      end
+
+    // insert in order
+    position = r.count;
+    for (int i = 0; i < int'(r.count); i++)
+      if (better(price, r.price[i])) begin
+        position = i;
+        break;
+      end
+    if (position == LEVELS)
+      return drop_price(r, price);
+    if (r.count == LEVELS) begin
+      r = drop_price(r, r.price[LEVELS-1]);
+      r.count = r.count - 1;
+    end
+    for (int i = LEVELS - 1; i > position; i--) begin
+      r.price[i] = r.price[i-1];
+      r.qty[i]   = r.qty[i-1];
+    end
+    r.price[position] = price;
+    r.qty[position]   = qty;
+    r.count = r.count + 1;
+    for (int i = int'(r.count); i < LEVELS; i++) begin
+      r.price[i] = '0;
+      r.qty[i]   = '0;
+    end
+    return r;
+  endfunction
+
+  function automatic row_t row_delete(row_t r, bit [31:0] price);
+    expected_counter[REG_DELETES - REG_SETS]++;
+    for (int i = 0; i < int'(r.count); i++)
+      if (r.price[i] == price) begin
+        for (int j = i; j < LEVELS - 1; j++) begin
+          r.price[j] = r.price[j+1];
+          r.qty[j]   = r.qty[j+1];
+        end
+        r.price[LEVELS-1] = '0;
+        r.qty[LEVELS-1]   = '0;
+        r.count = r.count - 1;
+        return r;
+      end
+    expected_counter[REG_DELETE_ABSENT - REG_SETS]++;
+    return r;
+  endfunction
+
+  function automatic bit [63:0] word_data(row_t r, int index);
+    if (index == LEVELS)
+      return r.floor_set ? {r.floor_price, 32'd1} : 64'd0;
+    return (index < int'(r.count)) ? {r.price[index], r.qty[index]} : 64'd0;
+  endfunction
+
+  function automatic row_t empty_row();
+    row_t r;
+    r.count       = 0;
+    r.floor_set   = 1'b0;
+    r.floor_price = '0;
+    foreach (r.price[i]) begin
+      r.price[i] = '0;
+      r.qty[i]   = '0;
+    end
+    return r;
+  endfunction
+
+  function automatic string row_text(row_t r);
+    string text;
+    text = $sformatf("count %0d floor %0s", r.count,
+                     r.floor_set ? $sformatf("%0d", r.floor_price) : "none");
+    for (int i = 0; i < int'(r.count); i++)
+      text = {text, $sformatf(" %0d:%0d", r.price[i], r.qty[i])};
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // CODE WORD CHECK
+  // ---------------------------------------------------------------------------
+
+  // Loops from here on carry unroll_disable. Verilator otherwise copies every
+  // inlined stimulus call into each iteration, and the C++ grows past 600 MB.
+
+  // The check-bit matrix is learned from the written words by elimination over
+  // GF(2), so a word whose data is a sum of earlier words must carry the same sum
+  // of their check bits.
+  function automatic bit code_consistent(bit [71:0] word);
+    bit [71:0] v = word;
+    /* verilator unroll_disable */ for (int b = 63; b >= 0; b--)
+      if (v[b] && basis_valid[b]) v ^= basis[b];
+    if (v[63:0] == '0) return v[71:64] == '0;
+    /* verilator unroll_disable */ for (int b = 63; b >= 0; b--)
+      if (v[b]) begin
+        basis[b] = v;
+        basis_valid[b] = 1'b1;
+        basis_rank++;
+        break;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic bit [7:0] learned_column(int bit_index);
+    bit [71:0] v = '0;
+    v[bit_index] = 1'b1;
+    /* verilator unroll_disable */ for (int b = 63; b >= 0; b--)
+      if (v[b] && basis_valid[b]) v ^= basis[b];
+    return v[71:64];
+  endfunction
+
+  task automatic check_code_matrix();
+    bit [7:0]    column [64];
+    int unsigned ones = 8;
+    int unsigned row_weight [8];
+    int unsigned required = (perturb == "matrix") ? 215 : 216;
+    bit          columns_ok = 1'b1;
+    string       weights = "";
+    check("code_matrix", basis_rank == 64,
+          $sformatf("only %0d independent data words were written", basis_rank));
+    if (basis_rank != 64) return;
+    /* verilator unroll_disable */ foreach (row_weight[r]) row_weight[r] = 1;
+    /* verilator unroll_disable */ for (int j = 0; j < 64; j++) begin
+      column[j] = learned_column(j);
+      ones += $countones(column[j]);
+      /* verilator unroll_disable */ for (int r = 0; r < 8; r++) row_weight[r] += column[j][r];
+      if ($countones(column[j]) % 2 == 0 || $countones(column[j]) < 3) columns_ok = 1'b0;
+      /* verilator unroll_disable */ for (int k = 0; k < j; k++)
+        if (column[k] == column[j]) columns_ok = 1'b0;
+    end
+    /* verilator unroll_disable */ foreach (row_weight[r]) weights = {weights, $sformatf(" %0d", row_weight[r])};
+    check("code_matrix", columns_ok, "data columns must be distinct, of odd weight and at least 3");
+    check("code_matrix", ones == required,
+          $sformatf("check matrix has %0d ones, expected %0d", ones, required));
+    $display("code: check matrix learned from %0d words, %0d ones, row weights%s",
+             nonzero_words, ones, weights);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MODEL STEPS
+  // ---------------------------------------------------------------------------
+
+  function automatic void model_reset();
+    /* verilator unroll_disable */ for (int s = 0; s < NUM_SYMBOLS; s++) begin
+      if (perturb != "reset") book[s] = empty_row();
+      book_before[s]     = book[s];
+      ram_error[s]       = 0;
+      scrub_clear_due[s] = 1'b0;
+    end
+    /* verilator unroll_disable */ foreach (expected_counter[i]) expected_counter[i] = 0;
+    result_queue.delete();
+    commit_queue.delete();
+    scrub_reports.delete();
+    row_open        = 1'b0;
+    inject_armed    = 1'b0;
+    last_commit_sym = -1;
+  endfunction
+
+  function automatic void model_apply(op_t op);
+    result_t expected;
+    commit_t written;
+
+    history.push_back(op);
+    history_cycle.push_back(cycle_count);
+    if (history.size() > 24) begin
+      void'(history.pop_front());
+      void'(history_cycle.pop_front());
+    end
+
+    if (op.code != OP_OPEN && (!row_open || op.sym != work_sym))
+      $fatal(1, "testbench sent %s for symbol %0d with no matching open row", op_name(op.code), op.sym);
+
+    case (op.code)
+      OP_OPEN: begin
+        row_open        = 1'b1;
+        work_sym        = op.sym;
+        work            = book[op.sym];
+        work_corrected  = 1'b0;
+        work_dbe        = 1'b0;
+        work_dbe_either = 1'b0;
+        work_ecc_cause  = 0;
+        if (perturb == "forward" && int'(op.sym) == last_commit_sym)
+          work = book_before[op.sym];
+        if (ram_error[op.sym] == 1) begin
+          work_corrected = (perturb != "ecc_single");
+          work_ecc_cause = 1;
+          expected_counter[REG_CORRECTED - REG_SETS]++;
+        end else if (ram_error[op.sym] == 2) begin
+          work_dbe = 1'b1;
+          work_ecc_cause = 2;
+          if (perturb != "ecc_double") work = empty_row();
+          open_dbe_cycle[op.sym] = cycle_count;
+          expected_counter[REG_DOUBLE_ERRORS - REG_SETS]++;
+        end
+        ram_error[op.sym] = 0;
+        if (scrub_clear_due[op.sym]) begin
+          work_dbe = 1'b1;
+          work_ecc_cause = 3;
+        end
+        if (op.scrub_clear) begin
+          work_dbe_either         = 1'b1;
+          work_ecc_cause          = 4;
+          scrub_clear_due[op.sym] = 1'b0;
+        end
+      end
+      OP_SET:    work = row_set(work, op.price, op.qty);
+      OP_DELETE: work = row_delete(work, op.price);
+      OP_CLEAR:  work = empty_row();
+      OP_ABORT: begin
+        row_open = 1'b0;
+        if (perturb == "abort") book[op.sym] = work;
+      end
+      OP_COMMIT: begin
+        row_open = 1'b0;
+        book_before[op.sym] = book[op.sym];
+        book[op.sym]        = work;
+        last_commit_sym     = op.sym;
+
+        expected.sym        = op.sym;
+        expected.count      = work.count;
+        expected.truncated  = work.floor_set;
+        expected.short_side = work.floor_set && work.count < PUB_LEVELS;
+        expected.corrected  = work_corrected;
+        expected.dbe        = work_dbe;
+        expected.dbe_either = work_dbe_either;
+        expected.ecc_cause  = work_ecc_cause;
+        expected.category   = op.category;
+        expected.message    = message_count;
+        /* verilator unroll_disable */ for (int i = 0; i < PUB_LEVELS; i++)
+          expected.level[i] = word_data(work, i);
+        result_queue.push_back(expected);
+
+        written.sym         = op.sym;
+        written.row         = work;
+        written.category    = op.category;
+        written.message     = message_count;
+        written.injected    = 1'b0;
+        written.inject_word = '0;
+        written.inject_mask = '0;
+        if (inject_armed) begin
+          written.injected    = 1'b1;
+          written.inject_word = inject_word;
+          written.inject_mask = inject_mask;
+          ram_error[op.sym]   = ($countones(inject_mask) == 1) ? 1 : 2;
+          inject_armed        = 1'b0;
+        end
+        commit_queue.push_back(written);
+
+        if (work.floor_set) floor_results++;
+        if (work.floor_set && work.count < PUB_LEVELS) short_results++;
+        if (work.count == LEVELS) full_results++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // SAMPLING, AT THE FALLING EDGE BEFORE THE EDGE THAT TAKES THE TRANSFERS
+  // ---------------------------------------------------------------------------
+
+  function automatic void check_result();
+    result_t     expected;
+    string       kind;
+    string       differences = "";
+    bit          flags_ok;
+    if (result_queue.size() == 0) begin
+      check("result", 1'b0, $sformatf("result for symbol %0d with no COMMIT outstanding", res_sym));
+      return;
+    end
+    expected = result_queue.pop_front();
+    result_count++;
+    if (perturb == "result" && result_count == 100) expected.count = expected.count + 1;
+    if (perturb == "flags" && result_count == 100) expected.truncated = !expected.truncated;
+    if (perturb == "dr1" && expected.category == CAT_DR1) expected.level[0] ^= 64'h1;
+    kind = category_kind(expected.category);
+
+    if (res_sym != expected.sym)
+      differences = {differences, $sformatf(" sym %0d/%0d", res_sym, expected.sym)};
+    /* verilator unroll_disable */ for (int i = 0; i < PUB_LEVELS; i++)
+      if (res_levels[64*i +: 64] != expected.level[i])
+        differences = {differences, $sformatf(" level%0d %0d:%0d/%0d:%0d", i,
+                       res_levels[64*i+32 +: 32], res_levels[64*i +: 32],
+                       expected.level[i][63:32], expected.level[i][31:0])};
+    if (res_count != expected.count)
+      differences = {differences, $sformatf(" count %0d/%0d", res_count, expected.count)};
+    if (res_truncated != expected.truncated)
+      differences = {differences, $sformatf(" truncated %0d/%0d", res_truncated, expected.truncated)};
+    if (res_short != expected.short_side)
+      differences = {differences, $sformatf(" short %0d/%0d", res_short, expected.short_side)};
+    check(kind, differences == "",
+          $sformatf("message %0d result (got/expected):%s; model row %s", expected.message,
+                    differences, row_text(book[expected.sym])));
+
+    flags_ok = (res_corrected == expected.corrected) &&
+               (expected.dbe_either || res_dbe == expected.dbe);
+    if (expected.corrected || expected.dbe || res_corrected || res_dbe || expected.category == CAT_ECC)
+      check("ecc", flags_ok,
+            $sformatf("message %0d symbol %0d, OPEN %s: corrected %0d/%0d dbe %0d/%0d (got/expected)",
+                      expected.message, expected.sym, ecc_cause_text(expected.ecc_cause), res_corrected,
+                      expected.corrected, res_dbe, expected.dbe));
+  endfunction
+
+  function automatic void check_commit();
+    commit_t   expected;
+    string     kind;
+    string     differences = "";
+    bit [71:0] word;
+    bit [63:0] data;
+    if (commit_queue.size() == 0) begin
+      check("mon_data", 1'b0, $sformatf("book RAM write of symbol %0d with no COMMIT outstanding",
+                                        mon_wr_sym));
+      return;
+    end
+    expected = commit_queue.pop_front();
+    commit_seen++;
+    kind = (expected.category == CAT_TRAFFIC || expected.category == CAT_RATE)
+           ? "mon_data" : category_kind(expected.category);
+
+    if (mon_wr_sym != expected.sym)
+      differences = {differences, $sformatf(" sym %0d/%0d", mon_wr_sym, expected.sym)};
+    /* verilator unroll_disable */ for (int i = 0; i < ROW_WORDS; i++) begin
+      word = mon_wr_words[72*i +: 72];
+      data = word_data(expected.row, i);
+      if (perturb == "mon" && commit_seen == 100 && i == 0) data[0] = !data[0];
+      if (expected.injected && i == int'(expected.inject_word)) begin
+        if (word[63:0] != data && word[63:0] != (data ^ expected.inject_mask[63:0]))
+          differences = {differences, $sformatf(" injected word%0d %h/%h", i, word[63:0], data)};
+        continue;
+      end
+      if (word[63:0] != data)
+        differences = {differences, $sformatf(" word%0d %h/%h", i, word[63:0], data)};
+      if (word != '0) nonzero_words++;
+      if (perturb == "code" && nonzero_words == 3000 && word != '0) word[64] = !word[64];
+      check("mon_code", code_consistent(word),
+            $sformatf("message %0d symbol %0d word %0d %h: check bits disagree with the code seen so far",
+                      expected.message, expected.sym, i, word));
+    end
+    check(kind, differences == "",
+          $sformatf("message %0d commit write (got/expected):%s", expected.message, differences));
+  endfunction
+
+  function automatic void check_scrub_report();
+    int unsigned s = scrub_dbe_sym;
+    if (ram_error[s] == 2) begin
+      book[s]            = empty_row();
+      ram_error[s]       = 0;
+      scrub_clear_due[s] = 1'b1;
+      expected_counter[REG_DOUBLE_ERRORS - REG_SETS]++;
+      scrub_reports.push_back(s);
+      count_pass("ecc");
+    end else if (cycle_count - open_dbe_cycle[s] < 32) begin
+      // the OPEN and the scrub met on this row, and the OPEN already took the error
+      scrub_reports.push_back(s);
+      count_pass("ecc");
+    end else
+      check("ecc", 1'b0, $sformatf("scrub double-bit report for symbol %0d, which holds no error", s));
+  endfunction
+
+  function automatic void sample();
+    cycle_count++;
+
+    if (rst_core) begin
+      reset_cycles++;
+      if (reset_cycles >= 2) begin
+        check_every_cycle("reset", (perturb == "reset_ready") ? !op_valid : !op_ready,
+                          "op_ready is high while rst_core is asserted");
+        check_every_cycle("reset", !res_valid && !mon_wr_en && !scrub_dbe_valid,
+                          "result, write monitor or scrub report active during reset");
+      end
+      return;
+    end
+    reset_cycles = 0;
+
+    // operation accepted
+    if (op_valid && op_ready) begin
+      if (!op_presented) $fatal(1, "testbench drove op_valid with no operation queued");
+      if (logging) accept_log.push_back('{cycle_count, op_queue[0].code, op_queue[0].sym});
+      model_apply(op_queue.pop_front());
+      op_presented = 1'b0;
+    end
+
+    if (res_valid && res_ready) check_result();
+    if (mon_wr_en) check_commit();
+    if (scrub_dbe_valid && scrub_dbe_ready) check_scrub_report();
+
+    // register bus
+    check_every_cycle("register", rg_ack || rg_rdata == '0, "rg_rdata is not zero without rg_ack");
+    if (rg_ack) begin
+      check_every_cycle("register", rg_outstanding, "rg_ack with no request outstanding");
+      rg_outstanding = 1'b0;
+      rg_done        = 1'b1;
+      rg_result      = rg_rdata;
+    end else if (rg_outstanding) begin
+      rg_wait++;
+      if (rg_wait > 64) begin
+        rg_outstanding = 1'b0;
+        rg_done        = 1'b1;
+        rg_timed_out   = 1'b1;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // DRIVING, JUST AFTER THE RISING EDGE
+  // ---------------------------------------------------------------------------
+
+  function automatic void present_op();
+    op_valid = 1'b0;
+    if (op_presented) begin
+      op_valid = 1'b1;
+      return;
+    end
+    if (op_queue.size() != 0) begin
+      op_t head = op_queue[0];
+      if (head.gap != 0) begin
+        head.gap    = head.gap - 1;
+        op_queue[0] = head;
+      end else begin
+        op_valid     = 1'b1;
+        op_code      = head.code;
+        op_sym       = head.sym;
+        op_price     = head.price;
+        op_qty       = head.qty;
+        op_presented = 1'b1;
+        return;
+      end
+    end
+    op_code  = 3'(rand32());
+    op_sym   = 9'(rand32());
+    op_price = rand32();
+    op_qty   = rand32();
+  endfunction
+
+  function automatic void drive();
+    present_op();
+
+    if (res_hold) res_ready = 1'b0;
+    else if (res_stall_left != 0) begin
+      res_stall_left--;
+      res_ready = 1'b0;
+    end else if (res_percent < 100 && chance(1) && rand_below(4) == 0) begin
+      res_stall_left = 20 + rand_below(200);
+      res_ready = 1'b0;
+    end else res_ready = chance(res_percent);
+
+    rg_valid = 1'b0;
+    if (rg_pending && !rg_outstanding) begin
+      rg_valid       = 1'b1;
+      rg_write       = rg_req_write;
+      rg_addr        = rg_req_addr;
+      rg_wdata       = rg_req_wdata;
+      rg_pending     = 1'b0;
+      rg_outstanding = 1'b1;
+      rg_wait        = 0;
+    end else begin
+      rg_write = rand32() % 2 == 1;
+      rg_addr  = 16'(rand32());
+      rg_wdata = rand32();
+    end
+  endfunction
+
+  // One process samples and drives, and the stimulus thread steps with it.
+  event cycle_done;
+
+  always begin
+    @(negedge clk_core);
+    sample();
+    @(posedge clk_core);
+    #1;
+    drive();
+    ->cycle_done;
+  end
+
+  task automatic cycle();
+    @(cycle_done);
+  endtask
+
+  task automatic run_cycles(int unsigned count);
+    /* verilator unroll_disable */ repeat (count) cycle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STIMULUS HELPERS
+  // ---------------------------------------------------------------------------
+
+  function automatic op_t make_op(bit [2:0] code, int unsigned sym, bit [31:0] price, bit [31:0] qty,
+                                  int unsigned gap, int category);
+    op_t op;
+    op.scrub_clear = 1'b0;
+    op.code     = code;
+    op.sym      = 9'(sym);
+    op.price    = price;
+    op.qty      = qty;
+    op.gap      = gap;
+    op.category = category;
+    return op;
+  endfunction
+
+  function automatic void push_op(bit [2:0] code, int unsigned sym, bit [31:0] price = 0,
+                                  bit [31:0] qty = 0, int unsigned gap = 0, int category = CAT_TRAFFIC);
+    op_queue.push_back(make_op(code, sym, price, qty, gap, category));
+  endfunction
+
+  function automatic bit [31:0] random_price(mix_t mix);
+    if (mix.price_span != 0) return mix.price_low + rand_below(mix.price_span);
+    case (rand_below(16))
+      0:       return 32'h0000_0000;
+      1:       return 32'hFFFF_FFFF;
+      2:       return 32'h0000_0001;
+      3:       return 32'hFFFF_FFFE;
+      default: return rand32();
+    endcase
+  endfunction
+
+  function automatic bit [31:0] random_qty(mix_t mix);
+    bit [31:0] qty;
+    if (mix.price_span != 0) return 1 + rand_below(1000);
+    qty = (rand_below(8) == 0) ? 32'hFFFF_FFFF : rand32();
+    return (qty == 0) ? 32'd1 : qty;
+  endfunction
+
+  function automatic int unsigned random_gap(mix_t mix);
+    if (!chance(mix.percent_gap)) return 0;
+    return (rand_below(4) == 0) ? 4 + rand_below(9) : 1 + rand_below(3);
+  endfunction
+
+  function automatic void push_message(int unsigned sym, mix_t mix, int category = CAT_TRAFFIC);
+    int unsigned ops = rand_below(mix.max_ops + 1);
+    int unsigned gap = chance(mix.percent_idle) ? 64 + rand_below(240) : random_gap(mix);
+    message_count++;
+    push_op(OP_OPEN, sym, rand32(), rand32(), gap, category);
+    /* verilator unroll_disable */ repeat (ops) begin
+      int unsigned pick = rand_below(100);
+      if (pick < mix.percent_set)
+        push_op(OP_SET, sym, random_price(mix), random_qty(mix), random_gap(mix), category);
+      else if (pick < mix.percent_set + mix.percent_delete)
+        push_op(OP_DELETE, sym, random_price(mix), rand32(), random_gap(mix), category);
+      else
+        push_op(OP_CLEAR, sym, rand32(), rand32(), random_gap(mix), category);
+    end
+    push_op(chance(mix.percent_abort) ? OP_ABORT : OP_COMMIT, sym, rand32(), rand32(),
+            random_gap(mix), category);
+  endfunction
+
+  function automatic mix_t narrow_mix();
+    mix_t mix;
+    mix.price_low      = 1000;
+    mix.price_span     = 48;
+    mix.max_ops        = 30;
+    mix.percent_set    = 62;
+    mix.percent_delete = 35;
+    mix.percent_abort  = 15;
+    mix.percent_gap    = 25;
+    mix.percent_idle   = 3;
+    return mix;
+  endfunction
+
+  task automatic finish_run();
+    int unsigned passed = 0;
+    int unsigned failed = 0;
+    /* verilator unroll_disable */ foreach (silent_used[kind])
+      if (!fail_count.exists(kind)) count_pass(kind);
+    /* verilator unroll_disable */ foreach (pass_count[kind]) begin
+      passed += pass_count[kind];
+      if (!fail_count.exists(kind)) $display("check %s: %0d passed, 0 failed", kind, pass_count[kind]);
+    end
+    /* verilator unroll_disable */ foreach (fail_count[kind]) begin
+      failed += fail_count[kind];
+      $display("check %s: %0d passed, %0d failed", kind,
+               pass_count.exists(kind) ? pass_count[kind] : 0, fail_count[kind]);
+    end
+    $display("side %0d seed %0d: %0d messages, %0d results, %0d cycles", SIDE, seed, message_count,
+             result_count, cycle_count);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
+  task automatic wait_drained(string where, int unsigned limit = 200000);
+    int unsigned waited = 0;
+    while (op_queue.size() != 0 || op_presented || result_queue.size() != 0 || commit_queue.size() != 0) begin
+      cycle();
+      waited++;
+      if (waited > limit) begin
+        check("progress", 1'b0, $sformatf("%s: no progress in %0d cycles, %0d ops, %0d results, %0d writes outstanding",
+                                          where, limit, op_queue.size(), result_queue.size(), commit_queue.size()));
+        finish_run();
+      end
+    end
+    count_pass("progress");
+    run_cycles(SETTLE_CYCLES);
+  endtask
+
+  task automatic wait_ops_taken();
+    int unsigned waited = 0;
+    while (op_queue.size() != 0 || op_presented) begin
+      cycle();
+      waited++;
+      if (waited > 100000) begin
+        check("progress", 1'b0, "operations not taken");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data,
+                            output bit [31:0] read_data, output bit acked);
+    rg_pending   = 1'b1;
+    rg_req_write = write;
+    rg_req_addr  = address;
+    rg_req_wdata = data;
+    rg_done      = 1'b0;
+    rg_timed_out = 1'b0;
+    while (!rg_done) cycle();
+    read_data = rg_result;
+    acked     = !rg_timed_out;
+  endtask
+
+  task automatic reg_read(bit [7:0] offset, output bit [31:0] value);
+    bit acked;
+    reg_access(1'b0, REG_BASE + 16'(offset), '0, value, acked);
+    check("register", acked, $sformatf("no rg_ack within 64 cycles for read of 0x%04h", REG_BASE + 16'(offset)));
+  endtask
+
+  task automatic reg_write(bit [7:0] offset, bit [31:0] value);
+    bit [31:0] ignored;
+    bit        acked;
+    reg_access(1'b1, REG_BASE + 16'(offset), value, ignored, acked);
+    check("register", acked, $sformatf("no rg_ack within 64 cycles for write of 0x%04h", REG_BASE + 16'(offset)));
+  endtask
+
+  task automatic compare_counters(string where);
+    string names [NUM_COUNTERS] = '{"SETS", "DELETES", "DELETE_ABSENT", "DROPPED", "REFUSED",
+                                    "CORRECTED", "DOUBLE_ERRORS"};
+    bit [31:0] value;
+    /* verilator unroll_disable */ for (int i = 0; i < NUM_COUNTERS; i++) begin
+      int unsigned expected = expected_counter[i];
+      if (perturb == "delete_absent" && i == REG_DELETE_ABSENT - REG_SETS) expected++;
+      reg_read(REG_SETS + 8'(i), value);
+      check("counters", value == expected,
+            $sformatf("%s: %s reads %0d, expected %0d", where, names[i], value, expected));
+    end
+  endtask
+
+  function automatic int unsigned other_symbol(int unsigned sym);
+    int unsigned other;
+    do other = rand_below(NUM_SYMBOLS); while (other == sym);
+    return other;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // RESET
+  // ---------------------------------------------------------------------------
+
+  // Asserts rst_core for a few cycles with an OPEN held on the op port, then reads
+  // SETS in the first cycle after the release.
+  task automatic core_reset(int unsigned length, bit power_on, output int unsigned sweep_cycles);
+    bit [31:0] value;
+    int unsigned held_sym = rand_below(NUM_SYMBOLS);
+    rst_core = 1'b1;
+    por_core = power_on;
+    model_reset();
+    op_queue.delete();
+    op_presented = 1'b0;
+    rg_pending   = 1'b0;
+    rg_outstanding = 1'b0;
+    op_valid = 1'b0;
+    message_count++;
+    push_op(OP_OPEN, held_sym, 0, 0, 0, CAT_RESET);
+    push_op(OP_SET, held_sym, 77, 5, 0, CAT_RESET);
+    push_op(OP_COMMIT, held_sym, 0, 0, 0, CAT_RESET);
+    run_cycles(length);
+
+    rst_core = 1'b0;
+    por_core = 1'b0;
+    rg_pending   = 1'b1;
+    rg_req_write = 1'b0;
+    rg_req_addr  = REG_BASE + 16'(REG_SETS);
+    rg_done      = 1'b0;
+    rg_timed_out = 1'b0;
+    drive();
+    check("reset", rg_valid, "testbench did not present the first-cycle register read");
+    sweep_cycles = 0;
+    while (!rg_done || op_queue.size() == 3) begin
+      cycle();
+      if (op_queue.size() == 3) sweep_cycles++;
+      if (sweep_cycles > 20000) begin
+        check("reset", 1'b0, "op_ready never rose after the reset");
+        finish_run();
+      end
+    end
+    check("reset", !rg_timed_out && rg_result == 0,
+          $sformatf("SETS read in the first cycle after reset: acked %0d value %0d", !rg_timed_out, rg_result));
+    wait_drained("reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PHASES
+  // ---------------------------------------------------------------------------
+
+  task automatic phase_registers();
+    bit [31:0] value;
+    bit        acked;
+    reg_access(1'b0, OTHER_BASE + 16'(REG_SETS), '0, value, acked);
+    check("register", acked == (perturb == "register_window"),
+          $sformatf("read of 0x%04h in the other side's window: answered %0d", OTHER_BASE + 16'(REG_SETS), acked));
+    reg_write(REG_INJECT_HI, 32'h0000_00A5);
+    reg_write(REG_INJECT_MID, 32'h1234_5678);
+    reg_write(REG_INJECT_LO, 32'h9ABC_DEF0);
+    reg_write(REG_INJECT_WORD, 32'd17);
+    reg_read(REG_INJECT_HI, value);
+    check("register", value[7:0] == 8'hA5, $sformatf("INJECT_MASK_HI reads 0x%08h", value));
+    reg_read(REG_INJECT_MID, value);
+    check("register", value == 32'h1234_5678, $sformatf("INJECT_MASK_MID reads 0x%08h", value));
+    reg_read(REG_INJECT_LO, value);
+    check("register", value == 32'h9ABC_DEF0, $sformatf("INJECT_MASK_LO reads 0x%08h", value));
+    reg_read(REG_INJECT_WORD, value);
+    check("register", value[31] == 1'b0 && value[4:0] == 5'd17,
+          $sformatf("INJECT_WORD reads 0x%08h after a write of 17 unarmed", value));
+    compare_counters("after power-on");
+  endtask
+
+  task automatic phase_traffic(string name, int unsigned messages, int unsigned symbols, mix_t mix,
+                               int unsigned ready_percent);
+    int unsigned pool [];
+    pool = new[symbols];
+    /* verilator unroll_disable */ foreach (pool[i]) pool[i] = (symbols == NUM_SYMBOLS) ? i : rand_below(NUM_SYMBOLS);
+    if (symbols != NUM_SYMBOLS) begin
+      pool[0] = 0;
+      if (symbols > 1) pool[1] = NUM_SYMBOLS - 1;
+    end
+    res_percent = ready_percent;
+    /* verilator unroll_disable */ for (int m = 0; m < int'(messages); m++) begin
+      push_message(pool[rand_below(symbols)], mix);
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained(name);
+    res_percent = 100;
+    compare_counters(name);
+  endtask
+
+  // set-heavy and delete-heavy messages in turn, so floors form and sides run short
+  task automatic phase_floor_churn();
+    mix_t mix = narrow_mix();
+    int unsigned x = rand_below(NUM_SYMBOLS);
+    int unsigned y = other_symbol(x);
+    res_percent = 80;
+    /* verilator unroll_disable */ for (int m = 0; m < 1200; m++) begin
+      int unsigned sym = chance(50) ? x : y;
+      bit heavy_sets = chance(60);
+      mix.percent_set    = heavy_sets ? 90 : 14;
+      mix.percent_delete = heavy_sets ? 9 : 85;
+      if (heavy_sets || m % 3 != 0) push_message(sym, mix);
+      else begin
+        // deletes of prices the row holds now
+        wait_drained("floor churn deletes");
+        message_count++;
+        push_op(OP_OPEN, sym);
+        /* verilator unroll_disable */ for (int i = 0; i < int'(book[sym].count); i++)
+          if (chance(85)) push_op(OP_DELETE, sym, book[sym].price[i]);
+        if (chance(50)) push_op(OP_SET, sym, random_price(mix), random_qty(mix));
+        push_op(chance(80) ? OP_COMMIT : OP_ABORT, sym);
+      end
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained("floor churn");
+    res_percent = 100;
+    compare_counters("floor churn");
+  endtask
+
+  // back-to-back messages on one symbol, on two alternating symbols, and ABORT between COMMITs
+  task automatic phase_forwarding();
+    mix_t mix = narrow_mix();
+    mix.percent_gap  = 0;
+    mix.percent_idle = 0;
+    mix.max_ops      = 6;
+    mix.percent_abort = 0;
+    /* verilator unroll_disable */ for (int round = 0; round < 300; round++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      int unsigned y = other_symbol(x);
+      res_percent = chance(50) ? 100 : 40;
+      case (round % 4)
+        0: repeat (4) push_message(x, mix, CAT_FORWARD);
+        1: repeat (3) begin
+             push_message(x, mix, CAT_FORWARD);
+             push_message(y, mix, CAT_FORWARD);
+           end
+        2: begin
+             push_message(x, mix, CAT_FORWARD);
+             mix.percent_abort = 100;
+             push_message(x, mix, CAT_ABORT);
+             mix.percent_abort = 0;
+             push_message(x, mix, CAT_ABORT);
+           end
+        default: begin
+             push_message(x, mix, CAT_FORWARD);
+             push_message(y, mix, CAT_FORWARD);
+             mix.percent_abort = 100;
+             push_message(x, mix, CAT_ABORT);
+             mix.percent_abort = 0;
+             push_message(y, mix, CAT_ABORT);
+             push_message(x, mix, CAT_ABORT);
+           end
+      endcase
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained("forwarding");
+    res_percent = 100;
+    compare_counters("forwarding");
+  endtask
+
+  // aborted messages with long pauses, each followed later by a plain re-OPEN
+  task automatic phase_abort();
+    mix_t mix = narrow_mix();
+    mix.percent_abort = 100;
+    mix.max_ops = 30;
+    /* verilator unroll_disable */ for (int round = 0; round < 150; round++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      mix.percent_abort = 0;
+      push_message(x, mix, CAT_ABORT);
+      mix.percent_abort = 100;
+      push_message(x, mix, CAT_ABORT);
+      if (chance(50)) push_message(other_symbol(x), mix, CAT_ABORT);
+      message_count++;
+      push_op(OP_OPEN, x, 0, 0, chance(30) ? 70 : 0, CAT_ABORT);
+      push_op(OP_COMMIT, x, 0, 0, 0, CAT_ABORT);
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained("abort");
+    compare_counters("abort");
+  endtask
+
+  // fills one row past 24 levels, then works the floor and CLEAR
+  task automatic phase_book_rules();
+    int unsigned x = rand_below(NUM_SYMBOLS);
+    bit [31:0] best;
+    bit [31:0] worst;
+    message_count++;
+    push_op(OP_OPEN, x);
+    push_op(OP_CLEAR, x);
+    /* verilator unroll_disable */ for (int i = 0; i < 30; i++) push_op(OP_SET, x, 5000 + 10 * i, 1 + i);
+    push_op(OP_COMMIT, x);
+    wait_drained("book rules fill");
+
+    // floor probes around the model's floor
+    best  = book[x].price[0];
+    worst = book[x].floor_price;
+    message_count++;
+    push_op(OP_OPEN, x);
+    push_op(OP_SET, x, worst, 9);
+    push_op(OP_SET, x, (SIDE == 0) ? worst - 1 : worst + 1, 9);
+    push_op(OP_SET, x, (SIDE == 0) ? worst + 1 : worst - 1, 9);
+    push_op(OP_SET, x, best, 42);
+    push_op(OP_DELETE, x, 1);
+    push_op(OP_DELETE, x, best);
+    push_op(OP_COMMIT, x);
+    wait_drained("book rules floor");
+
+    // delete down to a short side, then CLEAR and set the old floor price again
+    message_count++;
+    push_op(OP_OPEN, x);
+    /* verilator unroll_disable */ for (int i = 0; i < LEVELS; i++) push_op(OP_DELETE, x, book[x].price[i]);
+    push_op(OP_SET, x, 4000, 3);
+    push_op(OP_COMMIT, x);
+    message_count++;
+    push_op(OP_OPEN, x);
+    push_op(OP_CLEAR, x);
+    push_op(OP_SET, x, worst, 4);
+    push_op(OP_COMMIT, x);
+    wait_drained("book rules clear");
+    compare_counters("book rules");
+  endtask
+
+  // END must carry the message's own row whatever scrubs ran before the result left
+  task automatic phase_dr1();
+    bit [31:0] scrubs_start;
+    bit [31:0] scrubs_end;
+    mix_t mix = narrow_mix();
+    mix.percent_abort = 0;
+    mix.percent_gap = 0;
+    mix.percent_idle = 0;
+
+    // row held open: no scrub may run
+    /* verilator unroll_disable */ for (int round = 0; round < 3; round++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      message_count++;
+      push_op(OP_OPEN, x, 0, 0, 0, CAT_DR1);
+      /* verilator unroll_disable */ repeat (5) push_op(OP_SET, x, random_price(mix), random_qty(mix), 0, CAT_DR1);
+      wait_ops_taken();
+      run_cycles(16);
+      reg_read(REG_SCRUBS, scrubs_start);
+      run_cycles(400);
+      reg_read(REG_SCRUBS, scrubs_end);
+      check("scrub", scrubs_end == scrubs_start + ((perturb == "scrub") ? 1 : 0),
+            $sformatf("SCRUBS moved from %0d to %0d while a row was open", scrubs_start, scrubs_end));
+      push_op(OP_COMMIT, x, 0, 0, 0, CAT_DR1);
+      wait_drained("dr1 open row");
+    end
+
+    // results held back while the side idles and scrubs
+    /* verilator unroll_disable */ for (int round = 0; round < 4; round++) begin
+      res_hold = 1'b1;
+      push_message(rand_below(NUM_SYMBOLS), mix, CAT_DR1);
+      wait_ops_taken();
+      reg_read(REG_SCRUBS, scrubs_start);
+      run_cycles(1000);
+      reg_read(REG_SCRUBS, scrubs_end);
+      check("scrub", scrubs_end - scrubs_start >= 1000 / SCRUB_PERIOD - 2,
+            $sformatf("only %0d scrubs in 1000 idle cycles with results held", scrubs_end - scrubs_start));
+      res_hold = 1'b0;
+      wait_drained("dr1 held results");
+    end
+
+    // single-level messages with pauses around the scrub period
+    /* verilator unroll_disable */ for (int round = 0; round < 200; round++) begin
+      int unsigned x = rand_below(8);
+      message_count++;
+      push_op(OP_OPEN, x, 0, 0, 40 + rand_below(60), CAT_DR1);
+      push_op(OP_SET, x, random_price(mix), random_qty(mix), 0, CAT_DR1);
+      push_op(OP_COMMIT, x, 0, 0, rand_below(3), CAT_DR1);
+      while (op_queue.size() > 16) cycle();
+    end
+    wait_drained("dr1 pauses");
+    compare_counters("dr1");
+  endtask
+
+  task automatic phase_scrub_rate();
+    bit [31:0]   scrubs_start;
+    bit [31:0]   scrubs_end;
+    int unsigned start;
+    int unsigned span;
+    int unsigned expected;
+    start = cycle_count;
+    reg_read(REG_SCRUBS, scrubs_start);
+    run_cycles(6400);
+    span = cycle_count - start;
+    reg_read(REG_SCRUBS, scrubs_end);
+    expected = span / SCRUB_PERIOD;
+    check("scrub", scrubs_end - scrubs_start + 2 >= expected && scrubs_end - scrubs_start <= expected + 2,
+          $sformatf("%0d scrubs in %0d idle cycles, expected %0d", scrubs_end - scrubs_start, span, expected));
+    $display("scrub: %0d scrubs in %0d idle cycles", scrubs_end - scrubs_start, span);
+  endtask
+
+  // fills a row, arms an error while it is open and writes it at COMMIT
+  task automatic write_with_error(int unsigned x, int unsigned bits, int unsigned word);
+    bit [71:0] mask = '0;
+    bit [31:0] value;
+    int unsigned levels = (word == LEVELS || chance(50)) ? 26 : 3 + rand_below(20);
+    mix_t mix = narrow_mix();
+
+    while ($countones(mask) < bits) mask[rand_below(72)] = 1'b1;
+    message_count++;
+    push_op(OP_OPEN, x, 0, 0, 0, CAT_ECC);
+    push_op(OP_CLEAR, x, 0, 0, 0, CAT_ECC);
+    /* verilator unroll_disable */ for (int i = 0; i < int'(levels); i++)
+      push_op(OP_SET, x, 2000 + 3 * i + rand_below(3), random_qty(mix), 0, CAT_ECC);
+    wait_ops_taken();
+    run_cycles(12);
+
+    reg_write(REG_INJECT_HI, {24'd0, mask[71:64]});
+    reg_write(REG_INJECT_MID, mask[63:32]);
+    reg_write(REG_INJECT_LO, mask[31:0]);
+    reg_write(REG_INJECT_WORD, 32'h8000_0000 | word);
+    inject_armed = 1'b1;
+    inject_word  = 5'(word);
+    inject_mask  = mask;
+    reg_read(REG_INJECT_WORD, value);
+    check("register", value[31] && value[4:0] == 5'(word),
+          $sformatf("INJECT_WORD reads 0x%08h after arming word %0d", value, word));
+
+    push_op(OP_COMMIT, x, 0, 0, 0, CAT_ECC);
+    message_count++;
+    begin
+      int unsigned y = other_symbol(x);
+      push_op(OP_OPEN, y, 0, 0, 0, CAT_ECC);
+      push_op(OP_COMMIT, y, 0, 0, 0, CAT_ECC);
+    end
+  endtask
+
+  task automatic check_inject_cleared();
+    bit [31:0] value;
+    reg_read(REG_INJECT_WORD, value);
+    check("register", value[31] == (perturb == "inject"),
+          $sformatf("INJECT_WORD reads 0x%08h after the armed write", value));
+  endtask
+
+  task automatic phase_ecc_immediate();
+    mix_t mix = narrow_mix();
+    mix.percent_abort = 0;
+    mix.percent_gap = 0;
+    mix.percent_idle = 0;
+    mix.max_ops = 4;
+    /* verilator unroll_disable */ for (int round = 0; round < 24; round++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      int unsigned bits = (round % 3 == 2) ? 2 : 1;
+      int unsigned word = (round % 6 < 2) ? LEVELS : rand_below(ROW_WORDS);
+      write_with_error(x, bits, word);
+      push_message(x, mix, CAT_ECC);
+      wait_drained("ecc immediate");
+      check_inject_cleared();
+      message_count++;
+      push_op(OP_OPEN, x, 0, 0, 0, CAT_ECC);
+      push_op(OP_COMMIT, x, 0, 0, 0, CAT_ECC);
+      wait_drained("ecc reread");
+      compare_counters($sformatf("ecc immediate %0d-bit word %0d", bits, word));
+    end
+  endtask
+
+  task automatic phase_ecc_scrub();
+    mix_t mix = narrow_mix();
+    mix.percent_abort = 0;
+    mix.percent_gap = 0;
+    mix.percent_idle = 0;
+    mix.max_ops = 4;
+    /* verilator unroll_disable */ for (int round = 0; round < 4; round++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      int unsigned bits = (round < 2) ? 1 : 2;
+      int unsigned word = (round % 2 == 0) ? LEVELS : rand_below(LEVELS);
+      int unsigned waited = 0;
+      bit [31:0]   value;
+      bit          found = 1'b0;
+      write_with_error(x, bits, word);
+      wait_drained("ecc scrub write");
+      check_inject_cleared();
+
+      while (!found && waited < 2 * NUM_SYMBOLS * SCRUB_PERIOD) begin
+        run_cycles(256);
+        waited += 256;
+        if (bits == 1) begin
+          reg_read(REG_CORRECTED, value);
+          if (value == expected_counter[REG_CORRECTED - REG_SETS] + 1) begin
+            found = 1'b1;
+            ram_error[x] = 0;
+            expected_counter[REG_CORRECTED - REG_SETS]++;
+          end
+        end else found = scrub_reports.size() != 0;
+      end
+      check("ecc", found, $sformatf("no scrub found the %0d-bit error in symbol %0d word %0d after %0d cycles",
+                                    bits, x, word, waited));
+      if (bits == 2 && found)
+        check("ecc", scrub_reports[0] == x,
+              $sformatf("scrub reported symbol %0d, error was in %0d", scrub_reports[0], x));
+      scrub_reports.delete();
+
+      // a message first and then the scrub-clear unit, or the unit at once
+      if (round == 3) push_message(x, mix, CAT_ECC);
+      if (bits == 2) begin
+        op_t open = make_op(OP_OPEN, x, 0, 0, 0, CAT_ECC);
+        open.scrub_clear = 1'b1;
+        message_count++;
+        op_queue.push_back(open);
+        push_op(OP_COMMIT, x, 0, 0, 0, CAT_ECC);
+      end
+      push_message(x, mix, CAT_ECC);
+      wait_drained("ecc scrub");
+      compare_counters($sformatf("ecc scrub %0d-bit word %0d", bits, word));
+    end
+  endtask
+
+  function automatic real mean_spacing(bit [2:0] code, bit same_message_only);
+    longint unsigned total = 0;
+    int unsigned     steps = 0;
+    int              previous = -1;
+    /* verilator unroll_disable */ for (int i = 0; i < accept_log.size(); i++) begin
+      if (same_message_only && accept_log[i].code == OP_OPEN) previous = -1;
+      if (accept_log[i].code != code) continue;
+      if (previous >= 0) begin
+        total += accept_log[i].cycle - accept_log[previous].cycle;
+        steps++;
+      end
+      previous = i;
+    end
+    return (steps == 0) ? 1.0e9 : real'(total) / real'(steps);
+  endfunction
+
+  task automatic phase_rates();
+    real set_target    = (perturb == "rate") ? 1.0 : 2.0;
+    real level_target  = (perturb == "rate") ? 2.0 : 4.0;
+    real spacing;
+    res_percent = 100;
+
+    // SETs within a row
+    accept_log.delete();
+    logging = 1'b1;
+    /* verilator unroll_disable */ for (int m = 0; m < 64; m++) begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      message_count++;
+      push_op(OP_OPEN, x, 0, 0, 0, CAT_RATE);
+      /* verilator unroll_disable */ for (int i = 0; i < LEVELS; i++) push_op(OP_SET, x, 100 + rand_below(64), 1 + i, 0, CAT_RATE);
+      push_op(OP_COMMIT, x, 0, 0, 0, CAT_RATE);
+    end
+    wait_drained("set rate");
+    spacing = mean_spacing(OP_SET, 1'b1);
+    $display("rate: SET within a row, one per %0.3f cycles (target %0.1f)", spacing, set_target);
+    check("rate", spacing <= set_target, $sformatf("SET spacing %0.3f cycles", spacing));
+
+    // single-level messages on different symbols
+    accept_log.delete();
+    /* verilator unroll_disable */ for (int m = 0; m < NUM_SYMBOLS; m++) begin
+      message_count++;
+      push_op(OP_OPEN, m, 0, 0, 0, CAT_RATE);
+      push_op(OP_SET, m, 300 + rand_below(20), 7, 0, CAT_RATE);
+      push_op(OP_COMMIT, m, 0, 0, 0, CAT_RATE);
+    end
+    wait_drained("level rate");
+    spacing = mean_spacing(OP_OPEN, 1'b0);
+    $display("rate: single-level messages on different symbols, one level per %0.3f cycles (target %0.1f)",
+             spacing, level_target);
+    check("rate", spacing <= level_target, $sformatf("different-symbol level spacing %0.3f cycles", spacing));
+
+    // single-level messages all on one symbol
+    accept_log.delete();
+    begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      /* verilator unroll_disable */ for (int m = 0; m < 256; m++) begin
+        message_count++;
+        push_op(OP_OPEN, x, 0, 0, 0, CAT_RATE);
+        push_op(OP_SET, x, 500 + rand_below(40), 1 + m, 0, CAT_RATE);
+        push_op(OP_COMMIT, x, 0, 0, 0, CAT_RATE);
+      end
+    end
+    wait_drained("same-symbol rate");
+    spacing = mean_spacing(OP_OPEN, 1'b0);
+    $display("rate: single-level messages on one symbol, one level per %0.3f cycles (target %0.1f)",
+             spacing, level_target);
+    check("rate", spacing <= level_target, $sformatf("same-symbol level spacing %0.3f cycles", spacing));
+
+    // two symbols in turn, reported only
+    accept_log.delete();
+    begin
+      int unsigned x = rand_below(NUM_SYMBOLS);
+      int unsigned y = other_symbol(x);
+      /* verilator unroll_disable */ for (int m = 0; m < 256; m++) begin
+        message_count++;
+        push_op(OP_OPEN, (m % 2 == 0) ? x : y, 0, 0, 0, CAT_RATE);
+        push_op(OP_SET, (m % 2 == 0) ? x : y, 700 + rand_below(40), 1 + m, 0, CAT_RATE);
+        push_op(OP_COMMIT, (m % 2 == 0) ? x : y, 0, 0, 0, CAT_RATE);
+      end
+    end
+    wait_drained("alternating rate");
+    spacing = mean_spacing(OP_OPEN, 1'b0);
+    $display("rate: single-level messages alternating two symbols, one level per %0.3f cycles", spacing);
+    logging = 1'b0;
+    compare_counters("rates");
+  endtask
+
+  task automatic sweep_all_rows(int category);
+    int unsigned order [NUM_SYMBOLS];
+    /* verilator unroll_disable */ foreach (order[i]) order[i] = i;
+    /* verilator unroll_disable */ for (int i = NUM_SYMBOLS - 1; i > 0; i--) begin
+      int unsigned j = rand_below(i + 1);
+      int unsigned t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    /* verilator unroll_disable */ foreach (order[i]) begin
+      message_count++;
+      push_op(OP_OPEN, order[i], 0, 0, 0, category);
+      push_op(OP_COMMIT, order[i], 0, 0, 0, category);
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained("sweep");
+  endtask
+
+  task automatic phase_reset(int unsigned round);
+    mix_t        mix = narrow_mix();
+    int unsigned sweep_cycles;
+    int unsigned run_length = 100 + rand_below(2000);
+
+    // every row holds something
+    mix.percent_abort = 0;
+    mix.max_ops = 6;
+    /* verilator unroll_disable */ for (int s = 0; s < NUM_SYMBOLS; s++) begin
+      message_count++;
+      push_op(OP_OPEN, s);
+      push_op(OP_SET, s, 1000 + rand_below(48), 1 + rand_below(9));
+      push_op(OP_SET, s, 1000 + rand_below(48), 1 + rand_below(9));
+      push_op(OP_COMMIT, s);
+      while (op_queue.size() > 64) cycle();
+    end
+    wait_drained("reset fill");
+
+    // traffic cut by the reset
+    mix = narrow_mix();
+    res_percent = (round % 2 == 0) ? 50 : 100;
+    /* verilator unroll_disable */ repeat (400) push_message(rand_below(NUM_SYMBOLS), mix);
+    run_cycles(run_length);
+    $display("reset %0d: rst_core asserted at cycle %0d, %0d operations still queued, row %0s",
+             round, cycle_count, op_queue.size(), row_open ? "open" : "closed");
+    core_reset(1 + rand_below(8), 1'b0, sweep_cycles);
+    $display("reset %0d: first OPEN waited %0d cycles after the release", round, sweep_cycles);
+    res_percent = 100;
+    compare_counters($sformatf("reset %0d", round));
+    sweep_all_rows(CAT_RESET);
+    compare_counters($sformatf("reset %0d sweep", round));
+  endtask
+
+  task automatic phase_coverage();
+    int unsigned scale = (perturb == "coverage") ? 1000000 : 1;
+    check("coverage", floor_results >= scale, $sformatf("%0d results with a floor", floor_results));
+    check("coverage", short_results >= scale, $sformatf("%0d short results", short_results));
+    check("coverage", full_results >= scale, $sformatf("%0d results with 24 levels", full_results));
+    $display("coverage: %0d results with a floor, %0d short, %0d full", floor_results, short_results,
+             full_results);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int unsigned sweep_cycles;
+    mix_t        mix;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("perturb=%s", perturb));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9) ^ longint'(SIDE);
+    if (rng_state == 0) rng_state = 1;
+    /* verilator unroll_disable */ foreach (basis_valid[b]) basis_valid[b] = 1'b0;
+    $display("book_side_tb side %0d seed %0d%s", SIDE, seed, (perturb == "") ? "" : {" perturb ", perturb});
+
+    // POWER-ON
+    cycle();
+    core_reset(8, 1'b1, sweep_cycles);
+    $display("reset: first OPEN after power-on waited %0d cycles", sweep_cycles);
+    phase_registers();
+
+    // WIDE VALUES, ALL SYMBOLS
+    mix = narrow_mix();
+    mix.price_span = 0;
+    mix.percent_set = 85;
+    mix.percent_delete = 12;
+    phase_traffic("wide values", 600, NUM_SYMBOLS, mix, 100);
+
+    // NARROW PRICES, FEW AND ALL SYMBOLS
+    mix = narrow_mix();
+    phase_traffic("four symbols", 2500, 4, mix, 100);
+    phase_traffic("four symbols, held results", 1500, 4, mix, 60);
+    phase_traffic("all symbols", 2500, NUM_SYMBOLS, mix, 80);
+    mix.percent_idle = 0;
+    mix.percent_gap = 0;
+    phase_traffic("two symbols, no gaps", 1500, 2, mix, 100);
+
+    phase_floor_churn();
+    phase_book_rules();
+    phase_forwarding();
+    phase_abort();
+    phase_dr1();
+    phase_scrub_rate();
+    phase_ecc_immediate();
+    phase_ecc_scrub();
+    phase_rates();
+    phase_reset(0);
+    phase_reset(1);
+
+    // FINAL STATE
+    mix = narrow_mix();
+    phase_traffic("after resets", 1000, 16, mix, 70);
+    sweep_all_rows(CAT_TRAFFIC);
+    compare_counters("end");
+    check_code_matrix();
+    phase_coverage();
+    finish_run();
+  end
+
+endmodule
