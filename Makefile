@@ -13,10 +13,10 @@ CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE   := --85k --package CABGA554 --speed 7
 CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/stim.txt)))
 
-.PHONY: test lint model-tests unit top synth pack pins pnr seeds release model ooc clean
+.PHONY: test lint resets model-tests unit top synth pack pins pnr seeds release model ooc clean
 
 # CI
-test: lint model-tests unit top synth pack pins
+test: lint resets model-tests unit top synth pack pins
 	@echo "make test: all stages passed"
 
 # Waived: PINCONNECTEMPTY, because outputs left open on purpose (monitor ports, unused
@@ -25,6 +25,9 @@ test: lint model-tests unit top synth pack pins
 # synchronous clear of configuration elsewhere, which is safe as it is released in step.
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timescale 1ps/1ps --top-module fh_top $(RTL) $(SIM)
+
+resets:
+	$(PYTHON) flow/check_resets.py $(RTL)
 
 model-tests:
 	cd tests/model && $(PYTHON) -m pytest -q
