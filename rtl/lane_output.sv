@@ -6,7 +6,7 @@ module lane_output
   input  logic         clk_core,
   input  logic         rst_core,
   input  logic         enable,
-  input  route_t       next_in,      // registered here, a step behind the converters' inputs
+  input  route_t       next_in,      // registered here, in step with the converters' results
   input  logic [3:0]   price_code,
   input  logic [31:0]  price_mantissa,
   input  logic [3:0]   qty_code,
@@ -45,8 +45,7 @@ module lane_output
   } header_t;
 
   // STEP REGISTER
-  // The step is decoded as it is registered, so the stall that holds the whole
-  // lane starts from flops.
+  // The step is decoded as it is registered, so the output stage starts from flops.
   typedef struct packed {
     logic message_start;
     logic frame_end;
@@ -61,7 +60,15 @@ module lane_output
   /* verilator lint_off UNUSEDSIGNAL */
   route_t in;
   /* verilator lint_on UNUSEDSIGNAL */
-  kind_t  kind;
+  kind_t  kind, kind_next;
+
+  assign kind_next = '{message_start: next_in.valid && next_in.control && next_in.ctl == LI_MSG_START,
+                       frame_end:     next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END,
+                       last_frame:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END && next_in.word[0],
+                       frame_drop:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_DROP,
+                       abandon:       next_in.valid && next_in.control && next_in.ctl == LI_ABANDON,
+                       gap:           next_in.valid && next_in.control && next_in.ctl == LI_GAP,
+                       level:         next_in.valid && !next_in.control && next_in.level_end};
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -69,13 +76,7 @@ module lane_output
       kind <= '0;
     end else if (enable) begin
       in   <= next_in;
-      kind <= '{message_start: next_in.valid && next_in.control && next_in.ctl == LI_MSG_START,
-                frame_end:     next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END,
-                last_frame:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_END && next_in.word[0],
-                frame_drop:    next_in.valid && next_in.control && next_in.ctl == LI_FRAME_DROP,
-                abandon:       next_in.valid && next_in.control && next_in.ctl == LI_ABANDON,
-                gap:           next_in.valid && next_in.control && next_in.ctl == LI_GAP,
-                level:         next_in.valid && !next_in.control && next_in.level_end};
+      kind <= kind_next;
     end
   end
 
@@ -96,7 +97,7 @@ module lane_output
 
   // STEP DECODE
   logic is_control, message_start, frame_end, last_frame, frame_drop, abandon, gap, replaced;
-  logic level, overflow, give_up, need_end, end_room, level_room;
+  logic level, overflow, give_up, need_end, end_room, level_room, level_room_next, end_room_next;
 
   assign is_control    = in.valid && in.control;
   assign message_start = kind.message_start;
@@ -107,15 +108,18 @@ module lane_output
   assign gap           = kind.gap && !open;
   assign replaced      = message_start && open && committed_any;
 
-  // The room flags are registered to keep the stall short, so they look one
-  // cycle back and keep one more entry of margin than the write needs.
+  // The room flags are registered, so they look one cycle back and keep one
+  // more entry of margin than the write needs.
+  assign level_room_next = used < 11'(DEPTH - 2);
+  assign end_room_next   = used < 11'(DEPTH - 1) && head_count < 5'(HEAD_DEPTH - 2);
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       level_room <= 1'b0;
       end_room   <= 1'b0;
     end else begin
-      level_room <= used < 11'(DEPTH - 2);
-      end_room   <= used < 11'(DEPTH - 1) && head_count < 5'(HEAD_DEPTH - 2);
+      level_room <= level_room_next;
+      end_room   <= end_room_next;
     end
   end
 
@@ -125,29 +129,38 @@ module lane_output
   // then gives up that message instead of waiting for ever.
   assign give_up    = overflow && head_write == head_read && !committed_symbol;
   assign need_end   = last_frame || abandon || gap || replaced;
-  assign stall      = (need_end && !end_room) || (overflow && !give_up);
 
   // END ITEM
   // A message that ends with no known symbol drops its levels, so the merge
-  // sees its end item first and retires it.
-  logic [10:0] end_ptr;
+  // sees its end item first and retires it. The pointer past each place an end
+  // item can go is summed ahead of the choice, so no adder follows the select.
+  logic [9:0]  end_at;
+  logic [10:0] end_after, commit_after, start_after, write_after;
   logic [3:0]  end_status, end_detail;
 
+  assign commit_after = commit_ptr + 11'd1;
+  assign start_after  = start_ptr + 11'd1;
+  assign write_after  = write_ptr + 11'd1;
+
   always_comb begin
-    end_ptr    = committed_symbol ? commit_ptr : start_ptr;
+    end_at     = committed_symbol ? commit_ptr[9:0] : start_ptr[9:0];
+    end_after  = committed_symbol ? commit_after : start_after;
     end_status = MS_ABANDONED;
     end_detail = replaced ? AB_NEW_MSG : in.word[3:0];
     if (last_frame) begin
-      end_ptr    = in.symbol_ok ? write_ptr : start_ptr;
+      end_at     = in.symbol_ok ? write_ptr[9:0] : start_ptr[9:0];
+      end_after  = in.symbol_ok ? write_after : start_after;
       end_status = in.status;
       end_detail = 4'd0;
     end else if (gap) begin
-      end_ptr    = write_ptr;
+      end_at     = write_ptr[9:0];
+      end_after  = write_after;
       end_status = MS_GAP;
       end_detail = 4'd0;
     end
     if (discard) begin
-      end_ptr    = start_ptr;
+      end_at     = start_ptr[9:0];
+      end_after  = start_after;
       end_status = MS_BUFFER_FULL;
       end_detail = 4'd0;
     end
@@ -170,7 +183,7 @@ module lane_output
     write_data = {item_kind(in.level_ask), price_code, price_mantissa, qty_code, qty_mantissa};
     if (enable && need_end) begin
       write_item = 1'b1;
-      write_at   = end_ptr[9:0];
+      write_at   = end_at;
       write_data = {IT_END, end_status, seq_hi, end_detail, seq_lo};
     end else if (enable && level && !overflow) begin
       write_item = 1'b1;
@@ -211,68 +224,141 @@ module lane_output
     if (header_write)
       heads[header_at] <= header_data;
   end
+
   // MESSAGE STATE
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      write_ptr     <= '0;
-      commit_ptr    <= '0;
-      visible_ptr   <= '0;
-      start_ptr     <= '0;
-      head_write    <= '0;
-      open          <= 1'b0;
-      committed_any <= 1'b0;
-      committed_symbol <= 1'b0;
-      discard       <= 1'b0;
-      seq_hi        <= '0;
-      seq_lo        <= '0;
-      cnt_units     <= 1'b0;
-      cnt_rollbacks <= 1'b0;
-    end else begin
-      cnt_units     <= enable && need_end;
-      cnt_rollbacks <= enable && frame_drop;
+  logic [10:0] write_ptr_next, commit_ptr_next, visible_ptr_next, start_ptr_next;
+  logic [4:0]  head_write_next, head_read_next;
+  logic        open_next, committed_any_next, committed_symbol_next, discard_next;
+  logic        pop_end;
 
-      if (enable) begin
-        if (is_control && in.ctl == LI_SEQ_HI)
-          seq_hi <= in.word;
-        if (is_control && in.ctl == LI_SEQ_LO)
-          seq_lo <= in.word;
+  always_comb begin
+    write_ptr_next        = write_ptr;
+    commit_ptr_next       = commit_ptr;
+    visible_ptr_next      = visible_ptr;
+    start_ptr_next        = start_ptr;
+    head_write_next       = head_write;
+    open_next             = open;
+    committed_any_next    = committed_any;
+    committed_symbol_next = committed_symbol;
+    discard_next          = discard;
 
-        if (need_end) begin
-          write_ptr   <= end_ptr + 11'd1;
-          commit_ptr  <= end_ptr + 11'd1;
-          visible_ptr <= end_ptr + 11'd1;
-          start_ptr   <= end_ptr + 11'd1;
-          head_write  <= head_write + 5'd1;
-          open        <= 1'b0;
-          discard     <= 1'b0;
+    if (enable) begin
+      if (need_end) begin
+        write_ptr_next   = end_after;
+        commit_ptr_next  = end_after;
+        visible_ptr_next = end_after;
+        start_ptr_next   = end_after;
+        head_write_next  = head_write + 5'd1;
+        open_next        = 1'b0;
+        discard_next     = 1'b0;
+      end
+
+      if (message_start) begin
+        if (!replaced) begin
+          write_ptr_next = commit_ptr;
+          start_ptr_next = commit_ptr;
         end
-
-        if (message_start) begin
-          if (!replaced) begin
-            write_ptr <= commit_ptr;
-            start_ptr <= commit_ptr;
-          end
-          open          <= 1'b1;
-          committed_any <= 1'b0;
-          committed_symbol <= 1'b0;
-          discard       <= 1'b0;
-        end else if (frame_end && !last_frame) begin
-          commit_ptr    <= write_ptr;
-          committed_any <= 1'b1;
-          committed_symbol <= in.symbol_ok;
-          if (in.symbol_ok)
-            visible_ptr <= write_ptr;
-        end else if (frame_drop) begin
-          write_ptr <= commit_ptr;
-        end else if (give_up) begin
-          discard   <= 1'b1;
-          write_ptr <= commit_ptr;
-        end else if (level && !overflow) begin
-          write_ptr <= write_ptr + 11'd1;
-        end
+        open_next             = 1'b1;
+        committed_any_next    = 1'b0;
+        committed_symbol_next = 1'b0;
+        discard_next          = 1'b0;
+      end else if (frame_end && !last_frame) begin
+        commit_ptr_next       = write_ptr;
+        committed_any_next    = 1'b1;
+        committed_symbol_next = in.symbol_ok;
+        if (in.symbol_ok)
+          visible_ptr_next = write_ptr;
+      end else if (frame_drop) begin
+        write_ptr_next = commit_ptr;
+      end else if (give_up) begin
+        discard_next   = 1'b1;
+        write_ptr_next = commit_ptr;
+      end else if (level && !overflow) begin
+        write_ptr_next = write_after;
       end
     end
   end
+
+  assign head_read_next = head_read + 5'(pop_end);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      write_ptr        <= '0;
+      commit_ptr       <= '0;
+      visible_ptr      <= '0;
+      start_ptr        <= '0;
+      head_write       <= '0;
+      open             <= 1'b0;
+      committed_any    <= 1'b0;
+      committed_symbol <= 1'b0;
+      discard          <= 1'b0;
+      seq_hi           <= '0;
+      seq_lo           <= '0;
+      cnt_units        <= 1'b0;
+      cnt_rollbacks    <= 1'b0;
+    end else begin
+      write_ptr        <= write_ptr_next;
+      commit_ptr       <= commit_ptr_next;
+      visible_ptr      <= visible_ptr_next;
+      start_ptr        <= start_ptr_next;
+      head_write       <= head_write_next;
+      open             <= open_next;
+      committed_any    <= committed_any_next;
+      committed_symbol <= committed_symbol_next;
+      discard          <= discard_next;
+      cnt_units        <= enable && need_end;
+      cnt_rollbacks    <= enable && frame_drop;
+      if (enable && is_control && in.ctl == LI_SEQ_HI)
+        seq_hi <= in.word;
+      if (enable && is_control && in.ctl == LI_SEQ_LO)
+        seq_lo <= in.word;
+    end
+  end
+
+  // STALL
+  // The stall that holds the whole lane is taken from a flop. It is worked out
+  // a cycle early from the values the output stage registers will take, so it
+  // equals what the registered step and state would give, with no added delay.
+  // Frame ends and drops never hold the lane, so their kind bits go unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic stall_of(input kind_t k, input logic is_open, input logic any,
+                                    input logic symbol, input logic dropping, input logic room_level,
+                                    input logic room_end, input logic heads_empty);
+    logic ending, filling;
+    ending  = ((k.last_frame || k.abandon) && is_open) || (k.gap && !is_open)
+           || (k.message_start && is_open && any);
+    filling = k.level && is_open && !dropping && !room_level;
+    return (ending && !room_end) || (filling && !(heads_empty && !symbol));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic stall_now;
+
+  assign stall_now = stall_of(kind, open, committed_any, committed_symbol, discard, level_room,
+                              end_room, head_write == head_read);
+
+  // The header count after this cycle is judged from the count now, which
+  // keeps the adders of the two header pointers out of the stall.
+  logic head_push, heads_empty_next;
+
+  assign head_push        = enable && need_end;
+  assign heads_empty_next = (head_count == 5'd0 && head_push == pop_end)
+                         || (head_count == 5'd1 && pop_end && !head_push)
+                         || (head_count == 5'd31 && head_push && !pop_end);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      stall <= 1'b0;
+    else
+      stall <= stall_of(enable ? kind_next : kind, open_next, committed_any_next, committed_symbol_next,
+                        discard_next, level_room_next, end_room_next, heads_empty_next);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (stall == stall_now) else $fatal(1, "lane_output: early stall %0b, step and state give %0b", stall, stall_now);
+`endif
 
   // READ SIDE
   // The block RAM output is copied into a plain register before it leaves,
@@ -283,6 +369,7 @@ module lane_output
   assign load  = staged && (!it_valid || it_ready);
   assign fetch = fetch_ptr != visible_ptr && (!staged || load);
   assign pop   = it_valid && it_ready;
+  assign pop_end = pop && held[75:72] == IT_END;
 
   always_ff @(posedge clk_core) begin
     if (fetch)
@@ -310,8 +397,7 @@ module lane_output
         it_valid <= 1'b1;
       else if (pop)
         it_valid <= 1'b0;
-      if (pop && held[75:72] == IT_END)
-        head_read <= head_read + 5'd1;
+      head_read <= head_read_next;
     end
   end
 

@@ -32,6 +32,25 @@ module number_conv
   localparam logic [1:0] FT_EXPONENT  = 2'd2;
   localparam logic [1:0] FT_MALFORMED = 2'd3;
 
+  localparam logic [1:0] SRC_HOLD    = 2'd0;
+  localparam logic [1:0] SRC_NOW     = 2'd1;
+  localparam logic [1:0] SRC_TEN     = 2'd2;
+  localparam logic [1:0] SRC_HUNDRED = 2'd3;
+
+  localparam logic [1:0] DG_HOLD = 2'd0;
+  localparam logic [1:0] DG_ZERO = 2'd1;
+  localparam logic [1:0] DG_ONE  = 2'd2;   // fraction digits so far plus one
+  localparam logic [1:0] DG_TWO  = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] phase;
+    logic [1:0] fault;
+    logic [1:0] acc_source;
+    logic [1:0] kept_source;
+    logic [1:0] count_step;    // fraction digits in this step
+    logic [1:0] digits_source;
+  } plan_t;
+
   typedef struct packed {
     logic [1:0]  phase;
     logic [1:0]  fault;
@@ -47,22 +66,103 @@ module number_conv
 
   localparam number_t EMPTY = '0;
 
-  number_t state, checkpoint, next;
+  // TWO CHARACTERS IN ORDER
+  // The two characters are worked through once for each phase the number can
+  // be in, a step ahead of the state, so the state loop only picks a plan.
+  function automatic logic [1:0] char_fault(input logic is_minus, input logic is_exponent);
+    if (is_minus)
+      return FT_SIGN;
+    if (is_exponent)
+      return FT_EXPONENT;
+    return FT_MALFORMED;
+  endfunction
+
+  function automatic plan_t make_plan(input logic [1:0] base_phase, input logic [1:0] base_fault);
+    plan_t p;
+    logic [1:0] phase0, fault0;
+    logic usable0, usable1, step0, step1, point0, point1, fraction0, fraction1, keep0, keep1;
+
+    usable0   = byte_valid[0] && base_fault == FT_NONE;
+    step0     = usable0 && digit[0];
+    point0    = usable0 && !digit[0] && point[0] && base_phase == PH_INTEGER;
+    fraction0 = step0 && (base_phase == PH_POINT || base_phase == PH_FRACTION);
+    keep0     = fraction0 && value0 != 0;
+    phase0    = step0  ? ((base_phase == PH_EMPTY || base_phase == PH_INTEGER) ? PH_INTEGER : PH_FRACTION) :
+                point0 ? PH_POINT : base_phase;
+    fault0    = (usable0 && !step0 && !point0) ? char_fault(minus[0], exponent[0]) : base_fault;
+
+    usable1   = byte_valid[1] && fault0 == FT_NONE;
+    step1     = usable1 && digit[1];
+    point1    = usable1 && !digit[1] && point[1] && phase0 == PH_INTEGER;
+    fraction1 = step1 && (phase0 == PH_POINT || phase0 == PH_FRACTION);
+    keep1     = fraction1 && value1 != 0;
+
+    p.phase         = step1  ? ((phase0 == PH_EMPTY || phase0 == PH_INTEGER) ? PH_INTEGER : PH_FRACTION) :
+                      point1 ? PH_POINT : phase0;
+    p.fault         = (usable1 && !step1 && !point1) ? char_fault(minus[1], exponent[1]) : fault0;
+    p.count_step    = 2'(fraction0) + 2'(fraction1);
+    p.acc_source    = (step0 && step1) ? SRC_HUNDRED : (step0 || step1) ? SRC_TEN : SRC_HOLD;
+    p.kept_source   = keep1  ? (step0 ? SRC_HUNDRED : SRC_TEN) :
+                      point1 ? (step0 ? SRC_TEN : SRC_NOW) :
+                      keep0  ? SRC_TEN :
+                      point0 ? SRC_NOW : SRC_HOLD;
+    p.digits_source = keep1  ? (fraction0 ? DG_TWO : DG_ONE) :
+                      point1 ? DG_ZERO :
+                      keep0  ? DG_ONE :
+                      point0 ? DG_ZERO : DG_HOLD;
+    return p;
+  endfunction
+
+  function automatic plan_t idle_plan(input logic [1:0] phase, input logic [1:0] fault);
+    return '{phase: phase, fault: fault, acc_source: SRC_HOLD, kept_source: SRC_HOLD,
+             count_step: 2'd0, digits_source: DG_HOLD};
+  endfunction
+
+  // PLAN STAGE
+  plan_t [3:0] plans;          // by the phase the step finds, with no fault
+  plan_t       start_plan;     // for a step that starts a new number
+  logic        planned_start, planned_clear, planned_save, planned_restore;
+  logic [3:0]  first_digit;
+  logic [6:0]  planned_pair;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      for (int p = 0; p < 4; p++)
+        plans[p] <= idle_plan(2'(p), FT_NONE);
+      start_plan      <= idle_plan(PH_EMPTY, FT_NONE);
+      planned_start   <= 1'b0;
+      planned_clear   <= 1'b0;
+      planned_save    <= 1'b0;
+      planned_restore <= 1'b0;
+      first_digit     <= '0;
+      planned_pair    <= '0;
+    end else if (enable) begin
+      for (int p = 0; p < 4; p++)
+        plans[p] <= make_plan(2'(p), FT_NONE);
+      start_plan      <= start_bad ? idle_plan(PH_EMPTY, FT_MALFORMED) : make_plan(PH_EMPTY, FT_NONE);
+      planned_start   <= start;
+      planned_clear   <= clear;
+      planned_save    <= save;
+      planned_restore <= restore;
+      first_digit     <= (byte_valid[0] && digit[0]) ? value0 : value1;
+      planned_pair    <= pair;
+    end
+  end
 
   // DIGIT ARITHMETIC
   // The sums use carry-save rows ahead of one carry chain to keep the
   // accumulator loop short, and overflow is judged from the high bits later.
-  logic        digit0, digit1, over;
-  logic [3:0]  first_digit;
+  number_t     state, checkpoint, next;
+  plan_t       plan;
+  logic        over;
   logic [31:0] acc;
+  logic [3:0]  count;
   logic [35:0] times_ten;
   logic [38:0] times_hundred;
 
-  assign digit0      = digit[0];
-  assign digit1      = digit[1];
-  assign first_digit = (byte_valid[0] && digit0) ? value0 : value1;
-  assign acc         = start ? 32'd0 : state.acc;
-  assign over        = !start && (state.acc_over || state.acc_high != 0);
+  assign acc   = planned_start ? 32'd0 : state.acc;
+  assign count = planned_start ? 4'd0 : state.count;
+  assign over  = !planned_start && (state.acc_over || state.acc_high != 0);
 
   function automatic logic [77:0] carry_save(input logic [38:0] x, input logic [38:0] y, input logic [38:0] z);
     return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
@@ -73,87 +173,58 @@ module number_conv
     row0 = carry_save({7'd0, acc} << 3, {7'd0, acc} << 1, {35'd0, first_digit});
     times_ten = 36'(row0[77:39] + row0[38:0]);
     row1 = carry_save({7'd0, acc} << 6, {7'd0, acc} << 5, {7'd0, acc} << 2);
-    row2 = carry_save(row1[77:39], row1[38:0], {32'd0, pair});
+    row2 = carry_save(row1[77:39], row1[38:0], {32'd0, planned_pair});
     times_hundred = row2[77:39] + row2[38:0];
   end
-
-  function automatic logic [1:0] char_fault(input logic is_minus, input logic is_exponent);
-    if (is_minus)
-      return FT_SIGN;
-    if (is_exponent)
-      return FT_EXPONENT;
-    return FT_MALFORMED;
-  endfunction
 
   function automatic logic [3:0] count_up(input logic [3:0] n);
     return (n >= 4'd10) ? 4'd10 : n + 4'd1;
   endfunction
 
-  // TWO CHARACTERS IN ORDER
-  // Each field takes one source picked by flags worked out from the two
-  // characters, which keeps the sums out of long priority chains.
-  localparam logic [1:0] SRC_HOLD    = 2'd0;
-  localparam logic [1:0] SRC_NOW     = 2'd1;
-  localparam logic [1:0] SRC_TEN     = 2'd2;
-  localparam logic [1:0] SRC_HUNDRED = 2'd3;
+  function automatic logic [3:0] count_add(input logic [3:0] n, input logic [1:0] step);
+    case (step)
+      2'd0:    return n;
+      2'd1:    return count_up(n);
+      default: return count_up(count_up(n));
+    endcase
+  endfunction
 
-  logic [1:0] base_phase, base_fault, phase0, fault0, phase1, fault1;
-  logic       usable0, usable1, step0, step1, point0, point1, fraction0, fraction1, keep0, keep1;
-  logic [3:0] count0, count1;
-  logic [1:0] acc_source, kept_source;
-
-  assign base_phase = start ? PH_EMPTY : state.phase;
-  assign base_fault = start ? (start_bad ? FT_MALFORMED : FT_NONE) : state.fault;
-
-  assign usable0   = byte_valid[0] && base_fault == FT_NONE;
-  assign step0     = usable0 && digit0;
-  assign point0    = usable0 && !digit0 && point[0] && base_phase == PH_INTEGER;
-  assign fraction0 = step0 && (base_phase == PH_POINT || base_phase == PH_FRACTION);
-  assign keep0     = fraction0 && value0 != 0;
-  assign phase0    = step0  ? ((base_phase == PH_EMPTY || base_phase == PH_INTEGER) ? PH_INTEGER : PH_FRACTION) :
-                     point0 ? PH_POINT : base_phase;
-  assign fault0    = (usable0 && !step0 && !point0) ? char_fault(minus[0], exponent[0]) : base_fault;
-  assign count0    = fraction0 ? count_up(start ? 4'd0 : state.count) : (start ? 4'd0 : state.count);
-
-  assign usable1   = byte_valid[1] && fault0 == FT_NONE;
-  assign step1     = usable1 && digit1;
-  assign point1    = usable1 && !digit1 && point[1] && phase0 == PH_INTEGER;
-  assign fraction1 = step1 && (phase0 == PH_POINT || phase0 == PH_FRACTION);
-  assign keep1     = fraction1 && value1 != 0;
-  assign phase1    = step1  ? ((phase0 == PH_EMPTY || phase0 == PH_INTEGER) ? PH_INTEGER : PH_FRACTION) :
-                     point1 ? PH_POINT : phase0;
-  assign fault1    = (usable1 && !step1 && !point1) ? char_fault(minus[1], exponent[1]) : fault0;
-  assign count1    = fraction1 ? count_up(count0) : count0;
-
-  assign acc_source  = (step0 && step1) ? SRC_HUNDRED : (step0 || step1) ? SRC_TEN : SRC_HOLD;
-  assign kept_source = keep1  ? (step0 ? SRC_HUNDRED : SRC_TEN) :
-                       point1 ? (step0 ? SRC_TEN : SRC_NOW) :
-                       keep0  ? SRC_TEN :
-                       point0 ? SRC_NOW : SRC_HOLD;
-
+  // NEXT STATE
   always_comb begin
+    if (planned_start)
+      plan = start_plan;
+    else if (state.fault != FT_NONE)
+      plan = idle_plan(state.phase, state.fault);
+    else
+      plan = plans[state.phase];
+
     next = '0;
-    next.phase    = phase1;
-    next.fault    = fault1;
-    next.count    = count1;
+    next.phase    = plan.phase;
+    next.fault    = plan.fault;
+    next.count    = count_add(count, plan.count_step);
     next.acc_over = over;
 
-    case (acc_source)
+    case (plan.acc_source)
       SRC_TEN:     {next.acc_high, next.acc} = {3'd0, times_ten};
       SRC_HUNDRED: {next.acc_high, next.acc} = times_hundred;
-      default:     {next.acc_high, next.acc} = start ? 39'd0 : {state.acc_high, state.acc};
+      default:     {next.acc_high, next.acc} = planned_start ? 39'd0 : {state.acc_high, state.acc};
     endcase
 
-    case (kept_source)
-      SRC_NOW:     {next.kept_high, next.kept} = start ? 39'd0 : {state.acc_high, state.acc};
+    case (plan.kept_source)
+      SRC_NOW:     {next.kept_high, next.kept} = planned_start ? 39'd0 : {state.acc_high, state.acc};
       SRC_TEN:     {next.kept_high, next.kept} = {3'd0, times_ten};
       SRC_HUNDRED: {next.kept_high, next.kept} = times_hundred;
-      default:     {next.kept_high, next.kept} = start ? 39'd0 : {state.kept_high, state.kept};
+      default:     {next.kept_high, next.kept} = planned_start ? 39'd0 : {state.kept_high, state.kept};
     endcase
 
-    next.kept_over = (kept_source == SRC_HOLD) ? (!start && state.kept_over) : over;
-    next.digits    = keep1 ? count1 : point1 ? 4'd0 : keep0 ? count0 : point0 ? 4'd0 :
-                     (start ? 4'd0 : state.digits);
+    next.kept_over = (plan.kept_source == SRC_HOLD) ? (!planned_start && state.kept_over) : over;
+
+    case (plan.digits_source)
+      DG_ZERO: next.digits = 4'd0;
+      DG_ONE:  next.digits = count_add(count, 2'd1);
+      DG_TWO:  next.digits = count_add(count, 2'd2);
+      default: next.digits = planned_start ? 4'd0 : state.digits;
+    endcase
   end
 
   // STATE AND CHECKPOINT
@@ -162,13 +233,13 @@ module number_conv
       state      <= EMPTY;
       checkpoint <= EMPTY;
     end else if (enable) begin
-      if (clear) begin
+      if (planned_clear) begin
         state      <= EMPTY;
         checkpoint <= EMPTY;
-      end else if (restore) begin
+      end else if (planned_restore) begin
         state <= checkpoint;
       end else begin
-        if (save)
+        if (planned_save)
           checkpoint <= state;
         state <= next;
       end

@@ -202,6 +202,8 @@ module parse_lane
   );
 
   // NUMBERS AND SYMBOL
+  // The converters plan each step a cycle ahead of their state, so the symbol
+  // capture and the output stage take the step one cycle later to stay in line.
   logic message_start, frame_start, frame_drop;
   logic [3:0]   price_code, qty_code;
   logic [31:0]  price_mantissa, qty_mantissa;
@@ -233,19 +235,36 @@ module parse_lane
     .code(qty_code), .mantissa(qty_mantissa)
   );
 
+  route_t late;
+  logic   late_message_start, late_frame_start, late_frame_drop;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      late               <= '0;
+      late_message_start <= 1'b0;
+      late_frame_start   <= 1'b0;
+      late_frame_drop    <= 1'b0;
+    end else if (run) begin
+      late               <= fields;
+      late_message_start <= message_start;
+      late_frame_start   <= frame_start;
+      late_frame_drop    <= frame_drop;
+    end
+  end
+
   lane_symbol symbol (
     .clk_core, .rst_core, .enable(run),
-    .clear(message_start), .save(frame_start), .restore(frame_drop),
-    .start(fields.symbol_start), .byte_valid(fields.symbol_byte),
-    .data0(fields.data0), .data1(fields.data1),
-    .index0(fields.index0), .index1(fields.index1),
+    .clear(late_message_start), .save(late_frame_start), .restore(late_frame_drop),
+    .start(late.symbol_start), .byte_valid(late.symbol_byte),
+    .data0(late.data0), .data1(late.data1),
+    .index0(late.index0), .index1(late.index1),
     .name(symbol_name), .length(symbol_length), .hash(symbol_hash)
   );
 
   // OUTPUT
   lane_output output_buffer (
     .clk_core, .rst_core, .enable(run),
-    .next_in(fields),
+    .next_in(late),
     .price_code, .price_mantissa, .qty_code, .qty_mantissa,
     .symbol_name, .symbol_length, .symbol_hash,
     .stall,

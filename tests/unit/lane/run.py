@@ -348,7 +348,7 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     rtl = pathlib.Path(args.rtl)
 
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2",
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2",
                "--top-module", "tb_parse_lane", "--Mdir", str(build / "obj"), "-o", "tb_parse_lane",
                f"-I{rtl}"] + [str(rtl / f) for f in RTL] + [str(ROOT / "tests/unit/lane/tb_parse_lane.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
