@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import struct
+import sys
+import zlib
+from collections import Counter
+from pathlib import Path
+
+# nextpnr-ecp5 draws tiles and bels as grey outlines, the tiles being the largest, and every
+# used bel as a small filled rect, far below a pixel at any useful size. The picture therefore
+# shows one square per tile, shaded by the number of used bels in it, and is written with the
+# standard library alone.
+RECT = re.compile(r'<rect x="([-\d.]+)" y="([-\d.]+)" width="([\d.]+)" height="([\d.]+)" '
+                  r'stroke="(#[0-9A-Fa-f]+)" fill="(none|#[0-9A-Fa-f]+)"')
+TILE_STROKE = "#808080"
+LIMIT_BYTES = 200 * 1024
+
+# PALETTE
+# White background, grey empty tiles and eight shades of red for used tiles.
+PALETTE = [(255, 255, 255), (228, 228, 228)] + [
+    (255, int(200 - 170 * i / 7), int(200 - 170 * i / 7)) for i in range(8)
+]
+
+
+def read_svg(path):
+    size = re.search(r'<svg viewBox="0 0 ([\d.]+) ([\d.]+)"', path.read_text(errors="replace")[:4096])
+    if not size:
+        raise SystemExit(f"picture: {path} is not a nextpnr placement picture")
+    width, height = float(size[1]), float(size[2])
+    outlines, used = [], []
+    with path.open() as svg:
+        for line in svg:
+            match = RECT.match(line)
+            if not match:
+                continue
+            x, y, w, h = (float(v) for v in match.groups()[:4])
+            stroke, fill = match[5].upper(), match[6].upper()
+            if stroke == TILE_STROKE and fill == "NONE":
+                outlines.append((x, y, w))
+            elif fill not in ("NONE", "#FFF", "#FFFFFF"):
+                used.append((x + w / 2, y + h / 2))
+    largest = max((w for _, _, w in outlines), default=0)
+    tiles = [(x, y) for x, y, w in outlines if w >= 0.9 * largest]
+    return width, height, tiles, used
+
+
+def tile_pitch(tiles):
+    columns = sorted({round(x, 1) for x, _ in tiles})
+    steps = Counter(round(b - a, 1) for a, b in zip(columns, columns[1:]))
+    return steps.most_common(1)[0][0] if steps else None
+
+
+def write_png(path, pixels, width, height):
+    raw = b"".join(b"\x00" + bytes(pixels[row * width:(row + 1) * width]) for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)
+    palette = b"".join(bytes(colour) for colour in PALETTE)
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", palette)
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Turn a nextpnr --placed-svg file into a small PNG.")
+    parser.add_argument("svg", type=Path)
+    parser.add_argument("png", type=Path)
+    parser.add_argument("--tile-pixels", type=int, default=8)
+    args = parser.parse_args()
+
+    width, height, tiles, used = read_svg(args.svg)
+    pitch = tile_pitch(tiles)
+    if not tiles or not pitch:
+        raise SystemExit(f"picture: no tile grid found in {args.svg}")
+    columns, rows = int(width // pitch) + 1, int(height // pitch) + 1
+
+    # TILE COUNTS
+    present = {(int(x // pitch), int(y // pitch)) for x, y in tiles}
+    counts = Counter((int(x // pitch), int(y // pitch)) for x, y in used)
+    busiest = max(counts.values(), default=1)
+
+    # RASTER
+    # One pixel of every square is left as background, so neighbouring tiles stay apart.
+    size = args.tile_pixels
+    while True:
+        image_width, image_height = columns * size, rows * size
+        pixels = bytearray(image_width * image_height)
+        for column, row in present:
+            count = counts.get((column, row), 0)
+            colour = 1 if count == 0 else 2 + min(7, (7 * count) // busiest)
+            for dy in range(size - 1):
+                start = (row * size + dy) * image_width + column * size
+                pixels[start:start + size - 1] = bytes([colour]) * (size - 1)
+        write_png(args.png, pixels, image_width, image_height)
+        if args.png.stat().st_size <= LIMIT_BYTES or size <= 2:
+            break
+        size -= 1
+
+    kilobytes = args.png.stat().st_size / 1024
+    print(f"picture: {len(used)} used bels in {len(counts)} of {len(present)} tiles, "
+          f"{image_width} x {image_height} px, {kilobytes:.0f} KB")
+    if kilobytes * 1024 > LIMIT_BYTES:
+        print(f"picture: {args.png} is larger than {LIMIT_BYTES // 1024} KB")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
