@@ -322,13 +322,13 @@ module lane_output
   // Frame ends and drops never hold the lane, so their kind bits go unread.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic stall_of(input kind_t k, input logic is_open, input logic any,
-                                    input logic symbol, input logic dropping, input logic room_level,
+                                    input logic has_symbol, input logic dropping, input logic room_level,
                                     input logic room_end, input logic heads_empty);
     logic ending, filling;
     ending  = ((k.last_frame || k.abandon) && is_open) || (k.gap && !is_open)
            || (k.message_start && is_open && any);
     filling = k.level && is_open && !dropping && !room_level;
-    return (ending && !room_end) || (filling && !(heads_empty && !symbol));
+    return (ending && !room_end) || (filling && !(heads_empty && !has_symbol));
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
