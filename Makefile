@@ -13,10 +13,10 @@ CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE   := --85k --package CABGA554 --speed 7
 CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/stim.txt)))
 
-.PHONY: test lint resets model-tests unit top synth pack pins pnr seeds release model ooc clean
+.PHONY: test lint resets model-tests unit top synth pack pins mutants pnr seeds release model ooc clean
 
 # CI
-test: lint resets model-tests unit top synth pack pins
+test: lint resets model-tests unit top synth pack pins mutants
 	@echo "make test: all stages passed"
 
 # Waived: PINCONNECTEMPTY, because outputs left open on purpose (monitor ports, unused
@@ -59,6 +59,9 @@ pack: $(BUILD)/synth/fh_top.json
 
 pins: $(BUILD)/synth/fh_top.json
 	$(PYTHON) flow/check_pins.py constraints/fh_top.lpf $< fh_top
+
+mutants: $(BUILD)/synth/fh_top.json
+	tests/mutants/run.sh $(BUILD)/mutants $<
 
 # FULL SIZE, OUTSIDE CI
 pnr: $(BUILD)/synth/fh_top.json

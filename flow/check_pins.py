@@ -17,6 +17,7 @@ GROUP_BANK = [
     (re.compile(r"^(rgmii_p_.*|mdc_p|mdio_p|phy_p_rst_n)$"), {3}),
     (re.compile(r"^(clk_25m|board_rst_n|spi_.*|irq_n|pps_in|led\[\d\])$"), {0, 1}),
 ]
+CLOCK_FREQUENCY = {"clk_25m": 25.0, "rgmii_a_rxc": 125.0, "rgmii_b_rxc": 125.0, "rgmii_p_rxc": 125.0}
 CLOCK_FUNCTION = {
     "rgmii_a_rxc": "PCLKT7_0",
     "rgmii_b_rxc": "PCLKT6_0",
@@ -26,7 +27,7 @@ CLOCK_FUNCTION = {
 
 
 def parse_lpf(path):
-    sites, types = {}, {}
+    sites, types, frequencies = {}, {}, {}
     for number, raw in enumerate(path.read_text().splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -37,11 +38,13 @@ def parse_lpf(path):
             sites[m[1]] = m[2]
         elif m := re.fullmatch(r'IOBUF PORT "([^"]+)" IO_TYPE=(\w+)( PULLMODE=\w+)?;', line):
             types[m[1]] = m[2]
-        elif re.fullmatch(r'(FREQUENCY PORT "[^"]+" [\d.]+ MHZ|BLOCK \w+);', line):
+        elif m := re.fullmatch(r'FREQUENCY PORT "([^"]+)" ([\d.]+) MHZ;', line):
+            frequencies[m[1]] = float(m[2])
+        elif re.fullmatch(r'BLOCK \w+;', line):
             pass
         else:
             raise SystemExit(f"{path}:{number}: line not understood: {raw}")
-    return sites, types
+    return sites, types, frequencies
 
 
 def top_ports(netlist, top):
@@ -60,7 +63,7 @@ def main():
     database = json.loads(IODB.read_text())
     package = database["packages"][PACKAGE]
     meta = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
-    sites, types = parse_lpf(lpf)
+    sites, types, frequencies = parse_lpf(lpf)
     ports = top_ports(netlist, top)
 
     failures = []
@@ -93,6 +96,13 @@ def main():
         function = pio.get("function", "")
         if port in CLOCK_FUNCTION and CLOCK_FUNCTION[port] not in function:
             failures.append(f"{port}: site {site} is {function or 'plain I/O'}, wants {CLOCK_FUNCTION[port]}")
+    for clock, mhz in CLOCK_FREQUENCY.items():
+        checks += 1
+        if frequencies.get(clock) != mhz:
+            failures.append(f"{clock}: constrained at {frequencies.get(clock)} MHz, clock plan says {mhz}")
+    for clock in sorted(set(frequencies) - set(CLOCK_FREQUENCY)):
+        checks += 1
+        failures.append(f"{clock}: frequency constraint not in the clock plan")
     for name in sorted(set(sites) | set(types)):
         checks += 1
         if name not in ports:

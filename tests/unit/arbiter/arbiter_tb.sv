@@ -663,6 +663,24 @@ module arbiter_tb;
     check_register(R_ACCEPTED, 9, "ACCEPTED");
   endtask
 
+
+  task automatic case_control_both();
+    int t;
+    bytes_t m;
+    begin_case("control frame on both feeds");
+    m = text("{\"s\":\"ADA\"}");
+    t = now();
+    for (int p = 0; p < 2; p++) begin
+      void'(put(p, datagram(64'd1000, 9, 1'b1, text("hb")), t + 5 * p));
+      void'(put(p, datagram(64'd1001, 1, 1'b1, m), t + 30 + 5 * p));
+    end
+    expect_frame(0, 1'b1, m, 64'd1001, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+  endtask
+
   task automatic case_masked();
     int t;
     bytes_t m[8];
@@ -907,6 +925,7 @@ module arbiter_tb;
     case_dropped_start_gap();
     case_fragment_gap();
     case_control_frames();
+    case_control_both();
     case_masked();
     case_errors();
     case_core_reset();
