@@ -42,11 +42,12 @@ module book_side
   output logic [ROW_WORDS*72-1:0]      mon_wr_words
 );
 
-  localparam int WORD_W        = 72;
-  localparam int ROW_W         = ROW_WORDS * WORD_W;
-  localparam int FLOOR_WORD    = ROW_WORDS - 1;
-  localparam int QUEUE_DEPTH   = 8;
-  localparam int SCRUB_PERIOD  = 64;
+  localparam int WORD_W       = 72;
+  localparam int ROW_W        = ROW_WORDS * WORD_W;
+  localparam int FLOOR_WORD   = ROW_WORDS - 1;
+  localparam int LAST_STEP    = ROW_WORDS - 1;
+  localparam int QUEUE_DEPTH  = 8;
+  localparam int SCRUB_PERIOD = 64;
 
   localparam int COUNT_SETS          = 0;
   localparam int COUNT_DELETES       = 1;
@@ -75,6 +76,12 @@ module book_side
   logic                   inject_armed;
   logic [4:0]             inject_word;
   logic [WORD_W-1:0]      inject_mask;
+  logic                   inject_busy;
+  logic                   pending_valid;
+  logic                   commit_now;
+  logic                   scrub_loaded;
+  logic                   pending_taken;
+  logic [SYM_W-1:0]       pending_sym;
 
   // ---------------------------------------------------------------------------
   // OP QUEUE
@@ -90,6 +97,7 @@ module book_side
   logic [QUEUE_DEPTH-1:0] queue_used;
   logic [QUEUE_DEPTH-1:0] queue_fetched;
   logic [QUEUE_DEPTH-1:0] queue_forward;
+  logic [QUEUE_DEPTH-1:0] queue_unit;                    // first OPEN of the pending symbol after its report
   logic [2:0]             queue_head;
   logic [2:0]             queue_tail;
 
@@ -98,6 +106,33 @@ module book_side
 
   assign op_ready = !rst_core && !sweeping && !(&queue_used);
   assign push     = op_valid && op_ready;
+
+  // Next state of the flags, so that the head fields can be registered
+  logic [QUEUE_DEPTH-1:0] used_next;
+  logic [QUEUE_DEPTH-1:0] forward_next;
+  logic [QUEUE_DEPTH-1:0] unit_next;
+  logic [2:0]             head_next;
+  logic                   push_forward;
+  logic                   push_unit;
+
+  assign push_forward = (op_code == OP_OPEN) && last_open_valid && (op_sym == last_open_sym);
+  assign push_unit    = (op_code == OP_OPEN) && pending_valid && pending_taken && (op_sym == pending_sym);
+  assign head_next    = pop ? queue_head + 3'd1 : queue_head;
+
+  always_comb begin
+    used_next    = queue_used;
+    forward_next = queue_forward;
+    unit_next    = queue_unit;
+    if (pop)
+      used_next[queue_head] = 1'b0;
+    if (flush)
+      forward_next[queue_head] = 1'b0;
+    if (push) begin
+      used_next[queue_tail]    = 1'b1;
+      forward_next[queue_tail] = push_forward;
+      unit_next[queue_tail]    = push_unit;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (push)
@@ -109,31 +144,30 @@ module book_side
       queue_used      <= '0;
       queue_fetched   <= '0;
       queue_forward   <= '0;
+      queue_unit      <= '0;
       queue_head      <= '0;
       queue_tail      <= '0;
       last_open_valid <= 1'b0;
       last_open_sym   <= '0;
     end else begin
-      if (pop) begin
-        queue_used[queue_head] <= 1'b0;
-        queue_head             <= queue_head + 3'd1;
+      queue_used    <= used_next;
+      queue_forward <= forward_next;
+      queue_unit    <= unit_next;
+      queue_head    <= head_next;
+
+      if (pop)
         for (int slot = 0; slot < QUEUE_DEPTH; slot++)
           queue_ahead[slot][queue_head] <= 1'b0;
-      end
 
-      if (flush) begin
-        queue_fetched                <= '0;
-        queue_forward[queue_head]    <= 1'b0;
-      end else if (fetch_start && !scrub_start) begin
-        queue_fetched[fetch_slot]    <= 1'b1;
-      end
+      if (flush)
+        queue_fetched <= '0;
+      else if (fetch_start && !scrub_start)
+        queue_fetched[fetch_slot] <= 1'b1;
 
       if (push) begin
-        queue_used[queue_tail]    <= 1'b1;
         queue_code[queue_tail]    <= op_code;
         queue_sym[queue_tail]     <= op_sym;
         queue_fetched[queue_tail] <= 1'b0;
-        queue_forward[queue_tail] <= (op_code == OP_OPEN) && last_open_valid && (op_sym == last_open_sym);
         for (int slot = 0; slot < QUEUE_DEPTH; slot++)
           queue_ahead[queue_tail][slot] <= queue_used[slot] && !(pop && slot == int'(queue_head))
                                            && queue_sym[slot] == op_sym;
@@ -149,18 +183,32 @@ module book_side
     end
   end
 
-  // Head of the queue
+  // Head of the queue, registered to keep the row selects short
   logic                   head_valid;
   logic [2:0]             head_code;
   logic [SYM_W-1:0]       head_sym;
+  logic                   head_forward;
+  logic                   head_unit;
   logic [PRICE_W-1:0]     head_price;
   logic [QTY_W-1:0]       head_qty;
-  logic                   head_forward;
+  logic                   head_from_push;
+  logic [2:0]             next_code;
 
-  assign head_valid   = queue_used[queue_head];
-  assign head_code    = queue_code[queue_head];
-  assign head_sym     = queue_sym[queue_head];
-  assign head_forward = queue_forward[queue_head];
+  assign head_from_push = push && queue_tail == head_next;
+  assign next_code      = head_from_push ? op_code : queue_code[head_next];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      head_valid <= 1'b0;
+    else
+      head_valid <= used_next[head_next];
+
+    head_forward <= forward_next[head_next];
+    head_unit    <= unit_next[head_next];
+    head_code    <= next_code;
+    head_sym     <= head_from_push ? op_sym  : queue_sym[head_next];
+  end
+
   assign {head_price, head_qty} = queue_value[queue_head];
 
   // Oldest OPEN still waiting for its read
@@ -184,9 +232,17 @@ module book_side
   // ---------------------------------------------------------------------------
   // BOOK RAM AND READ PIPELINE
   // ---------------------------------------------------------------------------
-  // The read runs through four registers: address, EBR output, raw row and
-  // syndromes, then the corrected row lands in the prefetch register.
+  // Address, EBR output and the raw prefetch row. The EBR output holds the
+  // next row, and the prefetch row takes it only in the cycle before its load
+  // and is cleared after it. The working row can then OR the prefetch row in
+  // without a select, because it is zero whenever no load is due. Errors are
+  // found on the working row after the load, so the prefetch row is not decoded.
 
+  // A read never meets a write of the same row: an OPEN is fetched only after
+  // the older ops of its symbol have left the queue, a scrub only with the
+  // queue empty, and no fetch runs during an injected commit or the sweep.
+  // The RAM therefore needs no collision logic.
+  (* no_rw_check *)
   logic [ROW_W-1:0]     book_ram [NUM_SYMBOLS];
 
   logic                 write_valid;
@@ -196,26 +252,14 @@ module book_side
 
   logic                 read_valid;
   logic [SYM_W-1:0]     read_addr;
-
   logic                 ram_valid;
   logic [ROW_W-1:0]     ram_row;
-
-  logic                 raw_valid;
-  logic [ROW_W-1:0]     raw_row;
-
-  logic                 syndrome_valid;
-  logic [7:0]           syndrome [ROW_WORDS];
-
   logic                 prefetch_valid;
-  logic [PRICE_W-1:0]   prefetch_price [LEVELS];
-  logic [QTY_W-1:0]     prefetch_qty   [LEVELS];
-  logic [LEVELS-1:0]    prefetch_used;
-  logic                 prefetch_floor_set;
-  logic [PRICE_W-1:0]   prefetch_floor_price;
-  logic [ROW_WORDS-1:0] prefetch_single;
-  logic [ROW_WORDS-1:0] prefetch_double;
-  logic                 prefetch_dbe;
-
+  logic                 prefetch_clear;
+  logic [ROW_W-1:0]     prefetch_row;
+  logic                 stage_open;
+  logic                 stage_scrub;
+  logic                 stage;
   logic                 load_row;
 
   always_ff @(posedge clk_core) begin
@@ -228,56 +272,27 @@ module book_side
       ram_row <= book_ram[read_addr];
   end
 
-  // Syndrome and correction per word
-  logic [7:0]           raw_check     [ROW_WORDS];
-  logic [63:0]          fixed_word    [ROW_WORDS];
-  logic [ROW_WORDS-1:0] word_single;
-  logic [ROW_WORDS-1:0] word_double;
-
-  for (genvar w = 0; w < ROW_WORDS; w++) begin : g_read_ecc
-    secded72 u_decode (
-      .data         (raw_row[w*WORD_W +: 64]),
-      .check        (raw_check[w]),
-      .read_data    (raw_row[w*WORD_W +: 64]),
-      .syndrome     (syndrome[w]),
-      .corrected    (fixed_word[w]),
-      .single_error (word_single[w]),
-      .double_error (word_double[w])
-    );
-  end
-
-  logic raw_take;
-  logic prefetch_take;
-
-  assign raw_take      = ram_valid && !raw_valid;
-  assign prefetch_take = syndrome_valid && !prefetch_valid;
+  // An OPEN is staged when it becomes the head in the next cycle, so that no
+  // row operation runs between the staging and its load.
+  assign stage_open  = used_next[head_next] && next_code == OP_OPEN && !forward_next[head_next]
+                       && !scrub_busy && !inject_busy && !(commit_now && inject_armed);
+  assign stage_scrub = scrub_busy && !scrub_loaded;
+  assign stage       = ram_valid && !prefetch_valid && !prefetch_clear && (stage_open || stage_scrub);
 
   always_ff @(posedge clk_core) begin
     if (rst_core || flush) begin
       read_valid     <= 1'b0;
       ram_valid      <= 1'b0;
-      raw_valid      <= 1'b0;
-      syndrome_valid <= 1'b0;
       prefetch_valid <= 1'b0;
     end else begin
       read_valid <= fetch_start;
 
       if (read_valid)
         ram_valid <= 1'b1;
-      else if (raw_take)
+      else if (stage)
         ram_valid <= 1'b0;
 
-      if (raw_take)
-        raw_valid <= 1'b1;
-      else if (prefetch_take)
-        raw_valid <= 1'b0;
-
-      if (raw_valid && !syndrome_valid)
-        syndrome_valid <= 1'b1;
-      else if (prefetch_take)
-        syndrome_valid <= 1'b0;
-
-      if (prefetch_take)
+      if (stage)
         prefetch_valid <= 1'b1;
       else if (load_row)
         prefetch_valid <= 1'b0;
@@ -288,36 +303,36 @@ module book_side
     if (fetch_start)
       read_addr <= scrub_start ? scrub_sym : queue_sym[fetch_slot];
 
-    if (raw_take)
-      raw_row <= ram_row;
+    if (rst_core)
+      prefetch_clear <= 1'b0;
+    else
+      prefetch_clear <= load_row;
 
-    if (raw_valid && !syndrome_valid)
-      for (int w = 0; w < ROW_WORDS; w++)
-        syndrome[w] <= raw_check[w] ^ raw_row[w*WORD_W + 64 +: 8];
-
-    if (prefetch_take) begin
-      for (int level = 0; level < LEVELS; level++) begin
-        prefetch_price[level] <= fixed_word[level][63:32];
-        prefetch_qty[level]   <= fixed_word[level][31:0];
-        prefetch_used[level]  <= fixed_word[level][31:0] != '0;
-      end
-      prefetch_floor_price <= fixed_word[FLOOR_WORD][63:32];
-      prefetch_floor_set   <= fixed_word[FLOOR_WORD][31:0] != '0;
-      prefetch_single      <= word_single;
-      prefetch_double      <= word_double;
-      prefetch_dbe         <= |word_double;
-    end
+    if (rst_core || prefetch_clear)
+      prefetch_row <= '0;
+    else if (stage)
+      prefetch_row <= ram_row;
   end
 
   // ---------------------------------------------------------------------------
   // WORKING ROW
   // ---------------------------------------------------------------------------
 
+  logic [63:0]        row_word  [LEVELS];          // {price, qty}
+  logic [7:0]         row_check [ROW_WORDS];       // stored check bits, valid after a load
+  logic [PRICE_W-1:0] floor_price;
+  logic [QTY_W-1:0]   floor_qty;
+
   logic [PRICE_W-1:0] row_price [LEVELS];
-  logic [QTY_W-1:0]   row_qty   [LEVELS];
   logic [LEVELS-1:0]  row_used;
   logic               floor_set;
-  logic [PRICE_W-1:0] floor_price;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_fields
+    assign row_price[level] = row_word[level][63:32];
+    assign row_used[level]  = row_word[level][31:0] != '0;
+  end
+
+  assign floor_set = floor_qty != '0;
 
   logic               row_open;
   logic [SYM_W-1:0]   row_sym;
@@ -326,33 +341,59 @@ module book_side
   logic               forward_valid;   // working row equals book RAM for forward_sym
   logic [SYM_W-1:0]   forward_sym;
 
+  // Error check and rotation state
+  logic               row_checking;    // first cycle after a load
+  logic               row_suspect;
+  logic               fixing;
+  logic               inject_rotating;
+  logic               inject_writing;
+  logic               rotating;
+  logic [4:0]         rotate_step;
+  logic               last_step;
+  logic               fix_single;
+  logic               fix_double;
+  logic               fix_double_seen;
+  logic               fix_clear;
+  logic [63:0]        tail_word;
+
   // Head op decode
   logic update_valid;
-  logic scrub_loaded;
+  logic update_deferred;
+  logic update_live;
+  logic update_pop;
   logic exec_enable;
+  logic exec_row;
   logic open_forward;
   logic open_load;
   logic start_update;
   logic clear_row;
-  logic commit_now;
+  logic commit_write;
   logic abort_now;
   logic scrub_load;
   logic scrub_write;
   logic forward_match;
 
-  assign exec_enable   = head_valid && !update_valid && !scrub_busy && !sweeping;
+  // A SET or DELETE may start in the check cycle, but it is popped only once
+  // the row proves clean, so a row that needs fixing replays it afterwards.
+  assign exec_enable   = head_valid && !update_valid && !scrub_busy && !sweeping && !fixing
+                         && !inject_busy && !rst_core;
+  assign exec_row      = exec_enable && !row_checking;
   assign forward_match = forward_valid && forward_sym == head_sym;
-  assign open_forward  = exec_enable && head_code == OP_OPEN && head_forward && forward_match;
-  assign flush         = exec_enable && head_code == OP_OPEN && head_forward && !forward_match;
-  assign open_load     = exec_enable && head_code == OP_OPEN && !head_forward && prefetch_valid;
+  assign open_forward  = exec_row && head_code == OP_OPEN && head_forward && forward_match;
+  assign flush         = exec_row && head_code == OP_OPEN && head_forward && !forward_match;
+  assign open_load     = exec_row && head_code == OP_OPEN && !head_forward && prefetch_valid;
   assign start_update  = exec_enable && (head_code == OP_SET || head_code == OP_DELETE);
-  assign clear_row     = exec_enable && head_code == OP_CLEAR;
-  assign commit_now    = exec_enable && head_code == OP_COMMIT && !res_valid;
-  assign abort_now     = exec_enable && head_code == OP_ABORT;
-  assign pop           = open_forward || open_load || start_update || clear_row || commit_now || abort_now;
+  assign clear_row     = exec_row && head_code == OP_CLEAR;
+  assign commit_now    = exec_row && head_code == OP_COMMIT && !res_valid;
+  assign commit_write  = commit_now && !inject_armed;
+  assign abort_now     = exec_row && head_code == OP_ABORT;
+  assign update_live   = update_valid && !fixing;
+  assign update_pop    = update_live && update_deferred;
+  assign pop           = open_forward || open_load || (start_update && !row_checking) || update_pop
+                         || clear_row || commit_now || abort_now;
 
   assign scrub_load    = scrub_busy && !scrub_loaded && prefetch_valid;
-  assign scrub_write   = scrub_busy && scrub_loaded;
+  assign scrub_write   = scrub_busy && scrub_loaded && !row_checking && !fixing;
   assign load_row      = open_load || scrub_load;
 
   // Compare stage
@@ -365,10 +406,13 @@ module book_side
   logic               update_full;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      update_valid <= 1'b0;
-    else
-      update_valid <= start_update;
+    if (rst_core) begin
+      update_valid    <= 1'b0;
+      update_deferred <= 1'b0;
+    end else begin
+      update_valid    <= start_update;
+      update_deferred <= start_update && row_checking;
+    end
 
     if (start_update) begin
       update_set     <= head_code == OP_SET;
@@ -392,84 +436,83 @@ module book_side
   logic row_zero;
 
   assign any_equal = |update_equal;
-  assign inserting = update_valid && update_set && !any_equal && !update_refused;
-  assign replacing = update_valid && update_set && any_equal;
-  assign deleting  = update_valid && !update_set && any_equal;
+  assign inserting = update_live && update_set && !any_equal && !update_refused;
+  assign replacing = update_live && update_set && any_equal;
+  assign deleting  = update_live && !update_set && any_equal;
   assign dropping  = inserting && update_full;
-  assign row_zero  = rst_core || clear_row || (load_row && prefetch_dbe);
+  assign row_zero  = rst_core || clear_row || fix_clear;
 
-  // Level i takes the op word at the insert point, its better neighbour below
-  // an insert, its worse neighbour from a delete on, or the prefetched row.
+  // Each level is written from the op word, its better or its worse
+  // neighbour, or from none, which empties it. The prefetch row is ORed in as
+  // it stands. Rotation moves every word one place towards level 0.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic [PRICE_W-1:0] better_price;
-    logic [QTY_W-1:0]   better_qty;
-    logic               better_used;
-    logic               better_reach;
-    logic [PRICE_W-1:0] worse_price;
-    logic [QTY_W-1:0]   worse_qty;
-    logic               worse_used;
+    logic [63:0] better_word;
+    logic [63:0] worse_word;
+    logic        better_reach;
+    logic        moving_up;
+    logic        take_op;
+    logic        take_better;
+    logic        take_worse;
+    logic        take_any;
+
+    // Kept as a net so that each bit maps to two LUTs, one for the neighbours
+    // and one for the op word and the prefetch row. Left alone, synthesis
+    // spreads the selects over a third LUT in many bits.
+    (* keep *) logic [63:0] neighbour_word;
 
     if (level == 0) begin : g_best
-      assign better_price = '0;
-      assign better_qty   = '0;
-      assign better_used  = 1'b0;
+      assign better_word  = '0;
       assign better_reach = 1'b0;
     end else begin : g_better
-      assign better_price = row_price[level-1];
-      assign better_qty   = row_qty[level-1];
-      assign better_used  = row_used[level-1];
+      assign better_word  = row_word[level-1];
       assign better_reach = update_reach[level-1];
     end
 
     if (level == LEVELS - 1) begin : g_worst
-      assign worse_price = '0;
-      assign worse_qty   = '0;
-      assign worse_used  = 1'b0;
+      assign worse_word = {floor_price, floor_qty};
+      assign moving_up  = rotating;
     end else begin : g_worse
-      assign worse_price = row_price[level+1];
-      assign worse_qty   = row_qty[level+1];
-      assign worse_used  = row_used[level+1];
+      assign worse_word = row_word[level+1];
+      assign moving_up  = rotating || (deleting && update_reach[level]);
     end
 
+    assign take_op     = (inserting && update_reach[level] && !better_reach)
+                         || (replacing && update_equal[level]);
+    assign take_better = inserting && better_reach;
+    assign take_worse  = moving_up;
+    assign take_any    = load_row || take_op || take_better || moving_up || (deleting && update_reach[level]);
+
+    assign neighbour_word = ({64{take_better}} & better_word) | ({64{take_worse}} & worse_word);
+
     always_ff @(posedge clk_core) begin
-      if (row_zero) begin
-        row_price[level] <= '0;
-        row_qty[level]   <= '0;
-        row_used[level]  <= 1'b0;
-      end else if (load_row) begin
-        row_price[level] <= prefetch_price[level];
-        row_qty[level]   <= prefetch_qty[level];
-        row_used[level]  <= prefetch_used[level];
-      end else if (inserting && update_reach[level] && !better_reach) begin
-        row_price[level] <= update_price;
-        row_qty[level]   <= update_qty;
-        row_used[level]  <= 1'b1;
-      end else if (inserting && better_reach) begin
-        row_price[level] <= better_price;
-        row_qty[level]   <= better_qty;
-        row_used[level]  <= better_used;
-      end else if (deleting && update_reach[level]) begin
-        row_price[level] <= worse_price;
-        row_qty[level]   <= worse_qty;
-        row_used[level]  <= worse_used;
-      end else if (replacing && update_equal[level]) begin
-        row_qty[level]   <= update_qty;
-      end
+      if (row_zero)
+        row_word[level] <= '0;
+      else if (take_any)
+        row_word[level] <= prefetch_row[level*WORD_W +: 64] | ({64{take_op}} & {update_price, update_qty})
+                         | neighbour_word;
     end
   end
 
   // A level that drops out of a full side is always better than the old
   // floor, so the floor takes it without a compare.
+  logic [PRICE_W-1:0] dropped_price;
+
+  assign dropped_price = update_reach[LEVELS-1] ? row_price[LEVELS-1] : update_price;
+
   always_ff @(posedge clk_core) begin
-    if (row_zero) begin
-      floor_set   <= 1'b0;
-      floor_price <= '0;
-    end else if (load_row) begin
-      floor_set   <= prefetch_floor_set;
-      floor_price <= prefetch_floor_price;
-    end else if (dropping) begin
-      floor_set   <= 1'b1;
-      floor_price <= update_reach[LEVELS-1] ? row_price[LEVELS-1] : update_price;
+    if (row_zero)
+      {floor_price, floor_qty} <= '0;
+    else if (load_row || rotating || dropping)
+      {floor_price, floor_qty} <= prefetch_row[FLOOR_WORD*WORD_W +: 64]
+                                | (rotating ? tail_word : '0)
+                                | (dropping ? {dropped_price, 32'd1} : '0);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int w = 0; w < ROW_WORDS; w++) begin
+      if (load_row || rotating)
+        row_check[w] <= prefetch_row[w*WORD_W + 64 +: 8]
+                      | ((rotating && w != FLOOR_WORD) ? row_check[(w + 1) % ROW_WORDS] : 8'd0);
     end
   end
 
@@ -486,10 +529,18 @@ module book_side
       if (open_forward || open_load) begin
         row_open      <= 1'b1;
         row_sym       <= head_sym;
-        row_corrected <= open_load && |prefetch_single;
-        row_dbe       <= open_load && prefetch_dbe;
+        row_corrected <= 1'b0;
+        row_dbe       <= pending_valid && pending_sym == head_sym;
         forward_valid <= 1'b0;
       end
+      if (scrub_load) begin
+        row_corrected <= 1'b0;
+        row_dbe       <= 1'b0;
+      end
+      if (fixing && fix_single)
+        row_corrected <= 1'b1;
+      if (fixing && fix_double)
+        row_dbe <= 1'b1;
       if (commit_now) begin
         row_open      <= 1'b0;
         forward_valid <= !inject_armed;
@@ -505,22 +556,155 @@ module book_side
   end
 
   // ---------------------------------------------------------------------------
+  // CHECK BITS, FIX AND INJECTION
+  // ---------------------------------------------------------------------------
+  // The 25 encoders serve both the syndromes in the cycle after a load and the
+  // check bits of every write. A row with a non-zero syndrome is rotated once
+  // through level 0, where one shared decoder corrects each word in turn. An
+  // injected commit rotates the row the same way and flips its word on the way.
+
+  logic [63:0]          plain_word [ROW_WORDS];
+  logic [7:0]           check_word [ROW_WORDS];
+  logic [ROW_WORDS-1:0] word_suspect;
+
+  for (genvar w = 0; w < ROW_WORDS; w++) begin : g_encode
+    if (w == FLOOR_WORD) begin : g_floor
+      assign plain_word[w] = {floor_price, floor_qty};
+    end else begin : g_level
+      assign plain_word[w] = row_word[w];
+    end
+
+    // verilator lint_off PINCONNECTEMPTY
+    // Only the check bits are used here, the decoder half is left open.
+    secded72 u_encode (
+      .data         (plain_word[w]),
+      .check        (check_word[w]),
+      .read_data    (64'd0),
+      .syndrome     (8'd0),
+      .corrected    (),
+      .single_error (),
+      .double_error ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    assign word_suspect[w] = check_word[w] != row_check[w];
+  end
+
+  assign row_suspect = |word_suspect;
+
+  // Shared corrector at level 0
+  logic [63:0] corrected_word;
+
+  // verilator lint_off PINCONNECTEMPTY
+  secded72 u_correct (
+    .data         (64'd0),
+    .check        (),
+    .read_data    (row_word[0]),
+    .syndrome     (check_word[0] ^ row_check[0]),
+    .corrected    (corrected_word),
+    .single_error (fix_single),
+    .double_error (fix_double)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // Injection state, copied at the commit so a register write cannot change it midway
+  logic [4:0]        inject_active_word;
+  logic [WORD_W-1:0] inject_active_mask;
+  logic [7:0]        mask_check;
+  logic [7:0]        inject_check;
+  logic [ROW_W-1:0]  encoded_row;
+
+  // verilator lint_off PINCONNECTEMPTY
+  secded72 u_mask (
+    .data         (inject_active_mask[63:0]),
+    .check        (mask_check),
+    .read_data    (64'd0),
+    .syndrome     (8'd0),
+    .corrected    (),
+    .single_error (),
+    .double_error ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // The rotated row already holds the flipped data, whose check bits differ
+  // from the clean ones by the mask's own check bits.
+  assign inject_check = mask_check ^ inject_active_mask[71:64];
+
+  assign rotating  = fixing || inject_rotating;
+  assign last_step = rotate_step == 5'(LAST_STEP);
+  assign fix_clear = fixing && last_step && (fix_double_seen || fix_double);
+  assign tail_word = fixing ? corrected_word
+                            : row_word[0] ^ ((rotate_step == inject_active_word) ? inject_active_mask[63:0] : '0);
+
+  for (genvar w = 0; w < ROW_WORDS; w++) begin : g_write_word
+    logic [7:0] check_out;
+    assign check_out = check_word[w] ^ ((inject_writing && inject_active_word == 5'(w)) ? inject_check : 8'd0);
+    assign encoded_row[w*WORD_W +: WORD_W] = {check_out, plain_word[w]};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      row_checking    <= 1'b0;
+      fixing          <= 1'b0;
+      fix_double_seen <= 1'b0;
+      inject_rotating <= 1'b0;
+      inject_writing  <= 1'b0;
+      rotate_step     <= '0;
+    end else begin
+      row_checking   <= load_row;
+      inject_writing <= 1'b0;
+
+      if (rotating)
+        rotate_step <= last_step ? 5'd0 : rotate_step + 5'd1;
+
+      if (row_checking && row_suspect) begin
+        fixing          <= 1'b1;
+        fix_double_seen <= 1'b0;
+      end else if (fixing) begin
+        if (fix_double)
+          fix_double_seen <= 1'b1;
+        if (last_step)
+          fixing <= 1'b0;
+      end
+
+      if (commit_now && inject_armed) begin
+        inject_rotating <= 1'b1;
+      end else if (inject_rotating && last_step) begin
+        inject_rotating <= 1'b0;
+        inject_writing  <= 1'b1;
+      end
+    end
+
+    if (commit_now && inject_armed) begin
+      inject_active_word <= inject_word;
+      inject_active_mask <= inject_mask;
+    end
+  end
+
+  assign inject_busy = inject_rotating || inject_writing;
+
+  // ---------------------------------------------------------------------------
   // FETCH AND SCRUB CONTROL
   // ---------------------------------------------------------------------------
 
   logic [5:0] scrub_timer;
   logic       scrub_due;
-  logic       scrub_dbe_found;
   logic       pipeline_empty;
   logic       fetch_ready;
 
-  assign pipeline_empty = !read_valid && !ram_valid && !raw_valid && !syndrome_valid && !prefetch_valid;
-  assign fetch_ready    = !read_valid && !ram_valid && !scrub_busy && !sweeping && !rst_core && !flush;
+  // Fetches wait for an injected commit to reach RAM, because an OPEN of its
+  // symbol may already be free to read it.
+  assign pipeline_empty = !read_valid && !ram_valid && !prefetch_valid;
+  assign fetch_ready    = !read_valid && !ram_valid && !scrub_busy && !sweeping && !rst_core && !flush
+                          && !inject_busy;
 
   assign scrub_start = fetch_ready && scrub_due && pipeline_empty && !(|queue_used) && !op_valid
-                       && !row_open && !update_valid && !scrub_dbe_valid;
+                       && !row_open && !update_valid && !row_checking && !fixing && !pending_valid;
   assign fetch_start = scrub_start || (fetch_ready && fetch_found && queue_ahead[fetch_slot] == '0);
 
+  // A scrub's double-bit report stays pending for its symbol until the first
+  // OPEN of it pushed after the merge took the report, which is the merge's
+  // scrub-clear unit. Every OPEN of that symbol up to then reports the error.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       scrub_timer     <= '0;
@@ -528,9 +712,11 @@ module book_side
       scrub_busy      <= 1'b0;
       scrub_loaded    <= 1'b0;
       scrub_sym       <= '0;
-      scrub_dbe_found <= 1'b0;
       scrub_dbe_valid <= 1'b0;
       scrub_dbe_sym   <= '0;
+      pending_valid   <= 1'b0;
+      pending_taken   <= 1'b0;
+      pending_sym     <= '0;
     end else begin
       scrub_timer <= scrub_timer + 6'd1;
       if (scrub_timer == 6'(SCRUB_PERIOD - 1))
@@ -540,58 +726,36 @@ module book_side
         scrub_due  <= 1'b0;
         scrub_busy <= 1'b1;
       end
-      if (scrub_load) begin
-        scrub_loaded    <= 1'b1;
-        scrub_dbe_found <= prefetch_dbe;
-      end
+      if (scrub_load)
+        scrub_loaded <= 1'b1;
       if (scrub_write) begin
         scrub_busy   <= 1'b0;
         scrub_loaded <= 1'b0;
         scrub_sym    <= scrub_sym + 1'b1;
-        if (scrub_dbe_found) begin
+        if (row_dbe) begin
           scrub_dbe_valid <= 1'b1;
           scrub_dbe_sym   <= scrub_sym;
+          pending_valid   <= 1'b1;
+          pending_taken   <= 1'b0;
+          pending_sym     <= scrub_sym;
         end
-      end else if (scrub_dbe_ready) begin
+      end else if (scrub_dbe_valid && scrub_dbe_ready) begin
         scrub_dbe_valid <= 1'b0;
+        pending_taken   <= 1'b1;
       end
+
+      if ((open_forward || open_load) && head_unit)
+        pending_valid <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // WRITE STAGE
   // ---------------------------------------------------------------------------
+  // The row stays zero while the reset sweep runs, so the sweep writes the
+  // encoded row like any other write.
 
-  logic [ROW_W-1:0]      encoded_row;
-  logic [SYM_W-1:0]      sweep_addr;
-
-  for (genvar w = 0; w < ROW_WORDS; w++) begin : g_encode
-    logic [63:0] plain;
-    logic [7:0]  check;
-    logic        inject_here;
-
-    if (w == FLOOR_WORD) begin : g_floor
-      assign plain = {floor_price, 31'd0, floor_set};
-    end else begin : g_level
-      assign plain = {row_price[w], row_qty[w]};
-    end
-
-    // verilator lint_off PINCONNECTEMPTY
-    // The write side needs only the check bits, the decoder half is unused.
-    secded72 u_encode (
-      .data         (plain),
-      .check        (check),
-      .read_data    (64'd0),
-      .syndrome     (8'd0),
-      .corrected    (),
-      .single_error (),
-      .double_error ()
-    );
-    // verilator lint_on PINCONNECTEMPTY
-
-    assign inject_here = inject_armed && inject_word == 5'(w);
-    assign encoded_row[w*WORD_W +: WORD_W] = {check, plain} ^ (inject_here ? inject_mask : '0);
-  end
+  logic [SYM_W-1:0] sweep_addr;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -604,17 +768,12 @@ module book_side
         sweeping <= 1'b0;
       if (sweeping)
         sweep_addr <= sweep_addr + 1'b1;
-      write_valid   <= sweeping || commit_now || scrub_write;
-      write_monitor <= commit_now;
+      write_valid   <= sweeping || commit_write || scrub_write || inject_writing;
+      write_monitor <= commit_write || inject_writing;
     end
 
-    if (sweeping) begin
-      write_addr <= sweep_addr;
-      write_data <= '0;
-    end else if (commit_now || scrub_write) begin
-      write_addr <= commit_now ? row_sym : scrub_sym;
-      write_data <= encoded_row;
-    end
+    write_addr <= sweeping ? sweep_addr : scrub_write ? scrub_sym : row_sym;
+    write_data <= encoded_row;
   end
 
   assign mon_wr_en    = write_valid && write_monitor;
@@ -644,7 +803,7 @@ module book_side
     if (commit_now) begin
       res_sym       <= row_sym;
       for (int level = 0; level < PUB_LEVELS; level++)
-        res_levels[level*64 +: 64] <= {row_price[level], row_qty[level]};
+        res_levels[level*64 +: 64] <= row_word[level];
       res_count     <= used_count;
       res_truncated <= floor_set;
       res_short     <= floor_set && !row_used[PUB_LEVELS-1];
@@ -659,25 +818,14 @@ module book_side
 
   logic [31:0] counter [8];
   logic [7:0]  counter_step;
-  logic [4:0]  single_count;
-  logic [4:0]  double_count;
 
-  always_comb begin
-    single_count = '0;
-    double_count = '0;
-    for (int w = 0; w < ROW_WORDS; w++) begin
-      single_count += 5'(prefetch_single[w]);
-      double_count += 5'(prefetch_double[w]);
-    end
-  end
-
-  assign counter_step[COUNT_SETS]          = start_update && head_code == OP_SET;
-  assign counter_step[COUNT_DELETES]       = start_update && head_code == OP_DELETE;
-  assign counter_step[COUNT_DELETE_ABSENT] = update_valid && !update_set && !any_equal;
+  assign counter_step[COUNT_SETS]          = update_live && update_set;
+  assign counter_step[COUNT_DELETES]       = update_live && !update_set;
+  assign counter_step[COUNT_DELETE_ABSENT] = update_live && !update_set && !any_equal;
   assign counter_step[COUNT_DROPPED]       = dropping;
-  assign counter_step[COUNT_REFUSED]       = update_valid && update_set && !any_equal && update_refused;
-  assign counter_step[COUNT_CORRECTED]     = load_row && single_count != '0;
-  assign counter_step[COUNT_DOUBLE_ERRORS] = load_row && double_count != '0;
+  assign counter_step[COUNT_REFUSED]       = update_live && update_set && !any_equal && update_refused;
+  assign counter_step[COUNT_CORRECTED]     = fixing && fix_single;
+  assign counter_step[COUNT_DOUBLE_ERRORS] = fixing && fix_double;
   assign counter_step[COUNT_SCRUBS]        = scrub_write;
 
   always_ff @(posedge clk_core) begin
@@ -685,8 +833,7 @@ module book_side
       if (rst_core)
         counter[index] <= '0;
       else if (counter_step[index])
-        counter[index] <= counter[index] + (index == COUNT_CORRECTED     ? 32'(single_count) :
-                                            index == COUNT_DOUBLE_ERRORS ? 32'(double_count) : 32'd1);
+        counter[index] <= counter[index] + 32'd1;
     end
   end
 
@@ -703,7 +850,7 @@ module book_side
       inject_word  <= '0;
       inject_mask  <= '0;
     end else begin
-      if (inject_armed && (commit_now || scrub_write))
+      if (inject_armed && commit_now)
         inject_armed <= 1'b0;
       if (rg_hit && rg_write && !rst_core) begin
         case (rg_offset)
