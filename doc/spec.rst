@@ -357,6 +357,8 @@ Each step is an allocation for its unit. Core cycles are 13.33 ns at 75 MHz, rec
 
 The worst message therefore takes 1,752 ns, which leaves 248 ns (about 18 core cycles) against the 2 us target. Most of it is the 82 cycles from OPEN to the last SET, and a unit that overruns its allocation must take the cycles from that margin. A scrub of another symbol does not delay the OPEN. The book-side timing used here is the one that the book-side model checks (Model checking).
 
+The steps are allocations. The RTL spends them differently: the lane takes about 29 core cycles from a frame's end to its head symbol (3 allocated) and the merge 9 cycles from the head to its first SET, while the scrub wait and the publisher take less than allocated. The top-level testbench measures the whole path at the pins. The worst message (case ``symbol_last_worst``) took 1,814 ns and the 35-level dense update (case ``dense_update``) 1,710 ns, both within the target.
+
 Idle publish port
 ~~~~~~~~~~~~~~~~~
 

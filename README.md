@@ -44,8 +44,41 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-STATUS
+Figures below come from commit 57d5174 unless a line names another run.
+
+| Item | State | Figure | Where from |
+|---|---|---|---|
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side, four lanes with eight converters | RTL |
+| Top-level testbench against the model | all 27 cases pass | commits, publications, merged counts, counters and latency compared | `make top` |
+| Latency, worst 256-byte message (symbol last, dense levels) | met | 1,814 ns against 2,000 ns | case `symbol_last_worst` |
+| Latency, 35-level dense update | met | 1,710 ns | case `dense_update` |
+| Book side rates | met | 1.91 cycles per SET in a row, 3.99 cycles per single-level message | `tests/unit/book_side` |
+| Unit testbenches | all pass | arbiter, book side, feed, lane, merge, publisher | `make unit` |
+| Reference model tests | pass | 190 tests | `make model-tests` |
+| Murphi models | pass | arbitration 1.9 M states, book side 1.5 M states | `make model` |
+| Planted faults | all caught | 5 live rows of `tests/mutants/table.txt` | `make mutants` |
+| Synthesis and packing | fits | 68,081 logic cells (81.4 %), 40,238 FF, 166 of 208 EBR, 55 I/O | `make synth pack` |
+| Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins` |
+| Place and route, four seeds | PNR_STATE | PNR_FIGURE | PNR_WHERE |
+| Units out of context | see `runs/` | PNR_OOC | `make ooc` |
+| CI time | above the 20-minute aim | about 35 minutes, 20 of them synthesis | `.ci/run` |
 
 ## Known issues
 
-KNOWN
+Each item is open and stays listed until a run shows it closed.
+
+- The logic estimate is above the customer's figure of about 49,400 LUTs: the card packs to 68,081 logic cells. The specification records the arithmetic (book sides and lanes account for the difference).
+- Several units are above their plan budgets: the arbiter (about 4,400 LUTs against 2,800, mostly the snapshot requester's 512-bit map), the merge (about 4,400 against 3,000) and each lane (about 6,400 against 6,500 with converters, at its limit).
+- `frame_fifo` reaches 166.8 MHz on its transmit side out of context against the 167 MHz aim (125 MHz clock), because Yosys does not infer the block RAM's output register; at 125 MHz there are about 2 ns of slack.
+- The publisher closes out of context at 102 MHz, a 2 % margin over the 100 MHz aim.
+- The lane takes about 29 core cycles from a frame's end to its head symbol, against 3 in the specification's latency table, and the merge 9 cycles to its first SET against 5. The measured worst latency (1,814 ns) still meets 2 us, but the table is an allocation, not a measurement.
+- The netlist smoke test (`flow/netlist_smoke.sh`) fails against the model (22 passed, 16 failed on `basic_traffic`): the synthesized netlist accepted no frame. The cause is not found; the Yosys simulation models of the dual-clock memories and the flop initial values of the clock monitors are the suspects.
+- Icarus cannot compile the RTL (keyed struct patterns in the lane, `inside` in the merge, a part-select of a function result in `reg_hub.sv`, a packed array parameter in `secded72.sv`), so the four-state run uses the Yosys-elaborated design. It passes when the receive clocks start after the control clock, and shows unknown receive resets when they start together, because the clock monitor's receive side samples its gate before the control domain is reset.
+- `flow/cdc_report.py` has been run on out-of-context units only, not yet on a routed `fh_top`.
+- A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols. A requeued symbol loses its event flags (snapshot, rejected, corrected).
+- Two key-table entries with the same name give the OR of their roles, and a second key-table write during the 16 cycles of the first is lost; SPI rates make the second impossible.
+- The "access in the first cycle after a reset" is checked at that exact cycle in the unit testbenches; at top level it is the first SPI transaction after the release, about 23 us later.
+- MDIO has no test.
+- The Murphi counterexamples of the book side (an X, Y, X sequence inside the write latency, a scrub right after a commit, two messages between a scrub's double-bit report and the clear, a delete of the best of two levels) are covered by the random book side testbench but not yet as directed cases.
+- Planted faults are drawn only from units with fast unit testbenches (arbiter, publisher, merge, lane, feed) and from the constraints.
+- CI takes about 35 minutes against the 20-minute aim, because whole-design synthesis takes about 20 minutes.
