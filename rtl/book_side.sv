@@ -80,6 +80,9 @@ module book_side
   logic                   pending_valid;
   logic                   commit_now;
   logic                   scrub_loaded;
+  logic                   row_checking;    // first cycle after a load
+  logic                   fixing;
+  logic                   fix_ending;      // cycle after the last fix step
   logic                   pending_taken;
   logic [SYM_W-1:0]       pending_sym;
 
@@ -111,13 +114,13 @@ module book_side
   logic [QUEUE_DEPTH-1:0] used_next;
   logic [QUEUE_DEPTH-1:0] forward_next;
   logic [QUEUE_DEPTH-1:0] unit_next;
-  logic [2:0]             head_next;
+  logic [2:0]             head_after;
   logic                   push_forward;
   logic                   push_unit;
 
   assign push_forward = (op_code == OP_OPEN) && last_open_valid && (op_sym == last_open_sym);
   assign push_unit    = (op_code == OP_OPEN) && pending_valid && pending_taken && (op_sym == pending_sym);
-  assign head_next    = pop ? queue_head + 3'd1 : queue_head;
+  assign head_after   = queue_head + 3'd1;
 
   always_comb begin
     used_next    = queue_used;
@@ -153,7 +156,8 @@ module book_side
       queue_used    <= used_next;
       queue_forward <= forward_next;
       queue_unit    <= unit_next;
-      queue_head    <= head_next;
+      if (pop)
+        queue_head <= head_after;
 
       if (pop)
         for (int slot = 0; slot < QUEUE_DEPTH; slot++)
@@ -183,7 +187,8 @@ module book_side
     end
   end
 
-  // Head of the queue, registered to keep the row selects short
+  // Head of the queue, registered to keep the row selects short. Both
+  // candidates are formed from registered state and pop only picks one.
   logic                   head_valid;
   logic [2:0]             head_code;
   logic [SYM_W-1:0]       head_sym;
@@ -191,22 +196,31 @@ module book_side
   logic                   head_unit;
   logic [PRICE_W-1:0]     head_price;
   logic [QTY_W-1:0]       head_qty;
-  logic                   head_from_push;
-  logic [2:0]             next_code;
+  logic                   push_here;
+  logic                   push_after;
 
-  assign head_from_push = push && queue_tail == head_next;
-  assign next_code      = head_from_push ? op_code : queue_code[head_next];
+  assign push_here  = push && queue_tail == queue_head;
+  assign push_after = push && queue_tail == head_after;
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       head_valid <= 1'b0;
+    else if (pop)
+      head_valid <= queue_used[head_after] || push_after;
     else
-      head_valid <= used_next[head_next];
+      head_valid <= queue_used[queue_head] || push_here;
 
-    head_forward <= forward_next[head_next];
-    head_unit    <= unit_next[head_next];
-    head_code    <= next_code;
-    head_sym     <= head_from_push ? op_sym  : queue_sym[head_next];
+    if (pop) begin
+      head_forward <= push_after ? push_forward : queue_forward[head_after];
+      head_unit    <= push_after ? push_unit    : queue_unit[head_after];
+      head_code    <= push_after ? op_code      : queue_code[head_after];
+      head_sym     <= push_after ? op_sym       : queue_sym[head_after];
+    end else begin
+      head_forward <= push_here ? push_forward : queue_forward[queue_head] && !flush;
+      head_unit    <= push_here ? push_unit    : queue_unit[queue_head];
+      head_code    <= push_here ? op_code      : queue_code[queue_head];
+      head_sym     <= push_here ? op_sym       : queue_sym[queue_head];
+    end
   end
 
   assign {head_price, head_qty} = queue_value[queue_head];
@@ -272,10 +286,16 @@ module book_side
       ram_row <= book_ram[read_addr];
   end
 
-  // An OPEN is staged when it becomes the head in the next cycle, so that no
-  // row operation runs between the staging and its load.
-  assign stage_open  = used_next[head_next] && next_code == OP_OPEN && !forward_next[head_next]
-                       && !scrub_busy && !inject_busy && !(commit_now && inject_armed);
+  // An OPEN is staged while it is the head, or while only a COMMIT or an
+  // ABORT stands before it, so that no row operation runs between the
+  // staging and its load.
+  logic head_closes;
+
+  assign head_closes = (head_code == OP_COMMIT && !inject_armed) || head_code == OP_ABORT;
+  assign stage_open  = head_valid && !scrub_busy && !inject_busy && !row_checking && !fixing && !fix_ending
+                       && ((head_code == OP_OPEN && !head_forward)
+                           || (head_closes && queue_used[head_after] && queue_code[head_after] == OP_OPEN
+                               && !queue_forward[head_after]));
   assign stage_scrub = scrub_busy && !scrub_loaded;
   assign stage       = ram_valid && !prefetch_valid && !prefetch_clear && (stage_open || stage_scrub);
 
@@ -342,9 +362,7 @@ module book_side
   logic [SYM_W-1:0]   forward_sym;
 
   // Error check and rotation state
-  logic               row_checking;    // first cycle after a load
   logic               row_suspect;
-  logic               fixing;
   logic               inject_rotating;
   logic               inject_writing;
   logic               rotating;
@@ -352,6 +370,8 @@ module book_side
   logic               last_step;
   logic               fix_single;
   logic               fix_double;
+  logic               fix_single_seen;
+  logic               fix_double_found;
   logic               fix_double_seen;
   logic               fix_clear;
   logic [63:0]        tail_word;
@@ -368,6 +388,7 @@ module book_side
   logic start_update;
   logic clear_row;
   logic commit_write;
+  logic inject_now;
   logic abort_now;
   logic scrub_load;
   logic scrub_write;
@@ -375,7 +396,7 @@ module book_side
 
   // A SET or DELETE may start in the check cycle, but it is popped only once
   // the row proves clean, so a row that needs fixing replays it afterwards.
-  assign exec_enable   = head_valid && !update_valid && !scrub_busy && !sweeping && !fixing
+  assign exec_enable   = head_valid && !update_valid && !scrub_busy && !sweeping && !fixing && !fix_ending
                          && !inject_busy && !rst_core;
   assign exec_row      = exec_enable && !row_checking;
   assign forward_match = forward_valid && forward_sym == head_sym;
@@ -385,7 +406,7 @@ module book_side
   assign start_update  = exec_enable && (head_code == OP_SET || head_code == OP_DELETE);
   assign clear_row     = exec_row && head_code == OP_CLEAR;
   assign commit_now    = exec_row && head_code == OP_COMMIT && !res_valid;
-  assign commit_write  = commit_now && !inject_armed;
+  assign commit_write  = commit_now && !inject_now;
   assign abort_now     = exec_row && head_code == OP_ABORT;
   assign update_live   = update_valid && !fixing;
   assign update_pop    = update_live && update_deferred;
@@ -393,7 +414,7 @@ module book_side
                          || clear_row || commit_now || abort_now;
 
   assign scrub_load    = scrub_busy && !scrub_loaded && prefetch_valid;
-  assign scrub_write   = scrub_busy && scrub_loaded && !row_checking && !fixing;
+  assign scrub_write   = scrub_busy && scrub_loaded && !row_checking && !fixing && !fix_ending;
   assign load_row      = open_load || scrub_load;
 
   // Compare stage
@@ -537,13 +558,13 @@ module book_side
         row_corrected <= 1'b0;
         row_dbe       <= 1'b0;
       end
-      if (fixing && fix_single)
+      if (fix_single_seen)
         row_corrected <= 1'b1;
-      if (fixing && fix_double)
+      if (fix_double_found)
         row_dbe <= 1'b1;
       if (commit_now) begin
         row_open      <= 1'b0;
-        forward_valid <= !inject_armed;
+        forward_valid <= !inject_now;
         forward_sym   <= row_sym;
       end
       if (abort_now) begin
@@ -632,7 +653,11 @@ module book_side
 
   assign rotating  = fixing || inject_rotating;
   assign last_step = rotate_step == 5'(LAST_STEP);
-  assign fix_clear = fixing && last_step && (fix_double_seen || fix_double);
+  assign fix_clear = fix_ending && (fix_double_seen || fix_double_found);
+
+  // An injection armed after the next row was staged waits for a later
+  // commit, because its rotation would OR the staged row into the working row.
+  assign inject_now = inject_armed && !prefetch_valid;
   assign tail_word = fixing ? corrected_word
                             : row_word[0] ^ ((rotate_step == inject_active_word) ? inject_active_mask[63:0] : '0);
 
@@ -642,17 +667,25 @@ module book_side
     assign encoded_row[w*WORD_W +: WORD_W] = {check_out, plain_word[w]};
   end
 
+  // The decoder flags are registered and act one cycle late, which keeps the
+  // decoder off the row clear and the counters.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      row_checking    <= 1'b0;
-      fixing          <= 1'b0;
-      fix_double_seen <= 1'b0;
+      row_checking     <= 1'b0;
+      fixing           <= 1'b0;
+      fix_ending       <= 1'b0;
+      fix_single_seen  <= 1'b0;
+      fix_double_found <= 1'b0;
+      fix_double_seen  <= 1'b0;
       inject_rotating <= 1'b0;
       inject_writing  <= 1'b0;
       rotate_step     <= '0;
     end else begin
-      row_checking   <= load_row;
-      inject_writing <= 1'b0;
+      row_checking     <= load_row;
+      inject_writing   <= 1'b0;
+      fix_ending       <= fixing && last_step;
+      fix_single_seen  <= fixing && fix_single;
+      fix_double_found <= fixing && fix_double;
 
       if (rotating)
         rotate_step <= last_step ? 5'd0 : rotate_step + 5'd1;
@@ -660,14 +693,14 @@ module book_side
       if (row_checking && row_suspect) begin
         fixing          <= 1'b1;
         fix_double_seen <= 1'b0;
-      end else if (fixing) begin
-        if (fix_double)
+      end else begin
+        if (fix_double_found)
           fix_double_seen <= 1'b1;
-        if (last_step)
+        if (fixing && last_step)
           fixing <= 1'b0;
       end
 
-      if (commit_now && inject_armed) begin
+      if (commit_now && inject_now) begin
         inject_rotating <= 1'b1;
       end else if (inject_rotating && last_step) begin
         inject_rotating <= 1'b0;
@@ -675,7 +708,7 @@ module book_side
       end
     end
 
-    if (commit_now && inject_armed) begin
+    if (commit_now && inject_now) begin
       inject_active_word <= inject_word;
       inject_active_mask <= inject_mask;
     end
@@ -699,7 +732,7 @@ module book_side
                           && !inject_busy;
 
   assign scrub_start = fetch_ready && scrub_due && pipeline_empty && !(|queue_used) && !op_valid
-                       && !row_open && !update_valid && !row_checking && !fixing && !pending_valid;
+                       && !row_open && !update_valid && !row_checking && !fixing && !fix_ending && !pending_valid;
   assign fetch_start = scrub_start || (fetch_ready && fetch_found && queue_ahead[fetch_slot] == '0);
 
   // A scrub's double-bit report stays pending for its symbol until the first
@@ -824,8 +857,8 @@ module book_side
   assign counter_step[COUNT_DELETE_ABSENT] = update_live && !update_set && !any_equal;
   assign counter_step[COUNT_DROPPED]       = dropping;
   assign counter_step[COUNT_REFUSED]       = update_live && update_set && !any_equal && update_refused;
-  assign counter_step[COUNT_CORRECTED]     = fixing && fix_single;
-  assign counter_step[COUNT_DOUBLE_ERRORS] = fixing && fix_double;
+  assign counter_step[COUNT_CORRECTED]     = fix_single_seen;
+  assign counter_step[COUNT_DOUBLE_ERRORS] = fix_double_found;
   assign counter_step[COUNT_SCRUBS]        = scrub_write;
 
   always_ff @(posedge clk_core) begin
@@ -850,7 +883,7 @@ module book_side
       inject_word  <= '0;
       inject_mask  <= '0;
     end else begin
-      if (inject_armed && commit_now)
+      if (inject_now && commit_now)
         inject_armed <= 1'b0;
       if (rg_hit && rg_write && !rst_core) begin
         case (rg_offset)
