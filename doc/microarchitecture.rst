@@ -170,7 +170,7 @@ Book side operations (merge to each side)
    * - ``OP_ABORT``
      - drop the working row; book RAM keeps the row it had
 
-SET, DELETE, CLEAR, COMMIT and ABORT come only between an OPEN and its COMMIT or ABORT, and carry the OPEN's symbol. The side accepts a SET or DELETE every two cycles within a row. OPEN of a symbol other than the one last committed must not stall the stream by more than two cycles, so that single-level messages on different symbols run at one level every four cycles. Scrubs run only while no row is open.
+SET, DELETE, CLEAR, COMMIT and ABORT come only between an OPEN and its COMMIT or ABORT, and carry the OPEN's symbol. OPEN checks the syndromes of all 25 words in parallel. When any is non-zero the side holds ``op_ready`` low for about 27 cycles and rotates the row once through a single shared corrector, which fixes a single-bit error and clears the row on a double-bit error. Errors are rare, so the stall costs nothing in normal traffic and saves the 25 inline correctors. The side accepts a SET or DELETE every two cycles within a row. OPEN of a symbol other than the one last committed must not stall the stream by more than two cycles, so that single-level messages on different symbols run at one level every four cycles. Scrubs run only while no row is open.
 
 Side result (each side to publisher), valid and ready, one per COMMIT:
 
