@@ -201,7 +201,7 @@ Every side also has monitor outputs for the testbench, left unconnected in the t
 Book row and ECC
 ----------------
 
-Level i of a side is one 72-bit word ``{check[7:0], price[31:0], qty[31:0]}`` stored in EBR pair 2i and 2i+1 (512 x 36 each), addressed by symbol. Word 24 is the floor word: ``qty`` is 1 when the floor is set and ``price`` is the best price dropped since the last CLEAR. A quantity of zero marks an empty level, and an all-zero word is a valid code word, so a cleared row needs no encoding. Each side therefore uses 50 EBRs.
+Level i of a side is one 72-bit word ``{check[7:0], price[31:0], qty[31:0]}`` stored in EBR pair 2i and 2i+1 (512 x 36 each), addressed by symbol. Word 24 is the floor word: ``qty`` is 1 when the floor is set and ``price`` is the best price dropped since the last CLEAR. A quantity of zero marks an empty level, and an all-zero word is a valid code word, so a cleared row needs no encoding. Each side therefore uses 50 EBRs. The check bits follow a Hsiao (72,64) code: data bits 0 to 55 take the 56 weight-3 columns of the 8-bit check space in increasing order, and data bits 56 to 63 take ``8'h1F`` rotated left by 0 to 7, so every check row has 27 ones. The monitor outputs show a word as written, including an injected error.
 
 Publisher tokens (merge to publisher)
 -------------------------------------

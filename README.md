@@ -44,7 +44,7 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Figures below come from commit 57d5174 unless a line names another run.
+Figures below come from commit 57d5174 (place and route, synthesis, out-of-context runs) and from the CI run of commit 24d5dbf (tests), unless a line names another run. HEAD differs from 57d5174 in the book side's control paths, which were not yet placed and routed at full size.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
@@ -59,8 +59,8 @@ Figures below come from commit 57d5174 unless a line names another run.
 | Planted faults | all caught | 5 live rows of `tests/mutants/table.txt` | `make mutants` |
 | Synthesis and packing | fits | 68,081 logic cells (81.4 %), 40,238 FF, 166 of 208 EBR, 55 I/O | `make synth pack` |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins` |
-| Place and route, four seeds | PNR_STATE | PNR_FIGURE | PNR_WHERE |
-| Units out of context | see `runs/` | PNR_OOC | `make ooc` |
+| Place and route, four seeds | fits, timing missed | placement legal on all seeds; estimated after placement `clk_core` 28.5 to 33.3 MHz (75), `clk_tx` 42.8 to 63.4 MHz (125), receive clocks 62 to 105 MHz (125) | `runs/pnr-57d5174` |
+| Units out of context | book side missed, `frame_fifo` 0.2 MHz short, the rest met | arbiter 103.4, lane 108.6, merge 107.4, publisher 102.2, book side 49.3 (62.6 estimated at 24d5dbf) MHz against 100; 125 MHz units 167 to 258 against 167, `frame_fifo` 166.8 | `runs/ooc-57d5174` |
 | CI time | above the 20-minute aim | about 35 minutes, 20 of them synthesis | `.ci/run` |
 
 ## Known issues
