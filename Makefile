@@ -13,7 +13,7 @@ CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE   := --85k --package CABGA554 --speed 7
 CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/stim.txt)))
 
-.PHONY: test lint resets model-tests unit top synth pack pins mutants pnr seeds release model ooc clean
+.PHONY: test lint resets model-tests unit top synth pack pins mutants pnr seeds crossings picture four-state netlist-smoke release model ooc clean
 
 # CI
 test: lint resets model-tests unit top synth pack pins mutants
@@ -77,7 +77,19 @@ ooc:
 model:
 	$(MAKE) -C model
 
-release: test seeds ooc model
+crossings: $(BUILD)/pnr/seed$(SEED)/report.json
+	$(PYTHON) flow/cdc_report.py $< --top fh_top
+
+picture: $(BUILD)/pnr/seed$(SEED)/placed.svg
+	$(PYTHON) flow/picture.py $< $(BUILD)/pnr/seed$(SEED)/placed.png
+
+four-state:
+	flow/four_state.sh $(BUILD)/four_state elaborated
+
+netlist-smoke:
+	flow/netlist_smoke.sh $(BUILD)/netlist basic_traffic
+
+release: test seeds crossings picture ooc model four-state netlist-smoke
 
 clean:
 	rm -rf $(BUILD)/*
