@@ -37,8 +37,12 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make pnr SEED=1` | full place and route of one seed, with the bitstream |
 | `make seeds` | four seeds side by side and the timing summary |
 | `make ooc` | each unit alone, out of context |
+| `make crossings picture` | clock-crossing bounds and the placement picture of a routed seed |
+| `make four-state netlist-smoke` | the four-state Icarus run and the smoke test on the synthesized netlist |
 | `make model` | the Murphi models (rumur, about two minutes each) |
 | `make release` | all of the above from a clean checkout |
+
+A test that fails today stays in and is listed, with its reason, in `tests/known_misses.txt`; the runners still run it and report it, and fail on any failure that is not listed. The list is empty at present.
 
 CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `make test`. Yosys, nextpnr-ecp5, ecppack and Verilator are expected on the machine image, because Debian's Yosys lacks `read_slang`. The `build/` folder holds every output and is never committed.
 
