@@ -57,7 +57,7 @@ Figures below come from commit 57d5174 (place and route, synthesis, out-of-conte
 | Latency, worst 256-byte message (symbol last, dense levels) | met | 1,814 ns against 2,000 ns | case `symbol_last_worst` |
 | Latency, 35-level dense update | met | 1,710 ns | case `dense_update` |
 | Book side rates | met | 1.91 cycles per SET in a row, 3.99 cycles per single-level message | `tests/unit/book_side` |
-| Unit testbenches | all pass | arbiter, book side, feed, lane, merge, publisher | `make unit` |
+| Unit testbenches | all pass | arbiter, book side, book smoke, feed, lane, merge, publisher | `make unit` |
 | Reference model tests | pass | 190 tests | `make model-tests` |
 | Murphi models | pass | arbitration 1.9 M states, book side 1.5 M states | `make model` |
 | Planted faults | all caught | 5 live rows of `tests/mutants/table.txt` | `make mutants` |
@@ -65,7 +65,7 @@ Figures below come from commit 57d5174 (place and route, synthesis, out-of-conte
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins` |
 | Place and route, four seeds | fits, timing missed | placement legal on all seeds; estimated after placement `clk_core` 28.5 to 33.3 MHz (75), `clk_tx` 42.8 to 63.4 MHz (125), receive clocks 62 to 105 MHz (125) | `runs/pnr-57d5174` |
 | Units out of context | book side missed, `frame_fifo` 0.2 MHz short, the rest met | arbiter 103.4, lane 108.6, merge 107.4, publisher 102.2, book side 49.3 (62.6 estimated at 24d5dbf) MHz against 100; 125 MHz units 167 to 258 against 167, `frame_fifo` 166.8 | `runs/ooc-57d5174` |
-| CI time | above the 20-minute aim | about 35 minutes, 20 of them synthesis | `.ci/run` |
+| CI time | above the 20-minute aim | 1,725 s (29 minutes), about 20 of them synthesis | `.ci/run` on 24d5dbf |
 
 ## Known issues
 
@@ -78,7 +78,7 @@ Each item is open and stays listed until a run shows it closed.
 - `frame_fifo` reaches 166.8 MHz on its transmit side out of context against the 167 MHz aim (125 MHz clock), because Yosys does not infer the block RAM's output register; at 125 MHz there are about 2 ns of slack.
 - The publisher closes out of context at 102 MHz, a 2 % margin over the 100 MHz aim.
 - The lane takes about 29 core cycles from a frame's end to its head symbol, against 3 in the specification's latency table, and the merge 9 cycles to its first SET against 5. The measured worst latency (1,814 ns) still meets 2 us, but the table is an allocation, not a measurement.
-- The netlist smoke test (`flow/netlist_smoke.sh`) fails against the model (22 passed, 16 failed on `basic_traffic`): the synthesized netlist accepted no frame. The cause is not found; the Yosys simulation models of the dual-clock memories and the flop initial values of the clock monitors are the suspects.
+- The netlist smoke test (`flow/netlist_smoke.sh`) fails against the model (22 passed, 16 failed on `basic_traffic`, on a netlist of the tree just before 57d5174): the synthesized netlist accepted no frame. The cause is not found; the Yosys simulation models of the dual-clock memories and the flop initial values of the clock monitors are the suspects.
 - Icarus cannot compile the RTL (keyed struct patterns in the lane, `inside` in the merge, a part-select of a function result in `reg_hub.sv`, a packed array parameter in `secded72.sv`), so the four-state run uses the Yosys-elaborated design. It passes when the receive clocks start after the control clock, and shows unknown receive resets when they start together, because the clock monitor's receive side samples its gate before the control domain is reset.
 - `flow/cdc_report.py` has been run on out-of-context units only, not yet on a routed `fh_top`.
 - A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols. A requeued symbol loses its event flags (snapshot, rejected, corrected).
@@ -87,4 +87,4 @@ Each item is open and stays listed until a run shows it closed.
 - MDIO has no test.
 - The Murphi counterexamples of the book side (an X, Y, X sequence inside the write latency, a scrub right after a commit, two messages between a scrub's double-bit report and the clear, a delete of the best of two levels) are covered by the random book side testbench but not yet as directed cases.
 - Planted faults are drawn only from units with fast unit testbenches (arbiter, publisher, merge, lane, feed) and from the constraints.
-- CI takes about 35 minutes against the 20-minute aim, because whole-design synthesis takes about 20 minutes.
+- CI takes about 29 minutes against the 20-minute aim, because whole-design synthesis takes about 20 minutes.
