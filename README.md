@@ -72,7 +72,7 @@ Figures below come from commit 57d5174 (place and route, synthesis, out-of-conte
 Each item is open and stays listed until a run shows it closed.
 
 - Timing is not met at full size. After placement (`runs/pnr-57d5174`) `clk_core` estimates 28.5 to 33.3 MHz against 75, `clk_tx` 42.8 to 63.4 MHz against 125 and the receive clocks 62 to 105 MHz against 125. The core clock is held by the book side, whose control decodes drive the enables of the 1,800-bit working row and prefetch register (49.3 MHz out of context at 57d5174, 62.6 MHz estimated at 24d5dbf, against 100). The 125 MHz domains meet 167 MHz alone, so their misses come from a placement that spreads every domain over the die: no floorplan constraint is applied yet.
-- Routing at full size did not finish in the session: router1 had about half of its arcs left after 40 minutes, and router2 stalled at about 61,000 overused wires, which shows congestion at 81.4 % of the logic cells. No routed Fmax, hold figure, crossing bound or bitstream of the full card exists yet.
+- Routing at full size did not finish in the session: router1 had about half of its arcs left after 40 minutes, and router2 stalled at about 61,000 overused wires, which shows congestion at 81.4 % of the logic cells. No routed Fmax, hold figure, crossing bound or bitstream of the full card exists yet. The book side alone also routed slowly out of context (3,468 arcs left after 46 minutes), so its wide row selects are congested in themselves.
 - The logic estimate is above the customer's figure of about 49,400 LUTs: the card packs to 68,081 logic cells. The specification records the arithmetic (book sides and lanes account for the difference).
 - Several units are above their plan budgets: the arbiter (about 4,400 LUTs against 2,800, mostly the snapshot requester's 512-bit map), the merge (about 4,400 against 3,000) and each lane (about 6,400 against 6,500 with converters, at its limit).
 - `frame_fifo` reaches 166.8 MHz on its transmit side out of context against the 167 MHz aim (125 MHz clock), because Yosys does not infer the block RAM's output register; at 125 MHz there are about 2 ns of slack.
