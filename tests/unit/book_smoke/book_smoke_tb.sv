@@ -384,7 +384,6 @@ module book_smoke_tb
     end
     expected_count = '{default: 0};
 
-    $display("start");
     // Power-on, then the sweep must hold op_ready low for all 512 rows
     wait_cycles(3);
     por_core = 1'b0;
