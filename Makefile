@@ -14,7 +14,7 @@ DEVICE   := --85k --package CABGA554 --speed 7
 CASES    ?= $(sort $(patsubst tests/cases/%/stim.txt,%,$(wildcard tests/cases/*/stim.txt)))
 
 .PHONY: test lint resets model-tests unit top synth pack pins rx-delay rx-delay-card latency mutants mutants-rtl \
-  mutants-netlist pnr seeds crossings picture four-state netlist-smoke coverage rates release model ooc clean
+  mutants-netlist pnr seeds paths crossings picture four-state netlist-smoke coverage rates release model ooc clean
 
 # CI
 # Synthesis is listed first, so that under make -j it starts at once and the simulations
@@ -116,6 +116,10 @@ seeds: $(BUILD)/synth/fh_top.json
 	for seed in $(SEEDS); do NETLIST=$(BUILD)/synth/fh_top.json flow/pnr.sh $(BUILD)/pnr/seed$$seed $$seed > $(BUILD)/pnr/seed$$seed.out 2>&1 & pids+=($$!); done; \
 	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	$(PYTHON) flow/timing_report.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) || status=1; exit $$status
+
+# Read after placement as well, because nextpnr writes the SDF and the design with --no-route.
+paths:
+	$(PYTHON) flow/worst_paths.py $(BUILD)/pnr/seed$(SEED)
 
 ooc:
 	flow/ooc_all.sh $(BUILD)/ooc

@@ -811,6 +811,81 @@ The figures above come from the side alone. In the side's own placement (static 
 
 On the card we packed 5cccf6b with these regions (``flow/pnr.sh``, seed 1). ``flow/floorplan.py`` constrained the cells given in the tables above, but the static placer was still in its strict legalisation of 77,896 cells after 42 minutes and was stopped. No placement of the card with the slice regions exists yet, so the fill of the regions on the card, the share of the bands that the lanes and merge take and the card's clock figures are not known.
 
+Path report
+-----------
+
+nextpnr reports only the worst path of each pair of clocks. ``flow/worst_paths.py`` lists the 20 worst endpoints of ``clk_core`` and the 5 worst of every other clock, each with its start and end cell and their units (the instance prefixes of ``flow/unit_cells.py``), its delay split into logic, routing and clock skew, the number of logic levels and the slack against the clock's target in ``flow/timing_report.py``. The 3 longest paths of every pair of different clocks are listed apart, without a slack, because nextpnr sets no limit on them. ``make paths SEED=n`` reads ``build/pnr/seedn``. For a unit run out of context, ``--target`` gives the frequency of the run and ``--instance`` the unit's instance path (for example ``core.bid_side.``).
+
+The script takes every delay from nextpnr itself, so no arc is assumed. ``flow/pnr.sh`` and ``flow/ooc.sh`` have nextpnr write three files beside its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Option
+     - Used for
+   * - ``timing.sdf``
+     - ``--sdf``
+     - every net arc, cell arc, clock-to-out and setup time, in the figures of nextpnr's timing analysis (routed delays, or estimates from the placement before routing)
+   * - ``routed.json``
+     - ``--write``
+     - the net names, which give the clock domain of each register and the bus of each flop
+   * - ``report.json``
+     - ``--report``, ``--detailed-timing-report``
+     - nextpnr's critical paths and the arrival time at every endpoint, for the checks below
+
+Arrival times are propagated per launch clock and edge in the way nextpnr propagates them. The largest arrival wins, the clock net delay to the launching flop is added and that to the capturing flop is taken off (both are 0 on a global clock), and a path between the two edges of one clock gets half the period. Between two different clocks both clock net delays are left out. Pad inputs start at time 0 without a clock. Their paths are timed for the checks but not listed, and paths that end at a pad are neither listed nor compared. A clock-to-out arc whose clock pin has no setup check would need its edge taken from ``CLKMUX``, and the script prints how many such arcs there are.
+
+A register bus is listed once, at its worst bit, with the number of its bits. A flop belongs to the bus named by its cell name up to ``_TRELLIS_FF_Q``. Any other endpoint belongs to its cell and pin names without their closing digits, which joins the four LUT RAM cells of one RAM and the address bits of a block RAM. Copies made in generate blocks (``g_slice[3]``, ``g_prefetch[1]``) are separate registers and are listed separately. Every LUT and every half of a carry cell counts as one level.
+
+Checks
+~~~~~~
+
+The script fails on a missing or empty file, a missing report section, an SDF line that it does not parse, a design whose cells differ from those of the SDF, a combinational loop, or any disagreement with nextpnr beyond the tolerance (2 %):
+
+- after routing, for every clock pair in the report, the delay of the worst path, its end cell (or another end at equal delay) and its start cell, and every segment of nextpnr's path against the graph's arc;
+- after routing, every arrival time of the detailed report, within 2 ps and 0.1 %;
+- the Fmax of every clock, from the report after routing and from the log's last Fmax lines after placement.
+
+nextpnr writes no timing into its report when it runs with ``--no-route``, so a placed-only run is checked on Fmax alone. Note also that nextpnr runs no ``--pre-route`` script with ``--no-route``, so such a run is neither legalised nor checked against the floorplan, and its paths are those of the placer's own result.
+
+We ran these on the RTL of 2d2b3ae:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst path, nextpnr / here
+     - Arrivals equal
+   * - ``frame_fifo`` alone, 167 MHz, routed
+     - ``clk_core`` 4.963 / 4.963 ns, ``clk_tx`` 3.910 / 3.910 ns, both crossings equal
+     - 416 of 416
+   * - ``port_buffer`` alone, 167 MHz, routed
+     - ``clk_core`` 5.523 / 5.523 ns, ``clk_rx`` 4.927 / 4.927 ns, both crossings equal
+     - 857 of 857
+   * - ``arbiter`` alone, 100 MHz, routed
+     - 7.914 / 7.914 ns
+     - 3,567 of 3,567
+   * - ``publisher`` alone, 100 MHz, routed
+     - 8.654 / 8.654 ns
+     - 3,647 of 3,647
+   * - book side alone, 100 MHz, static placer, routed
+     - 15.627 / 15.627 ns (63.99 MHz), ``row_checking`` to ``read_address_copy``
+     - 17,933 of 17,933
+   * - the three receive captures on the card's pins, routed
+     - 2.308, 2.308 and 2.173 ns on both sides
+     - 48 of 48
+   * - ``arbiter`` alone, placed only
+     - 112.55 / 112.55 MHz
+     - not reported
+   * - book side alone, static placer, placed only
+     - 46.95 / 46.95 MHz
+     - not reported
+
+Every routed path above has the same end and start cells on both sides and every segment equal. A copy of the ``frame_fifo`` run with one net arc of the worst ``clk_core`` path raised by 0.3 ns in the SDF failed (4.963 against 5.263 ns, 65 endpoint pins differ), and so did copies with the report cut short, without ``detailed_net_timings``, with a misspelt SDF line, with the SDF cut short, without ``routed.json``, and a placed-only copy without Fmax lines in its log.
+
+No full card has been read, because no run of it has written these files yet. Five copies of the routed book side joined into one design of 102,225 cells took 21 s and 1.1 GB.
+
 Open points
 -----------
 

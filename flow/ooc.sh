@@ -12,13 +12,14 @@ yosys -q -l "$out/synth.log" -p "read_slang -v $(yosys-config --datdir)/ecp5/cel
 floorplan=()
 if [[ $top == book_side ]]; then
   floorplan=(--pre-place "$root/flow/floorplan.py" --pre-route "$root/flow/floorplan_legalise.py"
-             --pre-route "$root/flow/floorplan_check.py" --detailed-timing-report)
+             --pre-route "$root/flow/floorplan_check.py")
   export UNIT_MAP="$out/units.txt"
 fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "${PLACER:-heap}" \
   --json "$out/$top.json" --freq "$mhz" --seed "${SEED:-1}" "${floorplan[@]}" \
-  --report "$out/report.json" -l "$out/pnr.log" --timing-allow-fail > "$out/pnr.out" 2>&1 || true
+  --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" --sdf "$out/timing.sdf" \
+  -l "$out/pnr.log" --timing-allow-fail > "$out/pnr.out" 2>&1 || true
 
 grep -E "Max frequency for clock|Info: Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD" "$out/pnr.log" | tail -n 12
 if (( ${#floorplan[@]} )) && ! grep -q "floorplan check: passed" "$out/pnr.out"; then

@@ -12,6 +12,7 @@ flow/stage.sh "$out/pnr.stamp" "$netlist $root/constraints/fh_top.lpf $root/flow
     --json "$netlist" --lpf "$root/constraints/fh_top.lpf" --pre-place "$root/flow/floorplan.py" \
     --pre-route "$root/flow/floorplan_legalise.py" --pre-route "$root/flow/floorplan_check.py" \
     --textcfg "$out/fh_top.config" --report "$out/report.json" --detailed-timing-report \
+    --write "$out/routed.json" --sdf "$out/timing.sdf" \
     --placed-svg "$out/placed.svg" -l "$out/pnr.log" -q > "$out/pnr.out"
 
 ecppack --compress "$out/fh_top.config" "$out/fh_top.bit"
