@@ -36,22 +36,35 @@ def read_info(path):
     return lines
 
 
-def read_exclusions(path):
-    """Lines left out of the figure: FILE FIRST[-LAST] REASON."""
+def read_exclusions(path, root):
+    """Lines left out of the figure: FILE "ANCHOR" COUNT REASON.
+
+    The anchor is text that must appear on exactly one line of the file, or texts joined
+    by " | " on consecutive lines, and the exclusion takes COUNT lines from its first line,
+    so it follows its construct when lines move.
+    """
     out = []
     if path is None:
         return out
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
-            text = text.split('#', 1)[0].strip()
-            if not text:
+            text = text.strip()
+            if not text or text.startswith('#'):
                 continue
-            match = re.fullmatch(r'(\S+)\s+(\d+)(?:-(\d+))?\s+(.+)', text)
+            match = re.fullmatch(r'(\S+)\s+"([^"]+)"\s+(\d+)\s+(.+)', text)
             if not match:
-                raise ReportError('%s:%d: an exclusion needs a file, lines and a reason' % (path, number))
-            first = int(match.group(2))
-            last = int(match.group(3) or first)
-            out.append((match.group(1), first, last, match.group(4), number))
+                raise ReportError('%s:%d: an exclusion needs a file, a quoted anchor, a line count and a reason'
+                                  % (path, number))
+            name, anchor, count = match.group(1), match.group(2), int(match.group(3))
+            with open(os.path.join(root, name)) as source:
+                lines = source.read().split('\n')
+            parts = anchor.split(' | ')
+            found = [index + 1 for index in range(len(lines) - len(parts) + 1)
+                     if all(part in lines[index + step] for step, part in enumerate(parts))]
+            if len(found) != 1:
+                raise ReportError('%s:%d: anchor %r is on %d lines of %s, it must be on one'
+                                  % (path, number, anchor, len(found), name))
+            out.append((name, found[0], found[0] + count - 1, match.group(4), number))
     return out
 
 
@@ -76,7 +89,7 @@ def main(argv=None):
 
     try:
         data = read_info(args.info)
-        exclusions = read_exclusions(args.exclusions)
+        exclusions = read_exclusions(args.exclusions, args.root)
     except (OSError, ReportError) as error:
         print('coverage: %s' % error)
         return 1
