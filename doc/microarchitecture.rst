@@ -69,7 +69,7 @@ The receive side strips the Ethernet, IPv4 and UDP headers and the FCS, and writ
 
 A frame is written only when its headers pass the filter and the buffer has room for ``ceil(n/4) + 2`` words, so a frame that has a start always has an end. A frame aborted by a receive reset or a lost clock ends early with ``data[3]`` set and fewer data words.
 
-Beside the word stream, a small status FIFO holds one entry per end word, the good bit, written no later than the end word becomes readable. The arbiter pops it when it consumes the end word. Its head tells the arbiter whether the head frame has arrived whole and good before the frame is read.
+Beside the word stream, a small status FIFO holds one entry per end word, the good bit, written no later than the end word becomes readable. It has 128 entries in one block RAM and reads through the same two registers as the word FIFO. The arbiter pops it when it consumes the end word. Its head tells the arbiter whether the head frame has arrived whole and good before the frame is read.
 
 Core-side signals per port:
 
@@ -164,6 +164,10 @@ Merge and symbol lookup
 The merge reads the current lane through a two-entry item buffer and a check stage. An item enters the buffer with the range bits of its price and its quantity: bit k is set when the mantissa times 10^k fits in 32 bits, and bit 10 when the mantissa is zero. When the item moves into the check stage, the scaler only selects the bit for the shift (the symbol's scale minus the fraction digits). The check register also takes the item's kind, its side and whether either number is rejected, so the decision that pops the next item starts from flops, as do the two queue-free flags, which are registered from the next credit count.
 
 A free buffer entry is loaded from the lane in every cycle whether or not the item is taken, so the take decision drives only the buffer count, the lane's ready and the flag of a taken END item.
+
+Each scaler multiplies in three stages. The first registers the mantissa and the factor 10^shift, the second forms three 16 by 16 partial products in block multipliers (low half by low half, and the two cross products, of which only the low 16 bits are kept), and the third adds the cross products into the upper half. Only the low 32 bits of the product are formed, because a number whose product does not fit is rejected by its range bit. The two scalers use six MULT18X18D.
+
+The merge counters (``0x0610`` to ``0x0623``) are held in one block RAM. An event reads its counter the cycle after it is counted, the word is registered behind the RAM, and it is written back one higher in the third cycle. This needs two events to be at least three cycles apart, which holds because every state that counts leads to IDLE, SKIP or DRAIN, none of which counts, and from there the next count takes at least two more cycles. An assertion in the RTL checks the spacing in every simulation. A host read takes the read port in a cycle with no event read and no write. The count of applied levels (``0x0624``) can step in every cycle and is kept in flops.
 
 A lookup runs through the slot RAM and then the setting RAM, counted from the cycle t in which the merge requests it and the table is idle:
 
@@ -378,11 +382,12 @@ Register bus
 
 The SPI target in ``ctrl`` turns each host access into a request to the domain that owns the address, through a four-phase handshake with a transaction tag. In the owning domain a request appears as one cycle of ``rg_valid`` with ``rg_write``, ``rg_addr[15:0]`` (word address) and ``rg_wdata[31:0]``, broadcast to all units of that domain. The unit whose window holds the address answers with one cycle of ``rg_ack`` and ``rg_rdata[31:0]`` within 64 cycles, if the register map lists the offset. Units drive ``rg_ack`` and ``rg_rdata`` low otherwise, so the domain ORs them. An address no unit answers, an unlisted offset inside a window included, completes with no such address once the bridge's time-out of 64 cycles runs out. The control registers have no bridge, so the hub answers control offsets above 0x000B with no such address itself.
 
-Three cases answer later than the rest:
+Four cases answer later than the rest:
 
 - In ``core`` every unit takes its own registered copy of the request, placed with the unit, so that its address and write data come from flops beside it rather than from the bridge. A core unit sees the request a cycle after the bridge, so its answer reaches the bridge a cycle later and it has 63 of the bridge's 64 cycles.
 - In ``tx`` every port registers the request beside itself and answers one cycle later. The answers pass one register on each side of the die and meet in a third beside the bridge, four cycles after ``rg_valid``. They are added rather than ORed, because each port answers ``CUT`` with its own count. All three ports take their counts in the same cycle.
 - The key table's read-back copy is held in block RAM, so a key-table access is answered two cycles after the lane registers' copy of ``rg_valid``.
+- A merge counter in block RAM is answered four to six cycles after the merge's copy of ``rg_valid``, because the read waits for a counter update in progress. The levels counter, writes and reads during the clear sweep are answered after one cycle.
 
 .. list-table::
    :header-rows: 1

@@ -193,7 +193,7 @@ Every crossing uses one of these structures:
 - a four-phase request and acknowledge in which the data bus is held stable while the synchronized level that qualifies it is high;
 - a reset synchronizer (next section).
 
-We went through the RTL module by module. The list below is what we found, and it matches the crossing table in ``flow/cdc_report.py`` entry for entry (66 listed crossings once the instances are expanded). The script fails on any crossing of a routed design that is not in its table.
+We went through the RTL module by module. The list below is what we found, and it matches the crossing table in ``flow/cdc_report.py`` entry for entry (64 listed crossings once the instances are expanded). The script fails on any crossing of a routed design that is not in its table.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ We went through the RTL module by module. The list below is what we found, and i
      - ``port_buffer``, ``gray_fifo`` (``u_wr_to_rd``, ``u_rd_to_wr``)
    * - port buffer frame status, two ports
      - ``rx_a`` or ``rx_b``, ``core``
-     - Gray pointers both ways, LUT RAM read behind the pointer
+     - Gray pointers both ways, one EBR of 512 x 18 or less
      - ``port_buffer`` (``u_status``)
    * - publish and request frame FIFOs, three
      - ``core``, ``tx``

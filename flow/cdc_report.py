@@ -43,7 +43,6 @@ MODULES = {
     "port_buffer": [
         ("u_words", "gray_fifo"),
         ("u_status", "gray_fifo"),
-        ("status LUT RAM read", "lutram", r"u_status\.g_distributed\.", None),
     ],
     "feed_port": [
         ("u_buffer", "port_buffer"),

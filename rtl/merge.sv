@@ -118,18 +118,31 @@ module merge
   // RANGE BITS
   // Bit k is set when m x 10^k stays within 32 bits, that is m <= floor((2^32-1) / 10^k),
   // so no product is ever formed wider than 32 bits. Bit 10 marks a zero mantissa.
+  // Each limit is compared over its own width only, behind a chained test that the bits
+  // above that width are zero, which keeps every carry chain short.
   function automatic logic [10:0] range_bits(input logic [31:0] m);
+    logic [9:1] narrow;
+    narrow[1] = m[31:29] == '0;
+    narrow[2] = narrow[1] && m[28:26] == '0;
+    narrow[3] = narrow[2] && m[25:23] == '0;
+    narrow[4] = narrow[3] && m[22:19] == '0;
+    narrow[5] = narrow[4] && m[18:16] == '0;
+    narrow[6] = narrow[5] && m[15:13] == '0;
+    narrow[7] = narrow[6] && m[12:9] == '0;
+    narrow[8] = narrow[7] && m[8:6] == '0;
+    narrow[9] = narrow[8] && m[5:3] == '0;
+
     range_bits[0]  = 1'b1;
-    range_bits[1]  = m <= 32'd429496729;
-    range_bits[2]  = m <= 32'd42949672;
-    range_bits[3]  = m <= 32'd4294967;
-    range_bits[4]  = m <= 32'd429496;
-    range_bits[5]  = m <= 32'd42949;
-    range_bits[6]  = m <= 32'd4294;
-    range_bits[7]  = m <= 32'd429;
-    range_bits[8]  = m <= 32'd42;
-    range_bits[9]  = m <= 32'd4;
-    range_bits[10] = m == 32'd0;
+    range_bits[1]  = narrow[1] && m[28:0] <= 29'd429496729;
+    range_bits[2]  = narrow[2] && m[25:0] <= 26'd42949672;
+    range_bits[3]  = narrow[3] && m[22:0] <= 23'd4294967;
+    range_bits[4]  = narrow[4] && m[18:0] <= 19'd429496;
+    range_bits[5]  = narrow[5] && m[15:0] <= 16'd42949;
+    range_bits[6]  = narrow[6] && m[12:0] <= 13'd4294;
+    range_bits[7]  = narrow[7] && m[8:0] <= 9'd429;
+    range_bits[8]  = narrow[8] && m[5:0] <= 6'd42;
+    range_bits[9]  = narrow[9] && m[2:0] <= 3'd4;
+    range_bits[10] = narrow[9] && m[2:0] == 3'd0;
   endfunction
 
   // ITEM BUFFER
@@ -747,18 +760,36 @@ module merge
   end
 
   // MERGE COUNTERS
+  // The counters are held in one block RAM. An event reads its counter the cycle after it
+  // is counted, the word is registered behind the RAM, and it is written back one higher
+  // in the third cycle, so two events must be at least three cycles apart. A counting
+  // state always leads to IDLE, SKIP or DRAIN, none of which counts, and every path from
+  // there to the next count takes two more cycles. The assertion below checks the spacing.
   // A core reset clears the counter RAM by a sweep, and no unit starts until it ends.
-  logic [31:0] counter_ram [32];
+  (* ram_style = "block", no_rw_check *) logic [31:0] counter_ram [32];
   logic [4:0]  clear_index;
   logic        event_valid;
   logic [4:0]  event_offset;
+  logic        fetched;                   // counter word out of the RAM
+  logic        increment;                 // counter word registered, written back now
+  logic [4:0]  fetched_offset;
+  logic [4:0]  increment_offset;
+  logic [4:0]  read_offset;
+  logic [31:0] ram_q;
+  logic [31:0] counter_q;
   logic [31:0] levels_applied;
+  logic        host_pending;
+  logic [4:0]  host_offset;
+  logic        host_read;
+  logic        host_fetched;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       counters_clearing <= 1'b1;
       clear_index       <= '0;
       event_valid       <= 1'b0;
+      fetched           <= 1'b0;
+      increment         <= 1'b0;
       levels_applied    <= '0;
     end else begin
       if (counters_clearing) begin
@@ -767,37 +798,74 @@ module merge
       end
       event_valid  <= count_event;
       event_offset <= count_offset;
+      fetched      <= event_valid;
+      increment    <= fetched;
       if (count_level) levels_applied <= levels_applied + 1'b1;
     end
+    fetched_offset   <= event_offset;
+    increment_offset <= fetched_offset;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (!(count_event && (event_valid || fetched)))
+      else $fatal(1, "merge: counter events less than three cycles apart");
+`endif
+
+  // A host read takes the read port only when no event reads it and no counter is being
+  // written, which keeps it clear of a write to the word it reads.
+  assign host_read   = host_pending && !event_valid && !increment;
+  assign read_offset = event_valid ? event_offset : host_offset;
+
+  // The RAM output is registered before the adder, because it leaves the block late.
+  // During the sweep the register is held at all ones, so the adder writes the zeros.
   always_ff @(posedge clk_core) begin
-    if (counters_clearing)  counter_ram[clear_index] <= '0;
-    else if (event_valid)   counter_ram[event_offset] <= counter_ram[event_offset] + 1'b1;
+    ram_q <= counter_ram[read_offset];
+    if (rst_core || counters_clearing) counter_q <= '1;
+    else                               counter_q <= ram_q;
   end
 
+  always_ff @(posedge clk_core)
+    if (counters_clearing || increment)
+      counter_ram[counters_clearing ? clear_index : increment_offset] <= counter_q + 1'b1;
+
+  // HOST READS
+  // Writes, reads during the sweep and the levels counter are answered the next cycle,
+  // and a counter in the RAM three cycles after its read is issued.
   logic        counter_ack;
   logic [31:0] counter_rdata;
   logic [7:0]  counter_offset;
   logic        counter_listed;
   logic        counter_hit;
+  logic        host_answer;
 
   assign counter_offset = rg_addr[7:0] - 8'h10;
   assign counter_listed = rg_addr[15:8] == 8'h06 && rg_addr[7:0] >= 8'h10 && counter_offset < 8'(NUM_COUNTERS);
-  assign counter_hit    = rg_valid && !rg_write && counter_listed && !counters_clearing;
+  assign counter_hit    = rg_valid && !rg_write && counter_listed && !counters_clearing
+                          && counter_offset[4:0] != CN_LEVELS_APPLIED;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
+      host_pending  <= 1'b0;
+      host_fetched  <= 1'b0;
+      host_answer   <= 1'b0;
       counter_ack   <= 1'b0;
       counter_rdata <= '0;
     end else begin
-      counter_ack   <= rg_valid && counter_listed;
+      if (counter_hit)    host_pending <= 1'b1;
+      else if (host_read) host_pending <= 1'b0;
+      host_fetched  <= host_read;
+      host_answer   <= host_fetched;
+      counter_ack   <= (rg_valid && counter_listed && !counter_hit) || host_answer;
       counter_rdata <= '0;
-      if (counter_hit) begin
-        counter_rdata <= (counter_offset[4:0] == CN_LEVELS_APPLIED) ? levels_applied
-                                                                    : counter_ram[counter_offset[4:0]];
-      end
+      if (host_answer)
+        counter_rdata <= counter_q;
+      else if (rg_valid && !rg_write && counter_listed && !counters_clearing
+               && counter_offset[4:0] == CN_LEVELS_APPLIED)
+        counter_rdata <= levels_applied;
     end
+    if (counter_hit) host_offset <= counter_offset[4:0];
   end
 
   assign rg_ack   = counter_ack | table_ack;

@@ -187,10 +187,12 @@ module port_buffer
     .rd_data(head), .rd_valid(head_valid), .rd_ready(head_ready)
   );
 
-  // STATUS FIFO
+  // STATUS FIFO, 1 EBR
+  // Its read path has the same two registers in block RAM as in LUT RAM, so the entry
+  // becomes readable in the same cycle either way.
   logic status_head_valid;
 
-  gray_fifo #(.WIDTH(1), .ADDR_W(STATUS_ADDR_W), .DISTRIBUTED(1'b1)) u_status (
+  gray_fifo #(.WIDTH(1), .ADDR_W(STATUS_ADDR_W)) u_status (
     .clk_wr(clk_rx), .por_wr(por_rx), .rst_wr(1'b0),
     .wr_valid(store_status), .wr_data(store_word[0]), .wr_ready(), .wr_used(status_used),
     .clk_rd(clk_core), .por_rd(por_core), .rst_rd(rst_core),

@@ -14,41 +14,52 @@ module scaler (
   // the shift is left here. A shift above 9 leaves only a zero mantissa in range.
   assign fits = (shift > 4'd9) ? range[10] : range[shift];
 
-  // CONSTANT MULTIPLIES
-  function automatic logic [31:0] times_100(input logic [31:0] x);
-    return (x << 6) + (x << 5) + (x << 2);
+  // FACTORS
+  // A shift above 9 belongs to a rejected number, whose value goes out with the ABORT and
+  // is not used. Those shifts repeat the factors 10^8 to 10^11, taken modulo 2^32.
+  function automatic logic [31:0] factor(input logic [3:0] amount);
+    case (amount)
+      4'd0:           return 32'd1;
+      4'd1:           return 32'd10;
+      4'd2:           return 32'd100;
+      4'd3:           return 32'd1000;
+      4'd4:           return 32'd10000;
+      4'd5:           return 32'd100000;
+      4'd6:           return 32'd1000000;
+      4'd7:           return 32'd10000000;
+      4'd8, 4'd12:    return 32'd100000000;
+      4'd9, 4'd13:    return 32'd1000000000;
+      4'd10, 4'd14:   return 32'd1410065408;
+      default:        return 32'd1215752192;
+    endcase
   endfunction
 
-  function automatic logic [31:0] times_10000(input logic [31:0] x);
-    return (x << 13) + (x << 11) - (x << 8) + (x << 4);
-  endfunction
-
-  // STAGE 1, TIMES 10^(shift mod 4)
-  // The products are formed side by side to keep two adders before the register.
-  logic [31:0] stage1;
-  logic [1:0]  upper1;
+  // STAGE 1, OPERANDS
+  logic [31:0] number;
+  logic [31:0] multiplier;
 
   always_ff @(posedge clk_core) begin
     if (load) begin
-      case (shift[1:0])
-        2'd0: stage1 <= mantissa;
-        2'd1: stage1 <= (mantissa << 3) + (mantissa << 1);
-        2'd2: stage1 <= times_100(mantissa);
-        2'd3: stage1 <= (mantissa << 10) - (mantissa << 4) - (mantissa << 3);
-      endcase
-      upper1 <= shift[3:2];
+      number     <= mantissa;
+      multiplier <= factor(shift);
     end
   end
 
-  // STAGES 2 AND 3, TIMES 10^4 EACH
-  // Shifts 8 and 9 take both stages, shifts 4 to 7 only the first.
-  logic [31:0] stage2;
-  logic        upper2;
+  // STAGE 2, PARTIAL PRODUCTS
+  // Only the low 32 bits of the product are kept, so three 16 by 16 products suffice and
+  // each maps onto one block multiplier.
+  logic [31:0] low_product;
+  logic [15:0] cross_upper;
+  logic [15:0] cross_lower;
 
   always_ff @(posedge clk_core) begin
-    stage2 <= (upper1 != 2'd0) ? times_10000(stage1) : stage1;
-    upper2 <= upper1[1];
-    value  <= upper2 ? times_10000(stage2) : stage2;
+    low_product <= number[15:0] * multiplier[15:0];
+    cross_upper <= 16'(number[31:16] * multiplier[15:0]);
+    cross_lower <= 16'(number[15:0] * multiplier[31:16]);
   end
+
+  // STAGE 3, SUM
+  always_ff @(posedge clk_core)
+    value <= {low_product[31:16] + cross_upper + cross_lower, low_product[15:0]};
 
 endmodule
