@@ -359,7 +359,7 @@ Publisher tokens (merge to publisher)
    * - ``TK_GAP``
      - every enabled symbol stale; ``tk_sym`` is unused
 
-Every token except ``TK_GAP`` changes the symbol's record and so queues a publication or adds one to its merged count. A gap changes the records of enabled symbols that were not stale. The publisher exports ``stale_map[511:0]`` to the snapshot requester.
+Every token except ``TK_GAP`` changes the symbol's record and so queues a publication or adds one to its merged count. A gap changes the records of enabled symbols that were not stale. The publisher exports ``stale_map[511:0]`` to the snapshot requester. The requester sits in the arbiter, across the die, so it takes the OR of each 32-symbol word of the map into a flop and starts a request on those 16 flops, a cycle after the map. A copy of the map taken in that cycle can be empty, and the requester then drops it in its first count step without sending or numbering a frame.
 
 Frame FIFO (core to tx)
 -----------------------

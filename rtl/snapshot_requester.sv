@@ -48,9 +48,20 @@ module snapshot_requester
   logic [5:0]              word_index;
 
   // START CONDITION
-  logic any_up, due, start;
-  assign any_up = port_a_up || port_b_up;
-  assign start  = state == IDLE && due && any_up && |stale_map && !stale_settling;
+  // The map comes from the publisher across the die, so its OR is taken a word at a time into
+  // flops and the start sees the map a cycle late. A copy taken in that cycle can be empty,
+  // and the first count step drops it.
+  localparam int WORDS = NUM_SYMBOLS / 32;
+
+  logic [WORDS-1:0] word_any;
+  logic any_up, due, start, stale_any;
+
+  always_ff @(posedge clk_core)
+    for (int w = 0; w < WORDS; w++) word_any[w] <= |stale_map[32*w +: 32];
+
+  assign stale_any = |word_any;
+  assign any_up    = port_a_up || port_b_up;
+  assign start     = state == IDLE && due && any_up && stale_any && !stale_settling;
 
   // HEADER CHECKSUM
   // The sum starts from the constant header words (0x4500, 116, 0x4000, 0x4011) and takes one
@@ -139,7 +150,7 @@ module snapshot_requester
     end else begin
       // An empty map leaves the interval elapsed, so the first request after the
       // map turns non-empty goes out at once.
-      if (!(|stale_map))     timer <= '1;
+      if (!stale_any)        timer <= '1;
       else if (timer != '1)  timer <= timer + 32'd1;
       due <= timer >= request_interval;
 
@@ -163,7 +174,11 @@ module snapshot_requester
           end
 
         // The map only ever rotates by one word, so a full count leaves it where it started.
-        COUNT: begin
+        COUNT: if (count_step == 4'd0 && !stale_any) begin
+          number <= number - 32'd1;
+          timer  <= '1;
+          state  <= IDLE;
+        end else begin
           map         <= {map[31:0], map[NUM_SYMBOLS-1:32]};
           count_step  <= count_step + 4'd1;
           if (count_step <= 4'd4)      header_sum <= header_sum + 20'(sum_operand);
