@@ -297,6 +297,8 @@ Each domain has a ``reset_sync`` with two outputs. ``por`` is set asynchronously
      - none
      - none, ``link_p`` has no reset and ``ctrl`` uses it only while the clock is good
 
+The transmit domain has four synchronizers on the same request. Each port has its own beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b``), and its frame FIFO's read side, MAC and counters run on that one, so no ``tx`` reset net spans the die. ``reset_tx`` serves only the register bridge and the synchronizer that tells the core about a ``tx`` reset. All four release on the third edge after the request falls, and when the request's own synchronizers resolve it on different edges the ports leave reset at most one edge apart. The ports share no transmit state, so that does no harm.
+
 The domain reset requests are levels that ``ctrl`` registers. A request from the host takes effect on the third edge of the far clock after ``ctrl`` registers it. A PLL unlock takes three ``ctrl`` edges to reach the request and three edges of the PLL outputs after that. A lost receive clock (16 ``ctrl`` cycles without an edge) or a wrong one (one window outside 1% plus one count) raises the request within two control cycles, and the receive domain takes the reset on its third edge when the clock returns. A domain whose clock has stopped keeps its state until then.
 
 The PHYs are held in reset from power-on, because ``CONTROL`` resets to 0x700. Their receive clocks therefore start only after the host clears bits 8 to 10, and until then ``por_rx_a`` and ``por_rx_b`` stay set with no clock, which holds the write side of each port buffer still. ``por_core`` and ``por_tx`` clear on the PLL outputs before lock is seen. Only the pointers, configuration and kept counters are released at that point, and none of them moves until ``rst`` clears after lock.
@@ -533,9 +535,15 @@ Status and reset lines
 Floorplan
 ---------
 
-Each book side is placed against its own block RAM row, the bid side at row 22 and the ask side at row 82. A side is built as 25 slices (levels 0 to 23 and the floor word), and each slice sits on the columns of its own two blocks, so that the 72-bit read and write buses of a word stay inside a few columns. Level 0 is at the right end of the row, beside the publisher, and the floor word at the left end. The feed ports sit at the left edge beside banks 7 and 6, with both port buffers at the left end of the row at 46, and the publisher at the right edge beside bank 3. The lanes, arbiter and merge are placed freely between the bands and in the part of each band that the slices leave.
+Each book side is placed against its own block RAM row, the bid side at row 22 and the ask side at row 82. A side is built as 25 slices (levels 0 to 23 and the floor word), and each slice sits on the columns of its own two blocks, so that the 72-bit read and write buses of a word stay inside a few columns. Level 0 is at the right end of the row, beside the publisher, and the floor word at the left end. A band of logic rows around each block RAM row holds that side's slices and nothing else, because a nextpnr region keeps its own cells in but no other cells out. Every other cell of the card is constrained to a region outside both bands:
 
-``flow/floorplan_regions.py`` holds the regions and block RAM sites. Before placement ``flow/floorplan.py`` fixes the block RAMs to their sites and constrains every other cell of a region to its rectangle. After placement ``flow/floorplan_legalise.py`` moves back the cells that the placer's refinement pushed out (below), and ``flow/floorplan_check.py`` checks the result before routing. ``flow/pnr.sh`` runs all three on the card, and ``flow/ooc.sh`` runs them on the book side alone with the bid side's sites and regions.
+- the control logic (registers, clock monitors, MDIO, SPI) and the bid side's control in the rows above the bid band, the control at the left beside bank 0;
+- feed ports A and B at the left edge on either side of the block RAM row at 46, beside banks 7 and 6, with both port buffers at the left end of that row;
+- the publisher, its record store, its frame FIFO and transmit MAC P at the right edge beside bank 3, between the result registers of the two sides;
+- the ask side's control in the rows above the ask band, in the middle columns;
+- the arbiter, the lanes and the merge in the rest of the rows between the bands.
+
+``flow/floorplan_regions.py`` holds the rules that give every cell its region and the block RAM sites. The rectangles come from ``flow/floorplan_table.py``, which ``flow/floorplan_plan.py`` writes from the packed cell counts (below). Before placement ``flow/floorplan.py`` fixes the block RAMs to their sites and constrains every cell to its region. After placement ``flow/floorplan_legalise.py`` moves back the cells that the placer's refinement pushed out, and ``flow/floorplan_check.py`` checks the result before routing. ``flow/pnr.sh`` runs all three on the card, and ``flow/ooc.sh`` runs them on the book side alone with the bid side's band, sites and regions.
 
 Device
 ~~~~~~
@@ -547,7 +555,7 @@ Block RAM sites
 
 The two blocks of a word form a pair, either the first two or the last two blocks of a group, and a pair reaches five columns. Slice w takes the w-th pair counted from the right edge, its lower-named block (``ram.0.0``) on the left. The pair at columns 4 and 6 stays free in both rows. Both port buffers go in the row at 46: port A's four blocks at columns 4 to 10 and port B's at columns 13 to 19, between port A's pins (rows 35 to 44) and port B's (rows 47 to 53).
 
-A slice region spans its pair's five columns and one column either side, seven columns in all, over the full height of its band. Neighbouring slice regions therefore share two or three columns, except across the centre of the die, where slices 11 and 12 meet without overlap. The table gives the cells that ``flow/floorplan.py`` constrained in each slice of the card packed from 5cccf6b (LUTs and flops). The taps, slices 0, 3 and so on to 21 and the floor, carry about 130 more LUTs than their neighbours for the correction XOR.
+A slice region spans its pair's five columns and one column either side, seven columns in all, over the full height of its band. The floor slice also takes columns 2 to 6 and slice 0 column 124, because no other slice reaches them and no other unit may use the band. Neighbouring slice regions share two or three columns, except across the centre of the die, where slices 11 and 12 meet without overlap. The taps, slices 0, 3 and so on to 21 and the floor, carry about 130 more LUTs than their neighbours for the correction XOR. The cells of each slice are given in the region table below.
 
 .. list-table::
    :header-rows: 1
@@ -555,138 +563,101 @@ A slice region spans its pair's five columns and one column either side, seven c
    * - Slice
      - Block RAM columns
      - Region columns
-     - Bid cells (LUT / FF)
-     - Ask cells (LUT / FF)
    * - 0, level 0 (tap)
      - 118, 120
-     - 117 to 123
-     - 440 / 258
-     - 420 / 259
+     - 117 to 124
    * - 1, level 1
      - 114, 116
      - 113 to 119
-     - 328 / 241
-     - 331 / 241
    * - 2, level 2
      - 109, 111
      - 108 to 114
-     - 350 / 245
-     - 330 / 244
    * - 3, level 3 (tap)
      - 105, 107
      - 104 to 110
-     - 455 / 246
-     - 433 / 245
    * - 4, level 4
      - 100, 102
      - 99 to 105
-     - 303 / 241
-     - 390 / 242
    * - 5, level 5
      - 96, 98
      - 95 to 101
-     - 343 / 244
-     - 294 / 243
    * - 6, level 6 (tap)
      - 91, 93
      - 90 to 96
-     - 469 / 248
-     - 467 / 248
    * - 7, level 7
      - 87, 89
      - 86 to 92
-     - 335 / 242
-     - 325 / 242
    * - 8, level 8
      - 82, 84
      - 81 to 87
-     - 336 / 244
-     - 303 / 244
    * - 9, level 9 (tap)
      - 78, 80
      - 77 to 83
-     - 451 / 244
-     - 444 / 244
    * - 10, level 10
      - 73, 75
      - 72 to 78
-     - 344 / 252
-     - 398 / 253
    * - 11, level 11
      - 69, 71
      - 68 to 74
-     - 381 / 243
-     - 319 / 242
    * - 12, level 12 (tap)
      - 62, 64
      - 61 to 67
-     - 469 / 257
-     - 432 / 258
    * - 13, level 13
      - 58, 60
      - 57 to 63
-     - 294 / 242
-     - 351 / 242
    * - 14, level 14
      - 53, 55
      - 52 to 58
-     - 333 / 244
-     - 298 / 243
    * - 15, level 15 (tap)
      - 49, 51
      - 48 to 54
-     - 457 / 246
-     - 418 / 246
    * - 16, level 16
      - 44, 46
      - 43 to 49
-     - 382 / 242
-     - 327 / 242
    * - 17, level 17
      - 40, 42
      - 39 to 45
-     - 337 / 243
-     - 325 / 243
    * - 18, level 18 (tap)
      - 35, 37
      - 34 to 40
-     - 484 / 253
-     - 475 / 253
    * - 19, level 19
      - 31, 33
      - 30 to 36
-     - 298 / 242
-     - 385 / 241
    * - 20, level 20
      - 26, 28
      - 25 to 31
-     - 338 / 244
-     - 333 / 245
    * - 21, level 21 (tap)
      - 22, 24
      - 21 to 27
-     - 495 / 246
-     - 432 / 246
    * - 22, level 22
      - 17, 19
      - 16 to 22
-     - 301 / 242
-     - 304 / 243
    * - 23, level 23
      - 13, 15
      - 12 to 18
-     - 364 / 244
-     - 308 / 243
    * - 24, floor word (tap)
      - 8, 10
-     - 7 to 13
-     - 446 / 283
-     - 489 / 284
+     - 2 to 13
+
+Cell counts
+~~~~~~~~~~~
+
+The regions are sized from nextpnr's packed logic cells (``TRELLIS_COMB``), in which a carry cell counts as two and a DPR16X4 as six, and from the flops and block RAMs. ``flow/floorplan_plan.py`` packs a synthesized netlist with ``nextpnr-ecp5 --pack-only``, gives every packed cell its region by the same rules as the placement scripts and derives the rectangles from the counts. It writes ``flow/floorplan_table.py`` and ``doc/floorplan_table.rst`` with ``--write``, and it exits with an error when a region is over its limit. The savings that the cell budget expects can be given as changes per instance. The committed table was made from the full card as synthesized before the register bus and transmit reset changes below (70,718 packed cells, 84.6 %), with the savings now expected: 750 cells in each lane, 700 in the merge and 800 in the arbiter (66,218 cells, 79.2 %):
+
+.. code-block:: text
+
+   python3 flow/floorplan_plan.py fh_top.json --write \
+     --change 'core.lanes[0].=-750' --change 'core.lanes[1].=-750' --change 'core.lanes[2].=-750' \
+     --change 'core.lanes[3].=-750' --change 'core.merge.=-700' --change 'core.arbiter.=-800'
+
+That run writes the table and then ends with the error for the core, which is over its limit (Regions). The rectangles must be derived again when the savings have landed, from the new netlist without changes.
 
 Bands
 ~~~~~
 
-The card packed from 5cccf6b holds 69,732 logic cells (83.4 % of the die), of which the bid side takes 12,199 and the ask side 11,825. The 11 logic rows on one side of a block RAM row, up to the next DSP or block RAM row, hold 10,824 LUTs, fewer than one side needs, so each band straddles its row. Straddling by 11 rows each way (21,648 LUTs) would give a side 55 to 56 % of its band. We take about 15 rows each way, crossing the next DSP or block RAM row by four, so that the slices fill less than half of the band and the lanes and merge can share it:
+A band must keep every one of its slice regions at 75 %, and the placer does not spread a side evenly over its band. The taps carry about 130 LUTs more than their neighbours, and in the side alone the fullest slice region came to 1.14 to 1.16 times the band's fill (Book side alone). A band is therefore as many logic rows as hold its side's slices at 75 % / 1.15, about 65 %, across the 123 logic columns. The bid slices take 9,550 LUTs and the ask slices 9,341, so each band needs 15 logic rows (14,760 sites). That is two rows more than a band that is 75 % full on average, which would leave its tap regions at about 80 %.
+
+The control logic and the bid side's control take 3,890 LUTs and fit five logic rows at the top of the die (rows 2 to 6) at 79 %. The bid band takes the next 15 logic rows (rows 7 to 23), 14 above its block RAM row and one below. The ask band takes the bottom 15 logic rows (rows 78 to 93), four above its block RAM row and eleven below.
 
 .. list-table::
    :header-rows: 1
@@ -695,65 +666,83 @@ The card packed from 5cccf6b holds 69,732 logic cells (83.4 % of the die), of wh
      - Rows
      - Logic rows
      - LUT sites
-     - Side cells (5cccf6b)
-     - Side share
+     - Slice LUTs
+     - Fill
    * - bid
-     - 6 to 38 (row 22 in the middle, DSP rows 10 and 34 crossed)
-     - 30
-     - 29,520
-     - 12,199 LUT, 8,262 FF
-     - 41 %
+     - 7 to 23
+     - 15
+     - 14,760
+     - 9,550
+     - 64.7 %
    * - ask
-     - 66 to 93 (row 82 near the bottom edge, row 70 crossed)
-     - 26
-     - 25,584
-     - 11,825 LUT, 8,227 FF
-     - 46 %
+     - 78 to 93
+     - 15
+     - 14,760
+     - 9,341
+     - 63.3 %
 
-The ask band reaches only 11 rows below row 82 before the die ends, so it has four rows fewer than the bid band. The rows between the bands (39 to 65) and above the bid band (2 to 5) hold 28,536 LUTs against 45,708 cells of the other units, so at least 17,172 of those must sit in the bands. A region constrains only the cells assigned to it, and every unassigned cell may be placed anywhere, inside any region included. This is how the lanes and merge use the part of each band that the slices leave. Because the card fills 83.4 % of the die, no split of it keeps every area under 80 %, and the fill limit of the check applies to the regions only.
+With each slice's cells spread evenly over its own region instead, a region would also hold its neighbours' share of the columns they have in common, and the tap regions would come to 88 % (bid) and 91 % (ask), so the placer does better than that. The group copies of the broadcast registers and the result register ``res_levels`` are flops without LUTs and stay in the band (Assignment).
 
-Regions of the book side
-~~~~~~~~~~~~~~~~~~~~~~~~
+Regions
+~~~~~~~
 
-Besides its 25 slices, each side has these regions:
+The regions outside the bands hold only their own cells, so their fill is known before placement. The generator sizes each at no more than 80 % and leaves the rest of the rows between the bands to the arbiter, lanes and merge (``core``):
+
+- The control and the bid side's control share the top five rows in proportion to their cells.
+- Each feed region is 20 columns wide (2 to 21), so that both port buffers' pin columns lie inside it, and takes as many rows as its cells need next to the block RAM row at 46, port A above it and port B below. Port A's buffer takes the block RAM group at column 4 and port B's the group at 13. The request FIFOs take the group at 22, two blocks each.
+- The publisher needs 24 block RAMs, the three groups at the right end of rows 46 and 70, so its region is columns 96 to 124 over rows 46 to 70.
+- The ask side's control takes the six rows above its band between the feed columns and the publisher's.
+- The core takes the rest of rows 24 to 77 in eight rectangles, with 68 block RAM sites in rows 46 and 70 for its 37 blocks.
+
+.. include:: floorplan_table.rst
+
+With today's card the core would be 105 % full, and even with the expected savings it is 92.3 %, over the limit. The regions other than the core are at 76 to 80 %, so the core can take no more rows. With the book sides as built, the core holds 28,377 LUTs at 80 %, so the partition keeps every region under its limit only when the card packs to at most 61,839 cells (73.9 %), about 4,400 below the expected savings. The budget's ceiling of 65,200 does not meet that, and the aim of 62,700 misses it by about 900 cells.
+
+Assignment
+~~~~~~~~~~
+
+Every placed cell (LUT, flop, LUT RAM and block RAM) must take a region, and ``flow/floorplan.py`` stops with the names of any that no rule places. The rules are tried in order:
+
+- By name: a cell under ``g_slice[W].slice`` goes to slice W, ``res_levels`` to the result region and the rest of the side to its control. The other units go by their instance names, and the few cells named at the top level (the transmit answer registers, the reset synchronizers, pad buffers) by the nets they drive.
+- Group copies: synthesis keeps no group index in the names of the broadcast registers and names some of them after the first slice they feed. A flop of the side that feeds only slices and is named outside them, or that feeds four slices or more, goes to the group holding most of its loads. A group region spans the columns of its six slices over the band.
+- Copies at the core's level: a flop named at the level of the core but outside its units (the register bus copies) goes to the region of most of its loads.
+- Carry chains: the packer renames some carry cells, so a chain takes the region that most named cells on its inputs and outputs have, a slice before any other region.
+- Neighbours: a cell that no rule above names takes the region of most of its neighbours (the drivers of its inputs and the loads of its outputs).
+- Packed pairs: nextpnr packs a flop with the LUT or carry cell on its DI pin, so the pair must share a region, and the flop takes its driver's.
+
+The group copies and the result register sit inside the band. Both are flops that the band's slices load or feed and that the control only drives through one register, so placing them in the control would draw every broadcast and the 320 result bits across the band boundary. They use no LUT site, and the band's flops are about 50 % used. The result register sits under slices 0 to 4, where its words come from, and its path to the publisher at the right edge starts at a flop.
+
+Nets across regions
+~~~~~~~~~~~~~~~~~~~
+
+A net with many loads in several regions is routed as one tree across the die. ``flow/floorplan_plan.py NETLIST --nets 64`` lists every net of the packed card with more than 64 loads, clocks left out, whose loads lie in more than one region by the rules above. Before the changes here, three of them joined units that the RTL means to keep apart:
+
+- The low four address bits of the bid, ask and lane copies of the core register request were taken from the publisher's copy (255 and 194 loads), and the register read logic of the two book sides was shared. Yosys folds a plain address flop into the read port of a register array behind it and then merges the identical flops that it maps back out. The copies in ``fh_core`` are now cleared asynchronously by ``por_core``, which Yosys never folds, and in the new netlist no copy has a load outside its own unit.
+- The three transmit ports' counters took their request registers from one merged copy, so a decode term of 97 loads ran from port P at the right edge to ports A and B at the left. Each port now takes its own copy of the request in ``fh_top`` (``g_tx_request``), one ``tx`` cycle later.
+- ``reset_tx`` fed the three ports' reset copies across the die. Each port now has its own synchronizer (Resets).
+
+These remain, and their drivers or loads lie in files outside the floorplan:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Columns
-     - Rows, bid / ask
-     - LUT sites, bid / ask
-     - Cells (5cccf6b, bid)
-   * - group 0 to 3 (slices 0 to 5, 6 to 11, 12 to 17, 18 to 23)
-     - 95 to 123, 68 to 96, 39 to 67, 12 to 40
-     - band
-     - 6,960 / 6,032 each
-     - 76, 114, 112, 137 FF
-   * - group 4 (floor word)
-     - 7 to 13
-     - band
-     - 1,680 / 1,456
-     - 82 FF
-   * - result (levels 0 to 4)
-     - 99 to 123
-     - band
-     - 6,000 / 5,200
-     - 320 FF
-   * - control
-     - 40 to 88
-     - band
-     - 11,760 / 10,192
-     - 2,666 LUT, 1,245 FF
+   * - Net
+     - Driver
+     - Loads
+   * - ``rst_core``
+     - ``reset_core`` in ``fh_top``
+     - 11,158, 10,984 of them LSR, in every core region and the feed and control regions
+   * - ``por_core``
+     - ``reset_core`` in ``fh_top``
+     - 3,668, 3,534 of them LSR, in every core region and the feed regions
+   * - ``commit_second`` of each side
+     - the side's control (``book_side.sv``)
+     - 339, 329 of them clock enables of ``res_levels`` in the band
+   * - ``push`` of each side
+     - the side's control
+     - 88, 10 of them in the core's region
 
-The control (queue, fetch, scrub, counters, syndrome chain, decoder, registers) sits in the middle of the band. Its region and the result region take the full height of the band, because the lanes and the merge may place cells on the same sites: with the control held to the 16 inner rows (4,320 LUT sites, 2,666 of them its own), nextpnr's heap placer found no legal site for some of its flops on the card. The result register ``res_levels`` takes its words from levels 0 to 4 and goes to the publisher, so it sits under those slices.
-
-Cells are assigned to regions by these rules, in order:
-
-- By name: a cell under ``g_slice[W].slice`` goes to slice W, ``res_levels`` to the result region and the rest of the side to the control. ``port_a``, ``port_b`` and the publisher keep their regions ``feed_a``, ``feed_b`` and ``publish`` (columns 0 to 28 rows 26 to 46, columns 0 to 28 rows 46 to 66, and columns 60 to 126 rows 36 to 62).
-- Group copies: synthesis keeps no group index in the names of the broadcast registers and names some of them after the first slice they feed. A flop of the side that feeds only slices and is named outside them, or that feeds four slices or more, goes to the group holding most of its loads.
-- Carry chains: the packer renames carry cells, so a chain takes the region that most named cells on its inputs and outputs have, a slice before any other region. A slice's compare chain reads as many bits from its group's copy of the price as from its own word.
-- Packed pairs: nextpnr packs a flop with the LUT or carry cell on its DI pin, so the pair must share a region, and the flop takes its driver's. In the side alone (5cccf6b), 132 group copies are paired with their next-state LUT in the control and stay in the control with it, one copy of each such signal.
+Both core resets enter ``fh_core`` as one port each, so a copy per region has to be made inside ``fh_core`` and its units.
 
 Checks
 ~~~~~~
@@ -762,19 +751,15 @@ nextpnr's annealing refinement, which runs after each of its placers, swaps a ce
 
 ``flow/floorplan_check.py`` fails the run when:
 
-- a block RAM with a site is not placed on it;
-- any cell of a book side region lies outside it, or more than 1 % of the cells of ``feed_a``, ``feed_b`` or ``publish`` do;
-- a region is filled above 80 %, counting every LUT or every flop placed in its rectangle, whatever its unit, against the sites there.
+- a cell has no region;
+- a block RAM with a site is not placed on it, or another block RAM lies outside its unit's region;
+- a LUT or flop inside a band belongs to no region of that band's side (its slices, group copies and result);
+- any cell of a band region lies outside it, or more than 1 % of the cells of another region do;
+- a band region or a whole band is filled above 75 %, or another region above 80 %, counting every LUT and every flop placed in its rectangles, whatever its unit, against the sites there.
 
-With ``UNIT_MAP`` set (``flow/pnr.sh`` and ``flow/ooc.sh`` set it), the check also writes the region or unit of each used tile for ``flow/picture.py --units``, which draws the slices in two alternating shades per side.
+With ``UNIT_MAP`` set (``flow/pnr.sh`` and ``flow/ooc.sh`` set it), the check also writes the region of each used tile for ``flow/picture.py --units``. nextpnr runs the ``--pre-route`` scripts only when it routes, so a run with ``--no-route`` is neither legalised nor checked.
 
-We ran the check on the side alone (5cccf6b, heap placer) with one slice flop moved out of its region and one block RAM moved to the free site at column 4, by a pre-route script of ours added between the legaliser and the check. It failed on both:
-
-.. code-block:: text
-
-   floorplan check: g_slice[5].slice.syndrome_TRELLIS_FF_Q_7 (TRELLIS_FF) at 60,50, 35 tiles outside bid_slice5
-   floorplan check: g_slice[3].slice.ram.0.1 (DP16KD) at 4,22, 100 tiles outside bid_slice3
-   floorplan check: block RAMs of g_slice[3].slice. at X105/Y22/EBR0 X4/Y22/EBR0, sites X105/Y22/EBR0 X107/Y22/EBR1
+``tests/unit/floorplan_check`` (part of ``make unit``) feeds the check small placements on the card's regions: one that keeps every rule, and one for each kind of fault (a core cell in the bid band, a slice cell in another slice's columns, a slice's block RAM on the free pair, a lane's block RAM in the bid side's row, a slice region at 77 %, the control region at 82 % and a cell that no rule names). Each faulty placement must fail with its own message and the good one must pass.
 
 Book side alone
 ~~~~~~~~~~~~~~~
@@ -807,9 +792,79 @@ The side alone, with the bid side's sites and regions, must route at 100 MHz or 
 
 The side now routes quickly, and what remained at 5cccf6b was logic depth in the control. The worst path starts at a slice's pending flag, passes the group pick of the syndrome chain into ``fix_index_next`` and then the divide and remainder by 3 of the word index (``accept_tap``, ``accept_from_better``, ``accept_from_worse``, five or six carry chains), and ends at the group copies of the fix controls. A listing of the longest routed paths to every flop input shows the same depth at the other copies of the fix controls and, about 0.7 ns shorter, from ``queue_head`` through ``op_same_next``, ``row_dbe`` and the stage decision to ``scrub_start``, ``fetch_start`` and the read enable and address copies. The side misses 100 MHz, and these paths belong to the RTL, not to the floorplan. With each word's tap and side carried on the chain (b3ce1c3) the side routes at 73.8 MHz and the load broadcast sets the worst path (``runs/ooc-b3ce1c3``).
 
-The figures above come from the side alone. In the side's own placement (static placer) the control region was the fullest at 78.8 % of its LUTs, because slices 10 to 15 share its rectangle, and the slice regions were filled 30 to 70 %.
+The side alone keeps the bid band, its sites and regions, and its control takes the top five rows at columns 43 to 124. We first placed and routed it with a bid band of 14 logic rows (rows 7 to 22) (``flow/ooc.sh book_side 100``, static placer, seed 1, RTL of this change). Every cell stayed in its region once the legaliser had moved back 137 cells, and every block RAM sat on its site, but five slice regions came out above 75 % of their LUTs, so the check failed:
 
-On the card we packed 5cccf6b with these regions (``flow/pnr.sh``, seed 1). ``flow/floorplan.py`` constrained the cells given in the tables above, but the static placer was still in its strict legalisation of 77,896 cells after 42 minutes and was stopped. No placement of the card with the slice regions exists yet, so the fill of the regions on the card, the share of the bands that the lanes and merge take and the card's clock figures are not known.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUTs
+     - Fill
+   * - bid band
+     - 9,513 of 13,776
+     - 69.1 %
+   * - slices 0 to 18, 23 and 24
+     -
+     - 38.2 to 74.9 %
+   * - slices 9, 19, 20, 21, 22
+     - 592 to 629 of 784
+     - 75.5 to 80.2 %
+   * - bid control
+     - 2,578 of 3,280
+     - 78.6 %
+
+.. code-block:: text
+
+   floorplan check: bid_slice21 filled with 629 of 784 TRELLIS_COMB sites, limit 75 %
+   floorplan check: 5 failures, written to build/ooc_book/floorplan_check.failed; routing goes on
+
+The side routed in 239 s at 67.15 MHz (47.28 MHz after placement), below the 73.8 MHz of b3ce1c3 with the control inside the band. The worst path (14.89 ns, 12.77 ns of it routing) starts at ``group_any``, runs through the stage decision across the control's strip (columns 80 to 117) and ends on ``fetch_start``, which drives ``g_slice[24].slice.read_enable`` at column 12 directly (4.50 ns) instead of through a group register. The control's five rows spread it over 82 columns, so its decision chain crosses the strip several times.
+
+We then placed and routed the side with its band one and two logic rows taller (rows 7 to 23 and 7 to 24, the rest unchanged). The check passed on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bid band
+     - Band fill
+     - Fullest slice region
+     - Ratio
+     - Cells moved back
+     - After placement
+     - Routed
+   * - rows 7 to 22, 14 logic rows
+     - 69.1 %
+     - 80.2 % (slice 21)
+     - 1.16
+     - 137
+     - 47.28 MHz
+     - 67.15 MHz in 239 s
+   * - rows 7 to 23, 15 logic rows
+     - 64.5 %
+     - 74.6 % (slice 21)
+     - 1.16
+     - 96
+     - 48.91 MHz
+     - 67.42 MHz in 284 s
+   * - rows 7 to 24, 16 logic rows
+     - 60.4 %
+     - 68.8 % (slice 21)
+     - 1.14
+     - 101
+     - 46.65 MHz
+     - 64.03 MHz in 175 s
+
+The bands are derived from these ratios (Bands), and the committed bid band is the one of 15 logic rows. These runs were placed at seed 1 only. The side misses 100 MHz in all three by the same control paths, so the band height does not set its clock.
+
+Card
+~~~~
+
+We tried the regions on the full card as synthesized before these changes (70,718 packed cells), seed 1 and ``--no-route``, with the rectangles derived before the band measurements above (bid band of 14 logic rows, ask band of 13). The core's region held 37,256 LUTs in 38,424 sites (97.0 %), and with the committed bands it would hold them in 35,472 (105 %).
+
+- The static placer spread the card for 1,806 iterations in 40 minutes without getting the LUT overlap below 26 % (it rose from 23.7 % to 28.6 % over the last 1,300 iterations), so it was stopped. It never reached its final legalisation.
+- The heap placer stopped in its first legalisation: ``Unable to find legal placement for cell 'core.bid_side.queue_ahead[3]_TRELLIS_FF_Q'`` after 10,001 attempts, in the bid side's control at 79.5 %. Sized at 70 % for the controls (bid band of 13 rows), it stopped the same way on a flop of ``g_slice[14]`` in the band at 74.7 %. With ``--placer-heap-cell-placement-timeout 0`` both stayed in the legalisation of their second iteration for more than 12 minutes and were stopped.
+
+No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known. The card must shrink first (Regions).
 
 Path report
 -----------
@@ -901,3 +956,6 @@ Each point stays here until a change or a run closes it.
 - The specification's clock table lists five domains and leaves out ``rx_p`` (Feed handler specification, Clocks).
 - ``flow/cdc_report.py`` has not been run on a routed ``fh_top``, so no crossing is bounded in routed delay yet.
 - The PLL's placement at the upper-left corner, and with it the dedicated oscillator path, follows from how nextpnr packs and has not been confirmed from a full-size log.
+- No placement of the card with the band regions exists. The partition keeps every region under its limit only at 61,839 packed cells or fewer, and the regions must be derived again from the card's netlist once the savings have landed.
+- ``rst_core`` (11,158 loads) and ``por_core`` (3,668) span every core region, and a copy per region must be made inside ``fh_core`` and its units.
+- The band height rests on the spread of one side alone at seed 1 (Book side alone).

@@ -4,22 +4,27 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan_regions import assign, scope
+from floorplan_regions import design_from_context, scope, scoped_assign
 
 regions, sites, sides = scope(ctx.top_module)
+design = design_from_context(ctx)
+assigned, unplaced = scoped_assign(design, ctx.top_module)
+if unplaced:
+    for name in unplaced:
+        print(f"floorplan: no region for {name} ({design.cells[name].type})")
+    raise RuntimeError(f"floorplan: {len(unplaced)} cells match no region rule")
 
-# The Python API iterates once per loop, so the design's cells are copied into a list first.
-cells = []
-for cell_name, cell in ctx.cells:
-    cells.append((cell_name, cell))
-
-# BLOCK RAM SITES
+bels = collections.defaultdict(list)
 block_ram_names = set()
 for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    bels[(location.x, location.y)].append(bel)
     if ctx.getBelType(bel) == "DP16KD":
         block_ram_names.add(str(bel))
+
+# BLOCK RAM SITES
 for prefix, names in sites:
-    rams = sorted(name for name, cell in cells if cell.type == "DP16KD" and name.startswith(prefix))
+    rams = sorted(name for name, cell in design.cells.items() if cell.type == "DP16KD" and name.startswith(prefix))
     if len(rams) != len(names):
         raise RuntimeError(f"floorplan: {len(rams)} block RAMs under {prefix}, {len(names)} sites")
     for cell_name, site in zip(rams, names):
@@ -29,13 +34,21 @@ for prefix, names in sites:
 print(f"floorplan: {sum(len(names) for _, names in sites)} block RAMs fixed to their sites")
 
 # REGIONS
-for name, x0, y0, x1, y1, _ in regions:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+# A region of several rectangles is made from its first and then given the sites of the rest.
+for name, rectangles in regions.items():
+    ctx.createRectangularRegion(name, *rectangles[0])
+    for x0, y0, x1, y1 in rectangles[1:]:
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                for bel in bels[(x, y)]:
+                    ctx.addBelToRegion(name, bel)
 
-counts = {region[0]: collections.Counter() for region in regions}
-for cell_name, region in assign(cells, regions, sides).items():
-    ctx.constrainCellToRegion(cell_name, region[0])
-    counts[region[0]][ctx.cells[cell_name].type] += 1
+counts = {name: collections.Counter() for name in regions}
+for cell_name, region in assigned.items():
+    if region not in regions:
+        raise RuntimeError(f"floorplan: {cell_name} is given region {region}, which this design does not have")
+    ctx.constrainCellToRegion(cell_name, region)
+    counts[region][design.cells[cell_name].type] += 1
 
 for name, count in counts.items():
     print(f"floorplan: region {name}: {count['TRELLIS_COMB']} LUTs, {count['TRELLIS_FF']} FFs, "

@@ -10,14 +10,12 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from floorplan_regions import assign, scope
+from floorplan_regions import design_from_context, scope, scoped_assign
 
 MOVABLE_TYPES = {"TRELLIS_COMB", "TRELLIS_FF"}
-regions, _, sides = scope(ctx.top_module)
-
-cells = []
-for cell_name, cell in ctx.cells:
-    cells.append((cell_name, cell))
+regions, _, _ = scope(ctx.top_module)
+design = design_from_context(ctx)
+assigned, _ = scoped_assign(design, ctx.top_module)
 
 bels = collections.defaultdict(list)
 for bel in ctx.getBels():
@@ -27,21 +25,15 @@ for bel in ctx.getBels():
         bels[(kind, location.x, location.y)].append(bel)
 
 
-def clustered(cell):
-    if cell.type != "TRELLIS_COMB":
-        return False
-    try:
-        return str(cell.params["MODE"]) != "LOGIC"
-    except KeyError:
-        return False
+def within(rectangles, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
 
 
-def move_into(cell, region):
-    _, x0, y0, x1, y1, _ = region
+def move_into(cell, rectangles):
     old_bel = str(cell.bel)
     old = ctx.getBelLocation(old_bel)
     strength = cell.belStrength
-    tiles = sorted(((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)),
+    tiles = sorted(((x, y) for x0, y0, x1, y1 in rectangles for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)),
                    key=lambda tile: abs(tile[0] - old.x) + abs(tile[1] - old.y))
     for x, y in tiles:
         for bel in bels[(cell.type, x, y)]:
@@ -58,17 +50,17 @@ def move_into(cell, region):
 
 moved = collections.Counter()
 left = collections.Counter()
-for cell_name, region in assign(cells, regions, sides).items():
+for cell_name, region in assigned.items():
     cell = ctx.cells[cell_name]
-    if cell.type not in MOVABLE_TYPES or cell.bel is None:
+    if cell.type not in MOVABLE_TYPES or cell.bel is None or region not in regions:
         continue
     location = ctx.getBelLocation(cell.bel)
-    if region[1] <= location.x <= region[3] and region[2] <= location.y <= region[4]:
+    if within(regions[region], location.x, location.y):
         continue
-    if not clustered(cell) and move_into(cell, region) is not None:
-        moved[region[0]] += 1
+    if design.cells[cell_name].mode == "LOGIC" and move_into(cell, regions[region]) is not None:
+        moved[region] += 1
     else:
-        left[region[0]] += 1
+        left[region] += 1
 
 for name in sorted(set(moved) | set(left)):
     print(f"floorplan legalise: {name}: {moved[name]} cells moved back, {left[name]} left outside")

@@ -7,7 +7,7 @@ cd "$root"
 netlist=$(realpath "${NETLIST:-$root/build/synth/fh_top.json}")
 mkdir -p "$out"
 
-flow/stage.sh "$out/pnr.stamp" "$netlist $root/constraints/fh_top.lpf $root/flow/floorplan.py $root/flow/floorplan_regions.py $root/flow/floorplan_legalise.py $root/flow/floorplan_check.py $root/flow/pnr.sh" \
+flow/stage.sh "$out/pnr.stamp" "$netlist $root/constraints/fh_top.lpf $root/flow/floorplan.py $root/flow/floorplan_regions.py $root/flow/floorplan_table.py $root/flow/floorplan_legalise.py $root/flow/floorplan_check.py $root/flow/pnr.sh" \
   env UNIT_MAP="$out/units.txt" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --threads "${THREADS:-1}" --seed "$seed" ${NEXTPNR_EXTRA:-} \
     --json "$netlist" --lpf "$root/constraints/fh_top.lpf" --pre-place "$root/flow/floorplan.py" \
     --pre-route "$root/flow/floorplan_legalise.py" --pre-route "$root/flow/floorplan_check.py" \

@@ -70,6 +70,10 @@ module fh_core
   // Each unit takes its own registered copy of the request, placed with the unit, so
   // that no address or write data net runs from the bridge across the die to every
   // unit. A unit sees the request one cycle after the bridge issues it.
+  //
+  // The copies are cleared by por_core, because Yosys folds a plain address flop into the
+  // read port of a register array behind it and merges the flops that it maps back out.
+  // That put the low address bits of the bid, ask and lane copies on the publisher's copy.
   localparam int BUS_ARBITER   = 0;
   localparam int BUS_LANES     = 1;
   localparam int BUS_MERGE     = 2;
@@ -89,8 +93,9 @@ module fh_core
 
   for (genvar unit = 0; unit < BUS_COPIES; unit++) begin : g_bus
     (* keep *)
-    always_ff @(posedge clk_core)
-      bus_copy[unit] <= bus_request;
+    always_ff @(posedge clk_core or posedge por_core)
+      if (por_core) bus_copy[unit] <= '0;
+      else          bus_copy[unit] <= bus_request;
 
     assign {bus_valid[unit], bus_write[unit], bus_addr[unit], bus_wdata[unit]} = bus_copy[unit];
   end

@@ -52,7 +52,7 @@ module fh_top
 
   // RESETS
   logic por_request;
-  logic por_ctrl, rst_ctrl, ctrl_reset_request, por_core, rst_core, por_tx, rst_tx;
+  logic por_ctrl, rst_ctrl, ctrl_reset_request, por_core, rst_core, rst_tx;
   logic por_rx_a, rst_rx_a, por_rx_b, rst_rx_b;
   logic [3:0] reset_request;                 // rx_a, rx_b, core, tx
 
@@ -60,7 +60,7 @@ module fh_top
 
   reset_sync reset_ctrl (.clk(clk_ctrl), .por_request, .reset_request(ctrl_reset_request), .por(por_ctrl), .rst(rst_ctrl));
   reset_sync reset_core (.clk(clk_core), .por_request, .reset_request(reset_request[2]), .por(por_core), .rst(rst_core));
-  reset_sync reset_tx   (.clk(clk_tx), .por_request, .reset_request(reset_request[3]), .por(por_tx), .rst(rst_tx));
+  reset_sync reset_tx   (.clk(clk_tx), .por_request, .reset_request(reset_request[3]), .por(), .rst(rst_tx));
   reset_sync reset_rx_a (.clk(clk_rx_a), .por_request, .reset_request(reset_request[0]), .por(por_rx_a), .rst(rst_rx_a));
   reset_sync reset_rx_b (.clk(clk_rx_b), .por_request, .reset_request(reset_request[1]), .por(por_rx_b), .rst(rst_rx_b));
 
@@ -171,27 +171,18 @@ module fh_top
   );
 
   // TRANSMIT RESETS
-  // Every port takes its own copies of por_tx and rst_tx, one cycle late, placed beside its
-  // MAC, so that no transmit reset net spans the die: port P sits at the right edge and
-  // ports A and B at the left. keep stops synthesis from merging the three copies into one.
+  // Every port has its own synchronizer beside its MAC, so that no transmit reset net
+  // spans the die: port P sits at the right edge and ports A and B at the left. Each
+  // releases on the third edge after the request falls, like reset_tx, which only reports
+  // the domain's state to core and ctrl.
   logic [2:0] por_tx_port, rst_tx_port;     // P, A, B
 
-  for (genvar port = 0; port < 3; port++) begin : g_tx_reset
-    logic por_copy, rst_copy;
-
-    (* keep *)
-    always_ff @(posedge clk_tx or posedge por_tx)
-      if (por_tx) begin
-        por_copy <= 1'b1;
-        rst_copy <= 1'b1;
-      end else begin
-        por_copy <= 1'b0;
-        rst_copy <= rst_tx;
-      end
-
-    assign por_tx_port[port] = por_copy;
-    assign rst_tx_port[port] = rst_copy;
-  end
+  reset_sync reset_tx_p (.clk(clk_tx), .por_request, .reset_request(reset_request[3]),
+                         .por(por_tx_port[0]), .rst(rst_tx_port[0]));
+  reset_sync reset_tx_a (.clk(clk_tx), .por_request, .reset_request(reset_request[3]),
+                         .por(por_tx_port[1]), .rst(rst_tx_port[1]));
+  reset_sync reset_tx_b (.clk(clk_tx), .por_request, .reset_request(reset_request[3]),
+                         .por(por_tx_port[2]), .rst(rst_tx_port[2]));
 
   // TRANSMIT
   logic [35:0] tx_p_word, tx_a_word, tx_b_word;
@@ -259,22 +250,41 @@ module fh_top
   );
 
   // TRANSMIT COUNTERS
+  // Every port takes its own copy of the register request, one cycle late, so that
+  // synthesis cannot merge the three ports' request registers into one whose loads span
+  // the die.
   logic        ack_p, ack_a, ack_b;
   logic [31:0] rdata_p, rdata_a, rdata_b;
+  logic [2:0]       request_valid;           // P, A, B
+  logic [2:0][15:0] request_addr;
+
+  for (genvar port = 0; port < 3; port++) begin : g_tx_request
+    logic        valid_copy;
+    logic [15:0] addr_copy;
+
+    (* keep *)
+    always_ff @(posedge clk_tx) begin
+      valid_copy <= tx_rg_valid;
+      addr_copy  <= tx_rg_addr;
+    end
+
+    assign request_valid[port] = valid_copy;
+    assign request_addr[port]  = addr_copy;
+  end
 
   tx_regs #(.SENT_OFFSET(8'h10)) registers_p (
     .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_port[0]), .sent(sent_p), .cut(cut_p),
-    .rg_valid(tx_rg_valid), .rg_addr(tx_rg_addr), .rg_ack(ack_p), .rg_rdata(rdata_p)
+    .rg_valid(request_valid[0]), .rg_addr(request_addr[0]), .rg_ack(ack_p), .rg_rdata(rdata_p)
   );
 
   tx_regs #(.SENT_OFFSET(8'h11)) registers_a (
     .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_port[1]), .sent(sent_a), .cut(cut_a),
-    .rg_valid(tx_rg_valid), .rg_addr(tx_rg_addr), .rg_ack(ack_a), .rg_rdata(rdata_a)
+    .rg_valid(request_valid[1]), .rg_addr(request_addr[1]), .rg_ack(ack_a), .rg_rdata(rdata_a)
   );
 
   tx_regs #(.SENT_OFFSET(8'h12)) registers_b (
     .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_port[2]), .sent(sent_b), .cut(cut_b),
-    .rg_valid(tx_rg_valid), .rg_addr(tx_rg_addr), .rg_ack(ack_b), .rg_rdata(rdata_b)
+    .rg_valid(request_valid[2]), .rg_addr(request_addr[2]), .rg_ack(ack_b), .rg_rdata(rdata_b)
   );
 
   // TRANSMIT REGISTER ANSWERS

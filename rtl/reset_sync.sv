@@ -13,6 +13,9 @@ module reset_sync
   logic       request_sync;
 
   // POWER-ON RESET
+  // keep stops synthesis from merging the synchronizers of one clock, which the transmit
+  // ports use one each.
+  (* keep *)
   always_ff @(posedge clk or posedge por_request)
     if (por_request) por_chain <= '1;
     else             por_chain <= {por_chain[0], 1'b0};
@@ -24,6 +27,7 @@ module reset_sync
     .clk, .por, .d(reset_request), .q(request_sync)
   );
 
+  (* keep *)
   always_ff @(posedge clk or posedge por)
     if (por) rst <= 1'b1;
     else     rst <= request_sync;
