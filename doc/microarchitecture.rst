@@ -118,6 +118,35 @@ Each lane has a stream ``li_data[35:0] = {ctl[3:0], data[31:0]}`` with ``li_vali
 
 Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``) or a gap marker. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. Control frames are consumed by the arbiter and take no unit.
 
+Arbiter
+-------
+
+Each port buffer has a head reader, which reads a frame's start word and both sequence words and then holds the frame at its head until the arbiter drops it or takes it. The arbiter compares each held sequence number with E through one 65-bit subtract per port, whose borrow gives below and whose zero difference gives equal. The results are registered, so a head is used only once it has been held for a cycle, and no decision is taken in the cycle after E changes. One multiplexer picks a head's sequence number for both the first frame after a reset and a gap.
+
+E is in one of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered on
+     - Heads
+   * - unknown
+     - core reset, failed first frame
+     - the lower head without a bad status starts a transfer and sets E; a head with a bad status is dropped
+   * - provisional
+     - start of the first frame
+     - every head held, none dropped, no gap
+   * - final
+     - good end of the first frame
+     - below E dropped, equal to E transferred, above E used by the gap rules
+
+The first frame fails when its end item carries a bad status or its transfer is aborted on the stall time-out. E then returns to unknown in the same cycle as the transfer state leaves for ``DROP`` or ``IDLE``.
+
+A good frame that leaves a lane record (a frame end, or the abandon of an open message) steps E only once the record has taken its two sequence words from E, one cycle before the control word. The transfer state returns to ``IDLE`` after the control word, by which time the compares have caught up with the new E. A control frame or an orphan leaves no record and steps E at its end.
+
+The twelve frame counters (``ACCEPTED`` to ``REQUESTS``) are kept in one 16-word LUT RAM, beside a 5-bit pending count per counter. A sweep adds one counter's pending count into its word every cycle, and a register read of a counter returns the word plus the pending count, so it shows exactly what a flop counter would. The read uses the RAM read port and holds the sweep for that cycle. A sweep of the twelve counters takes 12 cycles and one more for each counter read, and the register bridge issues at most one read in three cycles, so a sweep lasts at most 18 cycles. In that time a counter can gain at most 19 events (both head readers dropping a frame every other cycle, and one waited-for bad frame), which the 5-bit count holds. The first sweep after a core reset reads every word it has not yet written as zero, which clears the counters.
+
 Lane output (lane to merge)
 ---------------------------
 

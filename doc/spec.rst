@@ -39,7 +39,6 @@ Feed arbitration
 
 The arbiter keeps E, the next sequence number it needs, and looks at the frame at the head of each port buffer.
 
-- After a core reset E is unknown. It is learned from the first head frame whose status shows a good FCS.
 - A head frame below E is a duplicate and is dropped at once.
 - A head frame equal to E is transferred cut-through as soon as its header is read. The other port's copy waits at its head.
 - A head frame above E is used by the gap rules only once its status shows a good FCS. A head frame whose status shows an error is dropped whatever its sequence number, so a corrupted sequence number never moves E.
@@ -47,6 +46,18 @@ The arbiter keeps E, the next sequence number it needs, and looks at the frame a
 - A transfer is never aborted because its port goes down. The port buffer closes a frame cut by a lost link or a receive reset with a bad status, so the transfer ends as a failed frame. A frame cut by a stopped receive clock stays open until the clock returns, and the stall time-out ends its transfer. A frame whose status already shows a good FCS is whole in the buffer and is never aborted.
 - A text or binary frame equal to E that arrives while a message is open is transferred only once its status shows a good FCS, because it abandons the open message.
 - The arbiter reads a port's buffer whatever the port's link state.
+
+After configuration or a core reset E is unknown, and the arbiter starts from the first frame that reaches a head:
+
+- With E unknown, the first head frame sets E to its own sequence number and is transferred cut-through, like any frame equal to E. A head is ready once its start word and both sequence words have been read from the port buffer, shortly after the sequence number has passed the feed pins, and it does not wait for its status. A head whose status already shows an error is dropped and counted in ``BAD_HEADS`` instead.
+- When both heads are ready in the same core cycle, the lower sequence number goes first, and port A when both are equal. Otherwise the head that is ready first goes first, even when the other is lower.
+- The first frame may be of any kind. A continuation frame is then an orphan and a control frame is consumed, and either one still sets E.
+- While the first frame is in transfer, E is provisional. Every head of the other port is held, whatever its sequence number or status. None is dropped or counted, and no gap can be declared.
+- If the first frame ends with a bad status (a failed FCS, or a frame cut by a lost link or a receive reset) or its transfer is ended by the stall time-out, the lane is told to drop the frame as for any failed transfer, ``RETRIES`` counts it, and E is unknown again. The held heads then start over under the first rule.
+- When the first frame ends with a good FCS, E is final and advances past it, and the held heads are judged against it under the rules above. A held copy of the first frame, or any held frame below it, is then dropped as a duplicate.
+- ``STATE`` bit 0 reads 1 only while E is final, so it reads 0 during the first frame's transfer.
+
+A corrupted sequence number in a first frame whose FCS then fails therefore never costs the good copy on the other port. The messages of frames below the first good frame's sequence number are never applied, even when the late port delivers them.
 
 A gap is declared when frame E cannot come:
 
@@ -231,7 +242,7 @@ Resets
      - the frame being written is closed with an aborted status; the port is down until the reset ends and the link is up
    * - ``core``
      - ``CONTROL`` bit 2 held, or the PLL unlocked
-     - lanes, merge and publisher flushed; books cleared by a sweep of all 512 rows; every symbol stale; E relearned from the first good frame after the next start word
+     - lanes, merge and publisher flushed; books cleared by a sweep of all 512 rows; every symbol stale; E unknown until the first head frame after the next start word sets it (Feed arbitration)
    * - ``tx``
      - ``CONTROL`` bit 3 held, or the PLL unlocked
      - the frame on the wire is cut short, the reader skips to the next frame start, and the symbols of cut or unsent frames are queued again
@@ -442,7 +453,7 @@ The message took 1,942 ns at the pins, and with the crossing allowances the tabl
 
 The margin is small. A unit that changes its cycle counts takes them from this budget, and ``make latency`` measures the table again.
 
-The first message after configuration or a core reset is slower, and a long one misses the target. E is then unknown and is learned only from a frame whose status shows a good FCS (Feed arbitration), so that frame cannot go through cut-through. The arbiter starts it once its status entry is readable and moves it at four bytes a cycle, and the lane, which parses two bytes a cycle, is still parsing it when the frame end arrives. The first message of ``worst_latency_scan_0`` (39 bytes) takes 21 cycles in the arbiter and 17 in the lane, against 6 and 9 for the one after it, and 1,150 ns in all. The 254-byte message of ``symbol_last_worst``, sent as the first message by a copy of that case without its opening snapshot, took 75 cycles in the arbiter, 71 in the lane and 3,518 ns. These figures come from ``make latency`` on the commit that adds this paragraph, and no case in ``tests/cases`` sends a long message first.
+The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
 The figures come from ``make latency`` on the tree of commit 244a6bc with the early frame end in the lane (the commit that follows it). It runs the cases ``symbol_last_worst``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
@@ -561,9 +572,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model once and the book-side model at five sizes, each with rumur on four threads, and fails on any error, deadlock or a run past five minutes. A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 22 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with four faults at a time and up to ten minutes each. It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model once and the book-side model at five sizes, each with rumur on four threads, and fails on any error, deadlock or a run past five minutes. A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 24 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with four faults at a time and up to ten minutes each. It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The arbitration model and four of the book-side runs pass, and every planted fault is caught. ``book_side_reports`` fails on a fault of the RTL, listed below. The figures come from ``make model`` and ``make -C model faults`` on the tree that adds the model of this section to 06e1591:
+The arbitration model and four of the book-side runs pass, and every planted fault is caught. ``book_side_reports`` fails on a fault of the RTL, listed below. The figures come from ``make model`` and ``make -C model faults`` on the tree that adds the model of this section to 06e1591, except the arbitration row and the fault count. Those come from the arbitration model alone on four threads and from ``make -C model faults`` with three faults at a time, on the tree that adds the start from the first frame:
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +583,8 @@ The arbitration model and four of the book-side runs pass, and every planted fau
      - States
      - Result
    * - ``model/arbiter.m``
-     - 1,909,962
-     - no error, 75 s
+     - 2,301,971
+     - no error, 95 s
    * - ``book_side``
      - 537,044
      - no error, 43 s
@@ -591,25 +602,25 @@ The arbitration model and four of the book-side runs pass, and every planted fau
      - the pending double-bit report differs from the reference, 29 s
    * - ``make -C model faults``
      - 
-     - 22 of 22 faults caught
+     - 24 of 24 faults caught
 
 The whole of ``make model`` took 10 min 54 s, of which the six verifiers ran for 424 s and rumur and the C compiler took the rest. ``make -C model faults`` took 9 min 32 s.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
 
-``model/arbiter.m`` follows four frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame, with up to three faults in a run. Port buffers hold two frames, and there are two lanes. The model has the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark.
+``model/arbiter.m`` follows four frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame, with up to three faults in a run. Port buffers hold two frames, and there are two lanes. The run starts as after a core reset, with E unknown and both paths at frame 0. The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. Two heads read in the same cycle are one state in the model, so of two candidate first frames the lower always goes first, and a head read a cycle later is a later rule.
 
 It checks the following:
 
 - A lane or the merge that meets an item its state does not expect raises an error.
 - Units reach the merge in message order, and no message is applied twice.
-- When one path has no fault, every message is applied, no gap is declared and the symbol is not stale at the end.
+- When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
 - A gap never skips a frame of which a path can still deliver a good copy (R2-1).
 - A snapshot clears only a stale mark that was set before it in message order.
 - Every state can reach the end of the run, and no state is stuck.
 
-It leaves out sequence wrap, the core reset and the learning of E, control frames, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for.
+It leaves out sequence wrap, a core reset in mid-run, control frames, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for.
 
 We had to decide these points, and the specification now states them:
 
@@ -617,6 +628,8 @@ We had to decide these points, and the specification now states them:
 - A text or binary frame that arrives while a message is open abandons that message only when the frame is whole with a good FCS. When the abandon was taken on the header, a corrupted copy ended a good message.
 - The lane pointer moves on when a unit ends (FIN, abandon or gap marker) and never when a first frame is dropped, so a retried first frame goes to the same lane.
 - When both heads hold frame E, either port may go first.
+- While E is provisional the other port's heads are held, not dropped. In a copy of the model that dropped a head below the provisional E, port A lost frame 0, port B's frame 0 carried the corrupted sequence number 3 and went first, and A's good frames 1 and 2 were dropped as duplicates during its transfer. After B's frame failed, the start was B's frame 1, and the gap that followed skipped frame 2, which A had delivered good.
+- A failed first frame makes E unknown again. A copy that kept the failed frame's sequence number as E dropped every good frame of the other port below it, and lost message 0 although port B delivered every frame good.
 
 The top-level case ``arb_corrupt_new_message`` repeats the counterexample of the second point.
 

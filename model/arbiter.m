@@ -73,11 +73,14 @@ var
 
   -- ARBITER
   e        : next_t;                 -- E, the next sequence number needed
+  e_known  : boolean;                -- false after the core reset and after a failed first frame
+  e_prov   : boolean;                -- E taken from the first frame, which is still in transfer
   xfer     : record
     active : boolean;
     port   : port_t;
     kind   : xfer_kind_t;
     frame  : seq_t;
+    first  : boolean;                -- the frame that set E
   end;
   msg_open : boolean;
   cur      : lane_t;                 -- lane of the open message, or of the next unit
@@ -90,6 +93,12 @@ var
   stale    : boolean;
   stale_at : pos_t;
   gaps     : 0..NFRAMES;
+
+  -- START CHECK
+  -- Messages from start_floor on must all be applied. The floor takes the lowest good frame
+  -- that had reached a buffer when a first frame was chosen, or when a first frame failed.
+  low_good    : next_t;
+  start_floor : next_t;
 
 -- FRAME CONTENT
 
@@ -133,7 +142,13 @@ end;
 -- a whole good frame above E at the head counts toward a gap
 function head_above(p : port_t) : boolean;
 begin
-  return head_ready(p) & buf[p].fr[0].good & buf[p].fr[0].seq > e;
+  return head_ready(p) & buf[p].fr[0].good & buf[p].fr[0].seq > e & e_known;
+end;
+
+-- a head that can set E: its header is read and its status does not show an error
+function first_candidate(p : port_t) : boolean;
+begin
+  return buf[p].n > 0 & !(head_ready(p) & !buf[p].fr[0].good);
 end;
 
 function tail_open(p : port_t) : boolean;
@@ -183,6 +198,34 @@ begin
   lane[l].nout := lane[l].nout + 1;
 end;
 
+-- cut-through start of the head frame, shared by the first frame and frame E
+procedure begin_transfer(p : port_t; first : boolean);
+var f : seq_t; it : item_t;
+begin
+  f := buf[p].fr[0].frame;
+  xfer.active := true;
+  xfer.port   := p;
+  xfer.frame  := f;
+  xfer.first  := first;
+  if is_start(f) then
+    if msg_open then
+      send_kind(cur, I_ABANDON);
+      msg_open := false;
+      cur := next_lane(cur);
+    end;
+    xfer.kind := X_MSG;
+    undefine it;
+    it.kind := I_MSG_START;
+    it.msg  := f;
+    send(cur, it);
+  elsif msg_open then
+    xfer.kind := X_CONT;
+    send_kind(cur, I_FRAME_START);
+  else
+    xfer.kind := X_ORPHAN;
+  end;
+end;
+
 function finished() : boolean;
 begin
   return path_done(0) & path_done(1) & buf[0].n = 0 & buf[1].n = 0 & !xfer.active
@@ -203,6 +246,8 @@ begin
   end;
   faults := FAULTS;
   e := 0;
+  e_known := false;
+  e_prov := false;
   undefine xfer;
   xfer.active := false;
   msg_open := false;
@@ -221,6 +266,8 @@ begin
   stale := false;
   stale_at := -1;
   gaps := 0;
+  low_good := NFRAMES;
+  start_floor := NFRAMES;
 end;
 
 -- FEED PATHS
@@ -250,6 +297,9 @@ ruleset p : port_t do
         if fate = F_CORRUPT then
           -- a corrupted sequence field, with a failing FCS
           buf[p].fr[buf[p].n].seq := cs;
+        end;
+        if fate = F_GOOD & !(e_known & !e_prov) & f < low_good then
+          low_good := f;
         end;
         buf[p].n := buf[p].n + 1;
       end;
@@ -286,48 +336,42 @@ end;
 
 -- A port's buffer is read whatever its link state, so these rules never look at up.
 ruleset p : port_t do
-  -- duplicates, and any head whose status shows an error, leave at once
+  -- Duplicates, and any head whose status shows an error, leave at once. While E is
+  -- provisional every head is held.
   rule "drop head"
-    head_ready(p) & !(xfer.active & xfer.port = p)
-    & (!buf[p].fr[0].good | buf[p].fr[0].seq < e)
+    head_ready(p) & !(xfer.active & xfer.port = p) & !e_prov
+    & (!buf[p].fr[0].good | (e_known & buf[p].fr[0].seq < e))
   ==>
   begin
     pop(p);
+  end;
+
+  -- With E unknown the first candidate head sets E and goes cut-through. Of two heads
+  -- read in the same cycle the lower goes first.
+  rule "start first frame"
+    !xfer.active & !e_known & first_candidate(p) & lane_room(cur, 2)
+    & !(first_candidate(other(p)) & buf[other(p)].fr[0].seq < buf[p].fr[0].seq)
+  ==>
+  begin
+    if low_good < start_floor then start_floor := low_good; end;
+    e := buf[p].fr[0].seq;
+    e_known := true;
+    e_prov := true;
+    begin_transfer(p, true);
   end;
 
   -- Cut-through start on the header of frame E. A new message while one is open
   -- abandons that one, but only once this frame is whole and good, so a corrupted
   -- frame cannot end a good message.
   rule "start transfer"
-    !xfer.active & e < NFRAMES & buf[p].n > 0 & buf[p].fr[0].seq = e
+    !xfer.active & e_known & e < NFRAMES & buf[p].n > 0 & buf[p].fr[0].seq = e
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | lane_room(next_lane(cur), 2))
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | head_ready(p))
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | buf[p].fr[0].good)
     & lane_room(cur, 2)
   ==>
-  var f : seq_t; it : item_t;
   begin
-    f := buf[p].fr[0].frame;
-    xfer.active := true;
-    xfer.port   := p;
-    xfer.frame  := f;
-    if is_start(f) then
-      if msg_open then
-        send_kind(cur, I_ABANDON);
-        msg_open := false;
-        cur := next_lane(cur);
-      end;
-      xfer.kind := X_MSG;
-      undefine it;
-      it.kind := I_MSG_START;
-      it.msg  := f;
-      send(cur, it);
-    elsif msg_open then
-      xfer.kind := X_CONT;
-      send_kind(cur, I_FRAME_START);
-    else
-      xfer.kind := X_ORPHAN;
-    end;
+    begin_transfer(p, false);
   end;
 end;
 
@@ -355,9 +399,19 @@ begin
       end;
     end;
     e := e + 1;
+    e_prov := false;
   else
     if xfer.kind != X_ORPHAN then
       send_kind(cur, I_FRAME_DROP);
+    end;
+    if xfer.first & low_good < start_floor then
+      start_floor := low_good;
+    end;
+    -- a failed first frame leaves E unknown, and the held heads start over
+    if e_prov then
+      e_known := false;
+      e_prov := false;
+      e := 0;
     end;
   end;
 
@@ -505,7 +559,8 @@ begin
     assert gaps = 0 "gap declared while one feed delivered everything";
     assert !stale "stale while one feed delivered everything";
     for m : seq_t do
-      assert !is_message(m) | applied[m] "message lost while one feed delivered everything";
+      assert !is_message(m) | m < start_floor | applied[m]
+        "message lost while one feed delivered everything";
     end;
   end;
 end;

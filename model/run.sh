@@ -86,6 +86,8 @@ faults=(
   'arbiter@@/is_start(buf\[p\]\.fr\[0\]\.frame)) | buf\[p\]\.fr\[0\]\.good)$/d@@while one feed delivered everything'
   'arbiter@@s/^        if lane\[l\]\.st = L_FIRST then$/        if false then/@@lane with an open message'
   'arbiter@@s/^    gaps := gaps + 1;$/    gaps := gaps + 1; cur := next_lane(cur);/@@deadlock'
+  'arbiter@@s/^    head_ready(p) [&] !(xfer\.active [&] xfer\.port = p) [&] !e_prov$/    head_ready(p) \& !(xfer.active \& xfer.port = p)/@@gap skips a frame'
+  'arbiter@@s/^    if e_prov then$/    if e_prov then e_prov := false; elsif false then/@@while one feed delivered everything'
   'book_side_rows@@s/^    n_cmp := compare_op(head, row, upd);$/    n_cmp := compare_op(head, row, idle_select());/@@working row differs from the reference'
   'book_side_rows@@s/^      c\.reach\[l\] := l != 0 [&] raw_reach\[(l + LEVELS - 1) % LEVELS\];$/      c.reach[l] := raw_reach[l];/@@forwarded compare flags differ'
   'book_side@@s/^               [&] !(exists i : qpos_t do i < fetch_pos [&] queue\[i\]\.sym = queue\[fetch_pos\]\.sym end);$/               ;/@@a read meets a write of the same row'

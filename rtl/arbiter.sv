@@ -56,6 +56,11 @@ module arbiter
   logic [47:0] req_dst_mac, req_src_mac;
   logic [31:0] req_src_ip, req_dst_ip, req_ports;
 
+  logic       window;
+  logic [7:0] offset;
+  assign window = rg_valid && rg_addr[15:8] == 8'h04;
+  assign offset = rg_addr[7:0];
+
   // PORT READERS
   logic [1:0]        pb_valid, pb_ready, status_valid, status_good, status_pop, port_up;
   logic [1:0][35:0]  pb_data;
@@ -104,6 +109,7 @@ module arbiter
 
   // SEQUENCE STATE
   logic              expected_known;
+  logic              provisional;          // E taken from the first frame, still in transfer
   logic [63:0]       expected;
   logic              message_open;
   logic [LANE_W-1:0] message_lane;
@@ -118,16 +124,25 @@ module arbiter
   logic [1:0] seq_below, seq_equal, head_settled;
   logic       b_lower, expected_moved;
 
+  // Below and equal come from one subtract, its borrow and a zero test of its difference.
+  logic [64:0] seq_difference [2];
+  for (genvar p = 0; p < 2; p++) begin : g_difference
+    assign seq_difference[p] = {1'b0, head_seq[p]} - {1'b0, expected};
+  end
+
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
-      seq_below[p] <= head_seq[p] < expected;
-      seq_equal[p] <= head_seq[p] == expected;
+      seq_below[p] <= seq_difference[p][64];
+      seq_equal[p] <= seq_difference[p][63:0] == '0;
     end
     b_lower      <= head_seq[1] < head_seq[0];
     head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
   end
 
   // HEAD CLASSIFICATION
+  // While E is provisional every head is held, so that a first frame whose sequence was
+  // corrupted cannot make the good copy on the other port a duplicate. Only the drops need the
+  // flag, because E is provisional only while the transfer state is out of IDLE.
   logic [1:0] usable, below, equal, above, bad_status, good_status;
   logic [1:0] drop_duplicate, drop_bad, candidate, good_above;
 
@@ -140,16 +155,17 @@ module arbiter
       bad_status[p]  = head_status_valid[p] && !head_status_good[p];
       good_status[p] = head_status_valid[p] && head_status_good[p];
 
-      drop_duplicate[p] = usable[p] && below[p];
-      drop_bad[p]       = usable[p] && !below[p] && bad_status[p];
+      drop_duplicate[p] = usable[p] && !provisional && below[p];
+      drop_bad[p]       = usable[p] && !provisional && !below[p] && bad_status[p];
       drop[p]           = drop_duplicate[p] || drop_bad[p];
 
-      candidate[p]  = usable[p] && !bad_status[p] && (equal[p] || (!expected_known && good_status[p]));
+      candidate[p]  = usable[p] && !bad_status[p] && (equal[p] || !expected_known);
       good_above[p] = usable[p] && above[p] && good_status[p];
     end
   end
 
-  // Both copies present: take the one already known good, since it cannot fail mid-frame.
+  // Both copies of E present: take the one already known good, since it cannot fail mid-frame.
+  // With E unknown the lower sequence goes first.
   logic choose_b;
   always_comb begin
     if (candidate == 2'b10)      choose_b = 1'b1;
@@ -178,7 +194,7 @@ module arbiter
 
   // GAP DETECTION
   logic        gap_both, gap_down, gap_waiting, gap_expired;
-  logic [63:0] gap_target;
+  logic [63:0] picked_seq;
   logic [31:0] gap_timer;
   logic        gap_timer_done;
 
@@ -189,11 +205,15 @@ module arbiter
   assign gap_waiting = (good_above[0] && port_empty[1]) || (good_above[1] && port_empty[0]);
   assign gap_expired = gap_waiting && gap_timer_done;
 
+  // The first frame and a gap both take E from a head, so one multiplexer serves both. A gap
+  // needs a known E and the first frame an unknown one, so E's state picks the rule.
+  logic pick_b;
   always_comb begin
-    if (gap_both)           gap_target = b_lower ? head_seq[1] : head_seq[0];
-    else if (good_above[0]) gap_target = head_seq[0];
-    else                    gap_target = head_seq[1];
+    if (!expected_known) pick_b = choose_b;
+    else if (gap_both)    pick_b = b_lower;
+    else                  pick_b = !good_above[0];
   end
+  assign picked_seq = head_seq[pick_b];
 
   // TRANSFER STATE
   typedef enum logic [2:0] {
@@ -215,10 +235,9 @@ module arbiter
   // Pending lane records: each is a sequence pair followed by one control word.
   logic              emit_return_start;     // after the records, go on with the frame start
   logic [1:0]        emit_phase;
-  logic [63:0]       emit_seq;
   logic [LANE_W-1:0] emit_lane, second_lane;
-  logic [31:0]       emit_word, second_word;
-  logic [3:0]        emit_ctl, second_ctl;
+  logic [3:0]        emit_word;
+  logic [3:0]        emit_ctl;
   logic              second_valid;
 
   // DEFRAMER
@@ -278,32 +297,36 @@ module arbiter
 
   // OUTPUT QUEUE
   // Two entries with a registered count, so lane ready never reaches the port buffer reads.
+  // The entries stay in place and a pointer picks the head.
   logic [1:0]              out_count;
-  logic [LANE_W+35:0]      out_slot [2];
+  logic [LANE_W+35:0]      out_slot_0, out_slot_1, out_head;
+  logic                    out_read, out_write;
   logic                    out_room, out_pop, push;
   logic [LANE_W-1:0]       push_lane;
   logic [35:0]             push_word;
 
+  assign out_head = out_read ? out_slot_1 : out_slot_0;
   assign out_room = out_count != 2'd2;
-  assign out_pop  = !rst_core && out_count != 2'd0 && li_ready[out_slot[0][LANE_W+35:36]];
+  assign out_pop  = !rst_core && out_count != 2'd0 && li_ready[out_head[LANE_W+35:36]];
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       out_count <= '0;
+      out_read  <= 1'b0;
+      out_write <= 1'b0;
     end else begin
       out_count <= out_count + 2'(push) - 2'(out_pop);
-      if (out_pop) out_slot[0] <= out_slot[1];
-      if (push) begin
-        if (out_count == 2'd0 || (out_count == 2'd1 && out_pop)) out_slot[0] <= {push_lane, push_word};
-        else                                                     out_slot[1] <= {push_lane, push_word};
-      end
+      if (out_pop) out_read <= !out_read;
+      if (push && !out_write) out_slot_0 <= {push_lane, push_word};
+      if (push && out_write)  out_slot_1 <= {push_lane, push_word};
+      if (push)               out_write  <= !out_write;
     end
   end
 
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      li_data[k]  = out_slot[0][35:0];
-      li_valid[k] = !rst_core && out_count != 2'd0 && out_slot[0][LANE_W+35:36] == LANE_W'(k);
+      li_data[k]  = out_head[35:0];
+      li_valid[k] = !rst_core && out_count != 2'd0 && out_head[LANE_W+35:36] == LANE_W'(k);
     end
   end
 
@@ -352,9 +375,9 @@ module arbiter
           push      = 1'b1;
           push_lane = emit_lane;
           unique case (emit_phase)
-            2'd0:    push_word = {LI_SEQ_HI, emit_seq[63:32]};
-            2'd1:    push_word = {LI_SEQ_LO, emit_seq[31:0]};
-            default: push_word = {emit_ctl, emit_word};
+            2'd0:    push_word = {LI_SEQ_HI, expected[63:32]};
+            2'd1:    push_word = {LI_SEQ_LO, expected[31:0]};
+            default: push_word = {emit_ctl, 28'd0, emit_word};
           endcase
         end
 
@@ -391,8 +414,42 @@ module arbiter
   assign count_bad_heads  = 2'(drop_bad[0] || short_drop[0]) + 2'(drop_bad[1] || short_drop[1]);
 
   // Only DATA and SKIP pop an end item, so it is decoded here without the header class.
-  logic end_item;
-  assign end_item = (state == DATA || state == SKIP) && !aborting && item_valid && item_kind == ITEM_END;
+  logic end_item_any, end_item;
+  assign end_item_any = (state == DATA || state == SKIP) && item_valid && item_kind == ITEM_END;
+  assign end_item     = end_item_any && !aborting;
+
+  // E
+  // E is written on its own, from two strobes, so that it stays one multiplexer level per bit.
+  // Every gap condition leaves the other port without a candidate, so a gap and a take never
+  // meet. A frame that ends good and leaves a lane record steps E only once the record has taken
+  // its sequence words from E, which is still in time for the next decision in IDLE.
+  logic expected_load, expected_step, step_pending, frame_end_emits, seq_sent;
+  logic gap_declared, first_taken;
+  assign gap_declared    = state == IDLE && (gap_both || gap_down || gap_expired);
+  assign first_taken     = state == IDLE && !expected_known && |candidate;
+  assign frame_end_emits = frame_class == CLASS_NEW || frame_class == CLASS_CONTINUE
+                           || (frame_class != CLASS_CONTROL && frame_class != CLASS_ORPHAN && message_open);
+  assign seq_sent        = state == EMIT && out_room && emit_phase == 2'd1;
+  assign expected_load   = first_taken || gap_declared;
+  assign expected_step   = (end_item && item_good && !frame_end_emits) || (seq_sent && step_pending);
+
+  always_ff @(posedge clk_core)
+    if (rst_core || seq_sent)              step_pending <= 1'b0;
+    else if (end_item && item_good)        step_pending <= frame_end_emits;
+
+  always_ff @(posedge clk_core)
+    if (rst_core)           expected <= '0;
+    else if (expected_load) expected <= picked_seq;
+    else if (expected_step) expected <= expected + 64'd1;
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      gap_first <= '0;
+      gap_end   <= '0;
+    end else if (gap_declared) begin
+      gap_first <= expected;
+      gap_end   <= picked_seq;
+    end
 
   // SEQUENCE CONTROL
   always_ff @(posedge clk_core) begin
@@ -406,13 +463,13 @@ module arbiter
     count_retry    <= 1'b0;
     count_waited_bad <= 1'b0;
     count_abandon  <= 1'b0;
-    expected_moved <= 1'b0;
+    expected_moved <= expected_load || expected_step;
 
     if (rst_core) begin
       state             <= IDLE;
       waited_bad        <= 1'b0;
       expected_known    <= 1'b0;
-      expected          <= '0;
+      provisional       <= 1'b0;
       message_open      <= 1'b0;
       message_lane      <= '0;
       next_lane         <= '0;
@@ -428,16 +485,11 @@ module arbiter
       gap_timer_done    <= 1'b0;
       emit_return_start <= 1'b0;
       emit_phase        <= '0;
-      emit_seq          <= '0;
       emit_lane         <= '0;
       emit_ctl          <= '0;
       emit_word         <= '0;
       second_valid      <= 1'b0;
       second_lane       <= '0;
-      second_ctl        <= '0;
-      second_word       <= '0;
-      gap_first         <= '0;
-      gap_end           <= '0;
     end else begin
       // Both time-outs are compared a cycle late to keep the 32-bit compares off the decision path.
       if (in_transfer[xfer_port] && !pb_valid[xfer_port] && state != IDLE) stall_count <= stall_count + 32'd1;
@@ -445,11 +497,23 @@ module arbiter
       stalled        <= stall_count >= stall_timeout;
       gap_timer_done <= gap_timer >= gap_timeout;
 
-      // EMIT reads the E of the cycle that entered it, or the gap target after a gap.
-      if (state != EMIT) emit_seq <= state == IDLE ? gap_target : expected;
-
       if (state == IDLE && gap_waiting && !gap_expired) gap_timer <= gap_timer + 32'd1;
       else                                              gap_timer <= '0;
+
+      // GAP RECORDS
+      // The records of a gap are prepared in every IDLE cycle, so that the gap decision reaches
+      // only the state and the counters. Every other way into EMIT sets them again. A lane keeps
+      // a message open after its first frame is dropped, so that message is abandoned at a gap
+      // like any open one and the marker takes the lane after it.
+      if (state == IDLE) begin
+        emit_phase        <= '0;
+        emit_return_start <= 1'b0;
+        emit_lane         <= message_open ? message_lane : next_lane;
+        emit_ctl          <= message_open || start_dropped ? LI_ABANDON : LI_GAP;
+        emit_word         <= message_open || start_dropped ? AB_GAP : '0;
+        second_valid      <= message_open || start_dropped;
+        second_lane       <= next_lane + LANE_W'(start_dropped);
+      end
 
       unique case (state)
         IDLE:
@@ -460,34 +524,11 @@ module arbiter
             state        <= HEADER;
             if (!expected_known) begin
               expected_known <= 1'b1;
-              expected       <= head_seq[choose_b];
-              expected_moved <= 1'b1;
+              provisional    <= 1'b1;
             end
           end else if (gap_both || gap_down || gap_expired) begin
-            count_gap         <= 1'b1;
-            count_abandon     <= message_open || start_dropped;
-            gap_first         <= expected;
-            gap_end           <= gap_target;
-            expected          <= gap_target;
-            expected_moved    <= 1'b1;
-            emit_phase        <= '0;
-            emit_return_start <= 1'b0;
-            // A lane keeps a message open after its first frame is dropped, so that message is
-            // abandoned here like any open one and the marker takes the lane after it.
-            if (message_open || start_dropped) begin
-              emit_lane    <= message_open ? message_lane : next_lane;
-              emit_ctl     <= LI_ABANDON;
-              emit_word    <= {28'd0, AB_GAP};
-              second_valid <= 1'b1;
-            end else begin
-              emit_lane    <= next_lane;
-              emit_ctl     <= LI_GAP;
-              emit_word    <= '0;
-              second_valid <= 1'b0;
-            end
-            second_lane   <= next_lane + LANE_W'(start_dropped);
-            second_ctl    <= LI_GAP;
-            second_word   <= '0;
+            count_gap     <= 1'b1;
+            count_abandon <= message_open || start_dropped;
             message_open  <= 1'b0;
             start_dropped <= 1'b0;
             next_lane     <= next_lane + LANE_W'(start_dropped) + 1'b1;
@@ -516,7 +557,7 @@ module arbiter
                 message_open      <= 1'b0;
                 emit_lane         <= message_lane;
                 emit_ctl          <= LI_ABANDON;
-                emit_word         <= {28'd0, AB_NEW_MSG};
+                emit_word         <= AB_NEW_MSG;
                 emit_phase        <= '0;
                 emit_return_start <= 1'b1;
                 second_valid      <= 1'b0;
@@ -549,8 +590,8 @@ module arbiter
               if (second_valid) begin
                 second_valid <= 1'b0;
                 emit_lane    <= second_lane;
-                emit_ctl     <= second_ctl;
-                emit_word    <= second_word;
+                emit_ctl     <= LI_GAP;
+                emit_word    <= '0;
               end else if (emit_return_start) begin
                 emit_return_start <= 1'b0;
                 state             <= START;
@@ -577,8 +618,7 @@ module arbiter
           if (sent_start && frame_class == CLASS_NEW) start_dropped <= 1'b1;
         end else if (end_item) begin
           count_accepted    <= 1'b1;
-          expected          <= expected + 64'd1;
-          expected_moved    <= 1'b1;
+          provisional       <= 1'b0;
           emit_phase        <= '0;
           emit_return_start <= 1'b0;
           second_valid      <= 1'b0;
@@ -588,7 +628,7 @@ module arbiter
             CLASS_NEW, CLASS_CONTINUE: begin
               emit_lane    <= frame_lane;
               emit_ctl     <= LI_FRAME_END;
-              emit_word    <= {31'd0, header_fin};
+              emit_word    <= {3'd0, header_fin};
               message_open <= !header_fin;
               message_lane <= frame_lane;
               if (frame_class == CLASS_NEW) begin
@@ -608,14 +648,20 @@ module arbiter
               emit_lane     <= message_lane;
               emit_ctl      <= LI_ABANDON;
               unique case (frame_class)
-                CLASS_RSV:    emit_word <= {28'd0, AB_RSV};
-                CLASS_LENGTH: emit_word <= {28'd0, AB_LENGTH};
-                default:      emit_word <= {28'd0, AB_OPCODE};
+                CLASS_RSV:    emit_word <= AB_RSV;
+                CLASS_LENGTH: emit_word <= AB_LENGTH;
+                default:      emit_word <= AB_OPCODE;
               endcase
               if (message_open) state <= EMIT;
             end
           endcase
         end
+      end
+
+      // A failed first frame leaves E unknown, and the held heads start over.
+      if (provisional && (aborting || (end_item_any && !item_good))) begin
+        expected_known <= 1'b0;
+        provisional    <= 1'b0;
       end
     end
   end
@@ -646,45 +692,52 @@ module arbiter
   );
 
   // COUNTERS
-  logic [31:0] accepted, duplicates, gaps, control_frames, rsv_errors, length_errors;
-  logic [31:0] opcode_errors, orphans, bad_heads, retries, abandoned, requests;
+  // The twelve counters are kept in LUT RAM. Each counter's new events wait in a pending count
+  // until a sweep, one counter a cycle, adds them in, and a read returns the RAM word plus its
+  // pending count, so every read equals what a flop counter would show. A counter read takes
+  // the RAM read port and holds the sweep for that cycle. The first sweep after a core reset
+  // reads the words it has not yet written as zero, which clears the counters.
+  localparam int COUNTERS = 12;
+
+  logic [COUNTERS-1:0][1:0] counter_events;
+  logic [COUNTERS-1:0][4:0] pending;        // at most 19 events in one sweep of 18 cycles
+  logic [31:0]              counter_ram [16];
+  logic [3:0]               sweep_index, counter_index;
+  logic                     first_sweep, counter_read;
+  logic [31:0]              counter_word, counter_sum;
+
+  assign counter_events = {
+    2'(count_request), 2'(count_abandon), 2'(count_retry), count_bad_heads + 2'(count_waited_bad),
+    2'(count_orphan), 2'(count_opcode), 2'(count_length), 2'(count_rsv),
+    2'(count_control), 2'(count_gap), count_duplicates, 2'(count_accepted)
+  };
+
+  assign counter_read  = window && !rg_write && offset[7:4] == 4'h1 && offset[3:0] < 4'(COUNTERS);
+  assign counter_index = counter_read ? offset[3:0] : sweep_index;
+  assign counter_word  = first_sweep && counter_index >= sweep_index ? '0 : counter_ram[counter_index];
+  assign counter_sum   = counter_word + 32'(pending[counter_index]);
+
+  always_ff @(posedge clk_core)
+    if (!rst_core && !counter_read) counter_ram[sweep_index] <= counter_sum;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      accepted       <= '0;
-      duplicates     <= '0;
-      gaps           <= '0;
-      control_frames <= '0;
-      rsv_errors     <= '0;
-      length_errors  <= '0;
-      opcode_errors  <= '0;
-      orphans        <= '0;
-      bad_heads      <= '0;
-      retries        <= '0;
-      abandoned      <= '0;
-      requests       <= '0;
+      pending     <= '0;
+      sweep_index <= '0;
+      first_sweep <= 1'b1;
     end else begin
-      accepted       <= accepted + 32'(count_accepted);
-      duplicates     <= duplicates + 32'(count_duplicates);
-      gaps           <= gaps + 32'(count_gap);
-      control_frames <= control_frames + 32'(count_control);
-      rsv_errors     <= rsv_errors + 32'(count_rsv);
-      length_errors  <= length_errors + 32'(count_length);
-      opcode_errors  <= opcode_errors + 32'(count_opcode);
-      orphans        <= orphans + 32'(count_orphan);
-      bad_heads      <= bad_heads + 32'(count_bad_heads) + 32'(count_waited_bad);
-      retries        <= retries + 32'(count_retry);
-      abandoned      <= abandoned + 32'(count_abandon);
-      requests       <= requests + 32'(count_request);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (!counter_read && sweep_index == 4'(i)) pending[i] <= 5'(counter_events[i]);
+        else                                       pending[i] <= pending[i] + 5'(counter_events[i]);
+      end
+      if (!counter_read) begin
+        sweep_index <= sweep_index == 4'(COUNTERS - 1) ? '0 : sweep_index + 4'd1;
+        if (sweep_index == 4'(COUNTERS - 1)) first_sweep <= 1'b0;
+      end
     end
   end
 
   // REGISTER WINDOW
-  logic       window;
-  logic [7:0] offset;
-  assign window = rg_valid && rg_addr[15:8] == 8'h04;
-  assign offset = rg_addr[7:0];
-
   always_ff @(posedge clk_core) begin
     if (por_core) begin
       gap_timeout      <= 32'd1500;
@@ -723,7 +776,7 @@ module arbiter
       8'h02: read_data = stall_timeout;
       8'h04: read_data = expected[63:32];
       8'h05: read_data = expected[31:0];
-      8'h06: read_data = {31'd0, expected_known};
+      8'h06: read_data = {31'd0, expected_known && !provisional};
       8'h08: read_data = {16'd0, req_dst_mac[47:32]};
       8'h09: read_data = req_dst_mac[31:0];
       8'h0A: read_data = {16'd0, req_src_mac[47:32]};
@@ -731,18 +784,9 @@ module arbiter
       8'h0C: read_data = req_src_ip;
       8'h0D: read_data = req_dst_ip;
       8'h0E: read_data = req_ports;
-      8'h10: read_data = accepted;
-      8'h11: read_data = duplicates;
-      8'h12: read_data = gaps;
-      8'h13: read_data = control_frames;
-      8'h14: read_data = rsv_errors;
-      8'h15: read_data = length_errors;
-      8'h16: read_data = opcode_errors;
-      8'h17: read_data = orphans;
-      8'h18: read_data = bad_heads;
-      8'h19: read_data = retries;
-      8'h1A: read_data = abandoned;
-      8'h1B: read_data = requests;
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15,
+      8'h16, 8'h17, 8'h18, 8'h19, 8'h1A, 8'h1B:
+             read_data = counter_sum;
       8'h20: read_data = gap_first[63:32];
       8'h21: read_data = gap_first[31:0];
       8'h22: read_data = gap_end[63:32];

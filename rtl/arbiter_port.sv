@@ -14,7 +14,7 @@ module arbiter_port
 
   output logic        head_valid,            // start and sequence words read
   output logic [63:0] head_seq,
-  output logic [15:0] head_length,           // WebSocket frame bytes, after the sequence number
+  output logic [15:0] head_length,           // UDP payload bytes, sequence number included
   output logic        head_status_valid,
   output logic        head_status_good,
   output logic        empty,                 // no head and nothing readable
@@ -79,7 +79,7 @@ module arbiter_port
         // Words ahead of a start word are discarded, which also resynchronizes after a core reset.
         START:
           if (pb_valid && kind == PB_START) begin
-            head_length <= pb_data[15:0] - 16'd8;
+            head_length <= pb_data[15:0];
             state       <= SEQ_HI;
           end
 

@@ -6,7 +6,7 @@ module deframer
   input  logic        rst_core,
   input  logic        clear,                 // next frame, or the current one abandoned
 
-  input  logic [15:0] frame_length,          // WebSocket frame bytes after the sequence number
+  input  logic [15:0] frame_length,          // UDP payload bytes, sequence number included
   input  logic [35:0] in_data,               // port buffer words after the sequence number
   input  logic        in_valid,
   output logic        in_ready,
@@ -104,12 +104,13 @@ module deframer
     end
   end
 
-  // The length sum is checked a cycle after the header word, from registered fields.
+  // The length sum is checked a cycle after the header word, from registered fields. The 8
+  // bytes of the sequence number are added to the header length, where they cost no adder.
   logic [15:0] payload_length_seen;
-  logic [3:0]  header_length_seen;
+  logic [4:0]  header_length_seen;           // header bytes and the sequence number
   logic        payload_high_seen;
   logic [16:0] total_length;
-  assign total_length = {1'b0, payload_length_seen} + {13'd0, header_length_seen};
+  assign total_length = {1'b0, payload_length_seen} + {12'd0, header_length_seen};
 
   // MASKING KEY
   logic [31:0] key;
@@ -197,7 +198,7 @@ module deframer
         rsv_error           <= |byte0[6:4];
         extended_length     <= length7 > 7'd125;
         payload_length_seen <= payload_length;
-        header_length_seen  <= header_length;
+        header_length_seen  <= 5'(header_length) + 5'd8;
         payload_high_seen   <= payload_high;
         if (word_index < 2'd3) header_words[word_index] <= word;
       end

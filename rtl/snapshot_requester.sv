@@ -44,7 +44,6 @@ module snapshot_requester
   logic [9:0]              stale_count;
   logic [31:0]             number;
   logic [63:0]             first, after;
-  logic [15:0]             checksum;
   logic [5:0]              word_index;
 
   // START CONDITION
@@ -65,11 +64,11 @@ module snapshot_requester
 
   // HEADER CHECKSUM
   // The sum starts from the constant header words (0x4500, 116, 0x4000, 0x4011) and takes one
-  // variable word per count step.
+  // variable word per count step. Two more steps fold the carries back in on the same adder.
   localparam logic [19:0] CONSTANT_SUM = 20'h0C585;
 
-  logic [19:0] header_sum;
-  logic [15:0] sum_operand;
+  logic [19:0] header_sum, sum_base, sum_addend;
+  logic [15:0] sum_operand, checksum;
   always_comb begin
     unique case (count_step)
       4'd0:    sum_operand = number[15:0];
@@ -80,6 +79,10 @@ module snapshot_requester
       default: sum_operand = '0;
     endcase
   end
+
+  assign sum_base   = count_step <= 4'd4 ? header_sum : 20'(header_sum[15:0]);
+  assign sum_addend = count_step <= 4'd4 ? 20'(sum_operand) : 20'(header_sum[19:16]);
+  assign checksum   = ~header_sum[15:0];
 
   // STALE COUNT
   // A word's ones are counted in one step and added in the next, so the last word is added in
@@ -144,7 +147,6 @@ module snapshot_requester
       number      <= '0;
       first       <= '0;
       after       <= '0;
-      checksum    <= '0;
       header_sum  <= '0;
       word_index  <= '0;
     end else begin
@@ -181,9 +183,7 @@ module snapshot_requester
         end else begin
           map         <= {map[31:0], map[NUM_SYMBOLS-1:32]};
           count_step  <= count_step + 4'd1;
-          if (count_step <= 4'd4)      header_sum <= header_sum + 20'(sum_operand);
-          else if (count_step == 4'd5) header_sum <= 20'(header_sum[15:0]) + 20'(header_sum[19:16]);
-          else if (count_step == 4'd6) checksum   <= ~(header_sum[15:0] + 16'(header_sum[16]));
+          if (count_step <= 4'd6) header_sum <= sum_base + sum_addend;
           if (count_step == 4'd15) begin
             word_index <= '0;
             state      <= SEND;

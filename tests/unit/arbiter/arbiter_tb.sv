@@ -122,6 +122,11 @@ module arbiter_tb;
   int          gap_cycle;
   int          last_lane_cycle;
   int          protocol_errors;
+  int          pending_peak;
+
+  // Flop counters kept beside the RAM counters, to check every read of a counter
+  logic [31:0] shadow_count [12];
+  logic [31:0] shadow_read;
 
   bytes_t      request_frames [2][$];
   bytes_t      request_partial[2];
@@ -179,6 +184,14 @@ module arbiter_tb;
 
     for (int k = 0; k < NUM_LANES; k++)
       if (li_valid[k] && li_ready[k]) record_lane(k, li_data[k]);
+
+    for (int i = 0; i < 12; i++)
+      if (int'(dut.pending[i]) > pending_peak) pending_peak = int'(dut.pending[i]);
+
+    if (rg_valid && !rg_write && rg_addr[7:4] == 4'h1 && rg_addr[3:0] < 4'd12)
+      shadow_read = shadow_count[rg_addr[3:0]];
+    for (int i = 0; i < 12; i++)
+      shadow_count[i] = rst_core ? 32'd0 : shadow_count[i] + 32'(dut.counter_events[i]);
 
     for (int p = 0; p < 2; p++) begin
       if (rq_valid[p] && rq_ready[p]) begin
@@ -373,6 +386,7 @@ module arbiter_tb;
       lane_start[k]  = -1;
     end
     protocol_errors = 0;
+    pending_peak = 0;
     gap_cycle = -1;
   endtask
 
@@ -461,12 +475,14 @@ module arbiter_tb;
     void'(put(1, datagram(64'd300, 1, 1'b1, m[1]), t + 400));
     void'(put(0, datagram(64'd301, 1, 1'b1, m[2]), t + 600));
     void'(put(1, datagram(64'd301, 1, 1'b1, m[2]), t + 620));
+    expect_drop(0);
     expect_frame(0, 1'b1, m[0], 64'd299, 1'b1);
     expect_frame(1, 1'b1, m[1], 64'd300, 1'b1);
     expect_frame(2, 1'b1, m[2], 64'd301, 1'b1);
     wait_quiet();
     check_lanes();
-    check_register(R_BAD_HEADS, 2, "BAD_HEADS");
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_BAD_HEADS, 1, "BAD_HEADS");
     check_register(R_GAPS, 0, "GAPS");
     check_register(R_ACCEPTED, 3, "ACCEPTED");
     check_register(R_DUPLICATES, 1, "DUPLICATES");
@@ -771,6 +787,159 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 1003, "EXPECTED_LO");
   endtask
 
+  // FIRST FRAME AFTER A CORE RESET
+  // The first frame is cut through on a provisional E. The other port's heads are held until
+  // it ends, and a failed first frame leaves E unknown again.
+  task automatic case_first_bad_fcs();
+    int t;
+    bytes_t m0, m1;
+    logic [31:0] state;
+    bit acked;
+    begin_case("first frame fails its FCS, other port holds a good copy");
+    m0 = filler(120, 80);
+    m1 = filler(30, 81);
+    t = now();
+    void'(put(0, datagram(64'd2000, 1, 1'b1, m0), t, 3, STATUS_FCS));
+    void'(put(1, datagram(64'd2000, 1, 1'b1, m0), t + 20));
+    void'(put(0, datagram(64'd2001, 1, 1'b1, m1), t + 400));
+    void'(put(1, datagram(64'd2001, 1, 1'b1, m1), t + 420));
+    expect_drop(0);
+    expect_frame(0, 1'b1, m0, 64'd2000, 1'b1);
+    expect_frame(1, 1'b1, m1, 64'd2001, 1'b1);
+    while (lane_got[0].size() < 60) @(negedge clk);
+    register_access(1'b0, R_STATE, 32'd0, state, acked);
+    pass_fail(acked && state == 0, $sformatf("STATE reads %0d while E is provisional", state));
+    pass_fail(port_words[1].size() != 0 && status_pop[1] == 1'b0 && dut.g_port[1].reader.state == 3'd3,
+              "port B's copy is not held at its head during the first transfer");
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_STATE, 1, "STATE");
+    check_register(R_EXPECTED_LO, 2002, "EXPECTED_LO");
+  endtask
+
+  // The corrupted sequence lies far above the good copy, which must not become a duplicate.
+  task automatic case_first_corrupt_high();
+    int t;
+    bytes_t m0, m1;
+    begin_case("first frame's sequence corrupted far above, bad FCS");
+    m0 = filler(90, 82);
+    m1 = filler(14, 83);
+    t = now();
+    void'(put(0, datagram((64'd1 << 40) + 64'd700, 1, 1'b1, m0), t, 2, STATUS_FCS));
+    void'(put(1, datagram(64'd700, 1, 1'b1, m0), t + 12));
+    void'(put(0, datagram(64'd701, 1, 1'b1, m1), t + 300));
+    void'(put(1, datagram(64'd701, 1, 1'b1, m1), t + 320));
+    expect_drop(0);
+    expect_frame(0, 1'b1, m0, 64'd700, 1'b1);
+    expect_frame(1, 1'b1, m1, 64'd701, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_EXPECTED_HI, 0, "EXPECTED_HI");
+    check_register(R_EXPECTED_LO, 702, "EXPECTED_LO");
+  endtask
+
+  // stall 0: port A's link drops and the buffer closes the frame aborted; 1: the frame stalls
+  task automatic case_first_port_lost(bit stall);
+    int t;
+    bytes_t m0, m1;
+    begin_case(stall ? "first frame stalls mid-frame" : "first frame's port goes down mid-frame");
+    write_register(R_STALL_TIMEOUT, 32'd40);
+    m0 = filler(100, 84);
+    m1 = filler(20, 85);
+    t = now();
+    if (stall) void'(put(0, datagram(64'd3000, 1, 1'b1, m0), t, 1, STATUS_GOOD, 8, 150));
+    else       void'(put(0, datagram(64'd3000, 1, 1'b1, m0), t, 2, STATUS_ABORTED, -1, 0, 12));
+    void'(put(1, datagram(64'd3000, 1, 1'b1, m0), t + 10));
+    void'(put(0, datagram(64'd3001, 1, 1'b1, m1), t + 400));
+    void'(put(1, datagram(64'd3001, 1, 1'b1, m1), t + 410));
+    expect_drop(0);
+    expect_frame(0, 1'b1, m0, 64'd3000, 1'b1);
+    expect_frame(1, 1'b1, m1, 64'd3001, 1'b1);
+    if (!stall) begin
+      while (cycle < t + 20) @(negedge clk);
+      port_up[0] = 1'b0;
+      while (cycle < t + 300) @(negedge clk);
+      port_up[0] = 1'b1;
+    end
+    wait_quiet();
+    check_lanes();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_EXPECTED_LO, 3002, "EXPECTED_LO");
+  endtask
+
+  // Both heads settle in the same cycle, so the lower sequence goes first.
+  task automatic case_first_same_cycle(bit b_lower);
+    int t;
+    bytes_t m0, m1;
+    int low, high;
+    begin_case(b_lower ? "first frames in the same cycle, B lower" : "first frames in the same cycle, A lower");
+    low  = b_lower ? 1 : 0;
+    high = 1 - low;
+    m0 = filler(40, 86);
+    m1 = filler(40, 87);
+    t = now();
+    void'(put(low, datagram(64'd5000, 1, 1'b1, m0), t));
+    void'(put(high, datagram(64'd5001, 1, 1'b1, m1), t));
+    void'(put(low, datagram(64'd5001, 1, 1'b1, m1), t + 40));
+    expect_frame(0, 1'b1, m0, 64'd5000, 1'b1);
+    expect_frame(1, 1'b1, m1, 64'd5001, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_RETRIES, 0, "RETRIES");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_EXPECTED_LO, 5002, "EXPECTED_LO");
+  endtask
+
+  // COUNTER SWEEP
+  // Duplicates and aborted frames that end inside their sequence number come as fast as the
+  // readers allow, on both ports, while the counters are read without a pause.
+  task automatic case_counter_burst();
+    int t, reads, mismatches;
+    bytes_t m;
+    logic [31:0] value;
+    bit acked;
+    begin_case("counter events at the readers' full rate with counters read throughout");
+    m = filler(10, 90);
+    t = now();
+    for (int i = 0; i < 30; i++)
+      for (int p = 0; p < 2; p++) begin
+        void'(put(p, datagram(64'd8000 + 64'(i), 9, 1'b1, m), t));
+        void'(put(p, filler(4, i), t, 1, STATUS_ABORTED, -1, 0, 0));
+      end
+    reads = 0;
+    mismatches = 0;
+    while (port_words[0].size() != 0 || port_words[1].size() != 0) begin
+      register_access(1'b0, reads % 2 ? R_BAD_HEADS : R_DUPLICATES, 32'd0, value, acked);
+      if (!acked || value != shadow_read) mismatches++;
+      reads++;
+    end
+    pass_fail(mismatches == 0, $sformatf("%0d of %0d counter reads differ from a flop counter", mismatches, reads));
+    wait_quiet();
+    check_lanes();
+    pass_fail(reads > 10, $sformatf("only %0d counter reads during the burst", reads));
+    pass_fail(pending_peak <= 15, $sformatf("a pending count reached %0d", pending_peak));
+    $display("counter burst: %0d reads, pending peak %0d", reads, pending_peak);
+    check_register(R_CONTROL_FRAMES, 30, "CONTROL_FRAMES");
+    check_register(R_ACCEPTED, 30, "ACCEPTED");
+    check_register(R_DUPLICATES, 30, "DUPLICATES");
+    check_register(R_BAD_HEADS, 60, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 8030, "EXPECTED_LO");
+  endtask
+
   // Back-to-back 256-byte frames with every lane ready must move at least three bytes a cycle.
   task automatic case_rate();
     int t, first_cycle, total;
@@ -929,6 +1098,13 @@ module arbiter_tb;
     case_masked();
     case_errors();
     case_core_reset();
+    case_first_bad_fcs();
+    case_first_corrupt_high();
+    case_first_port_lost(1'b0);
+    case_first_port_lost(1'b1);
+    case_first_same_cycle(1'b0);
+    case_first_same_cycle(1'b1);
+    case_counter_burst();
     case_rate();
     case_requests();
 
