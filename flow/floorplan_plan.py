@@ -90,7 +90,7 @@ def rows_for(cells, columns, fill, rows):
 
 
 # BANDS
-# A band is as many logic rows as keep its fullest slice region at 75 %. The placer does not
+# A band is as many logic rows as keep it at 75 % and its fullest slice region at 80 %. The placer does not
 # spread a side evenly over its band: in the side alone (static placer, seed 1) the fullest
 # slice region came to 1.16, 1.16 and 1.14 times the band's fill with bands of 14, 15 and 16
 # logic rows (80.2, 74.6 and 68.8 %), because the taps carry about 130 LUTs more than their
@@ -116,7 +116,8 @@ def band_rows(counts):
     for _, tag, _ in plan.SIDES:
         slices = sum(luts(counts, f"{tag}_slice{word}") for word in range(plan.WORDS))
         number[tag] = next(n for n in range(1, 40)
-                           if BAND_SPREAD * slices <= plan.BAND_FILL_LIMIT * n * ROW_SITES)
+                           if slices <= plan.BAND_FILL_LIMIT * n * ROW_SITES
+                           and BAND_SPREAD * slices <= plan.FILL_LIMIT * n * ROW_SITES)
     return number
 
 

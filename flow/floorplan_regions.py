@@ -116,8 +116,9 @@ def band_tag(name):
     return None
 
 
+# A region inside a band is held to the 80 % of every region, and the band as a whole to 75 %.
 def fill_limit(name):
-    return BAND_FILL_LIMIT if band_tag(name) else FILL_LIMIT
+    return FILL_LIMIT
 
 
 # NAME RULES

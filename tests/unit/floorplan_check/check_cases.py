@@ -88,8 +88,20 @@ def main():
 
     card = good_card()
     sites = len(plan.tiles(plan.REGIONS[f"{TAG}_slice3"])) * plan.SITES_PER_TILE
-    card.fill(plan.slice_prefix(BID, 3) + "fill_LUT4_", f"{TAG}_slice3", int(0.77 * sites))
-    cases.append(("slice region at 77 %", card, f"{TAG}_slice3 filled with"))
+    card.fill(plan.slice_prefix(BID, 3) + "fill_LUT4_", f"{TAG}_slice3", int(0.82 * sites))
+    cases.append(("slice region at 82 %", card, f"{TAG}_slice3 filled with"))
+
+    # Six or seven slice cells in every tile of the band, 78 % in all, keep each slice region
+    # under its own limit and the band above its 75 %.
+    card = good_card()
+    owner = {}
+    for word in range(plan.WORDS):
+        for tile in plan.tiles(plan.REGIONS[f"{TAG}_slice{word}"]):
+            owner.setdefault(tile, word)
+    for number, (tile, word) in enumerate(sorted(owner.items())):
+        for index in range(7 if number % 4 == 0 else 6):
+            card.add(plan.slice_prefix(BID, word) + f"fill_LUT4_{tile[0]}_{tile[1]}_{index}", "TRELLIS_COMB", tile)
+    cases.append(("bid band at 78 %", card, f"{TAG} band filled with"))
 
     card = good_card()
     sites = len(plan.tiles(plan.REGIONS["control"])) * plan.SITES_PER_TILE
