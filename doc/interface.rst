@@ -639,7 +639,27 @@ Book sides (``core``, bid at 0x0800, ask at 0x0900)
 Key table (``core`` at 0x1000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entry e (0 to 31) is at 0x1000 + 8e. Words 0 to 3 hold the key bytes, byte 0 in bits 31:24 of word 0, unused bytes zero. Word 4 holds the length (bits 4:0, 1 to 16, zero for an unused entry) and the role (bits 11:8). Words 0 to 3 are staged, and writing word 4 writes the whole entry to all four lanes in one core cycle, so a lookup sees either the old entry or the new one. A lookup in the same cycle as the write sees the old entry. Reading words 0 to 4 returns the entry as last written through word 4, never the staged bytes, so a read right after a word 4 write returns the new entry. An entry not written since power-on reads as zero.
+Entry e (0 to 31) is at 0x1000 + 8e. Words 0 to 3 hold the key bytes, byte 0 in bits 31:24 of word 0, unused bytes zero. Words 0 to 3 are staged, and writing word 4 commits the whole entry. Reading words 0 to 4 returns the entry as last written through word 4, never the staged bytes, so a read right after a word 4 write returns the new entry. An entry not written since power-on reads as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word 4 bits
+     - Access
+     - Meaning
+   * - 4:0
+     - RW
+     - length, 1 to 16, zero for an unused entry (a write of zero removes the entry's name)
+   * - 11:8
+     - RW
+     - role (table below)
+   * - 31
+     - RO
+     - not placed: the lanes' table had no free slot for the name, or the length is above 16, so the entry matches nothing
+
+The lanes find a name through a hash table that the card fills itself. A name of 1 to 16 bytes goes to slot h = CRC-16 of its bytes (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR), bits 8:0, or to slot h + 1 modulo 512 when slot h holds another name. When both slots hold other names the entry is not placed and bit 31 is set. A lane reads both slots of every string and compares the stored name and length with the string's bytes, so a name that shares a slot with another never takes its role. The word 4 write completes once the entry is placed or refused, 29 core cycles after the core bridge issues it and well inside its time-out of 64 cycles, and a read of word 4 after it shows the outcome. The card clears the table in the first 545 core cycles after power-on (7.3 us), and a word 4 write in that time waits for the clear, so the host makes its first key-table write at least 8 us after power-on to stay within the register time-out.
+
+A write of word 4 first removes the entry's previous name, which frees its slot, and then places the new one. A refused entry stays refused until it is written again, even when a later write frees one of its slots. Two entries with the same name both match, and the string takes both roles ORed, so the host keeps names distinct.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +686,7 @@ Entry e (0 to 31) is at 0x1000 + 8e. Words 0 to 3 hold the key bytes, byte 0 in 
 Symbol table (``core`` at 0x2000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slot s (0 to 1,023) is at 0x2000 + 8s. Words 0 to 3 hold the name as in the key table, and word 4 holds the valid bit (bit 31), the length (bits 20:16) and the symbol index (bits 8:0). Writing word 4 writes the whole slot in one cycle, with the same outcome for a concurrent lookup as the key table.
+Slot s (0 to 1,023) is at 0x2000 + 8s. Words 0 to 3 hold the name as in the key table, and word 4 holds the valid bit (bit 31), the length (bits 20:16) and the symbol index (bits 8:0). Writing word 4 writes the whole slot in one cycle, so a concurrent lookup sees either the old slot or the new one, and a lookup in the same cycle as the write sees the old slot.
 
 A name is looked up at slot h = CRC-16 of the name bytes (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR), bits 9:0, and then at h+1, h+2 and h+3 modulo 1,024. The first valid slot with the same length and name gives the index. The host writes each name into the first free slot of its four.
 
@@ -779,7 +799,7 @@ Host tables and configuration
    * - Case
      - Outcome
    * - key-table write (word 4) while a lane matches that key
-     - A match in the cycle of the write uses the old entry and later matches use the new one. Keys of one message can be matched on either side of the write, so a host that changes the role of a key in use does so while the feed is quiet.
+     - The lanes stop for the 8 cycles in which the card removes the old name and places the new one, so a string that the lane starts to look up after the stop never finds the old name. A string whose lookup the stop interrupts sees each of its two slots either before or after the write. Keys of one message can be matched on either side of the write, so a host that changes the role of a key in use does so while the feed is quiet.
    * - symbol-table write (word 4) while the merge looks up that name
      - Each probe reads a whole slot, old or new, and a probe in the cycle of the write reads the old slot. The four probes of one lookup can straddle the write. To move a name, the host writes the new slot before it clears the valid bit of the old one, so every lookup finds the name in one of them. A name removed during its lookup gives either its index or an unknown symbol.
    * - symbol-configuration write while a message for that symbol is applied

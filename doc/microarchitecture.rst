@@ -187,6 +187,77 @@ A frame end commits the head fields and shows the levels of its frame already in
 
 A message's level items become visible to the merge only once its symbol is committed. A message that ends without a symbol has its levels dropped in the lane, so its END item is the first item the merge sees and the merge can never wait on a level that has no symbol. A lane keeps a message open after its first frame is dropped, and its lane pointer moves on only when a unit ends, so a retried first frame comes again to the same lane with its own start word.
 
+Key table
+---------
+
+Each lane finds the role of every string it closes by one probe of a hash table in block RAM, and compares the stored name with the string's own bytes, so a hash collision never gives a match. Keys and string values are looked up alike, and the structure stage uses the role of a value only where a type value is expected, which is how type values are matched. Lanes 0 and 1 share one copy of the table through its two ports, and lanes 2 and 3 another. A copy is a 1,024 by 138 memory that maps onto eight DP16KD in the 1,024 by 18 shape, so the four lanes use 16 block RAMs.
+
+The 16 blocks are twice the plan's figure, and bandwidth sets them. A lookup must read two slots of 137 bits, because a name may sit at its second slot, and a lane can close a string of one byte or more every second cycle (``"a":"b"``). A lane therefore needs 137 bits a cycle from its port, and a DP16KD port in true dual-port mode gives 18, so each lane takes one port of eight blocks. With eight blocks in all, a lookup of the second slot would stop the lane for two cycles.
+
+Hash and probes
+~~~~~~~~~~~~~~~
+
+The hash of a name is h = CRC-16 of its bytes (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR), bits 8:0, the symbol table's CRC cut to nine bits. A name lives at slot h, or at slot (h + 1) mod 512 when slot h holds another name. A lookup reads both slots and compares each with the string. For example ``kaib``, ``kblg``, ``kcod`` and ``kdfl`` all have h = 0 and ``kaka`` has h = 1. Loaded in the order ``kaib``, ``kblg``, ``kaka``, ``kcod``, they take slots 0, 1 and 2, and ``kcod`` is refused. A string ``kdfl`` reads slots 0 and 1 and matches neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Bits
+     - Content
+   * - 0 to 511 (slot s)
+     - 127:0, 132:128, 136:133
+     - name (byte 0 in 127:120), length (zero for a free slot), role
+   * - 512 + e (entry e)
+     - 137, 136:128
+     - placed, slot
+
+Lookup
+~~~~~~
+
+The key match keeps the bytes of the open string in 16 byte flops, written by position. Bytes at even positions come from one slot of the step and bytes at odd positions from the other, so each flop has a single source. The CRC runs two bytes a cycle a step ahead, on the tokenizer's input, where string bytes and quotes already have their own tokens, so that when a string closes the CRC flop already holds its whole hash. A frame start saves the bytes and the CRC with the byte position, and a dropped frame restores all three, because the dropped frame may have opened other strings over the saved bytes.
+
+A string of 1 to 16 bytes is looked up when its closing quote enters the key match. In that cycle the lane's port reads slot h, and in the next one slot h + 1. The address comes straight from the CRC flop (and the incremented copy for slot h + 1), which keeps the route to the eight blocks of the lane's port, spread along a block RAM row, off every logic path of the key match. The bytes and the length are copied when the closing step moves on, because the next string can write the byte flops from then on. Slot h is compared in the third cycle and slot h + 1 in the fourth, and the role, the OR of the matching slots' roles, leaves with the closing step. The key match holds a step four cycles, one more than the streaming compare that it replaces, so every lane count in the latency table grows by one. A string closed in the step right after a lookup's closing step finds the port busy and takes no role, which only broken JSON can give.
+
+Table writer
+~~~~~~~~~~~~
+
+One writer serves both copies. A word 4 write of the key table hands it the entry, and the lane registers answer the write when the writer is done, with the entry's status (not placed) kept for word 4 reads. The writer takes 16 cycles to hash the name, one byte a cycle, while the lanes run. It then holds all four lanes for 8 cycles, in which port A of each copy writes and port B reads. A slot counts as free when its length is zero or it held the entry's previous name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cycle
+     - Port A
+     - Port B
+   * - 1
+     - 
+     - read the entry's row (slot of the previous name)
+   * - 2
+     - 
+     - read slot h
+   * - 3
+     - write length zero to the previous name's slot
+     - read slot h + 1
+   * - 4, 5
+     - 
+     - choose slot h, slot h + 1 or none
+   * - 6
+     - write name, length and role to the chosen slot
+     - 
+   * - 7
+     - write the entry's row
+     - 
+   * - 8
+     - read the slot that lane 0 or 2 last asked for
+     - read the slot that lane 1 or 3 last asked for
+
+The last cycle puts back on each port the row that the held lane expects, so a lookup caught by the hold goes on as if nothing had happened. Its two slots can then straddle the write, each seen before or after it.
+
+We chose to remove the previous name in the same hold that places the new one, so no lookup that reads its first slot after the hold finds a name that the host has replaced or cleared. A name at its second slot is never moved back when its first slot frees, since lookups read both slots. A refused entry is not tried again when a slot frees, and stays refused until the host writes it again. A length above 16 is refused, and a length of zero only removes. Two entries with one name take both slots and the string gets both roles ORed, as it did before.
+
+After power-on the writer clears rows 0 to 543, one a cycle, with the lanes held, because a power-on reset does not clear block RAM. The clear writes a zero length to every slot and a zero placed flag to every entry row, and the lanes start 545 cycles after the reset ends. A word 4 write in that time waits for the clear. Table reads and writes never meet on one row, except the writer's read of slot h + 1 when it clears that same slot, and that read is then not used, so the memory is declared without read-during-write checks.
+
 Merge and symbol lookup
 -----------------------
 
@@ -415,7 +486,7 @@ Four cases answer later than the rest:
 
 - In ``core`` every unit takes its own registered copy of the request, placed with the unit, so that its address and write data come from flops beside it rather than from the bridge. A core unit sees the request a cycle after the bridge, so its answer reaches the bridge a cycle later and it has 63 of the bridge's 64 cycles.
 - In ``tx`` every port registers the request beside itself and answers one cycle later. The answers pass one register on each side of the die and meet in a third beside the bridge, four cycles after ``rg_valid``. They are added rather than ORed, because each port answers ``CUT`` with its own count. All three ports take their counts in the same cycle.
-- The key table's read-back copy is held in block RAM, so a key-table access is answered two cycles after the lane registers' copy of ``rg_valid``.
+- The key table's read-back copy is held in block RAM, so a key-table access is answered two cycles after the lane registers' copy of ``rg_valid``. A word 4 write is answered only when the table writer is done, 28 cycles after that copy, 29 after ``rg_valid`` at the bridge (Key table).
 - A merge counter in block RAM is answered four to six cycles after the merge's copy of ``rg_valid``, because the read waits for a counter update in progress. The levels counter, writes and reads during the clear sweep are answered after one cycle.
 
 .. list-table::
@@ -453,7 +524,7 @@ Four cases answer later than the rest:
      - bid and ask book side counters
    * - ``0x1000-0x10FF``
      - ``core``
-     - key table, 32 entries of 8 words, written to all four lanes
+     - key table, 32 entries of 8 words, placed in both lane tables
    * - ``0x2000-0x3FFF``
      - ``core``
      - symbol table, 1,024 slots of 8 words

@@ -96,7 +96,7 @@ Keys are matched exactly against the host's key table (32 entries, up to 16 byte
    * - level object (an element of a bids or asks array)
      - price, quantity
 
-Any other key, unknown or inactive, has its value skipped whole, at any depth.
+Any other key, unknown or inactive, has its value skipped whole, at any depth. An entry that the card cannot place in its hash table, because two other names already hold both of its slots or the name is longer than 16 bytes, matches nothing, and the host sees that in the entry's status bit (Feed handler interface, Key table).
 
 - The symbol value must be a string of 1 to 16 bytes. A longer or empty string, or a value that is not a string, makes the message a long-symbol reject. A second symbol key in one message is a symbol-twice reject.
 - The type value is matched against the table entries with the snapshot and update roles. The first type key settles the type, and later ones are skipped, as is a type key that comes after the first level. A message with no type key before its first level is an update. Any other type value, including one that is not a string, makes the message an other-type message.
@@ -381,9 +381,9 @@ Each row below is the count that the RTL takes for that message, measured by the
      - 
      - 93.3
    * - lane takes ``LI_FRAME_END`` behind the sequence words, head symbol and type valid
-     - 9
+     - 10
      - 
-     - 120.0
+     - 133.3
    * - merge probes the symbol table, name found at the fourth probe, result registered
      - 6
      - 
@@ -441,11 +441,11 @@ Each row below is the count that the RTL takes for that message, measured by the
      - 8
      - 64.0
    * - total
-     - 130
+     - 131
      - 28.25
-     - 1,959.3
+     - 1,972.6
 
-The message took 1,942 ns at the pins, and with the crossing allowances the table comes to 1,959 ns, 41 ns (3 core cycles) under the 2 us target. The 73 cycles from the first SET to the last are made of three parts:
+The table comes to 1,973 ns with the crossing allowances, 27 ns (2 core cycles) under the 2 us target. The lane's row grew from 9 to 10 cycles when the key match moved to the hash lookup in block RAM (Feed handler microarchitecture, Key table), and the other rows are those measured before that change. The scan below now finds its slowest message at 1,934 ns at the pins, with 71 cycles of SETs, where the tree before the change gave 1,918 ns with the same 71 cycles. The table keeps the 73 cycles of the earlier worst message, which are made of three parts:
 
 - 64 cycles for the 38 SETs themselves. The side takes the first SETs of a message a cycle apart and the rest two apart. ``symbol_last_worst`` sends the same message with no error and shows these 64 cycles.
 - 8 cycles for the single-bit error in the message's own row, which the shared corrector fixes at one of its nine read taps (5 cycles for a word on a tap, 8 beside one).
@@ -455,7 +455,7 @@ The margin is small. A unit that changes its cycle counts takes them from this b
 
 The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
-The figures come from ``make latency`` on the tree of commit 244a6bc with the early frame end in the lane (the commit that follows it). It runs the cases ``symbol_last_worst``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
+The figures come from ``make latency`` on the tree that moves the key match to the hash lookup in block RAM. It runs the cases ``symbol_last_worst``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +465,13 @@ The figures come from ``make latency`` on the tree of commit 244a6bc with the ea
      - Latency
    * - ``symbol_last_worst``
      - the same 254-byte message with a first-probe name and no error, on each side
-     - 1,782 ns
+     - 1,798 ns
    * - ``dense_update``
      - 35 levels with the symbol key first
-     - 1,678 ns
+     - 1,694 ns
    * - ``worst_latency_scan_0`` to ``_2``
      - 108 variants of the worst message, stepped by one byte time across a scrub period
-     - at most 1,942 ns
+     - at most 1,934 ns
 
 Idle publish port
 ~~~~~~~~~~~~~~~~~

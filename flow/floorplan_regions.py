@@ -137,7 +137,7 @@ UNIT_RULES = [
     ("control", ["control.", "bridge_tx.", "core.bridge.", "reset_ctrl.", "reset_core.", "reset_tx.",
                  "tx_reset_to_core.", "tx_rg_", "board_rst_n", "led", "spi_", "mdio", "irq_n", "pll.",
                  "$PACKER_"]),
-    ("core", ["core.arbiter.", "core.lanes[", "core.lane_registers.", "core.merge."]),
+    ("core", ["core.arbiter.", "core.lanes[", "core.lane_registers.", "core.key_table.", "core.merge."]),
 ]
 # Cells named at the level of the core but outside its units (the register bus copies and
 # a little glue) go to the region of most of their loads, or to the core's region.

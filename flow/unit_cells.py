@@ -17,7 +17,7 @@ UNITS = [
     ("lane 1 with two converters", ["core.lanes[1]."], 5200, 6500),
     ("lane 2 with two converters", ["core.lanes[2]."], 5200, 6500),
     ("lane 3 with two converters", ["core.lanes[3]."], 5200, 6500),
-    ("lane registers", ["core.lane_registers."], 0, 0),
+    ("lane registers and key tables", ["core.lane_registers.", "core.key_table."], 0, 0),
     ("merge and symbol table", ["core.merge."], 3000, 3000),
     ("bid side", ["core.bid_side."], 6500, 12000),
     ("ask side", ["core.ask_side."], 6500, 12000),

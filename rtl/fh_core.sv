@@ -125,6 +125,7 @@ module fh_core
   logic [127:0] kt_name;
   logic [4:0]   kt_len;
   logic [3:0]   kt_role;
+  logic         kt_done, kt_unplaced;
   logic [1:0]   price_pos, qty_pos;
   logic [NUM_LANES-1:0] cnt_units, cnt_rollbacks;
 
@@ -132,8 +133,18 @@ module fh_core
     .clk_core, .rst_core, .por_core,
     .rg_valid(bus_valid[BUS_LANES]), .rg_write(bus_write[BUS_LANES]), .rg_addr(bus_addr[BUS_LANES]),
     .rg_wdata(bus_wdata[BUS_LANES]), .rg_ack(ack_lanes), .rg_rdata(rdata_lanes),
-    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .price_pos, .qty_pos,
+    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .kt_done, .kt_unplaced, .price_pos, .qty_pos,
     .cnt_units, .cnt_rollbacks
+  );
+
+  logic [NUM_LANES-1:0]                          kt_read, kt_hold;
+  logic [NUM_LANES-1:0][lane_pkg::KT_SLOT_W-1:0] kt_slot;
+  lane_pkg::key_row_t [NUM_LANES-1:0]            kt_row;
+
+  key_table key_table (
+    .clk_core, .por_core,
+    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .kt_done, .kt_unplaced,
+    .lane_read(kt_read), .lane_slot(kt_slot), .lane_row(kt_row), .lane_hold(kt_hold)
   );
 
   logic [NUM_LANES*ITEM_W-1:0] it_data;
@@ -145,14 +156,15 @@ module fh_core
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
     parse_lane parser (
-      .clk_core, .rst_core, .por_core,
+      .clk_core, .rst_core,
       .li_data(li_data[lane*36 +: 36]), .li_valid(li_valid[lane]), .li_ready(li_ready[lane]),
       .it_data(it_data[lane*ITEM_W +: ITEM_W]), .it_valid(it_valid[lane]), .it_ready(it_ready[lane]),
       .hd_valid(hd_valid[lane]), .hd_sym_valid(hd_sym_valid[lane]),
       .hd_sym_name(hd_sym_name[lane*128 +: 128]), .hd_sym_len(hd_sym_len[lane*5 +: 5]),
       .hd_sym_hash(hd_sym_hash[lane*10 +: 10]),
       .hd_type_valid(hd_type_valid[lane]), .hd_snapshot(hd_snapshot[lane]),
-      .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .price_pos, .qty_pos,
+      .kt_read(kt_read[lane]), .kt_slot(kt_slot[lane]), .kt_row(kt_row[lane]), .kt_hold(kt_hold[lane]),
+      .price_pos, .qty_pos,
       .cnt_units(cnt_units[lane]), .cnt_rollbacks(cnt_rollbacks[lane])
     );
   end

@@ -1,23 +1,25 @@
-// Streaming compare of every string against the 32-entry key table.
+// Role of every closed string, by a hash probe of the key table and a compare of its bytes.
 module lane_key_match
   import fh_pkg::*;
   import lane_pkg::*;
 (
   input  logic         clk_core,
   input  logic         rst_core,
-  input  logic         por_core,
   input  logic         enable,
+  // the tokenizer's input, a step ahead of in
+  input  logic         ahead_save,   // frame start
+  input  logic         ahead_restore,   // frame drop
+  input  logic [1:0]   ahead_open,   // opening quote, per slot
+  input  logic [1:0]   ahead_byte,   // string byte, per slot
+  input  logic [15:0]  ahead_data,   // slot 0 in 15:8
   input  step_t        in,
   output step_t        out,
   output logic [1:0][EV_COUNT-1:0] out_events,   // out's slot kinds, one-hot
   output logic [1:0]   out_at_top,   // out's slot event leaves depth 0
 
-  input  logic         kt_we,
-  input  logic [4:0]   kt_index,
-  input  logic [127:0] kt_name,
-  input  logic [4:0]   kt_len,
-  input  logic [3:0]   kt_role,
-  output logic         busy          // table being written, the lane must hold
+  output logic                 table_read,
+  output logic [KT_SLOT_W-1:0] table_slot,
+  input  key_row_t             table_row
 );
 
   typedef struct packed {
@@ -28,31 +30,6 @@ module lane_key_match
   } position_t;
 
   localparam position_t OPENED = {1'b1, 5'd0, 5'd1, 5'd2};   // in a string at index 0
-
-  position_t   position, position_saved, after0, after1;
-  logic [31:0] match, match_saved, match0, match1;
-  step_t       compared, middle;
-  logic [4:0]  compared_length;
-  logic [31:0] compared_equal0, compared_equal1;
-
-  logic [4:0]  key_len  [KEY_ENTRIES];
-  logic [3:0]  key_role [KEY_ENTRIES];
-  logic [31:0] in_use;
-  logic [31:0] equal0, equal1, equal_first;
-  logic        open0;
-
-  // TABLE WRITER
-  // A lookup must see one whole entry, so the 16 byte writes run only while
-  // no string is open or waiting for its role, and the lane holds meanwhile.
-  logic         pending, writing;
-  logic [3:0]   write_pos;
-  logic [4:0]   write_index;
-  logic [127:0] write_name;
-  logic [4:0]   write_len;
-  logic [3:0]   write_role;
-  logic         quiet;
-
-  assign busy = writing;
 
   function automatic logic is_open(input logic [3:0] kind);
     return kind == EV_KEY_OPEN || kind == EV_STR_OPEN;
@@ -66,113 +43,61 @@ module lane_key_match
     return kind == EV_KEY_CLOSE || kind == EV_STR_CLOSE;
   endfunction
 
-  function automatic logic has_close(input logic valid, input logic [3:0] kind0, input logic [3:0] kind1);
-    return valid && (is_close(kind0) || is_close(kind1));
-  endfunction
-
-  assign quiet = !position.in_string
-              && !(in.valid && (is_open(in.slot[0].kind) || is_open(in.slot[1].kind)))
-              && !has_close(compared.valid, compared.slot[0].kind, compared.slot[1].kind)
-              && !has_close(middle.valid, middle.slot[0].kind, middle.slot[1].kind);
-
-  always_ff @(posedge clk_core) begin
-    if (por_core) begin
-      pending   <= 1'b0;
-      writing   <= 1'b0;
-      write_pos <= '0;
-    end else begin
-      if (kt_we && !writing) begin
-        pending     <= 1'b1;
-        write_index <= kt_index;
-        write_name  <= kt_name;
-        write_len   <= kt_len;
-        write_role  <= kt_role;
-      end else if (pending && !writing && quiet) begin
-        writing   <= 1'b1;
-        write_pos <= '0;
-      end else if (writing) begin
-        write_pos <= write_pos + 4'd1;
-        if (write_pos == 4'd15) begin
-          writing <= 1'b0;
-          pending <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (por_core) begin
-      for (int e = 0; e < KEY_ENTRIES; e++) begin
-        key_len[e]  <= '0;
-        key_role[e] <= KR_UNUSED;
-      end
-    end else if (writing && write_pos == 4'd15) begin
-      key_len[write_index]  <= write_len;
-      key_role[write_index] <= write_role;
-    end
-  end
-
-  // The two copies are read straight from the registered positions. Slot 1
-  // right after an opening quote compares with a flop copy of each first byte.
-  for (genvar e = 0; e < KEY_ENTRIES; e++) begin : g_entry
-    logic [7:0] copy0 [16];
-    logic [7:0] copy1 [16];
-    logic [7:0] first_byte;
-    logic [7:0] byte0, byte1;
-
-    always_ff @(posedge clk_core) begin
-      if (writing && write_index == e) begin
-        copy0[write_pos] <= write_name[127 - 8*write_pos -: 8];
-        copy1[write_pos] <= write_name[127 - 8*write_pos -: 8];
-      end
-    end
-
-    always_ff @(posedge clk_core) begin
-      if (writing && write_index == e && write_pos == 4'd0)
-        first_byte <= write_name[127:120];
-    end
-
-    assign byte0 = copy0[position.index[3:0]];
-    assign byte1 = copy1[position.index_next[3:0]];
-
-    assign equal0[e]      = byte0 == in.slot[0].data;
-    assign equal_first[e] = first_byte == in.slot[1].data;
-    assign equal1[e]      = byte1 == in.slot[1].data;
-    assign in_use[e]      = key_len[e] != 0;
-  end
-
-  // BYTE POSITIONS AND COMPARE
   function automatic logic [4:0] count_up(input logic [4:0] n);
     return (n == 5'd31) ? n : n + 5'd1;
   endfunction
 
-  assign open0 = is_open(in.slot[0].kind);
+  logic data_step;
+  logic open0, open1, byte0, byte1, close0, close1;
+
+  assign data_step = in.valid && !in.control;
+  assign open0     = data_step && is_open(in.slot[0].kind);
+  assign open1     = data_step && is_open(in.slot[1].kind);
+  assign byte0     = data_step && is_byte(in.slot[0].kind);
+  assign byte1     = data_step && is_byte(in.slot[1].kind);
+  assign close0    = data_step && is_close(in.slot[0].kind);
+  assign close1    = data_step && is_close(in.slot[1].kind);
+
+  // BYTE POSITIONS
+  // Both counts that a step can need are taken from the registered position, so the
+  // slot kinds only select. After an opening quote in slot 0 and a byte in slot 1,
+  // index_after is 3.
+  position_t  position, position_saved, after0, after1;
+  logic [4:0] plus_one, plus_two;
+
+  assign plus_one = count_up(position.index_after);
+  assign plus_two = count_up(plus_one);
 
   always_comb begin
     after0 = position;
     if (open0) begin
       after0 = OPENED;
-    end else if (is_byte(in.slot[0].kind)) begin
+    end else if (byte0) begin
       after0.in_string   = 1'b1;
       after0.index       = position.index_next;
       after0.index_next  = position.index_after;
-      after0.index_after = count_up(position.index_after);
-    end else if (is_close(in.slot[0].kind)) begin
+      after0.index_after = plus_one;
+    end else if (close0) begin
       after0.in_string = 1'b0;
     end
 
     after1 = after0;
-    if (is_open(in.slot[1].kind)) begin
+    if (open1) begin
       after1 = OPENED;
-    end else if (is_byte(in.slot[1].kind)) begin
+    end else if (byte1) begin
       after1.in_string   = 1'b1;
       after1.index       = after0.index_next;
       after1.index_next  = after0.index_after;
-      after1.index_after = count_up(after0.index_after);
-    end else if (is_close(in.slot[1].kind)) begin
+      after1.index_after = open0 ? 5'd3 : byte0 ? plus_two : plus_one;
+    end else if (close1) begin
       after1.in_string = 1'b0;
     end
   end
+
+  logic frame_start, frame_drop;
+
+  assign frame_start = in.valid && in.control && in.ctl == LI_FRAME_START;
+  assign frame_drop  = in.valid && in.control && in.ctl == LI_FRAME_DROP;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -187,7 +112,6 @@ module lane_key_match
           end
           LI_FRAME_START: position_saved <= position;
           LI_FRAME_DROP:  position <= position_saved;
-          // A unit that ends inside a string must not hold off a table write.
           LI_ABANDON, LI_GAP: position <= '0;
           LI_FRAME_END: if (in.word[0]) position <= '0;
           default: ;
@@ -198,82 +122,146 @@ module lane_key_match
     end
   end
 
+  // HASH
+  // The CRC runs a step ahead, on the tokenizer's input, where string bytes and quotes
+  // already have their own tokens. When a string closes in the step at in, the CRC
+  // register then holds the CRC of the whole string, and the table address comes
+  // straight from that flop. The tokenizer passes these tokens on unchanged unless the
+  // JSON is broken, and a wrong slot can only miss, because the name is compared.
+  logic [15:0] crc, crc_saved, crc_after0, crc_after1;
+
+  assign crc_after0 = ahead_open[0] ? CRC_START : ahead_byte[0] ? crc_byte(crc, ahead_data[15:8]) : crc;
+  assign crc_after1 = ahead_open[1] ? CRC_START : ahead_byte[1] ? crc_byte(crc_after0, ahead_data[7:0]) : crc_after0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      compared        <= '0;
-      compared_length <= '0;
-      compared_equal0 <= '0;
-      compared_equal1 <= '0;
-    end else if (enable) begin
-      compared <= in;
-      compared.slot[0].index <= position.index;
-      compared.slot[1].index <= after0.index;
-      compared_length <= after1.index;
-      compared_equal0 <= equal0;
-      compared_equal1 <= open0 ? equal_first : equal1;
+    if (enable) begin
+      if (ahead_save)
+        crc_saved <= crc;
+      crc <= ahead_restore ? crc_saved : crc_after1;
     end
   end
 
-  // ENTRIES STILL MATCHING
-  always_comb begin
-    match0 = match;
-    if (is_open(compared.slot[0].kind))
-      match0 = in_use;
-    else if (is_byte(compared.slot[0].kind))
-      match0 = match & compared_equal0;
+  // KEPT BYTES
+  // Bytes at even positions come from one slot and those at odd positions from the other,
+  // so each kept byte has a single source besides the checkpoint. A dropped frame can have
+  // opened other strings over the bytes kept before it, so they are restored.
+  logic [127:0] kept, kept_saved;
+  logic [7:0]   even_byte, odd_byte;
+  logic         swap;
+  logic [15:0]  kept_write;
 
-    match1 = match0;
-    if (is_open(compared.slot[1].kind))
-      match1 = in_use;
-    else if (is_byte(compared.slot[1].kind))
-      match1 = match0 & compared_equal1;
-  end
+  assign swap      = byte0 ? position.index[0] : !after0.index[0];
+  assign even_byte = swap ? in.slot[1].data : in.slot[0].data;
+  assign odd_byte  = swap ? in.slot[0].data : in.slot[1].data;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      match       <= '0;
-      match_saved <= '0;
-    end else if (enable && compared.valid) begin
-      if (compared.control) begin
-        case (compared.ctl)
-          LI_MSG_START: begin
-            match       <= '0;
-            match_saved <= '0;
-          end
-          LI_FRAME_START: match_saved <= match;
-          LI_FRAME_DROP:  match <= match_saved;
-          default: ;
-        endcase
-      end else begin
-        match <= match1;
+  for (genvar j = 0; j < KEY_MAX_LEN; j++) begin : g_kept
+    assign kept_write[j] = (byte0 && position.index == 5'(j)) || (byte1 && after0.index == 5'(j));
+
+    always_ff @(posedge clk_core) begin
+      if (enable) begin
+        if (frame_drop)
+          kept[127 - 8*j -: 8] <= kept_saved[127 - 8*j -: 8];
+        else if (kept_write[j])
+          kept[127 - 8*j -: 8] <= (j % 2 == 0) ? even_byte : odd_byte;
+        if (frame_start)
+          kept_saved[127 - 8*j -: 8] <= kept[127 - 8*j -: 8];
       end
     end
   end
 
-  logic [31:0] hit;
+  // LOOKUP
+  // Slot h is read as the closing step enters, slot h + 1 a cycle later, and only strings
+  // of 1 to 16 bytes are looked up. Valid JSON never closes two such strings in adjacent
+  // steps, so a second close right behind a lookup, which only broken JSON gives, takes
+  // no lookup and no role.
+  logic [4:0] length_closed;
+  logic       lookup;
+
+  step_t                s1, s2, s3;
+  logic                 s1_lookup, s2_lookup, s3_lookup;
+  logic [4:0]           s1_length;
+  logic [KT_SLOT_W-1:0] s1_second;
+
+  assign length_closed = close0 ? position.index : after0.index;
+  assign lookup        = (close0 || close1) && length_closed != 5'd0 && length_closed <= 5'd16 && !s1_lookup;
+
+  assign table_read = enable;
+  assign table_slot = s1_lookup ? s1_second : crc[KT_SLOT_W-1:0];
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      hit    <= '0;
-      middle <= '0;
+      s1        <= '0;
+      s2        <= '0;
+      s3        <= '0;
+      s1_lookup <= 1'b0;
+      s2_lookup <= 1'b0;
+      s3_lookup <= 1'b0;
     end else if (enable) begin
-      for (int e = 0; e < KEY_ENTRIES; e++)
-        hit[e] <= match1[e] && key_len[e] == compared_length;
-      middle <= compared;
+      s1 <= in;
+      s1.slot[0].index <= position.index;
+      s1.slot[1].index <= after0.index;
+      s1_lookup <= lookup;
+      s2        <= s1;
+      s2_lookup <= s1_lookup;
+      s3        <= s2;
+      s3_lookup <= s2_lookup;
     end
   end
 
-  // ROLE OF A CLOSED STRING
-  // Entries are meant to be distinct. Two entries with one name give the OR of
-  // their roles, which keeps a priority chain out of this stage.
-  logic [3:0] role;
-
-  always_comb begin
-    role = KR_UNUSED;
-    for (int e = 0; e < KEY_ENTRIES; e++)
-      role |= hit[e] ? key_role[e] : 4'd0;
+  always_ff @(posedge clk_core) begin
+    if (enable) begin
+      s1_length <= length_closed;
+      s1_second <= crc[KT_SLOT_W-1:0] + 1'b1;
+    end
   end
 
+  // NAME COMPARE
+  // The kept bytes are copied once the closing step has left, since the next string can
+  // write them from then on. Both slots are compared against that copy in turn.
+  logic [127:0]         probe_name;
+  logic [4:0]           probe_length;
+  logic [KEY_MAX_LEN-1:0] probe_used;
+  key_row_t             row;
+
+  always_ff @(posedge clk_core) begin
+    if (enable && s1_lookup) begin
+      probe_name   <= kept;
+      probe_length <= s1_length;
+      for (int j = 0; j < KEY_MAX_LEN; j++)
+        probe_used[j] <= 5'(j) < s1_length;
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    if (enable)
+      row <= table_row;
+
+  logic [127:0]           row_name;
+  logic [KEY_MAX_LEN-1:0] byte_equal;
+  logic                   row_equal;
+
+  assign row_name = row.name;
+
+  for (genvar j = 0; j < KEY_MAX_LEN; j++) begin : g_compare
+    assign byte_equal[j] = !probe_used[j] || row_name[127 - 8*j -: 8] == probe_name[127 - 8*j -: 8];
+  end
+
+  assign row_equal = row.length == probe_length && &byte_equal;
+
+  // Two entries with one name take both slots, and the string gets the OR of their roles,
+  // which keeps a priority choice out of this stage.
+  logic [3:0] first_role, role;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      first_role <= KR_UNUSED;
+    else if (enable)
+      first_role <= (s2_lookup && row_equal) ? row.role : KR_UNUSED;
+  end
+
+  assign role = first_role | ((s3_lookup && row_equal) ? row.role : KR_UNUSED);
+
+  // OUTPUT
   function automatic logic [EV_COUNT-1:0] one_hot(input logic [3:0] kind);
     logic [EV_COUNT-1:0] bits;
     bits = '0;
@@ -287,10 +275,10 @@ module lane_key_match
       out_events <= '0;
       out_at_top <= '0;
     end else if (enable) begin
-      out        <= middle;
-      out.role   <= (is_close(middle.slot[0].kind) || is_close(middle.slot[1].kind)) ? role : KR_UNUSED;
-      out_events <= {one_hot(middle.slot[1].kind), one_hot(middle.slot[0].kind)};
-      out_at_top <= {middle.slot[1].depth == 6'd0, middle.slot[0].depth == 6'd0};
+      out        <= s3;
+      out.role   <= (is_close(s3.slot[0].kind) || is_close(s3.slot[1].kind)) ? role : KR_UNUSED;
+      out_events <= {one_hot(s3.slot[1].kind), one_hot(s3.slot[0].kind)};
+      out_at_top <= {s3.slot[1].depth == 6'd0, s3.slot[0].depth == 6'd0};
     end
   end
 

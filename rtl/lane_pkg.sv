@@ -1,6 +1,30 @@
 // Event codes and stage words passed between the parse lane stages.
 package lane_pkg;
 
+  // KEY TABLE
+  // A slot row holds a name and its role, and a free slot has length zero. Each entry
+  // has a row of its own above the slots, holding where the writer placed it in the
+  // top ten bits.
+  localparam int          KT_SLOT_W = 9;
+  localparam int          KT_ROWS   = 1024;
+  localparam int          KT_ROW_W  = 138;
+  localparam logic [15:0] CRC_START = 16'hFFFF;
+
+  typedef struct packed {
+    logic [3:0]   role;
+    logic [4:0]   length;
+    logic [127:0] name;     // byte 0 in bits 127:120
+  } key_row_t;
+
+  // CRC-16, polynomial 0x1021, no reflection
+  function automatic logic [15:0] crc_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] c;
+    c = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      c = c[15] ? ((c << 1) ^ 16'h1021) : (c << 1);
+    return c;
+  endfunction
+
   // SLOT EVENTS
   localparam logic [3:0] EV_NONE      = 4'd0;
   localparam logic [3:0] EV_OBJ_OPEN  = 4'd1;

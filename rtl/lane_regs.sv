@@ -18,6 +18,8 @@ module lane_regs
   output logic [127:0] kt_name,
   output logic [4:0]   kt_len,
   output logic [3:0]   kt_role,
+  input  logic         kt_done,
+  input  logic         kt_unplaced,
   output logic [1:0]   price_pos,
   output logic [1:0]   qty_pos,
 
@@ -28,8 +30,9 @@ module lane_regs
   // CONFIGURATION
   logic [127:0] stage;
 
-  // The lanes take the name only with kt_we, one cycle after the word 4 write, and the bus
-  // carries one access at a time, so the staged name can be handed over as it stands.
+  // The key table reads the name, length, role and index until it answers with kt_done, and
+  // the word 4 write is answered only then. The bus carries one access at a time, so the
+  // staged name can be handed over as it stands.
   assign kt_name = stage;
 
   // KEY TABLE COPY
@@ -39,9 +42,11 @@ module lane_regs
   (* ram_style = "block", no_rw_check *)
   logic [136:0]           entries [KEY_ENTRIES];   // {role, len, name}
   logic [KEY_ENTRIES-1:0] entry_valid;
+  logic [KEY_ENTRIES-1:0] entry_unplaced;   // the table writer found no slot for the name
   logic [136:0]           entry, entry_held;
   logic [1:0]             key_access;       // RAM read, then RAM output held
-  logic                   key_valid, key_write;
+  logic                   key_valid, key_write, key_unplaced;
+  logic                   placing;          // a word 4 write waits for the table writer
   logic [2:0]             key_word;
 
   // COUNTERS
@@ -85,7 +90,8 @@ module lane_regs
     entry_held <= entry;
   end
 
-  // A key table access is answered two cycles later than the others.
+  // A key table access is answered two cycles later than the others, and a word 4 write
+  // once the table writer has placed or refused the name.
   always_ff @(posedge clk_core) begin
     rg_ack     <= 1'b0;
     rg_rdata   <= '0;
@@ -93,13 +99,19 @@ module lane_regs
     key_access <= {key_access[0], 1'b0};
 
     if (por_core) begin
-      stage       <= '0;
-      price_pos   <= 2'd0;
-      qty_pos     <= 2'd1;
-      kt_index    <= '0;
-      kt_len      <= '0;
-      kt_role     <= '0;
-      entry_valid <= '0;
+      stage          <= '0;
+      price_pos      <= 2'd0;
+      qty_pos        <= 2'd1;
+      kt_index       <= '0;
+      kt_len         <= '0;
+      kt_role        <= '0;
+      entry_valid    <= '0;
+      entry_unplaced <= '0;
+      placing        <= 1'b0;
+    end else if (kt_done) begin
+      rg_ack                   <= placing;
+      placing                  <= 1'b0;
+      entry_unplaced[kt_index] <= kt_unplaced;
     end else if (rg_valid && in_lanes) begin
       rg_ack <= lane_listed;
       if (rg_addr[7:0] == 8'h00) begin
@@ -116,10 +128,11 @@ module lane_regs
         endcase
       end
     end else if (rg_valid && in_keys) begin
-      key_access <= 2'b01;
-      key_valid  <= entry_valid[key];
-      key_write  <= rg_write;
-      key_word   <= word;
+      key_access   <= 2'b01;
+      key_valid    <= entry_valid[key];
+      key_unplaced <= entry_unplaced[key];
+      key_write    <= rg_write;
+      key_word     <= word;
       if (rg_write && word < 3'd4)
         stage[127 - 32*word -: 32] <= rg_wdata;
       if (rg_write && word == 3'd4) begin
@@ -128,13 +141,14 @@ module lane_regs
         kt_len           <= rg_wdata[4:0];
         kt_role          <= rg_wdata[11:8];
         entry_valid[key] <= 1'b1;
+        placing          <= 1'b1;
       end
     end else if (key_access[1]) begin
-      rg_ack <= key_word <= 3'd4;
+      rg_ack <= key_word < 3'd4 || (key_word == 3'd4 && !key_write);
       if (key_valid && !key_write) begin
         case (key_word)
           3'd0, 3'd1, 3'd2, 3'd3: rg_rdata <= entry_held[127 - 32*key_word -: 32];
-          3'd4:                   rg_rdata <= {20'd0, entry_held[136:133], 3'd0, entry_held[132:128]};
+          3'd4:                   rg_rdata <= {key_unplaced, 19'd0, entry_held[136:133], 3'd0, entry_held[132:128]};
           default:                rg_rdata <= '0;
         endcase
       end

@@ -5,7 +5,6 @@ module parse_lane
 (
   input  logic         clk_core,
   input  logic         rst_core,
-  input  logic         por_core,
 
   input  logic [35:0]  li_data,
   input  logic         li_valid,
@@ -23,11 +22,10 @@ module parse_lane
   output logic         hd_type_valid,
   output logic         hd_snapshot,
 
-  input  logic         kt_we,
-  input  logic [4:0]   kt_index,
-  input  logic [127:0] kt_name,
-  input  logic [4:0]   kt_len,
-  input  logic [3:0]   kt_role,
+  output logic                 kt_read,
+  output logic [KT_SLOT_W-1:0] kt_slot,
+  input  key_row_t             kt_row,
+  input  logic                 kt_hold,
 
   input  logic [1:0]   price_pos,
   input  logic [1:0]   qty_pos,
@@ -41,7 +39,9 @@ module parse_lane
   // registered in one copy per stage, worked out a cycle early by the output
   // stage. The copies are scalars of their own generate block, because
   // synthesis merges the entries of an unpacked array of flops whatever their
-  // keep attribute. The table write hold is a single flop with one load per stage.
+  // keep attribute. The key table's hold is a single flop in the table with one
+  // load per stage, set in every cycle in which the table writer uses the lane's
+  // port.
   localparam int RUN_INPUT   = 0;
   localparam int RUN_SCANNER = 1;
   localparam int RUN_TOKENS  = 2;
@@ -55,7 +55,7 @@ module parse_lane
   localparam int RUN_OUTPUT  = 10;
   localparam int RUN_COPIES  = 11;
 
-  logic                  stall_next, busy;
+  logic                  stall_next;
   logic [RUN_COPIES-1:0] run;
 
   for (genvar c = 0; c < RUN_COPIES; c++) begin : g_run
@@ -65,7 +65,7 @@ module parse_lane
     always_ff @(posedge clk_core)
       stall <= stall_next;
 
-    assign run[c] = !stall && !busy;
+    assign run[c] = !stall && !kt_hold;
   end
 
   // INPUT FIFO
@@ -220,11 +220,18 @@ module parse_lane
     .in(lexed), .out(tokens)
   );
 
+  logic lexed_data, lexed_control;
+
+  assign lexed_data    = lexed.valid && !lexed.control;
+  assign lexed_control = lexed.valid && lexed.control;
+
   lane_key_match key_match (
-    .clk_core, .rst_core, .por_core, .enable(run[RUN_KEYS]),
-    .in(tokens), .out(keyed), .out_events(keyed_events), .out_at_top(keyed_at_top),
-    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role,
-    .busy
+    .clk_core, .rst_core, .enable(run[RUN_KEYS]),
+    .ahead_save(lexed_control && lexed.ctl == LI_FRAME_START), .ahead_restore(lexed_control && lexed.ctl == LI_FRAME_DROP),
+    .ahead_open({lexed_data && lexed.slot[1].token[LX_QUOTE_OPEN], lexed_data && lexed.slot[0].token[LX_QUOTE_OPEN]}),
+    .ahead_byte({lexed_data && lexed.slot[1].token[LX_STRING_BYTE], lexed_data && lexed.slot[0].token[LX_STRING_BYTE]}),
+    .ahead_data({lexed.slot[0].data, lexed.slot[1].data}), .in(tokens), .out(keyed), .out_events(keyed_events), .out_at_top(keyed_at_top),
+    .table_read(kt_read), .table_slot(kt_slot), .table_row(kt_row)
   );
 
   lane_structure structure (

@@ -26,7 +26,7 @@ CHECKS = {
     "unit:publisher": ["publisher", "publisher_stale_map", "publisher_record_store",
                        "publisher_pending_fifo", "publisher_frame_word"],
     "unit:merge": ["merge", "merge_op_queue", "symbol_table", "scaler"],
-    "unit:lane": ["parse_lane", "number_conv", "lane_scanner", "lane_tokenizer", "lane_key_match",
+    "unit:lane": ["parse_lane", "number_conv", "lane_scanner", "lane_tokenizer", "lane_key_match", "key_table",
                   "lane_structure", "lane_fields", "lane_symbol", "lane_output"],
     "unit:feed": ["sync_bit", "reset_sync"],
     "unit:feed/tb_gray_fifo": ["gray_fifo"],

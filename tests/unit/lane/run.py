@@ -9,7 +9,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 CASES = ROOT / "tests" / "cases" / "lane"
 RTL = ["fh_pkg.sv", "lane_pkg.sv", "number_conv.sv", "lane_scanner.sv", "lane_tokenizer.sv",
-       "lane_key_match.sv", "lane_structure.sv", "lane_fields.sv", "lane_symbol.sv", "lane_output.sv", "parse_lane.sv"]
+       "lane_key_match.sv", "lane_structure.sv", "lane_fields.sv", "lane_symbol.sv", "lane_output.sv", "parse_lane.sv",
+       "key_table.sv"]
 
 ROLES = {"unused": 0, "symbol": 1, "type": 2, "bids": 3, "asks": 4, "price": 5, "quantity": 6,
          "container": 7, "snapshot": 8, "update": 9, "ignore": 10}
@@ -30,6 +31,29 @@ def crc16(data):
             crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else crc << 1
             crc &= 0xFFFF
     return crc
+
+
+class KeyTable:
+    """The table writer's placement: slot h = CRC-16 bits 8:0, then h + 1 modulo 512."""
+    SLOTS = 512
+
+    def __init__(self):
+        self.slots = {}
+        self.placed = {}
+
+    def write(self, index, role, text):
+        old = self.placed.pop(index, None)
+        if old is not None:
+            del self.slots[old]
+        if not 1 <= len(text) <= 16:
+            return len(text) != 0
+        first = crc16(text) % self.SLOTS
+        for slot in (first, (first + 1) % self.SLOTS):
+            if slot not in self.slots:
+                self.slots[slot] = (text, role)
+                self.placed[index] = slot
+                return False
+        return True
 
 
 def expand(text):
@@ -78,8 +102,9 @@ def load_cases(path):
             continue
         target = case.key_writes if case else setup
         if word in ("key", "key_now"):
+            # A dash stands for an empty name, which clears the entry.
             index, role, text = rest.split(" ", 2)
-            target.append((word, int(index), ROLES[role], text.encode()))
+            target.append((word, int(index), ROLES[role], b"" if text == "-" else text.encode()))
         elif word == "positions":
             price, qty = rest.split()
             if case:
@@ -233,7 +258,7 @@ def parse_log(path):
     return events
 
 
-def check(plan, events, label):
+def check(plan, writes, events, label):
     passed, failed = 0, 0
     unit = 0
     observed = [[] for _ in plan]
@@ -242,6 +267,7 @@ def check(plan, events, label):
     final_head = [None] * len(plan)
     head = None
     counts = None
+    statuses = []
     problems = []
 
     for event in events:
@@ -272,6 +298,8 @@ def check(plan, events, label):
             head = None
         elif kind == "C":
             counts = (int(event[1]), int(event[2]))
+        elif kind == "S":
+            statuses.append((int(event[2]), int(event[3])))
 
     for number_, info in enumerate(plan):
         case = info["case"]
@@ -326,6 +354,16 @@ def check(plan, events, label):
         else:
             passed += 1
 
+    table = KeyTable()
+    expected = [(index, int(table.write(index, role, text))) for index, role, text in writes]
+    if statuses != expected:
+        failed += 1
+        wrong = [(w, g) for w, g in zip(expected, statuses) if w != g][:3]
+        print(f"FAIL {label} table writer statuses: {len(statuses)} answers for {len(expected)} writes, "
+              f"first differences (expected, got) {wrong}")
+    else:
+        passed += 1
+
     drops = sum(info["drops"] for info in plan)
     if counts != (len(plan), drops):
         failed += 1
@@ -359,21 +397,24 @@ def main():
 
     setup, cases = load_cases(pathlib.Path(args.cases))
     total_passed, total_failed = 0, 0
-    runs = [(1, 20, 70), (2, 0, 100), (3, 50, 30)]
-    for seed, gap, ready in runs:
+    writes = [(index, role, text) for op, index, role, text in
+              [entry for entry in setup if entry[0] != "positions"] +
+              [entry for case in cases for entry in case.key_writes]]
+    runs = [(1, 20, 70, 0), (2, 0, 100, 1), (3, 50, 30, 3)]
+    for seed, gap, ready, port in runs:
         label = f"seed{seed}"
         stim, plan = build_stimulus(setup, cases, random.Random(seed))
         stim_path = build / f"stim_{seed}.txt"
         log_path = build / f"log_{seed}.txt"
         stim_path.write_text("\n".join(stim.lines) + "\n")
         run = subprocess.run([str(build / "obj" / "tb_parse_lane"), f"+stim={stim_path}", f"+log={log_path}",
-                              f"+seed={seed}", f"+gap={gap}", f"+ready={ready}"],
+                              f"+seed={seed}", f"+gap={gap}", f"+ready={ready}", f"+port={port}"],
                              capture_output=True, text=True, timeout=600)
         if run.returncode != 0 or not log_path.exists():
             print(f"FAIL {label}: simulation ended with {run.returncode}\n{run.stdout[-2000:]}")
             total_failed += 1
             continue
-        passed, failed = check(plan, parse_log(log_path), label)
+        passed, failed = check(plan, writes, parse_log(log_path), label)
         total_passed += passed
         total_failed += failed
     print(f"{total_passed} passed, {total_failed} failed")

@@ -24,8 +24,34 @@ module tb_parse_lane;
   logic [127:0] kt_name;
   logic [4:0]   kt_len;
   logic [3:0]   kt_role;
+  logic         kt_done, kt_unplaced;
   logic [1:0]   price_pos, qty_pos;
   logic         cnt_units, cnt_rollbacks;
+
+  // The lane under test takes the port given by +port, and the other three ports stay idle.
+  int                                             port;
+  logic [NUM_LANES-1:0]                           lane_read, lane_hold;
+  logic [NUM_LANES-1:0][lane_pkg::KT_SLOT_W-1:0]  lane_slot;
+  lane_pkg::key_row_t [NUM_LANES-1:0]             lane_row;
+  logic                                           kt_read, kt_hold;
+  logic [lane_pkg::KT_SLOT_W-1:0]                 kt_slot;
+  lane_pkg::key_row_t                             kt_row;
+
+  always_comb begin
+    lane_read       = '0;
+    lane_slot       = '0;
+    lane_read[port] = kt_read;
+    lane_slot[port] = kt_slot;
+  end
+
+  assign kt_row  = lane_row[port];
+  assign kt_hold = lane_hold[port];
+
+  key_table table_writer (
+    .clk_core, .por_core,
+    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .kt_done, .kt_unplaced,
+    .lane_read, .lane_slot, .lane_row, .lane_hold
+  );
 
   parse_lane dut (.*);
 
@@ -88,6 +114,7 @@ module tb_parse_lane;
     end
   endtask
 
+  // The entry stays on the inputs until the writer answers, as the register block keeps it.
   task automatic write_key(input int index, input int length, input int role, input logic [127:0] text);
     @(posedge clk_core);
     kt_we    <= 1'b1;
@@ -97,6 +124,9 @@ module tb_parse_lane;
     kt_name  <= text;
     @(posedge clk_core);
     kt_we <= 1'b0;
+    while (!kt_done)
+      @(posedge clk_core);
+    $fdisplay(log, "S %0d %0d %0d", cycle, index, kt_unplaced);
   endtask
 
   initial begin
@@ -106,6 +136,7 @@ module tb_parse_lane;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("gap=%d", input_gap_percent)) input_gap_percent = 20;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
+    if (!$value$plusargs("port=%d", port)) port = 0;
     void'($urandom(seed));
     stim = $fopen(stim_name, "r");
     if (stim == 0) $fatal(1, "cannot open %s", stim_name);

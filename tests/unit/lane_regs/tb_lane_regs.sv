@@ -22,6 +22,8 @@ module tb_lane_regs;
   logic [127:0] kt_name;
   logic [4:0]   kt_len;
   logic [3:0]   kt_role;
+  logic         kt_done = 1'b0;
+  logic         kt_unplaced = 1'b0;
   logic [1:0]   price_pos, qty_pos;
   logic [NUM_LANES-1:0] cnt_units = '0;
   logic [NUM_LANES-1:0] cnt_rollbacks = '0;
@@ -29,7 +31,7 @@ module tb_lane_regs;
   lane_regs dut (
     .clk_core, .rst_core, .por_core,
     .rg_valid, .rg_write, .rg_addr, .rg_wdata, .rg_ack, .rg_rdata,
-    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .price_pos, .qty_pos,
+    .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .kt_done, .kt_unplaced, .price_pos, .qty_pos,
     .cnt_units, .cnt_rollbacks
   );
 
@@ -51,11 +53,12 @@ module tb_lane_regs;
   logic [127:0] model_name [KEY_ENTRIES];
   logic [4:0]   model_len  [KEY_ENTRIES];
   logic [3:0]   model_role [KEY_ENTRIES];
+  logic         model_unplaced [KEY_ENTRIES];
   logic [127:0] model_stage;
 
   function automatic logic [31:0] model_word(input int entry, input int word);
     if (word < 4)  return model_name[entry][127 - 32 * word -: 32];
-    if (word == 4) return {20'd0, model_role[entry], 3'd0, model_len[entry]};
+    if (word == 4) return {model_unplaced[entry], 19'd0, model_role[entry], 3'd0, model_len[entry]};
     return '0;
   endfunction
 
@@ -64,6 +67,7 @@ module tb_lane_regs;
       model_name[e] = '0;
       model_len[e]  = '0;
       model_role[e] = '0;
+      model_unplaced[e] = 1'b0;
     end
     model_stage = '0;
   endtask
@@ -79,6 +83,7 @@ module tb_lane_regs;
   endfunction
 
   int kt_writes = 0;
+  longint last_ack_cycle = -1;
   logic [4:0]   last_index;
   logic [127:0] last_name;
   logic [4:0]   last_len;
@@ -93,6 +98,31 @@ module tb_lane_regs;
       last_role  = kt_role;
     end
 
+  // TABLE WRITER
+  // Answers each entry after 3 to 40 cycles with a random placement status, as the key
+  // table does after hashing and probing the name.
+  longint cycle = 0;
+  longint done_cycle = -1;
+  int     writer_wait = 0;
+  logic   answer_unplaced;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    kt_done     <= 1'b0;
+    kt_unplaced <= 1'b0;
+    if (kt_we) begin
+      writer_wait     = $urandom_range(3, 40);
+      answer_unplaced = 1'($urandom);
+    end else if (writer_wait > 0) begin
+      writer_wait--;
+      if (writer_wait == 0) begin
+        kt_done     <= 1'b1;
+        kt_unplaced <= answer_unplaced;
+        done_cycle  = cycle;
+      end
+    end
+  end
+
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] value);
     int acks = 0;
@@ -104,10 +134,11 @@ module tb_lane_regs;
     @(negedge clk_core);
     rg_valid = 1'b0;
     value = listed(address) ? 'x : '0;
-    for (int cycle = 0; cycle < 64; cycle++) begin
+    for (int wait_cycle = 0; wait_cycle < 64; wait_cycle++) begin
       if (rg_ack) begin
         acks++;
         value = rg_rdata;
+        last_ack_cycle = cycle;
       end
       if (!rg_ack && rg_rdata != '0) check(1'b0, $sformatf("read data %h without an answer", rg_rdata));
       @(negedge clk_core);
@@ -138,12 +169,18 @@ module tb_lane_regs;
   endtask
 
   // Writing word 4 commits the staged name to the lanes and to the read-back copy.
+  // The write is answered only after the table writer, whose status word 4 then shows.
   task automatic commit_entry(input int entry, input logic [4:0] length, input logic [3:0] role);
     int writes_before = kt_writes;
+    longint started = cycle;
     write_word(16'h1000 + 16'(8 * entry + 4), {20'd0, role, 3'd0, length});
+    check(done_cycle >= started && last_ack_cycle > done_cycle,
+          $sformatf("entry %0d write answered at %0d, after the table writer at %0d", entry, last_ack_cycle,
+                    done_cycle));
     model_name[entry] = model_stage;
     model_len[entry]  = length;
     model_role[entry] = role;
+    model_unplaced[entry] = answer_unplaced;
     check(kt_writes == writes_before + 1 && last_index == 5'(entry) && last_name == model_stage
           && last_len == length && last_role == role,
           $sformatf("entry %0d handed to the lanes once and whole", entry));
