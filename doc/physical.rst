@@ -299,6 +299,8 @@ Each domain has a ``reset_sync`` with two outputs. ``por`` is set asynchronously
 
 The transmit domain has four synchronizers on the same request. Each port has its own beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b``), and its frame FIFO's read side, MAC and counters run on that one, so no ``tx`` reset net spans the die. ``reset_tx`` serves only the register bridge and the synchronizer that tells the core about a ``tx`` reset. All four release on the third edge after the request falls, and when the request's own synchronizers resolve it on different edges the ports leave reset at most one edge apart. The ports share no transmit state, so that does no harm.
 
+The core reset reaches about 11,000 flops. Every unit takes its own registered copy of ``rst`` from ``reset_core``: one each for the register bridge, the arbiter, the lane registers, the four parse lanes, the merge, the two book sides and the publisher inside ``fh_core``, and one each for feed A (port and request FIFO), feed B and the publish FIFO in ``fh_top``. Each copy is set by ``por_core`` and kept apart from the others through synthesis, and the placement puts it among its loads. Every user of the core reset therefore sees it one cycle behind the synchronizer, so the units still enter and leave reset on the same edge. In the placement of the card at f5bce88 the synchronizer's one net ran into the book slices' clear and hold logic across the die (23.6 ns after placement, five to six LUT levels).
+
 The domain reset requests are levels that ``ctrl`` registers. A request from the host takes effect on the third edge of the far clock after ``ctrl`` registers it. A PLL unlock takes three ``ctrl`` edges to reach the request and three edges of the PLL outputs after that. A lost receive clock (16 ``ctrl`` cycles without an edge) or a wrong one (one window outside 1% plus one count) raises the request within two control cycles, and the receive domain takes the reset on its third edge when the clock returns. A domain whose clock has stopped keeps its state until then.
 
 The PHYs are held in reset from power-on, because ``CONTROL`` resets to 0x700. Their receive clocks therefore start only after the host clears bits 8 to 10, and until then ``por_rx_a`` and ``por_rx_b`` stay set with no clock, which holds the write side of each port buffer still. ``por_core`` and ``por_tx`` clear on the PLL outputs before lock is seen. Only the pointers, configuration and kept counters are released at that point, and none of them moves until ``rst`` clears after lock.

@@ -126,13 +126,13 @@ def fill_limit(name):
 # cell that none names takes the region of most of its neighbours (below).
 UNIT_RULES = [
     ("feed_a", ["port_a.", "fifo_a.", "mac_a.", "feed_a_transmit.", "bridge_rx_a.", "registers_a.",
-                "reset_rx_a.", "reset_tx_a.", "g_tx_request[1].", "por_rx_a", "rst_rx_a", "por_tx_port[1]",
+                "reset_rx_a.", "reset_tx_a.", "g_tx_request[1].", "por_rx_a", "rst_rx_a", "rst_core_a", "por_tx_port[1]",
                 "rst_tx_port[1]", "phy_a_rst_n", "answer_left"]),
     ("feed_b", ["port_b.", "fifo_b.", "mac_b.", "feed_b_transmit.", "bridge_rx_b.", "registers_b.",
-                "reset_rx_b.", "reset_tx_b.", "g_tx_request[2].", "por_rx_b", "rst_rx_b", "por_tx_port[2]",
+                "reset_rx_b.", "reset_tx_b.", "g_tx_request[2].", "por_rx_b", "rst_rx_b", "rst_core_b", "por_tx_port[2]",
                 "rst_tx_port[2]", "phy_b_rst_n"]),
     ("publish", ["core.publisher.", "fifo_p.", "mac_p.", "publish_transmit.", "publish_receive.",
-                 "registers_p.", "reset_tx_p.", "g_tx_request[0].", "por_tx_port[0]", "rst_tx_port[0]",
+                 "registers_p.", "reset_tx_p.", "g_tx_request[0].", "rst_core_p", "por_tx_port[0]", "rst_tx_port[0]",
                  "answer_right", "link_p", "phy_p_rst_n", "mdio_p"]),
     ("control", ["control.", "bridge_tx.", "core.bridge.", "reset_ctrl.", "reset_core.", "reset_tx.",
                  "tx_reset_to_core.", "tx_rg_", "board_rst_n", "led", "spi_", "mdio", "irq_n", "pll.",

@@ -58,8 +58,32 @@ module fh_core
   logic        ack_arbiter, ack_lanes, ack_merge, ack_publisher, ack_bid, ack_ask;
   logic [31:0] rdata_arbiter, rdata_lanes, rdata_merge, rdata_publisher, rdata_bid, rdata_ask;
 
+  // RESET COPIES
+  // The core reset reaches about 11,000 flops across the die. Each unit takes a registered
+  // copy of its own, which the placement puts among its loads, so that no unit's reset logic
+  // hangs on one net from the synchronizer. Every user of the core reset, here and in the
+  // feed ports and frame FIFOs, sees it one cycle behind the synchronizer.
+  localparam int RST_BRIDGE    = 0;
+  localparam int RST_ARBITER   = 1;
+  localparam int RST_LANES     = 2;     // lane registers
+  localparam int RST_MERGE     = 3;
+  localparam int RST_BID       = 4;
+  localparam int RST_ASK       = 5;
+  localparam int RST_PUBLISHER = 6;
+  localparam int RST_PARSER    = 7;     // one per parse lane from here
+  localparam int RST_COPIES    = RST_PARSER + NUM_LANES;
+
+  logic [RST_COPIES-1:0] rst_unit;
+
+  for (genvar unit = 0; unit < RST_COPIES; unit++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk_core or posedge por_core)
+      if (por_core) rst_unit[unit] <= 1'b1;
+      else          rst_unit[unit] <= rst_core;
+  end
+
   reg_bridge bridge (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_unit[RST_BRIDGE]),
     .req(reg_req), .req_tag(reg_tag), .req_write(reg_write), .req_addr(reg_addr), .req_wdata(reg_wdata),
     .ack(reg_ack), .ack_tag(reg_ack_tag), .ack_rdata(reg_rdata), .ack_err(reg_err),
     .rg_valid, .rg_write, .rg_addr, .rg_wdata,
@@ -89,7 +113,7 @@ module fh_core
   logic [BUS_COPIES-1:0][15:0]      bus_addr;
   logic [BUS_COPIES-1:0][31:0]      bus_wdata;
 
-  assign bus_request = {rg_valid && !rst_core, rg_write, rg_addr, rg_wdata};
+  assign bus_request = {rg_valid && !rst_unit[RST_BRIDGE], rg_write, rg_addr, rg_wdata};
 
   for (genvar unit = 0; unit < BUS_COPIES; unit++) begin : g_bus
     (* keep *)
@@ -107,7 +131,7 @@ module fh_core
   logic                    stale_settling;
 
   arbiter arbiter (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_ARBITER]), .por_core,
     .pb_a_data, .pb_a_valid, .pb_a_ready, .pb_a_status_valid, .pb_a_status_good, .pb_a_status_pop, .port_a_up,
     .pb_b_data, .pb_b_valid, .pb_b_ready, .pb_b_status_valid, .pb_b_status_good, .pb_b_status_pop, .port_b_up,
     .li_data, .li_valid, .li_ready,
@@ -130,7 +154,7 @@ module fh_core
   logic [NUM_LANES-1:0] cnt_units, cnt_rollbacks;
 
   lane_regs lane_registers (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_LANES]), .por_core,
     .rg_valid(bus_valid[BUS_LANES]), .rg_write(bus_write[BUS_LANES]), .rg_addr(bus_addr[BUS_LANES]),
     .rg_wdata(bus_wdata[BUS_LANES]), .rg_ack(ack_lanes), .rg_rdata(rdata_lanes),
     .kt_we, .kt_index, .kt_name, .kt_len, .kt_role, .kt_done, .kt_unplaced, .price_pos, .qty_pos,
@@ -156,7 +180,7 @@ module fh_core
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
     parse_lane parser (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_unit[RST_PARSER + lane]),
       .li_data(li_data[lane*36 +: 36]), .li_valid(li_valid[lane]), .li_ready(li_ready[lane]),
       .it_data(it_data[lane*ITEM_W +: ITEM_W]), .it_valid(it_valid[lane]), .it_ready(it_ready[lane]),
       .hd_valid(hd_valid[lane]), .hd_sym_valid(hd_sym_valid[lane]),
@@ -183,7 +207,7 @@ module fh_core
   logic [511:0] sym_enable;
 
   merge merge (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_MERGE]), .por_core,
     .it_data, .it_valid, .it_ready,
     .hd_valid, .hd_sym_valid, .hd_sym_name, .hd_sym_len, .hd_sym_hash, .hd_type_valid, .hd_snapshot,
     .bid_op_valid, .bid_op_ready, .bid_op_code, .bid_op_sym, .bid_op_price, .bid_op_qty,
@@ -205,7 +229,7 @@ module fh_core
   logic         ask_res_truncated, ask_res_short, ask_res_corrected, ask_res_dbe;
 
   book_side #(.SIDE(0), .REG_BASE(16'h0800)) bid_side (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_BID]), .por_core,
     .op_valid(bid_op_valid), .op_ready(bid_op_ready), .op_code(bid_op_code), .op_sym(bid_op_sym),
     .op_price(bid_op_price), .op_qty(bid_op_qty),
     .res_valid(bid_res_valid), .res_ready(bid_res_ready), .res_sym(bid_res_sym), .res_levels(bid_res_levels),
@@ -218,7 +242,7 @@ module fh_core
   );
 
   book_side #(.SIDE(1), .REG_BASE(16'h0900)) ask_side (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_ASK]), .por_core,
     .op_valid(ask_op_valid), .op_ready(ask_op_ready), .op_code(ask_op_code), .op_sym(ask_op_sym),
     .op_price(ask_op_price), .op_qty(ask_op_qty),
     .res_valid(ask_res_valid), .res_ready(ask_res_ready), .res_sym(ask_res_sym), .res_levels(ask_res_levels),
@@ -232,7 +256,7 @@ module fh_core
 
   // PUBLISHER
   publisher publisher (
-    .clk_core, .rst_core, .por_core,
+    .clk_core, .rst_core(rst_unit[RST_PUBLISHER]), .por_core,
     .tk_valid, .tk_ready, .tk_kind, .tk_sym, .tk_seq, .tk_bid, .tk_ask,
     .bid_res_valid, .bid_res_ready, .bid_res_sym, .bid_res_levels, .bid_res_count,
     .bid_res_truncated, .bid_res_short, .bid_res_corrected, .bid_res_dbe,

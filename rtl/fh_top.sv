@@ -64,6 +64,15 @@ module fh_top
   reset_sync reset_rx_a (.clk(clk_rx_a), .por_request, .reset_request(reset_request[0]), .por(por_rx_a), .rst(rst_rx_a));
   reset_sync reset_rx_b (.clk(clk_rx_b), .por_request, .reset_request(reset_request[1]), .por(por_rx_b), .rst(rst_rx_b));
 
+  // The feed ports and frame FIFOs take registered copies of the core reset beside them, a
+  // cycle behind the synchronizer like the units inside the core.
+  logic rst_core_a, rst_core_b, rst_core_p;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge por_core)
+    if (por_core) {rst_core_a, rst_core_b, rst_core_p} <= '1;
+    else          {rst_core_a, rst_core_b, rst_core_p} <= {3{rst_core}};
+
   logic tx_in_reset;
   sync_bit #(.RESET_VALUE(1'b1)) tx_reset_to_core (.clk(clk_core), .por(por_core), .d(rst_tx), .q(tx_in_reset));
 
@@ -120,7 +129,7 @@ module fh_top
     .clk_rx(clk_rx_a), .por_rx(por_rx_a), .rst_rx(rst_rx_a),
     .rg_valid(rx_a_rg_valid), .rg_write(rx_a_rg_write), .rg_addr(rx_a_rg_addr), .rg_wdata(rx_a_rg_wdata),
     .rg_ack(rx_a_rg_ack), .rg_rdata(rx_a_rg_rdata), .link_ok(link_a),
-    .clk_core, .por_core, .rst_core, .clock_good(feed_clock_good[0]),
+    .clk_core, .por_core, .rst_core(rst_core_a), .clock_good(feed_clock_good[0]),
     .pb_data(pb_a_data), .pb_valid(pb_a_valid), .pb_ready(pb_a_ready),
     .pb_status_valid(pb_a_status_valid), .pb_status_good(pb_a_status_good), .pb_status_pop(pb_a_status_pop),
     .port_up(port_a_up)
@@ -131,7 +140,7 @@ module fh_top
     .clk_rx(clk_rx_b), .por_rx(por_rx_b), .rst_rx(rst_rx_b),
     .rg_valid(rx_b_rg_valid), .rg_write(rx_b_rg_write), .rg_addr(rx_b_rg_addr), .rg_wdata(rx_b_rg_wdata),
     .rg_ack(rx_b_rg_ack), .rg_rdata(rx_b_rg_rdata), .link_ok(link_b),
-    .clk_core, .por_core, .rst_core, .clock_good(feed_clock_good[1]),
+    .clk_core, .por_core, .rst_core(rst_core_b), .clock_good(feed_clock_good[1]),
     .pb_data(pb_b_data), .pb_valid(pb_b_valid), .pb_ready(pb_b_ready),
     .pb_status_valid(pb_b_status_valid), .pb_status_good(pb_b_status_good), .pb_status_pop(pb_b_status_pop),
     .port_up(port_b_up)
@@ -190,7 +199,7 @@ module fh_top
   logic        sent_p, sent_a, sent_b, cut_p, cut_a, cut_b;
 
   frame_fifo fifo_p (
-    .clk_core, .por_core, .rst_core,
+    .clk_core, .por_core, .rst_core(rst_core_p),
     .wr_data(pf_data), .wr_valid(pf_valid), .wr_ready(pf_ready),
     .frames_waiting(pf_frames_waiting), .frames_unsent(pf_frames_unsent),
     .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_port[0]),
@@ -198,7 +207,7 @@ module fh_top
   );
 
   frame_fifo fifo_a (
-    .clk_core, .por_core, .rst_core,
+    .clk_core, .por_core, .rst_core(rst_core_a),
     .wr_data(rq_a_data), .wr_valid(rq_a_valid), .wr_ready(rq_a_ready),
     .frames_waiting(), .frames_unsent(),
     .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_port[1]),
@@ -206,7 +215,7 @@ module fh_top
   );
 
   frame_fifo fifo_b (
-    .clk_core, .por_core, .rst_core,
+    .clk_core, .por_core, .rst_core(rst_core_b),
     .wr_data(rq_b_data), .wr_valid(rq_b_valid), .wr_ready(rq_b_ready),
     .frames_waiting(), .frames_unsent(),
     .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_port[2]),
