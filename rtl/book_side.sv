@@ -74,17 +74,26 @@ module book_side
   logic                   scrub_load;
   logic                   scrub_write;
   logic                   scrub_abandon;
+  logic                   scrub_busy_next;
+  logic                   scrub_kept;      // busy next cycle, leaving out a scrub that starts now
+  logic                   scrub_loaded_next;
   logic [SYM_W-1:0]       scrub_sym;
   logic                   inject_armed;
+  logic                   inject_live;     // inject_armed a cycle later, what a COMMIT acts on
   logic [4:0]             inject_word;
   logic [WORD_W-1:0]      inject_mask;
   logic [WORD_W-1:0]      inject_active_mask;
   logic                   inject_busy;
+  logic                   inject_commit_next;
   logic                   inject_now;
-  logic                   pending_valid;
-  logic                   pending_taken;
-  logic [SYM_W-1:0]       pending_sym;
+  logic                   report_valid;    // a double-bit report is kept
+  logic                   report_head;     // one is kept for the head's symbol
+  logic                   report_kept;     // and stays after the head opens
+  logic                   push_unit;
+  logic                   abort_report;
   logic                   commit_now;
+  logic                   fix_active_next;
+  logic                   head_valid_next;
   logic                   exec_update;
   logic                   commit_first;    // COMMIT taken last cycle
   logic                   commit_second;   // COMMIT reads the row this cycle
@@ -122,10 +131,8 @@ module book_side
   logic [QUEUE_DEPTH-1:0] unit_next;
   logic [2:0]             head_after;
   logic                   push_forward;
-  logic                   push_unit;
 
   assign push_forward = (op_code == OP_OPEN) && last_open_valid && (op_sym == last_open_sym);
-  assign push_unit    = (op_code == OP_OPEN) && pending_valid && pending_taken && (op_sym == pending_sym);
   assign head_after   = queue_head + 3'd1;
 
   always_comb begin
@@ -218,13 +225,11 @@ module book_side
       head_value_next = push_here ? {op_price, op_qty} : queue_value[queue_head];
   end
 
+  assign head_valid_next = !rst_core && (pop ? queue_used[head_after] || push_after
+                                              : queue_used[queue_head] || push_here);
+
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      head_valid <= 1'b0;
-    else if (pop)
-      head_valid <= queue_used[head_after] || push_after;
-    else
-      head_valid <= queue_used[queue_head] || push_here;
+    head_valid <= head_valid_next;
 
     if (pop) begin
       head_forward <= push_after ? push_forward : queue_forward[head_after];
@@ -306,6 +311,9 @@ module book_side
   logic [GROUPS-1:0]              pending_clear_copy;
   logic [GROUPS-1:0]              pending_clear_all_copy;
   logic [GROUPS-1:0][4:0]         fix_index_copy;
+  logic [GROUPS-1:0]              stage_copy;
+  logic [GROUPS-1:0]              load_copy;
+  logic [GROUPS-1:0]              prefetch_clear_copy;
   logic [PRICE_W-1:0]             compare_price_floor;
 
   // Next values, formed in the control
@@ -326,11 +334,16 @@ module book_side
   logic                 op_better_next;
   logic                 op_same_next;
   logic                 any_equal;
+  logic                 stage_ahead;
+  logic                 open_load_ahead;
+  logic                 scrub_load_ahead;
+  logic                 abandon_ahead;
+  logic                 flush_late;       // a flush last cycle, which clears the prefetch word and pending flags
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_copy
     (* keep *)
     always_ff @(posedge clk_core) begin
-      head_price_copy[g]        <= head_value_next[63:32];
+      head_price_copy[g]        <= head_price;
       compare_valid_copy[g]     <= exec_update;
       compare_set_copy[g]       <= head_code == OP_SET;
       compare_delete_copy[g]    <= head_code == OP_DELETE;
@@ -352,6 +365,9 @@ module book_side
       pending_clear_copy[g]     <= pending_clear_next;
       pending_clear_all_copy[g] <= pending_clear_all_next;
       fix_index_copy[g]         <= fix_index_next;
+      stage_copy[g]             <= stage_ahead;
+      load_copy[g]              <= open_load_ahead || scrub_load_ahead;
+      prefetch_clear_copy[g]    <= open_load_ahead || scrub_load_ahead || abandon_ahead || flush_late || rst_core;
     end
   end
 
@@ -361,7 +377,9 @@ module book_side
   // Each slice reads its word into a read stage every cycle, and its syndrome
   // is taken from that stage, so a row is known clean or not before it is
   // loaded. The prefetch word takes the stage only when told to and is
-  // cleared after the load.
+  // cleared after the load. The stage, the load and the prefetch clear reach
+  // the slices through the group copies, so the control decides each of them
+  // a cycle ahead (EARLY DECISIONS) and holds its own copy in a register.
 
   // A read never meets a write of the same row on one edge. An OPEN is fetched
   // only after the older ops of its symbol have left the queue and their commit
@@ -374,53 +392,48 @@ module book_side
   logic                 ram_out_valid;     // RAM output holds the row read
   logic                 stage_valid;       // read stage holds it
   logic                 prefetch_valid;
-  logic                 stage_open;
-  logic                 stage_scrub;
-  logic                 stage;
+  logic                 stage;             // decided last cycle, as are the loads
+  logic                 open_load;
   logic                 load_row;
-  logic                 row_busy;
-  logic                 prefetch_clear;
 
-  // An OPEN is staged while it is the head, or while only a COMMIT or an
-  // ABORT stands before it, so that no row operation runs between the
-  // staging and its load.
-  logic head_closes;
-
-  assign head_closes = (head_code == OP_COMMIT && !inject_armed) || head_code == OP_ABORT;
-  assign stage_open  = head_valid && !scrub_busy
-                       && ((head_code == OP_OPEN && !head_forward)
-                           || (head_closes && queue_used[head_after] && queue_code[head_after] == OP_OPEN
-                               && !queue_forward[head_after]));
-  assign stage_scrub = scrub_busy && !scrub_loaded && !scrub_abandon;
-  assign stage       = (ram_out_valid || stage_valid) && !prefetch_valid && !row_busy
-                       && (stage_open || stage_scrub);
+  logic                 reads_kill;
+  logic                 ram_out_valid_next;
+  logic                 stage_valid_next;
+  logic                 prefetch_valid_next;
 
   assign read_enable_next  = fetch_start;
-  assign read_address_next = scrub_start ? scrub_sym : candidate_sym;
+  // A scrub starts only with the queue empty, when no candidate is held.
+  assign read_address_next = candidate_valid ? candidate_sym : scrub_sym;
+
+  assign reads_kill          = rst_core || flush || scrub_abandon;
+  assign ram_out_valid_next  = !reads_kill && read_valid;
+  assign stage_valid_next    = !reads_kill && (ram_out_valid || stage_valid) && !stage;
+  assign prefetch_valid_next = !reads_kill && (stage || (prefetch_valid && !load_row));
 
   always_ff @(posedge clk_core) begin
-    if (rst_core || flush || scrub_abandon) begin
-      read_valid     <= 1'b0;
-      ram_out_valid  <= 1'b0;
-      stage_valid    <= 1'b0;
-      prefetch_valid <= 1'b0;
+    read_valid     <= !reads_kill && fetch_start;
+    ram_out_valid  <= ram_out_valid_next;
+    stage_valid    <= stage_valid_next;
+    prefetch_valid <= prefetch_valid_next;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stage         <= 1'b0;
+      open_load     <= 1'b0;
+      scrub_load    <= 1'b0;
+      scrub_abandon <= 1'b0;
+      flush_late    <= 1'b0;
     end else begin
-      read_valid    <= fetch_start;
-      ram_out_valid <= read_valid;
-
-      if (ram_out_valid && !stage)
-        stage_valid <= 1'b1;
-      else if (stage)
-        stage_valid <= 1'b0;
-
-      if (stage)
-        prefetch_valid <= 1'b1;
-      else if (load_row)
-        prefetch_valid <= 1'b0;
+      flush_late    <= flush;
+      stage         <= stage_ahead;
+      open_load     <= open_load_ahead;
+      scrub_load    <= scrub_load_ahead;
+      scrub_abandon <= abandon_ahead;
     end
   end
 
-  assign prefetch_clear = rst_core || load_row || flush || scrub_abandon;
+  assign load_row = open_load || scrub_load;
 
   // ---------------------------------------------------------------------------
   // SLICES
@@ -510,8 +523,8 @@ module book_side
       .read_address         (read_address_copy[G]),
       .write_enable         (write_enable_copy[G]),
       .write_address        (write_address_copy[G]),
-      .stage,
-      .prefetch_clear,
+      .stage                (stage_copy[G]),
+      .prefetch_clear       (prefetch_clear_copy[G]),
       .pending_clear        (pending_clear_copy[G]),
       .pending_clear_all    (pending_clear_all_copy[G]),
       .fix_index            (fix_index_copy[G]),
@@ -542,7 +555,7 @@ module book_side
       .refused              (compare_refused),
       .full                 (compare_full),
       .better_compare_reach,
-      .load                 (load_row),
+      .load                 (load_copy[G]),
       .zero                 (zero_copy[G]),
       .equal_found          (equal_found[G]),
       .fix_swap             (fix_swap_copy[G]),
@@ -568,40 +581,51 @@ module book_side
   logic [SYM_W-1:0]   row_sym;
   logic               row_corrected;
   logic               row_dbe;
+  logic               row_reported;    // a report of the row's symbol is kept
   logic               forward_valid;   // working row equals book RAM for forward_sym
   logic [SYM_W-1:0]   forward_sym;
   logic               fix_active;      // row loaded and not yet known clean
-  logic               fix_release;
-  logic               row_checking;    // load in the update stage
+  logic               fix_hold;        // a fix holds the head
   logic               fix_single_found;
   logic               fix_double_found;
 
   // Head op decode
   logic exec_enable;
   logic open_forward;
-  logic open_load;
   logic abort_now;
   logic abort_hold;
   logic forward_match;
   logic head_update;
   logic compare_valid;
 
-  assign row_busy      = row_checking || (fix_active && !fix_release) || inject_busy;
-  assign exec_enable   = head_valid && !sweeping && !rst_core && !row_busy && !scrub_busy;
+  // Everything that holds the head, but a fix in progress, is registered in
+  // exec_clear from its next value, which keeps the pop and the early
+  // decisions behind it short.
+  logic exec_clear;                         // no sweep, load check, injected commit or scrub
+
+  assign exec_enable   = head_valid && exec_clear && !rst_core && !fix_hold;
   assign head_update   = head_code == OP_SET || head_code == OP_DELETE || head_code == OP_CLEAR;
   assign forward_match = forward_valid && forward_sym == head_sym;
 
   // Row ops issue every second cycle, so the compare of one overlaps the update of the one before.
-  assign exec_update   = exec_enable && head_update && !compare_valid;
+  // A row op leaves the head no sooner than the cycle after it became the
+  // head, which lets the group copies of the head price be registered from
+  // the head register, off the pop.
+  logic head_held;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      head_held <= 1'b0;
+    else
+      head_held <= head_valid && !pop;
+  end
+
+  assign exec_update   = exec_enable && head_update && !compare_valid && head_held;
   assign open_forward  = exec_enable && head_code == OP_OPEN && head_forward && forward_match;
   assign flush         = exec_enable && head_code == OP_OPEN && head_forward && !forward_match;
-  assign open_load     = exec_enable && head_code == OP_OPEN && !head_forward && prefetch_valid;
   assign commit_now    = exec_enable && head_code == OP_COMMIT && !res_valid && !commit_first && !commit_second;
   assign abort_now     = exec_enable && head_code == OP_ABORT && !abort_hold;
   assign pop           = open_forward || open_load || exec_update || commit_now || abort_now;
-
-  assign scrub_load    = scrub_busy && !scrub_loaded && prefetch_valid && !head_valid && !row_busy;
-  assign load_row      = open_load || scrub_load;
 
   // Compare stage registers of the control
   logic               compare_set;
@@ -625,11 +649,10 @@ module book_side
   end
 
   // The op word that the update stage writes is the compare price of the op
-  // before, and the next row op is already at the head or being pushed into
-  // an empty queue, so the two are compared a cycle early. A head that pops
-  // in that cycle is a COMMIT or an ABORT, and no row op follows it at once.
-  assign op_better_next = push_here ? at_or_better(op_price, compare_price) : at_or_better(head_price, compare_price);
-  assign op_same_next   = push_here ? op_price == compare_price : head_price == compare_price;
+  // before, and the next row op has then been the head for a cycle, so the
+  // two are compared a cycle early.
+  assign op_better_next = at_or_better(head_price, compare_price);
+  assign op_same_next   = head_price == compare_price;
 
   // Select stage flags of the control. any_equal is gathered from the 24
   // levels here and applied by every slice in the update stage, so no cycle
@@ -679,6 +702,7 @@ module book_side
       row_sym       <= '0;
       row_corrected <= 1'b0;
       row_dbe       <= 1'b0;
+      row_reported  <= 1'b0;
       forward_valid <= 1'b0;
       forward_sym   <= '0;
     end else begin
@@ -686,7 +710,8 @@ module book_side
         row_open      <= 1'b1;
         row_sym       <= head_sym;
         row_corrected <= 1'b0;
-        row_dbe       <= pending_valid && pending_sym == head_sym;
+        row_dbe       <= report_head;
+        row_reported  <= report_kept;
         forward_valid <= 1'b0;
       end
       if (scrub_load) begin
@@ -774,7 +799,6 @@ module book_side
   } chain_t;
 
   chain_t [GROUPS-1:0] group_first;
-  logic   [GROUPS-1:0] group_any;
   chain_t              chain_low;          // groups 0 and 1
   chain_t              chain_low_start;    // group 0
   chain_t              chain_high;         // group 3 and the floor
@@ -835,8 +859,6 @@ module book_side
     chain_low.double_error    <= low_double;
     chain_middle.double_error <= middle_double;
     chain_high.double_error   <= high_double;
-    for (int g = 0; g < GROUPS; g++)
-      group_any[g] <= group_first[g].valid;
   end
 
   assign pick = chain_low.valid ? chain_low : chain_middle.valid ? chain_middle : chain_high;
@@ -847,11 +869,9 @@ module book_side
   logic       flags_change;
   logic       chain_ready;
   logic       any_ready;
-  logic       any_pending;
 
   assign chain_ready = chain_wait == '0;
   assign any_ready   = any_wait == '0;
-  assign any_pending = |group_any;
 
   // Decoder
   logic [63:0]       flip_data;
@@ -896,13 +916,37 @@ module book_side
 
   assign engine_busy   = |engine_step;
   assign fix_accept    = fix_active && chain_ready && pick.valid && !engine_busy;
-  assign fix_release   = !engine_busy && any_ready && !any_pending;
-  assign fix_done      = fix_active && fix_release;
+  assign fix_done      = fix_active && !fix_hold;
   assign engine_accept = fix_accept || inject_accept;
   assign accept_place  = inject_accept ? inject_active_place : pick.place;
   assign accept_mask   = inject_accept ? inject_active_mask : flip_mask;
 
-  assign flags_change = stage || pending_clear_all_next || fix_accept;
+  assign flags_change    = stage || pending_clear_all_next || fix_accept;
+  assign fix_active_next = !scrub_abandon && (load_row || (fix_active && !fix_done));
+
+  // The row is held while a fix is active and the engine is busy, the flags
+  // have not settled, or a group shows a pending word. The hold is registered
+  // from its next value, the groups' pending flags included, so that the pop
+  // starts from one flop instead of the gather of the groups.
+  logic engine_busy_next;
+  logic any_ready_next;
+  logic any_pending_next;
+
+  assign engine_busy_next = (|engine_step[2:0]) || engine_accept;
+  assign any_ready_next   = !flags_change && any_wait <= 2'd1;
+
+  always_comb begin
+    any_pending_next = 1'b0;
+    for (int g = 0; g < GROUPS; g++)
+      any_pending_next = any_pending_next | group_first[g].valid;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      fix_hold <= 1'b0;
+    else
+      fix_hold <= fix_active_next && (engine_busy_next || !any_ready_next || any_pending_next);
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core || flags_change) begin
@@ -919,7 +963,6 @@ module book_side
   always_ff @(posedge clk_core) begin
     if (rst_core || scrub_abandon) begin
       fix_active       <= 1'b0;
-      row_checking     <= 1'b0;
       engine_step      <= '0;
       row_fixed        <= 1'b0;
       fix_single_found <= 1'b0;
@@ -927,16 +970,13 @@ module book_side
       writeback        <= 1'b0;
     end else begin
       engine_step      <= {engine_step[2:0], engine_accept};
-      row_checking     <= load_row;
       fix_single_found <= fix_accept && !flip_double;
       fix_double_found <= fix_accept && flip_double;
       writeback        <= fix_done && row_fixed && !scrub_busy;
 
-      if (load_row) begin
-        fix_active <= 1'b1;
-        row_fixed  <= 1'b0;
-      end else if (fix_done)
-        fix_active <= 1'b0;
+      fix_active <= fix_active_next;
+      if (load_row)
+        row_fixed <= 1'b0;
       if (fix_accept)
         row_fixed <= 1'b1;
     end
@@ -988,7 +1028,7 @@ module book_side
   assign fix_xor_next         = (engine_accept && accept_in_row && !(fix_accept && flip_double) && !accept_swap)
                                 || (engine_step[0] && engine_live && engine_swap);
   assign pending_clear_next     = fix_accept;
-  assign pending_clear_all_next = (fix_accept && flip_double) || rst_core || flush || scrub_abandon;
+  assign pending_clear_all_next = (fix_accept && flip_double) || rst_core || flush_late || scrub_abandon;
   assign fix_index_next         = pick.index;
 
   // The op word carries the flip mask while an XOR is due.
@@ -1008,18 +1048,17 @@ module book_side
   logic inject_commit;                      // from the COMMIT to the end of its write
   logic inject_write;
 
-  assign inject_now    = inject_armed && !prefetch_valid;
-  assign inject_busy   = inject_commit;
-  assign inject_accept = commit_second && inject_commit;
-  assign inject_write  = engine_step[3] && inject_commit;
+  assign inject_now         = inject_live && !prefetch_valid;
+  assign inject_busy        = inject_commit;
+  assign inject_accept      = commit_second && inject_commit;
+  assign inject_write       = engine_step[3] && inject_commit;
+  assign inject_commit_next = (commit_now && inject_now) || (inject_commit && !inject_write);
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       inject_commit <= 1'b0;
-    else if (commit_now && inject_now)
-      inject_commit <= 1'b1;
-    else if (inject_write)
-      inject_commit <= 1'b0;
+    else
+      inject_commit <= inject_commit_next;
 
     if (commit_now && inject_now) begin
       inject_active_place <= PLACES[inject_word*$bits(place_t) +: $bits(place_t)];
@@ -1064,105 +1103,223 @@ module book_side
   end
 
   assign pipeline_empty = !read_valid && !ram_out_valid && !stage_valid && !prefetch_valid;
+  // A read started in the cycle of a flush is dropped with the flush, and
+  // the flush empties the candidate, so the fetch does not wait for it.
   assign fetch_ready    = ((!read_valid && !ram_out_valid && !stage_valid) || stage)
-                          && !scrub_busy && !scrub_write && !sweeping && !rst_core && !flush
-                          && !inject_busy;
+                          && !scrub_busy && !scrub_write && !sweeping && !rst_core && !inject_busy;
   assign row_quiet      = !row_open && !compare_valid && !update_valid && !fix_active && engine_step == '0
                           && !commit_first && !commit_second && !inject_busy && !writeback && !write_valid;
 
   assign scrub_start = fetch_ready && scrub_due && pipeline_empty && !(|queue_used) && !op_valid
-                       && !head_valid && row_quiet && !pending_valid;
+                       && !head_valid && row_quiet && !report_valid;
   assign fetch_start = scrub_start || (fetch_ready && candidate_valid);
 
-  // A scrub gives way to any op that arrives before its write. Its reads and
-  // fixes are dropped and the same symbol is scrubbed again later.
-  assign scrub_abandon = scrub_busy && head_valid && !scrub_write;
-  assign scrub_write   = scrub_busy && scrub_loaded && !fix_active && !head_valid;
+  // A scrub gives way to any op that reaches the head before its write. Its
+  // reads and fixes are dropped and the same symbol is scrubbed again later.
+  assign scrub_write       = scrub_busy && scrub_loaded && !fix_active && !head_valid;
+  assign scrub_kept        = scrub_busy && !scrub_abandon && !scrub_write;
+  assign scrub_busy_next   = scrub_start || scrub_kept;
+  assign scrub_loaded_next = !scrub_abandon && !scrub_write && (scrub_loaded || scrub_load);
 
-  // A scrub's double-bit report stays pending for its symbol until the first
-  // OPEN of it pushed after the merge took the report, which is the merge's
-  // scrub-clear unit. Every OPEN of that symbol up to then reports the error.
-  // A double-bit error at an OPEN whose message aborts is reported the same
-  // way, since RAM already holds the cleared row. It waits in a second
-  // register while another report is out, and only a third report then holds
-  // the ABORT at the head.
-  logic             abort_report;
-  logic             abort_wait;
-  logic [SYM_W-1:0] abort_sym;
+  // ---------------------------------------------------------------------------
+  // EARLY DECISIONS
+  // ---------------------------------------------------------------------------
+  // The stage, the loads and the scrub abandon for the next cycle are taken
+  // here from the next state of the reads, the scrub and the queue head. The
+  // head for the next cycle is the op behind it when it pops now. An op pushed
+  // now is left out, because no row of it can be read by then.
+  //
+  // An OPEN is staged while it is the head, or while only a COMMIT or an
+  // ABORT stands before it, so that no row operation runs between the
+  // staging and its load. A COMMIT counts only with no injection armed, and a
+  // COMMIT acts on the arm a cycle late (inject_live) for the same reason.
+  //
+  // The row counts as busy next cycle while a fix is active now, even when
+  // the fix ends now. This costs a cycle only to a message with no row op.
+  // A scrub that starts now is left out, which keeps the scrub's start off
+  // these paths: it starts only with no op queued and no read in flight, so
+  // nothing can be staged, loaded or abandoned next cycle anyway. For the
+  // same reason a flush now is left out of the next state of the reads (the
+  // head is then a forwarded OPEN, and no op stands before the next OPEN),
+  // and a scrub that is kept busy sees the head of the next cycle without a
+  // pop, since no op leaves the head while it runs. An injected commit counts
+  // as soon as its COMMIT is the head, popping or not.
+  //
+  // Each decision is formed twice, for a head that pops now and for one that
+  // stays, and the pop only picks between them. The kept nets hold that
+  // shape through synthesis, so the pop is one LUT away from the group copies.
+  logic                   decide_kill;
+  logic                   decide_ram_out;
+  logic                   decide_stage_valid;
+  logic                   decide_prefetch;
+  logic                   op_arriving;
+  logic [2:0]             head_second;
+  logic [QUEUE_DEPTH-1:0] slot_open;       // an OPEN to be loaded
+  logic [QUEUE_DEPTH-1:0] slot_closes;     // a COMMIT with no arm, or an ABORT
+  logic                   head_open;
+  logic                   head_closes;
+  logic                   row_busy_ahead;
+  logic                   stage_scrub_ahead;
+  (* keep *) logic        stage_base;
+  (* keep *) logic        load_base;
+  (* keep *) logic        stage_if_pop;
+  (* keep *) logic        stage_if_stay;
+  (* keep *) logic        load_if_pop;
+  (* keep *) logic        load_if_stay;
 
-  assign abort_report = abort_now && row_dbe && !(pending_valid && pending_sym == row_sym);
-  assign abort_hold   = head_code == OP_ABORT && row_dbe && abort_wait;
+  assign decide_kill        = rst_core || scrub_abandon;
+  assign decide_ram_out     = !decide_kill && read_valid;
+  assign decide_stage_valid = !decide_kill && (ram_out_valid || stage_valid) && !stage;
+  assign decide_prefetch    = !decide_kill && (stage || (prefetch_valid && !load_row));
+  assign op_arriving        = head_valid || push;
+  assign head_second        = queue_head + 3'd2;
+
+  always_comb
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      slot_open[slot]   = queue_used[slot] && queue_code[slot] == OP_OPEN && !queue_forward[slot];
+      slot_closes[slot] = queue_used[slot] && ((queue_code[slot] == OP_COMMIT && !inject_armed)
+                                               || queue_code[slot] == OP_ABORT);
+    end
+
+  assign head_open   = head_valid && head_code == OP_OPEN && !head_forward;
+  assign head_closes = head_valid && ((head_code == OP_COMMIT && !inject_armed) || head_code == OP_ABORT);
+
+  assign row_busy_ahead    = load_row || fix_active_next || (inject_commit && !inject_write)
+                             || (head_valid && head_code == OP_COMMIT && inject_now);
+  assign abandon_ahead     = scrub_kept && op_arriving;
+  assign stage_scrub_ahead = scrub_kept && !scrub_loaded_next && !abandon_ahead;
+  assign scrub_load_ahead  = scrub_kept && !scrub_loaded_next && decide_prefetch && !op_arriving
+                             && !row_busy_ahead;
+
+  assign stage_base    = (decide_ram_out || decide_stage_valid) && !decide_prefetch && !row_busy_ahead;
+  assign stage_if_pop  = stage_base && !scrub_kept
+                         && (slot_open[head_after] || (slot_closes[head_after] && slot_open[head_second]));
+  assign stage_if_stay = stage_base && ((!scrub_kept && (head_open || (head_closes && slot_open[head_after])))
+                                        || stage_scrub_ahead);
+  assign stage_ahead   = pop ? stage_if_pop : stage_if_stay;
+
+  assign load_base       = decide_prefetch && !row_busy_ahead && !scrub_kept && !sweeping;
+  assign load_if_pop     = load_base && slot_open[head_after];
+  assign load_if_stay    = load_base && head_open;
+  assign open_load_ahead = pop ? load_if_pop : load_if_stay;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      scrub_timer     <= '0;
-      scrub_due       <= 1'b0;
-      scrub_busy      <= 1'b0;
-      scrub_loaded    <= 1'b0;
-      scrub_sym       <= '0;
-      scrub_fixed     <= '0;
-      scrub_double    <= 1'b0;
-      scrub_dbe_valid <= 1'b0;
-      scrub_dbe_sym   <= '0;
-      abort_wait      <= 1'b0;
-      abort_sym       <= '0;
-      pending_valid   <= 1'b0;
-      pending_taken   <= 1'b0;
-      pending_sym     <= '0;
+      scrub_timer  <= '0;
+      scrub_due    <= 1'b0;
+      scrub_busy   <= 1'b0;
+      scrub_loaded <= 1'b0;
+      scrub_sym    <= '0;
+      scrub_fixed  <= '0;
+      scrub_double <= 1'b0;
     end else begin
       scrub_timer <= scrub_timer + 6'd1;
       if (scrub_timer == 6'(SCRUB_PERIOD - 1))
         scrub_due <= 1'b1;
 
+      scrub_busy   <= scrub_busy_next;
+      scrub_loaded <= scrub_loaded_next;
+
       if (scrub_start) begin
         scrub_due    <= 1'b0;
-        scrub_busy   <= 1'b1;
         scrub_fixed  <= '0;
         scrub_double <= 1'b0;
       end
-      if (scrub_load)
-        scrub_loaded <= 1'b1;
       if (scrub_busy && fix_single_found)
         scrub_fixed <= scrub_fixed + 5'd1;
       if (scrub_busy && fix_double_found)
         scrub_double <= 1'b1;
 
-      if (scrub_abandon) begin
-        scrub_busy   <= 1'b0;
-        scrub_loaded <= 1'b0;
-        scrub_due    <= 1'b1;
-      end
-
-      if (scrub_write) begin
-        scrub_busy   <= 1'b0;
-        scrub_loaded <= 1'b0;
-        scrub_sym    <= scrub_sym + 1'b1;
-        if (row_dbe) begin
-          scrub_dbe_valid <= 1'b1;
-          scrub_dbe_sym   <= scrub_sym;
-          pending_valid   <= 1'b1;
-          pending_taken   <= 1'b0;
-          pending_sym     <= scrub_sym;
-        end
-      end else if (scrub_dbe_valid && scrub_dbe_ready) begin
-        scrub_dbe_valid <= 1'b0;
-        pending_taken   <= 1'b1;
-      end else if (!scrub_dbe_valid && (abort_wait || abort_report)) begin
-        scrub_dbe_valid <= 1'b1;
-        scrub_dbe_sym   <= abort_wait ? abort_sym : row_sym;
-        pending_valid   <= 1'b1;
-        pending_taken   <= 1'b0;
-        pending_sym     <= abort_wait ? abort_sym : row_sym;
-      end
-
-      if (abort_report && (scrub_dbe_valid || scrub_write || abort_wait)) begin
-        abort_wait <= 1'b1;
-        abort_sym  <= row_sym;
-      end else if (abort_wait && !scrub_dbe_valid && !scrub_write)
-        abort_wait <= 1'b0;
-
-      if ((open_forward || open_load) && head_unit)
-        pending_valid <= 1'b0;
+      if (scrub_abandon)
+        scrub_due <= 1'b1;
+      if (scrub_write)
+        scrub_sym <= scrub_sym + 1'b1;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DOUBLE-BIT REPORTS
+  // ---------------------------------------------------------------------------
+  // A double-bit error found by a scrub, or at an OPEN whose message aborts,
+  // is kept in the report store from its scrub write or ABORT until the
+  // merge's scrub-clear unit of its symbol opens. Every OPEN of the symbol up
+  // to then reports the error, and each OPEN of it pushed after the merge took
+  // the report is marked as the unit. Reports go to the merge one at a time,
+  // lowest slot first. A symbol has one report at most, because a scrub starts
+  // only with the store empty and an ABORT of a reported symbol raises none.
+  //
+  // Seven slots hold every report that can be live at once behind the merge's
+  // queue and credits, so the ABORT that would wait for a free slot is never
+  // reached with the merge in front. The derivation is in the microarchitecture
+  // notes (Errors and scrubs).
+  localparam int REPORTS = 7;
+
+  logic [REPORTS-1:0] report_used;
+  logic [REPORTS-1:0] report_taken;        // the merge has taken it
+  logic [REPORTS-1:0] report_shown;        // on the port now
+  logic [SYM_W-1:0]   report_sym [REPORTS];
+  logic [REPORTS-1:0] report_of_push;      // taken report of the op being pushed
+  logic [REPORTS-1:0] report_of_head;
+  logic [REPORTS-1:0] report_waiting;
+  logic [REPORTS-1:0] report_slot;         // lowest free slot
+  logic [REPORTS-1:0] report_next;         // lowest slot waiting for the port
+  logic [REPORTS-1:0] report_freed;
+  logic [REPORTS-1:0] report_used_next;
+  logic               report_full;
+  logic               report_new;
+  logic [SYM_W-1:0]   report_new_sym;
+  logic               report_take;
+  logic               report_load;
+
+  always_comb
+    for (int slot = 0; slot < REPORTS; slot++) begin
+      report_of_push[slot] = report_used[slot] && report_taken[slot] && report_sym[slot] == op_sym;
+      report_of_head[slot] = report_used[slot] && report_sym[slot] == head_sym;
+    end
+
+  assign report_valid   = report_used != '0;
+  assign report_head    = report_of_head != '0;
+  assign report_kept    = (report_of_head & ~report_freed) != '0;
+  assign push_unit      = op_code == OP_OPEN && report_of_push != '0;
+  assign abort_report   = abort_now && row_dbe && !row_reported;
+  assign abort_hold     = head_code == OP_ABORT && row_dbe && !row_reported && report_full;
+  assign report_new     = (scrub_write && row_dbe) || abort_report;
+  assign report_new_sym = scrub_write ? scrub_sym : row_sym;
+  assign report_slot    = ~report_used & (report_used + 1'b1);
+  assign report_waiting = report_used & ~report_taken & ~report_shown;
+  assign report_next    = report_waiting & (~report_waiting + 1'b1);
+  assign report_freed   = ((open_forward || open_load) && head_unit) ? report_of_head & report_taken : '0;
+  assign report_take    = scrub_dbe_valid && scrub_dbe_ready;
+  assign report_used_next = (report_used & ~report_freed) | (report_new ? report_slot : '0);
+  assign report_load    = !scrub_dbe_valid || report_take;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      report_used     <= '0;
+      report_full     <= 1'b0;
+      report_taken    <= '0;
+      report_shown    <= '0;
+      scrub_dbe_valid <= 1'b0;
+      scrub_dbe_sym   <= '0;
+    end else begin
+      report_used  <= report_used_next;
+      report_full  <= &report_used_next;
+      report_taken <= (report_taken & ~report_freed & ~report_slot) | (report_take ? report_shown : '0);
+
+      if (report_load) begin
+        scrub_dbe_valid <= report_next != '0 || report_new;
+        report_shown    <= (report_next != '0) ? report_next : report_new ? report_slot : '0;
+        for (int slot = 0; slot < REPORTS; slot++)
+          if (report_next[slot])
+            scrub_dbe_sym <= report_sym[slot];
+        if (report_next == '0 && report_new)
+          scrub_dbe_sym <= report_new_sym;
+      end
+    end
+
+    for (int slot = 0; slot < REPORTS; slot++)
+      if (report_new && report_slot[slot])
+        report_sym[slot] <= report_new_sym;
   end
 
   // ---------------------------------------------------------------------------
@@ -1175,11 +1332,22 @@ module book_side
   // through the group copies of the zero flag.
   logic [SYM_W-1:0] sweep_addr;
   logic             sweep_wait;
+  logic             sweep_last;
 
   assign write_enable_next  = (sweeping && !sweep_wait) || (commit_first && !inject_commit) || scrub_write
                               || writeback || inject_write;
   assign write_address_next = sweeping ? sweep_addr : scrub_write ? scrub_sym
                               : (commit_first || inject_write) ? commit_sym : row_sym;
+
+  assign sweep_last = sweeping && !sweep_wait && sweep_addr == SYM_W'(NUM_SYMBOLS - 1);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      exec_clear <= 1'b0;
+    else
+      exec_clear <= !(sweeping && !sweep_last) && !(load_row && !scrub_abandon) && !inject_commit_next
+                    && !scrub_busy_next;
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -1192,7 +1360,7 @@ module book_side
       commit_second <= 1'b0;
     end else begin
       sweep_wait <= 1'b0;
-      if (sweeping && !sweep_wait && sweep_addr == SYM_W'(NUM_SYMBOLS - 1))
+      if (sweep_last)
         sweeping <= 1'b0;
       if (sweeping && !sweep_wait)
         sweep_addr <= sweep_addr + 1'b1;
@@ -1288,9 +1456,11 @@ module book_side
   always_ff @(posedge clk_core) begin
     if (por_core) begin
       inject_armed <= 1'b0;
+      inject_live  <= 1'b0;
       inject_word  <= '0;
       inject_mask  <= '0;
     end else begin
+      inject_live <= inject_armed && !(inject_now && commit_now);
       if (inject_now && commit_now)
         inject_armed <= 1'b0;
       if (rg_hit && rg_write && !rst_core) begin

@@ -14,8 +14,8 @@ module book_slice
   input  logic [SYM_W-1:0]    write_address,
 
   // Prefetch and errors
-  input  logic                stage,           // from the control, registered here
-  input  logic                prefetch_clear,  // from the control, registered here
+  input  logic                stage,           // group copies, registered again here
+  input  logic                prefetch_clear,
   input  logic                pending_clear,   // group copies
   input  logic                pending_clear_all,
   input  logic [4:0]          fix_index,
@@ -264,8 +264,10 @@ module book_slice
   assign hold_enable_next = hold_op_next || swap_better_next || swap_worse_next || xor_next || load || row_zero;
 
   logic [COPIES-1:0] take_xor;
+  logic [COPIES-1:0] empty_word;
 
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic empty_here;
     logic hold_op;
     logic hold_better;
     logic hold_worse;
@@ -276,6 +278,7 @@ module book_slice
 
     (* keep *)
     always_ff @(posedge clk_core) begin
+      empty_here  <= zero;
       hold_enable <= hold_enable_next;
       hold_op     <= hold_op_next && !row_zero;
       hold_better <= swap_better_next && !row_zero;
@@ -285,7 +288,8 @@ module book_slice
       shift_up    <= shift_up_next && !row_zero;
     end
 
-    assign take_xor[c] = hold_xor;
+    assign take_xor[c]   = hold_xor;
+    assign empty_word[c] = empty_here;
 
     if (IS_FLOOR) begin : g_floor
       assign take_op[c]     = hold_op || (shift_down && !equal_found);
@@ -343,6 +347,11 @@ module book_slice
   // it, ORed with the prefetch word, which is zero unless a load is due. A tap
   // can also XOR the op word into its own word, which carries the flip mask
   // of a fix or an injection then.
+  //
+  // The zero flag also resets the word outright. After a core reset the
+  // prefetch word can still hold a row staged by a decision of the cycle
+  // before, and its clear arrives a cycle after the zero flag, too late for
+  // the first sweep write.
   logic [WORD_W-1:0] xor_word;
   logic              xor_used;
 
@@ -364,7 +373,9 @@ module book_slice
 
     if (IS_TAP) begin : g_tap
       always_ff @(posedge clk_core) begin
-        if (word_enable[c])
+        if (empty_word[c])
+          row_word[c*HALF_W +: HALF_W] <= '0;
+        else if (word_enable[c])
           row_word[c*HALF_W +: HALF_W] <= prefetch_word[c*HALF_W +: HALF_W]
                                         | ({HALF_W{take_op[c]}} & source_word[c*HALF_W +: HALF_W])
                                         | ({HALF_W{take_xor[c]}} & xor_word[c*HALF_W +: HALF_W])
@@ -372,7 +383,9 @@ module book_slice
       end
     end else begin : g_plain
       always_ff @(posedge clk_core) begin
-        if (word_enable[c])
+        if (empty_word[c])
+          row_word[c*HALF_W +: HALF_W] <= '0;
+        else if (word_enable[c])
           row_word[c*HALF_W +: HALF_W] <= prefetch_word[c*HALF_W +: HALF_W]
                                         | ({HALF_W{take_op[c]}} & source_word[c*HALF_W +: HALF_W])
                                         | neighbour_word;
@@ -381,7 +394,9 @@ module book_slice
   end
 
   always_ff @(posedge clk_core) begin
-    if (word_enable[0])
+    if (empty_word[0])
+      row_used <= 1'b0;
+    else if (word_enable[0])
       row_used <= prefetch_used || (take_op[0] && source_used) || (take_xor[0] && xor_used)
                 || (take_better[0] && better_used) || (take_worse[0] && worse_used);
   end
