@@ -293,6 +293,131 @@ Each new check was seen to fail on a bad input and then restored:
      - ``tests/top/latency_report.py`` on ``sweep_messages``
      - exits 1 with ``over 2000 ns: case sweep_messages, seq 1006``
 
+Book side decisions a cycle ahead and the report store
+------------------------------------------------------
+
+The book side control now decides the load, the stage and the prefetch clear a cycle ahead and sends them through the group registers, so a host arm of ``INJECT_WORD`` reaches the COMMITs a cycle later than before (design review BP-4). The side also keeps every double-bit report until the scrub-clear unit of its symbol opens, and an ABORT whose report finds the store full waits at the head. ``tests/unit/book_side`` gains four phases for these rules, and the book-side model follows the new timing and the store.
+
+Unit cases
+~~~~~~~~~~
+
+The phases run in every run of ``tests/unit/book_side/run.sh``, on both sides and both seeds. They see the queue head and the RAM write port through the probes that the testbench already had, and nothing else inside the side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase (check)
+     - Contents
+   * - ``phase_inject_arm`` (``inject_arm``)
+     - A row of another symbol is held open, so that no scrub runs. Its COMMIT and three single-level messages on x, y and z then enter back to back, so that y and z follow at the four-cycle rate and each OPEN is staged behind the COMMIT before it. ``INJECT_WORD`` is armed with a single-bit mask in one cycle from 6 cycles before the COMMIT of x leaves the queue head to 6 cycles after it, twice for each offset, in a word that changes from round to round. Exactly one of the three commit writes may carry the mask, in the armed word only, and it must be the first COMMIT that leaves the head at least 2 cycles after the cycle of the register write. Every other word written must be its exact code word, ``INJECT_WORD`` must then read disarmed, and the rows must read back as written, the injected one with the corrected flag. Every offset from -3 to +3 must be reached, and x and y must each take the injection at least once.
+   * - ``phase_abort_reports`` (``reports``, ``ecc``)
+     - Two, three and then six aborted messages of different symbols back to back, 16 rounds each, with 0 to 2 SETs per message and a double-bit error planted in RAM for every OPEN. In half of the rounds a message on the first symbol follows them. The testbench plays the merge: it takes a shown report when it has no op of its own waiting, 0 to 14 cycles later as if busy with the other side, and sends the scrub-clear unit (OPEN and COMMIT) at once. In half of the rounds it looks for a report between messages, as the merge does, and in the others it issues every message before the first take, as if all were already on their way. Every symbol must be reported exactly once and every unit sent within 4,000 cycles. Every OPEN of a reported symbol up to its unit, the unit included, must commit with the double-bit flag, and the rows must then read back empty with no flag.
+   * - ``phase_rate_limits`` (``rate_limit``)
+     - The widest spacing between ops leaving the queue head, with the queue never empty. SET and DELETE mixed in 48 rows of 20 row ops must leave every 2 cycles within a row. 256 single-level messages on one symbol, on every symbol in turn and on two symbols alternating must open every 4 cycles, after the first eight messages.
+   * - ``phase_fix_behind_commit`` (``fix_behind``)
+     - A single-bit error in each of the 25 words of a full row whose OPEN stands right behind another symbol's COMMIT at the four-cycle rate, so that the row is staged in the cycle before its load. The next op must leave the head at most 8 cycles after the OPEN. ``phase_fix_positions`` covers the same limit for an OPEN that meets an empty queue.
+
+In the arm rounds no COMMIT waits at the head, so no row is staged behind a COMMIT before the arm is seen, and the rule of the interface (an arm acts on the first COMMIT two or more cycles after its write with no row staged behind it) reduces to the one checked.
+
+Results of ``tests/unit/book_side/run.sh``, both sides and seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - 2d2b3ae
+     - 94 failed in each of the four runs. ``inject_arm`` fails 4, because an arm written one cycle before a COMMIT leaves the head goes to that COMMIT, the old timing. ``ecc`` fails 89, because scrub-clear units and messages of a reported symbol commit without the double-bit flag once a second report has replaced the first. ``reports`` fails in the first six-report round issued at once: the third report holds its ABORT at the head until the first is taken, the queue fills, and the merge never returns to idle to take it.
+   * - the RTL of this change (sha256 of ``book_side.sv`` 1b0e0b02..., ``book_slice.sv`` 34a6a82c...)
+     - 0 failed in all four runs, 1,954,062 checks passed
+
+On the changed side every arm written 2 or more cycles before the COMMIT of x went to x, arms from 1 cycle before it to 2 cycles after it went to y, and later ones to z. Every row with its error behind a COMMIT released the head 8 cycles after its OPEN, whichever word held the error. The single-level messages opened every 4 cycles and the row ops left every 2 cycles in all three patterns. The report rounds sent their last unit within 173 cycles of their first message.
+
+Each new check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``inject_arm``
+     - 2d2b3ae, and a copy of it in which an OPEN is staged behind a COMMIT whatever the arm (``head_closes`` without ``!inject_armed``), both run with ``+inject_lead=1`` for the old timing
+     - 2d2b3ae passes all 221 checks with the old timing, so it differs from the rule in its timing alone. The copy fails 20: the injected write ORs in the next row (``word0 ef0000083e0000037f`` written, ``050000083e00000009`` expected), and then no commit shows the mask.
+   * - ``ecc`` for the units and the messages before them
+     - 2d2b3ae
+     - 89 failures, such as ``OPEN of the scrub-clear unit: corrected 0/0 dbe 0/1``
+   * - ``reports``
+     - the changed side in a copy with a store of 2 reports instead of 7
+     - the first three-report round in merge order stops with 2 of 3 units sent: the third ABORT waits for a free entry, and the first unit, which would free one, stands behind it. On the changed side itself, ``+perturb=reports``, which expects two reports per symbol, fails 176.
+   * - ``rate_limit``, ``fix_behind``, ``inject_arm``
+     - ``+perturb=rate_limit`` (limits of 1 and 3 cycles), ``+perturb=fix_behind`` (limit 7) and ``+perturb=arm_lead`` (a lead of 3 cycles) on the changed side
+     - 4 of 4, 25 of 25 and 6 of 221 fail, and no other check
+
+The perturb mode of ``run.sh`` has the switches ``arm_lead``, ``reports``, ``rate_limit`` and ``fix_behind`` for these checks.
+
+Book-side model
+~~~~~~~~~~~~~~~
+
+``model/book_side.m`` takes the stage, the OPEN and scrub loads and the scrub abandon, with the prefetch clear of each, from registers (``early``) that each edge fills for the next one from the state it leaves, as the group registers carry them in the RTL. The prefetch valid flag and the scrub's busy and loaded flags are part of that state, so each decision already sees the one before it. As the microarchitecture has it (Reads and the prefetch row), a fix that is still active counts as busy for these decisions even in the cycle that releases it. A flush is not known a cycle ahead, so it is still decided in its own cycle, and its prefetch clear reaches the slices a cycle later than before. The only input that can change between the two edges is the host arm, so a COMMIT acts on the arm as the decisions saw it (``inject_seen``), a cycle after the host rule sets it. Every edge also works the decisions out again from its own registers and asserts that they are the ones it acts on.
+
+The pending report and its second register gave way to a store of ``STORE`` reports (2), oldest first. A report enters at its scrub write or ABORT and leaves when the scrub-clear unit of its symbol opens, and the port shows the oldest report not yet taken. An OPEN loads with the double-bit flag whenever its symbol has a report in the store, and an ABORT whose report would find the store full waits at the head. The merge still takes a report after any number of units. A symbol never holds two reports, so with the model's two symbols a store of two never fills when a report comes. The wait is therefore reached only with a store of one (a planted fault below). Because the merge may put off a take for any number of cycles, an ABORT that waits for an entry breaks the head's wait bound, so the model asks of the store that no ABORT ever waits. The sizing of the RTL's store for 512 symbols, a queue of 8 and the merge's credits is not in the model.
+
+``make model``, run with three verifier threads and a limit of 900 s, because the build machine carried a load of 15 to 18 at the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Result
+   * - ``model/arbiter.m``
+     - 1,909,962
+     - no error, 114 s
+   * - ``book_side``
+     - 542,228
+     - no error, 123 s
+   * - ``book_side_rows``
+     - 391,412
+     - no error, 65 s
+   * - ``book_side_errors``
+     - 3,937,006
+     - no error, 348 s
+   * - ``book_side_fixes``
+     - 2,324,452
+     - no error, 135 s
+   * - ``book_side_reports``
+     - 2,740,414
+     - no error, 226 s
+   * - ``make -C model faults``
+     - 
+     - 25 of 25 faults caught, three at a time with a limit of 1,200 s, in 18 min 3 s
+
+The whole of ``make model`` took 21 min 54 s. ``book_side`` (537,044 states before) and ``book_side_rows`` (389,492) grew because a fix now holds the decisions for one more cycle and a flush clears the prefetch word a cycle later. ``book_side_errors`` (3,502,882) also gained the arm that the decisions have not yet seen. ``book_side_reports`` now passes, so ``tests/known_misses.txt`` no longer lists it. ``book_side_errors`` ran past the five minutes of the default limit under that load, and the runs have not been timed on a quiet machine with four threads.
+
+The faults added to ``make -C model faults``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Caught by
+   * - a new report overwrites the oldest report in the store
+     - ``book_side_reports``
+     - the invariant that the pending double-bit report matches the reference, after 703,308 states (140 s)
+   * - the store holds one report
+     - ``book_side_reports``
+     - the head op waits too long, after 1,785,997 states (377 s): the ABORT of the second symbol waits for the entry of the first, whose report the merge has not taken
+   * - a COMMIT takes the arm in the cycle after its write, while the stage of the OPEN behind it was decided without the arm
+     - ``book_side_errors``
+     - two sources drive one row word, after 1,335,367 states (250 s)
+
+The faults on the pending report, on the aborted OPEN's report and on staging behind an armed COMMIT were rewritten for the store and for the decisions taken a cycle ahead, and each is still caught.
+
 Latency probe
 -------------
 

@@ -22,6 +22,7 @@ const
   INJECT   : 0;         -- 1: the host may arm an injection
   PRELOAD  : 0;         -- 1: every book starts full, so that each word of a fixed row differs
   DOUBLES  : 0;         -- 1: every error is a double-bit error in level 0
+  STORE    : 2;         -- double-bit reports held until their scrub-clear units open
   ERRORS   : FAULTS * (BURST + 1);
   WAITMAX  : 16;        -- cycles the head op may wait, publisher stalls aside
   CHAIN_SETTLE  : 3;    -- cycles from a change of the pending flags until the chain shows it
@@ -91,6 +92,20 @@ type
     clear_one   : boolean;
     clear_all   : boolean;
     index       : word_i;
+  end;
+
+  -- one held double-bit report
+  report_t : record
+    sym   : sym_t;
+    taken : boolean;    -- the merge has taken it, so its scrub-clear unit is on the way
+  end;
+
+  -- decisions that the control takes a cycle ahead and sends through the group registers
+  decision_t : record
+    open_load     : boolean;
+    scrub_load    : boolean;
+    scrub_abandon : boolean;
+    stage         : boolean;
   end;
 
   -- compare stage registers
@@ -190,6 +205,11 @@ var
   engine_mask      : flip_t;
   fixcopy          : fixcopy_t;
 
+  -- EARLY DECISIONS
+  early              : decision_t;
+  inject_seen        : boolean;   -- the arm as the early decisions saw it
+  flush_clear        : boolean;   -- group copy of a flush's prefetch clear
+
   -- INJECTION
   inject_armed       : boolean;
   inject_word        : target_t;
@@ -213,13 +233,8 @@ var
   scrub_sym       : sym_t;
   scrub_fixed     : count_t;
   scrub_double    : boolean;
-  scrub_dbe_valid : boolean;
-  scrub_dbe_sym   : sym_t;
-  abort_wait      : boolean;
-  abort_sym       : sym_t;
-  pending_valid   : boolean;
-  pending_taken   : boolean;
-  pending_sym     : sym_t;
+  store           : array [0..STORE-1] of report_t;   -- oldest first
+  store_count     : 0..STORE;
 
   -- COUNTERS
   step_corrected : count_t;
@@ -830,6 +845,72 @@ begin
        | cmp.valid | upd.row_op | fix_active | !engine_idle() | scrub_busy | inject_commit;
 end;
 
+-- DOUBLE-BIT REPORT STORE
+
+function stored(s : sym_t) : boolean;
+begin
+  return exists i : 0..STORE-1 do i < store_count & store[i].sym = s end;
+end;
+
+function stored_taken(s : sym_t) : boolean;
+begin
+  return exists i : 0..STORE-1 do i < store_count & store[i].sym = s & store[i].taken end;
+end;
+
+-- the merge port shows the oldest report not yet taken
+function shown_index() : 0..STORE;
+var n : 0..STORE;
+begin
+  n := STORE;
+  for i : 0..STORE-1 do
+    if n = STORE & i < store_count then
+      if !store[i].taken then n := i; end;
+    end;
+  end;
+  return n;
+end;
+
+function report_shown() : boolean;
+begin
+  return shown_index() < STORE;
+end;
+
+-- EARLY DECISIONS
+-- The load, the stage, the scrub abandon and their prefetch clear for a cycle
+-- are decided in the cycle before it, from the registers as that cycle
+-- leaves them, and reach the slices through the group registers. The
+-- prefetch valid flag and the scrub's busy and loaded flags are part of that
+-- state, so each decision already sees the one before it. A host arm written
+-- after the decision is seen only by the decision for the cycle after. A fix
+-- that is still active counts as busy even in the cycle that releases it.
+
+function decide(armed : boolean) : decision_t;
+var
+  d : decision_t;
+  head : entry_t;
+  head_valid, row_busy, exec_enable : boolean;
+  head_closes, stage_open, scrub_write, scrub_abandon, stage_scrub : boolean;
+begin
+  head_valid    := qlen > 0;
+  if head_valid then head := queue[0]; else undefine head; end;
+  row_busy      := row_checking | fix_active | inject_commit;
+  exec_enable   := head_valid & !row_busy & !scrub_busy;
+  d.open_load   := exec_enable & head.code = OP_OPEN & !head.forward & prefetch_valid;
+  d.scrub_load   := scrub_busy & !scrub_loaded & prefetch_valid & !head_valid & !row_busy;
+
+  -- no OPEN is staged behind a COMMIT that may be injected, whose fix would OR in the prefetch row
+  head_closes   := head_valid & ((head.code = OP_COMMIT & !armed) | head.code = OP_ABORT);
+  stage_open    := head_valid & !scrub_busy
+                 & ((head.code = OP_OPEN & !head.forward)
+                    | (head_closes & qlen > 1 & queue[1].code = OP_OPEN & !queue[1].forward));
+  scrub_write   := scrub_busy & scrub_loaded & !fix_active & !head_valid;
+  scrub_abandon := scrub_busy & head_valid & !scrub_write;
+  stage_scrub   := scrub_busy & !scrub_loaded & !scrub_abandon;
+  d.scrub_abandon := scrub_abandon;
+  d.stage       := (ram_out_valid | stage_valid) & !prefetch_valid & !row_busy & (stage_open | stage_scrub);
+  return d;
+end;
+
 -- ONE CLOCK EDGE
 -- New register values are computed from the old ones. The merge pushes at most
 -- one op or takes a scrub report, and ready is the publisher's.
@@ -838,7 +919,7 @@ procedure edge(push : boolean; op : entry_t; take : boolean; ready : boolean);
 var
   head_valid, forward_match, row_busy, exec_enable, head_update, exec_update : boolean;
   open_forward, flush, open_load, commit_now, abort_now, abort_hold, pop : boolean;
-  scrub_load, load_row, head_closes, stage_open, stage_scrub, stage : boolean;
+  scrub_load, load_row, stage : boolean;
   fetch_found, fetch_clear, push_forward, push_unit, push_clear, push_candidate : boolean;
   pipeline_empty, fetch_ready, row_quiet, scrub_start, fetch_start, scrub_abandon, scrub_write : boolean;
   inject_now, inject_accept, inject_write, abort_report : boolean;
@@ -846,7 +927,10 @@ var
   flip_single, flip_double, accept_in_row, clear_all_next, flags_change, fix_release : boolean;
   accept_from_better, accept_from_worse, accept_swap : boolean;
   accept_tap : tap_t;
-  was_busy, was_single, was_double, swapping, flipping, report_out : boolean;
+  was_busy, was_single, was_double, swapping, flipping : boolean;
+  unit_index : 0..STORE;
+  n_store : array [0..STORE-1] of report_t;
+  n_store_count : 0..STORE;
   fetch_pos : 0..QDEPTH;
   accept_word : target_t;
   accept_mask : flip_t;
@@ -903,19 +987,23 @@ begin
   if head_valid then head := queue[0]; else undefine head; end;
   row_busy      := row_checking | (fix_active & !fix_release) | inject_commit;
   exec_enable   := head_valid & !row_busy & !scrub_busy;
+  assert early = decide(inject_seen) "an early decision differs from the registers it was taken from";
   forward_match := forward_valid & head_valid & forward_sym = head.sym;
-  head_update   := head_valid & (head.code = OP_SET | head.code = OP_DELETE | head.code = OP_CLEAR);
-  exec_update   := exec_enable & head_update & !cmp.valid;
   open_forward  := exec_enable & head.code = OP_OPEN & head.forward & forward_match;
   flush         := exec_enable & head.code = OP_OPEN & head.forward & !forward_match;
-  open_load     := exec_enable & head.code = OP_OPEN & !head.forward & prefetch_valid;
+  open_load     := early.open_load;
+  scrub_load    := early.scrub_load;
+  scrub_abandon := early.scrub_abandon;
+  stage         := early.stage;
+  head_update   := head_valid & (head.code = OP_SET | head.code = OP_DELETE | head.code = OP_CLEAR);
+  exec_update   := exec_enable & head_update & !cmp.valid;
   commit_now    := exec_enable & head.code = OP_COMMIT & !res_valid & !commit_first & !commit_second;
-  abort_hold    := head_valid & head.code = OP_ABORT & row_dbe & abort_wait;
+  -- an ABORT whose report finds the store full waits at the head
+  abort_hold    := head_valid & head.code = OP_ABORT & row_dbe & !stored(row_sym) & store_count = STORE;
   abort_now     := exec_enable & head.code = OP_ABORT & !abort_hold;
   pop           := open_forward | open_load | exec_update | commit_now | abort_now;
-  scrub_load    := scrub_busy & !scrub_loaded & prefetch_valid & !head_valid & !row_busy;
   load_row      := open_load | scrub_load;
-  inject_now    := inject_armed & !prefetch_valid;
+  inject_now    := inject_seen & !prefetch_valid;
 
   if pop then
     assert !fix_running() "an op leaves the head while a fix is in progress";
@@ -940,19 +1028,11 @@ begin
   fetch_clear := fetch_found
                & !(exists i : qpos_t do i < fetch_pos & queue[i].sym = queue[fetch_pos].sym end);
 
-  -- READ STAGE AND SCRUB CONTROL
-  -- no OPEN is staged behind a COMMIT that may be injected, whose fix would OR in the prefetch row
-  head_closes   := head_valid & ((head.code = OP_COMMIT & !inject_armed) | head.code = OP_ABORT);
-  stage_open    := head_valid & !scrub_busy
-                 & ((head.code = OP_OPEN & !head.forward)
-                    | (head_closes & qlen > 1 & queue[1].code = OP_OPEN & !queue[1].forward));
+  -- SCRUB CONTROL
   scrub_write   := scrub_busy & scrub_loaded & !fix_active & !head_valid;
-  scrub_abandon := scrub_busy & head_valid & !scrub_write;
-  stage_scrub   := scrub_busy & !scrub_loaded & !scrub_abandon;
-  stage         := (ram_out_valid | stage_valid) & !prefetch_valid & !row_busy & (stage_open | stage_scrub);
 
   push_forward   := push & op.code = OP_OPEN & last_open_valid & op.sym = last_open_sym;
-  push_unit      := push & op.code = OP_OPEN & pending_valid & pending_taken & op.sym = pending_sym;
+  push_unit      := push & op.code = OP_OPEN & stored_taken(op.sym);
   push_clear     := push & !(exists i : qpos_t do i < qlen & queue[i].sym = op.sym end);
   push_candidate := push & op.code = OP_OPEN & !push_forward & push_clear & !fetch_found & !flush;
 
@@ -962,7 +1042,7 @@ begin
   row_quiet      := !row_open & !cmp.valid & !upd.update_valid & !fix_active & engine_idle()
                   & !commit_first & !commit_second & !inject_commit & !writeback & !write_valid;
   scrub_start    := fetch_ready & scrub_due & pipeline_empty & qlen = 0 & !push & !head_valid
-                  & row_quiet & !pending_valid;
+                  & row_quiet & store_count = 0;
   fetch_start    := scrub_start | (fetch_ready & candidate_valid);
 
   was_busy   := scrub_busy;
@@ -1149,7 +1229,7 @@ begin
   end;
 
   -- OPS THAT LEAVE THE HEAD
-  abort_report := abort_now & row_dbe & !(pending_valid & pending_sym = row_sym);
+  abort_report := abort_now & row_dbe & !stored(row_sym);
   if open_forward | open_load then
     if open_forward then
       assert same_data(n_row, ref[head.sym]) & row_clean(n_row) "a forwarded row differs from the book";
@@ -1157,14 +1237,13 @@ begin
     row_sym := head.sym;
     row_open := true;
     row_corrected := false;
-    row_dbe := pending_valid & pending_sym = head.sym;
+    row_dbe := stored(head.sym);
     forward_valid := false;
     ref_work := ref[head.sym];
     ref_dbe := ref_pending[head.sym];
     ref_corrected := false;
     ref_found_double := false;
     if head.clear_unit then ref_pending[head.sym] := false; end;
-    if head.unit then pending_valid := false; end;
   end;
   if scrub_load then
     row_corrected := false;
@@ -1305,34 +1384,40 @@ begin
     scrub_due := true;
   end;
 
-  -- DOUBLE-BIT REPORTS
-  -- A report of an aborted OPEN waits in a second register while another is out.
-  report_out := scrub_dbe_valid;
+  -- DOUBLE-BIT REPORT STORE
+  -- A report is held from its scrub write or ABORT until the scrub-clear unit
+  -- of its symbol opens. The merge port shows the oldest one not yet taken.
+  n_store := store;
+  n_store_count := store_count;
+  if take then
+    assert report_shown() "the merge takes a report that is not shown";
+    n_store[shown_index()].taken := true;
+  end;
+  if (open_forward | open_load) & head.unit then
+    unit_index := STORE;
+    for i : 0..STORE-1 do
+      if i < n_store_count then
+        if n_store[i].sym = head.sym then unit_index := i; end;
+      end;
+    end;
+    assert unit_index < STORE "a scrub-clear unit opens with no report held";
+    for i : 0..STORE-1 do
+      if i >= unit_index & i + 1 < n_store_count then n_store[i] := n_store[i+1]; end;
+    end;
+    n_store_count := n_store_count - 1;
+    undefine n_store[n_store_count];
+  end;
+  if (scrub_write & row_dbe) | abort_report then
+    assert n_store_count < STORE "a double-bit report finds the store full";
+    n_store[n_store_count].taken := false;
+    if scrub_write then n_store[n_store_count].sym := scrub_sym; else n_store[n_store_count].sym := row_sym; end;
+    n_store_count := n_store_count + 1;
+  end;
+  store := n_store;
+  store_count := n_store_count;
   if scrub_write then
     scrub_busy := false;
     scrub_loaded := false;
-    if row_dbe then
-      scrub_dbe_valid := true;
-      scrub_dbe_sym := scrub_sym;
-      pending_valid := true;
-      pending_taken := false;
-      pending_sym := scrub_sym;
-    end;
-  elsif scrub_dbe_valid & take then
-    scrub_dbe_valid := false;
-    pending_taken := true;
-  elsif !scrub_dbe_valid & (abort_wait | abort_report) then
-    scrub_dbe_valid := true;
-    scrub_dbe_sym := abort_wait ? abort_sym : row_sym;
-    pending_valid := true;
-    pending_taken := false;
-    pending_sym := abort_wait ? abort_sym : row_sym;
-  end;
-  if abort_report & (report_out | scrub_write | abort_wait) then
-    abort_wait := true;
-    abort_sym := row_sym;
-  elsif abort_wait & !report_out & !scrub_write then
-    abort_wait := false;
   end;
 
   -- COUNTERS
@@ -1367,7 +1452,9 @@ begin
     prefetch_sym := read_stage_sym;
   end;
   prefetch_row := n_prefetch;
-  clear_copy := load_row | flush | scrub_abandon;
+  -- a flush is not known a cycle ahead, so its clear reaches the slices a cycle late
+  clear_copy := load_row | flush_clear | scrub_abandon;
+  flush_clear := flush;
   undefine read_stage;
   undefine read_stage_sym;
   if stage then
@@ -1518,9 +1605,13 @@ begin
     undefine scrub_found_double;
     if !scrub_due then undefine scrub_sym; end;
   end;
-  if !scrub_dbe_valid then undefine scrub_dbe_sym; end;
-  if !abort_wait then undefine abort_sym; end;
-  if !pending_valid then undefine pending_sym; undefine pending_taken; end;
+  for i : 0..STORE-1 do
+    if i >= store_count then undefine store[i]; end;
+  end;
+
+  -- GROUP REGISTERS OF THE NEXT CYCLE
+  early := decide(inject_armed);
+  inject_seen := inject_armed;
 end;
 
 -- START
@@ -1605,6 +1696,13 @@ begin
   undefine engine_mask;
   fixcopy := idle_fixcopy();
 
+  early.open_load := false;
+  early.scrub_load := false;
+  early.scrub_abandon := false;
+  early.stage := false;
+  inject_seen := false;
+  flush_clear := false;
+
   inject_armed := false;
   undefine inject_word;
   undefine inject_mask;
@@ -1625,13 +1723,8 @@ begin
   undefine scrub_sym;
   undefine scrub_fixed;
   undefine scrub_double;
-  scrub_dbe_valid := false;
-  undefine scrub_dbe_sym;
-  abort_wait := false;
-  undefine abort_sym;
-  pending_valid := false;
-  undefine pending_taken;
-  undefine pending_sym;
+  undefine store;
+  store_count := 0;
 
   step_corrected := 0;
   step_double := 0;
@@ -1710,13 +1803,13 @@ ruleset ready : boolean do
 
   -- the merge takes a scrub report only between units
   rule "take scrub report"
-    (!ready | res_valid) & scrub_dbe_valid & !merge_open & !clear_due
+    (!ready | res_valid) & report_shown() & !merge_open & !clear_due
   ==>
   var op : entry_t;
   begin
     undefine op;
     clear_due := true;
-    clear_sym := scrub_dbe_sym;
+    clear_sym := store[shown_index()].sym;
     edge(false, op, true, ready);
   end;
 
@@ -1864,5 +1957,5 @@ invariant "every error found is counted once"
 
 invariant "pending double-bit report matches the reference"
   forall s : sym_t do
-    ref_pending[s] = ((pending_valid & pending_sym = s) | (abort_wait & abort_sym = s))
+    ref_pending[s] = stored(s)
   end;

@@ -96,16 +96,19 @@ faults=(
   'book_side@@s/^  scrub_abandon := scrub_busy [&] head_valid [&] !scrub_write;$/  scrub_abandon := false;/@@waits too long'
   'book_side_errors@@0,/^  if flush | scrub_abandon then$/s//  if flush then/@@another symbol'"'"'s row'
   'book_side_fixes@@s/^    writeback := fix_done [&] row_fixed [&] !scrub_busy;$/    writeback := false;/@@book RAM equals the reference'
-  'book_side_errors@@s/^    if head\.unit then pending_valid := false; end;$/    if pending_valid \& pending_sym = head.sym then pending_valid := false; end;/@@pending double-bit report matches'
+  'book_side_errors@@s/^  if (open_forward | open_load) [&] head\.unit then$/  if (open_forward | open_load) \& stored(head.sym) then/@@pending double-bit report matches'
   'book_side_fixes@@s/^                  | (engine_step\[2\] [&] engine_live [&] engine_swap);$/                  ;/@@picks another word than the first'
   'book_side_fixes@@s/^  chain_high := first\[3\];$/  chain_high := chain_high_start;/;s/^  if !chain_high\.valid then chain_high := chain_high_start; end;$/  if !chain_high.valid then chain_high := first[3]; end;/@@picks another word than the first'
   'book_side_errors@@s/^    if fixcopy\.clear_all | (fixcopy\.clear_one [&] fixcopy\.index = w) then$/    if fixcopy.clear_all then/@@picks another word than the first'
   'book_side_errors@@s|(accept_word + 1) / TAP_STEP;$|accept_word / TAP_STEP;|@@a fix swap disturbs another word'
   'book_side_fixes@@s/^  clear_all_next := (fix_accept [&] flip_double) | flush | scrub_abandon;$/  clear_all_next := flush | scrub_abandon;/@@picks another word than the first'
   'book_side_errors@@s/^  n_fixcopy\.flip := (accept_in_row /  n_fixcopy.flip := (engine_accept /@@injected write differs'
-  'book_side_errors@@s/(head\.code = OP_COMMIT [&] !inject_armed)/head.code = OP_COMMIT/@@two sources drive one row word'
-  'book_side_errors@@s/^  abort_report := abort_now [&] row_dbe [&] !(pending_valid [&] pending_sym = row_sym);$/  abort_report := false;/@@pending double-bit report matches'
+  'book_side_errors@@s/(head\.code = OP_COMMIT [&] !armed)/head.code = OP_COMMIT/@@two sources drive one row word'
+  'book_side_errors@@s/^  abort_report := abort_now [&] row_dbe [&] !stored(row_sym);$/  abort_report := false;/@@pending double-bit report matches'
   'book_side_errors@@s/^  CHAIN_SETTLE  : 3;/  CHAIN_SETTLE  : 4;/@@a fix holds the head too long'
+  'book_side_reports@@s/^    n_store_count := n_store_count + 1;$/    if n_store_count = 0 then n_store_count := 1; else n_store[0] := n_store[n_store_count]; undefine n_store[n_store_count]; end;/@@pending double-bit report matches'
+  'book_side_reports@@s/^  STORE    : 2;/  STORE    : 1;/@@the head op waits too long'
+  'book_side_errors@@s/^  inject_now    := inject_seen [&] !prefetch_valid;$/  inject_now    := inject_armed \& !prefetch_valid;/@@two sources drive one row word'
 )
 
 case ${1:-models} in

@@ -24,6 +24,7 @@ module book_side_tb
   localparam int NUM_COUNTERS = 7;       // SETS to DOUBLE_ERRORS
   localparam int SCRUB_PERIOD = 64;
   localparam int SETTLE_CYCLES = 128;     // ops still in the side queue after the last handshake
+  localparam int INJECT_LEAD  = 2;        // an arm written in cycle c goes to a COMMIT leaving the head from c+2
 
   // RESULT CATEGORIES
   localparam int CAT_TRAFFIC = 0;
@@ -119,6 +120,7 @@ module book_side_tb
     int unsigned gap;
     int          category;
     bit          scrub_clear;
+    bit          unit_strict;            // the scrub-clear unit must load with the double-bit flag
   } op_t;
 
   typedef struct {
@@ -143,6 +145,7 @@ module book_side_tb
     bit [71:0]  inject_mask;
     int         category;
     bit [31:0]  message;
+    bit         sweep;                   // the arm sweep decides which commit took the injection
   } commit_t;
 
   typedef struct packed {
@@ -150,6 +153,12 @@ module book_side_tb
     bit [2:0]  code;
     bit [8:0]  sym;
   } accept_t;
+
+  typedef struct packed {
+    bit [31:0] cycle;
+    bit [2:0]  code;
+    bit [8:0]  sym;
+  } pop_t;
 
   typedef struct {
     int unsigned price_low;
@@ -240,6 +249,17 @@ module book_side_tb
   int unsigned watch_load;
   int unsigned abandons_fixing = 0;
 
+  // ARM SWEEP AND REPORT STORE
+  bit          sweep_active = 1'b0;
+  int unsigned sweep_word;
+  bit [71:0]   sweep_mask;
+  int unsigned sweep_takers [$];
+  int unsigned sweep_arm_cycle;
+  bit          sweep_arm_seen;
+  int unsigned reports_of [NUM_SYMBOLS];
+  bit          pop_logging = 1'b0;
+  pop_t        pop_log [$];
+
   // CODE LEARNED FROM THE WRITES
   bit [71:0]   basis [64];
   bit          basis_valid [64];
@@ -294,8 +314,8 @@ module book_side_tb
     case (cause)
       1:       return "of a row with a single-bit error in RAM";
       2:       return "of a row with a double-bit error in RAM";
-      3:       return "after a scrub double-bit report and before the scrub-clear unit";
-      4:       return "of the scrub-clear unit (either dbe accepted)";
+      3:       return "after a double-bit report and before the scrub-clear unit";
+      4:       return "of the scrub-clear unit";
       default: return "of a clean row";
     endcase
   endfunction
@@ -583,12 +603,13 @@ module book_side_tb
         end
         ram_error[op.sym]   = 0;
         ram_singles[op.sym] = 0;
-        if (scrub_clear_due[op.sym]) begin
+        // the report is held from the ABORT that raised it to its scrub-clear unit
+        if (scrub_clear_due[op.sym] || abort_report_due[op.sym]) begin
           work_dbe = 1'b1;
           work_ecc_cause = 3;
         end
         if (op.scrub_clear) begin
-          work_dbe_either         = 1'b1;
+          work_dbe_either         = !op.unit_strict;
           work_ecc_cause          = 4;
           scrub_clear_due[op.sym] = 1'b0;
         end
@@ -628,6 +649,7 @@ module book_side_tb
         written.injected    = 1'b0;
         written.inject_word = '0;
         written.inject_mask = '0;
+        written.sweep       = sweep_active;
         if (inject_armed) begin
           written.injected    = 1'b1;
           written.inject_word = inject_word;
@@ -718,6 +740,25 @@ module book_side_tb
 
     if (mon_wr_sym != expected.sym)
       differences = {differences, $sformatf(" sym %0d/%0d", mon_wr_sym, expected.sym)};
+
+    // Every word must be the exact code word, except the swept word, which
+    // may carry the mask once.
+    if (expected.sweep) begin
+      bit flipped = 1'b0;
+      /* verilator unroll_disable */ for (int i = 0; i < ROW_WORDS; i++) begin
+        word = mon_wr_words[72*i +: 72];
+        data = word_data(expected.row, i);
+        if (i == int'(sweep_word) && word == (encode(data) ^ sweep_mask) && sweep_mask != '0)
+          flipped = 1'b1;
+        else if (word != encode(data))
+          differences = {differences, $sformatf(" word%0d %h/%h", i, word, encode(data))};
+      end
+      if (flipped) sweep_takers.push_back(expected.sym);
+      check("inject_arm", differences == "",
+            $sformatf("message %0d commit write (got/expected):%s", expected.message, differences));
+      return;
+    end
+
     /* verilator unroll_disable */ for (int i = 0; i < ROW_WORDS; i++) begin
       word = mon_wr_words[72*i +: 72];
       data = word_data(expected.row, i);
@@ -746,6 +787,7 @@ module book_side_tb
 
   function automatic void check_scrub_report();
     int unsigned s = scrub_dbe_sym;
+    reports_of[s]++;
     if (abort_report_due[s]) begin
       // double-bit error of an aborted OPEN, counted and cleared at that OPEN
       abort_report_due[s] = 1'b0;
@@ -768,6 +810,7 @@ module book_side_tb
   endfunction
 
   function automatic void note_pop();
+    if (pop_logging) pop_log.push_back('{cycle_count, probe_head_code, probe_head_sym});
     if (probe_head_code == OP_COMMIT) commit_pop_cycles.push_back(cycle_count);
     if (probe_head_code == OP_OPEN && int'(probe_head_sym) == watch_sym) watch_load = cycle_count;
     if (timing_state == 2) begin
@@ -806,6 +849,10 @@ module book_side_tb
       op_presented = 1'b0;
     end
 
+    if (rg_valid && rg_write && rg_addr == REG_BASE + 16'(REG_INJECT_WORD) && rg_wdata[31]) begin
+      sweep_arm_cycle = cycle_count;
+      sweep_arm_seen  = 1'b1;
+    end
     if (probe_pop) note_pop();
     if (timing_window && probe_ram_write && !mon_wr_en && probe_ram_addr == timing_sym) timing_writebacks++;
     if (timing_window && mon_wr_en && mon_wr_sym == timing_close_sym) timing_window = 1'b0;
@@ -919,6 +966,7 @@ module book_side_tb
                                   int unsigned gap, int category);
     op_t op;
     op.scrub_clear = 1'b0;
+    op.unit_strict = 1'b0;
     op.code     = code;
     op.sym      = 9'(sym);
     op.price    = price;
@@ -1886,6 +1934,408 @@ module book_side_tb
     $display("scrub: those OPENs loaded %0d to %0d cycles after they were taken", load_min, load_max);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // INJECTION ARM AROUND A COMMIT
+  // ---------------------------------------------------------------------------
+
+  // Symbols that the scrub walk will not reach soon, all different.
+  task automatic pick_distinct(int unsigned count, output int unsigned picked [$]);
+    picked.delete();
+    while (picked.size() < count) begin
+      int unsigned s;
+      bit          fresh = 1'b1;
+      pick_unscrubbed(s);
+      /* verilator unroll_disable */ foreach (picked[i]) if (picked[i] == s) fresh = 1'b0;
+      if (fresh) picked.push_back(s);
+    end
+  endtask
+
+  // Holds a row of h open, so that no scrub runs, then sends COMMIT h and three
+  // single-level messages on x, y and z back to back. INJECT_WORD is armed
+  // `arm_at` cycles after the ops start. Returns the cycles in which the three
+  // COMMITs left the queue head, and the cycle before the first op is driven.
+  task automatic arm_round(int unsigned h, int unsigned x, int unsigned y, int unsigned z, int arm_at,
+                           bit arm, output int unsigned pops [3], output int unsigned ops_start);
+    int unsigned syms [3] = '{x, y, z};
+    int unsigned start = 8 + ((arm_at < 0) ? -arm_at : 0);
+    message_count++;
+    push_op(OP_OPEN, h, 0, 0, 0, CAT_ECC);
+    wait_ops_taken();
+    run_cycles(16);
+    pop_log.delete();
+    pop_logging    = 1'b1;
+    sweep_active   = 1'b1;
+    sweep_arm_seen = 1'b0;
+    /* verilator unroll_disable */ for (int j = 0; j <= int'(start) + ((arm_at > 0) ? arm_at : 0); j++) begin
+      if (j == int'(start)) begin
+        ops_start = cycle_count;
+        push_op(OP_COMMIT, h, 0, 0, 0, CAT_ECC);
+        /* verilator unroll_disable */ foreach (syms[i]) begin
+          message_count++;
+          push_op(OP_OPEN, syms[i], 0, 0, 0, CAT_ECC);
+          push_op(OP_SET, syms[i], 1000 * (i + 2) + rand_below(200), 1 + rand_below(9), 0, CAT_ECC);
+          push_op(OP_COMMIT, syms[i], 0, 0, 0, CAT_ECC);
+        end
+      end
+      if (arm && j == int'(start) + arm_at) begin
+        rg_pending   = 1'b1;
+        rg_req_write = 1'b1;
+        rg_req_addr  = REG_BASE + 16'(REG_INJECT_WORD);
+        rg_req_wdata = 32'h8000_0000 | sweep_word;
+        rg_done      = 1'b0;
+        rg_timed_out = 1'b0;
+      end
+      cycle();
+    end
+    wait_drained("arm round");
+    sweep_active = 1'b0;
+    pop_logging  = 1'b0;
+    /* verilator unroll_disable */ foreach (syms[i]) begin
+      pops[i] = 0;
+      /* verilator unroll_disable */ foreach (pop_log[k])
+        if (pop_log[k].code == OP_COMMIT && pop_log[k].sym == 9'(syms[i])) pops[i] = pop_log[k].cycle;
+    end
+  endtask
+
+  // INJECT_WORD armed in every cycle from before the COMMIT of x to after it,
+  // with y and z following at the four-cycle rate. The injection must reach
+  // exactly one word of exactly one commit, the first COMMIT that leaves the
+  // queue head at least INJECT_LEAD cycles after the write, and every other
+  // word written must be its own code word.
+  task automatic phase_inject_arm();
+    int          lead = INJECT_LEAD;
+    int unsigned pops [3];
+    int unsigned syms [$];
+    int          calibration;
+    int unsigned ops_start;
+    int          offset_seen [int];
+    int unsigned taken_by [3] = '{0, 0, 0};
+
+    // +inject_lead runs the sweep against a side with another arm timing
+    void'($value$plusargs("inject_lead=%d", lead));
+    if (perturb == "arm_lead") lead++;
+
+    // the cycle of the first COMMIT, counted from the start of the ops
+    pick_distinct(4, syms);
+    arm_round(syms[3], syms[0], syms[1], syms[2], 0, 1'b0, pops, ops_start);
+    check("inject_arm", sweep_takers.size() == 0, "a commit was injected with no arm");
+    sweep_takers.delete();
+    calibration = int'(pops[0]) - int'(ops_start);
+
+    /* verilator unroll_disable */ for (int round = 0; round < 26; round++) begin
+      int          nominal = round % 13 - 6;
+      int          offset;
+      int          expected = 3;
+      bit [31:0]   value;
+      int unsigned word = (round * 7 + 1) % ROW_WORDS;
+      pick_distinct(4, syms);
+      /* verilator unroll_disable */ for (int i = 0; i < 3; i++) fill_row(syms[i], 3 + rand_below(20));
+      wait_drained("arm fill");
+
+      sweep_word = word;
+      sweep_mask = single_bit(round % 4 == 3);
+      reg_write(REG_INJECT_HI, {24'd0, sweep_mask[71:64]});
+      reg_write(REG_INJECT_MID, sweep_mask[63:32]);
+      reg_write(REG_INJECT_LO, sweep_mask[31:0]);
+      sweep_takers.delete();
+
+      arm_round(syms[3], syms[0], syms[1], syms[2], calibration - 2 + nominal, 1'b1, pops, ops_start);
+      check("inject_arm", sweep_arm_seen, "the INJECT_WORD write was not seen");
+      offset = int'(sweep_arm_cycle) - int'(pops[0]);
+      offset_seen[offset] = 1'b1;
+      /* verilator unroll_disable */ for (int i = 2; i >= 0; i--)
+        if (int'(pops[i]) - int'(sweep_arm_cycle) >= lead) expected = i;
+
+      check("inject_arm", sweep_takers.size() == 1,
+            $sformatf("arm %0d cycles from the COMMIT of x, word %0d: %0d commits took the injection",
+                      offset, word, sweep_takers.size()));
+      if (sweep_takers.size() == 1) begin
+        int taker = 3;
+        /* verilator unroll_disable */ for (int i = 0; i < 3; i++) if (sweep_takers[0] == syms[i]) taker = i;
+        check("inject_arm", taker == expected,
+              $sformatf("arm %0d cycles from the COMMIT of x (COMMITs at %0d, %0d, %0d, arm at %0d): taken by message %0d, expected %0d",
+                        offset, pops[0], pops[1], pops[2], sweep_arm_cycle, taker, expected));
+        if (taker < 3) begin
+          taken_by[taker]++;
+          ram_error[syms[taker]]   = 1;
+          ram_singles[syms[taker]] = 1;
+        end
+      end
+      $display("inject: arm %0d cycles from the COMMIT of x, word %0d, taken by %0s", offset, word,
+               (sweep_takers.size() == 1) ? ((sweep_takers[0] == syms[0]) ? "x" : (sweep_takers[0] == syms[1]) ? "y" : "z")
+                                          : "none or several");
+      sweep_takers.delete();
+      reg_read(REG_INJECT_WORD, value);
+      check("inject_arm", value[31] == 1'b0, $sformatf("INJECT_WORD reads 0x%08h after the round", value));
+
+      // every row reads back as written, the injected one corrected
+      /* verilator unroll_disable */ for (int i = 0; i < 3; i++) begin
+        message_count++;
+        push_op(OP_OPEN, syms[i], 0, 0, 0, CAT_ECC);
+        push_op(OP_COMMIT, syms[i], 0, 0, 0, CAT_ECC);
+      end
+      wait_drained("arm reread");
+      compare_counters($sformatf("arm %0d cycles from the COMMIT", offset));
+    end
+
+    /* verilator unroll_disable */ for (int offset = -3; offset <= 3; offset++)
+      check("inject_arm", offset_seen.exists(offset), $sformatf("no round armed %0d cycles from the COMMIT", offset));
+    check("inject_arm", taken_by[0] != 0 && taken_by[1] != 0,
+          $sformatf("x took %0d injections and y %0d", taken_by[0], taken_by[1]));
+    $display("inject: %0d rounds taken by x, %0d by y, %0d by z", taken_by[0], taken_by[1], taken_by[2]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DOUBLE-BIT REPORTS OF ABORTED OPENS
+  // ---------------------------------------------------------------------------
+
+  // Two, three and then six aborted messages of different symbols back to
+  // back, each OPEN finding a double-bit error. The testbench plays the merge,
+  // which takes a shown report at its next return to idle, `delay` cycles
+  // later here as if it were busy with the other side, and sends the scrub-
+  // clear unit at once. In merge order it looks for a report between
+  // messages. Otherwise it issues every message before the first take, as if
+  // all were already on their way to the side. A message on the first symbol
+  // may follow the aborted ones.
+  task automatic phase_abort_reports();
+    int unsigned longest = 0;
+    int unsigned sizes [3] = '{2, 3, 6};
+    /* verilator unroll_disable */ for (int round = 0; round < 48; round++) begin
+      int unsigned count = sizes[round / 16];
+      bit          merge_order = round % 2 == 0;
+      int unsigned delay = ((round / 2) % 8) * 2;
+      int unsigned row_ops = round % 3;
+      bit          between = (round / 4) % 2 == 1;
+      int unsigned syms [$];
+      int          messages [$];
+      int unsigned units = 0;
+      int unsigned waited = 0;
+      int unsigned shown = 0;
+      bit          showing = 1'b0;
+      pick_distinct(count + 1, syms);
+      /* verilator unroll_disable */ for (int i = 0; i < int'(count); i++) fill_row(syms[i], 3 + rand_below(20));
+      wait_drained("reports fill");
+
+      // errors planted behind an open row, so that no scrub reads them
+      message_count++;
+      push_op(OP_OPEN, syms[count], 0, 0, 0, CAT_ECC);
+      wait_ops_taken();
+      run_cycles(16);
+      /* verilator unroll_disable */ for (int i = 0; i < int'(count); i++) begin
+        bit [71:0] mask = '0;
+        while ($countones(mask) < 2) mask[rand_below(72)] = 1'b1;
+        ram_flip(syms[i], rand_below(ROW_WORDS), mask);
+        ram_error[syms[i]]   = 2;
+        ram_singles[syms[i]] = 0;
+        reports_of[syms[i]]  = 0;
+        messages.push_back(i);
+      end
+      if (between) messages.push_back(-1);
+
+      scrub_dbe_ready = 1'b0;
+      push_op(OP_COMMIT, syms[count], 0, 0, 0, CAT_ECC);
+      while ((units < count || messages.size() != 0) && waited < 4000) begin
+        bit idle = op_queue.size() == 0 && !op_presented;
+        if (idle && scrub_dbe_valid && (merge_order || messages.size() == 0)) begin
+          if (!showing) begin
+            showing = 1'b1;
+            shown   = cycle_count;
+          end
+          if (cycle_count - shown >= delay) begin
+            scrub_dbe_ready = 1'b1;
+            cycle();
+            waited++;
+            scrub_dbe_ready = 1'b0;
+            showing = 1'b0;
+            if (scrub_reports.size() != 0) begin
+              op_t open = make_op(OP_OPEN, scrub_reports.pop_front(), 0, 0, 0, CAT_ECC);
+              open.scrub_clear = 1'b1;
+              open.unit_strict = 1'b1;
+              message_count++;
+              op_queue.push_back(open);
+              push_op(OP_COMMIT, open.sym, 0, 0, 0, CAT_ECC);
+              units++;
+            end
+            continue;
+          end
+        end else if ((idle || !merge_order) && messages.size() != 0 && !showing) begin
+          int which = messages.pop_front();
+          int unsigned s = (which < 0) ? syms[0] : syms[which];
+          message_count++;
+          push_op(OP_OPEN, s, 0, 0, 0, CAT_ECC);
+          if (which < 0) push_op(OP_SET, s, 2600 + rand_below(50), 1 + rand_below(9), 0, CAT_ECC);
+          else /* verilator unroll_disable */ repeat (row_ops) push_op(OP_SET, s, 2500 + rand_below(50), 1 + rand_below(9), 0, CAT_ECC);
+          push_op((which < 0) ? OP_COMMIT : OP_ABORT, s, 0, 0, 0, CAT_ECC);
+          // issued all at once when not in merge order
+          if (!merge_order) continue;
+        end
+        cycle();
+        waited++;
+      end
+      check("reports", units == count && messages.size() == 0,
+            $sformatf("%0d aborted OPENs with double-bit errors, %0s, take %0d cycles after the report: %0d units sent, %0d ops waiting for the side after %0d cycles",
+                      count, merge_order ? "merge order" : "issued at once", delay, units,
+                      op_queue.size(), waited));
+      if (units < count) finish_run();
+      wait_drained("reports units");
+      scrub_dbe_ready = 1'b1;
+      run_cycles(8);
+      /* verilator unroll_disable */ for (int i = 0; i < int'(count); i++)
+        check("reports", reports_of[syms[i]] == ((perturb == "reports") ? 2 : 1),
+              $sformatf("symbol %0d of %0d aborted OPENs, take %0d cycles after the report: %0d reports",
+                        syms[i], count, delay, reports_of[syms[i]]));
+
+      // the rows read back empty with no flag
+      /* verilator unroll_disable */ for (int i = 0; i < int'(count); i++) begin
+        message_count++;
+        push_op(OP_OPEN, syms[i], 0, 0, 0, CAT_ECC);
+        push_op(OP_COMMIT, syms[i], 0, 0, 0, CAT_ECC);
+      end
+      wait_drained("reports reread");
+      check("reports", scrub_reports.size() == 0, $sformatf("%0d reports left over", scrub_reports.size()));
+      scrub_reports.delete();
+      compare_counters($sformatf("%0d aborted OPENs, take after %0d cycles", count, delay));
+      longest = (waited > longest) ? waited : longest;
+    end
+    $display("reports: 16 rounds each of two, three and six aborted OPENs, every unit sent within %0d cycles", longest);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RATE LIMITS
+  // ---------------------------------------------------------------------------
+
+  // The largest spacing between head pops of the given ops in the pop log,
+  // within one message when same_message is set. The first op after each OPEN
+  // is not counted.
+  function automatic int unsigned widest_spacing(bit row_ops, bit same_message, output int unsigned steps);
+    int unsigned widest = 0;
+    int          previous = -1;
+    steps = 0;
+    /* verilator unroll_disable */ foreach (pop_log[i]) begin
+      bit counted = row_ops ? (pop_log[i].code == OP_SET || pop_log[i].code == OP_DELETE)
+                            : pop_log[i].code == OP_OPEN;
+      if (row_ops && pop_log[i].code == OP_OPEN) previous = -1;
+      if (!counted) continue;
+      if (previous >= 0 && (!same_message || pop_log[previous].sym == pop_log[i].sym)) begin
+        int unsigned spacing = pop_log[i].cycle - pop_log[previous].cycle;
+        widest = (spacing > widest) ? spacing : widest;
+        steps++;
+      end
+      previous = i;
+    end
+    return widest;
+  endfunction
+
+  // Each spacing is taken at the queue head with the queue never empty: row
+  // ops within a row every second cycle, single-level messages every fourth.
+  task automatic phase_rate_limits();
+    int unsigned row_limit = (perturb == "rate_limit") ? 1 : 2;
+    int unsigned message_limit = (perturb == "rate_limit") ? 3 : 4;
+    int unsigned widest;
+    int unsigned steps;
+    int unsigned x = rand_below(NUM_SYMBOLS);
+    int unsigned y = other_symbol(x);
+    string       names [3] = '{"one symbol", "every symbol in turn", "two symbols alternating"};
+    res_percent = 100;
+
+    // SET and DELETE mixed within rows
+    pop_log.delete();
+    pop_logging = 1'b1;
+    /* verilator unroll_disable */ for (int m = 0; m < 48; m++) begin
+      int unsigned s = (m % 2 == 0) ? x : rand_below(NUM_SYMBOLS);
+      message_count++;
+      push_op(OP_OPEN, s, 0, 0, 0, CAT_RATE);
+      /* verilator unroll_disable */ for (int i = 0; i < 20; i++)
+        if (chance(60)) push_op(OP_SET, s, 100 + rand_below(32), 1 + i, 0, CAT_RATE);
+        else push_op(OP_DELETE, s, 100 + rand_below(32), 0, 0, CAT_RATE);
+      push_op(OP_COMMIT, s, 0, 0, 0, CAT_RATE);
+    end
+    wait_drained("row op limit");
+    widest = widest_spacing(1'b1, 1'b1, steps);
+    $display("rate: SET and DELETE within a row, widest spacing %0d cycles over %0d steps (limit %0d)",
+             widest, steps, row_limit);
+    check("rate_limit", steps > 900 && widest <= row_limit,
+          $sformatf("SET and DELETE within a row: widest spacing %0d cycles over %0d steps", widest, steps));
+
+    // single-level messages
+    /* verilator unroll_disable */ for (int pattern = 0; pattern < 3; pattern++) begin
+      pop_log.delete();
+      /* verilator unroll_disable */ for (int m = 0; m < 256; m++) begin
+        int unsigned s = (pattern == 0) ? x : (pattern == 1) ? m : (m % 2 == 0) ? x : y;
+        message_count++;
+        push_op(OP_OPEN, s, 0, 0, 0, CAT_RATE);
+        push_op(OP_SET, s, 900 + rand_below(40), 1 + m, 0, CAT_RATE);
+        push_op(OP_COMMIT, s, 0, 0, 0, CAT_RATE);
+      end
+      wait_drained("message limit");
+      // the first eight messages fill the queue
+      /* verilator unroll_disable */ repeat (24) void'(pop_log.pop_front());
+      widest = widest_spacing(1'b0, 1'b0, steps);
+      $display("rate: single-level messages, %0s, widest OPEN spacing %0d cycles over %0d steps (limit %0d)",
+               names[pattern], widest, steps, message_limit);
+      check("rate_limit", steps > 200 && widest <= message_limit,
+            $sformatf("single-level messages, %0s: widest OPEN spacing %0d cycles over %0d steps",
+                      names[pattern], widest, steps));
+    end
+    pop_logging = 1'b0;
+    compare_counters("rate limits");
+  endtask
+
+  // A single-bit error in every word of a row whose OPEN stands right behind
+  // another symbol's COMMIT at the four-cycle rate, so that the row is staged
+  // in the cycle before its load. The next op must leave the head at most 8
+  // cycles after the OPEN.
+  task automatic phase_fix_behind_commit();
+    int unsigned limit = (perturb == "fix_behind") ? 7 : 8;
+    int unsigned worst = 0;
+    int unsigned at_worst = 0;
+    /* verilator unroll_disable */ for (int w = 0; w < ROW_WORDS; w++) begin
+      int unsigned syms [$];
+      int unsigned open_pop = 0;
+      int unsigned next_pop = 0;
+      pick_distinct(3, syms);
+      fill_row(syms[0], 26);
+      wait_drained("behind fill");
+      message_count++;
+      push_op(OP_OPEN, syms[2], 0, 0, 0, CAT_ECC);
+      wait_ops_taken();
+      run_cycles(16);
+      ram_flip(syms[0], w, single_bit(w % 3 == 2));
+      ram_error[syms[0]]   = 1;
+      ram_singles[syms[0]] = 1;
+
+      pop_log.delete();
+      pop_logging = 1'b1;
+      push_op(OP_COMMIT, syms[2], 0, 0, 0, CAT_ECC);
+      message_count++;
+      push_op(OP_OPEN, syms[1], 0, 0, 0, CAT_ECC);
+      push_op(OP_SET, syms[1], 1500 + rand_below(40), 3, 0, CAT_ECC);
+      push_op(OP_COMMIT, syms[1], 0, 0, 0, CAT_ECC);
+      message_count++;
+      push_op(OP_OPEN, syms[0], 0, 0, 0, CAT_ECC);
+      push_op(OP_SET, syms[0], 2000 + 3 * rand_below(30), 5, 0, CAT_ECC);
+      push_op(OP_COMMIT, syms[0], 0, 0, 0, CAT_ECC);
+      wait_drained("behind commit");
+      pop_logging = 1'b0;
+      /* verilator unroll_disable */ foreach (pop_log[i])
+        if (pop_log[i].code == OP_OPEN && pop_log[i].sym == 9'(syms[0]) && i + 1 < pop_log.size()) begin
+          open_pop = pop_log[i].cycle;
+          next_pop = pop_log[i+1].cycle;
+        end
+      check("fix_behind", open_pop != 0 && next_pop - open_pop <= limit,
+            $sformatf("word %0d behind a COMMIT: next op left the head %0d cycles after the OPEN, limit %0d",
+                      w, next_pop - open_pop, limit));
+      if (next_pop - open_pop > worst) begin
+        worst = next_pop - open_pop;
+        at_worst = 0;
+      end
+      if (next_pop - open_pop == worst) at_worst++;
+      compare_counters($sformatf("fix behind a COMMIT, word %0d", w));
+    end
+    $display("fix: behind a COMMIT, the next op left the head at most %0d cycles after the OPEN (%0d of %0d words)",
+             worst, at_worst, ROW_WORDS);
+  endtask
+
   function automatic real mean_spacing(bit [2:0] code, bit same_message_only);
     longint unsigned total = 0;
     int unsigned     steps = 0;
@@ -2083,7 +2533,11 @@ module book_side_tb
     phase_double_positions();
     phase_inject_words();
     phase_scrub_fix();
+    phase_inject_arm();
+    phase_abort_reports();
     phase_rates();
+    phase_rate_limits();
+    phase_fix_behind_commit();
     phase_reset(0);
     phase_reset(1);
 

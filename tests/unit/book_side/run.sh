@@ -56,7 +56,8 @@ if [ "$mode" = "perturb" ]; then
          floor:result forward:forward dr1:dr1 delete_absent:counters ecc_single:ecc ecc_double:ecc
          rate:rate reset:reset reset_ready:reset scrub:scrub inject:register register_window:register
          coverage:coverage fix_latency:fix fix_writeback:fix multi:counters abort_report:double
-         inject_exact:inject_word scrub_count:scrub_fix"
+         inject_exact:inject_word scrub_count:scrub_fix arm_lead:inject_arm reports:reports
+         rate_limit:rate_limit fix_behind:fix_behind"
   for entry in $cases; do
     switch=${entry%%:*}
     kind=${entry#*:}
@@ -91,7 +92,7 @@ for side in 0 1; do
     fi
     [ "$status" -eq 2 ] && failed=$((failed + 1))
     [ "$status" -eq 1 ] && [ "${closing#* passed, }" = "0 failed" ] && failed=$((failed + 1))
-    grep -E '^(FAIL|rate:|scrub:|reset|coverage:|code:|fix:|multi:|inject:)' "$log" | sed "s/^/  /"
+    grep -E '^(FAIL|rate:|scrub:|reset|coverage:|code:|fix:|multi:|inject:|reports:)' "$log" | sed "s/^/  /"
   done
 done
 
