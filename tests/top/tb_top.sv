@@ -700,8 +700,66 @@ module tb_top;
     end
   endtask
 
+  // A double-bit report of a symbol, whether a scrub or an aborted message raised it,
+  // holds until the side result that the merge's scrub-clear token for that symbol takes.
+  // Every result of the symbol from that side in between must carry the double-bit flag,
+  // because each of their OPENs must load the row as damaged.
+  bit     flag_window[2][512];
+  bit     flag_closing[2][512];
+  int     flag_windows[2] = '{0, 0};
+  int     flag_results[2] = '{0, 0};
+  int     flag_missing[2] = '{0, 0};
+  longint flag_first_missing[2] = '{-1, -1};
+
+  task automatic watch_report_flags(bit ask);
+    logic [8:0] sym;
+    forever begin
+      @(posedge dut.clk_core);
+      // a core reset drops every report with the rows it cleared
+      if (dut.rst_core) begin
+        foreach (flag_window[ask][s]) begin
+          flag_window[ask][s]  = 1'b0;
+          flag_closing[ask][s] = 1'b0;
+        end
+        continue;
+      end
+      if (dut.core.tk_valid && dut.core.tk_ready && dut.core.tk_kind == fh_pkg::TK_SCRUB_CLEAR
+          && (ask ? dut.core.tk_ask : dut.core.tk_bid) && flag_window[ask][dut.core.tk_sym])
+        flag_closing[ask][dut.core.tk_sym] = 1'b1;
+      if (ask ? dut.core.ask_res_valid && dut.core.ask_res_ready : dut.core.bid_res_valid && dut.core.bid_res_ready) begin
+        sym = ask ? dut.core.ask_res_sym : dut.core.bid_res_sym;
+        if (flag_window[ask][sym]) begin
+          flag_results[ask]++;
+          if (!(ask ? dut.core.ask_res_dbe : dut.core.bid_res_dbe)) begin
+            flag_missing[ask]++;
+            if (flag_first_missing[ask] < 0) flag_first_missing[ask] = $time - t0;
+          end
+          if (flag_closing[ask][sym]) begin
+            flag_window[ask][sym]  = 1'b0;
+            flag_closing[ask][sym] = 1'b0;
+          end
+        end
+      end
+      if (ask ? dut.core.ask_scrub_valid : dut.core.bid_scrub_valid) begin
+        sym = ask ? dut.core.ask_scrub_sym : dut.core.bid_scrub_sym;
+        if (!flag_window[ask][sym]) begin
+          flag_window[ask][sym] = 1'b1;
+          flag_windows[ask]++;
+        end
+      end
+    end
+  endtask
+
   task automatic close_internal_checks();
     running = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      int unclosed;
+      unclosed = 0;
+      foreach (flag_window[side][sym]) unclosed += int'(flag_window[side][sym]);
+      $fdisplay(obs, "assert reportflags %s %s %0d %0d %0d %0d %0d", side ? "ask" : "bid",
+                flag_missing[side] == 0 && unclosed == 0 ? "pass" : "fail", flag_windows[side],
+                flag_results[side], flag_missing[side], unclosed, flag_first_missing[side]);
+    end
     for (int side = 0; side < 2; side++)
       if (report_open[side]) reports.push_back(open_report[side]);
     foreach (reports[i])
@@ -727,6 +785,8 @@ module tb_top;
 
   task automatic close_internal_checks();
     $fdisplay(obs, "assert irq_registered skipped netlist");
+    $fdisplay(obs, "assert reportflags bid skipped netlist");
+    $fdisplay(obs, "assert reportflags ask skipped netlist");
     foreach (windows[w])
       $fdisplay(obs, "assert scrubwindow %s %0d skipped netlist", windows[w].ask ? "ask" : "bid", windows[w].sym);
   endtask
@@ -776,6 +836,8 @@ module tb_top;
 `ifndef TB_NETLIST
       watch_scrub_reports(1'b0);
       watch_scrub_reports(1'b1);
+      watch_report_flags(1'b0);
+      watch_report_flags(1'b1);
 `endif
       forever begin
         if (events.size() != 0 && $time - t0 >= events[0].time_ps) begin

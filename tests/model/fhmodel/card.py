@@ -102,6 +102,7 @@ NUMBER_COUNTER = {numbers.FINER: 'REJECT_FINER', numbers.RANGE: 'REJECT_RANGE',
                   numbers.EMPTY: 'REJECT_EMPTY', numbers.MALFORMED: 'REJECT_MALFORMED'}
 
 AB_GAP, AB_RSV, AB_LENGTH, AB_OPCODE, AB_NEW_MSG = 1, 2, 3, 4, 5
+IDLE_MERGE = 5 * US                        # no unit for this long: the merge is idle
 
 
 # RECORDS
@@ -279,6 +280,9 @@ class Card:
         self.key_staging = {}
         self.symbol_staging = {}
         self.keys = [(b'', 0)] * 32
+        self.key_words = [[0] * 5 for _ in range(32)]
+        self.key_slot = [None] * 32    # the lanes' hash-table slot of each entry, None if not placed
+        self.key_slots = {}            # slot -> entry
         self.slots = {}
         self.symbol_config = [0] * NUM_SYMBOLS
         self.control = config.CONTROL_RESET
@@ -311,6 +315,8 @@ class Card:
         self.side_counters = {side: dict.fromkeys(SIDE_COUNTERS, 0) for side in ('bid', 'ask')}
         self.lane_messages = [0] * NUM_LANES
         self.expected = None
+        self.provisional = False
+        self.first_failures = 0
         self.open_message = None
         self.loose = set()
         self.unit_lane = 0
@@ -365,7 +371,11 @@ class Card:
             elif word == 4:
                 name = b''.join(self.key_staging.get(i, 0).to_bytes(4, 'big') for i in range(4))
                 length = data & 0x1F
-                self.keys[entry] = (name[:length], (data >> 8) & 0xF if 1 <= length <= 16 else 0)
+                self.key_words[entry] = [self.key_staging.get(i, 0) for i in range(4)] + [data & 0xF1F]
+                self.place_key(entry, name[:length], length)
+                placed = self.key_slot[entry] is not None
+                self.key_words[entry][4] |= 0 if placed or length == 0 else 1 << 31
+                self.keys[entry] = (name[:length], (data >> 8) & 0xF if placed else 0)
         elif config.SYMBOL_TABLE <= addr < config.SYMBOL_TABLE + 0x2000:
             slot, word = divmod(addr - config.SYMBOL_TABLE, ENTRY_WORDS)
             if word < 4:
@@ -390,6 +400,22 @@ class Card:
         elif addr & 0xFF00 in (0x0800, 0x0900) and 0x21 <= addr & 0xFF <= 0x23:
             side = 'bid' if addr < config.SIDE_BASE['ask'] else 'ask'
             self.inject_mask[side][(addr & 0xFF) - 0x21] = data
+
+    def place_key(self, entry, name, length):
+        """The table writer frees the slot of the entry's previous name, then places the name
+        at its hash or the slot after it. A name that finds both taken, or is longer than 16
+        bytes, is not placed and matches nothing."""
+        if self.key_slot[entry] is not None:
+            del self.key_slots[self.key_slot[entry]]
+            self.key_slot[entry] = None
+        if not 1 <= length <= 16:
+            return
+        home = wire.key_slot(name)
+        for slot in (home, (home + 1) % config.KEY_SLOTS):
+            if slot not in self.key_slots:
+                self.key_slots[slot] = entry
+                self.key_slot[entry] = slot
+                return
 
     def control_write(self, data, t):
         for domain, bit in config.RESET_BIT.items():
@@ -463,10 +489,15 @@ class Card:
                 value = self.expected or 0
                 return {value >> 32} if offset == 4 else {value & 0xFFFFFFFF}
             if offset == 6:
-                return {1 if self.expected is not None else 0}
+                return {1 if self.expected is not None and not self.provisional else 0}
             if 0x10 <= offset <= 0x1A:
                 name = ARBITER_COUNTERS[offset - 0x10]
                 value = self.arbiter_counters[name] & 0xFFFFFFFF
+                moved = self.first_failures
+                if name == 'BAD_HEADS' and moved:
+                    return set(range(value - moved, value + 1))
+                if name == 'RETRIES' and moved:
+                    return set(range(value, value + moved + 1))
                 return {value, value + 1} if name in self.loose else {value}
             if 0x20 <= offset <= 0x23:
                 first, end = self.last_gap
@@ -507,6 +538,9 @@ class Card:
                 if 0x21 <= offset <= 0x23:
                     return {self.regs.get(addr, 0)}
                 return None
+        if config.KEY_TABLE <= addr < config.KEY_TABLE + 0x100 and addr % ENTRY_WORDS <= 4:
+            entry, word = divmod(addr - config.KEY_TABLE, ENTRY_WORDS)
+            return {self.key_words[entry][word]}
         if config.SYMBOL_CONFIG <= addr < config.SYMBOL_CONFIG + NUM_SYMBOLS:
             return {self.symbol_config[addr - config.SYMBOL_CONFIG]}
         if config.STALE_MAP <= addr < config.STALE_MAP + 16:
@@ -630,7 +664,17 @@ class Card:
 
     # MERGE
 
+    def settle_clears(self):
+        """A scrub-clear unit placed behind units that never came runs once the merge has
+        been idle for a while, since the card takes the report as soon as it is idle."""
+        if not self.abort_clears or not self.units or self.now - self.units[-1].time < IDLE_MERGE:
+            return
+        for entry in list(self.abort_clears):
+            self.abort_clears.remove(entry)
+            self.scrub_clear(entry[1], entry[2], len(self.units))
+
     def new_unit(self, kind, seq, frames=(), result=None):
+        self.settle_clears()
         unit = Unit(len(self.units), kind, seq, frames, result)
         unit.time = self.now
         unit.epoch = self.epoch
@@ -682,6 +726,8 @@ class Card:
     def abort_report(self, unit, sym, side):
         """A double-bit error found at the OPEN of a message that aborts is reported to the
         merge as a scrub's is, and its scrub-clear unit follows the message."""
+        # The side writes the cleared row back at the OPEN, so the error leaves the RAM.
+        self.ram_errors.pop((sym, side), None)
         self.sides[sym][side].clear()
         self.scrub_found.add((sym, side))
         self.abort_reports.append((unit.number, sym, side))
@@ -1087,6 +1133,7 @@ class Card:
         for event in events:
             self.advance(event[0])
             self.now = event[0]
+            self.settle_clears()
             kind = event[3]
             logged = kind in ('w', 'r') and answered(self.stim, event[2])
             if kind in ('w', 'r') and event[2] in self.ignored:
@@ -1138,6 +1185,9 @@ class Card:
             action = self.next_action()
             if action is None or action[0] > limit:
                 return
+            # A first frame is chosen only once every head of that moment is queued.
+            if action[1] == 'learn' and action[0] == limit:
+                return
             self.now = max(self.now, action[0])
             self.do(action)
 
@@ -1153,18 +1203,19 @@ class Card:
             frame, done = self.busy
             actions = [(done, 'finish', frame)]
             other = self.head('b' if frame.port == 'a' else 'a')
-            if other is not None and self.expected is not None and other.seq < self.expected:
+            # While E is provisional the other port's frames wait at their head.
+            if other is not None and not self.provisional and other.seq < self.expected:
                 actions.append((max(self.now, other.t_header), 'duplicate', other))
             return min(actions, key=lambda a: a[0])
         actions = []
         heads = {p: self.head(p) for p in 'ab'}
+        if self.expected is None:
+            return self.first_frame(heads)
         for port, frame in heads.items():
             if frame is None:
                 continue
             t = max(self.now, frame.t_header)
-            if self.expected is None:
-                actions.append((max(t, frame.t_status), 'learn' if frame.good else 'bad head', frame))
-            elif frame.seq < self.expected:
+            if frame.seq < self.expected:
                 actions.append((t, 'duplicate', frame))
             elif frame.seq == self.expected:
                 if self.starts_over_open(frame):
@@ -1184,6 +1235,25 @@ class Card:
         if not actions:
             return None
         return min(actions, key=lambda a: (a[0], a[2].port if a[2] else ''))
+
+    def first_frame(self, heads):
+        """With E unknown, the first head frame whose header has passed sets E and is cut
+        through, the lower sequence when both heads have passed by then. A head whose status
+        is already known to be bad is dropped instead."""
+        ready = []
+        for frame in heads.values():
+            if frame is None:
+                continue
+            t = max(self.now, frame.t_header)
+            ready.append((t, 'bad head' if frame.t_status <= t and not frame.good else 'learn', frame))
+        if not ready:
+            return None
+        t = min(r[0] for r in ready)
+        present = [r for r in ready if r[0] <= t]
+        bad = [r for r in present if r[1] == 'bad head']
+        if bad:
+            return bad[0]
+        return min(present, key=lambda r: (r[2].seq, r[2].port))
 
     def starts_over_open(self, frame):
         if self.open_message is None:
@@ -1221,11 +1291,10 @@ class Card:
         if kind in ('duplicate', 'bad head'):
             self.pop(frame)
             counters['DUPLICATES' if kind == 'duplicate' else 'BAD_HEADS'] += 1
-        elif kind == 'learn':
-            self.expected = frame.seq
-            self.pop(frame)
-            self.busy = (frame, max(t, frame.t_status))
-        elif kind == 'start':
+        elif kind in ('learn', 'start'):
+            if kind == 'learn':
+                self.expected = frame.seq
+                self.provisional = True
             self.pop(frame)
             done = frame.t_status
             if frame.stall_at is not None:
@@ -1236,7 +1305,16 @@ class Card:
             self.busy = None
             if frame.good and frame.t_status <= t:
                 self.expected = frame.seq + 1
+                self.provisional = False
                 self.accept(frame)
+            elif self.provisional:
+                # A failed first frame leaves E unknown again, and the held heads start
+                # over. It counts as a bad head, as it did when E waited for a good status,
+                # and reads of BAD_HEADS and RETRIES also take it as a retry.
+                counters['BAD_HEADS'] += 1
+                self.first_failures += 1
+                self.expected = None
+                self.provisional = False
             else:
                 counters['RETRIES'] += 1
         elif kind == 'gap':

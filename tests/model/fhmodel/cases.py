@@ -4,8 +4,11 @@ import sys
 
 from . import card, config, wire
 from .interface_cases import INTERFACE_CASES
+from .key_cases import KEY_CASES
 from .register_cases import REGISTER_CASES, TRANSMIT_READS
+from .report_cases import REPORT_CASES
 from .review_cases import REVIEW_CASES
+from .start_cases import START_CASES
 from .venue import BASE_KEYS, CONTAINER_KEYS, NS, OBJECT_KEYS, Case, Style, US, render
 
 MERGE = config.MERGE
@@ -608,6 +611,9 @@ LONG = {'long_rate'}
 CASES.update(REVIEW_CASES)
 CASES.update(REGISTER_CASES)
 CASES.update(INTERFACE_CASES)
+CASES.update(START_CASES)
+CASES.update(REPORT_CASES)
+CASES.update(KEY_CASES)
 
 
 # COVERAGE CASES

@@ -518,7 +518,7 @@ def check_mdio(model, obs, report):
 
 # TESTBENCH ASSERTIONS
 
-def check_assertions(stim, obs, report):
+def check_assertions(stim, obs, report, model):
     irq = [words for name, words in obs.asserts if name == 'irq_registered']
     if report.check(len(irq) == 1, 'irq_registered: %d assertion lines' % len(irq)):
         words = irq[0]
@@ -534,10 +534,28 @@ def check_assertions(stim, obs, report):
         report.check(len(lines) == 1 and lines[0][2] == 'pass',
                      'scrub window of %s %d: the case aims at %d messages between the report and the '
                      'scrub-clear unit, testbench %s' % (side, sym, messages, shown))
+    for side in ('bid', 'ask'):
+        lines = [words for name, words in obs.asserts if name == 'reportflags' and words[:1] == [side]]
+        if not report.check(len(lines) == 1, 'reportflags %s: %d assertion lines' % (side, len(lines))):
+            continue
+        words = lines[0]
+        if words[1] == 'skipped':
+            report.notes.append('reportflags %s not run: %s' % (side, ' '.join(words[2:])))
+            continue
+        if not report.check(len(words) == 7, 'reportflags %s: line %r' % (side, ' '.join(words))):
+            continue
+        _, verdict, windows, results, missing, unclosed, first = words
+        report.check(verdict == 'pass', 'double-bit reports on the %s side: %s of %s results in %s report '
+                     'windows lack the double-bit flag (first at %s ps), %s windows never closed'
+                     % (side, missing, results, windows, first, unclosed))
+        # Every double-bit error found at the OPEN of an aborted message opens a window.
+        aborted = sum(1 for _, _, s in model.abort_reports if s == side)
+        report.check(int(windows) >= aborted, 'double-bit reports on the %s side: %s report windows, the '
+                     'model has %d aborted messages that found one' % (side, windows, aborted))
     for side, sym, reported, taken, cleared, count in obs.scrubs:
         report.notes.append('scrub report %s %d at %d ps, taken at %d ps, cleared at %d ps, %d messages '
                             'between' % (side, sym, reported, taken, cleared, count))
-    known = {'irq_registered', 'scrubwindow'}
+    known = {'irq_registered', 'scrubwindow', 'reportflags'}
     for name, words in obs.asserts:
         report.check(name in known, 'unknown assertion %s' % name)
 
@@ -614,6 +632,32 @@ def variants(model):
     return out
 
 
+REPORT_DELAYS = (0, 1, 2, 3)
+
+
+def report_delays(stim, obs, model, report):
+    """With several aborted messages that found double-bit errors, each scrub-clear unit may
+    come a few units late, depending on where the merge takes its report. The delays are
+    searched one report at a time, twice over, keeping the others at their best so far."""
+    best, delays = report, {}
+    for _ in range(2):
+        for unit, _, _ in model.abort_reports:
+            for delay in REPORT_DELAYS:
+                trial = dict(delays)
+                trial[unit] = delay
+                _, other = run_checks(stim, obs, {'abort_clear_delay': trial})
+                if len(other.failures) < len(best.failures):
+                    best, delays = other, trial
+                if not best.failures:
+                    return best, delay_text(delays)
+    return best, delay_text(delays)
+
+
+def delay_text(delays):
+    late = ', '.join('%d by %d' % item for item in sorted(delays.items()) if item[1])
+    return 'scrub-clear units of the aborted units %s late' % late if late else 'every scrub-clear unit at once'
+
+
 # DOMAIN RESETS
 
 def check_resets(model, obs, report):
@@ -672,7 +716,7 @@ def run_checks(stim, obs, variant=None):
     check_phy_pins(model, obs, report)
     check_irq(model, obs, stim.end or 0, report)
     check_mdio(model, obs, report)
-    check_assertions(stim, obs, report)
+    check_assertions(stim, obs, report, model)
     return model, report
 
 
@@ -681,6 +725,11 @@ def check(case_dir, obs_path):
     obs = load_observation(obs_path)
     model, report = run_checks(stim, obs)
     doubles = any(i['weight'] >= 2 for i in model.injections) or model.abort_reports
+    if report.failures and len(model.abort_reports) > 1:
+        best, text = report_delays(stim, obs, model, report)
+        if not best.failures:
+            best.notes.append('outcome taken: ' + text)
+            return best
     if report.failures and doubles:
         best, text = report, None
         for variant, label in variants(model):

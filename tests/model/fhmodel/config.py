@@ -24,6 +24,7 @@ ROLE_NAMES = {'symbol': 1, 'type': 2, 'bids': 3, 'asks': 4, 'price': 5, 'quantit
 
 SLOTS = 1024
 PROBES = 4
+KEY_SLOTS = 512
 
 
 def name_words(name):

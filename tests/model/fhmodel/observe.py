@@ -144,6 +144,9 @@ def probes(model, stim):
     """The status pins, the management buses and the testbench's own assertions."""
     out = pins(model, stim.end or 0) + management(model)
     out.append('assert irq_registered pass 1000 0 -1')
+    for side in ('bid', 'ask'):
+        windows = sum(1 for _, _, s in model.abort_reports if s == side)
+        out.append('assert reportflags %s pass %d %d 0 0 -1' % (side, windows, windows))
     for side, sym, messages in stim.windows:
         out.append('assert scrubwindow %s %d pass %d' % (side, sym, messages))
     return out

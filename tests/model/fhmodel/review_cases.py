@@ -215,7 +215,7 @@ def scrub_after_commit():
 
 
 REPORT_SYMBOL = 22
-REPORT_MESSAGES = 2
+REPORT_MESSAGES = 1                # the most that the merge's order allows (specification, Book RAM errors)
 OPEN_LEAD_CYCLES = 33              # last byte of a message to its first OPEN
 REPORT_ASK_LEVELS = 150
 REPORT_INSIDE_CYCLES = 150         # the scrub of Y's bid row falls this far into Y's ask levels

@@ -42,6 +42,11 @@ def symbol_slot(name):
     return crc16_symbol(name) & 0x3FF
 
 
+def key_slot(name):
+    """Home slot of a key-table name in the lanes' hash table."""
+    return crc16_symbol(name) & 0x1FF
+
+
 # ADDRESSES
 
 def mac_bytes(mac):
