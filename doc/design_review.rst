@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a concrete case showed in the plan, with its fix and the test or run that covers it. Rows DR-1 to DR-18 come from the first review of the plan, and L-1 to L-3 are changes taken from it without a worked case. Rows R2-1 to R2-6 come from the second review, CR-1 to CR-7 from the review of the changed architecture (working row, merge applying levels on a good frame, stale marks in the publisher, synchronous domain resets), and PR-1 to PR-8 from the review of the book side's physical structure. No requirement was eased.
+Each row is a fault that a concrete case showed in the plan, with its fix and the test or run that covers it. Rows DR-1 to DR-18 come from the first review of the plan, and L-1 to L-4 are changes taken without a worked case. Rows R2-1 to R2-6 come from the second review, CR-1 to CR-7 from the review of the changed architecture (working row, merge applying levels on a good frame, stale marks in the publisher, synchronous domain resets), PR-1 to PR-8 from the review of the book side's physical structure, and BP-1 to BP-7 from the review of the cell budget and the partition. No requirement was eased.
 
 A case under ``tests/cases`` runs in the top-level testbench against the reference model, a unit test under ``tests/unit`` checks one unit through its internal streams, and the Murphi models under ``model`` run with ``make model``, outside CI.
 
@@ -119,6 +119,11 @@ A case under ``tests/cases`` runs in the top-level testbench against the referen
      - minor
      - Such a message is abandoned rather than held.
      - tests/cases/long_messages
+   * - L-4. A scrub report window holds one message, not two
+     - The case written for the window asked for two messages of the symbol between a scrub's double-bit report and its scrub-clear unit, which the merge's order cannot give.
+     - minor
+     - The merge takes a report at its next return to idle, before any message, and issues nothing between the take and the scrub-clear unit, so at most one message falls in the window at any feed rate (specification, Book RAM errors). The case asks for that one.
+     - tests/cases/scrub_report_messages
    * - R2-1. One corrupted sequence number discarded the feed
      - A frame whose sequence number was corrupted upward and whose FCS failed sat at a head above E, and the arbiter jumped E to it and dropped every frame below.
      - serious
@@ -224,3 +229,38 @@ A case under ``tests/cases`` runs in the top-level testbench against the referen
      - minor
      - The stage, prefetch-clear and load enables are registered again inside every slice, one copy per half word.
      - rtl/book_slice.sv
+   * - BP-1. The named savings did not reach the budget
+     - The card had to lose about 5,400 of 70,555 packed cells to reach 78 %, and most of the items named for it saved no packed logic cell: a block RAM output register and the prefetch flop are flops, and the lanes' key tables were counted as two cells per DPR16X4 instead of six.
+     - serious
+     - The budget counts nextpnr's packed logic cells with a DPR16X4 as six. The lanes match keys by hash lookup in block RAM, the merge counters and the port status FIFOs moved to block RAM, the scalers use block multipliers, and the arbiter and merge were accounted by function. Every saving was measured by a trial synthesis of its unit.
+     - flow/unit_cells.py --pack, the README unit table
+   * - BP-2. At 78 % the band partition broke the 80 % limit outside the bands
+     - With each whole side inside its band at 75 %, the other units would fill the remaining rows to 81 to 85 %.
+     - serious
+     - A band holds only its side's slices, and the side's control sits outside it. The regions are derived from the packed counts by a generator, and the placement check fails on any cell of another unit inside a band.
+     - flow/floorplan_plan.py, doc/floorplan_table.rst, tests/unit/floorplan_check
+   * - BP-3. The control's columns in each band were over 90 % full
+     - The control region in the middle columns of a band also held slices 8 to 16, about 6,100 LUTs on 6,664 sites.
+     - serious
+     - Each side's control has its own region in the rows next to its band, and the check limits every region to 80 % and each band to 75 %.
+     - flow/floorplan_check.py, tests/unit/floorplan_check
+   * - BP-4. A decision taken a cycle ahead missed a host injection arm
+     - An arm written at the end of the cycle that decides the stage turned a COMMIT into an injected commit while the next symbol was staged, and the fix engine wrote both rows' words at one address.
+     - serious
+     - Every input of an early decision is taken a cycle earlier: an arm takes effect one cycle after its write, and the prefetch valid and scrub load and abandon flags move with the decision.
+     - tests/unit/book_side (arm in each cycle around a COMMIT), model/book_side.m
+   * - BP-5. A corrupted first frame could lose the good copy
+     - After a core reset, a first frame with a corrupted sequence and a bad FCS made the other port's good copy a duplicate, and the frame was lost on both ports with nothing counted.
+     - minor
+     - While E is provisional the other port's frames are held at their head, and a failed first frame leaves E unknown again.
+     - tests/cases/start_corrupt_sequence, tests/cases/start_held_copies, tests/unit/arbiter, model/arbiter.m
+   * - BP-6. The report store waited at the OPEN
+     - The OPEN has left the head before its syndromes are known, and a report is needed only if the message aborts.
+     - minor
+     - An ABORT that needs a report waits at the head while the store is full, and every report is kept until its symbol's scrub-clear unit opens.
+     - tests/unit/book_side, tests/cases/abort_reports_two, tests/cases/abort_reports_three, model/book_side.m
+   * - BP-7. A block RAM output register needs the 36-bit shape
+     - A 72-bit word needs the 512 by 36 pseudo-dual-port shape for its output register, and the register would start the syndrome path at the block RAM's pins.
+     - minor
+     - The item was dropped from the budget, and the read stage stays in fabric flops.
+     - flow/unit_cells.py

@@ -368,7 +368,7 @@ Only these signals cross slices:
      - one register per group of slices (levels 0 to 5, 6 to 11, 12 to 17, 18 to 23, the floor)
    * - stage, prefetch clear, load
      - control to slices
-     - registered in every slice, one copy per half word
+     - one register per group, decided a cycle ahead, and registered again in every slice, one copy per half word
    * - raw compare flags, compare reach, word and used flag
      - slice i to slices i-1 and i+1
      - none
@@ -402,21 +402,86 @@ The queue head is a register that holds the whole op, price and quantity include
      - t+2
      - the shift candidates resolved with ``any_equal`` (insert shifts down when no level was equal, delete shifts up when one was), then each row bit ORs the prefetch row with the selected source; an enable with no source empties the word
 
-A row op leaves the head every second cycle, so the compare of one op runs in the update cycle of the op before it. The compare sees the row before that update and then gives each level the flags of the word it is about to receive: the compare of the two op prices for a level that takes the op word, the neighbour's flags for a level that takes a neighbour, the flags of an empty level after a clear, or its own. The two op prices are compared a cycle early, in the select stage of the op before, against the head register or against the op being pushed into an empty queue. A head that pops in that cycle is a COMMIT or an ABORT, which no row op follows at once, so the registered flags are always those of the next row op. They are kept in one copy per group of six levels and one for the floor. The floor and the full flag are forwarded the same way. The loop from the row back to the row is three stages long, and the overlap keeps one row op every two cycles. Every copied control flop is a scalar of its own generate block or a bit of a packed vector, because synthesis merges the entries of an unpacked array of flops into one flop even when they carry a keep attribute. No stage both gathers a flag from all 24 levels and sends a decision back to all of them: the select stage gathers ``any_equal`` and the update stage applies it. The counters of absent deletes, drops and refused sets are stepped in the update stage for the same reason.
+A row op leaves the head every second cycle, so the compare of one op runs in the update cycle of the op before it. The compare sees the row before that update and then gives each level the flags of the word it is about to receive: the compare of the two op prices for a level that takes the op word, the neighbour's flags for a level that takes a neighbour, the flags of an empty level after a clear, or its own. A row op leaves the head no sooner than the cycle after it became the head, so the group copies of the head price are registered from the head register, and the two op prices are compared a cycle early, in the select stage of the op before, against the head register. The registered flags are therefore always those of the next row op. They are kept in one copy per group of six levels and one for the floor. The floor and the full flag are forwarded the same way. The loop from the row back to the row is three stages long, and the overlap keeps one row op every two cycles. Every copied control flop is a scalar of its own generate block or a bit of a packed vector, because synthesis merges the entries of an unpacked array of flops into one flop even when they carry a keep attribute. No stage both gathers a flag from all 24 levels and sends a decision back to all of them: the select stage gathers ``any_equal`` and the update stage applies it. The counters of absent deletes, drops and refused sets are stepped in the update stage for the same reason.
 
 The other ops use the same stages:
 
 - An OPEN whose row is in the prefetch register loads it into the working row at the end of t+1, and the next op may leave the head at t+2.
-- An OPEN forwarded from the last COMMIT of its symbol keeps the working row and loads nothing.
+- An OPEN forwarded from the last COMMIT of its symbol keeps the working row and loads nothing, and the next row op may leave the head at t+2.
 - A COMMIT reads the working row at t+2, when the result register and the RAM write take it, so it may follow the last row op by one cycle. The result is valid from t+3, and a COMMIT waits while the result register is full or another COMMIT is in flight.
 - An ABORT drops the row at once.
 
 Reads and the prefetch row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The oldest OPEN with no older op of its symbol in the queue is the fetch candidate, held in a register. One row is read at a time. The RAM output goes into a read stage every cycle, and the 25 syndromes are taken from that stage, so a row is known clean or not before it is loaded. The prefetch row takes the read stage on a registered stage signal, copied per half word, while the OPEN is the head or stands just behind a COMMIT or an ABORT, and it is cleared after the load. It is zero at every other time, so the working row ORs it in without a select. An OPEN pushed into a queue that holds no op of its symbol and no older OPEN waiting for its read is fetched in the next cycle, loads its row five cycles after it was accepted, and its first SET can leave the head one cycle later.
+The oldest OPEN with no older op of its symbol in the queue is the fetch candidate, held in a register. One row is read at a time. The RAM output goes into a read stage every cycle, and the 25 syndromes are taken from that stage, so a row is known clean or not before it is loaded. The prefetch row takes the read stage when it is staged, while the OPEN is the head or stands just behind a COMMIT or an ABORT, and it is cleared after the load. It is zero at every other time, so the working row ORs it in without a select. An OPEN pushed into a queue that holds no op of its symbol and no older OPEN waiting for its read is fetched in the next cycle, loads its row five cycles after it was accepted, and its first SET can leave the head one cycle later.
 
-The candidate is registered one cycle after the older ops of its symbol leave the queue, which puts an OPEN's read after the RAM write of an older COMMIT of its symbol. No read and write of one row meet on one edge, so the RAM needs no collision logic.
+The candidate is registered one cycle after the older ops of its symbol leave the queue, which puts an OPEN's read after the RAM write of an older COMMIT of its symbol. No read and write of one row meet on one edge, so the RAM needs no collision logic. A read may start in the cycle of a flush, and the flush drops it with the other reads and the candidate, so the fetch does not wait on the flush. The read address is the candidate's while a candidate is held and the scrub's otherwise, since a scrub starts only with the queue empty.
+
+The stage, the load and the prefetch clear reach the slices like every other broadcast, through one register per group, and every slice registers them again, one copy per half word. The control therefore takes each of these decisions in cycle c-1 for cycle c and keeps its own register of it, so no decision crosses the row in the cycle that makes it. In cycle c-1 it works from the state that the side will have in cycle c:
+
+- The read pipeline and the prefetch valid flag are taken from their next values. A flush in c-1 is left out, because it comes only with a forwarded OPEN at the head, and then nothing can be staged or loaded in c.
+- The head in cycle c is the op behind the head when the head pops in c-1, and the head itself otherwise. An op pushed in c-1 is left out, since no row of it can have been read by cycle c.
+- The row counts as busy in cycle c when a load is made in c-1, when a fix is active in c-1, even one that ends in c-1, when an injected commit still runs in c, or when the head in c-1 is a COMMIT that the arm would act on, whether it leaves the head or not.
+- The scrub load and the abandon are decided together with the stage. A scrub busy in c-1 and neither writing nor abandoned then is busy in c, and one that starts in c-1 is left out, since it starts only with no op queued and no read in flight. No op leaves the head while a scrub runs, so an op is at the head in c when one is at the head or is pushed in c-1. A scrub is abandoned in cycle c when it is busy in c and an op is at the head in c, as before.
+- A COMMIT lets the OPEN behind it be staged only while the injection arm reads clear in c-1, and the COMMIT itself acts on the arm as it read in c-1 (Errors and scrubs).
+
+The prefetch clear of a load or an abandon reaches the slices in the same cycle as the load. Neither a core reset nor a flush is known a cycle ahead, so a core reset clears the prefetch word one cycle after the control has dropped it. A flush clears the prefetch word and the pending flags two cycles after, since it is registered once more to keep it off the group copies. Nothing is staged, loaded or fixed in the cycles between. Each decision is formed once for a head that pops and once for a head that stays, and the pop only selects between the two, so the pop is one logic level from the group registers. The zero flag resets each working-row word outright, so after a core reset the first sweep write finds the row empty even when a row was staged by a decision of the cycle before the reset.
+
+Taking a fix that ends in c-1 as busy delays a stage only when the row is released in the cycle in which an OPEN behind a COMMIT or an ABORT would be staged. That needs a message with no row op, and such a message takes four cycles all the same, because its COMMIT waits for the result register of the message before.
+
+Single-level messages a and b on different symbols then run as follows, counted from the cycle t in which the OPEN of a leaves the head. The slices take the stage and the load one cycle after the group registers do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Op leaving the head
+     - Decided in the control
+     - Group registers hold
+     - Slices
+   * - t-2
+     - SET of the message before a
+     - stage of a
+     -
+     -
+   * - t-1
+     - COMMIT of the message before a
+     - load of a and prefetch clear
+     - stage
+     -
+   * - t
+     - OPEN of a
+     -
+     - load and prefetch clear
+     - prefetch word takes a's row from the read stage at the end of t
+   * - t+1
+     - none, the row is checked
+     -
+     -
+     - working row takes the prefetch word, and the prefetch word is cleared, at the end of t+1
+   * - t+2
+     - SET of a (compare)
+     - stage of b
+     -
+     -
+   * - t+3
+     - COMMIT of a
+     - load of b and prefetch clear
+     - stage
+     -
+   * - t+4
+     - OPEN of b
+     -
+     - load and prefetch clear
+     - SET of a updates the row, and the prefetch word takes b's row, at the end of t+4
+   * - t+5
+     -
+     -
+     -
+     - COMMIT of a takes the working row, which takes b's row at the end of t+5
+
+The stage of b is decided in t+2 from the SET of a leaving the head, with the COMMIT of a and the OPEN of b in the two queue entries behind it. The SET's update and the prefetch word's load happen at the same edge, so the update still ORs in an empty prefetch word.
 
 Errors and scrubs
 ~~~~~~~~~~~~~~~~~
@@ -428,13 +493,48 @@ A slice whose staged word has a non-zero syndrome sets its pending flag, which s
 - A word beside a tap is swapped onto it through the neighbour paths that inserts and deletes use (word i with i mod 3 = 1 onto tap i-1, with i mod 3 = 2 onto tap i+1, and level 23 onto the floor). The tap XORs the mask, which arrives on the op word broadcast, and the word is swapped back.
 - A double-bit error empties the row and the floor instead and clears every pending flag.
 
-A registered OR of the pending flags per group settles one cycle before the chain, and a row without a flag is released on it, so a clean row lets its first op leave the head two cycles after the load, as before. Counted from the cycle the OPEN leaves the head (t), a fix is accepted at t+1 to t+3, depending on the word's group and on how long before the load the row was staged. The slices register the fix selects one cycle after the accept and apply them the cycle after that, so a tap word is XORed two cycles after the accept, and a word beside a tap is swapped, XORed and swapped back in the second, third and fourth. The next op leaves the head five cycles after the accept, at t+8 at the latest, for every position. The slowest words are those beside a tap in group 0 (levels 1, 2, 4 and 5) when the row was staged in the cycle before its load.
+The pending flags of all groups are ORed into a registered hold, together with the fix engine's steps and the settling count, and the hold settles one cycle before the chain. A row without a flag is released on it, so a clean row lets its first op leave the head two cycles after the load, as before. Counted from the cycle the OPEN leaves the head (t), a fix is accepted at t+1 to t+3, depending on the word's group and on how long before the load the row was staged. The slices register the fix selects one cycle after the accept and apply them the cycle after that, so a tap word is XORed two cycles after the accept, and a word beside a tap is swapped, XORed and swapped back in the second, third and fourth. The next op leaves the head five cycles after the accept, at t+8 at the latest, for every position. The slowest words are those beside a tap in group 0 (levels 1, 2, 4 and 5) when the row was staged in the cycle before its load.
 
-An OPEN counts each corrected word and each double-bit error as it fixes them, and once the row is fixed the side writes it back to book RAM in the next cycle, before any SET can change it. An error found at an OPEN whose message aborts is therefore counted once, and the next OPEN reads a clean row. A double-bit error found at such an OPEN is also reported to the merge on the scrub report port, as a scrub's is, because RAM already holds the cleared row. If another report is out, the symbol waits in a second register, and only a third report holds the ABORT at the head until the first is taken.
+An OPEN counts each corrected word and each double-bit error as it fixes them, and once the row is fixed the side writes it back to book RAM in the next cycle, before any SET can change it. An error found at an OPEN whose message aborts is therefore counted once, and the next OPEN reads a clean row. A double-bit error found at such an OPEN is also reported to the merge on the scrub report port, as a scrub's is, because RAM already holds the cleared row (Double-bit reports below).
 
 A scrub reads, loads and fixes a row like an OPEN and writes it back, and it counts its errors only in that write. Any op that reaches the queue head before the scrub decides to write abandons it. Its read, prefetch word, pending flags and fix are dropped, and the same symbol is scrubbed at the next idle slot. A scrub therefore delays an OPEN's read by at most one cycle, the cycle of the abandon or of the scrub's own write.
 
 An injected commit runs the fix engine on the committed row once the result has been taken, with the injection mask in place of a decoded one, and the chosen word (0 to 24, no word above 24) is swapped, flipped and swapped back. The row is written four cycles after the result was taken, seven cycles after the COMMIT left the head.
+
+The arm acts a cycle after the register shows it, because the stage behind a COMMIT is decided a cycle ahead. A write of ``INJECT_WORD`` with bit 31 set in cycle w reads back as armed from w+1. A COMMIT that leaves the head in cycle c takes the arm when the arm read as set in c-1 (so c >= w+2) and no prefetch row is staged in c, and the arm then reads as clear from c+1. No OPEN is staged behind a COMMIT by a decision taken while the arm reads as set. For single-level messages a, b and c on different symbols at the four-cycle rate, with the OPEN of a at t, its COMMIT at t+3 and the stage of b decided at t+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm written in
+     - Outcome
+   * - t+1 or earlier
+     - the COMMIT of a is injected and written at the end of t+10. The stage of b waits for that write and comes at t+10, and b loads at t+11
+   * - t+2 to t+5
+     - b is staged at t+3 and the COMMIT of a is not injected. The arm waits for the COMMIT of b at t+7, which takes it, since no row is staged behind it while the arm reads as set
+   * - t+6
+     - the message behind b is staged at t+7 and the COMMIT of b is not injected. The arm waits for the next COMMIT with no row staged
+
+Double-bit reports
+~~~~~~~~~~~~~~~~~~
+
+A double-bit error found by a scrub, or at the OPEN of a message that then aborts, is kept in a report store of seven entries from the scrub's write or the ABORT until the merge's scrub-clear unit of that symbol opens. An entry holds the symbol and whether the merge has taken it. No entry replaces another, and a symbol has one entry at most, because a scrub starts only with the store empty and an ABORT whose symbol has an entry raises none.
+
+- The report port shows one untaken entry at a time, the lowest first. A new report reaches the port in the cycle after its scrub write or ABORT when the port is free, and the next entry reaches it in the cycle after a take.
+- Every OPEN of a symbol with an entry, taken or not, loads with the double-bit flag, so its COMMIT gives ``res_dbe``.
+- An OPEN of the symbol pushed after the merge took the entry (in a cycle after the one with ``scrub_dbe_ready``) is marked as the unit. The first marked OPEN to leave the head, loaded or forwarded, frees the entry.
+- A report is needed only when the message aborts, so the ABORT is the op that may wait. An ABORT whose row has a double-bit error and whose symbol has no entry waits at the head while all seven entries are in use.
+- A core reset empties the store.
+
+The store is sized so that the wait is never reached with the merge in front of the side, because the scrub-clear unit that would free an entry would then stand behind the waiting ABORT. Take the oldest entry R in the store, raised by an ABORT A. Every other entry was raised later by an ABORT that left the head after A and before the OPEN of R's unit, since R is still kept. We count those ABORTs:
+
+- When A leaves the head, at most 7 ops stand behind it in the side's queue of 8 entries, and at most 4 more have left the merge without reaching the side, since the merge holds 4 credits per side. That is 11 ops issued after A.
+- The merge then finishes the unit it is in. At every later return to idle it takes a shown report before any message, and between takes it issues only scrub-clear units (OPEN, COMMIT) and enables (OPEN, CLEAR, COMMIT), which hold no ABORT, until R is taken and its unit issued. The side shows the next report one cycle after a take, and the merge returns to idle no sooner than three cycles after one, so no message can start in between.
+- Each message on this side puts its own OPEN before its ABORT, both after A. The 11 ops hold at most five such pairs and the OPEN of a sixth message, the unit the merge is in, whose ABORT follows.
+
+So at most 6 ABORTs raise a report between A and R's unit, and the store never holds more than 1 + 6 = 7 entries. A scrub's report is raised with the side's queue empty and has at most 4 ops behind it, which gives at most 3 more reports.
+
+A scrub's report differs from an aborted OPEN's in how many messages of its symbol can reach the side before the merge takes it, which the specification gives (Book RAM errors).
 
 Publisher tokens (merge to publisher)
 -------------------------------------

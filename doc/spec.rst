@@ -192,7 +192,17 @@ A single-bit error in a level word is corrected when the row is read. A double-b
 
 A double-bit error found at the OPEN of a message that then aborts is reported to the merge in the same way as a scrub's double-bit error. The merge runs a scrub-clear unit for the symbol and side (an OPEN, a COMMIT and a scrub-clear token) in message order after the aborted message, so the cleared side is published with the stale flag. The aborted message itself changes the record as any rejected message does, with the stale and rejected flags and the old levels, and the scrub-clear then replaces that side with the empty row. The error is counted once, at the OPEN that found it.
 
-The error injection registers (``INJECT_WORD`` and ``INJECT_MASK_*``) act on the next COMMIT write of their side, never on a scrub write. The injected error then stays in the row until an OPEN or a scrub of that symbol reads it, whichever comes first.
+Each side keeps every double-bit report until the scrub-clear unit of its symbol opens, and no report replaces another, whether it came from a scrub or from an aborted message. Until then every OPEN of the symbol on that side publishes its row with the double-bit flag, so the symbol stays stale. The side keeps up to seven reports, which is the most that the merge's order allows, and an ABORT that needs an eighth would wait at the side's queue head (Microarchitecture, Double-bit reports).
+
+At most one message of a symbol reaches a side between a scrub's double-bit report on that side and the merge taking it, and none between the take and the scrub-clear unit, for these reasons:
+
+- A scrub writes only while the side's queue is empty and no op has reached the side since the scrub started, so an op that the side has not yet taken at the write left the merge at most two cycles before (an OPEN, COMMIT, ABORT or CLEAR takes two cycles from the merge's issue to the side, a SET or DELETE three).
+- The report is on the port from the cycle after the write. The merge takes it at its next return to idle, before any message, and between the take and the scrub-clear unit it issues nothing else.
+- A second message of the symbol would need the merge to start a new unit in the cycle of the write, after a unit whose OPEN on this side left it at most two cycles before the write. That unit must have issued its last op of the side one cycle after that OPEN. The shortest applied message (OPEN, SET, COMMIT) issues over three cycles, and a message whose first level is rejected (OPEN, ABORT) ends through the drain state, which returns to idle no sooner than the cycle after the write.
+
+So the unit that the merge is in when the report appears is the only one that can bring a message of the symbol in between. An enable of the symbol, which the merge runs ahead of a report, can also come between, and it is not a message.
+
+The error injection registers (``INJECT_WORD`` and ``INJECT_MASK_*``) act on a COMMIT write of their side, never on a scrub write. An arm written in one core cycle acts on the first COMMIT that leaves the side's queue head two or more cycles later with no row of the next message staged behind it, so it can pass over a COMMIT that the side runs at full rate (Microarchitecture, Errors and scrubs). The injected error then stays in the row until an OPEN or a scrub of that symbol reads it, whichever comes first.
 
 Publication
 -----------
@@ -792,7 +802,7 @@ The book-side faults that ``make -C model faults`` plants, and the check that ca
      - ``book_side_errors``
      - a fix holds the head too long
 
-The model found one fault in the RTL of 06e1591, and ``book_side_reports`` fails on it. Double-bit errors are found at the OPENs of two aborted messages, of symbols X and Y. The merge takes X's report in the cycle of Y's ABORT, so Y's report waits in the second register and in the next cycle replaces X's pending report, before X's scrub-clear unit has opened. From then on an OPEN of X before that unit loads without the double-bit flag, and X's unit no longer matches the pending report. In a copy of the model in which a report waits until no report is pending, a second fault showed: an OPEN of a symbol whose report waits in the second register loads without the double-bit flag, so its COMMIT publishes the emptied row as valid. With that flag also taken from the second register, the head op waited too long, because an ABORT held for a third report stood before the scrub-clear unit that the pending report waits for. The fix is open, and ``tests/known_misses.txt`` lists the run.
+The model found one fault in the RTL of 06e1591, and ``book_side_reports`` fails on it. Double-bit errors are found at the OPENs of two aborted messages, of symbols X and Y. The merge takes X's report in the cycle of Y's ABORT, so Y's report waits in the second register and in the next cycle replaces X's pending report, before X's scrub-clear unit has opened. From then on an OPEN of X before that unit loads without the double-bit flag, and X's unit no longer matches the pending report. In a copy of the model in which a report waits until no report is pending, a second fault showed: an OPEN of a symbol whose report waits in the second register loads without the double-bit flag, so its COMMIT publishes the emptied row as valid. With that flag also taken from the second register, the head op waited too long, because an ABORT held for a third report stood before the scrub-clear unit that the pending report waits for. The RTL now keeps every report in a store of seven entries (Book RAM errors), but the model still has the second register, so the run stays listed in ``tests/known_misses.txt`` until the model follows the store.
 
 We had to decide these points:
 

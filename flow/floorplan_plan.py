@@ -25,8 +25,8 @@ ROW_SITES = (plan.LOGIC_COLUMNS[1] - plan.LOGIC_COLUMNS[0] + 1) * plan.SITES_PER
 DEVICE_LUTS = len(plan.LOGIC_ROWS) * ROW_SITES
 FEED_COLUMNS = (2, 21)          # both port buffers' pin columns (4 to 21) lie inside
 # Port A's buffer takes the EBR group at column 4 and port B's the group at 13. The
-# request FIFOs of both take the group at 22.
-FEED_EBR_COLUMNS = {"feed_a": [(2, 12), (22, 25)], "feed_b": [(13, 21), (26, 29)]}
+# request FIFOs and frame status FIFOs of both take the groups at 22 and 31.
+FEED_EBR_COLUMNS = {"feed_a": [(2, 12), (22, 25), (31, 34)], "feed_b": [(13, 21), (26, 29), (35, 38)]}
 FEED_EBR_ROW = 46
 PUBLISH_EBR_ROWS = (46, 70)
 
@@ -90,12 +90,13 @@ def rows_for(cells, columns, fill, rows):
 
 
 # BANDS
-# A band is as many logic rows as keep it at 75 % and its fullest slice region at 80 %. The placer does not
-# spread a side evenly over its band: in the side alone (static placer, seed 1) the fullest
-# slice region came to 1.16, 1.16 and 1.14 times the band's fill with bands of 14, 15 and 16
-# logic rows (80.2, 74.6 and 68.8 %), because the taps carry about 130 LUTs more than their
-# neighbours.
-BAND_SPREAD = 1.15
+# A band is as many logic rows as keep it at 75 %, and the check after placement holds each
+# slice region to 80 %. The placer does not spread a side evenly over its band: in the side
+# alone (static placer, seed 1) the fullest slice region came to 1.16, 1.16 and 1.14 times
+# the band's fill with bands of 14, 15 and 16 logic rows (80.2, 74.6 and 68.8 %), because the
+# taps carry about 130 LUTs more than their neighbours. Sizing for that spread would cost the
+# core a row, and the core is the fullest region of the card, so the band is sized for its own
+# limit and the check decides the slice regions.
 #
 # For comparison the fill of each slice region is also estimated with every slice's cells
 # spread evenly over its own region, so that a region holds the share of its neighbours'
@@ -115,9 +116,7 @@ def band_rows(counts):
     number = {}
     for _, tag, _ in plan.SIDES:
         slices = sum(luts(counts, f"{tag}_slice{word}") for word in range(plan.WORDS))
-        number[tag] = next(n for n in range(1, 40)
-                           if slices <= plan.BAND_FILL_LIMIT * n * ROW_SITES
-                           and BAND_SPREAD * slices <= plan.FILL_LIMIT * n * ROW_SITES)
+        number[tag] = next(n for n in range(1, 40) if slices <= plan.BAND_FILL_LIMIT * n * ROW_SITES)
     return number
 
 
