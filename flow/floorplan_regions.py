@@ -99,8 +99,10 @@ REGIONS.update(RECTANGLES)
 
 # Both port buffers sit at the left end of the row at 46, between their own pins.
 SITES += [
-    ("port_a.u_buffer.", [ebr_site(EBR_GROUPS[0] + 2 * block, 46) for block in range(4)]),
-    ("port_b.u_buffer.", [ebr_site(EBR_GROUPS[1] + 2 * block, 46) for block in range(4)]),
+    # The frame status FIFO's block RAM (u_status, first by name) takes the next group's first
+    # pair, and the four word blocks take the port's own group.
+    ("port_a.u_buffer.", [ebr_site(EBR_GROUPS[2], 46)] + [ebr_site(EBR_GROUPS[0] + 2 * block, 46) for block in range(4)]),
+    ("port_b.u_buffer.", [ebr_site(EBR_GROUPS[2] + 4, 46)] + [ebr_site(EBR_GROUPS[1] + 2 * block, 46) for block in range(4)]),
 ]
 
 BAND_FILL_LIMIT = 0.75
