@@ -140,12 +140,12 @@ module tb_four_state;
   // RESET LINES
   // The power-on and domain resets and the reset requests must be known from the release
   // of board_rst_n on, even in a domain whose clock has not started yet.
-  wire [15:0] reset_lines = {dut.por_ctrl, dut.por_core, dut.por_tx, dut.por_rx_a, dut.por_rx_b,
-                             dut.rst_ctrl, dut.rst_core, dut.rst_tx, dut.rst_rx_a, dut.rst_rx_b,
+  wire [20:0] reset_lines = {dut.por_ctrl, dut.por_core, dut.por_tx_port, dut.por_rx_a, dut.por_rx_b,
+                             dut.rst_ctrl, dut.rst_core, dut.rst_tx, dut.rst_tx_port, dut.rst_rx_a, dut.rst_rx_b,
                              dut.reset_request, dut.ctrl_reset_request, dut.tx_in_reset};
   logic   reset_watching = 1'b0;
   longint reset_first_bad = -1;
-  logic [15:0] reset_bad_value;
+  logic [20:0] reset_bad_value;
 
   always @(reset_lines or posedge reset_watching)
     if (reset_watching && $isunknown(reset_lines) && reset_first_bad < 0) begin
@@ -276,7 +276,7 @@ module tb_four_state;
     if (reset_first_bad < 0)
       report(1'b1, "reset lines known from the board reset release");
     else
-      report(1'b0, $sformatf("reset lines unknown at %0d ns as %b (por and rst of ctrl, core, tx, rx_a, rx_b, requests of rx_a, rx_b, core, tx, ctrl, tx in reset)",
+      report(1'b0, $sformatf("reset lines unknown at %0d ns as %b (por of ctrl, core, tx P A B, rx_a, rx_b, rst of ctrl, core, tx, tx P A B, rx_a, rx_b, requests of rx_a, rx_b, core, tx, ctrl, tx in reset)",
                              reset_first_bad, reset_bad_value));
     report(write_status === 8'h00, $sformatf("CONTROL write status %h before the control reset", write_status));
     report(control_reset_seen, "control reset asserted after the write");

@@ -37,6 +37,9 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make synth pack pins` | Yosys `synth_ecp5 -nowidelut`, nextpnr packing, pin and bank check |
 | `make pnr SEED=1` | full place and route of one seed with the block RAM sites and regions of `flow/floorplan_regions.py` and the placement check, and the bitstream (`PLACER`, `ROUTER`, `THREADS` and `NEXTPNR_EXTRA` change the nextpnr options of `flow/pnr.sh`) |
 | `make seeds` | four seeds side by side and the timing summary |
+| `make paths SEED=1` | the twenty worst core paths and five of every other clock of a run, placed or routed, from nextpnr's SDF (`flow/worst_paths.py`) |
+| `python3 flow/congestion_placed.py build/pnr/seed1` | wire demand per block of the die and per unit, from a placed or routed design |
+| `python3 flow/floorplan_plan.py build/synth/fh_top.json --write` | derives the bands and every placement region from the packed counts and writes `flow/floorplan_table.py` and `doc/floorplan_table.rst` |
 | `make ooc` | each unit alone, out of context |
 | `make crossings picture` | clock-crossing bounds and the placement picture of a routed seed |
 | `make four-state netlist-smoke` | the four-state Icarus run and the smoke test on the synthesized netlist |
