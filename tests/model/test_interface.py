@@ -1,4 +1,5 @@
 import os
+import re
 
 import pytest
 
@@ -154,10 +155,11 @@ def test_mdio_driven_after_a_control_reset_fails(mdio_dir, tmp_path, capsys):
 def test_scrub_window_missed_fails(tmp_path_factory, tmp_path, capsys):
     root = tmp_path_factory.mktemp('window')
     folder = cases.CASES['scrub_report_messages']().save(str(root), 'test')
-    lines = [line.replace('pass 2', 'fail 1') if line.startswith('assert scrubwindow') else line
+    lines = [re.sub(r' pass (\d+)$', r' fail 0', line) if line.startswith('assert scrubwindow') else line
              for line in observe.lines(folder)]
+    assert any(line.startswith('assert scrubwindow') and line.endswith(' fail 0') for line in lines)
     code, out = run(folder, lines, tmp_path, capsys)
-    assert code == 1 and 'testbench fail 1' in out
+    assert code == 1 and 'testbench fail 0' in out
     lines = [line for line in lines if not line.startswith('assert scrubwindow')]
     code, out = run(folder, lines, tmp_path, capsys)
     assert code == 1 and 'no assertion line' in out
