@@ -18,6 +18,10 @@ EBR_COLUMNS = [first + 2 * block for first in EBR_GROUPS for block in range(4)]
 # A block at column x takes its pins from columns x to x + 2, so the two blocks of a pair at
 # x and x + 2 reach columns x to x + 4.
 PIN_SPAN = 2
+# Each slice region reaches two more columns either side than its pair needs. With seven
+# columns the static placer's legaliser kept searching for sites for the tap slices' cells
+# and never finished, in the side alone and in the card.
+SLICE_MARGIN = 2
 
 
 def ebr_site(column, row):
@@ -63,17 +67,17 @@ def slice_prefix(side, word):
 
 # The end slices also take the band's columns beyond the last pairs (2 to 6 and 124), which
 # no other slice reaches and no other unit may use.
-def slice_columns(first_word, last_word):
-    left = PAIRS[last_word][0] - 1 if last_word < WORDS - 1 else LOGIC_COLUMNS[0]
-    right = PAIRS[first_word][1] + PIN_SPAN + 1 if first_word > 0 else LOGIC_COLUMNS[1]
-    return left, min(right, LOGIC_COLUMNS[1])
+def slice_columns(first_word, last_word, margin=0):
+    left = PAIRS[last_word][0] - 1 - margin if last_word < WORDS - 1 else LOGIC_COLUMNS[0]
+    right = PAIRS[first_word][1] + PIN_SPAN + 1 + margin if first_word > 0 else LOGIC_COLUMNS[1]
+    return max(left, LOGIC_COLUMNS[0]), min(right, LOGIC_COLUMNS[1])
 
 
 def band_regions(tag, band):
     y0, y1 = band
     regions = {}
     for word in range(WORDS):
-        left, right = slice_columns(word, word)
+        left, right = slice_columns(word, word, SLICE_MARGIN)
         regions[f"{tag}_slice{word}"] = [(left, y0, right, y1)]
     for group, (first, last) in enumerate(GROUPS):
         left, right = slice_columns(first, last)
