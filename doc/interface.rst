@@ -631,7 +631,7 @@ Book sides (``core``, bid at 0x0800, ask at 0x0900)
      - scrubs done
    * - 0x20
      - ``INJECT_WORD``
-     - RW: bit 31 armed, bits 4:0 word (0 to 23 levels, 24 floor, above 24 none); the next commit write of this side XORs the mask into that word as written, then bit 31 clears; scrub writes are never affected. An injected commit reaches book RAM 7 cycles after the COMMIT; a word above 24 flips nothing, and an injection armed while the next row is already staged waits for the commit after it
+     - RW: bit 31 armed, bits 4:0 word (0 to 23 levels, 24 floor, above 24 none). The arm takes effect two core cycles after the book side takes the write, which it does one cycle after the core bridge issues it. The first COMMIT of this side that leaves the queue head from then on, with no row of the next message staged behind it, XORs the mask into that word as written, and bit 31 then clears. An arm therefore passes over a COMMIT whose next row is already staged and waits for the commit after it. Scrub writes are never affected. An injected commit reaches book RAM 7 cycles after the COMMIT, and a word above 24 flips nothing
    * - 0x21 to 0x23
      - ``INJECT_MASK_HI``, ``INJECT_MASK_MID``, ``INJECT_MASK_LO``
      - RW: mask bits 71:64, 63:32 and 31:0 (bits 71:64 are the check bits)
@@ -785,8 +785,8 @@ Register access
      - The bit stays set.
    * - write to ``MDIO_CMD`` while ``MDIO_STATUS`` shows busy
      - Ignored, whichever bus it names. The transfer in progress goes on, and the bus changes only once busy has cleared (Management buses).
-   * - ``INJECT_WORD`` armed in the cycle of a commit write of that side
-     - That write is not affected, and the next commit is.
+   * - ``INJECT_WORD`` armed in the cycle before a COMMIT of that side leaves the queue head, or in that cycle
+     - That COMMIT is not affected. The arm acts on the first COMMIT that leaves the head two or more cycles after the write with no row staged behind it.
    * - SPI transaction starting during or right after a control reset
      - A transaction whose ``spi_cs_n`` falls within 18 ``ctrl`` cycles of the rising edge that ended the ``CONTROL`` write is ignored and leaves MISO at high impedance, and one from 24 cycles on is served (Feed handler specification, Control reset). Between the two the outcome is free, and the host waits at least 1 us.
 

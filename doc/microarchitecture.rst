@@ -569,7 +569,7 @@ The publisher and the snapshot requester write whole frames, from the destinatio
 Transmit ports
 ~~~~~~~~~~~~~~
 
-Port P transmits at the right edge of the die and the request ports A and B at the left, so each port has its own frame FIFO, MAC and counters, and no transmit logic is shared between them. Each port also takes its own copies of ``por_tx`` and ``rst_tx`` (``g_tx_reset`` in ``fh_top``), one cycle late, and everything of the port runs on them, so no ``tx`` reset net spans the die. Only the register bridge and the synchronizer that tells the core about a ``tx`` reset use ``rst_tx`` itself.
+Port P transmits at the right edge of the die and the request ports A and B at the left, so each port has its own frame FIFO, MAC and counters, and no transmit logic is shared between them. Each port also has its own reset synchronizer beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b`` in ``fh_top``, driving ``por_tx_port`` and ``rst_tx_port``), and the read side of its frame FIFO, its MAC and its counters run on it, so no ``tx`` reset net spans the die. The three take the same request as ``reset_tx`` and, like it, release on the third edge after the request falls. ``rst_tx`` itself serves only the register bridge, the synchronizer that tells the core about a ``tx`` reset and the reset status of the control registers.
 
 We keep these rules on the read side of every frame FIFO:
 

@@ -582,9 +582,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model once and the book-side model at five sizes, each with rumur on four threads, and fails on any error, deadlock or a run past five minutes. A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 24 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with four faults at a time and up to ten minutes each. It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model once and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 27 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The arbitration model and four of the book-side runs pass, and every planted fault is caught. ``book_side_reports`` fails on a fault of the RTL, listed below. The figures come from ``make model`` and ``make -C model faults`` on the tree that adds the model of this section to 06e1591, except the arbitration row and the fault count. Those come from the arbitration model alone on four threads and from ``make -C model faults`` with three faults at a time, on the tree that adds the start from the first frame:
+The figures below come from ``make -C model THREADS=4 LIMIT=600`` and ``make -C model faults THREADS=3`` on the models as they stand here, with the longer limit because builds and place-and-route runs shared the machine (a load of 10 to 15 on its 15 cores). An earlier ``make -C model THREADS=2`` under that load stopped ``book_side_errors`` and ``book_side_reports`` at the five-minute limit without an error, and was not counted.
 
 .. list-table::
    :header-rows: 1
@@ -594,27 +594,27 @@ The arbitration model and four of the book-side runs pass, and every planted fau
      - Result
    * - ``model/arbiter.m``
      - 2,301,971
-     - no error, 95 s
+     - no error, 90 s
    * - ``book_side``
-     - 537,044
-     - no error, 43 s
+     - 531,668
+     - no error, 47 s
    * - ``book_side_rows``
-     - 389,492
-     - no error, 34 s
+     - 386,132
+     - no error, 41 s
    * - ``book_side_errors``
-     - 3,502,882
-     - no error, 163 s
+     - 3,894,318
+     - no error, 219 s
    * - ``book_side_fixes``
-     - 2,324,452
-     - no error, 80 s
+     - 2,311,156
+     - no error, 108 s
    * - ``book_side_reports``
-     - 553,577 when the error was found
-     - the pending double-bit report differs from the reference, 29 s
+     - 2,767,550
+     - no error, 162 s
    * - ``make -C model faults``
      - 
-     - 24 of 24 faults caught
+     - 27 of 27 faults caught
 
-The whole of ``make model`` took 10 min 54 s, of which the six verifiers ran for 424 s and rumur and the C compiler took the rest. ``make -C model faults`` took 9 min 32 s.
+The six verifiers ran for 667 s in all, and ``make -C model`` took about 13 minutes with rumur and the C compiler. ``make -C model faults`` took about 18 minutes.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
@@ -646,7 +646,11 @@ The top-level case ``arb_corrupt_new_message`` repeats the counterexample of the
 Book-side model
 ~~~~~~~~~~~~~~~
 
-``model/book_side.m`` is one bid side, cycle by cycle, with the registers of the sliced book side (Microarchitecture and internal interfaces, Book side pipeline). It holds the op queue with its fetch, forward and unit marks, the fetch candidate, the read address, RAM output and read stage, and per word the prefetch word, syndrome and pending flag. It holds the syndrome chain with its group registers and settling counts, the decoder, the fix engine and the group copies of its controls, the compare, select and update stages, the working row, the write port, the result register, the injection registers, the scrub, and the double-bit reports of the scrub and of an aborted OPEN with the second register that holds one while another is out.
+``model/book_side.m`` is one bid side, cycle by cycle, with the registers of the sliced book side (Microarchitecture and internal interfaces, Book side pipeline). It holds the op queue with its fetch, forward and unit marks, the fetch candidate, the read address, RAM output and read stage, and per word the prefetch word, syndrome and pending flag. It holds the syndrome chain with its group registers and settling counts, the decoder, the fix engine and the group copies of its controls, the compare, select and update stages, the working row, the write port, the result register, the injection registers, the scrub, and the store of double-bit reports from scrubs and aborted OPENs.
+
+As in the RTL, the stage, the OPEN and scrub loads and the scrub abandon, with the prefetch clear of each, are decided a cycle ahead. Each edge fills the registers of these decisions (``early``) for the next edge from the state it leaves, and each edge works them out again from its own registers and asserts that they are the ones it acts on. A fix that is still active counts as busy for these decisions even in the cycle that releases it. A flush is not known a cycle ahead, so it is decided in its own cycle, and its prefetch clear and the clear of the pending flags reach the slices a cycle later, as the RTL's late copy of the flush has them. The host arm is the only input that can change between two edges, so a COMMIT acts on the arm as the decisions saw it (``inject_seen``), two cycles after the host's write.
+
+The report store holds ``STORE`` reports (2), oldest first. A report enters at its scrub write or ABORT and leaves when the scrub-clear unit of its symbol opens, and the merge is shown the oldest report not yet taken. An OPEN loads with the double-bit flag while its symbol has a report in the store, and an ABORT whose report would find the store full waits at the head. A symbol never holds two reports, so with two symbols a store of two never fills, and the wait can be reached only with a store of one (a planted fault below).
 
 The book RAM holds two symbols of four words, which stand for levels 0, 1 and 23 and the floor word of the RTL. They keep the RTL's taps (level 0 and the floor), neighbours and chain groups: levels 0 and 1 are in group 0, level 23 in group 3 and the floor in group 4, and the chain registers of groups 1 and 2 are kept although no word of the model lies in them. A word is therefore swapped, fixed and released in as many cycles as in the RTL. Level 0 has no better neighbour and the floor no worse one. In place of its check bits each word carries two flip bits, one set for a single-bit error and both for a double-bit error. The syndrome is the flip bits themselves, so the syndrome of a single-bit error is its own flip mask.
 
@@ -676,7 +680,7 @@ The five runs differ only in their sizes and errors:
      - 2
      - 1
      - one single- or double-bit RAM error in any word, or one injection of one or two bits into any word or beyond the row
-     - the fix on a tap and beside one, the write-back, the scrub's fix and report, the report of an aborted OPEN, the scrub-clear unit, and the injected commit
+     - the fix on a tap and beside one, the write-back, the scrub's fix and report, the report of an aborted OPEN, the scrub-clear unit, and the injected commit with an arm in any cycle around its COMMIT
    * - ``book_side_fixes``
      - 1
      - 1
@@ -686,7 +690,7 @@ The five runs differ only in their sizes and errors:
      - 2
      - 1
      - two double-bit errors, in level 0
-     - two double-bit reports in flight
+     - two reports in the store at once, shown and taken oldest first, each freed by the scrub-clear unit of its own symbol
 
 The timing is the RTL's, counted from the cycle t in which an op leaves the queue head:
 
@@ -696,15 +700,17 @@ The timing is the RTL's, counted from the cycle t in which an op leaves the queu
    * - Operation
      - Timing
    * - OPEN, loaded
-     - the prefetch row enters the working row at the end of t+1, and the next op may leave the head at t+2 when the row has no error
+     - the stage is decided at t-2 or earlier and the load with its prefetch clear at t-1. The prefetch row enters the working row at the end of t+1, and the next op may leave the head at t+2 when the row has no error
    * - OPEN, forwarded
-     - keeps the working row of the last COMMIT of its symbol, and flushes the reads to be fetched again when that COMMIT is no longer the last
+     - keeps the working row of the last COMMIT of its symbol, and flushes the reads to be fetched again when that COMMIT is no longer the last. The flush is decided at t, and its prefetch clear reaches the slices a cycle later than a load's
    * - SET, DELETE, CLEAR
      - compare at t, select at t+1 and update at the end of t+2, and the next row op may leave at t+2 with the flags forwarded from the update stage
    * - COMMIT
      - the result and the RAM write take the working row at t+2, and the next COMMIT waits until the result register is free
    * - error at an OPEN
-     - the pending flags are set when the row is staged, and the first flagged word may be accepted four cycles after the staging. A fix accepted in cycle A swaps at A+2, XORs at A+3 and swaps back at A+4 (a tap word is XORed at A+2). The next word may be accepted at A+5, and the head is released at A+5 after the last word
+     - the pending flags are set when the slices take the row, a cycle after the cycle s in which the group registers hold the stage, and the first flagged word may be accepted at s+4. A fix accepted in cycle A swaps at A+2, XORs at A+3 and swaps back at A+4 (a tap word is XORed at A+2). The next word may be accepted at A+5, and the head is released at A+5 after the last word
+   * - host arm
+     - an arm that the host writes in cycle w reads as set from w+1. The first COMMIT that leaves the head at w+2 or later with no prefetch row staged takes it, and no stage behind a COMMIT is decided while the arm reads as set
    * - injected COMMIT
      - the result is taken as for any COMMIT, the fix engine takes the host's mask at t+2, and the row is written at the end of t+7
    * - scrub
@@ -721,25 +727,45 @@ It checks the following:
 - No op leaves the head while a word of the loaded row is left to fix or a fix step is on its way from the accept to the update stage.
 - The head is released at most 3 cycles after the load of a clean row, at most 8 after the load of a row with one word to fix, and 5 more for each further word.
 - Each error is counted once, whether a scrub, an OPEN or an OPEN of an aborted message finds it (CR-7).
-- A double-bit report, from a scrub or from the OPEN of an aborted message, stays pending for its symbol until the scrub-clear unit opens, and every OPEN of that symbol before then reports it.
+- A double-bit report, from a scrub or from the OPEN of an aborted message, stays in the store until the scrub-clear unit of its symbol opens, and every OPEN of that symbol before then reports it. The store holds a report for exactly the symbols that the reference has pending, the merge takes only the report it is shown, every scrub-clear unit finds its report, and no report finds the store full.
+- Each early decision matches the decision worked out again from the registers it was taken from.
 - Every side stays sorted above its floor, with no used level after an empty one.
 - No row word takes two sources at once, such as a prefetch row that was not cleared, and no row op compares an uncorrected word.
-- The head op never waits more than 16 cycles unless the result register is full, and no state has only rules that lead back to itself.
+- The head op never waits more than 16 cycles unless the result register is full, and no state has only rules that lead back to itself. The merge may put off a take for any number of cycles, so this bound also fails whenever an ABORT can wait for a free entry of the store.
 
-The release bounds are tight in these runs. A copy of ``book_side_errors`` with a bound of 7 for one word failed on a single-bit error in level 0, and a copy of ``book_side_fixes`` with 4 for a further word failed on two single-bit errors in levels 0 and 1. A copy of ``book_side_errors`` with a bound of 2 for a clean row passed, so a clean row is always released at t+2. A word on a tap takes as long as a word beside one, because the engine waits for all four of its steps before it accepts the next word or releases the head.
+The release bounds were tight in the runs of the model before the early decisions and the store, and that has not been repeated on the current model. A copy of ``book_side_errors`` with a bound of 7 for one word failed on a single-bit error in level 0, and a copy of ``book_side_fixes`` with 4 for a further word failed on two single-bit errors in levels 0 and 1. A copy of ``book_side_errors`` with a bound of 2 for a clean row passed, so a clean row was always released at t+2 in that model. A word on a tap takes as long as a word beside one, because the engine waits for all four of its steps before it accepts the next word or releases the head.
 
 At start-up the model also runs every sorted row of up to three levels over five prices, every floor below it and every pair of row ops through the compare, select and update functions that the pipeline uses, the second op comparing while the first updates. Drops, the floor and the forwarded flags of a full row are covered there, because with two prices a row never fills in the pipeline runs.
 
-The model leaves out the ask side, which mirrors the bid side, and the ECC code itself. It also leaves out the used flags beside the row (taken from the quantity), the group copies of the prices, selects and fix controls (one copy stands for all, since every copy takes the same value), the reset sweep, the counters other than ``CORRECTED`` and ``DOUBLE_ERRORS``, the monitor flag of a write, quantities other than 1 in the pipeline runs, and the result beyond two levels. The runs have these further limits:
+The model leaves out the ask side, which mirrors the bid side, and the ECC code itself. It also leaves out the used flags beside the row (taken from the quantity), the group copies of the prices, selects and fix controls (one copy stands for all, since every copy takes the same value), the reset sweep, the counters other than ``CORRECTED`` and ``DOUBLE_ERRORS``, the monitor flag of a write, quantities other than 1 in the pipeline runs, the result beyond two levels, and the sizing of the RTL's seven-entry report store. The runs have these further limits:
 
 - Only ``book_side_fixes`` has two errors in one row, and they strike at the same time, with a queue of one op. A second error that strikes while the first is being fixed, or an injection beside a RAM error, is not covered.
 - Only ``book_side_reports`` has two double-bit errors in flight, both in level 0, and it has no single-bit error.
+- The runs with errors have a queue of one or two ops, so no second OPEN of a symbol is marked as its scrub-clear unit while the first is queued. The model would fail such an OPEN on its check that every unit finds its report, where the RTL frees nothing.
 - Outside ``book_side_fixes`` the books start empty and never fill, so level 23 and the floor hold no data and a swap between them is seen only through the flip bits.
 - The host arms at most one injection per run and never rewrites the injection registers while it is armed. Masks of three or more bits, which SECDED cannot correct, are not injected.
 - The scrub timer fires at any time and may pick either symbol, where the RTL scrubs one symbol after another every 64 cycles.
 - A liveness property took more than ten minutes to prove at the smallest of the earlier sizes, so the wait bound of the head op stands in for it.
 
-The book-side faults that ``make -C model faults`` plants, and the check that catches each:
+``book_side_reports`` checks the store with two double-bit errors in level 0, which can put a report of each symbol in the store at once. Its invariant requires the store to hold a report for exactly the symbols that the reference has pending, from the scrub write or ABORT to the OPEN of the scrub-clear unit, and the head op's wait bound fails as soon as an ABORT can wait for an entry. In this run it had explored more than 1.6 million states without an error when the limit stopped it, so it found no fault of the store but did not complete. Both planted faults of the store were caught. With each new report put in place of the one held, the ABORTs of two OPENs with double-bit errors, of symbols 1 and then 0, left only symbol 0 in the store. With a store of one entry, the ABORT of symbol 0 waited at the head for the entry of symbol 1, whose report the merge had not taken, until the wait bound failed.
+
+We had to decide these points:
+
+- Every OPEN of a symbol that is pushed after the merge took its report, up to the OPEN of the scrub-clear unit, is marked as the unit, not only the first, and the first marked OPEN to leave the head frees the entry. A copy of an earlier model that required a single mark failed on a scrub-clear unit followed at once by a message of the same symbol. The extra marks are harmless in the RTL, because no new report of that symbol is raised while its report is held. A scrub starts only with the store empty, and an aborted OPEN of a symbol with a report raises none.
+- No read meets a write of the same row, so the model, like the RAM, has no rule for what such a read would return. It asserts the rule instead.
+- A forwarded OPEN may leave the head in the cycle after its COMMIT, while the last row op still updates, so the forwarded row is complete only at the end of that cycle. Nothing reads it earlier.
+- A double-bit error found at the OPEN of a message that aborts clears the row in RAM through the write-back and is reported to the merge like a scrub's, so the merge runs the scrub-clear unit and the emptied side is published with its stale mark.
+- The pending flags are cleared only by a fix, a double-bit error, a flush or an abandoned scrub, and not with the prefetch word after a load. A copy of the model that cleared them with the prefetch word released the head with the row still uncorrected.
+- No OPEN is staged behind a COMMIT while an injection is armed. A copy of the model that staged it ORed the next row into the injected row (a planted fault below).
+- A COMMIT acts on the arm as the early decisions saw it, a cycle after the arm reads as set. A copy of the model in which the COMMIT acted on the arm as soon as it read as set took the injection behind a stage decided without the arm (a planted fault below).
+- The head is released in the cycle in which the flags show no word left, so a fixed OPEN row may be written back after the first SET of its message has left the head. The write-back still carries the fixed row, because that SET updates the row only at the end of the cycle of the write, and the COMMIT's write follows.
+- A fix accepted in the cycle that abandons a scrub still sends its first swap or XOR to the slices. It lands in a row that nothing reads before the next load, so the model lets it through on a row that is no longer in use.
+- With the check for older ops of its symbol taken out of the fetch scan or out of the push candidate, the model read an OPEN's row on the edge of the COMMIT write of its symbol, for messages X, Y, X in the queue.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually of one line or one size, in the copy made for one run. It counts as caught only when that run fails with the message given here. The states and the verifier time are those at which the run above, on one thread, found the failure.
 
 .. list-table::
    :header-rows: 1
@@ -747,71 +773,112 @@ The book-side faults that ``make -C model faults`` plants, and the check that ca
    * - Fault
      - Run
      - Caught by
+     - States, time
+   * - a head above E counts toward a gap whether or not its frame is good
+     - ``arbiter``
+     - gap skips a frame that a path can still deliver good
+     - 34,419, 0 s
+   * - a whole frame that starts a new message abandons the open one even when its FCS fails
+     - ``arbiter``
+     - message lost while one feed delivered everything
+     - 2,983,160, 73 s
+   * - a lane that drops the first frame of a message goes back to an open message instead of idle
+     - ``arbiter``
+     - lane with an open message got an item other than a continuation or abandon
+     - 53,536, 1 s
+   * - a gap marker moves the lane pointer on twice
+     - ``arbiter``
+     - deadlock
+     - 541,279, 13 s
+   * - heads are dropped while E is provisional, instead of held
+     - ``arbiter``
+     - gap skips a frame that a path can still deliver good
+     - 1,138,596, 26 s
+   * - a failed first frame leaves its sequence number as a known E
+     - ``arbiter``
+     - message lost while one feed delivered everything
+     - 2,433,451, 51 s
    * - the compare ignores the update stage, so no flags are forwarded
      - ``book_side_rows``
      - working row differs from the reference after a row op
-   * - a level that takes its better neighbour keeps its own flags
+     - 9,032, 7 s
+   * - a level that takes its better neighbour keeps its own reach flag
      - ``book_side_rows``
-     - forwarded compare flags differ (start-up check)
+     - forwarded compare flags differ from the reference
+     - none, in the start-up check
    * - the fetch scan ignores older ops of the OPEN's symbol
      - ``book_side``
      - a read meets a write of the same row
+     - 8,227, 8 s
    * - an OPEN becomes the fetch candidate at its push with ops of its symbol queued
      - ``book_side``
      - a read meets a write of the same row
+     - 7,091, 6 s
    * - an ABORT leaves its row to be forwarded
      - ``book_side``
      - a forwarded row differs from the book
+     - 4,843, 7 s
    * - a scrub is never abandoned
      - ``book_side``
      - the head op waits too long
-   * - an abandoned scrub keeps its prefetch row
+     - 463,117, 115 s
+   * - an abandoned scrub leaves its read stage and prefetch row marked valid
      - ``book_side_errors``
      - an OPEN loads another symbol's row
+     - 8,941, 7 s
    * - a fixed row is not written back
      - ``book_side_fixes``
-     - the invariant that book RAM equals the reference while the side is quiet
-   * - any OPEN of the pending symbol clears the report
+     - the invariant "book RAM equals the reference while the side is quiet"
+     - 36,514, 9 s
+   * - any OPEN of a symbol with a report in the store frees it, not only the scrub-clear unit
      - ``book_side_errors``
-     - the invariant that the pending double-bit report matches the reference
+     - the invariant "pending double-bit report matches the reference"
+     - 933,350, 174 s
    * - the swap back is left out
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
+     - 37,007, 9 s
    * - the chain of group 3 puts the floor before level 23
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
+     - 6,943, 7 s
    * - a fixed word keeps its pending flag
      - ``book_side_errors``
      - a fix picks another word than the first uncorrected one
+     - 250,173, 49 s
    * - a word just above a tap is sent to the tap below it
      - ``book_side_errors``
      - a fix swap disturbs another word
+     - 59,183, 16 s
    * - a double-bit error leaves the pending flags set
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
+     - 36,528, 10 s
    * - an injection beyond the row XORs the tap that its word index points to
      - ``book_side_errors``
      - an injected write differs from the committed row by more than its mask
+     - 342,606, 56 s
    * - an OPEN is staged behind a COMMIT while an injection is armed
      - ``book_side_errors``
      - two sources drive one row word
+     - 1,322,340, 252 s
    * - an aborted OPEN's double-bit error is not reported
      - ``book_side_errors``
-     - the invariant that the pending double-bit report matches the reference
+     - the invariant "pending double-bit report matches the reference"
+     - 250,298, 49 s
    * - the chain settles a cycle later
      - ``book_side_errors``
      - a fix holds the head too long
-
-The model found one fault in the RTL of 06e1591, and ``book_side_reports`` fails on it. Double-bit errors are found at the OPENs of two aborted messages, of symbols X and Y. The merge takes X's report in the cycle of Y's ABORT, so Y's report waits in the second register and in the next cycle replaces X's pending report, before X's scrub-clear unit has opened. From then on an OPEN of X before that unit loads without the double-bit flag, and X's unit no longer matches the pending report. In a copy of the model in which a report waits until no report is pending, a second fault showed: an OPEN of a symbol whose report waits in the second register loads without the double-bit flag, so its COMMIT publishes the emptied row as valid. With that flag also taken from the second register, the head op waited too long, because an ABORT held for a third report stood before the scrub-clear unit that the pending report waits for. The RTL now keeps every report in a store of seven entries (Book RAM errors), but the model still has the second register, so the run stays listed in ``tests/known_misses.txt`` until the model follows the store.
-
-We had to decide these points:
-
-- Every OPEN of the pending symbol that is pushed after the merge took the report, up to the OPEN of the scrub-clear unit, is marked as the unit, not only the first. A copy of the model that required a single mark failed on a scrub-clear unit followed at once by a message of the same symbol. The extra marks are harmless, because no new report of that symbol is raised while its report is pending: a scrub starts only with no report pending, and an aborted OPEN of the pending symbol raises none.
-- No read meets a write of the same row, so the model, like the RAM, has no rule for what such a read would return. It asserts the rule instead.
-- A forwarded OPEN may leave the head in the cycle after its COMMIT, while the last row op still updates, so the forwarded row is complete only at the end of that cycle. Nothing reads it earlier.
-- A double-bit error found at the OPEN of a message that aborts clears the row in RAM through the write-back and is reported to the merge like a scrub's, so the merge runs the scrub-clear unit and the emptied side is published with its stale mark.
-- The pending flags are cleared only by a fix, a double-bit error, a flush or an abandoned scrub, and not with the prefetch word after a load. A copy of the model that cleared them with the prefetch word released the head with the row still uncorrected.
-- No OPEN is staged behind a COMMIT while an injection is armed. A copy of the model that staged it ORed the next row into the injected row (the planted fault above).
-- The head is released in the cycle in which the flags show no word left, so a fixed OPEN row may be written back after the first SET of its message has left the head. The write-back still carries the fixed row, because that SET updates the row only at the end of the cycle of the write, and the COMMIT's write follows.
-- A fix accepted in the cycle that abandons a scrub still sends its first swap or XOR to the slices. It lands in a row that nothing reads before the next load, so the model lets it through on a row that is no longer in use.
-- With the check for older ops of its symbol taken out of the fetch scan or out of the push candidate, the model read an OPEN's row on the edge of the COMMIT write of its symbol, for messages X, Y, X in the queue.
+     - 356,715, 65 s
+   * - a new report takes the place of the one held instead of an entry of its own
+     - ``book_side_reports``
+     - the invariant "pending double-bit report matches the reference"
+     - 694,512, 125 s
+   * - the store holds one report
+     - ``book_side_reports``
+     - the head op waits too long
+     - 1,788,637, 415 s
+   * - a COMMIT acts on the arm as soon as it reads as set, before the decisions have seen it
+     - ``book_side_errors``
+     - two sources drive one row word
+     - 1,314,703, 292 s

@@ -1063,7 +1063,8 @@ begin
     undefine accept_from_worse;
     undefine accept_swap;
   end;
-  clear_all_next := (fix_accept & flip_double) | flush | scrub_abandon;
+  -- the pending flags follow a flush a cycle late, with its prefetch clear
+  clear_all_next := (fix_accept & flip_double) | flush_clear | scrub_abandon;
   flags_change   := stage | clear_all_next | fix_accept;
 
   -- RAM WRITE PORT

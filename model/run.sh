@@ -101,7 +101,7 @@ faults=(
   'book_side_fixes@@s/^  chain_high := first\[3\];$/  chain_high := chain_high_start;/;s/^  if !chain_high\.valid then chain_high := chain_high_start; end;$/  if !chain_high.valid then chain_high := first[3]; end;/@@picks another word than the first'
   'book_side_errors@@s/^    if fixcopy\.clear_all | (fixcopy\.clear_one [&] fixcopy\.index = w) then$/    if fixcopy.clear_all then/@@picks another word than the first'
   'book_side_errors@@s|(accept_word + 1) / TAP_STEP;$|accept_word / TAP_STEP;|@@a fix swap disturbs another word'
-  'book_side_fixes@@s/^  clear_all_next := (fix_accept [&] flip_double) | flush | scrub_abandon;$/  clear_all_next := flush | scrub_abandon;/@@picks another word than the first'
+  'book_side_fixes@@s/^  clear_all_next := (fix_accept [&] flip_double) | flush_clear | scrub_abandon;$/  clear_all_next := flush_clear | scrub_abandon;/@@picks another word than the first'
   'book_side_errors@@s/^  n_fixcopy\.flip := (accept_in_row /  n_fixcopy.flip := (engine_accept /@@injected write differs'
   'book_side_errors@@s/(head\.code = OP_COMMIT [&] !armed)/head.code = OP_COMMIT/@@two sources drive one row word'
   'book_side_errors@@s/^  abort_report := abort_now [&] row_dbe [&] !stored(row_sym);$/  abort_report := false;/@@pending double-bit report matches'
