@@ -247,7 +247,7 @@ A case under ``tests/cases`` runs in the top-level testbench against the referen
    * - BP-4. A decision taken a cycle ahead missed a host injection arm
      - An arm written at the end of the cycle that decides the stage turned a COMMIT into an injected commit while the next symbol was staged, and the fix engine wrote both rows' words at one address.
      - serious
-     - Every input of an early decision is taken a cycle earlier: an arm takes effect one cycle after its write, and the prefetch valid and scrub load and abandon flags move with the decision.
+     - Every input of an early decision is taken a cycle earlier. An arm acts one cycle after its write sets the armed flag, two cycles after the write cycle, so the decisions have always seen it, and the prefetch valid and scrub load and abandon flags move with the decision.
      - tests/unit/book_side (arm in each cycle around a COMMIT), model/book_side.m
    * - BP-5. A corrupted first frame could lose the good copy
      - After a core reset, a first frame with a corrupted sequence and a bad FCS made the other port's good copy a duplicate, and the frame was lost on both ports with nothing counted.

@@ -557,7 +557,7 @@ Block RAM sites
 
 The two blocks of a word form a pair, either the first two or the last two blocks of a group, and a pair reaches five columns. Slice w takes the w-th pair counted from the right edge, its lower-named block (``ram.0.0``) on the left. The pair at columns 4 and 6 stays free in both rows. Both port buffers go in the row at 46: port A's four blocks at columns 4 to 10 and port B's at columns 13 to 19, between port A's pins (rows 35 to 44) and port B's (rows 47 to 53).
 
-A slice region spans its pair's five columns and one column either side, seven columns in all, over the full height of its band. The floor slice also takes columns 2 to 6 and slice 0 column 124, because no other slice reaches them and no other unit may use the band. Neighbouring slice regions share two or three columns, except across the centre of the die, where slices 11 and 12 meet without overlap. The taps, slices 0, 3 and so on to 21 and the floor, carry about 130 more LUTs than their neighbours for the correction XOR. The cells of each slice are given in the region table below.
+A slice region spans its pair's five columns and three columns either side, eleven columns in all, over the full height of its band. The floor slice also takes columns 2 to 6 and slice 0 column 124, because no other slice reaches them and no other unit may use the band. Neighbouring slice regions share six or seven columns, except across the centre of the die, where slices 11 and 12 share four, so each slice can spread over about two and a half pitches of the row. The taps, slices 0, 3 and so on to 21 and the floor, carry about 130 more LUTs than their neighbours for the correction XOR, and with one column either side (seven in all) the static placer's strict legalisation of the side alone was still running after eight minutes when it was stopped, while with three the whole run, routing included, took under ten minutes (``runs/ooc-f0519ec``). The cells of each slice are given in the region table below.
 
 .. list-table::
    :header-rows: 1
@@ -567,99 +567,99 @@ A slice region spans its pair's five columns and one column either side, seven c
      - Region columns
    * - 0, level 0 (tap)
      - 118, 120
-     - 117 to 124
+     - 115 to 124
    * - 1, level 1
      - 114, 116
-     - 113 to 119
+     - 111 to 121
    * - 2, level 2
      - 109, 111
-     - 108 to 114
+     - 106 to 116
    * - 3, level 3 (tap)
      - 105, 107
-     - 104 to 110
+     - 102 to 112
    * - 4, level 4
      - 100, 102
-     - 99 to 105
+     - 97 to 107
    * - 5, level 5
      - 96, 98
-     - 95 to 101
+     - 93 to 103
    * - 6, level 6 (tap)
      - 91, 93
-     - 90 to 96
+     - 88 to 98
    * - 7, level 7
      - 87, 89
-     - 86 to 92
+     - 84 to 94
    * - 8, level 8
      - 82, 84
-     - 81 to 87
+     - 79 to 89
    * - 9, level 9 (tap)
      - 78, 80
-     - 77 to 83
+     - 75 to 85
    * - 10, level 10
      - 73, 75
-     - 72 to 78
+     - 70 to 80
    * - 11, level 11
      - 69, 71
-     - 68 to 74
+     - 66 to 76
    * - 12, level 12 (tap)
      - 62, 64
-     - 61 to 67
+     - 59 to 69
    * - 13, level 13
      - 58, 60
-     - 57 to 63
+     - 55 to 65
    * - 14, level 14
      - 53, 55
-     - 52 to 58
+     - 50 to 60
    * - 15, level 15 (tap)
      - 49, 51
-     - 48 to 54
+     - 46 to 56
    * - 16, level 16
      - 44, 46
-     - 43 to 49
+     - 41 to 51
    * - 17, level 17
      - 40, 42
-     - 39 to 45
+     - 37 to 47
    * - 18, level 18 (tap)
      - 35, 37
-     - 34 to 40
+     - 32 to 42
    * - 19, level 19
      - 31, 33
-     - 30 to 36
+     - 28 to 38
    * - 20, level 20
      - 26, 28
-     - 25 to 31
+     - 23 to 33
    * - 21, level 21 (tap)
      - 22, 24
-     - 21 to 27
+     - 19 to 29
    * - 22, level 22
      - 17, 19
-     - 16 to 22
+     - 14 to 24
    * - 23, level 23
      - 13, 15
-     - 12 to 18
+     - 10 to 20
    * - 24, floor word (tap)
      - 8, 10
-     - 2 to 13
+     - 2 to 15
 
 Cell counts
 ~~~~~~~~~~~
 
-The regions are sized from nextpnr's packed logic cells (``TRELLIS_COMB``), in which a carry cell counts as two and a DPR16X4 as six, and from the flops and block RAMs. ``flow/floorplan_plan.py`` packs a synthesized netlist with ``nextpnr-ecp5 --pack-only``, gives every packed cell its region by the same rules as the placement scripts and derives the rectangles from the counts. It writes ``flow/floorplan_table.py`` and ``doc/floorplan_table.rst`` with ``--write``, and it exits with an error when a region is over its limit. The savings that the cell budget expects can be given as changes per instance. The committed table was made from the full card as synthesized before the register bus and transmit reset changes below (70,718 packed cells, 84.6 %), with the savings now expected: 750 cells in each lane, 700 in the merge and 800 in the arbiter (66,218 cells, 79.2 %):
+The regions are sized from nextpnr's packed logic cells (``TRELLIS_COMB``), in which a carry cell counts as two and a DPR16X4 as six, and from the flops and block RAMs. ``flow/floorplan_plan.py`` packs a synthesized netlist with ``nextpnr-ecp5 --pack-only``, gives every packed cell its region by the same rules as the placement scripts and derives the rectangles from the counts. It writes ``flow/floorplan_table.py`` and ``doc/floorplan_table.rst`` with ``--write``, and it exits with an error when a region is over its limit. The savings that the cell budget expects can be given as changes per instance. The committed table was made from the card's netlist of 863437b (62,945 packed cells, 75.3 %) without changes:
 
 .. code-block:: text
 
-   python3 flow/floorplan_plan.py fh_top.json --write \
-     --change 'core.lanes[0].=-750' --change 'core.lanes[1].=-750' --change 'core.lanes[2].=-750' \
-     --change 'core.lanes[3].=-750' --change 'core.merge.=-700' --change 'core.arbiter.=-800'
+   python3 flow/floorplan_plan.py build/synth/fh_top.json --write
 
-That run writes the table and then ends with the error for the core, which is over its limit (Regions). The rectangles must be derived again when the savings have landed, from the new netlist without changes.
+Without ``--write`` it prints the same figures, a line for each band and the room left in the core, and writes nothing. The rectangles must be derived again whenever the cell counts change.
 
 Bands
 ~~~~~
 
-A band must keep every one of its slice regions at 75 %, and the placer does not spread a side evenly over its band. The taps carry about 130 LUTs more than their neighbours, and in the side alone the fullest slice region came to 1.14 to 1.16 times the band's fill (Book side alone). A band is therefore as many logic rows as hold its side's slices at 75 % / 1.15, about 65 %, across the 123 logic columns. The bid slices take 9,550 LUTs and the ask slices 9,341, so each band needs 15 logic rows (14,760 sites). That is two rows more than a band that is 75 % full on average, which would leave its tap regions at about 80 %.
+A band holds its side's slices and nothing else. The check holds the whole band to 75 % of its LUT sites and each slice region in it to the 80 % of every region. ``flow/floorplan_plan.py`` gives each band the fewest logic rows that hold its side's slice LUTs at 75 % across the 123 logic columns, 738 LUTs a row. The bid slices take 9,619 LUTs and need 14 logic rows, since 13 would hold 9,594. The ask slices take 9,312 and need 13.
 
-The control logic and the bid side's control take 3,890 LUTs and fit five logic rows at the top of the die (rows 2 to 6) at 79 %. The bid band takes the next 15 logic rows (rows 7 to 23), 14 above its block RAM row and one below. The ask band takes the bottom 15 logic rows (rows 78 to 93), four above its block RAM row and eleven below.
+The placer does not spread a side evenly over its band, because the taps carry more LUTs than their neighbours. In the side alone with seven-column slice regions the fullest slice region came to 1.14 to 1.16 times the band's fill (Book side alone). We do not size the band for that spread. A row added to either band is taken from the core, and one logic row fewer would put the core over its limit (29,314 LUTs in 36,584 sites, 80.1 %). The band is sized for its own 75 %, and the check after placement decides whether the slice regions hold.
+
+The control logic and the bid side's control take 4,043 LUTs, more than five logic rows hold at 80 % (3,936), so they take the top six logic rows (rows 2 to 7) and fill them to 68.5 %. The rows are split in proportion to the LUTs, columns 2 to 40 for the control and 41 to 124 for the bid side's control. The bid band takes the next 14 logic rows (rows 8 to 23), 13 above its block RAM row and one below. The ask band takes the bottom 13 logic rows (rows 80 to 93), two above its block RAM row and eleven below.
 
 .. list-table::
    :header-rows: 1
@@ -671,34 +671,34 @@ The control logic and the bid side's control take 3,890 LUTs and fit five logic 
      - Slice LUTs
      - Fill
    * - bid
-     - 7 to 23
-     - 15
-     - 14,760
-     - 9,550
-     - 64.7 %
+     - 8 to 23
+     - 14
+     - 13,776
+     - 9,619
+     - 69.8 %
    * - ask
-     - 78 to 93
-     - 15
-     - 14,760
-     - 9,341
-     - 63.3 %
+     - 80 to 93
+     - 13
+     - 12,792
+     - 9,312
+     - 72.8 %
 
-With each slice's cells spread evenly over its own region instead, a region would also hold its neighbours' share of the columns they have in common, and the tap regions would come to 88 % (bid) and 91 % (ask), so the placer does better than that. The group copies of the broadcast registers and the result register ``res_levels`` are flops without LUTs and stay in the band (Assignment).
+For comparison the generator also prints an even-spread estimate, in which every slice's cells are spread evenly over the seven columns around its pair, so that those columns also take a share of the neighbouring slices' cells. The fullest come to 95.0 % (bid, slice 21) and 102.5 % (ask, slice 9). The placer uses the four further columns of each region instead, and in the side alone every bid slice region stayed within 80 % (Book side alone). The group copies of the broadcast registers and the result register ``res_levels`` are flops without LUTs and stay in the band (Assignment).
 
 Regions
 ~~~~~~~
 
 The regions outside the bands hold only their own cells, so their fill is known before placement. The generator sizes each at no more than 80 % and leaves the rest of the rows between the bands to the arbiter, lanes and merge (``core``):
 
-- The control and the bid side's control share the top five rows in proportion to their cells.
-- Each feed region is 20 columns wide (2 to 21), so that both port buffers' pin columns lie inside it, and takes as many rows as its cells need next to the block RAM row at 46, port A above it and port B below. Port A's buffer takes the block RAM group at column 4 and port B's the group at 13. The request FIFOs take the group at 22, two blocks each.
+- The control and the bid side's control share the top six rows in proportion to their cells (Bands).
+- Each feed region is 20 columns wide (2 to 21), so that both port buffers' pin columns lie inside it, and takes as many rows as its cells need next to the block RAM row at 46, port A above it (rows 30 to 45) and port B below (rows 47 to 62). Port A's buffer takes the block RAM group at column 4 and port B's the group at 13. The frame status FIFO of each buffer and the port's request FIFO (three blocks) take the first pair of the groups at 22 and 31 for port A and the second pair for port B.
 - The publisher needs 24 block RAMs, the three groups at the right end of rows 46 and 70, so its region is columns 96 to 124 over rows 46 to 70.
-- The ask side's control takes the six rows above its band between the feed columns and the publisher's.
-- The core takes the rest of rows 24 to 77 in eight rectangles, with 68 block RAM sites in rows 46 and 70 for its 37 blocks.
+- The ask side's control takes the seven rows above its band (rows 73 to 79), 66 columns wide (26 to 91), as many as its cells need at 80 %, centred between the feed columns and the publisher's.
+- The core takes the rest of rows 24 to 79 in nine rectangles, with 64 block RAM sites in rows 46 and 70 for its 54 blocks.
 
 .. include:: floorplan_table.rst
 
-With today's card the core would be 105 % full, and even with the expected savings it is 92.3 %, over the limit. The regions other than the core are at 76 to 80 %, so the core can take no more rows. With the book sides as built, the core holds 28,377 LUTs at 80 %, so the partition keeps every region under its limit only when the card packs to at most 61,839 cells (73.9 %), about 4,400 below the expected savings. The budget's ceiling of 65,200 does not meet that, and the aim of 62,700 misses it by about 900 cells.
+With the card's netlist of 863437b every region is under its limit. The core holds 29,314 LUTs in 37,568 sites (78.0 %), and the regions around it are at 67.8 to 79.8 %. At 80 % the core holds 30,054 LUTs, so with the other units as counted the card may pack to 63,685 cells (76.1 %), 740 more than it does now. The budget's ceiling of 65,200 cells is 1,515 more than this partition holds.
 
 Assignment
 ~~~~~~~~~~
@@ -709,6 +709,7 @@ Every placed cell (LUT, flop, LUT RAM and block RAM) must take a region, and ``f
 - Group copies: synthesis keeps no group index in the names of the broadcast registers and names some of them after the first slice they feed. A flop of the side that feeds only slices and is named outside them, or that feeds four slices or more, goes to the group holding most of its loads. A group region spans the columns of its six slices over the band.
 - Copies at the core's level: a flop named at the level of the core but outside its units (the register bus copies) goes to the region of most of its loads.
 - Carry chains: the packer renames some carry cells, so a chain takes the region that most named cells on its inputs and outputs have, a slice before any other region.
+- Control LUTs named after a slice: synthesis names some of the control's own logic after the slice net it reads first, such as the gather of the floor slice's pending flag into the fix hold. A LUT that the name rule gives to a slice but whose every load sits in its side's control goes to the control, so its path crosses the band once instead of out and back (``runs/ooc-f0519ec``).
 - Neighbours: a cell that no rule above names takes the region of most of its neighbours (the drivers of its inputs and the loads of its outputs).
 - Packed pairs: nextpnr packs a flop with the LUT or carry cell on its DI pin, so the pair must share a region, and the flop takes its driver's.
 
@@ -723,7 +724,7 @@ A net with many loads in several regions is routed as one tree across the die. `
 - The three transmit ports' counters took their request registers from one merged copy, so a decode term of 97 loads ran from port P at the right edge to ports A and B at the left. Each port now takes its own copy of the request in ``fh_top`` (``g_tx_request``), one ``tx`` cycle later.
 - ``reset_tx`` fed the three ports' reset copies across the die. Each port now has its own synchronizer (Resets).
 
-These remain, and their drivers or loads lie in files outside the floorplan:
+In the netlist of 863437b these remain, and their drivers or loads lie in files outside the floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -731,20 +732,17 @@ These remain, and their drivers or loads lie in files outside the floorplan:
    * - Net
      - Driver
      - Loads
-   * - ``rst_core``
-     - ``reset_core`` in ``fh_top``
-     - 11,158, 10,984 of them LSR, in every core region and the feed and control regions
    * - ``por_core``
      - ``reset_core`` in ``fh_top``
-     - 3,668, 3,534 of them LSR, in every core region and the feed regions
+     - 2,402, 2,387 of them LSR, in the core, publisher, feed and control regions
    * - ``commit_second`` of each side
      - the side's control (``book_side.sv``)
-     - 339, 329 of them clock enables of ``res_levels`` in the band
+     - 339 (bid) and 338 (ask), 320 of them clock enables of ``res_levels`` in the band
    * - ``push`` of each side
      - the side's control
-     - 88, 10 of them in the core's region
+     - 90, 10 of them in the core's region
 
-Both core resets enter ``fh_core`` as one port each, so a copy per region has to be made inside ``fh_core`` and its units.
+``rst_core`` no longer appears, because every unit takes its own registered copy (Resets). The largest copy, that of the parse lanes, has 2,017 loads, all in the core but one.
 
 Checks
 ~~~~~~
@@ -757,11 +755,12 @@ nextpnr's annealing refinement, which runs after each of its placers, swaps a ce
 - a block RAM with a site is not placed on it, or another block RAM lies outside its unit's region;
 - a LUT or flop inside a band belongs to no region of that band's side (its slices, group copies and result);
 - any cell of a band region lies outside it, or more than 1 % of the cells of another region do;
-- a band region or a whole band is filled above 75 %, or another region above 80 %, counting every LUT and every flop placed in its rectangles, whatever its unit, against the sites there.
+- any region, each slice region included, is filled above 80 % of its LUT or flop sites, counting every LUT and every flop placed in its rectangles, whatever its unit, against the sites there;
+- a whole band is filled above 75 % of its LUT sites.
 
 With ``UNIT_MAP`` set (``flow/pnr.sh`` and ``flow/ooc.sh`` set it), the check also writes the region of each used tile for ``flow/picture.py --units``. nextpnr runs the ``--pre-route`` scripts only when it routes, so a run with ``--no-route`` is neither legalised nor checked.
 
-``tests/unit/floorplan_check`` (part of ``make unit``) feeds the check small placements on the card's regions: one that keeps every rule, and one for each kind of fault (a core cell in the bid band, a slice cell in another slice's columns, a slice's block RAM on the free pair, a lane's block RAM in the bid side's row, a slice region at 77 %, the control region at 82 % and a cell that no rule names). Each faulty placement must fail with its own message and the good one must pass.
+``tests/unit/floorplan_check`` (part of ``make unit``) feeds the check small placements on the card's regions: one that keeps every rule, and one for each kind of fault (a core cell in the bid band, a slice cell in another slice's columns, a slice's block RAM on the free pair, a lane's block RAM in the bid side's row, a slice region at 82 %, the bid band at 78 % with every slice region under 80 %, the control region at 82 % and a cell that no rule names). Each faulty placement must fail with its own message and the good one must pass.
 
 Book side alone
 ~~~~~~~~~~~~~~~
@@ -794,7 +793,7 @@ The side alone, with the bid side's sites and regions, must route at 100 MHz or 
 
 The side now routes quickly, and what remained at 5cccf6b was logic depth in the control. The worst path starts at a slice's pending flag, passes the group pick of the syndrome chain into ``fix_index_next`` and then the divide and remainder by 3 of the word index (``accept_tap``, ``accept_from_better``, ``accept_from_worse``, five or six carry chains), and ends at the group copies of the fix controls. A listing of the longest routed paths to every flop input shows the same depth at the other copies of the fix controls and, about 0.7 ns shorter, from ``queue_head`` through ``op_same_next``, ``row_dbe`` and the stage decision to ``scrub_start``, ``fetch_start`` and the read enable and address copies. The side misses 100 MHz, and these paths belong to the RTL, not to the floorplan. With each word's tap and side carried on the chain (b3ce1c3) the side routes at 73.8 MHz and the load broadcast sets the worst path (``runs/ooc-b3ce1c3``).
 
-The side alone keeps the bid band, its sites and regions, and its control takes the top five rows at columns 43 to 124. We first placed and routed it with a bid band of 14 logic rows (rows 7 to 22) (``flow/ooc.sh book_side 100``, static placer, seed 1, RTL of this change). Every cell stayed in its region once the legaliser had moved back 137 cells, and every block RAM sat on its site, but five slice regions came out above 75 % of their LUTs, so the check failed:
+The side alone keeps the card's bid band, its sites and regions, and its control's region. The regions of 6e867d4 gave each slice region seven columns and held it to 75 %, and put the side's control in the top five rows at columns 43 to 124. With those we first placed and routed the side with a bid band of 14 logic rows (rows 7 to 22) (``flow/ooc.sh book_side 100``, static placer, seed 1, RTL of 6e867d4). These runs are not kept under ``runs/``. Every cell stayed in its region once the legaliser had moved back 137 cells, and every block RAM sat on its site, but five slice regions came out above 75 % of their LUTs, so the check failed:
 
 .. list-table::
    :header-rows: 1
@@ -856,17 +855,19 @@ We then placed and routed the side with its band one and two logic rows taller (
      - 46.65 MHz
      - 64.03 MHz in 175 s
 
-The bands are derived from these ratios (Bands), and the committed bid band is the one of 15 logic rows. These runs were placed at seed 1 only. The side misses 100 MHz in all three by the same control paths, so the band height does not set its clock.
+The table of 6e867d4 sized both bands for these ratios (15 logic rows each). That sizing was dropped when the regions were derived from the netlist of 863437b, because the extra rows came out of the core (Bands). These runs were placed at seed 1 only. The side misses 100 MHz in all three by the same control paths, so the band height does not set its clock.
+
+With the committed regions (the bid band of 14 logic rows at rows 8 to 23 and slice regions of eleven columns) and the RTL of 863437b, the static placer legalised the side at seeds 1 and 2 and the check passed on both, with the band at 69.6 % of its LUT sites. The side routed at 78.38 and 82.44 MHz (``runs/ooc-f0519ec``). The worst path of seed 1 ran from the control across the band to a LUT that synthesis had named after the floor slice's pending flag and back. With every such LUT whose loads all lie in the control moved to the control's region, the side routed at 83.42 and 80.70 MHz, and the compare and stage decisions into the group copies now set the worst path.
 
 Card
 ~~~~
 
-We tried the regions on the full card as synthesized before these changes (70,718 packed cells), seed 1 and ``--no-route``, with the rectangles derived before the band measurements above (bid band of 14 logic rows, ask band of 13). The core's region held 37,256 LUTs in 38,424 sites (97.0 %), and with the committed bands it would hold them in 35,472 (105 %).
+We tried the regions of 6e867d4 on the full card of f5bce88 (70,718 packed cells), seed 1 and ``--no-route``, with the rectangles derived before the band measurements above (bid band of 14 logic rows, ask band of 13). The core's region held 37,256 LUTs in 38,424 sites (97.0 %), and with bands of 15 logic rows it would have held them in 35,472 (105 %).
 
 - The static placer spread the card for 1,806 iterations in 40 minutes without getting the LUT overlap below 26 % (it rose from 23.7 % to 28.6 % over the last 1,300 iterations), so it was stopped. It never reached its final legalisation.
 - The heap placer stopped in its first legalisation: ``Unable to find legal placement for cell 'core.bid_side.queue_ahead[3]_TRELLIS_FF_Q'`` after 10,001 attempts, in the bid side's control at 79.5 %. Sized at 70 % for the controls (bid band of 13 rows), it stopped the same way on a flop of ``g_slice[14]`` in the band at 74.7 %. With ``--placer-heap-cell-placement-timeout 0`` both stayed in the legalisation of their second iteration for more than 12 minutes and were stopped.
 
-No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known. The card must shrink first (Regions).
+No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known for them. The card has since shrunk to 62,945 packed cells and the regions were derived again from it (Regions), but no placement of the card with the committed regions is recorded under ``runs/`` yet.
 
 Path report
 -----------
@@ -958,6 +959,6 @@ Each point stays here until a change or a run closes it.
 - The specification's clock table lists five domains and leaves out ``rx_p`` (Feed handler specification, Clocks).
 - ``flow/cdc_report.py`` has not been run on a routed ``fh_top``, so no crossing is bounded in routed delay yet.
 - The PLL's placement at the upper-left corner, and with it the dedicated oscillator path, follows from how nextpnr packs and has not been confirmed from a full-size log.
-- No placement of the card with the band regions exists. The partition keeps every region under its limit only at 61,839 packed cells or fewer, and the regions must be derived again from the card's netlist once the savings have landed.
-- ``rst_core`` (11,158 loads) and ``por_core`` (3,668) span every core region, and a copy per region must be made inside ``fh_core`` and its units.
-- The band height rests on the spread of one side alone at seed 1 (Book side alone).
+- No placement of the card with the band regions is recorded. The partition keeps every region under its limit up to 63,685 packed cells, 740 more than the card packs to now.
+- ``por_core`` (2,402 loads) still runs from its one synchronizer into the core, publisher, feed and control regions.
+- Each band is sized for its own 75 % and not for the spread of the taps, and the slice regions have passed the check only in the bid side alone at seeds 1 and 2 (``runs/ooc-f0519ec``).

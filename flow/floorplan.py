@@ -43,6 +43,37 @@ for name, rectangles in regions.items():
                 for bel in bels[(x, y)]:
                     ctx.addBelToRegion(name, bel)
 
+# DIAGNOSTIC MODES
+# FLOORPLAN_MODE narrows the constraints to find what keeps the static placer's strict
+# legalisation from finishing: "sites" keeps only the block RAM sites, "bands" also holds
+# the book bands' cells in their regions, and "loose" holds the bands' cells, every carry
+# chain and every LUT RAM, so that the legaliser after placement must move the rest. A run
+# in any of these modes fails the placement check.
+mode = os.environ.get("FLOORPLAN_MODE", "")
+if mode not in ("", "sites", "bands", "loose"):
+    raise RuntimeError(f"floorplan: unknown FLOORPLAN_MODE {mode}")
+if mode:
+    band = ("_slice", "_group", "_result")
+
+    def held(name):
+        cell = design.cells[name]
+        if mode == "sites":
+            return False
+        if any(part in assigned[name] for part in band):
+            return True
+        if mode == "bands":
+            return False
+        if cell.mode in ("CCU2", "DPRAM") or cell.type == "TRELLIS_RAMW":
+            return True
+        if cell.type == "TRELLIS_FF":
+            net = design.net(cell, "DI")
+            driver = design.cells.get(net.driver[0]) if net is not None and net.driver else None
+            return driver is not None and driver.mode in ("CCU2", "DPRAM")
+        return False
+
+    assigned = {name: region for name, region in assigned.items() if held(name)}
+    print(f"floorplan: mode {mode}, {len(assigned)} cells constrained")
+
 counts = {name: collections.Counter() for name in regions}
 for cell_name, region in assigned.items():
     if region not in regions:
@@ -53,5 +84,5 @@ for cell_name, region in assigned.items():
 for name, count in counts.items():
     print(f"floorplan: region {name}: {count['TRELLIS_COMB']} LUTs, {count['TRELLIS_FF']} FFs, "
           f"{count['TRELLIS_RAMW']} LUT RAM writers, {count['DP16KD']} block RAMs")
-    if not count:
+    if not count and not mode:
         raise RuntimeError(f"floorplan: region {name} matched no cell")

@@ -341,6 +341,21 @@ def assign(design, sides=None):
 
     assigned.update(chain_regions(design, assigned))
 
+    # Synthesis names some of the control's own logic after the slice net it reads first,
+    # such as the gather of the floor slice's pending flag into the fix hold. Such a LUT
+    # whose every load sits in its side's control goes there too, so that its path crosses
+    # the band once instead of out and back. A few rounds reach short runs of such LUTs.
+    for _ in range(3):
+        for cell in placed:
+            region = assigned.get(cell.name, "")
+            if cell.type != "TRELLIS_COMB" or cell.mode != "LOGIC" or "_slice" not in region:
+                continue
+            net = design.net(cell, "F")
+            loads = [assigned.get(user) for user, _ in net.users] if net is not None else []
+            control = region.split("_slice")[0] + "_control"
+            if loads and all(load == control for load in loads):
+                assigned[cell.name] = control
+
     # Cells that no rule names take the region of most of their neighbours, in a few rounds
     # so that short runs of such cells are reached too.
     for _ in range(4):

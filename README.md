@@ -16,7 +16,7 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the card, top level `fh_top` |
-| `sim/` | behavioural models of the ECP5 PLL and DDR I/O cells, for simulation only |
+| `sim/` | behavioural models of the ECP5 PLL, DDR I/O cells, block RAM and multipliers, for simulation only |
 | `constraints/` | pin, I/O standard and clock constraints |
 | `flow/` | synthesis, place and route, pin, timing and clock-crossing checks |
 | `tests/model/` | Python reference model, case generator and checker |
