@@ -37,6 +37,7 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make synth pack pins` | Yosys `synth_ecp5 -nowidelut`, nextpnr packing, pin and bank check |
 | `make pnr SEED=1` | full place and route of one seed with the block RAM sites and regions of `flow/floorplan_regions.py` and the placement check, and the bitstream (`PLACER`, `ROUTER`, `THREADS` and `NEXTPNR_EXTRA` change the nextpnr options of `flow/pnr.sh`) |
 | `make seeds` | four seeds side by side and the timing summary |
+| `FLOORPLAN_MODE=sites make pnr` | diagnostic placements: `sites` keeps only the block RAM sites, `bands` also holds the book bands' cells, `loose` also holds carry chains and LUT RAM; such a run stops at the placement check, which it fails |
 | `make paths SEED=1` | the twenty worst core paths and five of every other clock of a run, placed or routed, from nextpnr's SDF (`flow/worst_paths.py`) |
 | `python3 flow/congestion_placed.py build/pnr/seed1` | wire demand per block of the die and per unit, from a placed or routed design |
 | `python3 flow/floorplan_plan.py build/synth/fh_top.json --write` | derives the bands and every placement region from the packed counts and writes `flow/floorplan_table.py` and `doc/floorplan_table.rst` |
@@ -55,71 +56,73 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in f5bce88, which only restates two lane start states and the book side's group pick in forms Icarus compiles; the full-size runs used the netlist of b3ce1c3.
+Each figure names the commit or run it comes from. The RTL was last changed in 863437b (book side early decisions and report store); the commits after it change the floorplan scripts, the models, the tests and the documents. Synthesis, the tests and the full-size runs below used that RTL.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
-| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters | RTL |
-| Top-level testbench against the model | 47 of 49 cases pass, the other 2 are known misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, b3ce1c3 |
-| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in word 1 of its own row, colliding scrub) | met, 82 ns to spare | 1,918 ns at the pins, against 2,000 | `make latency`, b3ce1c3 |
-| Latency, same message with no error and a first-probe name | met | 1,782 ns | case `symbol_last_worst`, b3ce1c3 |
-| Book side correction | met | every word, data or check bit: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, b3ce1c3 |
-| Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, b3ce1c3 |
-| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 7a6dfe5 |
-| Rate runs at full size | all five passed before the book side and lane changes, not run since | 249.7 MB/s on both ports, 5.79 million levels a second, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-244a6bc` |
-| Line coverage of the RTL by the top-level testbench | met before the book side and lane changes, not run since | 96.9 % against 90 % | `runs/coverage-19787ed` |
-| Netlist smoke test | pass | 376 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, b3ce1c3 |
-| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, f5bce88 |
-| Unit testbenches | all pass | arbiter, book side, book smoke, ctrl, EBR model, feed, lane, lane registers, MDIO, merge, publisher | `make unit`, 2f450a7; book side and book smoke again on b3ce1c3 |
-| Reference model tests | pass | 288 tests | `make model-tests`, 90dccbc |
-| Murphi models | 5 of 6 runs pass (`book_side_reports` is a known miss), 22 of 22 planted model faults caught | arbitration 1.91 M states; the sliced book side in five runs, 0.54 M, 0.39 M, 3.50 M and 2.32 M states without error, and an error after 0.55 M states | `make model`, `make -C model faults`, 11fb09d (model of the RTL of 5b69255) |
-| Planted faults | all 15 live rows caught | 20 rows: 16 from RTL of every unit with a check (book side included), 3 pins, 1 Makefile device setting; m002, m010, m016 and m017 lost their lines, m018 is equivalent | `make mutants` in CI on 3f0c442 |
-| Synthesis and packing | fits | 56,242 LUT4, 3,953 CCU2C, 785 DPR16X4, 40,460 FF; packed 70,555 logic cells (84.4 %), 173 of 208 EBR, 55 I/O | `make synth pack`, b3ce1c3 |
-| Logic against the customer's estimate | above it | 65,718 LUT positions against about 49,400 (per unit below) | `flow/unit_cells.py`, b3ce1c3 |
-| Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, b3ce1c3 |
-| RGMII receive input delay | set and read back | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not yet read from a routed card, since none exists | `make rx-delay`, 90dccbc |
-| Book side out of context (aim 100 MHz, 115 preferred) | missed | routes to completion in 291 s at 73.8 MHz (53.3 at 5cccf6b; no routed figure before the slices) | `runs/ooc-b3ce1c3`, `runs/ooc-5cccf6b` |
-| Other core units out of context (aim 100 MHz) | met | lane 106.4, 113.1 and 116.7 on seeds 1 to 3 (2f450a7); arbiter 120.7, publisher 118.9 and merge 115.3 to 118.2 before the latest changes to the arbiter's register copy and the publisher's requeue (6b1dea8, 7a6dfe5), not run since | lane as in 2f450a7's message, `runs/ooc-6b1dea8` |
-| Units out of context, 125 MHz (aim 167 MHz) | met | `port_buffer` receive side 203.0, 217.3 and 222.6 on seeds 1 to 3 (2f450a7); `frame_fifo` 201.5, `eth_tx_mac` 212.9, `eth_rx_mac` 231.9, `feed_filter` 201.5 (6b1dea8) | `runs/ooc-6b1dea8` |
-| Place and route, full card | placed, not routed; the placement check fails | with one region per slice, the static placer places every seed and the heap placer none; the check fails on band fill of 75 to 100 % and 15 to 56 cells of slice 0 outside; after placement `clk_core` 35.9 to 38.4 MHz (75), `clk_tx` 78.9 to 96.8 (125), receive clocks A and B 113.4 to 135.2 (125); seed 1 with router1 had 39,241 of about 320,000 arcs left after 4,838 s, still falling but slowing, router2 diverged after its eighth iteration | `runs/pnr-78a8341` |
-| Clock crossings on the routed card, bitstream, receive delays on the card | not run | no routed card | |
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables | RTL of 863437b |
+| Top-level testbench against the model | 58 of 60 cases pass, the other 2 are listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, 1fb9ff3 |
+| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 1fb9ff3 |
+| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 1fb9ff3 |
+| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 1fb9ff3 |
+| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3 |
+| Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, 1fb9ff3 |
+| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3 |
+| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-1fb9ff3` |
+| Line coverage of the RTL by the top-level testbench | met | 96.7 % against 90 % | `runs/coverage-1fb9ff3` |
+| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, 1fb9ff3 |
+| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 4d85da7 |
+| Unit testbenches | all pass | arbiter, book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, 2834612 |
+| Reference model tests | pass | 321 tests | `make model-tests`, f0519ec |
+| Murphi models | all 6 runs pass, 27 of 27 planted model faults caught | arbitration 2.30 M states; the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4 LIMIT=600` and `make -C model faults`, ffef7b9 |
+| Planted faults | 14 of 15 live rows caught, 1 listed miss | RTL of every unit with a check, pins and the Makefile's device; `m021` survives the arbiter unit test (listed) | `make mutants`, 1fb9ff3 |
+| Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 245 cells | 52,530 LUT4, 3,598 CCU2C, 233 DPR16X4, 39,938 FF, 6 MULT18X18D; packed 62,945 logic cells (75.3 %), 192 of 208 EBR, 55 I/O | `make synth pack`, 1fb9ff3 |
+| Logic against the customer's estimate | above it | 62,942 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1fb9ff3 |
+| Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, f0519ec |
+| RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, f0519ec |
+| Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
+| Other core units out of context (aim 100 MHz) | met | arbiter 102.9, lane 114.3, merge 113.4, publisher 115.6 | `runs/ooc-f0519ec` |
+| Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
+| Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78 and 94 minutes on seeds 3 and 1 (`Unable to find legal placement for all cells`) and was still running after two hours on seeds 2 and 4; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
+| Full card placed with block RAM sites only (no regions), seed 1 | placed, not a valid floorplan | after placement `clk_core` 45.72 MHz (75), `clk_tx` 60.88 (125), receive clocks A, B and P 110.72, 126.65 and 341.30 (125), `clk_25m` 110.17 (25); wire demand peaks at 9,353 per 8-by-8 block where the merge, lanes and publisher meet | `runs/seeds-2834612` |
+| Baseline, netlist of f5bce88 (84.6 %) | placed, not routed | router1 stalled near 199,000 of 325,297 arcs after 8,215 s; `clk_core` 36.12 MHz after placement | `runs/pnr-f5bce88` |
+| Routed Fmax and hold of every clock, clock crossings on the routed card, bitstream, receive delays on the card | not run | no routed card | |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | `doc/physical.rst` |
-| CI | passes, within the 20-minute aim | 1,134 s on a clean clone with an empty `HOME`, on a machine also running four full-size place-and-route runs (1,033 s on 3f0c442) | `bash .ci/run` on f5bce88 |
+| CI | passes, within the 20-minute aim | 1,022 s on a clean clone with an empty `HOME`, beside nine full-size place-and-route runs | `bash .ci/run` on ffef7b9 |
 
-Cells per unit against the customer's estimate (LUT positions: a LUT4 one, a carry cell or a LUT RAM two), from `flow/unit_cells.py build/synth/fh_top.json` at b3ce1c3:
+Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88) and after it (1fb9ff3, RTL of 863437b). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
 
-| Unit | LUT positions | FF | EBR | Estimate, LUTs | Reason for the excess |
-|---|---|---|---|---|---|
-| Feed port A, B (each) | 1,830, 1,842 | 1,377, 1,411 | 6 | 2,400 | |
-| Arbiter, gap detector, deframer, snapshot requester | 4,213 | 2,389 | 0 | 2,800 | not analysed unit by unit; the estimate has the arbiter without the snapshot requester's frame builder |
-| Lane with two converters (each of four) | 5,939 to 5,999 | 3,071 to 3,072 | 6 | 5,200 | two bytes a cycle in every stage and the stall registered once per stage; not analysed further |
-| Lane registers | 690 | 614 | 4 | | key table, not in the estimate |
-| Merge and symbol table | 4,664 | 1,807 | 9 | 3,000 | not analysed unit by unit; the merge holds the scalers' range bits and its own counters beside the table |
-| Bid side, ask side | 11,963, 11,775 | 8,280, 8,279 | 50 | 6,500 | the working row, prefetch and read stage of 1,800 bits each, three-stage row ops with per-word select copies, group copies of every broadcast, the tap XORs and the counters |
-| Publisher and transmit MAC | 3,790 | 2,688 | 24 | 3,500 | |
-| Registers, monitors, MDIO | 999 | 903 | 0 | 1,500 | |
-| Total | 65,718 | 40,460 | 173 | 49,400 | |
+| Unit | Before | After | FF after | EBR after | Customer's estimate | Reason for what remains above the plan |
+|---|---|---|---|---|---|---|
+| Feed port A, B | 1,989, 1,947 | 1,875, 1,891 | 1,374 each | 7 each | 2,400 | |
+| Arbiter, gap detector, deframer, snapshot requester | 4,391 | 3,673 | 2,034 | 0 | 2,800 | the requester's copy of the stale map (about 540 cells) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
+| Lanes 0 to 3, with two converters each | 6,741, 6,709, 6,753, 6,850 | 5,310, 5,264, 5,214, 5,238 | 2,886 to 2,887 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
+| Lane registers and key tables | 720 | 1,166 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
+| Merge and symbol table | 5,120 | 3,416 | 1,907 | 10 | 3,000 | the lane select (about 660 cells) and the symbol table's probe logic |
+| Bid side, ask side | 12,158, 12,115 | 12,392, 12,240 | 8,428 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
+| Publisher and transmit MAC | 4,124 | 3,965 | 2,689 | 24 | 3,500 | the record store's read and frame word logic |
+| Registers, monitors, MDIO | 969 | 1,134 | 908 | 0 | 1,500 | |
+| Top-level glue | 129 | 164 | 477 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers |
+| Total | 70,715 | 62,942 (nextpnr 62,945) | 39,938 | 192 | 49,400 | |
 
 ## Known issues
 
 Each item is open and stays listed until a run shows it closed.
 
-- The full card has not been routed. With one placement region per book side slice the static placer places the card, but the placement check fails: the slice regions are 75 to 100 % full because the lanes and merge share the bands (the card fills 84.4 % of the die's logic cells), and 15 to 56 cells of slice 0 stay outside their region where the band meets the result region and the publisher. The heap placer finds no legal site for slice or control flops on any seed, because nextpnr's regions do not keep other cells out. Router1 on seed 1 had 39,241 arcs left after 80 minutes and was still falling, but slowing, the furthest any run of the card has gone; router2 diverged on two seeds and router1 stalled on seed 4. No routed Fmax, hold figure, crossing bound, bitstream or routed check of the receive delays exists for the card (`runs/pnr-78a8341`).
-- Every clock but the control clock and the publish receive clock misses at full size after placement, and no routed figure exists: `clk_core` 35.9 to 38.4 MHz against 75, `clk_tx` 78.9 to 96.8 against 125, receive clocks A and B 113.4 to 135.2 against 125 (`runs/pnr-78a8341`). The core clock is unmeasured on a routed card, so it is not yet a target missed after three attempts. Its placement estimate fell from 43 to 49 MHz with band regions (`runs/pnr-5cccf6b`) when the lanes and merge moved into the bands around the slices.
-- The wire demand has moved: its peak fell from 10,000 to 14,000 per 8-by-8 block to 7,900, and the book sides' own wire from 253,000 and 219,000 tiles of half perimeter to 164,000 and 170,000, but the most loaded blocks are now the publisher's area (columns 80 to 111, rows 40 to 47) and the two block RAM rows of the book sides (`runs/pnr-78a8341`).
-- The full-size runs used the netlist of b3ce1c3. The restatement in f5bce88 synthesizes to 56,387 LUT4 and 3,958 CCU2C against 56,242 and 3,953, and has not been placed.
-- The book side alone misses its 100 MHz aim out of context: 73.8 MHz routed with the card's sites and regions (`runs/ooc-b3ce1c3`). The control decides the load, the staging and the prefetch clear in the same cycle in which they must reach all 25 slices across the width of the die; the worst path ends in slice 23's prefetch clear flop after a 4.76 ns net from slice 0's region. Deciding them a cycle ahead and sending them through the group registers moves the staging and the clear one cycle later, and the four-cycle message rate must then be shown again; it was not done in this session.
-- Because the card fills 84.4 % of the die's logic cells, no layout keeps every area under 80 %; the placement check holds that limit only inside the book side regions. The ask side's band can only reach 11 rows below its block RAM row at 82, so its slice regions are 28 rows high against the bid side's 33.
-- 132 group copies of the book side are packed with their next-state LUT in the control region, so one copy of each such signal sits in the control instead of beside its group (`doc/physical.rst`, Floorplan).
-- Synthesis merges part of the per-unit register address copies again after flip-flop mapping: bits 2 and 3 of the address for the lane registers and both book sides are taken from the publisher's copy (247 and 133 loads), so that net still spans the die. Three other nets above 64 loads were left as they are: the merge's lane index (448 loads, inside the merge), a transmit reset term shared by MACs A, B and P (97 loads at 125 MHz) and the register hub's channel (80 loads at 25 MHz).
-- The logic is above the customer's estimate of about 49,400 LUTs: 65,718 LUT positions and 70,555 packed logic cells (table above). The book sides and the lanes account for most of the difference.
-- The latency margin is small: the worst message takes 1,918 ns at the pins against 2,000. A single-bit error in any word releases the head exactly 8 cycles after the OPEN, the limit the latency table carries, with nothing to spare.
-- RGMII receive timing rests on figures that no tool here reports: the clock's injection delay to the IDDRX1F is unknown, the 25 ps per delay tap is assumed, and the 39 taps that nextpnr writes for SCLK_CENTERED were not compared with Lattice's own tools. nextpnr sets that value only because `read_slang` writes DELAYG's default `DEL_VALUE` explicitly; `rgmii_rx.sv` passes a string value that nextpnr ignores, so the mode's own table applies (`doc/physical.rst`, External interface timing).
-- `scrub_report_messages` places one message, not two, between a scrub's double-bit report and its scrub-clear unit, and its assertion fails. The merge takes a pending report whenever it returns to idle, which it does between any two units; the book side unit testbench and the Murphi model reach the window of two.
-- The first message after configuration or a core reset misses 2 us when it is long. E is learned only from a frame whose FCS is known good, so that frame is not sent cut-through and reaches the lane in a burst after its end. A 39-byte first message takes 1,150 ns, but the 254-byte message of `symbol_last_worst` sent first took 3,518 ns (`doc/spec.rst`, Latency). In `sweep_messages` a message that ends 0.36 us before the end of the book sweep is published 2,290 ns after it, and the case is a known miss.
-- The Murphi run `book_side_reports` fails: with double-bit errors found at the OPENs of two aborted messages of different symbols, the second report replaces the first, already taken by the merge, before the first symbol's scrub-clear unit opens, so OPENs of the first symbol in that window load without the double-bit flag. A third such report while both are out holds the ABORT at the head. No testbench case reaches it yet (`doc/spec.rst`, Model checking).
-- A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols, now with their event flags, which can then appear twice.
-- A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears; the bus changes only between transfers. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (`doc/physical.rst`).
-- Two key-table entries with the same name give the OR of their roles, and a second key-table write during the 16 cycles of the first is lost; SPI rates make the second impossible.
-- The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, quantity 1 in its pipeline runs and one error event per run (two errors struck at once in `book_side_fixes`, two double-bit errors in `book_side_reports`), and its liveness proof was dropped for a bounded-wait rule (`doc/spec.rst`, Model checking).
-- The rate runs and line coverage were last run before the sliced book side and the lane changes (`runs/rates-244a6bc`, `runs/coverage-19787ed`); `flow/coverage_exclusions.txt` names lines that have since moved.
+- The full card has not been placed at the new budget, so no routed Fmax, hold figure, crossing bound, bitstream or routed check of the receive delays exists. With the committed floorplan (book bands of 14 and 13 logic rows held by their own slices, every other unit in a region of its own) nextpnr 0.11.1's static placer spends 80 minutes or more in strict legalisation and then stops with "Unable to find legal placement for all cells" (seeds 1 and 3; seeds 2 and 4 were still legalising after two hours), and the heap and annealing placers stall too. The netlist places in 15 minutes with only its block RAM sites fixed, and the book side alone places with the card's band, sites and slice regions, so the stall comes from the band cells' region constraints together with the rest of the card: nextpnr's solver does not see regions, and its legaliser cannot bring the band's cells back into their regions. Holding only the bands' cells, even with the tall bands of the baseline, did not legalise either, so the netlist after the cell budget work is also involved; that was not separated further (`runs/seeds-2834612`). The next step is to fix the bands' cells on the sites of a run of the book sides alone before the card is placed.
+- Every clock but the control clock and the receive clocks B and P misses after placement in the one placement of the new netlist, which has no regions: `clk_core` 45.72 MHz against 75, `clk_tx` 60.88 against 125 and receive clock A 110.72 against 125 (`runs/seeds-2834612`). The worst core path is the arbiter requester's one enable net to its 512-bit copy of the stale map (21.87 ns); the worst transmit path is the publish port's reset synchronizer placed far from its FIFO. These are placement figures without the floorplan, not a target missed after three attempts.
+- The wire demand of that placement peaks at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets.
+- The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
+- The cell budget of 78 % is met but its aim of 75 % is missed by 245 cells: 62,945 packed logic cells (75.3 %). The arbiter is 31 % above its share of the plan (the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 14 % (lane select and symbol table probes); neither was reduced further.
+- Not every LUT RAM of 16 words by 32 bits or more moved to block RAM. Each that stays is read asynchronously: the arbiter's counter RAM (16 by 32, 8 DPR16X4, read, incremented and written back in one cycle), the lanes' output header slots (37 DPR16X4 per lane, on the latency path), the merge's two op queues (19 DPR16X4 each, read at the queue head) and the book sides' op queue values (16 each, read into the next head). Each would need a prefetch stage or an extra cycle that was neither designed nor measured. 16 of the 208 block RAMs are free.
+- The placement floorplan as derived (bands of 14 and 13 logic rows, every other unit in a region of its own) could not be placed by nextpnr (above), so the fill limits of 75 % per band and 80 % per region are met only on paper, in `doc/floorplan_table.rst`.
+- `start_bad_fcs` and `start_corrupt_sequence` are listed misses: when the first frame after a reset fails and the good copy on the other port ends less than about 1.3 us behind it, the good copy is parsed again from its first byte, and the 254-byte update is published 2,389 to 3,502 ns after its last byte in three of five rounds. A failed copy of frame E in mid-traffic takes the same path, and no case covers that yet (`tests/known_misses.txt`).
+- Planted fault `m021` (a down port's drain counted down instead of up) survives the arbiter unit test: no case has a word still crossing from the receive side when its port goes down, so a gap declared too early against such a word is not seen. It is listed in `tests/known_misses.txt`.
+- The latency margin is small: the worst message takes 1,934 ns at the pins against 2,000. A single-bit error in any word releases the head exactly 8 cycles after the OPEN, the limit the latency table carries, with nothing to spare.
+- RGMII receive timing rests on figures that no tool here reports: the clock's injection delay to the IDDRX1F is unknown, the 25 ps per delay tap is assumed, and the 39 taps that nextpnr writes for SCLK_CENTERED were not compared with Lattice's own tools (`doc/physical.rst`, External interface timing).
+- `scrub_report_messages` asks for one message between a scrub's double-bit report and its scrub-clear unit, not two, because the merge takes a pending report whenever it returns to idle (design review L-4). The book side unit testbench and the Murphi model reach the window of two.
+- A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols with their event flags, which can then appear twice.
+- A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (`doc/physical.rst`).
+- Two key-table entries with the same name both match and give the OR of their roles, so the host must keep names distinct.
+- The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (`doc/spec.rst`, Model checking).
+- `make -C model` runs `book_side_errors` and `book_side_reports` for 160 to 250 s on four threads, near its default limit of 300 s; on two threads on a loaded machine both ran past it, so the figures above use `LIMIT=600`.
