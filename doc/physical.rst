@@ -867,7 +867,15 @@ We tried the regions of 6e867d4 on the full card of f5bce88 (70,718 packed cells
 - The static placer spread the card for 1,806 iterations in 40 minutes without getting the LUT overlap below 26 % (it rose from 23.7 % to 28.6 % over the last 1,300 iterations), so it was stopped. It never reached its final legalisation.
 - The heap placer stopped in its first legalisation: ``Unable to find legal placement for cell 'core.bid_side.queue_ahead[3]_TRELLIS_FF_Q'`` after 10,001 attempts, in the bid side's control at 79.5 %. Sized at 70 % for the controls (bid band of 13 rows), it stopped the same way on a flop of ``g_slice[14]`` in the band at 74.7 %. With ``--placer-heap-cell-placement-timeout 0`` both stayed in the legalisation of their second iteration for more than 12 minutes and were stopped.
 
-No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known for them. The card has since shrunk to 62,945 packed cells and the regions were derived again from it (Regions), but no placement of the card with the committed regions is recorded under ``runs/`` yet.
+No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known for them. The card has since shrunk to 62,945 packed cells and the regions were derived again from it (Regions), and with the committed regions the card does not place either (``runs/seeds-2834612``).
+
+With the committed regions and the eleven-column slice regions, the static placer's analytical phase ends after about ten minutes at 16 to 17 % overlap on every seed, and its strict legalisation then ran for 78 and 94 minutes on seeds 3 and 1 before it stopped with ``Unable to find legal placement for all cells``; seeds 2 and 4 were still legalising after two hours. We then took constraints away one kind at a time (``FLOORPLAN_MODE`` in ``flow/floorplan.py``, and copies of the table with one region for everything outside the bands):
+
+- Every variant that holds the band cells in their regions stalled in the same legalisation, also with one region for all other cells, with carry chains and LUT RAM held and the rest free (``loose``), and with only the band cells held (``bands``) over the tall bands of 33 and 28 rows that the baseline of f5bce88 placed with.
+- The heap placer finished no analytical iteration in 30 minutes, and the annealing placer's initial placement stopped at 71,000 and 88,500 of 103,204 cells.
+- With only the block RAM sites fixed (``sites``) the card placed in 15 minutes, and with no floorplan at all in 10.
+
+The solver of the static placer does not see regions, so it leaves other units in the bands and pulls the slices towards their loads, and the strict legaliser then looks for sites around each cell's solver position and rips up only cells outside clusters. The side alone, whose other loads are only its own control, legalises in about a minute with the same band and slice regions (Book side alone). What remains to separate is why the baseline's netlist placed with bands held while this netlist does not. The next step is to fix the bands' cells on the sites that a placement of the side alone gives before the card is placed, so that the solver sees the bands as full.
 
 Path report
 -----------
@@ -959,6 +967,6 @@ Each point stays here until a change or a run closes it.
 - The specification's clock table lists five domains and leaves out ``rx_p`` (Feed handler specification, Clocks).
 - ``flow/cdc_report.py`` has not been run on a routed ``fh_top``, so no crossing is bounded in routed delay yet.
 - The PLL's placement at the upper-left corner, and with it the dedicated oscillator path, follows from how nextpnr packs and has not been confirmed from a full-size log.
-- No placement of the card with the band regions is recorded. The partition keeps every region under its limit up to 63,685 packed cells, 740 more than the card packs to now.
+- No placement of the card with the band regions exists: every placer of nextpnr 0.11.1 stalls or fails in legalisation with the band cells held in their regions (Card, ``runs/seeds-2834612``). The partition keeps every region under its limit up to 63,685 packed cells, 740 more than the card packs to now.
 - ``por_core`` (2,402 loads) still runs from its one synchronizer into the core, publisher, feed and control regions.
 - Each band is sized for its own 75 % and not for the spread of the taps, and the slice regions have passed the check only in the bid side alone at seeds 1 and 2 (``runs/ooc-f0519ec``).
