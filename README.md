@@ -61,7 +61,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | Item | State | Figure | Where from |
 |---|---|---|---|
 | Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables | RTL of 863437b |
-| Top-level testbench against the model | 58 of 60 cases pass, the other 2 are listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, 1fb9ff3 |
+| Top-level testbench against the model | 58 of 60 cases pass, the other 2 are listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, 1fb9ff3, and in CI on ffef7b9 |
 | Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 1fb9ff3 |
 | Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 1fb9ff3 |
 | Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 1fb9ff3 |
@@ -70,16 +70,16 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3 |
 | Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-1fb9ff3` |
 | Line coverage of the RTL by the top-level testbench | met | 96.7 % against 90 % | `runs/coverage-1fb9ff3` |
-| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, 1fb9ff3 |
+| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, f0519ec |
 | Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 4d85da7 |
-| Unit testbenches | all pass | arbiter, book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, 2834612 |
+| Unit testbenches | all pass | arbiter, book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, fa34990 |
 | Reference model tests | pass | 321 tests | `make model-tests`, f0519ec |
 | Murphi models | all 6 runs pass, 27 of 27 planted model faults caught | arbitration 2.30 M states; the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4 LIMIT=600` and `make -C model faults`, ffef7b9 |
-| Planted faults | 14 of 15 live rows caught, 1 listed miss | RTL of every unit with a check, pins and the Makefile's device; `m021` survives the arbiter unit test (listed) | `make mutants`, 1fb9ff3 |
+| Planted faults | 14 of 15 live rows caught, 1 listed miss | RTL of every unit with a check, pins and the Makefile's device; `m021` survives the arbiter unit test (listed) | `make mutants`, f0519ec, and in CI on ffef7b9 |
 | Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 245 cells | 52,530 LUT4, 3,598 CCU2C, 233 DPR16X4, 39,938 FF, 6 MULT18X18D; packed 62,945 logic cells (75.3 %), 192 of 208 EBR, 55 I/O | `make synth pack`, 1fb9ff3 |
 | Logic against the customer's estimate | above it | 62,942 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1fb9ff3 |
-| Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, f0519ec |
-| RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, f0519ec |
+| Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
+| RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, 2834612 |
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
 | Other core units out of context (aim 100 MHz) | met | arbiter 102.9, lane 114.3, merge 113.4, publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
