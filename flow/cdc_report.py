@@ -40,6 +40,11 @@ MODULES = {
         ("frames started", "gray", r"u_started\.meta", None),
         ("frames finished", "gray", r"u_finished\.meta", None),
     ],
+    # The request FIFOs of ports A and B leave their frame counts open, so synthesis removes
+    # the counters and their synchronizers.
+    "frame_fifo_no_counts": [
+        ("u_words", "gray_fifo"),
+    ],
     "port_buffer": [
         ("u_words", "gray_fifo"),
         ("u_status", "gray_fifo"),
@@ -60,8 +65,8 @@ MODULES = {
         ("port_a", "feed_port"),
         ("port_b", "feed_port"),
         ("fifo_p", "frame_fifo"),
-        ("fifo_a", "frame_fifo"),
-        ("fifo_b", "frame_fifo"),
+        ("fifo_a", "frame_fifo_no_counts"),
+        ("fifo_b", "frame_fifo_no_counts"),
         ("control", "fh_ctrl"),
         ("control link status", "level", r"control\.link_meta", None),
         ("control domain in reset", "level", r"control\.reset_meta", None),
@@ -70,7 +75,7 @@ MODULES = {
         ("port A clock good", "level", r"port_a\.u_clock_good\.meta", None),
         ("port B clock good", "level", r"port_b\.u_clock_good\.meta", None),
         *[(f"reset request {domain}", "level", rf"reset_{domain}\.u_request\.meta", None)
-          for domain in ("rx_a", "rx_b", "core", "tx")],
+          for domain in ("rx_a", "rx_b", "core", "tx", "tx_p", "tx_a", "tx_b")],
         ("transmit reset to core", "level", r"tx_reset_to_core\.meta", None),
         *[crossing for bridge, domain in BRIDGES for crossing in (
             (f"request to {bridge}", "level", rf"{re.escape(bridge)}\.req_meta", None),
