@@ -877,6 +877,8 @@ With the committed regions and the eleven-column slice regions, the static place
 
 The solver of the static placer does not see regions, so it leaves other units in the bands and pulls the slices towards their loads, and the strict legaliser then looks for sites around each cell's solver position and rips up only cells outside clusters. The side alone, whose other loads are only its own control, legalises in about a minute with the same band and slice regions (Book side alone). What remains to separate is why the baseline's netlist placed with bands held while this netlist does not. The next step is to fix the bands' cells on the sites that a placement of the side alone gives before the card is placed, so that the solver sees the bands as full.
 
+Without regions, with only the block RAM sites fixed, the card routes: router1 finished in 2,806 and 3,407 s on seeds 1 and 2, with ``clk_core`` at 63.27 and 60.53 MHz, ``clk_tx`` at 96.93 and 99.88 MHz, every receive clock and the control clock met and no hold violation (``runs/pnr-sites-fa34990``). The core clock is held back by the arbiter requester's one enable net to its 512-bit map copy and the transmit clock by the publish port's reset synchronizer placed away from its loads; the second is what the publish region is for.
+
 Path report
 -----------
 
@@ -965,7 +967,7 @@ Each point stays here until a change or a run closes it.
 - MDC runs at exactly the 802.3 minimum period. It also runs continuously and is switched between the two buses by ``bus_p`` in ``fh_ctrl.sv`` with no regard to its phase, so the bus that is switched in or out can see a high pulse shorter than 160 ns.
 - ``mdio`` and ``mdio_p`` have only the internal pull-up. A board pull-up sized for the bus load is assumed. The MDIO master is tested alone (``tests/unit/mdio``), not through ``fh_ctrl``.
 - The specification's clock table lists five domains and leaves out ``rx_p`` (Feed handler specification, Clocks).
-- ``flow/cdc_report.py`` has not been run on a routed ``fh_top``, so no crossing is bounded in routed delay yet.
+- ``flow/cdc_report.py`` has been run only on the card routed without regions (``runs/pnr-sites-fa34990``): 60 of 64 crossings pass, the answer fields from ``bridge_rx_b`` and ``bridge_tx`` exceed one 125 MHz period by 0.35 to 0.89 ns, and the answer fields from ``bridge_rx_a`` and ``core.bridge`` are not found in the routed design.
 - The PLL's placement at the upper-left corner, and with it the dedicated oscillator path, follows from how nextpnr packs and has not been confirmed from a full-size log.
 - No placement of the card with the band regions exists: every placer of nextpnr 0.11.1 stalls or fails in legalisation with the band cells held in their regions (Card, ``runs/seeds-2834612``). The partition keeps every region under its limit up to 63,685 packed cells, 740 more than the card packs to now.
 - ``por_core`` (2,402 loads) still runs from its one synchronizer into the core, publisher, feed and control regions.
