@@ -869,7 +869,7 @@ We tried the regions of 6e867d4 on the full card of f5bce88 (70,718 packed cells
 
 No placement of the card with these regions exists, so the fill that nextpnr reaches in each region and the card's clock estimates are not known for them. The card has since shrunk to 62,945 packed cells and the regions were derived again from it (Regions), and with the committed regions the card does not place either (``runs/seeds-2834612``).
 
-With the committed regions and the eleven-column slice regions, the static placer's analytical phase ends after about ten minutes at 16 to 17 % overlap on every seed, and its strict legalisation then ran for 78 and 94 minutes on seeds 3 and 1 before it stopped with ``Unable to find legal placement for all cells``; seeds 2 and 4 were still legalising after two hours. We then took constraints away one kind at a time (``FLOORPLAN_MODE`` in ``flow/floorplan.py``, and copies of the table with one region for everything outside the bands):
+With the committed regions and the eleven-column slice regions, the static placer's analytical phase ends after about ten minutes at 16 to 17 % overlap on every seed, and its strict legalisation then ran for 78, 94 and 116 minutes on seeds 3, 1 and 4 before it stopped with ``Unable to find legal placement for all cells``; seed 2 was still legalising after three hours. We then took constraints away one kind at a time (``FLOORPLAN_MODE`` in ``flow/floorplan.py``, and copies of the table with one region for everything outside the bands):
 
 - Every variant that holds the band cells in their regions stalled in the same legalisation, also with one region for all other cells, with carry chains and LUT RAM held and the rest free (``loose``), and with only the band cells held (``bands``) over the tall bands of 33 and 28 rows that the baseline of f5bce88 placed with.
 - The heap placer finished no analytical iteration in 30 minutes, and the annealing placer's initial placement stopped at 71,000 and 88,500 of 103,204 cells.

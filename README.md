@@ -83,7 +83,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
 | Other core units out of context (aim 100 MHz) | met | arbiter 102.9, lane 114.3, merge 113.4, publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
-| Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78 and 94 minutes on seeds 3 and 1 (`Unable to find legal placement for all cells`) and was still running after two hours on seeds 2 and 4; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
+| Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
 | Full card routed with block RAM sites only (no regions), seeds 1 and 2 | routed; not the committed floorplan; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz (75), `clk_tx` 96.93 and 99.88 (125), `rgmii_a_rxc` 128.29 and 127.00, `rgmii_b_rxc` 139.33 and 133.90, `rgmii_p_rxc` 325.20 and 335.80 (125), `clk_25m` 112.60 and 103.89 (25); no hold violation; router1 in 2,806 and 3,407 s | `runs/pnr-sites-fa34990` |
 | Clock crossings on that routed card | 60 of 64 pass | two answer-field crossings exceed one 125 MHz period by 0.35 to 0.89 ns, two are not found in the routed design | `flow/cdc_report.py`, `runs/pnr-sites-fa34990` |
 | Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of both routed configurations; `ecppack` packs seed 1 (bitstream not committed) | `runs/pnr-sites-fa34990` |
@@ -110,7 +110,7 @@ Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --
 
 Each item is open and stays listed until a run shows it closed.
 
-- The card has not been placed with its committed floorplan, so no routed figure of the partition exists, and the four seeds, the crossings, bitstream and receive delays of a floorplanned card are open. With the committed floorplan (book bands of 14 and 13 logic rows held by their own slices, every other unit in a region of its own) nextpnr 0.11.1's static placer spends 80 minutes or more in strict legalisation and then stops with "Unable to find legal placement for all cells" (seeds 1 and 3; seeds 2 and 4 were still legalising after two hours), and the heap and annealing placers stall too. The netlist places in 15 minutes with only its block RAM sites fixed, and the book side alone places with the card's band, sites and slice regions, so the stall comes from the band cells' region constraints together with the rest of the card: nextpnr's solver does not see regions, and its legaliser cannot bring the band's cells back into their regions. Holding only the bands' cells, even with the tall bands of the baseline, did not legalise either, so the netlist after the cell budget work is also involved; that was not separated further (`runs/seeds-2834612`). The next step is to fix the bands' cells on the sites of a placement of the book sides alone before the card is placed.
+- The card has not been placed with its committed floorplan, so no routed figure of the partition exists, and the four seeds, the crossings, bitstream and receive delays of a floorplanned card are open. With the committed floorplan (book bands of 14 and 13 logic rows held by their own slices, every other unit in a region of its own) nextpnr 0.11.1's static placer spends 80 minutes or more in strict legalisation and then stops with "Unable to find legal placement for all cells" (seeds 1, 3 and 4; seed 2 was still legalising after three hours), and the heap and annealing placers stall too. The netlist places in 15 minutes with only its block RAM sites fixed, and the book side alone places with the card's band, sites and slice regions, so the stall comes from the band cells' region constraints together with the rest of the card: nextpnr's solver does not see regions, and its legaliser cannot bring the band's cells back into their regions. Holding only the bands' cells, even with the tall bands of the baseline, did not legalise either, so the netlist after the cell budget work is also involved; that was not separated further (`runs/seeds-2834612`). The next step is to fix the bands' cells on the sites of a placement of the book sides alone before the card is placed.
 - Routed without regions, the card misses the core clock (63.27 and 60.53 MHz against 75 on seeds 1 and 2) and the transmit clock (96.93 and 99.88 MHz against 125); the receive and control clocks meet and no hold check fails (`runs/pnr-sites-fa34990`). The core clock is limited by one net: the arbiter requester's single clock enable to its 512-bit copy of the stale map (15.81 and 16.52 ns, 6 LUT levels, 14 to 15 ns of routing), which the arbiter must split into one registered enable per map word; the next paths, at 13.6 to 14.2 ns, are the publish FIFO into the publisher's frame builder, the book sides' chain gather and lane 1's output buffer into the other lanes' stalls. The transmit clock is limited by the publish port's reset synchronizer placed away from its FIFO and MAC, which the committed floorplan's publish region would hold together. Neither is yet a target missed after three attempts on the committed floorplan.
 - On that routed card two crossings exceed their bound of one 125 MHz period (answer fields from `bridge_rx_b`, 8.53 and 8.35 ns, and from `bridge_tx`, 8.86 and 8.89 ns), and two listed crossings (answer fields from `bridge_rx_a` and `core.bridge`) are not found in the routed design; their capture registers were not traced (`runs/pnr-sites-fa34990`).
 - Its wire demand peaks at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).

@@ -6,12 +6,12 @@
 - Tools: Yosys 0.69+post, nextpnr-0.11.1, up to twelve runs side by side on the shared 15-core machine
 - Follows `runs/pnr-f5bce88` (the baseline)
 
-The committed floorplan never finished placement. On all four seeds the static placer's analytical phase ended after about ten minutes with the overlap at 16 to 17 % of the logic cells, and the strict legalisation of the 74,811 cells then ran for 78 to 94 minutes on seeds 3 and 1 and stopped with `ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.` Seeds 2 and 4 were still legalising after two hours when this record was written. No placement, timing or routing figure of the committed floorplan exists.
+The committed floorplan never finished placement. On all four seeds the static placer's analytical phase ended after about ten minutes with the overlap at 16 to 17 % of the logic cells, and the strict legalisation of the 74,811 cells then ran for 78, 94 and 116 minutes on seeds 3, 1 and 4 and stopped with `ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.` Seed 2 was still legalising after three hours when this record was written. No placement, timing or routing figure of the committed floorplan exists.
 
 | Run | Constraints | Outcome |
 |---|---|---|
 | seven-column slice regions (1fb9ff3), seeds 1 to 4, and a placement-only copy of seed 1 | every cell in its region | still legalising after about 30 min on every seed; stopped to widen the slice regions |
-| committed, seeds 1 to 4 | every cell in its region | strict legalisation failed after 78 and 94 min (seeds 3, 1); seeds 2 and 4 still legalising after 120 min |
+| committed, seeds 1 to 4 | every cell in its region | strict legalisation failed after 78, 94 and 116 min (seeds 3, 1, 4); seed 2 still legalising after 180 min |
 | heap placer, seed 1, seven-column slices (f0519ec) | every cell | `Unable to find legal placement for cell 'core.bid_side.g_slice[1].slice.prefetch_word_TRELLIS_FF_Q_9'` |
 | heap placer, seeds 1 and 2 | every cell | no analytical iteration finished in 30 min; stopped |
 | annealing placer, seeds 1 and 2 | every cell | initial placement stalled at 71,000 and 88,500 of 103,204 cells; stopped |
