@@ -3,6 +3,7 @@
 - Netlist: `make synth` on the RTL of 863437b (52,530 LUT4, 3,598 CCU2C, 233 DPR16X4, 39,938 FF, 192 DP16KD, 6 MULT18X18D; 62,945 packed logic cells, 75.3 %)
 - Command: `make seeds SEEDS="1 2 3 4"` on 2834612 (bands of 14 and 13 logic rows, eleven-column slice regions, every other unit in its own region, static placer, router1)
 - Diagnostic runs, all static placer unless named: `PLACER=heap` and `PLACER=sa` on the same floorplan; copies of `flow/floorplan_table.py` with the core over every row outside the bands ("core everywhere"), with every unit but the side controls in one region outside the bands ("one outer region"), and with every unit in it ("all outside"); the modes of `flow/floorplan.py` in fa34990 (`FLOORPLAN_MODE=loose`, `bands`, `sites`), once with the bands of 78a8341 (33 and 28 rows, "tall"); and one run with no `--pre-place` script at all
+- Tree: the diagnostic runs were made on copies of 2834612 or ffef7b9 that differ only in the change named in each row; the modes were committed afterwards in fa34990
 - Tools: Yosys 0.69+post, nextpnr-0.11.1, up to twelve runs side by side on the shared 15-core machine
 - Follows `runs/pnr-f5bce88` (the baseline)
 
