@@ -89,7 +89,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of both routed configurations; `ecppack` packs seed 1 (bitstream not committed) | `runs/pnr-sites-fa34990` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | `doc/physical.rst` |
-| CI | passes, within the 20-minute aim | 1,022 s on a clean clone with an empty `HOME`, beside nine full-size place-and-route runs | `bash .ci/run` on ffef7b9 |
+| CI | passes, within the 20-minute aim | 869 s on a clean clone with an empty `HOME`, beside two full-size place-and-route runs (1,022 s on ffef7b9 beside nine) | `bash .ci/run` on 424bb03 |
 
 Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88) and after it (1fb9ff3, RTL of 863437b). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
 
