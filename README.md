@@ -88,7 +88,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | Clock crossings on that routed card | 60 of 64 pass | two answer-field crossings exceed one 125 MHz period by 0.35 to 0.89 ns, two are not found in the routed design | `flow/cdc_report.py`, `runs/pnr-sites-fa34990` |
 | Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of both routed configurations; `ecppack` packs seed 1 (bitstream not committed) | `runs/pnr-sites-fa34990` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
-| External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | `doc/physical.rst` |
+| External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 869 s on a clean clone with an empty `HOME`, beside two full-size place-and-route runs (1,022 s on ffef7b9 beside nine) | `bash .ci/run` on 424bb03 |
 
 Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88) and after it (1fb9ff3, RTL of 863437b). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
@@ -121,10 +121,10 @@ Each item is open and stays listed until a run shows it closed.
 - `start_bad_fcs` and `start_corrupt_sequence` are listed misses: when the first frame after a reset fails and the good copy on the other port ends less than about 1.3 us behind it, the good copy is parsed again from its first byte, and the 254-byte update is published 2,389 to 3,502 ns after its last byte in three of five rounds. A failed copy of frame E in mid-traffic takes the same path, and no case covers that yet (`tests/known_misses.txt`).
 - Planted fault `m021` (a down port's drain counted down instead of up) survives the arbiter unit test: no case has a word still crossing from the receive side when its port goes down, so a gap declared too early against such a word is not seen. It is listed in `tests/known_misses.txt`.
 - The latency margin is small: the worst message takes 1,934 ns at the pins against 2,000. A single-bit error in any word releases the head exactly 8 cycles after the OPEN, the limit the latency table carries, with nothing to spare.
-- RGMII receive timing rests on figures that no tool here reports: the clock's injection delay to the IDDRX1F is unknown, the 25 ps per delay tap is assumed, and the 39 taps that nextpnr writes for SCLK_CENTERED were not compared with Lattice's own tools (`doc/physical.rst`, External interface timing).
+- RGMII receive timing rests on figures that no tool here reports: the clock's injection delay to the IDDRX1F is unknown, the 25 ps per delay tap is assumed, and the 39 taps that nextpnr writes for SCLK_CENTERED were not compared with Lattice's own tools (Feed handler physical design, External interface timing).
 - `scrub_report_messages` asks for one message between a scrub's double-bit report and its scrub-clear unit, not two, because the merge takes a pending report whenever it returns to idle (design review L-4). The book side unit testbench and the Murphi model reach the window of two.
 - A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols with their event flags, which can then appear twice.
-- A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (`doc/physical.rst`).
+- A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (Feed handler physical design, External interface timing).
 - Two key-table entries with the same name both match and give the OR of their roles, so the host must keep names distinct.
-- The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (`doc/spec.rst`, Model checking).
+- The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (Feed handler specification, Model checking).
 - `make -C model` runs `book_side_errors` and `book_side_reports` for 160 to 250 s on four threads, near its default limit of 300 s; on two threads on a loaded machine both ran past it, so the figures above use `LIMIT=600`.
