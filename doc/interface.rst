@@ -70,7 +70,7 @@ All three PHYs run 2.5 V I/O (``LVCMOS25``). The microcontroller, oscillator and
    * - ``led[3:0]``
      - out
      - ``ctrl``
-     - status LEDs
+     - status LEDs, each high while its condition holds: bit 0 PLL locked, bit 1 link up on feed port A or B, bit 2 link up on port P, bit 3 any of ``rx_a``, ``rx_b``, ``core`` and ``tx`` in reset (``STATUS`` bits 0, 5 or 6, 7 and 8 to 11)
    * - ``pps_in``
      - in
      - none
@@ -152,7 +152,7 @@ SPI mode 0, most significant bit first, SCK up to 5 MHz. SCK is sampled in the `
      - 0x00
      - read data, high byte first (zero on a write)
 
-A read is issued after byte 2 and a write after byte 6. An access that gets no answer within 48 ``ctrl`` cycles ends with the time-out status. This is what happens when the owning domain is in reset or its clock has stopped. A transaction cut short by ``spi_cs_n`` rising before byte 7 issues no write. A transaction that begins during a control reset, or too soon after the write that requested it, is ignored and leaves MISO at high impedance (Feed handler specification, Control reset).
+A read is issued after byte 2 and a write after byte 6. An access that gets no answer within 48 ``ctrl`` cycles ends with the time-out status. This is what happens when the owning domain is in reset or its clock has stopped. A transaction cut short by ``spi_cs_n`` rising before the end of byte 6 issues no write, and one cut short after it issues its write. A transaction that begins during a control reset, or too soon after the write that requested it, is ignored and leaves MISO at high impedance (Feed handler specification, Control reset).
 
 Management buses
 ----------------
@@ -319,7 +319,7 @@ Offsets from the port's base.
      - ``ABORTED``
      - RO
      - 
-     - frames closed early by a reset or lost clock
+     - frames closed early by a receive reset or lost clock once their start word is in the port buffer. A frame cut before its headers have passed the filter is not counted
 
 Transmit (``tx`` at 0x0300)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +338,7 @@ Transmit (``tx`` at 0x0300)
      - request frames sent on A and B
    * - 0x13
      - ``CUT``
-     - frames cut short by a ``tx`` reset
+     - frames of ports P, A and B cut short by a ``tx`` reset, counted once the MAC has taken a frame's first word, so a frame whose first byte had not yet reached the pins may be counted
 
 Arbiter (``core`` at 0x0400)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,6 +461,8 @@ Arbiter (``core`` at 0x0400)
      - RO
      - 
      - last gap: first missing sequence and first sequence after it
+
+Every frame written to a port buffer is counted once when the arbiter has read it, in ``ACCEPTED``, ``DUPLICATES``, ``BAD_HEADS`` or ``RETRIES``. The exception is a frame that the arbiter has begun to read when a core reset comes, whose rest is discarded with no count. Control frames, orphans and frames with RSV, length or opcode errors are accepted frames, so ``CONTROL_FRAMES``, ``ORPHANS``, ``RSV_ERRORS``, ``LENGTH_ERRORS`` and ``OPCODE_ERRORS`` count within ``ACCEPTED``.
 
 Lanes (``core`` at 0x0500)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +705,7 @@ Sixteen read-only words. Bit b of word w is set when symbol 32w + b is stale and
 Publish frame
 -------------
 
-An Ethernet II frame with an IPv4 header (version 4, IHL 5, DF set, identification counting up per frame, header checksum filled in) and a UDP header with a zero checksum, to the configured addresses and ports. The UDP payload is 100 bytes, big-endian:
+An Ethernet II frame with an IPv4 header (version 4, IHL 5, TOS 0x00, DF set, identification equal to the publish frame counter of bytes 18-19, header checksum filled in) and a UDP header with a zero checksum, to the configured addresses and ports. The UDP payload is 100 bytes, big-endian:
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +736,7 @@ The frame is 142 bytes before the FCS and occupies 166 byte times on the wire wi
 Snapshot request frame
 ----------------------
 
-Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP headers formed as for the publish frame. The UDP payload is 88 bytes, big-endian, so the frame is 130 bytes before the FCS:
+Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP headers formed as for the publish frame. The TOS byte is 0x00 as there, and the identification is the low 16 bits of the request counter of bytes 4-7, which counts apart from the publish frame counter. The UDP payload is 88 bytes, big-endian, so the frame is 130 bytes before the FCS:
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ The arbiter reads the first two header bytes, the extended length (16 or 64 bits
 - Other opcodes are opcode errors.
 - A text or binary frame that arrives while a message is open abandons the open message and starts a new one.
 
-A length, RSV or opcode error is counted and the frame dropped, and the open message, if any, is abandoned. Every frame that is accepted in sequence order advances the expected sequence number, whatever its content.
+A length, RSV or opcode error is counted and the frame dropped, and the open message, if any, is abandoned. A frame with more than one of these errors is counted once, as a length error before an RSV error and as an RSV error before an opcode error. Every frame that is accepted in sequence order advances the expected sequence number, whatever its content.
 
 Feed arbitration
 ----------------
@@ -103,7 +103,7 @@ Any other key, unknown or inactive, has its value skipped whole, at any depth. A
 - A bids or asks value is an array of levels. A level is either an array, whose price and quantity are at positions set by the host (0 to 3), or an object with price and quantity keys. A bids or asks value that is not an array is a bad-level reject, and so is a level that lacks a price or quantity, repeats one, or is not an array or object.
 - A container key whose value is not an object has its value skipped.
 
-The first error in byte order sets the message's end status, and the lane passes no level that comes after it.
+The first error in byte order sets the end status of a message that is not abandoned, and the lane passes no level that comes after it. A JSON error ends the lane's scan of the message, so a symbol key after it is not found, and the message is retired with no symbol and marks nothing stale.
 
 Numbers
 -------
@@ -130,7 +130,7 @@ A rejected number takes its code from the first byte that cannot continue it, an
    * - M above 2^32-1
      - range
 
-Each symbol has a price scale and a quantity scale from 0 to 9. The scaled value is M x 10^(s-f). It is a finer reject when f > s and a range reject when the result is above 2^32-1. Numbers are never rounded.
+Each symbol has a price scale and a quantity scale from 0 to 9. The scaled value is M x 10^(s-f). It is a finer reject when f > s and a range reject when the result is above 2^32-1. A number that is both finer and out of range, by the table or by its scale, may be counted as either. Numbers are never rounded.
 
 Message application
 -------------------
@@ -139,15 +139,15 @@ A message is applied whole. The merge takes messages in sequence order, and for 
 
 1. If its end comes with no known symbol, it is retired and counted by its end status (no symbol, JSON, abandoned, other type and so on), with no effect.
 2. A symbol that is not in the table is counted as unknown and one that is disabled as disabled, before the type is looked at. Neither has any effect.
-3. An other-type message is counted and issues no operation.
+3. An other-type message is counted and issues no operation, unless it also ends with a reject status, which step 6 then handles.
 4. Otherwise each level is scaled in order. A quantity of zero deletes the price. For a snapshot both sides are cleared first.
 5. The first rejected number ends the work on the message. The reject is counted by its cause, the message is not applied and the symbol is marked stale. When the message also ends with a reject status, a rejected number is counted instead only if its level comes before the error that set the status.
-6. A message that ends with a reject status (JSON, bad level, symbol twice, long symbol, abandoned, buffer full) is not applied, is counted by that status, and its symbol is marked stale.
+6. A message that ends with a reject status (JSON, bad level, symbol twice, long symbol, abandoned, buffer full) is not applied, is counted by that status, and its symbol is marked stale. An abandon sets the abandoned status even when the received part held an error such as a bad level, so such a message is counted as abandoned unless a rejected number came before that error (step 5).
 7. A good message is applied to the book in one step at its end. An update with no level is counted as applied, but it opens no side and changes nothing, so it is not published.
 
 Levels are applied to a working copy of the symbol's row as soon as their frame has a good FCS and the message's symbol and type are known. Book RAM changes only at the end of a good message. Therefore a long snapshot is applied almost in full by the time it ends, and no message is ever partly applied.
 
-Until the symbol is known, the levels wait in the lane's output buffer of 1,024 levels. A message that fills it ends with the buffer-full status and passes no level, but the lane goes on scanning it, so a symbol key later in the message is still found and that symbol is marked stale.
+Until the symbol is known, the levels wait in the lane's output buffer, which takes 1,022 of them. A message with more levels than that ahead of its symbol ends with the buffer-full status and passes no level, but the lane goes on scanning it, so a symbol key later in the message is still found and that symbol is marked stale.
 
 The side counters (``SETS``, ``DELETES``, ``DROPPED``, ``REFUSED``) and ``LEVELS_APPLIED`` count the operations issued to the working row, including those of a message that is rejected later.
 
@@ -180,10 +180,13 @@ Snapshot requests
 A snapshot request asks the venue for the books of the stale symbols. It goes out on the transmit side of a feed port, in the format of the interface document (Snapshot request frame).
 
 - The first request goes out as soon as the stale map turns non-empty. Further requests follow every request interval (1 ms by default) while the map stays non-empty.
+- While the merge has no earlier message left to apply, the first request's destination address reaches the pins at most 2.5 us after the last byte of the frame that makes the gap, plus 13.3 ns (one core cycle) for each symbol index up to the highest one that the gap newly marks stale, and at most 1.5 us after the last rising SCK edge of byte 6 of the write that enables a symbol. Its 134 bytes from the destination address through the FCS then take 1,072 ns.
 - Requests alternate between the ports that are up, starting with A after a core reset. With one port up, every request uses it. A request that falls due while no port is up waits until one is.
 - The stale map and the count of stale symbols are taken when the frame is built.
 - The gap range is that of the last gap declared since the core reset, and zero before the first.
 - The request counter counts the requests sent since the core reset, this one included, so the first request carries 1.
+
+The bounds on the first request are sums of the RTL's cycle counts, with margin, and not measurements. After a frame that makes a gap, its status reaches the core in 58 ns and 5 core cycles (Latency). The arbiter then takes 8 core cycles to send the abandon and gap records, the lane about 15 to put the gap's end item before the merge, and the merge 5 to hand the gap token to the publisher. The publisher marks the map in 16 words of 32 symbols, 3 cycles a word plus one cycle for each symbol index that it scans up to the highest newly stale one in the word, and releases the map 2 cycles later. The requester writes its first word 18 cycles after that, and the transmit FIFO, the MAC and the output register take 9 transmit cycles before the 8 bytes of preamble. That comes to 1.54 us before the scan, and to 1.82 us when the gap abandons a message of a known symbol, because the gap token then waits about 21 cycles for that message's side results. An enabling write reaches the merge about 0.25 us after its last SCK edge of byte 6, and its OPEN, CLEAR and COMMIT, the side results, the stale mark and the requester take about 50 core cycles and the transmit path 136 ns, so about 1.05 us in all.
 
 Book RAM errors
 ---------------
@@ -207,7 +210,7 @@ The error injection registers (``INJECT_WORD`` and ``INJECT_MASK_*``) act on a C
 Publication
 -----------
 
-Every change to a symbol's record queues one publication of that symbol. If the symbol is already queued, the queued publication is replaced by the new state and its merged count grows by one. A publication carries the top five levels per side, the level counts, the sequence number of the message that last changed the record and the flags. The builder takes the next symbol only when less than one whole frame waits for the transmit MAC, so that newer states merge in the record store rather than queue behind older frames.
+Every change to a symbol's record queues one publication of that symbol. If the symbol is already queued, the queued publication is replaced by the new state and its merged count grows by one. A publication carries the top five levels per side, the level counts, the sequence number of the message that last changed the record and the flags. The builder takes the next symbol only when less than one whole frame waits for the transmit MAC, so that newer states merge in the record store rather than queue behind older frames. The publisher sends as usual while port P's link is down.
 
 These change a record:
 
@@ -216,7 +219,7 @@ These change a record:
 - an enable and a scrub-clear;
 - a gap, for each enabled symbol that was not stale already.
 
-A message sets the record's sequence number to that of its last frame, whether it is applied or rejected. For an abandoned message this is the frame that caused the abandon, or the first sequence number after the gap when a gap caused it. An enable, a scrub-clear and a gap keep the sequence the record had.
+A message that changes the record sets its sequence number to that of its last frame, whether it is applied or rejected, and a message that changes nothing (an update with no level, an other-type message that is not rejected, or a message of an unknown or disabled symbol) leaves the record and its sequence number unchanged. For an abandoned message the sequence number is that of the frame that caused the abandon, or the first sequence number after the gap when a gap caused it. An enable, a scrub-clear and a gap keep the sequence the record had.
 
 The stale, crossed and truncated flags give the record's state when the frame is built, and a side is truncated while its floor is set. The other three flags cover every change merged into the publication since the symbol's previous publication:
 
@@ -237,6 +240,8 @@ A ``tx`` reset cuts the frame on the publish wire, and the publisher cannot tell
 A symbol queued again is published with its record as it stands when the new frame is built. The snapshot, rejected and corrected flags of the frame that was queued again are kept and carried by that publication, together with the flags of any change merged since. When the symbol was not queued already, queuing it again counts as one record change in the merged count of that publication, and ``REQUEUED`` counts it.
 
 A frame that the MAC still sends whole after the reset, such as one that waited complete in the FIFO, is therefore published twice, and its event flags appear in both publications.
+
+Snapshot requests are not sent again. ``REQUESTS`` counts a request when its frame is built, so a request that the reset cuts is counted, and its stale symbols wait for the next request interval. A request that waits whole in its port's transmit FIFO leaves after the reset, so it may leave after a request built later for the other port.
 
 Resets
 ------
@@ -278,7 +283,7 @@ At power-on the receive clocks can start before, with or after the oscillator. W
 Control reset
 ~~~~~~~~~~~~~
 
-The host resets the control domain alone by writing ``CONTROL`` with bit 4 set. The write completes with the done status, and the reset follows when ``spi_cs_n`` rises at the end of that transaction. It is asserted 5 to 7 ``ctrl`` cycles after the rising edge, by where the edge falls in the ``ctrl`` cycle, and lasts 16 cycles. The other bits of the same write take effect at the write as usual, so the host writes the reset bits it wants kept (for example ``0x710`` keeps the three PHYs in reset as at power-on). Bit 4 always reads as zero. A transaction cut short before byte 7 issues no write and so no reset.
+The host resets the control domain alone by writing ``CONTROL`` with bit 4 set. The write completes with the done status, and the reset follows when ``spi_cs_n`` rises at the end of that transaction. It is asserted 5 to 7 ``ctrl`` cycles after the rising edge, by where the edge falls in the ``ctrl`` cycle, and lasts 16 cycles. The other bits of the same write take effect at the write as usual, so the host writes the reset bits it wants kept (for example ``0x710`` keeps the three PHYs in reset as at power-on). Bit 4 always reads as zero. A transaction cut short before the end of byte 6 issues no write and so no reset.
 
 The reset restarts three units:
 
@@ -361,7 +366,7 @@ Targets
 Latency
 -------
 
-We measure latency from the last byte of the WebSocket frame at the feed pins to the first destination-address byte of the publish frame at the publish pins. The last WebSocket byte comes 32 ns before the last FCS byte, and the destination address 64 ns after the first preamble byte, so this is the longest reading of the target.
+We measure latency from the last byte of the WebSocket frame at the feed pins to the first destination-address byte of the publish frame at the publish pins. A message is held to the target from the later of its own last byte and the last byte of the first good copy of every earlier frame, including when it waited in a port buffer. A message behind a gap is not held to it. The last WebSocket byte comes 32 ns before the last FCS byte, and the destination address 64 ns after the first preamble byte, so this is the longest reading of the target.
 
 The worst message is a 254-byte dense update with 39 levels of six bytes (``[1,1],``) on one side and its symbol key last, whose name the symbol table finds at its fourth probe. Its own row holds a single-bit error, and its OPEN meets a scrub of another symbol. A level can be applied only once its frame has a good FCS and the message's symbol and type are known, so none of the levels moves before the frame ends. The merge then opens the working row, issues the sets at the same-symbol rate and commits. The side hands its top five to the publisher at COMMIT from the working row. Book RAM is written only at COMMIT, and that write runs beside the publisher, off this path.
 
@@ -486,7 +491,7 @@ The figures come from ``make latency`` on the tree that moves the key match to t
 Idle publish port
 ~~~~~~~~~~~~~~~~~
 
-The target applies while the publish port is idle. The port is idle for a message when every publication of an earlier message has left the publish pins, inter-frame gap included, before that message's last byte reaches the feed pins. A publish frame occupies 166 byte times, 1.328 us (Feed handler interface, Publish frame), and its destination address comes 64 ns after its first preamble byte. A message M is thus held to the target when t_DA(p) + 1,264 ns <= t_last(M) for every publication p of an earlier message. Other messages are published and checked for content, but not held to the target.
+The target applies while the publish port is idle. The port is idle for a message when every publication of an earlier message has left the publish pins, inter-frame gap included, before the time t_from(M) from which that message M is held to the target (Latency). A publish frame occupies 166 byte times, 1.328 us (Feed handler interface, Publish frame), and its destination address comes 64 ns after its first preamble byte. A message M is thus held to the target when t_DA(p) + 1,264 ns <= t_from(M) for every publication p of an earlier message. Other messages are published and checked for content, but not held to the target.
 
 A message that follows another within one publish frame time waits for the wire. Take a 256-byte message followed at once on the same port by the 21-byte update ``{"s":"X","b":[[1,1]]}``. The second last byte comes 97 byte times (776 ns) after the first, made up of 4 FCS bytes, a 12-byte gap, 8 bytes of preamble and SFD, 42 bytes of Ethernet, IPv4 and UDP headers, the 8-byte sequence number, a 2-byte WebSocket header and the 21 bytes of text. With the first message as in ``symbol_last_worst``, the first publication's destination address leaves 1,758 ns after the first message and the second one at least 1,328 ns later, so the second message sees 1,758 + 1,328 - 776 = 2,310 ns, although its own path is much shorter.
 
@@ -515,12 +520,12 @@ Both ports carry the same feed, so first copies arrive at 125 MB/s sustained. Th
      - 20.8 million for six-byte levels at 125 MB/s
    * - merge, single-level messages on alternating symbols, 7 core cycles each (10 when every name is found at its fourth probe)
      - 10.7 million messages a second (7.5 million)
-     - 4.6 million sustained, 9.3 million in the burst
+     - 1.3 million sustained, 2.6 million in the burst
    * - publish port, one frame per 1.328 us
      - 753,000 publications a second
      - every record change, with the excess merged
 
-The smallest message with one level takes about 27 bytes with its WebSocket header when several share a datagram, so messages arrive at most 4.6 million a second sustained and 9.3 million in a burst. The merge spends 7 core cycles on a single-level message (an OPEN, a SET and a COMMIT, with the symbol lookup), and 10 when the name is found at its fourth probe, which keeps ahead of the sustained load. A burst of such messages with fourth-probe names lengthens the drain of a backlog, as the same-symbol case does. One lane alone outruns the wire, so a long message never holds back the messages behind it in release order. The same-symbol rate covers the densest message, whose levels all hit one symbol. Levels of six bytes would exceed 37.5 million a second only during a 250 MB/s burst, which only lengthens the drain of a backlog that is already in the buffers.
+Each datagram carries one WebSocket frame, so the 21-byte update of the Idle publish port example occupies 97 byte times on the wire, and messages arrive at most 1.3 million a second per port, 2.6 million in a burst from both. The merge spends 7 core cycles on a single-level message (an OPEN, a SET and a COMMIT, with the symbol lookup), and 10 when the name is found at its fourth probe, which keeps ahead of the burst as well. Beyond its levels, the merge spends 6 core cycles on a message (the lookup, the check stage and the end item), 9 when the name is found at its fourth probe, and one more for an update whose levels open both sides. The levels go at the sides' rates, one a cycle when they alternate between the sides and one every 2 cycles on one side, so a backlog of messages with n levels on one side drains in at most 2n + 6 core cycles a message (2n + 9 with fourth-probe names) while the side keeps its same-symbol rate. One lane alone outruns the wire, so a long message never holds back the messages behind it in release order. The same-symbol rate covers the densest message, whose levels all hit one symbol. Levels of six bytes would exceed 37.5 million a second only during a 250 MB/s burst, which only lengthens the drain of a backlog that is already in the buffers.
 
 The publish rate follows from the 166 byte times of the frame format. An earlier estimate of about 170 bytes and 1.36 us per frame gave 730,000 a second, and the frame format's figure replaces it.
 
@@ -544,7 +549,7 @@ The LFE5U-85F has 83,640 LUTs and 208 EBRs.
      - 1
      - 2,800
      - 6
-   * - parse lane, two bytes per cycle, input FIFO and 1,024-level output buffer
+   * - parse lane, two bytes per cycle, input FIFO and 1,022-level output buffer
      - 4
      - 4,500
      - 5
