@@ -484,7 +484,7 @@ Lanes (``core`` at 0x0500)
      - ``MESSAGES``
      - RO
      - 
-     - units handled by the lane
+     - units handled by the lane, empty units included (Feed handler specification, Frames ahead)
    * - 0x11 + 4 x lane
      - ``ROLLBACKS``
      - RO

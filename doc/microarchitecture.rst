@@ -114,9 +114,11 @@ Each lane has a stream ``li_data[35:0] = {ctl[3:0], data[31:0]}`` with ``li_vali
    * - ``LI_ABANDON``
      - the open message ends abandoned; ``data[3:0]`` is the cause (``AB_*``)
    * - ``LI_GAP``
-     - a gap marker unit; its sequence words give the first sequence number after the gap
+     - a gap marker unit; its sequence words give the first sequence number after the gap. With ``data[0]`` set it is an empty unit instead, which stands for a lane that a frame ahead skipped
+   * - ``LI_ABANDON`` with ``AB_EMPTY``
+     - the open unit is an empty one (a frame ahead or a failed copy whose other copy went on in another lane)
 
-Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``) or a gap marker. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. Control frames are consumed by the arbiter and take no unit.
+Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``), a gap marker or an empty unit, which ends with the ``MS_EMPTY`` status. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. Control frames are consumed by the arbiter and take no unit.
 
 Arbiter
 -------
@@ -141,11 +143,38 @@ E is in one of three states:
      - good end of the first frame
      - below E dropped, equal to E transferred, above E used by the gap rules
 
-The first frame fails when its end item carries a bad status or its transfer is aborted on the stall time-out. E then returns to unknown in the same cycle as the transfer state leaves for ``DROP`` or ``IDLE``.
+The first frame fails when its end item carries a bad status or its transfer is aborted on the stall time-out. E then returns to unknown in the same cycle as the transfer leaves for ``DROP`` or ``IDLE``.
 
-A good frame that leaves a lane record (a frame end, or the abandon of an open message) steps E only once the record has taken its two sequence words from E, one cycle before the control word. The transfer state returns to ``IDLE`` after the control word, by which time the compares have caught up with the new E. A control frame or an orphan leaves no record and steps E at its end.
+Transfer engines
+~~~~~~~~~~~~~~~~
 
-The twelve frame counters (``ACCEPTED`` to ``REQUESTS``) are kept in one 16-word LUT RAM, beside a 5-bit pending count per counter. A sweep adds one counter's pending count into its word every cycle, and a register read of a counter returns the word plus the pending count, so it shows exactly what a flop counter would. The read uses the RAM read port and holds the sweep for that cycle. A sweep of the twelve counters takes 12 cycles and one more for each counter read, and the register bridge issues at most one read in three cycles, so a sweep lasts at most 18 cycles. In that time a counter can gain at most 19 events (both head readers dropping a frame every other cycle, and one waited-for bad frame), which the 5-bit count holds. The first sweep after a core reset reads every word it has not yet written as zero, which clears the counters.
+Each port has its own transfer engine: a deframer and a state machine (``IDLE``, ``HEADER``, ``START``, ``DATA``, ``SKIP``, ``PARK``, ``DROP``, ``RECORD``). One engine at a time carries the in-order frame, the one E names. The other may carry a frame ahead of E at the same time. Both push lane words into one two-entry output queue, in turn when both have a word, so the words of one lane keep their order whichever engine sends them.
+
+Lane records (two sequence words and a control word) come from one record emitter. It serves the gap records and the empty units of the sequence control first, then the in-order engine, then the other. A record that steps E does so once its two sequence words have left, one cycle before the control word, and a frame with no record (control frame, orphan) steps E at its end. An empty unit's record is its control word alone, ``LI_GAP`` with bit 0 set or ``LI_ABANDON`` with the cause ``AB_EMPTY``, since nothing reads its sequence number.
+
+Frames ahead
+~~~~~~~~~~~~
+
+A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. Its lane is ``next_lane`` plus two, or plus one when its sequence number equals the frame in transfer. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone. It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
+
+The engine ahead decodes the header. A text or binary frame goes on to its start word and data, and parks at its end once its status is good. Any other frame waits at its header with the header item held in the deframer.
+
+The sequence control resolves the frame ahead once no frame is in transfer in order, with registered compares of its sequence number against E:
+
+- equal to E, or E unknown after a failed first frame: it comes in order, the lanes from ``next_lane`` to the one before its own get empty units, and ``next_lane`` moves to its lane;
+- below E, at E + 1 with fewer than two lanes before it, or further above: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane;
+- at E + 1 with two lanes before it: it waits.
+
+A frame ahead whose only missing frame commits with no record, such as a ping, is promoted in the commit cycle against the E that the commit steps past, so the empty units go out in the next cycle. An engine ahead that fails leaves an empty unit in its lane and stays reserved until it is resolved. An in-order text or binary frame that fails while its other copy is ahead leaves an empty unit instead of a dropped start, and ``next_lane`` moves past it.
+
+A message start that went out ahead of E abandons the open message only at its commit, when its own FCS is known good. The commit then sends two records, the abandon to the open message's lane and the frame end to its own.
+
+The merge pops an empty unit's end item in one idle cycle, from a flag registered per lane, and counts nothing.
+
+Counters
+~~~~~~~~
+
+The twelve frame counters (``ACCEPTED`` to ``REQUESTS``) are kept in one 16-word LUT RAM, beside a 6-bit pending count per counter. A sweep adds one counter's pending count into its word every cycle, and a register read of a counter returns the word plus the pending count, so it shows exactly what a flop counter would. The read uses the RAM read port and holds the sweep for that cycle. A sweep of the twelve counters takes 12 cycles and one more for each counter read, and the register bridge issues at most one read in three cycles, so a sweep lasts at most 18 cycles. In that time a counter can gain at most 21 events (both head readers dropping a frame every other cycle, one waited-for bad frame, and two for frames ahead, a failure or a cancel and the status count of an earlier cancel), which the count holds with room, since three sources can now land in one cycle. The first sweep after a core reset reads every word it has not yet written as zero, which clears the counters.
 
 Lane output (lane to merge)
 ---------------------------

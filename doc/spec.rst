@@ -40,7 +40,7 @@ Feed arbitration
 The arbiter keeps E, the next sequence number it needs, and looks at the frame at the head of each port buffer.
 
 - A head frame below E is a duplicate and is dropped at once.
-- A head frame equal to E is transferred cut-through as soon as its header is read. The other port's copy waits at its head.
+- A head frame equal to E is transferred cut-through as soon as its header is read. The other port's copy waits at its head, or is taken ahead (Frames ahead).
 - A head frame above E is used by the gap rules only once its status shows a good FCS. A head frame whose status shows an error is dropped whatever its sequence number, so a corrupted sequence number never moves E.
 - E advances when the transferred frame ends with a good status. If the frame fails, or it stalls for the stall time-out (2 us by default) mid-frame before its status is known, the lane rolls back the frame and the other copy is sent instead when it arrives.
 - A transfer is never aborted because its port goes down. The port buffer closes a frame cut by a lost link or a receive reset with a bad status, so the transfer ends as a failed frame. A frame cut by a stopped receive clock stays open until the clock returns, and the stall time-out ends its transfer. A frame whose status already shows a good FCS is whole in the buffer and is never aborted.
@@ -52,8 +52,8 @@ After configuration or a core reset E is unknown, and the arbiter starts from th
 - With E unknown, the first head frame sets E to its own sequence number and is transferred cut-through, like any frame equal to E. A head is ready once its start word and both sequence words have been read from the port buffer, shortly after the sequence number has passed the feed pins, and it does not wait for its status. A head whose status already shows an error is dropped and counted in ``BAD_HEADS`` instead.
 - When both heads are ready in the same core cycle, the lower sequence number goes first, and port A when both are equal. Otherwise the head that is ready first goes first, even when the other is lower.
 - The first frame may be of any kind. A continuation frame is then an orphan and a control frame is consumed, and either one still sets E.
-- While the first frame is in transfer, E is provisional. Every head of the other port is held, whatever its sequence number or status. None is dropped or counted, and no gap can be declared.
-- If the first frame ends with a bad status (a failed FCS, or a frame cut by a lost link or a receive reset) or its transfer is ended by the stall time-out, the lane is told to drop the frame as for any failed transfer, ``RETRIES`` counts it, and E is unknown again. The held heads then start over under the first rule.
+- While the first frame is in transfer, E is provisional. Every head of the other port is held, whatever its sequence number or status, unless it is taken ahead. None is dropped or counted, and no gap can be declared.
+- If the first frame ends with a bad status (a failed FCS, or a frame cut by a lost link or a receive reset) or its transfer is ended by the stall time-out, the lane is told to drop the frame as for any failed transfer, ``RETRIES`` counts it, and E is unknown again. A frame taken ahead then becomes the first frame. Otherwise the held heads start over under the first rule.
 - When the first frame ends with a good FCS, E is final and advances past it, and the held heads are judged against it under the rules above. A held copy of the first frame, or any held frame below it, is then dropped as a duplicate.
 - ``STATE`` bit 0 reads 1 only while E is final, so it reads 0 during the first frame's transfer.
 
@@ -71,7 +71,25 @@ On a gap, the open message is abandoned, E jumps to the lower good head, and a g
 
 The gap timer of a port runs while that port's head holds a good frame above E and the other port's buffer is empty, and restarts whenever the other port presents a frame. It runs whatever the other port's link state, because a down port whose receive clock stopped mid-frame never counts as empty for the rule above.
 
-Each port buffer holds 8 KB, which is 65 us of traffic at line rate. While the arbiter waits for frame E, the early port's frames queue in its buffer until the late copy arrives or a gap is declared.
+Each port buffer holds 8 KB, which is 65 us of traffic at line rate. While the arbiter waits for frame E, the early port's frame E + 1 is taken ahead and the frames behind it queue in its buffer until the late copy arrives or a gap is declared.
+
+Frames ahead
+~~~~~~~~~~~~
+
+A frame is parsed as it arrives even before E reaches it, so that a message that waits for an earlier frame reaches the merge about as soon after that frame as it would have cut through. One frame at a time is taken ahead:
+
+- the head frame at E + 1 of one port, while frame E is awaited or in transfer from the other port;
+- the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional any head of the other port.
+
+A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on, or one for the other copy of the frame in transfer. It is not taken when that lane holds the open message. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+
+- When E reaches the frame ahead, it goes on in order. Its message abandons an open message only then, once its own FCS is known good.
+- When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
+- When the lanes before it cannot hold what may still come before it (a first frame that fails ahead of it, or a gap below it), it is dropped and counted as the head it would have been: in ``DUPLICATES`` when good and in ``BAD_HEADS`` when not.
+- A frame ahead that fails its FCS, or stalls, leaves an empty unit and counts in ``BAD_HEADS``. While E is provisional the count waits until the first frame ends, and is ``DUPLICATES`` when E has then passed the frame ahead.
+- A frame in transfer that fails while its other copy is ahead leaves an empty unit, ``RETRIES`` counts it, and the copy goes on in order.
+
+The frames that a port delivers behind its frame ahead wait in its buffer. A continuation frame and a text or binary frame whose lane holds the open message still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame ahead of it has ended.
 
 - A path skew up to the gap time-out (20 us by default, 2.5 KB at line rate) is ridden through with no loss whatever the traffic, because the late copy of frame E arrives before the timer can expire.
 - A larger skew is ridden through as long as the late port keeps presenting frames, which restart the timer.

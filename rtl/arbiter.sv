@@ -117,34 +117,166 @@ module arbiter
   logic              start_dropped;        // next lane holds a started message whose first frame failed
   logic [63:0]       gap_first, gap_end;   // last gap, first missing and first after
 
+  // IN-ORDER FRAME
+  // One engine at a time carries the frame that E names. The other may carry a frame ahead
+  // of it at the same time.
+  logic              order_active;
+  logic              order_port;
+
+  // FRAME AHEAD
+  // A frame is taken ahead of E, into a lane past the ones that the frames before it can
+  // still fill, so that it is parsed while it arrives. The frames before it fill at most two
+  // units (a dropped start and a gap marker, or a frame and a filler), or one when it is the
+  // other copy of the frame in transfer. Lanes left unused are given empty units when it
+  // comes in order.
+  logic              ahead_valid;
+  logic              ahead_port;
+  logic [63:0]       ahead_seq;
+  logic [LANE_W-1:0] ahead_lane;
+  logic              ahead_empty;          // its lane already holds an empty unit
+  logic              ahead_late_count;     // failed while E was provisional, counted when resolved
+  logic              ahead_settled;
+  logic              ahead_below, ahead_equal, ahead_next;
+  logic [1:0]        count_on_status;      // a cancelled frame ahead is counted by its status
+
   // HEAD COMPARES
   // The 64-bit compares are registered. A head is used only once it has been held for a cycle, and
   // no decision is taken in the cycle after E moves, so the registered results are never stale.
   // A settled head is still held, because only drop and take move a reader out of HELD.
-  logic [1:0] seq_below, seq_equal, head_settled;
+  logic [1:0] seq_below, seq_equal, seq_next, head_settled;
   logic       b_lower, expected_moved;
+  logic [1:0] ahead_here;                  // the port's oldest frame is the one ahead
+  logic [1:0][63:0] pending_seq;           // the port's oldest frame, held or ahead
+
+  for (genvar p = 0; p < 2; p++) begin : g_pending
+    assign ahead_here[p]  = ahead_valid && !ahead_empty && ahead_port == 1'(p);
+    assign pending_seq[p] = ahead_here[p] ? ahead_seq : head_seq[p];
+  end
 
   // Below and equal come from one subtract, its borrow and a zero test of its difference.
   logic [64:0] seq_difference [2];
+  logic [64:0] ahead_difference;
   for (genvar p = 0; p < 2; p++) begin : g_difference
     assign seq_difference[p] = {1'b0, head_seq[p]} - {1'b0, expected};
   end
+  assign ahead_difference = {1'b0, ahead_seq} - {1'b0, expected};
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
       seq_below[p] <= seq_difference[p][64];
       seq_equal[p] <= seq_difference[p][63:0] == '0;
+      seq_next[p]  <= seq_difference[p][63:0] == 64'd1;
     end
-    b_lower      <= head_seq[1] < head_seq[0];
+    ahead_below  <= ahead_difference[64];
+    ahead_equal  <= ahead_difference[63:0] == '0;
+    ahead_next   <= ahead_difference[63:0] == 64'd1;
+    b_lower      <= pending_seq[1] < pending_seq[0];
     head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
+  end
+
+  // TRANSFER ENGINES
+  typedef enum logic [2:0] {
+    IDLE, HEADER, START, DATA, SKIP, PARK, DROP, RECORD
+  } state_t;
+
+  typedef enum logic [2:0] {
+    CLASS_NEW, CLASS_CONTINUE, CLASS_CONTROL, CLASS_ORPHAN,
+    CLASS_RSV, CLASS_LENGTH, CLASS_OPCODE
+  } frame_class_t;
+
+  typedef enum logic [1:0] {
+    THEN_IDLE, THEN_START, THEN_END
+  } after_record_t;
+
+  state_t            [1:0] state;
+  frame_class_t      [1:0] frame_class, field_class, header_class;
+  logic              [1:0][15:0] frame_length;
+  logic              [1:0][LANE_W-1:0] frame_lane;
+  logic              [1:0] sent_start, waited_bad, stalled, aborting, in_order, ahead_mode;
+  logic              [1:0][31:0] stall_count;
+  logic              [1:0] empty_after_drop;   // the dropped frame leaves an empty unit
+
+  // Each engine's pending record (two sequence words and a control word).
+  logic              [1:0] record_request, record_steps, record_done;
+  logic              [1:0][LANE_W-1:0] record_lane;
+  logic              [1:0][3:0] record_ctl, record_word;
+  after_record_t     [1:0] record_then;
+
+  // DEFRAMERS
+  logic [1:0]        deframer_clear, item_valid, item_pop, item_good, deframer_ready;
+  logic [1:0][1:0]   item_kind;
+  logic [1:0][2:0]   item_bytes;
+  logic [1:0][31:0]  item_data;
+  logic [1:0]        header_done, header_checked, header_fin, rsv_error, length_error, extended_length;
+  logic [1:0][3:0]   opcode;
+
+  for (genvar e = 0; e < 2; e++) begin : g_deframer
+    deframer deframer (
+      .clk_core,
+      .rst_core,
+      .clear           (deframer_clear[e]),
+      .frame_length    (frame_length[e]),
+      .in_data         (xfer_data[e]),
+      .in_valid        (xfer_valid[e]),
+      .in_ready        (deframer_ready[e]),
+      .item_valid      (item_valid[e]),
+      .item_pop        (item_pop[e]),
+      .item_kind       (item_kind[e]),
+      .item_bytes      (item_bytes[e]),
+      .item_data       (item_data[e]),
+      .item_good       (item_good[e]),
+      .header_done     (header_done[e]),
+      .header_checked  (header_checked[e]),
+      .fin             (header_fin[e]),
+      .opcode          (opcode[e]),
+      .rsv_error       (rsv_error[e]),
+      .length_error    (length_error[e]),
+      .extended_length (extended_length[e])
+    );
+  end
+
+  assign xfer_ready = deframer_ready;
+
+  // The class is decoded a cycle after the header fields load, in step with the length check,
+  // so that only length_error is left in front of the header decisions.
+  for (genvar e = 0; e < 2; e++) begin : g_class
+    always_ff @(posedge clk_core) begin
+      if (!header_done[e])                                 field_class[e] <= CLASS_LENGTH;
+      else if (rsv_error[e])                               field_class[e] <= CLASS_RSV;
+      else if (opcode[e] == 4'd1 || opcode[e] == 4'd2)     field_class[e] <= CLASS_NEW;
+      else if (opcode[e] == 4'd0 && message_open)          field_class[e] <= CLASS_CONTINUE;
+      else if (opcode[e] == 4'd0)                          field_class[e] <= CLASS_ORPHAN;
+      else if (opcode[e] >= 4'd8 && opcode[e] <= 4'd10 && header_fin[e] && !extended_length[e])
+                                                           field_class[e] <= CLASS_CONTROL;
+      else                                                 field_class[e] <= CLASS_OPCODE;
+    end
+
+    always_comb begin
+      if (!header_checked[e] || length_error[e]) header_class[e] = CLASS_LENGTH;
+      else                                       header_class[e] = field_class[e];
+    end
   end
 
   // HEAD CLASSIFICATION
   // While E is provisional every head is held, so that a first frame whose sequence was
   // corrupted cannot make the good copy on the other port a duplicate. Only the drops need the
-  // flag, because E is provisional only while the transfer state is out of IDLE.
-  logic [1:0] usable, below, equal, above, bad_status, good_status;
-  logic [1:0] drop_duplicate, drop_bad, candidate, good_above;
+  // flag, because E is provisional only while a first frame is in transfer.
+  logic [1:0] usable, below, equal, above, bad_status, good_status, engine_idle;
+  logic [1:0] drop_duplicate, drop_bad, candidate, good_above, port_quiet, port_drained;
+  logic       ahead_known_good;
+  logic [1:0] drained;
+
+  for (genvar e = 0; e < 2; e++) begin : g_mode
+    assign engine_idle[e] = state[e] == IDLE;
+    assign in_order[e]    = order_active && order_port == 1'(e);
+    assign ahead_mode[e]  = ahead_valid && ahead_port == 1'(e) && !in_order[e];
+  end
+
+  // A frame ahead counts for a gap once it is known whole and good, parked at its end or
+  // held at its header.
+  assign ahead_known_good = ahead_valid && !ahead_empty
+                            && (state[ahead_port] == PARK
+                                || (state[ahead_port] == HEADER && good_status[ahead_port]));
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -159,8 +291,15 @@ module arbiter
       drop_bad[p]       = usable[p] && !provisional && !below[p] && bad_status[p];
       drop[p]           = drop_duplicate[p] || drop_bad[p];
 
-      candidate[p]  = usable[p] && !bad_status[p] && (equal[p] || !expected_known);
-      good_above[p] = usable[p] && above[p] && good_status[p];
+      candidate[p]  = usable[p] && engine_idle[p] && !ahead_here[p] && !bad_status[p]
+                      && (equal[p] || !expected_known);
+      if (ahead_here[p])
+        good_above[p] = ahead_known_good && ahead_settled && !expected_moved && expected_known
+                        && !ahead_below && !ahead_equal;
+      else
+        good_above[p] = usable[p] && above[p] && good_status[p];
+      port_quiet[p]   = port_empty[p] && !ahead_here[p];
+      port_drained[p] = drained[p] && !ahead_here[p];
     end
   end
 
@@ -178,7 +317,6 @@ module arbiter
   // A down port counts for a gap only once its reader has stood between frames with nothing
   // readable for eight cycles, longer than a word takes to cross from the receive side.
   logic [1:0][2:0] drain_count;
-  logic [1:0]      drained;
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
@@ -201,8 +339,8 @@ module arbiter
   // The timer also runs against a down port, whose reader may wait in a frame that a stopped
   // receive clock left open.
   assign gap_both    = good_above == 2'b11;
-  assign gap_down    = (good_above[0] && drained[1]) || (good_above[1] && drained[0]);
-  assign gap_waiting = (good_above[0] && port_empty[1]) || (good_above[1] && port_empty[0]);
+  assign gap_down    = (good_above[0] && port_drained[1]) || (good_above[1] && port_drained[0]);
+  assign gap_waiting = (good_above[0] && port_quiet[1]) || (good_above[1] && port_quiet[0]);
   assign gap_expired = gap_waiting && gap_timer_done;
 
   // The first frame and a gap both take E from a head, so one multiplexer serves both. A gap
@@ -213,87 +351,14 @@ module arbiter
     else if (gap_both)    pick_b = b_lower;
     else                  pick_b = !good_above[0];
   end
-  assign picked_seq = head_seq[pick_b];
+  assign picked_seq = pending_seq[pick_b];
 
-  // TRANSFER STATE
-  typedef enum logic [2:0] {
-    IDLE, HEADER, START, DATA, SKIP, EMIT, DROP
-  } state_t;
-
-  typedef enum logic [2:0] {
-    CLASS_NEW, CLASS_CONTINUE, CLASS_CONTROL, CLASS_ORPHAN,
-    CLASS_RSV, CLASS_LENGTH, CLASS_OPCODE
-  } frame_class_t;
-
-  state_t            state;
-  frame_class_t      frame_class;
-  logic              xfer_port;
-  logic              sent_start;
-  logic [LANE_W-1:0] frame_lane;
-  logic [31:0]       stall_count;
-
-  // Pending lane records: each is a sequence pair followed by one control word.
-  logic              emit_return_start;     // after the records, go on with the frame start
-  logic [1:0]        emit_phase;
-  logic [LANE_W-1:0] emit_lane, second_lane;
-  logic [3:0]        emit_word;
-  logic [3:0]        emit_ctl;
-  logic              second_valid;
-
-  // DEFRAMER
-  logic        deframer_clear;
-  logic        item_valid, item_pop, item_good;
-  logic [1:0]  item_kind;
-  logic [2:0]  item_bytes;
-  logic [31:0] item_data;
-  logic        header_done, header_checked, header_fin, rsv_error, length_error, extended_length;
-  logic [15:0] frame_length;
-  logic [3:0]  opcode;
-  logic        deframer_ready;
-
-  deframer deframer (
-    .clk_core,
-    .rst_core,
-    .clear           (deframer_clear),
-    .frame_length,
-    .in_data         (xfer_data[xfer_port]),
-    .in_valid        (xfer_valid[xfer_port]),
-    .in_ready        (deframer_ready),
-    .item_valid,
-    .item_pop,
-    .item_kind,
-    .item_bytes,
-    .item_data,
-    .item_good,
-    .header_done,
-    .header_checked,
-    .fin             (header_fin),
-    .opcode,
-    .rsv_error,
-    .length_error,
-    .extended_length
-  );
-
-  assign xfer_ready = xfer_port ? {deframer_ready, 1'b0} : {1'b0, deframer_ready};
-
-  // The class is decoded a cycle after the header fields load, in step with the length check,
-  // so that only length_error is left in front of the header decisions.
-  frame_class_t header_class, field_class;
-  always_ff @(posedge clk_core) begin
-    if (!header_done)                               field_class <= CLASS_LENGTH;
-    else if (rsv_error)                             field_class <= CLASS_RSV;
-    else if (opcode == 4'd1 || opcode == 4'd2)      field_class <= CLASS_NEW;
-    else if (opcode == 4'd0 && message_open)        field_class <= CLASS_CONTINUE;
-    else if (opcode == 4'd0)                        field_class <= CLASS_ORPHAN;
-    else if (opcode >= 4'd8 && opcode <= 4'd10 && header_fin && !extended_length)
-                                                    field_class <= CLASS_CONTROL;
-    else                                            field_class <= CLASS_OPCODE;
-  end
-
-  always_comb begin
-    if (!header_checked || length_error) header_class = CLASS_LENGTH;
-    else                                 header_class = field_class;
-  end
+  // CENTRAL RECORDS
+  // Gap records and the empty units that fill skipped lanes wait here, at most two at a time.
+  logic [1:0]              central_count;
+  logic [1:0][LANE_W-1:0]  central_lane;
+  logic [1:0][3:0]         central_ctl, central_word;
+  logic                    central_done;
 
   // OUTPUT QUEUE
   // Two entries with a registered count, so lane ready never reaches the port buffer reads.
@@ -330,74 +395,297 @@ module arbiter
     end
   end
 
+  // RECORD EMITTER
+  // One record at a time: the central records first, then the in-order engine's, then the
+  // other engine's. A record that steps E does so once its two sequence words have left.
+  logic              record_active, record_from_central, record_engine;
+  logic [1:0]        record_phase;
+  logic              emit_central, emit_engine_valid, emit_engine;
+  logic [LANE_W-1:0] emit_lane;
+  logic [3:0]        emit_ctl, emit_word;
+  logic              emit_steps, emit_push, emit_bare, seq_sent;
+  logic [1:0]        emit_phase;
+
+  always_comb begin
+    emit_engine = order_active ? order_port : ahead_port;
+    if (!record_request[emit_engine]) emit_engine = !emit_engine;
+    emit_central      = central_count != 2'd0;
+    emit_engine_valid = |record_request;
+    if (record_active) begin
+      emit_central = record_from_central;
+      emit_engine  = record_engine;
+    end
+  end
+
+  always_comb begin
+    if (emit_central) begin
+      emit_lane  = central_lane[0];
+      emit_ctl   = central_ctl[0];
+      emit_word  = central_word[0];
+      emit_steps = 1'b0;
+    end else begin
+      emit_lane  = record_lane[emit_engine];
+      emit_ctl   = record_ctl[emit_engine];
+      emit_word  = record_word[emit_engine];
+      emit_steps = record_steps[emit_engine];
+    end
+  end
+
+  // An empty unit's end item carries no sequence number that anyone reads, so it goes out
+  // as its control word alone.
+  assign emit_bare    = (emit_ctl == LI_ABANDON && emit_word == AB_EMPTY) || (emit_ctl == LI_GAP && emit_word[0]);
+  assign emit_phase   = record_active ? record_phase : emit_bare ? 2'd2 : 2'd0;
+  assign emit_push    = !rst_core && (record_active || emit_central || emit_engine_valid);
+  assign seq_sent     = push && emit_push && emit_phase == 2'd1 && emit_steps;
+  assign central_done = push && emit_push && emit_phase == 2'd2 && emit_central;
+  for (genvar e = 0; e < 2; e++) begin : g_record_done
+    assign record_done[e] = push && emit_push && emit_phase == 2'd2 && !emit_central
+                            && emit_engine == 1'(e);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      record_active       <= 1'b0;
+      record_phase        <= '0;
+      record_from_central <= 1'b0;
+      record_engine       <= 1'b0;
+    end else if (push && emit_push) begin
+      record_active       <= emit_phase != 2'd2;
+      record_phase        <= emit_phase == 2'd2 ? 2'd0 : emit_phase + 2'd1;
+      record_from_central <= emit_central;
+      record_engine       <= emit_engine;
+    end
+  end
+
+  // LANE WORDS AND ITEM POPS
+  // The record emitter goes first, then the engines in turn.
+  logic [1:0]              engine_push, engine_grant;
+  logic [1:0][LANE_W-1:0]  engine_lane;
+  logic [1:0][35:0]        engine_word;
+  logic                    prefer_b;
+  logic [1:0]              cancel, cancel_now;   // the cancel reaches the engine a cycle after the decision
+
+  for (genvar e = 0; e < 2; e++) begin : g_push
+    always_comb begin
+      engine_push[e] = 1'b0;
+      engine_lane[e] = frame_lane[e];
+      engine_word[e] = '0;
+      item_pop[e]    = 1'b0;
+
+      unique case (state[e])
+        HEADER:
+          if (!aborting[e] && !cancel[e] && in_order[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
+              && header_checked[e] && !(header_class[e] == CLASS_NEW || header_class[e] == CLASS_CONTINUE))
+            item_pop[e] = 1'b1;
+
+        START:
+          if (!aborting[e] && !cancel[e]) begin
+            engine_push[e] = 1'b1;
+            engine_word[e] = {frame_class[e] == CLASS_NEW ? LI_MSG_START : LI_FRAME_START, 32'd0};
+          end
+
+        DATA:
+          if (!aborting[e] && !cancel[e] && item_valid[e]) begin
+            if (item_kind[e] == ITEM_END || item_bytes[e] == 3'd0) begin
+              item_pop[e] = 1'b1;
+            end else begin
+              engine_push[e] = 1'b1;
+              engine_word[e] = {4'(item_bytes[e] - 3'd1), item_data[e]};
+              item_pop[e]    = engine_grant[e];
+            end
+          end
+
+        SKIP:
+          if (!aborting[e] && !cancel[e] && item_valid[e]) item_pop[e] = 1'b1;
+
+        DROP: begin
+          engine_push[e] = 1'b1;
+          engine_word[e] = {LI_FRAME_DROP, 32'd0};
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // While both engines stream, each pushes on alternate cycles, which still exceeds the
+  // lane's two bytes a cycle. The turn comes from flops, so neither engine's item reaches
+  // the other's pop.
+  logic [1:0] streaming;
+  for (genvar e = 0; e < 2; e++) begin : g_streaming
+    assign streaming[e] = state[e] == START || state[e] == DATA || state[e] == DROP;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      engine_grant[e] = out_room && !emit_push && engine_push[e]
+                        && (prefer_b == 1'(e) || !streaming[1 - e]);
+  end
+
+  always_ff @(posedge clk_core)
+    if (rst_core) prefer_b <= 1'b0;
+    else          prefer_b <= !prefer_b;
+
+  always_comb begin
+    push      = 1'b0;
+    push_lane = emit_lane;
+    push_word = '0;
+    if (emit_push) begin
+      push = out_room;
+      unique case (emit_phase)
+        2'd0:    push_word = {LI_SEQ_HI, expected[63:32]};
+        2'd1:    push_word = {LI_SEQ_LO, expected[31:0]};
+        default: push_word = {emit_ctl, 28'd0, emit_word};
+      endcase
+    end else if (|engine_grant) begin
+      push      = 1'b1;
+      push_lane = engine_grant[1] ? engine_lane[1] : engine_lane[0];
+      push_word = engine_grant[1] ? engine_word[1] : engine_word[0];
+    end
+  end
+
   // ABORT
   // Only a stall aborts a transfer. A port that goes down closes its open frame with a bad
   // status, and a frame whose status already reads good is whole in the buffer.
-  logic stalled, aborting;
-  assign aborting = (state == HEADER || state == START || state == DATA || state == SKIP)
-                    && in_transfer[xfer_port] && stalled && !good_status[xfer_port];
-
-  // LANE WORDS AND ITEM POPS
-  always_comb begin
-    push      = 1'b0;
-    push_lane = frame_lane;
-    push_word = '0;
-    item_pop  = 1'b0;
-
-    unique case (state)
-      HEADER:
-        if (!aborting && item_valid && item_kind == ITEM_HEADER && header_checked
-            && !(header_class == CLASS_NEW || header_class == CLASS_CONTINUE))
-          item_pop = 1'b1;
-
-      START:
-        if (!aborting && out_room) begin
-          push      = 1'b1;
-          push_word = {frame_class == CLASS_NEW ? LI_MSG_START : LI_FRAME_START, 32'd0};
-        end
-
-      DATA:
-        if (!aborting && item_valid) begin
-          if (item_kind == ITEM_END || item_bytes == 3'd0) begin
-            item_pop = 1'b1;
-          end else if (out_room) begin
-            push      = 1'b1;
-            push_word = {4'(item_bytes - 3'd1), item_data};
-            item_pop  = 1'b1;
-          end
-        end
-
-      SKIP:
-        if (!aborting && item_valid) item_pop = 1'b1;
-
-      EMIT:
-        if (out_room) begin
-          push      = 1'b1;
-          push_lane = emit_lane;
-          unique case (emit_phase)
-            2'd0:    push_word = {LI_SEQ_HI, expected[63:32]};
-            2'd1:    push_word = {LI_SEQ_LO, expected[31:0]};
-            default: push_word = {emit_ctl, 28'd0, emit_word};
-          endcase
-        end
-
-      DROP:
-        if (out_room) begin
-          push      = 1'b1;
-          push_word = {LI_FRAME_DROP, 32'd0};
-        end
-
-      default: ;
-    endcase
+  for (genvar e = 0; e < 2; e++) begin : g_abort
+    assign aborting[e] = (state[e] == HEADER || state[e] == START || state[e] == DATA || state[e] == SKIP)
+                         && in_transfer[e] && stalled[e] && !good_status[e];
   end
 
-  assign take = state == IDLE && |candidate ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
-  assign deframer_clear = |take || aborting;
-  assign abort = aborting ? (xfer_port ? 2'b10 : 2'b01) : 2'b00;
+  // FRAME ENDS
+  logic [1:0] end_item_any, end_item, end_good, end_bad, header_new_now, reserved_now;
+
+  for (genvar e = 0; e < 2; e++) begin : g_end
+    assign end_item_any[e] = (state[e] == DATA || state[e] == SKIP) && item_valid[e]
+                             && item_kind[e] == ITEM_END;
+    assign end_item[e]     = end_item_any[e] && !aborting[e] && !cancel[e];
+    assign end_good[e]     = end_item[e] && item_good[e];
+    assign end_bad[e]      = !cancel[e] && (aborting[e] || (end_item[e] && !item_good[e]));
+
+    // An engine ahead of E that meets a new message's header goes on to its start word.
+    assign header_new_now[e] = state[e] == HEADER && !aborting[e] && item_valid[e]
+                               && item_kind[e] == ITEM_HEADER && header_checked[e]
+                               && header_class[e] == CLASS_NEW;
+
+    // The lane ahead is committed once the engine has left its header for a start word.
+    assign reserved_now[e] = sent_start[e] || state[e] == START || state[e] == DATA
+                             || state[e] == SKIP || state[e] == PARK
+                             || (ahead_mode[e] && header_new_now[e]);
+  end
+
+  // In-order frame ends, formed below
+  logic [1:0] commit;
+  logic       order_commit, order_fail, frame_end_emits;
+  frame_class_t commit_class;
+  logic       commit_fin;
+  logic [LANE_W-1:0] commit_lane;
+  logic       empty_on_fail;
+
+  // RESOLUTION OF THE FRAME AHEAD
+  // Taken once no frame is in transfer in order. It comes in order when E reaches it, or
+  // as the first frame when E is unknown. It is dropped as a duplicate once E is past it,
+  // and when the lanes left before it cannot hold what the frames before it may still fill.
+  logic              central_idle, resolve, promote, release_ahead, ahead_reserved, ahead_lanes_ok;
+  logic [LANE_W-1:0] fill_count;
+
+  assign central_idle   = (!order_active || state[order_port] == IDLE) && central_count == 2'd0;
+  assign ahead_reserved = reserved_now[ahead_port] || ahead_empty;
+  assign fill_count     = ahead_lane - next_lane;
+  assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2);
+
+  // A frame ahead whose only missing frame commits with no lane record, such as a ping,
+  // comes in order in the same cycle, against the E that the commit steps past.
+  logic ahead_steady, promote_early;
+  assign ahead_steady  = ahead_valid && ahead_settled && !expected_moved
+                         && state[ahead_port] != DROP && state[ahead_port] != RECORD
+                         && !end_item_any[ahead_port] && !aborting[ahead_port];
+  assign promote_early = ahead_steady && order_commit && !frame_end_emits && expected_known && ahead_next
+                         && !ahead_empty && (!ahead_reserved || fill_count != LANE_W'(3));
+
+  always_comb begin
+    resolve       = 1'b0;
+    promote       = 1'b0;
+    release_ahead = 1'b0;
+    cancel_now    = 2'b00;
+    if (promote_early) begin
+      resolve = 1'b1;
+      promote = 1'b1;
+    end else if (ahead_steady && central_idle) begin
+      if (!expected_known || ahead_equal) begin
+        resolve = 1'b1;
+        if (ahead_empty) release_ahead = 1'b1;
+        else             promote       = 1'b1;
+      end else if (ahead_below || !ahead_next || !ahead_lanes_ok) begin
+        resolve       = 1'b1;
+        release_ahead = 1'b1;
+        cancel_now[ahead_port] = !ahead_empty;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    cancel <= rst_core ? 2'b00 : cancel_now;
+
+`ifndef SYNTHESIS
+  // The frames before the one ahead never reach its lane.
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (!(resolve && ahead_reserved && fill_count == LANE_W'(3)))
+      else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
+`endif
+
+  // TAKES
+  logic [1:0] take_order, take_ahead;
+  logic       order_new_open;                 // in-order message start in flight, status unknown
+  logic [1:0] shadow_ok, ahead_ok;
+  logic [LANE_W-1:0] take_lane;
+  logic [1:0][LANE_W-1:0] lane_ahead;
+  logic       gap_declared, first_taken;
+
+  // No frame is taken in order and no gap declared while the frame ahead may be due.
+  logic ahead_due;
+  assign ahead_due    = ahead_valid && (!ahead_settled || !expected_known || ahead_equal);
+  assign gap_declared = central_idle && !resolve && !ahead_due && !(|candidate)
+                        && (gap_both || gap_down || gap_expired);
+  assign first_taken  = central_idle && !resolve && !ahead_due && !expected_known && |candidate;
+  assign take_order   = central_idle && !resolve && !ahead_due && |candidate
+                        ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
+
+  assign order_new_open = order_active && frame_class[order_port] == CLASS_NEW
+                          && (state[order_port] == START || state[order_port] == DATA)
+                          && !good_status[order_port];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      shadow_ok[p] = order_new_open && order_port != 1'(p) && (provisional || equal[p]);
+      ahead_ok[p]  = expected_known && !provisional && seq_next[p];
+      take_ahead[p] = !ahead_valid && !(|count_on_status) && engine_idle[p] && usable[p] && !bad_status[p]
+                      && !resolve && !gap_declared && central_count == 2'd0 && !take_order[p]
+                      && (shadow_ok[p] || ahead_ok[p]) && !(message_open && lane_ahead[p] == message_lane);
+    end
+    if (take_ahead == 2'b11) take_ahead = 2'b01;
+  end
+
+  // The other copy of the frame in transfer needs one lane past it, any other frame two. An
+  // empty unit can follow an open message, which then may sit in the lane two past.
+  for (genvar p = 0; p < 2; p++) begin : g_lane_ahead
+    assign lane_ahead[p] = next_lane + (shadow_ok[p] && equal[p] ? LANE_W'(1) : LANE_W'(2));
+  end
+  assign take_lane = lane_ahead[take_ahead[1]];
+  assign take      = take_order | take_ahead;
+  assign abort     = aborting | (cancel & in_transfer);
+
+  for (genvar e = 0; e < 2; e++) begin : g_clear
+    assign deframer_clear[e] = take[e] || aborting[e] || cancel[e];
+  end
 
   // COUNTER EVENTS
   logic [1:0] count_duplicates, count_bad_heads;
   logic       count_accepted, count_gap, count_control, count_rsv, count_length;
+  logic       count_opcode, count_orphan, count_retry, count_abandon, count_request;
+  logic       count_waited_bad;
+  logic       count_ahead_duplicate, count_ahead_bad;
+  logic       count_status_duplicate, count_status_bad;
 
   // The toggle survives a core reset so that the reset itself is not seen as a gap.
   always_ff @(posedge clk_core) begin
@@ -406,39 +694,42 @@ module arbiter
     else if (count_gap)
       gap_toggle <= !gap_toggle;
   end
-  logic       count_opcode, count_orphan, count_retry, count_abandon, count_request;
-  logic       count_waited_bad;             // a new message that waited for its status and failed
-  logic       waited_bad;
 
   assign count_duplicates = 2'(drop_duplicate[0]) + 2'(drop_duplicate[1]);
   assign count_bad_heads  = 2'(drop_bad[0] || short_drop[0]) + 2'(drop_bad[1] || short_drop[1]);
 
-  // Only DATA and SKIP pop an end item, so it is decoded here without the header class.
-  logic end_item_any, end_item;
-  assign end_item_any = (state == DATA || state == SKIP) && item_valid && item_kind == ITEM_END;
-  assign end_item     = end_item_any && !aborting;
+  // IN-ORDER FRAME ENDS
+  // The in-order engine's frame ends good at its end item, or when it is promoted while
+  // parked at a good end.
+
+  for (genvar e = 0; e < 2; e++) begin : g_commit
+    // A cancel reaches only an engine ahead, so the in-order commit does not wait on it.
+    assign commit[e] = in_order[e] && ((end_item_any[e] && !aborting[e] && item_good[e]) || state[e] == PARK);
+  end
+
+  assign order_commit = |commit;
+  assign order_fail   = order_active && end_bad[order_port];
+  assign commit_class = frame_class_t'(commit[1] ? frame_class[1] : frame_class[0]);
+  assign commit_fin   = commit[1] ? header_fin[1] : header_fin[0];
+  assign commit_lane  = commit[1] ? frame_lane[1] : frame_lane[0];
+
+  // A failed first copy leaves an empty unit when its other copy is already in a lane ahead.
+  assign empty_on_fail = ahead_valid && !ahead_empty && order_active && frame_class[order_port] == CLASS_NEW
+                         && (provisional || ahead_lane == next_lane + LANE_W'(1));
+
+  assign frame_end_emits = commit_class == CLASS_NEW || commit_class == CLASS_CONTINUE
+                           || (commit_class != CLASS_CONTROL && commit_class != CLASS_ORPHAN && message_open);
 
   // E
   // E is written on its own, from two strobes, so that it stays one multiplexer level per bit.
-  // Every gap condition leaves the other port without a candidate, so a gap and a take never
-  // meet. A frame that ends good and leaves a lane record steps E only once the record has taken
-  // its sequence words from E, which is still in time for the next decision in IDLE.
-  logic expected_load, expected_step, step_pending, frame_end_emits, seq_sent;
-  logic gap_declared, first_taken;
-  assign gap_declared    = state == IDLE && (gap_both || gap_down || gap_expired);
-  assign first_taken     = state == IDLE && !expected_known && |candidate;
-  assign frame_end_emits = frame_class == CLASS_NEW || frame_class == CLASS_CONTINUE
-                           || (frame_class != CLASS_CONTROL && frame_class != CLASS_ORPHAN && message_open);
-  assign seq_sent        = state == EMIT && out_room && emit_phase == 2'd1;
-  assign expected_load   = first_taken || gap_declared;
-  assign expected_step   = (end_item && item_good && !frame_end_emits) || (seq_sent && step_pending);
-
-  always_ff @(posedge clk_core)
-    if (rst_core || seq_sent)              step_pending <= 1'b0;
-    else if (end_item && item_good)        step_pending <= frame_end_emits;
+  logic expected_load, expected_step, promote_first;
+  assign promote_first = promote && !expected_known;
+  assign expected_load = first_taken || gap_declared || promote_first;
+  assign expected_step = (order_commit && !frame_end_emits) || seq_sent;
 
   always_ff @(posedge clk_core)
     if (rst_core)           expected <= '0;
+    else if (promote_first) expected <= ahead_seq;
     else if (expected_load) expected <= picked_seq;
     else if (expected_step) expected <= expected + 64'd1;
 
@@ -451,218 +742,420 @@ module arbiter
       gap_end   <= picked_seq;
     end
 
+  // ENGINE STATE
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        state[e]            <= IDLE;
+        frame_class[e]      <= CLASS_NEW;
+        frame_length[e]     <= '0;
+        frame_lane[e]       <= '0;
+        sent_start[e]       <= 1'b0;
+        waited_bad[e]       <= 1'b0;
+        stall_count[e]      <= '0;
+        stalled[e]          <= 1'b0;
+        empty_after_drop[e] <= 1'b0;
+        record_request[e]   <= 1'b0;
+        record_lane[e]      <= '0;
+        record_ctl[e]       <= '0;
+        record_word[e]      <= '0;
+        record_steps[e]     <= 1'b0;
+        record_then[e]      <= THEN_IDLE;
+      end else begin
+        // The time-out is compared a cycle late to keep the 32-bit compare off the decision path.
+        if (in_transfer[e] && !pb_valid[e] && state[e] != IDLE) stall_count[e] <= stall_count[e] + 32'd1;
+        else                                                     stall_count[e] <= '0;
+        stalled[e] <= stall_count[e] >= stall_timeout;
+
+        unique case (state[e])
+          IDLE:
+            if (take[e]) begin
+              frame_length[e] <= head_length[e];
+              frame_lane[e]   <= take_lane;
+              sent_start[e]   <= 1'b0;
+              waited_bad[e]   <= 1'b0;
+              state[e]        <= HEADER;
+            end
+
+          HEADER:
+            // A frame cancelled at its header never took its lane.
+            if (cancel[e]) begin
+              state[e] <= IDLE;
+            end else if (aborting[e]) begin
+              state[e] <= IDLE;
+            end else if (ahead_mode[e]) begin
+              // Ahead of E only a new message goes on; anything else waits at its header. A
+              // frame promoted in this cycle keeps the lane ahead, which the promotion counts.
+              if (header_new_now[e]) begin
+                frame_class[e] <= CLASS_NEW;
+                state[e]       <= START;
+              end
+            end else if (in_order[e] && item_valid[e] && (item_kind[e] == ITEM_END || header_checked[e])) begin
+              frame_class[e] <= header_class[e];
+              if (item_kind[e] == ITEM_END) begin
+                state[e] <= SKIP;
+              end else if (header_class[e] == CLASS_NEW && message_open && bad_status[e]) begin
+                waited_bad[e] <= 1'b1;
+                state[e]      <= SKIP;
+              end else if (header_class[e] == CLASS_NEW && message_open && !good_status[e]) begin
+                // A new message closes the open one only once its own FCS is known good, so that
+                // a corrupted copy whose header reads as a new message cannot abandon it.
+                state[e] <= HEADER;
+              end else if (header_class[e] == CLASS_NEW) begin
+                frame_lane[e] <= next_lane;
+                if (message_open) begin
+                  record_request[e] <= 1'b1;
+                  record_lane[e]    <= message_lane;
+                  record_ctl[e]     <= LI_ABANDON;
+                  record_word[e]    <= AB_NEW_MSG;
+                  record_steps[e]   <= 1'b0;
+                  record_then[e]    <= THEN_START;
+                  state[e]          <= RECORD;
+                end else begin
+                  state[e] <= START;
+                end
+              end else if (header_class[e] == CLASS_CONTINUE) begin
+                frame_lane[e] <= message_lane;
+                state[e]      <= START;
+              end else begin
+                state[e] <= SKIP;
+              end
+            end
+
+          START:
+            if (cancel[e]) begin
+              // Cut before its start word: the lane still gets an empty unit.
+              record_request[e] <= 1'b1;
+              record_ctl[e]     <= LI_GAP;
+              record_word[e]    <= 4'd1;
+              record_lane[e]    <= frame_lane[e];
+              record_steps[e]   <= 1'b0;
+              record_then[e]    <= THEN_IDLE;
+              state[e]          <= RECORD;
+            end else if (aborting[e]) begin
+              state[e] <= IDLE;
+            end else if (engine_grant[e]) begin
+              sent_start[e] <= 1'b1;
+              state[e]      <= DATA;
+            end
+
+          RECORD:
+            if (record_done[e]) begin
+              record_request[e] <= 1'b0;
+              unique case (record_then[e])
+                THEN_START: state[e] <= START;
+                THEN_END: begin
+                  record_request[e] <= 1'b1;
+                  record_lane[e]    <= frame_lane[e];
+                  record_ctl[e]     <= LI_FRAME_END;
+                  record_word[e]    <= {3'd0, header_fin[e]};
+                  record_steps[e]   <= 1'b1;
+                  record_then[e]    <= THEN_IDLE;
+                end
+                default: state[e] <= IDLE;
+              endcase
+            end
+
+          DROP:
+            if (engine_grant[e]) begin
+              if (empty_after_drop[e]) begin
+                record_request[e] <= 1'b1;
+                record_lane[e]    <= frame_lane[e];
+                record_ctl[e]     <= LI_ABANDON;
+                record_word[e]    <= AB_EMPTY;
+                record_steps[e]   <= 1'b0;
+                record_then[e]    <= THEN_IDLE;
+                state[e]          <= RECORD;
+              end else begin
+                state[e] <= IDLE;
+              end
+            end
+
+          PARK:
+            if (cancel[e]) begin
+              empty_after_drop[e] <= 1'b1;
+              state[e]            <= DROP;
+            end
+
+          default: ;
+        endcase
+
+        // CANCEL IN TRANSFER
+        if (cancel[e] && (state[e] == DATA || state[e] == SKIP)) begin
+          empty_after_drop[e] <= 1'b1;
+          state[e]            <= DROP;
+        end
+
+        // FAILED FRAME
+        // In order, a started frame is rolled back and its message kept open for the other
+        // copy, unless that copy is already ahead in a lane of its own. Ahead, the frame leaves
+        // an empty unit in its lane.
+        if (end_bad[e] && (state[e] == DATA || state[e] == SKIP || state[e] == START)) begin
+          if (!in_order[e]) begin
+            empty_after_drop[e] <= 1'b1;
+            if (sent_start[e]) begin
+              state[e] <= DROP;
+            end else begin
+              record_request[e] <= 1'b1;
+              record_ctl[e]     <= LI_GAP;
+              record_word[e]    <= 4'd1;
+              record_lane[e]    <= frame_lane[e];
+              record_steps[e]   <= 1'b0;
+              record_then[e]    <= THEN_IDLE;
+              state[e]          <= RECORD;
+            end
+          end else begin
+            empty_after_drop[e] <= empty_on_fail && frame_class[e] == CLASS_NEW;
+            state[e] <= sent_start[e] ? DROP : IDLE;
+          end
+        end
+
+        // GOOD END
+        if (ahead_mode[e] && end_good[e]) state[e] <= PARK;
+
+        if (commit[e]) begin
+          state[e] <= IDLE;
+          unique case (frame_class[e])
+            CLASS_NEW, CLASS_CONTINUE: begin
+              record_request[e] <= 1'b1;
+              record_steps[e]   <= 1'b1;
+              record_lane[e]    <= frame_lane[e];
+              record_ctl[e]     <= LI_FRAME_END;
+              record_word[e]    <= {3'd0, header_fin[e]};
+              record_then[e]    <= THEN_IDLE;
+              state[e]          <= RECORD;
+              // A message start that went out ahead of E closes the open message only now.
+              if (frame_class[e] == CLASS_NEW && message_open) begin
+                record_lane[e]  <= message_lane;
+                record_ctl[e]   <= LI_ABANDON;
+                record_word[e]  <= AB_NEW_MSG;
+                record_steps[e] <= 1'b0;
+                record_then[e]  <= THEN_END;
+              end
+            end
+            CLASS_CONTROL, CLASS_ORPHAN: ;
+            default:
+              if (message_open) begin
+                record_request[e] <= 1'b1;
+                record_steps[e]   <= 1'b1;
+                record_lane[e]    <= message_lane;
+                record_ctl[e]     <= LI_ABANDON;
+                record_then[e]    <= THEN_IDLE;
+                state[e]          <= RECORD;
+                unique case (frame_class[e])
+                  CLASS_RSV:    record_word[e] <= AB_RSV;
+                  CLASS_LENGTH: record_word[e] <= AB_LENGTH;
+                  default:      record_word[e] <= AB_OPCODE;
+                endcase
+              end
+          endcase
+        end
+
+        if (state[e] == IDLE) empty_after_drop[e] <= 1'b0;
+      end
+    end
+  end
+
   // SEQUENCE CONTROL
   always_ff @(posedge clk_core) begin
-    count_accepted <= 1'b0;
-    count_gap      <= 1'b0;
-    count_control  <= 1'b0;
-    count_rsv      <= 1'b0;
-    count_length   <= 1'b0;
-    count_opcode   <= 1'b0;
-    count_orphan   <= 1'b0;
-    count_retry    <= 1'b0;
-    count_waited_bad <= 1'b0;
-    count_abandon  <= 1'b0;
-    expected_moved <= expected_load || expected_step;
+    count_accepted        <= 1'b0;
+    count_gap             <= 1'b0;
+    count_control         <= 1'b0;
+    count_rsv             <= 1'b0;
+    count_length          <= 1'b0;
+    count_opcode          <= 1'b0;
+    count_orphan          <= 1'b0;
+    count_retry           <= 1'b0;
+    count_waited_bad      <= 1'b0;
+    count_abandon         <= 1'b0;
+    count_ahead_duplicate <= 1'b0;
+    count_ahead_bad       <= 1'b0;
+    count_status_duplicate <= 1'b0;
+    count_status_bad       <= 1'b0;
+    expected_moved        <= expected_load || expected_step;
 
     if (rst_core) begin
-      state             <= IDLE;
-      waited_bad        <= 1'b0;
-      expected_known    <= 1'b0;
-      provisional       <= 1'b0;
-      message_open      <= 1'b0;
-      message_lane      <= '0;
-      next_lane         <= '0;
-      start_dropped     <= 1'b0;
-      frame_class       <= CLASS_NEW;
-      frame_length      <= '0;
-      xfer_port         <= 1'b0;
-      sent_start        <= 1'b0;
-      frame_lane        <= '0;
-      stall_count       <= '0;
-      stalled           <= 1'b0;
-      gap_timer         <= '0;
-      gap_timer_done    <= 1'b0;
-      emit_return_start <= 1'b0;
-      emit_phase        <= '0;
-      emit_lane         <= '0;
-      emit_ctl          <= '0;
-      emit_word         <= '0;
-      second_valid      <= 1'b0;
-      second_lane       <= '0;
+      expected_known   <= 1'b0;
+      provisional      <= 1'b0;
+      message_open     <= 1'b0;
+      message_lane     <= '0;
+      next_lane        <= '0;
+      start_dropped    <= 1'b0;
+      order_active     <= 1'b0;
+      order_port       <= 1'b0;
+      ahead_valid      <= 1'b0;
+      ahead_port       <= 1'b0;
+      ahead_seq        <= '0;
+      ahead_lane       <= '0;
+      ahead_empty      <= 1'b0;
+      ahead_late_count <= 1'b0;
+      ahead_settled    <= 1'b0;
+      count_on_status  <= '0;
+      gap_timer        <= '0;
+      gap_timer_done   <= 1'b0;
+      central_count    <= '0;
+      central_lane     <= '0;
+      central_ctl      <= '0;
+      central_word     <= '0;
     end else begin
-      // Both time-outs are compared a cycle late to keep the 32-bit compares off the decision path.
-      if (in_transfer[xfer_port] && !pb_valid[xfer_port] && state != IDLE) stall_count <= stall_count + 32'd1;
-      else                                                                  stall_count <= '0;
-      stalled        <= stall_count >= stall_timeout;
       gap_timer_done <= gap_timer >= gap_timeout;
+      if (central_idle && gap_waiting && !gap_expired) gap_timer <= gap_timer + 32'd1;
+      else                                             gap_timer <= '0;
 
-      if (state == IDLE && gap_waiting && !gap_expired) gap_timer <= gap_timer + 32'd1;
-      else                                              gap_timer <= '0;
+      ahead_settled <= ahead_valid && !(|take_ahead);
 
-      // GAP RECORDS
-      // The records of a gap are prepared in every IDLE cycle, so that the gap decision reaches
-      // only the state and the counters. Every other way into EMIT sets them again. A lane keeps
-      // a message open after its first frame is dropped, so that message is abandoned at a gap
-      // like any open one and the marker takes the lane after it.
-      if (state == IDLE) begin
-        emit_phase        <= '0;
-        emit_return_start <= 1'b0;
-        emit_lane         <= message_open ? message_lane : next_lane;
-        emit_ctl          <= message_open || start_dropped ? LI_ABANDON : LI_GAP;
-        emit_word         <= message_open || start_dropped ? AB_GAP : '0;
-        second_valid      <= message_open || start_dropped;
-        second_lane       <= next_lane + LANE_W'(start_dropped);
+      for (int p = 0; p < 2; p++)
+        if (count_on_status[p] && status_pop[p]) begin
+          count_on_status[p] <= 1'b0;
+          count_status_duplicate <= status_good[p];
+          count_status_bad       <= !status_good[p];
+        end
+
+      if (central_done) begin
+        central_count   <= central_count - 2'd1;
+        central_lane[0] <= central_lane[1];
+        central_ctl[0]  <= central_ctl[1];
+        central_word[0] <= central_word[1];
       end
 
-      unique case (state)
-        IDLE:
-          if (|candidate) begin
-            xfer_port    <= choose_b;
-            frame_length <= head_length[choose_b];
-            sent_start   <= 1'b0;
-            state        <= HEADER;
-            if (!expected_known) begin
-              expected_known <= 1'b1;
-              provisional    <= 1'b1;
-            end
-          end else if (gap_both || gap_down || gap_expired) begin
-            count_gap     <= 1'b1;
-            count_abandon <= message_open || start_dropped;
-            message_open  <= 1'b0;
-            start_dropped <= 1'b0;
-            next_lane     <= next_lane + LANE_W'(start_dropped) + 1'b1;
-            state         <= EMIT;
-          end
-
-        HEADER:
-          if (aborting) begin
-            count_retry <= 1'b1;
-            state       <= IDLE;
-          end else if (item_valid && (item_kind == ITEM_END || header_checked)) begin
-            frame_class <= header_class;
-            if (item_kind == ITEM_END) begin
-              state <= SKIP;
-            end else if (header_class == CLASS_NEW && message_open && bad_status[xfer_port]) begin
-              waited_bad <= 1'b1;
-              state      <= SKIP;
-            end else if (header_class == CLASS_NEW && message_open && !good_status[xfer_port]) begin
-              // A new message closes the open one only once its own FCS is known good, so that
-              // a corrupted copy whose header reads as a new message cannot abandon it.
-              state <= HEADER;
-            end else if (header_class == CLASS_NEW) begin
-              frame_lane <= next_lane;
-              if (message_open) begin
-                count_abandon     <= 1'b1;
-                message_open      <= 1'b0;
-                emit_lane         <= message_lane;
-                emit_ctl          <= LI_ABANDON;
-                emit_word         <= AB_NEW_MSG;
-                emit_phase        <= '0;
-                emit_return_start <= 1'b1;
-                second_valid      <= 1'b0;
-                state             <= EMIT;
-              end else begin
-                state <= START;
-              end
-            end else if (header_class == CLASS_CONTINUE) begin
-              frame_lane <= message_lane;
-              state      <= START;
-            end else begin
-              state <= SKIP;
-            end
-          end
-
-        START:
-          if (aborting) begin
-            count_retry <= 1'b1;
-            state       <= IDLE;
-          end else if (out_room) begin
-            sent_start <= 1'b1;
-            state      <= DATA;
-          end
-
-        EMIT:
-          if (out_room) begin
-            emit_phase <= emit_phase + 2'd1;
-            if (emit_phase == 2'd2) begin
-              emit_phase <= '0;
-              if (second_valid) begin
-                second_valid <= 1'b0;
-                emit_lane    <= second_lane;
-                emit_ctl     <= LI_GAP;
-                emit_word    <= '0;
-              end else if (emit_return_start) begin
-                emit_return_start <= 1'b0;
-                state             <= START;
-              end else begin
-                state <= IDLE;
-              end
-            end
-          end
-
-        DROP:
-          if (out_room) state <= IDLE;
-
-        default: ;
-      endcase
-
-      // FRAME END
-      if (state == DATA || state == SKIP) begin
-        if (aborting || (end_item && !item_good)) begin
-          count_retry      <= !waited_bad;
-          count_waited_bad <= waited_bad;
-          waited_bad       <= 1'b0;
-          if (sent_start) state <= DROP;
-          else            state <= IDLE;
-          if (sent_start && frame_class == CLASS_NEW) start_dropped <= 1'b1;
-        end else if (end_item) begin
-          count_accepted    <= 1'b1;
-          provisional       <= 1'b0;
-          emit_phase        <= '0;
-          emit_return_start <= 1'b0;
-          second_valid      <= 1'b0;
-          state             <= IDLE;
-
-          unique case (frame_class)
-            CLASS_NEW, CLASS_CONTINUE: begin
-              emit_lane    <= frame_lane;
-              emit_ctl     <= LI_FRAME_END;
-              emit_word    <= {3'd0, header_fin};
-              message_open <= !header_fin;
-              message_lane <= frame_lane;
-              if (frame_class == CLASS_NEW) begin
-                next_lane     <= frame_lane + 1'b1;
-                start_dropped <= 1'b0;
-              end
-              state        <= EMIT;
-            end
-            CLASS_CONTROL: count_control <= 1'b1;
-            CLASS_ORPHAN:  count_orphan  <= 1'b1;
-            default: begin
-              count_rsv     <= frame_class == CLASS_RSV;
-              count_length  <= frame_class == CLASS_LENGTH;
-              count_opcode  <= frame_class == CLASS_OPCODE;
-              count_abandon <= message_open;
-              message_open  <= 1'b0;
-              emit_lane     <= message_lane;
-              emit_ctl      <= LI_ABANDON;
-              unique case (frame_class)
-                CLASS_RSV:    emit_word <= AB_RSV;
-                CLASS_LENGTH: emit_word <= AB_LENGTH;
-                default:      emit_word <= AB_OPCODE;
-              endcase
-              if (message_open) state <= EMIT;
-            end
-          endcase
+      // IN-ORDER TAKE
+      if (|take_order) begin
+        order_active <= 1'b1;
+        order_port   <= choose_b;
+        if (!expected_known) begin
+          expected_known <= 1'b1;
+          provisional    <= 1'b1;
         end
       end
 
-      // A failed first frame leaves E unknown, and the held heads start over.
-      if (provisional && (aborting || (end_item_any && !item_good))) begin
-        expected_known <= 1'b0;
-        provisional    <= 1'b0;
+      // GAP
+      // A lane keeps a message open after its first frame is dropped, so that message is
+      // abandoned at a gap like any open one and the marker takes the lane after it.
+      if (gap_declared) begin
+        count_gap     <= 1'b1;
+        count_abandon <= message_open || start_dropped;
+        message_open  <= 1'b0;
+        start_dropped <= 1'b0;
+        next_lane     <= next_lane + LANE_W'(start_dropped) + 1'b1;
+        central_count   <= message_open || start_dropped ? 2'd2 : 2'd1;
+        central_lane[0] <= message_open ? message_lane : next_lane;
+        central_ctl[0]  <= message_open || start_dropped ? LI_ABANDON : LI_GAP;
+        central_word[0] <= message_open || start_dropped ? AB_GAP : 4'd0;
+        central_lane[1] <= next_lane + LANE_W'(start_dropped);
+        central_ctl[1]  <= LI_GAP;
+        central_word[1] <= 4'd0;
       end
+
+      // TAKE AHEAD
+      if (|take_ahead) begin
+        ahead_valid      <= 1'b1;
+        ahead_port       <= take_ahead[1];
+        ahead_seq        <= head_seq[take_ahead[1]];
+        ahead_lane       <= take_lane;
+        ahead_empty      <= 1'b0;
+        ahead_late_count <= 1'b0;
+      end
+
+      // AHEAD FAILS
+      if (ahead_valid && !ahead_empty && end_bad[ahead_port] && !in_order[ahead_port]) begin
+        if (reserved_now[ahead_port]) ahead_empty <= 1'b1;
+        else                          ahead_valid <= 1'b0;
+        if (provisional) ahead_late_count <= 1'b1;
+        else             count_ahead_bad  <= 1'b1;
+      end
+
+      // RESOLUTION
+      // Skipped lanes before the frame ahead get empty units. An empty or dropped frame
+      // ahead also passes its own lane.
+      if (resolve) begin
+        ahead_valid <= 1'b0;
+        if (ahead_reserved) begin
+          central_count   <= 2'(fill_count);
+          central_lane[0] <= next_lane;
+          central_lane[1] <= next_lane + LANE_W'(1);
+          central_ctl     <= {LI_GAP, LI_GAP};
+          central_word    <= {4'd1, 4'd1};
+          next_lane       <= release_ahead ? ahead_lane + LANE_W'(1) : ahead_lane;
+        end
+        if (promote) begin
+          order_active <= 1'b1;
+          order_port   <= ahead_port;
+          if (!expected_known) begin
+            expected_known <= 1'b1;
+            provisional    <= 1'b1;
+          end
+        end
+        // A frame dropped because E is past it is a duplicate. One dropped for want of lanes
+        // is counted as the head it would have stayed: a duplicate if good, a bad head if not,
+        // once its status is known.
+        if (release_ahead) begin
+          if (ahead_late_count) begin
+            count_ahead_duplicate <= expected_known && ahead_below;
+            count_ahead_bad       <= !(expected_known && ahead_below);
+          end else if (cancel_now[ahead_port]) begin
+            if (ahead_below || state[ahead_port] == PARK || good_status[ahead_port])
+              count_ahead_duplicate <= 1'b1;
+            else if (bad_status[ahead_port])
+              count_ahead_bad <= 1'b1;
+            else
+              count_on_status[ahead_port] <= 1'b1;
+          end
+        end
+      end
+
+      // IN-ORDER HEADER
+      if (order_active && state[order_port] == HEADER && in_order[order_port] && !aborting[order_port]
+          && item_valid[order_port] && item_kind[order_port] == ITEM_HEADER && header_checked[order_port]
+          && header_class[order_port] == CLASS_NEW && message_open && good_status[order_port]) begin
+        count_abandon <= 1'b1;
+        message_open  <= 1'b0;
+      end
+
+      // IN-ORDER FAILURE
+      if (order_fail) begin
+        count_retry      <= !waited_bad[order_port];
+        count_waited_bad <= waited_bad[order_port];
+        order_active     <= 1'b0;
+        if (sent_start[order_port] && frame_class[order_port] == CLASS_NEW) begin
+          if (empty_on_fail) next_lane     <= frame_lane[order_port] + LANE_W'(1);
+          else               start_dropped <= 1'b1;
+        end
+        // A failed first frame leaves E unknown, and the held heads start over.
+        if (provisional) begin
+          expected_known <= 1'b0;
+          provisional    <= 1'b0;
+        end
+      end
+
+      // IN-ORDER GOOD END
+      if (order_commit) begin
+        count_accepted <= 1'b1;
+        provisional    <= 1'b0;
+        unique case (commit_class)
+          CLASS_NEW, CLASS_CONTINUE: begin
+            message_open <= !commit_fin;
+            message_lane <= commit_lane;
+            if (commit_class == CLASS_NEW) begin
+              next_lane     <= commit_lane + 1'b1;
+              start_dropped <= 1'b0;
+              count_abandon <= message_open;
+            end
+          end
+          CLASS_CONTROL: count_control <= 1'b1;
+          CLASS_ORPHAN:  count_orphan  <= 1'b1;
+          default: begin
+            count_rsv     <= commit_class == CLASS_RSV;
+            count_length  <= commit_class == CLASS_LENGTH;
+            count_opcode  <= commit_class == CLASS_OPCODE;
+            count_abandon <= message_open;
+            message_open  <= 1'b0;
+          end
+        endcase
+      end
+
+      // The in-order engine is done once it is idle again.
+      if (order_active && state[order_port] == IDLE && !(|take_order) && !promote)
+        order_active <= 1'b0;
     end
   end
 
@@ -699,17 +1192,19 @@ module arbiter
   // reads the words it has not yet written as zero, which clears the counters.
   localparam int COUNTERS = 12;
 
-  logic [COUNTERS-1:0][1:0] counter_events;
-  logic [COUNTERS-1:0][4:0] pending;        // at most 19 events in one sweep of 18 cycles
+  logic [COUNTERS-1:0][2:0] counter_events;
+  logic [COUNTERS-1:0][5:0] pending;        // at most 21 events in one sweep of 18 cycles
   logic [31:0]              counter_ram [16];
   logic [3:0]               sweep_index, counter_index;
   logic                     first_sweep, counter_read;
   logic [31:0]              counter_word, counter_sum;
 
   assign counter_events = {
-    2'(count_request), 2'(count_abandon), 2'(count_retry), count_bad_heads + 2'(count_waited_bad),
-    2'(count_orphan), 2'(count_opcode), 2'(count_length), 2'(count_rsv),
-    2'(count_control), 2'(count_gap), count_duplicates, 2'(count_accepted)
+    3'(count_request), 3'(count_abandon), 3'(count_retry),
+    3'(count_bad_heads) + 3'(count_waited_bad) + 3'(count_ahead_bad) + 3'(count_status_bad),
+    3'(count_orphan), 3'(count_opcode), 3'(count_length), 3'(count_rsv),
+    3'(count_control), 3'(count_gap), 3'(count_duplicates) + 3'(count_ahead_duplicate) + 3'(count_status_duplicate),
+    3'(count_accepted)
   };
 
   assign counter_read  = window && !rg_write && offset[7:4] == 4'h1 && offset[3:0] < 4'(COUNTERS);
@@ -727,8 +1222,8 @@ module arbiter
       first_sweep <= 1'b1;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (!counter_read && sweep_index == 4'(i)) pending[i] <= 5'(counter_events[i]);
-        else                                       pending[i] <= pending[i] + 5'(counter_events[i]);
+        if (!counter_read && sweep_index == 4'(i)) pending[i] <= 6'(counter_events[i]);
+        else                                       pending[i] <= pending[i] + 6'(counter_events[i]);
       end
       if (!counter_read) begin
         sweep_index <= sweep_index == 4'(COUNTERS - 1) ? '0 : sweep_index + 4'd1;

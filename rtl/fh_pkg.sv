@@ -38,7 +38,7 @@ package fh_pkg;
   localparam logic [3:0] LI_FRAME_END   = 4'h8;   // data[0] = FIN
   localparam logic [3:0] LI_FRAME_DROP  = 4'h9;
   localparam logic [3:0] LI_ABANDON     = 4'hA;   // data[3:0] = abandon cause
-  localparam logic [3:0] LI_GAP         = 4'hB;
+  localparam logic [3:0] LI_GAP         = 4'hB;   // data[0] = empty unit, not a gap
 
   // ABANDON CAUSES
   localparam logic [3:0] AB_GAP        = 4'd1;
@@ -47,6 +47,7 @@ package fh_pkg;
   localparam logic [3:0] AB_OPCODE     = 4'd4;
   localparam logic [3:0] AB_NEW_MSG    = 4'd5;    // text or binary frame while a message is open
   localparam logic [3:0] AB_CORE_RESET = 4'd6;
+  localparam logic [3:0] AB_EMPTY      = 4'd7;    // the unit stands for a frame taken on the other port
 
   // LANE ITEM {kind, a, b}
   localparam int ITEM_W = 76;
@@ -72,6 +73,7 @@ package fh_pkg;
   localparam logic [3:0] MS_BUFFER_FULL  = 4'd6;
   localparam logic [3:0] MS_OTHER_TYPE   = 4'd7;
   localparam logic [3:0] MS_LONG_SYMBOL  = 4'd8;
+  localparam logic [3:0] MS_EMPTY        = 4'd9;    // empty unit, retired without a count
 
   // KEY ROLES
   localparam logic [3:0] KR_UNUSED    = 4'd0;

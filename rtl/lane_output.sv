@@ -151,7 +151,7 @@ module lane_output
   always_comb begin
     end_at     = committed_symbol ? commit_ptr[9:0] : start_ptr[9:0];
     end_after  = committed_symbol ? commit_after : start_after;
-    end_status = MS_ABANDONED;
+    end_status = !replaced && in.word[3:0] == AB_EMPTY ? MS_EMPTY : MS_ABANDONED;
     end_detail = replaced ? AB_NEW_MSG : in.word[3:0];
     if (last_frame) begin
       end_at     = in.symbol_ok ? write_ptr[9:0] : start_ptr[9:0];
@@ -161,7 +161,7 @@ module lane_output
     end else if (gap) begin
       end_at     = write_ptr[9:0];
       end_after  = write_after;
-      end_status = MS_GAP;
+      end_status = in.word[0] ? MS_EMPTY : MS_GAP;
       end_detail = 4'd0;
     end
     if (discard) begin

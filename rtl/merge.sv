@@ -115,6 +115,19 @@ module merge
   assign head_sym   = hd_valid[lane] && hd_sym_valid[lane];
   assign head_type  = hd_type_valid[lane];
 
+  // EMPTY UNITS
+  // An empty unit stands for a frame that the arbiter took on the other port. Its end item
+  // is popped straight from the lane in one idle cycle, from a flag registered per lane, so
+  // the lane multiplexer stays off the pop. A flag is dropped in the cycle its item is popped.
+  logic [NUM_LANES-1:0] empty_head;
+  logic                 skip_empty;
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < NUM_LANES; k++)
+      empty_head[k] <= !rst_core && it_valid[k] && it_data[k * ITEM_W + 72 +: 4] == IT_END
+                       && it_data[k * ITEM_W + 68 +: 4] == MS_EMPTY && !(skip_empty && lane == 2'(k));
+  end
+
   // RANGE BITS
   // Bit k is set when m x 10^k stays within 32 bits, that is m <= floor((2^32-1) / 10^k),
   // so no product is ever formed wider than 32 bits. Bit 10 marks a zero mantissa.
@@ -174,7 +187,7 @@ module merge
 
   always_comb begin
     it_ready = '0;
-    it_ready[lane] = take;
+    it_ready[lane] = take || skip_empty;
   end
 
   always_ff @(posedge clk_core) begin
@@ -521,6 +534,7 @@ module merge
     first_open     = 1'b0;
     enable_ready   = 1'b0;
     scrub_ready    = 2'b00;
+    skip_empty     = 1'b0;
 
     if (!rst_core && !counters_clearing) begin
       case (state)
@@ -533,6 +547,8 @@ module merge
             scrub_ready  = scrub_valid[BID] ? 2'b01 : 2'b10;
             latch_scrub  = 1'b1;
             state_next   = ST_SCRUB_OPEN;
+          end else if (empty_head[lane] && buffer_count == 2'd0 && !check_valid && !end_taken) begin
+            skip_empty = 1'b1;
           end else if (head_sym && (head_type || (buffer_count == 2'd0 && lane_end))) begin
             lookup_request = 1'b1;
             state_next     = ST_LOOKUP;
@@ -545,7 +561,7 @@ module merge
           if (item_valid && token_free) begin
             consume      = 1'b1;
             retire       = 1'b1;
-            count_event  = 1'b1;
+            count_event  = end_status != MS_EMPTY;
             count_offset = status_counter(end_status);
             token_issue  = end_status == MS_GAP;
             token_kind   = TK_GAP;
@@ -754,8 +770,9 @@ module merge
 
       if (open_side)   opened[item_side] <= 1'b1;
 
-      if (retire) lane <= lane + 1'b1;
-      if (retire && !(state == ST_NO_SYMBOL && end_status == MS_GAP)) last_seq <= end_seq;
+      if (retire || skip_empty) lane <= lane + 1'b1;
+      if (retire && !(state == ST_NO_SYMBOL && (end_status == MS_GAP || end_status == MS_EMPTY)))
+        last_seq <= end_seq;
     end
   end
 

@@ -4,7 +4,7 @@ import pytest
 
 from fhmodel import card, cases, check, config, observe, publish, wire
 from fhmodel.venue import Case, Style, render
-from fhmodel.stim import load_stimulus
+from fhmodel.stim import load_observation, load_stimulus
 
 
 @pytest.fixture(scope='module')
@@ -104,6 +104,40 @@ def test_late_publication_fails_latency(case_dir, tmp_path, capsys):
         shifted.append(line)
     code, out = run(case_dir, write_obs(tmp_path / 'obs.txt', shifted), capsys)
     assert code == 1 and 'latency of seq' in out
+
+
+@pytest.fixture(scope='module')
+def lag_dir(tmp_path_factory):
+    root = tmp_path_factory.mktemp('lag')
+    return cases.CASES['lagging_port_sweep']().save(str(root), 'test')
+
+
+def test_every_lag_round_is_timed(lag_dir, tmp_path):
+    stim = load_stimulus(os.path.join(lag_dir, 'stim.txt'))
+    obs = load_observation(write_obs(tmp_path / 'obs.txt', observe.lines(lag_dir)))
+    model = card.simulate(stim, obs.sent, None, obs.resets)
+    stats = {}
+    check.check_publications(model, obs, check.Report(), stats)
+    timed = check.timed_messages(model, obs, stats)
+    behind = [(t_from - first.last_websocket_byte()) // card.NS
+              for unit, first, t_from, _ in timed if unit.size == 254]
+    assert behind == [0] * 9 + [100, 400]
+
+
+def test_latency_runs_from_the_frame_ahead(lag_dir, tmp_path, capsys):
+    # The last round's ping comes on B alone, 400 ns after A's last byte of the update.
+    model = card.simulate(load_stimulus(os.path.join(lag_dir, 'stim.txt')))
+    ping = max((f for f in model.frames if len(f.payload) == 10), key=lambda f: f.t_first)
+    lines = observe.lines(lag_dir)
+    index = [i for i, line in enumerate(lines) if line.startswith('pub ')][-1]
+    tag, _, data = lines[index].split()
+    results = []
+    for delay in (1900, 2100):
+        lines[index] = ' '.join([tag, str(ping.last_websocket_byte() + delay * card.NS), data])
+        results.append(run(lag_dir, write_obs(tmp_path / 'obs.txt', lines), capsys))
+    assert results[0][0] == 0, results[0][1]
+    assert results[1][0] == 1
+    assert 'latency of seq %d: 2100 ns from a frame ahead of it' % (ping.seq + 1) in results[1][1]
 
 
 def test_wrong_register_fails(case_dir, tmp_path, capsys):

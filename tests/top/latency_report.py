@@ -230,8 +230,8 @@ def main(argv):
     print()
     print('worst message: case %s, seq %d, port %s, lane %d, symbol %d' % (case, seq, port, lane, sym))
     if steps['from'] != steps['pins_last']:
-        print('it came during the book sweep after a core reset, which ended %.1f ns after its last '
-              'WebSocket byte' % ((steps['from'] - steps['pins_last']) / 1000))
+        print('it is timed from %.1f ns after its last WebSocket byte, the end of the book sweep after a '
+              'core reset or the last byte of an earlier frame' % ((steps['from'] - steps['pins_last']) / 1000))
     print('%-70s %5s %9s %9s %10s  %s' % ('step (ends at)', 'clock', 'cycles', 'ns', 'max cycles', 'max in'))
     previous = 'pins_last'
     for name, domain, text in STEPS:

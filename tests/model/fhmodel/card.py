@@ -289,6 +289,7 @@ class Card:
         self.feed_counters = {p: dict.fromkeys(FEED_COUNTERS, 0) for p in 'ab'}
         self.epoch = 0
         self.units = []
+        self.accepted = []        # (epoch, frame) of every frame accepted, in order
         self.commits = {'bid': [], 'ask': []}
         self.versions = {s: [] for s in range(NUM_SYMBOLS)}
         self.reads = []           # (start, addr, expected set or None, status)
@@ -942,6 +943,7 @@ class Card:
     def accept(self, frame):
         counters = self.arbiter_counters
         counters['ACCEPTED'] += 1
+        self.accepted.append((self.epoch, frame))
         seq = frame.seq
         ws = wire.WebSocketFrame(frame.payload[8:])
         if not ws.length_ok:

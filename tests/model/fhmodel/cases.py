@@ -5,6 +5,7 @@ import sys
 from . import card, config, wire
 from .interface_cases import INTERFACE_CASES
 from .key_cases import KEY_CASES
+from .lag_cases import LAG_CASES
 from .register_cases import REGISTER_CASES, TRANSMIT_READS
 from .report_cases import REPORT_CASES
 from .review_cases import REVIEW_CASES
@@ -614,6 +615,7 @@ CASES.update(INTERFACE_CASES)
 CASES.update(START_CASES)
 CASES.update(REPORT_CASES)
 CASES.update(KEY_CASES)
+CASES.update(LAG_CASES)
 
 
 # COVERAGE CASES

@@ -563,13 +563,31 @@ def check_assertions(stim, obs, report, model):
 
 def timed_messages(model, obs, stats):
     """(unit, first good copy, time the target runs from, publication time) of every message
-    held to the latency target. A message whose last byte comes during the book sweep after a
-    core reset is timed from the end of the sweep. One that comes while the core is held in
-    reset is not held to the target."""
+    held to the latency target. The target runs from the later of the last WebSocket byte of
+    the message's first good copy and that of every frame accepted ahead of it since the last
+    core reset, and a message right behind a gap is not held to it. A message whose last byte
+    comes during the book sweep after a core reset is timed from the end of the sweep. One that
+    comes while the core is held in reset is not held to the target."""
     # A publication that merges an earlier change found that change still in the card.
     by_version = {(sym, index): t for t, sym, index, merged in stats.get('matches', []) if not merged}
     pub_times = sorted(t for t, _ in obs.pubs)
     core = [(start, stop) for name, start, stop in obs.resets if name == 'core']
+
+    # First good copies, and the latest of them up to each accepted frame
+    first_copy = {}
+    for f in model.frames:
+        if f.good and f.received:
+            key = (f.seq, f.payload)
+            if key not in first_copy or f.last_websocket_byte() < first_copy[key].last_websocket_byte():
+                first_copy[key] = f
+    ready, latest, current = {}, None, None
+    for epoch, f in model.accepted:
+        end = first_copy[(f.seq, f.payload)].last_websocket_byte()
+        latest = end if epoch != current else max(latest, end)
+        current = epoch
+        ready[id(f)] = latest
+    behind_gap = {(end, epoch) for _, _, end, epoch in model.gap_history}
+
     out = []
     for unit in model.units:
         if unit.kind != 'message' or unit.symbol is None or len(unit.frames) != 1:
@@ -583,25 +601,33 @@ def timed_messages(model, obs, stats):
             continue
         t_pub = by_version[(unit.symbol, index)]
         frame = unit.frames[0]
-        copies = [f for f in model.frames if f.seq == frame.seq and f.good and f.received
-                  and f.payload == frame.payload]
-        first = min(copies, key=lambda f: f.last_websocket_byte())
+        if (frame.seq, unit.epoch) in behind_gap:
+            continue
+        first = first_copy[(frame.seq, frame.payload)]
         t_last = first.last_websocket_byte()
         if any(t < t_pub and t + IDLE_AFTER_DA > t_last for t in pub_times):
             continue
         if any(start <= t_last < stop for start, stop in core):
             continue
-        t_from = max([t_last] + [stop + SWEEP_PS for _, stop in core if stop <= t_last < stop + SWEEP_PS])
+        t_from = max([ready[id(frame)]] + [stop + SWEEP_PS for _, stop in core
+                                           if stop <= t_last < stop + SWEEP_PS])
         out.append((unit, first, t_from, t_pub))
     return out
 
 
 def check_latency(model, obs, report, stats):
     worst = None
+    sweep_ends = {stop + SWEEP_PS for name, _, stop in obs.resets if name == 'core'}
     for unit, first, t_from, t_pub in timed_messages(model, obs, stats):
         latency = t_pub - t_from
         worst = latency if worst is None else max(worst, latency)
-        start = 'its last WebSocket byte' if t_from == first.last_websocket_byte() else 'the end of the sweep'
+        own = first.last_websocket_byte()
+        if t_from == own:
+            start = 'its last WebSocket byte'
+        elif t_from in sweep_ends:
+            start = 'the end of the sweep'
+        else:
+            start = 'a frame ahead of it, %.0f ns after its own last WebSocket byte' % ((t_from - own) / NS)
         report.check(latency <= LATENCY_LIMIT, 'latency of seq %d: %.0f ns from %s'
                      % (unit.seq, latency / NS, start))
     if worst is not None:

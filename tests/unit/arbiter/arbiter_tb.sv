@@ -323,21 +323,97 @@ module arbiter_tb;
     return $sformatf("ctl %h data %08h", t[35:32], t[31:0]);
   endfunction
 
-  task automatic check_lanes();
-    for (int k = 0; k < NUM_LANES; k++) begin
-      bit ok;
-      string why;
-      ok = lane_got[k].size() == lane_expect[k].size();
-      why = $sformatf("lane %0d has %0d tokens, expected %0d", k, lane_got[k].size(), lane_expect[k].size());
-      for (int i = 0; i < lane_got[k].size() && i < lane_expect[k].size(); i++)
-        if (lane_got[k][i] !== lane_expect[k][i]) begin
-          why = $sformatf("lane %0d token %0d is %s, expected %s", k, i,
-                          token_text(lane_got[k][i]), token_text(lane_expect[k][i]));
-          ok = 1'b0;
+  // UNIT ORDER
+  // The merge reads one unit from each lane in turn, so the lanes are compared as the unit
+  // sequence that this order gives. Empty units (an abandon with the empty cause, or a gap
+  // word with bit 0 set) stand for frames taken on the other port and are left out, after a
+  // check that they carry no committed frame.
+  typedef logic [36:0] unit_t[$];
+
+  // A dropped frame leaves only its drop word here, and the lane rolls it back, so drop words
+  // are not compared.
+  function automatic bit is_end_of_unit(logic [36:0] t);
+    return !t[36] && ((t[35:32] == LI_FRAME_END && t[0]) || t[35:32] == LI_ABANDON || t[35:32] == LI_GAP);
+  endfunction
+
+  function automatic bit is_empty_unit(unit_t u);
+    logic [36:0] last;
+    last = u[u.size() - 1];
+    return !last[36] && ((last[35:32] == LI_ABANDON && last[3:0] == AB_EMPTY)
+                         || (last[35:32] == LI_GAP && last[0]));
+  endfunction
+
+  task automatic unit_sequence(input logic [36:0] lanes [NUM_LANES][$], input bit skip_empty,
+                               output unit_t units[$], output int leftover, output int bad_empty);
+    int position [NUM_LANES];
+    int k;
+    units = {};
+    bad_empty = 0;
+    for (int j = 0; j < NUM_LANES; j++) position[j] = 0;
+    k = 0;
+    forever begin
+      unit_t u;
+      int i;
+      bit done;
+      done = 1'b0;
+      for (i = position[k]; i < lanes[k].size(); i++) begin
+        if (!lanes[k][i][36] && lanes[k][i][35:32] == LI_FRAME_DROP) continue;
+        u.push_back(lanes[k][i]);
+        if (is_end_of_unit(lanes[k][i])) begin
+          done = 1'b1;
           break;
         end
-      pass_fail(ok, why);
+      end
+      if (!done) break;
+      position[k] = i + 1;
+      if (skip_empty && is_empty_unit(u)) begin
+        foreach (u[j]) if (!u[j][36] && u[j][35:32] == LI_FRAME_END) bad_empty++;
+      end else begin
+        units.push_back(u);
+      end
+      k = (k + 1) % NUM_LANES;
     end
+    leftover = 0;
+    for (int j = 0; j < NUM_LANES; j++) leftover += lanes[j].size() - position[j];
+  endtask
+
+  function automatic string unit_text(unit_t u);
+    string text;
+    int bytes;
+    text = "";
+    bytes = 0;
+    foreach (u[i]) begin
+      if (u[i][36]) begin
+        bytes++;
+        continue;
+      end
+      if (bytes != 0) text = {text, $sformatf("%0dB ", bytes)};
+      bytes = 0;
+      if (u[i][35:32] != LI_SEQ_HI) text = {text, $sformatf("%h:%0h ", u[i][35:32], u[i][31:0])};
+    end
+    return text;
+  endfunction
+
+  task automatic check_lanes();
+    unit_t got[$], want[$];
+    int got_left, want_left, bad_empty, unused;
+    bit ok;
+    string why;
+    unit_sequence(lane_got, 1'b1, got, got_left, bad_empty);
+    unit_sequence(lane_expect, 1'b0, want, want_left, unused);
+    ok = got.size() == want.size() && got_left == want_left;
+    why = $sformatf("%0d units and %0d tokens left over, expected %0d and %0d",
+                    got.size(), got_left, want.size(), want_left);
+    for (int i = 0; i < got.size() && i < want.size(); i++)
+      if (got[i] != want[i]) begin
+        why = $sformatf("unit %0d is %s, expected %s", i, unit_text(got[i]), unit_text(want[i]));
+        ok = 1'b0;
+        break;
+      end
+    pass_fail(ok, why);
+    if (!ok && $test$plusargs("dump"))
+      foreach (got[i]) $display("  unit %0d: %s", i, unit_text(got[i]));
+    pass_fail(bad_empty == 0, $sformatf("%0d empty units hold a committed frame", bad_empty));
     pass_fail(protocol_errors == 0, $sformatf("%0d handshake or lane protocol errors", protocol_errors));
   endtask
 
@@ -409,7 +485,7 @@ module arbiter_tb;
   task automatic wait_quiet();
     int start;
     start = cycle;
-    while (port_words[0].size() != 0 || port_words[1].size() != 0 || cycle - last_lane_cycle < 200) begin
+    while (port_words[0].size() != 0 || port_words[1].size() != 0 || cycle - last_lane_cycle < 400) begin
       @(negedge clk);
       if (cycle - start > 50000) begin
         pass_fail(1'b0, "traffic never drained");
@@ -787,9 +863,82 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 1003, "EXPECTED_LO");
   endtask
 
+  // FRAMES AHEAD OF E
+  // A frame that follows one lost on its own port is parsed as it arrives, in a lane past the
+  // ones the missing frame may still fill. It must be in its lane before the missing frame
+  // comes from the other port, and the lanes it skipped get empty units.
+  task automatic case_ahead(int kind);
+    int t, b_end, arrived;
+    bytes_t m0, m1, m2;
+    begin_case(kind == 0 ? "frame ahead behind a ping only the other port has"
+             : kind == 1 ? "frame ahead behind a message only the other port has"
+             :             "frame ahead behind a frame that fails on the other port");
+    write_register(R_GAP_TIMEOUT, 32'd400);
+    m0 = filler(16, 90);
+    m1 = text("{\"s\":\"AVAX\",\"b\":[[\"1\",\"2\"]]}");
+    m2 = filler(200, 91);
+    t = now();
+    void'(put(0, datagram(64'd1100, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd1100, 1, 1'b1, m0), t + 30));
+    arrived = put(0, datagram(64'd1102, 1, 1'b1, m2), t + 60);
+    b_end = put(1, kind == 0 ? datagram(64'd1101, 9, 1'b1, text("hb")) : datagram(64'd1101, 1, 1'b1, m1),
+                arrived - 20, 1, kind == 2 ? STATUS_FCS : STATUS_GOOD);
+    void'(put(1, datagram(64'd1102, 1, 1'b1, m2), b_end + 40));
+    expect_frame(0, 1'b1, m0, 64'd1100, 1'b1);
+    if (kind == 0) begin
+      expect_frame(1, 1'b1, m2, 64'd1102, 1'b1);
+    end else if (kind == 1) begin
+      expect_frame(1, 1'b1, m1, 64'd1101, 1'b1);
+      expect_frame(2, 1'b1, m2, 64'd1102, 1'b1);
+    end else begin
+      expect_abandon(1, 64'd1102, AB_GAP);
+      expect_gap(2, 64'd1102);
+      expect_frame(3, 1'b1, m2, 64'd1102, 1'b1);
+    end
+    while (cycle < b_end) @(negedge clk);
+    pass_fail(dut.ahead_valid && dut.ahead_seq == 64'd1102 && dut.sent_start[0],
+              "port A's frame 1102 is not in a lane ahead when port B's frame 1101 ends");
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, kind == 2 ? 2 : 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 2, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_RETRIES, kind == 2 ? 1 : 0, "RETRIES");
+    check_register(R_ABANDONED, kind == 2 ? 1 : 0, "ABANDONED");
+    check_register(R_GAPS, kind == 2 ? 1 : 0, "GAPS");
+    check_register(R_CONTROL_FRAMES, kind == 0 ? 1 : 0, "CONTROL_FRAMES");
+    check_register(R_EXPECTED_LO, 1103, "EXPECTED_LO");
+  endtask
+
+  // A message left open by a frame without FIN is abandoned by the frame ahead only once that
+  // frame is in order and known good.
+  task automatic case_ahead_open_message();
+    int t, arrived;
+    bytes_t m0, m1, m2;
+    begin_case("frame ahead closes an open message once in order");
+    m0 = text("{\"s\":\"LINK\",");
+    m1 = text("\"b\":[[\"5\",\"6\"]]");
+    m2 = filler(120, 92);
+    t = now();
+    void'(put(0, datagram(64'd1200, 1, 1'b0, m0), t));
+    void'(put(1, datagram(64'd1200, 1, 1'b0, m0), t + 200));
+    arrived = put(0, datagram(64'd1202, 1, 1'b1, m2), t + 40);
+    void'(put(1, datagram(64'd1201, 0, 1'b0, m1), t + 260));
+    void'(put(1, datagram(64'd1202, 1, 1'b1, m2), t + 400));
+    expect_frame(0, 1'b1, m0, 64'd1200, 1'b0);
+    expect_frame(0, 1'b0, m1, 64'd1201, 1'b0);
+    expect_abandon(0, 64'd1202, AB_NEW_MSG);
+    expect_frame(1, 1'b1, m2, 64'd1202, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_EXPECTED_LO, 1203, "EXPECTED_LO");
+  endtask
+
   // FIRST FRAME AFTER A CORE RESET
-  // The first frame is cut through on a provisional E. The other port's heads are held until
-  // it ends, and a failed first frame leaves E unknown again.
+  // The first frame is cut through on a provisional E. The other port's copy is taken ahead
+  // into a lane of its own, and a failed first frame passes E to it.
   task automatic case_first_bad_fcs();
     int t;
     bytes_t m0, m1;
@@ -809,8 +958,8 @@ module arbiter_tb;
     while (lane_got[0].size() < 60) @(negedge clk);
     register_access(1'b0, R_STATE, 32'd0, state, acked);
     pass_fail(acked && state == 0, $sformatf("STATE reads %0d while E is provisional", state));
-    pass_fail(port_words[1].size() != 0 && status_pop[1] == 1'b0 && dut.g_port[1].reader.state == 3'd3,
-              "port B's copy is not held at its head during the first transfer");
+    pass_fail(dut.ahead_valid && dut.ahead_port == 1'b1 && dut.g_port[1].reader.state == 3'd4,
+              "port B's copy is not taken ahead during the first transfer");
     wait_quiet();
     check_lanes();
     check_register(R_RETRIES, 1, "RETRIES");
@@ -1098,6 +1247,10 @@ module arbiter_tb;
     case_masked();
     case_errors();
     case_core_reset();
+    case_ahead(0);
+    case_ahead(1);
+    case_ahead(2);
+    case_ahead_open_message();
     case_first_bad_fcs();
     case_first_corrupt_high();
     case_first_port_lost(1'b0);

@@ -1,0 +1,105 @@
+from . import config, wire
+from .start_cases import COMMON_READS, damaged, worst_text
+from .venue import HEADERS, NS, US, Case
+
+ARBITER = config.ARBITER
+LAG_READS = [ARBITER + 0x11, ARBITER + 0x13, ARBITER + 0x19]    # DUPLICATES, CONTROL_FRAMES, RETRIES
+ROUND_QUIET = 20 * US
+
+# Keeps the next message of the symbol out of the latency probe's 10 us window.
+PROBE_CLEAR = 12 * US
+
+# ns from the last byte of B's ping to A's last byte of the update behind it
+PING_AHEAD = (1500, 1000, 700, 400, 250, 150, 80, 30, 0, -100, -400)
+
+# ns from A's failed copy to B's good copy, last byte to last byte
+FAILED_COPY_LAG = (200, 600, 1000)
+
+
+def last_byte(payload, period):
+    """Time from the first preamble byte to the last WebSocket byte."""
+    return (wire.PREAMBLE_BYTES + HEADERS + len(payload) - 1) * period
+
+
+def frame_time(data, period):
+    return (wire.PREAMBLE_BYTES + len(data) + wire.IDLE_BYTES) * period
+
+
+def steady_traffic(case, count, names):
+    """Venue updates with the skew left as it is, where Case.traffic lets it drift."""
+    for _ in range(count):
+        name = case.rng.choice(names)
+        case.message(case.update_text(name, case.rng.randint(1, 4), case.random_style()),
+                     spacing=case.rng.uniform(1.0, 2.0))
+
+
+def lagging_port_sweep():
+    """Frame k is a ping that only the lagging port B delivers, and frame k+1 the 254-byte
+    update of symbol_last_worst on both ports, with A's copy where its lost ping would have
+    ended. B's ping ends from 1,500 ns before to 400 ns after A's last WebSocket byte of the
+    update, so that the part of the update that waits in A's buffer sweeps its length. A
+    snapshot 20 us ahead of each round gives the update levels to set again."""
+    case = Case('lagging_port_sweep', seed=89, symbols=[('LATE01', 0, 0, 0)])
+    case.configure()
+    periods = case.stim.periods
+    for ahead in PING_AHEAD:
+        case.now += PROBE_CLEAR
+        snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('LATE01')))
+        ping = wire.feed_payload(case.seq + 1, wire.websocket_frame(b'', opcode=9))
+        update = wire.feed_payload(case.seq + 2, wire.websocket_frame(worst_text('b', 'LATE01').encode()))
+        case.seq += 3
+        snapshot_data, ping_data, update_data = (case.datagram(p) for p in (snapshot, ping, update))
+
+        # A's ping is lost, and B lags by whatever puts its ping's last byte at the step
+        a_ping = case.now + ROUND_QUIET
+        a_update = a_ping + frame_time(ping_data, periods['a'])
+        b_ping = a_update + last_byte(update, periods['a']) - ahead * NS - last_byte(ping, periods['b'])
+        case.stim.frame('a', case.now, snapshot_data)
+        case.stim.frame('b', case.now + b_ping - a_ping, snapshot_data)
+        case.stim.frame('a', a_update, update_data)
+        case.stim.frame('b', b_ping, ping_data)
+        case.stim.frame('b', b_ping + frame_time(ping_data, periods['b']), update_data)
+        case.now = a_update + frame_time(update_data, periods['a'])
+    case.finish(COMMON_READS + LAG_READS)
+    return case
+
+
+def failed_copy_midtraffic():
+    """In mid-traffic, A's copy of the 254-byte update of symbol_last_worst fails its FCS,
+    and B's good copy ends 200 to 1,000 ns behind it. A snapshot of the symbol and traffic on
+    other symbols come before, a ping on both ports right ahead of the update, and traffic
+    after it."""
+    traffic = ['BTCUSD', 'ETHUSD']
+    symbols = [(name, index, 0, 0) for index, name in enumerate(traffic + ['FAIL01'])]
+    case = Case('failed_copy_midtraffic', seed=90, symbols=symbols)
+    case.configure()
+    periods = case.stim.periods
+    for lag in FAILED_COPY_LAG:
+        case.set_skew(0, lag / 1000)
+        case.message(case.snapshot_text('FAIL01'), spacing=2)
+        steady_traffic(case, 4, traffic)
+
+        # publish port idle again before the update
+        case.wait(6)
+        ping = wire.feed_payload(case.seq, wire.websocket_frame(b'', opcode=9))
+        update = wire.feed_payload(case.seq + 1, wire.websocket_frame(worst_text('b', 'FAIL01').encode()))
+        case.seq += 2
+        ping_data = case.datagram(ping)
+        update_data = case.datagram(update)
+        a_update = case.now + frame_time(ping_data, periods['a'])
+        b_update = a_update + last_byte(update, periods['a']) + lag * NS - last_byte(update, periods['b'])
+        case.stim.frame('a', case.now, ping_data)
+        case.stim.frame('a', a_update, damaged(update_data, bad_fcs=True))
+        case.stim.frame('b', b_update - frame_time(ping_data, periods['b']), ping_data)
+        case.stim.frame('b', b_update, update_data)
+        case.now = a_update + frame_time(update_data, periods['a']) + 2 * US
+        steady_traffic(case, 3, traffic)
+        case.wait(ROUND_QUIET / US)
+    case.finish(COMMON_READS + LAG_READS + [config.FEED_BASE['a'] + 0x11])
+    return case
+
+
+LAG_CASES = {
+    'lagging_port_sweep': lagging_port_sweep,
+    'failed_copy_midtraffic': failed_copy_midtraffic,
+}
