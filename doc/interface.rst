@@ -225,7 +225,7 @@ Control (``ctrl``)
      - ``CLOCK_COUNT``
      - RO
      - 
-     - edges of ``rx_a``, ``rx_b``, ``tx`` and ``core`` in the last 64 ``ctrl`` cycles
+     - edges of ``rx_a``, ``rx_b``, ``tx`` and ``core`` in the last 64 ``ctrl`` cycles, 0 while the clock is lost
    * - 0x0008
      - ``MDIO_CMD``
      - RW
@@ -688,7 +688,7 @@ A write of word 4 first removes the entry's previous name, which frees its slot,
 Symbol table (``core`` at 0x2000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slot s (0 to 1,023) is at 0x2000 + 8s. Words 0 to 3 hold the name as in the key table, and word 4 holds the valid bit (bit 31), the length (bits 20:16) and the symbol index (bits 8:0). Writing word 4 writes the whole slot in one cycle, so a concurrent lookup sees either the old slot or the new one, and a lookup in the same cycle as the write sees the old slot.
+Slot s (0 to 1,023) is at 0x2000 + 8s. Words 0 to 3 hold the name as in the key table, and word 4 holds the valid bit (bit 31), the length (bits 20:16) and the symbol index (bits 8:0). Writing word 4 writes the whole slot in one cycle, so a concurrent lookup sees either the old slot or the new one, and a lookup in the same cycle as the write sees the old slot. The card clears every slot to zero in the first 1,024 core cycles after power-on (13.7 us), so a slot not written since power-on reads as zero in all five words. An access in that time waits for the clear, so the host makes its first symbol-table access at least 14 us after power-on to stay within the register time-out.
 
 A name is looked up at slot h = CRC-16 of the name bytes (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR), bits 9:0, and then at h+1, h+2 and h+3 modulo 1,024. The first valid slot with the same length and name gives the index. The host writes each name into the first free slot of its four.
 

@@ -260,8 +260,8 @@ We went through the RTL module by module. The list below is what we found, and i
      - ``clock_monitor`` (``gate_sync``)
    * - clock monitor edge, five clocks
      - each monitored clock, ``ctrl``
-     - toggle of the divided clock, two flops and a third for the edge
-     - ``clock_monitor`` (``toggle_sync``)
+     - three-bit Gray count of the edges, two flops a bit and a third for the change, bits compared only for a change
+     - ``clock_monitor`` (``edge_meta``)
    * - clock monitor count, five clocks
      - each monitored clock, ``ctrl``
      - 10-bit count held still for the rest of a window and sampled half a window after it changes, no synchronizer

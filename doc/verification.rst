@@ -33,6 +33,10 @@ A case is a folder under ``tests/cases`` holding ``stim.txt``, written by the ca
      - in-band status between frames from t on (link up at 1000 Mb/s full duplex, or link down)
    * - ``clock <a|b> <t> <run|stop>``
      - receive clock stops (held low) or runs again from t
+   * - ``clock <a|b> <t> <ps>``
+     - receive clock period from t on
+   * - ``board <t> <ps>``
+     - ``board_rst_n`` held low from t for ``ps``
    * - ``hold <a|b> <t>``
      - from t the port starts no frame until its receive reset has been asserted and released, and its next frame then starts in the first receive cycle after the release
    * - ``end <t>``
@@ -96,16 +100,16 @@ Checks
 - Every ``reg`` answer that the case names is compared with the model's register, status and data included. Every write that the model expects to end with a status other than done (a time-out, no such address, or ignored after a control reset) must show as a ``reg ... write`` line, in the order of the writes, and no other write may.
 - An address that the register map does not list reads as no such address with zero data, and a write to a read-only register completes and changes nothing (Feed handler interface, Register access).
 - ``SENT_P``, ``SENT_A`` and ``SENT_B`` must count the frames that the testbench saw end on their port since the last ``tx`` reset, and ``CUT`` the frames of all three ports that a ``tx`` reset cut short, which are those with a bad FCS that end between 100 ns before and 500 ns after the reset is asserted. A frame that ends within 1 us of the read may be counted or not.
-- Every control reset shows as a ``reset ctrl`` line, asserted 5 to 7 ``ctrl`` cycles after ``spi_cs_n`` rose at the end of its write and held for 16 cycles, and no other control reset may occur. Because the testbench starts a queued transaction on a 10 ns step, the checker accepts either cycle count when the edge falls within 10 ns of a ``ctrl`` edge.
+- Every control reset shows as a ``reset ctrl`` line, asserted 5 to 7 ``ctrl`` cycles after ``spi_cs_n`` rose at the end of its write and held for 16 cycles, and no other control reset may occur apart from that of a board reset. Because the testbench starts a queued transaction on a 10 ns step, the checker accepts either cycle count when the edge falls within 10 ns of a ``ctrl`` edge.
 - ``MDIO_STATUS`` is cleared by a control reset and otherwise follows the transfers that ``MDIO_CMD`` starts. ``STATUS``, which the model does not follow, must read after a control reset exactly as at the last read before it, when no write to it, link or clock event, domain reset, gap or injection came between.
-- ``IRQ_STATUS`` is modelled from its four sources: a gap, a double-bit error (at an OPEN whose result or report reaches the merge, or found by a scrub), a clock that stops, and a change of link up as ``STATUS`` shows it (in-band status, clock good and receive reset, including the three links coming up after power-on). A bit stays set until a write of one clears it, and a core or control reset changes nothing.
+- ``IRQ_STATUS`` is modelled from its four sources: a gap, a double-bit error (at an OPEN whose result or report reaches the merge, or found by a scrub), a clock that stops or moves off frequency, and a change of link up as ``STATUS`` shows it (in-band status, clock good and receive reset, including the three links coming up after power-on). A bit stays set until a write of one clears it, and a core or control reset changes nothing.
 - ``irq_n`` must be high while no enabled ``IRQ_STATUS`` bit is set and low while one is, outside the windows below, and the ``irq_registered`` assertion must pass.
 - Each PHY reset pin must be the inverse of its ``CONTROL`` bit (8 to 10 for A, B and P): low from power-on, and changing only within 600 ns before to 500 ns after the model's effect time of each write that changes the bit.
 - Every whole MDIO frame must carry start 01, the command's opcode, PHY and register, turnaround 10 on a write, the written data or the PHY model's answer, no unknown MDIO at a rising edge and no MDC edge on the other bus during it, and must start after its command. The frames of each bus must be exactly those of the commands that no control reset cut, in order, and a frame may be logged as cut only for a transfer that a control reset cut.
 - On each bus the MDC period must be at least 400 ns and the high and low times at least 160 ns (IEEE 802.3 clause 22) at all times, including a bus switch and a control reset, and separately inside frames. Through every control reset MDC must stay low, and MDIO must stay undriven up to 1 us after it.
 - A scrub double-bit report that a ``scrubwindow`` line names must pass its assertion.
 - Every snapshot request carries the stale map, the last gap range and the next counter value, and goes out on a port that is up, alternating when both are. One must follow within 50 us of the map turning non-empty, and another within the request interval plus 50 us while the map stays non-empty.
-- Every domain reset that the case requests over SPI shows as a ``reset`` line (a receive domain may show more, for a clock that stops), and no publish or request frame starts while ``tx`` is held. The model places receive frames against the observed reset times.
+- Every domain reset that the case requests over SPI or by a board reset shows as a ``reset`` line (a receive domain may show more, for a clock that stops or runs off frequency), and no publish or request frame starts while ``tx`` is held. The model places receive frames against the observed reset times.
 - The latency target is checked for every single-frame message of up to 256 bytes that finds the publish port idle and whose publication merges no earlier change. It runs to the first destination-address byte of its publish frame from the later of the last WebSocket byte of the message's first good copy at the feed pins and that of the first good copy of every earlier frame, including when the message waited in a port buffer. A message behind a gap is not held to the target. For a message whose last byte comes during the 512-cycle book sweep after a core reset it runs from 512 core cycles after the first core edge with the reset released, one cycle before the sweep ends, so the figure includes one cycle (13 ns) of the sweep. A message whose last byte comes while the core is held in reset is not held to the target.
 
 The checker prints ``N passed, M failed`` and exits non-zero on any failure, on a missing file, and on a line it cannot parse.
@@ -121,9 +125,10 @@ Where the specification leaves the card a choice, the checker accepts each outco
 - An error is counted once, at the first OPEN that reads it. When that OPEN belongs to a message that is rejected, the publication of the rejection and the one of the next message on the row may each carry the corrected flag or not.
 - A commit that takes an injection may show the word with or without the mask.
 - From 5 us before a ``tx`` reset to 150 us after it, a publication or request may be cut (bad FCS), a publication may repeat its record, merged counts and the publish frame counter are not compared, and the request counter may skip by up to two. A repeated record must carry the snapshot, corrected and rejected flags of the publication it repeats, and a publication in the window may carry those of the previous publication of its symbol besides its own, because a symbol queued again keeps the flags of the frame it lost.
-- An ``IRQ_STATUS`` bit may be set anywhere in a window around the model's time for its event: 2 us before to 4 us after a gap, 1 us before to 12 us after the unit that finds a double-bit error (from the injection or the unit before for a scrub), up to 2 us after a clock stops, up to 14 us after a link change or a clock that runs again, 1 us before to 2 us after a receive reset is asserted or released, and up to 20 us after power-on for the links coming up. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` takes effect within 1 us of the model's effect time. A bit whose event window overlaps a clearing write may read either way until it is cleared again, and ``irq_n`` may change only inside these windows.
+- An ``IRQ_STATUS`` bit may be set anywhere in a window around the model's time for its event: 2 us before to 4 us after a gap, 1 us before to 12 us after the unit that finds a double-bit error (from the injection or the unit before for a scrub), up to 2 us after a clock stops, up to 5 us after it moves off frequency, up to 14 us after a link change or a clock that runs again, 1 us before to 2 us after a receive reset is asserted or released, and up to 20 us after power-on for the links coming up. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` takes effect within 1 us of the model's effect time. A bit whose event window overlaps a clearing write may read either way until it is cleared again, and ``irq_n`` may change only inside these windows.
 - In the same window around a core reset, a publication or request may belong to either side of the reset, and where the windows of several resets overlap, to any epoch between them. A feed frame in transfer when the reset comes may be lost or taken whole after it, so ``ACCEPTED``, ``CONTROL_FRAMES`` and ``DUPLICATES`` may read one higher.
 - A request may carry any stale map that the model had within the 50 us before it.
+- ``CLOCK_COUNT`` may read one count either side of the edges in 64 ``ctrl`` periods rounded down or up, because a gate synchronizer can take its toggle one monitored edge late at either end of the window. It is compared only from 200 ``ctrl`` cycles after a change of the clock or a board reset, and not for a receive clock whose three periods reach 32 ``ctrl`` cycles (below about 2.4 MHz).
 
 Tests of the changed architecture
 ---------------------------------

@@ -55,7 +55,7 @@ MODULES = {
     ],
     "clock_monitor": [
         ("gate", "level", r"gate_sync", None),
-        ("edge toggle", "level", r"toggle_sync", None),
+        ("edge count", "level", r"edge_meta", None),
         ("window count", "count", r"sampled", None),
     ],
     "fh_ctrl": [

@@ -16,7 +16,8 @@ module clock_monitor #(
   // MONITORED DOMAIN
   // This side has no reset, because it must work while its own domain is held in
   // reset; power-up values come from the flop initializers.
-  logic [3:0] divider;
+  logic [2:0] edge_count;
+  logic [2:0] edge_gray;                     // edges mod 8, Gray coded
   logic [1:0] gate_sync;
   logic       gate_seen;
   logic [9:0] window_count;
@@ -24,7 +25,8 @@ module clock_monitor #(
   logic       gate;
 
   initial begin
-    divider      = '0;
+    edge_count   = '0;
+    edge_gray    = '0;
     gate_sync    = '0;
     gate_seen    = 1'b0;
     window_count = '0;
@@ -32,9 +34,10 @@ module clock_monitor #(
   end
 
   always_ff @(posedge clk_mon) begin
-    divider   <= divider + 4'd1;
-    gate_sync <= {gate_sync[0], gate};
-    gate_seen <= gate_sync[1];
+    edge_count <= edge_count + 3'd1;
+    edge_gray  <= edge_count ^ (edge_count >> 1);
+    gate_sync  <= {gate_sync[0], gate};
+    gate_seen  <= gate_sync[1];
     if (gate_sync[1] != gate_seen) begin
       window_hold  <= window_count;
       window_count <= 10'd1;
@@ -48,8 +51,10 @@ module clock_monitor #(
   // good and with it the reset requests of the other domains. The gate has a power-up
   // value because the monitored side samples it before the first control clock edge.
   logic [5:0] phase;
-  logic [2:0] toggle_sync;
-  logic [4:0] quiet;
+  logic [2:0] edge_meta;
+  logic [2:0] edge_sync;
+  logic [2:0] edge_last;
+  logic [3:0] quiet;
   logic [1:0] good_windows;
   logic [9:0] sampled;
 
@@ -59,7 +64,9 @@ module clock_monitor #(
     if (por_ctrl) begin
       phase        <= '0;
       gate         <= 1'b0;
-      toggle_sync  <= '0;
+      edge_meta    <= '0;
+      edge_sync    <= '0;
+      edge_last    <= '0;
       quiet        <= '0;
       lost         <= 1'b1;
       good         <= 1'b0;
@@ -67,18 +74,24 @@ module clock_monitor #(
       count        <= '0;
       sampled      <= '0;
     end else begin
-      phase       <= phase + 6'd1;
-      toggle_sync <= {toggle_sync[1:0], divider[3]};
+      phase     <= phase + 6'd1;
+      edge_meta <= edge_gray;
+      edge_sync <= edge_meta;
+      edge_last <= edge_sync;
 
       if (phase == 6'd63)
         gate <= !gate;
 
       // edge watch
-      if (toggle_sync[2] != toggle_sync[1]) begin
+      // Every monitored edge changes one bit of the Gray count, and fewer than eight edges
+      // between samples cannot bring it back to the same value. Only a change is looked
+      // for, so the bits need not arrive together. The clock is lost on the 16th sample in
+      // a row without one.
+      if (edge_sync != edge_last) begin
         quiet <= '0;
         lost  <= 1'b0;
-      end else if (quiet != 5'd16) begin
-        quiet <= quiet + 5'd1;
+      end else if (quiet != 4'd15) begin
+        quiet <= quiet + 4'd1;
       end else begin
         lost <= 1'b1;
       end

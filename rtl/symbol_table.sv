@@ -271,10 +271,15 @@ module symbol_table
     event_sym <= host_sym;
   end
 
+  // The sweep writes zero slots. host_wdata has no reset and holds the last access to
+  // the window, so its fields are masked. The staged name needs no mask, because
+  // por_core clears it and no host access is served until the sweep ends.
+  logic [SYM_W+5:0] slot_fields;             // valid, length, index
+
+  assign slot_fields        = clearing ? '0 : {host_wdata[31], host_wdata[20:16], host_wdata[SYM_W-1:0]};
   assign slot_write         = clearing || (host_go && host_write && host_table && host_word == 3'd4);
   assign slot_write_addr    = clearing ? clear_addr : host_slot;
-  // Only the valid bit needs clearing, and the staged name is still zero from por_core.
-  assign slot_write_data    = {host_wdata[31] && !clearing, host_wdata[20:16], host_wdata[SYM_W-1:0], staged_name};
+  assign slot_write_data    = {slot_fields, staged_name};
   assign setting_write      = clearing || host_setting_write;
   assign setting_write_addr = clearing ? clear_addr[SYM_W-1:0] : host_sym;
   assign setting_write_data = clearing ? '0 : {host_wdata[0], host_wdata[11:8], host_wdata[7:4]};

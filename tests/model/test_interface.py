@@ -3,7 +3,7 @@ import re
 
 import pytest
 
-from fhmodel import card, cases, check, interface_cases, observe, publish, wire
+from fhmodel import card, cases, check, interface_cases, observe, publish, register_cases, wire
 from fhmodel.stim import load_stimulus
 
 
@@ -231,3 +231,57 @@ def test_late_publication_after_the_sweep_fails(tmp_path_factory, tmp_path, caps
     lines[index] = ' '.join(part)
     code, out = run(folder, lines, tmp_path, capsys)
     assert code == 1 and 'from the end of the sweep' in out
+
+
+# CLOCK MONITORS AND BOARD RESET
+
+@pytest.fixture(scope='module')
+def clock_dir(tmp_path_factory):
+    root = tmp_path_factory.mktemp('clock_count_rx_b')
+    return register_cases.REGISTER_CASES['clock_count_rx_b']().save(str(root), 'test')
+
+
+@pytest.fixture(scope='module')
+def board_dir(tmp_path_factory):
+    root = tmp_path_factory.mktemp('symbol_table_board_reset')
+    return register_cases.REGISTER_CASES['symbol_table_board_reset']().save(str(root), 'test')
+
+
+def test_clock_count_follows_the_receive_period(clock_dir):
+    model = card.simulate(load_stimulus(os.path.join(clock_dir, 'stim.txt')))
+    counts = [expect for _, addr, expect, _ in model.reads if addr == card.CLOCK_COUNT + 1]
+    assert counts[0] == {319, 320, 321, 322}                   # 7,998 ps, 320.08 edges a window
+    assert counts[1] == counts[2] == {5, 6, 7, 8}              # 2.5 MHz, 6.4 edges a window
+    assert counts[-2] == {159, 160, 161}                       # 62.5 MHz
+    assert model.clock_count('b', model.off_frequency()[0][1] + 2 * card.US) is None
+    assert model.clock_count('tx', model.now) == {319, 320, 321}
+
+
+def test_zero_clock_count_of_a_slow_clock_fails(clock_dir, tmp_path, capsys):
+    lines = observe.lines(clock_dir)
+    reads = [i for i, line in enumerate(lines) if line.startswith('reg ') and line.split()[2] == '0005']
+    words = lines[reads[1]].split()
+    lines[reads[1]] = ' '.join(words[:4] + ['00000000'])
+    code, out = run(clock_dir, lines, tmp_path, capsys)
+    assert code == 1 and 'reg 0005' in out and ' 1 failed' in out
+
+
+def test_board_reset_clears_the_symbol_table(board_dir, tmp_path, capsys):
+    model = card.simulate(load_stimulus(os.path.join(board_dir, 'stim.txt')))
+    after = [(addr, expect) for _, addr, expect, _ in model.reads if addr >= 0x2000]
+    assert after and all(expect == {0} for _, expect in after)
+    assert [r[0] for r in model.resets] == ['rx_a', 'rx_b', 'core', 'tx']
+    lines = observe.lines(board_dir)
+    reads = [i for i, line in enumerate(lines) if line.startswith('reg ') and line.split()[2] == '202c']
+    words = lines[reads[0]].split()
+    lines[reads[0]] = ' '.join(words[:4] + ['00040063'])
+    code, out = run(board_dir, lines, tmp_path, capsys)
+    assert code == 1 and 'reg 202c' in out
+
+
+def test_stimulus_keeps_period_changes_and_board_resets(board_dir, clock_dir):
+    board = load_stimulus(os.path.join(board_dir, 'stim.txt'))
+    clock = load_stimulus(os.path.join(clock_dir, 'stim.txt'))
+    assert len(board.boards) == 1 and board.boards[0][1] == 2 * card.US
+    assert [ps for _, _, ps in clock.rates][:2] == [400000, 384616]
+    assert clock.rates[-1][2] == 8000

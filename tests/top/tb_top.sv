@@ -44,8 +44,9 @@ module tb_top;
   typedef struct {
     longint time_ps;
     int     port;                            // 0 a, 1 b, 2 p
-    bit     is_clock;                        // clock run/stop, else link up/down
+    bit     is_clock;                        // clock run/stop or period, else link up/down
     bit     on;
+    longint period_ps;                       // new clock period, 0 for run/stop
   } event_t;
 
   typedef struct {
@@ -68,6 +69,7 @@ module tb_top;
   int      spi_bytes = 14;                   // for the next SPI line only
   window_t windows[$];                       // scrub reports the case aims at
   longint  spi_free_ps = 0;                  // spi_cs_n last rose here
+  longint  board_at_ps[$], board_for_ps[$];  // board_rst_n pulses after power-on
 
   function automatic int port_of(string name);
     case (name)
@@ -154,11 +156,22 @@ module tb_top;
           event_t item;
           count = $sscanf(line, "%s %s %d %s", word, port, t, kind);
           if (count != 4) $fatal(1, "stimulus: bad line %s", line);
-          item.time_ps  = t;
-          item.port     = port_of(port);
-          item.is_clock = word == "clock";
-          item.on       = kind == "up" || kind == "run";
+          item.time_ps   = t;
+          item.port      = port_of(port);
+          item.is_clock  = word == "clock";
+          item.on        = kind == "up" || kind == "run";
+          item.period_ps = 0;
+          if (item.is_clock && !(kind inside {"run", "stop"})) begin
+            item.period_ps = kind.atoi();
+            if (item.period_ps <= 0) $fatal(1, "stimulus: bad line %s", line);
+          end
           events.push_back(item);
+        end
+        "board": begin
+          count = $sscanf(line, "board %d %d", t, value);
+          if (count != 2 || value <= 0) $fatal(1, "stimulus: bad line %s", line);
+          board_at_ps.push_back(t);
+          board_for_ps.push_back(value);
         end
         "hold": begin
           count = $sscanf(line, "hold %s %d", port, t);
@@ -843,8 +856,20 @@ module tb_top;
         if (events.size() != 0 && $time - t0 >= events[0].time_ps) begin
           event_t item;
           item = events.pop_front();
-          if (item.is_clock) clock_run[item.port] = item.on;
-          else               link_up[item.port] = item.on;
+          if (item.period_ps != 0) period_ps[item.port] = item.period_ps;
+          else if (item.is_clock)  clock_run[item.port] = item.on;
+          else                     link_up[item.port] = item.on;
+        end else begin
+          #1000;
+        end
+      end
+      forever begin
+        if (board_at_ps.size() != 0 && $time - t0 >= board_at_ps[0]) begin
+          board_rst_n = 1'b0;
+          #(board_for_ps[0]);
+          board_rst_n = 1'b1;
+          void'(board_at_ps.pop_front());
+          void'(board_for_ps.pop_front());
         end else begin
           #1000;
         end

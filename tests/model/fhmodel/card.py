@@ -52,6 +52,7 @@ MDIO_ABSENT = 0xFFFF
 PHYS = {('a', 1): 0, ('a', 2): 1, ('p', 3): 2}
 PHY_RESET_BIT = 8                          # CONTROL bits 8 to 10 hold PHYs A, B and P in reset
 STATUS = 0x0003
+CLOCK_COUNT = 0x0004
 IRQ_STATUS = 0x000A
 IRQ_ENABLE = 0x000B
 
@@ -100,6 +101,33 @@ STATUS_COUNTER = {message.JSON: 'REJECT_JSON', message.BAD_LEVEL: 'REJECT_BAD_LE
 NUMBER_COUNTER = {numbers.FINER: 'REJECT_FINER', numbers.RANGE: 'REJECT_RANGE',
                   numbers.EXPONENT: 'REJECT_EXPONENT', numbers.SIGN: 'REJECT_SIGN',
                   numbers.EMPTY: 'REJECT_EMPTY', numbers.MALFORMED: 'REJECT_MALFORMED'}
+
+# BOARD RESET
+# board_rst_n resets every domain and returns every register, table and counter to its
+# power-on value. The core and transmit domains leave reset once ctrl sees the PLL lock
+# again, and the receive domains once their clocks have been good for two whole monitor
+# windows after the first, which still holds edges from before the reset. The host waits
+# as after power-on before its next access.
+BOARD_CORE_RELEASE = 1 * US
+BOARD_RX_RELEASE = 10 * US
+
+# CLOCK MONITORS
+# CLOCK_COUNT at 0x0004 to 0x0007 counts the edges of rx_a, rx_b, tx and core in a window
+# of 64 ctrl cycles. A window runs from the monitored edge that takes one gate toggle to
+# the edge that takes the next, so it holds 64 ctrl periods of edges rounded down or up,
+# and one more either way when a gate synchronizer takes its toggle an edge late at one
+# end. The count is sampled 32 ctrl cycles after a toggle, before which the third
+# monitored edge must have come, so a clock whose three periods reach 32 ctrl cycles
+# (below about 2.4 MHz) is not compared. A read shows a window that began up to 160 ctrl
+# cycles earlier, so a count is compared only 200 cycles after a change of the clock.
+CLOCK_PORTS = ('a', 'b', 'tx', 'core')
+MONITOR_WINDOW = 64
+MONITOR_SAMPLE = 32
+COUNT_SETTLE = 200
+PLL_EDGES = {'tx': 320, 'core': 192}       # per window, from the oscillator
+NOMINAL_RX_PS = 8000
+RX_PPM_PS = 80                             # 1 % either way of the nominal receive period
+CLOCK_RETURN = 10 * US                     # the window of the change, then two good ones
 
 AB_GAP, AB_RSV, AB_LENGTH, AB_OPCODE, AB_NEW_MSG = 1, 2, 3, 4, 5
 IDLE_MERGE = 5 * US                        # no unit for this long: the merge is idle
@@ -242,6 +270,19 @@ def control_resets(stim):
     return edges, ignored
 
 
+def board_spans(stim):
+    """(held, released) of each board reset. No SPI transaction may overlap one or start
+    before the first access that power-on allows after it."""
+    spans = [(t, t + ps) for t, ps in sorted(stim.boards)]
+    for index, (start, _, kind, _, _) in enumerate(spi_schedule(stim)):
+        end = spi_end(start, stim.spi_bytes.get(index, SPI_BYTES))
+        for held, released in spans:
+            if start < released + FIRST_ACCESS and end > held:
+                raise FormatError('SPI transaction %d at %d ps meets the board reset at %d ps'
+                                  % (index, start, held))
+    return spans
+
+
 # THE CARD
 
 class Unchanged:
@@ -265,6 +306,7 @@ class Card:
         self.observed_resets = resets or []
         self.transmitted = transmitted
         self.control_edges, self.ignored = control_resets(stim)
+        self.boards = board_spans(stim)
         self.mdio_transfers = []  # one dict per transfer, in order
         self.mdio_command = 0
         self.control_history = [(0, config.CONTROL_RESET)]   # (effect, CONTROL)
@@ -284,6 +326,7 @@ class Card:
         self.key_slot = [None] * 32    # the lanes' hash-table slot of each entry, None if not placed
         self.key_slots = {}            # slot -> entry
         self.slots = {}
+        self.slot_words = {}           # slot -> the five words a host read returns
         self.symbol_config = [0] * NUM_SYMBOLS
         self.control = config.CONTROL_RESET
         self.feed_counters = {p: dict.fromkeys(FEED_COUNTERS, 0) for p in 'ab'}
@@ -384,6 +427,7 @@ class Card:
             elif word == 4:
                 name = b''.join(self.symbol_staging.get(i, 0).to_bytes(4, 'big') for i in range(4))
                 length = (data >> 16) & 0x1F
+                self.slot_words[slot] = [self.symbol_staging.get(i, 0) for i in range(4)] + [data & 0x801F01FF]
                 if data >> 31:
                     self.slots[slot] = (name[:length], data & 0x1FF)
                 else:
@@ -469,6 +513,8 @@ class Card:
             return LateRead(self.now)
         if addr == STATUS:
             return self.kept(addr)
+        if CLOCK_COUNT <= addr < CLOCK_COUNT + len(CLOCK_PORTS):
+            return self.clock_count(CLOCK_PORTS[addr - CLOCK_COUNT], self.now)
         if addr & 0xFF00 == config.TRANSMIT:
             return self.transmit_count(addr & 0xFF)
         base = addr & 0xFF00
@@ -542,6 +588,9 @@ class Card:
         if config.KEY_TABLE <= addr < config.KEY_TABLE + 0x100 and addr % ENTRY_WORDS <= 4:
             entry, word = divmod(addr - config.KEY_TABLE, ENTRY_WORDS)
             return {self.key_words[entry][word]}
+        if config.SYMBOL_TABLE <= addr < config.SYMBOL_CONFIG and addr % ENTRY_WORDS <= 4:
+            slot, word = divmod(addr - config.SYMBOL_TABLE, ENTRY_WORDS)
+            return {self.slot_words.get(slot, [0] * 5)[word]}
         if config.SYMBOL_CONFIG <= addr < config.SYMBOL_CONFIG + NUM_SYMBOLS:
             return {self.symbol_config[addr - config.SYMBOL_CONFIG]}
         if config.STALE_MAP <= addr < config.STALE_MAP + 16:
@@ -558,7 +607,8 @@ class Card:
         ctrl = self.stim.periods['osc']
         length = MDIO_CYCLES * ctrl
         events = sorted([(x['start'], 'start', x) for x in self.mdio_transfers]
-                        + [(edge, 'reset', None) for edge in self.control_edges], key=lambda e: e[:2])
+                        + [(edge, 'reset', None) for edge in self.control_edges + self.board_edges()],
+                        key=lambda e: e[:2])
         busy_until, transfer, data = None, None, 0
         moments = []
         for when, kind, started in events:
@@ -588,7 +638,8 @@ class Card:
         transfer = {'start': t, 'bus': bus, 'reading': not command >> 26 & 1,
                     'phy': command >> 21 & 0x1F, 'register': command >> 16 & 0x1F,
                     'data': command & 0xFFFF}
-        transfer['cut'] = any(t < edge < t + MDIO_CYCLES * ctrl for edge in self.control_edges)
+        transfer['cut'] = any(t < edge < t + MDIO_CYCLES * ctrl
+                              for edge in self.control_edges + self.board_edges())
         target = PHYS.get((bus, transfer['phy']))
         answering = target is not None and not self.phy_held(target)
         registers = self.phy_registers[target] if answering else {}
@@ -598,6 +649,9 @@ class Card:
         elif answering and not transfer['cut']:
             registers[transfer['register']] = transfer['data']
         self.mdio_transfers.append(transfer)
+
+    def board_edges(self):
+        return [held for held, _ in self.boards]
 
     def phy_held(self, phy):
         return bool(self.control >> (PHY_RESET_BIT + phy) & 1)
@@ -616,11 +670,60 @@ class Card:
             return None
         margin = 50 * US
         events = ([t for _, t, _ in self.stim.links] + [t for _, t, _ in self.stim.clocks]
+                  + [t for _, t, _ in self.stim.rates] + [t for span in self.boards for t in span]
                   + [t for _, start, stop in self.resets for t in (start, stop) if t is not None]
                   + [g[0] for g in self.gap_history] + [i['time'] for i in self.injections])
         if any(since - margin <= t <= now for t in events):
             return None
         return Unchanged(index)
+
+    # CLOCK MONITORS
+
+    def period_at(self, port, t):
+        period = self.stim.periods[port]
+        for p, when, ps in sorted(self.stim.rates, key=lambda r: r[1]):
+            if p == port and when <= t:
+                period = ps
+        return period
+
+    def off_frequency(self):
+        """(port, start, stop) of each span in which a receive clock runs more than 1 % off
+        its nominal period after a period change."""
+        out = []
+        for port in 'ab':
+            start = None
+            for p, t, ps in sorted(self.stim.rates, key=lambda r: r[1]):
+                if p != port:
+                    continue
+                off = abs(ps - NOMINAL_RX_PS) > RX_PPM_PS
+                if off and start is None:
+                    start = t
+                elif not off and start is not None:
+                    out.append((port, start, t))
+                    start = None
+            if start is not None:
+                out.append((port, start, math.inf))
+        return out
+
+    def clock_count(self, name, t):
+        ctrl = 2 * (self.stim.periods['osc'] // 2)           # the testbench waits half periods
+        changes = [0] + [released for _, released in self.boards]
+        if name in PLL_EDGES:
+            edges = PLL_EDGES[name]
+            expect = {edges - 1, edges, edges + 1}
+        else:
+            changes += [when for p, when, _ in self.stim.clocks + self.stim.rates if p == name]
+            period = 2 * (self.period_at(name, t) // 2)
+            if any(p == name and start <= t < stop for p, start, stop in self.clock_stops()):
+                expect = {0}
+            elif 3 * period >= MONITOR_SAMPLE * ctrl:
+                return None
+            else:
+                edges = MONITOR_WINDOW * ctrl / period
+                expect = set(range(math.floor(edges) - 1, math.ceil(edges) + 2))
+        if any(t - COUNT_SETTLE * ctrl < when <= t for when in changes):
+            return None
+        return expect
 
     # TRANSMIT COUNTERS
 
@@ -651,6 +754,35 @@ class Card:
         return set(range(low, high + 1))
 
     # RESETS
+
+    def board_reset(self, held, released):
+        for domain in config.RESET_BIT:
+            stop = released + (BOARD_RX_RELEASE if domain.startswith('rx') else BOARD_CORE_RELEASE)
+            active = [r for r in self.resets if r[0] == domain and r[2] is None]
+            if active:
+                active[0][2] = stop
+            else:
+                self.resets.append([domain, held, stop])
+                self.reset_asserted(domain, held)
+        self.flush_transfer = True
+        self.queues = {'a': [], 'b': []}
+        self.control = config.CONTROL_RESET
+        self.control_history.append((held, self.control))
+        self.phy_registers = [{} for _ in PHYS]
+        self.mdio_command = 0
+        self.irq_writes.append((held, 0xF, 0))
+        self.regs = {}
+        self.key_staging = {}
+        self.symbol_staging = {}
+        self.keys = [(b'', 0)] * 32
+        self.key_words = [[0] * 5 for _ in range(32)]
+        self.key_slot = [None] * 32
+        self.key_slots = {}
+        self.slots = {}
+        self.slot_words = {}
+        self.symbol_config = [0] * NUM_SYMBOLS
+        self.feed_counters = {p: dict.fromkeys(FEED_COUNTERS, 0) for p in 'ab'}
+        self.note_stale(None)
 
     def reset_asserted(self, domain, t):
         if domain == 'core':
@@ -991,8 +1123,9 @@ class Card:
     # FEED PORTS
 
     def reset_spans(self, domain):
-        """(first cycle held, first cycle released) of each reset of a domain alone, as the
-        testbench saw it, or as the SPI schedule places it when there is no observation."""
+        """(first cycle held, first cycle released) of each reset of a domain alone or by the
+        board, as the testbench saw it, or as the SPI schedule and the board resets place it
+        when there is no observation."""
         seen = [(start, stop) for name, start, stop in self.observed_resets if name == domain]
         if seen:
             return seen
@@ -1008,7 +1141,9 @@ class Card:
                 start = None
         if start is not None:
             spans.append((start, math.inf))
-        return spans
+        release = BOARD_RX_RELEASE if domain.startswith('rx') else BOARD_CORE_RELEASE
+        spans += [(held, released + release) for held, released in self.boards]
+        return sorted(spans)
 
     def held_start(self, port, start, holds):
         # From a hold time the port starts nothing until its receive reset has been
@@ -1031,6 +1166,10 @@ class Card:
                 start = self.held_start(port, max(t, free[port]), holds[port])
                 t_first = start + wire.PREAMBLE_BYTES * period
             frame = FeedFrame(index, port, data, t_first, period)
+            for p, start, stop in self.off_frequency():
+                if p == port and start - 2 * US < frame.t_last and t_first < stop + CLOCK_RETURN:
+                    raise FormatError('frame %d on %s at %d ps meets a change of its clock period'
+                                      % (index, port, t_first))
             free[port] = frame.t_last + (1 + wire.IDLE_BYTES) * period
             self.frames.append(frame)
         for frame in self.frames:
@@ -1080,7 +1219,10 @@ class Card:
         for p, start, stop in self.clock_stops():
             if p == port and start <= t < stop:
                 return False
-        return abs(self.stim.periods[port] - 8000) <= 80
+        for p, start, stop in self.off_frequency():
+            if p == port and start <= t < stop + CLOCK_RETURN:
+                return False
+        return abs(self.period_at(port, t) - NOMINAL_RX_PS) <= RX_PPM_PS
 
     def filter(self, frame):
         counters = self.feed_counters[frame.port]
@@ -1120,10 +1262,12 @@ class Card:
                 events.append((frame.t_header, 1, frame.index, 'frame', frame, None, None))
         for port, t, up in self.stim.links:
             events.append((t, 2, 0, 'link', port, up, None))
-        for port, start, stop in self.clock_stops():
+        for port, start, stop in self.clock_stops() + self.off_frequency():
             events.append((start, 2, 0, 'clock', port, None, None))
             if stop != math.inf:
                 events.append((stop, 2, 0, 'clock', port, None, None))
+        for held, released in self.boards:
+            events.append((held, 2, 1, 'board', released, None, None))
         events.sort(key=lambda e: (e[0], e[1], e[2]))
 
         self.queues = {'a': [], 'b': []}
@@ -1162,6 +1306,9 @@ class Card:
                 frame = event[4]
                 if self.filter(frame):
                     self.queues[frame.port].append(frame)
+            elif kind == 'board':
+                self.board_reset(event[0], event[4])
+                self.flush()
         self.advance(self.stim.end if self.stim.end is not None else math.inf)
         self.scrub_clears_before(len(self.units))
         for _, sym, side in self.abort_clears:

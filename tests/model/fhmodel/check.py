@@ -503,9 +503,9 @@ def check_mdio(model, obs, report):
             report.check(value >= MDC_PERIOD, 'MDC %s: period of %.2f ns inside a frame at %d ps, clause 22 '
                          'asks for %d ns' % (bus, value / NS, t, MDC_PERIOD // NS))
 
-    report.check(len(obs.mdio_idle) == len(model.control_edges),
-                 'management buses: %d control resets seen, the case has %d'
-                 % (len(obs.mdio_idle), len(model.control_edges)))
+    report.check(len(obs.mdio_idle) == len(model.control_edges) + len(model.boards),
+                 'management buses: %d control resets seen, the case has %d and %d board resets'
+                 % (len(obs.mdio_idle), len(model.control_edges), len(model.boards)))
     for held, released, mdc_high, driven in obs.mdio_idle:
         report.check(mdc_high == 0, 'control reset at %d ps: MDC high in %d ctrl cycles of it after its high time'
                      % (held, mdc_high))
@@ -692,8 +692,9 @@ def check_resets(model, obs, report):
     for domain in RESET_DOMAINS:
         asked = [r for r in model.resets if r[0] == domain]
         seen = [r for r in obs.resets if r[0] == domain]
-        # A receive clock that stops resets its domain as well.
-        extra = domain in ('rx_a', 'rx_b') and any(p == domain[-1] for p, _, _ in model.clock_stops())
+        # A receive clock that stops or runs off frequency resets its domain as well.
+        extra = domain in ('rx_a', 'rx_b') and any(p == domain[-1] for p, _, _
+                                                   in model.clock_stops() + model.off_frequency())
         ok = len(seen) >= len(asked) if extra else len(seen) == len(asked)
         report.check(ok, '%s: %d resets seen, the case asks for %d' % (domain, len(seen), len(asked)))
     check_control_resets(model, obs, report)
@@ -708,7 +709,10 @@ def check_control_resets(model, obs, report):
     # The testbench starts a queued transaction on a 10 ns step, so the edge can be up to
     # that much later than the model places it, and either cycle count is accepted.
     ctrl = model.stim.periods['osc']
-    seen = [(start, stop) for name, start, stop in obs.resets if name == 'ctrl']
+    # A board reset holds ctrl as well, but that is not a control reset.
+    boards = [(held, released + card.BOARD_CORE_RELEASE) for held, released in model.boards]
+    seen = [(start, stop) for name, start, stop in obs.resets
+            if name == 'ctrl' and not any(held <= start <= until for held, until in boards)]
     edges = model.control_edges
     report.check(len(seen) == len(edges), 'ctrl: %d resets seen, the case asks for %d'
                  % (len(seen), len(edges)))

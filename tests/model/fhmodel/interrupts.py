@@ -17,6 +17,7 @@ GAP_SLACK = 4 * US
 UNIT_LEAD = 1 * US                 # a message's OPEN and result against the model's unit time
 UNIT_SLACK = 12 * US
 CLOCK_SLACK = 2 * US               # 16 quiet ctrl cycles, then clock good falls
+FREQUENCY_SLACK = 5 * US           # the monitor window that first holds the new period ends
 LINK_SLACK = 14 * US               # the in-band status waits for the end of a frame
 RETURN_SLACK = 14 * US             # two good 64-cycle windows, the receive reset, the in-band status
 RESET_LEAD = 1 * US                # a CONTROL write against the model's effect time
@@ -30,6 +31,8 @@ def link_events(card):
     stim = card.stim
     out = []
     stops = card.clock_stops()
+    off = card.off_frequency()
+    boards = [released for _, released in card.boards]
     for port in 'ab':
         if abs(stim.periods[port] - 8000) > 80:
             continue
@@ -44,10 +47,11 @@ def link_events(card):
             return state
 
         def running(t):
-            return not any(p == port and start <= t < stop for p, start, stop in stops)
+            return not any(p == port and start <= t < stop for p, start, stop in stops + off)
 
-        if inband(0):
-            out.append((LINK_CHANGE, 0, POWER_ON_SLACK, True))
+        for t in [0] + boards:
+            if inband(t) and running(t):
+                out.append((LINK_CHANGE, t, t + POWER_ON_SLACK, True))
         for t, up in links:
             if running(t) and not card.in_reset(domain, t) and up != inband(t - 1):
                 out.append((LINK_CHANGE, t, t + LINK_SLACK, True))
@@ -57,6 +61,14 @@ def link_events(card):
             out.append((CLOCK_LOST, start, start + CLOCK_SLACK, True))
             if inband(start) and not card.in_reset(domain, start):
                 out.append((LINK_CHANGE, start, start + CLOCK_SLACK, True))
+            if stop != math.inf and inband(stop):
+                out.append((LINK_CHANGE, stop, stop + RETURN_SLACK, True))
+        for p, start, stop in off:
+            if p != port:
+                continue
+            out.append((CLOCK_LOST, start, start + FREQUENCY_SLACK, True))
+            if inband(start) and not card.in_reset(domain, start):
+                out.append((LINK_CHANGE, start, start + FREQUENCY_SLACK, True))
             if stop != math.inf and inband(stop):
                 out.append((LINK_CHANGE, stop, stop + RETURN_SLACK, True))
         for name, start, stop in card.resets:
@@ -70,6 +82,10 @@ def link_events(card):
         links = sorted((t, up) for p, t, up in stim.links if p == 'p')
         state = True
         out.append((LINK_CHANGE, 0, POWER_ON_SLACK, True))
+        for released in boards:
+            up_then = [up for when, up in links if when <= released]
+            if not up_then or up_then[-1]:
+                out.append((LINK_CHANGE, released, released + POWER_ON_SLACK, True))
         for t, up in links:
             if up != state:
                 out.append((LINK_CHANGE, t, t + LINK_SLACK, True))

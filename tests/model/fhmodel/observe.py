@@ -113,6 +113,8 @@ def lines(case_dir):
     for edge in model.control_edges:
         start = edge + card.CONTROL_RESET_FIRST * ctrl
         out.append('reset ctrl %d %d' % (start, start + card.CONTROL_RESET_CYCLES * ctrl))
+    for held, released in model.boards:
+        out.append('reset ctrl %d %d' % (held, released + card.CONTROL_RESET_FIRST * ctrl))
     for side in ('bid', 'ask'):
         for commit in model.commits[side]:
             words = ['%018x' % ((p << 32) | q) for p, q in commit.words]
@@ -187,6 +189,8 @@ def management(model):
     for edge in model.control_edges:
         start = edge + card.CONTROL_RESET_FIRST * ctrl
         out.append('mdioidle %d %d 0 0' % (start, start + card.CONTROL_RESET_CYCLES * ctrl))
+    for held, released in model.boards:
+        out.append('mdioidle %d %d 0 0' % (held, released + card.CONTROL_RESET_FIRST * ctrl))
     return out
 
 

@@ -147,8 +147,71 @@ def registers_unused_offsets():
     return case
 
 
+# BOARD RESET
+
+def symbol_table_board_reset():
+    # Slot 9 with its valid bit clear is the last access to the symbol table before the reset.
+    case = Case('symbol_table_board_reset', seed=64)
+    case.write(config.CONTROL, 0, t=card.FIRST_ACCESS)
+    nine = config.SYMBOL_TABLE + 8 * 9
+    for word, value in enumerate(config.name_words(b'NINE')):
+        case.write(nine + word, value, t=card.FIRST_ACCESS)
+    case.write(nine + 4, 0x00040063, t=card.FIRST_ACCESS)
+    case.read(config.CONTROL, t=card.FIRST_ACCESS)
+
+    # Lock and the 1,024-cycle clear are over 20 us after the release.
+    held = case.spi_end() + 5 * US
+    case.stim.board_reset(held, 2 * US)
+    case.now = held + 2 * US + 20 * US
+    for slot in (5, 7, 8, 900, 9):
+        case.read(config.SYMBOL_TABLE + 8 * slot + 4)
+    case.read(nine)
+    case.read(config.CONTROL)
+    case.finish(quiet=0)
+    return case
+
+
+# CLOCK MONITOR
+
+CLOCK_COUNT = card.CLOCK_COUNT
+RX_B_MHZ = (2.5, 2.6, 3.0, 3.125, 4.0, 5.0, 6.25, 12.5, 25.0, 62.5)
+
+
+def clock_count_rx_b():
+    case = Case('clock_count_rx_b', seed=65, symbols=FOUR_SYMBOLS[:1])
+    case.configure()
+    opening(case)
+    case.wait(20)
+    for offset in range(len(card.CLOCK_PORTS)):
+        case.read(CLOCK_COUNT + offset)
+
+    # Each frequency is held 12 us before its two reads.
+    for number, mhz in enumerate(RX_B_MHZ):
+        start = max(case.now, case.spi_end())
+        case.stim.clock_period('b', start, 2 * round(1e6 / mhz / 2))
+        case.now = start + 12 * US
+        case.read(CLOCK_COUNT + 1)
+        case.read(CLOCK_COUNT + 1)
+        if number == 0:
+            case.read(IRQ_STATUS)
+            case.write(IRQ_STATUS, 0xF)
+
+    # Port B returns to 125 MHz and carries traffic again.
+    start = max(case.now, case.spi_end())
+    case.stim.clock_period('b', start, 8000)
+    case.now = start + 30 * US
+    case.read(CLOCK_COUNT + 1)
+    case.read(IRQ_STATUS)
+    case.now = max(case.now, case.spi_end())
+    case.traffic(4)
+    case.finish(COMMON_READS[:4])
+    return case
+
+
 REGISTER_CASES = {
     'reset_ctrl': reset_ctrl,
     'registers_unmapped': registers_unmapped,
     'registers_unused_offsets': registers_unused_offsets,
+    'symbol_table_board_reset': symbol_table_board_reset,
+    'clock_count_rx_b': clock_count_rx_b,
 }

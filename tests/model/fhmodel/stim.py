@@ -14,6 +14,8 @@ class Stimulus:
         self.frames = []          # (port, t, bytes)
         self.links = []           # (port, t, up)
         self.clocks = []          # (port, t, running)
+        self.rates = []           # (port, t, period): the receive clock's period from t on
+        self.boards = []          # (t, ps): board_rst_n held low from t for ps
         self.holds = []           # (port, t): frames wait for the port's receive reset
         self.end = None
         self.comments = []
@@ -60,6 +62,12 @@ class Stimulus:
     def clock(self, port, t, running):
         self.clocks.append((port, int(t), running))
 
+    def clock_period(self, port, t, ps):
+        self.rates.append((port, int(t), int(ps)))
+
+    def board_reset(self, t, ps):
+        self.boards.append((int(t), int(ps)))
+
     def hold(self, port, t):
         self.holds.append((port, int(t)))
 
@@ -81,6 +89,10 @@ class Stimulus:
             events.append((t, 1, order, 'link %s %d %s' % (port, t, 'up' if up else 'down')))
         for order, (port, t, running) in enumerate(self.clocks):
             events.append((t, 2, order, 'clock %s %d %s' % (port, t, 'run' if running else 'stop')))
+        for order, (port, t, ps) in enumerate(self.rates):
+            events.append((t, 2, len(self.clocks) + order, 'clock %s %d %d' % (port, t, ps)))
+        for order, (t, ps) in enumerate(self.boards):
+            events.append((t, 5, order, 'board %d %d' % (t, ps)))
         for order, (port, t) in enumerate(self.holds):
             events.append((t, 3, order, 'hold %s %d' % (port, t)))
         for order, (port, t, data) in enumerate(self.frames):
@@ -150,6 +162,10 @@ def parse_stim_line(stim, part):
         stim.link(part[1], int(part[2]), part[3] == 'up')
     elif kind == 'clock' and len(part) == 4 and part[1] in 'ab' and part[3] in ('run', 'stop'):
         stim.clock(part[1], int(part[2]), part[3] == 'run')
+    elif kind == 'clock' and len(part) == 4 and part[1] in 'ab' and int(part[3]) > 0:
+        stim.clock_period(part[1], int(part[2]), int(part[3]))
+    elif kind == 'board' and len(part) == 3 and int(part[2]) > 0:
+        stim.board_reset(int(part[1]), int(part[2]))
     elif kind == 'hold' and len(part) == 3 and part[1] in ('a', 'b'):
         stim.hold(part[1], int(part[2]))
     elif kind == 'end' and len(part) == 2:

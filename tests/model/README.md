@@ -63,6 +63,8 @@ The checker prints one line per failure and closes with `N passed, M failed`. It
 | `scrub_report_messages` | two messages on Y between a scrub's double-bit report for Y and its scrub-clear unit |
 | `delete_best_of_two` | deletes of the best of two levels on each side |
 | `reset_ctrl` | three control resets in mid-traffic, one followed by an ignored write 400 ns after the edge and two by a served access 1 us after it, with MDIO reads before and after |
+| `symbol_table_board_reset` | slot 9 written with its valid bit clear as the last symbol-table access, then a board reset, and word 4 of slots never written since read back |
+| `clock_count_rx_b` | `CLOCK_COUNT` of `rx_b` read twice at each of ten receive clock frequencies from 2.5 to 62.5 MHz, with `IRQ_STATUS` after the first change and after the return to 125 MHz |
 | `registers_unmapped` | addresses that no block owns, unlisted offsets of the feed, transmit and arbiter windows, and writes to read-only registers |
 | `registers_unused_offsets` | unlisted offsets of the control, lane, merge, publisher, book side and table windows |
 | `interrupts` | every `IRQ_STATUS` source with `irq_n` enabled and masked, a clear, a core reset after one gap, and the PHY reset pins alone and together |
