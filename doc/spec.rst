@@ -87,7 +87,7 @@ A frame ahead that turns out to be a text or binary frame goes to a lane past th
 - When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
 - When the lanes before it cannot hold what may still come before it (a first frame that fails ahead of it, or a gap below it), it is dropped and counted as the head it would have been: in ``DUPLICATES`` when good and in ``BAD_HEADS`` when not.
 - A frame ahead that fails its FCS, or stalls, leaves an empty unit and counts in ``BAD_HEADS``. While E is provisional the count waits until the first frame ends, and is ``DUPLICATES`` when E has then passed the frame ahead.
-- A frame in transfer that fails while its other copy is ahead leaves an empty unit, ``RETRIES`` counts it, and the copy goes on in order.
+- A text or binary frame in transfer that fails while its other copy is ahead leaves an empty unit, ``RETRIES`` counts it, and the copy goes on in order. When the copy ahead has failed as well, the message has no open start left, so the gap that follows abandons nothing and ``ABANDONED`` does not count it.
 
 The frames that a port delivers behind its frame ahead wait in its buffer. A continuation frame and a text or binary frame whose lane holds the open message still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame ahead of it has ended.
 

@@ -126,6 +126,7 @@ Where the specification leaves the card a choice, the checker accepts each outco
 - A commit that takes an injection may show the word with or without the mask.
 - From 5 us before a ``tx`` reset to 150 us after it, a publication or request may be cut (bad FCS), a publication may repeat its record, merged counts and the publish frame counter are not compared, and the request counter may skip by up to two. A repeated record must carry the snapshot, corrected and rejected flags of the publication it repeats, and a publication in the window may carry those of the previous publication of its symbol besides its own, because a symbol queued again keeps the flags of the frame it lost.
 - An ``IRQ_STATUS`` bit may be set anywhere in a window around the model's time for its event: 2 us before to 4 us after a gap, 1 us before to 12 us after the unit that finds a double-bit error (from the injection or the unit before for a scrub), up to 2 us after a clock stops, up to 5 us after it moves off frequency, up to 14 us after a link change or a clock that runs again, 1 us before to 2 us after a receive reset is asserted or released, and up to 20 us after power-on for the links coming up. A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` takes effect within 1 us of the model's effect time. A bit whose event window overlaps a clearing write may read either way until it is cleared again, and ``irq_n`` may change only inside these windows.
+- A lane's ``MESSAGES`` count may read any value. Frames taken ahead and the empty units that fill the lanes they skip move units between lanes by arrival timing that the model does not follow (Feed handler specification, Frames ahead), so the read has only to answer. ``ROLLBACKS`` is not compared either.
 - In the same window around a core reset, a publication or request may belong to either side of the reset, and where the windows of several resets overlap, to any epoch between them. A feed frame in transfer when the reset comes may be lost or taken whole after it, so ``ACCEPTED``, ``CONTROL_FRAMES`` and ``DUPLICATES`` may read one higher.
 - A request may carry any stale map that the model had within the 50 us before it.
 - ``CLOCK_COUNT`` may read one count either side of the edges in 64 ``ctrl`` periods rounded down or up, because a gate synchronizer can take its toggle one monitored edge late at either end of the window. It is compared only from 200 ``ctrl`` cycles after a change of the clock or a board reset, and not for a receive clock whose three periods reach 32 ``ctrl`` cycles (below about 2.4 MHz).

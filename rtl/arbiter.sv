@@ -554,6 +554,7 @@ module arbiter
 
   // FRAME ENDS
   logic [1:0] end_item_any, end_item, end_good, end_bad, header_new_now, reserved_now;
+  logic [1:0] deciding, held_at_header;
 
   for (genvar e = 0; e < 2; e++) begin : g_end
     assign end_item_any[e] = (state[e] == DATA || state[e] == SKIP) && item_valid[e]
@@ -567,10 +568,19 @@ module arbiter
                                && item_kind[e] == ITEM_HEADER && header_checked[e]
                                && header_class[e] == CLASS_NEW;
 
-    // The lane ahead is committed once the engine has left its header for a start word.
+    // The lane ahead is committed once the engine has left its header for a start word. The
+    // header decision itself is kept out of the resolution, which waits for it a cycle.
     assign reserved_now[e] = sent_start[e] || state[e] == START || state[e] == DATA
-                             || state[e] == SKIP || state[e] == PARK
-                             || (ahead_mode[e] && header_new_now[e]);
+                             || state[e] == SKIP || state[e] == PARK;
+    assign deciding[e]     = state[e] == HEADER && item_valid[e] && !held_at_header[e];
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_held
+    always_ff @(posedge clk_core)
+      if (rst_core || state[e] != HEADER)  held_at_header[e] <= 1'b0;
+      else if (ahead_mode[e] && item_valid[e] && !aborting[e] && !header_new_now[e]
+               && (item_kind[e] != ITEM_HEADER || header_checked[e]))
+                                           held_at_header[e] <= 1'b1;
   end
 
   // In-order frame ends, formed below
@@ -598,7 +608,7 @@ module arbiter
   logic ahead_steady, promote_early;
   assign ahead_steady  = ahead_valid && ahead_settled && !expected_moved
                          && state[ahead_port] != DROP && state[ahead_port] != RECORD
-                         && !end_item_any[ahead_port] && !aborting[ahead_port];
+                         && !end_item_any[ahead_port] && !aborting[ahead_port] && !deciding[ahead_port];
   assign promote_early = ahead_steady && order_commit && !frame_end_emits && expected_known && ahead_next
                          && !ahead_empty && (!ahead_reserved || fill_count != LANE_W'(3));
 
@@ -642,34 +652,50 @@ module arbiter
   logic [1:0][LANE_W-1:0] lane_ahead;
   logic       gap_declared, first_taken;
 
-  // No frame is taken in order and no gap declared while the frame ahead may be due.
-  logic ahead_due;
-  assign ahead_due    = ahead_valid && (!ahead_settled || !expected_known || ahead_equal);
-  assign gap_declared = central_idle && !resolve && !ahead_due && !(|candidate)
-                        && (gap_both || gap_down || gap_expired);
-  assign first_taken  = central_idle && !resolve && !ahead_due && !expected_known && |candidate;
-  assign take_order   = central_idle && !resolve && !ahead_due && |candidate
-                        ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
+  // No frame is taken in order and no gap declared while the frame ahead is anything but
+  // waiting for E, so these never meet its resolution. The test uses only registered
+  // compares and states, to keep the engines' items off the takes.
+  logic ahead_blocks;
+  assign ahead_blocks = ahead_valid && (!ahead_settled || !expected_known || ahead_equal || ahead_below
+                                        || !ahead_next || !ahead_lanes_ok);
+  assign gap_declared = central_idle && !ahead_blocks && !(|candidate) && (gap_both || gap_down || gap_expired);
+  assign first_taken  = central_idle && !ahead_blocks && !expected_known && |candidate;
+  assign take_order   = central_idle && !ahead_blocks && |candidate ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
 
   assign order_new_open = order_active && frame_class[order_port] == CLASS_NEW
                           && (state[order_port] == START || state[order_port] == DATA)
                           && !good_status[order_port];
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      shadow_ok[p] = order_new_open && order_port != 1'(p) && (provisional || equal[p]);
-      ahead_ok[p]  = expected_known && !provisional && seq_next[p];
-      take_ahead[p] = !ahead_valid && !(|count_on_status) && engine_idle[p] && usable[p] && !bad_status[p]
-                      && !resolve && !gap_declared && central_count == 2'd0 && !take_order[p]
-                      && (shadow_ok[p] || ahead_ok[p]) && !(message_open && lane_ahead[p] == message_lane);
+  // The wish to take a head ahead is registered, and the take checks again only flops, so the
+  // sequence compares stay off the deframer clear. The wish is not formed in the cycle after E
+  // moves, when the compares are stale, and a head that the idle sequence control can take in
+  // order is never taken ahead.
+  logic [1:0] ahead_wanted, reserve_one;
+
+  for (genvar p = 0; p < 2; p++) begin : g_wanted
+    assign shadow_ok[p] = order_new_open && order_port != 1'(p) && (provisional || equal[p]);
+    assign ahead_ok[p]  = expected_known && !provisional && seq_next[p];
+
+    always_ff @(posedge clk_core) begin
+      ahead_wanted[p] <= !rst_core && !expected_moved && (shadow_ok[p] || ahead_ok[p]);
+      reserve_one[p]  <= shadow_ok[p] && equal[p];
     end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      // Neither a take in order on the same port nor a resolution can meet this one, and a gap
+      // declared in the same cycle jumps E to this very frame at most (it is the lowest head).
+      take_ahead[p] = ahead_wanted[p] && !ahead_valid && !(|count_on_status) && engine_idle[p] && usable[p]
+                      && !bad_status[p] && central_count == 2'd0 && !(message_open && lane_ahead[p] == message_lane)
+                      && !(candidate[p] && central_idle);
     if (take_ahead == 2'b11) take_ahead = 2'b01;
   end
 
   // The other copy of the frame in transfer needs one lane past it, any other frame two. An
   // empty unit can follow an open message, which then may sit in the lane two past.
   for (genvar p = 0; p < 2; p++) begin : g_lane_ahead
-    assign lane_ahead[p] = next_lane + (shadow_ok[p] && equal[p] ? LANE_W'(1) : LANE_W'(2));
+    assign lane_ahead[p] = next_lane + (reserve_one[p] ? LANE_W'(1) : LANE_W'(2));
   end
   assign take_lane = lane_ahead[take_ahead[1]];
   assign take      = take_order | take_ahead;
@@ -713,9 +739,12 @@ module arbiter
   assign commit_fin   = commit[1] ? header_fin[1] : header_fin[0];
   assign commit_lane  = commit[1] ? frame_lane[1] : frame_lane[0];
 
-  // A failed first copy leaves an empty unit when its other copy is already in a lane ahead.
-  assign empty_on_fail = ahead_valid && !ahead_empty && order_active && frame_class[order_port] == CLASS_NEW
-                         && (provisional || ahead_lane == next_lane + LANE_W'(1));
+  // A failed first copy leaves an empty unit when its other copy took a lane ahead, even when
+  // that copy has failed as well, since a dropped start would need a gap marker in its lane.
+  // A copy taken ahead in the cycle of the failure counts as well.
+  assign empty_on_fail = order_active && frame_class[order_port] == CLASS_NEW
+                         && ((ahead_valid && (provisional || ahead_lane == next_lane + LANE_W'(1)))
+                             || (|take_ahead && (provisional || take_lane == next_lane + LANE_W'(1))));
 
   assign frame_end_emits = commit_class == CLASS_NEW || commit_class == CLASS_CONTINUE
                            || (commit_class != CLASS_CONTROL && commit_class != CLASS_ORPHAN && message_open);

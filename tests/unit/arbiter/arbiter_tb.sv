@@ -910,6 +910,36 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 1103, "EXPECTED_LO");
   endtask
 
+  // Both copies of a frame fail while they overlap, the copy ahead first. The in-order copy
+  // then leaves an empty unit too, so the gap marker finds its own lane.
+  task automatic case_both_copies_fail();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("both copies fail while overlapping, the copy ahead first");
+    m0 = filler(12, 93);
+    m1 = filler(100, 94);
+    m2 = filler(20, 95);
+    t = now();
+    void'(put(0, datagram(64'd1300, 1, 1'b1, m0), t));
+    void'(put(0, datagram(64'd1301, 1, 1'b1, m1), t + 40, 6, STATUS_FCS));
+    void'(put(1, datagram(64'd1301, 1, 1'b1, m1), t + 50, 1, STATUS_FCS));
+    void'(put(1, datagram(64'd1300, 1, 1'b1, m0), t + 300));
+    void'(put(0, datagram(64'd1302, 1, 1'b1, m2), t + 400));
+    void'(put(1, datagram(64'd1302, 1, 1'b1, m2), t + 410));
+    expect_frame(0, 1'b1, m0, 64'd1300, 1'b1);
+    expect_gap(1, 64'd1302);
+    expect_frame(2, 1'b1, m2, 64'd1302, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 2, "ACCEPTED");
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_BAD_HEADS, 1, "BAD_HEADS");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_DUPLICATES, 2, "DUPLICATES");
+    check_register(R_EXPECTED_LO, 1303, "EXPECTED_LO");
+  endtask
+
   // A message left open by a frame without FIN is abandoned by the frame ahead only once that
   // frame is in order and known good.
   task automatic case_ahead_open_message();
@@ -1251,6 +1281,7 @@ module arbiter_tb;
     case_ahead(1);
     case_ahead(2);
     case_ahead_open_message();
+    case_both_copies_fail();
     case_first_bad_fcs();
     case_first_corrupt_high();
     case_first_port_lost(1'b0);
