@@ -182,7 +182,7 @@ A case under ``tests/cases`` runs in the top-level testbench against the referen
    * - CR-6. The merge rate claim was the book side's
      - A single-level message takes 7 core cycles through the merge (10 with a fourth-probe name), not 4.
      - minor
-     - The specification states the merge's own rate against the wire's message rate (4.6 million a second sustained).
+     - The specification states the merge's own rate against the wire's message rate (1.3 million a second per port sustained, one frame per datagram).
      - tests/unit/merge
    * - CR-7. An error found at an OPEN whose message aborts was counted again
      - The corrected row was never written back, so CORRECTED or DOUBLE_ERRORS and the interrupt repeated at every later OPEN of the symbol.

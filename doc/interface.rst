@@ -440,7 +440,7 @@ Arbiter (``core`` at 0x0400)
      - ``BAD_HEADS``
      - RO
      - 
-     - head frames dropped for a bad status before transfer
+     - head frames dropped for a bad status before transfer, frames that end inside their sequence number, new-message frames that waited for their status behind an open message and failed, and frames taken ahead that failed (Feed handler specification, Frames ahead)
    * - 0x19
      - ``RETRIES``
      - RO
@@ -736,7 +736,7 @@ The frame is 142 bytes before the FCS and occupies 166 byte times on the wire wi
 Snapshot request frame
 ----------------------
 
-Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP headers formed as for the publish frame. The TOS byte is 0x00 as there, and the identification is the low 16 bits of the request counter of bytes 4-7, which counts apart from the publish frame counter. The UDP payload is 88 bytes, big-endian, so the frame is 130 bytes before the FCS:
+Sent on feed port A or B with the request addresses and ports, with IPv4 and UDP headers formed as for the publish frame, except that the time to live is always 64 and does not follow ``TTL``. The TOS byte is 0x00 as there, and the identification is the low 16 bits of the request counter of bytes 4-7, which counts apart from the publish frame counter. The UDP payload is 88 bytes, big-endian, so the frame is 130 bytes before the FCS:
 
 .. list-table::
    :header-rows: 1

@@ -148,18 +148,18 @@ The first frame fails when its end item carries a bad status or its transfer is 
 Transfer engines
 ~~~~~~~~~~~~~~~~
 
-Each port has its own transfer engine: a deframer and a state machine (``IDLE``, ``HEADER``, ``START``, ``DATA``, ``SKIP``, ``PARK``, ``DROP``, ``RECORD``). One engine at a time carries the in-order frame, the one E names. The other may carry a frame ahead of E at the same time. Both push lane words into one two-entry output queue, in turn when both have a word, so the words of one lane keep their order whichever engine sends them.
+Each port has its own transfer engine: a deframer and a state machine (``IDLE``, ``HEADER``, ``START``, ``DATA``, ``SKIP``, ``PARK``, ``DROP``, ``RECORD``). One engine at a time carries the in-order frame, the one E names. The other may carry a frame ahead of E at the same time. Both push lane words into one two-entry output queue, so the words of one lane keep their order whichever engine sends them. While both engines stream, each may push only on alternate cycles, half a word a cycle, which is still the lane's own rate, and the turn comes from a flop so that neither engine's item reaches the other's pop.
 
-Lane records (two sequence words and a control word) come from one record emitter. It serves the gap records and the empty units of the sequence control first, then the in-order engine, then the other. A record that steps E does so once its two sequence words have left, one cycle before the control word, and a frame with no record (control frame, orphan) steps E at its end. An empty unit's record is its control word alone, ``LI_GAP`` with bit 0 set or ``LI_ABANDON`` with the cause ``AB_EMPTY``, since nothing reads its sequence number.
+Lane records (two sequence words and a control word) come from one record emitter. It serves the gap records and the empty units of the sequence control first, then the engines, the in-order one first by a preference registered a cycle late, since the only record of an engine ahead is an empty unit, whose order against other lanes does not matter. A record that steps E does so once its two sequence words have left, one cycle before the control word, and a frame with no record (control frame, orphan) steps E at its end. An empty unit's record is its control word alone, ``LI_GAP`` with bit 0 set or ``LI_ABANDON`` with the cause ``AB_EMPTY``, since nothing reads its sequence number.
 
 Frames ahead
 ~~~~~~~~~~~~
 
-A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. Its lane is ``next_lane`` plus two, or plus one when its sequence number equals the frame in transfer. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone. It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
+A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. The wish is registered from the sequence compares, except in the cycle after E moves, and the take checks only flops again: no frame ahead, the engine idle, the head still settled, no central record waiting, and no take in order open to the same head, so the compares stay off the deframer clear. Its lane is ``next_lane`` plus two, or plus one when its sequence number equals the frame in transfer. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone. It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
 
 The engine ahead decodes the header. A text or binary frame goes on to its start word and data, and parks at its end once its status is good. Any other frame waits at its header with the header item held in the deframer.
 
-The sequence control resolves the frame ahead once no frame is in transfer in order, with registered compares of its sequence number against E:
+The sequence control resolves the frame ahead once no frame is in transfer in order and the engine ahead is not at an end or a header decision, with registered compares of its sequence number against E. A cancel reaches the engine a cycle after the decision. Takes in order and gaps wait while the frame ahead is anything but waiting for E, which is tested from registered compares and states only. By its sequence number the frame ahead is:
 
 - equal to E, or E unknown after a failed first frame: it comes in order, the lanes from ``next_lane`` to the one before its own get empty units, and ``next_lane`` moves to its lane;
 - below E, at E + 1 with fewer than two lanes before it, or further above: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane;
@@ -174,7 +174,7 @@ The merge pops an empty unit's end item in one idle cycle, from a flag registere
 Counters
 ~~~~~~~~
 
-The twelve frame counters (``ACCEPTED`` to ``REQUESTS``) are kept in one 16-word LUT RAM, beside a 6-bit pending count per counter. A sweep adds one counter's pending count into its word every cycle, and a register read of a counter returns the word plus the pending count, so it shows exactly what a flop counter would. The read uses the RAM read port and holds the sweep for that cycle. A sweep of the twelve counters takes 12 cycles and one more for each counter read, and the register bridge issues at most one read in three cycles, so a sweep lasts at most 18 cycles. In that time a counter can gain at most 21 events (both head readers dropping a frame every other cycle, one waited-for bad frame, and two for frames ahead, a failure or a cancel and the status count of an earlier cancel), which the count holds with room, since three sources can now land in one cycle. The first sweep after a core reset reads every word it has not yet written as zero, which clears the counters.
+The twelve frame counters (``ACCEPTED`` to ``REQUESTS``) are kept in one 16-word LUT RAM, beside a 6-bit pending count per counter. A sweep adds one counter's pending count into its word every cycle, and a register read of a counter returns the word plus the pending count, so it shows exactly what a flop counter would. The read uses the RAM read port and holds the sweep for that cycle. A sweep of the twelve counters takes 12 cycles and one more for each counter read, and the register bridge issues at most one read in three cycles, so a sweep lasts at most 18 cycles. In that time a counter can gain at most 21 events (both head readers dropping a frame every other cycle, one waited-for bad frame, and two for frames ahead, a failure or a cancel and the status count of an earlier cancel), which the count holds, and each counter takes up to three events in one cycle. The first sweep after a core reset reads every word it has not yet written as zero, which clears the counters.
 
 Lane output (lane to merge)
 ---------------------------

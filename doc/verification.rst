@@ -134,7 +134,7 @@ Where the specification leaves the card a choice, the checker accepts each outco
 Tests of the changed architecture
 ---------------------------------
 
-These tests cover the findings of the review of the changed architecture, the counterexamples of the book-side model, the domain resets and the MDIO master. Results are from ``make top`` and the unit scripts on the RTL of commit 31e99ea. A test that fails there is listed in ``tests/known_misses.txt``.
+These tests cover the findings of the review of the changed architecture, the counterexamples of the book-side model, the domain resets and the MDIO master. Results are from ``make top`` and the unit scripts on the RTL of commit 31e99ea, where each failing test was listed in ``tests/known_misses.txt``. The current results are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Notes on these tests:
 Status pins, management buses and later promises
 ------------------------------------------------
 
-These tests cover the interrupt pin and the PHY reset pins, the MDIO master through the register map, and four rules that the specification gains: the scrub-clear unit after a double-bit error found at an aborted OPEN, the flags of a symbol queued again after a ``tx`` reset, the latency of a message that arrives during the book sweep, and the window between a scrub's report and its scrub-clear unit. Results are from ``make top`` on 80bc082 with the changes of this section. Each failing case is listed in ``tests/known_misses.txt``.
+These tests cover the interrupt pin and the PHY reset pins, the MDIO master through the register map, and four rules that the specification gains: the scrub-clear unit after a double-bit error found at an aborted OPEN, the flags of a symbol queued again after a ``tx`` reset, the latency of a message that arrives during the book sweep, and the window between a scrub's report and its scrub-clear unit. Results are from ``make top`` on 80bc082 with the changes of this section, where each failing case was listed in ``tests/known_misses.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +270,7 @@ These tests cover the interrupt pin and the PHY reset pins, the MDIO master thro
 Notes on these tests:
 
 - The merge takes a pending scrub report in ``ST_IDLE``, ahead of the next message, and it passes through ``ST_IDLE`` after every unit. Only a message that the merge has already started when the report rises can reach the side before the scrub-clear unit, so ``scrub_report_messages`` cannot reach two with this merge. The book-side model lets the merge take the report after any number of units, which is where the window of two comes from.
-- The third snapshot of ``sweep_messages`` took 2,654 ns from its last byte. The latency probe shows 75 core cycles in the arbiter and 71 in the lane after the frame end, against 7 and 9 for a later message, because the arbiter learns E only from a frame whose status is good, so the first frame after a core reset is not cut through. The two earlier snapshots hide this inside the sweep.
+- The third snapshot of ``sweep_messages`` took 2,654 ns from its last byte. The latency probe showed 75 core cycles in the arbiter and 71 in the lane after the frame end, against 7 and 9 for a later message, because the arbiter of 80bc082 learned E only from a frame whose status was good, so the first frame after a core reset was not cut through. The two earlier snapshots hide this inside the sweep.
 - ``abort_double_error`` and ``requeue_flags`` test rules that the RTL of 80bc082 does not have yet, and ``mdio_transfers`` the slower MDC and the bus switch between transfers. The model's transfer length (``MDIO_CYCLES`` in ``tests/model/fhmodel/card.py``) must follow the new MDC divider, or the ``MDIO_STATUS`` reads close to a transfer's end will differ.
 - The corrected flag is certain in ``requeue_flags`` only in the rounds that end before the scrub walk can reach row 511 (442 us after the core reset's release), and optional after that.
 

@@ -406,9 +406,26 @@ module arbiter
   logic              emit_steps, emit_push, emit_bare, seq_sent;
   logic [1:0]        emit_phase;
 
+  // The engine preferred when both ask is registered from the in-order port, since a late
+  // preference only delays an empty unit, the one record an engine ahead can send.
+  logic       emit_prefer;
+  logic [1:0] engine_bare;
+  logic       central_bare;
+
+  always_ff @(posedge clk_core)
+    emit_prefer <= !rst_core && (order_active ? order_port : ahead_port);
+
+  // An empty unit's end item carries no sequence number that anyone reads, so it goes out
+  // as its control word alone. Each source decodes this from its own record.
+  for (genvar e = 0; e < 2; e++) begin : g_bare
+    assign engine_bare[e] = (record_ctl[e] == LI_ABANDON && record_word[e] == AB_EMPTY)
+                            || (record_ctl[e] == LI_GAP && record_word[e][0]);
+  end
+  assign central_bare = (central_ctl[0] == LI_GAP && central_word[0][0])
+                        || (central_ctl[0] == LI_ABANDON && central_word[0] == AB_EMPTY);
+
   always_comb begin
-    emit_engine = order_active ? order_port : ahead_port;
-    if (!record_request[emit_engine]) emit_engine = !emit_engine;
+    emit_engine = record_request[emit_prefer] ? emit_prefer : !emit_prefer;
     emit_central      = central_count != 2'd0;
     emit_engine_valid = |record_request;
     if (record_active) begin
@@ -423,17 +440,16 @@ module arbiter
       emit_ctl   = central_ctl[0];
       emit_word  = central_word[0];
       emit_steps = 1'b0;
+      emit_bare  = central_bare;
     end else begin
       emit_lane  = record_lane[emit_engine];
       emit_ctl   = record_ctl[emit_engine];
       emit_word  = record_word[emit_engine];
       emit_steps = record_steps[emit_engine];
+      emit_bare  = engine_bare[emit_engine];
     end
   end
 
-  // An empty unit's end item carries no sequence number that anyone reads, so it goes out
-  // as its control word alone.
-  assign emit_bare    = (emit_ctl == LI_ABANDON && emit_word == AB_EMPTY) || (emit_ctl == LI_GAP && emit_word[0]);
   assign emit_phase   = record_active ? record_phase : emit_bare ? 2'd2 : 2'd0;
   assign emit_push    = !rst_core && (record_active || emit_central || emit_engine_valid);
   assign seq_sent     = push && emit_push && emit_phase == 2'd1 && emit_steps;
@@ -484,8 +500,10 @@ module arbiter
             engine_word[e] = {frame_class[e] == CLASS_NEW ? LI_MSG_START : LI_FRAME_START, 32'd0};
           end
 
+        // A word or an item taken in the cycle of a stall abort is rolled back with the frame,
+        // so the stall stays off the pops.
         DATA:
-          if (!aborting[e] && !cancel[e] && item_valid[e]) begin
+          if (!cancel[e] && item_valid[e]) begin
             if (item_kind[e] == ITEM_END || item_bytes[e] == 3'd0) begin
               item_pop[e] = 1'b1;
             end else begin
@@ -496,7 +514,7 @@ module arbiter
           end
 
         SKIP:
-          if (!aborting[e] && !cancel[e] && item_valid[e]) item_pop[e] = 1'b1;
+          if (!cancel[e] && item_valid[e]) item_pop[e] = 1'b1;
 
         DROP: begin
           engine_push[e] = 1'b1;
@@ -625,7 +643,10 @@ module arbiter
         resolve = 1'b1;
         if (ahead_empty) release_ahead = 1'b1;
         else             promote       = 1'b1;
-      end else if (ahead_below || !ahead_next || !ahead_lanes_ok) begin
+      end else if (ahead_below || !ahead_next || !ahead_lanes_ok
+                   || (held_at_header[ahead_port] && bad_status[ahead_port] && !ahead_empty)) begin
+        // A frame waiting at its header whose status turns bad is dropped as a bad head, since
+        // it never reaches an end item that would fail it.
         resolve       = 1'b1;
         release_ahead = 1'b1;
         cancel_now[ahead_port] = !ahead_empty;
@@ -637,11 +658,15 @@ module arbiter
     cancel <= rst_core ? 2'b00 : cancel_now;
 
 `ifndef SYNTHESIS
-  // The frames before the one ahead never reach its lane.
+  // The frames before the one ahead never reach its lane, and a stall abort never meets an
+  // end item, which the in-order commit relies on.
   always_ff @(posedge clk_core)
-    if (!rst_core)
+    if (!rst_core) begin
       assert (!(resolve && ahead_reserved && fill_count == LANE_W'(3)))
       else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
+      assert (!(end_item_any[0] && aborting[0]) && !(end_item_any[1] && aborting[1]))
+      else $fatal(1, "arbiter: a stall abort met an end item");
+    end
 `endif
 
   // TAKES
@@ -657,8 +682,20 @@ module arbiter
   // compares and states, to keep the engines' items off the takes.
   logic ahead_blocks;
   assign ahead_blocks = ahead_valid && (!ahead_settled || !expected_known || ahead_equal || ahead_below
-                                        || !ahead_next || !ahead_lanes_ok);
-  assign gap_declared = central_idle && !ahead_blocks && !(|candidate) && (gap_both || gap_down || gap_expired);
+                                        || !ahead_next || !ahead_lanes_ok
+                                        || (held_at_header[ahead_port] && bad_status[ahead_port]));
+  // A gap is decided a cycle after its conditions hold, from registered conditions and the
+  // lowest head registered with them. It is dropped if E has moved or a head equal to E has
+  // come meanwhile, and never decided twice in a row.
+  logic        gap_ready, gap_armed;
+  logic [63:0] gap_seq;
+  assign gap_ready    = central_idle && !ahead_blocks && !(|candidate) && (gap_both || gap_down || gap_expired);
+  assign gap_declared = gap_armed && central_idle && !ahead_blocks && !expected_moved && !(|candidate);
+
+  always_ff @(posedge clk_core) begin
+    gap_armed <= !rst_core && gap_ready && !gap_declared && !gap_armed;
+    gap_seq   <= picked_seq;
+  end
   assign first_taken  = central_idle && !ahead_blocks && !expected_known && |candidate;
   assign take_order   = central_idle && !ahead_blocks && |candidate ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
 
@@ -667,18 +704,22 @@ module arbiter
                           && !good_status[order_port];
 
   // The wish to take a head ahead is registered, and the take checks again only flops, so the
-  // sequence compares stay off the deframer clear. The wish is not formed in the cycle after E
-  // moves, when the compares are stale, and a head that the idle sequence control can take in
-  // order is never taken ahead.
+  // sequence compares stay off the deframer clear. The wish is formed only from a settled head
+  // and not in the cycle after E moves, when the compares are stale, and a head that the idle
+  // sequence control can take in order is never taken ahead.
   logic [1:0] ahead_wanted, reserve_one;
 
   for (genvar p = 0; p < 2; p++) begin : g_wanted
-    assign shadow_ok[p] = order_new_open && order_port != 1'(p) && (provisional || equal[p]);
+    // While E is provisional a copy at or below E + 1 is taken, one lane past the frame in
+    // transfer, so that it never has to be dropped for want of lanes: a higher one could be
+    // the only good copy of its frame.
+    assign shadow_ok[p] = order_new_open && order_port != 1'(p)
+                          && (equal[p] || (provisional && (below[p] || seq_next[p])));
     assign ahead_ok[p]  = expected_known && !provisional && seq_next[p];
 
     always_ff @(posedge clk_core) begin
-      ahead_wanted[p] <= !rst_core && !expected_moved && (shadow_ok[p] || ahead_ok[p]);
-      reserve_one[p]  <= shadow_ok[p] && equal[p];
+      ahead_wanted[p] <= !rst_core && usable[p] && (shadow_ok[p] || ahead_ok[p]);
+      reserve_one[p]  <= shadow_ok[p];
     end
   end
 
@@ -729,8 +770,9 @@ module arbiter
   // parked at a good end.
 
   for (genvar e = 0; e < 2; e++) begin : g_commit
-    // A cancel reaches only an engine ahead, so the in-order commit does not wait on it.
-    assign commit[e] = in_order[e] && ((end_item_any[e] && !aborting[e] && item_good[e]) || state[e] == PARK);
+    // A cancel reaches only an engine ahead, so the in-order commit does not wait on it, and
+    // no stall abort can meet an end item, since the reader has then left the frame.
+    assign commit[e] = in_order[e] && ((end_item_any[e] && item_good[e]) || state[e] == PARK);
   end
 
   assign order_commit = |commit;
@@ -741,10 +783,13 @@ module arbiter
 
   // A failed first copy leaves an empty unit when its other copy took a lane ahead, even when
   // that copy has failed as well, since a dropped start would need a gap marker in its lane.
-  // A copy taken ahead in the cycle of the failure counts as well.
+  // A copy taken ahead in the cycle of the failure counts as well. A message start that went
+  // out ahead while a message was open leaves an empty unit too, because the open message is
+  // kept for the frame's other copy and the gap could not also abandon a dropped start.
   assign empty_on_fail = order_active && frame_class[order_port] == CLASS_NEW
                          && ((ahead_valid && (provisional || ahead_lane == next_lane + LANE_W'(1)))
-                             || (|take_ahead && (provisional || take_lane == next_lane + LANE_W'(1))));
+                             || (|take_ahead && (provisional || take_lane == next_lane + LANE_W'(1)))
+                             || message_open);
 
   assign frame_end_emits = commit_class == CLASS_NEW || commit_class == CLASS_CONTINUE
                            || (commit_class != CLASS_CONTROL && commit_class != CLASS_ORPHAN && message_open);
@@ -759,6 +804,7 @@ module arbiter
   always_ff @(posedge clk_core)
     if (rst_core)           expected <= '0;
     else if (promote_first) expected <= ahead_seq;
+    else if (gap_declared)  expected <= gap_seq;
     else if (expected_load) expected <= picked_seq;
     else if (expected_step) expected <= expected + 64'd1;
 
@@ -768,7 +814,7 @@ module arbiter
       gap_end   <= '0;
     end else if (gap_declared) begin
       gap_first <= expected;
-      gap_end   <= picked_seq;
+      gap_end   <= gap_seq;
     end
 
   // ENGINE STATE
@@ -1098,13 +1144,18 @@ module arbiter
       // ahead also passes its own lane.
       if (resolve) begin
         ahead_valid <= 1'b0;
+        // A dropped start in the first skipped lane is closed as an empty unit, as the next
+        // message start would have replaced it there.
         if (ahead_reserved) begin
           central_count   <= 2'(fill_count);
           central_lane[0] <= next_lane;
           central_lane[1] <= next_lane + LANE_W'(1);
-          central_ctl     <= {LI_GAP, LI_GAP};
-          central_word    <= {4'd1, 4'd1};
+          central_ctl[0]  <= start_dropped ? LI_ABANDON : LI_GAP;
+          central_word[0] <= start_dropped ? AB_EMPTY : 4'd1;
+          central_ctl[1]  <= LI_GAP;
+          central_word[1] <= 4'd1;
           next_lane       <= release_ahead ? ahead_lane + LANE_W'(1) : ahead_lane;
+          if (fill_count != '0) start_dropped <= 1'b0;
         end
         if (promote) begin
           order_active <= 1'b1;
@@ -1142,12 +1193,18 @@ module arbiter
 
       // IN-ORDER FAILURE
       if (order_fail) begin
-        count_retry      <= !waited_bad[order_port];
-        count_waited_bad <= waited_bad[order_port];
+        // A message start that went out with a message open is the frame that would have
+        // waited for its status, so it counts as such.
+        count_retry      <= !waited_bad[order_port] && !(message_open && frame_class[order_port] == CLASS_NEW);
+        count_waited_bad <= waited_bad[order_port] || (message_open && frame_class[order_port] == CLASS_NEW);
         order_active     <= 1'b0;
         if (sent_start[order_port] && frame_class[order_port] == CLASS_NEW) begin
-          if (empty_on_fail) next_lane     <= frame_lane[order_port] + LANE_W'(1);
-          else               start_dropped <= 1'b1;
+          if (empty_on_fail) begin
+            next_lane     <= frame_lane[order_port] + LANE_W'(1);
+            start_dropped <= 1'b0;
+          end else begin
+            start_dropped <= 1'b1;
+          end
         end
         // A failed first frame leaves E unknown, and the held heads start over.
         if (provisional) begin

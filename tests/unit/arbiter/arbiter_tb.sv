@@ -940,6 +940,110 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 1303, "EXPECTED_LO");
   endtask
 
+  // Counterexamples of the arbitration model, one case each.
+  task automatic case_ahead_header_fails();
+    int t;
+    bytes_t m0, m2, m3;
+    begin_case("frame ahead waits at its header and fails, other port down");
+    write_register(R_GAP_TIMEOUT, 32'd300);
+    m0 = filler(12, 100);
+    m2 = filler(30, 101);
+    m3 = filler(16, 102);
+    port_up[1] = 1'b0;
+    t = now();
+    void'(put(0, datagram(64'd1400, 1, 1'b1, m0), t));
+    void'(put(0, datagram(64'd1402, 0, 1'b0, m2), t + 40, 1, STATUS_FCS));
+    void'(put(0, datagram(64'd1403, 1, 1'b1, m3), t + 200));
+    expect_frame(0, 1'b1, m0, 64'd1400, 1'b1);
+    expect_gap(1, 64'd1403);
+    expect_frame(2, 1'b1, m3, 64'd1403, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_BAD_HEADS, 1, "BAD_HEADS");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 1401, "GAP_FIRST_LO");
+    check_register(R_GAP_END_LO, 1403, "GAP_END_LO");
+  endtask
+
+  task automatic case_first_frame_far_copy();
+    int t;
+    bytes_t m0, m2, m3;
+    begin_case("first frame in transfer, the other port's head two above it, then a gap");
+    write_register(R_GAP_TIMEOUT, 32'd300);
+    m0 = filler(120, 103);
+    m2 = filler(24, 104);
+    m3 = filler(16, 105);
+    t = now();
+    void'(put(1, datagram(64'd1500, 1, 1'b1, m0), t, 2));
+    void'(put(0, datagram(64'd1502, 1, 1'b1, m2), t + 30));
+    void'(put(0, datagram(64'd1503, 1, 1'b1, m3), t + 700));
+    expect_frame(0, 1'b1, m0, 64'd1500, 1'b1);
+    expect_gap(1, 64'd1502);
+    expect_frame(2, 1'b1, m2, 64'd1502, 1'b1);
+    expect_frame(3, 1'b1, m3, 64'd1503, 1'b1);
+    while (cycle < t + 320) @(negedge clk);
+    port_up[1] = 1'b0;
+    wait_quiet();
+    check_lanes();
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_END_LO, 1502, "GAP_END_LO");
+  endtask
+
+  task automatic case_first_frame_fails_twice();
+    int t;
+    bytes_t m0, m1, m3;
+    begin_case("first frame fails on both ports while a ping is ahead, then a gap");
+    write_register(R_GAP_TIMEOUT, 32'd300);
+    m0 = filler(60, 106);
+    m1 = filler(20, 107);
+    m3 = filler(16, 108);
+    t = now();
+    void'(put(0, datagram(64'd1600, 1, 1'b1, m0), t, 1, STATUS_FCS));
+    void'(put(1, datagram(64'd1600, 1, 1'b1, m0), t + 60, 3, STATUS_FCS));
+    void'(put(0, datagram(64'd1601, 9, 1'b1, text("hb")), t + 100));
+    void'(put(1, datagram(64'd1601, 9, 1'b1, text("hb")), t + 400));
+    void'(put(0, datagram(64'd1603, 1, 1'b1, m3), t + 600));
+    void'(put(1, datagram(64'd1603, 1, 1'b1, m3), t + 610));
+    expect_gap(0, 64'd1603);
+    expect_frame(1, 1'b1, m3, 64'd1603, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_RETRIES, 2, "RETRIES");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_GAPS, 1, "GAPS");
+  endtask
+
+  task automatic case_promoted_start_fails();
+    int t;
+    bytes_t m0, m1, m2, m3;
+    begin_case("message start ahead promoted while a message is open, then fails, then a gap");
+    write_register(R_GAP_TIMEOUT, 32'd300);
+    m0 = text("{\"s\":\"NEAR\",");
+    m1 = text("\"b\":[[\"7\",\"8\"]]");
+    m2 = filler(120, 109);
+    m3 = filler(16, 110);
+    t = now();
+    void'(put(0, datagram(64'd1700, 1, 1'b0, m0), t));
+    void'(put(1, datagram(64'd1700, 1, 1'b0, m0), t + 100));
+    void'(put(0, datagram(64'd1702, 1, 1'b1, m2), t + 30, 6, STATUS_FCS));
+    void'(put(1, datagram(64'd1701, 0, 1'b0, m1), t + 120));
+    void'(put(0, datagram(64'd1703, 1, 1'b1, m3), t + 700));
+    void'(put(1, datagram(64'd1703, 1, 1'b1, m3), t + 710));
+    expect_frame(0, 1'b1, m0, 64'd1700, 1'b0);
+    expect_frame(0, 1'b0, m1, 64'd1701, 1'b0);
+    expect_abandon(0, 64'd1703, AB_GAP);
+    expect_gap(1, 64'd1703);
+    expect_frame(2, 1'b1, m3, 64'd1703, 1'b1);
+    wait_quiet();
+    check_lanes();
+    check_register(R_BAD_HEADS, 1, "BAD_HEADS");
+    check_register(R_RETRIES, 0, "RETRIES");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_GAPS, 1, "GAPS");
+  endtask
+
   // A message left open by a frame without FIN is abandoned by the frame ahead only once that
   // frame is in order and known good.
   task automatic case_ahead_open_message();
@@ -1282,6 +1386,10 @@ module arbiter_tb;
     case_ahead(2);
     case_ahead_open_message();
     case_both_copies_fail();
+    case_ahead_header_fails();
+    case_first_frame_far_copy();
+    case_first_frame_fails_twice();
+    case_promoted_start_fails();
     case_first_bad_fcs();
     case_first_corrupt_high();
     case_first_port_lost(1'b0);
