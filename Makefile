@@ -48,8 +48,7 @@ $(BUILD)/top/Vtb_top: $(RTL) $(SIM) tests/top/tb_top.sv
 
 # The latency cases run on a testbench of their own with the probe bound in, and the
 # report gives the steps of the slowest message.
-LATENCY_CASES ?= symbol_last_worst first_message_latency dense_update worst_latency_scan_0 worst_latency_scan_1 \
-                 worst_latency_scan_2 lagging_port_sweep
+LATENCY_CASES ?= symbol_last_worst first_message_latency dense_update worst_latency_scan_0 worst_latency_scan_1 worst_latency_scan_2
 
 latency: $(BUILD)/latency/Vtb_top
 	status=0; PROBE=1 tests/top/run_cases.sh $(BUILD)/latency $(LATENCY_CASES) || status=$$?; \

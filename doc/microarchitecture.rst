@@ -155,17 +155,17 @@ Lane records (two sequence words and a control word) come from one record emitte
 Frames ahead
 ~~~~~~~~~~~~
 
-A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. The wish is registered from the sequence compares, except in the cycle after E moves, and the take checks only flops again: no frame ahead, the engine idle, the head still settled, no central record waiting, and no take in order open to the same head, so the compares stay off the deframer clear. Its lane is ``next_lane`` plus two, or plus one when its sequence number equals the frame in transfer. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone. It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
+A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. The wish is registered from the sequence compares, except in the cycle after E moves, and the take checks only flops again: no frame ahead, the engine idle, the head still settled, no central record waiting, and no take in order open to the same head, so the compares stay off the deframer clear. Its lane is ``next_lane`` plus two at E + 1, or plus one for a copy taken while a frame is in transfer, which is the copy of that frame or, while E is provisional, a head at or below E + 1. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone (its failure leaves an empty unit, and a copy at E + 1 then comes in order as the first frame). It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
 
 The engine ahead decodes the header. A text or binary frame goes on to its start word and data, and parks at its end once its status is good. Any other frame waits at its header with the header item held in the deframer.
 
 The sequence control resolves the frame ahead once no frame is in transfer in order and the engine ahead is not at an end or a header decision, with registered compares of its sequence number against E. A cancel reaches the engine a cycle after the decision. Takes in order and gaps wait while the frame ahead is anything but waiting for E, which is tested from registered compares and states only. By its sequence number the frame ahead is:
 
 - equal to E, or E unknown after a failed first frame: it comes in order, the lanes from ``next_lane`` to the one before its own get empty units, and ``next_lane`` moves to its lane;
-- below E, at E + 1 with fewer than two lanes before it, or further above: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane;
+- below E, or waiting at its header with a bad status: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane. The same is done for a frame at E + 1 with fewer than two lanes before it or one further above, which the take rules never leave;
 - at E + 1 with two lanes before it: it waits.
 
-A frame ahead whose only missing frame commits with no record, such as a ping, is promoted in the commit cycle against the E that the commit steps past, so the empty units go out in the next cycle. An engine ahead that fails leaves an empty unit in its lane and stays reserved until it is resolved. An in-order text or binary frame that fails while its other copy is ahead leaves an empty unit instead of a dropped start, and ``next_lane`` moves past it.
+A frame ahead whose only missing frame commits with no record, such as a ping, is promoted in the commit cycle against the E that the commit steps past, so the empty units go out in the next cycle. An engine ahead that fails leaves an empty unit in its lane and stays reserved until it is resolved. An in-order text or binary frame that fails while its other copy is ahead, or whose start went out ahead while a message was open, leaves an empty unit instead of a dropped start, ``start_dropped`` is cleared, and ``next_lane`` moves past it. A fill of skipped lanes that begins at a dropped start closes it with an empty abandon.
 
 A message start that went out ahead of E abandons the open message only at its commit, when its own FCS is known good. The commit then sends two records, the abandon to the open message's lane and the frame end to its own.
 

@@ -79,15 +79,16 @@ Frames ahead
 A frame is parsed as it arrives even before E reaches it, so that a message that waits for an earlier frame reaches the merge about as soon after that frame as it would have cut through. One frame at a time is taken ahead:
 
 - the head frame at E + 1 of one port, while frame E is awaited or in transfer from the other port;
-- the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional any head of the other port.
+- the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional the other port's head at or below E + 1.
 
-A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on, or one for the other copy of the frame in transfer. It is not taken when that lane holds the open message. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer. It is not taken when that lane holds the open message. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
 
 - When E reaches the frame ahead, it goes on in order. Its message abandons an open message only then, once its own FCS is known good.
 - When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
-- When the lanes before it cannot hold what may still come before it (a first frame that fails ahead of it, or a gap below it), it is dropped and counted as the head it would have been: in ``DUPLICATES`` when good and in ``BAD_HEADS`` when not.
+- A frame ahead is never dropped for want of lanes, because the frames before it can fill at most the lanes it skips. A frame ahead that waits at its header and whose status turns bad is dropped and counted in ``BAD_HEADS``.
 - A frame ahead that fails its FCS, or stalls, leaves an empty unit and counts in ``BAD_HEADS``. While E is provisional the count waits until the first frame ends, and is ``DUPLICATES`` when E has then passed the frame ahead.
 - A text or binary frame in transfer that fails while its other copy is ahead leaves an empty unit, ``RETRIES`` counts it, and the copy goes on in order. When the copy ahead has failed as well, the message has no open start left, so the gap that follows abandons nothing and ``ABANDONED`` does not count it.
+- A message start that comes in order from ahead while a message is open, and then fails, leaves an empty unit and counts in ``BAD_HEADS`` as the frame that would have waited for its status. The open message stays open for the frame's other copy.
 
 The frames that a port delivers behind its frame ahead wait in its buffer. A continuation frame and a text or binary frame whose lane holds the open message still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame ahead of it has ended.
 
@@ -409,7 +410,7 @@ Each row below is the count that the RTL takes for that message, measured by the
      - 5
      - 
      - 66.7
-   * - arbiter reads the status and sends the last data word, the two sequence words and ``LI_FRAME_END`` (6 in the worst message, 7 in others)
+   * - arbiter reads the status and sends the last data word, the two sequence words and ``LI_FRAME_END`` (7 in the worst message on d120cdf, up to 8 in others)
      - 7
      - 
      - 93.3
@@ -488,7 +489,9 @@ The margin is small. A unit that changes its cycle counts takes them from this b
 
 The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
-The figures come from ``make latency`` on the tree that moves the key match to the hash lookup in block RAM. It runs the cases ``symbol_last_worst``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
+A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol 10 cycles after the frame end, as for a message cut through. The frame end comes later: from the status of the frame it waited for to its own frame end takes 14 core cycles instead of 8 (the promotion, two empty units and the frame end's record), and the merge pops the two empty units in one cycle each before its lookup, which ends 10 cycles after the lane's symbol instead of 3. The worst such message is the one timed from a ping that ends 405 ns after it, 1,977 ns in ``lagging_port_sweep``, which leaves 23 ns. These counts come from ``make latency LATENCY_CASES=lagging_port_sweep`` on d120cdf, whose report starts its rows at the message's own last byte.
+
+The figures come from ``make latency`` on d120cdf. It runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +504,16 @@ The figures come from ``make latency`` on the tree that moves the key match to t
      - 1,798 ns
    * - ``dense_update``
      - 35 levels with the symbol key first
-     - 1,694 ns
+     - 1,710 ns
    * - ``worst_latency_scan_0`` to ``_2``
      - 108 variants of the worst message, stepped by one byte time across a scrub period
      - at most 1,934 ns
+   * - ``first_message_latency``
+     - the 254-byte message first after configuration and first after a core reset
+     - 1,806 ns
+   * - ``lagging_port_sweep``
+     - the 254-byte message behind a ping that only the lagging port has, with the lag swept across the message
+     - at most 1,977 ns
 
 Idle publish port
 ~~~~~~~~~~~~~~~~~
