@@ -1,22 +1,27 @@
--- Feed arbitration from two ports through the lanes to the in-order merge.
+-- Feed arbitration from two ports through the lanes to the in-order merge, with one
+-- frame taken ahead of E.
 
 -- SIZES
 -- Frame 0 opens an update that frame 1 continues and ends, frame 2 is a snapshot and
--- frame 3 an update, all for one symbol.
+-- frame 3 an update, all for one symbol. A frame ahead needs the lane two past the next
+-- one, so there are four lanes. With three faults and three items per lane the liveness
+-- proof ran far past the five-minute limit.
 const
   NFRAMES : 4;
-  NLANES  : 2;
+  NLANES  : 4;
   BUFS    : 2;        -- frames per port buffer
-  LQ      : 3;        -- items per lane input FIFO
-  UQ      : 2;        -- finished units per lane
-  FAULTS  : 3;        -- copy faults and port losses in one run
+  LQ      : 2;        -- items per lane input FIFO
+  UQ      : 1;        -- finished units per lane
+  FAULTS  : 2;        -- copy faults and port losses in one run
+  WINDOW  : 1;        -- 1 when the end of a frame ahead holds off its resolution
 
 type
   port_t  : 0..1;
   lane_t  : 0..NLANES-1;
+  fill_t  : 0..NLANES-1;
   seq_t   : 0..NFRAMES-1;
   next_t  : 0..NFRAMES;             -- NFRAMES once a path has sent everything
-  pos_t   : -1..NFRAMES-1;
+  key_t   : -1..2*NFRAMES;          -- merge order, a gap just after a message at its own position
 
   fate_t  : enum { F_GOOD, F_BAD, F_LOST, F_CORRUPT };
 
@@ -35,18 +40,20 @@ type
 
   xfer_kind_t : enum { X_MSG, X_CONT, X_ORPHAN };
 
-  item_kind_t : enum { I_MSG_START, I_FRAME_START, I_FRAME_END, I_FRAME_DROP, I_ABANDON, I_GAP };
+  item_kind_t : enum { I_MSG_START, I_FRAME_START, I_FRAME_END, I_FRAME_DROP, I_ABANDON, I_GAP, I_EMPTY };
 
   item_t : record
-    kind : item_kind_t;
-    msg  : seq_t;                    -- I_MSG_START
-    fin  : boolean;                  -- I_FRAME_END
-    pos  : seq_t;                    -- I_GAP, first missing frame
+    kind  : item_kind_t;
+    msg   : seq_t;                   -- I_MSG_START
+    fin   : boolean;                 -- I_FRAME_END
+    pos   : seq_t;                   -- I_GAP and I_ABANDON, E when sent
+    empty : boolean;                 -- I_ABANDON with the empty cause
   end;
 
-  lane_state_t : enum { L_IDLE, L_FIRST, L_OPEN, L_CONT };
+  -- L_STARTED is an open message whose first frame was dropped, so nothing is committed
+  lane_state_t : enum { L_IDLE, L_FIRST, L_STARTED, L_OPEN, L_CONT };
 
-  unit_kind_t : enum { U_MSG, U_ABANDONED, U_GAP };
+  unit_kind_t : enum { U_MSG, U_ABANDONED, U_GAP, U_EMPTY };
 
   unit_t : record
     kind : unit_kind_t;
@@ -75,23 +82,35 @@ var
   e        : next_t;                 -- E, the next sequence number needed
   e_known  : boolean;                -- false after the core reset and after a failed first frame
   e_prov   : boolean;                -- E taken from the first frame, which is still in transfer
-  xfer     : record
+  xfer     : record                  -- the in-order frame
     active : boolean;
     port   : port_t;
     kind   : xfer_kind_t;
     frame  : seq_t;
     first  : boolean;                -- the frame that set E
+    lane   : lane_t;
   end;
-  msg_open : boolean;
-  cur      : lane_t;                 -- lane of the open message, or of the next unit
+  ahead    : record                  -- the frame ahead, the head of its port while not empty
+    valid   : boolean;
+    port    : port_t;
+    seq     : seq_t;
+    lane    : lane_t;
+    started : boolean;               -- its message start went out
+    parked  : boolean;               -- whole and good, waiting for E
+    empty   : boolean;               -- failed, its lane holds an empty unit
+  end;
+  msg_open      : boolean;
+  msg_lane      : lane_t;
+  next_lane     : lane_t;
+  start_dropped : boolean;           -- next_lane holds a started message whose first frame failed
 
   -- LANES AND MERGE
   lane     : array [lane_t] of lane_rec_t;
   mcur     : lane_t;
-  last_pos : pos_t;
+  last_key : key_t;
   applied  : array [seq_t] of boolean;
   stale    : boolean;
-  stale_at : pos_t;
+  stale_at : key_t;
   gaps     : 0..NFRAMES;
 
   -- START CHECK
@@ -129,9 +148,14 @@ begin
   return 1 - p;
 end;
 
-function next_lane(l : lane_t) : lane_t;
+function lane_plus(l : lane_t; k : fill_t) : lane_t;
 begin
-  return (l + 1) % NLANES;
+  return (l + k) % NLANES;
+end;
+
+function lanes_between(low : lane_t; high : lane_t) : fill_t;
+begin
+  return (high + NLANES - low) % NLANES;
 end;
 
 function head_ready(p : port_t) : boolean;
@@ -139,16 +163,71 @@ begin
   return buf[p].n > 0 & buf[p].fr[0].complete;
 end;
 
--- a whole good frame above E at the head counts toward a gap
+function head_bad(p : port_t) : boolean;
+begin
+  return head_ready(p) & !buf[p].fr[0].good;
+end;
+
+function ahead_here(p : port_t) : boolean;
+begin
+  return ahead.valid & !ahead.empty & ahead.port = p;
+end;
+
+-- a head that is neither in order nor ahead
+function held(p : port_t) : boolean;
+begin
+  return buf[p].n > 0 & !ahead_here(p) & !(xfer.active & xfer.port = p);
+end;
+
+function pending_seq(p : port_t) : seq_t;
+begin
+  if ahead_here(p) then return ahead.seq; end;
+  return buf[p].fr[0].seq;
+end;
+
+function ahead_reserved() : boolean;
+begin
+  return ahead.valid & (ahead.started | ahead.empty);
+end;
+
+function ahead_lanes_ok() : boolean;
+begin
+  -- one lane is enough once a failed copy of E has left an empty unit, as only a gap
+  -- marker can follow it
+  return !ahead_reserved() | lanes_between(next_lane, ahead.lane) = 2
+       | lanes_between(next_lane, ahead.lane) = 1;
+end;
+
+-- a frame waiting at its header never reaches an end item that would fail it
+function ahead_header_bad() : boolean;
+begin
+  return ahead.valid & !ahead.started & !ahead.empty
+       & !is_start(buf[ahead.port].fr[0].frame) & head_bad(ahead.port);
+end;
+
+-- No frame is taken in order and no gap declared while the frame ahead is anything but
+-- waiting at E + 1 with its lanes, so these never meet its resolution.
+function ahead_blocks() : boolean;
+begin
+  return ahead.valid
+       & (!e_known | ahead.seq != e + 1 | !ahead_lanes_ok() | ahead_header_bad());
+end;
+
+-- a whole good frame above E, held or ahead, counts toward a gap
 function head_above(p : port_t) : boolean;
 begin
-  return head_ready(p) & buf[p].fr[0].good & buf[p].fr[0].seq > e & e_known;
+  if !e_known then return false; end;
+  if ahead_here(p) then
+    return ahead.seq > e
+         & (ahead.parked | (!ahead.started & head_ready(p) & buf[p].fr[0].good));
+  end;
+  return held(p) & head_ready(p) & buf[p].fr[0].good & buf[p].fr[0].seq > e;
 end;
 
 -- a head that can set E: its header is read and its status does not show an error
 function first_candidate(p : port_t) : boolean;
 begin
-  return buf[p].n > 0 & !(head_ready(p) & !buf[p].fr[0].good);
+  return held(p) & !head_bad(p);
 end;
 
 function tail_open(p : port_t) : boolean;
@@ -161,7 +240,7 @@ begin
   return (next[p] = NFRAMES | !up[p]) & !tail_open(p);
 end;
 
-function lane_room(l : lane_t; k : 0..2) : boolean;
+function lane_room(l : lane_t; k : 0..3) : boolean;
 begin
   return lane[l].nin + k <= LQ;
 end;
@@ -182,20 +261,50 @@ begin
   lane[l].nin := lane[l].nin + 1;
 end;
 
+-- every item but those of the frame ahead
+procedure send_unit(l : lane_t; it : item_t);
+begin
+  assert !(ahead_reserved() & l = ahead.lane) "a unit took the lane of the frame ahead";
+  send(l, it);
+end;
+
 procedure send_kind(l : lane_t; k : item_kind_t);
 var it : item_t;
 begin
   undefine it;
   it.kind := k;
-  send(l, it);
+  send_unit(l, it);
+end;
+
+procedure send_abandon(l : lane_t; empty : boolean);
+var it : item_t;
+begin
+  undefine it;
+  it.kind  := I_ABANDON;
+  it.empty := empty;
+  if !empty then it.pos := e; end;
+  send_unit(l, it);
 end;
 
 procedure emit(l : lane_t; k : unit_kind_t; pos : seq_t);
 begin
   assert lane[l].nout < UQ "lane output overflow";
   lane[l].outq[lane[l].nout].kind := k;
-  lane[l].outq[lane[l].nout].pos  := pos;
+  if k = U_EMPTY then
+    undefine lane[l].outq[lane[l].nout].pos;
+  else
+    lane[l].outq[lane[l].nout].pos := pos;
+  end;
   lane[l].nout := lane[l].nout + 1;
+end;
+
+-- room for the items that an in-order start of frame f sends
+function start_room(f : seq_t) : boolean;
+begin
+  if is_start(f) then
+    return lane_room(next_lane, 1) & (!msg_open | lane_room(msg_lane, 1));
+  end;
+  return !msg_open | lane_room(msg_lane, 1);
 end;
 
 -- cut-through start of the head frame, shared by the first frame and frame E
@@ -209,27 +318,70 @@ begin
   xfer.first  := first;
   if is_start(f) then
     if msg_open then
-      send_kind(cur, I_ABANDON);
+      send_abandon(msg_lane, false);
       msg_open := false;
-      cur := next_lane(cur);
+      undefine msg_lane;
     end;
     xfer.kind := X_MSG;
+    xfer.lane := next_lane;
     undefine it;
     it.kind := I_MSG_START;
     it.msg  := f;
-    send(cur, it);
+    send_unit(next_lane, it);
   elsif msg_open then
     xfer.kind := X_CONT;
-    send_kind(cur, I_FRAME_START);
+    xfer.lane := msg_lane;
+    send_kind(msg_lane, I_FRAME_START);
   else
     xfer.kind := X_ORPHAN;
+    undefine xfer.lane;
   end;
+end;
+
+procedure clear_ahead();
+begin
+  undefine ahead;
+  ahead.valid := false;
+end;
+
+function ahead_promotes() : boolean;
+begin
+  return !e_known | ahead.seq = e;
+end;
+
+function ahead_cancels() : boolean;
+begin
+  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok() | ahead_header_bad();
+end;
+
+-- A frame ahead is not resolved while its end is being taken, and the frame in order and
+-- the gap rules then go on without it. WINDOW 0 closes that window.
+function ahead_steady() : boolean;
+begin
+  return ahead.valid
+       & (WINDOW = 0 | !(ahead.started & !ahead.parked & !ahead.empty & head_ready(ahead.port)));
+end;
+
+function resolve_now() : boolean;
+begin
+  return ahead_steady() & !xfer.active & (ahead_promotes() | ahead_cancels());
+end;
+
+-- A run can end with the merge waiting for a unit that only more feed would bring: the
+-- rest of an open message or of a dropped start, or the units before a failed frame ahead.
+function merge_waits_on_feed() : boolean;
+begin
+  return lane[mcur].nout = 0
+       & ( (msg_open & msg_lane = mcur) | (start_dropped & next_lane = mcur)
+         | (ahead.valid & ahead.empty & next_lane = mcur) );
 end;
 
 function finished() : boolean;
 begin
   return path_done(0) & path_done(1) & buf[0].n = 0 & buf[1].n = 0 & !xfer.active
-       & (forall l : lane_t do lane[l].nin = 0 & lane[l].nout = 0 end);
+       & (!ahead.valid | ahead.empty)
+       & (forall l : lane_t do lane[l].nin = 0 end)
+       & ((forall l : lane_t do lane[l].nout = 0 end) | merge_waits_on_feed());
 end;
 
 -- START
@@ -250,8 +402,11 @@ begin
   e_prov := false;
   undefine xfer;
   xfer.active := false;
+  clear_ahead();
   msg_open := false;
-  cur := 0;
+  undefine msg_lane;
+  next_lane := 0;
+  start_dropped := false;
   for l : lane_t do
     lane[l].st := L_IDLE;
     undefine lane[l].msg;
@@ -261,7 +416,7 @@ begin
     for i : 0..UQ-1 do undefine lane[l].outq[i]; end;
   end;
   mcur := 0;
-  last_pos := -1;
+  last_key := -1;
   for f : seq_t do applied[f] := false; end;
   stale := false;
   stale_at := -1;
@@ -339,7 +494,7 @@ ruleset p : port_t do
   -- Duplicates, and any head whose status shows an error, leave at once. While E is
   -- provisional every head is held.
   rule "drop head"
-    head_ready(p) & !(xfer.active & xfer.port = p) & !e_prov
+    held(p) & head_ready(p) & !e_prov
     & (!buf[p].fr[0].good | (e_known & buf[p].fr[0].seq < e))
   ==>
   begin
@@ -349,7 +504,8 @@ ruleset p : port_t do
   -- With E unknown the first candidate head sets E and goes cut-through. Of two heads
   -- read in the same cycle the lower goes first.
   rule "start first frame"
-    !xfer.active & !e_known & first_candidate(p) & lane_room(cur, 2)
+    !xfer.active & !e_known & !ahead_blocks() & first_candidate(p)
+    & start_room(buf[p].fr[0].frame)
     & !(first_candidate(other(p)) & buf[other(p)].fr[0].seq < buf[p].fr[0].seq)
   ==>
   begin
@@ -364,11 +520,11 @@ ruleset p : port_t do
   -- abandons that one, but only once this frame is whole and good, so a corrupted
   -- frame cannot end a good message.
   rule "start transfer"
-    !xfer.active & e_known & e < NFRAMES & buf[p].n > 0 & buf[p].fr[0].seq = e
-    & (!(msg_open & is_start(buf[p].fr[0].frame)) | lane_room(next_lane(cur), 2))
+    !xfer.active & e_known & e < NFRAMES & !ahead_blocks()
+    & held(p) & buf[p].fr[0].seq = e
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | head_ready(p))
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | buf[p].fr[0].good)
-    & lane_room(cur, 2)
+    & start_room(buf[p].fr[0].frame)
   ==>
   begin
     begin_transfer(p, false);
@@ -378,8 +534,10 @@ end;
 -- A transfer is never aborted. A port that goes down closes its open frame as bad.
 rule "finish transfer"
   xfer.active & head_ready(xfer.port)
+  & (xfer.kind = X_ORPHAN | lane_room(xfer.lane, 2))
+  & (!msg_open | lane_room(msg_lane, 1))
 ==>
-var p : port_t; it : item_t; good : boolean;
+var p : port_t; it : item_t; good : boolean; empty_on_fail : boolean;
 begin
   p := xfer.port;
   good := buf[p].fr[0].good;
@@ -387,22 +545,40 @@ begin
 
   if good then
     if xfer.kind != X_ORPHAN then
+      -- a message start that went out ahead of E closes the open message only now
+      if xfer.kind = X_MSG & msg_open then
+        send_abandon(msg_lane, false);
+      end;
       undefine it;
       it.kind := I_FRAME_END;
       it.fin  := is_fin(xfer.frame);
-      send(cur, it);
-      if is_fin(xfer.frame) then
-        msg_open := false;
-        cur := next_lane(cur);
-      else
-        msg_open := true;
+      send_unit(xfer.lane, it);
+      msg_open := !is_fin(xfer.frame);
+      if msg_open then msg_lane := xfer.lane; else undefine msg_lane; end;
+      if xfer.kind = X_MSG then
+        next_lane := lane_plus(xfer.lane, 1);
+        start_dropped := false;
       end;
     end;
     e := e + 1;
     e_prov := false;
   else
     if xfer.kind != X_ORPHAN then
-      send_kind(cur, I_FRAME_DROP);
+      send_kind(xfer.lane, I_FRAME_DROP);
+    end;
+    -- A failed message start leaves an empty unit when its other copy took the lane after
+    -- it, even if that copy failed too, and when it went out ahead while a message was open,
+    -- since that message is kept for the other copy.
+    if xfer.kind = X_MSG then
+      empty_on_fail := (ahead.valid & (e_prov | ahead.lane = lane_plus(next_lane, 1)))
+                       | msg_open;
+      if empty_on_fail then
+        send_abandon(xfer.lane, true);
+        next_lane := lane_plus(xfer.lane, 1);
+        start_dropped := false;
+      else
+        start_dropped := true;
+      end;
     end;
     if xfer.first & low_good < start_floor then
       start_floor := low_good;
@@ -424,34 +600,205 @@ end;
 -- other path will send nothing more, which is the skew the time-out is sized for.
 ruleset p : port_t do
   rule "gap"
-    !xfer.active & e < NFRAMES & head_above(p)
-    & ( (head_above(other(p)) & buf[other(p)].fr[0].seq >= buf[p].fr[0].seq)
+    !xfer.active & e < NFRAMES & !ahead_blocks() & head_above(p)
+    & ( (head_above(other(p)) & pending_seq(other(p)) >= pending_seq(p))
       | (buf[other(p)].n = 0 & path_done(other(p))) )
-    & lane_room(cur, 1) & lane_room(next_lane(cur), 1)
+    & lane_room(next_lane, 1) & lane_room(lane_plus(next_lane, 1), 1)
+    & (!msg_open | lane_room(msg_lane, 1))
   ==>
   var it : item_t;
   begin
     -- R2-1: every path must really have lost every frame skipped
     for f : seq_t do
-      if f >= e & f < buf[p].fr[0].seq then
+      if f >= e & f < pending_seq(p) then
         for q : port_t do
           assert bad_copy[q][f] "gap skips a frame that a path can still deliver good";
         end;
       end;
     end;
 
+    -- a gap closes one of the two, never both
+    assert !(msg_open & start_dropped) "gap meets both an open message and a dropped start";
     if msg_open then
-      send_kind(cur, I_ABANDON);
-      msg_open := false;
-      cur := next_lane(cur);
+      send_abandon(msg_lane, false);
+    elsif start_dropped then
+      send_abandon(next_lane, false);
     end;
     undefine it;
     it.kind := I_GAP;
     it.pos  := e;
-    send(cur, it);
-    cur := next_lane(cur);
+    if start_dropped then
+      send_unit(lane_plus(next_lane, 1), it);
+      next_lane := lane_plus(next_lane, 2);
+    else
+      send_unit(next_lane, it);
+      next_lane := lane_plus(next_lane, 1);
+    end;
+    msg_open := false;
+    undefine msg_lane;
+    start_dropped := false;
     gaps := gaps + 1;
-    e := buf[p].fr[0].seq;
+    e := pending_seq(p);
+  end;
+end;
+
+-- FRAMES AHEAD
+
+-- While E is provisional only a copy at or below E + 1 is taken, so that it never has to
+-- be dropped for want of lanes. A higher one could be the only good copy of its frame.
+function shadow_ok(p : port_t) : boolean;
+begin
+  return xfer.active & xfer.port != p & xfer.kind = X_MSG & !head_ready(xfer.port)
+       & (buf[p].fr[0].seq = e | (e_prov & buf[p].fr[0].seq <= e + 1));
+end;
+
+function ahead_ok(p : port_t) : boolean;
+begin
+  return e_known & !e_prov & buf[p].fr[0].seq = e + 1;
+end;
+
+function lane_ahead(p : port_t) : lane_t;
+begin
+  if shadow_ok(p) then
+    return lane_plus(next_lane, 1);
+  end;
+  return lane_plus(next_lane, 2);
+end;
+
+ruleset p : port_t do
+  -- Frame E + 1 while E is awaited or in transfer from the other port, or the other copy
+  -- of a message start in transfer. A head that can go in order is never taken ahead.
+  rule "take ahead"
+    !ahead.valid & held(p) & !head_bad(p) & (shadow_ok(p) | ahead_ok(p))
+    & !(msg_open & lane_ahead(p) = msg_lane)
+  ==>
+  begin
+    ahead.valid   := true;
+    ahead.port    := p;
+    ahead.seq     := buf[p].fr[0].seq;
+    ahead.lane    := lane_ahead(p);
+    ahead.started := false;
+    ahead.parked  := false;
+    ahead.empty   := false;
+  end;
+end;
+
+-- Only a message start goes on ahead of E; any other frame waits at its header.
+rule "start ahead"
+  ahead.valid & !ahead.empty & !ahead.started & is_start(buf[ahead.port].fr[0].frame)
+  & lane_room(ahead.lane, 1)
+==>
+var it : item_t;
+begin
+  undefine it;
+  it.kind := I_MSG_START;
+  it.msg  := buf[ahead.port].fr[0].frame;
+  send(ahead.lane, it);
+  ahead.started := true;
+end;
+
+-- A good end parks; a failed one leaves an empty unit, and the lane stays reserved.
+rule "frame ahead ends"
+  ahead.valid & !ahead.empty & ahead.started & !ahead.parked & head_ready(ahead.port)
+  & lane_room(ahead.lane, 2)
+==>
+var it : item_t;
+begin
+  if buf[ahead.port].fr[0].good then
+    ahead.parked := true;
+  else
+    undefine it;
+    it.kind := I_FRAME_DROP;
+    send(ahead.lane, it);
+    it.kind  := I_ABANDON;
+    it.empty := true;
+    send(ahead.lane, it);
+    pop(ahead.port);
+    ahead.empty := true;
+  end;
+end;
+
+function resolve_room() : boolean;
+var fill : fill_t;
+begin
+  if !lane_room(ahead.lane, 2) then return false; end;
+  if ahead_reserved() then
+    fill := lanes_between(next_lane, ahead.lane);
+    for k : fill_t do
+      if k < fill & k <= 2 & !lane_room(lane_plus(next_lane, k), 1) then return false; end;
+    end;
+  end;
+  if !e_known & !ahead.empty & !ahead.started then
+    return start_room(buf[ahead.port].fr[0].frame);
+  end;
+  return true;
+end;
+
+-- Once no frame is in transfer in order. Skipped lanes before the frame ahead get empty
+-- units, and a frame dropped ahead also leaves one in its own lane. A dropped start in the
+-- first skipped lane is closed by an empty abandon, as a new start would have replaced it.
+rule "resolve frame ahead"
+  resolve_now() & resolve_room()
+==>
+var fill : fill_t; p : port_t; it : item_t; promote : boolean; first : boolean;
+begin
+  p := ahead.port;
+  promote := ahead_promotes() & !ahead.empty;
+  first := !e_known;
+  if ahead_reserved() then
+    fill := lanes_between(next_lane, ahead.lane);
+    assert fill <= 2 "a unit took the lane of the frame ahead";
+    for k : fill_t do
+      if k = 0 & fill > 0 & start_dropped then
+        send_abandon(next_lane, true);
+      elsif k < fill then
+        undefine it;
+        it.kind := I_EMPTY;
+        send_unit(lane_plus(next_lane, k), it);
+      end;
+    end;
+    if fill > 0 then start_dropped := false; end;
+    if promote then
+      next_lane := ahead.lane;
+    else
+      next_lane := lane_plus(ahead.lane, 1);
+    end;
+  end;
+
+  if promote then
+    if first then
+      if low_good < start_floor then start_floor := low_good; end;
+      e := ahead.seq;
+      e_known := true;
+      e_prov := true;
+    end;
+    if ahead.started then
+      xfer.active := true;
+      xfer.port   := p;
+      xfer.kind   := X_MSG;
+      xfer.frame  := buf[p].fr[0].frame;
+      xfer.first  := first;
+      xfer.lane   := ahead.lane;
+      clear_ahead();
+    else
+      -- still at its header: it goes on as any frame E
+      clear_ahead();
+      if first then begin_transfer(p, true); end;
+    end;
+  else
+    if !ahead.empty then
+      assert ahead.seq < e | ahead_header_bad() "a frame ahead was dropped for want of lanes";
+      if ahead.started then
+        undefine it;
+        it.kind := I_FRAME_DROP;
+        send(ahead.lane, it);
+        it.kind  := I_ABANDON;
+        it.empty := true;
+        send(ahead.lane, it);
+      end;
+      pop(p);
+    end;
+    clear_ahead();
   end;
 end;
 
@@ -477,8 +824,10 @@ ruleset l : lane_t do
         lane[l].msg := it.msg;
       case I_GAP:
         emit(l, U_GAP, it.pos);
+      case I_EMPTY:
+        emit(l, U_EMPTY, 0);
       else
-        error "idle lane got an item other than a message start or a gap";
+        error "idle lane got an item other than a message start, a gap or an empty unit";
       end;
 
     case L_FIRST, L_CONT:
@@ -494,8 +843,7 @@ ruleset l : lane_t do
       case I_FRAME_DROP:
         -- roll back to the checkpoint taken at the frame start
         if lane[l].st = L_FIRST then
-          lane[l].st := L_IDLE;
-          undefine lane[l].msg;
+          lane[l].st := L_STARTED;
         else
           lane[l].st := L_OPEN;
         end;
@@ -503,11 +851,30 @@ ruleset l : lane_t do
         error "lane in a frame got an item other than its end or drop";
       end;
 
+    case L_STARTED:
+      switch it.kind
+      case I_MSG_START:
+        lane[l].st := L_FIRST;
+        lane[l].msg := it.msg;
+      case I_ABANDON:
+        -- nothing committed, so the unit stands at E, which a corrupted copy may not match
+        if it.empty then
+          emit(l, U_EMPTY, 0);
+        else
+          emit(l, U_ABANDONED, it.pos);
+        end;
+        lane[l].st := L_IDLE;
+        undefine lane[l].msg;
+      else
+        error "lane with a dropped start got an item other than a new start or abandon";
+      end;
+
     case L_OPEN:
       switch it.kind
       case I_FRAME_START:
         lane[l].st := L_CONT;
       case I_ABANDON:
+        assert !it.empty "an empty unit carries a committed frame";
         emit(l, U_ABANDONED, lane[l].msg);
         lane[l].st := L_IDLE;
         undefine lane[l].msg;
@@ -519,21 +886,27 @@ ruleset l : lane_t do
 end;
 
 -- MERGE
--- Lanes are visited in the arbiter's round-robin order.
+-- Lanes are visited in the arbiter's round-robin order. Empty units are retired with no
+-- effect, and every other unit must come in message order.
 
 rule "merge takes a unit"
   lane[mcur].nout > 0
 ==>
-var u : unit_t;
+var u : unit_t; key : key_t;
 begin
   u := lane[mcur].outq[0];
-  for i : 0..UQ-2 do lane[mcur].outq[i] := lane[mcur].outq[i+1]; end;
+  for i : 0..UQ-1 do
+    if i < UQ - 1 then lane[mcur].outq[i] := lane[mcur].outq[i+1]; end;
+  end;
   undefine lane[mcur].outq[UQ-1];
   lane[mcur].nout := lane[mcur].nout - 1;
-  mcur := next_lane(mcur);
+  mcur := lane_plus(mcur, 1);
 
-  assert u.pos > last_pos "unit out of message order";
-  last_pos := u.pos;
+  if u.kind != U_EMPTY then
+    if u.kind = U_GAP then key := 2 * u.pos + 1; else key := 2 * u.pos; end;
+    assert key > last_key "unit out of message order";
+    last_key := key;
+  end;
 
   switch u.kind
   case U_MSG:
@@ -541,13 +914,14 @@ begin
     assert !applied[u.pos] "message applied twice";
     applied[u.pos] := true;
     if is_snapshot(u.pos) & stale then
-      assert u.pos > stale_at "snapshot clears a stale mark set after it";
+      assert 2 * u.pos > stale_at "snapshot clears a stale mark set after it";
       stale := false;
       stale_at := -1;
     end;
   case U_ABANDONED, U_GAP:
     stale := true;
-    stale_at := u.pos;
+    stale_at := key;
+  case U_EMPTY:
   end;
 end;
 

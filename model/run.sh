@@ -50,9 +50,11 @@ check() {
 # Each run is a name, a model, its deadlock detection and a sed edit of its sizes.
 # The book side stalls on purpose in some states, so only a state whose every
 # rule leads back to itself counts as a deadlock there, and the head op's wait
-# bound covers a livelock.
+# bound covers a livelock. arbiter_three gives up the fourth frame for a third fault and
+# a third item per lane FIFO.
 runs=(
   'arbiter@@arbiter@@stuck@@'
+  'arbiter_three@@arbiter@@stuck@@s/^  NFRAMES : 4;/  NFRAMES : 3;/;s/^  LQ      : 2;/  LQ      : 3;/;s/^  FAULTS  : 2;/  FAULTS  : 3;/'
   'book_side@@book_side@@stuttering@@'
   'book_side_rows@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 3;/;s/^  MAXOPS   : 1;/  MAXOPS   : 2;/'
   'book_side_errors@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 2;/;s/^  FAULTS   : 0;/  FAULTS   : 1;/;s/^  INJECT   : 0;/  INJECT   : 1;/'
@@ -82,12 +84,16 @@ find_run() {
 
 # Each planted fault is a run, a sed edit of its model and a piece of the message it must raise.
 faults=(
-  'arbiter@@s/return head_ready(p) [&] buf\[p\]\.fr\[0\]\.good [&]/return head_ready(p) \&/@@gap skips a frame'
+  'arbiter@@s/^  return held(p) [&] head_ready(p) [&] buf\[p\]\.fr\[0\]\.good [&] /  return held(p) \& head_ready(p) \& /@@gap skips a frame'
   'arbiter@@/is_start(buf\[p\]\.fr\[0\]\.frame)) | buf\[p\]\.fr\[0\]\.good)$/d@@while one feed delivered everything'
   'arbiter@@s/^        if lane\[l\]\.st = L_FIRST then$/        if false then/@@lane with an open message'
-  'arbiter@@s/^    gaps := gaps + 1;$/    gaps := gaps + 1; cur := next_lane(cur);/@@deadlock'
-  'arbiter@@s/^    head_ready(p) [&] !(xfer\.active [&] xfer\.port = p) [&] !e_prov$/    head_ready(p) \& !(xfer.active \& xfer.port = p)/@@gap skips a frame'
-  'arbiter@@s/^    if e_prov then$/    if e_prov then e_prov := false; elsif false then/@@while one feed delivered everything'
+  'arbiter@@s/^    gaps := gaps + 1;$/    gaps := gaps + 1; next_lane := lane_plus(next_lane, 1);/@@deadlock'
+  'arbiter@@s/^    held(p) [&] head_ready(p) [&] !e_prov$/    held(p) \& head_ready(p)/@@gap skips a frame'
+  'arbiter@@s/^    if e_prov then$/    if e_prov then e_prov := false; elsif false then/@@dropped for want of lanes'
+  'arbiter@@s/^  return lane_plus(next_lane, 2);$/  return lane_plus(next_lane, 1);/@@dropped for want of lanes'
+  'arbiter@@s/^  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok() | ahead_header_bad();$/  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok();/@@deadlock'
+  'arbiter_three@@s/^                       | msg_open;$/                       ;/@@both an open message and a dropped start'
+  'arbiter_three@@s/^       [|] lanes_between(next_lane, ahead.lane) = 1;$/       ;/@@dropped for want of lanes'
   'book_side_rows@@s/^    n_cmp := compare_op(head, row, upd);$/    n_cmp := compare_op(head, row, idle_select());/@@working row differs from the reference'
   'book_side_rows@@s/^      c\.reach\[l\] := l != 0 [&] raw_reach\[(l + LEVELS - 1) % LEVELS\];$/      c.reach[l] := raw_reach[l];/@@forwarded compare flags differ'
   'book_side@@s/^               [&] !(exists i : qpos_t do i < fetch_pos [&] queue\[i\]\.sym = queue\[fetch_pos\]\.sym end);$/               ;/@@a read meets a write of the same row'

@@ -619,7 +619,10 @@ module arbiter
   assign central_idle   = (!order_active || state[order_port] == IDLE) && central_count == 2'd0;
   assign ahead_reserved = reserved_now[ahead_port] || ahead_empty;
   assign fill_count     = ahead_lane - next_lane;
-  assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2);
+  // Two lanes before a frame at E + 1 hold what frame E may still bring. One is enough once
+  // a failed copy of E has left an empty unit, because only a gap marker can follow it then
+  // (the port of the frame ahead has passed E).
+  assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2) || fill_count == LANE_W'(1);
 
   // A frame ahead whose only missing frame commits with no lane record, such as a ping,
   // comes in order in the same cycle, against the E that the commit steps past.

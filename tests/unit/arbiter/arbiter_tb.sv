@@ -1044,6 +1044,32 @@ module arbiter_tb;
     check_register(R_GAPS, 1, "GAPS");
   endtask
 
+  task automatic case_ahead_after_promoted_fail();
+    int t;
+    bytes_t m0, m1, m2;
+    begin_case("frame ahead keeps its lane when a promoted start fails with a message open");
+    write_register(R_GAP_TIMEOUT, 32'd300);
+    m0 = text("{\"s\":\"OPEN\",\"b\":[[\"1\",\"2\"]],\"x\":\"padding padding padding padding padding padding\",");
+    m1 = filler(150, 111);
+    m2 = filler(60, 112);
+    t = now();
+    void'(put(0, datagram(64'd1900, 1, 1'b0, m0), t, 3));
+    void'(put(1, datagram(64'd1901, 1, 1'b1, m1), t + 20, 4, STATUS_FCS));
+    void'(put(0, datagram(64'd1902, 1, 1'b1, m2), t + 110));
+    expect_frame(0, 1'b1, m0, 64'd1900, 1'b0);
+    expect_abandon(0, 64'd1902, AB_GAP);
+    expect_gap(1, 64'd1902);
+    expect_frame(2, 1'b1, m2, 64'd1902, 1'b1);
+    while (cycle < t + 260) @(negedge clk);
+    port_up[1] = 1'b0;
+    wait_quiet();
+    check_lanes();
+    check_register(R_BAD_HEADS, 1, "BAD_HEADS");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_END_LO, 1902, "GAP_END_LO");
+  endtask
+
   // A message left open by a frame without FIN is abandoned by the frame ahead only once that
   // frame is in order and known good.
   task automatic case_ahead_open_message();
@@ -1390,6 +1416,7 @@ module arbiter_tb;
     case_first_frame_far_copy();
     case_first_frame_fails_twice();
     case_promoted_start_fails();
+    case_ahead_after_promoted_fail();
     case_first_bad_fcs();
     case_first_corrupt_high();
     case_first_port_lost(1'b0);

@@ -56,32 +56,35 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in 863437b (book side early decisions and report store); the commits after it change the floorplan scripts, the models, the tests and the documents. Synthesis, the tests and the full-size runs below used that RTL.
+Each figure names the commit or run it comes from. The RTL was last changed in d120cdf: the arbiter parses a frame ahead of E as it arrives (two transfer engines, empty units for skipped lanes), the merge pops empty units in one cycle, the power-on sweep clears every symbol-table field and the clock monitors count every edge of a slow clock. Rows that name an older commit were not run again on this RTL; the older routed figures come from the RTL of 863437b.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
-| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables | RTL of 863437b |
-| Top-level testbench against the model | 58 of 60 cases pass, the other 2 are listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, 1fb9ff3, and in CI on ffef7b9 |
-| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 1fb9ff3 |
-| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 1fb9ff3 |
-| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 1fb9ff3 |
-| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3 |
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines | RTL of d120cdf |
+| Top-level testbench against the model | all 64 cases pass, none listed | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, d120cdf |
+| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, d120cdf |
+| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, d120cdf |
+| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, d120cdf |
+| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 23 ns to spare | at most 1,977 ns from the later of its own last byte and the ping's (was 2,142 to 3,649 ns on 78d899d) | case `lagging_port_sweep`, d120cdf, `runs/frames-ahead-d120cdf` |
+| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`); these took 2,389 to 3,502 ns on 78d899d | d120cdf |
+| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on d120cdf |
 | Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, 1fb9ff3 |
-| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3 |
-| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-1fb9ff3` |
-| Line coverage of the RTL by the top-level testbench | met | 96.7 % against 90 % | `runs/coverage-1fb9ff3` |
-| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, f0519ec |
-| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 4d85da7 |
-| Unit testbenches | all pass | arbiter, book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, fa34990 |
-| Reference model tests | pass | 321 tests | `make model-tests`, f0519ec |
-| Murphi models | all 6 runs pass, 27 of 27 planted model faults caught | arbitration 2.30 M states; the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4 LIMIT=600` and `make -C model faults`, ffef7b9 |
-| Planted faults | 14 of 15 live rows caught, 1 listed miss | RTL of every unit with a check, pins and the Makefile's device; `m021` survives the arbiter unit test (listed) | `make mutants`, f0519ec, and in CI on ffef7b9 |
-| Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 245 cells | 52,530 LUT4, 3,598 CCU2C, 233 DPR16X4, 39,938 FF, 6 MULT18X18D; packed 62,945 logic cells (75.3 %), 192 of 208 EBR, 55 I/O | `make synth pack`, 1fb9ff3 |
-| Logic against the customer's estimate | above it | 62,942 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1fb9ff3 |
+| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on d120cdf |
+| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-d120cdf` |
+| Line coverage of the RTL by the top-level testbench | met | 95.7 % against 90 %; the arbiter 89.4 %, its double-fault rules covered by unit cases | `runs/coverage-d120cdf` |
+| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, d120cdf |
+| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, d120cdf |
+| Unit testbenches | all pass | arbiter (350 checks, with a case for each counterexample of the arbitration model), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, d120cdf |
+| Reference model tests | pass | 339 tests | `make model-tests`, d120cdf |
+| Murphi models | MURPHI_STATE | MURPHI_FIGURE | MURPHI_WHERE |
+| Planted faults | MUTANT_STATE | MUTANT_FIGURE | `make mutants-rtl`, d120cdf |
+| Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 1,442 cells | 53,649 LUT4, 3,645 CCU2C, 233 DPR16X4, 40,444 FF, 6 MULT18X18D; packed 64,142 logic cells (76.7 %), 192 of 208 EBR, 55 I/O | `make synth pack`, d120cdf |
+| Logic against the customer's estimate | above it | 64,139 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, d120cdf |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
 | RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, 2834612 |
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
-| Other core units out of context (aim 100 MHz) | met | arbiter 102.9, lane 114.3, merge 113.4, publisher 115.6 | `runs/ooc-f0519ec` |
+| Arbiter out of context (aim 100 MHz) | missed | 89.6, 89.4, 93.9 and 88.9 MHz on seeds 1 to 4 (best 99.6 on 0a04d33; 102.9 before the second engine) | `runs/frames-ahead-d120cdf` |
+| Other core units out of context (aim 100 MHz) | met | lane 114.3, merge 113.4 (115.7 and 115.3 with its empty skip, 9a1154a), publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
 | Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
 | Full card routed with block RAM sites only (no regions), seeds 1 and 2 | routed; not the committed floorplan; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz (75), `clk_tx` 96.93 and 99.88 (125), `rgmii_a_rxc` 128.29 and 127.00, `rgmii_b_rxc` 139.33 and 133.90, `rgmii_p_rxc` 325.20 and 335.80 (125), `clk_25m` 112.60 and 103.89 (25); no hold violation; router1 in 2,806 and 3,407 s | `runs/pnr-sites-fa34990` |
@@ -91,20 +94,20 @@ Each figure names the commit or run it comes from. The RTL was last changed in 8
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 869 s on a clean clone with an empty `HOME`, beside two full-size place-and-route runs (1,022 s on ffef7b9 beside nine) | `bash .ci/run` on 424bb03 |
 
-Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88) and after it (1fb9ff3, RTL of 863437b). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
+Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88), after it (1fb9ff3, RTL of 863437b) and now (d120cdf). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
 
-| Unit | Before | After | FF after | EBR after | Customer's estimate | Reason for what remains above the plan |
-|---|---|---|---|---|---|---|
-| Feed port A, B | 1,989, 1,947 | 1,875, 1,891 | 1,374 each | 7 each | 2,400 | |
-| Arbiter, gap detector, deframer, snapshot requester | 4,391 | 3,673 | 2,034 | 0 | 2,800 | the requester's copy of the stale map (about 540 cells) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
-| Lanes 0 to 3, with two converters each | 6,741, 6,709, 6,753, 6,850 | 5,310, 5,264, 5,214, 5,238 | 2,886 to 2,887 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
-| Lane registers and key tables | 720 | 1,166 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
-| Merge and symbol table | 5,120 | 3,416 | 1,907 | 10 | 3,000 | the lane select (about 660 cells) and the symbol table's probe logic |
-| Bid side, ask side | 12,158, 12,115 | 12,392, 12,240 | 8,428 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
-| Publisher and transmit MAC | 4,124 | 3,965 | 2,689 | 24 | 3,500 | the record store's read and frame word logic |
-| Registers, monitors, MDIO | 969 | 1,134 | 908 | 0 | 1,500 | |
-| Top-level glue | 129 | 164 | 477 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers |
-| Total | 70,715 | 62,942 (nextpnr 62,945) | 39,938 | 192 | 49,400 | |
+| Unit | f5bce88 | 1fb9ff3 | d120cdf | FF | EBR | Customer's estimate | Reason for what remains above the plan |
+|---|---|---|---|---|---|---|---|
+| Feed port A, B | 1,989, 1,947 | 1,875, 1,891 | 2,061, 1,878 | 1,388, 1,375 | 7 each | 2,400 | |
+| Arbiter, gap detector, deframers, snapshot requester | 4,391 | 3,673 | 4,985 | 2,492 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells, for the frames ahead), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
+| Lanes 0 to 3, with two converters each | 6,741, 6,709, 6,753, 6,850 | 5,310, 5,264, 5,214, 5,238 | 5,213, 5,224, 5,205, 5,291 | 2,886 to 2,887 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
+| Lane registers and key tables | 720 | 1,166 | 1,172 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
+| Merge and symbol table | 5,120 | 3,416 | 3,452 | 1,911 | 10 | 3,000 | the lane select (about 660 cells) and the symbol table's probe logic |
+| Bid side, ask side | 12,158, 12,115 | 12,392, 12,240 | 12,359, 12,073 | 8,430, 8,426 | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
+| Publisher and transmit MAC | 4,124 | 3,965 | 4,109 | 2,688 | 24 | 3,500 | the record store's read and frame word logic |
+| Registers, monitors, MDIO | 969 | 1,134 | 939 | 938 | 0 | 1,500 | |
+| Top-level glue | 129 | 164 | 178 | 477 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers |
+| Total | 70,715 | 62,942 (nextpnr 62,945) | 64,139 (nextpnr 64,142) | 40,444 | 192 | 49,400 | |
 
 ## Known issues
 
@@ -115,10 +118,16 @@ Each item is open and stays listed until a run shows it closed.
 - On that routed card two crossings exceed their bound of one 125 MHz period (answer fields from `bridge_rx_b`, 8.53 and 8.35 ns, and from `bridge_tx`, 8.86 and 8.89 ns), and two listed crossings (answer fields from `bridge_rx_a` and `core.bridge`) are not found in the routed design; their capture registers were not traced (`runs/pnr-sites-fa34990`).
 - Its wire demand peaks at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
-- The cell budget of 78 % is met but its aim of 75 % is missed by 245 cells: 62,945 packed logic cells (75.3 %). The arbiter is 31 % above its share of the plan (the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 14 % (lane select and symbol table probes); neither was reduced further.
+- The cell budget of 78 % is met but its aim of 75 % is missed by 1,442 cells: 64,142 packed logic cells (76.7 %) on d120cdf, against 62,945 (75.3 %) before the arbiter's second transfer engine. The arbiter is 78 % above its share of the plan (the second engine with its deframer and record emitter, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 15 % (lane select and symbol table probes); neither was reduced further. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
+- The arbiter misses its 100 MHz aim out of context: 89.6, 89.4, 93.9 and 88.9 MHz on seeds 1 to 4 at d120cdf (88.0 to 96.8 with the static placer), against 102.9 MHz before the second engine (`runs/frames-ahead-d120cdf`). Four attempts moved the worst path from one decision to another of the same depth (an engine's end item into the promotion and into E, the gap and take decisions into E and the deframer clears, the record emitter into the output queue), each 11 to 13 LUT levels with 8 to 9 ns of routing. It meets the card's 75 MHz out of context on every seed, with 0.6 ns to spare at worst (78.6 MHz); a further register stage in those decisions costs latency on a path that has 23 ns left.
+- The latency of a message behind a frame that only the lagging port has is met with 23 ns to spare: 1,977 ns in `lagging_port_sweep` for the round whose ping ends 405 ns after the message. The promotion of the frame ahead, its two empty units and the merge's pops of them cost 6 core cycles in the arbiter and 7 in the merge against a message cut through.
+- Three kinds of frame still take the buffered path, in which the lane parses a frame at two bytes a cycle only after the frame ahead of it has ended, so a message of up to 256 bytes can exceed 2 us there: a continuation frame of a message of several frames, a message start whose lane two past would be the one holding an open message (an empty unit directly behind a message without FIN), and a message start that arrives in order while a message is open, which waits for its own status before it abandons the open one. No case covers these; each needs a message that is open across frames, which the specification's worst message is not.
+- A lane's `MESSAGES` count is not predicted by the model any more: frames ahead and empty units move units between lanes by arrival timing that the model does not follow, so the checker only asks the read to answer.
+- A host access to the symbol table during its power-on clear (the first 1,024 core cycles) is held until the clear ends, but the core bridge times out after 64 cycles; the access is then carried out after the host has been told it failed, and its late answer may meet the next access. Not mended.
+- After a board reset with the receive clocks running, the receive domains left reset 9.16 us after `board_rst_n` rose in `symbol_table_board_reset`, and 8.06 us after an off-frequency clock returned in `clock_count_rx_b`, because the first monitor window still holds edges from before; the physical design note gives 5.1 to 7.7 us for power-on. The model allows 10 us.
+- After a board reset the checker takes the publish and request addresses from the configuration at the end of the run, so a case with traffic before a board reset would be checked against the wrong addresses; `symbol_table_board_reset` has none.
 - Not every LUT RAM of 16 words by 32 bits or more moved to block RAM. Each that stays is read asynchronously: the arbiter's counter RAM (16 by 32, 8 DPR16X4, read, incremented and written back in one cycle), the lanes' output header slots (37 DPR16X4 per lane, on the latency path), the merge's two op queues (19 DPR16X4 each, read at the queue head) and the book sides' op queue values (16 each, read into the next head). Each would need a prefetch stage or an extra cycle that was neither designed nor measured. 16 of the 208 block RAMs are free.
 - The placement floorplan as derived (bands of 14 and 13 logic rows, every other unit in a region of its own) could not be placed by nextpnr (above), so the fill limits of 75 % per band and 80 % per region are met only on paper, in `doc/floorplan_table.rst`.
-- `start_bad_fcs` and `start_corrupt_sequence` are listed misses: when the first frame after a reset fails and the good copy on the other port ends less than about 1.3 us behind it, the good copy is parsed again from its first byte, and the 254-byte update is published 2,389 to 3,502 ns after its last byte in three of five rounds. A failed copy of frame E in mid-traffic takes the same path, and no case covers that yet (`tests/known_misses.txt`).
 - Planted fault `m021` (a down port's drain counted down instead of up) survives the arbiter unit test: no case has a word still crossing from the receive side when its port goes down, so a gap declared too early against such a word is not seen. It is listed in `tests/known_misses.txt`.
 - The latency margin is small: the worst message takes 1,934 ns at the pins against 2,000. A single-bit error in any word releases the head exactly 8 cycles after the OPEN, the limit the latency table carries, with nothing to spare.
 - RGMII receive timing rests on figures that no tool here reports: the clock's injection delay to the IDDRX1F is unknown, the 25 ps per delay tap is assumed, and the 39 taps that nextpnr writes for SCLK_CENTERED were not compared with Lattice's own tools (Feed handler physical design, External interface timing).
