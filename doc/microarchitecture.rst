@@ -162,7 +162,7 @@ The engine ahead decodes the header. A text or binary frame goes on to its start
 The sequence control resolves the frame ahead once no frame is in transfer in order and the engine ahead is not at an end or a header decision, with registered compares of its sequence number against E. A cancel reaches the engine a cycle after the decision. Takes in order and gaps wait while the frame ahead is anything but waiting for E, which is tested from registered compares and states only. By its sequence number the frame ahead is:
 
 - equal to E, or E unknown after a failed first frame: it comes in order, the lanes from ``next_lane`` to the one before its own get empty units, and ``next_lane`` moves to its lane;
-- below E, or waiting at its header with a bad status: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane. The same is done for a frame at E + 1 with fewer than two lanes before it or one further above, which the take rules never leave;
+- below E, or waiting at its header with a bad status: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane. The same is done for a frame at E + 1 with no lane before it or one further above, which the take rules never leave. One lane is enough at E + 1 once a failed copy of E has left an empty unit, since only a gap marker can follow;
 - at E + 1 with two lanes before it: it waits.
 
 A frame ahead whose only missing frame commits with no record, such as a ping, is promoted in the commit cycle against the E that the commit steps past, so the empty units go out in the next cycle. An engine ahead that fails leaves an empty unit in its lane and stays reserved until it is resolved. An in-order text or binary frame that fails while its other copy is ahead, or whose start went out ahead while a message was open, leaves an empty unit instead of a dropped start, ``start_dropped`` is cleared, and ``next_lane`` moves past it. A fill of skipped lanes that begins at a dropped start closes it with an empty abandon.

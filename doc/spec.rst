@@ -614,9 +614,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model once and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 27 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model at two sizes and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 31 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The figures below come from ``make -C model THREADS=4 LIMIT=600`` and ``make -C model faults THREADS=3`` on the models as they stand here, with the longer limit because builds and place-and-route runs shared the machine (a load of 10 to 15 on its 15 cores). An earlier ``make -C model THREADS=2`` under that load stopped ``book_side_errors`` and ``book_side_reports`` at the five-minute limit without an error, and was not counted.
+The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on d81d6c4, run one after the other while place-and-route runs and simulations shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -624,54 +624,94 @@ The figures below come from ``make -C model THREADS=4 LIMIT=600`` and ``make -C 
    * - Run
      - States
      - Result
-   * - ``model/arbiter.m``
-     - 2,301,971
-     - no error, 90 s
+   * - ``arbiter``
+     - 5,816,196
+     - no error, 227 s
+   * - ``arbiter_three``
+     - 2,924,646
+     - no error, 95 s
    * - ``book_side``
      - 531,668
-     - no error, 47 s
+     - no error, 31 s
    * - ``book_side_rows``
      - 386,132
-     - no error, 41 s
+     - no error, 27 s
    * - ``book_side_errors``
      - 3,894,318
-     - no error, 219 s
+     - no error, 154 s
    * - ``book_side_fixes``
      - 2,311,156
-     - no error, 108 s
+     - no error, 68 s
    * - ``book_side_reports``
      - 2,767,550
-     - no error, 162 s
+     - no error, 110 s
    * - ``make -C model faults``
      - 
-     - 27 of 27 faults caught
+     - 31 of 31 faults caught
 
-The six verifiers ran for 667 s in all, and ``make -C model`` took about 13 minutes with rumur and the C compiler. ``make -C model faults`` took about 18 minutes.
+The verifiers ran for 712 s in all. ``arbiter`` used three quarters of the five-minute limit on the loaded machine.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
 
-``model/arbiter.m`` follows four frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame, with up to three faults in a run. Port buffers hold two frames, and there are two lanes. The run starts as after a core reset, with E unknown and both paths at frame 0. The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. Two heads read in the same cycle are one state in the model, so of two candidate first frames the lower always goes first, and a head read a cycle later is a later rule.
+``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. The run starts as after a core reset, with E unknown and both paths at frame 0.
+
+The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has one frame ahead at a time, with the rules of Frames ahead as the RTL has them:
+
+- Frame E + 1 of one port is taken two lanes past the next lane while frame E is awaited or in transfer from the other port. The other copy of a text or binary frame in transfer whose status is not yet known is taken one lane on, and while E is provisional only a copy at or below E + 1 is taken. No frame is taken ahead into the lane of the open message.
+- A text or binary frame ahead sends its start, parks at a good end and leaves an empty unit at a failed one. Any other frame ahead waits at its header.
+- Once no frame is in transfer in order, the frame ahead goes on in order when E reaches it, or as the first frame when E is unknown. It is dropped when E has passed it, when the lanes before it are not exactly the two it was taken past, and when it waits at its header and its status turns bad. The lanes it skips get empty units, and a dropped start in the first of them is closed by an empty abandon.
+- While the frame ahead is anything but waiting at E + 1 with its lanes, no frame is taken in order and no gap is declared. While its end is being taken it is not resolved, and the frame in order and the gap rules go on without it.
+- A text or binary frame in transfer that fails leaves an empty unit, and no dropped start, when its other copy took the lane after it (also when that copy has failed) and when it went out ahead while a message was open.
+
+Two heads read in the same cycle are one state in the model, so of two candidate first frames the lower always goes first, and a head read a cycle later is a later rule. Likewise a frame taken ahead in the cycle in which the frame in order fails is one of two rules in either order.
 
 It checks the following:
 
-- A lane or the merge that meets an item its state does not expect raises an error.
-- Units reach the merge in message order, and no message is applied twice.
+- A lane or the merge that meets an item its state does not expect raises an error, and an empty unit never carries a committed frame.
+- Units reach the merge in message order, with empty units left out, and no message is applied twice.
+- No unit other than the frame ahead's own goes to its lane once it has sent its start or failed.
+- A frame ahead is dropped only when E has passed it or when it failed at its header, never for want of lanes.
+- A gap never meets both an open message and a dropped start, since it can close only one of them.
 - When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
 - A gap never skips a frame of which a path can still deliver a good copy (R2-1).
 - A snapshot clears only a stale mark that was set before it in message order.
 - Every state can reach the end of the run, and no state is stuck.
 
-It leaves out sequence wrap, a core reset in mid-run, control frames, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for.
+The two runs differ in their sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Faults in a run
+     - Items per lane FIFO
+   * - ``arbiter``
+     - 4
+     - 2
+     - 2
+   * - ``arbiter_three``
+     - 3
+     - 3
+     - 3
+
+With three faults and three items per lane FIFO on four frames, the sizes the model was first written for, a run explored 63.7 million states in 350 s on four threads without an error, but its liveness proof then had 63.6 million states left and was stopped at ten minutes. Two shorter trials were stopped early: two faults with FIFOs of three items explored 14.4 million states in 97 s and then proved its liveness at a few hundred states a second, and three faults with FIFOs of two had explored 25 million states after 151 s. Two faults and two items bring the four frames within the limit. Two faults cover a fault on each path, or two on one path with the other clean, but not the cases that need a third, such as the gap after a failed start that went out ahead while a message was open. ``arbiter_three`` keeps three faults and three items on three frames, where no frame follows the snapshot, so its snapshot check has no later stale mark to meet.
+
+The model leaves out sequence wrap, a core reset in mid-run, control frames (also ahead), RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since the model has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed (2,880,568 states, with E + 1 held at its port while a start promoted with a message open was in transfer). A copy in which a failed copy ahead does not count passed as well (2,942,660 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
 
 We had to decide these points, and the specification now states them:
 
 - A port's buffer is read whatever its link state, and a down port counts for the gap rule only once its buffer is empty. A transfer is never aborted because its port goes down, since the port buffer closes the cut frame with a bad status. A copy of the model that declared the gap as soon as the other port went down skipped a good copy of frame E that had arrived whole before the link fell, and one that read only the buffers of ports that were up deadlocked.
 - A text or binary frame that arrives while a message is open abandons that message only when the frame is whole with a good FCS. When the abandon was taken on the header, a corrupted copy ended a good message.
-- The lane pointer moves on when a unit ends (FIN, abandon or gap marker) and never when a first frame is dropped, so a retried first frame goes to the same lane.
+- The lane pointer moves on when a unit ends (FIN, abandon, gap marker or empty unit) and never when a first frame is dropped, so a retried first frame goes to the same lane.
 - When both heads hold frame E, either port may go first.
 - While E is provisional the other port's heads are held, not dropped. In a copy of the model that dropped a head below the provisional E, port A lost frame 0, port B's frame 0 carried the corrupted sequence number 3 and went first, and A's good frames 1 and 2 were dropped as duplicates during its transfer. After B's frame failed, the start was B's frame 1, and the gap that followed skipped frame 2, which A had delivered good.
 - A failed first frame makes E unknown again. A copy that kept the failed frame's sequence number as E dropped every good frame of the other port below it, and lost message 0 although port B delivered every frame good.
+- A frame ahead that waits at its header and whose status turns bad is dropped as a bad head. Without this, with the other port down, the frame ahead was never resolved and the run could not end.
+- While E is provisional only a copy at or below E + 1 is taken ahead, one lane on. A higher copy taken two lanes on could have to be dropped for want of lanes, and it could be the only good copy of its frame.
+- A text or binary frame that went out ahead while a message was open and then fails leaves an empty unit. Otherwise a gap that followed met both the open message and the dropped start.
+- A frame at E + 1 keeps its place with one lane before it once a failed copy of E has left an empty unit, because only a gap marker can follow. When it asked for exactly the two lanes it was taken past, port B's copy of frame 0 with the corrupted sequence number 1 was taken ahead while E was provisional, went on in order as frame 1 while frame 0's message was open, and failed; port A's good frame 2, taken ahead as E + 1 meanwhile, was dropped for want of lanes, and a gap then skipped it (R2-1).
 
 The top-level case ``arb_corrupt_new_message`` repeats the counterexample of the second point.
 
@@ -779,7 +819,7 @@ The model leaves out the ask side, which mirrors the bid side, and the ECC code 
 - The scrub timer fires at any time and may pick either symbol, where the RTL scrubs one symbol after another every 64 cycles.
 - A liveness property took more than ten minutes to prove at the smallest of the earlier sizes, so the wait bound of the head op stands in for it.
 
-``book_side_reports`` checks the store with two double-bit errors in level 0, which can put a report of each symbol in the store at once. Its invariant requires the store to hold a report for exactly the symbols that the reference has pending, from the scrub write or ABORT to the OPEN of the scrub-clear unit, and the head op's wait bound fails as soon as an ABORT can wait for an entry. In this run it had explored more than 1.6 million states without an error when the limit stopped it, so it found no fault of the store but did not complete. Both planted faults of the store were caught. With each new report put in place of the one held, the ABORTs of two OPENs with double-bit errors, of symbols 1 and then 0, left only symbol 0 in the store. With a store of one entry, the ABORT of symbol 0 waited at the head for the entry of symbol 1, whose report the merge had not taken, until the wait bound failed.
+``book_side_reports`` checks the store with two double-bit errors in level 0, which can put a report of each symbol in the store at once. Its invariant requires the store to hold a report for exactly the symbols that the reference has pending, from the scrub write or ABORT to the OPEN of the scrub-clear unit, and the head op's wait bound fails as soon as an ABORT can wait for an entry. It completes without an error (2,767,550 states in the table above). Both planted faults of the store were caught. With each new report put in place of the one held, the ABORTs of two OPENs with double-bit errors, of symbols 1 and then 0, left only symbol 0 in the store. With a store of one entry, the ABORT of symbol 0 waited at the head for the entry of symbol 1, whose report the merge had not taken, until the wait bound failed.
 
 We had to decide these points:
 
@@ -809,31 +849,47 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a head above E counts toward a gap whether or not its frame is good
      - ``arbiter``
      - gap skips a frame that a path can still deliver good
-     - 34,419, 0 s
+     - 22,656, 0 s
    * - a whole frame that starts a new message abandons the open one even when its FCS fails
      - ``arbiter``
      - message lost while one feed delivered everything
-     - 2,983,160, 73 s
+     - 3,418,001, 68 s
    * - a lane that drops the first frame of a message goes back to an open message instead of idle
      - ``arbiter``
      - lane with an open message got an item other than a continuation or abandon
-     - 53,536, 1 s
+     - 20,769, 1 s
    * - a gap marker moves the lane pointer on twice
      - ``arbiter``
      - deadlock
-     - 541,279, 13 s
+     - 935,575, 19 s
    * - heads are dropped while E is provisional, instead of held
      - ``arbiter``
      - gap skips a frame that a path can still deliver good
-     - 1,138,596, 26 s
+     - 709,383, 14 s
    * - a failed first frame leaves its sequence number as a known E
      - ``arbiter``
-     - message lost while one feed delivered everything
-     - 2,433,451, 51 s
+     - a frame ahead was dropped for want of lanes
+     - 39,702, 0 s
+   * - frame E + 1 is taken ahead one lane past the next lane instead of two
+     - ``arbiter``
+     - a frame ahead was dropped for want of lanes
+     - 281,009, 5 s
+   * - a frame ahead that waits at its header is not dropped when its status turns bad
+     - ``arbiter``
+     - deadlock
+     - 94,492, 2 s
+   * - a text or binary frame that went out ahead while a message was open leaves a dropped start when it fails
+     - ``arbiter_three``
+     - gap meets both an open message and a dropped start
+     - 429,414, 7 s
+   * - a frame at E + 1 keeps its place only with the two lanes it was taken past, also after a failed copy of E left an empty unit
+     - ``arbiter_three``
+     - a frame ahead was dropped for want of lanes
+     - 558,672, 9 s
    * - the compare ignores the update stage, so no flags are forwarded
      - ``book_side_rows``
      - working row differs from the reference after a row op
-     - 9,032, 7 s
+     - 9,032, 5 s
    * - a level that takes its better neighbour keeps its own reach flag
      - ``book_side_rows``
      - forwarded compare flags differ from the reference
@@ -841,76 +897,76 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - the fetch scan ignores older ops of the OPEN's symbol
      - ``book_side``
      - a read meets a write of the same row
-     - 8,227, 8 s
+     - 8,227, 6 s
    * - an OPEN becomes the fetch candidate at its push with ops of its symbol queued
      - ``book_side``
      - a read meets a write of the same row
-     - 7,091, 6 s
+     - 7,091, 5 s
    * - an ABORT leaves its row to be forwarded
      - ``book_side``
      - a forwarded row differs from the book
-     - 4,843, 7 s
+     - 4,843, 5 s
    * - a scrub is never abandoned
      - ``book_side``
      - the head op waits too long
-     - 463,117, 115 s
+     - 463,117, 82 s
    * - an abandoned scrub leaves its read stage and prefetch row marked valid
      - ``book_side_errors``
      - an OPEN loads another symbol's row
-     - 8,941, 7 s
+     - 8,941, 5 s
    * - a fixed row is not written back
      - ``book_side_fixes``
      - the invariant "book RAM equals the reference while the side is quiet"
-     - 36,514, 9 s
+     - 36,514, 8 s
    * - any OPEN of a symbol with a report in the store frees it, not only the scrub-clear unit
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 933,350, 174 s
+     - 933,350, 126 s
    * - the swap back is left out
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 37,007, 9 s
+     - 37,007, 7 s
    * - the chain of group 3 puts the floor before level 23
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 6,943, 7 s
+     - 6,943, 4 s
    * - a fixed word keeps its pending flag
      - ``book_side_errors``
      - a fix picks another word than the first uncorrected one
-     - 250,173, 49 s
+     - 250,173, 33 s
    * - a word just above a tap is sent to the tap below it
      - ``book_side_errors``
      - a fix swap disturbs another word
-     - 59,183, 16 s
+     - 59,183, 9 s
    * - a double-bit error leaves the pending flags set
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 36,528, 10 s
+     - 36,528, 8 s
    * - an injection beyond the row XORs the tap that its word index points to
      - ``book_side_errors``
      - an injected write differs from the committed row by more than its mask
-     - 342,606, 56 s
+     - 342,606, 45 s
    * - an OPEN is staged behind a COMMIT while an injection is armed
      - ``book_side_errors``
      - two sources drive one row word
-     - 1,322,340, 252 s
+     - 1,322,340, 185 s
    * - an aborted OPEN's double-bit error is not reported
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 250,298, 49 s
+     - 250,298, 34 s
    * - the chain settles a cycle later
      - ``book_side_errors``
      - a fix holds the head too long
-     - 356,715, 65 s
+     - 356,715, 49 s
    * - a new report takes the place of the one held instead of an entry of its own
      - ``book_side_reports``
      - the invariant "pending double-bit report matches the reference"
-     - 694,512, 125 s
+     - 694,512, 101 s
    * - the store holds one report
      - ``book_side_reports``
      - the head op waits too long
-     - 1,788,637, 415 s
+     - 1,788,637, 262 s
    * - a COMMIT acts on the arm as soon as it reads as set, before the decisions have seen it
      - ``book_side_errors``
      - two sources drive one row word
-     - 1,314,703, 292 s
+     - 1,314,703, 179 s

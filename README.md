@@ -47,7 +47,7 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make rx-delay` | routes the three receive captures on the card's pins and reads every data input's delay from the configuration and the bitstream |
 | `make latency` | the latency cases with a probe that prints every step of the slowest message |
 | `make coverage rates` | line coverage of the RTL over every case, and the five full-length rate runs |
-| `make model` | the Murphi models (rumur, about ten minutes for the six runs) |
+| `make model` | the Murphi models (rumur, about fifteen minutes for the seven runs) |
 | `make release` | all of the above from a clean checkout |
 
 A test that fails today stays in and is listed, with its reason, in `tests/known_misses.txt`; the runners still run it and report it, and fail on any failure that is not listed.
@@ -56,12 +56,12 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in d120cdf: the arbiter parses a frame ahead of E as it arrives (two transfer engines, empty units for skipped lanes), the merge pops empty units in one cycle, the power-on sweep clears every symbol-table field and the clock monitors count every edge of a slow clock. Rows that name an older commit were not run again on this RTL; the older routed figures come from the RTL of 863437b.
+Each figure names the commit or run it comes from. The RTL was last changed in d81d6c4, which lets a frame at E + 1 keep its lane with one lane before it once a failed copy of E has left an empty unit; the top-level cases, the unit testbenches and the Murphi models ran on it, and every other figure marked d120cdf comes from the RTL before that one rule. Since 78d899d: the arbiter parses a frame ahead of E as it arrives (two transfer engines, empty units for skipped lanes), the merge pops empty units in one cycle, the power-on sweep clears every symbol-table field and the clock monitors count every edge of a slow clock. Rows that name an older commit were not run again on this RTL; the older routed figures come from the RTL of 863437b.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
 | Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines | RTL of d120cdf |
-| Top-level testbench against the model | all 64 cases pass, none listed | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, d120cdf |
+| Top-level testbench against the model | all 64 cases pass, none listed | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, d120cdf and d81d6c4 |
 | Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, d120cdf |
 | Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, d120cdf |
 | Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, d120cdf |
@@ -74,10 +74,10 @@ Each figure names the commit or run it comes from. The RTL was last changed in d
 | Line coverage of the RTL by the top-level testbench | met | 95.7 % against 90 %; the arbiter 89.4 %, its double-fault rules covered by unit cases | `runs/coverage-d120cdf` |
 | Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, d120cdf |
 | Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, d120cdf |
-| Unit testbenches | all pass | arbiter (350 checks, with a case for each counterexample of the arbitration model), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, d120cdf |
+| Unit testbenches | all pass | arbiter (360 checks on d81d6c4, with a case for each counterexample of the arbitration model), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, d120cdf |
 | Reference model tests | pass | 339 tests | `make model-tests`, d120cdf |
-| Murphi models | MURPHI_STATE | MURPHI_FIGURE | MURPHI_WHERE |
-| Planted faults | MUTANT_STATE | MUTANT_FIGURE | `make mutants-rtl`, d120cdf |
+| Murphi models | all 7 runs pass, 31 of 31 planted model faults caught | arbitration with frames ahead in two runs, 5.82 M states (4 frames, 2 faults) and 2.92 M (3 frames, 3 faults); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, d81d6c4 |
+| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, d120cdf |
 | Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 1,442 cells | 53,649 LUT4, 3,645 CCU2C, 233 DPR16X4, 40,444 FF, 6 MULT18X18D; packed 64,142 logic cells (76.7 %), 192 of 208 EBR, 55 I/O | `make synth pack`, d120cdf |
 | Logic against the customer's estimate | above it | 64,139 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, d120cdf |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
@@ -87,9 +87,10 @@ Each figure names the commit or run it comes from. The RTL was last changed in d
 | Other core units out of context (aim 100 MHz) | met | lane 114.3, merge 113.4 (115.7 and 115.3 with its empty skip, 9a1154a), publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
 | Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
-| Full card routed with block RAM sites only (no regions), seeds 1 and 2 | routed; not the committed floorplan; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz (75), `clk_tx` 96.93 and 99.88 (125), `rgmii_a_rxc` 128.29 and 127.00, `rgmii_b_rxc` 139.33 and 133.90, `rgmii_p_rxc` 325.20 and 335.80 (125), `clk_25m` 112.60 and 103.89 (25); no hold violation; router1 in 2,806 and 3,407 s | `runs/pnr-sites-fa34990` |
-| Clock crossings on that routed card | 60 of 64 pass | two answer-field crossings exceed one 125 MHz period by 0.35 to 0.89 ns, two are not found in the routed design | `flow/cdc_report.py`, `runs/pnr-sites-fa34990` |
-| Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of both routed configurations; `ecppack` packs seed 1 (bitstream not committed) | `runs/pnr-sites-fa34990` |
+| Full card routed with block RAM sites only (no regions), d120cdf | seed 2 routed, seed 1 stopped with 113,747 arcs left after 3,870 s; not the committed floorplan; core, transmit and port A receive clocks missed | `clk_core` 71.64 MHz (75, -0.626 ns), `clk_tx` 90.53 (125, -3.046 ns), `rgmii_a_rxc` 124.30 (125, -0.045 ns), `rgmii_b_rxc` 132.93, `rgmii_p_rxc` 274.95 (125), `clk_25m` 109.11 (25); no hold violation; router1 in 3,533 s | `runs/pnr-sites-d120cdf` |
+| The same, on the RTL of 863437b, seeds 1 and 2 | routed; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz, `clk_tx` 96.93 and 99.88, receive and control clocks met; no hold violation | `runs/pnr-sites-fa34990` |
+| Clock crossings on the routed card of d120cdf | 60 of 64 pass | the four listed answer-field crossings (from `bridge_rx_a`, `bridge_rx_b`, `bridge_tx`, `core.bridge`) are not found in the routed design; on fa34990 two were found and exceeded one 125 MHz period by up to 0.89 ns | `flow/cdc_report.py`, `runs/pnr-sites-d120cdf` |
+| Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input; `ecppack` packs seed 2 (bitstream not committed) | `runs/pnr-sites-d120cdf` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 869 s on a clean clone with an empty `HOME`, beside two full-size place-and-route runs (1,022 s on ffef7b9 beside nine) | `bash .ci/run` on 424bb03 |
@@ -114,9 +115,9 @@ Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --
 Each item is open and stays listed until a run shows it closed.
 
 - The card has not been placed with its committed floorplan, so no routed figure of the partition exists, and the four seeds, the crossings, bitstream and receive delays of a floorplanned card are open. With the committed floorplan (book bands of 14 and 13 logic rows held by their own slices, every other unit in a region of its own) nextpnr 0.11.1's static placer spends 80 minutes or more in strict legalisation and then stops with "Unable to find legal placement for all cells" (seeds 1, 3 and 4; seed 2 was still legalising after three hours), and the heap and annealing placers stall too. The netlist places in 15 minutes with only its block RAM sites fixed, and the book side alone places with the card's band, sites and slice regions, so the stall comes from the band cells' region constraints together with the rest of the card: nextpnr's solver does not see regions, and its legaliser cannot bring the band's cells back into their regions. Holding only the bands' cells, even with the tall bands of the baseline, did not legalise either, so the netlist after the cell budget work is also involved; that was not separated further (`runs/seeds-2834612`). The next step is to fix the bands' cells on the sites of a placement of the book sides alone before the card is placed.
-- Routed without regions, the card misses the core clock (63.27 and 60.53 MHz against 75 on seeds 1 and 2) and the transmit clock (96.93 and 99.88 MHz against 125); the receive and control clocks meet and no hold check fails (`runs/pnr-sites-fa34990`). The core clock is limited by one net: the arbiter requester's single clock enable to its 512-bit copy of the stale map (15.81 and 16.52 ns, 6 LUT levels, 14 to 15 ns of routing), which the arbiter must split into one registered enable per map word; the next paths, at 13.6 to 14.2 ns, are the publish FIFO into the publisher's frame builder, the book sides' chain gather and lane 1's output buffer into the other lanes' stalls. The transmit clock is limited by the publish port's reset synchronizer placed away from its FIFO and MAC, which the committed floorplan's publish region would hold together. Neither is yet a target missed after three attempts on the committed floorplan.
-- On that routed card two crossings exceed their bound of one 125 MHz period (answer fields from `bridge_rx_b`, 8.53 and 8.35 ns, and from `bridge_tx`, 8.86 and 8.89 ns), and two listed crossings (answer fields from `bridge_rx_a` and `core.bridge`) are not found in the routed design; their capture registers were not traced (`runs/pnr-sites-fa34990`).
-- Its wire demand peaks at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
+- Routed without regions on d120cdf (seed 2; seed 1 stopped with 113,747 arcs left after 3,870 s), the card misses the core clock by 0.63 ns (71.64 MHz against 75), the transmit clock (90.53 against 125) and port A's receive clock by 45 ps (124.30 against 125); no hold check fails (`runs/pnr-sites-d120cdf`). Three core endpoints fail: the publish FIFO's `write_open` into the publisher's `word_index` and `build_state` (13.96 ns, 13 LUT levels) and the arbiter requester's single clock enable to its 512-bit copy of the stale map (13.75 ns, 12 ns of routing), which the requester must split into one registered enable per map word. The transmit clock fails on the publish port alone: the publish FIFO's block RAM output into the MAC's byte count enable and the port's reset synchronizer into the FIFO's clock enables, each with 9 to 10 ns of routing, which the committed floorplan's publish region would hold together. Port A's receive clock fails in its port buffer's Gray-to-binary conversion of the synchronized read pointer (11 levels). None is yet a target missed after three attempts on the committed floorplan. On 863437b the same flow gave 63.27 and 60.53 MHz for the core clock (`runs/pnr-sites-fa34990`).
+- On that routed card the four listed answer-field crossings (from `bridge_rx_a`, `bridge_rx_b`, `bridge_tx` and `core.bridge`) are not found under their names; their capture registers in the hub were not traced. On fa34990 two of them were found and exceeded one 125 MHz period by up to 0.89 ns (`runs/pnr-sites-fa34990`).
+- On the netlist of 1fb9ff3 placed with its block RAM sites only, wire demand peaked at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
 - The cell budget of 78 % is met but its aim of 75 % is missed by 1,442 cells: 64,142 packed logic cells (76.7 %) on d120cdf, against 62,945 (75.3 %) before the arbiter's second transfer engine. The arbiter is 78 % above its share of the plan (the second engine with its deframer and record emitter, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 15 % (lane select and symbol table probes); neither was reduced further. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
 - The arbiter misses its 100 MHz aim out of context: 89.6, 89.4, 93.9 and 88.9 MHz on seeds 1 to 4 at d120cdf (88.0 to 96.8 with the static placer), against 102.9 MHz before the second engine (`runs/frames-ahead-d120cdf`). Four attempts moved the worst path from one decision to another of the same depth (an engine's end item into the promotion and into E, the gap and take decisions into E and the deframer clears, the record emitter into the output queue), each 11 to 13 LUT levels with 8 to 9 ns of routing. It meets the card's 75 MHz out of context on every seed, with 0.6 ns to spare at worst (78.6 MHz); a further register stage in those decisions costs latency on a path that has 23 ns left.
@@ -135,5 +136,6 @@ Each item is open and stays listed until a run shows it closed.
 - A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols with their event flags, which can then appear twice.
 - A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (Feed handler physical design, External interface timing).
 - Two key-table entries with the same name both match and give the OR of their roles, so the host must keep names distinct.
+- The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. It leaves out the counters, control frames (also ahead), the buffered path behind a frame ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap decided a cycle late, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model). `arbiter` used 227 s of its 300 s limit on a loaded machine.
 - The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (Feed handler specification, Model checking).
 - `make -C model` runs `book_side_errors` and `book_side_reports` for 160 to 250 s on four threads, near its default limit of 300 s; on two threads on a loaded machine both ran past it, so the figures above use `LIMIT=600`.
