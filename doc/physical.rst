@@ -271,7 +271,7 @@ Some inputs have no clock of their own. ``board_rst_n`` goes to the power-on res
 
 The clock monitor count needs no synchronizer because ``window_hold`` changes at most three monitored cycles after the gate toggles and is sampled 32 control cycles (1.28 us) later. That holds for any monitored clock above about 2.4 MHz. A slower clock can be sampled while its count changes, but its count is then below 10 and far outside the good band of 320 or 192, so only the ``CLOCK_COUNT`` reading suffers.
 
-``flow/cdc_report.py`` bounds each Gray pointer bus and each held data bus to one period of the faster clock in the routed delays (8 ns for any crossing with a 125 MHz side, 13.3 ns between ``core`` and ``ctrl``), and reports the level crossings. It has not been run on a routed ``fh_top``, because no full-size routing has finished.
+``flow/cdc_report.py`` bounds each Gray pointer bus and each held data bus to one period of the faster clock in the routed delays (8 ns for any crossing with a 125 MHz side, 13.3 ns between ``core`` and ``ctrl``), and reports the level crossings. On the routed cards without regions, 60 of the 64 crossings pass and the four answer-field rows of the register bridges are not found under their names (``runs/pnr-sites-d120cdf``).
 
 Resets
 ~~~~~~
@@ -877,7 +877,9 @@ With the committed regions and the eleven-column slice regions, the static place
 
 The solver of the static placer does not see regions, so it leaves other units in the bands and pulls the slices towards their loads, and the strict legaliser then looks for sites around each cell's solver position and rips up only cells outside clusters. The side alone, whose other loads are only its own control, legalises in about a minute with the same band and slice regions (Book side alone). What remains to separate is why the baseline's netlist placed with bands held while this netlist does not. The next step is to fix the bands' cells on the sites that a placement of the side alone gives before the card is placed, so that the solver sees the bands as full.
 
-Without regions, with only the block RAM sites fixed, the card routes: router1 finished in 2,806 and 3,407 s on seeds 1 and 2, with ``clk_core`` at 63.27 and 60.53 MHz, ``clk_tx`` at 96.93 and 99.88 MHz, every receive clock and the control clock met and no hold violation (``runs/pnr-sites-fa34990``). The core clock is held back by the arbiter requester's one enable net to its 512-bit map copy and the transmit clock by the publish port's reset synchronizer placed away from its loads; the second is what the publish region is for.
+Without regions, with only the block RAM sites fixed, the card routes: router1 finished in 2,806 and 3,407 s on seeds 1 and 2, with ``clk_core`` at 63.27 and 60.53 MHz, ``clk_tx`` at 96.93 and 99.88 MHz, every receive clock and the control clock met and no hold violation (``runs/pnr-sites-fa34990``, RTL of 863437b). The core clock is held back by the arbiter requester's one enable net to its 512-bit map copy and the transmit clock by the publish port's reset synchronizer placed away from its loads; the second is what the publish region is for.
+
+The card with the frame-ahead arbiter (d120cdf, 76.7 %) routes the same way on seed 2 in 3,533 s, with ``clk_core`` at 71.64 MHz (-0.626 ns), ``clk_tx`` at 90.53 MHz, ``rgmii_a_rxc`` at 124.30 MHz (-45 ps), the other clocks met and no hold violation; seed 1 was stopped with 113,747 arcs left (``runs/pnr-sites-d120cdf``). Its worst core paths are the publish FIFO's ``write_open`` into the publisher's frame builder and the requester's map enable, its transmit paths are again those of the publish port, and port A's receive clock misses in the port buffer's Gray-to-binary conversion.
 
 Path report
 -----------
