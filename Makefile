@@ -63,9 +63,11 @@ $(BUILD)/latency/Vtb_top: $(RTL) $(SIM) tests/top/tb_top.sv tests/top/latency_pr
 # SYNTHESIS AND PACKING
 synth: $(BUILD)/synth/fh_top.json
 
+# Yosys once died of a stack overflow in a worker thread during opt_clean under CI's load,
+# where a thread has the 8 MB default stack, so its stack limit is raised first.
 $(BUILD)/synth/fh_top.json: $(RTL)
 	mkdir -p $(BUILD)/synth
-	flow/stage.sh $(BUILD)/synth/synth.stamp "$(RTL) Makefile" \
+	ulimit -s 524288 || true; flow/stage.sh $(BUILD)/synth/synth.stamp "$(RTL) Makefile" \
 	  yosys -q -l $(BUILD)/synth/synth.log -p "read_slang -v $(CELLS) $(RTL); hierarchy -top fh_top; \
 	  synth_ecp5 -nowidelut -top fh_top -json $@; tee -o $(BUILD)/synth/utilization.txt stat"
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/utilization.txt

@@ -29,6 +29,8 @@ start=$(date +%s)
 unset_params=$(comm -23 \
   <(sed -n '/^module EHXPLLL/,/^endmodule/p' "$cells/cells_bb.v" | grep -oE 'parameter\s+(\w+\s+)?[A-Z_0-9]+' | awk '{print $NF}' | sort) \
   <(sed -n '/^module EHXPLLL/,/^endmodule/p' sim/*.sv | grep -oE 'parameter\s+(\w+\s+)?[A-Z_0-9]+' | awk '{print $NF}' | sort) | sed 's/^/-unset /' | tr '\n' ' ')
+# A larger stack keeps Yosys's worker threads clear of the overflow seen once in CI.
+ulimit -s 524288 || true
 flow/stage.sh "$out/netlist.stamp" "$rtl" \
   yosys -q -l "$out/synth.log" -p "read_slang --keep-hierarchy -v $cells/cells_bb.v $rtl; hierarchy -top fh_top; \
     setattr -mod -set keep_hierarchy 1 fh_core\$* book_side\$*; \

@@ -6,6 +6,8 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+# A larger stack keeps Yosys's worker threads clear of the overflow seen once in CI.
+ulimit -s 524288 || true
 yosys -q -l "$out/synth.log" -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -I $root/rtl $root/rtl/fh_pkg.sv $*; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 # The book side keeps the sites and regions it has in the card, those of the bid side.
