@@ -93,7 +93,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in d
 | Receive delays on that routed card, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input; `ecppack` packs seed 2 (bitstream not committed) | `runs/pnr-sites-d120cdf` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
-| CI | passes, within the 20-minute aim | 869 s on a clean clone with an empty `HOME`, beside two full-size place-and-route runs (1,022 s on ffef7b9 beside nine) | `bash .ci/run` on 424bb03 |
+| CI | passes, within the 20-minute aim | 950 s on a clean clone with an empty `HOME` (57f8ba8), beside two full-size place-and-route runs; an earlier run of 1471b37 stopped when Yosys crashed (known issues) | `bash .ci/run` |
 
 Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88), after it (1fb9ff3, RTL of 863437b) and now (d120cdf). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
 
@@ -136,6 +136,7 @@ Each item is open and stays listed until a run shows it closed.
 - A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols with their event flags, which can then appear twice.
 - A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (Feed handler physical design, External interface timing).
 - Two key-table entries with the same name both match and give the OR of their roles, so the host must keep names distinct.
+- Yosys died once of a stack overflow in a worker thread during `opt_clean` (SIGSEGV, make's Error 139) in a clean-clone CI run of 1471b37; a second run of the same tree and a synthesis alone passed. The synthesis, out-of-context and netlist smoke scripts now raise the stack limit to 512 MB, which the worker threads inherit, but the crash was not reproduced, so the fix is not shown to be the cure.
 - The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. It leaves out the counters, control frames (also ahead), the buffered path behind a frame ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap decided a cycle late, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model). `arbiter` used 227 s of its 300 s limit on a loaded machine.
 - The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (Feed handler specification, Model checking).
 - `make -C model` runs `book_side_errors` and `book_side_reports` for 160 to 250 s on four threads, near its default limit of 300 s; on two threads on a loaded machine both ran past it, so the figures above use `LIMIT=600`.
