@@ -879,7 +879,7 @@ The solver of the static placer does not see regions, so it leaves other units i
 
 Without regions, with only the block RAM sites fixed, the card routes: router1 finished in 2,806 and 3,407 s on seeds 1 and 2, with ``clk_core`` at 63.27 and 60.53 MHz, ``clk_tx`` at 96.93 and 99.88 MHz, every receive clock and the control clock met and no hold violation (``runs/pnr-sites-fa34990``, RTL of 863437b). The core clock is held back by the arbiter requester's one enable net to its 512-bit map copy and the transmit clock by the publish port's reset synchronizer placed away from its loads; the second is what the publish region is for.
 
-The card with the frame-ahead arbiter (d120cdf, 76.7 %) routes the same way on seed 2 in 3,533 s, with ``clk_core`` at 71.64 MHz (-0.626 ns), ``clk_tx`` at 90.53 MHz, ``rgmii_a_rxc`` at 124.30 MHz (-45 ps), the other clocks met and no hold violation; seed 1 was stopped with 113,747 arcs left (``runs/pnr-sites-d120cdf``). Its worst core paths are the publish FIFO's ``write_open`` into the publisher's frame builder and the requester's map enable, its transmit paths are again those of the publish port, and port A's receive clock misses in the port buffer's Gray-to-binary conversion.
+The card with the frame-ahead arbiter (d120cdf, 76.7 %) routes the same way on seeds 2 to 4 in 2,135 to 3,533 s. ``clk_core`` meets on seed 3 (75.11 MHz, +0.020 ns) and reaches 71.64 and 66.93 MHz on seeds 2 and 4, ``clk_tx`` reaches 90.53 to 92.53 MHz, each receive clock misses on one seed by 45 ps to 0.78 ns, and no hold check fails; seed 1 was stopped with 113,747 arcs left (``runs/pnr-sites-d120cdf``). Its worst core paths are the publish FIFO's ``write_open`` into the publisher's frame builder and the requester's map enable, its transmit paths are again those of the publish port, and port A's receive clock misses in the port buffer's Gray-to-binary conversion.
 
 Path report
 -----------
