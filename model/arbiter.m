@@ -141,7 +141,7 @@ begin
   return m != 1;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 function other(p : port_t) : port_t;
 begin
