@@ -79,18 +79,32 @@ Frames ahead
 A frame is parsed as it arrives even before E reaches it, so that a message that waits for an earlier frame reaches the merge about as soon after that frame as it would have cut through. One frame at a time is taken ahead:
 
 - the head frame at E + 1 of one port, while frame E is awaited or in transfer from the other port;
-- the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional the other port's head at or below E + 1.
+- the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional the other port's head at or below E + 1;
+- the next frame of the port whose frames ahead have ended (below), while frame E is still awaited.
 
-A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer. It is not taken when that lane holds the open message. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+
+A frame ahead at E + 1 with E final (not the other copy of a frame in transfer) ends ahead:
+
+- A text, binary or continuation frame that ends with a good FCS sends its frame end at once, with its own sequence number, so that its lane finishes the message before E reaches it.
+- A control frame whose status shows a good FCS is read out at its header and needs no lane.
+
+The ended frame then waits for E without its transfer engine, which goes on to the port's next frame. At most two frames wait ended, and at most two lanes past the two that frame E may fill hold ended or ahead message frames. When E reaches an ended frame it comes in order: E advances past it, the counters count it, and a message frame abandons an open message first and fills the lanes skipped before it with empty units. No frame is taken in order and no gap is declared until then. Nothing passes an ended frame, since it is the lowest good frame of its port for the gap rules, so an ended frame is never dropped.
 
 - When E reaches the frame ahead, it goes on in order. Its message abandons an open message only then, once its own FCS is known good.
 - When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
 - A frame ahead is never dropped for want of lanes, because the frames before it can fill at most the lanes it skips. A frame ahead that waits at its header and whose status turns bad is dropped and counted in ``BAD_HEADS``.
-- A frame ahead that fails its FCS, or stalls, leaves an empty unit and counts in ``BAD_HEADS``. While E is provisional the count waits until the first frame ends, and is ``DUPLICATES`` when E has then passed the frame ahead.
+- A frame ahead that fails its FCS, or stalls, leaves an empty unit and counts in ``BAD_HEADS``. A continuation frame ahead is rolled back in its lane and leaves none, and its other copy comes in order. While E is provisional the count waits until the first frame ends, and is ``DUPLICATES`` when E has then passed the frame ahead.
 - A text or binary frame in transfer that fails while its other copy is ahead leaves an empty unit, ``RETRIES`` counts it, and the copy goes on in order. When the copy ahead has failed as well, the message has no open start left, so the gap that follows abandons nothing and ``ABANDONED`` does not count it.
 - A message start that comes in order from ahead while a message is open, and then fails, leaves an empty unit and counts in ``BAD_HEADS`` as the frame that would have waited for its status. The open message stays open for the frame's other copy.
 
-The frames that a port delivers behind its frame ahead wait in its buffer. A continuation frame and a text or binary frame whose lane holds the open message still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame ahead of it has ended.
+An empty unit for a lane that holds nothing, has drained its pipeline and has no unit waiting for the merge goes to the merge as a flag instead of through the lane, and the merge takes it in one cycle when that lane's turn comes. Any other empty unit goes through its lane.
+
+The frames that a port delivers behind its frames ahead wait in its buffer. These still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame before it has ended:
+
+- a continuation frame whose message started in a frame that E has not reached and that is not ended ahead, such as a start frame that only the lagging port delivers, since the lane can parse a message's frames only in order;
+- a frame behind two ended frames, behind a frame that waits at its header, or behind frames ahead that use both lanes past the two that frame E may fill;
+- a text or binary frame whose lane would hold the open message, and one that arrives in order while a message is open, which waits for its own status.
 
 - A path skew up to the gap time-out (20 us by default, 2.5 KB at line rate) is ridden through with no loss whatever the traffic, because the late copy of frame E arrives before the timer can expire.
 - A larger skew is ridden through as long as the late port keeps presenting frames, which restart the timer.

@@ -110,7 +110,7 @@ Checks
 - A scrub double-bit report that a ``scrubwindow`` line names must pass its assertion.
 - Every snapshot request carries the stale map, the last gap range and the next counter value, and goes out on a port that is up, alternating when both are. One must follow within 50 us of the map turning non-empty, and another within the request interval plus 50 us while the map stays non-empty.
 - Every domain reset that the case requests over SPI or by a board reset shows as a ``reset`` line (a receive domain may show more, for a clock that stops or runs off frequency), and no publish or request frame starts while ``tx`` is held. The model places receive frames against the observed reset times.
-- The latency target is checked for every single-frame message of up to 256 bytes that finds the publish port idle and whose publication merges no earlier change. It runs to the first destination-address byte of its publish frame from the later of the last WebSocket byte of the message's first good copy at the feed pins and that of the first good copy of every earlier frame, including when the message waited in a port buffer. A message behind a gap is not held to the target. For a message whose last byte comes during the 512-cycle book sweep after a core reset it runs from 512 core cycles after the first core edge with the reset released, one cycle before the sweep ends, so the figure includes one cycle (13 ns) of the sweep. A message whose last byte comes while the core is held in reset is not held to the target.
+- The latency target is checked for every message of up to 256 bytes, counted over all of its frames, that finds the publish port idle and whose publication merges no earlier change. It runs to the first destination-address byte of its publish frame from the later of the last WebSocket byte of the first good copy of the message's last frame at the feed pins and that of the first good copy of every earlier frame, the message's own earlier frames included, and including when the message waited in a port buffer. A message with a frame behind a gap is not held to the target. For a message whose last byte comes during the 512-cycle book sweep after a core reset it runs from 512 core cycles after the first core edge with the reset released, one cycle before the sweep ends, so the figure includes one cycle (13 ns) of the sweep. A message whose last byte comes while the core is held in reset is not held to the target.
 
 The checker prints ``N passed, M failed`` and exits non-zero on any failure, on a missing file, and on a line it cannot parse.
 
@@ -393,6 +393,32 @@ The faults added to ``make -C model faults``:
      - two sources drive one row word, after 1,335,367 states (250 s)
 
 The faults on the pending report, on the aborted OPEN's report and on staging behind an armed COMMIT were rewritten for the store and for the decisions taken a cycle ahead, and each is still caught.
+
+Fragmented messages and frames ahead
+------------------------------------
+
+The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on the RTL of 2742eea.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Test
+     - Contents
+     - Result on 2742eea
+   * - ``continuation_lag_sweep``
+     - The update of FRAG01 in two frames, the first 20 bytes as a text frame without FIN and the other 234 as a continuation with FIN. A's copy of the first frame is lost. B's copy ends 1,312, 816, 416, 168 and 16 ns before A's last WebSocket byte of the continuation and 288 ns after it, and B's continuation follows it at line rate. The sweep is run again with A's copy of the first frame failing its FCS, and a third time with both frames on both ports behind a ping that only B delivers, which ends at the same steps.
+     - fails all 18 rounds: 2,134 to 3,444 ns with the copy lost, 2,134 to 3,457 ns with its FCS bad, 2,254 to 3,559 ns behind the ping
+   * - ``behind_ahead_sweep``
+     - A ping that only B delivers, then a frame on both ports that publishes nothing, then the update of LATE02 in one frame on both ports. B's ping ends 1,496, 1,000, 600, 296, 96 and 0 ns before A's last WebSocket byte of the update and 304 ns after it. The middle frame is a ping, an update of NOSUCH, which the symbol table does not hold, or an update of OFF02, which it holds disabled, each for the whole sweep.
+     - fails all 21 rounds: 2,190 to 3,701 ns with the ping, 2,198 to 3,693 ns with NOSUCH, 2,198 to 3,707 ns with OFF02
+
+Notes on these tests:
+
+- The testbench starts each frame on an edge of its port's receive clock, so the offsets seen at the pins differ from the planned ones by up to 6 ns. In the rounds planned at 0 ns, B's ping ends 2 to 3 ns after the update, and the checker times those messages from the ping.
+- In both cases the latency grows by about the step between rounds, so the update is published about 3.4 to 3.7 us after the last byte of the frame on B that it waited for, whichever offset that frame has.
+- With the rule for fragmented messages, ``fragments`` times three fragmented updates (at most 918 ns) and ``arb_corrupt_new_message`` three (at most 1,595 ns), and both still pass. ``fragment_gap``, ``long_messages`` and ``short_behind_long`` hold only fragmented messages longer than 256 bytes, and ``reject_mid_message`` holds none, so their results do not change.
+- ``tests/model/test_check.py`` moves the publication of the sixth round of ``continuation_lag_sweep`` to 2,100 ns after the last byte of B's first frame, which fails with ``latency of seq 1017 (2 frames): 2100 ns from a frame ahead of it``, and to 1,900 ns, which passes. With the earlier rule, which timed single-frame messages only, no round of the case is timed.
 
 Latency probe
 -------------

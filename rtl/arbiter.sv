@@ -25,6 +25,9 @@ module arbiter
   output logic [NUM_LANES-1:0][35:0] li_data,
   output logic [NUM_LANES-1:0]       li_valid,
   input  logic [NUM_LANES-1:0]       li_ready,
+  input  logic [NUM_LANES-1:0]       lane_drained,
+  output logic [NUM_LANES-1:0]       lane_skip,        // an empty unit handed straight to the merge
+  input  logic [NUM_LANES-1:0]       skip_pending,
 
   output logic [35:0] rq_a_data,
   output logic        rq_a_valid,
@@ -136,21 +139,47 @@ module arbiter
   logic              ahead_empty;          // its lane already holds an empty unit
   logic              ahead_late_count;     // failed while E was provisional, counted when resolved
   logic              ahead_settled;
-  logic              ahead_below, ahead_equal, ahead_next;
+  logic              ahead_shadow;         // the other copy of the frame in transfer
+  logic              ahead_below, ahead_equal, ahead_next, ahead_next2, ahead_next3;
+  logic              ahead_in_line;        // right behind E and the ended frames
   logic [1:0]        count_on_status;      // a cancelled frame ahead is counted by its status
+
+  // ENDED FRAMES
+  // A frame ahead at E + 1 that ends good, or a control frame there with a good status, hands
+  // over its lane units at once, the frame end with its own sequence number, and waits here for
+  // E without its engine, which goes on to the port's next frame. Two entries, consecutive from
+  // ended_seq, each a message frame with its lane or a control frame with none.
+  logic [1:0]              ended_count;
+  logic [63:0]             ended_seq;
+  logic                    ended_port;
+  logic [1:0]              ended_message, ended_fin, ended_continues;
+  logic                    ended_chain_open;    // the last message frame among them has no FIN
+  logic [1:0][LANE_W-1:0]  ended_lane;
+  logic [1:0]              ended_messages;
+  logic [LANE_W-1:0]       ended_last_lane;
+  logic                    ended_equal, ended_settled, ended_stepped, ended_changed;
+  logic                    ended_ready, ended_commit, ended_abandon, ended_blocks, ended_records;
+  logic [1:0]              ended_here;
+  logic [LANE_W-1:0]       ended_fill;
+  logic                    ahead_in_place;
+  logic                    ended_push, ended_push_message, ended_push_fin, ended_push_continues;
+  logic [LANE_W-1:0]       ended_push_lane;
+  logic [1:0]              ended_kept;
+  logic [1:0]              frame_ends, control_ends;
 
   // HEAD COMPARES
   // The 64-bit compares are registered. A head is used only once it has been held for a cycle, and
   // no decision is taken in the cycle after E moves, so the registered results are never stale.
   // A settled head is still held, because only drop and take move a reader out of HELD.
-  logic [1:0] seq_below, seq_equal, seq_next, head_settled;
+  logic [1:0] seq_below, seq_equal, seq_next, seq_next2, seq_next3, head_settled, head_in_line;
   logic       b_lower, expected_moved;
   logic [1:0] ahead_here;                  // the port's oldest frame is the one ahead
   logic [1:0][63:0] pending_seq;           // the port's oldest frame, held or ahead
 
   for (genvar p = 0; p < 2; p++) begin : g_pending
+    assign ended_here[p]  = ended_count != 2'd0 && ended_port == 1'(p);
     assign ahead_here[p]  = ahead_valid && !ahead_empty && ahead_port == 1'(p);
-    assign pending_seq[p] = ahead_here[p] ? ahead_seq : head_seq[p];
+    assign pending_seq[p] = ended_here[p] ? ended_seq : ahead_here[p] ? ahead_seq : head_seq[p];
   end
 
   // Below and equal come from one subtract, its borrow and a zero test of its difference.
@@ -166,12 +195,30 @@ module arbiter
       seq_below[p] <= seq_difference[p][64];
       seq_equal[p] <= seq_difference[p][63:0] == '0;
       seq_next[p]  <= seq_difference[p][63:0] == 64'd1;
+      seq_next2[p] <= seq_difference[p][63:0] == 64'd2;
+      seq_next3[p] <= seq_difference[p][63:0] == 64'd3;
     end
     ahead_below  <= ahead_difference[64];
     ahead_equal  <= ahead_difference[63:0] == '0;
     ahead_next   <= ahead_difference[63:0] == 64'd1;
+    ahead_next2  <= ahead_difference[63:0] == 64'd2;
+    ahead_next3  <= ahead_difference[63:0] == 64'd3;
+    ended_equal  <= ended_seq == expected;
     b_lower      <= pending_seq[1] < pending_seq[0];
     head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
+  end
+
+  // The place right behind the ended frames, or behind E when there are none, from the
+  // registered compares. The first ended frame is at E + 1 until E reaches it.
+  logic [1:0] line_offset;
+  assign line_offset = ended_count + 2'(!ended_equal || ended_count == 2'd0);
+
+  always_comb begin
+    unique case (line_offset)
+      2'd1:    begin head_in_line = seq_next;  ahead_in_line = ahead_next;  end
+      2'd2:    begin head_in_line = seq_next2; ahead_in_line = ahead_next2; end
+      default: begin head_in_line = seq_next3; ahead_in_line = ahead_next3; end
+    endcase
   end
 
   // TRANSFER ENGINES
@@ -195,9 +242,12 @@ module arbiter
   logic              [1:0] sent_start, waited_bad, stalled, aborting, in_order, ahead_mode;
   logic              [1:0][31:0] stall_count;
   logic              [1:0] empty_after_drop;   // the dropped frame leaves an empty unit
+  logic              [1:0] ending;             // sending the frame end of a frame that ends ahead
+  logic              [1:0] discarding;         // skipping a control frame that ended ahead
 
   // Each engine's pending record (two sequence words and a control word).
   logic              [1:0] record_request, record_steps, record_done;
+  logic              [1:0] record_own;          // sequence words of the frame ahead, not E
   logic              [1:0][LANE_W-1:0] record_lane;
   logic              [1:0][3:0] record_ctl, record_word;
   after_record_t     [1:0] record_then;
@@ -239,7 +289,12 @@ module arbiter
 
   // The class is decoded a cycle after the header fields load, in step with the length check,
   // so that only length_error is left in front of the header decisions.
+  logic [1:0] field_continues;
+
   for (genvar e = 0; e < 2; e++) begin : g_class
+    always_ff @(posedge clk_core)
+      field_continues[e] <= header_done[e] && !rsv_error[e] && opcode[e] == 4'd0;
+
     always_ff @(posedge clk_core) begin
       if (!header_done[e])                                 field_class[e] <= CLASS_LENGTH;
       else if (rsv_error[e])                               field_class[e] <= CLASS_RSV;
@@ -291,15 +346,17 @@ module arbiter
       drop_bad[p]       = usable[p] && !provisional && !below[p] && bad_status[p];
       drop[p]           = drop_duplicate[p] || drop_bad[p];
 
-      candidate[p]  = usable[p] && engine_idle[p] && !ahead_here[p] && !bad_status[p]
+      candidate[p]  = usable[p] && engine_idle[p] && !ahead_here[p] && !ended_here[p] && !bad_status[p]
                       && (equal[p] || !expected_known);
-      if (ahead_here[p])
+      if (ended_here[p])
+        good_above[p] = ended_settled && !expected_moved && !ended_equal;
+      else if (ahead_here[p])
         good_above[p] = ahead_known_good && ahead_settled && !expected_moved && expected_known
                         && !ahead_below && !ahead_equal;
       else
         good_above[p] = usable[p] && above[p] && good_status[p];
-      port_quiet[p]   = port_empty[p] && !ahead_here[p];
-      port_drained[p] = drained[p] && !ahead_here[p];
+      port_quiet[p]   = port_empty[p] && !ahead_here[p] && !ended_here[p];
+      port_drained[p] = drained[p] && !ahead_here[p] && !ended_here[p];
     end
   end
 
@@ -395,6 +452,40 @@ module arbiter
     end
   end
 
+  // IDLE LANES
+  // An empty unit for a lane that holds nothing goes to the merge as a flag, which it takes
+  // in one cycle, instead of through the lane's pipeline. The lane must have drained, hold no
+  // open unit, and have taken no word or flag in the last three cycles, which its registered
+  // drain flag does not yet show.
+  logic [NUM_LANES-1:0] lane_open, lane_free, drained_seen;
+  logic [NUM_LANES-1:0][2:0] lane_recent;
+  logic [NUM_LANES-1:0] queued_for, pushed_for;
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_idle
+    logic word_in, unit_end;
+    assign word_in  = li_valid[k] && li_ready[k];
+    assign pushed_for[k] = push && push_lane == LANE_W'(k);
+    assign unit_end = li_data[k][35:32] == LI_GAP || li_data[k][35:32] == LI_ABANDON
+                      || (li_data[k][35:32] == LI_FRAME_END && li_data[k][0]);
+    assign queued_for[k] = (out_count != 2'd0 && out_slot_0[LANE_W+35:36] == LANE_W'(k) && (out_count == 2'd2 || !out_read))
+                           || (out_count != 2'd0 && out_slot_1[LANE_W+35:36] == LANE_W'(k) && (out_count == 2'd2 || out_read));
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        lane_open[k]    <= 1'b0;
+        lane_recent[k]  <= '1;
+        drained_seen[k] <= 1'b0;
+        lane_free[k]    <= 1'b0;
+      end else begin
+        if (word_in) lane_open[k] <= !unit_end;
+        lane_recent[k]  <= {lane_recent[k][1:0], word_in || lane_skip[k] || pushed_for[k]};
+        drained_seen[k] <= lane_drained[k];
+        lane_free[k]    <= drained_seen[k] && !lane_open[k] && !skip_pending[k] && !queued_for[k]
+                           && !(|lane_recent[k]) && !word_in && !lane_skip[k] && !pushed_for[k];
+      end
+    end
+  end
+
   // RECORD EMITTER
   // One record at a time: the central records first, then the in-order engine's, then the
   // other engine's. A record that steps E does so once its two sequence words have left.
@@ -403,7 +494,8 @@ module arbiter
   logic              emit_central, emit_engine_valid, emit_engine;
   logic [LANE_W-1:0] emit_lane;
   logic [3:0]        emit_ctl, emit_word;
-  logic              emit_steps, emit_push, emit_bare, seq_sent;
+  logic              emit_steps, emit_push, emit_bare, seq_sent, emit_skip, emit_done;
+  logic [63:0]       emit_seq;
   logic [1:0]        emit_phase;
 
   // The engine preferred when both ask is registered from the in-order port, since a late
@@ -441,22 +533,30 @@ module arbiter
       emit_word  = central_word[0];
       emit_steps = 1'b0;
       emit_bare  = central_bare;
+      emit_seq   = expected;
     end else begin
       emit_lane  = record_lane[emit_engine];
       emit_ctl   = record_ctl[emit_engine];
       emit_word  = record_word[emit_engine];
       emit_steps = record_steps[emit_engine];
       emit_bare  = engine_bare[emit_engine];
+      emit_seq   = record_own[emit_engine] ? ahead_seq : expected;
     end
   end
 
   assign emit_phase   = record_active ? record_phase : emit_bare ? 2'd2 : 2'd0;
   assign emit_push    = !rst_core && (record_active || emit_central || emit_engine_valid);
-  assign seq_sent     = push && emit_push && emit_phase == 2'd1 && emit_steps;
-  assign central_done = push && emit_push && emit_phase == 2'd2 && emit_central;
+  assign emit_skip    = emit_push && !record_active && emit_bare && emit_ctl == LI_GAP && lane_free[emit_lane];
+  assign emit_done    = emit_push && (push || emit_skip);
+  assign seq_sent     = emit_done && emit_phase == 2'd1 && emit_steps;
+  assign central_done = emit_done && emit_phase == 2'd2 && emit_central;
   for (genvar e = 0; e < 2; e++) begin : g_record_done
-    assign record_done[e] = push && emit_push && emit_phase == 2'd2 && !emit_central
+    assign record_done[e] = emit_done && emit_phase == 2'd2 && !emit_central
                             && emit_engine == 1'(e);
+  end
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_skip
+    assign lane_skip[k] = emit_skip && emit_lane == LANE_W'(k);
   end
 
   always_ff @(posedge clk_core) begin
@@ -465,7 +565,7 @@ module arbiter
       record_phase        <= '0;
       record_from_central <= 1'b0;
       record_engine       <= 1'b0;
-    end else if (push && emit_push) begin
+    end else if (emit_done) begin
       record_active       <= emit_phase != 2'd2;
       record_phase        <= emit_phase == 2'd2 ? 2'd0 : emit_phase + 2'd1;
       record_from_central <= emit_central;
@@ -490,8 +590,9 @@ module arbiter
 
       unique case (state[e])
         HEADER:
-          if (!aborting[e] && !cancel[e] && in_order[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
-              && header_checked[e] && !(header_class[e] == CLASS_NEW || header_class[e] == CLASS_CONTINUE))
+          if ((!aborting[e] && !cancel[e] && in_order[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
+               && header_checked[e] && !(header_class[e] == CLASS_NEW || header_class[e] == CLASS_CONTINUE))
+              || control_ends[e])
             item_pop[e] = 1'b1;
 
         START:
@@ -549,10 +650,10 @@ module arbiter
     push_lane = emit_lane;
     push_word = '0;
     if (emit_push) begin
-      push = out_room;
+      push = out_room && !emit_skip;
       unique case (emit_phase)
-        2'd0:    push_word = {LI_SEQ_HI, expected[63:32]};
-        2'd1:    push_word = {LI_SEQ_LO, expected[31:0]};
+        2'd0:    push_word = {LI_SEQ_HI, emit_seq[63:32]};
+        2'd1:    push_word = {LI_SEQ_LO, emit_seq[31:0]};
         default: push_word = {emit_ctl, 28'd0, emit_word};
       endcase
     end else if (|engine_grant) begin
@@ -571,7 +672,7 @@ module arbiter
   end
 
   // FRAME ENDS
-  logic [1:0] end_item_any, end_item, end_good, end_bad, header_new_now, reserved_now;
+  logic [1:0] end_item_any, end_item, end_good, end_bad, header_new_now, header_cont_now, reserved_now;
   logic [1:0] deciding, held_at_header;
 
   for (genvar e = 0; e < 2; e++) begin : g_end
@@ -582,6 +683,12 @@ module arbiter
     assign end_bad[e]      = !cancel[e] && (aborting[e] || (end_item[e] && !item_good[e]));
 
     // An engine ahead of E that meets a new message's header goes on to its start word.
+    // Behind an ended message frame without FIN, a continuation goes on into that frame's lane.
+    assign header_cont_now[e] = state[e] == HEADER && ahead_mode[e] && !aborting[e] && item_valid[e]
+                                && item_kind[e] == ITEM_HEADER && header_checked[e] && !length_error[e]
+                                && field_continues[e] && ended_count != 2'd0 && ended_messages != 2'd0
+                                && ended_chain_open;
+
     assign header_new_now[e] = state[e] == HEADER && !aborting[e] && item_valid[e]
                                && item_kind[e] == ITEM_HEADER && header_checked[e]
                                && header_class[e] == CLASS_NEW;
@@ -596,7 +703,7 @@ module arbiter
   for (genvar e = 0; e < 2; e++) begin : g_held
     always_ff @(posedge clk_core)
       if (rst_core || state[e] != HEADER)  held_at_header[e] <= 1'b0;
-      else if (ahead_mode[e] && item_valid[e] && !aborting[e] && !header_new_now[e]
+      else if (ahead_mode[e] && item_valid[e] && !aborting[e] && !header_new_now[e] && !header_cont_now[e]
                && (item_kind[e] != ITEM_HEADER || header_checked[e]))
                                            held_at_header[e] <= 1'b1;
   end
@@ -622,7 +729,9 @@ module arbiter
   // Two lanes before a frame at E + 1 hold what frame E may still bring. One is enough once
   // a failed copy of E has left an empty unit, because only a gap marker can follow it then
   // (the port of the frame ahead has passed E).
-  assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2) || fill_count == LANE_W'(1);
+  // Behind ended frames the lane was taken past theirs, which no longer move.
+  assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2) || fill_count == LANE_W'(1)
+                          || ended_count != 2'd0;
 
   // A frame ahead whose only missing frame commits with no lane record, such as a ping,
   // comes in order in the same cycle, against the E that the commit steps past.
@@ -631,7 +740,8 @@ module arbiter
                          && state[ahead_port] != DROP && state[ahead_port] != RECORD
                          && !end_item_any[ahead_port] && !aborting[ahead_port] && !deciding[ahead_port];
   assign promote_early = ahead_steady && order_commit && !frame_end_emits && expected_known && ahead_next
-                         && !ahead_empty && (!ahead_reserved || fill_count != LANE_W'(3));
+                         && ended_count == 2'd0 && !(|frame_ends) && !(|control_ends) && !ahead_empty
+                         && (!ahead_reserved || fill_count != LANE_W'(3));
 
   always_comb begin
     resolve       = 1'b0;
@@ -646,7 +756,7 @@ module arbiter
         resolve = 1'b1;
         if (ahead_empty) release_ahead = 1'b1;
         else             promote       = 1'b1;
-      end else if (ahead_below || !ahead_next || !ahead_lanes_ok
+      end else if (ahead_below || !ahead_in_line || !ahead_lanes_ok
                    || (held_at_header[ahead_port] && bad_status[ahead_port] && !ahead_empty)) begin
         // A frame waiting at its header whose status turns bad is dropped as a bad head, since
         // it never reaches an end item that would fail it.
@@ -669,6 +779,12 @@ module arbiter
       else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
       assert (!(end_item_any[0] && aborting[0]) && !(end_item_any[1] && aborting[1]))
       else $fatal(1, "arbiter: a stall abort met an end item");
+      assert (!(ended_commit && (ended_fill == LANE_W'(3) || start_dropped)))
+      else $fatal(1, "arbiter: an ended frame came in order over a lane still in use");
+      assert (!(ended_commit && (order_commit || seq_sent || resolve)))
+      else $fatal(1, "arbiter: an ended frame came in order beside another frame (%0b %0b %0b %0d %0d %0d %0d)", order_commit, seq_sent, resolve, ended_count, ahead_valid, state[0], state[1]);
+      assert (!(gap_declared && ended_count != 2'd0 && gap_seq > ended_seq))
+      else $fatal(1, "arbiter: a gap passed an ended frame");
     end
 `endif
 
@@ -684,9 +800,10 @@ module arbiter
   // waiting for E, so these never meet its resolution. The test uses only registered
   // compares and states, to keep the engines' items off the takes.
   logic ahead_blocks;
-  assign ahead_blocks = ahead_valid && (!ahead_settled || !expected_known || ahead_equal || ahead_below
-                                        || !ahead_next || !ahead_lanes_ok
-                                        || (held_at_header[ahead_port] && bad_status[ahead_port]));
+  assign ahead_blocks = ended_blocks
+                        || (ahead_valid && (!ahead_settled || !expected_known || ahead_equal || ahead_below
+                                            || !ahead_in_line || !ahead_lanes_ok
+                                            || (held_at_header[ahead_port] && bad_status[ahead_port])));
   // A gap is decided a cycle after its conditions hold, from registered conditions and the
   // lowest head registered with them. It is dropped if E has moved or a head equal to E has
   // come meanwhile, and never decided twice in a row.
@@ -716,9 +833,12 @@ module arbiter
     // While E is provisional a copy at or below E + 1 is taken, one lane past the frame in
     // transfer, so that it never has to be dropped for want of lanes: a higher one could be
     // the only good copy of its frame.
-    assign shadow_ok[p] = order_new_open && order_port != 1'(p)
+    assign shadow_ok[p] = order_new_open && order_port != 1'(p) && ended_count == 2'd0
                           && (equal[p] || (provisional && (below[p] || seq_next[p])));
-    assign ahead_ok[p]  = expected_known && !provisional && seq_next[p];
+    // Behind ended frames only their own port's next frame is taken, while a lane is left.
+    assign ahead_ok[p]  = expected_known && !provisional && head_in_line[p]
+                          && (ended_count == 2'd0
+                              || (ended_port == 1'(p) && ended_messages != 2'd2 && ended_settled && !ended_equal));
 
     always_ff @(posedge clk_core) begin
       ahead_wanted[p] <= !rst_core && usable[p] && (shadow_ok[p] || ahead_ok[p]);
@@ -730,7 +850,7 @@ module arbiter
     for (int p = 0; p < 2; p++)
       // Neither a take in order on the same port nor a resolution can meet this one, and a gap
       // declared in the same cycle jumps E to this very frame at most (it is the lowest head).
-      take_ahead[p] = ahead_wanted[p] && !ahead_valid && !(|count_on_status) && engine_idle[p] && usable[p]
+      take_ahead[p] = ahead_wanted[p] && !ahead_valid && !ended_changed && !(|count_on_status) && engine_idle[p] && usable[p]
                       && !bad_status[p] && central_count == 2'd0 && !(message_open && lane_ahead[p] == message_lane)
                       && !(candidate[p] && central_idle);
     if (take_ahead == 2'b11) take_ahead = 2'b01;
@@ -739,7 +859,9 @@ module arbiter
   // The other copy of the frame in transfer needs one lane past it, any other frame two. An
   // empty unit can follow an open message, which then may sit in the lane two past.
   for (genvar p = 0; p < 2; p++) begin : g_lane_ahead
-    assign lane_ahead[p] = next_lane + (reserve_one[p] ? LANE_W'(1) : LANE_W'(2));
+    assign lane_ahead[p] = reserve_one[p]             ? next_lane + LANE_W'(1)
+                         : ended_messages != 2'd0     ? ended_last_lane + LANE_W'(1)
+                         :                              next_lane + LANE_W'(2);
   end
   assign take_lane = lane_ahead[take_ahead[1]];
   assign take      = take_order | take_ahead;
@@ -748,6 +870,41 @@ module arbiter
   for (genvar e = 0; e < 2; e++) begin : g_clear
     assign deframer_clear[e] = take[e] || aborting[e] || cancel[e];
   end
+
+  // FRAMES THAT END AHEAD
+  // Only a frame taken at E + 1 (not the other copy of a frame in transfer) with E final can end
+  // ahead, since nothing can then pass it or need its lane. E may reach it meanwhile, and then
+  // it comes in order as an ended frame.
+  assign ahead_in_place = ahead_valid && !ahead_empty && !ahead_shadow && ahead_settled && !expected_moved
+                          && expected_known && !provisional && ahead_in_line && ahead_lanes_ok
+                          && ended_count != 2'd2 && !ended_changed && !ended_commit;
+
+  for (genvar e = 0; e < 2; e++) begin : g_ends
+    assign frame_ends[e]   = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == PARK;
+    assign control_ends[e] = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == HEADER
+                             && !aborting[e] && !cancel[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
+                             && header_checked[e] && header_class[e] == CLASS_CONTROL && good_status[e];
+  end
+
+  // The first ended frame comes in order once E reaches it. Its compare stays valid across its
+  // own step, because E and ended_seq step together. A message frame fills the lanes skipped
+  // before it. It first abandons an open message, in a step of its own, because the abandon
+  // carries E as its sequence number. The central records that read E must be out first.
+  assign ended_fill    = ended_lane[0] - next_lane;
+  assign ended_records = ended_message[0] && !ended_continues[0] && ended_fill != '0;
+  assign ended_ready   = ended_count != 2'd0 && ended_settled && ended_equal
+                         && (!expected_moved || ended_stepped) && central_count == 2'd0;
+  assign ended_abandon = ended_ready && ended_message[0] && !ended_continues[0] && message_open;
+  assign ended_commit  = ended_ready && !ended_abandon;
+  assign ended_blocks  = ended_count != 2'd0 && (!ended_settled || ended_equal);
+
+  assign ended_push_message = |(record_done & ending);
+  assign ended_push         = ended_push_message || |control_ends;
+  assign ended_push_lane    = record_done[1] && ending[1] ? frame_lane[1] : frame_lane[0];
+  assign ended_push_fin     = record_done[1] && ending[1] ? header_fin[1] : header_fin[0];
+  assign ended_push_continues = ended_push_message
+                                && frame_class[record_done[1] && ending[1]] == CLASS_CONTINUE;
+  assign ended_kept         = ended_count - 2'(ended_commit);
 
   // COUNTER EVENTS
   logic [1:0] count_duplicates, count_bad_heads;
@@ -790,8 +947,8 @@ module arbiter
   // out ahead while a message was open leaves an empty unit too, because the open message is
   // kept for the frame's other copy and the gap could not also abandon a dropped start.
   assign empty_on_fail = order_active && frame_class[order_port] == CLASS_NEW
-                         && ((ahead_valid && (provisional || ahead_lane == next_lane + LANE_W'(1)))
-                             || (|take_ahead && (provisional || take_lane == next_lane + LANE_W'(1)))
+                         && ((ahead_valid && ended_count == 2'd0 && (provisional || ahead_lane == next_lane + LANE_W'(1)))
+                             || (|take_ahead && ended_count == 2'd0 && (provisional || take_lane == next_lane + LANE_W'(1)))
                              || message_open);
 
   assign frame_end_emits = commit_class == CLASS_NEW || commit_class == CLASS_CONTINUE
@@ -802,7 +959,7 @@ module arbiter
   logic expected_load, expected_step, promote_first;
   assign promote_first = promote && !expected_known;
   assign expected_load = first_taken || gap_declared || promote_first;
-  assign expected_step = (order_commit && !frame_end_emits) || seq_sent;
+  assign expected_step = (order_commit && !frame_end_emits) || seq_sent || ended_commit;
 
   always_ff @(posedge clk_core)
     if (rst_core)           expected <= '0;
@@ -833,6 +990,9 @@ module arbiter
         stall_count[e]      <= '0;
         stalled[e]          <= 1'b0;
         empty_after_drop[e] <= 1'b0;
+        ending[e]           <= 1'b0;
+        discarding[e]       <= 1'b0;
+        record_own[e]       <= 1'b0;
         record_request[e]   <= 1'b0;
         record_lane[e]      <= '0;
         record_ctl[e]       <= '0;
@@ -867,6 +1027,14 @@ module arbiter
               if (header_new_now[e]) begin
                 frame_class[e] <= CLASS_NEW;
                 state[e]       <= START;
+              end else if (header_cont_now[e]) begin
+                frame_class[e] <= CLASS_CONTINUE;
+                frame_lane[e]  <= ended_last_lane;
+                state[e]       <= START;
+              end else if (control_ends[e]) begin
+                frame_class[e] <= CLASS_CONTROL;
+                discarding[e]  <= 1'b1;
+                state[e]       <= SKIP;
               end
             end else if (in_order[e] && item_valid[e] && (item_kind[e] == ITEM_END || header_checked[e])) begin
               frame_class[e] <= header_class[e];
@@ -901,7 +1069,9 @@ module arbiter
             end
 
           START:
-            if (cancel[e]) begin
+            if (cancel[e] && frame_class[e] == CLASS_CONTINUE) begin
+              state[e] <= IDLE;
+            end else if (cancel[e]) begin
               // Cut before its start word: the lane still gets an empty unit.
               record_request[e] <= 1'b1;
               record_ctl[e]     <= LI_GAP;
@@ -920,6 +1090,8 @@ module arbiter
           RECORD:
             if (record_done[e]) begin
               record_request[e] <= 1'b0;
+              record_own[e]     <= 1'b0;
+              ending[e]         <= 1'b0;
               unique case (record_then[e])
                 THEN_START: state[e] <= START;
                 THEN_END: begin
@@ -951,8 +1123,18 @@ module arbiter
 
           PARK:
             if (cancel[e]) begin
-              empty_after_drop[e] <= 1'b1;
+              empty_after_drop[e] <= frame_class[e] != CLASS_CONTINUE;
               state[e]            <= DROP;
+            end else if (frame_ends[e]) begin
+              record_request[e] <= 1'b1;
+              record_lane[e]    <= frame_lane[e];
+              record_ctl[e]     <= LI_FRAME_END;
+              record_word[e]    <= {3'd0, header_fin[e]};
+              record_steps[e]   <= 1'b0;
+              record_own[e]     <= 1'b1;
+              record_then[e]    <= THEN_IDLE;
+              ending[e]         <= 1'b1;
+              state[e]          <= RECORD;
             end
 
           default: ;
@@ -960,7 +1142,7 @@ module arbiter
 
         // CANCEL IN TRANSFER
         if (cancel[e] && (state[e] == DATA || state[e] == SKIP)) begin
-          empty_after_drop[e] <= 1'b1;
+          empty_after_drop[e] <= frame_class[e] != CLASS_CONTINUE;
           state[e]            <= DROP;
         end
 
@@ -968,8 +1150,11 @@ module arbiter
         // In order, a started frame is rolled back and its message kept open for the other
         // copy, unless that copy is already ahead in a lane of its own. Ahead, the frame leaves
         // an empty unit in its lane.
-        if (end_bad[e] && (state[e] == DATA || state[e] == SKIP || state[e] == START)) begin
-          if (!in_order[e]) begin
+        if (end_bad[e] && !discarding[e] && (state[e] == DATA || state[e] == SKIP || state[e] == START)) begin
+          if (!in_order[e] && frame_class[e] == CLASS_CONTINUE) begin
+            // A continuation ahead rolls back in its message's lane and leaves no unit.
+            state[e] <= sent_start[e] ? DROP : IDLE;
+          end else if (!in_order[e]) begin
             empty_after_drop[e] <= 1'b1;
             if (sent_start[e]) begin
               state[e] <= DROP;
@@ -990,6 +1175,12 @@ module arbiter
 
         // GOOD END
         if (ahead_mode[e] && end_good[e]) state[e] <= PARK;
+
+        // A control frame that ended ahead is read out with no record; its status is known good.
+        if (discarding[e] && end_item_any[e]) begin
+          discarding[e] <= 1'b0;
+          state[e]      <= IDLE;
+        end
 
         if (commit[e]) begin
           state[e] <= IDLE;
@@ -1062,6 +1253,7 @@ module arbiter
       order_active     <= 1'b0;
       order_port       <= 1'b0;
       ahead_valid      <= 1'b0;
+      ahead_shadow     <= 1'b0;
       ahead_port       <= 1'b0;
       ahead_seq        <= '0;
       ahead_lane       <= '0;
@@ -1075,6 +1267,19 @@ module arbiter
       central_lane     <= '0;
       central_ctl      <= '0;
       central_word     <= '0;
+      ended_count      <= '0;
+      ended_seq        <= '0;
+      ended_port       <= 1'b0;
+      ended_message    <= '0;
+      ended_fin        <= '0;
+      ended_continues  <= '0;
+      ended_chain_open <= 1'b0;
+      ended_lane       <= '0;
+      ended_messages   <= '0;
+      ended_last_lane  <= '0;
+      ended_settled    <= 1'b0;
+      ended_stepped    <= 1'b0;
+      ended_changed    <= 1'b0;
     end else begin
       gap_timer_done <= gap_timer >= gap_timeout;
       if (central_idle && gap_waiting && !gap_expired) gap_timer <= gap_timer + 32'd1;
@@ -1127,6 +1332,7 @@ module arbiter
       // TAKE AHEAD
       if (|take_ahead) begin
         ahead_valid      <= 1'b1;
+        ahead_shadow     <= reserve_one[take_ahead[1]];
         ahead_port       <= take_ahead[1];
         ahead_seq        <= head_seq[take_ahead[1]];
         ahead_lane       <= take_lane;
@@ -1136,10 +1342,71 @@ module arbiter
 
       // AHEAD FAILS
       if (ahead_valid && !ahead_empty && end_bad[ahead_port] && !in_order[ahead_port]) begin
-        if (reserved_now[ahead_port]) ahead_empty <= 1'b1;
-        else                          ahead_valid <= 1'b0;
+        if (reserved_now[ahead_port] && frame_class[ahead_port] != CLASS_CONTINUE) ahead_empty <= 1'b1;
+        else                                                                     ahead_valid <= 1'b0;
         if (provisional) ahead_late_count <= 1'b1;
         else             count_ahead_bad  <= 1'b1;
+      end
+
+      // ENDED FRAMES
+      // An entry joins when its frame end has left, or at once for a control frame, and leaves
+      // the frame-ahead slot free. The first entry leaves when it comes in order.
+      if (ended_commit) begin
+        ended_message[0]   <= ended_message[1];
+        ended_continues[0] <= ended_continues[1];
+        ended_fin[0]       <= ended_fin[1];
+        ended_lane[0]    <= ended_lane[1];
+        ended_seq        <= ended_seq + 64'd1;
+      end
+      if (ended_push) begin
+        ahead_valid <= 1'b0;
+        ended_port  <= ahead_port;
+        if (ended_count == 2'd0) ended_seq <= ahead_seq;
+        ended_message[ended_kept[0]]   <= ended_push_message;
+        ended_continues[ended_kept[0]] <= ended_push_continues;
+        ended_fin[ended_kept[0]]       <= ended_push_fin;
+        ended_lane[ended_kept[0]]      <= ended_push_lane;
+        if (ended_push_message && !ended_push_continues) ended_last_lane <= ended_push_lane;
+        if (ended_push_message) ended_chain_open <= !ended_push_fin;
+      end
+      ended_count    <= ended_kept + 2'(ended_push);
+      ended_messages <= ended_messages - 2'(ended_commit && ended_message[0] && !ended_continues[0])
+                        + 2'(ended_push_message && !ended_push_continues);
+      ended_changed  <= ended_push || ended_commit;
+      ended_stepped  <= ended_commit;
+      ended_settled  <= (ended_kept != 2'd0 || ended_push) && !(ended_push && ended_count == 2'd0);
+
+      // The first ended frame in order: a message frame fills the lanes skipped before it and
+      // abandons an open message, as a frame ahead promoted there would.
+      if (ended_abandon) begin
+        count_abandon   <= 1'b1;
+        message_open    <= 1'b0;
+        central_count   <= 2'd1;
+        central_lane[0] <= message_lane;
+        central_ctl[0]  <= LI_ABANDON;
+        central_word[0] <= AB_NEW_MSG;
+      end
+
+      if (ended_commit) begin
+        count_accepted <= 1'b1;
+        count_control  <= !ended_message[0];
+        if (ended_message[0] && ended_continues[0]) begin
+          message_open <= !ended_fin[0];
+        end else if (ended_message[0]) begin
+          message_open  <= !ended_fin[0];
+          message_lane  <= ended_lane[0];
+          next_lane     <= ended_lane[0] + LANE_W'(1);
+          start_dropped <= 1'b0;
+          if (ended_records) begin
+            central_count   <= 2'(ended_fill);
+            central_lane[0] <= next_lane;
+            central_ctl[0]  <= LI_GAP;
+            central_word[0] <= 4'd1;
+            central_lane[1] <= next_lane + LANE_W'(1);
+            central_ctl[1]  <= LI_GAP;
+            central_word[1] <= 4'd1;
+          end
+        end
       end
 
       // RESOLUTION

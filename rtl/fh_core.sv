@@ -127,6 +127,7 @@ module fh_core
   // ARBITER
   logic [NUM_LANES*36-1:0] li_data;
   logic [NUM_LANES-1:0]    li_valid, li_ready;
+  logic [NUM_LANES-1:0]    lane_drained, lane_skip, skip_pending;
   logic [511:0]            stale_map;
   logic                    stale_settling;
 
@@ -134,7 +135,7 @@ module fh_core
     .clk_core, .rst_core(rst_unit[RST_ARBITER]), .por_core,
     .pb_a_data, .pb_a_valid, .pb_a_ready, .pb_a_status_valid, .pb_a_status_good, .pb_a_status_pop, .port_a_up,
     .pb_b_data, .pb_b_valid, .pb_b_ready, .pb_b_status_valid, .pb_b_status_good, .pb_b_status_pop, .port_b_up,
-    .li_data, .li_valid, .li_ready,
+    .li_data, .li_valid, .li_ready, .lane_drained, .lane_skip, .skip_pending,
     .rq_a_data, .rq_a_valid, .rq_a_ready,
     .rq_b_data, .rq_b_valid, .rq_b_ready,
     .stale_map, .stale_settling,
@@ -189,7 +190,8 @@ module fh_core
       .hd_type_valid(hd_type_valid[lane]), .hd_snapshot(hd_snapshot[lane]),
       .kt_read(kt_read[lane]), .kt_slot(kt_slot[lane]), .kt_row(kt_row[lane]), .kt_hold(kt_hold[lane]),
       .price_pos, .qty_pos,
-      .cnt_units(cnt_units[lane]), .cnt_rollbacks(cnt_rollbacks[lane])
+      .cnt_units(cnt_units[lane]), .cnt_rollbacks(cnt_rollbacks[lane]),
+      .drained(lane_drained[lane])
     );
   end
 
@@ -209,6 +211,7 @@ module fh_core
   merge merge (
     .clk_core, .rst_core(rst_unit[RST_MERGE]), .por_core,
     .it_data, .it_valid, .it_ready,
+    .lane_skip, .skip_pending,
     .hd_valid, .hd_sym_valid, .hd_sym_name, .hd_sym_len, .hd_sym_hash, .hd_type_valid, .hd_snapshot,
     .bid_op_valid, .bid_op_ready, .bid_op_code, .bid_op_sym, .bid_op_price, .bid_op_qty,
     .ask_op_valid, .ask_op_ready, .ask_op_code, .ask_op_sym, .ask_op_price, .ask_op_qty,

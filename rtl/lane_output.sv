@@ -33,7 +33,8 @@ module lane_output
   output logic         hd_snapshot,
 
   output logic         cnt_units,
-  output logic         cnt_rollbacks
+  output logic         cnt_rollbacks,
+  output logic         empty         // no unit open, written or waiting for the merge
 );
 
   localparam int DEPTH       = 1024;
@@ -450,6 +451,7 @@ module lane_output
   end
 
   assign it_data = held;
+  assign empty   = !open && write_ptr == fetch_ptr && !staged && !it_valid && heads_none;
 
   // HEAD MESSAGE
   header_t head;

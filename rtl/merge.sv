@@ -17,6 +17,8 @@ module merge
   input  logic [NUM_LANES*10-1:0]       hd_sym_hash,
   input  logic [NUM_LANES-1:0]          hd_type_valid,
   input  logic [NUM_LANES-1:0]          hd_snapshot,
+  input  logic [NUM_LANES-1:0]          lane_skip,      // the lane's next unit is empty and never enters it
+  output logic [NUM_LANES-1:0]          skip_pending,
 
   // BID SIDE
   output logic                          bid_op_valid,
@@ -119,13 +121,25 @@ module merge
   // An empty unit stands for a frame that the arbiter took on the other port. Its end item
   // is popped straight from the lane in one idle cycle, from a flag registered per lane, so
   // the lane multiplexer stays off the pop. A flag is dropped in the cycle its item is popped.
+  // An empty unit that the arbiter gave an idle lane comes here as a flag instead, and goes
+  // before anything the lane holds later.
   logic [NUM_LANES-1:0] empty_head;
-  logic                 skip_empty;
+  logic                 skip_empty, skip_flag;
+
+  assign skip_flag = skip_pending[lane];
 
   always_ff @(posedge clk_core) begin
-    for (int k = 0; k < NUM_LANES; k++)
+    for (int k = 0; k < NUM_LANES; k++) begin
       empty_head[k] <= !rst_core && it_valid[k] && it_data[k * ITEM_W + 72 +: 4] == IT_END
-                       && it_data[k * ITEM_W + 68 +: 4] == MS_EMPTY && !(skip_empty && lane == 2'(k));
+                       && it_data[k * ITEM_W + 68 +: 4] == MS_EMPTY
+                       && !(skip_empty && !skip_flag && lane == 2'(k));
+      if (rst_core)
+        skip_pending[k] <= 1'b0;
+      else if (lane_skip[k])
+        skip_pending[k] <= 1'b1;
+      else if (skip_empty && skip_flag && lane == 2'(k))
+        skip_pending[k] <= 1'b0;
+    end
   end
 
   // RANGE BITS
@@ -178,7 +192,7 @@ module merge
 
   assign started = state == ST_NO_SYMBOL || state == ST_OPEN_BOTH || state == ST_CLEAR_BOTH
                    || state == ST_APPLY || state == ST_SKIP || state == ST_DRAIN;
-  assign take    = !rst_core && lane_valid && buffer_count != 2'd2 && !end_taken
+  assign take    = !rst_core && lane_valid && buffer_count != 2'd2 && !end_taken && !skip_flag
                    && (started || !lane_end);
 
   assign lane_entry   = {range_bits(lane_item[67:36]), range_bits(lane_item[31:0]), lane_item};
@@ -187,7 +201,7 @@ module merge
 
   always_comb begin
     it_ready = '0;
-    it_ready[lane] = take || skip_empty;
+    it_ready[lane] = take || (skip_empty && !skip_flag);
   end
 
   always_ff @(posedge clk_core) begin
@@ -547,7 +561,7 @@ module merge
             scrub_ready  = scrub_valid[BID] ? 2'b01 : 2'b10;
             latch_scrub  = 1'b1;
             state_next   = ST_SCRUB_OPEN;
-          end else if (empty_head[lane] && buffer_count == 2'd0 && !check_valid && !end_taken) begin
+          end else if ((skip_flag || empty_head[lane]) && buffer_count == 2'd0 && !check_valid && !end_taken) begin
             skip_empty = 1'b1;
           end else if (head_sym && (head_type || (buffer_count == 2'd0 && lane_end))) begin
             lookup_request = 1'b1;

@@ -31,7 +31,8 @@ module parse_lane
   input  logic [1:0]   qty_pos,
 
   output logic         cnt_units,
-  output logic         cnt_rollbacks
+  output logic         cnt_rollbacks,
+  output logic         drained       // nothing in the lane for a pipeline's length of run cycles
 );
 
   // ENABLE COPIES
@@ -319,6 +320,8 @@ module parse_lane
                   && marked.valid && marked.control && marked.ctl == LI_SEQ_LO
                   && fields.valid && fields.control && fields.ctl == LI_SEQ_HI;
 
+  logic output_empty;
+
   lane_output output_buffer (
     .clk_core, .rst_core, .enable(run[RUN_OUTPUT]),
     .next_in(late),
@@ -330,7 +333,22 @@ module parse_lane
     .it_data, .it_valid, .it_ready,
     .hd_valid, .hd_sym_valid, .hd_sym_name, .hd_sym_len, .hd_sym_hash,
     .hd_type_valid, .hd_snapshot,
-    .cnt_units, .cnt_rollbacks
+    .cnt_units, .cnt_rollbacks,
+    .empty(output_empty)
   );
+
+  // DRAIN WATCH
+  // Counts run cycles since the input last held a word. Every stage moves on each run cycle, so
+  // 31 of them flush the pipeline into the output buffer, which must then be empty as well.
+  logic [4:0] quiet_runs;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || li_valid || input_read != input_write || staged || word_valid)
+      quiet_runs <= '0;
+    else if (run[RUN_INPUT] && quiet_runs != 5'd31)
+      quiet_runs <= quiet_runs + 5'd1;
+  end
+
+  assign drained = quiet_runs == 5'd31 && output_empty;
 
 endmodule

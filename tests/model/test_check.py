@@ -140,6 +140,59 @@ def test_latency_runs_from_the_frame_ahead(lag_dir, tmp_path, capsys):
     assert 'latency of seq %d: 2100 ns from a frame ahead of it' % (ping.seq + 1) in results[1][1]
 
 
+@pytest.fixture(scope='module')
+def continuation_dir(tmp_path_factory):
+    root = tmp_path_factory.mktemp('continuation')
+    return cases.CASES['continuation_lag_sweep']().save(str(root), 'test')
+
+
+def timed_in(folder, tmp_path):
+    stim = load_stimulus(os.path.join(folder, 'stim.txt'))
+    obs = load_observation(write_obs(tmp_path / 'obs.txt', observe.lines(folder)))
+    model = card.simulate(stim, obs.sent, None, obs.resets)
+    stats = {}
+    check.check_publications(model, obs, check.Report(), stats)
+    return check.timed_messages(model, obs, stats)
+
+
+def test_fragmented_messages_are_timed(continuation_dir, tmp_path):
+    # In the last round of each sweep B's first frame ends 288 ns after A's continuation.
+    timed = timed_in(continuation_dir, tmp_path)
+    behind = [(t_from - first.last_websocket_byte()) // card.NS
+              for unit, first, t_from, _ in timed if unit.size == 254]
+    assert behind == ([0] * 5 + [288]) * 3
+    assert all(len(unit.frames) == 2 for unit, _, _, _ in timed if unit.size == 254)
+
+
+def test_fragmented_message_size_is_whole(tmp_path):
+    # The snapshot of fragments is 464 bytes in three frames of at most 256 bytes each.
+    folder = cases.fragments().save(str(tmp_path), 'test')
+    model = card.simulate(load_stimulus(os.path.join(folder, 'stim.txt')))
+    snapshot = next(u for u in model.units if len(u.frames) == 3 and u.outcome == 'snapshot')
+    assert snapshot.size > check.LATENCY_BYTES
+    timed = {unit.seq for unit, _, _, _ in timed_in(folder, tmp_path)}
+    fragmented = {u.seq for u in model.units if len(u.frames) > 1 and u.size <= check.LATENCY_BYTES
+                  and u.outcome == 'update'}
+    assert fragmented and fragmented <= timed and snapshot.seq not in timed
+
+
+def test_late_fragmented_message_fails_latency(continuation_dir, tmp_path, capsys):
+    # The sixth round: B's copy of the first frame ends 288 ns after A's continuation.
+    timed = timed_in(continuation_dir, tmp_path)
+    unit, _, t_from, _ = [entry for entry in timed if entry[0].size == 254][5]
+    lines = observe.lines(continuation_dir)
+    index = next(i for i, line in enumerate(lines) if line.startswith('pub ')
+                 and publish.Publication(bytes.fromhex(line.split()[2])).seq == unit.seq)
+    tag, _, data = lines[index].split()
+    results = []
+    for delay in (1900, 2100):
+        lines[index] = ' '.join([tag, str(t_from + delay * card.NS), data])
+        results.append(run(continuation_dir, write_obs(tmp_path / 'obs.txt', lines), capsys))
+    assert results[0][0] == 0, results[0][1]
+    assert results[1][0] == 1
+    assert 'latency of seq %d (2 frames): 2100 ns from a frame ahead of it' % unit.seq in results[1][1]
+
+
 def test_wrong_register_fails(case_dir, tmp_path, capsys):
     lines = observe.lines(case_dir)
     index = [i for i, line in enumerate(lines) if line.startswith('reg ')][0]

@@ -562,12 +562,13 @@ def check_assertions(stim, obs, report, model):
 # LATENCY
 
 def timed_messages(model, obs, stats):
-    """(unit, first good copy, time the target runs from, publication time) of every message
-    held to the latency target. The target runs from the later of the last WebSocket byte of
-    the message's first good copy and that of every frame accepted ahead of it since the last
-    core reset, and a message right behind a gap is not held to it. A message whose last byte
-    comes during the book sweep after a core reset is timed from the end of the sweep. One that
-    comes while the core is held in reset is not held to the target."""
+    """(unit, first good copy of its last frame, time the target runs from, publication time)
+    of every message held to the latency target. The target runs from the later of the last
+    WebSocket byte of the first good copy of the message's last frame and that of every frame
+    accepted ahead of it since the last core reset, its own earlier fragments included. A
+    message with a frame right behind a gap is not held to it. A message whose last byte comes
+    during the book sweep after a core reset is timed from the end of the sweep. One that comes
+    while the core is held in reset is not held to the target."""
     # A publication that merges an earlier change found that change still in the card.
     by_version = {(sym, index): t for t, sym, index, merged in stats.get('matches', []) if not merged}
     pub_times = sorted(t for t, _ in obs.pubs)
@@ -590,7 +591,7 @@ def timed_messages(model, obs, stats):
 
     out = []
     for unit in model.units:
-        if unit.kind != 'message' or unit.symbol is None or len(unit.frames) != 1:
+        if unit.kind != 'message' or unit.symbol is None:
             continue
         if unit.size > LATENCY_BYTES:
             continue
@@ -600,8 +601,8 @@ def timed_messages(model, obs, stats):
         if index is None or (unit.symbol, index) not in by_version:
             continue
         t_pub = by_version[(unit.symbol, index)]
-        frame = unit.frames[0]
-        if (frame.seq, unit.epoch) in behind_gap:
+        frame = unit.frames[-1]
+        if any((f.seq, unit.epoch) in behind_gap for f in unit.frames):
             continue
         first = first_copy[(frame.seq, frame.payload)]
         t_last = first.last_websocket_byte()
@@ -628,8 +629,9 @@ def check_latency(model, obs, report, stats):
             start = 'the end of the sweep'
         else:
             start = 'a frame ahead of it, %.0f ns after its own last WebSocket byte' % ((t_from - own) / NS)
-        report.check(latency <= LATENCY_LIMIT, 'latency of seq %d: %.0f ns from %s'
-                     % (unit.seq, latency / NS, start))
+        frames = ' (%d frames)' % len(unit.frames) if len(unit.frames) > 1 else ''
+        report.check(latency <= LATENCY_LIMIT, 'latency of seq %d%s: %.0f ns from %s'
+                     % (unit.seq, frames, latency / NS, start))
     if worst is not None:
         report.notes.append('worst latency %.0f ns' % (worst / NS))
 

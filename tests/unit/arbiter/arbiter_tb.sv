@@ -86,6 +86,9 @@ module arbiter_tb;
     .li_data,
     .li_valid,
     .li_ready,
+    .lane_drained      ('0),   // every lane looks busy, so empty units go through the lanes here
+    .lane_skip         (),
+    .skip_pending      ('0),
     .rq_a_data         (rq_data[0]),
     .rq_a_valid        (rq_valid[0]),
     .rq_a_ready        (rq_ready[0]),

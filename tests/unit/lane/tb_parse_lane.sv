@@ -53,6 +53,8 @@ module tb_parse_lane;
     .lane_read, .lane_slot, .lane_row, .lane_hold
   );
 
+  logic drained;
+
   parse_lane dut (.*);
 
   // STALL PATTERN

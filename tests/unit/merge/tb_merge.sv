@@ -57,6 +57,8 @@ module tb_merge;
     .it_data             (it_data),
     .it_valid            (it_valid),
     .it_ready            (it_ready),
+    .lane_skip           ('0),
+    .skip_pending        (),
     .hd_valid            (hd_valid),
     .hd_sym_valid        (hd_sym_valid),
     .hd_sym_name         (hd_sym_name),

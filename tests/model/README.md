@@ -84,7 +84,7 @@ The checker prints one line per failure and closes with `N passed, M failed`. It
 - The transmit counters are compared with the frames the testbench saw on each port, and the control resets with the `reset ctrl` lines. `STATUS` is not modelled, so after a control reset it must read as at the last read before it.
 - `IRQ_STATUS` reads and the `irq_n` pin are compared with the interrupt model outside the windows of its events and writes, the PHY reset pins with the `CONTROL` writes, and each management frame with the command that started it and the PHY model's registers. MDC timing, the control resets' effect on the buses and the testbench's own assertions are checked from their lines.
 - Every domain reset that the case requests over SPI must show as a `reset` line, and no publish or request frame may start while `tx` is held. Receive frames are cut or lost against the reset times the testbench saw.
-- Latency is checked for every applied single-frame message of up to 256 bytes whose publication carries no merged change and finds the port idle as the specification defines it. It runs from the last WebSocket byte of the first good copy, or from the end of the book sweep for a message that came during it, to the publication's first destination-address byte.
+- Latency is checked for every applied message of up to 256 bytes, a fragmented one from its last frame, whose publication carries no merged change and finds the port idle as the specification defines it. It runs from the later of the last WebSocket byte of the first good copy and that of every frame accepted ahead of it, or from the end of the book sweep for a message that came during it, to the publication's first destination-address byte.
 
 ## Rules and tolerances
 
