@@ -169,6 +169,20 @@ A frame ahead whose only missing frame commits with no record, such as a ping, i
 
 A message start that went out ahead of E abandons the open message only at its commit, when its own FCS is known good. The commit then sends two records, the abandon to the open message's lane and the frame end to its own.
 
+Ended frames
+~~~~~~~~~~~~
+
+A frame ahead at E + 1 that was not taken as the copy of a frame in transfer, with E final and no frame in transfer in order, ends ahead. A parked text, binary or continuation frame sends its frame end record with its own sequence number (``record_own`` selects ``ahead_seq`` for the two sequence words) and does not step E; its engine stays in ``RECORD`` one more cycle and then joins the ended frames. A control frame waiting at its header with a good status, judged from the deframer's registered fields a cycle before, goes to ``SKIP`` with ``discarding`` set and joins a cycle later, and its engine reads it out with no record. Either way the frame-ahead slot is freed.
+
+The ended frames are a queue of two entries (``ended_seq`` of the first, then per entry message or control, continuation, FIN and lane). The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 or E + 3 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
+
+The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and ``ended_seq`` step together, so two ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
+
+Idle lanes
+~~~~~~~~~~
+
+An empty unit sent as a word passes the lane's whole pipeline before the merge sees it. The arbiter therefore hands a fill from the central records straight to the merge as a pulse on ``lane_skip`` when that lane is idle: the lane's ``drained`` flag (nothing in its input or staging for 31 run cycles and an empty output buffer with no open unit) is set, the last word sent to it ended a unit, no word for it waits in the output queue or was pushed or taken in the last three cycles, and the merge holds no flag for it. The merge keeps one ``skip_pending`` flag per lane. When the lane's turn comes the flag goes before anything the lane holds, since everything sent to the lane since is a later unit, and it is taken in one idle cycle like an empty unit's end item. The flag is also returned to the arbiter, so a second empty unit for the same lane goes through the lane.
+
 The merge pops an empty unit's end item in one idle cycle, from a flag registered per lane, and counts nothing.
 
 Counters
@@ -588,22 +602,25 @@ Publisher tokens (merge to publisher)
    * - ``TK_GAP``
      - every enabled symbol stale; ``tk_sym`` is unused
 
-Every token except ``TK_GAP`` changes the symbol's record and so queues a publication or adds one to its merged count. A gap changes the records of enabled symbols that were not stale. The publisher exports ``stale_map[511:0]`` to the snapshot requester. The requester sits in the arbiter, across the die, so it takes the OR of each 32-symbol word of the map into a flop and starts a request on those 16 flops, a cycle after the map. A copy of the map taken in that cycle can be empty, and the requester then drops it in its first count step without sending or numbering a frame.
+Every token except ``TK_GAP`` changes the symbol's record and so queues a publication or adds one to its merged count. A gap changes the records of enabled symbols that were not stale. The publisher exports ``stale_map[511:0]`` to the snapshot requester. The requester sits in the arbiter, across the die, so it takes the OR of each 32-symbol word of the map into a flop and starts a request on those 16 flops, a cycle after the map. A copy of the map taken in that cycle can be empty, and the requester then drops it in its first count step without sending or numbering a frame. The copy itself is loaded in every idle cycle and turned in every count step, and each 32-bit word takes its enable from three flops of its own that follow the requester's state, so neither the start decision nor one net of 512 loads reaches the copy.
 
 Frame FIFO (core to tx)
 -----------------------
 
 The publisher and the snapshot requester write whole frames, from the destination address to the last payload byte, as 36-bit words ``{sof, eof, nbytes_m1[1:0], data[31:0]}``. The transmit MAC adds the preamble, SFD, padding to 60 bytes, FCS and the 12-byte gap. The FIFO exports two counts in the core domain: ``frames_waiting``, the complete frames written whose first word the reader has not yet taken, and ``frames_unsent``, the frames written and not yet read to the end. The publisher builds a frame only while ``frames_waiting`` is zero. After a ``tx`` reset it queues again the symbols of the last ``frames_unsent`` frames it built, and of the frame it was writing when the reset came, with the event flags that each of those frames carried.
 
+The count behind ``frames_waiting`` is a register, loaded with the value that the starts written, the open frame and the starts taken will give in the next cycle. It therefore changes in the same cycle as a difference of those counts would, and the publisher's build decision has no subtract in front of it.
+
 Transmit ports
 ~~~~~~~~~~~~~~
 
-Port P transmits at the right edge of the die and the request ports A and B at the left, so each port has its own frame FIFO, MAC and counters, and no transmit logic is shared between them. Each port also has its own reset synchronizer beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b`` in ``fh_top``, driving ``por_tx_port`` and ``rst_tx_port``), and the read side of its frame FIFO, its MAC and its counters run on it, so no ``tx`` reset net spans the die. The three take the same request as ``reset_tx`` and, like it, release on the third edge after the request falls. ``rst_tx`` itself serves only the register bridge, the synchronizer that tells the core about a ``tx`` reset and the reset status of the control registers.
+Port P transmits at the right edge of the die and the request ports A and B at the left, so each port has its own frame FIFO, MAC and counters, and no transmit logic is shared between them. Each port also has its own reset synchronizer beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b`` in ``fh_top``, driving ``por_tx_port`` and ``rst_tx_port``), and the read side of its frame FIFO, its MAC and its counters run on it, so no ``tx`` reset net spans the die. The three take the same request as ``reset_tx`` and, like it, release on the third edge after the request falls. Each drives only two registered copies of its reset, one beside the FIFO's read side and one beside the MAC and counters, so a port's logic leaves reset on the fourth edge after the request falls, one edge after ``rst_tx``. ``rst_tx`` itself serves only the register bridge, the synchronizer that tells the core about a ``tx`` reset and the reset status of the control registers.
 
 We keep these rules on the read side of every frame FIFO:
 
 - The FIFO's output register is the block RAM's own (DP16KD ``REGMODE_B`` OUTREG). The RAM's read register is slow to its output and leaves too little of the ``tx`` cycle for a register in the fabric behind it. Yosys does not infer that register, so ``gray_fifo`` instantiates the blocks for synthesis and models them in simulation.
 - The MAC's ``rd_ready`` comes from registers only and never looks at ``rd_data``, because it drives the RAM's clock enables. The MAC therefore takes a frame's first word as soon as it sees it, once the gap has passed or as the word that cuts off an unfinished frame, and holds it through the preamble. ``frames_waiting`` drops when the preamble starts.
+- ``rd_data`` reaches as few of the MAC's flops as possible and through one LUT where it can, because the RAM may sit far from the MAC. The byte counter of the gap, preamble and FCS is held at zero in the other states, so ``rd_data`` never reaches its enable, and the length limit is a flag set one byte ahead.
 - After a ``tx`` reset the MAC drops a first word it was holding, and its frame is among the ``frames_unsent`` frames that the publisher queues again.
 
 Register bus

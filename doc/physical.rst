@@ -299,6 +299,8 @@ Each domain has a ``reset_sync`` with two outputs. ``por`` is set asynchronously
 
 The transmit domain has four synchronizers on the same request. Each port has its own beside its MAC (``reset_tx_p``, ``reset_tx_a`` and ``reset_tx_b``), and its frame FIFO's read side, MAC and counters run on that one, so no ``tx`` reset net spans the die. ``reset_tx`` serves only the register bridge and the synchronizer that tells the core about a ``tx`` reset. All four release on the third edge after the request falls, and when the request's own synchronizers resolve it on different edges the ports leave reset at most one edge apart. The ports share no transmit state, so that does no harm.
 
+A port's synchronizer drives two flops only, registered copies of its ``rst`` placed beside the read side of its frame FIFO and beside its MAC and counters (``g_tx_reset`` in ``fh_top``). Each copy is set by the port's ``por`` and kept apart from the other through synthesis. The port's logic therefore enters and leaves reset one edge after its synchronizer, and is released on the fourth edge after the request falls. In the routed card at d120cdf the publish port's synchronizer drove the FIFO's block RAM enables and the MAC across 9.6 to 9.9 ns of routing (``runs/pnr-sites-d120cdf``).
+
 The core reset reaches about 11,000 flops. Every unit takes its own registered copy of ``rst`` from ``reset_core``: one each for the register bridge, the arbiter, the lane registers, the four parse lanes, the merge, the two book sides and the publisher inside ``fh_core``, and one each for feed A (port and request FIFO), feed B and the publish FIFO in ``fh_top``. Each copy is set by ``por_core`` and kept apart from the others through synthesis, and the placement puts it among its loads. Every user of the core reset therefore sees it one cycle behind the synchronizer, so the units still enter and leave reset on the same edge. In the placement of the card at f5bce88 the synchronizer's one net ran into the book slices' clear and hold logic across the die (23.6 ns after placement, five to six LUT levels).
 
 The domain reset requests are levels that ``ctrl`` registers. A request from the host takes effect on the third edge of the far clock after ``ctrl`` registers it. A PLL unlock takes three ``ctrl`` edges to reach the request and three edges of the PLL outputs after that. A lost receive clock (16 ``ctrl`` cycles without an edge) or a wrong one (one window outside 1% plus one count) raises the request within two control cycles, and the receive domain takes the reset on its third edge when the clock returns. A domain whose clock has stopped keeps its state until then.

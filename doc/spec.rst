@@ -42,7 +42,7 @@ The arbiter keeps E, the next sequence number it needs, and looks at the frame a
 - A head frame below E is a duplicate and is dropped at once.
 - A head frame equal to E is transferred cut-through as soon as its header is read. The other port's copy waits at its head, or is taken ahead (Frames ahead).
 - A head frame above E is used by the gap rules only once its status shows a good FCS. A head frame whose status shows an error is dropped whatever its sequence number, so a corrupted sequence number never moves E.
-- E advances when the transferred frame ends with a good status. If the frame fails, or it stalls for the stall time-out (2 us by default) mid-frame before its status is known, the lane rolls back the frame and the other copy is sent instead when it arrives.
+- E advances when the transferred frame ends with a good status. If the frame fails, or it stalls for the stall time-out (2 us by default) mid-frame before its status is known, the lane rolls back the frame and the other copy is sent instead when it arrives. A failed message start keeps its lane's message open for that copy, and when a gap comes first, the gap abandons that message and ``ABANDONED`` counts it.
 - A transfer is never aborted because its port goes down. The port buffer closes a frame cut by a lost link or a receive reset with a bad status, so the transfer ends as a failed frame. A frame cut by a stopped receive clock stays open until the clock returns, and the stall time-out ends its transfer. A frame whose status already shows a good FCS is whole in the buffer and is never aborted.
 - A text or binary frame equal to E that arrives while a message is open is transferred only once its status shows a good FCS, because it abandons the open message.
 - The arbiter reads a port's buffer whatever the port's link state.
@@ -84,7 +84,7 @@ A frame is parsed as it arrives even before E reaches it, so that a message that
 
 A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
 
-A frame ahead at E + 1 with E final (not the other copy of a frame in transfer) ends ahead:
+A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is final, no frame is in transfer in order and the frame was not taken as the other copy of a frame in transfer:
 
 - A text, binary or continuation frame that ends with a good FCS sends its frame end at once, with its own sequence number, so that its lane finishes the message before E reaches it.
 - A control frame whose status shows a good FCS is read out at its header and needs no lane.
@@ -103,8 +103,10 @@ An empty unit for a lane that holds nothing, has drained its pipeline and has no
 The frames that a port delivers behind its frames ahead wait in its buffer. These still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame before it has ended:
 
 - a continuation frame whose message started in a frame that E has not reached and that is not ended ahead, such as a start frame that only the lagging port delivers, since the lane can parse a message's frames only in order;
-- a frame behind two ended frames, behind a frame that waits at its header, or behind frames ahead that use both lanes past the two that frame E may fill;
+- a frame behind a frame ahead that cannot end, because two frames have already ended, it waits at its header, or it is the other copy of a frame in transfer, and a frame behind frames ahead that already use both lanes past the two that frame E may fill;
 - a text or binary frame whose lane would hold the open message, and one that arrives in order while a message is open, which waits for its own status.
+
+The port buffers set how much path skew the card rides through:
 
 - A path skew up to the gap time-out (20 us by default, 2.5 KB at line rate) is ridden through with no loss whatever the traffic, because the late copy of frame E arrives before the timer can expire.
 - A larger skew is ridden through as long as the late port keeps presenting frames, which restart the timer.

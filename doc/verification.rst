@@ -420,6 +420,34 @@ Notes on these tests:
 - With the rule for fragmented messages, ``fragments`` times three fragmented updates (at most 918 ns) and ``arb_corrupt_new_message`` three (at most 1,595 ns), and both still pass. ``fragment_gap``, ``long_messages`` and ``short_behind_long`` hold only fragmented messages longer than 256 bytes, and ``reject_mid_message`` holds none, so their results do not change.
 - ``tests/model/test_check.py`` moves the publication of the sixth round of ``continuation_lag_sweep`` to 2,100 ns after the last byte of B's first frame, which fails with ``latency of seq 1017 (2 frames): 2100 ns from a frame ahead of it``, and to 1,900 ns, which passes. With the earlier rule, which timed single-frame messages only, no round of the case is timed.
 
+Frames that end ahead
+~~~~~~~~~~~~~~~~~~~~~
+
+These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on 24ba317.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Test
+     - Contents
+     - Result on 24ba317
+   * - ``fragment_ahead_sweep``
+     - A ping that only B delivers, then the 254-byte update of FRAGA1 in two frames on both ports, the first 120 bytes as a text frame without FIN and the other 134 as a continuation with FIN.
+     - stops in the sixth round (0 ns) on the arbiter assertion "an ended frame came in order over a lane still in use". The first five rounds pass at 1,798 to 1,838 ns.
+   * - ``ended_frames_mix``
+     - Frame k is a ping that only B delivers. On both ports, k+1 to k+3 are a ping, a one-level update of MIXS01 and the 254-byte update of MIXW01, and in a second sweep an update of the disabled MIXOFF, a pong and the update of MIXW01. One round at 300 ns has a 200-byte update of MIXS01 as frame k. In two more rounds at 300 ns B's copy of k fails its FCS and no good copy comes. B's copies of k+1 to k+3 follow at once in the first, so both heads hold good frames, and 30 us later in the second, so the gap time-out runs out.
+     - fails 1 of 297 checks, ``ABANDONED`` reads 1 where the model has 0. The timed messages pass, at 726 to 748 ns for the update of MIXS01, 1,798 to 1,920 ns for MIXW01 behind MIXOFF and the pong, and 1,121 ns for the 200-byte frame k.
+   * - ``ended_open_message``
+     - On both ports frame k-1 starts a 254-byte update of OPENX1 with its first 120 bytes, symbol key first, and frame k+1 is the 254-byte update of OPENY1. Frame k is a ping that only B delivers, so OPENY1 abandons the open message when it comes in order. In a second sweep frame k is the continuation with FIN, on B only, so OPENX1 completes first. The steps are 1,500, 1,000, 600, 300 and 0 ns before A's last byte of k+1 and 300 and 1,000 ns after it.
+     - passes 280 checks with ``ABANDONED`` at 7. OPENX1 takes 1,313 to 1,333 ns.
+
+Notes on these tests:
+
+- In ``fragment_ahead_sweep`` the continuation has ended behind its start frame when B's ping comes in order. The assertion compares the lane of every ended frame with ``next_lane``, and for a continuation that lane is one below ``next_lane``, so the difference reads 3. The seventh round run alone stops at the same assertion.
+- The extra abandon of ``ended_frames_mix`` comes from the round with the gap time-out, where B's failed frame k is a text frame. The RTL keeps it as a dropped start in its lane, and the gap abandons it, so the merge's ``ABANDONED`` also reads 1. The model keeps no trace of a failed start and counts nothing. A copy of the case with the counters read after every round, which is not kept in ``tests/cases``, showed the count appear in that round only. The specification states the outcome only for a failed start whose copy ahead has failed too, so the rule for a failed start without a copy must be settled before the model or the RTL changes.
+- The 254-byte update is not timed in the first sweep of ``ended_frames_mix`` or in either sweep of ``ended_open_message``, nor are the messages behind frame k in the other rounds of ``ended_frames_mix``. Each finds the publish port busy with the publication of the message before it, or with those of the gap.
+
 Latency probe
 -------------
 

@@ -140,7 +140,7 @@ module arbiter
   logic              ahead_late_count;     // failed while E was provisional, counted when resolved
   logic              ahead_settled;
   logic              ahead_shadow;         // the other copy of the frame in transfer
-  logic              ahead_below, ahead_equal, ahead_next, ahead_next2, ahead_next3;
+  logic              ahead_below, ahead_equal, ahead_next;
   logic              ahead_in_line;        // right behind E and the ended frames
   logic [1:0]        count_on_status;      // a cancelled frame ahead is counted by its status
 
@@ -165,7 +165,7 @@ module arbiter
   logic                    ended_push, ended_push_message, ended_push_fin, ended_push_continues;
   logic [LANE_W-1:0]       ended_push_lane;
   logic [1:0]              ended_kept;
-  logic [1:0]              frame_ends, control_ends;
+  logic [1:0]              frame_ends, control_ends, control_ready, control_pushing;
 
   // HEAD COMPARES
   // The 64-bit compares are registered. A head is used only once it has been held for a cycle, and
@@ -174,7 +174,12 @@ module arbiter
   logic [1:0] seq_below, seq_equal, seq_next, seq_next2, seq_next3, head_settled, head_in_line;
   logic       b_lower, expected_moved;
   logic [1:0] ahead_here;                  // the port's oldest frame is the one ahead
-  logic [1:0][63:0] pending_seq;           // the port's oldest frame, held or ahead
+  logic [1:0][63:0] pending_seq;           // the port's oldest frame, held, ahead or ended
+  logic [63:0]      first_seq;             // the first frame's, where no frame has ended
+  logic [63:0]      first_seq_q;
+  logic             first_loading;         // E takes the first frame's number a cycle after its take
+  logic             promote_loading;       // or a cycle after a first frame comes from ahead
+  logic [63:0]      promote_seq;
 
   for (genvar p = 0; p < 2; p++) begin : g_pending
     assign ended_here[p]  = ended_count != 2'd0 && ended_port == 1'(p);
@@ -201,23 +206,24 @@ module arbiter
     ahead_below  <= ahead_difference[64];
     ahead_equal  <= ahead_difference[63:0] == '0;
     ahead_next   <= ahead_difference[63:0] == 64'd1;
-    ahead_next2  <= ahead_difference[63:0] == 64'd2;
-    ahead_next3  <= ahead_difference[63:0] == 64'd3;
     ended_equal  <= ended_seq == expected;
     b_lower      <= pending_seq[1] < pending_seq[0];
     head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
   end
 
   // The place right behind the ended frames, or behind E when there are none, from the
-  // registered compares. The first ended frame is at E + 1 until E reaches it.
+  // registered compares. The first ended frame is at E + 1 until E reaches it. A frame ahead
+  // behind ended frames was taken right behind them, and nothing can pass them, so it stays in
+  // line until they have come in order.
   logic [1:0] line_offset;
-  assign line_offset = ended_count + 2'(!ended_equal || ended_count == 2'd0);
+  assign line_offset   = ended_count + 2'(!ended_equal || ended_count == 2'd0);
+  assign ahead_in_line = ended_count != 2'd0 || ahead_next;
 
   always_comb begin
     unique case (line_offset)
-      2'd1:    begin head_in_line = seq_next;  ahead_in_line = ahead_next;  end
-      2'd2:    begin head_in_line = seq_next2; ahead_in_line = ahead_next2; end
-      default: begin head_in_line = seq_next3; ahead_in_line = ahead_next3; end
+      2'd1:    head_in_line = seq_next;
+      2'd2:    head_in_line = seq_next2;
+      default: head_in_line = seq_next3;
     endcase
   end
 
@@ -244,6 +250,7 @@ module arbiter
   logic              [1:0] empty_after_drop;   // the dropped frame leaves an empty unit
   logic              [1:0] ending;             // sending the frame end of a frame that ends ahead
   logic              [1:0] discarding;         // skipping a control frame that ended ahead
+  logic              [1:0] ending_done;        // its frame end has left; it joins the ended frames
 
   // Each engine's pending record (two sequence words and a control word).
   logic              [1:0] record_request, record_steps, record_done;
@@ -389,6 +396,7 @@ module arbiter
 
   // GAP DETECTION
   logic        gap_both, gap_down, gap_waiting, gap_expired;
+  logic        gap_loading;     // E takes the gap's end a cycle after the gap, from gap_end
   logic [63:0] picked_seq;
   logic [31:0] gap_timer;
   logic        gap_timer_done;
@@ -409,6 +417,8 @@ module arbiter
     else                  pick_b = !good_above[0];
   end
   assign picked_seq = pending_seq[pick_b];
+  assign first_seq  = choose_b ? (ahead_here[1] ? ahead_seq : head_seq[1])
+                               : (ahead_here[0] ? ahead_seq : head_seq[0]);
 
   // CENTRAL RECORDS
   // Gap records and the empty units that fill skipped lanes wait here, at most two at a time.
@@ -494,7 +504,7 @@ module arbiter
   logic              emit_central, emit_engine_valid, emit_engine;
   logic [LANE_W-1:0] emit_lane;
   logic [3:0]        emit_ctl, emit_word;
-  logic              emit_steps, emit_push, emit_bare, seq_sent, emit_skip, emit_done;
+  logic              emit_push, emit_bare, seq_sent, emit_skip, emit_done;
   logic [63:0]       emit_seq;
   logic [1:0]        emit_phase;
 
@@ -518,7 +528,7 @@ module arbiter
 
   always_comb begin
     emit_engine = record_request[emit_prefer] ? emit_prefer : !emit_prefer;
-    emit_central      = central_count != 2'd0;
+    emit_central      = central_count != 2'd0 && !gap_loading;
     emit_engine_valid = |record_request;
     if (record_active) begin
       emit_central = record_from_central;
@@ -531,14 +541,12 @@ module arbiter
       emit_lane  = central_lane[0];
       emit_ctl   = central_ctl[0];
       emit_word  = central_word[0];
-      emit_steps = 1'b0;
       emit_bare  = central_bare;
       emit_seq   = expected;
     end else begin
       emit_lane  = record_lane[emit_engine];
       emit_ctl   = record_ctl[emit_engine];
       emit_word  = record_word[emit_engine];
-      emit_steps = record_steps[emit_engine];
       emit_bare  = engine_bare[emit_engine];
       emit_seq   = record_own[emit_engine] ? ahead_seq : expected;
     end
@@ -546,9 +554,12 @@ module arbiter
 
   assign emit_phase   = record_active ? record_phase : emit_bare ? 2'd2 : 2'd0;
   assign emit_push    = !rst_core && (record_active || emit_central || emit_engine_valid);
-  assign emit_skip    = emit_push && !record_active && emit_bare && emit_ctl == LI_GAP && lane_free[emit_lane];
+  // Only the central fills go past their lanes; they are the empty units on the latency path.
+  assign emit_skip    = !rst_core && emit_central && !record_active && central_ctl[0] == LI_GAP && central_word[0][0]
+                        && lane_free[central_lane[0]];
   assign emit_done    = emit_push && (push || emit_skip);
-  assign seq_sent     = emit_done && emit_phase == 2'd1 && emit_steps;
+  assign seq_sent     = !rst_core && record_active && record_phase == 2'd1 && out_room && !record_from_central
+                        && record_steps[record_engine];
   assign central_done = emit_done && emit_phase == 2'd2 && emit_central;
   for (genvar e = 0; e < 2; e++) begin : g_record_done
     assign record_done[e] = emit_done && emit_phase == 2'd2 && !emit_central
@@ -590,9 +601,8 @@ module arbiter
 
       unique case (state[e])
         HEADER:
-          if ((!aborting[e] && !cancel[e] && in_order[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
-               && header_checked[e] && !(header_class[e] == CLASS_NEW || header_class[e] == CLASS_CONTINUE))
-              || control_ends[e])
+          if (!aborting[e] && !cancel[e] && in_order[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
+              && header_checked[e] && !(header_class[e] == CLASS_NEW || header_class[e] == CLASS_CONTINUE))
             item_pop[e] = 1'b1;
 
         START:
@@ -710,7 +720,8 @@ module arbiter
 
   // In-order frame ends, formed below
   logic [1:0] commit;
-  logic       order_commit, order_fail, frame_end_emits;
+  logic       order_commit, order_fail, commit_steps;
+  logic [1:0] no_record;              // the engine's frame commits with no lane record
   frame_class_t commit_class;
   logic       commit_fin;
   logic [LANE_W-1:0] commit_lane;
@@ -736,12 +747,11 @@ module arbiter
   // A frame ahead whose only missing frame commits with no lane record, such as a ping,
   // comes in order in the same cycle, against the E that the commit steps past.
   logic ahead_steady, promote_early;
-  assign ahead_steady  = ahead_valid && ahead_settled && !expected_moved
+  assign ahead_steady  = ahead_valid && ahead_settled && !expected_moved && !discarding[ahead_port]
                          && state[ahead_port] != DROP && state[ahead_port] != RECORD
                          && !end_item_any[ahead_port] && !aborting[ahead_port] && !deciding[ahead_port];
-  assign promote_early = ahead_steady && order_commit && !frame_end_emits && expected_known && ahead_next
-                         && ended_count == 2'd0 && !(|frame_ends) && !(|control_ends) && !ahead_empty
-                         && (!ahead_reserved || fill_count != LANE_W'(3));
+  assign promote_early = ahead_steady && commit_steps && expected_known && ahead_next
+                         && ended_count == 2'd0 && !ahead_empty && (!ahead_reserved || fill_count != LANE_W'(3));
 
   always_comb begin
     resolve       = 1'b0;
@@ -779,7 +789,7 @@ module arbiter
       else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
       assert (!(end_item_any[0] && aborting[0]) && !(end_item_any[1] && aborting[1]))
       else $fatal(1, "arbiter: a stall abort met an end item");
-      assert (!(ended_commit && (ended_fill == LANE_W'(3) || start_dropped)))
+      assert (!(ended_commit && !ended_continues[0] && (ended_fill == LANE_W'(3) || start_dropped)))
       else $fatal(1, "arbiter: an ended frame came in order over a lane still in use");
       assert (!(ended_commit && (order_commit || seq_sent || resolve)))
       else $fatal(1, "arbiter: an ended frame came in order beside another frame (%0b %0b %0b %0d %0d %0d %0d)", order_commit, seq_sent, resolve, ended_count, ahead_valid, state[0], state[1]);
@@ -812,8 +822,14 @@ module arbiter
   assign gap_ready    = central_idle && !ahead_blocks && !(|candidate) && (gap_both || gap_down || gap_expired);
   assign gap_declared = gap_armed && central_idle && !ahead_blocks && !expected_moved && !(|candidate);
 
+  // The gap's records wait for that cycle too, since they carry the new E.
   always_ff @(posedge clk_core) begin
-    gap_armed <= !rst_core && gap_ready && !gap_declared && !gap_armed;
+    gap_loading <= !rst_core && gap_declared;
+    first_loading <= !rst_core && first_taken;
+    first_seq_q   <= first_seq;
+    promote_loading <= !rst_core && promote_first;
+    promote_seq     <= ahead_seq;
+    gap_armed <= !rst_core && gap_ready && !gap_declared && !gap_armed && !gap_loading;
     gap_seq   <= picked_seq;
   end
   assign first_taken  = central_idle && !ahead_blocks && !expected_known && |candidate;
@@ -827,7 +843,26 @@ module arbiter
   // sequence compares stay off the deframer clear. The wish is formed only from a settled head
   // and not in the cycle after E moves, when the compares are stale, and a head that the idle
   // sequence control can take in order is never taken ahead.
-  logic [1:0] ahead_wanted, reserve_one;
+  logic [1:0] ahead_wanted, reserve_one, lane_clash;
+
+  // The lane of the frame that a wish would take is checked against the open message with the
+  // wish, and the take waits if any lane state has moved since.
+  logic [LANE_W*3+2:0] lane_view, lane_view_q;
+  logic                lanes_changed;
+
+  assign lane_view     = {next_lane, message_open, message_lane, ended_last_lane, ended_messages};
+  assign lanes_changed = lane_view != lane_view_q;
+
+  always_ff @(posedge clk_core)
+    lane_view_q <= lane_view;
+
+  for (genvar p = 0; p < 2; p++) begin : g_clash
+    logic [LANE_W-1:0] lane_wished;
+    assign lane_wished   = shadow_ok[p]             ? next_lane + LANE_W'(1)
+                         : ended_messages != 2'd0   ? ended_last_lane + LANE_W'(1)
+                         :                            next_lane + LANE_W'(2);
+    assign lane_clash[p] = message_open && lane_wished == message_lane;
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_wanted
     // While E is provisional a copy at or below E + 1 is taken, one lane past the frame in
@@ -841,7 +876,7 @@ module arbiter
                               || (ended_port == 1'(p) && ended_messages != 2'd2 && ended_settled && !ended_equal));
 
     always_ff @(posedge clk_core) begin
-      ahead_wanted[p] <= !rst_core && usable[p] && (shadow_ok[p] || ahead_ok[p]);
+      ahead_wanted[p] <= !rst_core && usable[p] && (shadow_ok[p] || ahead_ok[p]) && !lane_clash[p];
       reserve_one[p]  <= shadow_ok[p];
     end
   end
@@ -851,7 +886,7 @@ module arbiter
       // Neither a take in order on the same port nor a resolution can meet this one, and a gap
       // declared in the same cycle jumps E to this very frame at most (it is the lowest head).
       take_ahead[p] = ahead_wanted[p] && !ahead_valid && !ended_changed && !(|count_on_status) && engine_idle[p] && usable[p]
-                      && !bad_status[p] && central_count == 2'd0 && !(message_open && lane_ahead[p] == message_lane)
+                      && !bad_status[p] && central_count == 2'd0 && !lanes_changed
                       && !(candidate[p] && central_idle);
     if (take_ahead == 2'b11) take_ahead = 2'b01;
   end
@@ -873,17 +908,27 @@ module arbiter
 
   // FRAMES THAT END AHEAD
   // Only a frame taken at E + 1 (not the other copy of a frame in transfer) with E final can end
-  // ahead, since nothing can then pass it or need its lane. E may reach it meanwhile, and then
-  // it comes in order as an ended frame.
+  // ahead, since nothing can then pass it or need its lane. While a frame is in transfer in order
+  // it does not, because that frame's commit may promote it. E may reach it meanwhile by a gap,
+  // and then it comes in order as an ended frame.
   assign ahead_in_place = ahead_valid && !ahead_empty && !ahead_shadow && ahead_settled && !expected_moved
                           && expected_known && !provisional && ahead_in_line && ahead_lanes_ok
-                          && ended_count != 2'd2 && !ended_changed && !ended_commit;
+                          && ended_count != 2'd2 && !ended_changed && !ended_commit && !order_active;
 
   for (genvar e = 0; e < 2; e++) begin : g_ends
     assign frame_ends[e]   = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == PARK;
+    // The control frame's header is judged a cycle before, from the deframer's registered fields.
+    always_ff @(posedge clk_core)
+      control_ready[e] <= !rst_core && state[e] == HEADER && ahead_mode[e] && !aborting[e] && !cancel[e]
+                          && item_valid[e] && item_kind[e] == ITEM_HEADER && header_checked[e]
+                          && header_class[e] == CLASS_CONTROL && good_status[e] && !control_ends[e];
+
     assign control_ends[e] = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == HEADER
-                             && !aborting[e] && !cancel[e] && item_valid[e] && item_kind[e] == ITEM_HEADER
-                             && header_checked[e] && header_class[e] == CLASS_CONTROL && good_status[e];
+                             && control_ready[e] && !cancel[e];
+
+    // The control frame joins the ended frames a cycle later, its header read out in SKIP.
+    always_ff @(posedge clk_core)
+      control_pushing[e] <= !rst_core && control_ends[e];
   end
 
   // The first ended frame comes in order once E reaches it. Its compare stays valid across its
@@ -898,12 +943,11 @@ module arbiter
   assign ended_commit  = ended_ready && !ended_abandon;
   assign ended_blocks  = ended_count != 2'd0 && (!ended_settled || ended_equal);
 
-  assign ended_push_message = |(record_done & ending);
-  assign ended_push         = ended_push_message || |control_ends;
-  assign ended_push_lane    = record_done[1] && ending[1] ? frame_lane[1] : frame_lane[0];
-  assign ended_push_fin     = record_done[1] && ending[1] ? header_fin[1] : header_fin[0];
-  assign ended_push_continues = ended_push_message
-                                && frame_class[record_done[1] && ending[1]] == CLASS_CONTINUE;
+  assign ended_push_message = |ending_done;
+  assign ended_push         = ended_push_message || |control_pushing;
+  assign ended_push_lane    = ending_done[1] ? frame_lane[1] : frame_lane[0];
+  assign ended_push_fin     = ending_done[1] ? header_fin[1] : header_fin[0];
+  assign ended_push_continues = ended_push_message && frame_class[ending_done[1]] == CLASS_CONTINUE;
   assign ended_kept         = ended_count - 2'(ended_commit);
 
   // COUNTER EVENTS
@@ -933,7 +977,13 @@ module arbiter
     // A cancel reaches only an engine ahead, so the in-order commit does not wait on it, and
     // no stall abort can meet an end item, since the reader has then left the frame.
     assign commit[e] = in_order[e] && ((end_item_any[e] && item_good[e]) || state[e] == PARK);
+
+    // Decoded per engine from flops, so the step needs no select behind the commit.
+    assign no_record[e] = frame_class[e] == CLASS_CONTROL || frame_class[e] == CLASS_ORPHAN
+                          || (frame_class[e] != CLASS_NEW && frame_class[e] != CLASS_CONTINUE && !message_open);
   end
+
+  assign commit_steps = |(commit & no_record);
 
   assign order_commit = |commit;
   assign order_fail   = order_active && end_bad[order_port];
@@ -951,22 +1001,40 @@ module arbiter
                              || (|take_ahead && ended_count == 2'd0 && (provisional || take_lane == next_lane + LANE_W'(1)))
                              || message_open);
 
-  assign frame_end_emits = commit_class == CLASS_NEW || commit_class == CLASS_CONTINUE
-                           || (commit_class != CLASS_CONTROL && commit_class != CLASS_ORPHAN && message_open);
 
   // E
   // E is written on its own, from two strobes, so that it stays one multiplexer level per bit.
   logic expected_load, expected_step, promote_first;
-  assign promote_first = promote && !expected_known;
-  assign expected_load = first_taken || gap_declared || promote_first;
-  assign expected_step = (order_commit && !frame_end_emits) || seq_sent || ended_commit;
+  // The first frame from ahead comes only by the resolution's first branch, never early.
+  assign promote_first = ahead_steady && central_idle && !expected_known && !ahead_empty;
+  assign expected_load = first_loading || gap_loading || promote_loading;
+  assign expected_step = commit_steps || seq_sent || ended_commit;
+
+  // E + 1 is kept in a register of its own, so the late step strobe selects a flop and never
+  // reaches the carry chain. Every load comes from a register a cycle after its decision.
+  logic [63:0] expected_plus, load_value;
+
+  assign load_value = promote_loading ? promote_seq : gap_loading ? gap_end : first_seq_q;
 
   always_ff @(posedge clk_core)
     if (rst_core)           expected <= '0;
-    else if (promote_first) expected <= ahead_seq;
-    else if (gap_declared)  expected <= gap_seq;
-    else if (expected_load) expected <= picked_seq;
-    else if (expected_step) expected <= expected + 64'd1;
+    else if (expected_load) expected <= load_value;
+    else if (expected_step) expected <= expected_plus;
+
+  always_ff @(posedge clk_core)
+    if (rst_core)           expected_plus <= 64'd1;
+    else if (expected_load) expected_plus <= load_value + 64'd1;
+    else if (expected_step) expected_plus <= expected_plus + 64'd1;
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) reset_seen <= 1'b1;
+    if (!rst_core && reset_seen)
+      assert (expected_plus == expected + 64'd1) else $fatal(1, "arbiter: E + 1 out of step with E");
+  end
+`endif
 
   always_ff @(posedge clk_core)
     if (rst_core) begin
@@ -991,6 +1059,7 @@ module arbiter
         stalled[e]          <= 1'b0;
         empty_after_drop[e] <= 1'b0;
         ending[e]           <= 1'b0;
+        ending_done[e]      <= 1'b0;
         discarding[e]       <= 1'b0;
         record_own[e]       <= 1'b0;
         record_request[e]   <= 1'b0;
@@ -1087,11 +1156,19 @@ module arbiter
               state[e]      <= DATA;
             end
 
+          // A frame that ended ahead joins the ended frames a cycle after its frame end has
+          // left, and its engine stays here until then.
           RECORD:
-            if (record_done[e]) begin
+            if (ending_done[e]) begin
+              ending_done[e] <= 1'b0;
+              ending[e]      <= 1'b0;
+              state[e]       <= IDLE;
+            end else if (record_done[e] && ending[e]) begin
               record_request[e] <= 1'b0;
               record_own[e]     <= 1'b0;
-              ending[e]         <= 1'b0;
+              ending_done[e]    <= 1'b1;
+            end else if (record_done[e]) begin
+              record_request[e] <= 1'b0;
               unique case (record_then[e])
                 THEN_START: state[e] <= START;
                 THEN_END: begin
@@ -1241,7 +1318,7 @@ module arbiter
     count_ahead_bad       <= 1'b0;
     count_status_duplicate <= 1'b0;
     count_status_bad       <= 1'b0;
-    expected_moved        <= expected_load || expected_step;
+    expected_moved        <= expected_load || expected_step || first_taken || promote_first;
 
     if (rst_core) begin
       expected_known   <= 1'b0;

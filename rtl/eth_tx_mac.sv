@@ -33,6 +33,7 @@ module eth_tx_mac
   state_t      state;
   logic [3:0]  count;           // gap, preamble and FCS byte counter
   logic [10:0] length;          // frame bytes sent so far
+  logic        at_limit;        // length is MAX_BYTES - 1
   logic [31:0] crc;
   logic [31:0] word;
   logic [1:0]  word_left;       // bytes left in word after the current one
@@ -76,7 +77,7 @@ module eth_tx_mac
   // A frame left unfinished by a core reset is closed with TX_ER when the next frame's first
   // word shows up or the length limit is reached, so the port never jabbers.
   assign next_is_start = rd_valid && rd_data[35];
-  assign give_up       = next_word && (next_is_start || length == 11'(MAX_BYTES - 1));
+  assign give_up       = next_word && (next_is_start || at_limit);
 
   assign rd_ready = !rst_tx && (next_word || (state == IDLE && !start_held));
 
@@ -86,13 +87,20 @@ module eth_tx_mac
   always_ff @(posedge clk_tx)
     preamble_end <= !rst_tx && state == PREAMBLE && count == 4'd6;
 
+  // count is read only in GAP, PREAMBLE and FCS and is held at zero elsewhere, so that
+  // rd_data, which comes from the FIFO's block RAM, never reaches its enable.
+  always_ff @(posedge clk_tx)
+    if (rst_tx || !(state == GAP || state == PREAMBLE || state == FCS) || (state == FCS && count == 4'd3))
+      count <= '0;
+    else
+      count <= count + 4'd1;
+
   always_ff @(posedge clk_tx) begin
     sent <= 1'b0;
     cut  <= rst_tx && in_frame;
 
     if (rst_tx) begin
       state      <= GAP;
-      count      <= '0;
       start_held <= 1'b0;
       tx_en      <= 1'b0;
       tx_er      <= 1'b0;
@@ -103,28 +111,22 @@ module eth_tx_mac
 
       case (state)
         // The cycle spent in IDLE is the last gap byte.
-        GAP: begin
-          count <= count + 4'd1;
+        GAP:
           if (count == 4'(GAP_BYTES - 2)) state <= IDLE;
-        end
 
         IDLE:
-          if (start_held) begin
-            state <= PREAMBLE;
-            count <= '0;
-          end else if (next_is_start) begin
+          if (start_held || next_is_start) begin
             state      <= PREAMBLE;
-            count      <= '0;
             start_held <= 1'b1;
           end
 
         PREAMBLE: begin
           tx_en   <= 1'b1;
           tx_data <= preamble_end ? 8'hD5 : 8'h55;
-          count   <= count + 4'd1;
           if (preamble_end) begin
             state      <= DATA;
             length     <= '0;
+            at_limit   <= 1'b0;
             crc        <= '1;
             underflow  <= 1'b0;
             have_word  <= 1'b1;
@@ -138,11 +140,11 @@ module eth_tx_mac
           tx_data   <= frame_byte;
           crc       <= crc32_next(crc, frame_byte);
           length    <= length + 11'd1;
+          at_limit  <= length == 11'(MAX_BYTES - 2);
           underflow <= underflow || !have_word;
           if (give_up) begin
             underflow  <= 1'b1;
             state      <= FCS;
-            count      <= '0;
             start_held <= next_is_start;
           end else if (next_word) begin
             have_word <= rd_valid;
@@ -153,7 +155,6 @@ module eth_tx_mac
           if (have_word && word_left == 2'd0 && word_last) begin
             if (length < 11'(MIN_BYTES - 1)) state <= PAD;
             else                             state <= FCS;
-            count <= '0;
           end
         end
 
@@ -163,20 +164,15 @@ module eth_tx_mac
           tx_data <= 8'h00;
           crc     <= crc32_next(crc, 8'h00);
           length  <= length + 11'd1;
-          if (length == 11'(MIN_BYTES - 1)) begin
-            state <= FCS;
-            count <= '0;
-          end
+          if (length == 11'(MIN_BYTES - 1)) state <= FCS;
         end
 
         FCS: begin
           tx_en   <= 1'b1;
           tx_er   <= underflow;
           tx_data <= ~crc[8 * count[1:0] +: 8];
-          count   <= count + 4'd1;
           if (count == 4'd3) begin
             state <= GAP;
-            count <= '0;
             sent  <= 1'b1;
           end
         end

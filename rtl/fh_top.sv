@@ -193,6 +193,25 @@ module fh_top
   reset_sync reset_tx_b (.clk(clk_tx), .por_request, .reset_request(reset_request[3]),
                          .por(por_tx_port[2]), .rst(rst_tx_port[2]));
 
+  // Each synchronizer feeds two registered copies, one beside the read side of the port's FIFO
+  // and one beside its MAC and counters, so that its own net stays short. A port therefore
+  // leaves reset one edge after its synchronizer, on the fourth edge after the request falls.
+  logic [2:0] rst_tx_fifo, rst_tx_mac;      // P, A, B
+
+  for (genvar port = 0; port < 3; port++) begin : g_tx_reset
+    logic por_port, fifo_copy, mac_copy;
+
+    assign por_port = por_tx_port[port];
+
+    (* keep *)
+    always_ff @(posedge clk_tx or posedge por_port)
+      if (por_port) {fifo_copy, mac_copy} <= '1;
+      else          {fifo_copy, mac_copy} <= {2{rst_tx_port[port]}};
+
+    assign rst_tx_fifo[port] = fifo_copy;
+    assign rst_tx_mac[port]  = mac_copy;
+  end
+
   // TRANSMIT
   logic [35:0] tx_p_word, tx_a_word, tx_b_word;
   logic        tx_p_valid, tx_p_ready, tx_a_valid, tx_a_ready, tx_b_valid, tx_b_ready;
@@ -202,7 +221,7 @@ module fh_top
     .clk_core, .por_core, .rst_core(rst_core_p),
     .wr_data(pf_data), .wr_valid(pf_valid), .wr_ready(pf_ready),
     .frames_waiting(pf_frames_waiting), .frames_unsent(pf_frames_unsent),
-    .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_port[0]),
+    .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_fifo[0]),
     .rd_data(tx_p_word), .rd_valid(tx_p_valid), .rd_ready(tx_p_ready)
   );
 
@@ -210,7 +229,7 @@ module fh_top
     .clk_core, .por_core, .rst_core(rst_core_a),
     .wr_data(rq_a_data), .wr_valid(rq_a_valid), .wr_ready(rq_a_ready),
     .frames_waiting(), .frames_unsent(),
-    .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_port[1]),
+    .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_fifo[1]),
     .rd_data(tx_a_word), .rd_valid(tx_a_valid), .rd_ready(tx_a_ready)
   );
 
@@ -218,7 +237,7 @@ module fh_top
     .clk_core, .por_core, .rst_core(rst_core_b),
     .wr_data(rq_b_data), .wr_valid(rq_b_valid), .wr_ready(rq_b_ready),
     .frames_waiting(), .frames_unsent(),
-    .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_port[2]),
+    .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_fifo[2]),
     .rd_data(tx_b_word), .rd_valid(tx_b_valid), .rd_ready(tx_b_ready)
   );
 
@@ -226,19 +245,19 @@ module fh_top
   logic [7:0] p_tx_data, a_tx_data, b_tx_data;
 
   eth_tx_mac mac_p (
-    .clk_tx, .rst_tx(rst_tx_port[0]),
+    .clk_tx, .rst_tx(rst_tx_mac[0]),
     .rd_data(tx_p_word), .rd_valid(tx_p_valid), .rd_ready(tx_p_ready),
     .tx_en(p_tx_en), .tx_er(p_tx_er), .tx_data(p_tx_data), .sent(sent_p), .cut(cut_p)
   );
 
   eth_tx_mac mac_a (
-    .clk_tx, .rst_tx(rst_tx_port[1]),
+    .clk_tx, .rst_tx(rst_tx_mac[1]),
     .rd_data(tx_a_word), .rd_valid(tx_a_valid), .rd_ready(tx_a_ready),
     .tx_en(a_tx_en), .tx_er(a_tx_er), .tx_data(a_tx_data), .sent(sent_a), .cut(cut_a)
   );
 
   eth_tx_mac mac_b (
-    .clk_tx, .rst_tx(rst_tx_port[2]),
+    .clk_tx, .rst_tx(rst_tx_mac[2]),
     .rd_data(tx_b_word), .rd_valid(tx_b_valid), .rd_ready(tx_b_ready),
     .tx_en(b_tx_en), .tx_er(b_tx_er), .tx_data(b_tx_data), .sent(sent_b), .cut(cut_b)
   );
@@ -282,17 +301,17 @@ module fh_top
   end
 
   tx_regs #(.SENT_OFFSET(8'h10)) registers_p (
-    .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_port[0]), .sent(sent_p), .cut(cut_p),
+    .clk_tx, .por_tx(por_tx_port[0]), .rst_tx(rst_tx_mac[0]), .sent(sent_p), .cut(cut_p),
     .rg_valid(request_valid[0]), .rg_addr(request_addr[0]), .rg_ack(ack_p), .rg_rdata(rdata_p)
   );
 
   tx_regs #(.SENT_OFFSET(8'h11)) registers_a (
-    .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_port[1]), .sent(sent_a), .cut(cut_a),
+    .clk_tx, .por_tx(por_tx_port[1]), .rst_tx(rst_tx_mac[1]), .sent(sent_a), .cut(cut_a),
     .rg_valid(request_valid[1]), .rg_addr(request_addr[1]), .rg_ack(ack_a), .rg_rdata(rdata_a)
   );
 
   tx_regs #(.SENT_OFFSET(8'h12)) registers_b (
-    .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_port[2]), .sent(sent_b), .cut(cut_b),
+    .clk_tx, .por_tx(por_tx_port[2]), .rst_tx(rst_tx_mac[2]), .sent(sent_b), .cut(cut_b),
     .rg_valid(request_valid[2]), .rg_addr(request_addr[2]), .rg_ack(ack_b), .rg_rdata(rdata_b)
   );
 

@@ -28,11 +28,12 @@ module frame_fifo
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the XOR of the bits above it, written out per bit so that synthesis builds a
+  // shallow tree for each rather than one chain through all of them.
   function automatic logic [COUNT_W-1:0] from_gray(input logic [COUNT_W-1:0] gray);
     logic [COUNT_W-1:0] value;
-    value[COUNT_W-1] = gray[COUNT_W-1];
-    for (int i = COUNT_W - 2; i >= 0; i--)
-      value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < COUNT_W; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -73,41 +74,69 @@ module frame_fifo
 
   // CORE SIDE COUNTS
   logic [COUNT_W-1:0] starts_written, ends_written;
+  logic [COUNT_W-1:0] starts_more, starts_less;       // starts_written plus and minus one
   logic [COUNT_W-1:0] started_sync, finished_sync, started_core, finished_core;
   logic               write_open;       // first word of a frame written, last not yet
-  logic               write_take;
-  logic [COUNT_W-1:0] waiting_diff;
+  logic               write_take, start_take, open_next;
+  logic [COUNT_W-1:0] waiting_more, waiting_same, waiting_less;
+  logic [COUNT_W-1:0] same_held, step_held, waiting;
+  logic               stepped;          // waiting is step_held, not same_held
   logic [ADDR_W:0]    unsent_diff;
 
   sync_bit #(.WIDTH(COUNT_W)) u_started  (.clk(clk_core), .por(por_core), .d(started_gray),  .q(started_sync));
   sync_bit #(.WIDTH(COUNT_W)) u_finished (.clk(clk_core), .por(por_core), .d(finished_gray), .q(finished_sync));
 
   assign write_take = wr_valid && wr_ready;
+  assign start_take = write_take && wr_data[35];
 
   always_ff @(posedge clk_core or posedge por_core)
     if (por_core) begin
       starts_written <= '0;
+      starts_more    <= COUNT_W'(1);
+      starts_less    <= '1;
       ends_written   <= '0;
-      started_core   <= '0;
       finished_core  <= '0;
     end else begin
-      starts_written <= starts_written + COUNT_W'(write_take && wr_data[35]);
-      ends_written   <= ends_written + COUNT_W'(write_take && wr_data[34]);
-      started_core   <= from_gray(started_sync);
-      finished_core  <= from_gray(finished_sync);
+      if (start_take) begin
+        starts_written <= starts_more;
+        starts_more    <= starts_more + COUNT_W'(1);
+        starts_less    <= starts_written;
+      end
+      ends_written  <= ends_written + COUNT_W'(write_take && wr_data[34]);
+      finished_core <= from_gray(finished_sync);
     end
 
   // A frame cut off by a core reset counts as complete from then on, because nothing more
   // will be written to it.
-  always_ff @(posedge clk_core)
-    if (rst_core)        write_open <= 1'b0;
-    else if (write_take) write_open <= !wr_data[34];
+  assign open_next = !rst_core && (write_take ? !wr_data[34] : write_open);
 
-  // The reader may take the start of a frame still being written, so waiting can
-  // dip to minus one and is clamped at zero.
-  assign waiting_diff   = starts_written - COUNT_W'(write_open) - started_core;
+  always_ff @(posedge clk_core)
+    write_open <= open_next;
+
+  // The waiting count is registered so that the publisher's build decision has no subtract in
+  // front of it. The three candidates for the next cycle come from registers and the
+  // synchronized count alone, and the write in this cycle only picks the one to use: same_held
+  // always, or step_held when the count moves one up or down. The reader may take the start of
+  // a frame still being written, so waiting can dip to minus one and is clamped at zero.
+  assign started_core = from_gray(started_sync);
+  assign waiting_more = starts_more - started_core;
+  assign waiting_same = starts_written - started_core;
+  assign waiting_less = starts_less - started_core;
+
+  always_ff @(posedge clk_core or posedge por_core)
+    if (por_core) begin
+      same_held <= '0;
+      step_held <= '0;
+      stepped   <= 1'b0;
+    end else begin
+      same_held <= waiting_same;
+      step_held <= start_take ? waiting_more : waiting_less;
+      stepped   <= start_take != open_next;
+    end
+
+  assign waiting        = stepped ? step_held : same_held;
+  assign frames_waiting = waiting[COUNT_W-1] ? '0 : waiting[ADDR_W:0];
   assign unsent_diff    = (ADDR_W + 1)'(ends_written - finished_core);
-  assign frames_waiting = waiting_diff[COUNT_W-1] ? '0 : waiting_diff[ADDR_W:0];
   assign frames_unsent  = unsent_diff;
 
 endmodule

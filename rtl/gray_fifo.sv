@@ -31,11 +31,12 @@ module gray_fifo
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits above it, written per bit so that synthesis builds
+  // a tree of two LUT levels instead of a chain through every bit.
   function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] gray);
     logic [ADDR_W:0] value;
-    value[ADDR_W] = gray[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--)
-      value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i <= ADDR_W; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 

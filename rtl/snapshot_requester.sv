@@ -62,6 +62,37 @@ module snapshot_requester
   assign any_up    = port_a_up || port_b_up;
   assign start     = state == IDLE && due && any_up && stale_any && !stale_settling;
 
+  // MAP COPY
+  // The copy is read only in COUNT and SEND, so it is loaded in every IDLE cycle and turned in
+  // every COUNT cycle, and neither the start nor an empty first step reaches its enable. Every
+  // map word has its own flops for the state that it needs, kept beside it, so that no single
+  // net enables all 512 flops.
+  logic             last, ready, advance, send_stays;
+  logic             shift_next, send_next, turn_next;
+  logic [WORDS-1:0] word_shift;                // state is not IDLE
+  logic [WORDS-1:0] word_send;                 // state is SEND
+  logic [WORDS-1:0] word_turn;                 // state is SEND, word_index 17 to 31
+
+  assign send_stays = state == SEND && !(advance && last);
+  assign shift_next = !rst_core && ((state == IDLE && start) || (state == COUNT && !(count_step == 4'd0 && !stale_any))
+                                    || send_stays);
+  assign send_next  = !rst_core && ((state == COUNT && count_step == 4'd15) || send_stays);
+  assign turn_next  = !rst_core && state == SEND && (advance ? word_index >= 6'd16 && word_index < 6'd31
+                                                             : word_index > 6'd16 && !last);
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_map
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      word_shift[w] <= shift_next;
+      word_send[w]  <= send_next;
+      word_turn[w]  <= turn_next;
+    end
+
+    always_ff @(posedge clk_core)
+      if (!word_send[w] || (word_turn[w] && ready))
+        map[32*w +: 32] <= word_shift[w] ? map[32 * ((w + 1) % WORDS) +: 32] : stale_map[32*w +: 32];
+  end
+
   // HEADER CHECKSUM
   // The sum starts from the constant header words (0x4500, 116, 0x4000, 0x4011) and takes one
   // variable word per count step. Two more steps fold the carries back in on the same adder.
@@ -120,7 +151,6 @@ module snapshot_requester
     endcase
   end
 
-  logic last, ready, advance;
   assign last    = word_index == 6'(LAST_WORD);
   assign ready   = port ? rq_b_ready : rq_a_ready;
   assign advance = !rst_core && state == SEND && ready;
@@ -164,7 +194,6 @@ module snapshot_requester
         IDLE:
           if (start) begin
             timer       <= '0;
-            map         <= stale_map;
             number      <= number + 32'd1;
             first       <= gap_first;
             after       <= gap_end;
@@ -181,7 +210,6 @@ module snapshot_requester
           timer  <= '1;
           state  <= IDLE;
         end else begin
-          map         <= {map[31:0], map[NUM_SYMBOLS-1:32]};
           count_step  <= count_step + 4'd1;
           if (count_step <= 4'd6) header_sum <= sum_base + sum_addend;
           if (count_step == 4'd15) begin
@@ -193,7 +221,6 @@ module snapshot_requester
         SEND:
           if (advance) begin
             word_index <= word_index + 6'd1;
-            if (word_index > 6'd16 && !last) map <= {map[31:0], map[NUM_SYMBOLS-1:32]};
             if (last) begin
               request_sent <= 1'b1;
               state        <= IDLE;
@@ -204,5 +231,13 @@ module snapshot_requester
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core)
+      assert (word_shift == {WORDS{state != IDLE}} && word_send == {WORDS{state == SEND}}
+              && word_turn == {WORDS{state == SEND && word_index > 6'd16 && !last}})
+      else $fatal(1, "snapshot_requester: map word flags disagree with the state");
+`endif
 
 endmodule

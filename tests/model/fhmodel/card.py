@@ -362,7 +362,9 @@ class Card:
         self.provisional = False
         self.first_failures = 0
         self.open_message = None
+        self.dropped_start = None
         self.loose = set()
+        self.merge_loose = set()
         self.unit_lane = 0
         self.last_gap = (0, 0)
         if not power_on:
@@ -561,7 +563,9 @@ class Card:
             return None
         if base == config.MERGE:
             if 0x10 <= offset < 0x10 + len(MERGE_COUNTERS):
-                return {self.merge_counters[MERGE_COUNTERS[offset - 0x10]] & 0xFFFFFFFF}
+                name = MERGE_COUNTERS[offset - 0x10]
+                value = self.merge_counters[name] & 0xFFFFFFFF
+                return {value, value + 1} if name in self.merge_loose else {value}
             return None
         if base == config.PUBLISHER:
             if offset <= 6:
@@ -1093,6 +1097,7 @@ class Card:
                 counters['OPCODE_ERRORS'] += 1
                 self.abandon(AB_OPCODE, seq)
         elif ws.opcode in (1, 2):
+            self.dropped_start = None
             self.abandon(AB_NEW_MSG, seq)
             self.open_message = (bytearray(ws.payload), [frame])
             if ws.fin:
@@ -1113,6 +1118,29 @@ class Card:
         payload, frames = self.open_message
         self.open_message = None
         self.merge(bytes(payload), seq, frames)
+
+    def note_dropped_start(self, frame):
+        """A failed message start with no message open stays open in its lane for the frame's
+        other copy, and a gap abandons it. When the other copy was taken ahead the design leaves
+        an empty unit instead, which depends on arrival timing that this model does not follow,
+        so the counts are only sure when no other copy of the frame exists."""
+        ws = wire.WebSocketFrame(frame.payload[8:])
+        if self.open_message is not None or not ws.length_ok or ws.rsv or ws.opcode not in (1, 2):
+            return
+        other = [f for f in self.frames if f.seq == frame.seq and f.port != frame.port and f.received]
+        self.dropped_start = 'unsure' if other else 'sure'
+
+    def abandon_dropped_start(self, seq):
+        if self.dropped_start is None or self.open_message is not None:
+            self.dropped_start = None
+            return
+        if self.dropped_start == 'unsure':
+            self.loose.add('ABANDONED')
+            self.merge_loose.add('ABANDONED')
+        else:
+            self.arbiter_counters['ABANDONED'] += 1
+            self.merge(b'', seq, [], abandon=AB_GAP)
+        self.dropped_start = None
 
     def abandon(self, cause, seq):
         if self.open_message is None:
@@ -1468,6 +1496,7 @@ class Card:
                 self.provisional = False
             else:
                 counters['RETRIES'] += 1
+                self.note_dropped_start(frame)
         elif kind == 'gap':
             heads = [h for h in (self.head('a'), self.head('b'))
                      if h is not None and h.good and h.seq > self.expected]
@@ -1478,6 +1507,7 @@ class Card:
             self.gap_history.append((t, first, end, self.epoch))
             self.irq_events.append((interrupts.GAP, t - interrupts.GAP_LEAD, t + interrupts.GAP_SLACK, True))
             self.abandon(AB_GAP, end)
+            self.abandon_dropped_start(end)
             self.gap_unit(first, end)
             self.expected = end
 

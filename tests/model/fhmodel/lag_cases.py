@@ -19,6 +19,19 @@ FAILED_COPY_LAG = (200, 600, 1000)
 CONTINUATION_AHEAD = (1312, 816, 416, 168, 16, -288)
 BEHIND_AHEAD = (1496, 1000, 600, 296, 96, 0, -304)
 
+# ns from the last byte of B's frame k to A's last byte of the round's last frame
+ENDED_AHEAD = (1500, 1000, 600, 300, 100, 0, -300)
+OPEN_AHEAD = (1500, 1000, 600, 300, 0, -300, -1000)
+
+# B's copies after a failed frame k wait this long, so that the gap time-out runs out first
+GAP_WAIT = 30 * US
+
+# DUPLICATES, CONTROL_FRAMES, BAD_HEADS, RETRIES, ABANDONED
+ENDED_READS = [ARBITER + 0x11, ARBITER + 0x13, ARBITER + 0x18, ARBITER + 0x19, ARBITER + 0x1A]
+
+# APPLIED_UPDATES, DISABLED_SYMBOL, ACCEPTED, GAPS, and the rest of ENDED_READS
+MIX_READS = [config.MERGE + 0x10, config.MERGE + 0x14, ARBITER + 0x10, ARBITER + 0x12] + ENDED_READS
+
 
 def last_byte(payload, period):
     """Time from the first preamble byte to the last WebSocket byte."""
@@ -29,6 +42,29 @@ def frame_time(data, period):
     return (wire.PREAMBLE_BYTES + len(data) + wire.IDLE_BYTES) * period
 
 
+def padded_update(name, size):
+    """An update of exactly size bytes: 14 bids at prices 1 to 14 with the quantities padded
+    by zeros."""
+    def text(quantities):
+        levels = ','.join('[%d,%s]' % (k + 1, q) for k, q in enumerate(quantities))
+        return '{"s":"%s","b":[%s]}' % (name, levels)
+
+    quantities = ['1'] * 14
+    spare = size - len(text(quantities))
+    for k in range(len(quantities)):
+        extra = min(spare, 9)
+        quantities[k] += '0' * extra
+        spare -= extra
+    assert len(text(quantities)) == size
+    return text(quantities)
+
+
+def symbol_first(text):
+    """worst_text with its symbol key moved to the front, which keeps its length."""
+    head, key = text[:-1].rsplit(',"s":', 1)
+    return '{"s":%s,%s}' % (key, head[1:])
+
+
 def steady_traffic(case, count, names):
     """Venue updates with the skew left as it is, where Case.traffic lets it drift."""
     for _ in range(count):
@@ -37,27 +73,32 @@ def steady_traffic(case, count, names):
                      spacing=case.rng.uniform(1.0, 2.0))
 
 
-def lag_round(case, snapshot, frames, ahead, a_copies):
+def lag_round(case, snapshot, frames, ahead, a_copies, b_copies=None, anchor=0):
     """A snapshot, then frames on both ports back to back from ROUND_QUIET on. A sends the
-    copies in a_copies, where None loses a frame and leaves its slot empty. B sends every frame
-    whole, late enough that the last byte of its first frame comes ahead ns before A's last
-    byte of the last frame, and the snapshot with the same lag."""
+    copies in a_copies and B those in b_copies (every frame whole by default), where None
+    loses a frame and leaves its slot empty. B is late enough that the last byte of its frame
+    at anchor comes ahead ns before A's last byte of the last frame, and the snapshot has the
+    same lag."""
     periods = case.stim.periods
+    b_copies = b_copies or [data for _, data in frames]
     a_first = case.now + ROUND_QUIET
     a_last = a_first + sum(frame_time(data, periods['a']) for _, data in frames[:-1])
     b_first = (a_last + last_byte(frames[-1][0], periods['a']) - ahead * NS
-               - last_byte(frames[0][0], periods['b']))
+               - last_byte(frames[anchor][0], periods['b'])
+               - sum(frame_time(data, periods['b']) for _, data in frames[:anchor]))
     case.stim.frame('a', case.now, snapshot)
     case.stim.frame('b', case.now + b_first - a_first, snapshot)
 
     a_time, b_time = a_first, b_first
-    for (_, data), copy in zip(frames, a_copies):
-        if copy is not None:
-            case.stim.frame('a', a_time, copy)
-        case.stim.frame('b', b_time, data)
+    for (_, data), a_copy, b_copy in zip(frames, a_copies, b_copies):
+        if a_copy is not None:
+            case.stim.frame('a', a_time, a_copy)
+        if b_copy is not None:
+            case.stim.frame('b', b_time, b_copy)
         a_time += frame_time(data, periods['a'])
         b_time += frame_time(data, periods['b'])
     case.now = a_time
+    return b_time
 
 
 def lagging_port_sweep():
@@ -182,9 +223,133 @@ def behind_ahead_sweep():
     return case
 
 
+def fragment_ahead_sweep():
+    """A ping that only B delivers, then the 254-byte update of symbol_last_worst in two
+    frames on both ports, the first 120 bytes as a text frame without FIN and the other 134 as
+    a continuation with FIN. B's ping ends from 1,500 ns before to 300 ns after A's last
+    WebSocket byte of the continuation, so that A's first frame ends ahead and its
+    continuation follows into the same lane."""
+    case = Case('fragment_ahead_sweep', seed=95, symbols=[('FRAGA1', 0, 0, 0)])
+    case.configure()
+    text = worst_text('b', 'FRAGA1').encode()
+    websockets = [wire.websocket_frame(b'', opcode=9),
+                  wire.websocket_frame(text[:120], fin=False),
+                  wire.websocket_frame(text[120:], opcode=0)]
+    for ahead in ENDED_AHEAD:
+        case.now += PROBE_CLEAR
+        snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('FRAGA1')))
+        payloads = [wire.feed_payload(case.seq + 1 + i, w) for i, w in enumerate(websockets)]
+        case.seq += 1 + len(payloads)
+        frames = [(payload, case.datagram(payload)) for payload in payloads]
+        copies = [None] + [data for _, data in frames[1:]]
+        lag_round(case, case.datagram(snapshot), frames, ahead, copies)
+    case.finish(COMMON_READS + ENDED_READS)
+    return case
+
+
+def ended_frames_mix():
+    """Frame k missing on A while A's next two frames end ahead and a third waits behind them.
+    Frames k+1 to k+3 come on both ports: a ping, a short update of MIXS01 and the 254-byte
+    update of symbol_last_worst on MIXW01, then again with an update of the disabled MIXOFF
+    and a pong in front of it, each over the sweep of B's frame k. Frame k is a ping that only
+    B delivers, once a 200-byte update of MIXS01, and in the last two rounds B's copy fails its
+    FCS and no good copy comes: with B's copies of k+1 to k+3 right behind it, so that both
+    heads hold good frames, and with them held back past the gap time-out. The counters are
+    read once at the end, because the configuration and the reads take most of the case's
+    length."""
+    symbols = [('MIXW01', 0, 0, 0), ('MIXS01', 1, 0, 0), ('MIXOFF', 2, 0, 0, False)]
+    case = Case('ended_frames_mix', seed=96, symbols=symbols)
+    case.configure()
+    case.message(case.snapshot_text('MIXS01'), spacing=3)
+    periods = case.stim.periods
+    ping = wire.websocket_frame(b'', opcode=9)
+    pong = wire.websocket_frame(b'', opcode=10)
+    disabled = wire.websocket_frame(b'{"s":"MIXOFF","b":[[3,3]]}')
+    worst = wire.websocket_frame(worst_text('b', 'MIXW01').encode())
+
+    def round_frames(first, middles):
+        snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('MIXW01')))
+        websockets = [first] + middles + [worst]
+        payloads = [wire.feed_payload(case.seq + 1 + i, w) for i, w in enumerate(websockets)]
+        case.seq += 1 + len(payloads)
+        frames = [(payload, case.datagram(payload)) for payload in payloads]
+        return case.datagram(snapshot), frames
+
+    def short():
+        return wire.websocket_frame(case.update_text('MIXS01', 1))
+
+    # sweeps with a ping at k
+    for plan in ('ping_update', 'disabled_pong'):
+        for ahead in ENDED_AHEAD:
+            case.now += PROBE_CLEAR
+            middles = [ping, short()] if plan == 'ping_update' else [disabled, pong]
+            snapshot, frames = round_frames(ping, middles)
+            copies = [None] + [data for _, data in frames[1:]]
+            lag_round(case, snapshot, frames, ahead, copies)
+
+    # frame E takes a lane itself
+    case.now += PROBE_CLEAR
+    snapshot, frames = round_frames(wire.websocket_frame(padded_update('MIXS01', 200).encode()),
+                                    [ping, short()])
+    lag_round(case, snapshot, frames, 300, [None] + [data for _, data in frames[1:]])
+
+    # B's copy of k fails and the gap rules fire, once on both heads and once on the time-out
+    for plan in ('both_heads', 'time_out'):
+        case.now += PROBE_CLEAR
+        if plan == 'both_heads':
+            snapshot, frames = round_frames(ping, [ping, short()])
+        else:
+            snapshot, frames = round_frames(wire.websocket_frame(padded_update('MIXS01', 200).encode()),
+                                            [disabled, pong])
+        a_copies = [None] + [data for _, data in frames[1:]]
+        b_copies = [damaged(frames[0][1], bad_fcs=True)]
+        b_copies += [data for _, data in frames[1:]] if plan == 'both_heads' else [None] * 3
+        b_time = lag_round(case, snapshot, frames, 300, a_copies, b_copies)
+        if plan == 'time_out':
+            b_time += GAP_WAIT
+            for _, data in frames[1:]:
+                case.stim.frame('b', b_time, data)
+                b_time += frame_time(data, periods['b'])
+            case.now = max(case.now, b_time)
+    case.finish(MIX_READS, quiet=40)
+    return case
+
+
+def ended_open_message():
+    """An update of OPENX1 left open across frames when a frame ahead ends. On both ports
+    frame k-1 starts the update without FIN, and frame k+1 is the 254-byte update of
+    symbol_last_worst on OPENY1, which abandons the open message when it comes in order
+    behind a ping at k that only B delivers. In the second sweep frame k is the continuation
+    with FIN instead, so OPENX1 completes and OPENY1 follows. B's frame k ends from 1,500 ns
+    before to 1,000 ns after A's last WebSocket byte of frame k+1."""
+    case = Case('ended_open_message', seed=97, symbols=[('OPENX1', 0, 0, 0), ('OPENY1', 1, 0, 0)])
+    case.configure()
+    case.message(case.snapshot_text('OPENY1'), spacing=3)
+    text = symbol_first(worst_text('b', 'OPENX1')).encode()
+    start = wire.websocket_frame(text[:120], fin=False)
+    middles = {'abandon': wire.websocket_frame(b'', opcode=9),
+               'complete': wire.websocket_frame(text[120:], opcode=0)}
+    update = wire.websocket_frame(worst_text('a', 'OPENY1').encode())
+    for plan in ('abandon', 'complete'):
+        for ahead in OPEN_AHEAD:
+            case.now += PROBE_CLEAR
+            snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('OPENX1')))
+            websockets = [start, middles[plan], update]
+            payloads = [wire.feed_payload(case.seq + 1 + i, w) for i, w in enumerate(websockets)]
+            case.seq += 1 + len(payloads)
+            frames = [(payload, case.datagram(payload)) for payload in payloads]
+            copies = [frames[0][1], None, frames[2][1]]
+            lag_round(case, case.datagram(snapshot), frames, ahead, copies, anchor=1)
+    case.finish(COMMON_READS + ENDED_READS + [config.MERGE + 0x20])
+    return case
+
+
 LAG_CASES = {
     'lagging_port_sweep': lagging_port_sweep,
     'failed_copy_midtraffic': failed_copy_midtraffic,
     'continuation_lag_sweep': continuation_lag_sweep,
     'behind_ahead_sweep': behind_ahead_sweep,
+    'fragment_ahead_sweep': fragment_ahead_sweep,
+    'ended_frames_mix': ended_frames_mix,
+    'ended_open_message': ended_open_message,
 }

@@ -53,6 +53,7 @@ module arbiter_tb;
   logic [NUM_LANES-1:0][35:0] li_data;
   logic [NUM_LANES-1:0]       li_valid;
   logic [NUM_LANES-1:0]       li_ready = '0;
+  logic [NUM_LANES-1:0]       lane_drained = '0, skip_pending = '0, lane_skip;
 
   logic [1:0][35:0] rq_data;
   logic [1:0]       rq_valid;
@@ -86,9 +87,9 @@ module arbiter_tb;
     .li_data,
     .li_valid,
     .li_ready,
-    .lane_drained      ('0),   // every lane looks busy, so empty units go through the lanes here
-    .lane_skip         (),
-    .skip_pending      ('0),
+    .lane_drained,                // low by default, so empty units go through the lanes
+    .lane_skip,
+    .skip_pending,
     .rq_a_data         (rq_data[0]),
     .rq_a_valid        (rq_valid[0]),
     .rq_a_ready        (rq_ready[0]),
@@ -126,6 +127,13 @@ module arbiter_tb;
   int          last_lane_cycle;
   int          protocol_errors;
   int          pending_peak;
+  bit          unit_open      [NUM_LANES];
+  int          lane_word_cycle[NUM_LANES];
+  int          lane_mark      [NUM_LANES];
+  int          flag_errors;
+
+  // A flag for an empty unit is kept in the lane's stream as this token.
+  localparam logic [36:0] SKIP_TOKEN = {1'b0, LI_GAP, 32'h8000_0001};
 
   // Flop counters kept beside the RAM counters, to check every read of a counter
   logic [31:0] shadow_count [12];
@@ -149,6 +157,10 @@ module arbiter_tb;
     logic [3:0] ctl;
     ctl = w[35:32];
     last_lane_cycle = cycle;
+    lane_word_cycle[k] = cycle;
+    if (ctl == LI_MSG_START || ctl == LI_FRAME_START) unit_open[k] = 1'b1;
+    if (ctl == LI_FRAME_END) unit_open[k] = !w[0];
+    if (ctl == LI_ABANDON || ctl == LI_GAP) unit_open[k] = 1'b0;
     if (ctl <= 4'd3) begin
       for (int i = 0; i <= int'(ctl); i++) lane_got[k].push_back({1'b1, 28'd0, w[31-8*i -: 8]});
     end else if (ctl == LI_MSG_START || ctl == LI_FRAME_START) begin
@@ -165,6 +177,14 @@ module arbiter_tb;
       if (ctl == LI_GAP) gap_cycle = cycle;
       lane_got[k].push_back({1'b0, w});
     end
+  endfunction
+
+  // A flag may stand only for a lane that holds no open unit, reports drained and took no word
+  // in the last three cycles.
+  function automatic void record_skip(int k);
+    if (unit_open[k] || !lane_drained[k] || skip_pending[k] || cycle - lane_word_cycle[k] <= 3) flag_errors++;
+    last_lane_cycle = cycle;
+    lane_got[k].push_back(SKIP_TOKEN);
   endfunction
 
   // PORT BUFFER AND LANE MODELS
@@ -185,8 +205,10 @@ module arbiter_tb;
       end
     end
 
-    for (int k = 0; k < NUM_LANES; k++)
+    for (int k = 0; k < NUM_LANES; k++) begin
       if (li_valid[k] && li_ready[k]) record_lane(k, li_data[k]);
+      if (lane_skip[k]) record_skip(k);
+    end
 
     for (int i = 0; i < 12; i++)
       if (int'(dut.pending[i]) > pending_peak) pending_peak = int'(dut.pending[i]);
@@ -321,7 +343,23 @@ module arbiter_tb;
     expect_word(k, LI_GAP, 32'd0);
   endfunction
 
+  // An empty unit closes a dropped start with an empty abandon, and is a bare gap word
+  // anywhere else.
+  function automatic void expect_empty(int k);
+    logic [36:0] last;
+    last = lane_expect[k].size() != 0 ? lane_expect[k][lane_expect[k].size() - 1] : '0;
+    if (lane_expect[k].size() != 0 && !last[36] && last[35:32] == LI_FRAME_DROP)
+      expect_word(k, LI_ABANDON, {28'd0, AB_EMPTY});
+    else
+      expect_word(k, LI_GAP, 32'd1);
+  endfunction
+
+  function automatic void expect_skip(int k);
+    lane_expect[k].push_back(SKIP_TOKEN);
+  endfunction
+
   function automatic string token_text(logic [36:0] t);
+    if (t == SKIP_TOKEN) return "skip flag";
     if (t[36]) return $sformatf("byte %02h", t[7:0]);
     return $sformatf("ctl %h data %08h", t[35:32], t[31:0]);
   endfunction
@@ -403,7 +441,7 @@ module arbiter_tb;
     bit ok;
     string why;
     unit_sequence(lane_got, 1'b1, got, got_left, bad_empty);
-    unit_sequence(lane_expect, 1'b0, want, want_left, unused);
+    unit_sequence(lane_expect, 1'b1, want, want_left, unused);
     ok = got.size() == want.size() && got_left == want_left;
     why = $sformatf("%0d units and %0d tokens left over, expected %0d and %0d",
                     got.size(), got_left, want.size(), want_left);
@@ -418,6 +456,72 @@ module arbiter_tb;
       foreach (got[i]) $display("  unit %0d: %s", i, unit_text(got[i]));
     pass_fail(bad_empty == 0, $sformatf("%0d empty units hold a committed frame", bad_empty));
     pass_fail(protocol_errors == 0, $sformatf("%0d handshake or lane protocol errors", protocol_errors));
+    pass_fail(flag_errors == 0, $sformatf("%0d empty-unit flags for a busy lane", flag_errors));
+  endtask
+
+  // EXACT LANE STREAMS
+  // Each lane is compared word for word, empty units and drop words included.
+  function automatic string lane_difference(int k, int count, bit whole);
+    for (int i = 0; i < count; i++) begin
+      if (i >= lane_got[k].size())
+        return $sformatf("lane %0d ends after %0d tokens, expected %s next", k, i, token_text(lane_expect[k][i]));
+      if (lane_got[k][i] != lane_expect[k][i])
+        return $sformatf("lane %0d token %0d is %s, expected %s", k, i, token_text(lane_got[k][i]),
+                         token_text(lane_expect[k][i]));
+    end
+    if (whole && lane_got[k].size() > count)
+      return $sformatf("lane %0d has %s after its %0d expected tokens", k, token_text(lane_got[k][count]), count);
+    return "";
+  endfunction
+
+  function automatic void dump_lanes();
+    for (int k = 0; k < NUM_LANES; k++) begin
+      string line;
+      int bytes;
+      line = "";
+      bytes = 0;
+      foreach (lane_got[k][i]) begin
+        if (lane_got[k][i][36]) begin
+          bytes++;
+          continue;
+        end
+        if (bytes != 0) line = {line, $sformatf("%0dB ", bytes)};
+        bytes = 0;
+        if (lane_got[k][i] == SKIP_TOKEN) line = {line, "skip "};
+        else line = {line, $sformatf("%h:%0h ", lane_got[k][i][35:32], lane_got[k][i][31:0])};
+      end
+      if (bytes != 0) line = {line, $sformatf("%0dB", bytes)};
+      $display("  lane %0d: %s", k, line);
+    end
+  endfunction
+
+  task automatic check_lane_words();
+    string why;
+    bit ok;
+    ok = 1'b1;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      why = lane_difference(k, lane_expect[k].size(), 1'b1);
+      pass_fail(why == "", why);
+      if (why != "") ok = 1'b0;
+    end
+    if (!ok && $test$plusargs("dump")) dump_lanes();
+  endtask
+
+  // The expectations so far are marked, and later each lane must hold exactly those.
+  function automatic void mark_lanes();
+    for (int k = 0; k < NUM_LANES; k++) lane_mark[k] = lane_expect[k].size();
+  endfunction
+
+  task automatic check_lanes_held(string moment);
+    string why;
+    bit ok;
+    ok = 1'b1;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      why = lane_difference(k, lane_mark[k], 1'b1);
+      pass_fail(why == "", {moment, ": ", why});
+      if (why != "") ok = 1'b0;
+    end
+    if (!ok && $test$plusargs("dump")) dump_lanes();
   endtask
 
   // REGISTER ACCESS
@@ -463,8 +567,12 @@ module arbiter_tb;
       lane_got[k]    = {};
       lane_expect[k] = {};
       lane_start[k]  = -1;
+      unit_open[k]   = 1'b0;
+      lane_word_cycle[k] = -100;
+      lane_mark[k]   = 0;
     end
     protocol_errors = 0;
+    flag_errors = 0;
     pending_peak = 0;
     gap_cycle = -1;
   endtask
@@ -480,6 +588,8 @@ module arbiter_tb;
   task automatic begin_case(string name);
     case_name = name;
     port_up = 2'b11;
+    lane_drained = '0;
+    skip_pending = '0;
     core_reset();
     write_register(R_GAP_TIMEOUT, 32'd1500);
     write_register(R_STALL_TIMEOUT, 32'd150);
@@ -500,6 +610,10 @@ module arbiter_tb;
   function automatic int now();
     return cycle + 4;
   endfunction
+
+  task automatic wait_until(int at);
+    while (cycle < at) @(negedge clk);
+  endtask
 
   // SCENARIOS
   task automatic case_duplicates(bit b_first);
@@ -1099,6 +1213,401 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 1203, "EXPECTED_LO");
   endtask
 
+  // FRAMES THAT END AHEAD
+  // A frame ahead at E + 1 hands over its frame end, with its own sequence number, before E
+  // reaches it. It comes in order later, when the lanes that it skipped get their empty units.
+  task automatic case_ended_frame_end();
+    int t, a_end;
+    bytes_t m0, m2, m3;
+    begin_case("frame ahead ends before the ping that only the other port has");
+    m0 = filler(16, 120);
+    m2 = text("{\"s\":\"ATOM\",\"a\":[[\"9.5\",\"4\"]]}");
+    m3 = filler(24, 121);
+    t = now();
+    void'(put(0, datagram(64'd2100, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd2100, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(64'd2102, 1, 1'b1, m2), t + 60));
+    void'(put(1, datagram(64'd2101, 9, 1'b1, text("hb")), t + 600));
+    void'(put(1, datagram(64'd2102, 1, 1'b1, m2), t + 640));
+    a_end = put(0, datagram(64'd2103, 1, 1'b1, m3), t + 700);
+    void'(put(1, datagram(64'd2103, 1, 1'b1, m3), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2100, 1'b1);
+    expect_frame(3, 1'b1, m2, 64'd2102, 1'b1);
+    mark_lanes();
+    expect_empty(1);
+    expect_empty(2);
+    expect_frame(0, 1'b1, m3, 64'd2103, 1'b1);
+
+    wait_until(t + 560);
+    check_lanes_held("before frame 2101 arrives");
+    check_register(R_EXPECTED_LO, 2101, "EXPECTED_LO before frame 2101");
+    check_register(R_ACCEPTED, 1, "ACCEPTED before frame 2101");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 4, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_EXPECTED_LO, 2104, "EXPECTED_LO");
+  endtask
+
+  // The ping at E + 1 is read out at its header, and the text frame behind it takes the
+  // lane two past the next one while it arrives.
+  task automatic case_ended_ping();
+    int t, start, a_end;
+    bytes_t m0, m1, m3, m4;
+    string why;
+    begin_case("ping read out ahead, the text frame behind it parsed ahead");
+    m0 = filler(16, 122);
+    m1 = text("{\"s\":\"ALGO\",\"b\":[[\"0.18\",\"700\"]]}");
+    m3 = filler(150, 123);
+    m4 = filler(20, 124);
+    t = now();
+    void'(put(0, datagram(64'd2200, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd2200, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(64'd2202, 9, 1'b1, text("hb")), t + 60));
+    void'(put(0, datagram(64'd2203, 1, 1'b1, m3), t + 80, 2));
+    void'(put(1, datagram(64'd2201, 1, 1'b1, m1), t + 700));
+    void'(put(1, datagram(64'd2202, 9, 1'b1, text("hb")), t + 740));
+    void'(put(1, datagram(64'd2203, 1, 1'b1, m3), t + 760));
+    a_end = put(0, datagram(64'd2204, 1, 1'b1, m4), t + 850);
+    void'(put(1, datagram(64'd2204, 1, 1'b1, m4), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2200, 1'b1);
+    start = lane_expect[3].size();
+    expect_frame(3, 1'b1, m3, 64'd2203, 1'b1);
+    mark_lanes();
+    expect_frame(1, 1'b1, m1, 64'd2201, 1'b1);
+    expect_empty(2);
+    expect_frame(0, 1'b1, m4, 64'd2204, 1'b1);
+
+    // Frame 2203 is still arriving here, a word every two cycles until about t + 162.
+    wait_until(t + 135);
+    why = lane_difference(3, start + 1 + 20, 1'b0);
+    pass_fail(why == "", {"frame 2203 while it arrives: ", why});
+
+    wait_until(t + 560);
+    check_lanes_held("before frame 2201 arrives");
+    check_register(R_CONTROL_FRAMES, 0, "CONTROL_FRAMES before frame 2201");
+    check_register(R_ACCEPTED, 1, "ACCEPTED before frame 2201");
+    check_register(R_EXPECTED_LO, 2201, "EXPECTED_LO before frame 2201");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 5, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_DUPLICATES, 4, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 2205, "EXPECTED_LO");
+  endtask
+
+  // ping_first 1: a ping and a text frame end ahead, 0: two text frames. The frame behind
+  // them goes to the lane after the last ended message frame.
+  task automatic case_two_ended(bit ping_first);
+    int t, a_end;
+    logic [63:0] base;
+    bytes_t m0, m1, m2, m3, m4, m5;
+    begin_case(ping_first ? "two frames end ahead, ping then text" : "two frames end ahead, text then text");
+    base = ping_first ? 64'd2300 : 64'd2400;
+    m0 = filler(16, 125);
+    m1 = filler(30, 126);
+    m2 = ping_first ? text("hb") : filler(40, 127);
+    m3 = filler(40, 128);
+    m4 = filler(60, 129);
+    m5 = filler(20, 130);
+    t = now();
+    void'(put(0, datagram(base, 1, 1'b1, m0), t));
+    void'(put(1, datagram(base, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(base + 2, ping_first ? 9 : 1, 1'b1, m2), t + 60));
+    void'(put(0, datagram(base + 3, 1, 1'b1, m3), t + 100));
+    void'(put(0, datagram(base + 4, 1, 1'b1, m4), t + 140));
+    if (ping_first) void'(put(1, datagram(base + 1, 1, 1'b1, m1), t + 700));
+    else            void'(put(1, datagram(base + 1, 9, 1'b1, text("hb")), t + 700));
+    void'(put(1, datagram(base + 2, ping_first ? 9 : 1, 1'b1, m2), t + 740));
+    void'(put(1, datagram(base + 3, 1, 1'b1, m3), t + 760));
+    void'(put(1, datagram(base + 4, 1, 1'b1, m4), t + 780));
+    a_end = put(0, datagram(base + 5, 1, 1'b1, m5), t + 900);
+    void'(put(1, datagram(base + 5, 1, 1'b1, m5), a_end + 30));
+    expect_frame(0, 1'b1, m0, base, 1'b1);
+    if (ping_first) begin
+      expect_frame(3, 1'b1, m3, base + 3, 1'b1);
+      mark_lanes();
+      expect_frame(1, 1'b1, m1, base + 1, 1'b1);
+      expect_empty(2);
+      expect_frame(0, 1'b1, m4, base + 4, 1'b1);
+      expect_frame(1, 1'b1, m5, base + 5, 1'b1);
+    end else begin
+      expect_frame(3, 1'b1, m2, base + 2, 1'b1);
+      expect_frame(0, 1'b1, m3, base + 3, 1'b1);
+      mark_lanes();
+      expect_empty(1);
+      expect_empty(2);
+      expect_frame(1, 1'b1, m4, base + 4, 1'b1);
+      expect_frame(2, 1'b1, m5, base + 5, 1'b1);
+    end
+
+    // With a ping first the frame behind may already be taken into lane 0, so lane 0 is only
+    // checked up to its first frame.
+    wait_until(t + 560);
+    if (ping_first) begin
+      string why;
+      why = lane_difference(3, lane_mark[3], 1'b1);
+      pass_fail(why == "", {"before the frame at E arrives: ", why});
+      why = lane_difference(0, lane_mark[0], 1'b0);
+      pass_fail(why == "", {"before the frame at E arrives: ", why});
+    end else begin
+      check_lanes_held("before the frame at E arrives");
+    end
+    check_register(R_ACCEPTED, 1, "ACCEPTED before the frame at E");
+    check_register(R_EXPECTED_LO, 32'(base + 1), "EXPECTED_LO before the frame at E");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 6, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_DUPLICATES, 5, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 32'(base + 6), "EXPECTED_LO");
+  endtask
+
+  // A continuation behind an ended message frame without FIN goes on into that frame's lane.
+  // fails 1: the continuation fails its FCS, rolls back there and its copy comes in order.
+  task automatic case_ended_continuation(bit fails);
+    int t, a_end;
+    logic [63:0] base;
+    bytes_t m0, m1, m2, m3, m4;
+    begin_case(fails ? "continuation behind an ended frame fails, its copy comes in order"
+                     : "continuation behind an ended frame without FIN");
+    base = fails ? 64'd2550 : 64'd2500;
+    m0 = filler(16, 131);
+    m1 = filler(30, 132);
+    m2 = text("{\"s\":\"FIL\",\"b\":[[\"4.1\",\"12\"],");
+    m3 = text("[\"4.0\",\"30\"]]}");
+    m4 = filler(20, 133);
+    t = now();
+    void'(put(0, datagram(base, 1, 1'b1, m0), t));
+    void'(put(1, datagram(base, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(base + 2, 1, 1'b0, m2), t + 60));
+    void'(put(0, datagram(base + 3, 0, 1'b1, m3), t + 100, 1, fails ? STATUS_FCS : STATUS_GOOD));
+    void'(put(1, datagram(base + 1, 1, 1'b1, m1), t + 700));
+    void'(put(1, datagram(base + 2, 1, 1'b0, m2), t + 740));
+    void'(put(1, datagram(base + 3, 0, 1'b1, m3), t + 760));
+    a_end = put(0, datagram(base + 4, 1, 1'b1, m4), t + 850);
+    void'(put(1, datagram(base + 4, 1, 1'b1, m4), a_end + 30));
+    expect_frame(0, 1'b1, m0, base, 1'b1);
+    expect_frame(3, 1'b1, m2, base + 2, 1'b0);
+    if (fails) expect_drop(3);
+    else       expect_frame(3, 1'b0, m3, base + 3, 1'b1);
+    mark_lanes();
+    expect_frame(1, 1'b1, m1, base + 1, 1'b1);
+    expect_empty(2);
+    if (fails) expect_frame(3, 1'b0, m3, base + 3, 1'b1);
+    expect_frame(0, 1'b1, m4, base + 4, 1'b1);
+
+    wait_until(t + 560);
+    check_lanes_held("before the frame at E arrives");
+    check_register(R_EXPECTED_LO, 32'(base + 1), "EXPECTED_LO before the frame at E");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 5, "ACCEPTED");
+    check_register(R_DUPLICATES, fails ? 3 : 4, "DUPLICATES");
+    check_register(R_BAD_HEADS, fails ? 1 : 0, "BAD_HEADS");
+    check_register(R_RETRIES, 0, "RETRIES");
+    check_register(R_ORPHANS, 0, "ORPHANS");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_EXPECTED_LO, 32'(base + 5), "EXPECTED_LO");
+  endtask
+
+  // The ended frame closes the open message only when E reaches it, with its own sequence
+  // number on the abandon.
+  task automatic case_ended_open_message();
+    int t, a_end;
+    bytes_t m0, m1, m2, m3;
+    begin_case("ended text frame while a message is open");
+    m0 = text("{\"s\":\"ICP\",");
+    m1 = text("\"b\":[[\"3.3\",\"8\"]],");
+    m2 = text("{\"s\":\"APT\",\"a\":[[\"6.6\",\"2\"]]}");
+    m3 = filler(20, 134);
+    t = now();
+    void'(put(0, datagram(64'd2600, 1, 1'b0, m0), t));
+    void'(put(1, datagram(64'd2600, 1, 1'b0, m0), t + 40));
+    void'(put(0, datagram(64'd2602, 1, 1'b1, m2), t + 60));
+    void'(put(1, datagram(64'd2601, 0, 1'b0, m1), t + 700));
+    void'(put(1, datagram(64'd2602, 1, 1'b1, m2), t + 740));
+    a_end = put(0, datagram(64'd2603, 1, 1'b1, m3), t + 850);
+    void'(put(1, datagram(64'd2603, 1, 1'b1, m3), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2600, 1'b0);
+    expect_frame(3, 1'b1, m2, 64'd2602, 1'b1);
+    mark_lanes();
+    expect_frame(0, 1'b0, m1, 64'd2601, 1'b0);
+    expect_abandon(0, 64'd2602, AB_NEW_MSG);
+    expect_empty(1);
+    expect_empty(2);
+    expect_frame(0, 1'b1, m3, 64'd2603, 1'b1);
+
+    wait_until(t + 560);
+    check_lanes_held("before frame 2601 arrives");
+    check_register(R_ABANDONED, 0, "ABANDONED before frame 2601");
+    check_register(R_EXPECTED_LO, 2601, "EXPECTED_LO before frame 2601");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 4, "ACCEPTED");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 2604, "EXPECTED_LO");
+  endtask
+
+  // Port B falls silent after the first frame. The gap jumps E to the first ended frame,
+  // and both ended frames come in order after the marker.
+  task automatic case_ended_gap();
+    int t, a_end;
+    bytes_t m0, m2, m3, m4, m5;
+    begin_case("gap declared while two frames have ended ahead");
+    write_register(R_GAP_TIMEOUT, 32'd400);
+    m0 = filler(16, 135);
+    m2 = filler(40, 136);
+    m3 = filler(40, 137);
+    m4 = filler(30, 138);
+    m5 = filler(20, 139);
+    t = now();
+    void'(put(0, datagram(64'd2700, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd2700, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(64'd2702, 1, 1'b1, m2), t + 60));
+    void'(put(0, datagram(64'd2703, 1, 1'b1, m3), t + 100));
+    void'(put(0, datagram(64'd2704, 1, 1'b1, m4), t + 140));
+    void'(put(1, datagram(64'd2704, 1, 1'b1, m4), t + 1000));
+    a_end = put(0, datagram(64'd2705, 1, 1'b1, m5), t + 1100);
+    void'(put(1, datagram(64'd2705, 1, 1'b1, m5), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2700, 1'b1);
+    expect_frame(3, 1'b1, m2, 64'd2702, 1'b1);
+    expect_frame(0, 1'b1, m3, 64'd2703, 1'b1);
+    mark_lanes();
+    expect_gap(1, 64'd2702);
+    expect_empty(2);
+    expect_frame(1, 1'b1, m4, 64'd2704, 1'b1);
+    expect_frame(2, 1'b1, m5, 64'd2705, 1'b1);
+
+    wait_until(t + 300);
+    check_lanes_held("before the gap");
+    check_register(R_GAPS, 0, "GAPS before the gap");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 2701, "GAP_FIRST_LO");
+    check_register(R_GAP_END_LO, 2702, "GAP_END_LO");
+    check_register(R_ACCEPTED, 5, "ACCEPTED");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_EXPECTED_LO, 2706, "EXPECTED_LO");
+  endtask
+
+  // Frame E fails on B while frame E + 1 has ended on A. Its start is dropped and kept open,
+  // B's next frame makes a gap on both feeds, and the ended frame follows the marker.
+  task automatic case_ended_in_order_fails();
+    int t, a_end;
+    bytes_t m0, m1, m2, m3;
+    begin_case("frame at E fails on B while a frame has ended ahead on A");
+    m0 = filler(16, 140);
+    m1 = filler(80, 141);
+    m2 = filler(40, 142);
+    m3 = filler(20, 143);
+    t = now();
+    void'(put(0, datagram(64'd2800, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd2800, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(64'd2802, 1, 1'b1, m2), t + 60));
+    void'(put(1, datagram(64'd2801, 1, 1'b1, m1), t + 300, 2, STATUS_FCS));
+    void'(put(1, datagram(64'd2802, 1, 1'b1, m2), t + 500));
+    a_end = put(0, datagram(64'd2803, 1, 1'b1, m3), t + 700);
+    void'(put(1, datagram(64'd2803, 1, 1'b1, m3), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2800, 1'b1);
+    expect_frame(3, 1'b1, m2, 64'd2802, 1'b1);
+    mark_lanes();
+    expect_drop(1);
+    expect_abandon(1, 64'd2802, AB_GAP);
+    expect_gap(2, 64'd2802);
+    expect_frame(0, 1'b1, m3, 64'd2803, 1'b1);
+
+    wait_until(t + 290);
+    check_lanes_held("before frame 2801 arrives");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_GAPS, 1, "GAPS");
+    check_register(R_GAP_FIRST_LO, 2801, "GAP_FIRST_LO");
+    check_register(R_GAP_END_LO, 2802, "GAP_END_LO");
+    check_register(R_ACCEPTED, 3, "ACCEPTED");
+    check_register(R_DUPLICATES, 3, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 2804, "EXPECTED_LO");
+  endtask
+
+  // IDLE LANES
+  // Every lane reports drained throughout, even while it takes words, so only the arbiter's
+  // own view of a lane keeps a flag off it. The empty units of lanes 1 and 2 go as flags.
+  // Later lane 1 holds a dropped start, which an empty abandon closes inside the lane.
+  task automatic case_idle_lane_skip();
+    int t, a_end, flags;
+    bytes_t m0, m2, m3, m4, m5;
+    begin_case("empty unit for a drained lane goes to the merge as a flag");
+    lane_drained = '1;
+    m0 = filler(16, 144);
+    m2 = filler(40, 145);
+    m3 = filler(24, 146);
+    m4 = filler(100, 147);
+    m5 = filler(20, 148);
+    t = now();
+    void'(put(0, datagram(64'd2900, 1, 1'b1, m0), t));
+    void'(put(1, datagram(64'd2900, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(64'd2902, 1, 1'b1, m2), t + 60));
+    void'(put(1, datagram(64'd2901, 9, 1'b1, text("hb")), t + 400));
+    void'(put(1, datagram(64'd2902, 1, 1'b1, m2), t + 420));
+    a_end = put(0, datagram(64'd2903, 1, 1'b1, m3), t + 500);
+    void'(put(1, datagram(64'd2903, 1, 1'b1, m3), a_end + 30));
+    void'(put(0, datagram(64'd2904, 1, 1'b1, m4), t + 700, 3, STATUS_FCS));
+    void'(put(1, datagram(64'd2904, 1, 1'b1, m4), t + 720));
+    a_end = put(0, datagram(64'd2905, 1, 1'b1, m5), t + 1100);
+    void'(put(1, datagram(64'd2905, 1, 1'b1, m5), a_end + 30));
+    expect_frame(0, 1'b1, m0, 64'd2900, 1'b1);
+    expect_skip(1);
+    expect_skip(2);
+    expect_frame(3, 1'b1, m2, 64'd2902, 1'b1);
+    expect_frame(0, 1'b1, m3, 64'd2903, 1'b1);
+    expect_drop(1);
+    expect_empty(1);
+    expect_frame(2, 1'b1, m4, 64'd2904, 1'b1);
+    expect_frame(3, 1'b1, m5, 64'd2905, 1'b1);
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    flags = 0;
+    for (int k = 0; k < NUM_LANES; k++)
+      foreach (lane_got[k][i]) flags += int'(lane_got[k][i] == SKIP_TOKEN);
+    pass_fail(flags == 2, $sformatf("%0d empty-unit flags, expected 2", flags));
+    check_register(R_ACCEPTED, 6, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_DUPLICATES, 4, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_EXPECTED_LO, 2906, "EXPECTED_LO");
+    lane_drained = '0;
+  endtask
+
   // FIRST FRAME AFTER A CORE RESET
   // The first frame is cut through on a provisional E. The other port's copy is taken ahead
   // into a lane of its own, and a failed first frame passes E to it.
@@ -1429,6 +1938,16 @@ module arbiter_tb;
     case_counter_burst();
     case_rate();
     case_requests();
+    case_ended_frame_end();
+    case_ended_ping();
+    case_two_ended(1'b1);
+    case_two_ended(1'b0);
+    case_ended_continuation(1'b1);
+    case_ended_open_message();
+    case_ended_gap();
+    case_ended_in_order_fails();
+    case_idle_lane_skip();
+    case_ended_continuation(1'b0);
 
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0) $fatal(1, "arbiter unit test failed");

@@ -33,6 +33,13 @@ module tb_tx_path;
     .clk(clk_core), .por_request, .reset_request(core_reset_request), .por(por_core), .rst(rst_core)
   );
 
+  // The FIFO's read side and the MAC take registered copies of the transmit reset, as on the card.
+  logic rst_tx_fifo, rst_tx_mac;
+
+  always_ff @(posedge clk_tx or posedge por_tx)
+    if (por_tx) {rst_tx_fifo, rst_tx_mac} <= '1;
+    else        {rst_tx_fifo, rst_tx_mac} <= {2{rst_tx}};
+
   // DUT
   logic [FF_W-1:0] wr_data = '0;
   logic            wr_valid = 1'b0;
@@ -51,17 +58,17 @@ module tb_tx_path;
 
   frame_fifo u_fifo (
     .clk_core, .por_core, .rst_core, .wr_data, .wr_valid, .wr_ready, .frames_waiting, .frames_unsent,
-    .clk_tx, .por_tx, .rst_tx, .rd_data, .rd_valid, .rd_ready
+    .clk_tx, .por_tx, .rst_tx(rst_tx_fifo), .rd_data, .rd_valid, .rd_ready
   );
 
   eth_tx_mac u_mac (
-    .clk_tx, .rst_tx, .rd_data, .rd_valid, .rd_ready, .tx_en, .tx_er, .tx_data, .sent, .cut
+    .clk_tx, .rst_tx(rst_tx_mac), .rd_data, .rd_valid, .rd_ready, .tx_en, .tx_er, .tx_data, .sent, .cut
   );
 
   rgmii_tx u_rgmii (.clk_tx, .tx_en, .tx_er, .tx_data, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
 
   tx_regs u_regs (
-    .clk_tx, .por_tx, .rst_tx, .sent, .cut, .rg_valid, .rg_addr, .rg_ack, .rg_rdata
+    .clk_tx, .por_tx, .rst_tx(rst_tx_mac), .sent, .cut, .rg_valid, .rg_addr, .rg_ack, .rg_rdata
   );
 
   // CHECK BOOKKEEPING
@@ -324,6 +331,29 @@ module tb_tx_path;
     check(frames_waiting == 0 && frames_unsent == 0,
           $sformatf("counts settle after the core reset (waiting %0d, unsent %0d)",
                     frames_waiting, frames_unsent));
+
+    // core reset with nothing written behind the cut frame: closed at 1,514 bytes
+    seen.delete();
+    frame = make_frame(124, 70);
+    fork
+      write_frame(frame, -1, 0, 1'b0);
+      begin
+        wait (tx_en);
+        repeat (40) @(posedge clk_core);
+        core_reset_request = 1'b1;
+        repeat (4) @(posedge clk_core);
+        core_reset_request = 1'b0;
+      end
+    join
+    wait_frames(1);
+    check(seen.size() == 1 && seen[0].errored && seen[0].bytes.size() == 8 + 1514 + 4,
+          $sformatf("unfinished frame ends with TX_ER at the length limit (%0d bytes on the wire)",
+                    seen.size() ? seen[0].bytes.size() : 0));
+    seen.delete();
+    frame = make_frame(70, 71);
+    write_frame(frame);
+    wait_frames(1);
+    expect_frame(frame, "next frame after the length limit is clean");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_tx_path failed");
