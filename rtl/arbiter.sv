@@ -178,7 +178,8 @@ module arbiter
   logic [63:0]      first_seq;             // the first frame's, where no frame has ended
   logic [63:0]      first_seq_q;
   logic             first_loading;         // E takes the first frame's number a cycle after its take
-  logic             promote_loading;       // or a cycle after a first frame comes from ahead
+  logic             promote_first;         // the first frame comes from ahead
+  logic             promote_loading;       // E takes its number a cycle later
   logic [63:0]      promote_seq;
 
   for (genvar p = 0; p < 2; p++) begin : g_pending
@@ -1004,7 +1005,7 @@ module arbiter
 
   // E
   // E is written on its own, from two strobes, so that it stays one multiplexer level per bit.
-  logic expected_load, expected_step, promote_first;
+  logic expected_load, expected_step;
   // The first frame from ahead comes only by the resolution's first branch, never early.
   assign promote_first = ahead_steady && central_idle && !expected_known && !ahead_empty;
   assign expected_load = first_loading || gap_loading || promote_loading;
