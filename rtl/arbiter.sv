@@ -794,8 +794,6 @@ module arbiter
       else $fatal(1, "arbiter: an ended frame came in order over a lane still in use");
       assert (!(ended_commit && (order_commit || seq_sent || resolve)))
       else $fatal(1, "arbiter: an ended frame came in order beside another frame (%0b %0b %0b %0d %0d %0d %0d)", order_commit, seq_sent, resolve, ended_count, ahead_valid, state[0], state[1]);
-      assert (!(gap_declared && ended_count != 2'd0 && gap_seq > ended_seq))
-      else $fatal(1, "arbiter: a gap passed an ended frame");
     end
 `endif
 
@@ -822,6 +820,13 @@ module arbiter
   logic [63:0] gap_seq;
   assign gap_ready    = central_idle && !ahead_blocks && !(|candidate) && (gap_both || gap_down || gap_expired);
   assign gap_declared = gap_armed && central_idle && !ahead_blocks && !expected_moved && !(|candidate);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (!(gap_declared && ended_count != 2'd0 && gap_seq > ended_seq))
+      else $fatal(1, "arbiter: a gap passed an ended frame");
+`endif
 
   // The gap's records wait for that cycle too, since they carry the new E.
   always_ff @(posedge clk_core) begin
