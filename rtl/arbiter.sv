@@ -752,6 +752,7 @@ module arbiter
                          && state[ahead_port] != DROP && state[ahead_port] != RECORD
                          && !end_item_any[ahead_port] && !aborting[ahead_port] && !deciding[ahead_port];
   assign promote_early = ahead_steady && commit_steps && expected_known && ahead_next
+                         && !(|frame_ends) && !(|control_ends)
                          && ended_count == 2'd0 && !ahead_empty && (!ahead_reserved || fill_count != LANE_W'(3));
 
   always_comb begin
@@ -914,12 +915,11 @@ module arbiter
 
   // FRAMES THAT END AHEAD
   // Only a frame taken at E + 1 (not the other copy of a frame in transfer) with E final can end
-  // ahead, since nothing can then pass it or need its lane. While a frame is in transfer in order
-  // it does not, because that frame's commit may promote it. E may reach it meanwhile by a gap,
-  // and then it comes in order as an ended frame.
+  // ahead, since nothing can then pass it or need its lane. E may reach it meanwhile, and then it
+  // comes in order as an ended frame; an early promotion waits for the end instead.
   assign ahead_in_place = ahead_valid && !ahead_empty && !ahead_shadow && ahead_settled && !expected_moved
                           && expected_known && !provisional && ahead_in_line && ahead_lanes_ok
-                          && ended_count != 2'd2 && !ended_changed && !ended_commit && !order_active;
+                          && ended_count != 2'd2 && !ended_changed && !ended_commit;
 
   for (genvar e = 0; e < 2; e++) begin : g_ends
     assign frame_ends[e]   = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == PARK;

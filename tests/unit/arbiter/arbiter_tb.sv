@@ -1627,7 +1627,8 @@ module arbiter_tb;
     expect_drop(0);
     expect_frame(0, 1'b1, m0, 64'd2000, 1'b1);
     expect_frame(1, 1'b1, m1, 64'd2001, 1'b1);
-    while (lane_got[0].size() < 60) @(negedge clk);
+    while (lane_got[0].size() < 60 && cycle - t < 20000) @(negedge clk);
+    pass_fail(lane_got[0].size() >= 60, "the first frame reached its lane");
     register_access(1'b0, R_STATE, 32'd0, state, acked);
     pass_fail(acked && state == 0, $sformatf("STATE reads %0d while E is provisional", state));
     pass_fail(dut.ahead_valid && dut.ahead_port == 1'b1 && dut.g_port[1].reader.state == 3'd4,
@@ -1773,7 +1774,8 @@ module arbiter_tb;
       void'(put(0, datagram(64'd1200 + 64'(i), 2, 1'b1, m), t));
       expect_frame(i % 4, 1'b1, m, 64'd1200 + 64'(i), 1'b1);
     end
-    while (lane_got[0].size() == 0) @(negedge clk);
+    while (lane_got[0].size() == 0 && cycle - t < 20000) @(negedge clk);
+    pass_fail(lane_got[0].size() != 0, "the first frame reached its lane");
     first_cycle = cycle;
     wait_quiet();
     total = last_lane_cycle - first_cycle;
