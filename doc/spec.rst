@@ -630,9 +630,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model at two sizes and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 31 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in four runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 40 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on d81d6c4, run one after the other while place-and-route runs and simulations shared the machine.
+The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on the models of 7728eba, which the later commits leave unchanged, run one after the other while place-and-route runs and simulations shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -641,44 +641,55 @@ The figures below come from ``make -C model THREADS=4`` and ``make -C model faul
      - States
      - Result
    * - ``arbiter``
-     - 5,816,196
-     - no error, 227 s
+     - 5,861,830
+     - no error, 147 s
    * - ``arbiter_three``
-     - 2,924,646
-     - no error, 95 s
+     - 2,947,854
+     - no error, 61 s
+   * - ``arbiter_ended``
+     - 1,178,102
+     - no error, 25 s
+   * - ``arbiter_behind``
+     - 796,942
+     - no error, 20 s
    * - ``book_side``
      - 531,668
-     - no error, 31 s
+     - no error, 21 s
    * - ``book_side_rows``
      - 386,132
-     - no error, 27 s
+     - no error, 17 s
    * - ``book_side_errors``
      - 3,894,318
-     - no error, 154 s
+     - no error, 107 s
    * - ``book_side_fixes``
      - 2,311,156
-     - no error, 68 s
+     - no error, 46 s
    * - ``book_side_reports``
      - 2,767,550
-     - no error, 110 s
+     - no error, 68 s
    * - ``make -C model faults``
      - 
-     - 31 of 31 faults caught
+     - 40 of 40 faults caught
 
-The verifiers ran for 712 s in all. ``arbiter`` used three quarters of the five-minute limit on the loaded machine.
+The verifiers ran for 512 s in all. ``arbiter`` used half of the five-minute limit.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
 
-``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. Frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. The run starts as after a core reset, with E unknown and both paths at frame 0.
+``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. Both paths start at frame 0. The frames follow one of two layouts:
 
-The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has one frame ahead at a time, with the rules of Frames ahead as the RTL has them:
+- In the first, frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A run with this layout starts as after a core reset, with E unknown.
+- In the second, frame 0 starts an update without FIN that frame 1 abandons, frame 1 opens a snapshot that frame 2 continues, and frame 3 is an update. A run with this layout starts with E final at frame 0.
+
+The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has one frame ahead at a time and up to two ended frames, with the rules of Frames ahead as the RTL has them:
 
 - Frame E + 1 of one port is taken two lanes past the next lane while frame E is awaited or in transfer from the other port. The other copy of a text or binary frame in transfer whose status is not yet known is taken one lane on, and while E is provisional only a copy at or below E + 1 is taken. No frame is taken ahead into the lane of the open message.
 - A text or binary frame ahead sends its start, parks at a good end and leaves an empty unit at a failed one. Any other frame ahead waits at its header.
-- Once no frame is in transfer in order, the frame ahead goes on in order when E reaches it, or as the first frame when E is unknown. It is dropped when E has passed it, when the lanes before it are not exactly the two it was taken past, and when it waits at its header and its status turns bad. The lanes it skips get empty units, and a dropped start in the first of them is closed by an empty abandon.
-- While the frame ahead is anything but waiting at E + 1 with its lanes, no frame is taken in order and no gap is declared. While its end is being taken it is not resolved, and the frame in order and the gap rules go on without it.
+- Once no frame is in transfer in order, the frame ahead goes on in order when E reaches it, or as the first frame when E is unknown. It is dropped when E has passed it, when it is no longer right behind E and the ended frames, when the lanes before it are not the ones it was taken past, and when it waits at its header and its status turns bad. The lanes it skips get empty units, and a dropped start in the first of them is closed by an empty abandon.
+- While an ended frame is at E, or the frame ahead is anything but waiting right behind E and the ended frames with its lanes, no frame is taken in order and no gap is declared. While its end is being taken the frame ahead is not resolved, and the frame in order and the gap rules go on without it.
 - A text or binary frame in transfer that fails leaves an empty unit, and no dropped start, when its other copy took the lane after it (also when that copy has failed) and when it went out ahead while a message was open.
+- With E final, a frame ahead right behind E and the ended frames, other than the other copy of a frame in transfer, sends its frame end into its lane as soon as it ends good and waits ended. Its port's next frame is then taken ahead behind it, into the lane after the last ended message start. No frame is taken behind two ended starts, and none once E has reached the first ended frame. A continuation behind an ended start without FIN goes into that start's lane, and when it fails it is rolled back there, leaves no empty unit and gives up its place ahead.
+- When E reaches the first ended frame, a message start first abandons an open message in a step of its own. It then fills the lanes skipped before it with empty units, moves the next lane past its own, and E advances. An ended continuation only updates the open message. An ended frame is the pending frame of its port for the gap rules.
 
 Two heads read in the same cycle are one state in the model, so of two candidate first frames the lower always goes first, and a head read a cycle later is a later rule. Likewise a frame taken ahead in the cycle in which the frame in order fails is one of two rules in either order.
 
@@ -686,35 +697,51 @@ It checks the following:
 
 - A lane or the merge that meets an item its state does not expect raises an error, and an empty unit never carries a committed frame.
 - Units reach the merge in message order, with empty units left out, and no message is applied twice.
-- No unit other than the frame ahead's own goes to its lane once it has sent its start or failed.
+- No unit other than the frame ahead's own goes to its lane once it has sent its start or failed. No unit other than an ended frame's own goes to its lane, and no frame ahead starts there.
+- E never passes an ended frame. An ended frame waits at E or at E + 1, no gap passes it, and it comes in order with no frame in transfer, with no dropped start before it and with at most two lanes to fill. An ended continuation finds its message open in its own lane. Each of these checks, and the two on the lanes of ended frames above, fails on one of the planted faults.
 - A frame ahead is dropped only when E has passed it or when it failed at its header, never for want of lanes.
 - A gap never meets both an open message and a dropped start, since it can close only one of them.
-- When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
+- When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is frame 0 when a run starts with E final. Otherwise it is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
 - A gap never skips a frame of which a path can still deliver a good copy (R2-1).
 - A snapshot clears only a stale mark that was set before it in message order.
 - Every state can reach the end of the run, and no state is stuck.
 
-The two runs differ in their sizes:
+The runs differ in their layout and sizes:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Layout
      - Frames
      - Faults in a run
      - Items per lane FIFO
    * - ``arbiter``
+     - first
      - 4
      - 2
      - 2
    * - ``arbiter_three``
+     - first
      - 3
      - 3
      - 3
+   * - ``arbiter_ended``
+     - second
+     - 3
+     - 2
+     - 2
+   * - ``arbiter_behind``
+     - second
+     - 4
+     - 1
+     - 2
 
 With three faults and three items per lane FIFO on four frames, the sizes the model was first written for, a run explored 63.7 million states in 350 s on four threads without an error, but its liveness proof then had 63.6 million states left and was stopped at ten minutes. Two shorter trials were stopped early: two faults with FIFOs of three items explored 14.4 million states in 97 s and then proved its liveness at a few hundred states a second, and three faults with FIFOs of two had explored 25 million states after 151 s. Two faults and two items bring the four frames within the limit. Two faults cover a fault on each path, or two on one path with the other clean, but not the cases that need a third, such as the gap after a failed start that went out ahead while a message was open. ``arbiter_three`` keeps three faults and three items on three frames, where no frame follows the snapshot, so its snapshot check has no later stale mark to meet.
 
-The model leaves out sequence wrap, a core reset in mid-run, control frames (also ahead), RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since the model has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed (2,880,568 states, with E + 1 held at its port while a start promoted with a message open was in transfer). A copy in which a failed copy ahead does not count passed as well (2,942,660 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
+A frame ends ahead only at E + 1 with E final, and after a core reset E is final only once a first frame has gone through. In the first layout only the single frames 2 and 3 can therefore end ahead, and nothing is taken behind frame 2 because that lane would be the one of message 0, which stays open while frame 1 is awaited. The second layout starts with E final, so every form is reached: frame 1 ends ahead as a start without FIN, frame 2 follows it ahead into its lane, frame 0's message is abandoned when E reaches frame 1, and in ``arbiter_behind`` frame 3 is taken behind two ended frames. Cover statements in copies of the runs, which the model does not keep, showed each of these forms and each fill of none, one and two lanes reached in some run. A run of the second layout with four frames and two faults explored 8,165,593 states without an error in 231 s on four threads, which leaves too little of the five-minute limit on a loaded machine. We therefore split it. ``arbiter_ended`` keeps two faults on three frames, which a continuation ahead that fails needs (one fault delays frame 0 and the other fails frame 2), and ``arbiter_behind`` keeps the fourth frame with one fault. Its one fault is the one that delays frame 0, so a message start taken behind ended frames is not covered together with any other fault.
+
+The model leaves out sequence wrap, a core reset in mid-run, control frames (also ahead, and those read out at their header as ended frames), RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. For ended frames it leaves out the registered compare of the first one with E, the cycle after an entry joins or leaves in which nothing is taken or ended ahead, the frame end that must leave before the entry joins, and the records that must leave before an ended frame comes in order. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since the model has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed with exactly the states of the run itself (2,947,854). A copy in which a failed copy ahead does not count passed as well (2,721,910 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
 
 We had to decide these points, and the specification now states them:
 
@@ -728,6 +755,8 @@ We had to decide these points, and the specification now states them:
 - While E is provisional only a copy at or below E + 1 is taken ahead, one lane on. A higher copy taken two lanes on could have to be dropped for want of lanes, and it could be the only good copy of its frame.
 - A text or binary frame that went out ahead while a message was open and then fails leaves an empty unit. Otherwise a gap that followed met both the open message and the dropped start.
 - A frame at E + 1 keeps its place with one lane before it once a failed copy of E has left an empty unit, because only a gap marker can follow. When it asked for exactly the two lanes it was taken past, port B's copy of frame 0 with the corrupted sequence number 1 was taken ahead while E was provisional, went on in order as frame 1 while frame 0's message was open, and failed; port A's good frame 2, taken ahead as E + 1 meanwhile, was dropped for want of lanes, and a gap then skipped it (R2-1).
+
+The second layout also reaches a lane order that no rule names. Once the empty units of message starts that went out while a message was open and then failed, and of the lanes that they skipped, have taken the other three lanes, the next lane is the one of the open message. A new start then abandons that message and opens in the same lane, one unit after the other, and the merge still takes them in order. A copy of the model whose room checks took the two lanes to differ overflowed a lane FIFO there.
 
 The top-level case ``arb_corrupt_new_message`` repeats the counterexample of the second point.
 
@@ -868,8 +897,8 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
      - 22,656, 0 s
    * - a whole frame that starts a new message abandons the open one even when its FCS fails
      - ``arbiter``
-     - message lost while one feed delivered everything
-     - 3,418,001, 68 s
+     - an ended frame came in order over a lane still in use
+     - 702,559, 8 s
    * - a lane that drops the first frame of a message goes back to an open message instead of idle
      - ``arbiter``
      - lane with an open message got an item other than a continuation or abandon
@@ -877,11 +906,11 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a gap marker moves the lane pointer on twice
      - ``arbiter``
      - deadlock
-     - 935,575, 19 s
+     - 944,685, 12 s
    * - heads are dropped while E is provisional, instead of held
      - ``arbiter``
      - gap skips a frame that a path can still deliver good
-     - 709,383, 14 s
+     - 714,621, 9 s
    * - a failed first frame leaves its sequence number as a known E
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
@@ -889,19 +918,55 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - frame E + 1 is taken ahead one lane past the next lane instead of two
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
-     - 281,009, 5 s
+     - 282,490, 3 s
    * - a frame ahead that waits at its header is not dropped when its status turns bad
      - ``arbiter``
      - deadlock
-     - 94,492, 2 s
+     - 94,493, 1 s
    * - a text or binary frame that went out ahead while a message was open leaves a dropped start when it fails
      - ``arbiter_three``
      - gap meets both an open message and a dropped start
-     - 429,414, 7 s
+     - 429,612, 4 s
    * - a frame at E + 1 keeps its place only with the two lanes it was taken past, also after a failed copy of E left an empty unit
      - ``arbiter_three``
      - a frame ahead was dropped for want of lanes
-     - 558,672, 9 s
+     - 559,227, 6 s
+   * - an ended message start comes in order without filling the lanes skipped before it
+     - ``arbiter_ended``
+     - deadlock
+     - 400,896, 5 s
+   * - an ended message start comes in order without abandoning the open message
+     - ``arbiter_ended``
+     - deadlock
+     - 664,699, 7 s
+   * - a frame behind ended frames is taken two lanes past the next lane, as a frame at E + 1 is
+     - ``arbiter_behind``
+     - a frame ahead took the lane of an ended frame
+     - 60,858, 1 s
+   * - a continuation ahead that fails leaves an empty unit like a message start
+     - ``arbiter_ended``
+     - idle lane got an item other than a message start, a gap or an empty unit
+     - 144,428, 2 s
+   * - an ended frame counts as its port's pending frame only while the port's buffer is empty
+     - ``arbiter``
+     - a gap passed an ended frame
+     - 190,044, 2 s
+   * - an ended frame at E does not hold back takes in order and gaps
+     - ``arbiter_ended``
+     - an ended frame came in order beside a frame in transfer
+     - 88,889, 1 s
+   * - an ended continuation abandons the open message like a message start
+     - ``arbiter_ended``
+     - a unit took the lane of an ended frame
+     - 330,879, 3 s
+   * - the second ended frame keeps the first one's sequence number
+     - ``arbiter_ended``
+     - invariant: an ended frame is never passed by E
+     - 271,750, 3 s
+   * - an ended continuation keeps the lane it was taken for instead of its message's
+     - ``arbiter_ended``
+     - an ended continuation came in order to a closed message
+     - 330,879, 3 s
    * - the compare ignores the update stage, so no flags are forwarded
      - ``book_side_rows``
      - working row differs from the reference after a row op

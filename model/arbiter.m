@@ -1,19 +1,25 @@
 -- Feed arbitration from two ports through the lanes to the in-order merge, with one
--- frame taken ahead of E.
+-- frame taken ahead of E and up to two frames that ended ahead.
 
 -- SIZES
--- Frame 0 opens an update that frame 1 continues and ends, frame 2 is a snapshot and
--- frame 3 an update, all for one symbol. A frame ahead needs the lane two past the next
--- one, so there are four lanes. With three faults and three items per lane the liveness
--- proof ran far past the five-minute limit.
+-- All frames are for one symbol. Frame CONT continues the message that the frame before it
+-- starts, and frame LEFT_OPEN starts a message without FIN that the next frame abandons.
+-- Every other frame is a message of its own. A frame ahead needs the lane two past the
+-- next one, so there are four lanes. With three faults and three items per lane the
+-- liveness proof ran far past the five-minute limit. A frame ends ahead only once E is
+-- final, so a run that starts with E final reaches those frames with one frame fewer.
 const
-  NFRAMES : 4;
-  NLANES  : 4;
-  BUFS    : 2;        -- frames per port buffer
-  LQ      : 2;        -- items per lane input FIFO
-  UQ      : 1;        -- finished units per lane
-  FAULTS  : 2;        -- copy faults and port losses in one run
-  WINDOW  : 1;        -- 1 when the end of a frame ahead holds off its resolution
+  NFRAMES   : 4;
+  CONT      : 1;
+  LEFT_OPEN : NFRAMES;  -- none
+  SNAPSHOT  : 2;
+  NLANES    : 4;
+  BUFS      : 2;        -- frames per port buffer
+  LQ        : 2;        -- items per lane input FIFO
+  UQ        : 1;        -- finished units per lane
+  FAULTS    : 2;        -- copy faults and port losses in one run
+  WINDOW    : 1;        -- 1 when the end of a frame ahead holds off its resolution
+  RESET     : 1;        -- 0 to start with E final at frame 0 instead of after a core reset
 
 type
   port_t  : 0..1;
@@ -60,6 +66,12 @@ type
     pos  : seq_t;                    -- message id, or first missing frame of a gap
   end;
 
+  ended_t : record
+    fin  : boolean;
+    cont : boolean;                  -- a continuation in the lane of the start before it
+    lane : lane_t;
+  end;
+
   lane_rec_t : record
     st   : lane_state_t;
     msg  : seq_t;
@@ -94,10 +106,19 @@ var
     valid   : boolean;
     port    : port_t;
     seq     : seq_t;
-    lane    : lane_t;
-    started : boolean;               -- its message start went out
+    lane    : lane_t;                -- the lane it was taken for
+    into    : lane_t;                -- the lane its items go to
+    shadow  : boolean;               -- the other copy of the frame in transfer
+    started : boolean;               -- its message start or frame start went out
+    cont    : boolean;               -- a continuation in the lane of an ended start
     parked  : boolean;               -- whole and good, waiting for E
     empty   : boolean;               -- failed, its lane holds an empty unit
+  end;
+  ended    : record                  -- frames ahead that ended good and wait for E
+    n    : 0..2;
+    seq  : seq_t;                    -- the first of them, the second follows it
+    port : port_t;
+    fr   : array [0..1] of ended_t;
   end;
   msg_open      : boolean;
   msg_lane      : lane_t;
@@ -123,22 +144,23 @@ var
 
 function is_start(f : seq_t) : boolean;
 begin
-  return f != 1;
+  return f != CONT;
 end;
 
 function is_fin(f : seq_t) : boolean;
 begin
-  return f != 0;
+  return f != CONT - 1 & f != LEFT_OPEN;
 end;
 
 function is_snapshot(m : seq_t) : boolean;
 begin
-  return m = 2;
+  return m = SNAPSHOT;
 end;
 
+-- a message that is applied when all its frames arrive
 function is_message(m : seq_t) : boolean;
 begin
-  return m != 1;
+  return m != CONT & m != LEFT_OPEN & (m != CONT - 1 | CONT < NFRAMES);
 end;
 
 -- FUNCTIONS
@@ -179,8 +201,70 @@ begin
   return buf[p].n > 0 & !ahead_here(p) & !(xfer.active & xfer.port = p);
 end;
 
+-- ENDED FRAMES
+
+function ended_here(p : port_t) : boolean;
+begin
+  return ended.n > 0 & ended.port = p;
+end;
+
+-- E has reached the first ended frame
+function ended_blocks() : boolean;
+begin
+  return ended.n > 0 & ended.seq = e;
+end;
+
+function ended_starts() : 0..2;
+var count : 0..2;
+begin
+  count := 0;
+  for i : 0..1 do
+    if i < ended.n then
+      if !ended.fr[i].cont then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function last_start_lane() : lane_t;
+var l : lane_t;
+begin
+  undefine l;
+  for i : 0..1 do
+    if i < ended.n then
+      if !ended.fr[i].cont then l := ended.fr[i].lane; end;
+    end;
+  end;
+  return l;
+end;
+
+function ended_chain_open() : boolean;
+begin
+  return ended.n > 0 & !ended.fr[ended.n - 1].fin;
+end;
+
+function ended_lane(l : lane_t) : boolean;
+begin
+  for i : 0..1 do
+    if i < ended.n then
+      if ended.fr[i].lane = l then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- the place right behind E and the ended frames
+function line_offset() : 1..3;
+begin
+  if ended.n = 0 then return 1; end;
+  if ended.seq = e then return ended.n; end;
+  return ended.n + 1;
+end;
+
+-- the port's oldest frame, ended, ahead or held
 function pending_seq(p : port_t) : seq_t;
 begin
+  if ended_here(p) then return ended.seq; end;
   if ahead_here(p) then return ahead.seq; end;
   return buf[p].fr[0].seq;
 end;
@@ -195,7 +279,8 @@ begin
   -- one lane is enough once a failed copy of E has left an empty unit, as only a gap
   -- marker can follow it
   return !ahead_reserved() | lanes_between(next_lane, ahead.lane) = 2
-       | lanes_between(next_lane, ahead.lane) = 1;
+       | lanes_between(next_lane, ahead.lane) = 1
+       | ended.n > 0;
 end;
 
 -- a frame waiting at its header never reaches an end item that would fail it
@@ -205,18 +290,20 @@ begin
        & !is_start(buf[ahead.port].fr[0].frame) & head_bad(ahead.port);
 end;
 
--- No frame is taken in order and no gap declared while the frame ahead is anything but
--- waiting at E + 1 with its lanes, so these never meet its resolution.
+-- No frame is taken in order and no gap declared while an ended frame is at E or the frame
+-- ahead is anything but waiting in line with its lanes, so these never meet its resolution.
 function ahead_blocks() : boolean;
 begin
-  return ahead.valid
-       & (!e_known | ahead.seq != e + 1 | !ahead_lanes_ok() | ahead_header_bad());
+  return ended_blocks()
+       | (ahead.valid
+          & (!e_known | ahead.seq != e + line_offset() | !ahead_lanes_ok() | ahead_header_bad()));
 end;
 
--- a whole good frame above E, held or ahead, counts toward a gap
+-- a whole good frame above E, ended, held or ahead, counts toward a gap
 function head_above(p : port_t) : boolean;
 begin
   if !e_known then return false; end;
+  if ended_here(p) then return ended.seq > e; end;
   if ahead_here(p) then
     return ahead.seq > e
          & (ahead.parked | (!ahead.started & head_ready(p) & buf[p].fr[0].good));
@@ -227,7 +314,7 @@ end;
 -- a head that can set E: its header is read and its status does not show an error
 function first_candidate(p : port_t) : boolean;
 begin
-  return held(p) & !head_bad(p);
+  return held(p) & !ended_here(p) & !head_bad(p);
 end;
 
 function tail_open(p : port_t) : boolean;
@@ -261,10 +348,11 @@ begin
   lane[l].nin := lane[l].nin + 1;
 end;
 
--- every item but those of the frame ahead
+-- every item but those of the frame ahead and the ended frames
 procedure send_unit(l : lane_t; it : item_t);
 begin
   assert !(ahead_reserved() & l = ahead.lane) "a unit took the lane of the frame ahead";
+  assert !ended_lane(l) "a unit took the lane of an ended frame";
   send(l, it);
 end;
 
@@ -274,6 +362,15 @@ begin
   undefine it;
   it.kind := k;
   send_unit(l, it);
+end;
+
+-- items of the frame ahead into its own lane
+procedure send_kind_ahead(l : lane_t; k : item_kind_t);
+var it : item_t;
+begin
+  undefine it;
+  it.kind := k;
+  send(l, it);
 end;
 
 procedure send_abandon(l : lane_t; empty : boolean);
@@ -298,9 +395,13 @@ begin
   lane[l].nout := lane[l].nout + 1;
 end;
 
--- room for the items that an in-order start of frame f sends
+-- room for the items that an in-order start of frame f sends. Once failed starts have left
+-- empty units in the other lanes, the next lane can be the one of the open message.
 function start_room(f : seq_t) : boolean;
 begin
+  if is_start(f) & msg_open & msg_lane = next_lane then
+    return lane_room(next_lane, 2);
+  end;
   if is_start(f) then
     return lane_room(next_lane, 1) & (!msg_open | lane_room(msg_lane, 1));
   end;
@@ -351,7 +452,8 @@ end;
 
 function ahead_cancels() : boolean;
 begin
-  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok() | ahead_header_bad();
+  return ahead.seq < e | (ahead.seq > e & ahead.seq != e + line_offset())
+       | !ahead_lanes_ok() | ahead_header_bad();
 end;
 
 -- A frame ahead is not resolved while its end is being taken, and the frame in order and
@@ -379,7 +481,7 @@ end;
 function finished() : boolean;
 begin
   return path_done(0) & path_done(1) & buf[0].n = 0 & buf[1].n = 0 & !xfer.active
-       & (!ahead.valid | ahead.empty)
+       & (!ahead.valid | ahead.empty) & ended.n = 0
        & (forall l : lane_t do lane[l].nin = 0 end)
        & ((forall l : lane_t do lane[l].nout = 0 end) | merge_waits_on_feed());
 end;
@@ -398,11 +500,13 @@ begin
   end;
   faults := FAULTS;
   e := 0;
-  e_known := false;
+  e_known := RESET = 0;
   e_prov := false;
   undefine xfer;
   xfer.active := false;
   clear_ahead();
+  undefine ended;
+  ended.n := 0;
   msg_open := false;
   undefine msg_lane;
   next_lane := 0;
@@ -422,7 +526,7 @@ begin
   stale_at := -1;
   gaps := 0;
   low_good := NFRAMES;
-  start_floor := NFRAMES;
+  if RESET = 0 then start_floor := 0; else start_floor := NFRAMES; end;
 end;
 
 -- FEED PATHS
@@ -521,7 +625,7 @@ ruleset p : port_t do
   -- frame cannot end a good message.
   rule "start transfer"
     !xfer.active & e_known & e < NFRAMES & !ahead_blocks()
-    & held(p) & buf[p].fr[0].seq = e
+    & held(p) & !ended_here(p) & buf[p].fr[0].seq = e
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | head_ready(p))
     & (!(msg_open & is_start(buf[p].fr[0].frame)) | buf[p].fr[0].good)
     & start_room(buf[p].fr[0].frame)
@@ -570,7 +674,8 @@ begin
     -- it, even if that copy failed too, and when it went out ahead while a message was open,
     -- since that message is kept for the other copy.
     if xfer.kind = X_MSG then
-      empty_on_fail := (ahead.valid & (e_prov | ahead.lane = lane_plus(next_lane, 1)))
+      empty_on_fail := (ahead.valid & ended.n = 0
+                        & (e_prov | ahead.lane = lane_plus(next_lane, 1)))
                        | msg_open;
       if empty_on_fail then
         send_abandon(xfer.lane, true);
@@ -595,6 +700,19 @@ begin
   xfer.active := false;
 end;
 
+-- room for the abandon and the gap marker
+function gap_room() : boolean;
+begin
+  if msg_open & msg_lane = next_lane then
+    return lane_room(next_lane, 2);
+  elsif msg_open then
+    return lane_room(msg_lane, 1) & lane_room(next_lane, 1);
+  elsif start_dropped then
+    return lane_room(next_lane, 1) & lane_room(lane_plus(next_lane, 1), 1);
+  end;
+  return lane_room(next_lane, 1);
+end;
+
 -- Frame E cannot come: both heads above it, one above it and the other port down with
 -- an empty buffer, or the gap timer. The timer is modelled as firing only when the
 -- other path will send nothing more, which is the skew the time-out is sized for.
@@ -602,12 +720,13 @@ ruleset p : port_t do
   rule "gap"
     !xfer.active & e < NFRAMES & !ahead_blocks() & head_above(p)
     & ( (head_above(other(p)) & pending_seq(other(p)) >= pending_seq(p))
-      | (buf[other(p)].n = 0 & path_done(other(p))) )
-    & lane_room(next_lane, 1) & lane_room(lane_plus(next_lane, 1), 1)
-    & (!msg_open | lane_room(msg_lane, 1))
+      | (buf[other(p)].n = 0 & !ended_here(other(p)) & path_done(other(p))) )
+    & gap_room()
   ==>
   var it : item_t;
   begin
+    assert ended.n = 0 | pending_seq(p) <= ended.seq "a gap passed an ended frame";
+
     -- R2-1: every path must really have lost every frame skipped
     for f : seq_t do
       if f >= e & f < pending_seq(p) then
@@ -649,12 +768,16 @@ end;
 function shadow_ok(p : port_t) : boolean;
 begin
   return xfer.active & xfer.port != p & xfer.kind = X_MSG & !head_ready(xfer.port)
+       & ended.n = 0
        & (buf[p].fr[0].seq = e | (e_prov & buf[p].fr[0].seq <= e + 1));
 end;
 
+-- Behind ended frames only their own port's next frame is taken, while a lane is left and
+-- E has not reached the first of them.
 function ahead_ok(p : port_t) : boolean;
 begin
-  return e_known & !e_prov & buf[p].fr[0].seq = e + 1;
+  return e_known & !e_prov & buf[p].fr[0].seq = e + line_offset()
+       & (ended.n = 0 | (ended.port = p & ended_starts() != 2 & ended.seq != e));
 end;
 
 function lane_ahead(p : port_t) : lane_t;
@@ -662,12 +785,16 @@ begin
   if shadow_ok(p) then
     return lane_plus(next_lane, 1);
   end;
+  if ended_starts() > 0 then
+    return lane_plus(last_start_lane(), 1);
+  end;
   return lane_plus(next_lane, 2);
 end;
 
 ruleset p : port_t do
-  -- Frame E + 1 while E is awaited or in transfer from the other port, or the other copy
-  -- of a message start in transfer. A head that can go in order is never taken ahead.
+  -- Frame E + 1 while E is awaited or in transfer from the other port, the other copy of a
+  -- message start in transfer, or the frame behind the ended frames. A head that can go in
+  -- order is never taken ahead.
   rule "take ahead"
     !ahead.valid & held(p) & !head_bad(p) & (shadow_ok(p) | ahead_ok(p))
     & !(msg_open & lane_ahead(p) = msg_lane)
@@ -677,19 +804,24 @@ ruleset p : port_t do
     ahead.port    := p;
     ahead.seq     := buf[p].fr[0].seq;
     ahead.lane    := lane_ahead(p);
+    ahead.into    := ahead.lane;
+    ahead.shadow  := shadow_ok(p);
     ahead.started := false;
+    ahead.cont    := false;
     ahead.parked  := false;
     ahead.empty   := false;
   end;
 end;
 
--- Only a message start goes on ahead of E; any other frame waits at its header.
+-- A message start goes on ahead of E, and so does a continuation behind an ended start
+-- without FIN. Any other frame waits at its header.
 rule "start ahead"
   ahead.valid & !ahead.empty & !ahead.started & is_start(buf[ahead.port].fr[0].frame)
   & lane_room(ahead.lane, 1)
 ==>
 var it : item_t;
 begin
+  assert !ended_lane(ahead.lane) "a frame ahead took the lane of an ended frame";
   undefine it;
   it.kind := I_MSG_START;
   it.msg  := buf[ahead.port].fr[0].frame;
@@ -697,15 +829,31 @@ begin
   ahead.started := true;
 end;
 
--- A good end parks; a failed one leaves an empty unit, and the lane stays reserved.
+rule "continue ahead"
+  ahead.valid & !ahead.empty & !ahead.started & !is_start(buf[ahead.port].fr[0].frame)
+  & ended_starts() > 0 & ended_chain_open() & lane_room(last_start_lane(), 1)
+==>
+begin
+  ahead.into    := last_start_lane();
+  ahead.started := true;
+  ahead.cont    := true;
+  send_kind_ahead(ahead.into, I_FRAME_START);
+end;
+
+-- A good end parks. A failed start leaves an empty unit and its lane stays reserved, and a
+-- failed continuation rolls back in its lane and gives up the place ahead.
 rule "frame ahead ends"
   ahead.valid & !ahead.empty & ahead.started & !ahead.parked & head_ready(ahead.port)
-  & lane_room(ahead.lane, 2)
+  & lane_room(ahead.into, 2)
 ==>
 var it : item_t;
 begin
   if buf[ahead.port].fr[0].good then
     ahead.parked := true;
+  elsif ahead.cont then
+    send_kind_ahead(ahead.into, I_FRAME_DROP);
+    pop(ahead.port);
+    clear_ahead();
   else
     undefine it;
     it.kind := I_FRAME_DROP;
@@ -718,10 +866,37 @@ begin
   end;
 end;
 
+-- With E final, a frame ahead right behind E and the ended frames, not the other copy of a
+-- frame in transfer, sends its frame end at once and waits ended. Its port's next frame can
+-- then be taken behind it.
+rule "frame ahead ends ahead"
+  ahead.valid & ahead.parked & !ahead.shadow & e_known & !e_prov
+  & ahead.seq = e + line_offset() & ahead_lanes_ok() & ended.n < 2
+  & lane_room(ahead.into, 1)
+==>
+var it : item_t; p : port_t;
+begin
+  p := ahead.port;
+  undefine it;
+  it.kind := I_FRAME_END;
+  it.fin  := is_fin(buf[p].fr[0].frame);
+  send(ahead.into, it);
+  if ended.n = 0 then
+    ended.seq  := ahead.seq;
+    ended.port := p;
+  end;
+  ended.fr[ended.n].fin  := it.fin;
+  ended.fr[ended.n].cont := ahead.cont;
+  ended.fr[ended.n].lane := ahead.into;
+  ended.n := ended.n + 1;
+  pop(p);
+  clear_ahead();
+end;
+
 function resolve_room() : boolean;
 var fill : fill_t;
 begin
-  if !lane_room(ahead.lane, 2) then return false; end;
+  if !lane_room(ahead.into, 2) then return false; end;
   if ahead_reserved() then
     fill := lanes_between(next_lane, ahead.lane);
     for k : fill_t do
@@ -775,10 +950,10 @@ begin
     if ahead.started then
       xfer.active := true;
       xfer.port   := p;
-      xfer.kind   := X_MSG;
       xfer.frame  := buf[p].fr[0].frame;
       xfer.first  := first;
-      xfer.lane   := ahead.lane;
+      xfer.lane   := ahead.into;
+      if ahead.cont then xfer.kind := X_CONT; else xfer.kind := X_MSG; end;
       clear_ahead();
     else
       -- still at its header: it goes on as any frame E
@@ -788,7 +963,9 @@ begin
   else
     if !ahead.empty then
       assert ahead.seq < e | ahead_header_bad() "a frame ahead was dropped for want of lanes";
-      if ahead.started then
+      if ahead.cont then
+        send_kind_ahead(ahead.into, I_FRAME_DROP);
+      elsif ahead.started then
         undefine it;
         it.kind := I_FRAME_DROP;
         send(ahead.lane, it);
@@ -799,6 +976,74 @@ begin
       pop(p);
     end;
     clear_ahead();
+  end;
+end;
+
+-- ENDED FRAMES IN ORDER
+-- When E reaches the first ended frame, a message start first abandons an open message in a
+-- step of its own, because the abandon carries E. It then fills the lanes skipped before it
+-- with empty units and E advances. A continuation only updates the open message.
+
+function ended_opens() : boolean;
+begin
+  return ended_blocks() & !ended.fr[0].cont;
+end;
+
+rule "ended frame abandons the open message"
+  ended_opens() & msg_open & lane_room(msg_lane, 1)
+==>
+begin
+  send_abandon(msg_lane, false);
+  msg_open := false;
+  undefine msg_lane;
+end;
+
+function ended_room() : boolean;
+var fill : fill_t;
+begin
+  if !ended_opens() then return true; end;
+  fill := lanes_between(next_lane, ended.fr[0].lane);
+  for k : fill_t do
+    if k < fill & k <= 2 & !lane_room(lane_plus(next_lane, k), 1) then return false; end;
+  end;
+  return true;
+end;
+
+rule "ended frame comes in order"
+  ended_blocks() & !(ended_opens() & msg_open) & ended_room()
+==>
+var fill : fill_t; it : item_t; first : ended_t;
+begin
+  assert !xfer.active "an ended frame came in order beside a frame in transfer";
+  first := ended.fr[0];
+  if first.cont then
+    assert msg_open & msg_lane = first.lane "an ended continuation came in order to a closed message";
+  else
+    fill := lanes_between(next_lane, first.lane);
+    assert fill <= 2 & !start_dropped "an ended frame came in order over a lane still in use";
+    for k : fill_t do
+      if k < fill then
+        undefine it;
+        it.kind := I_EMPTY;
+        send_unit(lane_plus(next_lane, k), it);
+      end;
+    end;
+    next_lane := lane_plus(first.lane, 1);
+    start_dropped := false;
+    msg_lane := first.lane;
+  end;
+  msg_open := !first.fin;
+  if !msg_open then undefine msg_lane; end;
+  e := e + 1;
+
+  ended.fr[0] := ended.fr[1];
+  undefine ended.fr[1];
+  ended.n := ended.n - 1;
+  if ended.n = 0 then
+    undefine ended.seq;
+    undefine ended.port;
+  else
+    ended.seq := ended.seq + 1;
   end;
 end;
 
@@ -910,7 +1155,7 @@ begin
 
   switch u.kind
   case U_MSG:
-    assert is_message(u.pos) "message unit for a continuation frame";
+    assert is_message(u.pos) "message unit for a frame that ends no message";
     assert !applied[u.pos] "message applied twice";
     applied[u.pos] := true;
     if is_snapshot(u.pos) & stale then
@@ -940,6 +1185,9 @@ begin
 end;
 
 -- PROPERTIES
+
+invariant "an ended frame is never passed by E"
+  ended.n = 0 | (e_known & !e_prov & e <= ended.seq & ended.seq <= e + 1);
 
 liveness "every run can finish"
   finished();

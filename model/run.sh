@@ -51,10 +51,15 @@ check() {
 # The book side stalls on purpose in some states, so only a state whose every
 # rule leads back to itself counts as a deadlock there, and the head op's wait
 # bound covers a livelock. arbiter_three gives up the fourth frame for a third fault and
-# a third item per lane FIFO.
+# a third item per lane FIFO. arbiter_ended and arbiter_behind start with E final and have
+# a start without FIN, a fragmented snapshot and its continuation, so that frames end ahead
+# in every form. Four frames with two faults there took 231 s, too close to the limit, so
+# arbiter_ended keeps two faults on three frames and arbiter_behind one fault on four.
 runs=(
   'arbiter@@arbiter@@stuck@@'
-  'arbiter_three@@arbiter@@stuck@@s/^  NFRAMES : 4;/  NFRAMES : 3;/;s/^  LQ      : 2;/  LQ      : 3;/;s/^  FAULTS  : 2;/  FAULTS  : 3;/'
+  'arbiter_three@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 3;/;s/^  LQ        : 2;/  LQ        : 3;/;s/^  FAULTS    : 2;/  FAULTS    : 3;/'
+  'arbiter_ended@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 3;/;s/^  CONT      : 1;/  CONT      : 2;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/'
+  'arbiter_behind@@arbiter@@stuck@@s/^  CONT      : 1;/  CONT      : 2;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/;s/^  FAULTS    : 2;/  FAULTS    : 1;/'
   'book_side@@book_side@@stuttering@@'
   'book_side_rows@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 3;/;s/^  MAXOPS   : 1;/  MAXOPS   : 2;/'
   'book_side_errors@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 2;/;s/^  FAULTS   : 0;/  FAULTS   : 1;/;s/^  INJECT   : 0;/  INJECT   : 1;/'
@@ -85,15 +90,24 @@ find_run() {
 # Each planted fault is a run, a sed edit of its model and a piece of the message it must raise.
 faults=(
   'arbiter@@s/^  return held(p) [&] head_ready(p) [&] buf\[p\]\.fr\[0\]\.good [&] /  return held(p) \& head_ready(p) \& /@@gap skips a frame'
-  'arbiter@@/is_start(buf\[p\]\.fr\[0\]\.frame)) | buf\[p\]\.fr\[0\]\.good)$/d@@while one feed delivered everything'
+  'arbiter@@/is_start(buf\[p\]\.fr\[0\]\.frame)) | buf\[p\]\.fr\[0\]\.good)$/d@@over a lane still in use'
   'arbiter@@s/^        if lane\[l\]\.st = L_FIRST then$/        if false then/@@lane with an open message'
   'arbiter@@s/^    gaps := gaps + 1;$/    gaps := gaps + 1; next_lane := lane_plus(next_lane, 1);/@@deadlock'
   'arbiter@@s/^    held(p) [&] head_ready(p) [&] !e_prov$/    held(p) \& head_ready(p)/@@gap skips a frame'
   'arbiter@@s/^    if e_prov then$/    if e_prov then e_prov := false; elsif false then/@@dropped for want of lanes'
   'arbiter@@s/^  return lane_plus(next_lane, 2);$/  return lane_plus(next_lane, 1);/@@dropped for want of lanes'
-  'arbiter@@s/^  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok() | ahead_header_bad();$/  return ahead.seq < e | ahead.seq > e + 1 | !ahead_lanes_ok();/@@deadlock'
+  'arbiter@@s/^       [|] !ahead_lanes_ok() [|] ahead_header_bad();$/       | !ahead_lanes_ok();/@@deadlock'
   'arbiter_three@@s/^                       | msg_open;$/                       ;/@@both an open message and a dropped start'
-  'arbiter_three@@s/^       [|] lanes_between(next_lane, ahead.lane) = 1;$/       ;/@@dropped for want of lanes'
+  'arbiter_three@@s/^       [|] lanes_between(next_lane, ahead.lane) = 1$/       /@@dropped for want of lanes'
+  'arbiter_ended@@s/^      if k < fill then$/      if false then/@@deadlock'
+  'arbiter_ended@@s/^  ended_opens() [&] msg_open [&] lane_room(msg_lane, 1)$/  false/;s/^  ended_blocks() [&] !(ended_opens() [&] msg_open) [&] ended_room()$/  ended_blocks() \& ended_room()/@@deadlock'
+  'arbiter_behind@@s/^    return lane_plus(last_start_lane(), 1);$/    return lane_plus(next_lane, 2);/@@took the lane of an ended frame'
+  'arbiter_ended@@s/^  elsif ahead.cont then$/  elsif false then/@@idle lane got an item'
+  'arbiter@@s/^  if ended_here(p) then return ended.seq; end;$/  if ended_here(p) \& buf[p].n = 0 then return ended.seq; end;/@@gap passed an ended frame'
+  'arbiter_ended@@s/^  return ended_blocks()$/  return false/@@beside a frame in transfer'
+  'arbiter_ended@@s/^  return ended_blocks() [&] !ended\.fr\[0\]\.cont;$/  return ended_blocks();/@@took the lane of an ended frame'
+  'arbiter_ended@@s/^    ended\.seq := ended\.seq + 1;$/    ended.seq := ended.seq;/@@never passed by E'
+  'arbiter_ended@@s/^  ended\.fr\[ended\.n\]\.lane := ahead\.into;$/  ended.fr[ended.n].lane := ahead.lane;/@@to a closed message'
   'book_side_rows@@s/^    n_cmp := compare_op(head, row, upd);$/    n_cmp := compare_op(head, row, idle_select());/@@working row differs from the reference'
   'book_side_rows@@s/^      c\.reach\[l\] := l != 0 [&] raw_reach\[(l + LEVELS - 1) % LEVELS\];$/      c.reach[l] := raw_reach[l];/@@forwarded compare flags differ'
   'book_side@@s/^               [&] !(exists i : qpos_t do i < fetch_pos [&] queue\[i\]\.sym = queue\[fetch_pos\]\.sym end);$/               ;/@@a read meets a write of the same row'

@@ -114,6 +114,7 @@ module arbiter
   logic              expected_known;
   logic              provisional;          // E taken from the first frame, still in transfer
   logic [63:0]       expected;
+  logic [63:0]       expected_plus;        // always E + 1
   logic              message_open;
   logic [LANE_W-1:0] message_lane;
   logic [LANE_W-1:0] next_lane;
@@ -148,9 +149,11 @@ module arbiter
   // A frame ahead at E + 1 that ends good, or a control frame there with a good status, hands
   // over its lane units at once, the frame end with its own sequence number, and waits here for
   // E without its engine, which goes on to the port's next frame. Two entries, consecutive from
-  // ended_seq, each a message frame with its lane or a control frame with none.
+  // the first one's number, each a message frame with its lane or a control frame with none. The
+  // first is at E or E + 1, since it is taken at E + 1 and nothing passes it, so its number is
+  // kept as its lowest bit alone and E + 1 stands for it in the gap rules.
   logic [1:0]              ended_count;
-  logic [63:0]             ended_seq;
+  logic                    ended_seq0;
   logic                    ended_port;
   logic [1:0]              ended_message, ended_fin, ended_continues;
   logic                    ended_chain_open;    // the last message frame among them has no FIN
@@ -175,17 +178,14 @@ module arbiter
   logic       b_lower, expected_moved;
   logic [1:0] ahead_here;                  // the port's oldest frame is the one ahead
   logic [1:0][63:0] pending_seq;           // the port's oldest frame, held, ahead or ended
-  logic [63:0]      first_seq;             // the first frame's, where no frame has ended
-  logic [63:0]      first_seq_q;
   logic             first_loading;         // E takes the first frame's number a cycle after its take
   logic             promote_first;         // the first frame comes from ahead
   logic             promote_loading;       // E takes its number a cycle later
-  logic [63:0]      promote_seq;
 
   for (genvar p = 0; p < 2; p++) begin : g_pending
     assign ended_here[p]  = ended_count != 2'd0 && ended_port == 1'(p);
     assign ahead_here[p]  = ahead_valid && !ahead_empty && ahead_port == 1'(p);
-    assign pending_seq[p] = ended_here[p] ? ended_seq : ahead_here[p] ? ahead_seq : head_seq[p];
+    assign pending_seq[p] = ended_here[p] ? expected_plus : ahead_here[p] ? ahead_seq : head_seq[p];
   end
 
   // Below and equal come from one subtract, its borrow and a zero test of its difference.
@@ -196,18 +196,26 @@ module arbiter
   end
   assign ahead_difference = {1'b0, ahead_seq} - {1'b0, expected};
 
+  // One test of the upper bits serves every small difference.
+  logic [1:0] seq_small;
+  logic       ahead_small;
+  for (genvar p = 0; p < 2; p++) begin : g_small
+    assign seq_small[p] = seq_difference[p][63:2] == '0;
+  end
+  assign ahead_small = ahead_difference[63:2] == '0;
+
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
       seq_below[p] <= seq_difference[p][64];
-      seq_equal[p] <= seq_difference[p][63:0] == '0;
-      seq_next[p]  <= seq_difference[p][63:0] == 64'd1;
-      seq_next2[p] <= seq_difference[p][63:0] == 64'd2;
-      seq_next3[p] <= seq_difference[p][63:0] == 64'd3;
+      seq_equal[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd0;
+      seq_next[p]  <= seq_small[p] && seq_difference[p][1:0] == 2'd1;
+      seq_next2[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd2;
+      seq_next3[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd3;
     end
     ahead_below  <= ahead_difference[64];
-    ahead_equal  <= ahead_difference[63:0] == '0;
-    ahead_next   <= ahead_difference[63:0] == 64'd1;
-    ended_equal  <= ended_seq == expected;
+    ahead_equal  <= ahead_small && ahead_difference[1:0] == 2'd0;
+    ahead_next   <= ahead_small && ahead_difference[1:0] == 2'd1;
+    ended_equal  <= ended_seq0 == expected[0];
     b_lower      <= pending_seq[1] < pending_seq[0];
     head_settled <= rst_core ? 2'b00 : head_valid & ~drop & ~take;
   end
@@ -418,8 +426,6 @@ module arbiter
     else                  pick_b = !good_above[0];
   end
   assign picked_seq = pending_seq[pick_b];
-  assign first_seq  = choose_b ? (ahead_here[1] ? ahead_seq : head_seq[1])
-                               : (ahead_here[0] ? ahead_seq : head_seq[0]);
 
   // CENTRAL RECORDS
   // Gap records and the empty units that fill skipped lanes wait here, at most two at a time.
@@ -823,19 +829,28 @@ module arbiter
   assign gap_declared = gap_armed && central_idle && !ahead_blocks && !expected_moved && !(|candidate);
 
 `ifndef SYNTHESIS
+  // The first ended frame's full number, kept here only to check that it stays at E or E + 1.
+  logic [63:0] ended_seq_full;
+
+  always_ff @(posedge clk_core) begin
+    if (ended_commit)                      ended_seq_full <= expected_plus;
+    if (ended_push && ended_count == 2'd0) ended_seq_full <= ahead_seq;
+    if (!rst_core && ended_count != 2'd0 && ended_settled && !expected_moved)
+      assert (ended_seq_full == expected || ended_seq_full == expected_plus)
+      else $fatal(1, "arbiter: the first ended frame is neither at E nor at E + 1");
+  end
+
   always_ff @(posedge clk_core)
     if (!rst_core)
-      assert (!(gap_declared && ended_count != 2'd0 && gap_seq > ended_seq))
+      assert (!(gap_declared && ended_count != 2'd0 && gap_seq > ended_seq_full))
       else $fatal(1, "arbiter: a gap passed an ended frame");
 `endif
 
   // The gap's records wait for that cycle too, since they carry the new E.
   always_ff @(posedge clk_core) begin
     gap_loading <= !rst_core && gap_declared;
-    first_loading <= !rst_core && first_taken;
-    first_seq_q   <= first_seq;
+    first_loading   <= !rst_core && first_taken;
     promote_loading <= !rst_core && promote_first;
-    promote_seq     <= ahead_seq;
     gap_armed <= !rst_core && gap_ready && !gap_declared && !gap_armed && !gap_loading;
     gap_seq   <= picked_seq;
   end
@@ -938,7 +953,7 @@ module arbiter
   end
 
   // The first ended frame comes in order once E reaches it. Its compare stays valid across its
-  // own step, because E and ended_seq step together. A message frame fills the lanes skipped
+  // own step, because E and the first ended frame's number step together. A message frame fills the lanes skipped
   // before it. It first abandons an open message, in a step of its own, because the abandon
   // carries E as its sequence number. The central records that read E must be out first.
   assign ended_fill    = ended_lane[0] - next_lane;
@@ -1018,9 +1033,11 @@ module arbiter
 
   // E + 1 is kept in a register of its own, so the late step strobe selects a flop and never
   // reaches the carry chain. Every load comes from a register a cycle after its decision.
-  logic [63:0] expected_plus, load_value;
+  logic [63:0] load_value;
 
-  assign load_value = promote_loading ? promote_seq : gap_loading ? gap_end : first_seq_q;
+  // The first frame's number is the lowest head's, which gap_seq registers in every cycle, and
+  // a frame ahead keeps its number in ahead_seq until a take the cycle after its promotion.
+  assign load_value = gap_loading ? gap_end : promote_loading ? ahead_seq : gap_seq;
 
   always_ff @(posedge clk_core)
     if (rst_core)           expected <= '0;
@@ -1351,7 +1368,7 @@ module arbiter
       central_ctl      <= '0;
       central_word     <= '0;
       ended_count      <= '0;
-      ended_seq        <= '0;
+      ended_seq0       <= 1'b0;
       ended_port       <= 1'b0;
       ended_message    <= '0;
       ended_fin        <= '0;
@@ -1439,12 +1456,12 @@ module arbiter
         ended_continues[0] <= ended_continues[1];
         ended_fin[0]       <= ended_fin[1];
         ended_lane[0]    <= ended_lane[1];
-        ended_seq        <= ended_seq + 64'd1;
+        ended_seq0       <= expected_plus[0];      // E is at the first, so the next is E + 1
       end
       if (ended_push) begin
         ahead_valid <= 1'b0;
         ended_port  <= ahead_port;
-        if (ended_count == 2'd0) ended_seq <= ahead_seq;
+        if (ended_count == 2'd0) ended_seq0 <= ahead_seq[0];
         ended_message[ended_kept[0]]   <= ended_push_message;
         ended_continues[ended_kept[0]] <= ended_push_continues;
         ended_fin[ended_kept[0]]       <= ended_push_fin;
