@@ -426,7 +426,7 @@ Each row below is the count that the RTL takes for that message, measured by the
      - 5
      - 
      - 66.7
-   * - arbiter reads the status and sends the last data word, the two sequence words and ``LI_FRAME_END`` (7 in the worst message on d120cdf, up to 8 in others)
+   * - arbiter reads the status and sends the last data word, the two sequence words and ``LI_FRAME_END`` (7 in the worst message on b214fcf, up to 8 in others)
      - 7
      - 
      - 93.3
@@ -505,9 +505,11 @@ The margin is small. A unit that changes its cycle counts takes them from this b
 
 The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
-A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol 10 cycles after the frame end, as for a message cut through. The frame end comes later: from the status of the frame it waited for to its own frame end takes 14 core cycles instead of 8 (the promotion, two empty units and the frame end's record), and the merge pops the two empty units in one cycle each before its lookup, which ends 10 cycles after the lane's symbol instead of 3. The worst such message is the one timed from a ping that ends 405 ns after it, 1,977 ns in ``lagging_port_sweep``, which leaves 23 ns. These counts come from ``make latency LATENCY_CASES=lagging_port_sweep`` on d120cdf, whose report starts its rows at the message's own last byte.
+A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol as early as for a message cut through. When the message ended before the frame it waited for, its frame end is already in its lane and only the empty units of the skipped lanes remain, which go to the merge as flags while those lanes are idle. Otherwise the frame end follows the status of the frame it waited for by 7 to 10 core cycles instead of 7 to 8, and the merge's lookup ends up to 8 cycles after the lane's symbol instead of 3, because it first takes the skipped lanes' flags and any message that came in between, such as an update of a name not in the symbol table. The worst such message in the cases below takes 1,868 ns (``behind_ahead_sweep``, seq 1051, timed from a ping that ends 2 ns after it), which leaves 132 ns. These counts come from ``make latency LATENCY_CASES="lagging_port_sweep behind_ahead_sweep fragment_ahead_sweep"`` on b214fcf.
 
-The figures come from ``make latency`` on d120cdf. It runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
+A continuation frame whose message started in a frame that only the lagging port delivers cannot be parsed before that frame, because a lane parses a message's frames in order at two bytes a cycle. Its bytes then take 6.7 ns each after the start frame's end, about 1.56 us for the 234 bytes that ``continuation_lag_sweep`` puts in its continuation, so the message misses 2 us whenever the start frame ends less than about 1.4 us before the continuation. That case is listed as a known miss (2,134 to 3,457 ns on b214fcf).
+
+The figures come from ``make latency`` on b214fcf. It runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +531,19 @@ The figures come from ``make latency`` on d120cdf. It runs the cases ``symbol_la
      - 1,806 ns
    * - ``lagging_port_sweep``
      - the 254-byte message behind a ping that only the lagging port has, with the lag swept across the message
-     - at most 1,977 ns
+     - at most 1,838 ns
+   * - ``behind_ahead_sweep``
+     - the same message two frames behind that ping, behind a ping, an update of an unknown name or an update of a disabled symbol
+     - at most 1,868 ns
+   * - ``fragment_ahead_sweep``
+     - the same message in two frames behind that ping
+     - at most 1,838 ns
+   * - ``ended_frames_mix``
+     - the same message behind two frames that ended ahead, and rounds with a gap and with a message as the missing frame
+     - at most 1,920 ns
+   * - ``continuation_lag_sweep``
+     - the same message in two frames whose first only the lagging port delivers (listed miss)
+     - 2,134 to 3,457 ns
 
 Idle publish port
 ~~~~~~~~~~~~~~~~~
