@@ -646,7 +646,7 @@ Model checking
 
 Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in four runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 40 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on the models of 7728eba, which the later commits leave unchanged, run one after the other while place-and-route runs and simulations shared the machine.
+The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on the models of b214fcf, run one after the other while place-and-route runs and simulations shared the machine.
 
 .. list-table::
    :header-rows: 1

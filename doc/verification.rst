@@ -397,7 +397,7 @@ The faults on the pending report, on the aborted OPEN's report and on staging be
 Fragmented messages and frames ahead
 ------------------------------------
 
-The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on the RTL of 2742eea.
+The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on b214fcf.
 
 .. list-table::
    :header-rows: 1
@@ -405,25 +405,25 @@ The checker times a fragmented message from its last frame, so a message whose f
 
    * - Test
      - Contents
-     - Result on 2742eea
+     - Result on b214fcf
    * - ``continuation_lag_sweep``
      - The update of FRAG01 in two frames, the first 20 bytes as a text frame without FIN and the other 234 as a continuation with FIN. A's copy of the first frame is lost. B's copy ends 1,312, 816, 416, 168 and 16 ns before A's last WebSocket byte of the continuation and 288 ns after it, and B's continuation follows it at line rate. The sweep is run again with A's copy of the first frame failing its FCS, and a third time with both frames on both ports behind a ping that only B delivers, which ends at the same steps.
-     - fails all 18 rounds: 2,134 to 3,444 ns with the copy lost, 2,134 to 3,457 ns with its FCS bad, 2,254 to 3,559 ns behind the ping
+     - listed miss: the 12 rounds with A's first frame lost or failing take 2,134 to 3,457 ns; the six rounds behind the ping pass
    * - ``behind_ahead_sweep``
      - A ping that only B delivers, then a frame on both ports that publishes nothing, then the update of LATE02 in one frame on both ports. B's ping ends 1,496, 1,000, 600, 296, 96 and 0 ns before A's last WebSocket byte of the update and 304 ns after it. The middle frame is a ping, an update of NOSUCH, which the symbol table does not hold, or an update of OFF02, which it holds disabled, each for the whole sweep.
-     - fails all 21 rounds: 2,190 to 3,701 ns with the ping, 2,198 to 3,693 ns with NOSUCH, 2,198 to 3,707 ns with OFF02
+     - passes all 21 rounds, at most 1,868 ns
 
 Notes on these tests:
 
 - The testbench starts each frame on an edge of its port's receive clock, so the offsets seen at the pins differ from the planned ones by up to 6 ns. In the rounds planned at 0 ns, B's ping ends 2 to 3 ns after the update, and the checker times those messages from the ping.
-- In both cases the latency grows by about the step between rounds, so the update is published about 3.4 to 3.7 us after the last byte of the frame on B that it waited for, whichever offset that frame has.
+- In the rounds of ``continuation_lag_sweep`` that miss, the update is published about 3.45 us after the last byte of B's first frame, whichever offset that frame has, since the lane parses the continuation only after the first frame.
 - With the rule for fragmented messages, ``fragments`` times three fragmented updates (at most 918 ns) and ``arb_corrupt_new_message`` three (at most 1,595 ns), and both still pass. ``fragment_gap``, ``long_messages`` and ``short_behind_long`` hold only fragmented messages longer than 256 bytes, and ``reject_mid_message`` holds none, so their results do not change.
 - ``tests/model/test_check.py`` moves the publication of the sixth round of ``continuation_lag_sweep`` to 2,100 ns after the last byte of B's first frame, which fails with ``latency of seq 1017 (2 frames): 2100 ns from a frame ahead of it``, and to 1,900 ns, which passes. With the earlier rule, which timed single-frame messages only, no round of the case is timed.
 
 Frames that end ahead
 ~~~~~~~~~~~~~~~~~~~~~
 
-These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on 24ba317.
+These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on b214fcf.
 
 .. list-table::
    :header-rows: 1
@@ -431,21 +431,21 @@ These cases hold A's frames behind a missing frame k until they end ahead and wa
 
    * - Test
      - Contents
-     - Result on 24ba317
+     - Result on b214fcf
    * - ``fragment_ahead_sweep``
      - A ping that only B delivers, then the 254-byte update of FRAGA1 in two frames on both ports, the first 120 bytes as a text frame without FIN and the other 134 as a continuation with FIN.
-     - stops in the sixth round (0 ns) on the arbiter assertion "an ended frame came in order over a lane still in use". The first five rounds pass at 1,798 to 1,838 ns.
+     - passes all 7 rounds, at most 1,838 ns
    * - ``ended_frames_mix``
      - Frame k is a ping that only B delivers. On both ports, k+1 to k+3 are a ping, a one-level update of MIXS01 and the 254-byte update of MIXW01, and in a second sweep an update of the disabled MIXOFF, a pong and the update of MIXW01. One round at 300 ns has a 200-byte update of MIXS01 as frame k. In two more rounds at 300 ns B's copy of k fails its FCS and no good copy comes. B's copies of k+1 to k+3 follow at once in the first, so both heads hold good frames, and 30 us later in the second, so the gap time-out runs out.
-     - fails 1 of 297 checks, ``ABANDONED`` reads 1 where the model has 0. The timed messages pass, at 726 to 748 ns for the update of MIXS01, 1,798 to 1,920 ns for MIXW01 behind MIXOFF and the pong, and 1,121 ns for the 200-byte frame k.
+     - passes 297 checks. The timed messages take 726 to 748 ns for the update of MIXS01, up to 1,920 ns for MIXW01 behind MIXOFF and the pong, and 1,121 ns for the 200-byte frame k
    * - ``ended_open_message``
      - On both ports frame k-1 starts a 254-byte update of OPENX1 with its first 120 bytes, symbol key first, and frame k+1 is the 254-byte update of OPENY1. Frame k is a ping that only B delivers, so OPENY1 abandons the open message when it comes in order. In a second sweep frame k is the continuation with FIN, on B only, so OPENX1 completes first. The steps are 1,500, 1,000, 600, 300 and 0 ns before A's last byte of k+1 and 300 and 1,000 ns after it.
-     - passes 280 checks with ``ABANDONED`` at 7. OPENX1 takes 1,313 to 1,333 ns.
+     - passes 280 checks with ``ABANDONED`` at 7. OPENX1 takes 1,313 to 1,333 ns
 
 Notes on these tests:
 
-- In ``fragment_ahead_sweep`` the continuation has ended behind its start frame when B's ping comes in order. The assertion compares the lane of every ended frame with ``next_lane``, and for a continuation that lane is one below ``next_lane``, so the difference reads 3. The seventh round run alone stops at the same assertion.
-- The extra abandon of ``ended_frames_mix`` comes from the round with the gap time-out, where B's failed frame k is a text frame. The RTL keeps it as a dropped start in its lane, and the gap abandons it, so the merge's ``ABANDONED`` also reads 1. The model keeps no trace of a failed start and counts nothing. A copy of the case with the counters read after every round, which is not kept in ``tests/cases``, showed the count appear in that round only. The specification states the outcome only for a failed start whose copy ahead has failed too, so the rule for a failed start without a copy must be settled before the model or the RTL changes.
+- In ``fragment_ahead_sweep`` the continuation goes on into its start frame's lane and ends ahead behind it, so both frames wait ended when B's ping comes in order.
+- In the round of ``ended_frames_mix`` with the gap time-out, B's failed frame k is a text frame. Its lane keeps the message open for the frame's other copy, the gap abandons it, and ``ABANDONED`` counts it in the arbiter and the merge, as the model does.
 - The 254-byte update is not timed in the first sweep of ``ended_frames_mix`` or in either sweep of ``ended_open_message``, nor are the messages behind frame k in the other rounds of ``ended_frames_mix``. Each finds the publish port busy with the publication of the message before it, or with those of the gap.
 
 Latency probe

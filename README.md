@@ -47,7 +47,7 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make rx-delay` | routes the three receive captures on the card's pins and reads every data input's delay from the configuration and the bitstream |
 | `make latency` | the latency cases with a probe that prints every step of the slowest message |
 | `make coverage rates` | line coverage of the RTL over every case, and the five full-length rate runs |
-| `make model` | the Murphi models (rumur, about fifteen minutes for the seven runs) |
+| `make model` | the Murphi models (rumur, about nine minutes for the nine runs) |
 | `make release` | all of the above from a clean checkout |
 
 A test that fails today stays in and is listed, with its reason, in `tests/known_misses.txt`; the runners still run it and report it, and fail on any failure that is not listed.
@@ -56,36 +56,38 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in d81d6c4, which lets a frame at E + 1 keep its lane with one lane before it once a failed copy of E has left an empty unit; the top-level cases, the unit testbenches and the Murphi models ran on it, and every other figure marked d120cdf comes from the RTL before that one rule. Since 78d899d: the arbiter parses a frame ahead of E as it arrives (two transfer engines, empty units for skipped lanes), the merge pops empty units in one cycle, the power-on sweep clears every symbol-table field and the clock monitors count every edge of a slow clock. Rows that name an older commit were not run again on this RTL; the older routed figures come from the RTL of 863437b.
+Each figure names the commit or run it comes from. The RTL was last changed in b214fcf, and every figure marked b214fcf comes from it. Since 2742eea: a frame ahead that ends good, or a control frame ahead with a good status, hands over its lane units at once and waits ended for E while its engine takes the port's next frame ahead (two ended frames at most), a continuation behind an ended message start goes into its lane, empty units for idle lanes go to the merge as flags, E + 1 and the loads of E are registered, each transmit port's reset has registered copies beside its FIFO and MAC, the requester's map has an enable per word, and the checker times fragmented messages from their last frame. Rows that name an older commit were not run again on this RTL.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
-| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines | RTL of d120cdf |
-| Top-level testbench against the model | all 64 cases pass, none listed | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared | `make top`, d120cdf and d81d6c4 |
-| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, d120cdf |
-| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, d120cdf |
-| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, d120cdf |
-| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 23 ns to spare | at most 1,977 ns from the later of its own last byte and the ping's (was 2,142 to 3,649 ns on 78d899d) | case `lagging_port_sweep`, d120cdf, `runs/frames-ahead-d120cdf` |
-| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`); these took 2,389 to 3,502 ns on 78d899d | d120cdf |
-| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on d120cdf |
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines with two ended frames | RTL of b214fcf |
+| Top-level testbench against the model | 68 of 69 cases pass, one listed miss | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared; `continuation_lag_sweep` listed (known issues) | `make top`, b214fcf |
+| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, b214fcf |
+| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, b214fcf |
+| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, b214fcf |
+| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 162 ns to spare | at most 1,838 ns from the later of its own last byte and the ping's (1,977 ns on d120cdf) | case `lagging_port_sweep`, b214fcf, `runs/frames-ahead-b214fcf` |
+| Latency, the 254-byte message two frames behind that ping (a ping, an unknown name or a disabled symbol in between), in two frames behind it, and behind two frames that ended ahead | met | at most 1,868, 1,838 and 1,920 ns (2,190 to 3,707 ns on 2742eea for the first) | cases `behind_ahead_sweep`, `fragment_ahead_sweep`, `ended_frames_mix`, b214fcf |
+| Latency, the 254-byte message in two frames whose start frame only the lagging port delivers | missed, listed | 2,134 to 3,457 ns in 12 of 18 rounds; the six rounds with the start frame on both ports pass | case `continuation_lag_sweep`, b214fcf |
+| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`) | b214fcf |
+| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on b214fcf |
 | Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, 1fb9ff3 |
-| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on d120cdf |
-| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-d120cdf` |
-| Line coverage of the RTL by the top-level testbench | met | 95.7 % against 90 %; the arbiter 89.4 %, its double-fault rules covered by unit cases | `runs/coverage-d120cdf` |
+| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on b214fcf |
+| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-b214fcf` |
+| Line coverage of the RTL by the top-level testbench | met | 96.1 % against 90 %; the arbiter 92.5 %, its double-fault rules covered by unit cases | `runs/coverage-b214fcf` |
 | Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, d120cdf |
-| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, d120cdf |
-| Unit testbenches | all pass | arbiter (360 checks on d81d6c4, with a case for each counterexample of the arbitration model), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, d120cdf |
-| Reference model tests | pass | 339 tests | `make model-tests`, d120cdf |
-| Murphi models | all 7 runs pass, 31 of 31 planted model faults caught | arbitration with frames ahead in two runs, 5.82 M states (4 frames, 2 faults) and 2.92 M (3 frames, 3 faults); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, d81d6c4 |
-| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, d120cdf |
-| Synthesis and packing | fits the budget of 78 %, misses the aim of 75 % by 1,442 cells | 53,649 LUT4, 3,645 CCU2C, 233 DPR16X4, 40,444 FF, 6 MULT18X18D; packed 64,142 logic cells (76.7 %), 192 of 208 EBR, 55 I/O | `make synth pack`, d120cdf |
-| Logic against the customer's estimate | above it | 64,139 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, d120cdf |
+| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, b214fcf |
+| Unit testbenches | all pass | arbiter (610 checks, with a case for each counterexample of the arbitration model and for each rule of the ended frames), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, b214fcf |
+| Reference model tests | pass | 357 tests | `make model-tests`, b214fcf |
+| Murphi models | all 9 runs pass, 40 of 40 planted model faults caught | arbitration in four runs, 5.86 M states (4 frames, 2 faults), 2.95 M (3 frames, 3 faults), and with ended frames 1.18 M (3 frames, 2 faults, E final) and 0.80 M (4 frames, 1 fault, E final); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, b214fcf |
+| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, b214fcf |
+| Synthesis and packing | fits the budget of 78 % (65,200 cells) by 212 cells, misses the aim of 75 % (62,700) by 2,288 | 54,317 LUT4, 3,714 CCU2C, 233 DPR16X4, 40,701 FF, 6 MULT18X18D; packed 64,988 logic cells (77.7 %), 192 of 208 EBR, 55 I/O | `make synth pack`, b214fcf |
+| Logic against the customer's estimate | above it | 64,985 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, b214fcf |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
 | RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, 2834612 |
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
-| Arbiter out of context (aim 100 MHz) | missed | 89.6, 89.4, 93.9 and 88.9 MHz on seeds 1 to 4 (best 99.6 on 0a04d33; 102.9 before the second engine) | `runs/frames-ahead-d120cdf` |
+| Arbiter out of context (aim 100 MHz) | missed | 90.0, 93.9, 93.0 and 94.3 MHz on seeds 1 to 4 with the heap placer, 93.3, 93.4, 93.1 and 91.0 with the static placer (89.6, 89.4, 93.9, 88.9 and 88.0, 96.8, 91.3, 78.6 on d120cdf; 102.9 before the second engine) | `runs/frames-ahead-b214fcf` |
 | Other core units out of context (aim 100 MHz) | met | lane 114.3, merge 113.4 (115.7 and 115.3 with its empty skip, 9a1154a), publisher 115.6 | `runs/ooc-f0519ec` |
-| Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5, `eth_tx_mac` 212.9, `port_buffer` 188.3 and 206.9, `frame_fifo` 201.5 and 255.8 | `runs/ooc-f0519ec` |
+| Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5 (`runs/ooc-f0519ec`); with the transmit and FIFO changes of 42310c1, `eth_tx_mac` 226.1 and 198.3, `frame_fifo` 179.7 and 172.0 on its core clock and 224.5 and 245.5 on `clk_tx`, `port_buffer` 224.4 and 217.3 on the core clock and 205.5 and 197.8 on its receive clock, static placer, seeds 1 and 2; `snapshot_requester` alone 141.0 and 137.9 against 100 | `runs/pnr-sites-b214fcf` |
 | Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
 | Full card routed with block RAM sites only (no regions), d120cdf, seeds 2 to 4 | routed; not the committed floorplan; `clk_core` met on seed 3, `clk_tx` missed on every seed | `clk_core` 71.64, 75.11 and 66.93 MHz (75; +0.020 ns on seed 3), `clk_tx` 90.53, 90.81 and 92.53 (125), `rgmii_a_rxc` 124.30, 139.92 and 113.91, `rgmii_b_rxc` 132.93, 122.52 and 129.82, `rgmii_p_rxc` 274.95, 298.51 and 268.24 (125), `clk_25m` 109.11, 123.00 and 110.63 (25); no hold violation; router1 in 3,533, 2,135 and 2,594 s; seed 1 stopped with 113,747 arcs left after 3,870 s | `runs/pnr-sites-d120cdf` |
 | The same, on the RTL of 863437b, seeds 1 and 2 | routed; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz, `clk_tx` 96.93 and 99.88, receive and control clocks met; no hold violation | `runs/pnr-sites-fa34990` |
@@ -95,20 +97,20 @@ Each figure names the commit or run it comes from. The RTL was last changed in d
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 901 s on a clean clone with an empty `HOME` (006d84e; the commits after it change only records and documents), and 950 s on 57f8ba8; an earlier run of 1471b37 stopped when Yosys crashed (known issues) | `bash .ci/run` |
 
-Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), before the cell budget work (f5bce88), after it (1fb9ff3, RTL of 863437b) and now (d120cdf). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane.
+Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), after the cell budget work (1fb9ff3, RTL of 863437b), with the first frame ahead (d120cdf) and now (b214fcf). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
 
-| Unit | f5bce88 | 1fb9ff3 | d120cdf | FF | EBR | Customer's estimate | Reason for what remains above the plan |
+| Unit | 1fb9ff3 | d120cdf | b214fcf | FF | EBR | Customer's estimate | Reason for what remains above the plan |
 |---|---|---|---|---|---|---|---|
-| Feed port A, B | 1,989, 1,947 | 1,875, 1,891 | 2,061, 1,878 | 1,388, 1,375 | 7 each | 2,400 | |
-| Arbiter, gap detector, deframers, snapshot requester | 4,391 | 3,673 | 4,985 | 2,492 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells, for the frames ahead), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
-| Lanes 0 to 3, with two converters each | 6,741, 6,709, 6,753, 6,850 | 5,310, 5,264, 5,214, 5,238 | 5,213, 5,224, 5,205, 5,291 | 2,886 to 2,887 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
-| Lane registers and key tables | 720 | 1,166 | 1,172 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
-| Merge and symbol table | 5,120 | 3,416 | 3,452 | 1,911 | 10 | 3,000 | the lane select (about 660 cells) and the symbol table's probe logic |
-| Bid side, ask side | 12,158, 12,115 | 12,392, 12,240 | 12,359, 12,073 | 8,430, 8,426 | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
-| Publisher and transmit MAC | 4,124 | 3,965 | 4,109 | 2,688 | 24 | 3,500 | the record store's read and frame word logic |
-| Registers, monitors, MDIO | 969 | 1,134 | 939 | 938 | 0 | 1,500 | |
-| Top-level glue | 129 | 164 | 178 | 477 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers |
-| Total | 70,715 | 62,942 (nextpnr 62,945) | 64,139 (nextpnr 64,142) | 40,444 | 192 | 49,400 | |
+| Feed port A, B | 1,875, 1,891 | 2,061, 1,878 | 1,926, 2,005 | 1,399, 1,389 | 7 each | 2,400 | |
+| Arbiter, gap detector, deframers, snapshot requester | 3,673 | 4,985 | 5,527 | 2,656 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells), the ended frames and E + 1 register (about 550), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
+| Lanes 0 to 3, with two converters each | 5,310, 5,264, 5,214, 5,238 | 5,213, 5,224, 5,205, 5,291 | 5,270, 5,253, 5,242, 5,249 | 2,892 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
+| Lane registers and key tables | 1,166 | 1,172 | 1,165 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
+| Merge and symbol table | 3,416 | 3,452 | 3,561 | 1,915 | 10 | 3,000 | the lane select (about 660 cells), the symbol table's probe logic and the idle-lane flags |
+| Bid side, ask side | 12,392, 12,240 | 12,359, 12,073 | 12,401, 12,116 | 8,430 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
+| Publisher and transmit MAC | 3,965 | 4,109 | 4,156 | 2,735 | 24 | 3,500 | the record store's read and frame word logic |
+| Registers, monitors, MDIO | 1,134 | 939 | 926 | 938 | 0 | 1,500 | |
+| Top-level glue | 164 | 178 | 188 | 469 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers with their registered copies |
+| Total | 62,942 (nextpnr 62,945) | 64,139 (nextpnr 64,142) | 64,985 (nextpnr 64,988) | 40,701 | 192 | 49,400 | |
 
 ## Known issues
 
@@ -119,10 +121,10 @@ Each item is open and stays listed until a run shows it closed.
 - On that routed card the four listed answer-field crossings (from `bridge_rx_a`, `bridge_rx_b`, `bridge_tx` and `core.bridge`) are not found under their names; their capture registers in the hub were not traced. On fa34990 two of them were found and exceeded one 125 MHz period by up to 0.89 ns (`runs/pnr-sites-fa34990`).
 - On the netlist of 1fb9ff3 placed with its block RAM sites only, wire demand peaked at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
-- The cell budget of 78 % is met but its aim of 75 % is missed by 1,442 cells: 64,142 packed logic cells (76.7 %) on d120cdf, against 62,945 (75.3 %) before the arbiter's second transfer engine. The arbiter is 78 % above its share of the plan (the second engine with its deframer and record emitter, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 15 % (lane select and symbol table probes); neither was reduced further. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
-- The arbiter misses its 100 MHz aim out of context: 89.6, 89.4, 93.9 and 88.9 MHz on seeds 1 to 4 at d120cdf (88.0 to 96.8 with the static placer), against 102.9 MHz before the second engine (`runs/frames-ahead-d120cdf`). Four attempts moved the worst path from one decision to another of the same depth (an engine's end item into the promotion and into E, the gap and take decisions into E and the deframer clears, the record emitter into the output queue), each 11 to 13 LUT levels with 8 to 9 ns of routing. It meets the card's 75 MHz out of context on every seed, with 0.6 ns to spare at worst (78.6 MHz); a further register stage in those decisions costs latency on a path that has 23 ns left.
-- The latency of a message behind a frame that only the lagging port has is met with 23 ns to spare: 1,977 ns in `lagging_port_sweep` for the round whose ping ends 405 ns after the message. The promotion of the frame ahead, its two empty units and the merge's pops of them cost 6 core cycles in the arbiter and 7 in the merge against a message cut through.
-- Three kinds of frame still take the buffered path, in which the lane parses a frame at two bytes a cycle only after the frame ahead of it has ended, so a message of up to 256 bytes can exceed 2 us there: a continuation frame of a message of several frames, a message start whose lane two past would be the one holding an open message (an empty unit directly behind a message without FIN), and a message start that arrives in order while a message is open, which waits for its own status before it abandons the open one. No case covers these; each needs a message that is open across frames, which the specification's worst message is not.
+- The cell budget of 78 % (65,200 cells) is met by 212 cells, but its aim of 75 % (62,700) is missed by 2,288: 64,988 packed logic cells (77.7 %) on b214fcf, against 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 212 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
+- The arbiter misses its 100 MHz aim out of context: 90.0, 93.9, 93.0 and 94.3 MHz on seeds 1 to 4 with the heap placer and 91.0 to 93.4 with the static placer on b214fcf, against 88.9 to 93.9 and 78.6 to 96.8 on d120cdf and 102.9 MHz before the second engine (`runs/frames-ahead-b214fcf`). The worst paths are the take decisions into the engines' loads and the deframer clears and an engine's pop into its deframer, 10 to 12 LUT levels with 8.5 to 9 ns of routing. Six attempts since the second engine moved the worst path between decisions of the same depth; a further register stage in them costs latency on the paths that the frames ahead exist to shorten. It meets the card's 75 MHz out of context on every seed.
+- The latency of a message behind a frame that only the lagging port has is met with 132 to 162 ns to spare: at most 1,838 ns in `lagging_port_sweep` and `fragment_ahead_sweep` and 1,868 ns in `behind_ahead_sweep`, where a short message of an unknown name or a disabled symbol comes in between and the merge takes it first. When the frame ahead has not ended before the late frame's status, the promotion and the frame end's record cost up to 10 core cycles in the arbiter against 7 for a message cut through, and the merge's lookup up to 8 against 3.
+- Some frames still take the buffered path, in which the lane parses a frame at two bytes a cycle only after the frame before it has ended, so a message of up to 256 bytes can exceed 2 us: a continuation frame whose start frame only the lagging port delivers, which a lane can only parse after that start (listed as `continuation_lag_sweep`, 2,134 to 3,457 ns; no arbiter rule can shorten it, since the lane needs the start's parse state, and it would take a lane that parses a message's frames out of order); a frame behind a frame ahead that cannot end, because two frames have ended already, it waits at its header or it is the other copy of a frame in transfer; a frame behind frames ahead that use both lanes past the two that frame E may fill; a message start whose lane would hold the open message; and a message start that arrives in order while a message is open and waits for its own status. The last two need a text or binary frame while a message is open, which RFC 6455 does not allow within one message; the cases before it are not covered by a case.
 - A lane's `MESSAGES` count is not predicted by the model any more: frames ahead and empty units move units between lanes by arrival timing that the model does not follow, so the checker only asks the read to answer.
 - A host access to the symbol table during its power-on clear (the first 1,024 core cycles) is held until the clear ends, but the core bridge times out after 64 cycles; the access is then carried out after the host has been told it failed, and its late answer may meet the next access. Not mended.
 - After a board reset with the receive clocks running, the receive domains left reset 9.16 us after `board_rst_n` rose in `symbol_table_board_reset`, and 8.06 us after an off-frequency clock returned in `clock_count_rx_b`, because the first monitor window still holds edges from before; the physical design note gives 5.1 to 7.7 us for power-on. The model allows 10 us.
@@ -136,7 +138,12 @@ Each item is open and stays listed until a run shows it closed.
 - A `tx` reset can send a frame twice: `frames_unsent` counts frames the transmit MAC still finishes after the reset, and the publisher requeues their symbols with their event flags, which can then appear twice.
 - A write to `MDIO_CMD` while a transfer is busy is ignored, and the host must write again once busy clears. MDC is 480 ns, above the 400 ns minimum for an oscillator up to 20 % fast; the oscillator's tolerance is not given in the specification and ±100 ppm is assumed (Feed handler physical design, External interface timing).
 - Two key-table entries with the same name both match and give the OR of their roles, so the host must keep names distinct.
+- A copy of frame E can be taken ahead in the cycle after its other copy has committed in order, because the wish to take a frame ahead is registered a cycle before the take; it is then cancelled as a duplicate and leaves two empty units, which cost the merge a cycle each but change no order (seen in an arbiter unit case, not measured on latency).
+- No case sends an empty unit for a lane that is busy, has just taken a word or holds an open unit, so the guards of the idle-lane flag against those states are not shown to matter: removing any one of them in a copy of the arbiter left the unit testbench passing. The arbiter unit testbench holds every lane busy except in one case, so its other cases send every empty unit through the lanes.
+- The checker holds fewer messages to 2 us than the specification: its test that the publish port is idle compares earlier publications with the message's own last byte, not with the later time it is timed from.
+- When a failed message start has another copy of its frame on the other port, the model does not follow whether that copy was taken ahead (an empty unit) or not (a dropped start that a later gap abandons), so it accepts either count of `ABANDONED` there.
+- Each transmit port now leaves reset one `clk_tx` edge later than before, on the fourth edge after the request falls, because of the registered copies of its reset beside its FIFO and MAC (Feed handler physical design, Resets).
 - Yosys died once of a stack overflow in a worker thread during `opt_clean` (SIGSEGV, make's Error 139) in a clean-clone CI run of 1471b37; a second run of the same tree and a synthesis alone passed. The synthesis, out-of-context and netlist smoke scripts now raise the stack limit to 512 MB, which the worker threads inherit, but the crash was not reproduced, so the fix is not shown to be the cure.
-- The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. It leaves out the counters, control frames (also ahead), the buffered path behind a frame ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap decided a cycle late, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model). `arbiter` used 227 s of its 300 s limit on a loaded machine.
+- The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. The ended frames are checked in two runs of their own, which start with E final: two faults on three frames, and one fault on four frames, since two faults on four frames took 231 s of the 300 s limit on a loaded machine; a message start taken behind ended frames is covered only with the single fault that delays frame 0. The model leaves out the counters, control frames (also those that end ahead), the idle-lane flags, the buffered path behind the frames ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap and the loads of E a cycle after their decisions, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model).
 - The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (Feed handler specification, Model checking).
-- `make -C model` runs `book_side_errors` and `book_side_reports` for 160 to 250 s on four threads, near its default limit of 300 s; on two threads on a loaded machine both ran past it, so the figures above use `LIMIT=600`.
+- `make -C model` ran `book_side_errors` and `book_side_reports` for 107 and 68 s on four threads for b214fcf, and for 160 to 250 s on earlier loaded runs, against a default limit of 300 s; on two threads on a loaded machine both ran past it, so earlier figures used `LIMIT=600`.
