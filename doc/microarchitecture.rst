@@ -150,7 +150,7 @@ Transfer engines
 
 Each port has its own transfer engine: a deframer and a state machine (``IDLE``, ``HEADER``, ``START``, ``DATA``, ``SKIP``, ``PARK``, ``DROP``, ``RECORD``). One engine at a time carries the in-order frame, the one E names. The other may carry a frame ahead of E at the same time. Both push lane words into one two-entry output queue, so the words of one lane keep their order whichever engine sends them. While both engines stream, each may push only on alternate cycles, half a word a cycle, which is still the lane's own rate, and the turn comes from a flop so that neither engine's item reaches the other's pop.
 
-Lane records (two sequence words and a control word) come from one record emitter. It serves the gap records and the empty units of the sequence control first, then the engines, the in-order one first by a preference registered a cycle late, since the only record of an engine ahead is an empty unit, whose order against other lanes does not matter. A record that steps E does so once its two sequence words have left, one cycle before the control word, and a frame with no record (control frame, orphan) steps E at its end. An empty unit's record is its control word alone, ``LI_GAP`` with bit 0 set or ``LI_ABANDON`` with the cause ``AB_EMPTY``, since nothing reads its sequence number.
+Lane records (two sequence words and a control word) come from one record emitter. It serves the gap records and the empty units of the sequence control first, then the engines, the in-order one first by a preference registered a cycle late, since the only record of an engine ahead is an empty unit, whose order against other lanes does not matter. A record that steps E does so once its two sequence words have left, one cycle before the control word, and a frame with no record (control frame, orphan) steps E at its end. E + 1 is kept in a register of its own, which a step selects, so no step decision reaches the carry chain. A gap, a first frame and a first frame from ahead load E a cycle after their decision, from registers (``gap_end``, ``gap_seq``, which holds the lowest head in every cycle, and ``ahead_seq``), and the compares are taken as stale in that cycle as in the cycle after E moves. The records of a gap wait for the load, since they carry the new E. An empty unit's record is its control word alone, ``LI_GAP`` with bit 0 set or ``LI_ABANDON`` with the cause ``AB_EMPTY``, since nothing reads its sequence number.
 
 Frames ahead
 ~~~~~~~~~~~~
@@ -172,11 +172,11 @@ A message start that went out ahead of E abandons the open message only at its c
 Ended frames
 ~~~~~~~~~~~~
 
-A frame ahead at E + 1 that was not taken as the copy of a frame in transfer, with E final and no frame in transfer in order, ends ahead. A parked text, binary or continuation frame sends its frame end record with its own sequence number (``record_own`` selects ``ahead_seq`` for the two sequence words) and does not step E; its engine stays in ``RECORD`` one more cycle and then joins the ended frames. A control frame waiting at its header with a good status, judged from the deframer's registered fields a cycle before, goes to ``SKIP`` with ``discarding`` set and joins a cycle later, and its engine reads it out with no record. Either way the frame-ahead slot is freed.
+A frame ahead at E + 1, or right behind the ended frames, that was not taken as the copy of a frame in transfer, with E final, ends ahead. A promotion in the commit cycle of a frame with no record waits for a frame that ends ahead in that cycle. A parked text, binary or continuation frame sends its frame end record with its own sequence number (``record_own`` selects ``ahead_seq`` for the two sequence words) and does not step E; its engine stays in ``RECORD`` one more cycle and then joins the ended frames. A control frame waiting at its header with a good status, judged from the deframer's registered fields a cycle before, goes to ``SKIP`` with ``discarding`` set and joins a cycle later, and its engine reads it out with no record. Either way the frame-ahead slot is freed.
 
-The ended frames are a queue of two entries (``ended_seq`` of the first, then per entry message or control, continuation, FIN and lane). The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 or E + 3 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
+The ended frames are a queue of two entries (per entry message or control, continuation, FIN and lane). The first one's number is at E + 1 until E reaches it, since it was taken at E + 1 and nothing passes it, so only its lowest bit (``ended_seq0``) is kept, to compare with E, and E + 1 stands for it in the gap rules; a simulation copy of the full number checks that it stays at E or E + 1. The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 or E + 3 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
 
-The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and ``ended_seq`` step together, so two ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
+The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and the first ended frame's number step together, so two ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
 
 Idle lanes
 ~~~~~~~~~~

@@ -84,7 +84,7 @@ A frame is parsed as it arrives even before E reaches it, so that a message that
 
 A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
 
-A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is final, no frame is in transfer in order and the frame was not taken as the other copy of a frame in transfer:
+A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is final and the frame was not taken as the other copy of a frame in transfer:
 
 - A text, binary or continuation frame that ends with a good FCS sends its frame end at once, with its own sequence number, so that its lane finishes the message before E reaches it.
 - A control frame whose status shows a good FCS is read out at its header and needs no lane.
