@@ -123,16 +123,20 @@ module merge
   // the lane multiplexer stays off the pop. A flag is dropped in the cycle its item is popped.
   // An empty unit that the arbiter gave an idle lane comes here as a flag instead, and goes
   // before anything the lane holds later.
-  logic [NUM_LANES-1:0] empty_head;
+  // The empty unit's end item is popped from its lane a cycle after the skip, from a flop, so
+  // the state machine stays off the lanes' ready and their stall logic behind it. The merge
+  // has moved to the next lane by then and comes back three lanes later at the earliest.
+  logic [NUM_LANES-1:0] empty_head, empty_pop;
   logic                 skip_empty, skip_flag;
 
   assign skip_flag = skip_pending[lane];
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < NUM_LANES; k++) begin
+      empty_pop[k]  <= !rst_core && skip_empty && !skip_flag && lane == 2'(k);
       empty_head[k] <= !rst_core && it_valid[k] && it_data[k * ITEM_W + 72 +: 4] == IT_END
                        && it_data[k * ITEM_W + 68 +: 4] == MS_EMPTY
-                       && !(skip_empty && !skip_flag && lane == 2'(k));
+                       && !(skip_empty && !skip_flag && lane == 2'(k)) && !empty_pop[k];
       if (rst_core)
         skip_pending[k] <= 1'b0;
       else if (lane_skip[k])
@@ -201,7 +205,8 @@ module merge
 
   always_comb begin
     it_ready = '0;
-    it_ready[lane] = take || (skip_empty && !skip_flag);
+    it_ready[lane] = take;
+    it_ready       = it_ready | empty_pop;
   end
 
   always_ff @(posedge clk_core) begin
