@@ -56,32 +56,32 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in b214fcf, and every figure marked b214fcf comes from it. Since 2742eea: a frame ahead that ends good, or a control frame ahead with a good status, hands over its lane units at once and waits ended for E while its engine takes the port's next frame ahead (two ended frames at most), a continuation behind an ended message start goes into its lane, empty units for idle lanes go to the merge as flags, E + 1 and the loads of E are registered, each transmit port's reset has registered copies beside its FIFO and MAC, the requester's map has an enable per word, and the checker times fragmented messages from their last frame. Rows that name an older commit were not run again on this RTL.
+Each figure names the commit or run it comes from. The RTL was last changed in 624477d, where the merge pops an empty unit's end item a cycle after its skip; every figure marked 624477d comes from it, and those marked b214fcf from the tree before that change, whose arbiter is the same. Since 2742eea: a frame ahead that ends good, or a control frame ahead with a good status, hands over its lane units at once and waits ended for E while its engine takes the port's next frame ahead (two ended frames at most), a continuation behind an ended message start goes into its lane, empty units for idle lanes go to the merge as flags, E + 1 and the loads of E are registered, each transmit port's reset has registered copies beside its FIFO and MAC, the requester's map has an enable per word, and the checker times fragmented messages from their last frame. Rows that name an older commit were not run again on this RTL.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
-| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines with two ended frames | RTL of b214fcf |
-| Top-level testbench against the model | 68 of 69 cases pass, one listed miss | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared; `continuation_lag_sweep` listed (known issues) | `make top`, b214fcf |
-| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, b214fcf |
-| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, b214fcf |
-| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, b214fcf |
-| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 162 ns to spare | at most 1,838 ns from the later of its own last byte and the ping's (1,977 ns on d120cdf) | case `lagging_port_sweep`, b214fcf, `runs/frames-ahead-b214fcf` |
-| Latency, the 254-byte message two frames behind that ping (a ping, an unknown name or a disabled symbol in between), in two frames behind it, and behind two frames that ended ahead | met | at most 1,868, 1,838 and 1,920 ns (2,190 to 3,707 ns on 2742eea for the first) | cases `behind_ahead_sweep`, `fragment_ahead_sweep`, `ended_frames_mix`, b214fcf |
-| Latency, the 254-byte message in two frames whose start frame only the lagging port delivers | missed, listed | 2,134 to 3,457 ns in 12 of 18 rounds; the six rounds with the start frame on both ports pass | case `continuation_lag_sweep`, b214fcf |
-| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`) | b214fcf |
-| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on b214fcf |
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines with two ended frames | RTL of 624477d |
+| Top-level testbench against the model | 68 of 69 cases pass, one listed miss | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared; `continuation_lag_sweep` listed (known issues) | `make top`, 624477d |
+| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 624477d |
+| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 624477d |
+| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 624477d |
+| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 162 ns to spare | at most 1,838 ns from the later of its own last byte and the ping's (1,977 ns on d120cdf) | case `lagging_port_sweep`, 624477d, `runs/frames-ahead-624477d` |
+| Latency, the 254-byte message two frames behind that ping (a ping, an unknown name or a disabled symbol in between), in two frames behind it, and behind two frames that ended ahead | met | at most 1,868, 1,838 and 1,920 ns (2,190 to 3,707 ns on 2742eea for the first) | cases `behind_ahead_sweep`, `fragment_ahead_sweep`, `ended_frames_mix`, 624477d |
+| Latency, the 254-byte message in two frames whose start frame only the lagging port delivers | missed, listed | 2,134 to 3,457 ns in 12 of 18 rounds; the six rounds with the start frame on both ports pass | case `continuation_lag_sweep`, 624477d |
+| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`) | 624477d |
+| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on 624477d |
 | Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, 1fb9ff3 |
-| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on b214fcf |
-| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-b214fcf` |
-| Line coverage of the RTL by the top-level testbench | met | 96.1 % against 90 %; the arbiter 92.5 %, its double-fault rules covered by unit cases | `runs/coverage-b214fcf` |
-| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, d120cdf |
-| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, b214fcf |
-| Unit testbenches | all pass | arbiter (610 checks, with a case for each counterexample of the arbitration model and for each rule of the ended frames), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, b214fcf |
-| Reference model tests | pass | 357 tests | `make model-tests`, b214fcf |
+| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on 624477d |
+| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered | `runs/rates-624477d` |
+| Line coverage of the RTL by the top-level testbench | met | 96.1 % against 90 %; the arbiter 92.5 %, its double-fault rules covered by unit cases | `runs/coverage-624477d` |
+| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, 624477d |
+| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 624477d |
+| Unit testbenches | all pass | arbiter (610 checks, with a case for each counterexample of the arbitration model and for each rule of the ended frames), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge, publisher | `make unit`, 624477d |
+| Reference model tests | pass | 357 tests | `make model-tests`, 624477d |
 | Murphi models | all 9 runs pass, 40 of 40 planted model faults caught | arbitration in four runs, 5.86 M states (4 frames, 2 faults), 2.95 M (3 frames, 3 faults), and with ended frames 1.18 M (3 frames, 2 faults, E final) and 0.80 M (4 frames, 1 fault, E final); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, b214fcf |
-| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, b214fcf |
-| Synthesis and packing | fits the budget of 78 % (65,200 cells) by 212 cells, misses the aim of 75 % (62,700) by 2,288 | 54,317 LUT4, 3,714 CCU2C, 233 DPR16X4, 40,701 FF, 6 MULT18X18D; packed 64,988 logic cells (77.7 %), 192 of 208 EBR, 55 I/O | `make synth pack`, b214fcf |
-| Logic against the customer's estimate | above it | 64,985 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, b214fcf |
+| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, 624477d |
+| Synthesis and packing | fits the budget of 78 % (65,200 cells) by 238 cells, misses the aim of 75 % (62,700) by 2,262 | 54,283 LUT4, 3,716 CCU2C, 233 DPR16X4, 40,705 FF, 6 MULT18X18D; packed 64,962 logic cells (77.7 %), 192 of 208 EBR, 55 I/O; 64,988 on b214fcf | `make synth pack`, 624477d |
+| Logic against the customer's estimate | above it | 64,959 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 624477d |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
 | RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, 2834612 |
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
@@ -97,20 +97,20 @@ Each figure names the commit or run it comes from. The RTL was last changed in b
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 901 s on a clean clone with an empty `HOME` (006d84e; the commits after it change only records and documents), and 950 s on 57f8ba8; an earlier run of 1471b37 stopped when Yosys crashed (known issues) | `bash .ci/run` |
 
-Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), after the cell budget work (1fb9ff3, RTL of 863437b), with the first frame ahead (d120cdf) and now (b214fcf). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
+Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), after the cell budget work (1fb9ff3, RTL of 863437b), with the first frame ahead (d120cdf) and now (624477d). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
 
-| Unit | 1fb9ff3 | d120cdf | b214fcf | FF | EBR | Customer's estimate | Reason for what remains above the plan |
+| Unit | 1fb9ff3 | d120cdf | 624477d | FF | EBR | Customer's estimate | Reason for what remains above the plan |
 |---|---|---|---|---|---|---|---|
-| Feed port A, B | 1,875, 1,891 | 2,061, 1,878 | 1,926, 2,005 | 1,399, 1,389 | 7 each | 2,400 | |
-| Arbiter, gap detector, deframers, snapshot requester | 3,673 | 4,985 | 5,527 | 2,656 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells), the ended frames and E + 1 register (about 550), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
-| Lanes 0 to 3, with two converters each | 5,310, 5,264, 5,214, 5,238 | 5,213, 5,224, 5,205, 5,291 | 5,270, 5,253, 5,242, 5,249 | 2,892 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
-| Lane registers and key tables | 1,166 | 1,172 | 1,165 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
-| Merge and symbol table | 3,416 | 3,452 | 3,561 | 1,915 | 10 | 3,000 | the lane select (about 660 cells), the symbol table's probe logic and the idle-lane flags |
-| Bid side, ask side | 12,392, 12,240 | 12,359, 12,073 | 12,401, 12,116 | 8,430 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
-| Publisher and transmit MAC | 3,965 | 4,109 | 4,156 | 2,735 | 24 | 3,500 | the record store's read and frame word logic |
-| Registers, monitors, MDIO | 1,134 | 939 | 926 | 938 | 0 | 1,500 | |
-| Top-level glue | 164 | 178 | 188 | 469 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers with their registered copies |
-| Total | 62,942 (nextpnr 62,945) | 64,139 (nextpnr 64,142) | 64,985 (nextpnr 64,988) | 40,701 | 192 | 49,400 | |
+| Feed port A, B | 1,875, 1,891 | 2,061, 1,878 | 2,015, 1,917 | 1,387, 1,409 | 7 each | 2,400 | |
+| Arbiter, gap detector, deframers, snapshot requester | 3,673 | 4,985 | 5,552 | 2,627 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells), the ended frames and E + 1 register (about 550), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
+| Lanes 0 to 3, with two converters each | 5,310, 5,264, 5,214, 5,238 | 5,213, 5,224, 5,205, 5,291 | 5,263, 5,262, 5,235, 5,264 | 2,892 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
+| Lane registers and key tables | 1,166 | 1,172 | 1,163 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
+| Merge and symbol table | 3,416 | 3,452 | 3,466 | 1,919 | 10 | 3,000 | the lane select (about 660 cells), the symbol table's probe logic and the idle-lane flags |
+| Bid side, ask side | 12,392, 12,240 | 12,359, 12,073 | 12,364, 12,154 | 8,428 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
+| Publisher and transmit MAC | 3,965 | 4,109 | 4,138 | 2,735 | 24 | 3,500 | the record store's read and frame word logic |
+| Registers, monitors, MDIO | 1,134 | 939 | 942 | 938 | 0 | 1,500 | |
+| Top-level glue | 164 | 178 | 224 | 494 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers with their registered copies |
+| Total | 62,942 (nextpnr 62,945) | 64,139 (nextpnr 64,142) | 64,959 (nextpnr 64,962) | 40,705 | 192 | 49,400 | |
 
 ## Known issues
 
@@ -121,7 +121,7 @@ Each item is open and stays listed until a run shows it closed.
 - On that routed card the four listed answer-field crossings (from `bridge_rx_a`, `bridge_rx_b`, `bridge_tx` and `core.bridge`) are not found under their names; their capture registers in the hub were not traced. On fa34990 two of them were found and exceeded one 125 MHz period by up to 0.89 ns (`runs/pnr-sites-fa34990`).
 - On the netlist of 1fb9ff3 placed with its block RAM sites only, wire demand peaked at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
-- The cell budget of 78 % (65,200 cells) is met by 212 cells, but its aim of 75 % (62,700) is missed by 2,288: 64,988 packed logic cells (77.7 %) on b214fcf, against 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 212 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
+- The cell budget of 78 % (65,200 cells) is met by 238 cells, but its aim of 75 % (62,700) is missed by 2,262: 64,962 packed logic cells (77.7 %) on 624477d, against 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 238 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
 - The arbiter misses its 100 MHz aim out of context: 90.0, 93.9, 93.0 and 94.3 MHz on seeds 1 to 4 with the heap placer and 91.0 to 93.4 with the static placer on b214fcf, against 88.9 to 93.9 and 78.6 to 96.8 on d120cdf and 102.9 MHz before the second engine (`runs/frames-ahead-b214fcf`). The worst paths are the take decisions into the engines' loads and the deframer clears and an engine's pop into its deframer, 10 to 12 LUT levels with 8.5 to 9 ns of routing. Six attempts since the second engine moved the worst path between decisions of the same depth; a further register stage in them costs latency on the paths that the frames ahead exist to shorten. It meets the card's 75 MHz out of context on every seed.
 - The latency of a message behind a frame that only the lagging port has is met with 132 to 162 ns to spare: at most 1,838 ns in `lagging_port_sweep` and `fragment_ahead_sweep` and 1,868 ns in `behind_ahead_sweep`, where a short message of an unknown name or a disabled symbol comes in between and the merge takes it first. When the frame ahead has not ended before the late frame's status, the promotion and the frame end's record cost up to 10 core cycles in the arbiter against 7 for a message cut through, and the merge's lookup up to 8 against 3.
 - Some frames still take the buffered path, in which the lane parses a frame at two bytes a cycle only after the frame before it has ended, so a message of up to 256 bytes can exceed 2 us: a continuation frame whose start frame only the lagging port delivers, which a lane can only parse after that start (listed as `continuation_lag_sweep`, 2,134 to 3,457 ns; no arbiter rule can shorten it, since the lane needs the start's parse state, and it would take a lane that parses a message's frames out of order); a frame behind a frame ahead that cannot end, because two frames have ended already, it waits at its header or it is the other copy of a frame in transfer; a frame behind frames ahead that use both lanes past the two that frame E may fill; a message start whose lane would hold the open message; and a message start that arrives in order while a message is open and waits for its own status. The last two need a text or binary frame while a message is open, which RFC 6455 does not allow within one message; the cases before it are not covered by a case.
