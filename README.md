@@ -95,7 +95,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in 6
 | Receive delays on those routed cards, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of every routed seed; `ecppack` packs 624477d seed 4 (bitstream not committed) | `runs/pnr-sites-624477d` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
-| CI | passes, within the 20-minute aim | 901 s on a clean clone with an empty `HOME` (006d84e; the commits after it change only records and documents), and 950 s on 57f8ba8; an earlier run of 1471b37 stopped when Yosys crashed (known issues) | `bash .ci/run` |
+| CI | passes, within the 20-minute aim | 249 s on a clean clone with an empty `HOME` (c352466), and 347 s on 3f0a1f6 | `bash .ci/run` |
 
 Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), after the cell budget work (1fb9ff3, RTL of 863437b), with the first frame ahead (d120cdf) and now (624477d). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
 
