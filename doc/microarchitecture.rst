@@ -174,9 +174,9 @@ Ended frames
 
 A frame ahead at E + 1, or right behind the ended frames, that was not taken as the copy of a frame in transfer, with E final, ends ahead. A promotion in the commit cycle of a frame with no record waits for a frame that ends ahead in that cycle. A parked text, binary or continuation frame sends its frame end record with its own sequence number (``record_own`` selects ``ahead_seq`` for the two sequence words) and does not step E; its engine stays in ``RECORD`` one more cycle and then joins the ended frames. A control frame waiting at its header with a good status, judged from the deframer's registered fields a cycle before, goes to ``SKIP`` with ``discarding`` set and joins a cycle later, and its engine reads it out with no record. Either way the frame-ahead slot is freed.
 
-The ended frames are a queue of two entries (per entry message or control, continuation, FIN and lane). The first one's number is at E + 1 until E reaches it, since it was taken at E + 1 and nothing passes it, so only its lowest bit (``ended_seq0``) is kept, to compare with E, and E + 1 stands for it in the gap rules; a simulation copy of the full number checks that it stays at E or E + 1. The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 or E + 3 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
+The ended frames are a queue of three entries (per entry message or control, continuation, FIN, and the lane of a message frame; a control frame's lane field is left stale and never read). The first one's number is at E + 1 until E reaches it, since it was taken at E + 1 and nothing passes it, so only its lowest bit (``ended_seq0``) is kept, to compare with E, and E + 1 stands for it in the gap rules; a simulation copy of the full number checks that it stays at E or E + 1. The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 to E + 4 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
 
-The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and the first ended frame's number step together, so two ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
+The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and the first ended frame's number step together, so the ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
 
 Idle lanes
 ~~~~~~~~~~

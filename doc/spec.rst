@@ -89,7 +89,7 @@ A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is f
 - A text, binary or continuation frame that ends with a good FCS sends its frame end at once, with its own sequence number, so that its lane finishes the message before E reaches it.
 - A control frame whose status shows a good FCS is read out at its header and needs no lane.
 
-The ended frame then waits for E without its transfer engine, which goes on to the port's next frame. At most two frames wait ended, and at most two lanes past the two that frame E may fill hold ended or ahead message frames. When E reaches an ended frame it comes in order: E advances past it, the counters count it, and a message frame abandons an open message first and fills the lanes skipped before it with empty units. No frame is taken in order and no gap is declared until then. Nothing passes an ended frame, since it is the lowest good frame of its port for the gap rules, so an ended frame is never dropped.
+The ended frame then waits for E without its transfer engine, which goes on to the port's next frame. At most three frames wait ended, and at most two lanes past the two that frame E may fill hold ended or ahead message frames. When E reaches an ended frame it comes in order: E advances past it, the counters count it, and a message frame abandons an open message first and fills the lanes skipped before it with empty units. No frame is taken in order and no gap is declared until then. Nothing passes an ended frame, since it is the lowest good frame of its port for the gap rules, so an ended frame is never dropped.
 
 - When E reaches the frame ahead, it goes on in order. Its message abandons an open message only then, once its own FCS is known good.
 - When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
@@ -103,7 +103,7 @@ An empty unit for a lane that holds nothing, has drained its pipeline and has no
 The frames that a port delivers behind its frames ahead wait in its buffer. These still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame before it has ended:
 
 - a continuation frame whose message started in a frame that E has not reached and that is not ended ahead, such as a start frame that only the lagging port delivers, since the lane can parse a message's frames only in order;
-- a frame behind a frame ahead that cannot end, because two frames have already ended, it waits at its header, or it is the other copy of a frame in transfer, and a frame behind frames ahead that already use both lanes past the two that frame E may fill;
+- a frame behind a frame ahead that cannot end, because three frames have already ended, it waits at its header, or it is the other copy of a frame in transfer, and a frame behind frames ahead that already use both lanes past the two that frame E may fill;
 - a text or binary frame whose lane would hold the open message, and one that arrives in order while a message is open, which waits for its own status.
 
 The port buffers set how much path skew the card rides through:

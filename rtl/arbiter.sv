@@ -148,16 +148,16 @@ module arbiter
   // ENDED FRAMES
   // A frame ahead at E + 1 that ends good, or a control frame there with a good status, hands
   // over its lane units at once, the frame end with its own sequence number, and waits here for
-  // E without its engine, which goes on to the port's next frame. Two entries, consecutive from
+  // E without its engine, which goes on to the port's next frame. Three entries, consecutive from
   // the first one's number, each a message frame with its lane or a control frame with none. The
   // first is at E or E + 1, since it is taken at E + 1 and nothing passes it, so its number is
   // kept as its lowest bit alone and E + 1 stands for it in the gap rules.
   logic [1:0]              ended_count;
   logic                    ended_seq0;
   logic                    ended_port;
-  logic [1:0]              ended_message, ended_fin, ended_continues;
+  logic [2:0]              ended_message, ended_fin, ended_continues;
   logic                    ended_chain_open;    // the last message frame among them has no FIN
-  logic [1:0][LANE_W-1:0]  ended_lane;
+  logic [2:0][LANE_W-1:0]  ended_lane;          // message frames only
   logic [1:0]              ended_messages;
   logic [LANE_W-1:0]       ended_last_lane;
   logic                    ended_equal, ended_settled, ended_stepped, ended_changed;
@@ -174,7 +174,7 @@ module arbiter
   // The 64-bit compares are registered. A head is used only once it has been held for a cycle, and
   // no decision is taken in the cycle after E moves, so the registered results are never stale.
   // A settled head is still held, because only drop and take move a reader out of HELD.
-  logic [1:0] seq_below, seq_equal, seq_next, seq_next2, seq_next3, head_settled, head_in_line;
+  logic [1:0] seq_below, seq_equal, seq_next, seq_next2, seq_next3, seq_next4, head_settled, head_in_line;
   logic       b_lower, expected_moved;
   logic [1:0] ahead_here;                  // the port's oldest frame is the one ahead
   logic [1:0][63:0] pending_seq;           // the port's oldest frame, held, ahead or ended
@@ -200,17 +200,18 @@ module arbiter
   logic [1:0] seq_small;
   logic       ahead_small;
   for (genvar p = 0; p < 2; p++) begin : g_small
-    assign seq_small[p] = seq_difference[p][63:2] == '0;
+    assign seq_small[p] = seq_difference[p][63:3] == '0;
   end
   assign ahead_small = ahead_difference[63:2] == '0;
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 2; p++) begin
       seq_below[p] <= seq_difference[p][64];
-      seq_equal[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd0;
-      seq_next[p]  <= seq_small[p] && seq_difference[p][1:0] == 2'd1;
-      seq_next2[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd2;
-      seq_next3[p] <= seq_small[p] && seq_difference[p][1:0] == 2'd3;
+      seq_equal[p] <= seq_small[p] && seq_difference[p][2:0] == 3'd0;
+      seq_next[p]  <= seq_small[p] && seq_difference[p][2:0] == 3'd1;
+      seq_next2[p] <= seq_small[p] && seq_difference[p][2:0] == 3'd2;
+      seq_next3[p] <= seq_small[p] && seq_difference[p][2:0] == 3'd3;
+      seq_next4[p] <= seq_small[p] && seq_difference[p][2:0] == 3'd4;
     end
     ahead_below  <= ahead_difference[64];
     ahead_equal  <= ahead_small && ahead_difference[1:0] == 2'd0;
@@ -224,15 +225,16 @@ module arbiter
   // registered compares. The first ended frame is at E + 1 until E reaches it. A frame ahead
   // behind ended frames was taken right behind them, and nothing can pass them, so it stays in
   // line until they have come in order.
-  logic [1:0] line_offset;
-  assign line_offset   = ended_count + 2'(!ended_equal || ended_count == 2'd0);
+  logic [2:0] line_offset;
+  assign line_offset   = 3'(ended_count) + 3'(!ended_equal || ended_count == 2'd0);
   assign ahead_in_line = ended_count != 2'd0 || ahead_next;
 
   always_comb begin
     unique case (line_offset)
-      2'd1:    head_in_line = seq_next;
-      2'd2:    head_in_line = seq_next2;
-      default: head_in_line = seq_next3;
+      3'd1:    head_in_line = seq_next;
+      3'd2:    head_in_line = seq_next2;
+      3'd3:    head_in_line = seq_next3;
+      default: head_in_line = seq_next4;
     endcase
   end
 
@@ -797,7 +799,7 @@ module arbiter
       else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
       assert (!(end_item_any[0] && aborting[0]) && !(end_item_any[1] && aborting[1]))
       else $fatal(1, "arbiter: a stall abort met an end item");
-      assert (!(ended_commit && !ended_continues[0] && (ended_fill == LANE_W'(3) || start_dropped)))
+      assert (!(ended_commit && ended_message[0] && !ended_continues[0] && (ended_fill == LANE_W'(3) || start_dropped)))
       else $fatal(1, "arbiter: an ended frame came in order over a lane still in use");
       assert (!(ended_commit && (order_commit || seq_sent || resolve)))
       else $fatal(1, "arbiter: an ended frame came in order beside another frame (%0b %0b %0b %0d %0d %0d %0d)", order_commit, seq_sent, resolve, ended_count, ahead_valid, state[0], state[1]);
@@ -934,7 +936,7 @@ module arbiter
   // comes in order as an ended frame; an early promotion waits for the end instead.
   assign ahead_in_place = ahead_valid && !ahead_empty && !ahead_shadow && ahead_settled && !expected_moved
                           && expected_known && !provisional && ahead_in_line && ahead_lanes_ok
-                          && ended_count != 2'd2 && !ended_changed && !ended_commit;
+                          && ended_count != 2'd3 && !ended_changed && !ended_commit;
 
   for (genvar e = 0; e < 2; e++) begin : g_ends
     assign frame_ends[e]   = ahead_in_place && ahead_port == 1'(e) && ahead_mode[e] && state[e] == PARK;
@@ -1452,20 +1454,20 @@ module arbiter
       // An entry joins when its frame end has left, or at once for a control frame, and leaves
       // the frame-ahead slot free. The first entry leaves when it comes in order.
       if (ended_commit) begin
-        ended_message[0]   <= ended_message[1];
-        ended_continues[0] <= ended_continues[1];
-        ended_fin[0]       <= ended_fin[1];
-        ended_lane[0]    <= ended_lane[1];
+        ended_message[1:0]   <= ended_message[2:1];
+        ended_continues[1:0] <= ended_continues[2:1];
+        ended_fin[1:0]       <= ended_fin[2:1];
+        ended_lane[1:0]      <= ended_lane[2:1];
         ended_seq0       <= expected_plus[0];      // E is at the first, so the next is E + 1
       end
       if (ended_push) begin
         ahead_valid <= 1'b0;
         ended_port  <= ahead_port;
         if (ended_count == 2'd0) ended_seq0 <= ahead_seq[0];
-        ended_message[ended_kept[0]]   <= ended_push_message;
-        ended_continues[ended_kept[0]] <= ended_push_continues;
-        ended_fin[ended_kept[0]]       <= ended_push_fin;
-        ended_lane[ended_kept[0]]      <= ended_push_lane;
+        ended_message[ended_kept]   <= ended_push_message;
+        ended_continues[ended_kept] <= ended_push_continues;
+        ended_fin[ended_kept]       <= ended_push_fin;
+        ended_lane[ended_kept]      <= ended_push_lane;
         if (ended_push_message && !ended_push_continues) ended_last_lane <= ended_push_lane;
         if (ended_push_message) ended_chain_open <= !ended_push_fin;
       end
