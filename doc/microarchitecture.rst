@@ -118,7 +118,7 @@ Each lane has a stream ``li_data[35:0] = {ctl[3:0], data[31:0]}`` with ``li_vali
    * - ``LI_ABANDON`` with ``AB_EMPTY``
      - the open unit is an empty one (a frame ahead or a failed copy whose other copy went on in another lane)
 
-Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``), a gap marker or an empty unit, which ends with the ``MS_EMPTY`` status. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. Control frames are consumed by the arbiter and take no unit.
+Messages are handed to lanes round-robin, starting with lane 0 after a core reset. A unit is a message (from ``LI_MSG_START`` to a ``LI_FRAME_END`` with FIN or an ``LI_ABANDON``), a gap marker or an empty unit, which ends with the ``MS_EMPTY`` status. Every unit produces exactly one END item in its lane, and the merge visits the lanes in the same round-robin order, which keeps message order. The one exception is a gap behind a dropped message start: the abandon of that start carries the cause ``AB_GAP_HERE``, its gap marker follows in the same lane, and the merge stays on the lane for it. Control frames are consumed by the arbiter and take no unit.
 
 Arbiter
 -------
@@ -155,15 +155,21 @@ Lane records (two sequence words and a control word) come from one record emitte
 Frames ahead
 ~~~~~~~~~~~~
 
-A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. The wish is registered from the sequence compares, except in the cycle after E moves, and the take checks only flops again: no frame ahead, the engine idle, the head still settled, no central record waiting, and no take in order open to the same head, so the compares stay off the deframer clear. Its lane is ``next_lane`` plus two at E + 1, or plus one for a copy taken while a frame is in transfer, which is the copy of that frame or, while E is provisional, a head at or below E + 1. The frames before it can fill at most that many units: a dropped start and a gap marker, a frame and an empty unit, or the frame in transfer alone (its failure leaves an empty unit, and a copy at E + 1 then comes in order as the first frame). It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on.
+A frame is taken ahead (Feed handler specification, Frames ahead) when its head has settled and its status is not bad, and it is either at E + 1 with E final, or the other port's copy of the text or binary frame in transfer whose status is not yet known. The wish is registered from the sequence compares, except in the cycle after E moves, and the take checks only flops again: no frame ahead, the engine idle, the head still settled, no central record waiting, and no take in order open to the same head, so the compares stay off the deframer clear. Its lane is ``next_lane`` plus one at E + 1, or plus two while a message is open, and plus one for a copy taken while a frame is in transfer, which is the copy of that frame or, while E is provisional, a head at or below E + 1. The frames before it can fill at most that many units:
+
+- With no message open, frame E fills ``next_lane`` alone. A message start that fails there stays open for its other copy, and a gap that comes first sends its abandon (cause ``AB_GAP_HERE``) and its marker into that same lane. The merge stays on a lane after an end item with that cause, so it takes the marker before it moves on.
+- While a message is open, a message start that went out ahead and then fails leaves an empty unit, and its other copy or the gap marker takes the lane after it.
+- A frame in transfer whose other copy is ahead fills its own lane alone. Its failure leaves an empty unit, and the copy then comes in order.
+
+It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on, or one of the lanes that frame E may fill, which a frame behind ended frames would reach after three lanes.
 
 The engine ahead decodes the header. A text or binary frame goes on to its start word and data, and parks at its end once its status is good. Any other frame waits at its header with the header item held in the deframer.
 
 The sequence control resolves the frame ahead once no frame is in transfer in order and the engine ahead is not at an end or a header decision, with registered compares of its sequence number against E. A cancel reaches the engine a cycle after the decision. Takes in order and gaps wait while the frame ahead is anything but waiting for E, which is tested from registered compares and states only. By its sequence number the frame ahead is:
 
 - equal to E, or E unknown after a failed first frame: it comes in order, the lanes from ``next_lane`` to the one before its own get empty units, and ``next_lane`` moves to its lane;
-- below E, or waiting at its header with a bad status: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane. The same is done for a frame at E + 1 with no lane before it or one further above, which the take rules never leave. One lane is enough at E + 1 once a failed copy of E has left an empty unit, since only a gap marker can follow;
-- at E + 1 with two lanes before it: it waits.
+- below E, or waiting at its header with a bad status: it is cancelled, its lane gets an empty unit (after a drop word when its start went out), and ``next_lane`` moves past its lane. The same is done for a frame at E + 1 with no lane before it or one more than two above, which the take rules never leave;
+- at E + 1 with one or two lanes before it: it waits.
 
 A frame ahead whose only missing frame commits with no record, such as a ping, is promoted in the commit cycle against the E that the commit steps past, so the empty units go out in the next cycle. An engine ahead that fails leaves an empty unit in its lane and stays reserved until it is resolved. An in-order text or binary frame that fails while its other copy is ahead, or whose start went out ahead while a message was open, leaves an empty unit instead of a dropped start, ``start_dropped`` is cleared, and ``next_lane`` moves past it. A fill of skipped lanes that begins at a dropped start closes it with an empty abandon.
 
@@ -174,7 +180,7 @@ Ended frames
 
 A frame ahead at E + 1, or right behind the ended frames, that was not taken as the copy of a frame in transfer, with E final, ends ahead. A promotion in the commit cycle of a frame with no record waits for a frame that ends ahead in that cycle. A parked text, binary or continuation frame sends its frame end record with its own sequence number (``record_own`` selects ``ahead_seq`` for the two sequence words) and does not step E; its engine stays in ``RECORD`` one more cycle and then joins the ended frames. A control frame waiting at its header with a good status, judged from the deframer's registered fields a cycle before, goes to ``SKIP`` with ``discarding`` set and joins a cycle later, and its engine reads it out with no record. Either way the frame-ahead slot is freed.
 
-The ended frames are a queue of three entries (per entry message or control, continuation, FIN, and the lane of a message frame; a control frame's lane field is left stale and never read). The first one's number is at E + 1 until E reaches it, since it was taken at E + 1 and nothing passes it, so only its lowest bit (``ended_seq0``) is kept, to compare with E, and E + 1 stands for it in the gap rules; a simulation copy of the full number checks that it stays at E or E + 1. The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 to E + 4 from the registered compares), and only while at most one of them started a message in a lane of its own. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
+The ended frames are a queue of three entries (per entry message or control, continuation, FIN, and the lane of a message frame; a control frame's lane field is left stale and never read). The first one's number is at E + 1 until E reaches it, since it was taken at E + 1 and nothing passes it, so only its lowest bit (``ended_seq0``) is kept, to compare with E, and E + 1 stands for it in the gap rules; a simulation copy of the full number checks that it stays at E or E + 1. The next frame ahead is taken only from their port, only while E has not reached the first of them, only at the place right behind them (E + 2 to E + 4 from the registered compares), and only while its lane is none of those that frame E may fill. It goes to the lane after the last ended message start, and a continuation behind an ended start without FIN goes into that start's lane. A continuation ahead that fails is rolled back with a drop word and the slot is released without an empty unit.
 
 The first ended frame comes in order when a registered compare finds it at E, with no central record waiting. A message start first abandons an open message on its own, because the abandon record carries E. Then it fills the lanes from ``next_lane`` to the one before its own with empty units, sets the open message and ``next_lane`` as its commit would have, counts ``ACCEPTED`` and steps E. A continuation only sets the open state, and a control frame counts ``CONTROL_FRAMES``. The compare stays valid across its own step, since E and the first ended frame's number step together, so the ended frames come in order on consecutive cycles. An ended frame is the pending frame of its port for the gap rules, and while one is at E no frame is taken in order and no gap is declared.
 

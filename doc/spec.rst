@@ -82,14 +82,14 @@ A frame is parsed as it arrives even before E reaches it, so that a message that
 - the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional the other port's head at or below E + 1;
 - the next frame of the port whose frames ahead have ended (below), while frame E is still awaited.
 
-A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, two lanes on for a frame at E + 1, one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, one lane on for a frame at E + 1 (two while a message is open, since a message start that went out ahead and failed then leaves an empty unit), one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
 
 A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is final and the frame was not taken as the other copy of a frame in transfer:
 
 - A text, binary or continuation frame that ends with a good FCS sends its frame end at once, with its own sequence number, so that its lane finishes the message before E reaches it.
 - A control frame whose status shows a good FCS is read out at its header and needs no lane.
 
-The ended frame then waits for E without its transfer engine, which goes on to the port's next frame. At most three frames wait ended, and at most two lanes past the two that frame E may fill hold ended or ahead message frames. When E reaches an ended frame it comes in order: E advances past it, the counters count it, and a message frame abandons an open message first and fills the lanes skipped before it with empty units. No frame is taken in order and no gap is declared until then. Nothing passes an ended frame, since it is the lowest good frame of its port for the gap rules, so an ended frame is never dropped.
+The ended frame then waits for E without its transfer engine, which goes on to the port's next frame. At most three frames wait ended, and the message frames among them and the frame ahead behind them use the three lanes past the one that frame E may fill, or two while a message is open. When E reaches an ended frame it comes in order: E advances past it, the counters count it, and a message frame abandons an open message first and fills the lanes skipped before it with empty units. No frame is taken in order and no gap is declared until then. Nothing passes an ended frame, since it is the lowest good frame of its port for the gap rules, so an ended frame is never dropped.
 
 - When E reaches the frame ahead, it goes on in order. Its message abandons an open message only then, once its own FCS is known good.
 - When E passes it, it is dropped as a duplicate and counted in ``DUPLICATES``.
@@ -103,7 +103,7 @@ An empty unit for a lane that holds nothing, has drained its pipeline and has no
 The frames that a port delivers behind its frames ahead wait in its buffer. These still take the buffered path, in which the lane parses the frame at two bytes a cycle after the frame before it has ended:
 
 - a continuation frame whose message started in a frame that E has not reached and that is not ended ahead, such as a start frame that only the lagging port delivers, since the lane can parse a message's frames only in order;
-- a frame behind a frame ahead that cannot end, because three frames have already ended, it waits at its header, or it is the other copy of a frame in transfer, and a frame behind frames ahead that already use both lanes past the two that frame E may fill;
+- a frame behind a frame ahead that cannot end, because three frames have already ended, it waits at its header, or it is the other copy of a frame in transfer, and a frame behind frames ahead that already use every lane past those that frame E may fill;
 - a text or binary frame whose lane would hold the open message, and one that arrives in order while a message is open, which waits for its own status.
 
 The port buffers set how much path skew the card rides through:

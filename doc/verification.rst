@@ -441,6 +441,18 @@ These cases hold A's frames behind a missing frame k until they end ahead and wa
    * - ``ended_open_message``
      - On both ports frame k-1 starts a 254-byte update of OPENX1 with its first 120 bytes, symbol key first, and frame k+1 is the 254-byte update of OPENY1. Frame k is a ping that only B delivers, so OPENY1 abandons the open message when it comes in order. In a second sweep frame k is the continuation with FIN, on B only, so OPENX1 completes first. The steps are 1,500, 1,000, 600, 300 and 0 ns before A's last byte of k+1 and 300 and 1,000 ns after it.
      - passes 280 checks with ``ABANDONED`` at 7. OPENX1 takes 1,313 to 1,333 ns
+   * - ``ended_messages_sweep``
+     - Frame k is a ping that only B delivers, and the 254-byte update of LATE03 follows on both ports behind two updates of NOSUCH, and in a second sweep behind updates of NOSUCH, the disabled OFF03 and NOSUCH.
+     - misses all 14 rounds on fd6ccba, 2,206 to 3,913 ns
+   * - ``ended_pings_sweep``
+     - As ``ended_messages_sweep``, with three pings between frame k and the update, and in a second sweep a ping, an update of NOSUCH and a ping.
+     - misses all 14 rounds on fd6ccba, 2,262 to 3,774 ns
+   * - ``continuation_header_sweep``
+     - Frame k is a text frame without FIN that holds the first 14 bytes of an update of the disabled OFF04, on B only. Its continuation with FIN (``a":[[7,7]]}``) and then the 254-byte update of LATE04 follow on both ports, so A's continuation has no start ahead of it.
+     - misses all 7 rounds on fd6ccba, 2,254 to 3,758 ns
+   * - ``ended_control_wrap``
+     - B leads A, and the sequence numbers cross 2^32 at the first pong. A 159-byte update that fails its FCS on A, a 117-byte update, frame n, which fails its FCS on B, and a pong with 16 payload bytes come back to back, then traffic. Frame n is the first 50 bytes of an update without FIN, whose continuation follows the pong, and in a second round a whole update. Both rounds run with B 3.5 us ahead and again 1.15 us ahead, where A's copy of frame n is in transfer when B's pong ends ahead. The case has no sweep and no snapshot ahead of its rounds.
+     - on fd6ccba the simulation stops in the second round at 1.15 us on the assertion that an ended frame came in order over a lane still in use. A copy with only the rounds at 3.5 us passes 182 checks
 
 Notes on these tests:
 

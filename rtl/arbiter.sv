@@ -129,10 +129,9 @@ module arbiter
 
   // FRAME AHEAD
   // A frame is taken ahead of E, into a lane past the ones that the frames before it can
-  // still fill, so that it is parsed while it arrives. The frames before it fill at most two
-  // units (a dropped start and a gap marker, or a frame and a filler), or one when it is the
-  // other copy of the frame in transfer. Lanes left unused are given empty units when it
-  // comes in order.
+  // still fill, so that it is parsed while it arrives. The frames before it fill at most one
+  // lane, since a gap marker behind a dropped start goes into the dropped start's lane, or two
+  // while a message is open. Lanes left unused are given empty units when it comes in order.
   logic              ahead_valid;
   logic              ahead_port;
   logic [63:0]       ahead_seq;
@@ -746,10 +745,8 @@ module arbiter
   assign central_idle   = (!order_active || state[order_port] == IDLE) && central_count == 2'd0;
   assign ahead_reserved = reserved_now[ahead_port] || ahead_empty;
   assign fill_count     = ahead_lane - next_lane;
-  // Two lanes before a frame at E + 1 hold what frame E may still bring. One is enough once
-  // a failed copy of E has left an empty unit, because only a gap marker can follow it then
-  // (the port of the frame ahead has passed E).
-  // Behind ended frames the lane was taken past theirs, which no longer move.
+  // One or two lanes before a frame at E + 1 hold what frame E may still bring. Behind ended
+  // frames the lane was taken past theirs, which no longer move.
   assign ahead_lanes_ok = !ahead_reserved || fill_count == LANE_W'(2) || fill_count == LANE_W'(1)
                           || ended_count != 2'd0;
 
@@ -874,6 +871,13 @@ module arbiter
   logic [LANE_W*3+2:0] lane_view, lane_view_q;
   logic                lanes_changed;
 
+  // Frame E fills one lane, and two while a message is open: a message start that went out
+  // ahead with a message open leaves an empty unit when it fails, and its other copy or the
+  // gap marker then takes the lane after it.
+  logic [LANE_W-1:0]   lane_offset;
+
+  assign lane_offset = message_open ? LANE_W'(2) : LANE_W'(1);
+
   assign lane_view     = {next_lane, message_open, message_lane, ended_last_lane, ended_messages};
   assign lanes_changed = lane_view != lane_view_q;
 
@@ -882,10 +886,12 @@ module arbiter
 
   for (genvar p = 0; p < 2; p++) begin : g_clash
     logic [LANE_W-1:0] lane_wished;
-    assign lane_wished   = shadow_ok[p]             ? next_lane + LANE_W'(1)
-                         : ended_messages != 2'd0   ? ended_last_lane + LANE_W'(1)
-                         :                            next_lane + LANE_W'(2);
-    assign lane_clash[p] = message_open && lane_wished == message_lane;
+    assign lane_wished   = shadow_ok[p]           ? next_lane + LANE_W'(1)
+                         : ended_messages != 2'd0 ? ended_last_lane + LANE_W'(1)
+                         :                          next_lane + lane_offset;
+    assign lane_clash[p] = (message_open && lane_wished == message_lane)
+                           || (!shadow_ok[p] && (lane_wished == next_lane
+                                                 || (message_open && lane_wished == next_lane + LANE_W'(1))));
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_wanted
@@ -897,7 +903,7 @@ module arbiter
     // Behind ended frames only their own port's next frame is taken, while a lane is left.
     assign ahead_ok[p]  = expected_known && !provisional && head_in_line[p]
                           && (ended_count == 2'd0
-                              || (ended_port == 1'(p) && ended_messages != 2'd2 && ended_settled && !ended_equal));
+                              || (ended_port == 1'(p) && ended_messages != 2'd3 && ended_settled && !ended_equal));
 
     always_ff @(posedge clk_core) begin
       ahead_wanted[p] <= !rst_core && usable[p] && (shadow_ok[p] || ahead_ok[p]) && !lane_clash[p];
@@ -915,12 +921,10 @@ module arbiter
     if (take_ahead == 2'b11) take_ahead = 2'b01;
   end
 
-  // The other copy of the frame in transfer needs one lane past it, any other frame two. An
-  // empty unit can follow an open message, which then may sit in the lane two past.
   for (genvar p = 0; p < 2; p++) begin : g_lane_ahead
-    assign lane_ahead[p] = reserve_one[p]             ? next_lane + LANE_W'(1)
-                         : ended_messages != 2'd0     ? ended_last_lane + LANE_W'(1)
-                         :                              next_lane + LANE_W'(2);
+    assign lane_ahead[p] = reserve_one[p]         ? next_lane + LANE_W'(1)
+                         : ended_messages != 2'd0 ? ended_last_lane + LANE_W'(1)
+                         :                          next_lane + lane_offset;
   end
   assign take_lane = lane_ahead[take_ahead[1]];
   assign take      = take_order | take_ahead;
@@ -1015,13 +1019,12 @@ module arbiter
   assign commit_lane  = commit[1] ? frame_lane[1] : frame_lane[0];
 
   // A failed first copy leaves an empty unit when its other copy took a lane ahead, even when
-  // that copy has failed as well, since a dropped start would need a gap marker in its lane.
+  // that copy has failed as well, since that copy goes on in order from the lane after it.
   // A copy taken ahead in the cycle of the failure counts as well. A message start that went
   // out ahead while a message was open leaves an empty unit too, because the open message is
   // kept for the frame's other copy and the gap could not also abandon a dropped start.
   assign empty_on_fail = order_active && frame_class[order_port] == CLASS_NEW
-                         && ((ahead_valid && ended_count == 2'd0 && (provisional || ahead_lane == next_lane + LANE_W'(1)))
-                             || (|take_ahead && ended_count == 2'd0 && (provisional || take_lane == next_lane + LANE_W'(1)))
+                         && ((ahead_valid && ahead_shadow) || (|take_ahead && reserve_one[take_ahead[1]])
                              || message_open);
 
 
@@ -1415,18 +1418,19 @@ module arbiter
 
       // GAP
       // A lane keeps a message open after its first frame is dropped, so that message is
-      // abandoned at a gap like any open one and the marker takes the lane after it.
+      // abandoned at a gap like any open one. Its marker follows in the same lane, and the
+      // abandon's cause tells the merge to stay there, so frame E never needs a second lane.
       if (gap_declared) begin
         count_gap     <= 1'b1;
         count_abandon <= message_open || start_dropped;
         message_open  <= 1'b0;
         start_dropped <= 1'b0;
-        next_lane     <= next_lane + LANE_W'(start_dropped) + 1'b1;
+        next_lane     <= next_lane + 1'b1;
         central_count   <= message_open || start_dropped ? 2'd2 : 2'd1;
         central_lane[0] <= message_open ? message_lane : next_lane;
         central_ctl[0]  <= message_open || start_dropped ? LI_ABANDON : LI_GAP;
-        central_word[0] <= message_open || start_dropped ? AB_GAP : 4'd0;
-        central_lane[1] <= next_lane + LANE_W'(start_dropped);
+        central_word[0] <= message_open ? AB_GAP : start_dropped ? AB_GAP_HERE : 4'd0;
+        central_lane[1] <= next_lane;
         central_ctl[1]  <= LI_GAP;
         central_word[1] <= 4'd0;
       end

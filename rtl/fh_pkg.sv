@@ -48,6 +48,7 @@ package fh_pkg;
   localparam logic [3:0] AB_NEW_MSG    = 4'd5;    // text or binary frame while a message is open
   localparam logic [3:0] AB_CORE_RESET = 4'd6;
   localparam logic [3:0] AB_EMPTY      = 4'd7;    // the unit stands for a frame taken on the other port
+  localparam logic [3:0] AB_GAP_HERE   = 4'd8;    // a gap, whose marker follows in the same lane
 
   // LANE ITEM {kind, a, b}
   localparam int ITEM_W = 76;

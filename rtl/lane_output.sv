@@ -165,11 +165,12 @@ module lane_output
       end_status = in.word[0] ? MS_EMPTY : MS_GAP;
       end_detail = 4'd0;
     end
+    // An abandon keeps its cause, which can tell the merge that a gap marker follows here.
     if (discard) begin
       end_at     = start_ptr[9:0];
       end_after  = start_after;
       end_status = MS_BUFFER_FULL;
-      end_detail = 4'd0;
+      end_detail = abandon ? in.word[3:0] : 4'd0;
     end
   end
 

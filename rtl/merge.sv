@@ -245,6 +245,7 @@ module merge
   logic              check_level;
   logic              check_side;
   logic              check_end;
+  logic              check_stay;         // a gap marker follows this end item in its lane
   logic              check_rejected;
   logic [3:0]        check_cause;
   logic [3:0]        reject_cause;
@@ -288,6 +289,7 @@ module merge
       check_level    <= buffer_level;
       check_side     <= buffer_side;
       check_end      <= buffer[0][75:72] == IT_END;
+      check_stay     <= buffer[0][75:72] == IT_END && buffer[0][35:32] == AB_GAP_HERE;
       check_rejected <= price_cause != 4'd0 || qty_cause != 4'd0;
       check_cause    <= reject_cause;
     end
@@ -789,7 +791,7 @@ module merge
 
       if (open_side)   opened[item_side] <= 1'b1;
 
-      if (retire || skip_empty) lane <= lane + 1'b1;
+      if ((retire && !check_stay) || skip_empty) lane <= lane + 1'b1;
       if (retire && !(state == ST_NO_SYMBOL && (end_status == MS_GAP || end_status == MS_EMPTY)))
         last_seq <= end_seq;
     end

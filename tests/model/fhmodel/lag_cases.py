@@ -344,6 +344,130 @@ def ended_open_message():
     return case
 
 
+def ended_middles(name, seed, plans):
+    """A ping that only B delivers, then the frames of a plan on both ports, then the 254-byte
+    update of symbol_last_worst on both ports, over the ENDED_AHEAD sweep of B's ping for each
+    plan. The frames of a plan publish nothing."""
+    symbols = [('LATE03', 0, 0, 0), ('OFF03', 1, 0, 0, False)]
+    case = Case(name, seed=seed, symbols=symbols)
+    case.configure()
+    kinds = {'ping': wire.websocket_frame(b'', opcode=9),
+             'unknown': wire.websocket_frame(b'{"s":"NOSUCH","b":[[3,3]]}'),
+             'disabled': wire.websocket_frame(b'{"s":"OFF03","b":[[3,3]]}')}
+    update = wire.websocket_frame(worst_text('b', 'LATE03').encode())
+    for plan in plans:
+        for ahead in ENDED_AHEAD:
+            case.now += PROBE_CLEAR
+            snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('LATE03')))
+            websockets = [kinds['ping']] + [kinds[kind] for kind in plan] + [update]
+            payloads = [wire.feed_payload(case.seq + 1 + i, w) for i, w in enumerate(websockets)]
+            case.seq += 1 + len(payloads)
+            frames = [(payload, case.datagram(payload)) for payload in payloads]
+            copies = [None] + [data for _, data in frames[1:]]
+            lag_round(case, case.datagram(snapshot), frames, ahead, copies)
+    case.finish(COMMON_READS + ENDED_READS + [config.MERGE + 0x14])
+    return case
+
+
+def ended_messages_sweep():
+    """Two updates of NOSUCH, a name missing from the symbol table, between B's ping and the
+    update of LATE03."""
+    return ended_middles('ended_messages_sweep', 98, [['unknown', 'unknown']])
+
+
+def ended_three_messages_sweep():
+    """Updates of NOSUCH, the disabled OFF03 and NOSUCH between B's ping and the update of
+    LATE03, so that four message frames follow the missing one."""
+    return ended_middles('ended_three_messages_sweep', 102, [['unknown', 'disabled', 'unknown']])
+
+
+def ended_pings_sweep():
+    """Three pings between B's ping and the update of LATE03, and in a second sweep a ping, an
+    update of NOSUCH and a ping. These sweeps and those of ended_messages_sweep are two cases
+    because together they would run past the length allowed for a case."""
+    return ended_middles('ended_pings_sweep', 101, [['ping', 'ping', 'ping'], ['ping', 'unknown', 'ping']])
+
+
+def continuation_header_sweep():
+    """Frame k starts an update of the disabled OFF04 with its first 14 bytes, on B only, and
+    frame k+1 is its continuation with FIN on both ports, so A's continuation has no start
+    ahead of it. Frame k+2 is the 254-byte update of symbol_last_worst on both ports. B's frame
+    k ends from 1,500 ns before to 300 ns after A's last WebSocket byte of frame k+2."""
+    symbols = [('LATE04', 0, 0, 0), ('OFF04', 1, 0, 0, False)]
+    case = Case('continuation_header_sweep', seed=99, symbols=symbols)
+    case.configure()
+    websockets = [wire.websocket_frame(b'{"s":"OFF04","', fin=False),
+                  wire.websocket_frame(b'a":[[7,7]]}', opcode=0),
+                  wire.websocket_frame(worst_text('b', 'LATE04').encode())]
+    for ahead in ENDED_AHEAD:
+        case.now += PROBE_CLEAR
+        snapshot = wire.feed_payload(case.seq, wire.websocket_frame(case.snapshot_text('LATE04')))
+        payloads = [wire.feed_payload(case.seq + 1 + i, w) for i, w in enumerate(websockets)]
+        case.seq += 1 + len(payloads)
+        frames = [(payload, case.datagram(payload)) for payload in payloads]
+        copies = [None] + [data for _, data in frames[1:]]
+        lag_round(case, case.datagram(snapshot), frames, ahead, copies)
+    case.finish(COMMON_READS + ENDED_READS + [config.MERGE + 0x14, ARBITER + 0x17])
+    return case
+
+
+# ns by which B's frames lead A's in ended_control_wrap. At the shorter lead A's copy of
+# frame n is in transfer in order when B's pong ends ahead.
+WRAP_LEADS = (3500, 1150)
+
+
+def ended_control_wrap():
+    """B leads A and the sequence numbers cross 2^32. Each round sends back to back a 159-byte
+    update whose copy on A fails its FCS, a 117-byte update, frame n, which fails on B only,
+    and a pong with 16 payload bytes at n+1, then traffic. In the first round of each lead
+    frame n is the first 50 bytes of an update without FIN and its continuation follows the
+    pong, so the pong ends ahead while the failed start keeps its lane. In the second round
+    frame n is a whole update and no message is open. The pong of the first round is 2^32."""
+    names = ['WRAPX1', 'WRAPY1']
+    case = Case('ended_control_wrap', seed=100, symbols=[(name, i, 0, 0) for i, name in enumerate(names)])
+    case.seq = 2 ** 32 - 8
+    case.configure()
+    case.set_skew(WRAP_LEADS[0] * NS / US, 0)
+    periods = case.stim.periods
+    for name in names:
+        case.message(case.snapshot_text(name), spacing=3)
+    steady_traffic(case, 3, names)
+    pong = wire.websocket_frame(b'pong' * 4, opcode=10)
+    for lead in WRAP_LEADS:
+        case.set_skew(lead * NS / US, 0)
+        for plan in ('open', 'closed'):
+            case.wait(ROUND_QUIET / US)
+            text = case.update_text('WRAPX1', 5)
+            assert len(text) > 60
+            websockets = [wire.websocket_frame(padded_update('WRAPX1', 159).encode()),
+                          wire.websocket_frame(padded_update('WRAPY1', 117).encode())]
+            if plan == 'open':
+                websockets += [wire.websocket_frame(text[:50], fin=False), pong,
+                               wire.websocket_frame(text[50:], opcode=0)]
+            else:
+                websockets += [wire.websocket_frame(text), pong]
+            payloads = [wire.feed_payload(case.seq + i, w) for i, w in enumerate(websockets)]
+            case.seq += len(payloads)
+            frames = [case.datagram(payload) for payload in payloads]
+            a_copies = list(frames)
+            b_copies = list(frames)
+            a_copies[0] = damaged(frames[0], bad_fcs=True)
+            b_copies[2] = damaged(frames[2], bad_fcs=True)
+
+            b_time = case.now
+            a_time = case.now + lead * NS
+            for data, a_copy, b_copy in zip(frames, a_copies, b_copies):
+                case.stim.frame('b', b_time, b_copy)
+                case.stim.frame('a', a_time, a_copy)
+                b_time += frame_time(data, periods['b'])
+                a_time += frame_time(data, periods['a'])
+            case.now = b_time + 2 * US
+            steady_traffic(case, 4, names)
+    case.finish(COMMON_READS + ENDED_READS + [config.MERGE + 0x20, ARBITER + 0x17,
+                                              config.FEED_BASE['a'] + 0x11, config.FEED_BASE['b'] + 0x11])
+    return case
+
+
 LAG_CASES = {
     'lagging_port_sweep': lagging_port_sweep,
     'failed_copy_midtraffic': failed_copy_midtraffic,
@@ -352,4 +476,9 @@ LAG_CASES = {
     'fragment_ahead_sweep': fragment_ahead_sweep,
     'ended_frames_mix': ended_frames_mix,
     'ended_open_message': ended_open_message,
+    'ended_messages_sweep': ended_messages_sweep,
+    'ended_pings_sweep': ended_pings_sweep,
+    'ended_three_messages_sweep': ended_three_messages_sweep,
+    'continuation_header_sweep': continuation_header_sweep,
+    'ended_control_wrap': ended_control_wrap,
 }

@@ -366,9 +366,10 @@ module arbiter_tb;
 
   // UNIT ORDER
   // The merge reads one unit from each lane in turn, so the lanes are compared as the unit
-  // sequence that this order gives. Empty units (an abandon with the empty cause, or a gap
-  // word with bit 0 set) stand for frames taken on the other port and are left out, after a
-  // check that they carry no committed frame.
+  // sequence that this order gives. It stays on a lane after an abandon with the gap-here
+  // cause, because the gap marker behind a dropped start follows in the same lane. Empty units
+  // (an abandon with the empty cause, or a gap word with bit 0 set) stand for frames taken on
+  // the other port and are left out, after a check that they carry no committed frame.
   typedef logic [36:0] unit_t[$];
 
   // A dropped frame leaves only its drop word here, and the lane rolls it back, so drop words
@@ -382,6 +383,12 @@ module arbiter_tb;
     last = u[u.size() - 1];
     return !last[36] && ((last[35:32] == LI_ABANDON && last[3:0] == AB_EMPTY)
                          || (last[35:32] == LI_GAP && last[0]));
+  endfunction
+
+  function automatic bit stays_on_lane(unit_t u);
+    logic [36:0] last;
+    last = u[u.size() - 1];
+    return !last[36] && last[35:32] == LI_ABANDON && last[3:0] == AB_GAP_HERE;
   endfunction
 
   task automatic unit_sequence(input logic [36:0] lanes [NUM_LANES][$], input bit skip_empty,
@@ -412,7 +419,7 @@ module arbiter_tb;
       end else begin
         units.push_back(u);
       end
-      k = (k + 1) % NUM_LANES;
+      if (!stays_on_lane(u)) k = (k + 1) % NUM_LANES;
     end
     leftover = 0;
     for (int j = 0; j < NUM_LANES; j++) leftover += lanes[j].size() - position[j];
@@ -779,11 +786,12 @@ module arbiter_tb;
     void'(put(0, datagram(64'd652, 1, 1'b1, m2), t + 150));
     expect_frame(0, 1'b1, m0, 64'd650, 1'b1);
     expect_drop(1);
-    expect_abandon(1, 64'd652, AB_GAP);
-    expect_gap(2, 64'd652);
-    expect_frame(3, 1'b1, m2, 64'd652, 1'b1);
+    expect_abandon(1, 64'd652, AB_GAP_HERE);
+    expect_gap(1, 64'd652);
+    expect_frame(2, 1'b1, m2, 64'd652, 1'b1);
     wait_quiet();
     check_lanes();
+    check_lane_words();
     check_register(R_RETRIES, 1, "RETRIES");
     check_register(R_ABANDONED, 1, "ABANDONED");
     check_register(R_GAPS, 1, "GAPS");
@@ -1003,20 +1011,21 @@ module arbiter_tb;
     void'(put(1, datagram(64'd1102, 1, 1'b1, m2), b_end + 40));
     expect_frame(0, 1'b1, m0, 64'd1100, 1'b1);
     if (kind == 0) begin
-      expect_frame(1, 1'b1, m2, 64'd1102, 1'b1);
+      expect_empty(1);
     end else if (kind == 1) begin
       expect_frame(1, 1'b1, m1, 64'd1101, 1'b1);
-      expect_frame(2, 1'b1, m2, 64'd1102, 1'b1);
     end else begin
-      expect_abandon(1, 64'd1102, AB_GAP);
-      expect_gap(2, 64'd1102);
-      expect_frame(3, 1'b1, m2, 64'd1102, 1'b1);
+      expect_drop(1);
+      expect_abandon(1, 64'd1102, AB_GAP_HERE);
+      expect_gap(1, 64'd1102);
     end
+    expect_frame(2, 1'b1, m2, 64'd1102, 1'b1);
     while (cycle < b_end) @(negedge clk);
     pass_fail(dut.ahead_valid && dut.ahead_seq == 64'd1102 && dut.sent_start[0],
               "port A's frame 1102 is not in a lane ahead when port B's frame 1101 ends");
     wait_quiet();
     check_lanes();
+    check_lane_words();
     check_register(R_ACCEPTED, kind == 2 ? 2 : 3, "ACCEPTED");
     check_register(R_DUPLICATES, 2, "DUPLICATES");
     check_register(R_BAD_HEADS, 0, "BAD_HEADS");
@@ -1215,7 +1224,7 @@ module arbiter_tb;
 
   // FRAMES THAT END AHEAD
   // A frame ahead at E + 1 hands over its frame end, with its own sequence number, before E
-  // reaches it. It comes in order later, when the lanes that it skipped get their empty units.
+  // reaches it. It comes in order later, when the lane that it skipped gets its empty unit.
   task automatic case_ended_frame_end();
     int t, a_end;
     bytes_t m0, m2, m3;
@@ -1232,11 +1241,10 @@ module arbiter_tb;
     a_end = put(0, datagram(64'd2103, 1, 1'b1, m3), t + 700);
     void'(put(1, datagram(64'd2103, 1, 1'b1, m3), a_end + 30));
     expect_frame(0, 1'b1, m0, 64'd2100, 1'b1);
-    expect_frame(3, 1'b1, m2, 64'd2102, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd2102, 1'b1);
     mark_lanes();
     expect_empty(1);
-    expect_empty(2);
-    expect_frame(0, 1'b1, m3, 64'd2103, 1'b1);
+    expect_frame(3, 1'b1, m3, 64'd2103, 1'b1);
 
     wait_until(t + 560);
     check_lanes_held("before frame 2101 arrives");
@@ -1255,7 +1263,7 @@ module arbiter_tb;
   endtask
 
   // The ping at E + 1 is read out at its header, and the text frame behind it takes the
-  // lane two past the next one while it arrives.
+  // lane after the next one while it arrives.
   task automatic case_ended_ping();
     int t, start, a_end;
     bytes_t m0, m1, m3, m4;
@@ -1276,16 +1284,15 @@ module arbiter_tb;
     a_end = put(0, datagram(64'd2204, 1, 1'b1, m4), t + 850);
     void'(put(1, datagram(64'd2204, 1, 1'b1, m4), a_end + 30));
     expect_frame(0, 1'b1, m0, 64'd2200, 1'b1);
-    start = lane_expect[3].size();
-    expect_frame(3, 1'b1, m3, 64'd2203, 1'b1);
+    start = lane_expect[2].size();
+    expect_frame(2, 1'b1, m3, 64'd2203, 1'b1);
     mark_lanes();
     expect_frame(1, 1'b1, m1, 64'd2201, 1'b1);
-    expect_empty(2);
-    expect_frame(0, 1'b1, m4, 64'd2204, 1'b1);
+    expect_frame(3, 1'b1, m4, 64'd2204, 1'b1);
 
     // Frame 2203 is still arriving here, a word every two cycles until about t + 162.
     wait_until(t + 135);
-    why = lane_difference(3, start + 1 + 20, 1'b0);
+    why = lane_difference(2, start + 1 + 20, 1'b0);
     pass_fail(why == "", {"frame 2203 while it arrives: ", why});
 
     wait_until(t + 560);
@@ -1305,7 +1312,7 @@ module arbiter_tb;
   endtask
 
   // ping_first 1: a ping and a text frame end ahead, 0: two text frames. The frame behind
-  // them goes to the lane after the last ended message frame.
+  // them goes to the lane after the last ended message frame and ends ahead as the third.
   task automatic case_two_ended(bit ping_first);
     int t, a_end;
     logic [63:0] base;
@@ -1333,34 +1340,22 @@ module arbiter_tb;
     void'(put(1, datagram(base + 5, 1, 1'b1, m5), a_end + 30));
     expect_frame(0, 1'b1, m0, base, 1'b1);
     if (ping_first) begin
-      expect_frame(3, 1'b1, m3, base + 3, 1'b1);
+      expect_frame(2, 1'b1, m3, base + 3, 1'b1);
+      expect_frame(3, 1'b1, m4, base + 4, 1'b1);
       mark_lanes();
       expect_frame(1, 1'b1, m1, base + 1, 1'b1);
-      expect_empty(2);
-      expect_frame(0, 1'b1, m4, base + 4, 1'b1);
-      expect_frame(1, 1'b1, m5, base + 5, 1'b1);
+      expect_frame(0, 1'b1, m5, base + 5, 1'b1);
     end else begin
-      expect_frame(3, 1'b1, m2, base + 2, 1'b1);
-      expect_frame(0, 1'b1, m3, base + 3, 1'b1);
+      expect_frame(2, 1'b1, m2, base + 2, 1'b1);
+      expect_frame(3, 1'b1, m3, base + 3, 1'b1);
+      expect_frame(0, 1'b1, m4, base + 4, 1'b1);
       mark_lanes();
       expect_empty(1);
-      expect_empty(2);
-      expect_frame(1, 1'b1, m4, base + 4, 1'b1);
-      expect_frame(2, 1'b1, m5, base + 5, 1'b1);
+      expect_frame(1, 1'b1, m5, base + 5, 1'b1);
     end
 
-    // With a ping first the frame behind may already be taken into lane 0, so lane 0 is only
-    // checked up to its first frame.
     wait_until(t + 560);
-    if (ping_first) begin
-      string why;
-      why = lane_difference(3, lane_mark[3], 1'b1);
-      pass_fail(why == "", {"before the frame at E arrives: ", why});
-      why = lane_difference(0, lane_mark[0], 1'b0);
-      pass_fail(why == "", {"before the frame at E arrives: ", why});
-    end else begin
-      check_lanes_held("before the frame at E arrives");
-    end
+    check_lanes_held("before the frame at E arrives");
     check_register(R_ACCEPTED, 1, "ACCEPTED before the frame at E");
     check_register(R_EXPECTED_LO, 32'(base + 1), "EXPECTED_LO before the frame at E");
 
@@ -1399,14 +1394,13 @@ module arbiter_tb;
     a_end = put(0, datagram(base + 4, 1, 1'b1, m4), t + 850);
     void'(put(1, datagram(base + 4, 1, 1'b1, m4), a_end + 30));
     expect_frame(0, 1'b1, m0, base, 1'b1);
-    expect_frame(3, 1'b1, m2, base + 2, 1'b0);
-    if (fails) expect_drop(3);
-    else       expect_frame(3, 1'b0, m3, base + 3, 1'b1);
+    expect_frame(2, 1'b1, m2, base + 2, 1'b0);
+    if (fails) expect_drop(2);
+    else       expect_frame(2, 1'b0, m3, base + 3, 1'b1);
     mark_lanes();
     expect_frame(1, 1'b1, m1, base + 1, 1'b1);
-    expect_empty(2);
-    if (fails) expect_frame(3, 1'b0, m3, base + 3, 1'b1);
-    expect_frame(0, 1'b1, m4, base + 4, 1'b1);
+    if (fails) expect_frame(2, 1'b0, m3, base + 3, 1'b1);
+    expect_frame(3, 1'b1, m4, base + 4, 1'b1);
 
     wait_until(t + 560);
     check_lanes_held("before the frame at E arrives");
@@ -1466,8 +1460,9 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 2604, "EXPECTED_LO");
   endtask
 
-  // Port B falls silent after the first frame. The gap jumps E to the first ended frame,
-  // and both ended frames come in order after the marker.
+  // Port B falls silent after the first frame. The frame behind the two ended frames ends
+  // ahead as well. The gap jumps E to the first ended frame, and the three ended frames come
+  // in order after the marker.
   task automatic case_ended_gap();
     int t, a_end;
     bytes_t m0, m2, m3, m4, m5;
@@ -1488,13 +1483,12 @@ module arbiter_tb;
     a_end = put(0, datagram(64'd2705, 1, 1'b1, m5), t + 1100);
     void'(put(1, datagram(64'd2705, 1, 1'b1, m5), a_end + 30));
     expect_frame(0, 1'b1, m0, 64'd2700, 1'b1);
-    expect_frame(3, 1'b1, m2, 64'd2702, 1'b1);
-    expect_frame(0, 1'b1, m3, 64'd2703, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd2702, 1'b1);
+    expect_frame(3, 1'b1, m3, 64'd2703, 1'b1);
+    expect_frame(0, 1'b1, m4, 64'd2704, 1'b1);
     mark_lanes();
     expect_gap(1, 64'd2702);
-    expect_empty(2);
-    expect_frame(1, 1'b1, m4, 64'd2704, 1'b1);
-    expect_frame(2, 1'b1, m5, 64'd2705, 1'b1);
+    expect_frame(1, 1'b1, m5, 64'd2705, 1'b1);
 
     wait_until(t + 300);
     check_lanes_held("before the gap");
@@ -1514,7 +1508,8 @@ module arbiter_tb;
   endtask
 
   // Frame E fails on B while frame E + 1 has ended on A. Its start is dropped and kept open,
-  // B's next frame makes a gap on both feeds, and the ended frame follows the marker.
+  // B's next frame makes a gap on both feeds, whose marker follows the abandon in the dropped
+  // start's lane, and the ended frame follows the marker.
   task automatic case_ended_in_order_fails();
     int t, a_end;
     bytes_t m0, m1, m2, m3;
@@ -1532,12 +1527,12 @@ module arbiter_tb;
     a_end = put(0, datagram(64'd2803, 1, 1'b1, m3), t + 700);
     void'(put(1, datagram(64'd2803, 1, 1'b1, m3), a_end + 30));
     expect_frame(0, 1'b1, m0, 64'd2800, 1'b1);
-    expect_frame(3, 1'b1, m2, 64'd2802, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd2802, 1'b1);
     mark_lanes();
     expect_drop(1);
-    expect_abandon(1, 64'd2802, AB_GAP);
-    expect_gap(2, 64'd2802);
-    expect_frame(0, 1'b1, m3, 64'd2803, 1'b1);
+    expect_abandon(1, 64'd2802, AB_GAP_HERE);
+    expect_gap(1, 64'd2802);
+    expect_frame(3, 1'b1, m3, 64'd2803, 1'b1);
 
     wait_until(t + 290);
     check_lanes_held("before frame 2801 arrives");
@@ -1556,10 +1551,157 @@ module arbiter_tb;
     check_register(R_EXPECTED_LO, 2804, "EXPECTED_LO");
   endtask
 
+  // Port A loses frame k, which port B delivers late, while A's next three frames end ahead.
+  // The text frame behind them is parsed ahead on A in the lane after the last ended message
+  // frame, or the lane after the next one when none has ended, and its start must be in that
+  // lane before B offers frame k. message_second 0: three pings end ahead, 1: a ping, a text
+  // frame and a ping. late_message 0: frame k is a ping, 1: a text frame.
+  task automatic case_three_ended(bit message_second, bit late_message);
+    int t, b_start, a_end, start, ahead_lane, waiting;
+    logic [63:0] k;
+    bytes_t m0, late, m2, m4, m5;
+    string why, ended, late_kind;
+    ended = message_second ? "ping, text, ping" : "three pings";
+    late_kind = late_message ? "text frame" : "ping";
+    begin_case($sformatf("three frames end ahead (%s), frame at E a %s", ended, late_kind));
+    k = 64'd3201 + (message_second ? 64'd20 : 64'd0) + (late_message ? 64'd10 : 64'd0);
+    m0 = filler(16, 160);
+    late = late_message ? text("{\"s\":\"HBAR\",\"b\":[[\"0.07\",\"5000\"]]}") : text("hb");
+    m2 = text("{\"s\":\"KAS\",\"a\":[[\"0.12\",\"800\"]]}");
+    m4 = text("{\"s\":\"TON\",\"b\":[[\"2.2\",\"30\"]]}");
+    m5 = filler(20, 161);
+    t = now();
+    b_start = t + 700;
+
+    // A's frames from k + 1 come back to back
+    void'(put(0, datagram(k - 1, 1, 1'b1, m0), t));
+    void'(put(1, datagram(k - 1, 1, 1'b1, m0), t + 40));
+    void'(put(0, datagram(k + 1, 9, 1'b1, text("hb")), t + 60));
+    void'(put(0, message_second ? datagram(k + 2, 1, 1'b1, m2) : datagram(k + 2, 9, 1'b1, text("hb")), t + 60));
+    void'(put(0, datagram(k + 3, 9, 1'b1, text("hb")), t + 60));
+    void'(put(0, datagram(k + 4, 1, 1'b1, m4), t + 60));
+
+    // B's late copies
+    void'(put(1, datagram(k, late_message ? 1 : 9, 1'b1, late), b_start));
+    void'(put(1, datagram(k + 1, 9, 1'b1, text("hb")), b_start));
+    void'(put(1, message_second ? datagram(k + 2, 1, 1'b1, m2) : datagram(k + 2, 9, 1'b1, text("hb")), b_start));
+    void'(put(1, datagram(k + 3, 9, 1'b1, text("hb")), b_start));
+    void'(put(1, datagram(k + 4, 1, 1'b1, m4), b_start));
+    a_end = put(0, datagram(k + 5, 1, 1'b1, m5), t + 900);
+    void'(put(1, datagram(k + 5, 1, 1'b1, m5), a_end + 30));
+
+    // Frame k may fill lane 1 alone, so the message frames ahead take lane 2 and then lane 3.
+    expect_frame(0, 1'b1, m0, k - 1, 1'b1);
+    if (message_second) expect_frame(2, 1'b1, m2, k + 2, 1'b1);
+    mark_lanes();
+    ahead_lane = message_second ? 3 : 2;
+    start = lane_expect[ahead_lane].size();
+    expect_frame(ahead_lane, 1'b1, m4, k + 4, 1'b1);
+    if (late_message) expect_frame(1, 1'b1, late, k, 1'b1);
+    else              expect_empty(1);
+    expect_frame(message_second ? 0 : 3, 1'b1, m5, k + 5, 1'b1);
+
+    wait_until(b_start - 30);
+    why = lane_difference(ahead_lane, start + 5, 1'b0);
+    pass_fail(why == "", {"frame k + 4 before frame k is offered: ", why});
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (lane == ahead_lane) continue;
+      why = lane_difference(lane, lane_mark[lane], 1'b1);
+      pass_fail(why == "", {"before frame k is offered: ", why});
+    end
+    waiting = 0;
+    foreach (port_times[0][i]) waiting += int'(port_times[0][i] <= cycle);
+    pass_fail(waiting == 0, $sformatf("port A still holds %0d words of its frames ahead", waiting));
+    check_register(R_EXPECTED_LO, 32'(k), "EXPECTED_LO before frame k");
+    check_register(R_ACCEPTED, 1, "ACCEPTED before frame k");
+    check_register(R_CONTROL_FRAMES, 0, "CONTROL_FRAMES before frame k");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 7, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, (late_message ? 0 : 1) + (message_second ? 2 : 3), "CONTROL_FRAMES");
+    check_register(R_DUPLICATES, 6, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_RETRIES, 0, "RETRIES");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_EXPECTED_LO, 32'(k + 6), "EXPECTED_LO");
+  endtask
+
+  // Port B's copy of frame n fails in order, so its lane keeps the message open for port A's
+  // copy, and B's pong at n + 1 ends ahead meanwhile. The pong comes in order right behind A's
+  // copy and takes no lane. Port A leads for the first four frames and port B for the next
+  // three, so frame n goes to lane 3, the lane of the last frame that port A carried, and the
+  // next lane is 0 when the pong comes. whole 0: frame n starts a message that a continuation
+  // at n + 2 completes, 1: frame n is a whole message and n + 2 starts the next one.
+  task automatic case_control_behind_failed_start(bit whole);
+    int t, a_start;
+    logic [63:0] base, n;
+    bytes_t m[7], first, second;
+    begin_case(whole ? "pong ended ahead comes in order behind a whole message whose first copy failed"
+                     : "pong ended ahead comes in order behind a message start whose first copy failed");
+    base = whole ? 64'd3100 : 64'd3000;
+    n = base + 64'd7;
+    for (int i = 0; i < 7; i++) m[i] = filler(24 + 4 * i, 150 + i);
+    first  = whole ? text("{\"s\":\"SUI\",\"b\":[[\"1.25\",\"40\"]]}") : text("{\"s\":\"SUI\",\"b\":[[\"1.25\",\"40\"],");
+    second = whole ? text("{\"s\":\"SEI\",\"a\":[[\"0.5\",\"9\"]]}") : text("[\"1.24\",\"15\"]]}");
+    t = now();
+
+    // Preceding traffic, the late copies clear of the early ones
+    for (int i = 0; i < 7; i++) begin
+      void'(put(i < 4 ? 0 : 1, datagram(base + 64'(i), 1, 1'b1, m[i]), t + 50 * i));
+      void'(put(i < 4 ? 1 : 0, datagram(base + 64'(i), 1, 1'b1, m[i]), t + 50 * i + 25));
+      expect_frame(i % 4, 1'b1, m[i], base + 64'(i), 1'b1);
+    end
+
+    // Frame n fails on B with the pong behind it, A's copies later
+    t += 400;
+    a_start = t + 300;
+    void'(put(1, datagram(n, 1, whole, first), t, 2, STATUS_FCS));
+    void'(put(1, datagram(n + 1, 10, 1'b1, text("hb")), t));
+    void'(put(0, datagram(n, 1, whole, first), a_start));
+    void'(put(0, datagram(n + 1, 10, 1'b1, text("hb")), a_start + 40));
+    expect_drop(3);
+    mark_lanes();
+    expect_frame(3, 1'b1, first, n, whole);
+    if (whole) expect_frame(0, 1'b1, second, n + 2, 1'b1);
+    else       expect_frame(3, 1'b0, second, n + 2, 1'b1);
+
+    wait_until(a_start - 40);
+    check_lanes_held("before port A's copy of frame n");
+    pass_fail(port_words[1].size() == 0, $sformatf("port B's pong is not read out ahead, %0d words left",
+                                                   port_words[1].size()));
+    check_register(R_EXPECTED_LO, 32'(n), "EXPECTED_LO before port A's copy of frame n");
+    check_register(R_RETRIES, 1, "RETRIES before port A's copy of frame n");
+    check_register(R_CONTROL_FRAMES, 0, "CONTROL_FRAMES before port A's copy of frame n");
+
+    // Frame n + 2 on both ports once the pong is in order
+    wait_until(a_start + 200);
+    check_register(R_EXPECTED_LO, 32'(n + 2), "EXPECTED_LO after the pong");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES after the pong");
+    t = now();
+    void'(put(1, datagram(n + 2, whole ? 1 : 0, 1'b1, second), t));
+    void'(put(0, datagram(n + 2, whole ? 1 : 0, 1'b1, second), t + 40));
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    check_register(R_ACCEPTED, 10, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_RETRIES, 1, "RETRIES");
+    check_register(R_DUPLICATES, 9, "DUPLICATES");
+    check_register(R_BAD_HEADS, 0, "BAD_HEADS");
+    check_register(R_ABANDONED, 0, "ABANDONED");
+    check_register(R_ORPHANS, 0, "ORPHANS");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_EXPECTED_LO, 32'(n + 3), "EXPECTED_LO");
+  endtask
+
   // IDLE LANES
   // Every lane reports drained throughout, even while it takes words, so only the arbiter's
-  // own view of a lane keeps a flag off it. The empty units of lanes 1 and 2 go as flags.
-  // Later lane 1 holds a dropped start, which an empty abandon closes inside the lane.
+  // own view of a lane keeps a flag off it. The empty unit of lane 1 goes as a flag. Later
+  // lane 0 holds a dropped start, which an empty abandon closes inside the lane.
   task automatic case_idle_lane_skip();
     int t, a_end, flags;
     bytes_t m0, m2, m3, m4, m5;
@@ -1584,13 +1726,12 @@ module arbiter_tb;
     void'(put(1, datagram(64'd2905, 1, 1'b1, m5), a_end + 30));
     expect_frame(0, 1'b1, m0, 64'd2900, 1'b1);
     expect_skip(1);
-    expect_skip(2);
-    expect_frame(3, 1'b1, m2, 64'd2902, 1'b1);
-    expect_frame(0, 1'b1, m3, 64'd2903, 1'b1);
-    expect_drop(1);
-    expect_empty(1);
-    expect_frame(2, 1'b1, m4, 64'd2904, 1'b1);
-    expect_frame(3, 1'b1, m5, 64'd2905, 1'b1);
+    expect_frame(2, 1'b1, m2, 64'd2902, 1'b1);
+    expect_frame(3, 1'b1, m3, 64'd2903, 1'b1);
+    expect_drop(0);
+    expect_empty(0);
+    expect_frame(1, 1'b1, m4, 64'd2904, 1'b1);
+    expect_frame(2, 1'b1, m5, 64'd2905, 1'b1);
 
     wait_quiet();
     check_lanes();
@@ -1598,7 +1739,7 @@ module arbiter_tb;
     flags = 0;
     for (int k = 0; k < NUM_LANES; k++)
       foreach (lane_got[k][i]) flags += int'(lane_got[k][i] == SKIP_TOKEN);
-    pass_fail(flags == 2, $sformatf("%0d empty-unit flags, expected 2", flags));
+    pass_fail(flags == 1, $sformatf("%0d empty-unit flags, expected 1", flags));
     check_register(R_ACCEPTED, 6, "ACCEPTED");
     check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
     check_register(R_RETRIES, 1, "RETRIES");
@@ -1950,6 +2091,12 @@ module arbiter_tb;
     case_ended_in_order_fails();
     case_idle_lane_skip();
     case_ended_continuation(1'b0);
+    case_three_ended(1'b0, 1'b0);
+    case_three_ended(1'b0, 1'b1);
+    case_three_ended(1'b1, 1'b0);
+    case_three_ended(1'b1, 1'b1);
+    case_control_behind_failed_start(1'b0);
+    case_control_behind_failed_start(1'b1);
 
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0) $fatal(1, "arbiter unit test failed");

@@ -172,8 +172,10 @@ module tb_merge;
   endfunction
 
   // LANE MODEL
-  // Unit u of a segment goes to lane (u - segment_base) mod 4. Items become visible a
-  // few at a time, as committed frames would, and the symbol can be held back to the end.
+  // Units go to the lanes round-robin, except that the unit behind an abandon with cause
+  // AB_GAP_HERE goes to the abandon's own lane, as the arbiter places a gap marker behind a
+  // dropped start. Items become visible a few at a time, as committed frames would, and the
+  // symbol can be held back to the end.
   typedef struct {
     int  sym;             // -1 when the message carries no symbol
     bit  snapshot;
@@ -182,21 +184,24 @@ module tb_merge;
     int  hold;            // idle cycles before the unit appears
     int  first_item;
     int  item_count;
+    int  lane;
     longint ready_cycle;  // first cycle with the head ready
   } unit_t;
 
   unit_t       units [$];
   logic [75:0] items [$];
-  int          segment_base = 0;
+  int          lane_units [NUM_LANES][$];
+  int          fill_lane = 0;        // lane of the next unit added
   int          lane_slot [NUM_LANES];
   int          lane_visible [NUM_LANES];
   int          lane_popped [NUM_LANES];
   int          lane_wait [NUM_LANES];
   int          visible_percent = 60;
   int          retired_units = 0;
+  int          retire_order [$];     // units in the order their end items leave the lanes
 
   function automatic int lane_unit(input int lane);
-    return segment_base + 4 * lane_slot[lane] + lane;
+    return lane_slot[lane] < lane_units[lane].size() ? lane_units[lane][lane_slot[lane]] : -1;
   endfunction
 
   always @(posedge clk_core) begin
@@ -209,12 +214,13 @@ module tb_merge;
           lane_popped[l]  = 0;
           lane_wait[l]    = 0;
           retired_units++;
+          retire_order.push_back(u);
         end else begin
           lane_popped[l]++;
         end
       end
       u = lane_unit(l);
-      if (u < units.size()) begin
+      if (u >= 0) begin
         if (lane_wait[l] < units[u].hold) lane_wait[l]++;
         else if (lane_visible[l] < units[u].item_count && $urandom_range(99) < visible_percent)
           lane_visible[l]++;
@@ -223,7 +229,7 @@ module tb_merge;
 
     for (int l = 0; l < NUM_LANES; l++) begin
       automatic int u = lane_unit(l);
-      automatic bit present = u < units.size() && lane_wait[l] >= units[u].hold;
+      automatic bit present = u >= 0 && lane_wait[l] >= units[u].hold;
       automatic int s = present ? units[u].sym : -1;
       automatic bit sym_known = present && s >= 0 && lane_visible[l] >= units[u].sym_after;
       automatic bit type_known = present && lane_visible[l] >= units[u].type_after;
@@ -357,12 +363,14 @@ module tb_merge;
     return {ask ? IT_ASK : IT_BID, price_f, price_m, qty_f, qty_m};
   endfunction
 
-  function automatic logic [75:0] end_item(input logic [3:0] status, input logic [63:0] seq);
-    return {IT_END, status, seq[63:32], 4'd0, seq[31:0]};
+  function automatic logic [75:0] end_item(input logic [3:0] status, input logic [63:0] seq,
+                                           input logic [3:0] detail);
+    return {IT_END, status, seq[63:32], detail, seq[31:0]};
   endfunction
 
   function automatic int add_unit(input int sym, input bit snapshot, input logic [75:0] levels [$],
-                                  input logic [3:0] status, input bit symbol_last);
+                                  input logic [3:0] status, input bit symbol_last,
+                                  input logic [3:0] detail = 4'd0);
     unit_t u;
     u.sym         = sym;
     u.snapshot    = snapshot;
@@ -371,12 +379,20 @@ module tb_merge;
     u.sym_after   = symbol_last ? u.item_count : $urandom_range(levels.size());
     u.type_after  = snapshot ? 0 : 1;
     u.hold        = 0;
+    u.lane        = fill_lane;
     u.ready_cycle = -1;
     foreach (levels[i]) items.push_back(levels[i]);
-    items.push_back(end_item(status, next_seq));
+    items.push_back(end_item(status, next_seq, detail));
     next_seq += $urandom_range(1, 3);
     units.push_back(u);
+    lane_units[u.lane].push_back(units.size() - 1);
+    if (!(status == MS_ABANDONED && detail == AB_GAP_HERE)) fill_lane = (fill_lane + 1) % NUM_LANES;
     return units.size() - 1;
+  endfunction
+
+  function automatic logic [63:0] unit_seq(input int u);
+    automatic logic [75:0] last = items[units[u].first_item + units[u].item_count - 1];
+    return {last[67:36], last[31:0]};
   endfunction
 
   function automatic longint power_of_ten(input int n);
@@ -552,6 +568,9 @@ module tb_merge;
 
     take_insertions();
 
+    // An empty unit is retired with no count and leaves the last sequence alone.
+    if (status == MS_EMPTY) return;
+
     if (unit.sym < 0) begin
       model_counters[status_counter(status)]++;
       if (status == MS_GAP) expect_token(TK_GAP, 0, seq, 1'b0, 1'b0, where);
@@ -712,6 +731,86 @@ module tb_merge;
       end
     end
   endfunction
+
+  // GAP MARKER BEHIND AN ABANDON
+  // A dropped start that a gap abandons sits in lane L, and its gap marker follows in lane L
+  // with cause AB_GAP_HERE or in lane L + 1 with cause AB_GAP. The marker shows up
+  // marker_hold cycles after it reaches the head of its lane, while the messages in the
+  // lanes behind it are ready, so a merge that leaves lane L too early takes one of them first.
+  task automatic gap_behind_abandon(input logic [3:0] cause, input int lane, input int marker_hold);
+    logic [75:0] levels [$];
+    logic [75:0] none [$];
+    logic [31:0] abandoned_before, markers_before, value;
+    int first, marker, next_message, gap_token, next_token;
+    bit in_order;
+    string where, expected, seen;
+
+    where = $sformatf("cause %0d in lane %0d, marker after %0d cycles", cause, lane, marker_hold);
+    reset_checker(0);
+    bus_read(16'h0620, abandoned_before);
+    bus_read(16'h0622, markers_before);
+    first = units.size();
+    none = {};
+
+    // Messages up to lane L
+    while (fill_lane != lane) begin
+      levels = {level(0, 0, 32'(7000 + units.size()), 0, 1)};
+      void'(add_unit(eth, 0, levels, MS_OK, 0));
+    end
+
+    // Dropped start and its marker
+    void'(add_unit(-1, 0, none, MS_ABANDONED, 0, cause));
+    marker = add_unit(-1, 0, none, MS_GAP, 0);
+    units[marker].hold = marker_hold;
+
+    // Messages and an empty unit behind them
+    levels = {level(0, 2, 4300100, 5, 20), level(1, 2, 4300250, 5, 7)};
+    next_message = add_unit(btc, 0, levels, MS_OK, 0);
+    void'(add_unit(-1, 0, none, MS_EMPTY, 0));
+    levels = {level(1, 1, 25001, 2, 300)};
+    void'(add_unit(eth, 0, levels, MS_OK, 1));
+    levels = {level(0, 0, 42999, 0, 0), level(1, 2, 4300300, 3, 5)};
+    void'(add_unit(btc, 0, levels, MS_OK, 0));
+    levels = {level(0, 2, 250000, 4, 15000), level(1, 2, 250100, 4, 9000)};
+    void'(add_unit(eth, 1, levels, MS_OK, 0));
+
+    wait_retired(units.size(), 4000);
+    check_segment(first, units.size());
+
+    // Marker token ahead of the next message
+    gap_token  = -1;
+    next_token = -1;
+    foreach (seen_tokens[i]) begin
+      if (gap_token < 0 && seen_tokens[i][78:75] == TK_GAP && seen_tokens[i][65:2] == unit_seq(marker))
+        gap_token = i;
+      if (next_token < 0 && seen_tokens[i][78:75] == TK_UPDATE && seen_tokens[i][65:2] == unit_seq(next_message))
+        next_token = i;
+    end
+    check(gap_token >= 0 && next_token >= 0 && gap_token < next_token,
+          $sformatf("%s: gap token for %0h is token %0d and the next message's token is %0d, expected the gap first",
+                    where, unit_seq(marker), gap_token, next_token));
+
+    // Counts
+    bus_read(16'h0620, value);
+    check(value - abandoned_before == 1, $sformatf("%s: ABANDONED counts %0d units", where, value - abandoned_before));
+    bus_read(16'h0622, value);
+    check(value - markers_before == 1, $sformatf("%s: GAP_MARKERS counts %0d units", where, value - markers_before));
+
+    // Lane order
+    in_order = retire_order.size() >= units.size();
+    expected = "";
+    seen     = "";
+    for (int u = first; u < units.size(); u++) begin
+      expected = {expected, $sformatf(" %0d", units[u].lane)};
+      if (u < retire_order.size()) begin
+        seen = {seen, $sformatf(" %0d", units[retire_order[u]].lane)};
+        in_order &= retire_order[u] == u;
+      end else begin
+        seen = {seen, " -"};
+      end
+    end
+    check(in_order, $sformatf("%s: units leave lanes%s, expected lanes%s", where, seen, expected));
+  endtask
 
   // TEST SEQUENCE
   int btc, eth, unknown, disabled, late, wrap_low, wrap_high, collide [5], second [4];
@@ -938,6 +1037,13 @@ module tb_merge;
       check(alt_bid <= 40 && alt_ask <= 40 && alt_span <= 42, "both sides busy when levels alternate");
     end
 
+    // GAP MARKER BEHIND AN ABANDON
+    visible_percent = 100;
+    gap_behind_abandon(AB_GAP_HERE, 3, 0);
+    gap_behind_abandon(AB_GAP_HERE, 1, 24);
+    gap_behind_abandon(AB_GAP, 2, 24);
+    check_counters("gap behind an abandon");
+
     // MERGE RATE
     // The sides take an op in every cycle here, so the merge alone sets the pace of
     // single-level messages on alternating symbols, against the merge's own rate in the
@@ -1007,8 +1113,9 @@ module tb_merge;
     rst_core <= 1'b1;
     repeat (6) @(posedge clk_core);
     units = units[0:retired_units - 1];
-    segment_base = units.size();
+    fill_lane = 0;
     foreach (lane_slot[l]) begin
+      lane_units[l] = {};
       lane_slot[l] = 0;
       lane_visible[l] = 0;
       lane_popped[l] = 0;
