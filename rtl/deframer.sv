@@ -141,38 +141,53 @@ module deframer
   logic accept;
   assign accept = in_valid && in_ready;
 
+  // CONTROL FLAGS
+  // A clear reaches only these flags. The fields below are read only behind item_valid or
+  // header_done, and each reloads before it is read again, so the clear stays off their wide
+  // reset net.
   always_ff @(posedge clk_core) begin
     if (rst_core || clear) begin
-      item_valid          <= 1'b0;
+      item_valid     <= 1'b0;
+      word_index     <= '0;
+      header_done    <= 1'b0;
+      header_checked <= 1'b0;
+      length_error   <= 1'b0;
+    end else begin
+      header_checked <= header_done;
+      length_error   <= header_done && (payload_high_seen || total_length != {1'b0, frame_length});
+
+      if (item_pop) item_valid <= 1'b0;
+      if (accept)   item_valid <= kind == PB_END || header_done || header_word;
+
+      if (accept && !header_done) begin
+        header_done <= header_word;
+        word_index  <= word_index + 2'd1;
+      end
+    end
+  end
+
+  // ITEM AND HEADER FIELDS
+  // The item fields load on every accepted word, so that the header decode reaches only
+  // the valid and done flags. The header fields load from every word on offer until the
+  // header is done, whether or not it is taken, because a word that waits is offered again.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
       item_kind           <= ITEM_DATA;
       item_bytes          <= '0;
       item_data           <= '0;
       item_good           <= 1'b0;
-      word_index          <= '0;
-      header_done         <= 1'b0;
-      header_checked      <= 1'b0;
       mask_pattern        <= '0;
       fin                 <= 1'b0;
       opcode              <= '0;
       rsv_error           <= 1'b0;
-      length_error        <= 1'b0;
       extended_length     <= 1'b0;
       payload_length_seen <= '0;
       header_length_seen  <= '0;
       payload_high_seen   <= 1'b0;
       for (int i = 0; i < 3; i++) header_words[i] <= '0;
     end else begin
-      header_checked <= header_done;
-      length_error   <= header_done && (payload_high_seen || total_length != {1'b0, frame_length});
-
-      if (item_pop) item_valid <= 1'b0;
-
-      // The item fields load on every accepted word, so that the header decode reaches only
-      // the valid and done flags. The header fields load from every word on offer until the
-      // header is done, whether or not it is taken, because a word that waits is offered again.
       if (accept) begin
-        item_valid <= kind == PB_END || header_done || header_word;
-        item_good  <= word[0];
+        item_good <= word[0];
         if (kind == PB_END) begin
           item_kind  <= ITEM_END;
           item_bytes <= '0;
@@ -184,11 +199,6 @@ module deframer
           item_bytes <= payload_offset ? word_bytes - 3'd2 : 3'd0;
         end
         item_data <= header_done ? word ^ mask_pattern : {header_payload, 16'd0};
-      end
-
-      if (accept && !header_done) begin
-        header_done <= header_word;
-        word_index  <= word_index + 2'd1;
       end
 
       if (in_valid && !header_done) begin
