@@ -161,7 +161,7 @@ A frame is taken ahead (Feed handler specification, Frames ahead) when its head 
 - While a message is open, a message start that went out ahead and then fails leaves an empty unit, and its other copy or the gap marker takes the lane after it.
 - A frame in transfer whose other copy is ahead fills its own lane alone. Its failure leaves an empty unit, and the copy then comes in order.
 
-It is not taken when that lane holds the open message, which an empty unit behind it can bring two lanes on, or one of the lanes that frame E may fill, which a frame behind ended frames would reach after three lanes.
+It is not taken when the open message's lane is that lane or one of the lanes it skips, which empty units behind the message can bring about, because a control frame at E leaves the message open and the skipped lanes get empty units. Nor is it taken into a lane that frame E may fill, which a frame behind ended frames would reach after three lanes.
 
 The engine ahead decodes the header. A text or binary frame goes on to its start word and data, and parks at its end once its status is good. Any other frame waits at its header with the header item held in the deframer.
 

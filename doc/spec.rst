@@ -82,7 +82,7 @@ A frame is parsed as it arrives even before E reaches it, so that a message that
 - the other port's copy of a text or binary frame in transfer whose status is not yet known, and while E is provisional the other port's head at or below E + 1;
 - the next frame of the port whose frames ahead have ended (below), while frame E is still awaited.
 
-A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, one lane on for a frame at E + 1 (two while a message is open, since a message start that went out ahead and failed then leaves an empty unit), one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when that lane holds the open message. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
+A frame ahead that turns out to be a text or binary frame goes to a lane past those that the frames before it can still fill, one lane on for a frame at E + 1 (two while a message is open, since a message start that went out ahead and failed then leaves an empty unit), one lane on for a copy taken while a frame is in transfer, and the lane after the last ended message frame for a frame behind ended frames. It is not taken when the open message's lane is that lane or one that it skips, since a control frame at E leaves the message open and the skipped lanes get empty units. A continuation frame behind an ended message frame without FIN goes on into that frame's lane. Any other frame ahead waits at its header. The lanes that it skips get empty units, which the merge retires without a count.
 
 A frame ahead at E + 1, or right behind the ended frames, ends ahead when E is final and the frame was not taken as the other copy of a frame in transfer:
 
@@ -505,11 +505,15 @@ The margin is small. A unit that changes its cycle counts takes them from this b
 
 The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
-A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol as early as for a message cut through. When the message ended before the frame it waited for, its frame end is already in its lane and only the empty units of the skipped lanes remain, which go to the merge as flags while those lanes are idle. Otherwise the frame end follows the status of the frame it waited for by 7 to 10 core cycles instead of 7 to 8, and the merge's lookup ends up to 8 cycles after the lane's symbol instead of 3, because it first takes the skipped lanes' flags and any message that came in between, such as an update of a name not in the symbol table. The worst such message in the cases below takes 1,868 ns (``behind_ahead_sweep``, seq 1051, timed from a ping that ends 2 ns after it), which leaves 132 ns. These counts come from ``make latency LATENCY_CASES="lagging_port_sweep behind_ahead_sweep fragment_ahead_sweep"`` on b214fcf.
+A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol as early as for a message cut through. When the message ended before the frame it waited for, its frame end is already in its lane and only the empty units of the skipped lanes remain, which go to the merge as flags while those lanes are idle. Otherwise the frame end follows the status of the frame it waited for by 7 to 10 core cycles instead of 7 to 8, and the merge's lookup ends up to 8 cycles after the lane's symbol instead of 3, because it first takes the skipped lanes' flags and any message that came in between, such as an update of a name not in the symbol table. The worst such message in the cases below takes 1,990 ns (``ended_messages_sweep``, seq 1029), which leaves 10 ns. There two updates of a name missing from the symbol table have ended ahead, and the late ping ends at the message's own last byte, so the ended frames come in order on consecutive cycles and the merge looks up and retires both updates before it opens the message. The counts of the arbiter and the lane come from ``make latency LATENCY_CASES="lagging_port_sweep behind_ahead_sweep fragment_ahead_sweep"`` on b214fcf, and the latencies below from the checker on 7cee9f0.
 
-A continuation frame whose message started in a frame that only the lagging port delivers cannot be parsed before that frame, because a lane parses a message's frames in order at two bytes a cycle. Its bytes then take 6.7 ns each after the start frame's end, about 1.56 us for the 234 bytes that ``continuation_lag_sweep`` puts in its continuation, so the message misses 2 us whenever the start frame ends less than about 1.4 us before the continuation. That case is listed as a known miss (2,134 to 3,457 ns on b214fcf).
+Three cases of frames that wait in a port buffer still miss the target and are listed as known misses. Each waiting frame is parsed at two bytes a cycle after the frame before it has come in order, 6.7 ns a byte, about 1.7 us for the 254-byte message:
 
-The figures come from ``make latency`` on b214fcf. It runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
+- A continuation frame whose message started in a frame that only the lagging port delivers cannot be parsed before that frame, because a lane parses a message's frames in order. About 1.56 us for the 234 bytes that ``continuation_lag_sweep`` puts in its continuation, so the message misses 2 us whenever the start frame ends less than about 1.4 us before the continuation (2,134 to 3,457 ns).
+- Such a continuation on the leading port waits at its header, and the message behind it waits in the buffer (``continuation_header_sweep``, 2,254 to 3,758 ns).
+- Four message frames behind the missing one need four lanes past the one that frame E may fill, and there are three, so the fourth waits in the buffer (``ended_three_messages_sweep``, 2,214 to 3,702 ns).
+
+The step counts come from ``make latency`` on b214fcf, and the latencies in the table from the checker on 7cee9f0. ``make latency`` runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
 .. list-table::
    :header-rows: 1
@@ -531,19 +535,31 @@ The figures come from ``make latency`` on b214fcf. It runs the cases ``symbol_la
      - 1,806 ns
    * - ``lagging_port_sweep``
      - the 254-byte message behind a ping that only the lagging port has, with the lag swept across the message
-     - at most 1,838 ns
+     - at most 1,830 ns
    * - ``behind_ahead_sweep``
      - the same message two frames behind that ping, behind a ping, an update of an unknown name or an update of a disabled symbol
-     - at most 1,868 ns
+     - at most 1,853 ns
    * - ``fragment_ahead_sweep``
      - the same message in two frames behind that ping
-     - at most 1,838 ns
+     - at most 1,822 ns
    * - ``ended_frames_mix``
      - the same message behind two frames that ended ahead, and rounds with a gap and with a message as the missing frame
-     - at most 1,920 ns
+     - at most 1,854 ns
+   * - ``ended_messages_sweep``
+     - the same message behind that ping and two updates of an unknown name
+     - at most 1,990 ns
+   * - ``ended_pings_sweep``
+     - the same message behind that ping and three pings, or a ping, an unknown name and a ping
+     - at most 1,961 ns
+   * - ``ended_three_messages_sweep``
+     - the same message behind that ping and three updates (listed miss)
+     - 2,214 to 3,702 ns
+   * - ``continuation_header_sweep``
+     - the same message behind a continuation whose start only the lagging port delivers (listed miss)
+     - 2,254 to 3,758 ns
    * - ``continuation_lag_sweep``
      - the same message in two frames whose first only the lagging port delivers (listed miss)
-     - 2,134 to 3,457 ns
+     - 2,134 to 3,457 ns in 12 of 18 rounds
 
 Idle publish port
 ~~~~~~~~~~~~~~~~~
@@ -644,9 +660,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in four runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 40 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in six runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 46 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4`` on the models of b214fcf, run one after the other while place-and-route runs and simulations shared the machine.
+The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4``, run one after the other while other simulations shared the machine. ``arbiter_control`` fails on a fault in the rules for frames ahead (Arbitration model), so ``make -C model`` fails.
 
 .. list-table::
    :header-rows: 1
@@ -659,51 +675,60 @@ The figures below come from ``make -C model THREADS=4`` and ``make -C model faul
      - no error, 147 s
    * - ``arbiter_three``
      - 2,947,854
-     - no error, 61 s
+     - no error, 63 s
    * - ``arbiter_ended``
      - 1,178,102
-     - no error, 25 s
+     - no error, 23 s
    * - ``arbiter_behind``
-     - 796,942
+     - 797,798
      - no error, 20 s
+   * - ``arbiter_ended3``
+     - 1,456,232
+     - no error, 51 s
+   * - ``arbiter_control``
+     - 12,754,385
+     - lane with an open message got an item other than a continuation or abandon, 58 s
    * - ``book_side``
      - 531,668
-     - no error, 21 s
+     - no error, 20 s
    * - ``book_side_rows``
      - 386,132
-     - no error, 17 s
+     - no error, 16 s
    * - ``book_side_errors``
      - 3,894,318
-     - no error, 107 s
+     - no error, 99 s
    * - ``book_side_fixes``
      - 2,311,156
-     - no error, 46 s
+     - no error, 44 s
    * - ``book_side_reports``
      - 2,767,550
-     - no error, 68 s
+     - no error, 71 s
    * - ``make -C model faults``
      - 
-     - 40 of 40 faults caught
+     - 46 of 46 faults caught
 
-The verifiers ran for 512 s in all. ``arbiter`` used half of the five-minute limit.
+The verifiers ran for 612 s in all, and the whole of ``make -C model`` for 12 minutes. ``arbiter`` used half of the five-minute limit. ``arbiter_behind`` gained 856 states over its earlier 796,942, because its fourth frame can now end as the third ended frame. The other runs explored the same states as before.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
 
-``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. Both paths start at frame 0. The frames follow one of two layouts:
+``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. Both paths start at frame 0. The frames follow one of three layouts:
 
 - In the first, frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A run with this layout starts as after a core reset, with E unknown.
 - In the second, frame 0 starts an update without FIN that frame 1 abandons, frame 1 opens a snapshot that frame 2 continues, and frame 3 is an update. A run with this layout starts with E final at frame 0.
+- The third is the second with a control frame between the two frames of the snapshot: frame 2 is the control frame, frame 3 continues the snapshot and frame 4 is an update. A run with this layout also starts with E final at frame 0.
 
-The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has one frame ahead at a time and up to two ended frames, with the rules of Frames ahead as the RTL has them:
+The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has control frames, one frame ahead at a time and up to three ended frames, with the rules of Frames ahead as the RTL has them:
 
 - Frame E + 1 of one port is taken two lanes past the next lane while frame E is awaited or in transfer from the other port. The other copy of a text or binary frame in transfer whose status is not yet known is taken one lane on, and while E is provisional only a copy at or below E + 1 is taken. No frame is taken ahead into the lane of the open message.
+- A control frame in order sends nothing to the lanes, and an open message stays open across it.
 - A text or binary frame ahead sends its start, parks at a good end and leaves an empty unit at a failed one. Any other frame ahead waits at its header.
 - Once no frame is in transfer in order, the frame ahead goes on in order when E reaches it, or as the first frame when E is unknown. It is dropped when E has passed it, when it is no longer right behind E and the ended frames, when the lanes before it are not the ones it was taken past, and when it waits at its header and its status turns bad. The lanes it skips get empty units, and a dropped start in the first of them is closed by an empty abandon.
 - While an ended frame is at E, or the frame ahead is anything but waiting right behind E and the ended frames with its lanes, no frame is taken in order and no gap is declared. While its end is being taken the frame ahead is not resolved, and the frame in order and the gap rules go on without it.
 - A text or binary frame in transfer that fails leaves an empty unit, and no dropped start, when its other copy took the lane after it (also when that copy has failed) and when it went out ahead while a message was open.
-- With E final, a frame ahead right behind E and the ended frames, other than the other copy of a frame in transfer, sends its frame end into its lane as soon as it ends good and waits ended. Its port's next frame is then taken ahead behind it, into the lane after the last ended message start. No frame is taken behind two ended starts, and none once E has reached the first ended frame. A continuation behind an ended start without FIN goes into that start's lane, and when it fails it is rolled back there, leaves no empty unit and gives up its place ahead.
-- When E reaches the first ended frame, a message start first abandons an open message in a step of its own. It then fills the lanes skipped before it with empty units, moves the next lane past its own, and E advances. An ended continuation only updates the open message. An ended frame is the pending frame of its port for the gap rules.
+- With E final, a frame ahead right behind E and the ended frames, other than the other copy of a frame in transfer, sends its frame end into its lane as soon as it ends good and waits ended. A control frame ahead in that place waits ended as soon as its status is good, with no lane. Up to three frames wait ended, all from one port. That port's next frame is taken ahead behind them while fewer than three have ended, into the lane after the last ended message start. No frame is taken behind two ended starts, and none once E has reached the first ended frame. A continuation behind an ended start without FIN goes into that start's lane, also past an ended control frame, and when it fails it is rolled back there, leaves no empty unit and gives up its place ahead.
+- When E reaches the first ended frame, a message start first abandons an open message in a step of its own. It then fills the lanes skipped before it with empty units, moves the next lane past its own, and E advances. An ended continuation only updates the open message, and an ended control frame only advances E. An ended frame is the pending frame of its port for the gap rules.
+- Each ended frame records whether it is a message frame, and only message frames have a lane. The count of ended starts, the lane of the next frame ahead, the open chain for a continuation, the fill when an ended frame comes in order and the checks on the lanes of ended frames look at message frames only. The RTL keeps a stale value in the lane field of a control frame. The model leaves that field undefined, so the verifier fails on any read of it.
 
 Two heads read in the same cycle are one state in the model, so of two candidate first frames the lower always goes first, and a head read a cycle later is a later rule. Likewise a frame taken ahead in the cycle in which the frame in order fails is one of two rules in either order.
 
@@ -711,8 +736,8 @@ It checks the following:
 
 - A lane or the merge that meets an item its state does not expect raises an error, and an empty unit never carries a committed frame.
 - Units reach the merge in message order, with empty units left out, and no message is applied twice.
-- No unit other than the frame ahead's own goes to its lane once it has sent its start or failed. No unit other than an ended frame's own goes to its lane, and no frame ahead starts there.
-- E never passes an ended frame. An ended frame waits at E or at E + 1, no gap passes it, and it comes in order with no frame in transfer, with no dropped start before it and with at most two lanes to fill. An ended continuation finds its message open in its own lane. Each of these checks, and the two on the lanes of ended frames above, fails on one of the planted faults.
+- No unit other than the frame ahead's own goes to its lane once it has sent its start or failed. No unit other than an ended message frame's own goes to its lane, and no frame ahead starts there. No rule reads the lane of an ended control frame.
+- E never passes an ended frame. An ended frame waits at E or at E + 1, no gap passes it, and it comes in order with no frame in transfer, with no dropped start before it and with at most two lanes to fill. An ended continuation finds its message open in its own lane. No fourth frame and no frame of the other port joins the ended frames. Each of these checks, and the three on the lanes of ended frames above, fails on one of the planted faults.
 - A frame ahead is dropped only when E has passed it or when it failed at its header, never for want of lanes.
 - A gap never meets both an open message and a dropped start, since it can close only one of them.
 - When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is frame 0 when a run starts with E final. Otherwise it is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
@@ -750,12 +775,36 @@ The runs differ in their layout and sizes:
      - 4
      - 1
      - 2
+   * - ``arbiter_ended3``
+     - third
+     - 5
+     - 1
+     - 2
+   * - ``arbiter_control``
+     - third
+     - 5
+     - 2
+     - 3
 
 With three faults and three items per lane FIFO on four frames, the sizes the model was first written for, a run explored 63.7 million states in 350 s on four threads without an error, but its liveness proof then had 63.6 million states left and was stopped at ten minutes. Two shorter trials were stopped early: two faults with FIFOs of three items explored 14.4 million states in 97 s and then proved its liveness at a few hundred states a second, and three faults with FIFOs of two had explored 25 million states after 151 s. Two faults and two items bring the four frames within the limit. Two faults cover a fault on each path, or two on one path with the other clean, but not the cases that need a third, such as the gap after a failed start that went out ahead while a message was open. ``arbiter_three`` keeps three faults and three items on three frames, where no frame follows the snapshot, so its snapshot check has no later stale mark to meet.
 
 A frame ends ahead only at E + 1 with E final, and after a core reset E is final only once a first frame has gone through. In the first layout only the single frames 2 and 3 can therefore end ahead, and nothing is taken behind frame 2 because that lane would be the one of message 0, which stays open while frame 1 is awaited. The second layout starts with E final, so every form is reached: frame 1 ends ahead as a start without FIN, frame 2 follows it ahead into its lane, frame 0's message is abandoned when E reaches frame 1, and in ``arbiter_behind`` frame 3 is taken behind two ended frames. Cover statements in copies of the runs, which the model does not keep, showed each of these forms and each fill of none, one and two lanes reached in some run. A run of the second layout with four frames and two faults explored 8,165,593 states without an error in 231 s on four threads, which leaves too little of the five-minute limit on a loaded machine. We therefore split it. ``arbiter_ended`` keeps two faults on three frames, which a continuation ahead that fails needs (one fault delays frame 0 and the other fails frame 2), and ``arbiter_behind`` keeps the fourth frame with one fault. Its one fault is the one that delays frame 0, so a message start taken behind ended frames is not covered together with any other fault.
 
-The model leaves out sequence wrap, a core reset in mid-run, control frames (also ahead, and those read out at their header as ended frames), RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. For ended frames it leaves out the registered compare of the first one with E, the cycle after an entry joins or leaves in which nothing is taken or ended ahead, the frame end that must leave before the entry joins, and the records that must leave before an ended frame comes in order. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since the model has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed with exactly the states of the run itself (2,947,854). A copy in which a failed copy ahead does not count passed as well (2,721,910 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
+``arbiter_ended3`` is the smallest run in which three frames end ahead with a fourth behind them. Frame 0 is lost on one port, frames 1 to 3 end ahead on the other as a start without FIN, the control frame and the continuation, and frame 4 then waits at its port's head and is not taken. Cover statements in a copy of the run showed these states reached, together with a continuation taken behind a start and an ended control frame, a frame taken behind an ended control frame, an ended control frame that comes in order at E, control frames in order and ahead, and fills of one and two lanes. Frame 4 is never taken ahead behind ended frames in this run, so a message start behind ended frames is covered only by ``arbiter_behind``. With its one fault no gap is declared while frames are ended.
+
+``arbiter_control`` fails. It is ``arbiter_ended3`` with a second fault and FIFOs of three items, and its counterexample follows the rules of Frames ahead:
+
+- Port B delivers frames 0, 1 and 2 good. Port A delivers frame 0 with the corrupted sequence number 2 and frame 1 with the corrupted sequence number 3, both with a failing FCS.
+- B's frame 0 opens message 0 without FIN in lane 0, and E = 1. While B's frame 1 is in transfer, A's copy numbered 2 is taken ahead as E + 1 into lane 3. B's frame 1 abandons message 0 and opens message 1 without FIN in lane 1, and E = 2.
+- A's copy numbered 2 starts ahead and comes in order at E, lane 2 gets an empty unit, and the copy fails. It went out ahead while a message was open, so it leaves an empty unit in lane 3, and the next lane is lane 0. Lane 1, which holds the open message, is now the lane after the next one.
+- B's frame 2, the control frame, goes in order, and A's copy numbered 3 is taken ahead as E + 1, two lanes past the next lane, into lane 2. The control frame ends and E = 3, with message 1 still open.
+- The copy numbered 3 starts ahead and comes in order at E. Lanes 0 and 1 get the empty units of the lanes it skipped, and lane 1 meets an empty unit while message 1 is open.
+
+A frame ahead is thus taken past the lane of the open message, which the lane order allows once empty units have taken the other lanes. Without a control frame, frame E itself, or the gap that skips it, continues or closes the open message before the frame ahead comes in order. With a control frame at E the message stays open, and the fill reaches its lane first. With FIFOs of two items the run ends earlier in a deadlock of the same cause, because the lane of the frame ahead is full. A copy that also refuses a frame ahead when the open message's lane lies among the lanes it would skip explored 46.6 million states in 117 s on eight threads with no error, and its liveness proof was stopped after fifteen minutes.
+
+Some rules of the ended frames have no effect that the other checks see. A copy of ``arbiter_ended3`` that takes the frame behind three ended frames, which still cannot end there, passed with 1,500,612 states, and one in which an ended control frame closes the chain of the message before it passed with 1,408,976 states, as the continuation then waits at its header. A copy of ``arbiter_ended`` with three faults and FIFOs of three items that takes the frame behind the ended frames from the other port passed with 9,255,313 states, so the model asserts that every ended frame comes from one port. That copy with FIFOs of two items deadlocks even with the rule in place. There too a frame ahead is taken past the lane of the open message, and the empty unit already in its own lane leaves no room for the end of its failed copy while the merge waits on the open message. With the rule in place and FIFOs of three items it passes (9,031,999 states in 223 s on eight threads), so the planted fault for the port rule runs with three faults and FIFOs of three items.
+
+The model leaves out sequence wrap, a core reset in mid-run, control frames outside the third layout, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. For ended frames it leaves out the registered compare of the first one with E, the cycle after an entry joins or leaves in which nothing is taken or ended ahead, the frame end that must leave before the entry joins, the control frame judged at its header a cycle before it joins, and the records that must leave before an ended frame comes in order. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since that run has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed with exactly the states of the run itself (2,947,854). A copy in which a failed copy ahead does not count passed as well (2,721,910 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
 
 We had to decide these points, and the specification now states them:
 
@@ -912,11 +961,11 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a whole frame that starts a new message abandons the open one even when its FCS fails
      - ``arbiter``
      - an ended frame came in order over a lane still in use
-     - 702,559, 8 s
+     - 702,559, 9 s
    * - a lane that drops the first frame of a message goes back to an open message instead of idle
      - ``arbiter``
      - lane with an open message got an item other than a continuation or abandon
-     - 20,769, 1 s
+     - 20,769, 0 s
    * - a gap marker moves the lane pointer on twice
      - ``arbiter``
      - deadlock
@@ -928,7 +977,7 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a failed first frame leaves its sequence number as a known E
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
-     - 39,702, 0 s
+     - 39,702, 1 s
    * - frame E + 1 is taken ahead one lane past the next lane instead of two
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
@@ -976,15 +1025,39 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - the second ended frame keeps the first one's sequence number
      - ``arbiter_ended``
      - invariant: an ended frame is never passed by E
-     - 271,750, 3 s
+     - 271,750, 2 s
    * - an ended continuation keeps the lane it was taken for instead of its message's
      - ``arbiter_ended``
      - an ended continuation came in order to a closed message
      - 330,879, 3 s
+   * - the queue of ended frames takes a fourth frame
+     - ``arbiter_ended3``
+     - a fourth frame joined the ended frames
+     - 334,115, 5 s
+   * - an ended control frame that comes in order fills the lanes before its lane, as a message start does
+     - ``arbiter_ended3``
+     - read of undefined value in high within rule "ended frame comes in order"
+     - 55,833, 1 s
+   * - an ended control frame counts as a message start
+     - ``arbiter_ended3``
+     - read of undefined value in ended.fr[i].lane within guard of rule "take ahead"
+     - 11,148, 0 s
+   * - the check of the lanes of ended frames also looks at control frames
+     - ``arbiter_ended3``
+     - read of undefined value in ended.fr[i].lane within rule "start transfer"
+     - 18,739, 0 s
+   * - an ended control frame sets the open message from its FIN, as a message frame does
+     - ``arbiter_ended3``
+     - an ended continuation came in order to a closed message
+     - 432,100, 7 s
+   * - the frame behind the ended frames is taken from the other port, in a copy with three faults and FIFOs of three items
+     - ``arbiter_ended``
+     - a frame of the other port joined the ended frames
+     - 1,211,368, 13 s
    * - the compare ignores the update stage, so no flags are forwarded
      - ``book_side_rows``
      - working row differs from the reference after a row op
-     - 9,032, 5 s
+     - 9,032, 3 s
    * - a level that takes its better neighbour keeps its own reach flag
      - ``book_side_rows``
      - forwarded compare flags differ from the reference
@@ -992,76 +1065,76 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - the fetch scan ignores older ops of the OPEN's symbol
      - ``book_side``
      - a read meets a write of the same row
-     - 8,227, 6 s
+     - 8,227, 3 s
    * - an OPEN becomes the fetch candidate at its push with ops of its symbol queued
      - ``book_side``
      - a read meets a write of the same row
-     - 7,091, 5 s
+     - 7,091, 2 s
    * - an ABORT leaves its row to be forwarded
      - ``book_side``
      - a forwarded row differs from the book
-     - 4,843, 5 s
+     - 4,843, 2 s
    * - a scrub is never abandoned
      - ``book_side``
      - the head op waits too long
-     - 463,117, 82 s
+     - 463,117, 50 s
    * - an abandoned scrub leaves its read stage and prefetch row marked valid
      - ``book_side_errors``
      - an OPEN loads another symbol's row
-     - 8,941, 5 s
+     - 8,941, 3 s
    * - a fixed row is not written back
      - ``book_side_fixes``
      - the invariant "book RAM equals the reference while the side is quiet"
-     - 36,514, 8 s
+     - 36,514, 4 s
    * - any OPEN of a symbol with a report in the store frees it, not only the scrub-clear unit
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 933,350, 126 s
+     - 933,350, 75 s
    * - the swap back is left out
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 37,007, 7 s
+     - 37,007, 4 s
    * - the chain of group 3 puts the floor before level 23
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 6,943, 4 s
+     - 6,943, 2 s
    * - a fixed word keeps its pending flag
      - ``book_side_errors``
      - a fix picks another word than the first uncorrected one
-     - 250,173, 33 s
+     - 250,173, 20 s
    * - a word just above a tap is sent to the tap below it
      - ``book_side_errors``
      - a fix swap disturbs another word
-     - 59,183, 9 s
+     - 59,183, 6 s
    * - a double-bit error leaves the pending flags set
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 36,528, 8 s
+     - 36,528, 4 s
    * - an injection beyond the row XORs the tap that its word index points to
      - ``book_side_errors``
      - an injected write differs from the committed row by more than its mask
-     - 342,606, 45 s
+     - 342,606, 29 s
    * - an OPEN is staged behind a COMMIT while an injection is armed
      - ``book_side_errors``
      - two sources drive one row word
-     - 1,322,340, 185 s
+     - 1,322,340, 114 s
    * - an aborted OPEN's double-bit error is not reported
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 250,298, 34 s
+     - 250,298, 21 s
    * - the chain settles a cycle later
      - ``book_side_errors``
      - a fix holds the head too long
-     - 356,715, 49 s
+     - 356,715, 32 s
    * - a new report takes the place of the one held instead of an entry of its own
      - ``book_side_reports``
      - the invariant "pending double-bit report matches the reference"
-     - 694,512, 101 s
+     - 694,512, 62 s
    * - the store holds one report
      - ``book_side_reports``
      - the head op waits too long
-     - 1,788,637, 262 s
+     - 1,788,637, 160 s
    * - a COMMIT acts on the arm as soon as it reads as set, before the decisions have seen it
      - ``book_side_errors``
      - two sources drive one row word
-     - 1,314,703, 179 s
+     - 1,314,703, 110 s

@@ -397,7 +397,7 @@ The faults on the pending report, on the aborted OPEN's report and on staging be
 Fragmented messages and frames ahead
 ------------------------------------
 
-The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on b214fcf.
+The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on 7cee9f0.
 
 .. list-table::
    :header-rows: 1
@@ -405,13 +405,13 @@ The checker times a fragmented message from its last frame, so a message whose f
 
    * - Test
      - Contents
-     - Result on b214fcf
+     - Result on 7cee9f0
    * - ``continuation_lag_sweep``
      - The update of FRAG01 in two frames, the first 20 bytes as a text frame without FIN and the other 234 as a continuation with FIN. A's copy of the first frame is lost. B's copy ends 1,312, 816, 416, 168 and 16 ns before A's last WebSocket byte of the continuation and 288 ns after it, and B's continuation follows it at line rate. The sweep is run again with A's copy of the first frame failing its FCS, and a third time with both frames on both ports behind a ping that only B delivers, which ends at the same steps.
      - listed miss: the 12 rounds with A's first frame lost or failing take 2,134 to 3,457 ns; the six rounds behind the ping pass
    * - ``behind_ahead_sweep``
      - A ping that only B delivers, then a frame on both ports that publishes nothing, then the update of LATE02 in one frame on both ports. B's ping ends 1,496, 1,000, 600, 296, 96 and 0 ns before A's last WebSocket byte of the update and 304 ns after it. The middle frame is a ping, an update of NOSUCH, which the symbol table does not hold, or an update of OFF02, which it holds disabled, each for the whole sweep.
-     - passes all 21 rounds, at most 1,868 ns
+     - passes all 21 rounds, at most 1,853 ns
 
 Notes on these tests:
 
@@ -423,7 +423,7 @@ Notes on these tests:
 Frames that end ahead
 ~~~~~~~~~~~~~~~~~~~~~
 
-These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on b214fcf.
+These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on 7cee9f0.
 
 .. list-table::
    :header-rows: 1
@@ -431,28 +431,31 @@ These cases hold A's frames behind a missing frame k until they end ahead and wa
 
    * - Test
      - Contents
-     - Result on b214fcf
+     - Result on 7cee9f0
    * - ``fragment_ahead_sweep``
      - A ping that only B delivers, then the 254-byte update of FRAGA1 in two frames on both ports, the first 120 bytes as a text frame without FIN and the other 134 as a continuation with FIN.
-     - passes all 7 rounds, at most 1,838 ns
+     - passes all 7 rounds, at most 1,822 ns
    * - ``ended_frames_mix``
      - Frame k is a ping that only B delivers. On both ports, k+1 to k+3 are a ping, a one-level update of MIXS01 and the 254-byte update of MIXW01, and in a second sweep an update of the disabled MIXOFF, a pong and the update of MIXW01. One round at 300 ns has a 200-byte update of MIXS01 as frame k. In two more rounds at 300 ns B's copy of k fails its FCS and no good copy comes. B's copies of k+1 to k+3 follow at once in the first, so both heads hold good frames, and 30 us later in the second, so the gap time-out runs out.
-     - passes 297 checks. The timed messages take 726 to 748 ns for the update of MIXS01, up to 1,920 ns for MIXW01 behind MIXOFF and the pong, and 1,121 ns for the 200-byte frame k
+     - passes 297 checks. The timed messages take 710 to 732 ns for the update of MIXS01, up to 1,854 ns for MIXW01, and 1,121 ns for the 200-byte frame k
    * - ``ended_open_message``
      - On both ports frame k-1 starts a 254-byte update of OPENX1 with its first 120 bytes, symbol key first, and frame k+1 is the 254-byte update of OPENY1. Frame k is a ping that only B delivers, so OPENY1 abandons the open message when it comes in order. In a second sweep frame k is the continuation with FIN, on B only, so OPENX1 completes first. The steps are 1,500, 1,000, 600, 300 and 0 ns before A's last byte of k+1 and 300 and 1,000 ns after it.
      - passes 280 checks with ``ABANDONED`` at 7. OPENX1 takes 1,313 to 1,333 ns
    * - ``ended_messages_sweep``
-     - Frame k is a ping that only B delivers, and the 254-byte update of LATE03 follows on both ports behind two updates of NOSUCH, and in a second sweep behind updates of NOSUCH, the disabled OFF03 and NOSUCH.
-     - misses all 14 rounds on fd6ccba, 2,206 to 3,913 ns
+     - Frame k is a ping that only B delivers, and the 254-byte update of LATE03 follows on both ports behind two updates of NOSUCH.
+     - passes all 7 rounds, at most 1,990 ns (2,206 to 3,710 ns on fd6ccba)
    * - ``ended_pings_sweep``
      - As ``ended_messages_sweep``, with three pings between frame k and the update, and in a second sweep a ping, an update of NOSUCH and a ping.
-     - misses all 14 rounds on fd6ccba, 2,262 to 3,774 ns
+     - passes all 14 rounds, at most 1,961 ns (2,262 to 3,774 ns on fd6ccba)
+   * - ``ended_three_messages_sweep``
+     - As ``ended_messages_sweep``, with updates of NOSUCH, the disabled OFF03 and NOSUCH between frame k and the update.
+     - listed miss: all 7 rounds, 2,214 to 3,702 ns (2,422 to 3,913 ns on fd6ccba)
    * - ``continuation_header_sweep``
      - Frame k is a text frame without FIN that holds the first 14 bytes of an update of the disabled OFF04, on B only. Its continuation with FIN (``a":[[7,7]]}``) and then the 254-byte update of LATE04 follow on both ports, so A's continuation has no start ahead of it.
-     - misses all 7 rounds on fd6ccba, 2,254 to 3,758 ns
+     - listed miss: all 7 rounds, 2,254 to 3,758 ns (the same on fd6ccba)
    * - ``ended_control_wrap``
      - B leads A, and the sequence numbers cross 2^32 at the first pong. A 159-byte update that fails its FCS on A, a 117-byte update, frame n, which fails its FCS on B, and a pong with 16 payload bytes come back to back, then traffic. Frame n is the first 50 bytes of an update without FIN, whose continuation follows the pong, and in a second round a whole update. Both rounds run with B 3.5 us ahead and again 1.15 us ahead, where A's copy of frame n is in transfer when B's pong ends ahead. The case has no sweep and no snapshot ahead of its rounds.
-     - on fd6ccba the simulation stops in the second round at 1.15 us on the assertion that an ended frame came in order over a lane still in use. A copy with only the rounds at 3.5 us passes 182 checks
+     - passes 257 checks. On fd6ccba the simulation stopped in the second round at 1.15 us on the check that an ended frame came in order over a lane still in use, which read the stale lane field of the ended pong
 
 Notes on these tests:
 

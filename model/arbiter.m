@@ -1,10 +1,11 @@
 -- Feed arbitration from two ports through the lanes to the in-order merge, with one
--- frame taken ahead of E and up to two frames that ended ahead.
+-- frame taken ahead of E and up to three frames that ended ahead.
 
 -- SIZES
 -- All frames are for one symbol. Frame CONT continues the message that the frame before it
--- starts, and frame LEFT_OPEN starts a message without FIN that the next frame abandons.
--- Every other frame is a message of its own. A frame ahead needs the lane two past the
+-- starts, or the one before that when frame CONTROL lies between them. Frame LEFT_OPEN starts
+-- a message without FIN that the next message start abandons, and frame CONTROL is a control
+-- frame. Every other frame is a message of its own. A frame ahead needs the lane two past the
 -- next one, so there are four lanes. With three faults and three items per lane the
 -- liveness proof ran far past the five-minute limit. A frame ends ahead only once E is
 -- final, so a run that starts with E final reaches those frames with one frame fewer.
@@ -12,6 +13,7 @@ const
   NFRAMES   : 4;
   CONT      : 1;
   LEFT_OPEN : NFRAMES;  -- none
+  CONTROL   : NFRAMES;  -- none
   SNAPSHOT  : 2;
   NLANES    : 4;
   BUFS      : 2;        -- frames per port buffer
@@ -44,7 +46,7 @@ type
     fr : array [0..BUFS-1] of entry_t;
   end;
 
-  xfer_kind_t : enum { X_MSG, X_CONT, X_ORPHAN };
+  xfer_kind_t : enum { X_MSG, X_CONT, X_ORPHAN, X_CONTROL };
 
   item_kind_t : enum { I_MSG_START, I_FRAME_START, I_FRAME_END, I_FRAME_DROP, I_ABANDON, I_GAP, I_EMPTY };
 
@@ -66,10 +68,13 @@ type
     pos  : seq_t;                    -- message id, or first missing frame of a gap
   end;
 
+  -- A control entry has no lane. Its lane stays undefined so that any read of it fails,
+  -- since the RTL's lane field holds a stale value there.
   ended_t : record
-    fin  : boolean;
-    cont : boolean;                  -- a continuation in the lane of the start before it
-    lane : lane_t;
+    message : boolean;               -- false for a control frame
+    fin     : boolean;
+    cont    : boolean;               -- a continuation in the lane of the start before it
+    lane    : lane_t;
   end;
 
   lane_rec_t : record
@@ -115,10 +120,10 @@ var
     empty   : boolean;               -- failed, its lane holds an empty unit
   end;
   ended    : record                  -- frames ahead that ended good and wait for E
-    n    : 0..2;
-    seq  : seq_t;                    -- the first of them, the second follows it
+    n    : 0..3;
+    seq  : seq_t;                    -- the first of them, the others follow it
     port : port_t;
-    fr   : array [0..1] of ended_t;
+    fr   : array [0..2] of ended_t;
   end;
   msg_open      : boolean;
   msg_lane      : lane_t;
@@ -142,14 +147,33 @@ var
 
 -- FRAME CONTENT
 
+function is_control(f : seq_t) : boolean;
+begin
+  return f = CONTROL;
+end;
+
+function is_cont(f : seq_t) : boolean;
+begin
+  return f = CONT;
+end;
+
 function is_start(f : seq_t) : boolean;
 begin
-  return f != CONT;
+  return !is_cont(f) & !is_control(f);
+end;
+
+-- the frame whose message frame CONT continues
+function cont_start() : seq_t;
+var f : seq_t;
+begin
+  f := CONT - 1;
+  if f = CONTROL then f := f - 1; end;
+  return f;
 end;
 
 function is_fin(f : seq_t) : boolean;
 begin
-  return f != CONT - 1 & f != LEFT_OPEN;
+  return f != cont_start() & f != LEFT_OPEN;
 end;
 
 function is_snapshot(m : seq_t) : boolean;
@@ -160,7 +184,7 @@ end;
 -- a message that is applied when all its frames arrive
 function is_message(m : seq_t) : boolean;
 begin
-  return m != CONT & m != LEFT_OPEN & (m != CONT - 1 | CONT < NFRAMES);
+  return is_start(m) & m != LEFT_OPEN & (m != cont_start() | CONT < NFRAMES);
 end;
 
 -- FUNCTIONS
@@ -214,14 +238,23 @@ begin
   return ended.n > 0 & ended.seq = e;
 end;
 
-function ended_starts() : 0..2;
-var count : 0..2;
+function ended_full() : boolean;
+begin
+  return ended.n = 3;
+end;
+
+-- an ended message frame that opened a lane of its own
+function ended_start(i : 0..2) : boolean;
+begin
+  return i < ended.n & ended.fr[i].message & !ended.fr[i].cont;
+end;
+
+function ended_starts() : 0..3;
+var count : 0..3;
 begin
   count := 0;
-  for i : 0..1 do
-    if i < ended.n then
-      if !ended.fr[i].cont then count := count + 1; end;
-    end;
+  for i : 0..2 do
+    if ended_start(i) then count := count + 1; end;
   end;
   return count;
 end;
@@ -230,23 +263,27 @@ function last_start_lane() : lane_t;
 var l : lane_t;
 begin
   undefine l;
-  for i : 0..1 do
-    if i < ended.n then
-      if !ended.fr[i].cont then l := ended.fr[i].lane; end;
-    end;
+  for i : 0..2 do
+    if ended_start(i) then l := ended.fr[i].lane; end;
   end;
   return l;
 end;
 
+-- the last ended message frame has no FIN
 function ended_chain_open() : boolean;
+var open : boolean;
 begin
-  return ended.n > 0 & !ended.fr[ended.n - 1].fin;
+  open := false;
+  for i : 0..2 do
+    if i < ended.n & ended.fr[i].message then open := !ended.fr[i].fin; end;
+  end;
+  return open;
 end;
 
 function ended_lane(l : lane_t) : boolean;
 begin
-  for i : 0..1 do
-    if i < ended.n then
+  for i : 0..2 do
+    if i < ended.n & ended.fr[i].message then
       if ended.fr[i].lane = l then return true; end;
     end;
   end;
@@ -254,7 +291,7 @@ begin
 end;
 
 -- the place right behind E and the ended frames
-function line_offset() : 1..3;
+function line_offset() : 1..4;
 begin
   if ended.n = 0 then return 1; end;
   if ended.seq = e then return ended.n; end;
@@ -399,6 +436,7 @@ end;
 -- empty units in the other lanes, the next lane can be the one of the open message.
 function start_room(f : seq_t) : boolean;
 begin
+  if is_control(f) then return true; end;
   if is_start(f) & msg_open & msg_lane = next_lane then
     return lane_room(next_lane, 2);
   end;
@@ -429,6 +467,9 @@ begin
     it.kind := I_MSG_START;
     it.msg  := f;
     send_unit(next_lane, it);
+  elsif is_control(f) then
+    xfer.kind := X_CONTROL;
+    undefine xfer.lane;
   elsif msg_open then
     xfer.kind := X_CONT;
     xfer.lane := msg_lane;
@@ -635,10 +676,16 @@ ruleset p : port_t do
   end;
 end;
 
+-- orphans and control frames send nothing to the lanes
+function xfer_in_lane() : boolean;
+begin
+  return xfer.kind = X_MSG | xfer.kind = X_CONT;
+end;
+
 -- A transfer is never aborted. A port that goes down closes its open frame as bad.
 rule "finish transfer"
   xfer.active & head_ready(xfer.port)
-  & (xfer.kind = X_ORPHAN | lane_room(xfer.lane, 2))
+  & (!xfer_in_lane() | lane_room(xfer.lane, 2))
   & (!msg_open | lane_room(msg_lane, 1))
 ==>
 var p : port_t; it : item_t; good : boolean; empty_on_fail : boolean;
@@ -648,7 +695,7 @@ begin
   pop(p);
 
   if good then
-    if xfer.kind != X_ORPHAN then
+    if xfer_in_lane() then
       -- a message start that went out ahead of E closes the open message only now
       if xfer.kind = X_MSG & msg_open then
         send_abandon(msg_lane, false);
@@ -667,7 +714,7 @@ begin
     e := e + 1;
     e_prov := false;
   else
-    if xfer.kind != X_ORPHAN then
+    if xfer_in_lane() then
       send_kind(xfer.lane, I_FRAME_DROP);
     end;
     -- A failed message start leaves an empty unit when its other copy took the lane after
@@ -772,12 +819,12 @@ begin
        & (buf[p].fr[0].seq = e | (e_prov & buf[p].fr[0].seq <= e + 1));
 end;
 
--- Behind ended frames only their own port's next frame is taken, while a lane is left and
--- E has not reached the first of them.
+-- Behind ended frames only their own port's next frame is taken, while fewer than three
+-- have ended, a lane is left and E has not reached the first of them.
 function ahead_ok(p : port_t) : boolean;
 begin
   return e_known & !e_prov & buf[p].fr[0].seq = e + line_offset()
-       & (ended.n = 0 | (ended.port = p & ended_starts() != 2 & ended.seq != e));
+       & (ended.n = 0 | (ended.port = p & !ended_full() & ended_starts() < 2 & ended.seq != e));
 end;
 
 function lane_ahead(p : port_t) : lane_t;
@@ -830,7 +877,7 @@ begin
 end;
 
 rule "continue ahead"
-  ahead.valid & !ahead.empty & !ahead.started & !is_start(buf[ahead.port].fr[0].frame)
+  ahead.valid & !ahead.empty & !ahead.started & is_cont(buf[ahead.port].fr[0].frame)
   & ended_starts() > 0 & ended_chain_open() & lane_room(last_start_lane(), 1)
 ==>
 begin
@@ -866,31 +913,50 @@ begin
   end;
 end;
 
+-- The queue keeps one port for all its entries.
+procedure push_ended(message : boolean; fin : boolean);
+begin
+  assert ended.n < 3 "a fourth frame joined the ended frames";
+  assert ended.n = 0 | ended.port = ahead.port "a frame of the other port joined the ended frames";
+  if ended.n = 0 then
+    ended.seq  := ahead.seq;
+    ended.port := ahead.port;
+  end;
+  ended.fr[ended.n].message := message;
+  ended.fr[ended.n].fin     := fin;
+  ended.fr[ended.n].cont    := ahead.cont;
+  if message then ended.fr[ended.n].lane := ahead.into; end;
+  ended.n := ended.n + 1;
+  pop(ahead.port);
+  clear_ahead();
+end;
+
 -- With E final, a frame ahead right behind E and the ended frames, not the other copy of a
 -- frame in transfer, sends its frame end at once and waits ended. Its port's next frame can
 -- then be taken behind it.
 rule "frame ahead ends ahead"
   ahead.valid & ahead.parked & !ahead.shadow & e_known & !e_prov
-  & ahead.seq = e + line_offset() & ahead_lanes_ok() & ended.n < 2
+  & ahead.seq = e + line_offset() & ahead_lanes_ok() & !ended_full()
   & lane_room(ahead.into, 1)
 ==>
-var it : item_t; p : port_t;
+var it : item_t;
 begin
-  p := ahead.port;
   undefine it;
   it.kind := I_FRAME_END;
-  it.fin  := is_fin(buf[p].fr[0].frame);
+  it.fin  := is_fin(buf[ahead.port].fr[0].frame);
   send(ahead.into, it);
-  if ended.n = 0 then
-    ended.seq  := ahead.seq;
-    ended.port := p;
-  end;
-  ended.fr[ended.n].fin  := it.fin;
-  ended.fr[ended.n].cont := ahead.cont;
-  ended.fr[ended.n].lane := ahead.into;
-  ended.n := ended.n + 1;
-  pop(p);
-  clear_ahead();
+  push_ended(true, it.fin);
+end;
+
+-- A control frame in the same place is read out at its header once its status is good, and
+-- waits ended with no lane.
+rule "control frame ends ahead"
+  ahead.valid & !ahead.started & !ahead.empty & !ahead.shadow & e_known & !e_prov
+  & is_control(buf[ahead.port].fr[0].frame) & head_ready(ahead.port)
+  & buf[ahead.port].fr[0].good & ahead.seq = e + line_offset() & !ended_full()
+==>
+begin
+  push_ended(false, true);
 end;
 
 function resolve_room() : boolean;
@@ -982,11 +1048,12 @@ end;
 -- ENDED FRAMES IN ORDER
 -- When E reaches the first ended frame, a message start first abandons an open message in a
 -- step of its own, because the abandon carries E. It then fills the lanes skipped before it
--- with empty units and E advances. A continuation only updates the open message.
+-- with empty units and E advances. A continuation only updates the open message, and a
+-- control frame only advances E.
 
 function ended_opens() : boolean;
 begin
-  return ended_blocks() & !ended.fr[0].cont;
+  return ended_blocks() & ended.fr[0].message & !ended.fr[0].cont;
 end;
 
 rule "ended frame abandons the open message"
@@ -1016,9 +1083,9 @@ var fill : fill_t; it : item_t; first : ended_t;
 begin
   assert !xfer.active "an ended frame came in order beside a frame in transfer";
   first := ended.fr[0];
-  if first.cont then
+  if first.message & first.cont then
     assert msg_open & msg_lane = first.lane "an ended continuation came in order to a closed message";
-  else
+  elsif first.message then
     fill := lanes_between(next_lane, first.lane);
     assert fill <= 2 & !start_dropped "an ended frame came in order over a lane still in use";
     for k : fill_t do
@@ -1032,12 +1099,14 @@ begin
     start_dropped := false;
     msg_lane := first.lane;
   end;
-  msg_open := !first.fin;
-  if !msg_open then undefine msg_lane; end;
+  if first.message then
+    msg_open := !first.fin;
+    if !msg_open then undefine msg_lane; end;
+  end;
   e := e + 1;
 
-  ended.fr[0] := ended.fr[1];
-  undefine ended.fr[1];
+  for i : 0..1 do ended.fr[i] := ended.fr[i+1]; end;
+  undefine ended.fr[2];
   ended.n := ended.n - 1;
   if ended.n = 0 then
     undefine ended.seq;

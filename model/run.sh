@@ -55,11 +55,17 @@ check() {
 # a start without FIN, a fragmented snapshot and its continuation, so that frames end ahead
 # in every form. Four frames with two faults there took 231 s, too close to the limit, so
 # arbiter_ended keeps two faults on three frames and arbiter_behind one fault on four.
+# arbiter_ended3 puts a control frame between the two frames of the snapshot, so that with
+# frame 0 lost on one port frames 1 to 3 end ahead and frame 4 waits behind them.
+# arbiter_control is the same layout with two faults and three items per lane FIFO. It
+# fails: a frame ahead fills the lane of a message that stays open across the control frame.
 runs=(
   'arbiter@@arbiter@@stuck@@'
   'arbiter_three@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 3;/;s/^  LQ        : 2;/  LQ        : 3;/;s/^  FAULTS    : 2;/  FAULTS    : 3;/'
   'arbiter_ended@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 3;/;s/^  CONT      : 1;/  CONT      : 2;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/'
   'arbiter_behind@@arbiter@@stuck@@s/^  CONT      : 1;/  CONT      : 2;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/;s/^  FAULTS    : 2;/  FAULTS    : 1;/'
+  'arbiter_ended3@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 5;/;s/^  CONT      : 1;/  CONT      : 3;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  CONTROL   : NFRAMES;/  CONTROL   : 2;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/;s/^  FAULTS    : 2;/  FAULTS    : 1;/'
+  'arbiter_control@@arbiter@@stuck@@s/^  NFRAMES   : 4;/  NFRAMES   : 5;/;s/^  CONT      : 1;/  CONT      : 3;/;s/^  LEFT_OPEN : NFRAMES;/  LEFT_OPEN : 0;/;s/^  CONTROL   : NFRAMES;/  CONTROL   : 2;/;s/^  SNAPSHOT  : 2;/  SNAPSHOT  : 1;/;s/^  RESET     : 1;/  RESET     : 0;/;s/^  LQ        : 2;/  LQ        : 3;/'
   'book_side@@book_side@@stuttering@@'
   'book_side_rows@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 3;/;s/^  MAXOPS   : 1;/  MAXOPS   : 2;/'
   'book_side_errors@@book_side@@stuttering@@s/^  QDEPTH   : 4;/  QDEPTH   : 2;/;s/^  FAULTS   : 0;/  FAULTS   : 1;/;s/^  INJECT   : 0;/  INJECT   : 1;/'
@@ -105,9 +111,15 @@ faults=(
   'arbiter_ended@@s/^  elsif ahead.cont then$/  elsif false then/@@idle lane got an item'
   'arbiter@@s/^  if ended_here(p) then return ended.seq; end;$/  if ended_here(p) \& buf[p].n = 0 then return ended.seq; end;/@@gap passed an ended frame'
   'arbiter_ended@@s/^  return ended_blocks()$/  return false/@@beside a frame in transfer'
-  'arbiter_ended@@s/^  return ended_blocks() [&] !ended\.fr\[0\]\.cont;$/  return ended_blocks();/@@took the lane of an ended frame'
+  'arbiter_ended@@s/^  return ended_blocks() [&] ended\.fr\[0\]\.message [&] !ended\.fr\[0\]\.cont;$/  return ended_blocks() \& ended.fr[0].message;/@@took the lane of an ended frame'
   'arbiter_ended@@s/^    ended\.seq := ended\.seq + 1;$/    ended.seq := ended.seq;/@@never passed by E'
-  'arbiter_ended@@s/^  ended\.fr\[ended\.n\]\.lane := ahead\.into;$/  ended.fr[ended.n].lane := ahead.lane;/@@to a closed message'
+  'arbiter_ended@@s/^  if message then ended\.fr\[ended\.n\]\.lane := ahead\.into; end;$/  if message then ended.fr[ended.n].lane := ahead.lane; end;/@@to a closed message'
+  'arbiter_ended3@@s/^  return ended\.n = 3;$/  return false;/@@a fourth frame joined the ended frames'
+  'arbiter_ended3@@s/^  elsif first\.message then$/  else/@@read of undefined value in high within rule "ended frame comes in order"'
+  'arbiter_ended3@@s/^  return i < ended\.n [&] ended\.fr\[i\]\.message [&] !ended\.fr\[i\]\.cont;$/  return i < ended.n \& !ended.fr[i].cont;/@@read of undefined value in ended\.fr\[i\]\.lane within guard of rule "take ahead"'
+  'arbiter_ended3@@s/^    if i < ended\.n [&] ended\.fr\[i\]\.message then$/    if i < ended.n then/@@read of undefined value in ended\.fr\[i\]\.lane within rule'
+  'arbiter_ended3@@s/^  if first\.message then$/  if true then/@@to a closed message'
+  'arbiter_ended@@s/^  FAULTS    : 2;/  FAULTS    : 3;/;s/^  LQ        : 2;/  LQ        : 3;/;s/(ended\.port = p [&] /(/@@a frame of the other port joined the ended frames'
   'book_side_rows@@s/^    n_cmp := compare_op(head, row, upd);$/    n_cmp := compare_op(head, row, idle_select());/@@working row differs from the reference'
   'book_side_rows@@s/^      c\.reach\[l\] := l != 0 [&] raw_reach\[(l + LEVELS - 1) % LEVELS\];$/      c.reach[l] := raw_reach[l];/@@forwarded compare flags differ'
   'book_side@@s/^               [&] !(exists i : qpos_t do i < fetch_pos [&] queue\[i\]\.sym = queue\[fetch_pos\]\.sym end);$/               ;/@@a read meets a write of the same row'

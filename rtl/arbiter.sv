@@ -873,7 +873,9 @@ module arbiter
 
   // Frame E fills one lane, and two while a message is open: a message start that went out
   // ahead with a message open leaves an empty unit when it fails, and its other copy or the
-  // gap marker then takes the lane after it.
+  // gap marker then takes the lane after it. A frame is never taken past the open message's
+  // lane, because the lanes it skips get empty units when it comes in order, and a control
+  // frame at E leaves the message open.
   logic [LANE_W-1:0]   lane_offset;
 
   assign lane_offset = message_open ? LANE_W'(2) : LANE_W'(1);
@@ -885,13 +887,14 @@ module arbiter
     lane_view_q <= lane_view;
 
   for (genvar p = 0; p < 2; p++) begin : g_clash
-    logic [LANE_W-1:0] lane_wished;
+    logic [LANE_W-1:0] lane_wished, lane_skipped, message_after;
     assign lane_wished   = shadow_ok[p]           ? next_lane + LANE_W'(1)
                          : ended_messages != 2'd0 ? ended_last_lane + LANE_W'(1)
                          :                          next_lane + lane_offset;
-    assign lane_clash[p] = (message_open && lane_wished == message_lane)
-                           || (!shadow_ok[p] && (lane_wished == next_lane
-                                                 || (message_open && lane_wished == next_lane + LANE_W'(1))));
+    assign lane_skipped  = lane_wished - next_lane;
+    assign message_after = message_lane - next_lane;
+    assign lane_clash[p] = (message_open && message_after <= lane_skipped)
+                           || (!shadow_ok[p] && (lane_skipped == '0 || (message_open && lane_skipped == LANE_W'(1))));
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_wanted

@@ -131,6 +131,8 @@ module arbiter_tb;
   int          lane_word_cycle[NUM_LANES];
   int          lane_mark      [NUM_LANES];
   int          flag_errors;
+  bit          message_held   [NUM_LANES];   // the lane's last frame end had no FIN
+  int          open_empties   [NUM_LANES];   // empty units that met such a lane
 
   // A flag for an empty unit is kept in the lane's stream as this token.
   localparam logic [36:0] SKIP_TOKEN = {1'b0, LI_GAP, 32'h8000_0001};
@@ -161,6 +163,9 @@ module arbiter_tb;
     if (ctl == LI_MSG_START || ctl == LI_FRAME_START) unit_open[k] = 1'b1;
     if (ctl == LI_FRAME_END) unit_open[k] = !w[0];
     if (ctl == LI_ABANDON || ctl == LI_GAP) unit_open[k] = 1'b0;
+    if (message_held[k] && ((ctl == LI_GAP && w[0]) || (ctl == LI_ABANDON && w[3:0] == AB_EMPTY))) open_empties[k]++;
+    if (ctl == LI_FRAME_END) message_held[k] = !w[0];
+    if (ctl == LI_ABANDON || ctl == LI_GAP) message_held[k] = 1'b0;
     if (ctl <= 4'd3) begin
       for (int i = 0; i <= int'(ctl); i++) lane_got[k].push_back({1'b1, 28'd0, w[31-8*i -: 8]});
     end else if (ctl == LI_MSG_START || ctl == LI_FRAME_START) begin
@@ -183,6 +188,7 @@ module arbiter_tb;
   // in the last three cycles.
   function automatic void record_skip(int k);
     if (unit_open[k] || !lane_drained[k] || skip_pending[k] || cycle - lane_word_cycle[k] <= 3) flag_errors++;
+    if (message_held[k]) open_empties[k]++;
     last_lane_cycle = cycle;
     lane_got[k].push_back(SKIP_TOKEN);
   endfunction
@@ -575,6 +581,8 @@ module arbiter_tb;
       lane_expect[k] = {};
       lane_start[k]  = -1;
       unit_open[k]   = 1'b0;
+      message_held[k] = 1'b0;
+      open_empties[k] = 0;
       lane_word_cycle[k] = -100;
       lane_mark[k]   = 0;
     end
@@ -1194,6 +1202,77 @@ module arbiter_tb;
     check_register(R_ABANDONED, 1, "ABANDONED");
     check_register(R_GAPS, 1, "GAPS");
     check_register(R_GAP_END_LO, 1902, "GAP_END_LO");
+  endtask
+
+  // Port A's corrupted copies of frames n and n + 1, numbered n + 2 and n + 3, are message
+  // starts that fail after they went out ahead with a message open. Their empty units bring the
+  // next lane three past the lane of the message that frame n + 1 left open. Frame E is then a
+  // ping, which leaves that message open, so a copy at E + 1 taken two lanes on would skip the
+  // open lane and fill it with an empty unit when it comes in order. It must stay at its head.
+  task automatic case_ahead_skips_open_message();
+    int t, a_first_end, a_second_end, b_second_end, ping_at, cont_end, b_last_end;
+    logic [63:0] n;
+    bytes_t m0, m1, m3, m4;
+    begin_case("frame ahead would skip the lane of a message held open across a ping");
+    n  = 64'd3500;
+    m0 = text("{\"s\":\"DOGE\",\"b\":[[\"0.1\",\"50\"],");
+    m1 = text("{\"s\":\"SHIB\",\"a\":[[\"0.00001\",\"9000\"],");
+    m3 = text("[\"0.00002\",\"100\"]]}");
+    m4 = text("{\"s\":\"PEPE\",\"b\":[[\"0.3\",\"7\"]]}");
+    t = now();
+
+    // Two message starts on B, the corrupted copies on A a word every eight cycles
+    void'(put(1, datagram(n, 1, 1'b0, m0), t));
+    a_first_end  = put(0, datagram(n + 2, 1, 1'b0, m0), t + 20, 8, STATUS_FCS);
+    b_second_end = put(1, datagram(n + 1, 1, 1'b0, m1), t + 30);
+    a_second_end = put(0, datagram(n + 3, 1, 1'b0, m1), a_first_end + 1, 8, STATUS_FCS);
+
+    // The ping, then the continuation once A's second copy has failed
+    ping_at    = a_first_end + 50;
+    void'(put(1, datagram(n + 2, 9, 1'b1, text("hb")), ping_at));
+    cont_end   = put(1, datagram(n + 3, 0, 1'b1, m3), a_second_end + 40);
+    b_last_end = put(1, datagram(n + 4, 1, 1'b1, m4), cont_end + 20);
+    void'(put(0, datagram(n + 4, 1, 1'b1, m4), b_last_end + 60));
+
+    // Frame n + 1's message stays open in lane 1 while lanes 2 and 3 take the empty units.
+    expect_frame(0, 1'b1, m0, n, 1'b0);
+    expect_abandon(0, n + 1, AB_NEW_MSG);
+    expect_frame(1, 1'b1, m1, n + 1, 1'b0);
+    expect_empty(2);
+    expect_drop(3);
+    expect_empty(3);
+    mark_lanes();
+    expect_frame(1, 1'b0, m3, n + 3, 1'b1);
+    expect_frame(0, 1'b1, m4, n + 4, 1'b1);
+
+    wait_until(ping_at - 6);
+    pass_fail(b_second_end < ping_at - 30 && port_words[0].size() != 0 && status_times[0][0] > cycle + 20,
+              "port A's copy numbered n + 3 is not still arriving when the ping is due");
+    pass_fail(dut.expected == n + 2 && dut.message_open && dut.message_lane == 1 && dut.next_lane == 0,
+              $sformatf("before the ping E is %0d, message open %0d in lane %0d, next lane %0d; expected %0d, 1, 1, 0",
+                        dut.expected, dut.message_open, dut.message_lane, dut.next_lane, n + 2));
+    pass_fail(!(dut.ahead_valid && dut.ahead_seq == n + 3),
+              $sformatf("port A's copy numbered n + 3 is taken ahead into lane %0d", dut.ahead_lane));
+
+    wait_until(a_second_end + 30);
+    check_lanes_held("before the continuation");
+    check_register(R_EXPECTED_LO, 32'(n + 3), "EXPECTED_LO before the continuation");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES before the continuation");
+
+    wait_quiet();
+    check_lanes();
+    check_lane_words();
+    for (int k = 0; k < NUM_LANES; k++)
+      pass_fail(open_empties[k] == 0, $sformatf("lane %0d got %0d empty units while its message was open", k, open_empties[k]));
+    check_register(R_ACCEPTED, 5, "ACCEPTED");
+    check_register(R_CONTROL_FRAMES, 1, "CONTROL_FRAMES");
+    check_register(R_BAD_HEADS, 2, "BAD_HEADS");
+    check_register(R_RETRIES, 0, "RETRIES");
+    check_register(R_ABANDONED, 1, "ABANDONED");
+    check_register(R_DUPLICATES, 1, "DUPLICATES");
+    check_register(R_GAPS, 0, "GAPS");
+    check_register(R_ORPHANS, 0, "ORPHANS");
+    check_register(R_EXPECTED_LO, 32'(n + 5), "EXPECTED_LO");
   endtask
 
   // A message left open by a frame without FIN is abandoned by the frame ahead only once that
@@ -2097,6 +2176,7 @@ module arbiter_tb;
     case_three_ended(1'b1, 1'b1);
     case_control_behind_failed_start(1'b0);
     case_control_behind_failed_start(1'b1);
+    case_ahead_skips_open_message();
 
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0) $fatal(1, "arbiter unit test failed");
