@@ -794,6 +794,8 @@ module arbiter
     if (!rst_core) begin
       assert (!(resolve && ahead_reserved && fill_count == LANE_W'(3)))
       else $fatal(1, "arbiter: a unit took the lane of the frame ahead");
+      assert (!(resolve && ahead_reserved && message_open && LANE_W'(message_lane - next_lane) < fill_count))
+      else $fatal(1, "arbiter: an empty unit went into the lane of the open message");
       assert (!(end_item_any[0] && aborting[0]) && !(end_item_any[1] && aborting[1]))
       else $fatal(1, "arbiter: a stall abort met an end item");
       assert (!(ended_commit && ended_message[0] && !ended_continues[0] && (ended_fill == LANE_W'(3) || start_dropped)))
