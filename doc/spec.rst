@@ -505,7 +505,7 @@ The margin is small. A unit that changes its cycle counts takes them from this b
 
 The first message after configuration or a core reset takes the same path. Its first frame sets E and is cut through (Feed arbitration), so the arbiter and the lane take no more cycles for it than for a later message. The first message of ``worst_latency_scan_0`` (39 bytes) takes 7 cycles in the arbiter and 9 in the lane, and 854 ns in all. The 254-byte message of ``symbol_last_worst``, sent first by a copy of that case without its opening snapshot, takes 7 and 9 cycles and 1,782 ns, as it does after the snapshot. These figures come from ``make latency`` and from the same probe run on that copy, which is not kept in ``tests/cases``.
 
-A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol as early as for a message cut through. When the message ended before the frame it waited for, its frame end is already in its lane and only the empty units of the skipped lanes remain, which go to the merge as flags while those lanes are idle. Otherwise the frame end follows the status of the frame it waited for by 7 to 10 core cycles instead of 7 to 8, and the merge's lookup ends up to 8 cycles after the lane's symbol instead of 3, because it first takes the skipped lanes' flags and any message that came in between, such as an update of a name not in the symbol table. The worst such message in the cases below takes 1,990 ns (``ended_messages_sweep``, seq 1029), which leaves 10 ns. There two updates of a name missing from the symbol table have ended ahead, and the late ping ends at the message's own last byte, so the ended frames come in order on consecutive cycles and the merge looks up and retires both updates before it opens the message. The counts of the arbiter and the lane come from ``make latency LATENCY_CASES="lagging_port_sweep behind_ahead_sweep fragment_ahead_sweep"`` on b214fcf, and the latencies below from the checker on 7cee9f0.
+A message behind a frame that only the lagging port has, or behind a failed copy on the leading port, takes the same path from its frame end on. Its frame is parsed ahead of E as it arrives (Frames ahead), so the lane has its symbol as early as for a message cut through. When the message ended before the frame it waited for, its frame end is already in its lane and only the empty units of the skipped lanes remain, which go to the merge as flags while those lanes are idle. Otherwise the frame end follows the status of the frame it waited for by 7 to 10 core cycles instead of 7 to 8, and the merge's lookup ends up to 8 cycles after the lane's symbol instead of 3, because it first takes the skipped lanes' flags and any message that came in between, such as an update of a name not in the symbol table. The worst such message in the cases below takes 1,990 ns (``ended_messages_sweep``, seq 1029), which leaves 10 ns. There two updates of a name missing from the symbol table have ended ahead, and the late ping ends at the message's own last byte, so the ended frames come in order on consecutive cycles and the merge looks up and retires both updates before it opens the message. The counts of the arbiter and the lane come from ``make latency LATENCY_CASES="lagging_port_sweep behind_ahead_sweep fragment_ahead_sweep"`` on b214fcf, and the latencies below from the checker on 1404219.
 
 Three cases of frames that wait in a port buffer still miss the target and are listed as known misses. Each waiting frame is parsed at two bytes a cycle after the frame before it has come in order, 6.7 ns a byte, about 1.7 us for the 254-byte message:
 
@@ -513,7 +513,7 @@ Three cases of frames that wait in a port buffer still miss the target and are l
 - Such a continuation on the leading port waits at its header, and the message behind it waits in the buffer (``continuation_header_sweep``, 2,254 to 3,758 ns).
 - Four message frames behind the missing one need four lanes past the one that frame E may fill, and there are three, so the fourth waits in the buffer (``ended_three_messages_sweep``, 2,214 to 3,702 ns).
 
-The step counts come from ``make latency`` on b214fcf, and the latencies in the table from the checker on 7cee9f0. ``make latency`` runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
+The step counts come from ``make latency`` on b214fcf, and the latencies in the table from the checker on 1404219. ``make latency`` runs the cases ``symbol_last_worst``, ``first_message_latency``, ``dense_update`` and ``worst_latency_scan_0`` to ``_2`` with the probe and prints the rows of the slowest timed message, with the largest count of each row over all of them. The checker holds every timed message of those cases to the target, and their latencies are these:
 
 .. list-table::
    :header-rows: 1

@@ -397,7 +397,7 @@ The faults on the pending report, on the aborted OPEN's report and on staging be
 Fragmented messages and frames ahead
 ------------------------------------
 
-The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on 7cee9f0.
+The checker times a fragmented message from its last frame, so a message whose first frame reaches the card late through the lagging port is held to the target like one in a single frame. These cases put the 254-byte update of ``symbol_last_worst`` behind such a frame. Every round starts with a snapshot of the symbol 12 us after the round before and 20 us ahead of its own frames, so the publish port is idle and the next message of the symbol stays out of the latency probe's window. Results are from ``make top`` on 1404219.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ The checker times a fragmented message from its last frame, so a message whose f
 
    * - Test
      - Contents
-     - Result on 7cee9f0
+     - Result on 1404219
    * - ``continuation_lag_sweep``
      - The update of FRAG01 in two frames, the first 20 bytes as a text frame without FIN and the other 234 as a continuation with FIN. A's copy of the first frame is lost. B's copy ends 1,312, 816, 416, 168 and 16 ns before A's last WebSocket byte of the continuation and 288 ns after it, and B's continuation follows it at line rate. The sweep is run again with A's copy of the first frame failing its FCS, and a third time with both frames on both ports behind a ping that only B delivers, which ends at the same steps.
      - listed miss: the 12 rounds with A's first frame lost or failing take 2,134 to 3,457 ns; the six rounds behind the ping pass
@@ -423,7 +423,7 @@ Notes on these tests:
 Frames that end ahead
 ~~~~~~~~~~~~~~~~~~~~~
 
-These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on 7cee9f0.
+These cases hold A's frames behind a missing frame k until they end ahead and wait for E (Feed handler specification, Frames ahead). Frame k reaches the card only through the lagging port B, or only as a failed copy. Each round has the snapshot and spacing of the cases above, and B's frame k ends at a set time before A's last WebSocket byte of the round's last frame. The sweeps use 1,500, 1,000, 600, 300, 100 and 0 ns before it and 300 ns after it, except where the table gives other steps. Results are from ``make top`` on 1404219.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +431,7 @@ These cases hold A's frames behind a missing frame k until they end ahead and wa
 
    * - Test
      - Contents
-     - Result on 7cee9f0
+     - Result on 1404219
    * - ``fragment_ahead_sweep``
      - A ping that only B delivers, then the 254-byte update of FRAGA1 in two frames on both ports, the first 120 bytes as a text frame without FIN and the other 134 as a continuation with FIN.
      - passes all 7 rounds, at most 1,822 ns

@@ -56,38 +56,38 @@ CI runs `bash .ci/run`, which installs the Debian packages it needs and calls `m
 
 ## Status
 
-Each figure names the commit or run it comes from. The RTL was last changed in 7cee9f0, and every figure marked 7cee9f0 comes from it. Since 624477d: up to three frames wait ended; frame E fills one lane unless a message is open, so a frame at E + 1 goes one lane on and three frames ahead fit in the other lanes; a gap behind a dropped message start puts its marker into that start's lane behind an abandon with the cause `AB_GAP_HERE`, and the merge stays on the lane for it; the check of an ended frame's lane applies to message frames only; and a deframer's clear reaches only its control flags. Since 2742eea: a frame ahead that ends good, or a control frame ahead with a good status, hands over its lane units at once and waits ended for E while its engine takes the port's next frame ahead, a continuation behind an ended message start goes into its lane, empty units for idle lanes go to the merge as flags, E + 1 and the loads of E are registered, each transmit port's reset has registered copies beside its FIFO and MAC, the requester's map has an enable per word, and the checker times fragmented messages from their last frame. Rows that name an older commit were not run again on this RTL.
+Each figure names the commit or run it comes from. The RTL was last changed in b5968e4, which adds a simulation check to 1404219, so its netlist is that of 1404219; every figure marked 1404219 comes from one of the two. Since 624477d: up to three frames wait ended; frame E fills one lane unless a message is open, so a frame at E + 1 goes one lane on and three frames ahead fit in the other lanes; a gap behind a dropped message start puts its marker into that start's lane behind an abandon with the cause `AB_GAP_HERE`, and the merge stays on the lane for it; no frame is taken ahead past the open message's lane, which a control frame at E leaves open; the check of an ended frame's lane applies to message frames only; and a deframer's clear reaches only its control flags. Since 2742eea: a frame ahead that ends good, or a control frame ahead with a good status, hands over its lane units at once and waits ended for E while its engine takes the port's next frame ahead, a continuation behind an ended message start goes into its lane, empty units for idle lanes go to the merge as flags, E + 1 and the loads of E are registered, each transmit port's reset has registered copies beside its FIFO and MAC, the requester's map has an enable per word, and the checker times fragmented messages from their last frame. Rows that name an older commit were not run again on this RTL.
 
 | Item | State | Figure | Where from |
 |---|---|---|---|
-| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines with three ended frames | RTL of 7cee9f0 |
-| Top-level testbench against the model | 71 of 74 cases pass, three listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared; `continuation_lag_sweep`, `continuation_header_sweep` and `ended_three_messages_sweep` listed (known issues) | `make top`, 7cee9f0 |
-| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 624477d; the checker gives the same on 7cee9f0 |
-| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 7cee9f0 |
-| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 7cee9f0 |
-| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 170 ns to spare | at most 1,830 ns from the later of its own last byte and the ping's (1,838 ns on 624477d) | case `lagging_port_sweep`, 7cee9f0 |
-| Latency, the 254-byte message two frames behind that ping (a ping, an unknown name or a disabled symbol in between), in two frames behind it, and behind two frames that ended ahead | met | at most 1,853, 1,822 and 1,854 ns (1,868, 1,838 and 1,920 on 624477d) | cases `behind_ahead_sweep`, `fragment_ahead_sweep`, `ended_frames_mix`, 7cee9f0 |
-| Latency, the 254-byte message behind that ping and two updates of an unknown name, three pings, or a ping, an unknown name and a ping | met, 10 ns to spare | at most 1,990 ns and 1,961 ns (2,206 to 3,774 ns on fd6ccba) | cases `ended_messages_sweep`, `ended_pings_sweep`, 7cee9f0 |
-| Latency, the 254-byte message in two frames whose start frame only the lagging port delivers | missed, listed | 2,134 to 3,457 ns in 12 of 18 rounds; the six rounds with the start frame on both ports pass | case `continuation_lag_sweep`, 7cee9f0 |
-| Latency, the 254-byte message behind a continuation whose start only the lagging port delivers, and behind three updates after that ping | missed, listed | 2,254 to 3,758 ns and 2,214 to 3,702 ns in every round | cases `continuation_header_sweep`, `ended_three_messages_sweep`, 7cee9f0 |
-| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`) | 7cee9f0 |
-| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on 7cee9f0 |
+| Whole function at full size | built | 512 symbols, 24 levels, 50 EBRs per book side in 25 slices, four lanes with eight converters and hash key tables, two arbiter transfer engines with three ended frames | RTL of 1404219 |
+| Top-level testbench against the model | 71 of 74 cases pass, three listed misses | commits, publications, merged counts, counters, register reads, latency, `irq_n`, PHY reset pins and MDIO frames compared; `continuation_lag_sweep`, `continuation_header_sweep` and `ended_three_messages_sweep` listed (known issues) | `make top`, 1404219 |
+| Latency, worst message (254 bytes, symbol last, fourth-probe name, single-bit error in the word that takes longest, colliding scrub) | met, 66 ns to spare | 1,934 ns at the pins, against 2,000 (`worst_latency_scan_0`, seq 1062) | `make latency`, 624477d; the checker gives the same on 1404219 |
+| Latency, the same message with no error and a first-probe name | met | 1,798 ns | case `symbol_last_worst`, 1404219 |
+| Latency, the 254-byte message first after configuration and first after a core reset | met | 1,806 ns | case `first_message_latency`, 1404219 |
+| Latency, the 254-byte message behind a ping that only the lagging port has, lag swept across the message | met, 170 ns to spare | at most 1,830 ns from the later of its own last byte and the ping's (1,838 ns on 624477d) | case `lagging_port_sweep`, 1404219 |
+| Latency, the 254-byte message two frames behind that ping (a ping, an unknown name or a disabled symbol in between), in two frames behind it, and behind two frames that ended ahead | met | at most 1,853, 1,822 and 1,854 ns (1,868, 1,838 and 1,920 on 624477d) | cases `behind_ahead_sweep`, `fragment_ahead_sweep`, `ended_frames_mix`, 1404219 |
+| Latency, the 254-byte message behind that ping and two updates of an unknown name, three pings, or a ping, an unknown name and a ping | met, 10 ns to spare | at most 1,990 ns and 1,961 ns (2,206 to 3,774 ns on fd6ccba) | cases `ended_messages_sweep`, `ended_pings_sweep`, 1404219 |
+| Latency, the 254-byte message in two frames whose start frame only the lagging port delivers | missed, listed | 2,134 to 3,457 ns in 12 of 18 rounds; the six rounds with the start frame on both ports pass | case `continuation_lag_sweep`, 1404219 |
+| Latency, the 254-byte message behind a continuation whose start only the lagging port delivers, and behind three updates after that ping | missed, listed | 2,254 to 3,758 ns and 2,214 to 3,702 ns in every round | cases `continuation_header_sweep`, `ended_three_messages_sweep`, 1404219 |
+| Latency, the 254-byte message whose copy on the leading port fails, in mid-traffic and first after a reset | met | 1,812 ns (`failed_copy_midtraffic`), 1,795 ns (`start_bad_fcs`), 1,854 ns (`start_corrupt_sequence`) | 1404219 |
+| Book side correction | met | every word, data or check bit, and an aborted OPEN: the next op leaves the head 8 cycles after the OPEN (at most 8); a clean row 2 | `tests/unit/book_side`, 1fb9ff3, and in `make unit` on 1404219 |
 | Book side rates | met | 2.00 cycles per SET in a row, 4.00 cycles per single-level message on one symbol and on different symbols | `tests/unit/book_smoke`, 1fb9ff3 |
-| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on 7cee9f0 |
-| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered, the same figures as on 624477d | `runs/rates-7cee9f0` |
-| Line coverage of the RTL by the top-level testbench | met | 96.1 % against 90 %; the arbiter 92.5 %, its double-fault rules reached by unit cases | `runs/coverage-7cee9f0` |
-| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, 7cee9f0 |
-| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 7cee9f0 |
-| Unit testbenches | all pass | arbiter (790 checks, with a case for each counterexample of the arbitration model, each rule of the ended frames, three ended frames and a control frame behind a failed start), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge (4,701 checks, with a gap marker behind an abandon in the same lane), publisher | `make unit`, 7cee9f0 |
-| Reference model tests | pass | 372 tests | `make model-tests`, 7cee9f0 |
+| Merge rate, single-level messages | met against the stated rate | 7 core cycles, 10 with fourth-probe names | `tests/unit/merge`, 1fb9ff3, and in `make unit` on 1404219 |
+| Rate runs at full size | all five pass | 249.7 MB/s on both ports, 5.79 million levels a second with every other copy taken ahead, 4.001 cycles a level on one side, 752,858 publications a second, 512-symbol gap recovered, the same figures as on 624477d | `runs/rates-1404219` |
+| Line coverage of the RTL by the top-level testbench | met | 96.1 % against 90 %; the arbiter 92.5 %, its double-fault rules reached by unit cases | `runs/coverage-1404219` |
+| Netlist smoke test | pass | 380 checks of `basic_traffic` on the synthesized netlist | `make netlist-smoke`, 1404219 |
+| Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 1404219 |
+| Unit testbenches | all pass | arbiter (822 checks, with a case for each counterexample of the arbitration model, each rule of the ended frames, three ended frames, a control frame behind a failed start and a frame ahead that would skip the open message's lane), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge (4,701 checks, with a gap marker behind an abandon in the same lane), publisher | `make unit`, 1404219 |
+| Reference model tests | pass | 372 tests | `make model-tests`, 1404219 |
 | Murphi models | all 9 runs pass, 40 of 40 planted model faults caught | arbitration in four runs, 5.86 M states (4 frames, 2 faults), 2.95 M (3 frames, 3 faults), and with ended frames 1.18 M (3 frames, 2 faults, E final) and 0.80 M (4 frames, 1 fault, E final); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, b214fcf |
-| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, 7cee9f0 |
-| Synthesis and packing | fits the budget of 78 % (65,200 cells) by 311 cells, misses the aim of 75 % (62,700) by 2,189 | 54,240 LUT4, 3,705 CCU2C, 233 DPR16X4, 40,713 FF, 6 MULT18X18D; packed 64,889 logic cells (77.6 %), 192 of 208 EBR, 55 I/O; 64,962 on 624477d | `make synth pack`, 7cee9f0 |
-| Logic against the customer's estimate | above it | 64,886 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 7cee9f0 |
+| Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, 1404219 |
+| Synthesis and packing | fits the budget of 78 % (65,200 cells) by 287 cells, misses the aim of 75 % (62,700) by 2,213 | 54,256 LUT4, 3,709 CCU2C, 233 DPR16X4, 40,713 FF, 6 MULT18X18D; packed 64,913 logic cells (77.6 %), 192 of 208 EBR, 55 I/O; 64,962 on 624477d | `make synth pack`, 1404219 |
+| Logic against the customer's estimate | above it | 64,910 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1404219 |
 | Pins and banks | pass | 55 pins, banks 7, 6, 3 at 2.5 V and 0 at 3.3 V | `make pins`, 2834612 |
 | RGMII receive input delay | set and read back on the receive captures | every RXD and RX_CTL input through a DELAYG in SCLK_CENTERED mode, 39 taps in the routed configuration and the bitstream of the three receive captures; not read from a routed card, since none exists | `make rx-delay`, 2834612 |
 | Book side out of context (aim 100 MHz, 115 preferred) | missed | 78.4 and 82.4 MHz on seeds 1 and 2 with the card's sites and eleven-column slice regions, 83.4 and 80.7 MHz with the control's LUTs moved out of the slices | `runs/ooc-f0519ec` |
-| Arbiter out of context (aim 100 MHz) | missed | 90.0, 93.9, 93.0 and 94.3 MHz on seeds 1 to 4 with the heap placer, 93.3, 93.4, 93.1 and 91.0 with the static placer (89.6, 89.4, 93.9, 88.9 and 88.0, 96.8, 91.3, 78.6 on d120cdf; 102.9 before the second engine) | `runs/frames-ahead-b214fcf`; `rtl/arbiter.sv` is the same in 624477d |
+| Arbiter out of context (aim 100 MHz) | missed, and below the figures of 624477d | 87.63, 89.77, 88.75 and 87.65 MHz on seeds 1 to 4 with the heap placer, 91.87, 92.97, 92.50 and 89.35 with the static placer (624477d: 90.0, 93.9, 93.0, 94.3 and 93.3, 93.4, 93.1, 91.0; 102.9 before the second engine) | `runs/frames-ahead-1404219` |
 | Other core units out of context (aim 100 MHz) | met | lane 114.3, merge 113.4 (115.7 and 115.3 with its empty skip, 9a1154a), publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5 (`runs/ooc-f0519ec`); with the transmit and FIFO changes of 42310c1, `eth_tx_mac` 226.1 and 198.3, `frame_fifo` 179.7 and 172.0 on its core clock and 224.5 and 245.5 on `clk_tx`, `port_buffer` 224.4 and 217.3 on the core clock and 205.5 and 197.8 on its receive clock, static placer, seeds 1 and 2; `snapshot_requester` alone 141.0 and 137.9 against 100 | `runs/pnr-sites-b214fcf` |
 | Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
@@ -99,20 +99,20 @@ Each figure names the commit or run it comes from. The RTL was last changed in 7
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 249 s on a clean clone with an empty `HOME` (c352466), and 347 s on 3f0a1f6 | `bash .ci/run` |
 
-Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), with the first frame ahead (d120cdf), with the ended frames (624477d) and now (7cee9f0). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
+Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), with the first frame ahead (d120cdf), with the ended frames (624477d) and now (1404219). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
 
-| Unit | d120cdf | 624477d | 7cee9f0 | FF | EBR | Customer's estimate | Reason for what remains above the plan |
+| Unit | d120cdf | 624477d | 1404219 | FF | EBR | Customer's estimate | Reason for what remains above the plan |
 |---|---|---|---|---|---|---|---|
-| Feed port A, B | 2,061, 1,878 | 2,015, 1,917 | 1,921, 1,945 | 1,408, 1,398 | 7 each | 2,400 | |
-| Arbiter, gap detector, deframers, snapshot requester | 4,985 | 5,552 | 5,629 | 2,645 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells), the ended frames and E + 1 register (about 550), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
-| Lanes 0 to 3, with two converters each | 5,213, 5,224, 5,205, 5,291 | 5,263, 5,262, 5,235, 5,264 | 5,240, 5,225, 5,221, 5,220 | 2,892 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
-| Lane registers and key tables | 1,172 | 1,163 | 1,166 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
-| Merge and symbol table | 3,452 | 3,466 | 3,475 | 1,920 | 10 | 3,000 | the lane select (about 660 cells), the symbol table's probe logic and the idle-lane flags |
-| Bid side, ask side | 12,359, 12,073 | 12,364, 12,154 | 12,442, 12,137 | 8,428, 8,432 | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
-| Publisher and transmit MAC | 4,109 | 4,138 | 4,156 | 2,732 | 24 | 3,500 | the record store's read and frame word logic |
-| Registers, monitors, MDIO | 939 | 942 | 932 | 936 | 0 | 1,500 | |
-| Top-level glue | 178 | 224 | 177 | 474 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers with their registered copies |
-| Total | 64,139 (nextpnr 64,142) | 64,959 (nextpnr 64,962) | 64,886 (nextpnr 64,889) | 40,713 | 192 | 49,400 | |
+| Feed port A, B | 2,061, 1,878 | 2,015, 1,917 | 1,913, 1,874 | 1,385, 1,390 | 7 each | 2,400 | |
+| Arbiter, gap detector, deframers, snapshot requester | 4,985 | 5,552 | 5,662 | 2,678 | 0 | 2,800 | the second transfer engine with its deframer and the record emitter (about 1,300 cells), the ended frames and E + 1 register (about 550), the requester's copy of the stale map (about 540) and the frame word multiplexer; the estimate leaves out the requester's frame builder |
+| Lanes 0 to 3, with two converters each | 5,213, 5,224, 5,205, 5,291 | 5,263, 5,262, 5,235, 5,264 | 5,198, 5,247, 5,223, 5,214 | 2,892 | 6 each | 5,200 | within the plan's 6,500; the header slots of the output buffer stay in 37 DPR16X4 for the asynchronous read on the latency path |
+| Lane registers and key tables | 1,172 | 1,163 | 1,165 | 772 | 20 | | the hash key tables and their writer, not in the estimate |
+| Merge and symbol table | 3,452 | 3,466 | 3,503 | 1,920 | 10 | 3,000 | the lane select (about 660 cells), the symbol table's probe logic and the idle-lane flags |
+| Bid side, ask side | 12,359, 12,073 | 12,364, 12,154 | 12,393, 12,281 | 8,428 each | 50 each | 6,500 | within 3 % of the plan's 12,000: the working row, prefetch and read stage of 1,800 bits each, the per-slice select copies, the early decisions and the 7-entry report store |
+| Publisher and transmit MAC | 4,109 | 4,138 | 3,961 | 2,735 | 24 | 3,500 | the record store's read and frame word logic |
+| Registers, monitors, MDIO | 939 | 942 | 1,089 | 938 | 0 | 1,500 | |
+| Top-level glue | 178 | 224 | 187 | 471 | 0 | | per-unit reset copies and the per-port transmit reset synchronizers with their registered copies |
+| Total | 64,139 (nextpnr 64,142) | 64,959 (nextpnr 64,962) | 64,910 (nextpnr 64,913) | 40,713 | 192 | 49,400 | |
 
 ## Known issues
 
@@ -123,8 +123,8 @@ Each item is open and stays listed until a run shows it closed.
 - On those routed cards the four listed answer-field crossings fail: the ones from `bridge_rx_a` and `core.bridge` are not found under their names, and the ones from `bridge_rx_b` and `bridge_tx` reach the hub's capture registers in 8.59 to 9.00 ns against one 125 MHz period (`runs/pnr-sites-624477d`); their capture registers were not traced further, and the bound was not changed.
 - On the netlist of 1fb9ff3 placed with its block RAM sites only, wire demand peaked at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
-- The cell budget of 78 % (65,200 cells) is met by 311 cells, but its aim of 75 % (62,700) is missed by 2,189: 64,889 packed logic cells (77.6 %) on 7cee9f0, against 64,962 on 624477d, 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 311 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
-- The arbiter misses its 100 MHz aim out of context: 90.0, 93.9, 93.0 and 94.3 MHz on seeds 1 to 4 with the heap placer and 91.0 to 93.4 with the static placer on b214fcf, against 88.9 to 93.9 and 78.6 to 96.8 on d120cdf and 102.9 MHz before the second engine (`runs/frames-ahead-b214fcf`). The worst paths are the take decisions into the engines' loads and the deframer clears and an engine's pop into its deframer, 10 to 12 LUT levels with 8.5 to 9 ns of routing. Six attempts since the second engine moved the worst path between decisions of the same depth; a further register stage in them costs latency on the paths that the frames ahead exist to shorten. It meets the card's 75 MHz out of context on every seed.
+- The cell budget of 78 % (65,200 cells) is met by 287 cells, but its aim of 75 % (62,700) is missed by 2,213: 64,913 packed logic cells (77.6 %) on 1404219, against 64,962 on 624477d, 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 287 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
+- The arbiter misses its 100 MHz aim out of context, and with the third ended frame and the new lane rule it fell below its figures of 624477d: 87.63 to 89.77 MHz with the heap placer and 89.35 to 92.97 with the static placer on 1404219, against 90.0 to 94.3 and 91.0 to 93.4 (`runs/frames-ahead-1404219`, where fd6ccba was run again and gave its recorded figures). The worst paths are the frame ahead's state and port through `ahead_blocks` into the gap decision and the in-order take, and from there into an engine's state or lane load, 11 LUT levels, and the ended count through the take wish into an ended push. Taking the deframer's clear off its data flops (7cee9f0) gained 1 to 3 MHz with the static placer and did not change the kind of path. Six earlier attempts since the second engine moved the worst path between decisions of the same depth; a further register stage in them costs latency on the paths that the frames ahead exist to shorten. It meets the card's 75 MHz out of context on every seed.
 - The latency of a message behind a frame that only the lagging port has is met with 10 to 178 ns to spare: at most 1,830 ns in `lagging_port_sweep`, 1,822 ns in `fragment_ahead_sweep`, 1,853 ns in `behind_ahead_sweep`, 1,961 ns in `ended_pings_sweep` and 1,990 ns in `ended_messages_sweep`, where two updates of an unknown name have ended ahead and the merge looks up and retires both before it opens the message. When the frame ahead has not ended before the late frame's status, the promotion and the frame end's record cost up to 10 core cycles in the arbiter against 7 for a message cut through, and the merge's lookup up to 8 against 3.
 - Some frames still take the buffered path, in which the lane parses a frame at two bytes a cycle only after the frame before it has come in order, so a message of up to 256 bytes can exceed 2 us. Three of these are listed misses:
   - A continuation frame whose start frame only the lagging port delivers can be parsed only after that start, because the lane needs the start's parse state (`continuation_lag_sweep`, 2,134 to 3,457 ns in 12 of 18 rounds). Even a cut-through message of this size takes 1.8 to 1.9 us, so when the start ends close to the continuation, no parse rate short of about 30 bytes a cycle would meet the target; it would take a lane that parses a message's frames out of order from an unknown state.
