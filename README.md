@@ -91,10 +91,10 @@ Each figure names the commit or run it comes from. The RTL was last changed in b
 | Other core units out of context (aim 100 MHz) | met | lane 114.3, merge 113.4 (115.7 and 115.3 with its empty skip, 9a1154a), publisher 115.6 | `runs/ooc-f0519ec` |
 | Units out of context, 125 MHz (aim 167 MHz) | met | `eth_rx_mac` 231.9, `feed_filter` 201.5 (`runs/ooc-f0519ec`); with the transmit and FIFO changes of 42310c1, `eth_tx_mac` 226.1 and 198.3, `frame_fifo` 179.7 and 172.0 on its core clock and 224.5 and 245.5 on `clk_tx`, `port_buffer` 224.4 and 217.3 on the core clock and 205.5 and 197.8 on its receive clock, static placer, seeds 1 and 2; `snapshot_requester` alone 141.0 and 137.9 against 100 | `runs/pnr-sites-b214fcf` |
 | Place and route, full card at the new budget | not placed, so not routed | with the committed floorplan the static placer's strict legalisation failed after 78, 94 and 116 minutes on seeds 3, 1 and 4 (`Unable to find legal placement for all cells`) and was still running after three hours on seed 2; the heap and annealing placers and eight looser variants stalled as well, while the netlist with only its block RAM sites placed in 15 minutes | `runs/seeds-2834612` |
-| Full card routed with block RAM sites only (no regions), 624477d, seeds 1, 3 and 4 | routed; not the committed floorplan; `clk_core` and `clk_tx` missed on every seed | `clk_core` 72.63, 72.44 and 74.56 MHz (75; -0.079 ns on seed 4), `clk_tx` 122.49, 92.71 and 113.66 (125), `rgmii_a_rxc` 132.78, 127.13 and 150.69, `rgmii_b_rxc` 122.19 (-0.184 ns), 138.39 and 136.17, `rgmii_p_rxc` 193.72, 275.03 and 332.67 (125), `clk_25m` met; no hold violation; router1 in 2,297, 1,918 and 1,822 s; seed 2 stopped with about 80,000 arcs left after 2,000 s. On b214fcf, seeds 1 to 4: `clk_core` 64.05, 63.58, 73.39 and 69.11, `clk_tx` 117.36, 125.00 (met), 115.14 and 105.85; on d120cdf `clk_core` 71.64, 75.11 (met) and 66.93, `clk_tx` 90.53 to 92.53 | `runs/pnr-sites-624477d` |
+| Full card routed with block RAM sites only (no regions), 1404219, seeds 1 to 4 | routed; not the committed floorplan; `clk_tx` missed on every seed, `clk_core` met on seed 2 only | `clk_core` 72.48, 75.27 (met, +0.048 ns), 68.89 and 70.88 MHz (75), `clk_tx` 121.37, 102.49, 122.25 and 113.87 (125), `rgmii_a_rxc` 128.62, 130.31, 120.92 (-0.270 ns) and 134.77, `rgmii_b_rxc` 146.16, 143.64, 126.87 and 139.78, `rgmii_p_rxc` 298 to 333, `clk_25m` met; no hold violation; router1 in 3,853, 1,409, 1,099 and 2,988 s. On 624477d, seeds 1, 3 and 4: `clk_core` 72.63, 72.44 and 74.56, `clk_tx` 122.49, 92.71 and 113.66; on b214fcf `clk_core` 63.58 to 73.39, `clk_tx` 105.85 to 125.00 | `runs/pnr-sites-1404219`, `runs/pnr-sites-624477d` |
 | The same, on the RTL of 863437b, seeds 1 and 2 | routed; core and transmit clocks missed | `clk_core` 63.27 and 60.53 MHz, `clk_tx` 96.93 and 99.88, receive and control clocks met; no hold violation | `runs/pnr-sites-fa34990` |
-| Clock crossings on the routed cards of 624477d and b214fcf | 60 of 64 pass on every seed | the four listed answer-field crossings fail: those from `bridge_rx_a` and `core.bridge` are not found in the routed design, those from `bridge_rx_b` and `bridge_tx` exceed one 125 MHz period by 0.59 to 1.00 ns | `flow/cdc_report.py`, `runs/pnr-sites-624477d` |
-| Receive delays on those routed cards, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of every routed seed; `ecppack` packs 624477d seed 4 (bitstream not committed) | `runs/pnr-sites-624477d` |
+| Clock crossings on the routed cards of 1404219 | 60 of 64 pass on every seed | the four listed answer-field crossings fail: those from `bridge_rx_a` and `core.bridge` are not found in the routed design, those from `bridge_rx_b` and `bridge_tx` take 8.50 to 9.18 ns against one 125 MHz period (8.59 to 9.00 ns on 624477d) | `flow/cdc_report.py`, `runs/pnr-sites-1404219` |
+| Receive delays on those routed cards, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of every routed seed; `ecppack` packs 1404219 seed 2 (bitstream not committed) | `runs/pnr-sites-1404219` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
 | CI | passes, within the 20-minute aim | 249 s on a clean clone with an empty `HOME` (c352466), and 347 s on 3f0a1f6 | `bash .ci/run` |
@@ -119,8 +119,8 @@ Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --
 Each item is open and stays listed until a run shows it closed.
 
 - The card has not been placed with its committed floorplan, so no routed figure of the partition exists, and the four seeds, the crossings, bitstream and receive delays of a floorplanned card are open. With the committed floorplan (book bands of 14 and 13 logic rows held by their own slices, every other unit in a region of its own) nextpnr 0.11.1's static placer spends 80 minutes or more in strict legalisation and then stops with "Unable to find legal placement for all cells" (seeds 1, 3 and 4; seed 2 was still legalising after three hours), and the heap and annealing placers stall too. The netlist places in 15 minutes with only its block RAM sites fixed, and the book side alone places with the card's band, sites and slice regions, so the stall comes from the band cells' region constraints together with the rest of the card: nextpnr's solver does not see regions, and its legaliser cannot bring the band's cells back into their regions. Holding only the bands' cells, even with the tall bands of the baseline, did not legalise either, so the netlist after the cell budget work is also involved; that was not separated further (`runs/seeds-2834612`). The next step is to fix the bands' cells on the sites of a placement of the book sides alone before the card is placed.
-- Routed without regions on 624477d (seeds 1, 3 and 4; seed 2 stopped with about 80,000 arcs left), the card misses the core clock on every seed, by 0.079 ns at best (74.56 MHz; 72.63 and 72.44 on seeds 1 and 3), and the transmit clock on every seed (122.49, 92.71 and 113.66 MHz against 125); port B's receive clock misses by 0.18 ns on seed 1; no hold check fails (`runs/pnr-sites-624477d`). On d120cdf the core clock met on one of three seeds (75.11 MHz). The core clock's worst paths are the merge's lane pointer into the lanes' ready and stall logic (9 LUT levels, 11 to 11.4 ns of routing between the merge and the lanes), which 624477d shortened from 11 levels, and the bid side's head compare; a registered ready for the lanes, or the committed floorplan's regions that keep the lanes beside the merge, would be the next step. The transmit clock now fails inside a port, from a MAC's state register into its FIFO's block RAM output enable or its word counter (3 to 4 LUT levels, 6.6 to 9.7 ns of routing), because nothing keeps a MAC, its FIFO and its counters together without the floorplan's regions; the reset paths that limited it to 90.5 to 92.5 MHz on d120cdf are gone. None is yet a target missed after three attempts on the committed floorplan.
-- On those routed cards the four listed answer-field crossings fail: the ones from `bridge_rx_a` and `core.bridge` are not found under their names, and the ones from `bridge_rx_b` and `bridge_tx` reach the hub's capture registers in 8.59 to 9.00 ns against one 125 MHz period (`runs/pnr-sites-624477d`); their capture registers were not traced further, and the bound was not changed.
+- Routed without regions on 1404219 (seeds 1 to 4), the card meets the core clock on seed 2 only (75.27 MHz, +0.048 ns) and misses it on the others (72.48, 68.89 and 70.88 MHz against 75; 72.44 to 74.56 on 624477d), and misses the transmit clock on every seed (121.37, 102.49, 122.25 and 113.87 MHz against 125; 92.71 to 122.49 on 624477d); port A's receive clock misses by 0.27 ns on seed 3; no hold check fails (`runs/pnr-sites-1404219`). The core clock's worst paths are the merge's lane pointer into the lanes' ready and stall logic (10 LUT levels, 11.3 to 12.0 ns of routing between the merge and lane 2) and the ask side's forward flag into its head compare and queue; none passes through the arbiter, and none changed in this RTL. A registered ready for the lanes, or the committed floorplan's regions that keep the lanes beside the merge, would be the next step. The transmit clock fails inside a port, from a MAC's state register or its FIFO's block RAM into the MAC's word counter or cut flag (3 to 4 LUT levels, 7.1 to 8.7 ns of routing), because nothing keeps a MAC, its FIFO and its counters together without the floorplan's regions. None is yet a target missed after three attempts on the committed floorplan.
+- On those routed cards the four listed answer-field crossings fail: the ones from `bridge_rx_a` and `core.bridge` are not found under their names, and the ones from `bridge_rx_b` and `bridge_tx` reach the hub's capture registers in 8.50 to 9.18 ns against one 125 MHz period (`runs/pnr-sites-1404219`); their capture registers were not traced further, and the bound was not changed.
 - On the netlist of 1fb9ff3 placed with its block RAM sites only, wire demand peaked at 9,353 per 8-by-8 block at columns 64 to 71, rows 40 to 47, where the merge, lanes 0 and 2 and the publisher meet, above the baseline's 7,600; the book sides' block RAM rows carry 6,500 to 7,300 per block, almost all of it their own nets (`runs/seeds-2834612`).
 - The book side alone misses its 100 MHz aim out of context: 78.4 to 83.4 MHz routed with the card's sites and regions on two seeds (`runs/ooc-f0519ec`), against 73.8 MHz before the early decisions (`runs/ooc-b3ce1c3`). This is the third well-founded attempt (slices pinned to their block RAMs, decisions a cycle ahead, wider slice regions with the control's LUTs kept in the control), so the target stays listed with its best figure. The worst paths are the price compare for the group copies of `op_same` (8 LUT levels from the head price to the copies at the right end of the band) and the stage, load and prefetch clear decisions into the group copies across the die. They meet the card's 75 MHz with 1 to 2 ns to spare, but 100 MHz needs another register stage in those decisions, which the two-cycle row op and four-cycle message rates do not leave room for without a new pipeline plan.
 - The cell budget of 78 % (65,200 cells) is met by 287 cells, but its aim of 75 % (62,700) is missed by 2,213: 64,913 packed logic cells (77.6 %) on 1404219, against 64,962 on 624477d, 64,142 on d120cdf and 62,945 before the arbiter's second transfer engine. The arbiter is 97 % above its share of the plan (the second engine with its deframer and record emitter, the ended frames, the snapshot requester's copy of the stale map and the frame word multiplexer) and the merge 19 % (lane select, symbol table probes, idle-lane flags); neither was reduced further. Synthesis of the same RTL varied by about 150 cells in one feed port between runs, so the 287 cells are not a firm margin. The committed floorplan table was derived from the 1fb9ff3 netlist and was not derived again.
