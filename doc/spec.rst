@@ -660,9 +660,9 @@ The design uses 55 of the 259 user I/O. The interface document places them by ba
 Model checking
 --------------
 
-Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in six runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 46 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
+Two Murphi models check the two protocols that carry most of the ordering risk, the feed arbitration and the book-side pipeline. ``make -C model`` runs the arbitration model in six runs and the book-side model at five sizes, each with rumur on ``THREADS`` verifier threads (four unless set), and fails on any error, deadlock or a run past five minutes (``LIMIT``). A run listed in ``tests/known_misses.txt`` still runs and is reported, but its failure does not fail the whole. ``make -C model faults`` plants 53 faults in copies of the models and runs each on one thread, so that the first error found is always the same, with ``THREADS`` faults at a time and up to ten minutes each (``FAULT_LIMIT``). It fails unless each fault raises its own message, and a fault whose run times out counts as not caught.
 
-The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4``, run one after the other while other simulations shared the machine. ``arbiter_control`` fails on a fault in the rules for frames ahead (Arbitration model), so ``make -C model`` fails.
+The figures below come from ``make -C model THREADS=4`` and ``make -C model faults THREADS=4``, run one after the other while other simulations shared the machine. Every run passes. ``arbiter_control`` checks no liveness (Arbitration model).
 
 .. list-table::
    :header-rows: 1
@@ -671,48 +671,48 @@ The figures below come from ``make -C model THREADS=4`` and ``make -C model faul
      - States
      - Result
    * - ``arbiter``
-     - 5,861,830
-     - no error, 147 s
+     - 5,872,792
+     - no error, 152 s
    * - ``arbiter_three``
-     - 2,947,854
-     - no error, 63 s
+     - 3,202,775
+     - no error, 73 s
    * - ``arbiter_ended``
-     - 1,178,102
-     - no error, 23 s
+     - 1,152,489
+     - no error, 27 s
    * - ``arbiter_behind``
-     - 797,798
-     - no error, 20 s
+     - 783,912
+     - no error, 21 s
    * - ``arbiter_ended3``
-     - 1,456,232
-     - no error, 51 s
+     - 1,463,968
+     - no error, 47 s
    * - ``arbiter_control``
-     - 12,754,385
-     - lane with an open message got an item other than a continuation or abandon, 58 s
+     - 51,703,496
+     - no error, 261 s
    * - ``book_side``
      - 531,668
-     - no error, 20 s
+     - no error, 19 s
    * - ``book_side_rows``
      - 386,132
      - no error, 16 s
    * - ``book_side_errors``
      - 3,894,318
-     - no error, 99 s
+     - no error, 104 s
    * - ``book_side_fixes``
      - 2,311,156
-     - no error, 44 s
+     - no error, 46 s
    * - ``book_side_reports``
      - 2,767,550
-     - no error, 71 s
+     - no error, 78 s
    * - ``make -C model faults``
      - 
-     - 46 of 46 faults caught
+     - 53 of 53 faults caught
 
-The verifiers ran for 612 s in all, and the whole of ``make -C model`` for 12 minutes. ``arbiter`` used half of the five-minute limit. ``arbiter_behind`` gained 856 states over its earlier 796,942, because its fourth frame can now end as the third ended frame. The other runs explored the same states as before.
+The verifiers ran for 844 s in all, the whole of ``make -C model`` for 16 minutes, and ``make -C model faults`` for 8 minutes. ``arbiter_control`` took 261 s, which leaves little margin under the five-minute limit of the other runs on a loaded machine, so it runs under the ten-minute limit of the planted faults. On eight threads it took 129 s. Under the lane rule of Frames ahead the other arbitration runs explore between 2 % fewer and 9 % more states than under the earlier rule, and ``arbiter_control``, which then failed after 12,754,385 states, explores 51,703,496.
 
 Arbitration model
 ~~~~~~~~~~~~~~~~~
 
-``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since a frame ahead needs the lane two past the next one, and each lane has an input FIFO and room for one finished unit. Both paths start at frame 0. The frames follow one of three layouts:
+``model/arbiter.m`` follows the frames of one symbol from the two paths to the merge. A copy can arrive good, fail its FCS, be lost or carry a corrupted sequence number, and a port can go down mid-frame. Port buffers hold two frames. There are four lanes, since frame E fills one lane, or two while a message is open, and up to three frames ahead or ended use the others. Each lane has an input FIFO and room for one finished unit. Both paths start at frame 0. The frames follow one of three layouts:
 
 - In the first, frame 0 opens an update that frame 1 continues, frame 2 is a snapshot and frame 3 an update. A run with this layout starts as after a core reset, with E unknown.
 - In the second, frame 0 starts an update without FIN that frame 1 abandons, frame 1 opens a snapshot that frame 2 continues, and frame 3 is an update. A run with this layout starts with E final at frame 0.
@@ -720,13 +720,15 @@ Arbitration model
 
 The model has the start from the first head frame with its provisional E, the cut-through transfer, the gap rules, lane checkpoints and rollback, abandon and gap markers, the round-robin merge and the stale mark. It also has control frames, one frame ahead at a time and up to three ended frames, with the rules of Frames ahead as the RTL has them:
 
-- Frame E + 1 of one port is taken two lanes past the next lane while frame E is awaited or in transfer from the other port. The other copy of a text or binary frame in transfer whose status is not yet known is taken one lane on, and while E is provisional only a copy at or below E + 1 is taken. No frame is taken ahead into the lane of the open message.
+- Frame E + 1 of one port is taken one lane past the next lane while frame E is awaited or in transfer from the other port, and two lanes past it while a message is open. The other copy of a text or binary frame in transfer whose status is not yet known is taken one lane on, and while E is provisional only a copy at or below E + 1 is taken, also one lane on.
+- No frame is taken ahead while the open message's lane lies anywhere from the next lane up to the lane it would take. Except for the other copy of the frame in transfer, no frame is taken into the next lane, nor into the lane after it while a message is open.
 - A control frame in order sends nothing to the lanes, and an open message stays open across it.
 - A text or binary frame ahead sends its start, parks at a good end and leaves an empty unit at a failed one. Any other frame ahead waits at its header.
 - Once no frame is in transfer in order, the frame ahead goes on in order when E reaches it, or as the first frame when E is unknown. It is dropped when E has passed it, when it is no longer right behind E and the ended frames, when the lanes before it are not the ones it was taken past, and when it waits at its header and its status turns bad. The lanes it skips get empty units, and a dropped start in the first of them is closed by an empty abandon.
 - While an ended frame is at E, or the frame ahead is anything but waiting right behind E and the ended frames with its lanes, no frame is taken in order and no gap is declared. While its end is being taken the frame ahead is not resolved, and the frame in order and the gap rules go on without it.
-- A text or binary frame in transfer that fails leaves an empty unit, and no dropped start, when its other copy took the lane after it (also when that copy has failed) and when it went out ahead while a message was open.
-- With E final, a frame ahead right behind E and the ended frames, other than the other copy of a frame in transfer, sends its frame end into its lane as soon as it ends good and waits ended. A control frame ahead in that place waits ended as soon as its status is good, with no lane. Up to three frames wait ended, all from one port. That port's next frame is taken ahead behind them while fewer than three have ended, into the lane after the last ended message start. No frame is taken behind two ended starts, and none once E has reached the first ended frame. A continuation behind an ended start without FIN goes into that start's lane, also past an ended control frame, and when it fails it is rolled back there, leaves no empty unit and gives up its place ahead.
+- A text or binary frame in transfer that fails leaves an empty unit, and no dropped start, when its other copy was taken ahead as the copy of the frame in transfer (also when that copy has failed) and when it went out ahead while a message was open.
+- A gap abandons an open message in that message's lane and puts its marker into the next lane. A gap behind a dropped start sends the abandon, with the cause ``AB_GAP_HERE``, and the marker into that start's lane, and the next lane moves on by one. The lane keeps the cause in its unit, and the merge stays on the lane after that unit to take the marker behind it.
+- With E final, a frame ahead right behind E and the ended frames, other than the other copy of a frame in transfer, sends its frame end into its lane as soon as it ends good and waits ended. A control frame ahead in that place waits ended as soon as its status is good, with no lane. Up to three frames wait ended, all from one port. That port's next frame is taken ahead behind them while fewer than three of them are message starts and E has not reached the first of them. It goes into the lane after the last ended message start, or where a frame at E + 1 would go when none of them is a start. Behind three ended frames it is taken but cannot end. A continuation behind an ended start without FIN goes into that start's lane, also past an ended control frame, and when it fails it is rolled back there, leaves no empty unit and gives up its place ahead.
 - When E reaches the first ended frame, a message start first abandons an open message in a step of its own. It then fills the lanes skipped before it with empty units, moves the next lane past its own, and E advances. An ended continuation only updates the open message, and an ended control frame only advances E. An ended frame is the pending frame of its port for the gap rules.
 - Each ended frame records whether it is a message frame, and only message frames have a lane. The count of ended starts, the lane of the next frame ahead, the open chain for a continuation, the fill when an ended frame comes in order and the checks on the lanes of ended frames look at message frames only. The RTL keeps a stale value in the lane field of a control frame. The model leaves that field undefined, so the verifier fails on any read of it.
 
@@ -743,7 +745,7 @@ It checks the following:
 - When one path has no fault, every message from the start on is applied, no gap is declared and the symbol is not stale at the end. The start is frame 0 when a run starts with E final. Otherwise it is the lowest frame of which a good copy had reached a buffer when a first frame was chosen or when a first frame failed. A good copy that reaches the late port while a first frame goes on to succeed is older than the start and may be a duplicate.
 - A gap never skips a frame of which a path can still deliver a good copy (R2-1).
 - A snapshot clears only a stale mark that was set before it in message order.
-- Every state can reach the end of the run, and no state is stuck.
+- No state is stuck, and every state can reach the end of the run. ``arbiter_control`` checks only the first of these.
 
 The runs differ in their layout and sizes:
 
@@ -755,56 +757,69 @@ The runs differ in their layout and sizes:
      - Frames
      - Faults in a run
      - Items per lane FIFO
+     - Liveness
    * - ``arbiter``
      - first
      - 4
      - 2
      - 2
+     - yes
    * - ``arbiter_three``
      - first
      - 3
      - 3
      - 3
+     - yes
    * - ``arbiter_ended``
      - second
      - 3
      - 2
      - 2
+     - yes
    * - ``arbiter_behind``
      - second
      - 4
      - 1
      - 2
+     - yes
    * - ``arbiter_ended3``
      - third
      - 5
      - 1
      - 2
+     - yes
    * - ``arbiter_control``
      - third
      - 5
      - 2
      - 3
+     - no
 
 With three faults and three items per lane FIFO on four frames, the sizes the model was first written for, a run explored 63.7 million states in 350 s on four threads without an error, but its liveness proof then had 63.6 million states left and was stopped at ten minutes. Two shorter trials were stopped early: two faults with FIFOs of three items explored 14.4 million states in 97 s and then proved its liveness at a few hundred states a second, and three faults with FIFOs of two had explored 25 million states after 151 s. Two faults and two items bring the four frames within the limit. Two faults cover a fault on each path, or two on one path with the other clean, but not the cases that need a third, such as the gap after a failed start that went out ahead while a message was open. ``arbiter_three`` keeps three faults and three items on three frames, where no frame follows the snapshot, so its snapshot check has no later stale mark to meet.
 
 A frame ends ahead only at E + 1 with E final, and after a core reset E is final only once a first frame has gone through. In the first layout only the single frames 2 and 3 can therefore end ahead, and nothing is taken behind frame 2 because that lane would be the one of message 0, which stays open while frame 1 is awaited. The second layout starts with E final, so every form is reached: frame 1 ends ahead as a start without FIN, frame 2 follows it ahead into its lane, frame 0's message is abandoned when E reaches frame 1, and in ``arbiter_behind`` frame 3 is taken behind two ended frames. Cover statements in copies of the runs, which the model does not keep, showed each of these forms and each fill of none, one and two lanes reached in some run. A run of the second layout with four frames and two faults explored 8,165,593 states without an error in 231 s on four threads, which leaves too little of the five-minute limit on a loaded machine. We therefore split it. ``arbiter_ended`` keeps two faults on three frames, which a continuation ahead that fails needs (one fault delays frame 0 and the other fails frame 2), and ``arbiter_behind`` keeps the fourth frame with one fault. Its one fault is the one that delays frame 0, so a message start taken behind ended frames is not covered together with any other fault.
 
-``arbiter_ended3`` is the smallest run in which three frames end ahead with a fourth behind them. Frame 0 is lost on one port, frames 1 to 3 end ahead on the other as a start without FIN, the control frame and the continuation, and frame 4 then waits at its port's head and is not taken. Cover statements in a copy of the run showed these states reached, together with a continuation taken behind a start and an ended control frame, a frame taken behind an ended control frame, an ended control frame that comes in order at E, control frames in order and ahead, and fills of one and two lanes. Frame 4 is never taken ahead behind ended frames in this run, so a message start behind ended frames is covered only by ``arbiter_behind``. With its one fault no gap is declared while frames are ended.
+``arbiter_ended3`` is the smallest run in which three frames end ahead with a fourth behind them. Frame 0 is lost on one port, frames 1 to 3 end ahead on the other as a start without FIN, the control frame and the continuation, and frame 4 is then taken behind them into the lane after frame 1's, where it starts but cannot end ahead while three frames wait ended. Cover statements in a copy of the run showed these states reached, together with a continuation taken behind a start and an ended control frame, a frame taken behind an ended control frame, an ended control frame that comes in order at E, control frames in order and ahead, and fills of one and two lanes. With its one fault no gap is declared while frames are ended.
 
-``arbiter_control`` fails. It is ``arbiter_ended3`` with a second fault and FIFOs of three items, and its counterexample follows the rules of Frames ahead:
+The gap behind a dropped start, with the merge staying on its lane, is reached in ``arbiter`` and ``arbiter_ended``. Cover statements in copies of ``arbiter_three``, ``arbiter_behind`` and ``arbiter_ended3`` found it in none of them.
 
-- Port B delivers frames 0, 1 and 2 good. Port A delivers frame 0 with the corrupted sequence number 2 and frame 1 with the corrupted sequence number 3, both with a failing FCS.
-- B's frame 0 opens message 0 without FIN in lane 0, and E = 1. While B's frame 1 is in transfer, A's copy numbered 2 is taken ahead as E + 1 into lane 3. B's frame 1 abandons message 0 and opens message 1 without FIN in lane 1, and E = 2.
-- A's copy numbered 2 starts ahead and comes in order at E, lane 2 gets an empty unit, and the copy fails. It went out ahead while a message was open, so it leaves an empty unit in lane 3, and the next lane is lane 0. Lane 1, which holds the open message, is now the lane after the next one.
-- B's frame 2, the control frame, goes in order, and A's copy numbered 3 is taken ahead as E + 1, two lanes past the next lane, into lane 2. The control frame ends and E = 3, with message 1 still open.
+``arbiter_control`` is ``arbiter_ended3`` with a second fault and FIFOs of three items. It explores 51,703,496 states with no error and no stuck state, but its liveness property is taken out of the run. With the property in, the search ended after 253 s on four threads, and the proof then had 51.7 million states left and proved at most a few hundred a second. A copy with FIFOs of two items proved its liveness, with 18,367,154 states, but took 690 s on four threads on a heavily loaded machine, which is also past the limit. So for a control frame with two faults we have the assertions, the invariant and the absence of stuck states, and no proof that every state can reach the end of the run.
+
+The run found the counterexample that set the current clash test. When a frame ahead was refused only for a lane that held the open message, it failed as follows, and the planted fault that restores that test fails the same way:
+
+- Port A delivers frames 0, 1 and 2 good. Port B delivers frame 0 with the corrupted sequence number 2 and frame 1 with the corrupted sequence number 3, both with a failing FCS.
+- A's frame 0 opens message 0 without FIN in lane 0, and E = 1. While A's frame 1 is in transfer, B's copy numbered 2 is taken ahead as E + 1, two lanes past the next lane because message 0 is open, into lane 3. A's frame 1 abandons message 0 and opens message 1 without FIN in lane 1, and E = 2.
+- B's copy numbered 2 starts ahead and comes in order at E, lane 2 gets an empty unit, and the copy fails. It went out ahead while a message was open, so it leaves an empty unit in lane 3, and the next lane is lane 0. Lane 1, which holds the open message, is now the lane after the next one.
+- A's frame 2, the control frame, goes in order, and B's copy numbered 3 is taken ahead as E + 1, two lanes past the next lane, into lane 2. The control frame ends and E = 3, with message 1 still open.
 - The copy numbered 3 starts ahead and comes in order at E. Lanes 0 and 1 get the empty units of the lanes it skipped, and lane 1 meets an empty unit while message 1 is open.
 
-A frame ahead is thus taken past the lane of the open message, which the lane order allows once empty units have taken the other lanes. Without a control frame, frame E itself, or the gap that skips it, continues or closes the open message before the frame ahead comes in order. With a control frame at E the message stays open, and the fill reaches its lane first. With FIFOs of two items the run ends earlier in a deadlock of the same cause, because the lane of the frame ahead is full. A copy that also refuses a frame ahead when the open message's lane lies among the lanes it would skip explored 46.6 million states in 117 s on eight threads with no error, and its liveness proof was stopped after fifteen minutes.
+A frame ahead is thus taken past the lane of the open message, which the lane order allows once empty units have taken the other lanes. Without a control frame, frame E itself, or the gap that skips it, continues or closes the open message before the frame ahead comes in order. With a control frame at E the message stays open, and the fill reaches its lane first. With FIFOs of two items the same fault ends in a deadlock instead, because the lane of the frame ahead is full.
 
-Some rules of the ended frames have no effect that the other checks see. A copy of ``arbiter_ended3`` that takes the frame behind three ended frames, which still cannot end there, passed with 1,500,612 states, and one in which an ended control frame closes the chain of the message before it passed with 1,408,976 states, as the continuation then waits at its header. A copy of ``arbiter_ended`` with three faults and FIFOs of three items that takes the frame behind the ended frames from the other port passed with 9,255,313 states, so the model asserts that every ended frame comes from one port. That copy with FIFOs of two items deadlocks even with the rule in place. There too a frame ahead is taken past the lane of the open message, and the empty unit already in its own lane leaves no room for the end of its failed copy while the merge waits on the open message. With the rule in place and FIFOs of three items it passes (9,031,999 states in 223 s on eight threads), so the planted fault for the port rule runs with three faults and FIFOs of three items.
+The clause of the clash test that refuses the next lane itself has no effect in these layouts. A copy of each run but ``arbiter_control`` without it explored exactly the states of the run. A frame wishes for the next lane only behind two ended message starts taken while a message was open, and no layout reaches that.
 
-The model leaves out sequence wrap, a core reset in mid-run, control frames outside the third layout, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. For ended frames it leaves out the registered compare of the first one with E, the cycle after an entry joins or leaves in which nothing is taken or ended ahead, the frame end that must leave before the entry joins, the control frame judged at its header a cycle before it joins, and the records that must leave before an ended frame comes in order. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since that run has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed with exactly the states of the run itself (2,947,854). A copy in which a failed copy ahead does not count passed as well (2,721,910 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
+Some rules of the ended frames have no effect that the other checks see. A copy of ``arbiter_ended3`` in which an ended control frame closes the chain of the message before it passed with 1,402,322 states, as the continuation then waits at its header. A copy of ``arbiter_ended`` with three faults and FIFOs of three items that takes the frame behind the ended frames from the other port passed with 9,774,042 states, so the model asserts that every ended frame comes from one port. With the rule in place that run passes with 9,587,784 states in 242 s on four threads, and with FIFOs of two items with 3,765,617 states in 84 s. Under the earlier clash test the copy with FIFOs of two items deadlocked, because a frame ahead was taken past the lane of the open message as in ``arbiter_control``.
+
+The model leaves out sequence wrap, a core reset in mid-run, control frames outside the third layout, RSV, length and opcode errors, the stall time-out and the stopped receive clock that it covers, a port that comes back, and the snapshot request. It also leaves out the counters, the buffered path of the frames behind a frame ahead, and the RTL's cycle timing: the registered wish to take a frame ahead, the gap decided a cycle after its conditions, the header decision of an engine ahead kept out of the resolution for a cycle, a frame ahead that comes in order in the commit cycle of a frame with no lane record, and the alternate pushes of two engines. For ended frames it leaves out the registered compare of the first one with E, the cycle after an entry joins or leaves in which nothing is taken or ended ahead, the frame end that must leave before the entry joins, the control frame judged at its header a cycle before it joins, and the records that must leave before an ended frame comes in order. The gap timer fires in the model only when the other path will send nothing more, which is the skew that the time-out is sized for. Two of the rules cover each other in the model. With a failed copy ahead counted for the empty unit, no fill of skipped lanes begins at a dropped start, since that run has no control frame ahead, and a copy of the three-fault run without the empty abandon of the fill passed with exactly the states of the run itself (3,202,775), as did such copies of ``arbiter`` and ``arbiter_ended3``. A copy in which a failed copy ahead does not count passed as well (3,265,619 states), because the empty abandon of the fill then closes the dropped start. Neither rule has a planted fault of its own.
 
 We had to decide these points, and the specification now states them:
 
@@ -815,9 +830,9 @@ We had to decide these points, and the specification now states them:
 - While E is provisional the other port's heads are held, not dropped. In a copy of the model that dropped a head below the provisional E, port A lost frame 0, port B's frame 0 carried the corrupted sequence number 3 and went first, and A's good frames 1 and 2 were dropped as duplicates during its transfer. After B's frame failed, the start was B's frame 1, and the gap that followed skipped frame 2, which A had delivered good.
 - A failed first frame makes E unknown again. A copy that kept the failed frame's sequence number as E dropped every good frame of the other port below it, and lost message 0 although port B delivered every frame good.
 - A frame ahead that waits at its header and whose status turns bad is dropped as a bad head. Without this, with the other port down, the frame ahead was never resolved and the run could not end.
-- While E is provisional only a copy at or below E + 1 is taken ahead, one lane on. A higher copy taken two lanes on could have to be dropped for want of lanes, and it could be the only good copy of its frame.
+- While E is provisional only a copy at or below E + 1 is taken ahead, one lane on. A higher copy could have to be dropped for want of lanes, and it could be the only good copy of its frame.
 - A text or binary frame that went out ahead while a message was open and then fails leaves an empty unit. Otherwise a gap that followed met both the open message and the dropped start.
-- A frame at E + 1 keeps its place with one lane before it once a failed copy of E has left an empty unit, because only a gap marker can follow. When it asked for exactly the two lanes it was taken past, port B's copy of frame 0 with the corrupted sequence number 1 was taken ahead while E was provisional, went on in order as frame 1 while frame 0's message was open, and failed; port A's good frame 2, taken ahead as E + 1 meanwhile, was dropped for want of lanes, and a gap then skipped it (R2-1).
+- A frame at E + 1 keeps its place with one lane before it as well as with two. It is taken two lanes on only while a message is open, and a failed copy of E that leaves an empty unit then takes one of them. When it asked for exactly the two lanes it was taken past, port B's copy of frame 0 with the corrupted sequence number 1 was taken ahead while E was provisional, went on in order as frame 1 while frame 0's message was open, and failed; port A's good frame 2, taken ahead as E + 1 meanwhile, was dropped for want of lanes, and a gap then skipped it (R2-1).
 
 The second layout also reaches a lane order that no rule names. Once the empty units of message starts that went out while a message was open and then failed, and of the lanes that they skipped, have taken the other three lanes, the next lane is the one of the open message. A new start then abandons that message and opens in the same lane, one unit after the other, and the merge still takes them in order. A copy of the model whose room checks took the two lanes to differ overflowed a lane FIFO there.
 
@@ -947,6 +962,8 @@ Planted faults
 
 Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually of one line or one size, in the copy made for one run. It counts as caught only when that run fails with the message given here. The states and the verifier time are those at which the run above, on one thread, found the failure.
 
+Under the current lane rule two faults are caught by other checks than before. A gap marker that moves the lane pointer on twice, and an ended frame at E that does not hold back takes in order, now send a unit into a lane that a frame ahead or an ended frame holds, before any deadlock or transfer check is reached. No ended message start in ``arbiter_ended`` has lanes to fill any more, so the fault in that fill runs on ``arbiter_behind``, which reaches a fill of two lanes.
+
 .. list-table::
    :header-rows: 1
 
@@ -961,99 +978,127 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a whole frame that starts a new message abandons the open one even when its FCS fails
      - ``arbiter``
      - an ended frame came in order over a lane still in use
-     - 702,559, 9 s
+     - 718,908, 10 s
    * - a lane that drops the first frame of a message goes back to an open message instead of idle
      - ``arbiter``
      - lane with an open message got an item other than a continuation or abandon
      - 20,769, 0 s
    * - a gap marker moves the lane pointer on twice
      - ``arbiter``
-     - deadlock
-     - 944,685, 12 s
+     - a unit took the lane of the frame ahead
+     - 476,040, 7 s
    * - heads are dropped while E is provisional, instead of held
      - ``arbiter``
      - gap skips a frame that a path can still deliver good
-     - 714,621, 9 s
+     - 864,284, 15 s
    * - a failed first frame leaves its sequence number as a known E
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
-     - 39,702, 1 s
-   * - frame E + 1 is taken ahead one lane past the next lane instead of two
+     - 39,692, 1 s
+   * - a frame at E + 1 is taken one lane past the next lane also while a message is open, and the clash test then refuses only the next lane
      - ``arbiter``
      - a frame ahead was dropped for want of lanes
-     - 282,490, 3 s
+     - 285,444, 4 s
    * - a frame ahead that waits at its header is not dropped when its status turns bad
      - ``arbiter``
      - deadlock
-     - 94,493, 1 s
+     - 94,515, 2 s
    * - a text or binary frame that went out ahead while a message was open leaves a dropped start when it fails
      - ``arbiter_three``
      - gap meets both an open message and a dropped start
-     - 429,612, 4 s
-   * - a frame at E + 1 keeps its place only with the two lanes it was taken past, also after a failed copy of E left an empty unit
+     - 563,368, 6 s
+   * - a frame at E + 1 keeps its place only with two lanes before it, not with one
      - ``arbiter_three``
      - a frame ahead was dropped for want of lanes
-     - 559,227, 6 s
+     - 563,252, 6 s
    * - an ended message start comes in order without filling the lanes skipped before it
-     - ``arbiter_ended``
+     - ``arbiter_behind``
      - deadlock
-     - 400,896, 5 s
+     - 693,794, 10 s
    * - an ended message start comes in order without abandoning the open message
      - ``arbiter_ended``
      - deadlock
-     - 664,699, 7 s
-   * - a frame behind ended frames is taken two lanes past the next lane, as a frame at E + 1 is
+     - 574,434, 7 s
+   * - a frame behind ended frames is taken where a frame at E + 1 would go, one lane past the next lane or two while a message is open
      - ``arbiter_behind``
      - a frame ahead took the lane of an ended frame
-     - 60,858, 1 s
+     - 61,546, 1 s
    * - a continuation ahead that fails leaves an empty unit like a message start
      - ``arbiter_ended``
      - idle lane got an item other than a message start, a gap or an empty unit
-     - 144,428, 2 s
+     - 145,573, 1 s
    * - an ended frame counts as its port's pending frame only while the port's buffer is empty
      - ``arbiter``
      - a gap passed an ended frame
-     - 190,044, 2 s
+     - 190,820, 2 s
    * - an ended frame at E does not hold back takes in order and gaps
      - ``arbiter_ended``
-     - an ended frame came in order beside a frame in transfer
-     - 88,889, 1 s
+     - a unit took the lane of an ended frame
+     - 67,557, 1 s
    * - an ended continuation abandons the open message like a message start
      - ``arbiter_ended``
      - a unit took the lane of an ended frame
-     - 330,879, 3 s
+     - 328,667, 4 s
    * - the second ended frame keeps the first one's sequence number
      - ``arbiter_ended``
      - invariant: an ended frame is never passed by E
-     - 271,750, 2 s
+     - 271,549, 3 s
    * - an ended continuation keeps the lane it was taken for instead of its message's
      - ``arbiter_ended``
      - an ended continuation came in order to a closed message
-     - 330,879, 3 s
+     - 328,667, 4 s
    * - the queue of ended frames takes a fourth frame
      - ``arbiter_ended3``
      - a fourth frame joined the ended frames
-     - 334,115, 5 s
+     - 331,163, 5 s
    * - an ended control frame that comes in order fills the lanes before its lane, as a message start does
      - ``arbiter_ended3``
      - read of undefined value in high within rule "ended frame comes in order"
-     - 55,833, 1 s
+     - 56,503, 1 s
    * - an ended control frame counts as a message start
      - ``arbiter_ended3``
      - read of undefined value in ended.fr[i].lane within guard of rule "take ahead"
-     - 11,148, 0 s
+     - 11,169, 0 s
    * - the check of the lanes of ended frames also looks at control frames
      - ``arbiter_ended3``
      - read of undefined value in ended.fr[i].lane within rule "start transfer"
-     - 18,739, 0 s
+     - 18,818, 1 s
    * - an ended control frame sets the open message from its FIN, as a message frame does
      - ``arbiter_ended3``
      - an ended continuation came in order to a closed message
-     - 432,100, 7 s
+     - 428,209, 8 s
    * - the frame behind the ended frames is taken from the other port, in a copy with three faults and FIFOs of three items
      - ``arbiter_ended``
      - a frame of the other port joined the ended frames
-     - 1,211,368, 13 s
+     - 1,189,706, 15 s
+   * - a gap behind a dropped start sends its marker to the lane after its ``AB_GAP_HERE`` abandon, and the next lane moves on by two
+     - ``arbiter``
+     - a unit took the lane of the frame ahead
+     - 973,511, 13 s
+   * - the merge moves on after an abandon with the cause ``AB_GAP_HERE`` instead of staying on its lane
+     - ``arbiter``
+     - deadlock
+     - 3,039,082, 43 s
+   * - a frame at E + 1 with no message open is taken into the next lane, and the clash test lets it
+     - ``arbiter``
+     - a frame ahead was dropped for want of lanes
+     - 39,337, 0 s
+   * - the other copy of the frame in transfer is taken into the next lane, which that frame holds
+     - ``arbiter``
+     - lane in a frame got an item other than its end or drop
+     - 6,998, 0 s
+   * - a failed message start leaves an empty unit whenever a frame ahead waits one lane past the next lane, as under the earlier lane rule
+     - ``arbiter``
+     - a frame ahead was dropped for want of lanes
+     - 471,209, 7 s
+   * - a gap behind a dropped start checks room for one item in the next lane, not for both its abandon and its marker
+     - ``arbiter``
+     - lane input FIFO overflow
+     - 402,526, 5 s
+   * - the clash test refuses a frame ahead only when its own lane holds the open message, not when that lane lies among the lanes it skips
+     - ``arbiter_control``
+     - lane with an open message got an item other than a continuation or abandon
+     - 9,894,195, 159 s
    * - the compare ignores the update stage, so no flags are forwarded
      - ``book_side_rows``
      - working row differs from the reference after a row op
@@ -1069,11 +1114,11 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - an OPEN becomes the fetch candidate at its push with ops of its symbol queued
      - ``book_side``
      - a read meets a write of the same row
-     - 7,091, 2 s
+     - 7,091, 3 s
    * - an ABORT leaves its row to be forwarded
      - ``book_side``
      - a forwarded row differs from the book
-     - 4,843, 2 s
+     - 4,843, 3 s
    * - a scrub is never abandoned
      - ``book_side``
      - the head op waits too long
@@ -1085,11 +1130,11 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - a fixed row is not written back
      - ``book_side_fixes``
      - the invariant "book RAM equals the reference while the side is quiet"
-     - 36,514, 4 s
+     - 36,514, 5 s
    * - any OPEN of a symbol with a report in the store frees it, not only the scrub-clear unit
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 933,350, 75 s
+     - 933,350, 78 s
    * - the swap back is left out
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
@@ -1097,15 +1142,15 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - the chain of group 3 puts the floor before level 23
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
-     - 6,943, 2 s
+     - 6,943, 3 s
    * - a fixed word keeps its pending flag
      - ``book_side_errors``
      - a fix picks another word than the first uncorrected one
-     - 250,173, 20 s
+     - 250,173, 21 s
    * - a word just above a tap is sent to the tap below it
      - ``book_side_errors``
      - a fix swap disturbs another word
-     - 59,183, 6 s
+     - 59,183, 7 s
    * - a double-bit error leaves the pending flags set
      - ``book_side_fixes``
      - a fix picks another word than the first uncorrected one
@@ -1117,23 +1162,23 @@ Each fault of ``make -C model faults`` is a ``sed`` edit of the model, usually o
    * - an OPEN is staged behind a COMMIT while an injection is armed
      - ``book_side_errors``
      - two sources drive one row word
-     - 1,322,340, 114 s
+     - 1,322,340, 118 s
    * - an aborted OPEN's double-bit error is not reported
      - ``book_side_errors``
      - the invariant "pending double-bit report matches the reference"
-     - 250,298, 21 s
+     - 250,298, 22 s
    * - the chain settles a cycle later
      - ``book_side_errors``
      - a fix holds the head too long
-     - 356,715, 32 s
+     - 356,715, 30 s
    * - a new report takes the place of the one held instead of an entry of its own
      - ``book_side_reports``
      - the invariant "pending double-bit report matches the reference"
-     - 694,512, 62 s
+     - 694,512, 66 s
    * - the store holds one report
      - ``book_side_reports``
      - the head op waits too long
-     - 1,788,637, 160 s
+     - 1,788,637, 162 s
    * - a COMMIT acts on the arm as soon as it reads as set, before the decisions have seen it
      - ``book_side_errors``
      - two sources drive one row word

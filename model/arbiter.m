@@ -5,10 +5,11 @@
 -- All frames are for one symbol. Frame CONT continues the message that the frame before it
 -- starts, or the one before that when frame CONTROL lies between them. Frame LEFT_OPEN starts
 -- a message without FIN that the next message start abandons, and frame CONTROL is a control
--- frame. Every other frame is a message of its own. A frame ahead needs the lane two past the
--- next one, so there are four lanes. With three faults and three items per lane the
--- liveness proof ran far past the five-minute limit. A frame ends ahead only once E is
--- final, so a run that starts with E final reaches those frames with one frame fewer.
+-- frame. Every other frame is a message of its own. Frame E fills one lane, or two while a
+-- message is open, and frames ahead or ended take up to three more, so there are four
+-- lanes. With three faults and three items per lane the liveness proof ran far past the
+-- five-minute limit. A frame ends ahead only once E is final, so a run that starts with E
+-- final reaches those frames with one frame fewer.
 const
   NFRAMES   : 4;
   CONT      : 1;
@@ -56,6 +57,7 @@ type
     fin   : boolean;                 -- I_FRAME_END
     pos   : seq_t;                   -- I_GAP and I_ABANDON, E when sent
     empty : boolean;                 -- I_ABANDON with the empty cause
+    here  : boolean;                 -- I_ABANDON with the cause AB_GAP_HERE
   end;
 
   -- L_STARTED is an open message whose first frame was dropped, so nothing is committed
@@ -66,6 +68,7 @@ type
   unit_t : record
     kind : unit_kind_t;
     pos  : seq_t;                    -- message id, or first missing frame of a gap
+    stay : boolean;                  -- a gap marker follows in the same lane
   end;
 
   -- A control entry has no lane. Its lane stays undefined so that any read of it fails,
@@ -311,10 +314,9 @@ begin
   return ahead.valid & (ahead.started | ahead.empty);
 end;
 
+-- one or two lanes before a frame at E + 1 hold what frame E may still bring
 function ahead_lanes_ok() : boolean;
 begin
-  -- one lane is enough once a failed copy of E has left an empty unit, as only a gap
-  -- marker can follow it
   return !ahead_reserved() | lanes_between(next_lane, ahead.lane) = 2
        | lanes_between(next_lane, ahead.lane) = 1
        | ended.n > 0;
@@ -416,14 +418,16 @@ begin
   undefine it;
   it.kind  := I_ABANDON;
   it.empty := empty;
+  it.here  := false;
   if !empty then it.pos := e; end;
   send_unit(l, it);
 end;
 
-procedure emit(l : lane_t; k : unit_kind_t; pos : seq_t);
+procedure emit(l : lane_t; k : unit_kind_t; pos : seq_t; stay : boolean);
 begin
   assert lane[l].nout < UQ "lane output overflow";
   lane[l].outq[lane[l].nout].kind := k;
+  lane[l].outq[lane[l].nout].stay := stay;
   if k = U_EMPTY then
     undefine lane[l].outq[lane[l].nout].pos;
   else
@@ -717,13 +721,11 @@ begin
     if xfer_in_lane() then
       send_kind(xfer.lane, I_FRAME_DROP);
     end;
-    -- A failed message start leaves an empty unit when its other copy took the lane after
-    -- it, even if that copy failed too, and when it went out ahead while a message was open,
-    -- since that message is kept for the other copy.
+    -- A failed message start leaves an empty unit when its other copy was taken ahead as the
+    -- copy of the frame in transfer, even if that copy failed too, and when it went out ahead
+    -- while a message was open, since that message is kept for the other copy.
     if xfer.kind = X_MSG then
-      empty_on_fail := (ahead.valid & ended.n = 0
-                        & (e_prov | ahead.lane = lane_plus(next_lane, 1)))
-                       | msg_open;
+      empty_on_fail := (ahead.valid & ahead.shadow) | msg_open;
       if empty_on_fail then
         send_abandon(xfer.lane, true);
         next_lane := lane_plus(xfer.lane, 1);
@@ -750,14 +752,25 @@ end;
 -- room for the abandon and the gap marker
 function gap_room() : boolean;
 begin
-  if msg_open & msg_lane = next_lane then
+  if start_dropped | (msg_open & msg_lane = next_lane) then
     return lane_room(next_lane, 2);
   elsif msg_open then
     return lane_room(msg_lane, 1) & lane_room(next_lane, 1);
-  elsif start_dropped then
-    return lane_room(next_lane, 1) & lane_room(lane_plus(next_lane, 1), 1);
   end;
   return lane_room(next_lane, 1);
+end;
+
+-- The abandon of a dropped start tells the merge to stay on its lane, where the gap marker
+-- follows, so that frame E never fills a second lane.
+procedure send_abandon_here(l : lane_t);
+var it : item_t;
+begin
+  undefine it;
+  it.kind  := I_ABANDON;
+  it.empty := false;
+  it.here  := true;
+  it.pos   := e;
+  send_unit(l, it);
 end;
 
 -- Frame E cannot come: both heads above it, one above it and the other port down with
@@ -788,18 +801,13 @@ ruleset p : port_t do
     if msg_open then
       send_abandon(msg_lane, false);
     elsif start_dropped then
-      send_abandon(next_lane, false);
+      send_abandon_here(next_lane);
     end;
     undefine it;
     it.kind := I_GAP;
     it.pos  := e;
-    if start_dropped then
-      send_unit(lane_plus(next_lane, 1), it);
-      next_lane := lane_plus(next_lane, 2);
-    else
-      send_unit(next_lane, it);
-      next_lane := lane_plus(next_lane, 1);
-    end;
+    send_unit(next_lane, it);
+    next_lane := lane_plus(next_lane, 1);
     msg_open := false;
     undefine msg_lane;
     start_dropped := false;
@@ -820,11 +828,20 @@ begin
 end;
 
 -- Behind ended frames only their own port's next frame is taken, while fewer than three
--- have ended, a lane is left and E has not reached the first of them.
+-- of them started a message and E has not reached the first of them. Behind three ended
+-- frames it is taken but cannot end.
 function ahead_ok(p : port_t) : boolean;
 begin
   return e_known & !e_prov & buf[p].fr[0].seq = e + line_offset()
-       & (ended.n = 0 | (ended.port = p & !ended_full() & ended_starts() < 2 & ended.seq != e));
+       & (ended.n = 0 | (ended.port = p & ended_starts() != 3 & ended.seq != e));
+end;
+
+-- Frame E fills one lane, and two while a message is open, since a message start that went
+-- out ahead and fails then leaves an empty unit.
+function lane_offset() : fill_t;
+begin
+  if msg_open then return 2; end;
+  return 1;
 end;
 
 function lane_ahead(p : port_t) : lane_t;
@@ -835,7 +852,18 @@ begin
   if ended_starts() > 0 then
     return lane_plus(last_start_lane(), 1);
   end;
-  return lane_plus(next_lane, 2);
+  return lane_plus(next_lane, lane_offset());
+end;
+
+-- A frame is not taken into a lane that frame E may fill, unless it is the other copy of the
+-- frame in transfer, nor at or past the open message's lane, because the lanes it skips get
+-- empty units when it comes in order and a control frame at E leaves the message open.
+function lane_clash(p : port_t) : boolean;
+var skipped : fill_t;
+begin
+  skipped := lanes_between(next_lane, lane_ahead(p));
+  if msg_open & lanes_between(next_lane, msg_lane) <= skipped then return true; end;
+  return !shadow_ok(p) & (skipped = 0 | (msg_open & skipped = 1));
 end;
 
 ruleset p : port_t do
@@ -843,8 +871,7 @@ ruleset p : port_t do
   -- message start in transfer, or the frame behind the ended frames. A head that can go in
   -- order is never taken ahead.
   rule "take ahead"
-    !ahead.valid & held(p) & !head_bad(p) & (shadow_ok(p) | ahead_ok(p))
-    & !(msg_open & lane_ahead(p) = msg_lane)
+    !ahead.valid & held(p) & !head_bad(p) & (shadow_ok(p) | ahead_ok(p)) & !lane_clash(p)
   ==>
   begin
     ahead.valid   := true;
@@ -1137,9 +1164,9 @@ ruleset l : lane_t do
         lane[l].st := L_FIRST;
         lane[l].msg := it.msg;
       case I_GAP:
-        emit(l, U_GAP, it.pos);
+        emit(l, U_GAP, it.pos, false);
       case I_EMPTY:
-        emit(l, U_EMPTY, 0);
+        emit(l, U_EMPTY, 0, false);
       else
         error "idle lane got an item other than a message start, a gap or an empty unit";
       end;
@@ -1148,7 +1175,7 @@ ruleset l : lane_t do
       switch it.kind
       case I_FRAME_END:
         if it.fin then
-          emit(l, U_MSG, lane[l].msg);
+          emit(l, U_MSG, lane[l].msg, false);
           lane[l].st := L_IDLE;
           undefine lane[l].msg;
         else
@@ -1173,9 +1200,9 @@ ruleset l : lane_t do
       case I_ABANDON:
         -- nothing committed, so the unit stands at E, which a corrupted copy may not match
         if it.empty then
-          emit(l, U_EMPTY, 0);
+          emit(l, U_EMPTY, 0, false);
         else
-          emit(l, U_ABANDONED, it.pos);
+          emit(l, U_ABANDONED, it.pos, it.here);
         end;
         lane[l].st := L_IDLE;
         undefine lane[l].msg;
@@ -1189,7 +1216,7 @@ ruleset l : lane_t do
         lane[l].st := L_CONT;
       case I_ABANDON:
         assert !it.empty "an empty unit carries a committed frame";
-        emit(l, U_ABANDONED, lane[l].msg);
+        emit(l, U_ABANDONED, lane[l].msg, it.here);
         lane[l].st := L_IDLE;
         undefine lane[l].msg;
       else
@@ -1200,8 +1227,9 @@ ruleset l : lane_t do
 end;
 
 -- MERGE
--- Lanes are visited in the arbiter's round-robin order. Empty units are retired with no
--- effect, and every other unit must come in message order.
+-- Lanes are visited in the arbiter's round-robin order, except that the merge stays on a
+-- lane after an abandon with the cause AB_GAP_HERE to take the gap marker behind it. Empty
+-- units are retired with no effect, and every other unit must come in message order.
 
 rule "merge takes a unit"
   lane[mcur].nout > 0
@@ -1214,7 +1242,7 @@ begin
   end;
   undefine lane[mcur].outq[UQ-1];
   lane[mcur].nout := lane[mcur].nout - 1;
-  mcur := lane_plus(mcur, 1);
+  if !u.stay then mcur := lane_plus(mcur, 1); end;
 
   if u.kind != U_EMPTY then
     if u.kind = U_GAP then key := 2 * u.pos + 1; else key := 2 * u.pos; end;

@@ -47,7 +47,7 @@ Production image of the market-data card on an LFE5U-85F (grade 7, CABGA554). Th
 | `make rx-delay` | routes the three receive captures on the card's pins and reads every data input's delay from the configuration and the bitstream |
 | `make latency` | the latency cases with a probe that prints every step of the slowest message |
 | `make coverage rates` | line coverage of the RTL over every case, and the five full-length rate runs |
-| `make model` | the Murphi models (rumur, about nine minutes for the nine runs) |
+| `make model` | the Murphi models (rumur, about sixteen minutes for the eleven runs) |
 | `make release` | all of the above from a clean checkout |
 
 A test that fails today stays in and is listed, with its reason, in `tests/known_misses.txt`; the runners still run it and report it, and fail on any failure that is not listed.
@@ -80,7 +80,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in b
 | Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 1404219 |
 | Unit testbenches | all pass | arbiter (822 checks, with a case for each counterexample of the arbitration model, each rule of the ended frames, three ended frames, a control frame behind a failed start and a frame ahead that would skip the open message's lane), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge (4,701 checks, with a gap marker behind an abandon in the same lane), publisher | `make unit`, 1404219 |
 | Reference model tests | pass | 372 tests | `make model-tests`, 1404219 |
-| Murphi models | all 9 runs pass, 40 of 40 planted model faults caught | arbitration in four runs, 5.86 M states (4 frames, 2 faults), 2.95 M (3 frames, 3 faults), and with ended frames 1.18 M (3 frames, 2 faults, E final) and 0.80 M (4 frames, 1 fault, E final); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states | `make -C model THREADS=4` and `make -C model faults THREADS=4`, b214fcf |
+| Murphi models | all 11 runs pass, 53 of 53 planted model faults caught | arbitration in six runs, 5.87 M states (4 frames, 2 faults), 3.20 M (3 frames, 3 faults), with ended frames 1.15 M (3 frames, 2 faults, E final) and 0.78 M (4 frames, 1 fault, E final), with three ended frames and control frames 1.46 M (5 frames, 1 fault) and 51.7 M (5 frames, 2 faults, liveness not proved); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states. The run with control frames found the fault that 1404219 mends | `make -C model THREADS=4` and `make -C model faults THREADS=4`, on the model of this tree |
 | Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, 1404219 |
 | Synthesis and packing | fits the budget of 78 % (65,200 cells) by 287 cells, misses the aim of 75 % (62,700) by 2,213 | 54,256 LUT4, 3,709 CCU2C, 233 DPR16X4, 40,713 FF, 6 MULT18X18D; packed 64,913 logic cells (77.6 %), 192 of 208 EBR, 55 I/O; 64,962 on 624477d | `make synth pack`, 1404219 |
 | Logic against the customer's estimate | above it | 64,910 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1404219 |
@@ -151,7 +151,7 @@ Each item is open and stays listed until a run shows it closed.
 - When a failed message start has another copy of its frame on the other port, the model does not follow whether that copy was taken ahead (an empty unit) or not (a dropped start that a later gap abandons), so it accepts either count of `ABANDONED` there.
 - Each transmit port now leaves reset one `clk_tx` edge later than before, on the fourth edge after the request falls, because of the registered copies of its reset beside its FIFO and MAC (Feed handler physical design, Resets).
 - Yosys died once of a stack overflow in a worker thread during `opt_clean` (SIGSEGV, make's Error 139) in a clean-clone CI run of 1471b37; a second run of the same tree and a synthesis alone passed. The synthesis, out-of-context and netlist smoke scripts now raise the stack limit to 512 MB, which the worker threads inherit, but the crash was not reproduced, so the fix is not shown to be the cure.
-- The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. The ended frames are checked in two runs of their own, which start with E final: two faults on three frames, and one fault on four frames, since two faults on four frames took 231 s of the 300 s limit on a loaded machine; a message start taken behind ended frames is covered only with the single fault that delays frame 0. The model leaves out the counters, control frames (also those that end ahead), the idle-lane flags, the buffered path behind the frames ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap and the loads of E a cycle after their decisions, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model).
+- The Murphi arbitration model runs with two faults and two items per lane FIFO on four frames, or three and three on three frames, because three faults on four frames did not finish its liveness proof in ten minutes; cases that need three faults and a fourth frame are not explored. The ended frames are checked in runs of their own, which start with E final (two more, with a control frame between the frames of a snapshot, reach three ended frames; the larger of them does not prove liveness): two faults on three frames, and one fault on four frames, since two faults on four frames took 231 s of the 300 s limit on a loaded machine; a message start taken behind ended frames is covered only with the single fault that delays frame 0. The model leaves out the counters, the idle-lane flags, the buffered path behind the frames ahead and the arbiter's cycle timing (the registered wish to take ahead, the gap and the loads of E a cycle after their decisions, the promotion in a ping's commit cycle), and two of its rules (the empty abandon that closes a dropped start in a fill, and an empty unit for a failed copy whose other copy failed ahead) cover each other there, so neither has a planted fault of its own (Feed handler specification, Arbitration model).
 - The Murphi book side model is cut down to a queue of 4 (the RTL holds 8), four words standing for levels 0, 1, 23 and the floor, a store of 2 reports (the RTL holds 7, and its sizing is not modelled), quantity 1 in its pipeline runs and one error event per run (two in `book_side_fixes` and `book_side_reports`). Its liveness proof was replaced by a bounded wait. A second OPEN of a symbol marked as its scrub-clear unit stops the model with "a scrub-clear unit opens with no report held", where the RTL frees nothing and goes on; no run reaches that case, because the runs with errors have queues of one or two ops (Feed handler specification, Model checking).
 - `make -C model` ran `book_side_errors` and `book_side_reports` for 107 and 68 s on four threads for b214fcf, and for 160 to 250 s on earlier loaded runs, against a default limit of 300 s; on two threads on a loaded machine both ran past it, so earlier figures used `LIMIT=600`.
 - In runs of `ended_control_wrap` that were edited to zero lead between the ports, and not kept, the card counted a copy that failed while both copies arrived together under `BAD_HEADS` where the model counted it under `DUPLICATES`. The specification gives `BAD_HEADS` for a copy ahead that fails, so the model may be the one at fault; no committed case reaches it, and it was not traced further.
