@@ -372,7 +372,7 @@ Book-side model
 
 The pending report and its second register gave way to a store of ``STORE`` reports (2), oldest first. A report enters at its scrub write or ABORT and leaves when the scrub-clear unit of its symbol opens, and the port shows the oldest report not yet taken. An OPEN loads with the double-bit flag whenever its symbol has a report in the store, and an ABORT whose report would find the store full waits at the head. The merge still takes a report after any number of units. A symbol never holds two reports, so with the model's two symbols a store of two never fills when a report comes. The wait is therefore reached only with a store of one (a planted fault below). Because the merge may put off a take for any number of cycles, an ABORT that waits for an entry breaks the head's wait bound, so the model asks of the store that no ABORT ever waits. The sizing of the RTL's store for 512 symbols, a queue of 8 and the merge's credits is not in the model.
 
-The figures of the latest ``make model`` and ``make -C model faults`` are in the specification (Model checking): every run passes and 27 of 27 planted faults are caught. ``book_side`` (537,044 states before these changes) and ``book_side_rows`` (389,492) grew because a fix now holds the decisions for one more cycle and a flush clears the prefetch word a cycle later. ``book_side_errors`` (3,502,882) also gained the arm that the decisions have not yet seen. ``book_side_reports`` now passes, so ``tests/known_misses.txt`` no longer lists it. ``book_side_errors`` and ``book_side_reports`` run for four to five minutes on four threads, close to the default limit of 300 s, and ran past it on two threads on a loaded machine.
+The figures of the latest ``make model`` and ``make -C model faults`` are in the specification (Model checking): every run passes and 53 of 53 planted faults are caught. ``book_side`` (537,044 states before these changes) and ``book_side_rows`` (389,492) grew because a fix now holds the decisions for one more cycle and a flush clears the prefetch word a cycle later. ``book_side_errors`` (3,502,882) also gained the arm that the decisions have not yet seen. ``book_side_reports`` now passes, so ``tests/known_misses.txt`` no longer lists it. ``book_side_errors`` and ``book_side_reports`` run for four to five minutes on four threads, close to the default limit of 300 s, and ran past it on two threads on a loaded machine.
 
 The faults added to ``make -C model faults``:
 

@@ -80,7 +80,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in b
 | Four-state run on the RTL (Icarus) | pass | 56 checks in each of three start orders (receive clocks first, together, oscillator first) | `make four-state`, 1404219 |
 | Unit testbenches | all pass | arbiter (822 checks, with a case for each counterexample of the arbitration model, each rule of the ended frames, three ended frames, a control frame behind a failed start and a frame ahead that would skip the open message's lane), book side, book smoke, ctrl, EBR model, feed, floorplan check, lane, lane registers, MDIO, merge (4,701 checks, with a gap marker behind an abandon in the same lane), publisher | `make unit`, 1404219 |
 | Reference model tests | pass | 372 tests | `make model-tests`, 1404219 |
-| Murphi models | all 11 runs pass, 53 of 53 planted model faults caught | arbitration in six runs, 5.87 M states (4 frames, 2 faults), 3.20 M (3 frames, 3 faults), with ended frames 1.15 M (3 frames, 2 faults, E final) and 0.78 M (4 frames, 1 fault, E final), with three ended frames and control frames 1.46 M (5 frames, 1 fault) and 51.7 M (5 frames, 2 faults, liveness not proved); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states. The run with control frames found the fault that 1404219 mends | `make -C model THREADS=4` and `make -C model faults THREADS=4`, on the model of this tree |
+| Murphi models | all 11 runs pass, 53 of 53 planted model faults caught | arbitration in six runs, 5.87 M states (4 frames, 2 faults), 3.20 M (3 frames, 3 faults), with ended frames 1.15 M (3 frames, 2 faults, E final) and 0.78 M (4 frames, 1 fault, E final), with three ended frames and control frames 1.46 M (5 frames, 1 fault) and 51.7 M (5 frames, 2 faults, liveness not proved); the book side in five runs, 0.53 M, 0.39 M, 3.89 M, 2.31 M and 2.77 M states. The run with control frames found the fault that 1404219 mends | `make -C model THREADS=4` and `make -C model faults THREADS=4`, 5b72057 |
 | Planted faults | 10 of 11 live RTL rows caught, 1 listed miss | RTL of every unit with a check; `m021` survives the arbiter unit test (listed); the four netlist rows (pins, the Makefile's device) run in CI | `make mutants-rtl`, 1404219 |
 | Synthesis and packing | fits the budget of 78 % (65,200 cells) by 287 cells, misses the aim of 75 % (62,700) by 2,213 | 54,256 LUT4, 3,709 CCU2C, 233 DPR16X4, 40,713 FF, 6 MULT18X18D; packed 64,913 logic cells (77.6 %), 192 of 208 EBR, 55 I/O; 64,962 on 624477d | `make synth pack`, 1404219 |
 | Logic against the customer's estimate | above it | 64,910 packed cells estimated per unit against about 49,400 (per unit below) | `flow/unit_cells.py --pack`, 1404219 |
