@@ -97,7 +97,7 @@ Each figure names the commit or run it comes from. The RTL was last changed in b
 | Receive delays on those routed cards, bitstream | pass, packed | 39 taps on every RXD and RX_CTL input of every routed seed; `ecppack` packs 1404219 seed 2 (bitstream not committed) | `runs/pnr-sites-1404219` |
 | Routed figures with the committed floorplan, four seeds | not run | the committed floorplan does not place | `runs/seeds-2834612` |
 | External interface timing budgets | written | RGMII receive budget with the delay setting and every assumed figure marked | Feed handler physical design, External interface timing |
-| CI | passes, within the 20-minute aim | 249 s on a clean clone with an empty `HOME` (c352466), and 347 s on 3f0a1f6 | `bash .ci/run` |
+| CI | passes, within the 20-minute aim | 280 s on a clean clone with an empty `HOME` (579e5a8), 354 s on de55e0f | `bash .ci/run` |
 
 Packed logic cells per unit, from `flow/unit_cells.py build/synth/fh_top.json --pack build/synth/pack.log` (a DPR16X4 counts as six cells), with the first frame ahead (d120cdf), with the ended frames (624477d) and now (1404219). The estimate column is the customer's LUT estimate; the plan allows 12,000 for each book side and 6,500 for each lane. Two runs of the same RTL can differ by about 150 cells in one feed port, as A and B do here.
 
